@@ -1,0 +1,176 @@
+Oyonnax-TCM interface
+=====================
+
+This is what the chip shows at its pins and registers. The design behind it
+is in the specification.
+
+Pins
+----
+
+=============  =====  ==========  ===============================================
+Pin            Side   Direction   Function
+=============  =====  ==========  ===============================================
+``clk``        north  in          core clock, 137.5 MHz
+``rx_clk``     west   in          forwarded input clock, one symbol a rising edge
+``rx_i[8:0]``  west   in          I of the symbol, two's complement
+``rx_q[8:0]``  west   in          Q of the symbol, two's complement
+``tx_clk``     east   out         gapped output clock, one step a rising edge
+``tx_data``    east   out         17 bits of one decoded 4D step
+``rst_n``      south  in          reset, active low, asynchronous
+``test_mode``  south  in          scan test mode, high in ``shift`` and ``capture``
+``spi_sclk``   south  in          SPI clock, 10 MHz at most
+``spi_cs_n``   south  in          SPI chip select, active low
+``spi_sdio``   south  in/out      SPI data, three-wire
+``jtag_tck``   south  in          TAP clock, 10 MHz
+``jtag_tms``   south  in          TAP mode select
+``jtag_tdi``   south  in          TAP data in
+``jtag_tdo``   south  out (tri)   TAP data out
+=============  =====  ==========  ===============================================
+
+Pin directions by mode
+~~~~~~~~~~~~~~~~~~~~~~
+
+In ``shift`` and ``capture`` (``test_mode`` high) some pins take a test
+function. ``spi_sdio`` and ``jtag_tdo`` never drive while ``test_mode`` is
+high, whatever the scan cells hold.
+
+==================  =====================  ==========================
+Pin                 ``func``, ``mbist``    ``shift``, ``capture``
+==================  =====================  ==========================
+``rx_i[3:0]``       in, data               in, scan-in 0 to 3
+``rx_q[3:0]``       in, data               in, scan-in 4 to 7
+``rx_i[8:4]``, ...  in, data               in, unused
+``tx_data[7:0]``    out, data              out, scan-out 0 to 7
+``tx_data[16:8]``   out, data              out, don't care
+``tx_clk``          out                    out, don't care
+``spi_cs_n``        in, chip select        in, scan enable
+``spi_sdio``        in/out                 in, driver off
+``jtag_tdo``        out during Shift-IR    driver off
+                    and Shift-DR
+``clk``, ``rx_clk``,  in, clocks            in, tester clocks at 40 ns
+``jtag_tck``
+==================  =====================  ==========================
+
+Input bus
+---------
+
+The front end drives ``rx_i`` and ``rx_q`` with ``rx_clk``. Each rising edge
+of ``rx_clk`` carries one symbol, which must be stable from 4.5 ns after the
+edge until the next edge. Symbols ``2m`` and ``2m+1`` form 4D step ``m``,
+counted from the first rising edge after a reset ends. ``rx_clk`` runs at
+100 MHz or slower. A coordinate ``x`` of the constellation is sent as
+``16*x`` at 128-QAM and ``8*x`` at 512-QAM.
+
+Output bus
+----------
+
+``tx_data`` changes only on the ``clk`` edge at which ``tx_clk`` rises, or on
+an edge where ``tx_clk`` stays low. The receiver samples it on the rising
+edge of ``tx_clk`` that follows the change, so each rising edge of
+``tx_clk`` delivers exactly one step, and ``tx_clk`` stays low while no step
+is waiting. ``tx_data`` is valid from 6.5 ns before to 0 ns after the rising
+edge at the pins, into 10 pF.
+
+Decoded steps leave in blocks of 96 in time order, the first block about 160
+steps after the first symbol. The bit order is in the specification (Bit
+order).
+
+SPI
+---
+
+The SPI slave is three-wire, mode 0: the master drives ``spi_sdio`` after a
+falling edge of ``spi_sclk`` and both sides sample on the rising edge. A
+frame starts with ``spi_cs_n`` falling and has 24 rising edges:
+
+=========  =================================================
+Edges      Content
+=========  =================================================
+1          R/W, 1 for a read
+2 to 8     address, most significant bit first
+9 to 24    data, most significant bit first
+=========  =================================================
+
+For a read the master releases ``spi_sdio`` after the eighth rising edge. The
+slave drives it from the eighth falling edge on, with data bit 15 first, and
+releases it when ``spi_cs_n`` rises. Read data is taken at the eighth rising
+edge. A write takes effect after the 24th rising edge. A frame cut short by
+``spi_cs_n`` rising does nothing. ``spi_cs_n`` must stay high for at least
+100 ns between frames. The pins are sampled by ``clk`` through
+synchronizers, so the slave's output changes about 30 ns after a falling
+edge.
+
+Registers
+---------
+
+All registers are 16 bits. Unlisted addresses read 0 and ignore writes.
+
+=======  ====================  ======  ========  ==========================================
+Address  Name                  Access  Reset     Content
+=======  ====================  ======  ========  ==========================================
+0x00     ``ID``                RO      0x4F59    chip identifier
+0x01     ``CTRL``              RW      0x0004    [0] ``MODE512``, [1] ``ADAPT``,
+                                                 [2] ``SLIP_EN``
+0x02     ``SOFT_RESET``        WO      0         writing 1 to bit 0 starts a soft reset
+0x03     ``STATUS``            RO      0         [0] ``SYNC_BAD`` (last window bad),
+                                                 [1] ``BIST_ACTIVE``, [2] ``SOFT_ACTIVE``
+0x04     ``SYNC_THRESHOLD``    RW      see spec  node-sync threshold
+0x08     ``SYMBOL_COUNT_LO``   RO      0         symbols taken by the datapath, bits 15:0;
+                                                 reading it latches bits 31:16
+0x09     ``SYMBOL_COUNT_HI``   RO      0         latched bits 31:16
+0x0A     ``STEP_COUNT_LO``     RO      0         steps sent on ``tx_data``, bits 15:0;
+                                                 reading it latches bits 31:16
+0x0B     ``STEP_COUNT_HI``     RO      0         latched bits 31:16
+0x0C     ``SLIP_COUNT``        RO      0         slips requested, saturating
+0x0E     ``COUNT_CLEAR``       WO      0         writing 1 to bit 0 clears the counters
+=======  ====================  ======  ========  ==========================================
+
+When requests meet:
+
+* A counter increment and a clear in the same cycle: the clear wins.
+* A counter read and an increment in the same cycle: the read returns the
+  value before the increment.
+* A write to ``SOFT_RESET`` during a soft reset or a BIST run restarts the
+  16-cycle count; the BIST's own hold still ends only with the run.
+* ``CTRL`` and ``SYNC_THRESHOLD`` act at once. A change of ``MODE512`` in
+  mid-traffic corrupts the steps in flight, so it is made with a soft reset
+  after it.
+* SPI frames and the TAP never share a register, so their order is free.
+
+TAP
+---
+
+The TAP follows IEEE 1149.1 for its state machine, instruction register,
+BYPASS and IDCODE. It has no boundary-scan register. There is no TRST pin:
+``rst_n`` resets the TAP, and so do five rising edges of ``jtag_tck`` with
+``jtag_tms`` high. ``jtag_tdo`` changes on the falling edge of ``jtag_tck``
+and drives only in Shift-IR and Shift-DR.
+
+The instruction register has 4 bits and captures 0101. After a reset it
+holds IDCODE.
+
+===========  ============  =========  ==============================================
+Instruction  Code          DR length  Data register
+===========  ============  =========  ==============================================
+IDCODE       0010          32         0x10A7C001
+BIST_CTRL    1000          1          run bit; Update-DR writes it, Capture-DR reads it
+BIST_STATUS  1001          10         [0] done, [9:1] fail of the nine macros (capture only)
+BYPASS       1111, others  1          bypass
+===========  ============  =========  ==============================================
+
+The fail bits are, from bit 1: the decision RAM ``u_dec_ram``, then
+``u_unc_ram_0`` to ``u_unc_ram_7``.
+
+BIST sequence
+~~~~~~~~~~~~~
+
+1. Shift BIST_CTRL into the instruction register, and 1 into its data
+   register. The run starts within four ``clk`` cycles of Update-DR.
+2. Shift BIST_STATUS into the instruction register and read its data
+   register until done is 1. A run takes about 5,150 ``clk`` cycles (38 us).
+3. A fail bit of 1 marks a macro that missed a comparison.
+4. Shift BIST_CTRL and write 0. This clears done and the fail bits and
+   releases the datapath, which starts again from symbol 0.
+
+Clearing the run bit during a run, or a TAP reset, aborts it: the sequencer
+drops ``BIST_EN`` in the same orderly way and done stays 0. While the run bit
+is set the datapath is held in reset, and symbols on the input bus are lost.

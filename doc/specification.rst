@@ -1,0 +1,541 @@
+Oyonnax-TCM specification
+=========================
+
+Oyonnax-TCM is the receiver back end of an SDH microwave radio. The radio's
+front-end ASIC sends feed-forward-equalized I/Q symbols, 9 bits per dimension,
+on a forwarded-clock bus. The chip cancels the remaining postcursors from the
+seventh on with a complex decision-feedback equalizer (DFE), decodes the
+16-state rate-2/3 four-dimensional trellis code with a Viterbi decoder, and
+sends 13 bits (128-QAM) or 17 bits (512-QAM) per 4D step on a forwarded-clock
+output bus.
+
+The core runs at 137.5 MHz (7.272 ns) and accepts one 2D symbol per cycle. The
+pins carry at most 100 Mbaud at 128-QAM (650 Mbit/s) or 76 Mbaud at 512-QAM
+(646 Mbit/s). A three-wire SPI slave holds the configuration and counters, an
+IEEE 1149.1 TAP starts and reads memory BIST, and the logic is full scan. The
+chip is implemented flat in IHP SG13G2 as one level, ``oyonnax``, whose RTL
+top holds the 68 pads and instantiates ``oyonnax_core``.
+
+What is seen at the pins and registers is given in the interface
+specification. This document covers the design itself.
+
+Data flow
+---------
+
+Symbols flow from the west pads to the east pads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - rx capture and FIFO
+     - ``rx_fifo``
+     - captures I/Q on ``rx_clk``, 8-entry Gray-pointer FIFO into ``clk``,
+       releases symbols in 4D pairs on consecutive cycles, drops one symbol on
+       a slip request
+   * - DFE
+     - ``dfe``, ``dfe_tap``
+     - subtractor, ``N_TAPS`` complex taps on postcursors 7 to 6+``N_TAPS``,
+       sign-sign LMS on the tentative decisions
+   * - branch metrics
+     - ``bmu``
+     - slices each 2D symbol into the four 2D subsets, pairs them into eight
+       4D subset metrics, keeps each 4D subset's best uncoded bits
+   * - add-compare-select
+     - ``acs``
+     - 16 states with four branches each, two-stage recursion, modulo
+       metrics, 32 decision bits per step
+   * - best state
+     - ``best_state``
+     - all-pairs comparison of the 16 new metrics, one-hot selection of the
+       best state's last branch, two tentative 2D decisions
+   * - traceback
+     - ``traceback``
+     - block traceback over the decision RAM, two LIFO banks, reads of the
+       uncoded RAMs in time order, node-sync monitor
+   * - demapper
+     - ``demapper``
+     - 4D subset and uncoded bits to 13 or 17 output bits, differential
+       decoding
+   * - output
+     - ``tx_out``
+     - output registers and the gapped ``tx_clk`` generator
+   * - SPI and registers
+     - ``spi_slave``, ``csr``
+     - three-wire SPI oversampled by ``clk``, configuration, status, counters
+       and the soft reset
+   * - TAP
+     - ``jtag_tap``
+     - 1149.1 controller, instruction register, BYPASS, IDCODE, BIST control
+       and status registers
+   * - memory BIST
+     - ``mbist``, ``mbist_collar``
+     - March C- sequencer, one collar for each macro
+   * - wrappers
+     - ``sram_2p_256x32``, ``sram_2p_256x16``, ``clock_gate``, ``sync_2ff``,
+       ``reset_sync``
+     - kit cells and synchronizers behind project names
+
+``N_TAPS`` is the only size parameter. Its value is set from the trial
+synthesis (see Size and outline).
+
+The code
+--------
+
+Constellations
+~~~~~~~~~~~~~~
+
+Both constellations are cross constellations on odd integer coordinates. At
+128-QAM a coordinate lies in -11 to 11 and the 16 points with both
+magnitudes 9 or more are removed. At 512-QAM a coordinate lies in -23 to 23
+and the 64 points with both magnitudes 17 or more are removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - 128-QAM
+     - 512-QAM
+   * - outer coordinate ``L``
+     - 11
+     - 23
+   * - corner limit ``C`` (largest magnitude kept in a corner row)
+     - 7
+     - 15
+   * - input units per coordinate unit ``G``
+     - 16
+     - 8
+   * - metric shift ``S``
+     - 2
+     - 1
+   * - points in a 2D subset
+     - 32
+     - 128
+   * - point index width
+     - 5
+     - 7
+
+At the pins a coordinate ``x`` is received as ``G*x`` in 9-bit two's
+complement, plus the remaining intersymbol interference and noise.
+
+2D subsets
+~~~~~~~~~~
+
+Each dimension is split into two cosets by ``alpha = ((x-1)/2) mod 2``, so
+coset 0 holds ``x = 1 (mod 4)`` and coset 1 holds ``x = 3 (mod 4)``. With
+``alpha`` the I coset and ``beta`` the Q coset, the 2D subset label is
+``t = 2*beta + (alpha XOR beta)``:
+
+===  =====  ====
+t    alpha  beta
+===  =====  ====
+0    0      0
+1    1      0
+2    1      1
+3    0      1
+===  =====  ====
+
+Within a subset, the ordinal of a coordinate in its coset is
+``n = (x + L - 2*alpha) / 4``, from 0 to ``(L+1)/2 - 1``. The point index is
+the raster order over ``(n_I, n_Q)`` with the corners skipped:
+
+* 128-QAM: row ``n_Q = 0`` gives ``n_I - 1``; rows 1 to 4 give
+  ``4 + 6*(n_Q-1) + n_I``; row 5 gives ``28 + n_I - 1``.
+* 512-QAM: rows 0 and 1 give ``8*n_Q + n_I - 2``; rows 2 to 9 give
+  ``16 + 12*(n_Q-2) + n_I``; rows 10 and 11 give ``112 + 8*(n_Q-10) + n_I - 2``.
+
+4D subsets
+~~~~~~~~~~
+
+A 4D subset ``k`` (three bits, ``k = 4*y2 + 2*y1 + y0``) is the union of two
+pairs of 2D subsets. The uncoded pair choice ``u`` picks one of them:
+
+* first symbol: ``t1 = 2*u + k[0]``
+* second symbol: ``t2 = ((k[1:0] + k[2]) mod 4) XOR 2*u``
+
+For example, subset 5 is the union of (1, 2) and (3, 0).
+
+Encoder
+~~~~~~~
+
+The trellis code is the 16-state systematic feedback code with parity-check
+polynomials ``h0 = 21``, ``h1 = 04`` and ``h2 = 10`` (octal), so
+``y0(n) = y0(n-4) XOR y1(n-2) XOR y2(n-3)``. In state form, with the state
+``s = {r4, r3, r2, r1}`` (``r1`` the least significant bit):
+
+* ``y0 = r1``
+* ``r1' = r2``, ``r2' = r3 XOR y1``, ``r3' = r4 XOR y2``, ``r4' = r1``
+
+The encoder starts in state 0. Run backwards, the predecessor of state ``s'``
+on the branch ``b = 2*y2 + y1`` is
+``p = {s'[2] XOR y2, s'[1] XOR y1, s'[0], s'[3]}``, and the branch's 4D subset
+is ``k = {y2, y1, s'[3]}``. All four branches into a state therefore share
+``y0 = s'[3]``.
+
+Differential coding
+~~~~~~~~~~~~~~~~~~~
+
+The two coded information bits ``X = {x2, x1}`` are differentially encoded
+modulo 4: ``Y(n) = (Y(n-1) + X(n)) mod 4`` with ``Y = {y2, y1}`` and
+``Y(-1) = 0``. The demapper undoes it: ``X(n) = (Y(n) - Y(n-1)) mod 4``, with
+its own ``Y(-1) = 0`` after a reset.
+
+Bit order
+~~~~~~~~~
+
+One 4D step carries 13 or 17 bits, as on ``tx_data``:
+
+============  ==============  ==============
+Bits          128-QAM         512-QAM
+============  ==============  ==============
+[1:0]         X               X
+[2]           u               u
+index 1       [7:3]           [9:3]
+index 2       [12:8]          [16:10]
+unused        [16:13] = 0     none
+============  ==============  ==============
+
+Index 1 belongs to the first symbol of the step (symbol ``2m``) and index 2 to
+the second (symbol ``2m+1``).
+
+The receive datapath
+--------------------
+
+Symbols are numbered from 0 after each datapath reset. Symbols ``2m`` and
+``2m+1`` form 4D step ``m``. Every definition below is indexed by symbol or
+step, never by cycle, so the decoded output does not depend on gaps in the
+input.
+
+DFE
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - received sample ``r``
+     - 9-bit signed, input units
+   * - tentative decision ``d``
+     - 6-bit signed odd coordinate, or 0 before the first decision
+   * - tap ``c_k`` (real and imaginary)
+     - 12-bit signed, 1/16 input unit per coordinate unit, saturating
+   * - equalized sample ``y``
+     - 10-bit signed, input units
+
+For symbol ``n``:
+
+``acc = 16*r(n) - sum over k of c_k * d(n-k)`` (complex product, ``k`` from 7
+to 6+``N_TAPS``), and ``y(n) = sat10(acc >>> 4)``, where ``>>>`` is an
+arithmetic shift and ``sat10`` limits to -512..511.
+
+The error is ``e(n) = y(n) - G*d(n)`` in each dimension, and only its sign is
+used: ``sgn(e) = -1`` for a negative value and +1 otherwise. For decisions,
+``sgn(d)`` is -1, 0 or +1. The update of tap ``k`` for symbol ``n`` is
+
+* ``dre = sgn(e_re)*sgn(d_re) + sgn(e_im)*sgn(d_im)``
+* ``dim = sgn(e_im)*sgn(d_re) - sgn(e_re)*sgn(d_im)``
+
+with ``d = d(n-k)``. The updates of a step's two symbols are added, and while
+``ADAPT`` is set each tap becomes ``sat12(c_k + dre + j*dim)``. The products
+of symbol ``n`` in step ``i = floor(n/2)`` use the taps after the updates of
+steps 0 to ``i - 5``. Taps start at 0 after a datapath reset.
+
+DFE loop stages
+~~~~~~~~~~~~~~~
+
+The loop from the subtractor's register through branch metrics,
+add-compare-select and the best-state search back to the subtractor has six
+registers, so a decision of symbol ``2m`` reaches symbol ``2m+7`` in time
+when the steps enter back to back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Register at its end
+     - Work in the cycle
+   * - S0
+     - subtractor ``y``
+     - tap-7 complex product of the newest decision, added to the partial sum
+       of taps 8 and up (formed a cycle ahead), subtracted from ``16*r``
+   * - S1
+     - 2D metrics
+     - nearest point and metric in each of the four 2D subsets
+   * - S2
+     - 4D metrics
+     - eight 4D subset metrics as the lesser of two sums, with their points
+       and uncoded bits
+   * - S3
+     - ACS middle
+     - 64 additions of state metric and branch metric, first comparison
+   * - S4
+     - state metrics
+     - final comparison and selection, decision bits
+   * - S5
+     - tentative decision
+     - all-pairs best-state comparison, one-hot selection of the best state's
+       last branch, and that 4D subset's two 2D points
+
+Because the taps change only at step boundaries fixed by the symbol index, the
+updates of a step wait in a short queue until symbol ``2i`` (taps 8 and up,
+whose partial sum is formed while symbol ``2i-1`` is in S0) or ``2i+1``
+(tap 7) of step ``i = j + 5`` needs them. At most four updates wait.
+
+Branch metrics
+~~~~~~~~~~~~~~
+
+For each dimension with value ``z = y`` and each coset ``alpha``, with
+``c = 2*alpha + 1``:
+
+1. ``q = floor((z - c*G + 2*G) / (4*G))`` and ``x = 4*q + c``
+2. ``x`` is limited to the coset's members in -``L``..``L``
+3. ``m1 = min(|z - G*x| >> S, 63)`` squared (12 bits)
+
+The 2D subset metric is the sum of its I and Q metrics (13 bits). If both of
+its coordinates are larger in magnitude than ``C``, the point lies in a
+removed corner. Each coordinate in turn is then replaced by the member of its
+coset with the largest magnitude up to ``C`` and the same sign, and the
+alternative with the smaller metric is taken, the I replacement on a tie.
+
+The 4D metric of subset ``k`` is the lesser of
+``m2(first, t1) + m2(second, t2)`` over ``u``, with ``u = 1`` only when
+strictly smaller (14 bits). Its uncoded word is
+``{1'b0, index2[6:0], index1[6:0], u}``, the indices zero-extended at 128-QAM.
+
+Add-compare-select
+~~~~~~~~~~~~~~~~~~
+
+State metrics are 18 bits modulo ``2^18``, all 0 after a reset, and smaller
+is better. ``a`` is less than ``b`` when ``(a - b) mod 2^18`` has bit 17 set.
+For the new state ``s'`` the candidate on branch ``b`` is
+``SM(p) + BM(k)``. The first comparison picks branch 1 over 0 and 3 over 2
+when strictly less, and the second picks the winner of (2, 3) over the winner
+of (0, 1) when strictly less. The decision of ``s'`` is the chosen ``b``, held
+in bits ``[2s'+1:2s']`` of the step's 32-bit decision word.
+
+Best state
+~~~~~~~~~~
+
+The best state is the one with the least new metric, the lowest index on a
+tie. Its decision gives the step's 4D subset ``k*``, and the two 2D points
+that the branch metrics chose for ``k*`` are the tentative decisions of the
+step's two symbols.
+
+Traceback
+~~~~~~~~~
+
+The decision RAM and the eight uncoded RAMs are written at address
+``m mod 256`` for step ``m``. Uncoded RAM ``k`` holds the uncoded word of 4D
+subset ``k``.
+
+We trace back in blocks of ``B = 96`` steps with a merge depth of
+``L = 64``. Traceback ``r`` starts once step ``T = 64 + 96*(r+1) - 1`` has
+been written, from the best state of step ``T``. It reads 160 decision words
+from step ``T`` down, and the last 96 give steps ``96*r + 95`` down to
+``96*r``, which are pushed into LIFO bank ``r mod 2``. Each entry holds the
+step's 4D subset ``k``.
+
+The state before step ``m`` is found from the state after it and the
+decision ``b``, as in Encoder. A full bank drains in time order at one step
+every two cycles. For each step the uncoded RAM ``k`` is read at the step's
+address, and the demapper turns ``k`` and the uncoded word into the output
+bits.
+
+The oldest read of a word comes at most 244 steps after its write at full
+rate, so no word is overwritten before its last read. The decoding delay is
+under 256 steps.
+
+Node-sync monitor
+~~~~~~~~~~~~~~~~~
+
+If reception starts on the second symbol of a step, every pair straddles two
+steps and the decoder never settles. The monitor watches the growth of the
+best state metric, ``delta(m) = (best(m) - best(m-1)) mod 2^18``, summed over
+windows of 64 steps (saturating at ``2^20 - 1``). A window is bad when its sum
+exceeds ``16*SYNC_THRESHOLD``. After four bad windows in a row, with
+``SLIP_EN`` set, the monitor sends a slip request to ``rx_fifo`` and counts
+it, and the window count restarts. ``rx_fifo`` then discards exactly one
+symbol, the next one it would have released, before forming the next pair.
+Which symbol that is depends on the FIFO's fill, so the recovery is tested
+and not its exact output.
+
+Output
+~~~~~~
+
+A step is launched on a ``clk`` edge, ``tx_clk`` rises two ``clk`` cycles
+later and falls on the next edge, and the next step is launched no earlier
+than that rising edge. The receiver takes each step on the rising edge that
+follows its launch. At full rate ``tx_clk`` is a continuous clock at half the
+core clock. Every rising edge of ``tx_clk`` carries exactly one step, so no
+valid pin is needed.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Port A
+     - Port B
+   * - ``u_dec_ram``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - decision word of each step (write)
+     - traceback reads
+   * - ``u_unc_ram_0`` to ``u_unc_ram_7``
+     - ``RM_IHPSG13_2P_256x16_c2_bm_bist``
+     - uncoded word of 4D subset ``k`` (write)
+     - reads in time order for the demapper
+
+The read clock-to-output at the slow corner is 5.32 ns, so each DOUT pin
+drives one capture flop in the wrapper and nothing else. The capture flops
+serve the function and the BIST comparators. Each port's functional and BIST
+clock pins are tied to ``clk``, the bit masks to all ones, and ``A_DLY`` and
+``B_DLY`` high.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Domain
+   * - ``clk``
+     - pad ``clk``, north
+     - 7.272 ns
+     - datapath, SPI oversampling, registers, BIST
+   * - ``rx_clk``
+     - pad ``rx_clk``, west
+     - 10 ns or longer
+     - input capture and FIFO write side
+   * - ``tck``
+     - pad ``jtag_tck``, south
+     - 100 ns
+     - TAP
+   * - ``tx_clk``
+     - ``tx_out`` register to pad ``tx_clk``
+     - 14.544 ns
+     - forwarded with ``tx_data``
+
+``rx_clk`` and ``tck`` are asynchronous to ``clk``. The crossings are the
+FIFO's Gray pointers, the FIFO storage read by ``clk`` (qualified by the
+synchronized write pointer), the BIST run bit into ``clk`` and the done bit
+back into ``tck`` (the fail bits are read once done is set), the soft reset
+into the ``rx_clk`` reset synchronizer, and the SPI pins and ``rst_n`` into
+``clk``. Each synchronized signal passes a ``sync_2ff``.
+
+Resets
+------
+
+``rst_n`` asserts asynchronously everywhere and is released through a
+``reset_sync`` in each domain. It is also the TAP's power-on reset. In test
+mode each ``reset_sync`` passes ``rst_n`` straight through.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Scope
+     - Minimum length
+   * - ``rst_n`` low
+     - everything
+     - 20 ns
+   * - soft reset (``SOFT_RESET`` write)
+     - datapath, both sides of the FIFO, counters and status; keeps ``CTRL``
+       and ``SYNC_THRESHOLD``
+     - fixed at 16 ``clk`` cycles
+   * - BIST run
+     - holds the datapath as the soft reset does, for the whole run
+     - the run
+   * - TAP reset (five ``tck`` with ``jtag_tms`` high)
+     - TAP state, instruction and BIST run bit, which aborts a run
+     - five ``tck`` cycles
+
+The soft reset lasts 16 ``clk`` cycles (116 ns), which covers the
+``rx_clk`` side's synchronizer at any ``rx_clk`` period up to 50 ns. No port
+accepts a transfer while the logic behind it is in reset: the FIFO writes
+nothing, the SPI slave ignores a frame while ``rst_n`` is low, and the TAP
+stays in Test-Logic-Reset.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - scan enable
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - all four as above
+   * - ``mbist``
+     - 0
+     - 0
+     - as ``func``, BIST running
+   * - ``shift``
+     - 1
+     - 1
+     - ``clk``, ``rx_clk`` and ``tck`` at 40 ns from the tester, in phase
+   * - ``capture``
+     - 1
+     - 0
+     - as ``shift``
+
+The scan enable is ``spi_cs_n`` while ``test_mode`` is high.
+
+Test
+----
+
+Every flop is a scan flop, stitched into eight chains by placement after the
+first global placement. Chain ``c`` starts at ``rx_i[c]`` (``c`` below 4) or
+``rx_q[c-4]`` and ends at ``tx_data[c]``, through a test-mode multiplexer
+added with the chains. A lockup latch (``sg13g2_dllrq_1``) goes wherever a
+chain passes between ``clk``, ``rx_clk`` and ``tck``, and no chain ends on a
+synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1`` behind
+``clock_gate``, with the test enable on the scan enable.
+
+Memory BIST runs March C- at 137.5 MHz on all nine macros at once, with both
+ports of every macro busy in the same cycles. In the first pass port A runs
+the March elements over the whole array while port B reads the word at
+``address XOR 128``. In the second pass the roles swap. The elements are
+``w0 (any order); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); r0``,
+each with all-zero or all-one words, 10 operations a word and 2,560 cycles a
+pass.
+
+The passive port's expected value is the word's value before the current
+element if the active port has not reached it yet, and after it otherwise.
+In the first element of the first pass the word is not yet known, so the
+passive port's comparison stays off until the active port has written it.
+The contents at power-up are random, and the BIST does not depend on them.
+
+The sequencer drops all enables in the cycle before and after each
+``BIST_EN`` change, as the macro's datasheet requires, and holds the
+datapath in reset for the whole run.
+
+Pins and pad ring
+-----------------
+
+The pinout by side and the pin directions in each mode are in the interface
+specification. There are 47 signal pads, five ``VDD`` and five ``VSS`` core
+supply pads, six ``IOVDD`` and five ``IOVSS`` pads.
+
+Floorplan
+---------
+
+The floorplan is derived from the trial synthesis. It is filled in once the
+cell area is measured.
+
+Size and outline
+----------------
+
+Filled in from the trial synthesis.
