@@ -56,8 +56,12 @@ Input bus
 
 The front end drives ``rx_i`` and ``rx_q`` with ``rx_clk``. Each rising edge
 of ``rx_clk`` carries one symbol, which must be stable from 4.5 ns after the
-edge until the next edge. Symbols ``2m`` and ``2m+1`` form 4D step ``m``,
-counted from the first rising edge after a reset ends. ``rx_clk`` runs at
+edge until the next edge. Symbols ``2m`` and ``2m+1`` form 4D step ``m``.
+After ``rst_n`` rises, the input side leaves reset on the second rising edge
+of ``rx_clk``, and the symbol on the third rising edge is symbol 0. After a
+soft reset or a BIST run the release crosses from ``clk``, so symbol 0 is one
+of two neighbouring symbols, and the node-sync monitor corrects the pairing
+when it starts on the wrong one. ``rx_clk`` runs at
 100 MHz or slower. A coordinate ``x`` of the constellation is sent as
 ``16*x`` at 128-QAM and ``8*x`` at 512-QAM.
 

@@ -357,8 +357,12 @@ best state metric, ``delta(m) = (best(m) - best(m-1)) mod 2^18``, summed over
 windows of 64 steps (saturating at ``2^20 - 1``). A window is bad when its sum
 exceeds ``16*SYNC_THRESHOLD``. After four bad windows in a row, with
 ``SLIP_EN`` set, the monitor sends a slip request to ``rx_fifo`` and counts
-it, and the window count restarts. ``rx_fifo`` then discards exactly one
-symbol, the next one it would have released, before forming the next pair.
+it, and the window count restarts. ``rx_fifo`` then lets the pair in
+progress complete and discards exactly one symbol, the next one it would have
+released, before forming the next pair. Windows stay on 64-step boundaries
+counted from the datapath reset, and a slip restarts only the count of bad
+windows. With ``SLIP_EN`` clear the count stops at four, so setting
+``SLIP_EN`` later slips at the next bad window.
 Which symbol that is depends on the FIFO's fill, so the recovery is tested
 and not its exact output.
 
@@ -430,6 +434,13 @@ synchronized write pointer), the BIST run bit into ``clk`` and the done bit
 back into ``tck`` (the fail bits are read once done is set), the soft reset
 into the ``rx_clk`` reset synchronizer, and the SPI pins and ``rst_n`` into
 ``clk``. Each synchronized signal passes a ``sync_2ff``.
+
+The FIFO's pointers are cleared by the reset of either side, so each side's
+reset also reaches the pointer flops of the other. The release of such a
+reset is harmless in any cycle, because every flop on it holds its reset
+value until a synchronizer or a write on the other side lets it move. These
+reset paths carry a bounded delay and no hold check, like the data
+crossings.
 
 Resets
 ------
