@@ -98,8 +98,9 @@ For a read the master releases ``spi_sdio`` after the eighth rising edge. The
 slave drives it from the eighth falling edge on, with data bit 15 first, and
 releases it when ``spi_cs_n`` rises. Read data is taken at the eighth rising
 edge. A write takes effect after the 24th rising edge. A frame cut short by
-``spi_cs_n`` rising does nothing. ``spi_cs_n`` must stay high for at least
-100 ns between frames. The pins are sampled by ``clk`` through
+``spi_cs_n`` rising does nothing. ``spi_cs_n`` must fall at least 50 ns before
+the first rising edge of ``spi_sclk`` and stay high for at least 100 ns
+between frames. ``COUNT_CLEAR`` also clears the latched upper halves. The pins are sampled by ``clk`` through
 synchronizers, so the slave's output changes about 30 ns after a falling
 edge.
 
@@ -168,7 +169,8 @@ BIST sequence
 ~~~~~~~~~~~~~
 
 1. Shift BIST_CTRL into the instruction register, and 1 into its data
-   register. The run starts within four ``clk`` cycles of Update-DR.
+   register. The run bit is written on the falling edge of ``jtag_tck`` in
+   Update-DR, and the run starts within four ``clk`` cycles of that edge.
 2. Shift BIST_STATUS into the instruction register and read its data
    register until done is 1. A run takes about 5,150 ``clk`` cycles (38 us).
 3. A fail bit of 1 marks a macro that missed a comparison.
