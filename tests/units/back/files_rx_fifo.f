@@ -1,0 +1,3 @@
+../../../rtl/sync_2ff.sv
+../../../rtl/rx_fifo.sv
+tb_rx_fifo.sv

@@ -1,0 +1,2 @@
+../../../rtl/tx_out.sv
+tb_tx_out.sv
