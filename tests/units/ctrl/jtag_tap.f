@@ -1,0 +1,3 @@
+../../../rtl/sync_2ff.sv
+../../../rtl/jtag_tap.sv
+tb_jtag_tap.sv
