@@ -260,7 +260,7 @@ when the steps enter back to back.
    * - S0
      - subtractor ``y``
      - tap-7 complex product of the newest decision, added to the partial sum
-       of taps 8 and up (formed a cycle ahead), subtracted from ``16*r``
+       of taps 8 and up, subtracted from ``16*r``
    * - S1
      - 2D metrics
      - nearest point and metric in each of the four 2D subsets
@@ -279,10 +279,14 @@ when the steps enter back to back.
      - all-pairs best-state comparison, one-hot selection of the best state's
        last branch, and that 4D subset's two 2D points
 
-Because the taps change only at step boundaries fixed by the symbol index, the
-updates of a step wait in a short queue until symbol ``2i`` (taps 8 and up,
-whose partial sum is formed while symbol ``2i-1`` is in S0) or ``2i+1``
-(tap 7) of step ``i = j + 5`` needs them. At most four updates wait.
+The partial sum is built ahead of S0 from older decisions. The products of
+taps 9 and up are summed two symbols ahead, and tap 8's product is added one
+symbol ahead, so the newest decision meets taps 7, 8 and 9 in the cycle it
+arrives. Because the taps change only at step boundaries fixed by the symbol
+index, the update of step ``j`` waits in a short queue until the last
+product of step ``j + 4`` that uses the old value is formed: after symbol
+``2j+7`` for taps 9 and up, ``2j+8`` for tap 8 and ``2j+9`` for tap 7. At
+most four updates wait.
 
 Branch metrics
 ~~~~~~~~~~~~~~

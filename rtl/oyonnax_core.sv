@@ -226,7 +226,6 @@ module oyonnax_core #(
   ) u_dfe (
     .clk        (clk),
     .rst_n      (dp_rst_n),
-    .scan_en    (scan_en),
     .mode512    (mode512),
     .adapt_en   (adapt_en),
     .sym_valid  (sym_valid),
