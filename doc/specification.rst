@@ -152,10 +152,13 @@ the raster order over ``(n_I, n_Q)`` with the corners skipped:
 A 4D subset ``k`` (three bits, ``k = 4*y2 + 2*y1 + y0``) is the union of two
 pairs of 2D subsets. The uncoded pair choice ``u`` picks one of them:
 
-* first symbol: ``t1 = 2*u + k[0]``
-* second symbol: ``t2 = ((k[1:0] + k[2]) mod 4) XOR 2*u``
+* first symbol: ``t1 = 2*u + k[2]``
+* second symbol: ``t2 = ((k[1:0] - k[2]) mod 4) XOR 2*u``
 
-For example, subset 5 is the union of (1, 2) and (3, 0).
+For example, subset 5 is the union of (1, 0) and (3, 2). With this labelling
+the least squared distance between two code sequences is 16 in coordinate
+units. An earlier labelling, with ``k[0]`` choosing the first subset, let the
+sequences 0,0,0,0,0 and 4,0,0,5,6 from state 0 lie only 12 apart.
 
 Encoder
 ~~~~~~~
@@ -181,6 +184,11 @@ The two coded information bits ``X = {x2, x1}`` are differentially encoded
 modulo 4: ``Y(n) = (Y(n-1) + X(n)) mod 4`` with ``Y = {y2, y1}`` and
 ``Y(-1) = 0``. The demapper undoes it: ``X(n) = (Y(n) - Y(n-1)) mod 4``, with
 its own ``Y(-1) = 0`` after a reset.
+
+With this labelling a 90-degree rotation of the constellation does not map
+the code onto itself, and the point indices are not rotation invariant, so
+the differential coding gives no phase protection by itself. The front end
+resolves the carrier phase before the symbols reach the pins.
 
 Bit order
 ~~~~~~~~~
@@ -221,13 +229,13 @@ DFE
    * - tentative decision ``d``
      - 6-bit signed odd coordinate, or 0 before the first decision
    * - tap ``c_k`` (real and imaginary)
-     - 12-bit signed, 1/16 input unit per coordinate unit, saturating
+     - 18-bit signed, 1/1024 input unit per coordinate unit, saturating
    * - equalized sample ``y``
      - 10-bit signed, input units
 
 For symbol ``n``:
 
-``acc = 16*r(n) - sum over k of c_k * d(n-k)`` (complex product, ``k`` from 7
+``acc = 16*r(n) - sum over k of (c_k >>> 6) * d(n-k)`` (complex product, ``k`` from 7
 to 6+``N_TAPS``), and ``y(n) = sat10(acc >>> 4)``, where ``>>>`` is an
 arithmetic shift and ``sat10`` limits to -512..511.
 
@@ -239,7 +247,7 @@ used: ``sgn(e) = -1`` for a negative value and +1 otherwise. For decisions,
 * ``dim = sgn(e_im)*sgn(d_re) - sgn(e_re)*sgn(d_im)``
 
 with ``d = d(n-k)``. The updates of a step's two symbols are added, and while
-``ADAPT`` is set each tap becomes ``sat12(c_k + dre + j*dim)``. The products
+``ADAPT`` is set each tap becomes ``sat18(c_k + dre + j*dim)``. The products
 of symbol ``n`` in step ``i = floor(n/2)`` use the taps after the updates of
 steps 0 to ``i - 5``. Taps start at 0 after a datapath reset.
 
@@ -357,18 +365,21 @@ Node-sync monitor
 
 If reception starts on the second symbol of a step, every pair straddles two
 steps and the decoder never settles. The monitor watches the growth of the
-best state metric, ``delta(m) = (best(m) - best(m-1)) mod 2^18``, summed over
-windows of 64 steps (saturating at ``2^20 - 1``). A window is bad when its sum
-exceeds ``16*SYNC_THRESHOLD``. After four bad windows in a row, with
-``SLIP_EN`` set, the monitor sends a slip request to ``rx_fifo`` and counts
-it, and the window count restarts. ``rx_fifo`` then lets the pair in
-progress complete and discards exactly one symbol, the next one it would have
-released, before forming the next pair. Windows stay on 64-step boundaries
-counted from the datapath reset, and a slip restarts only the count of bad
-windows. With ``SLIP_EN`` clear the count stops at four, so setting
-``SLIP_EN`` later slips at the next bad window.
-Which symbol that is depends on the FIFO's fill, so the recovery is tested
-and not its exact output.
+best state metric, ``delta(m) = (best(m) - best(m-1)) mod 2^18`` with
+``best(-1) = 0``, summed over windows of 64 steps (saturating at
+``2^20 - 1``). A window is bad when its sum exceeds ``16*SYNC_THRESHOLD``.
+When three of the last four windows are bad, with ``SLIP_EN`` set, the
+monitor sends a slip request to ``rx_fifo`` at the end of that window and
+counts it, and the window history is cleared. ``rx_fifo`` then lets the pair
+in progress complete and discards exactly one symbol, the next one it would
+have released, before forming the next pair. Which symbol that is depends on
+the FIFO's fill, so the recovery is tested and not its exact output. Windows
+stay on 64-step boundaries counted from the datapath reset. With ``SLIP_EN``
+clear the history is kept, so setting ``SLIP_EN`` later slips at the end of
+the next bad window if two of the three before it were bad.
+
+Three of four rather than four in a row is used because, at low noise, only
+about two thirds of the windows are bad while the pairing is wrong.
 
 Output
 ~~~~~~
