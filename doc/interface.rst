@@ -118,7 +118,7 @@ Address  Name                  Access  Reset     Content
 0x02     ``SOFT_RESET``        WO      0         writing 1 to bit 0 starts a soft reset
 0x03     ``STATUS``            RO      0         [0] ``SYNC_BAD`` (last window bad),
                                                  [1] ``BIST_ACTIVE``, [2] ``SOFT_ACTIVE``
-0x04     ``SYNC_THRESHOLD``    RW      see spec  node-sync threshold
+0x04     ``SYNC_THRESHOLD``    RW      0x0030    node-sync threshold
 0x08     ``SYMBOL_COUNT_LO``   RO      0         symbols taken by the datapath, bits 15:0;
                                                  reading it latches bits 31:16
 0x09     ``SYMBOL_COUNT_HI``   RO      0         latched bits 31:16

@@ -344,7 +344,11 @@ The decision RAM and the eight uncoded RAMs are written at address
 subset ``k``.
 
 We trace back in blocks of ``B = 96`` steps with a merge depth of
-``L = 64``. Traceback ``r`` starts once step ``T = 64 + 96*(r+1) - 1`` has
+``L = 64``. In the reference model's depth study (60,000 steps a run, white
+noise, adaptation off) the decoded errors stop changing from a depth of 32
+in both modes, so 64 leaves a margin. At 128-QAM with a noise of 7 input
+units the step error rate is 4.7e-4, and at 512-QAM with 3.5 units it is
+6.8e-4. Traceback ``r`` starts once step ``T = 64 + 96*(r+1) - 1`` has
 been written, from the best state of step ``T``. It reads 160 decision words
 from step ``T`` down, and the last 96 give steps ``96*r + 95`` down to
 ``96*r``, which are pushed into LIFO bank ``r mod 2``. Each entry holds the
@@ -374,12 +378,20 @@ counts it, and the window history is cleared. ``rx_fifo`` then lets the pair
 in progress complete and discards exactly one symbol, the next one it would
 have released, before forming the next pair. Which symbol that is depends on
 the FIFO's fill, so the recovery is tested and not its exact output. Windows
-stay on 64-step boundaries counted from the datapath reset. With ``SLIP_EN``
-clear the history is kept, so setting ``SLIP_EN`` later slips at the end of
-the next bad window if two of the three before it were bad.
+stay on 64-step boundaries counted from the datapath reset. The rule is applied at the
+end of every window. With ``SLIP_EN`` clear the history is kept, so setting
+``SLIP_EN`` later slips at the end of the next window if three of the last
+four, that one included, are bad.
 
-Three of four rather than four in a row is used because, at low noise, only
-about two thirds of the windows are bad while the pairing is wrong.
+``SYNC_THRESHOLD`` resets to 48, so a window is bad when the best metric
+grows by more than 768 in it. In the reference model at the noise of the
+adaptive test cases, with the DFE converged, no window in sync was bad and at
+least 96% of misaligned windows were, so the slip comes after the third
+window. Windows in sync reach 566 (128-QAM) and 728 (512-QAM), and misaligned
+ones fall to 681 and 798, so no single value separates the two fully. Three
+bad windows of four, rather than four in a row, cover that overlap. At low
+noise fewer misaligned windows are bad, and the slip can take over 1,500
+steps.
 
 Output
 ~~~~~~

@@ -223,8 +223,8 @@ module bmu (
         logic [1:0] t1;
         logic [1:0] t2;
 
-        t1 = 2'(2 * u + (k % 2));
-        t2 = 2'(((k % 4) + (k / 4)) % 4) ^ 2'(2 * u);
+        t1 = 2'(2 * u + (k / 4));
+        t2 = 2'((k % 4) - (k / 4)) ^ 2'(2 * u);
         pair_metric[k][u] = 14'(first_metric[t1]) + 14'(subset_metric[t2]);
       end
       pair_choice[k] = (pair_metric[k][1] < pair_metric[k][0]);
@@ -246,8 +246,8 @@ module bmu (
           logic [1:0] t1;
           logic [1:0] t2;
 
-          t1 = 2'(2 * pair_choice[k] + (k % 2));
-          t2 = 2'(((k % 4) + (k / 4)) % 4) ^ 2'(2 * pair_choice[k]);
+          t1 = 2'(2 * pair_choice[k] + (k / 4));
+          t2 = 2'((k % 4) - (k / 4)) ^ 2'(2 * pair_choice[k]);
           bm[14*k +: 14] <= pair_metric[k][pair_choice[k]];
           bm_points[24*k +: 24] <= {subset_q[t2], subset_i[t2], first_q[t1], first_i[t1]};
         end

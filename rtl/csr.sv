@@ -28,7 +28,7 @@ module csr (
 );
 
   localparam logic [15:0] CHIP_ID = 16'h4F59;
-  localparam logic [15:0] SYNC_THRESHOLD_RESET = 16'h0800;
+  localparam logic [15:0] SYNC_THRESHOLD_RESET = 16'd48;
 
   localparam logic [6:0] ADDR_ID = 7'h00;
   localparam logic [6:0] ADDR_CTRL = 7'h01;

@@ -4,7 +4,8 @@
 // symbols and the signs of the two decisions that met this tap. A tap either
 // takes its update in the cycle it is formed, or keeps it and takes it on a
 // later apply strobe, so that each tap changes exactly between the two symbols
-// whose products must see the old and the new value.
+// whose products must see the old and the new value. The tap holds 18 bits,
+// and only its upper 12 leave for the products.
 
 module dfe_tap #(
   parameter bit DELAYED = 1'b0
@@ -84,26 +85,32 @@ module dfe_tap #(
     end
   endgenerate
 
-  // Saturating add
-  logic signed [12:0] sum_re;
-  logic signed [12:0] sum_im;
-  logic signed [11:0] next_re;
-  logic signed [11:0] next_im;
+  // Saturating add at full width
+  logic signed [17:0] value_re;
+  logic signed [17:0] value_im;
+  logic signed [18:0] sum_re;
+  logic signed [18:0] sum_im;
+  logic signed [17:0] next_re;
+  logic signed [17:0] next_im;
 
-  assign sum_re = 13'(tap_re) + 13'(step_re);
-  assign sum_im = 13'(tap_im) + 13'(step_im);
-  assign next_re = (sum_re[12] != sum_re[11]) ? {sum_re[12], {11{~sum_re[12]}}} : sum_re[11:0];
-  assign next_im = (sum_im[12] != sum_im[11]) ? {sum_im[12], {11{~sum_im[12]}}} : sum_im[11:0];
+  assign sum_re = 19'(value_re) + 19'(step_re);
+  assign sum_im = 19'(value_im) + 19'(step_im);
+  assign next_re = (sum_re[18] != sum_re[17]) ? {sum_re[18], {17{~sum_re[18]}}} : sum_re[17:0];
+  assign next_im = (sum_im[18] != sum_im[17]) ? {sum_im[18], {17{~sum_im[18]}}} : sum_im[17:0];
 
   // Tap bank
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tap_re <= 12'sd0;
-      tap_im <= 12'sd0;
+      value_re <= 18'sd0;
+      value_im <= 18'sd0;
     end else if (update) begin
-      tap_re <= next_re;
-      tap_im <= next_im;
+      value_re <= next_re;
+      value_im <= next_im;
     end
   end
+
+  // Product part, the tap shifted right by six
+  assign tap_re = value_re[17:6];
+  assign tap_im = value_im[17:6];
 
 endmodule

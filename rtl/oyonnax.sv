@@ -1,6 +1,6 @@
 // Oyonnax-TCM chip: the pad ring around oyonnax_core
 module oyonnax #(
-  parameter int N_TAPS = 6
+  parameter int N_TAPS = 5
 ) (
   input  wire        clk,
   input  wire        rst_n,

@@ -6,7 +6,8 @@
 // subsets are pushed into one of two LIFO banks, and a full bank drains in
 // time order at one step every two cycles while the uncoded RAMs are read for
 // the demapper. The monitor sums the growth of the best metric over windows of
-// 64 steps and asks the FIFO to slip one symbol after four bad windows.
+// 64 steps and asks the FIFO to slip one symbol when three of the last four
+// windows are bad.
 
 module traceback (
   input  logic         clk,
@@ -383,27 +384,30 @@ module traceback (
     end
   end
 
-  // Bad windows in a row and slip
+  // Last three windows and slip. The history clears only on a slip, so with
+  // slip_en low it keeps running and a later slip_en acts on it.
   logic       window_bad;
-  logic [1:0] bad_run;
+  logic [2:0] history;
+  logic [2:0] bad_count;
+  logic       slip_due;
 
   assign window_bad = window_sum > {sync_threshold, 4'b0000};
+  assign bad_count = {2'b00, window_bad} + {2'b00, history[0]} + {2'b00, history[1]} + {2'b00, history[2]};
+  assign slip_due = window_check & (bad_count >= 3'd3) & slip_en;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sync_bad <= 1'b0;
-      bad_run <= 2'd0;
+      history <= 3'b000;
       slip <= 1'b0;
     end else begin
-      slip <= window_check & window_bad & (bad_run == 2'd3) & slip_en;
+      slip <= slip_due;
       if (window_check) begin
         sync_bad <= window_bad;
-        if (!window_bad) begin
-          bad_run <= 2'd0;
-        end else if (bad_run != 2'd3) begin
-          bad_run <= bad_run + 2'd1;
-        end else if (slip_en) begin
-          bad_run <= 2'd0;
+        if (slip_due) begin
+          history <= 3'b000;
+        end else begin
+          history <= {history[1:0], window_bad};
         end
       end
     end

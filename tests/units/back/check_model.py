@@ -18,7 +18,7 @@ def read_runs(path):
             mode512, threshold, slip_enable, count = (int(f) for f in fields[1:])
             runs.append(dict(mode=tcm.Mode(512 if mode512 else 128), threshold=threshold,
                              slip_enable=bool(slip_enable), count=count, steps=[], out=[], bad={},
-                             slips=[]))
+                             slips=[], enables={}))
         elif fields[0] == "step":
             decisions, best, metric, uncoded = (int(f, 16) for f in fields[1:])
             words = [(uncoded >> (16 * k)) & 0xFFFF for k in range(8)]
@@ -27,6 +27,8 @@ def read_runs(path):
             runs[-1]["out"].append(int(fields[1], 16))
         elif fields[0] == "bad":
             runs[-1]["bad"][int(fields[1])] = bool(int(fields[2]))
+        elif fields[0] == "enable":
+            runs[-1]["enables"][int(fields[1])] = bool(int(fields[2]))
         elif fields[0] == "slip":
             runs[-1]["slips"].append(int(fields[1]))
         else:
@@ -55,6 +57,8 @@ def expected_monitor(run):
     bad = {}
     slips = []
     for m, step in enumerate(run["steps"]):
+        if m % tcm.WINDOW_STEPS == tcm.WINDOW_STEPS - 1:
+            monitor.slip_enable = run["enables"][m // tcm.WINDOW_STEPS]
         if monitor.step(step[2]):
             slips.append(m // tcm.WINDOW_STEPS)
         if m % tcm.WINDOW_STEPS == tcm.WINDOW_STEPS - 1:

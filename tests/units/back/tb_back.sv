@@ -188,6 +188,7 @@ module tb;
   logic [16:0]  expected [$];
   bit           expected_bad [$];
   bit           expected_slip [$];
+  bit           window_slip_en [MAX_STEPS/64];
   logic [16:0]  received_steps [$];
   int           observed_slips [$];
   bit           observed_bad [$];
@@ -214,7 +215,8 @@ module tb;
     logic [15:0] word;
     logic [16:0] bits;
     int total;
-    int run;
+    bit window_bad;
+    bit [2:0] history;
     expected.delete();
     expected_bad.delete();
     expected_slip.delete();
@@ -239,7 +241,7 @@ module tb;
       expected.push_back(bits);
     end
     total = 0;
-    run = 0;
+    history = 3'b000;
     for (int m = 0; m + 64 <= step_count; m += 64) begin
       total = 0;
       for (int i = m; i < m + 64; i++) begin
@@ -248,11 +250,13 @@ module tb;
           total = 20'hFFFFF;
         end
       end
-      expected_bad.push_back(total > 16 * sync_threshold);
-      run = (total > 16 * sync_threshold) ? ((run < 4) ? run + 1 : 4) : 0;
-      expected_slip.push_back(run == 4 && slip_en);
-      if (run == 4 && slip_en) begin
-        run = 0;
+      window_bad = total > 16 * sync_threshold;
+      expected_bad.push_back(window_bad);
+      expected_slip.push_back(int'(window_bad) + int'(history[0]) + int'(history[1]) + int'(history[2]) >= 3 && window_slip_en[m / 64]);
+      if (expected_slip[m / 64]) begin
+        history = 3'b000;
+      end else begin
+        history = {history[1:0], window_bad};
       end
     end
   endfunction
@@ -405,6 +409,10 @@ module tb;
   always @(posedge clk) begin
     if (rst_n && dec_valid) begin
       dec_seen = dec_seen + 1;
+      // SLIP_EN changes in mid-window, away from the window checks
+      if (dec_seen % 64 == 32 && dec_seen / 64 < MAX_STEPS / 64) begin
+        slip_en = window_slip_en[dec_seen / 64];
+      end
       if (dec_seen % 64 == 32 && dec_seen > 64 && (dec_seen / 64 - 1) < expected_bad.size()) begin
         observed_bad.push_back(sync_bad);
         if (sync_bad !== expected_bad[dec_seen / 64 - 1]) begin
@@ -428,7 +436,7 @@ module tb;
     if (dump == 0) begin
       return;
     end
-    $fdisplay(dump, "run %0d %0d %0d %0d", mode512, sync_threshold, slip_en, step_count);
+    $fdisplay(dump, "run %0d %0d %0d %0d", mode512, sync_threshold, window_slip_en[0], step_count);
     for (int m = 0; m < step_count; m++) begin
       $fdisplay(dump, "step %h %h %h %h", word_dec[m], word_best[m], word_metric[m], word_unc[m]);
     end
@@ -437,6 +445,9 @@ module tb;
     end
     foreach (observed_bad[w]) begin
       $fdisplay(dump, "bad %0d %0d", w, observed_bad[w]);
+    end
+    for (int w = 0; w < step_count / 64; w++) begin
+      $fdisplay(dump, "enable %0d %0d", w, window_slip_en[w]);
     end
     foreach (observed_slips[i]) begin
       $fdisplay(dump, "slip %0d", observed_slips[i]);
@@ -460,8 +471,13 @@ module tb;
 
   task automatic run(int count, int gap_kind, int stop_at);
     int slips_expected;
+    int enable_kind;
     mode512 = $urandom_range(0, 1);
-    slip_en = $urandom_range(0, 3) != 0;
+    enable_kind = $urandom_range(0, 3);
+    for (int w = 0; w < MAX_STEPS / 64; w++) begin
+      window_slip_en[w] = (enable_kind == 3) ? 1'($urandom_range(0, 1)) : (enable_kind != 0);
+    end
+    slip_en = window_slip_en[0];
     sync_threshold = $urandom_range(64, 4000);
     make_steps(count);
     build_reference();

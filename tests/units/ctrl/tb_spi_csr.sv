@@ -175,7 +175,7 @@ module tb_spi_csr;
     case (address)
       'h00: return 16'h4F59;
       'h01: return 16'h0004;
-      'h04: return 16'h0800;
+      'h04: return 16'h0030;
       default: return 16'h0000;
     endcase
   endfunction
@@ -229,7 +229,7 @@ module tb_spi_csr;
     for (int a = 0; a < 128; a++) begin
       read_check(a, reset_value(a));
     end
-    check("outputs after reset", {mode512, adapt_en, slip_en, sync_threshold, soft_reset}, {3'b001, 16'h0800, 1'b0});
+    check("outputs after reset", {mode512, adapt_en, slip_en, sync_threshold, soft_reset}, {3'b001, 16'h0030, 1'b0});
 
     // CTRL and SYNC_THRESHOLD
     spi_write('h01, 16'hFFFF);
@@ -376,7 +376,7 @@ module tb_spi_csr;
         rst_n = 1'b1;
       end
     join
-    read_check('h04, 16'h0800);
+    read_check('h04, 16'h0030);
     rst_n = 1'b0;
     fork
       spi_write('h04, 16'h2222);
@@ -385,7 +385,7 @@ module tb_spi_csr;
         rst_n = 1'b1;
       end
     join
-    read_check('h04, 16'h0800);
+    read_check('h04, 16'h0030);
     spi_write('h04, 16'h3333);
     read_check('h04, 16'h3333);
 

@@ -15,7 +15,7 @@ CHANNEL = {7: (90, -40), 8: (-60, 35), 9: (40, 25), 10: (-25, 20), 11: (18, -12)
 
 CASES = {
     # name: (size, taps, adapt, steps, gap percent, input)
-    "adapt128": (128, 6, True, 1200, 30, "channel"),
+    "adapt128": (128, 5, True, 1200, 30, "channel"),
     "adapt512": (512, 8, True, 1200, 30, "channel"),
     "burst128": (128, 4, True, 800, 0, "channel"),
     "fixed512": (512, 6, False, 600, 50, "channel"),
@@ -25,8 +25,8 @@ CASES = {
 
 # DFE alone, with decisions given by the case: (size, taps, adapt, steps, gap percent, decisions)
 DFE_CASES = {
-    "limits128": (128, 5, True, 7000, 20, "limits"),
-    "limits512": (512, 8, True, 7000, 0, "limits"),
+    "limits128": (128, 5, True, 99 * 1024 * 5 + 300, 20, "limits"),
+    "limits512": (512, 8, True, 99 * 1024 * 8 + 300, 0, "limits"),
     "points128": (128, 4, True, 1500, 40, "points"),
     "points512": (512, 6, True, 1500, 10, "points"),
 }
@@ -110,12 +110,17 @@ def write_case(name, folder, seed):
     return tap_count, plusargs
 
 
-def limits_phase(step):
-    # Taps first run to -2048, then to 2047, then large decisions push y to its limits
-    if step < 2400:
-        return (-256, -256), [(1, 1) if n % 4 == 0 else (0, 0) for n in (2 * step, 2 * step + 1)]
-    if step < 6700:
-        return (255, 255), [(1, 1) if n % 4 == 0 else (0, 0) for n in (2 * step, 2 * step + 1)]
+def limits_phase(step, tap_count):
+    # One decision in tap_count is nonzero, so a symbol meets one tap at a time and 16*r keeps the error's sign
+    # even at a tap's limit. The taps first run to -2^17, then to 2^17 - 1, and large decisions then push y to
+    # its limits.
+    low_end = 33 * 1024 * tap_count
+    high_end = low_end + 66 * 1024 * tap_count
+    pattern = [(1, 1) if n % tap_count == 0 else (0, 0) for n in (2 * step, 2 * step + 1)]
+    if step < low_end:
+        return (-256, -256), pattern
+    if step < high_end:
+        return (255, 255), pattern
     return (200, -200), [(-23, 23) if n % 3 else (21, -1) for n in (2 * step, 2 * step + 1)]
 
 
@@ -129,7 +134,7 @@ def write_dfe_case(name, folder, seed):
     sym, y, pairs = [], [], []
     for step in range(steps):
         if kind == "limits":
-            received, decided = limits_phase(step)
+            received, decided = limits_phase(step, tap_count)
             samples = [received, received]
         else:
             samples = [(generator.randrange(-256, 256), generator.randrange(-256, 256)) for _ in range(2)]

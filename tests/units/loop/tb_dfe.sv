@@ -2,7 +2,7 @@
 module tb_dfe;
 
   parameter int N_TAPS = 6;
-  parameter int MAX_SYMBOLS = 16384;
+  parameter int MAX_SYMBOLS = 2097152;
 
   localparam real CLK_HALF = 3.636;
 
