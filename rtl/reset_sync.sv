@@ -25,8 +25,14 @@ module reset_sync (
     end
   end
 
-  // Test mode passes rst_n. An AND-OR rather than a multiplexer, so the
-  // output cannot glitch when rst_n and the synchronizer move together.
-  assign rst_n_out = rst_n & (synced | test_mode);
+  // Test mode passes rst_n. A kit multiplexer on the static select, so
+  // synthesis cannot fold rst_n into the functional reset and the crossing
+  // check sees the raw reset reach only this synchronizer in func.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (synced),
+    .A1 (rst_n),
+    .S  (test_mode),
+    .X  (rst_n_out)
+  );
 
 endmodule

@@ -40,3 +40,64 @@ sdc = ["constraints/shift.sdc"]
 [[mode]]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_rx_fifo.write_gray*", "u_core.u_rx_fifo.read_gray*"]
+reason = "FIFO Gray pointers, each through a sync_2ff on the other side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_rx_fifo.storage*"]
+reason = "FIFO words, read by clk only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_jtag_tap.bist_run*", "u_core.u_mbist.bist_done*"]
+reason = "BIST run level into clk and done level into tck, each through a sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_mbist.bist_fail*"]
+reason = "fail bits, held once done is set and captured only with the synchronized done"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_sclk", "spi_cs_n", "spi_sdio"]
+reason = "SPI pins, sampled by clk through a sync_2ff"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "rst_n asserts at once and is released through a reset_sync in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.datapath_clear*"]
+modes = ["func", "mbist"]
+reason = "the datapath clear resets the rx_clk reset_sync, which releases it two rx_clk edges later"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_rst_dp.synced*", "u_core.u_rst_rx.synced*"]
+modes = ["func", "mbist"]
+reason = "FIFO pointer reset from both sides: after a release the far side's flops hold their reset values until a synchronizer or a write lets them move"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "in test mode every reset_sync passes rst_n to its flops, and the tester times it against its clocks"
+
+# Board loads on the output pads
+[[timing.macro_pin]]
+name = ["u_pad_tx_clk/pad", "u_pad_tx_data_*/pad", "u_pad_spi_sdio/pad", "u_pad_jtag_tdo/pad"]
+reason = "the output pads drive the board's 10 pF, above their Liberty limits of 2.1 to 2.2 pF and 2.5 ns but within their tables up to 15 pF"
+
+# Scan comes with the layout
+[[inserted]]
+hold = { test_mode = 0 }
+stage = "layout"
+reason = "scan flops, chains, lockup latches and the scan-out multiplexers on tx_data[7:0] are added in the layout; test_mode low selects the functional paths"
