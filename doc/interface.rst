@@ -98,7 +98,8 @@ For a read the master releases ``spi_sdio`` after the eighth rising edge. The
 slave drives it from the eighth falling edge on, with data bit 15 first, and
 releases it when ``spi_cs_n`` rises. Read data is taken at the eighth rising
 edge. A write takes effect after the 24th rising edge. A frame cut short by
-``spi_cs_n`` rising does nothing. ``spi_cs_n`` must fall at least 50 ns before
+``spi_cs_n`` rising does nothing. The master's edges at ``spi_sdio`` must rise and fall within 2.5 ns, the
+pad's input limit. ``spi_cs_n`` must fall at least 50 ns before
 the first rising edge of ``spi_sclk`` and stay high for at least 100 ns
 between frames. ``COUNT_CLEAR`` also clears the latched upper halves. The pins are sampled by ``clk`` through
 synchronizers, so the slave's output changes about 30 ns after a falling
@@ -175,7 +176,9 @@ BIST sequence
    register until done is 1. A run takes about 5,150 ``clk`` cycles (38 us).
 3. A fail bit of 1 marks a macro that missed a comparison.
 4. Shift BIST_CTRL and write 0. This clears done and the fail bits and
-   releases the datapath, which starts again from symbol 0.
+   releases the datapath, which starts again from symbol 0. BIST_STATUS is
+   valid again three ``jtag_tck`` cycles later, once the cleared done bit
+   has crossed into the TAP.
 
 Clearing the run bit during a run, or a TAP reset, aborts it: the sequencer
 drops ``BIST_EN`` in the same orderly way and done stays 0. While the run bit

@@ -1,0 +1,3 @@
+# Memory BIST mode, with the clocks and pins of the functional mode
+
+source constraints/func.sdc
