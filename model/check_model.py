@@ -10,7 +10,7 @@ import sys
 import gen_cases
 import tcm
 
-TAPS = 5
+TAPS = 4
 results = []
 
 

@@ -8,7 +8,7 @@ from multiprocessing import Pool
 
 import tcm
 
-TAPS = 5
+TAPS = 4
 STEPS = 60000
 BLOCK = 96
 DEPTHS = (4, 8, 16, 32, 48, 64, 96)

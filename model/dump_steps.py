@@ -12,7 +12,7 @@ import tcm
 def read_case(name):
     path = os.path.join(gen_cases.CASES_FOLDER, name + ".rx.hex")
     samples = []
-    taps = 5
+    taps = 4
     with open(path) as handle:
         for line in handle:
             line = line.strip()

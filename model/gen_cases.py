@@ -46,7 +46,7 @@ def write_hex(path, header, values):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench vectors.")
-    parser.add_argument("--taps", type=int, default=5, choices=range(4, 9), help="N_TAPS of the chip")
+    parser.add_argument("--taps", type=int, default=4, choices=range(4, 9), help="N_TAPS of the chip")
     parser.add_argument("--out", default=CASES_FOLDER, help="output folder")
     arguments = parser.parse_args()
 

@@ -8,7 +8,7 @@ from multiprocessing import Pool
 import gen_cases
 import tcm
 
-TAPS = 5
+TAPS = 4
 WINDOWS = 1000
 SKIPPED_WINDOWS = 16
 SLIP_STEPS = 1500

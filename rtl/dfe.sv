@@ -9,7 +9,7 @@
 // two symbols that must see the old and the new value.
 
 module dfe #(
-  parameter int N_TAPS = 5
+  parameter int N_TAPS = 4
 ) (
   input  logic              clk,
   input  logic              rst_n,

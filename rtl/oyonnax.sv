@@ -1,6 +1,6 @@
 // Oyonnax-TCM chip: the pad ring around oyonnax_core
 module oyonnax #(
-  parameter int N_TAPS = 5
+  parameter int N_TAPS = 4
 ) (
   input  wire        clk,
   input  wire        rst_n,

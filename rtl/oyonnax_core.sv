@@ -5,7 +5,7 @@
 // clock domain gets its own reset synchronizer, and the datapath reset also
 // follows the soft reset and the BIST run.
 module oyonnax_core #(
-  parameter int N_TAPS = 5
+  parameter int N_TAPS = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -15,7 +15,7 @@ CHANNEL = {7: (90, -40), 8: (-60, 35), 9: (40, 25), 10: (-25, 20), 11: (18, -12)
 
 CASES = {
     # name: (size, taps, adapt, steps, gap percent, input)
-    "adapt128": (128, 5, True, 1200, 30, "channel"),
+    "adapt128": (128, 4, True, 1200, 30, "channel"),
     "adapt512": (512, 8, True, 1200, 30, "channel"),
     "burst128": (128, 4, True, 800, 0, "channel"),
     "fixed512": (512, 6, False, 600, 50, "channel"),
