@@ -25,24 +25,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.272, "target_ns": 7.272},
-    {"port": "rx_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "jtag_tck", "period_ns": 100.0, "target_ns": 100.0}
+    {
+      "port": "clk",
+      "period_ns": 7.272,
+      "target_ns": 7.272
+    },
+    {
+      "port": "rx_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "jtag_tck",
+      "period_ns": 100.0,
+      "target_ns": 100.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "oyonnax_tb",
-    "files": ["tb/oyonnax_tb.sv"],
+    "files": [
+      "tb/rx_source.sv",
+      "tb/tx_receiver.sv",
+      "tb/spi_master.sv",
+      "tb/jtag_driver.sv",
+      "tb/oyonnax_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=qam512",
+      "+test=burst",
+      "+test=stall",
+      "+test=rst_pin",
+      "+test=rst_soft",
+      "+test=rst_tap",
+      "+test=rst_all",
+      "+test=spi",
+      "+test=bist",
+      "+test=slip"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/tcm.py",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_2P_256x16_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x16_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_sustained_mbaud", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_sustained_mbaud",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
