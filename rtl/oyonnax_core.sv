@@ -341,7 +341,8 @@ module oyonnax_core #(
 
   tx_out u_tx_out (
     .clk       (clk),
-    .rst_n     (dp_rst_n),
+    .rst_n     (rst_clk_n),
+    .clear     (datapath_clear),
     .out_valid (out_valid),
     .out_data  (out_data),
     .tx_clk    (tx_clk),

@@ -1,6 +1,6 @@
 // Input capture and clock-domain FIFO
 //
-// Symbols are captured on rx_clk, written into eight 18-bit entries and read
+// Symbols are captured on rx_clk straight into eight 18-bit entries and read
 // on clk behind Gray pointers that cross through two-flop synchronizers. The
 // read side releases symbols only in pairs on consecutive cycles, so a 4D step
 // never waits for its second symbol, and a slip request drops the next symbol
@@ -28,33 +28,6 @@ module rx_fifo (
 
   assign pointer_rst_n = rst_n & rx_rst_n;
 
-  // Capture
-  logic [8:0] capture_i;
-  logic [8:0] capture_q;
-  logic       capture_valid;
-
-  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
-    if (!rx_rst_n) begin
-      capture_i <= 9'd0;
-      capture_q <= 9'd0;
-      capture_valid <= 1'b0;
-    end else begin
-      capture_i <= rx_i;
-      capture_q <= rx_q;
-      capture_valid <= 1'b1;
-    end
-  end
-
-  // Read side out of reset, seen on rx_clk
-  logic write_enable;
-
-  sync_2ff #(.WIDTH(1)) u_read_ready_sync (
-    .clk   (rx_clk),
-    .rst_n (rst_n),
-    .d     (1'b1),
-    .q     (write_enable)
-  );
-
   // Write pointer
   logic [3:0] write_binary;
   logic [3:0] write_binary_next;
@@ -64,7 +37,11 @@ module rx_fifo (
   logic       write;
 
   assign full = (write_gray == {~read_gray_sync[3:2], read_gray_sync[1:0]});
-  assign write = capture_valid & write_enable & ~full;
+  // The storage captures the pins directly, so the last symbol before rx_clk
+  // stops is written on its own edge. Both sides leave reset from one source,
+  // and the clk side's two-edge release always ends before the third rx_clk
+  // edge, where symbol 0 is written.
+  assign write = rx_rst_n & ~full;
   assign write_binary_next = write_binary + 4'd1;
 
   always_ff @(posedge rx_clk or negedge pointer_rst_n) begin
@@ -82,7 +59,7 @@ module rx_fifo (
 
   always_ff @(posedge rx_clk) begin
     if (write) begin
-      storage[write_binary[2:0]] <= {capture_i, capture_q};
+      storage[write_binary[2:0]] <= {rx_i, rx_q};
     end
   end
 

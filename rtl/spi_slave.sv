@@ -34,12 +34,14 @@ module spi_slave (
   logic        read;
   logic [15:0] data;
 
-  // Pin synchronizer
+  // Pin synchronizer, left running through a reset so that a chip select
+  // falling in the first cycle after the reset is seen as an edge, while a
+  // frame that was already running stays without one.
   sync_2ff #(
     .WIDTH (3)
   ) u_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     ({spi_sclk, spi_cs_n, spi_sdio_in}),
     .q     (pins)
   );
@@ -49,14 +51,9 @@ module spi_slave (
   assign sdio = pins[0];
 
   // Edges
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sclk_last <= 1'b0;
-      cs_n_last <= 1'b0;
-    end else begin
-      sclk_last <= sclk;
-      cs_n_last <= cs_n;
-    end
+  always_ff @(posedge clk) begin
+    sclk_last <= sclk;
+    cs_n_last <= cs_n;
   end
 
   assign rise = frame & sclk & ~sclk_last;

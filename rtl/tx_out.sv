@@ -8,6 +8,7 @@
 module tx_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        clear,
   input  logic        out_valid,
   input  logic [16:0] out_data,
   output logic        tx_clk,
@@ -20,14 +21,22 @@ module tx_out (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tx_data <= 17'd0;
+    end else if (clear) begin
+      tx_data <= 17'd0;
     end else if (out_valid) begin
       tx_data <= out_data;
     end
   end
 
-  // tx_clk two edges behind the launch
+  // tx_clk two edges behind the launch. The soft reset and the BIST hold
+  // clear it on an edge, since an asynchronous clear on the edge where
+  // tx_clk rises would leave a pulse of no width at the pin.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      launched <= 1'b0;
+      rise_next <= 1'b0;
+      tx_clk <= 1'b0;
+    end else if (clear) begin
       launched <= 1'b0;
       rise_next <= 1'b0;
       tx_clk <= 1'b0;

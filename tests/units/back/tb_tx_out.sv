@@ -17,6 +17,7 @@ module tb;
   tx_out u_tx_out (
     .clk       (clk),
     .rst_n     (rst_n),
+    .clear     (1'b0),
     .out_valid (out_valid),
     .out_data  (out_data),
     .tx_clk    (tx_clk),
