@@ -1,0 +1,8 @@
+# Tools of the back-end steps: the layout stages run in $(LAYOUT) from tools.mk
+
+# GDS with KLayout, and the kit's seal ring and fill scripts
+GDS_MERGE = python3 scripts/gds_merge.py
+SEAL_AND_FILL = scripts/seal_and_fill
+
+# picture of a layout, drawn by OpenROAD without a display
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -exit

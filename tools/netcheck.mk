@@ -1,0 +1,128 @@
+# Netlist checks of the test logic and the supply current density, run by poppy. Each simulation's
+# log is judged by its script in scripts/, which fails on a missing line, a time-out or any error.
+
+NETCHECK_DIR := build/netcheck
+# the final netlist and the flow's chain file
+NETCHECK_NETLIST ?= $(BUILD)/final/$(TOP).v
+NETCHECK_CHAINS ?= $(BUILD)/reports/scan_chains.txt
+NETCHECK_SEED ?= 1
+NETCHECK_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+NETCHECK_BENCH = tests/netlist/sram_preset.sv
+
+.PHONY: netcheck xcheck xcheck-rtl xcheck-netlist bist-netlist scan-flush current-density \
+  netcheck-netlist-exists netcheck-bad xcheck-bad bist-bad scan-flush-bad current-density-bad
+
+netcheck: xcheck bist-netlist scan-flush current-density
+
+# Zero-delay models, sources in four states, at most 4 threads. A run that hangs ends after
+# 15 minutes with status 124, which the scripts count as a failure.
+NETCHECK_SIMULATE = timeout 900 poppy sim -nospecify -DFUNCTIONAL --threads 4 --build-threads 4 \
+  --seed $(NETCHECK_SEED)
+
+NETCHECK_MODELS = $(NETCHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(NETCHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(NETCHECK_KIT)/sg13g2_io/verilog/sg13g2_io.v \
+  $(foreach macro,$(MACROS),$(NETCHECK_KIT)/sg13g2_sram/verilog/$(macro).v) \
+  $(NETCHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+# $(call netcheck_run,NAME,SOURCES,TOP,ARGUMENTS,SCRIPT,SCRIPT ARGUMENTS): one simulation, its run
+# time, and its script's verdict on the log
+netcheck_run = mkdir -p $(dir $(NETCHECK_DIR)/$(1)); start=$$(date +%s); \
+  $(NETCHECK_SIMULATE) $(NETCHECK_MODELS) $(2) --top $(3) $(4) > $(NETCHECK_DIR)/$(1).log 2>&1; \
+  status=$$?; echo "$(1): $$(( $$(date +%s) - start )) s"; \
+  python3 scripts/$(5) judge $(NETCHECK_DIR)/$(1).log $$status $(6)
+
+netcheck-netlist-exists:
+	@test -f $(NETCHECK_NETLIST) || { echo "no netlist $(NETCHECK_NETLIST)"; exit 1; }
+
+# four-state control outputs after reset, in functional mode and in test mode
+XCHECK_BENCH = tests/netlist/xcheck_tb.sv
+# The RTL's assertions describe functional operation, so they are left out where the test-mode
+# run shifts random data from an unknown start.
+xcheck: xcheck-rtl xcheck-netlist
+xcheck-rtl:
+	@$(call netcheck_run,xcheck_rtl_func,$(RTL) $(XCHECK_BENCH),xcheck_tb,+mode=func,xcheck.py,func)
+	@$(call netcheck_run,xcheck_rtl_test,$(RTL) $(XCHECK_BENCH),xcheck_tb,--no-assert +mode=test,xcheck.py,test)
+xcheck-netlist: netcheck-netlist-exists
+	@$(call netcheck_run,xcheck_netlist_func,$(NETCHECK_NETLIST) $(XCHECK_BENCH),xcheck_tb,+mode=func,xcheck.py,func)
+	@$(call netcheck_run,xcheck_netlist_test,$(NETCHECK_NETLIST) $(XCHECK_BENCH),xcheck_tb,+mode=test,xcheck.py,test)
+
+# memory BIST through the TAP, from random memory contents in two draws
+BIST_BENCH = $(NETCHECK_BENCH) tests/netlist/bist_tb.sv
+bist-netlist: netcheck-netlist-exists
+	@$(call netcheck_run,bist_netlist_1,$(NETCHECK_NETLIST) $(BIST_BENCH),bist_tb,+seed=1,bist_netlist.py)
+	@$(call netcheck_run,bist_netlist_2,$(NETCHECK_NETLIST) $(BIST_BENCH),bist_tb,+seed=2,bist_netlist.py)
+
+# scan shift through the eight chains with one capture
+FLUSH_BENCH = $(NETCHECK_BENCH) tests/netlist/scan_flush_tb.sv
+FLUSH_LENGTHS = $(NETCHECK_DIR)/scan_lengths.txt
+scan-flush: netcheck-netlist-exists
+	@mkdir -p $(NETCHECK_DIR)
+	python3 scripts/scan_flush.py lengths $(NETCHECK_CHAINS) $(FLUSH_LENGTHS)
+	@$(call netcheck_run,scan_flush,$(NETCHECK_NETLIST) $(FLUSH_BENCH),scan_flush_tb,+lengths=$(FLUSH_LENGTHS),scan_flush.py,$(FLUSH_LENGTHS))
+
+# current density of the supply nets in the sign-off power run, at 1.25 times its currents, on the
+# layout that sign-off read
+NETCHECK_IR ?= build/signoff/$(TOP)/ir
+NETCHECK_LAYOUT ?= $(BUILD)/final/$(TOP).def
+NETCHECK_TECH = $(NETCHECK_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+NETCHECK_CELLS = $(NETCHECK_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(NETCHECK_KIT)/sg13g2_io/lef/sg13g2_io.lef \
+  $(foreach macro,$(MACROS),$(NETCHECK_KIT)/sg13g2_sram/lef/$(macro).lef)
+current-density:
+	python3 scripts/current_density.py --tech $(NETCHECK_TECH) --cells $(NETCHECK_CELLS) \
+	  --layout $(NETCHECK_LAYOUT) $(NETCHECK_IR)/VDD.current.csv $(NETCHECK_IR)/VSS.current.csv
+
+# Bad inputs: each command must fail and name the fault.
+# $(call netcheck_expect,NAME,TEXT,COMMAND)
+define netcheck_expect
+	@mkdir -p $(NETCHECK_BAD)
+	@{ $(3); } > $(NETCHECK_BAD)/$(1).out 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "$(1): the bad input passed"; tail -5 $(NETCHECK_BAD)/$(1).out; exit 1; fi; \
+	  grep -F -q -- '$(2)' $(NETCHECK_BAD)/$(1).out \
+	  || { echo "$(1): failed without '$(2)'"; tail -5 $(NETCHECK_BAD)/$(1).out; exit 1; }; \
+	  echo "$(1): fails as it should: $$(grep -F -m1 -- '$(2)' $(NETCHECK_BAD)/$(1).out)"
+endef
+
+netcheck-bad: xcheck-bad bist-bad scan-flush-bad current-density-bad
+
+NETCHECK_BAD = $(NETCHECK_DIR)/bad
+
+# the core without the test-mode hold on its two drivers, and spi_sdio's pad enable left floating
+UNGATED_RTL = $(subst rtl/oyonnax_core.sv,$(NETCHECK_BAD)/oyonnax_core.sv,$(RTL))
+xcheck-bad: netcheck-netlist-exists
+	@mkdir -p $(NETCHECK_BAD)
+	python3 scripts/xcheck.py ungate rtl/oyonnax_core.sv $(NETCHECK_BAD)/oyonnax_core.sv
+	$(call netcheck_expect,xcheck_ungated,FAIL test: spi_sdio driver unknown,$(call netcheck_run,bad/xcheck_ungated,$(UNGATED_RTL) $(XCHECK_BENCH),xcheck_tb,--no-assert +mode=test,xcheck.py,test))
+	python3 scripts/xcheck.py float $(NETCHECK_NETLIST) $(NETCHECK_BAD)/floating.v
+	$(call netcheck_expect,xcheck_floating,spi_sdio driver unknown,$(call netcheck_run,bad/xcheck_floating,$(NETCHECK_BAD)/floating.v $(XCHECK_BENCH),xcheck_tb,+mode=func,xcheck.py,func))
+
+# bit 0 of port A's read data held low in one memory
+bist-bad: netcheck-netlist-exists
+	$(call netcheck_expect,bist_stuck,FAIL macro u_unc_ram_5: fail bit 1,$(call netcheck_run,bad/bist_stuck,$(NETCHECK_NETLIST) $(BIST_BENCH),bist_tb,+stuck=u_unc_ram_5,bist_netlist.py))
+
+# chain 0 taken one cycle longer than it is, one scan link tied low, every scan enable tied high,
+# and no chain file
+LONGER_LENGTHS = $(NETCHECK_BAD)/scan_lengths.txt
+scan-flush-bad: netcheck-netlist-exists
+	@mkdir -p $(NETCHECK_BAD)
+	python3 scripts/scan_flush.py lengths $(NETCHECK_CHAINS) $(FLUSH_LENGTHS)
+	python3 scripts/scan_flush.py longer $(FLUSH_LENGTHS) $(LONGER_LENGTHS)
+	$(call netcheck_expect,scan_flush_longer,FAIL chain 0,$(call netcheck_run,bad/scan_flush_longer,$(NETCHECK_NETLIST) $(FLUSH_BENCH),scan_flush_tb,+lengths=$(LONGER_LENGTHS),scan_flush.py,$(LONGER_LENGTHS)))
+	python3 scripts/scan_flush.py cut $(NETCHECK_NETLIST) $(NETCHECK_BAD)/cut.v
+	$(call netcheck_expect,scan_flush_cut,FAIL chain,$(call netcheck_run,bad/scan_flush_cut,$(NETCHECK_BAD)/cut.v $(FLUSH_BENCH),scan_flush_tb,+lengths=$(FLUSH_LENGTHS),scan_flush.py,$(FLUSH_LENGTHS)))
+	python3 scripts/scan_flush.py shifting $(NETCHECK_NETLIST) $(NETCHECK_BAD)/shifting.v
+	$(call netcheck_expect,scan_flush_shifting,shifted instead of capturing,$(call netcheck_run,bad/scan_flush_shifting,$(NETCHECK_BAD)/shifting.v $(FLUSH_BENCH),scan_flush_tb,+lengths=$(FLUSH_LENGTHS),scan_flush.py,$(FLUSH_LENGTHS)))
+	$(call netcheck_expect,scan_flush_no_chains,no chain file,python3 scripts/scan_flush.py lengths $(NETCHECK_BAD)/missing.txt $(NETCHECK_BAD)/unused.txt)
+
+# The cases' wiring is one 2 um Metal5 stripe over a 3 x 3 Via4 array. The passing case holds
+# 68.8% and 69.4% of the limits, and the two over it hold 71.9% and 72.9% only once scaled by 1.25.
+CURRENT_CASES = tests/cases/current_density
+current_density_case = python3 scripts/current_density.py --tech $(1) --layout $(CURRENT_CASES)/layout.def $(CURRENT_CASES)/$(2)/VDD.current.csv
+current-density-bad:
+	$(call current_density_case,$(NETCHECK_TECH),pass)
+	$(call netcheck_expect,current_wire_over,over 70%: Metal5,$(call current_density_case,$(NETCHECK_TECH),wire_over))
+	$(call netcheck_expect,current_via_over,over 70%: Via4 array,$(call current_density_case,$(NETCHECK_TECH),via_over))
+	$(call netcheck_expect,current_no_column,no column Current,$(call current_density_case,$(NETCHECK_TECH),no_column))
+	$(call netcheck_expect,current_off_wiring,no VDD wire or pin,$(call current_density_case,$(NETCHECK_TECH),off_wiring))
+	$(call netcheck_expect,current_unread,unread row,$(call current_density_case,$(NETCHECK_TECH),unread))
+	$(call netcheck_expect,current_no_limit,no DCCURRENTDENSITY,$(call current_density_case,$(CURRENT_CASES)/tech_no_limit.lef,pass))
+	$(call netcheck_expect,current_no_file,no current file,$(call current_density_case,$(NETCHECK_TECH),missing))
