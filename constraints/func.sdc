@@ -13,3 +13,4 @@ source constraints/tx.sdc
 source constraints/jtag.sdc
 source constraints/spi.sdc
 source constraints/reset.sdc
+source constraints/scan_inputs.sdc

@@ -2,7 +2,7 @@ include = "signoff/oyonnax.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/synth/oyonnax.v"
+synth = "build/flow/synth/oyonnax.v"
 def = "build/route/oyonnax.def"
 gds = "build/gds/oyonnax.gds"
 

@@ -1,0 +1,113 @@
+# Oyonnax-TCM chip build: synthesis, floorplan, placement and the checks that CI runs
+
+TOP := oyonnax
+BUILD ?= build/flow
+DESIGN ?= design.json
+SDC ?= constraints/func.sdc
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan global-place place timing check check-design check-floorplan picture \
+  equivalence early bench ci clean FORCE
+
+all: place timing check
+
+# RTL and macros from the design's description
+RTL := $(shell python3 -c "import json, os; path = '$(DESIGN)'; \
+  print(' '.join(os.path.normpath(os.path.join(os.path.dirname(path), name)) for name in json.load(open(path))['files']))")
+MACROS := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['macros']))")
+SDC_FILES := $(sort $(SDC) $(wildcard $(dir $(SDC))*.sdc))
+
+# A stage reruns when an input's content changes, not its date: each input has a sum file that is
+# only rewritten when the sum differs.
+SUMS := $(BUILD)/sums
+sum = $(patsubst %,$(SUMS)/%.sum,$(1))
+$(SUMS)/%.sum: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+FORCE:
+
+include tools/tools.mk
+
+# one layout stage: script, log and run time
+define layout
+	@mkdir -p $(BUILD)/logs
+	@start=$$(date +%s); $(LAYOUT) flow/$(1).tcl > $(BUILD)/logs/$(1).log 2>&1 \
+	  || { tail -40 $(BUILD)/logs/$(1).log; exit 1; }; \
+	  echo "$(1): $$(( $$(date +%s) - start )) s"
+endef
+
+SETTINGS := flow/settings.tcl
+TIMED := $(SETTINGS) flow/parasitics.tcl tools/estimates.tcl $(SDC_FILES)
+
+synth: $(BUILD)/synth/$(TOP).v
+
+$(BUILD)/1_floorplan.odb: $(call sum,$(BUILD)/synth/$(TOP).v flow/floorplan.tcl $(SETTINGS) $(SDC_FILES))
+	$(call layout,floorplan)
+
+$(BUILD)/2_macros.odb: $(call sum,$(BUILD)/1_floorplan.odb flow/macros.tcl $(SETTINGS))
+	$(call layout,macros)
+
+$(BUILD)/3_scan_swap.odb: $(call sum,$(BUILD)/2_macros.odb flow/scan_swap.tcl $(SETTINGS))
+	$(call layout,scan_swap)
+
+$(BUILD)/4_power_grid.odb: $(call sum,$(BUILD)/3_scan_swap.odb flow/power_grid.tcl $(SETTINGS))
+	$(call layout,power_grid)
+
+$(BUILD)/5_global_place.odb: $(call sum,$(BUILD)/4_power_grid.odb flow/global_place.tcl $(TIMED))
+	$(call layout,global_place)
+
+$(BUILD)/6_scan_stitch.odb: $(call sum,$(BUILD)/5_global_place.odb flow/scan_stitch.tcl $(SETTINGS))
+	$(call layout,scan_stitch)
+
+$(BUILD)/7_detail_place.odb: $(call sum,$(BUILD)/6_scan_stitch.odb flow/detail_place.tcl $(TIMED))
+	$(call layout,detail_place)
+
+$(BUILD)/1_floorplan.def: $(BUILD)/1_floorplan.odb ;
+$(BUILD)/7_detail_place.def $(BUILD)/7_detail_place.v: $(BUILD)/7_detail_place.odb ;
+
+floorplan: $(BUILD)/2_macros.odb
+global-place: $(BUILD)/5_global_place.odb
+place: $(BUILD)/7_detail_place.odb
+
+# timing at placement
+timing: $(BUILD)/reports/timing_placed.rpt
+$(BUILD)/reports/timing_placed.rpt: $(call sum,$(BUILD)/7_detail_place.odb flow/report_timing.tcl $(TIMED))
+	$(call layout,report_timing)
+	@sed -n '1,4p' $@
+
+# CI checks: constraints, macros and supplies of the placed design; floorplan and scan targets
+check: check-design check-floorplan
+
+check-design: $(BUILD)/7_detail_place.odb
+	$(call layout,check_design)
+	@grep "^Design check" $(BUILD)/logs/check_design.log
+
+check-floorplan: $(BUILD)/7_detail_place.odb
+	BUILD_DIR=$(BUILD) SDC_FILE=$(SDC) openroad -threads 4 -no_init -exit scripts/check_floorplan.tcl
+
+# later stages and the netlist checks
+-include flow/backend.mk
+-include tools/netcheck.mk
+
+# picture of the placed layout
+picture: doc/layout_placed.png
+doc/layout_placed.png: $(BUILD)/7_detail_place.odb flow/save_picture.tcl
+	BUILD_DIR=$(BUILD) SDC_FILE=$(SDC) PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/save_picture.tcl > $(BUILD)/logs/save_picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/save_picture.log; exit 1; }
+
+# equivalence of the placed netlist with the RTL
+equivalence: $(BUILD)/equivalence/report.json
+
+# the placed layout's constraints and the bench, in sign-off
+early: $(BUILD)/7_detail_place.def
+	signoff run signoff/$(TOP).toml --early $(BUILD)/7_detail_place.def
+
+bench:
+	signoff run signoff/$(TOP).toml --only lock,design,bench
+
+ci: bench place timing check equivalence early
+
+clean:
+	rm -rf $(BUILD)

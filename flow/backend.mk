@@ -1,0 +1,65 @@
+# Clock tree, routing, fill, ECO, final views and the GDS, after detailed placement
+
+include tools/backend.mk
+
+.PHONY: cts route fill eco final gds layout-picture
+
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
+CORNERS := flow/corners.tcl
+
+cts: $(BUILD)/cts/$(TOP).odb
+route: $(BUILD)/route/$(TOP).odb
+fill: $(BUILD)/fill/$(TOP).odb
+eco: $(BUILD)/eco/$(TOP).odb
+final: $(BUILD)/final/$(TOP).odb
+gds: $(BUILD)/gds/$(TOP).gds
+
+$(BUILD)/cts/$(TOP).odb: $(call sum,$(BUILD)/7_detail_place.odb flow/cts.tcl $(CORNERS) $(TIMED))
+	$(call layout,cts)
+	@grep "^Stage" $(BUILD)/logs/cts.log
+
+$(BUILD)/route/$(TOP).odb: $(call sum,$(BUILD)/cts/$(TOP).odb flow/route.tcl $(CORNERS) $(TIMED))
+	$(call layout,route)
+	@grep "^Stage\|^Route:" $(BUILD)/logs/route.log
+
+$(BUILD)/fill/$(TOP).odb: $(call sum,$(BUILD)/route/$(TOP).odb flow/fill.tcl $(SETTINGS))
+	$(call layout,fill)
+	@grep "^Fill:" $(BUILD)/logs/fill.log
+
+# The ECO times the layout on the parasitics of a sign-off run when PARASITICS_DIR names its folder.
+PARASITICS_DIR ?=
+export PARASITICS_DIR
+$(BUILD)/eco/$(TOP).odb: $(call sum,$(BUILD)/fill/$(TOP).odb flow/eco.tcl $(CORNERS) $(TIMED) \
+    $(if $(PARASITICS_DIR),$(wildcard $(PARASITICS_DIR)/*.spef)))
+	$(call layout,eco)
+	@grep "^Stage\|^ECO:" $(BUILD)/logs/eco.log
+
+$(BUILD)/final/$(TOP).odb: $(call sum,$(BUILD)/eco/$(TOP).odb flow/final.tcl $(SETTINGS))
+	$(call layout,final)
+	@grep "^Final:" $(BUILD)/logs/final.log
+$(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).spef: $(BUILD)/final/$(TOP).odb ;
+
+# GDS: the routed DEF with the kit's layouts, then the seal ring and fill
+MACRO_NAMES := RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+GDS_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(KIT_REF)/sg13g2_io/lef/sg13g2_io.lef $(foreach macro,$(MACRO_NAMES),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef)
+GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_io/gds/sg13g2_io.gds \
+  $(foreach macro,$(MACRO_NAMES),$(KIT_REF)/sg13g2_sram/gds/$(macro).gds)
+
+$(BUILD)/gds/$(TOP).merged.gds: $(call sum,$(BUILD)/final/$(TOP).def scripts/gds_merge.py)
+	@mkdir -p $(@D)
+	$(GDS_MERGE) $(BUILD)/final/$(TOP).def $@ --tech $(KIT_KLAYOUT)/sg13g2.lyt --top $(TOP) \
+	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) > $(BUILD)/logs/gds_merge.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/gds_merge.log; exit 1; }
+
+$(BUILD)/gds/$(TOP).gds: $(call sum,$(BUILD)/gds/$(TOP).merged.gds scripts/seal_and_fill)
+	@start=$$(date +%s); $(SEAL_AND_FILL) $(BUILD)/gds/$(TOP).merged.gds $@ > $(BUILD)/logs/seal_and_fill.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/seal_and_fill.log; exit 1; }; \
+	  echo "seal_and_fill: $$(( $$(date +%s) - start )) s"
+
+# picture of the routed layout, for the README
+layout-picture: doc/layout.png
+doc/layout.png: $(BUILD)/final/$(TOP).def flow/layout_picture.tcl
+	BUILD_DIR=$(BUILD) SDC_FILE=$(SDC) PICTURE=$@ $(PICTURE) flow/layout_picture.tcl > $(BUILD)/logs/layout_picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/layout_picture.log; exit 1; }

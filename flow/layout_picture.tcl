@@ -1,0 +1,9 @@
+# Picture of the final layout
+
+source [file dirname [info script]]/settings.tcl
+read_lef $tech_lef
+foreach lef $lefs {
+  read_lef $lef
+}
+read_def $build/final/$top.def
+save_image -resolution 2.5 $::env(PICTURE)

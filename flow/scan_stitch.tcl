@@ -1,0 +1,262 @@
+# Scan stitching by location, after global placement
+
+source [file dirname [info script]]/settings.tcl
+set_thread_count $threads
+foreach lib $libs {
+  read_liberty $lib
+}
+read_db $build/5_global_place.odb
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc pad_of_port {name} {
+  set term [[ord::get_db_block] findBTerm $name]
+  if {$term eq "NULL"} {
+    error "no port $name"
+  }
+  foreach iterm [[$term getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "pad"} {
+      return [$iterm getInst]
+    }
+  }
+  error "no pad on port $name"
+}
+
+# The clock of a register: the port that its clock pin traces back to through buffers, inverters,
+# clock gates and the pad, and whether it counts the falling edge.
+proc clock_of {iterm} {
+  set inverted 0
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach term [$net getBTerms] {
+      return [list [$term getName] $inverted]
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    switch -glob [[$inst getMaster] getName] {
+      sg13g2_IOPad* { set net [[$inst findITerm pad] getNet] }
+      sg13g2_inv_* { set inverted [expr {!$inverted}]; set net [[$inst findITerm A] getNet] }
+      sg13g2_buf_* { set net [[$inst findITerm A] getNet] }
+      sg13g2_slgcp_1 { set net [[$inst findITerm CLK] getNet] }
+      default { return [list [$inst getName] $inverted] }
+    }
+  }
+  error "no clock source for [[$iterm getInst] getName]"
+}
+
+# A synchronizer's first stage loads from a tie, a pad or a register of another clock.
+proc first_stage {flop clock} {
+  set net [[$flop findITerm D] getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return 0
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    switch -glob [$master getName] {
+      sg13g2_buf_* { set net [[$inst findITerm A] getNet] }
+      sg13g2_tie* - sg13g2_IOPad* { return 1 }
+      default {
+        if {[$inst findITerm SCD] ne "NULL"} {
+          return [expr {[lindex [clock_of [$inst findITerm CLK]] 0] ne $clock}]
+        }
+        return 0
+      }
+    }
+  }
+  return 0
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# scan cells
+set flops {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] eq "NULL"} {
+    continue
+  }
+  lassign [clock_of [$inst findITerm CLK]] clock falling
+  lassign [center $inst] x y
+  lappend flops [list $inst $x $y $clock $falling]
+}
+set count [llength $flops]
+puts "Scan stitch: $count scan flops"
+
+# Chains run as horizontal bands of equal count, the lowest band for the chain whose pins lie lowest.
+set chain_order {}
+for {set c 0} {$c < $scan_chains} {incr c} {
+  set in_y [lindex [center [pad_of_port [lindex $scan_in_ports $c]]] 1]
+  set out_y [lindex [center [pad_of_port [lindex $scan_out_ports $c]]] 1]
+  lappend chain_order [list $c [expr {$in_y + $out_y}]]
+}
+set chain_order [lsort -integer -index 1 $chain_order]
+set flops [lsort -integer -index 2 $flops]
+set start 0
+for {set band 0} {$band < $scan_chains} {incr band} {
+  set size [expr {$count / $scan_chains + ($band < $count % $scan_chains ? 1 : 0)}]
+  set chain [lindex $chain_order $band 0]
+  set members($chain) [lrange $flops $start [expr {$start + $size - 1}]]
+  incr start $size
+}
+
+# Within a chain each clock forms one run, from west to east, with the falling-edge registers
+# in the middle of their run so that a run starts and ends on a rising edge.
+proc order_run {run} {
+  set xs [lmap flop $run { lindex $flop 1 }]
+  set ys [lmap flop $run { lindex $flop 2 }]
+  set area [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + 1) * \
+    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] + 1)}]
+  set column [expr {max(1, int(sqrt(3.0 * $area / [llength $run])))}]
+  set keyed {}
+  foreach flop $run {
+    set index [expr {[lindex $flop 1] / $column}]
+    set y [lindex $flop 2]
+    lappend keyed [list $index [expr {$index % 2 ? -$y : $y}] $flop]
+  }
+  set serpentine [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
+  set rising {}
+  set falling {}
+  foreach flop $serpentine {
+    if {[lindex $flop 4]} {
+      lappend falling $flop
+    } else {
+      lappend rising $flop
+    }
+  }
+  set half [expr {[llength $rising] / 2}]
+  return [concat [lrange $rising 0 [expr {$half - 1}]] $falling [lrange $rising $half end]]
+}
+
+set test_mode [[[pad_of_port $test_mode_port] findITerm p2c] getNet]
+file mkdir $build/reports
+set chain_file [open $build/reports/scan_chains.txt w]
+puts $chain_file "# Scan chains as stitched by flow/scan_stitch.tcl: chain, scan-in, scan-out and flops, then\n# each element from scan-in to scan-out with its clock and edge"
+
+set tie_master [$db findMaster sg13g2_tiehi]
+set latch_master [$db findMaster $lockup_master]
+set mux_master [$db findMaster $scan_mux_master]
+set latches 0
+
+for {set c 0} {$c < $scan_chains} {incr c} {
+  set runs {}
+  foreach clock [lsort -unique [lmap flop $members($c) { lindex $flop 3 }]] {
+    set run {}
+    foreach flop $members($c) {
+      if {[lindex $flop 3] eq $clock} {
+        lappend run $flop
+      }
+    }
+    set mean_x [expr {[tcl::mathop::+ {*}[lmap flop $run { lindex $flop 1 }]] / [llength $run]}]
+    lappend runs [list $mean_x [order_run $run]]
+  }
+  set runs [lmap run [lsort -integer -index 0 $runs] { lindex $run 1 }]
+  foreach run [lrange $runs 1 end] {
+    if {[lindex $run 0 4] || [lindex $run end 4]} {
+      error "chain $c: a run of [lindex $run 0 3] starts or ends on a falling edge next to a lockup latch"
+    }
+  }
+
+  # The chain must not end on a synchronizer's first stage: the nearest other register ends it.
+  set last [lindex $runs end]
+  for {set i [expr {[llength $last] - 1}]} {$i >= 0} {incr i -1} {
+    set flop [lindex $last $i]
+    if {![first_stage [lindex $flop 0] [lindex $flop 3]] && ![lindex $flop 4]} {
+      break
+    }
+  }
+  if {$i < 0} {
+    error "chain $c: no register to end on"
+  }
+  set runs [lreplace $runs end end [concat [lreplace $last $i $i] [list [lindex $last $i]]]]
+
+  # stitch
+  set elements {}
+  set net [[[pad_of_port [lindex $scan_in_ports $c]] findITerm p2c] getNet]
+  set previous ""
+  set length 0
+  foreach run $runs {
+    if {$previous ne ""} {
+      # lockup latch, open while the launching clock is low
+      set launch [lindex $previous 0]
+      lassign [center $launch] x y
+      set latch [odb::dbInst_create $block $latch_master scan_lockup_${c}_$latches]
+      set tie [odb::dbInst_create $block $tie_master scan_lockup_tie_${c}_$latches]
+      set tie_net [odb::dbNet_create $block scan_lockup_tie_${c}_$latches]
+      [$tie findITerm L_HI] connect $tie_net
+      [$latch findITerm RESET_B] connect $tie_net
+      [$latch findITerm D] connect $net
+      [$latch findITerm GATE_N] connect [[$launch findITerm CLK] getNet]
+      set net [odb::dbNet_create $block scan_lockup_${c}_$latches]
+      [$latch findITerm Q] connect $net
+      foreach inst [list $latch $tie] {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+      }
+      lappend elements [list [$latch getName] [lindex $previous 3] lockup]
+      incr latches
+    }
+    foreach flop $run {
+      set inst [lindex $flop 0]
+      lappend elements [list [string map {\\ {}} [$inst getName]] [lindex $flop 3] [expr {[lindex $flop 4] ? "fall" : "rise"}]]
+      [$inst findITerm SCD] connect $net
+      set q [$inst findITerm Q]
+      set net [$q getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block scan_q_${c}_$length]
+        $q connect $net
+      }
+      incr length
+    }
+    set previous [lindex $run end]
+  }
+
+  # test-mode multiplexer ahead of the scan-out pad
+  set pad [pad_of_port [lindex $scan_out_ports $c]]
+  set c2p [$pad findITerm c2p]
+  set functional [$c2p getNet]
+  set mux [odb::dbInst_create $block $mux_master scan_out_mux_$c]
+  set out_net [odb::dbNet_create $block scan_out_$c]
+  [$mux findITerm A0] connect $functional
+  [$mux findITerm A1] connect $net
+  [$mux findITerm S] connect $test_mode
+  $c2p disconnect
+  $c2p connect $out_net
+  [$mux findITerm X] connect $out_net
+  set core [$block getCoreArea]
+  set pin [$c2p getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$mux getMaster] getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$mux getMaster] getHeight])}]
+  $mux setLocation $x $y
+  $mux setPlacementStatus PLACED
+
+  puts $chain_file "chain $c [lindex $scan_in_ports $c] [lindex $scan_out_ports $c] $length"
+  foreach element $elements {
+    puts $chain_file [join $element " "]
+  }
+
+  set clocks [lmap run $runs { lindex $run 0 3 }]
+  puts "Scan chain $c: [lindex $scan_in_ports $c] to [lindex $scan_out_ports $c], $length flops, clocks $clocks"
+}
+puts "Scan stitch: $latches lockup latches"
+close $chain_file
+
+global_connect
+
+write_db $build/6_scan_stitch.odb

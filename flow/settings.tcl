@@ -1,0 +1,104 @@
+# Layout settings by stage
+
+set top oyonnax
+set build $::env(BUILD_DIR)
+set sdc_file $::env(SDC_FILE)
+set threads 4
+
+# views
+# Sign-off reads the kit's cells, pads and bond pads through the ORFS platform's LEFs, so the
+# layout is built on those, with the SRAMs' LEFs and all Liberty from the kit.
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform/lef/sg13g2_tech.lef
+set macro_masters {RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set lefs [list $platform/lef/sg13g2_stdcell.lef $platform/lef/sg13g2_io.lef $platform/lef/bondpad_70x70.lef]
+set libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+foreach master $macro_masters {
+  lappend lefs $kit/sg13g2_sram/lef/$master.lef
+  lappend libs $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+}
+set site CoreSite
+set dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dl* sg13g2_sdfbbp_1}
+
+# floorplan
+# The east side's 22 pads (1,760 um) and 20 um of fillers beside its four supply pads make the die
+# 2,420 um high. The pads' inner edge lies 320 um inside the die edge (70 um seal-ring space, 70 um
+# bond pad, 180 um pad) and the core ring needs 35 um more, so the core starts 355 um in, rounded up
+# to the routing grid (0.48 um across, 0.42 um up). That leaves 452 rows of 3.78 um, 1,708.56 um.
+# The floorplan takes the core width from the synthesized cell and macro area at this utilization
+# over that height, on the 0.48 um grid. With N_TAPS = 4 the netlist holds 585,022 um2 of cells and
+# the SRAMs 556,431 um2, together 1,141,453 um2. At 56% the core needs 2,038,309 um2, so it is
+# 1,193.28 x 1,708.56 um (2.039 mm2) and the die 1,904 x 2,420 um (4.608 mm2).
+set utilization 0.56
+set die_height 2420.0
+set pad_depth 320.0
+set core_ring_space 35.0
+set core_rows 452
+set grid_x 0.48
+set grid_y 0.42
+
+# pad ring
+# A side of length S holds (S - 640)/80 pads. Each supply pad keeps 2 um of filler on both sides,
+# because some of the kit's supply pads break its rules where they abut another pad.
+set pad_offset 140.0
+set pad_width 80.0
+set supply_gap 2.0
+set corner_master sg13g2_Corner
+set bond_master bondpad_70x70
+set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000
+  sg13g2_Filler400 sg13g2_Filler200}
+# pins in order along each side: west and east from south to north, north and south from west to east
+set pads_west {rx_q[8] rx_q[7] rx_q[6] rx_q[5] rx_q[4] rx_q[3] rx_q[2] rx_q[1] rx_q[0]
+  IOVSS rx_clk IOVDD
+  rx_i[0] rx_i[1] rx_i[2] rx_i[3] rx_i[4] rx_i[5] rx_i[6] rx_i[7] rx_i[8]}
+set pads_east {IOVDD tx_data[0] tx_data[1] tx_data[2] tx_data[3] tx_data[4] tx_data[5] tx_data[6]
+  tx_data[7] IOVSS tx_clk IOVDD tx_data[8] tx_data[9] tx_data[10] tx_data[11] tx_data[12]
+  tx_data[13] tx_data[14] tx_data[15] tx_data[16] IOVSS}
+set pads_north {IOVDD VSS VDD IOVSS VDD clk VSS IOVDD VDD VSS IOVDD}
+set pads_south {jtag_tck jtag_tms jtag_tdi jtag_tdo spi_sclk spi_cs_n spi_sdio test_mode rst_n
+  VDD IOVSS VSS VDD VSS}
+# The south side's signal pads stay packed at its west end, below the south band's gap; the other
+# sides spread their spare length evenly.
+set packed_sides {south}
+
+# macros
+# Band macros keep 40 um from the core's west and east edges. Each band is two rows of two with a
+# 120 um channel between the rows' pin edges. The north band's gap is in its middle, the south
+# band's at its west end.
+set band_edge_space 40.0
+set band_channel 120.0
+set south_pair_gap 20.0
+set macro_halo 40.0
+# The pin edges get a narrow halo, so that the capture flops sit at the DOUT pins and the channel
+# keeps 100 um of rows for the write registers and collars.
+set pin_edge_halo 10.0
+# The decision RAM lies flat on the middle band's south edge, 100 um of strip and a halo from the
+# core's east edge.
+set strip_width 100.0
+set strip_density 0.5
+
+# power grid
+set ring_width 10.0
+set ring_spacing 5.0
+set ring_offset 4.0
+set strap_width 10.0
+set strap_pitch 100.0
+set macro_strap_width 3.0
+set macro_strap_pitch 20.0
+
+# placement
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+set place_density 0.62
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# scan
+set scan_chains 8
+set scan_in_ports {rx_i[0] rx_i[1] rx_i[2] rx_i[3] rx_q[0] rx_q[1] rx_q[2] rx_q[3]}
+set scan_out_ports {tx_data[0] tx_data[1] tx_data[2] tx_data[3] tx_data[4] tx_data[5] tx_data[6]
+  tx_data[7]}
+set test_mode_port test_mode
+set lockup_master sg13g2_dllrq_1
+set scan_mux_master sg13g2_mux2_2

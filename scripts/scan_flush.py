@@ -1,0 +1,191 @@
+#!/usr/bin/env python3
+"""Inputs and verdict of the scan flush simulation on the final netlist."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+CHAINS = 8
+SCAN_IN = [f"rx_i[{c}]" for c in range(4)] + [f"rx_q[{c}]" for c in range(4)]
+SCAN_OUT = [f"tx_data[{c}]" for c in range(CHAINS)]
+
+
+class Failure(Exception):
+    pass
+
+
+def shift_cycles(elements):
+    """Shift cycles from scan-in to scan-out. A run of falling-edge flops between rising-edge ones
+    takes its bit half a cycle after the rise and hands it on half a cycle before the next, so the
+    run costs one cycle less than its length. A lockup latch only holds the bit over the low phase."""
+    cycles = 0
+    previous = None
+    flops = [element for element in elements if element[1] != "lockup"]
+    if flops[0][1] != "rise":
+        raise Failure(f"the chain starts on {flops[0][0]}, which is not a rising-edge flop")
+    for instance, edge in elements:
+        if edge == "lockup":
+            continue
+        if edge == "fall" and previous == "rise":
+            cycles -= 1
+        cycles += 1
+        previous = edge
+    if previous != "rise":
+        raise Failure(f"the chain ends on {elements[-1][0]}, which is not a rising-edge flop")
+    return cycles
+
+
+def read_chains(path):
+    """Chains of the flow's chain file: a line 'chain C SCAN_IN SCAN_OUT FLOPS' and then one line
+    'INSTANCE CLOCK EDGE' for each element from scan-in to scan-out, EDGE rise, fall or lockup."""
+    if not path.is_file():
+        raise Failure(f"no chain file {path}")
+    chains = {}
+    current = None
+    for number, line in enumerate(path.read_text().splitlines(), start=1):
+        words = line.split("#")[0].split()
+        if not words:
+            continue
+        if words[0] == "chain" and len(words) == 5 and words[1].isdigit() and words[4].isdigit():
+            current = int(words[1])
+            if current in chains:
+                raise Failure(f"{path}:{number}: chain {current} again")
+            chains[current] = {"in": words[2], "out": words[3], "flops": int(words[4]), "elements": []}
+        elif len(words) == 3 and words[2] in ("rise", "fall", "lockup") and current is not None:
+            chains[current]["elements"].append((words[0], words[2]))
+        else:
+            raise Failure(f"{path}:{number}: unread line '{line}'")
+    if sorted(chains) != list(range(CHAINS)):
+        raise Failure(f"{path}: chains {sorted(chains)}, expected 0 to {CHAINS - 1}")
+    names = set()
+    for c, chain in sorted(chains.items()):
+        if (chain["in"], chain["out"]) != (SCAN_IN[c], SCAN_OUT[c]):
+            raise Failure(f"chain {c} runs from {chain['in']} to {chain['out']}, "
+                          f"the specification's pins are {SCAN_IN[c]} and {SCAN_OUT[c]}")
+        flops = [instance for instance, edge in chain["elements"] if edge != "lockup"]
+        if len(flops) != chain["flops"] or not flops:
+            raise Failure(f"chain {c} lists {len(flops)} flops under a count of {chain['flops']}")
+        if chain["elements"][0][1] == "lockup" or chain["elements"][-1][1] == "lockup":
+            raise Failure(f"chain {c} starts or ends on a lockup latch")
+        for instance, _ in chain["elements"]:
+            if instance in names:
+                raise Failure(f"{instance} stands in two places")
+            names.add(instance)
+        chain["cycles"] = shift_cycles(chain["elements"])
+    return chains
+
+
+def lengths(chain_file, out):
+    chains = read_chains(Path(chain_file))
+    for c, chain in sorted(chains.items()):
+        print(f"chain {c}: {chain['in']} to {chain['out']}, {chain['flops']} flops, {chain['cycles']} shift cycles")
+    Path(out).write_text("".join(f"{chains[c]['cycles']}\n" for c in range(CHAINS)))
+
+
+def read_lengths(path):
+    values = Path(path).read_text().split()
+    if len(values) != CHAINS or not all(value.isdigit() for value in values):
+        raise Failure(f"{path}: {len(values)} values, expected {CHAINS} lengths")
+    return [int(value) for value in values]
+
+
+def judge(log, status, lengths_file):
+    """The bench's verdict, with every chain's line, its length and a clean capture."""
+    expected = read_lengths(lengths_file)
+    path = Path(log)
+    if not path.is_file():
+        raise Failure(f"no simulation log {log}")
+    text = path.read_text(errors="replace")
+    if int(status) == 124:
+        raise Failure("the simulation timed out")
+    if int(status) != 0:
+        raise Failure(f"the simulator ended with status {status}; see {log}")
+    failures = [line for line in text.splitlines() if " FAIL " in f" {line} "]
+    if failures:
+        raise Failure(f"{len(failures)} failures, the first: {failures[0].strip()}")
+    pattern = re.compile(r"^chain (\d+): length (\d+), (\d+) bits compared, (\d+) wrong; "
+                         r"capture: (\d+) bits, (\d+) unknown, (\d+) as if shifted$")
+    seen = {}
+    for line in text.splitlines():
+        match = pattern.match(line.strip())
+        if match:
+            seen[int(match.group(1))] = [int(value) for value in match.groups()[1:]]
+    for c in range(CHAINS):
+        if c not in seen:
+            raise Failure(f"no result for chain {c}")
+        length, compared, wrong, unloaded, unknown, shifted = seen[c]
+        if length != expected[c] or wrong or unloaded != length or unknown or shifted == unloaded:
+            raise Failure(f"chain {c}: {seen[c]}")
+    verdicts = [line.strip() for line in text.splitlines() if line.strip() in ("SCAN FLUSH PASS", "SCAN FLUSH FAIL")]
+    if verdicts != ["SCAN FLUSH PASS"]:
+        raise Failure(f"the bench's verdicts: {verdicts or 'none'}")
+    print(f"scan flush: PASS, {CHAINS} chains of {', '.join(str(value) for value in expected)} shift cycles "
+          f"and one capture")
+
+
+def cut(netlist, out):
+    """The first scan input of the netlist tied low, which breaks one chain."""
+    text = Path(netlist).read_text()
+    broken, count = re.subn(r"\.SCD\([^()]*\)", ".SCD(1'b0)", text, count=1)
+    if count != 1:
+        raise Failure(f"{netlist}: no scan input to cut")
+    Path(out).write_text(broken)
+
+
+def shifting(netlist, out):
+    """Every scan flop held in shift, so that the capture cycle shifts too."""
+    text = Path(netlist).read_text()
+    count = 0
+
+    def hold(match):
+        nonlocal count
+        if ".SCD(" not in match.group(0):
+            return match.group(0)
+        count += 1
+        return re.sub(r"\.SCE\([^()]*\)", ".SCE(1'b1)", match.group(0))
+
+    text = re.sub(r"\bsg13g2_\w+\s+\\?\S+\s*\([^;]*?\);", hold, text)
+    if count == 0:
+        raise Failure(f"{netlist}: no scan flops")
+    Path(out).write_text(text)
+
+
+def longer(lengths_file, out):
+    values = read_lengths(lengths_file)
+    values[0] += 1
+    Path(out).write_text("".join(f"{value}\n" for value in values))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+    command = commands.add_parser("lengths", help="shift cycles of each chain from the flow's chain file")
+    command.add_argument("chains")
+    command.add_argument("out")
+    command = commands.add_parser("judge", help="the bench's verdict on the log")
+    command.add_argument("log")
+    command.add_argument("status", help="the simulator's exit status")
+    command.add_argument("lengths")
+    command = commands.add_parser("cut", help="bad input: the netlist with one scan link tied low")
+    command.add_argument("netlist")
+    command.add_argument("out")
+    command = commands.add_parser("shifting", help="bad input: the netlist with every scan flop's enable tied high")
+    command.add_argument("netlist")
+    command.add_argument("out")
+    command = commands.add_parser("longer", help="bad input: chain 0 one cycle longer than it is")
+    command.add_argument("lengths")
+    command.add_argument("out")
+    arguments = vars(parser.parse_args())
+    action = {"lengths": lengths, "judge": judge, "cut": cut, "shifting": shifting,
+              "longer": longer}[arguments.pop("command")]
+    try:
+        action(*arguments.values())
+    except (Failure, OSError, ValueError) as failure:
+        print(f"scan flush: FAIL: {failure}")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,248 @@
+// Scan shift through all eight chains from the pads, with one capture cycle between two loads
+module scan_flush_tb;
+
+  localparam int CHAINS = 8;
+  localparam real PERIOD = 40.0;
+  localparam int MAX_LENGTH = 4096;
+  // Shift cycles beyond the longest chain in each load: the bits that pass every flop
+  localparam int TAIL = 64;
+
+  // Pins
+  logic        clk = 0;
+  logic        rst_n = 1;
+  logic        test_mode = 1;
+  logic        rx_clk = 0;
+  logic [8:0]  rx_i = 0;
+  logic [8:0]  rx_q = 0;
+  wire         tx_clk;
+  wire  [16:0] tx_data;
+  logic        spi_sclk = 0;
+  logic        spi_cs_n = 1;
+  wire         spi_sdio;
+  logic        jtag_tck = 0;
+  logic        jtag_tms = 0;
+  logic        jtag_tdi = 0;
+  wire         jtag_tdo;
+
+  assign (weak0, weak1) spi_sdio = 1'b1;
+  assign (weak0, weak1) jtag_tdo = 1'b1;
+
+  oyonnax dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .rx_clk    (rx_clk),
+    .rx_i      (rx_i),
+    .rx_q      (rx_q),
+    .tx_clk    (tx_clk),
+    .tx_data   (tx_data),
+    .spi_sclk  (spi_sclk),
+    .spi_cs_n  (spi_cs_n),
+    .spi_sdio  (spi_sdio),
+    .jtag_tck  (jtag_tck),
+    .jtag_tms  (jtag_tms),
+    .jtag_tdi  (jtag_tdi),
+    .jtag_tdo  (jtag_tdo)
+  );
+
+  // Random memory contents, so that a capture reads known words
+  bind SRAM_2P_behavioral_bm_bist sram_preset #(
+    .WIDTH (P_DATA_WIDTH),
+    .WORDS (P_ADDR_COUNT)
+  ) u_bench_preset ();
+
+  // Scan-in c is rx_i[c] for c below 4 and rx_q[c-4] above, scan-out c is tx_data[c].
+  logic [CHAINS-1:0] scan_in;
+  assign rx_i[3:0] = scan_in[3:0];
+  assign rx_q[3:0] = scan_in[7:4];
+
+  int lengths [CHAINS];
+  int seed = 1;
+  int errors = 0;
+  int cycle = 0;
+
+  // Expected chain contents, index 0 next to the scan-in: 0 or 1, 2 for unknown, 3 for captured
+  byte expected [CHAINS][$];
+  // What a capture edge would have left, had it shifted
+  byte shifted [CHAINS][$];
+  int unload_bits [CHAINS];
+  int unload_unknown [CHAINS];
+  int unload_as_shifted [CHAINS];
+  int compared [CHAINS];
+  int mismatches [CHAINS];
+  // Inputs and outputs of the load, for the length that the chain shows
+  bit recording = 0;
+  byte applied [CHAINS][$];
+  logic seen [CHAINS][$];
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 40)
+      $display("%t FAIL %s", $realtime, message);
+  endfunction
+
+  task automatic read_lengths();
+    string file_name;
+    int file;
+    int count;
+    int value;
+    if (!$value$plusargs("lengths=%s", file_name)) begin
+      fail("no chain length file (+lengths=FILE)");
+      return;
+    end
+    file = $fopen(file_name, "r");
+    if (file == 0) begin
+      fail({"cannot open ", file_name});
+      return;
+    end
+    count = 0;
+    while (count < CHAINS && $fscanf(file, "%d", value) == 1) begin
+      lengths[count] = value;
+      count++;
+    end
+    $fclose(file);
+    if (count != CHAINS)
+      fail($sformatf("%s holds %0d chain lengths, expected %0d", file_name, count, CHAINS));
+    foreach (lengths[c])
+      if (lengths[c] < 1 || lengths[c] > MAX_LENGTH)
+        fail($sformatf("chain %0d: length %0d out of range", c, lengths[c]));
+  endtask
+
+  // One clock cycle: inputs after the falling edge, outputs taken just before the rise of all three
+  // clocks, then the model follows the edge.
+  task automatic test_cycle(input bit shift);
+    logic [CHAINS-1:0] bits;
+    bits = $urandom;
+    spi_cs_n = shift;
+    scan_in = bits;
+    #(PERIOD / 2 - 1);
+    for (int c = 0; c < CHAINS; c++) begin
+      observe(c, tx_data[c]);
+      if (recording) begin
+        seen[c].push_back(tx_data[c]);
+        applied[c].push_back(bits[c] ? 1 : 0);
+      end
+    end
+    #1;
+    clk = 1;
+    rx_clk = 1;
+    jtag_tck = 1;
+    for (int c = 0; c < CHAINS; c++) begin
+      if (shift) begin
+        // a scan-in bit is lost while the reset holds the first flop
+        expected[c].push_front(!rst_n ? 2 : bits[c] ? 1 : 0);
+        void'(expected[c].pop_back());
+      end else begin
+        shifted[c] = expected[c];
+        shifted[c].push_front(bits[c] ? 1 : 0);
+        void'(shifted[c].pop_back());
+        foreach (expected[c][i])
+          expected[c][i] = 3;
+      end
+    end
+    #(PERIOD / 2);
+    clk = 0;
+    rx_clk = 0;
+    jtag_tck = 0;
+    cycle++;
+  endtask
+
+  function automatic void observe(input int c, input logic level);
+    byte want;
+    want = expected[c][$];
+    if (want == 0 || want == 1) begin
+      compared[c]++;
+      if (level !== want[0]) begin
+        mismatches[c]++;
+        if (mismatches[c] <= 3)
+          fail($sformatf("chain %0d, cycle %0d: scan-out %b, expected %0d", c, cycle, level, want));
+      end
+    end else if (want == 3) begin
+      // the unload of the capture, bit by bit from the end of the chain
+      unload_bits[c]++;
+      if ($isunknown(level))
+        unload_unknown[c]++;
+      if (shifted[c][$] > 1 || level === shifted[c][$][0])
+        unload_as_shifted[c]++;
+      void'(shifted[c].pop_back());
+      shifted[c].push_front(2);
+    end
+  endfunction
+
+  // The length at which the chain's output repeats its input over at least TAIL bits of the load
+  function automatic int measured_length(input int c);
+    for (int delay = 1; delay + TAIL <= applied[c].size(); delay++) begin
+      bit fits;
+      fits = 1;
+      for (int t = delay; t < applied[c].size() && fits; t++)
+        if (seen[c][t] !== applied[c][t - delay][0])
+          fits = 0;
+      if (fits)
+        return delay;
+    end
+    return -1;
+  endfunction
+
+  initial begin
+    int longest;
+    $timeformat(-9, 3, " ns", 14);
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    read_lengths();
+    if (errors > 0) begin
+      $display("SCAN FLUSH FAIL");
+      $finish;
+    end
+    longest = 0;
+    foreach (lengths[c]) begin
+      longest = lengths[c] > longest ? lengths[c] : longest;
+      for (int i = 0; i < lengths[c]; i++)
+        expected[c].push_back(2);
+    end
+    scan_in = 0;
+
+    // reset in test mode, then a load, a capture and an unload that loads again
+    rst_n = 0;
+    repeat (2)
+      test_cycle(1);
+    rst_n = 1;
+    recording = 1;
+    repeat (longest + TAIL)
+      test_cycle(1);
+    recording = 0;
+    test_cycle(0);
+    repeat (longest + TAIL)
+      test_cycle(1);
+
+    foreach (lengths[c]) begin
+      $display("chain %0d: length %0d, %0d bits compared, %0d wrong; capture: %0d bits, %0d unknown, %0d as if shifted",
+               c, lengths[c], compared[c], mismatches[c], unload_bits[c], unload_unknown[c], unload_as_shifted[c]);
+      if (mismatches[c] > 0 && measured_length(c) > 0)
+        $display("chain %0d: the load comes out after %0d cycles", c, measured_length(c));
+      else if (mismatches[c] > 0)
+        $display("chain %0d: the load does not come out whole", c);
+      if (compared[c] < 2 * TAIL)
+        fail($sformatf("chain %0d: only %0d bits compared", c, compared[c]));
+      if (unload_bits[c] != lengths[c])
+        fail($sformatf("chain %0d: %0d captured bits unloaded, expected %0d", c, unload_bits[c], lengths[c]));
+      if (unload_unknown[c] > 0)
+        fail($sformatf("chain %0d: %0d captured bits unknown", c, unload_unknown[c]));
+      if (unload_as_shifted[c] == unload_bits[c])
+        fail($sformatf("chain %0d: the capture cycle shifted instead of capturing", c));
+    end
+    $display("%t %0d cycles, %0d errors", $realtime, cycle, errors);
+    if (errors == 0)
+      $display("SCAN FLUSH PASS");
+    else
+      $display("SCAN FLUSH FAIL");
+    $finish;
+  end
+
+  initial begin
+    #(PERIOD * (2 * MAX_LENGTH + 200));
+    fail("watchdog: the run did not end");
+    $display("SCAN FLUSH FAIL");
+    $finish;
+  end
+
+endmodule
