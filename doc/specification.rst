@@ -567,13 +567,63 @@ The pinout by side and the pin directions in each mode are in the interface
 specification. There are 47 signal pads, five ``VDD`` and five ``VSS`` core
 supply pads, six ``IOVDD`` and five ``IOVSS`` pads.
 
-Floorplan
----------
-
-The floorplan is derived from the trial synthesis. It is filled in once the
-cell area is measured.
-
 Size and outline
 ----------------
 
-Filled in from the trial synthesis.
+The trial synthesis (slow corner, register names kept) counts the logic
+cells without buffers and ties. A tap costs about 2,200 cells, twice the
+plan's estimate, and the control and test logic came in well under it.
+
+=======  ===========  =========================================
+N_TAPS   Logic cells  Note
+=======  ===========  =========================================
+4        40,891       chosen, nearest the planned 32,000
+5        42,950
+8        49,521
+=======  ===========  =========================================
+
+Even at four taps the design is 28% over the planned 32,000 instances, so
+``N_TAPS`` is 4 and the planned size is corrected to the measured count.
+Nothing was added or removed to move the count. The largest units at four
+taps are the ACS (10,345 cells), the DFE (9,947), the branch metrics
+(9,864) and the best-state search (4,742).
+
+The outline follows from the measured area. The netlist holds 585,022 um2
+of cells and the nine macros 556,431 um2, 1,141,453 um2 together, which at
+56% utilization needs a core of 2,038,309 um2. The east side's 22 pads fix
+the die height at 2,420 um. A pad's inner edge lies 320 um inside the die
+edge and the core ring takes 35 um more, so the core is 452 rows of 3.78 um
+(1,708.56 um) high and 1,193.28 um wide, and the die is 1,904 x 2,420 um
+(4.608 mm2). These figures are from the trial netlist and are fixed at RTL
+freeze.
+
+Floorplan
+---------
+
+The eight 256x16 RAMs sit in two bands on the core's north and south edges,
+four in each. A band is two rows of two macros. The macro's signal pins all
+lie on one long edge, so the outer row faces inward and the inner row is
+mirrored to face it, and both pin edges face one 120 um channel, which holds
+the band's write registers, capture flops and collars. Band macros keep
+40 um from the core's west and east edges so that the rx and tx pads beside
+them can route past. The north band's gap is in its middle, for the clock
+trunk from the ``clk`` pad. The south band's gap is at its west end and takes
+the SPI, TAP and test signals, because the decision RAM sits above the band's
+east part.
+
+The 256x32 decision RAM lies flat (MX) along the middle band's south edge,
+east of center, with its pins facing north to the ACS. Turned upright, its
+Metal4 supply pins would run horizontally and no Metal5 strap could cross
+them. The traceback sits at its pins. The rx capture flops and the FIFO's
+write side sit in a region on the west edge beside the middle band, and the
+output registers and the ``tx_clk`` generator in a region on the east edge.
+
+Macros keep a 40 um halo on their sides without pins and 10 um on the pin
+edge, so that the capture flops sit at the DOUT pins and the channel keeps
+100 um of rows.
+
+The grid has a core ring on TopMetal1 and TopMetal2 fed by the five VDD and
+five VSS pads on the north and south sides, 10 um TopMetal1 and TopMetal2
+straps at a 100 um pitch, Metal1 rails, and 3 um Metal5 straps at a 20 um
+pitch over each macro, which cross its Metal4 supply pins and join
+TopMetal1. Signals route on Metal1 to Metal5.
