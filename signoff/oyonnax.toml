@@ -1,6 +1,14 @@
 include = "signoff/oyonnax.limits.toml"
 design = "design.json"
 
+# Peak power is the larger of the adapting 128-QAM workload and BIST with all
+# eighteen ports busy; -D power_run=test=bist gives the second.
+[vars]
+power_run = "test=workload"
+
+[power]
+workload = "$power_run"
+
 [files]
 synth = "build/flow/synth/oyonnax.v"
 def = "build/route/oyonnax.def"
