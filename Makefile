@@ -102,10 +102,10 @@ equivalence: $(BUILD)/equivalence/report.json
 
 # the placed layout's constraints and the bench, in sign-off
 early: $(BUILD)/7_detail_place.def
-	signoff run signoff/$(TOP).toml --early $(BUILD)/7_detail_place.def
+	signoff run signoff/$(TOP).toml --early $(BUILD)/7_detail_place.def --out $(BUILD)/signoff-early
 
 bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff-bench
 
 ci: bench place timing check equivalence early
 
