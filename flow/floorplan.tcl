@@ -180,6 +180,19 @@ foreach term [$block getBTerms] {
   }
 }
 place_io_terminals $bond_pins
+
+# Ports on the bond pads' Metal5, the top signal layer. The bond pad's pin
+# is the same shape on every metal, so the port stays on it.
+set metal5 [[[ord::get_db] getTech] findLayer Metal5]
+foreach term [$block getBTerms] {
+  foreach pin [$term getBPins] {
+    foreach box [$pin getBoxes] {
+      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      odb::dbBox_destroy $box
+      odb::dbBox_create $pin $metal5 {*}$rect
+    }
+  }
+}
 remove_io_rows
 
 report_design_area

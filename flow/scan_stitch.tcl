@@ -198,12 +198,12 @@ for {set c 0} {$c < $scan_chains} {incr c} {
       lassign [center $launch] x y
       set latch [odb::dbInst_create $block $latch_master scan_lockup_${c}_$latches]
       set tie [odb::dbInst_create $block $tie_master scan_lockup_tie_${c}_$latches]
-      set tie_net [odb::dbNet_create $block scan_lockup_tie_${c}_$latches]
+      set tie_net [odb::dbNet_create $block scan_lockup_high_${c}_$latches]
       [$tie findITerm L_HI] connect $tie_net
       [$latch findITerm RESET_B] connect $tie_net
       [$latch findITerm D] connect $net
       [$latch findITerm GATE_N] connect [[$launch findITerm CLK] getNet]
-      set net [odb::dbNet_create $block scan_lockup_${c}_$latches]
+      set net [odb::dbNet_create $block scan_lockup_q_${c}_$latches]
       [$latch findITerm Q] connect $net
       foreach inst [list $latch $tie] {
         $inst setLocation $x $y

@@ -5,14 +5,21 @@ design = "design.json"
 # eighteen ports busy; -D power_run=test=bist gives the second.
 [vars]
 power_run = "test=workload"
+synth_file = "build/flow/synth/oyonnax.v"
+def_file = "build/flow/final/oyonnax.def"
+gds_file = "build/flow/gds/oyonnax.gds"
 
 [power]
 workload = "$power_run"
 
 [files]
-synth = "build/flow/synth/oyonnax.v"
-def = "build/route/oyonnax.def"
-gds = "build/gds/oyonnax.gds"
+synth = "$synth_file"
+def = "$def_file"
+gds = "$gds_file"
+
+# cells, pads and bond pads as the layout was built with them
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
 
 # pads come in through each corner's I/O Liberty
 [[corner]]
@@ -109,3 +116,8 @@ reason = "the output pads drive the board's 10 pF, above their Liberty limits of
 hold = { test_mode = 0 }
 stage = "layout"
 reason = "scan flops, chains, lockup latches and the scan-out multiplexers on tx_data[7:0] are added in the layout; test_mode low selects the functional paths"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between clk, rx_clk and tck"
