@@ -40,18 +40,17 @@ $(BUILD)/final/$(TOP).odb: $(call sum,$(BUILD)/eco/$(TOP).odb flow/final.tcl $(S
 	@grep "^Final:" $(BUILD)/logs/final.log
 $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).spef: $(BUILD)/final/$(TOP).odb ;
 
-# GDS: the routed DEF with the kit's layouts, then the seal ring and fill
-MACRO_NAMES := RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
-GDS_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-  $(KIT_REF)/sg13g2_io/lef/sg13g2_io.lef $(foreach macro,$(MACRO_NAMES),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef)
-GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_io/gds/sg13g2_io.gds \
-  $(foreach macro,$(MACRO_NAMES),$(KIT_REF)/sg13g2_sram/gds/$(macro).gds)
+# GDS: the routed DEF on the LEF views of the layout, with the layouts of the cells, pads, bond pads
+# and SRAMs, then the seal ring and fill
+PLATFORM_GDS = $(FLOW_HOME)/platforms/ihp-sg13g2/gds
+GDS_CELLS := $(PLATFORM_GDS)/sg13g2_stdcell.gds $(PLATFORM_GDS)/sg13g2_io.gds $(PLATFORM_GDS)/bondpad_70x70.gds \
+  $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/gds/$(macro).gds)
 
 $(BUILD)/gds/$(TOP).merged.gds: $(call sum,$(BUILD)/final/$(TOP).def scripts/gds_merge.py)
 	@mkdir -p $(@D)
 	$(GDS_MERGE) $(BUILD)/final/$(TOP).def $@ --tech $(KIT_KLAYOUT)/sg13g2.lyt --top $(TOP) \
-	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) > $(BUILD)/logs/gds_merge.log 2>&1 \
-	  || { tail -20 $(BUILD)/logs/gds_merge.log; exit 1; }
+	  $$(sed 's/^/--lef /' $(BUILD)/final/lefs.txt) $(addprefix --gds ,$(GDS_CELLS)) \
+	  > $(BUILD)/logs/gds_merge.log 2>&1 || { tail -20 $(BUILD)/logs/gds_merge.log; exit 1; }
 
 $(BUILD)/gds/$(TOP).gds: $(call sum,$(BUILD)/gds/$(TOP).merged.gds scripts/seal_and_fill)
 	@start=$$(date +%s); $(SEAL_AND_FILL) $(BUILD)/gds/$(TOP).merged.gds $@ > $(BUILD)/logs/seal_and_fill.log 2>&1 \

@@ -17,9 +17,7 @@ set block [ord::get_db_block]
 set folder $build/cts
 file mkdir $folder
 
-# SRAM clock pins off the net
-# The tree builder would put the nine SRAMs on a tree of their own, which ends far earlier than the
-# registers' tree. We take their clock pins off and hang each SRAM on the register tree afterwards.
+# SRAM clock pins off the net, until the registers' tree stands
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} {
@@ -27,7 +25,7 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
-      dict lappend macro_clock_pins [$inst getName] $iterm
+      lappend macro_clock_pins $iterm [[$iterm getNet] getName]
       $iterm disconnect
     }
   }
@@ -39,113 +37,34 @@ foreach inst [$block getInsts] {
 set max_skew 0.1
 clock_tree_synthesis -sink_clustering_size 8 -max_skew $max_skew
 
-# SRAMs on the register tree
-# Each SRAM gets a copy of a clk leaf driver, fed from that driver's own input, so that it is clocked
-# with the registers. The leaf is the nearest one that no clock gate drives and whose input net has a
-# load to spare.
-proc clock_source {net} {
-  while {$net ne "NULL"} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match sg13g2_IOPad* $master]} {
-      return [$driver getName]
-    }
-    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
-      return ""
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return ""
-}
-
-proc load_count {net} {
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr count
-    }
-  }
-  return $count
-}
-
+# SRAM tree
+# The nine SRAMs get a small tree of their own from the root of clk, which ends about 0.7 ns before
+# the registers' tree at the slow corner. The read path, with 5.3 ns from clock to output, gains that
+# time, and the writes give it from their 4 ns to spare. The SRAM inputs' hold (0.3 ns at the fast
+# corner) then needs a third of the buffers that it takes with the SRAMs among the registers' leaves.
 set clock_pad [[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst]
-set leaves {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
-    continue
+set root [[$clock_pad findITerm p2c] getNet]
+foreach {pin net_name} $macro_clock_pins {
+  if {$net_name ne [$root getName]} {
+    error "SRAM clock pin [[$pin getInst] getName]/[[$pin getMTerm] getName] was on $net_name, not on clk"
   }
-  set net NULL
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set net [$iterm getNet]
-    }
-  }
-  if {$net eq "NULL"} {
-    continue
-  }
-  set registers 0
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] isSequential]} {
-      incr registers
-    }
-  }
-  if {$registers == 0} {
-    continue
-  }
-  set input [[$inst findITerm A] getNet]
-  if {[clock_source $input] ne [$clock_pad getName] || [load_count $input] >= 8} {
-    continue
-  }
-  lappend leaves $inst
 }
-puts "SRAM clocks: [llength $leaves] leaf drivers of clk with a load to spare above them"
-
-dict for {name pins} $macro_clock_pins {
-  set box [[lindex $pins 0] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    if {[load_count [[$leaf findITerm A] getNet]] >= 8} {
-      continue
-    }
-    lassign [$leaf getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
+foreach iterm [$root getITerms] {
+  if {[$iterm isInputSignal]} {
+    set first [$iterm getInst]
   }
-  if {$best eq ""} {
-    error "no clk leaf with a load to spare for $name"
-  }
-  set copy [odb::dbInst_create $block [$best getMaster] [string map {. _ \\ {} [ _ ] _} $name]_clock]
-  set clock_net [odb::dbNet_create $block [$copy getName]]
-  $clock_net setSigType CLOCK
-  [$copy findITerm A] connect [[$best findITerm A] getNet]
-  foreach iterm [$copy getITerms] {
-    if {[$iterm isOutputSignal]} {
-      $iterm connect $clock_net
-    }
-  }
-  foreach pin $pins {
-    $pin connect $clock_net
-  }
-  $copy setLocation $x $y
-  $copy setPlacementStatus PLACED
-  puts [format "SRAM clock: %s on a copy of %s, %.0f um away" $name [$best getName] \
-    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
+set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] sram_clock_root]
+set sram_clock [odb::dbNet_create $block sram_clock]
+$sram_clock setSigType CLOCK
+[$root_buffer findITerm A] connect $root
+[$root_buffer findITerm X] connect $sram_clock
+foreach {pin net_name} $macro_clock_pins {
+  $pin connect $sram_clock
+}
+$root_buffer setLocation {*}[$first getLocation]
+$root_buffer setPlacementStatus PLACED
+clock_tree_synthesis -clk_nets sram_clock -sink_clustering_size 8
 global_connect
 detailed_placement
 
@@ -165,6 +84,11 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_clock_skew
+set arrivals [lmap {pin net_name} $macro_clock_pins {
+  get_property [sta::find_pin [[$pin getInst] getName]/[[$pin getMTerm] getName]] arrival_max_rise
+}]
+puts [format "SRAM clocks: %.3f to %.3f ns at the slow corner" [tcl::mathfunc::min {*}$arrivals] \
+  [tcl::mathfunc::max {*}$arrivals]]
 report_stage cts $folder
 
 write_db $folder/$top.odb

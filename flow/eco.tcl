@@ -18,14 +18,13 @@ foreach {layer adjustment} $layer_adjustments {
 set block [ord::get_db_block]
 set folder $build/eco
 file mkdir $folder
-set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # Parasitics: the SPEF files of a sign-off run (PARASITICS_DIR) or our own extraction
 if {[info exists ::env(PARASITICS_DIR)] && $::env(PARASITICS_DIR) ne ""} {
   read_spef -corner slow $::env(PARASITICS_DIR)/slow_1p08V_125C.spef
   read_spef -corner fast $::env(PARASITICS_DIR)/fast_1p32V_m40C.spef
 } else {
-  extract_parasitics -ext_model_file $rules -allow_connection_faults -for_timing
+  extract_for_timing $folder/start.spef
 }
 report_stage eco_start $folder
 
@@ -125,6 +124,6 @@ write_def $folder/$top.def
 
 # The new wires are extracted by us: the sign-off files describe the layout before the ECO.
 if {$missed} {
-  extract_parasitics -ext_model_file $rules -allow_connection_faults -for_timing
+  extract_for_timing $folder/$top.spef
   report_stage eco $folder
 }

@@ -6,4 +6,5 @@ foreach lef $lefs {
   read_lef $lef
 }
 read_def $build/final/$top.def
-save_image -resolution 2.5 $::env(PICTURE)
+save_image -resolution 4 -display_option {{Instances/Physical/Fill cell} false} \
+  -display_option {Misc/Instances/Names false} $::env(PICTURE)

@@ -100,6 +100,5 @@ write_db $folder/$top.odb
 write_def $folder/$top.def
 
 # timing on extracted wires
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
-  -allow_connection_faults -for_timing
+extract_for_timing $folder/$top.spef
 report_stage route $folder
