@@ -1,6 +1,6 @@
 # Tools of the back-end steps: the layout stages run in $(LAYOUT) from tools.mk
 
-# GDS with KLayout, and the kit's seal ring and fill scripts
+# GDS with KLayout: the merge, then the kit's seal ring and TopMetal fill around our own fill
 GDS_MERGE = python3 scripts/gds_merge.py
 SEAL_AND_FILL = scripts/seal_and_fill
 
