@@ -2,13 +2,14 @@
 
 include tools/backend.mk
 
-.PHONY: cts route fill eco final gds layout-picture
+.PHONY: cts test-hold route fill eco final gds layout-picture
 
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
 CORNERS := flow/corners.tcl
 
 cts: $(BUILD)/cts/$(TOP).odb
+test-hold: $(BUILD)/test_hold/$(TOP).odb
 route: $(BUILD)/route/$(TOP).odb
 fill: $(BUILD)/fill/$(TOP).odb
 eco: $(BUILD)/eco/$(TOP).odb
@@ -19,7 +20,12 @@ $(BUILD)/cts/$(TOP).odb: $(call sum,$(BUILD)/7_detail_place.odb flow/cts.tcl $(C
 	$(call layout,cts)
 	@grep "^Stage" $(BUILD)/logs/cts.log
 
-$(BUILD)/route/$(TOP).odb: $(call sum,$(BUILD)/cts/$(TOP).odb flow/route.tcl $(CORNERS) $(TIMED))
+# hold in the scan modes, against the shift constraints alone
+$(BUILD)/test_hold/$(TOP).odb: $(call sum,$(BUILD)/cts/$(TOP).odb flow/test_hold.tcl $(CORNERS) $(TIMED) constraints/shift.sdc)
+	$(call layout,test_hold)
+	@grep "^Stage" $(BUILD)/logs/test_hold.log
+
+$(BUILD)/route/$(TOP).odb: $(call sum,$(BUILD)/test_hold/$(TOP).odb flow/route.tcl $(CORNERS) $(TIMED))
 	$(call layout,route)
 	@grep "^Stage\|^Route:" $(BUILD)/logs/route.log
 

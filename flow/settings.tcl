@@ -20,7 +20,7 @@ foreach master $macro_masters {
   lappend libs $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
 }
 set site CoreSite
-set dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dl* sg13g2_sdfbbp_1}
+set dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dlh* sg13g2_dll* sg13g2_sdfbbp_1}
 
 # floorplan
 # The east side's 22 pads (1,760 um) and 20 um of fillers beside its four supply pads make the die
