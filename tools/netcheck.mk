@@ -19,7 +19,7 @@ netcheck: xcheck bist-netlist scan-flush current-density
 NETCHECK_SIMULATE = timeout 900 poppy sim -nospecify -DFUNCTIONAL --threads 4 --build-threads 4 \
   --seed $(NETCHECK_SEED)
 
-NETCHECK_MODELS = $(NETCHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(NETCHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+NETCHECK_MODELS = tests/netlist/bondpad_70x70.sv $(NETCHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(NETCHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(NETCHECK_KIT)/sg13g2_io/verilog/sg13g2_io.v \
   $(foreach macro,$(MACROS),$(NETCHECK_KIT)/sg13g2_sram/verilog/$(macro).v) \
   $(NETCHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
