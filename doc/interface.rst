@@ -73,7 +73,8 @@ an edge where ``tx_clk`` stays low. The receiver samples it on the rising
 edge of ``tx_clk`` that follows the change, so each rising edge of
 ``tx_clk`` delivers exactly one step, and ``tx_clk`` stays low while no step
 is waiting. ``tx_data`` is valid from 6.5 ns before to 0 ns after the rising
-edge at the pins, into 10 pF.
+edge at the pins, into 10 pF. It is all zeros from a reset (``rst_n``, the
+soft reset or the BIST hold) until the first step is launched.
 
 Decoded steps leave in blocks of 96 in time order, the first block about 160
 steps after the first symbol. The bit order is in the specification (Bit

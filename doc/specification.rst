@@ -246,8 +246,9 @@ used: ``sgn(e) = -1`` for a negative value and +1 otherwise. For decisions,
 * ``dre = sgn(e_re)*sgn(d_re) + sgn(e_im)*sgn(d_im)``
 * ``dim = sgn(e_im)*sgn(d_re) - sgn(e_re)*sgn(d_im)``
 
-with ``d = d(n-k)``. The updates of a step's two symbols are added, and while
-``ADAPT`` is set each tap becomes ``sat18(c_k + dre + j*dim)``. The products
+with ``d = d(n-k)``. The updates of a step's two symbols are added, and each tap becomes
+``sat18(c_k + dre + j*dim)``. The update of step ``j`` is applied only if
+``ADAPT`` is set as symbol ``2j+7`` enters the DFE. The products
 of symbol ``n`` in step ``i = floor(n/2)`` use the taps after the updates of
 steps 0 to ``i - 5``. Taps start at 0 after a datapath reset.
 
