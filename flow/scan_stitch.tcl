@@ -108,12 +108,84 @@ for {set c 0} {$c < $scan_chains} {incr c} {
 }
 set chain_order [lsort -integer -index 1 $chain_order]
 set flops [lsort -integer -index 2 $flops]
+
+# A synchronizer's first stage may feed its second stage and nothing else, so
+# the second stage follows it in the chain. It takes the first stage's place
+# in the sort, and the pair goes into one band together.
+set second_of {}
+foreach flop $flops {
+  lassign $flop inst x y clock
+  if {![first_stage $inst $clock]} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "D" && [[$iterm getInst] findITerm SCD] ne "NULL"} {
+      dict set second_of [$inst getName] [[$iterm getInst] getName]
+    }
+  }
+}
+set seconds [dict values $second_of]
+set sorted {}
+foreach flop $flops {
+  if {[[lindex $flop 0] getName] ni $seconds} {
+    lappend sorted $flop
+  }
+}
+set by_name {}
+foreach flop $flops {
+  dict set by_name [[lindex $flop 0] getName] $flop
+}
 set start 0
 for {set band 0} {$band < $scan_chains} {incr band} {
   set size [expr {$count / $scan_chains + ($band < $count % $scan_chains ? 1 : 0)}]
   set chain [lindex $chain_order $band 0]
-  set members($chain) [lrange $flops $start [expr {$start + $size - 1}]]
-  incr start $size
+  set members($chain) {}
+  while {[llength $members($chain)] < $size && $start < [llength $sorted]} {
+    set flop [lindex $sorted $start]
+    lappend members($chain) $flop
+    set name [[lindex $flop 0] getName]
+    if {[dict exists $second_of $name]} {
+      set second [dict get $by_name [dict get $second_of $name]]
+      lappend members($chain) [lreplace $second 1 2 {*}[lrange $flop 1 2]]
+    }
+    incr start
+  }
+}
+while {$start < [llength $sorted]} {
+  set flop [lindex $sorted $start]
+  lappend members($chain) $flop
+  set name [[lindex $flop 0] getName]
+  if {[dict exists $second_of $name]} {
+    set second [dict get $by_name [dict get $second_of $name]]
+    lappend members($chain) [lreplace $second 1 2 {*}[lrange $flop 1 2]]
+  }
+  incr start
+}
+
+# Each second stage right behind its first stage
+proc pair_stages {order} {
+  global second_of
+  set seconds [dict values $second_of]
+  set paired {}
+  foreach flop $order {
+    set name [[lindex $flop 0] getName]
+    if {$name in $seconds} {
+      continue
+    }
+    lappend paired $flop
+    if {[dict exists $second_of $name]} {
+      set second [dict get $second_of $name]
+      foreach other $order {
+        if {[[lindex $other 0] getName] eq $second} {
+          lappend paired $other
+        }
+      }
+    }
+  }
+  if {[llength $paired] != [llength $order]} {
+    error "a synchronizer's stages fell into different runs"
+  }
+  return $paired
 }
 
 # Within a chain each clock forms one run, from west to east, with the falling-edge registers
@@ -131,6 +203,7 @@ proc order_run {run} {
     lappend keyed [list $index [expr {$index % 2 ? -$y : $y}] $flop]
   }
   set serpentine [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
+  set serpentine [pair_stages $serpentine]
   set rising {}
   set falling {}
   foreach flop $serpentine {
@@ -141,7 +214,7 @@ proc order_run {run} {
     }
   }
   set half [expr {[llength $rising] / 2}]
-  return [concat [lrange $rising 0 [expr {$half - 1}]] $falling [lrange $rising $half end]]
+  return [pair_stages [concat [lrange $rising 0 [expr {$half - 1}]] $falling [lrange $rising $half end]]]
 }
 
 set test_mode [[[pad_of_port $test_mode_port] findITerm p2c] getNet]
@@ -150,6 +223,8 @@ set chain_file [open $build/reports/scan_chains.txt w]
 puts $chain_file "# Scan chains as stitched by flow/scan_stitch.tcl: chain, scan-in, scan-out and flops, then\n# each element from scan-in to scan-out with its clock and edge"
 
 set tie_master [$db findMaster sg13g2_tiehi]
+set tie_low_master [$db findMaster sg13g2_tielo]
+set head_master [$db findMaster sg13g2_sdfrbpq_1]
 set latch_master [$db findMaster $lockup_master]
 set mux_master [$db findMaster $scan_mux_master]
 set latches 0
@@ -177,7 +252,8 @@ for {set c 0} {$c < $scan_chains} {incr c} {
   set last [lindex $runs end]
   for {set i [expr {[llength $last] - 1}]} {$i >= 0} {incr i -1} {
     set flop [lindex $last $i]
-    if {![first_stage [lindex $flop 0] [lindex $flop 3]] && ![lindex $flop 4]} {
+    if {![first_stage [lindex $flop 0] [lindex $flop 3]] && ![lindex $flop 4] && \
+        [[lindex $flop 0] getName] ni $seconds} {
       break
     }
   }
@@ -186,9 +262,40 @@ for {set c 0} {$c < $scan_chains} {incr c} {
   }
   set runs [lreplace $runs end end [concat [lreplace $last $i $i] [list [lindex $last $i]]]]
 
+  # Head flop on rx_clk at the scan-in pad. In func the scan-in pins carry the
+  # rx bus's 4.5 ns budget, and a path from them into another clock's scan
+  # input had 2.5 ns left under the crossing bound, less than the hold delay
+  # that shift needs there. Into an rx_clk register it is timed as the rx bus.
+  set in_pad [pad_of_port [lindex $scan_in_ports $c]]
+  set head [odb::dbInst_create $block $head_master scan_head_$c]
+  set head_low [odb::dbInst_create $block $tie_low_master scan_head_tie_low_$c]
+  set head_high [odb::dbInst_create $block $tie_master scan_head_tie_high_$c]
+  set low_net [odb::dbNet_create $block scan_head_low_$c]
+  set high_net [odb::dbNet_create $block scan_head_high_$c]
+  [$head_low findITerm L_LO] connect $low_net
+  [$head_high findITerm L_HI] connect $high_net
+  [$head findITerm D] connect $low_net
+  [$head findITerm RESET_B] connect $high_net
+  [$head findITerm SCE] connect [[[lindex $runs 0 0 0] findITerm SCE] getNet]
+  [$head findITerm CLK] connect [[[pad_of_port rx_clk] findITerm p2c] getNet]
+  set core [$block getCoreArea]
+  lassign [center $in_pad] x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$head getMaster] getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$head getMaster] getHeight])}]
+  foreach inst [list $head $head_low $head_high] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  set head_entry [list $head $x $y rx_clk 0]
+  if {[lindex $runs 0 0 3] eq "rx_clk"} {
+    set runs [lreplace $runs 0 0 [concat [list $head_entry] [lindex $runs 0]]]
+  } else {
+    set runs [concat [list [list $head_entry]] $runs]
+  }
+
   # stitch
   set elements {}
-  set net [[[pad_of_port [lindex $scan_in_ports $c]] findITerm p2c] getNet]
+  set net [[$in_pad findITerm p2c] getNet]
   set previous ""
   set length 0
   foreach run $runs {
