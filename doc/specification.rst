@@ -595,8 +595,12 @@ of cells and the nine macros 556,431 um2, 1,141,453 um2 together, which at
 the die height at 2,420 um. A pad's inner edge lies 320 um inside the die
 edge and the core ring takes 35 um more, so the core is 452 rows of 3.78 um
 (1,708.56 um) high and 1,193.28 um wide, and the die is 1,904 x 2,420 um
-(4.608 mm2). These figures are from the trial netlist and are fixed at RTL
-freeze.
+(4.608 mm2).
+
+The RTL was frozen at commit a3b4884, and the outline with it: a core of
+1,193.28 x 1,708.56 um (2,038,790 um2) and a die of 1,904 x 2,420 um
+(4,607,680 um2). Later RTL changes need a reason from a report, a review or
+a failing test.
 
 Floorplan
 ---------
@@ -628,3 +632,23 @@ five VSS pads on the north and south sides, 10 um TopMetal1 and TopMetal2
 straps at a 100 um pitch, Metal1 rails, and 3 um Metal5 straps at a 20 um
 pitch over each macro, which cross its Metal4 supply pins and join
 TopMetal1. Signals route on Metal1 to Metal5.
+
+Sign-off
+--------
+
+The chip is implemented flat, as one level, so there are no partition
+budgets and timing across levels does not apply. The sign-off command judges
+the single level ``oyonnax`` in the four modes at the slow and fast corners
+(with the typical one for power). The project's own scripts cover what it
+does not measure: the scan shift through all eight chains on the final
+netlist from the pads, a four-state simulation in which no control output is
+unknown after reset in functional and test mode, memory BIST through the TAP
+on the final netlist from random memory contents, the supply current density
+at 1.25 times the sign-off power against 70% of the technology LEF's DC
+limit, and the floorplan and scan targets.
+
+Peak power is the larger of two sign-off power runs on the final layout: the
+adapting 128-QAM workload and BIST with all eighteen ports busy. The IR-drop
+limit is 1.6% per rail at peak power, which is 2% at 1.25 times peak, since
+static drop is linear in current.
+

@@ -121,3 +121,12 @@ reason = "scan flops, chains, lockup latches and the scan-out multiplexers on tx
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between clk, rx_clk and tck"
+
+# Outline frozen with the RTL
+[[goal]]
+figure = "die_area_um2"
+max = 4607680
+
+[[goal]]
+figure = "core_area_um2"
+max = 2038791
