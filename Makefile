@@ -6,8 +6,8 @@ DESIGN ?= design.json
 SDC ?= constraints/func.sdc
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan global-place place timing check check-design check-floorplan picture \
-  equivalence early bench ci clean FORCE
+.PHONY: all synth floorplan global-place place timing check check-design check-floorplan check-floorplan-bad picture \
+  equivalence early bench ci signoff clean FORCE
 
 all: place timing check
 
@@ -77,7 +77,7 @@ $(BUILD)/reports/timing_placed.rpt: $(call sum,$(BUILD)/7_detail_place.odb flow/
 	@sed -n '1,4p' $@
 
 # CI checks: constraints, macros and supplies of the placed design; floorplan and scan targets
-check: check-design check-floorplan
+check: check-design check-floorplan check-floorplan-bad
 
 check-design: $(BUILD)/7_detail_place.odb
 	$(call layout,check_design)
@@ -85,6 +85,19 @@ check-design: $(BUILD)/7_detail_place.odb
 
 check-floorplan: $(BUILD)/7_detail_place.odb
 	BUILD_DIR=$(BUILD) SDC_FILE=$(SDC) openroad -threads 4 -no_init -exit scripts/check_floorplan.tcl
+
+# The floorplan check on a bad input: the decision RAM turned from MX to R0 must fail it.
+BAD := $(BUILD)/bad_floorplan
+check-floorplan-bad: $(BUILD)/7_detail_place.odb
+	rm -rf $(BAD) && mkdir -p $(BAD)
+	mkdir -p $(BAD)/reports
+	cp $(BUILD)/1_floorplan.def $(BAD)/
+	cp $(BUILD)/reports/scan_chains.txt $(BAD)/reports/
+	sed 's/\(u_core.u_dec_ram.u_macro RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( [0-9]* [0-9]* )\) FS ;/\1 N ;/' \
+	  $(BUILD)/7_detail_place.def > $(BAD)/7_detail_place.def
+	@if BUILD_DIR=$(BAD) SDC_FILE=$(SDC) openroad -threads 4 -no_init -exit scripts/check_floorplan.tcl \
+	    > $(BAD)/check.log 2>&1; then echo "floorplan check passed a turned decision RAM"; exit 1; fi
+	@grep -i "dec_ram" $(BAD)/check.log | head -3
 
 # later stages and the netlist checks
 -include flow/backend.mk
@@ -108,6 +121,16 @@ bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff-bench
 
 ci: bench place timing check equivalence early
+
+# Everything from a clean checkout to the GDS, then the whole sign-off run, the BIST power run
+# that is compared with it, and the project's own netlist checks with their bad inputs.
+LAYOUT_FILES = -D synth_file=$(BUILD)/synth/$(TOP).v -D def_file=$(BUILD)/final/$(TOP).def \
+  -D gds_file=$(BUILD)/gds/$(TOP).gds
+signoff: gds
+	signoff run signoff/$(TOP).toml -j 8 $(LAYOUT_FILES); status=$$?; \
+	  signoff run signoff/$(TOP).toml --only power,ir -j 8 -D power_run=test=bist $(LAYOUT_FILES) \
+	    --out $(BUILD)/signoff-power-bist || status=1; \
+	  $(MAKE) netcheck netcheck-bad || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)
