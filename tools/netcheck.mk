@@ -64,8 +64,10 @@ scan-flush: netcheck-netlist-exists
 # layout that sign-off read
 NETCHECK_IR ?= build/signoff/$(TOP)/ir
 NETCHECK_LAYOUT ?= $(BUILD)/final/$(TOP).def
-NETCHECK_TECH = $(NETCHECK_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
-NETCHECK_CELLS = $(NETCHECK_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(NETCHECK_KIT)/sg13g2_io/lef/sg13g2_io.lef \
+# the LEF views that the layout was built on (flow/settings.tcl)
+NETCHECK_VIEWS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+NETCHECK_TECH = $(NETCHECK_VIEWS)/sg13g2_tech.lef
+NETCHECK_CELLS = $(NETCHECK_VIEWS)/sg13g2_stdcell.lef $(NETCHECK_VIEWS)/sg13g2_io.lef $(NETCHECK_VIEWS)/bondpad_70x70.lef \
   $(foreach macro,$(MACROS),$(NETCHECK_KIT)/sg13g2_sram/lef/$(macro).lef)
 current-density:
 	python3 scripts/current_density.py --tech $(NETCHECK_TECH) --cells $(NETCHECK_CELLS) \
