@@ -59,3 +59,34 @@ no clock tree exists yet.
      - 
      - 40,891
      - ``r3_placement.rst``
+   * - R5 first whole sign-off
+     - a7ce4dd
+     - GDS, sign-off
+     - setup +0.425
+     - 0.00
+     - -1.688 (shift)
+     - none
+     - 37,236 GFil.j, 21 density windows
+     - 40,816
+     - ``r5_first_signoff.rst``
+   * - R6 whole sign-off
+     - 6dd59e8
+     - GDS, sign-off (stopped in DRC)
+     - not summarized
+     - 
+     - -1.090 (shift)
+     - none
+     - not run
+     - 40,816
+     - ``r7_signoff.rst``
+   * - R7 whole sign-off
+     - 0a38d62
+     - GDS, sign-off
+     - +0.203
+     - 0.00
+     - +0.101
+     - none
+     - 0
+     - 40,816
+     - ``r7_signoff.rst``
+
