@@ -2,7 +2,7 @@
 
 include tools/backend.mk
 
-.PHONY: cts test-hold route fill eco final gds layout-picture
+.PHONY: cts test-hold route fill eco final gds layout-picture handoff
 
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
@@ -68,3 +68,16 @@ layout-picture: doc/layout.png
 doc/layout.png: $(BUILD)/final/$(TOP).def flow/layout_picture.tcl
 	BUILD_DIR=$(BUILD) SDC_FILE=$(SDC) PICTURE=$@ $(PICTURE) flow/layout_picture.tcl > $(BUILD)/logs/layout_picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/layout_picture.log; exit 1; }
+
+# hand-off views: GDS, abstract LEF, a timing model for each corner, netlist, SPEF and SDC
+HANDOFF_CORNERS := slow typ fast
+handoff: gds $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/handoff/$(corner).done)
+	cp $(BUILD)/gds/$(TOP).gds $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).spef $(BUILD)/handoff/
+	cp constraints/*.sdc $(BUILD)/handoff/
+	@ls $(BUILD)/handoff
+
+$(BUILD)/handoff/%.done: $(call sum,$(BUILD)/final/$(TOP).odb flow/handoff.tcl constraints/handoff.sdc)
+	@mkdir -p $(@D)
+	HANDOFF_CORNER=$* $(LAYOUT) flow/handoff.tcl > $(BUILD)/logs/handoff_$*.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/handoff_$*.log; exit 1; }
+	@touch $@
