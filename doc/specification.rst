@@ -463,6 +463,14 @@ back into ``tck`` (the fail bits are read once done is set), the soft reset
 into the ``rx_clk`` reset synchronizer, and the SPI pins and ``rst_n`` into
 ``clk``. Each synchronized signal passes a ``sync_2ff``.
 
+The clock trees of ``clk``, ``rx_clk`` and ``tck`` are built with bounded
+skew. The nine SRAMs' clock pins are not hung on the register tree but get a
+small tree of their own from the ``clk`` root, which clocks them about
+0.6 ns before the registers at the slow corner (1.29 to 1.32 ns against
+about 1.9 ns). That gives the 5.32 ns read path more room and cut the hold
+buffers at the SRAM inputs from 2,830 (on a leaf driver of the register
+tree) to 1,055 in the trial runs.
+
 The FIFO's pointers are cleared by the reset of either side, so each side's
 reset also reaches the pointer flops of the other. The release of such a
 reset is harmless in any cycle, because every flop on it holds its reset
