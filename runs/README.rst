@@ -89,4 +89,14 @@ no clock tree exists yet.
      - 0
      - 40,816
      - ``r7_signoff.rst``
+   * - R8 DRC and LVS, committed fill
+     - 669eb40
+     - GDS, drc and lvs
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 40,816
+     - ``r7_signoff.rst``
 

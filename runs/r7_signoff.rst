@@ -64,3 +64,25 @@ on wires and 1.4% on via arrays (pad pins are not judged; the largest is
 8.15 mA on a TopMetal1 pad pin). The scan flush shifts all eight chains
 correctly, but one bit of chain 3 (``u_unc_ram_3.b_q[11]``) unloads as
 unknown after the capture cycle.
+
+R8: DRC and LVS on the GDS of the committed fill
+------------------------------------------------
+
+R7's GDS was sealed and filled while the fill script was still being
+changed, so DRC and LVS were run again (``--only drc,lvs``) on the R7 layout
+with the GDS rebuilt by the fill script of commit 669eb40, in which each
+Activ fill square is crossed by a GatPoly bar overhanging it by 0.3 um
+(GFil.j asks 0.18 um) and metal fill pieces are at least 1 um wide
+(MxFil.a1). Both passed:
+
+::
+
+  PASS  lvs          27 of 27 items passed, 908 s
+  PASS  drc          3 of 3 items passed, 1337 s
+        note: not counted: 878 markers inside black boxes, where a bond pad meets its I/O cell
+
+The kit's deck run alone on the same fill gave 0 markers on every filler and
+density rule. The 800 um windows' lowest coverage is about 30% on Metal1 to
+Metal5 (25% asked), GatPoly is at 18.7% over the die (15% asked), and Metal3
+and Metal4 at about 56.5% (60% at most).
+
