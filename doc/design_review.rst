@@ -4,7 +4,10 @@ Design review
 The plan was reviewed before design work by engineers who had no part in it,
 working concrete cases through it. Each finding below failed a concrete case,
 and the plan was changed before the RTL. The last column names the test or
-run that covers the finding and its state in this repository.
+run that covers the finding. Each of those tests passes on the RTL of the
+freeze and on the layout of run R7 (``runs/``), with one exception: the
+scan shift simulation leaves one captured bit unknown, as
+``signoff/pending`` says.
 
 .. list-table::
    :header-rows: 1
@@ -132,8 +135,8 @@ A second reading of the plan against the requirements gave four more cases.
      - ``set_multicycle_path -setup 2 -start`` and ``-hold 1 -start`` from
        ``clk`` to ``tx_clk``, giving a 14.544 ns setup and 0 ns hold
        relation.
-     - the relation report of the constraints at placement; output setup
-       and hold in sign-off timing
+     - the relation report of run R9; output setup and hold in sign-off
+       timing
    * - DR-13
      - Reception that starts on the second symbol of a step pairs every
        symbol with the wrong partner, and nothing realigned it.
