@@ -27,6 +27,28 @@ Pin            Side   Direction   Function
 ``jtag_tdo``   south  out (tri)   TAP data out
 =============  =====  ==========  ===============================================
 
+Board loads and drivers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+These are the loads and drivers that timing and the pad checks assume, in
+every mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin group
+     - Board load
+     - Driver at the pin
+   * - output bus: ``tx_clk``, ``tx_data[16:0]``, scan-out included
+     - 10 pF
+     - (outputs)
+   * - ``spi_sdio``, ``jtag_tdo``
+     - 5 pF
+     - sg13g2_buf_4; ``spi_sdio`` as an input with a 2.5 ns edge
+   * - every other input pin
+     - 5 pF
+     - sg13g2_buf_4
+
 Pin directions by mode
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -34,22 +56,42 @@ In ``shift`` and ``capture`` (``test_mode`` high) some pins take a test
 function. ``spi_sdio`` and ``jtag_tdo`` never drive while ``test_mode`` is
 high, whatever the scan cells hold.
 
-==================  =====================  ==========================
-Pin                 ``func``, ``mbist``    ``shift``, ``capture``
-==================  =====================  ==========================
-``rx_i[3:0]``       in, data               in, scan-in 0 to 3
-``rx_q[3:0]``       in, data               in, scan-in 4 to 7
-``rx_i[8:4]``, ...  in, data               in, unused
-``tx_data[7:0]``    out, data              out, scan-out 0 to 7
-``tx_data[16:8]``   out, data              out, don't care
-``tx_clk``          out                    out, don't care
-``spi_cs_n``        in, chip select        in, scan enable
-``spi_sdio``        in/out                 in, driver off
-``jtag_tdo``        out during Shift-IR    driver off
-                    and Shift-DR
-``clk``, ``rx_clk``,  in, clocks            in, tester clocks at 40 ns
-``jtag_tck``
-==================  =====================  ==========================
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - ``func``, ``mbist``
+     - ``shift``, ``capture``
+   * - ``rx_i[3:0]``
+     - in, data
+     - in, scan-in 0 to 3
+   * - ``rx_q[3:0]``
+     - in, data
+     - in, scan-in 4 to 7
+   * - ``rx_i[8:4]``, ``rx_q[8:4]``
+     - in, data
+     - in, unused
+   * - ``tx_data[7:0]``
+     - out, data
+     - out, scan-out 0 to 7
+   * - ``tx_data[16:8]``
+     - out, data
+     - out, don't care
+   * - ``tx_clk``
+     - out
+     - out, don't care
+   * - ``spi_cs_n``
+     - in, chip select
+     - in, scan enable
+   * - ``spi_sdio``
+     - in/out
+     - in, driver off
+   * - ``jtag_tdo``
+     - out during Shift-IR and Shift-DR
+     - driver off
+   * - ``clk``, ``rx_clk``, ``jtag_tck``
+     - in, clocks
+     - in, tester clocks at 40 ns
 
 Input bus
 ---------
@@ -73,7 +115,7 @@ an edge where ``tx_clk`` stays low. The receiver samples it on the rising
 edge of ``tx_clk`` that follows the change, so each rising edge of
 ``tx_clk`` delivers exactly one step, and ``tx_clk`` stays low while no step
 is waiting. ``tx_data`` is valid from 6.5 ns before to 0 ns after the rising
-edge at the pins, into 10 pF. It is all zeros from a reset (``rst_n``, the
+edge at the pins, into the 10 pF of the board. It is all zeros from a reset (``rst_n``, the
 soft reset or the BIST hold) until the first step is launched.
 
 Decoded steps leave in blocks of 96 in time order, the first block about 160

@@ -19,12 +19,12 @@ clocks. In ``func`` the scan enable is ``test_mode & spi_cs_n`` with
 every path into a scan input by the 7.0 ns crossing limit and cuts its hold,
 which ``shift`` checks.
 
-===================  ========  ========  ===========================
-Run                  WNS (ns)  TNS (ns)  Worst functional end (ns)
-===================  ========  ========  ===========================
-R3, scan inputs open -6.07     -28.1     +0.45
-R4, bounded          0.00      0.00      +0.33
-===================  ========  ========  ===========================
+=====================  ========  ========  ===========================
+Run                    WNS (ns)  TNS (ns)  Worst functional end (ns)
+=====================  ========  ========  ===========================
+R3, scan inputs open   -6.07     -28.1     +0.45
+R4, bounded            0.00      0.00      +0.33
+=====================  ========  ========  ===========================
 
 The worst functional paths in R4 run from the state metrics through the
 all-pairs comparison to ``u_best_state.best_metric``, with +0.33 ns. An

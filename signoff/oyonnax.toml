@@ -109,7 +109,7 @@ reason = "in test mode every reset_sync passes rst_n to its flops, and the teste
 # Board loads on the output pads
 [[timing.macro_pin]]
 name = ["u_pad_tx_clk/pad", "u_pad_tx_data_*/pad", "u_pad_spi_sdio/pad", "u_pad_jtag_tdo/pad"]
-reason = "the output pads drive the board's 10 pF, above their Liberty limits of 2.1 to 2.2 pF and 2.5 ns but within their tables up to 15 pF"
+reason = "the output pads drive the board, 10 pF on tx_clk and tx_data and 5 pF on spi_sdio and jtag_tdo, above their Liberty limits of 2.1 to 2.2 pF and 2.5 ns but within their tables up to 10 to 15 pF"
 
 # Scan comes with the layout
 [[inserted]]
@@ -122,11 +122,7 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between clk, rx_clk and tck"
 
-# Outline frozen with the RTL
-[[goal]]
-figure = "die_area_um2"
-max = 4607680
-
+# Core outline frozen with the RTL; the die's goal is in the limits
 [[goal]]
 figure = "core_area_um2"
 max = 2038791
