@@ -6,8 +6,8 @@ space := $(empty) $(empty)
 comma := ,
 
 # layout: OpenROAD's Tcl, run by laypnr
-LAYOUT = BUILD_DIR=$(BUILD) SDC_FILE=$(SDC) ESTIMATE_HOOK=tools/estimates.tcl \
-  laypnr -threads $(THREADS) -no_init -exit
+LAYOUT_TOOL = laypnr -threads $(THREADS) -no_init -exit
+LAYOUT = BUILD_DIR=$(BUILD) SDC_FILE=$(SDC) ESTIMATE_HOOK=tools/estimates.tcl $(LAYOUT_TOOL)
 
 # synthesis
 $(BUILD)/synth/$(TOP).v: $(call sum,$(RTL) $(SDC_FILES) $(DESIGN) tools/synth.tcl)
