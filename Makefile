@@ -84,7 +84,7 @@ check-design: $(BUILD)/7_detail_place.odb
 	@grep "^Design check" $(BUILD)/logs/check_design.log
 
 check-floorplan: $(BUILD)/7_detail_place.odb
-	BUILD_DIR=$(BUILD) SDC_FILE=$(SDC) openroad -threads 4 -no_init -exit scripts/check_floorplan.tcl
+	BUILD_DIR=$(BUILD) SDC_FILE=$(SDC) $(LAYOUT_TOOL) scripts/check_floorplan.tcl
 
 # The floorplan check on a bad input: the decision RAM turned from MX to R0 must fail it.
 BAD := $(BUILD)/bad_floorplan
@@ -95,7 +95,7 @@ check-floorplan-bad: $(BUILD)/7_detail_place.odb
 	cp $(BUILD)/reports/scan_chains.txt $(BAD)/reports/
 	sed 's/\(u_core.u_dec_ram.u_macro RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( [0-9]* [0-9]* )\) FS ;/\1 N ;/' \
 	  $(BUILD)/7_detail_place.def > $(BAD)/7_detail_place.def
-	@if BUILD_DIR=$(BAD) SDC_FILE=$(SDC) openroad -threads 4 -no_init -exit scripts/check_floorplan.tcl \
+	@if BUILD_DIR=$(BAD) SDC_FILE=$(SDC) $(LAYOUT_TOOL) scripts/check_floorplan.tcl \
 	    > $(BAD)/check.log 2>&1; then echo "floorplan check passed a turned decision RAM"; exit 1; fi
 	@grep -i "dec_ram" $(BAD)/check.log | head -3
 

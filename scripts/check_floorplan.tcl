@@ -6,17 +6,20 @@ proc finding {text} {
   lappend ::findings $text
 }
 
-# Each DEF is read into a database of its own.
+# Each DEF is read into a fresh database.
 proc read_layout {def} {
   if {![file exists $def]} {
     error "missing $def"
   }
-  set db [odb::dbDatabase_create]
-  odb::read_lef $db $::tech_lef
-  foreach lef $::lefs {
-    odb::read_lef $db $lef
+  if {[ord::db_has_tech]} {
+    ord::clear
   }
-  return [[odb::read_def [$db getTech] $def] getBlock]
+  read_lef $::tech_lef
+  foreach lef $::lefs {
+    read_lef $lef
+  }
+  read_def $def
+  return [ord::get_db_block]
 }
 
 proc microns {value} {
