@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had no part in it,
-working concrete cases through it. Each finding below failed a concrete case,
-and the plan was changed before the RTL. The last column names the test or
+Before the design work, concrete cases were worked through the plan. Each
+finding below is a case that the plan failed, and the plan was changed before
+the RTL. The last column names the test or
 run that covers the finding. Each of those tests passes on the RTL of the
 freeze and on the layout of run R7 (``runs/``), with one exception: the
 scan shift simulation leaves one captured bit unknown, as
