@@ -122,15 +122,18 @@ bench:
 
 ci: bench place timing check equivalence early
 
-# Everything from a clean checkout to the GDS, then the whole sign-off run, the BIST power run
-# that is compared with it, and the project's own netlist checks with their bad inputs.
+# Everything from a clean checkout to the GDS, then the whole sign-off run with its figures
+# recorded, the power and drop of BIST alone, and the project's own netlist checks with their bad
+# inputs. Current density is checked at the currents of both runs.
 LAYOUT_FILES = -D synth_file=$(BUILD)/synth/$(TOP).v -D def_file=$(BUILD)/final/$(TOP).def \
   -D gds_file=$(BUILD)/gds/$(TOP).gds
+BIST_POWER = $(BUILD)/signoff-power-bist
 signoff: gds
-	signoff run signoff/$(TOP).toml -j 8 $(LAYOUT_FILES); status=$$?; \
+	signoff run signoff/$(TOP).toml -j 8 --record $(LAYOUT_FILES); status=$$?; \
 	  signoff run signoff/$(TOP).toml --only power,ir -j 8 -D power_run=test=bist $(LAYOUT_FILES) \
-	    --out $(BUILD)/signoff-power-bist || status=1; \
-	  $(MAKE) netcheck netcheck-bad || status=1; exit $$status
+	    --out $(BIST_POWER) || status=1; \
+	  $(MAKE) netcheck netcheck-bad || status=1; \
+	  $(MAKE) current-density NETCHECK_IR=$(BIST_POWER)/ir || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)

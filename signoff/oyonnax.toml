@@ -1,8 +1,9 @@
 include = "signoff/oyonnax.limits.toml"
 design = "design.json"
 
-# Peak power is the larger of the adapting 128-QAM workload and BIST with all
-# eighteen ports busy; -D power_run=test=bist gives the second.
+# Peak power: the adapting 128-QAM workload from block 1 to block 11, and BIST
+# alone with all eighteen ports busy (-D power_run=test=bist). Each run prints its
+# window as power_from_ns and power_to_ns.
 [vars]
 power_run = "test=workload"
 synth_file = "build/flow/synth/oyonnax.v"
@@ -11,6 +12,8 @@ gds_file = "build/flow/gds/oyonnax.gds"
 
 [power]
 workload = "$power_run"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
 
 [files]
 synth = "$synth_file"
