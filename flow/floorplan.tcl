@@ -38,7 +38,9 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 set core_height [expr {$core_rows * $row_height}]
-set core_width [expr {ceil(($cell_area + $macro_area) / $utilization / $core_height / $grid_x) * $grid_x}]
+set sized_width [expr {ceil(($cell_area + $macro_area) / $utilization / $core_height / $grid_x) * $grid_x}]
+puts [format "Floorplan: %.2f um wide at %.0f%% for this netlist, %.2f um frozen" \
+  $sized_width [expr {100 * $utilization}] $core_width]
 set die_width [expr {ceil($core_left + $core_width + $pad_depth + $core_ring_space)}]
 
 # Neither the north nor the south side may hold more pads than fit.

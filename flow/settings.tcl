@@ -27,11 +27,13 @@ set dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_s
 # 2,420 um high. The pads' inner edge lies 320 um inside the die edge (70 um seal-ring space, 70 um
 # bond pad, 180 um pad) and the core ring needs 35 um more, so the core starts 355 um in, rounded up
 # to the routing grid (0.48 um across, 0.42 um up). That leaves 452 rows of 3.78 um, 1,708.56 um.
-# The floorplan takes the core width from the synthesized cell and macro area at this utilization
-# over that height, on the 0.48 um grid. With N_TAPS = 4 the netlist holds 585,022 um2 of cells and
-# the SRAMs 556,431 um2, together 1,141,453 um2. At 56% the core needs 2,038,309 um2, so it is
-# 1,193.28 x 1,708.56 um (2.039 mm2) and the die 1,904 x 2,420 um (4.608 mm2).
+# The core width came from the synthesized cell and macro area at this utilization over that
+# height, on the 0.48 um grid. At the RTL freeze the netlist held 585,022 um2 of cells and the SRAMs
+# 556,431 um2, together 1,141,453 um2. At 56% the core needs 2,038,309 um2, so it is
+# 1,193.28 x 1,708.56 um (2.039 mm2) and the die 1,904 x 2,420 um (4.608 mm2). The outline is frozen
+# there, and the floorplan only reports the width that the current netlist would give.
 set utilization 0.56
+set core_width 1193.28
 set die_height 2420.0
 set pad_depth 320.0
 set core_ring_space 35.0

@@ -57,6 +57,15 @@ set floorplan_utilization [expr {$area / $core_area}]
 if {abs($floorplan_utilization - $utilization) > 0.005} {
   finding [format "utilization at the floorplan %.2f%%, not %.0f%%" [expr {100 * $floorplan_utilization}] [expr {100 * $utilization}]]
 }
+# the outline frozen with the RTL
+set frozen [list $core_width [expr {$core_rows * 3.78}] 1904.0 $die_height]
+set outline [list [microns [$core dx]] [microns [$core dy]] [microns [[$block getDieArea] dx]] \
+  [microns [[$block getDieArea] dy]]]
+foreach name {"core width" "core height" "die width" "die height"} want $frozen have $outline {
+  if {abs($have - $want) > 0.01} {
+    finding [format "%s %.2f um, not the frozen %.2f um" $name $have $want]
+  }
+}
 puts [format "Floorplan: core %.2f x %.2f um, die %.0f x %.0f um, utilization %.2f%%" \
   [microns [$core dx]] [microns [$core dy]] [microns [[$block getDieArea] dx]] \
   [microns [[$block getDieArea] dy]] [expr {100 * $floorplan_utilization}]]
