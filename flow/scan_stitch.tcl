@@ -242,6 +242,13 @@ for {set c 0} {$c < $scan_chains} {incr c} {
     lappend runs [list $mean_x [order_run $run]]
   }
   set runs [lmap run [lsort -integer -index 0 $runs] { lindex $run 1 }]
+
+  # The tester times the scan-out pins against clk, so the clk run goes last: a chain that ended on
+  # another clock's register would cross into clk at its pad.
+  set last_run [lsearch -exact -index {0 3} $runs clk]
+  if {$last_run >= 0} {
+    set runs [concat [lreplace $runs $last_run $last_run] [list [lindex $runs $last_run]]]
+  }
   foreach run [lrange $runs 1 end] {
     if {[lindex $run 0 4] || [lindex $run end 4]} {
       error "chain $c: a run of [lindex $run 0 3] starts or ends on a falling edge next to a lockup latch"
