@@ -102,6 +102,7 @@ check-floorplan-bad: $(BUILD)/7_detail_place.odb
 # later stages and the netlist checks
 -include flow/backend.mk
 -include tools/netcheck.mk
+-include flow/docs.mk
 
 # picture of the placed layout
 picture: doc/layout_placed.png
