@@ -70,7 +70,7 @@ high, whatever the scan cells hold.
      - in, scan-in 4 to 7
    * - ``rx_i[8:4]``, ``rx_q[8:4]``
      - in, data
-     - in, unused
+     - in, captured into the FIFO storage
    * - ``tx_data[7:0]``
      - out, data
      - out, scan-out 0 to 7
@@ -208,10 +208,15 @@ The TAP follows IEEE 1149.1 for its state machine, instruction register,
 BYPASS and IDCODE. It has no boundary-scan register. There is no TRST pin:
 ``rst_n`` resets the TAP, and so do five rising edges of ``jtag_tck`` with
 ``jtag_tms`` high. ``jtag_tdo`` changes on the falling edge of ``jtag_tck``
-and drives only in Shift-IR and Shift-DR.
+and drives only in Shift-IR and Shift-DR. After ``rst_n`` rises, the TAP's
+reset is released through a ``reset_sync``, so the first two rising edges of
+``jtag_tck`` are ignored.
 
 The instruction register has 4 bits and captures 0101. After a reset it
-holds IDCODE.
+holds IDCODE. It is loaded on the rising edge of ``jtag_tck`` that leaves
+Update-IR, half a cycle after the standard's falling edge in Update-IR, which
+cannot be seen at the pins. The manufacturer field of IDCODE (bits 11 to 1)
+is 0, since no JEDEC code is assigned.
 
 ===========  ============  =========  ==============================================
 Instruction  Code          DR length  Data register
@@ -232,7 +237,8 @@ BIST sequence
    register. The run bit is written on the falling edge of ``jtag_tck`` in
    Update-DR, and the run starts within four ``clk`` cycles of that edge.
 2. Shift BIST_STATUS into the instruction register and read its data
-   register until done is 1. A run takes about 5,150 ``clk`` cycles (38 us).
+   register until done is 1. A run takes 5,140 ``clk`` cycles (37.4 us) from the
+   run bit's edge to done.
 3. A fail bit of 1 marks a macro that missed a comparison.
 4. Shift BIST_CTRL and write 0. This clears done and the fail bits and
    releases the datapath, which starts again from symbol 0. BIST_STATUS is
