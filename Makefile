@@ -6,7 +6,7 @@ DESIGN ?= design.json
 SDC ?= constraints/func.sdc
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan global-place place timing check check-design check-floorplan check-floorplan-bad picture \
+.PHONY: all synth floorplan global-place place timing check check-design check-floorplan check-floorplan-bad picture pad-drc pad-drc-bad \
   equivalence early bench ci signoff clean FORCE
 
 all: place timing check
@@ -103,6 +103,20 @@ check-floorplan-bad: $(BUILD)/7_detail_place.odb
 -include flow/backend.mk
 -include tools/netcheck.mk
 -include flow/docs.mk
+
+# The bond pads' Pad.fR markers against the kit's deck: a case of each pad cell with its bond pad
+# as the DEF places it, and the chip's markers counted by pad. The bad input leaves a 1 um gap.
+PAD_DRC = python3 scripts/pad_drc_case.py --threads 4 --def $(BUILD)/final/$(TOP).def
+pad-drc: $(BUILD)/gds/$(TOP).gds
+	@mkdir -p $(BUILD)/logs
+	$(PAD_DRC) --out $(BUILD)/pad_drc --chip $(BUILD)/gds/$(TOP).gds > $(BUILD)/logs/pad_drc.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/pad_drc.log; exit 1; }
+	@tail -3 $(BUILD)/logs/pad_drc.log
+pad-drc-bad: $(BUILD)/gds/$(TOP).gds
+	@mkdir -p $(BUILD)/logs
+	@if $(PAD_DRC) --out $(BUILD)/pad_drc_bad --bond-offset 5,-71 > $(BUILD)/logs/pad_drc_bad.log 2>&1; then \
+	  echo "pad-drc-bad: a bond pad 1 um off its pad passed"; exit 1; fi
+	@tail -2 $(BUILD)/logs/pad_drc_bad.log
 
 # picture of the placed layout
 picture: doc/layout_placed.png
