@@ -103,6 +103,7 @@ check-floorplan-bad: $(BUILD)/7_detail_place.odb
 -include flow/backend.mk
 -include tools/netcheck.mk
 -include flow/docs.mk
+-include flow/testdoc.mk
 
 # The bond pads' Pad.fR markers against the kit's deck: a case of each pad cell with its bond pad
 # as the DEF places it, and the chip's markers counted by pad. The bad input leaves a 1 um gap.
@@ -148,7 +149,9 @@ signoff: gds
 	  signoff run signoff/$(TOP).toml --only power,ir -j 8 -D power_run=test=bist $(LAYOUT_FILES) \
 	    --out $(BIST_POWER) || status=1; \
 	  $(MAKE) netcheck netcheck-bad || status=1; \
-	  $(MAKE) current-density NETCHECK_IR=$(BIST_POWER)/ir || status=1; exit $$status
+	  $(MAKE) current-density NETCHECK_IR=$(BIST_POWER)/ir || status=1; \
+	  $(MAKE) pad-drc pad-drc-bad pinout pinout-bad chain-order chain-order-bad fail-map fail-map-bad \
+	    || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)
