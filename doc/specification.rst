@@ -425,7 +425,10 @@ Memories
 
 The read clock-to-output at the slow corner is 5.32 ns, so each DOUT pin
 drives one capture flop in the wrapper and nothing else. The capture flops
-serve the function and the BIST comparators. Each port's functional and BIST
+serve the function and the BIST comparators. They run on a clock gate of
+their own, which is closed in capture (``test_mode`` high, scan enable low),
+so that they keep their scan load instead of taking read data from contents
+that a tester cannot know. Each port's functional and BIST
 clock pins are tied to ``clk``, the bit masks to all ones, and ``A_DLY`` and
 ``B_DLY`` high.
 
@@ -546,9 +549,12 @@ Test
 Every flop is a scan flop, stitched into eight chains by placement after the
 first global placement. Chain ``c`` starts at ``rx_i[c]`` (``c`` below 4) or
 ``rx_q[c-4]`` and ends at ``tx_data[c]``, through a test-mode multiplexer
-added with the chains. A lockup latch (``sg13g2_dllrq_1``) goes wherever a
-chain passes between ``clk``, ``rx_clk`` and ``tck``, and no chain ends on a
-synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1`` behind
+added with the chains. Each chain starts on an ``rx_clk`` flop at its pad
+and ends on its ``clk`` registers, since the scan-out pins are timed against
+``clk``. A lockup latch (``sg13g2_dllrq_1``) goes wherever a chain passes
+between two rising-edge flops of ``clk``, ``rx_clk`` and ``tck``. Next to a
+falling-edge flop no latch is needed, because half a cycle already separates
+launch and capture. No chain ends on a synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1`` behind
 ``clock_gate``, with the test enable on the scan enable.
 
 Memory BIST runs March C- at 137.5 MHz on all nine macros at once, with both

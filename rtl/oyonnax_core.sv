@@ -429,6 +429,8 @@ module oyonnax_core #(
   // Decision memory
   sram_2p_256x32 u_dec_ram (
     .clk         (clk),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
     .a_men       (dec_a_men),
     .a_wen       (dec_a_wen),
     .a_ren       (dec_a_ren),
@@ -492,6 +494,8 @@ module oyonnax_core #(
   // Uncoded memory 0
   sram_2p_256x16 u_unc_ram_0 (
     .clk         (clk),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
     .a_men       (unc_a_men),
     .a_wen       (unc_a_wen),
     .a_ren       (unc_a_ren),
@@ -555,6 +559,8 @@ module oyonnax_core #(
   // Uncoded memory 1
   sram_2p_256x16 u_unc_ram_1 (
     .clk         (clk),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
     .a_men       (unc_a_men),
     .a_wen       (unc_a_wen),
     .a_ren       (unc_a_ren),
@@ -618,6 +624,8 @@ module oyonnax_core #(
   // Uncoded memory 2
   sram_2p_256x16 u_unc_ram_2 (
     .clk         (clk),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
     .a_men       (unc_a_men),
     .a_wen       (unc_a_wen),
     .a_ren       (unc_a_ren),
@@ -681,6 +689,8 @@ module oyonnax_core #(
   // Uncoded memory 3
   sram_2p_256x16 u_unc_ram_3 (
     .clk         (clk),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
     .a_men       (unc_a_men),
     .a_wen       (unc_a_wen),
     .a_ren       (unc_a_ren),
@@ -744,6 +754,8 @@ module oyonnax_core #(
   // Uncoded memory 4
   sram_2p_256x16 u_unc_ram_4 (
     .clk         (clk),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
     .a_men       (unc_a_men),
     .a_wen       (unc_a_wen),
     .a_ren       (unc_a_ren),
@@ -807,6 +819,8 @@ module oyonnax_core #(
   // Uncoded memory 5
   sram_2p_256x16 u_unc_ram_5 (
     .clk         (clk),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
     .a_men       (unc_a_men),
     .a_wen       (unc_a_wen),
     .a_ren       (unc_a_ren),
@@ -870,6 +884,8 @@ module oyonnax_core #(
   // Uncoded memory 6
   sram_2p_256x16 u_unc_ram_6 (
     .clk         (clk),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
     .a_men       (unc_a_men),
     .a_wen       (unc_a_wen),
     .a_ren       (unc_a_ren),
@@ -933,6 +949,8 @@ module oyonnax_core #(
   // Uncoded memory 7
   sram_2p_256x16 u_unc_ram_7 (
     .clk         (clk),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
     .a_men       (unc_a_men),
     .a_wen       (unc_a_wen),
     .a_ren       (unc_a_ren),

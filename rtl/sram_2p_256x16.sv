@@ -1,6 +1,8 @@
 // Two-port 256x16 SRAM with capture flops on both read ports
 module sram_2p_256x16 (
   input  logic        clk,
+  input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic        a_men,
   input  logic        a_wen,
@@ -70,8 +72,19 @@ module sram_2p_256x16 (
     .B_BIST_BM   ({16{1'b1}})
   );
 
+  // The capture flops hold their scan load in capture, because the read data then comes from
+  // contents that the tester cannot know. The gate keeps the read path free of any logic.
+  logic capture_clk;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (~test_mode),
+    .test_enable (scan_en),
+    .gclk        (capture_clk)
+  );
+
   // The read clock-to-output leaves room for nothing but these flops.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge capture_clk) begin
     a_q <= a_dout;
     b_q <= b_dout;
   end

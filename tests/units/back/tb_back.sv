@@ -101,6 +101,8 @@ module tb;
 
   sram_2p_256x32 u_dec_ram (
     .clk         (clk),
+    .test_mode   (1'b0),
+    .scan_en     (1'b0),
     .a_men       (dec_a_men),
     .a_wen       (dec_a_wen),
     .a_ren       (dec_a_ren),
@@ -129,6 +131,8 @@ module tb;
   for (genvar k = 0; k < 8; k++) begin : unc_ram
     sram_2p_256x16 u_ram (
       .clk         (clk),
+      .test_mode   (1'b0),
+      .scan_en     (1'b0),
       .a_men       (unc_a_men),
       .a_wen       (unc_a_wen),
       .a_ren       (unc_a_ren),

@@ -1,5 +1,6 @@
 ../../../rtl/sync_2ff.sv
 ../../../rtl/reset_sync.sv
+../../../rtl/clock_gate.sv
 ../../../rtl/sram_2p_256x16.sv
 ../../../rtl/sram_2p_256x32.sv
 ../../../rtl/mbist.sv

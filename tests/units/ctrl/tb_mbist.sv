@@ -147,6 +147,8 @@ module tb_mbist;
     if (k == 0) begin : dec
       sram_2p_256x32 u_sram (
         .clk         (clk),
+        .test_mode   (1'b0),
+        .scan_en     (1'b0),
         .a_men       (traffic_a),
         .a_wen       (traffic_a),
         .a_ren       (1'b0),
@@ -174,6 +176,8 @@ module tb_mbist;
     end else begin : unc
       sram_2p_256x16 u_sram (
         .clk         (clk),
+        .test_mode   (1'b0),
+        .scan_en     (1'b0),
         .a_men       (traffic_a),
         .a_wen       (traffic_a),
         .a_ren       (1'b0),
