@@ -6,6 +6,8 @@ import re
 import sys
 from pathlib import Path
 
+import scan_capture
+
 CHAINS = 8
 SCAN_IN = [f"rx_i[{c}]" for c in range(4)] + [f"rx_q[{c}]" for c in range(4)]
 SCAN_OUT = [f"tx_data[{c}]" for c in range(CHAINS)]
@@ -90,8 +92,9 @@ def read_lengths(path):
     return [int(value) for value in values]
 
 
-def judge(log, status, lengths_file):
-    """The bench's verdict, with every chain's line, its length and a clean capture."""
+def judge(log, status, lengths_file, record, netlist, chains, liberty):
+    """The bench's verdict, with every chain's line, its length and a clean capture, and every
+    captured bit checked against the netlist's cell functions."""
     expected = read_lengths(lengths_file)
     path = Path(log)
     if not path.is_file():
@@ -101,9 +104,6 @@ def judge(log, status, lengths_file):
         raise Failure("the simulation timed out")
     if int(status) != 0:
         raise Failure(f"the simulator ended with status {status}; see {log}")
-    failures = [line for line in text.splitlines() if " FAIL " in f" {line} "]
-    if failures:
-        raise Failure(f"{len(failures)} failures, the first: {failures[0].strip()}")
     pattern = re.compile(r"^chain (\d+): length (\d+), (\d+) bits compared, (\d+) wrong; "
                          r"capture: (\d+) bits, (\d+) unknown, (\d+) as if shifted$")
     seen = {}
@@ -114,14 +114,40 @@ def judge(log, status, lengths_file):
     for c in range(CHAINS):
         if c not in seen:
             raise Failure(f"no result for chain {c}")
+
+    # captured bits against the cell functions, from the bench's record
+    evaluation = None
+    try:
+        _, bench_record, unloads, _, _, _ = scan_capture.expected_capture(netlist, chains, liberty, record)
+        summary, problems = scan_capture.compare(unloads, bench_record, dict(enumerate(expected)))
+    except scan_capture.Failure as failure:
+        summary, problems, evaluation = {}, [], str(failure)
+    for c in range(CHAINS):
+        length, compared, wrong, unloaded, unknown, shifted = seen[c]
+        checked = (f"{summary[c][1]} differ from the cell functions, {summary[c][2]} unknown to them"
+                   if c in summary else "not checked against the cell functions")
+        print(f"chain {c}: {unloaded} captured bits, {unknown} unknown in the simulation, {checked}")
+    for problem in problems + ([f"no check against the cell functions: {evaluation}"] if evaluation else []):
+        print(f"  {problem}")
+
+    failures = [line for line in text.splitlines() if " FAIL " in f" {line} "]
+    if failures:
+        raise Failure(f"{len(failures)} failures, the first: {failures[0].strip()}")
+    for c in range(CHAINS):
         length, compared, wrong, unloaded, unknown, shifted = seen[c]
         if length != expected[c] or wrong or unloaded != length or unknown or shifted == unloaded:
             raise Failure(f"chain {c}: {seen[c]}")
+    if evaluation:
+        raise Failure(evaluation)
+    for c in range(CHAINS):
+        if summary[c][1] or summary[c][2]:
+            raise Failure(f"chain {c}: {summary[c][1]} captured bits differ from the cell functions and "
+                          f"{summary[c][2]} are unknown to them")
     verdicts = [line.strip() for line in text.splitlines() if line.strip() in ("SCAN FLUSH PASS", "SCAN FLUSH FAIL")]
     if verdicts != ["SCAN FLUSH PASS"]:
         raise Failure(f"the bench's verdicts: {verdicts or 'none'}")
     print(f"scan flush: PASS, {CHAINS} chains of {', '.join(str(value) for value in expected)} shift cycles "
-          f"and one capture")
+          f"and one capture, {sum(expected)} captured bits as the cell functions give them")
 
 
 def cut(netlist, out):
@@ -151,6 +177,57 @@ def shifting(netlist, out):
     Path(out).write_text(text)
 
 
+def changed(netlist, chains, out):
+    """One inverter that drives the D pin of a captured flop turned into a buffer. The flop takes the
+    rising edge of an ungated clock, and the next element of its chain samples on the rising edge
+    too, so that its captured value reaches the scan-out."""
+    _, instances = scan_capture.read_netlist(netlist)
+    elements = scan_capture.chain_elements(chains)
+    observed = set()
+    for chain in elements.values():
+        for (instance, edge), (_, following) in zip(chain, chain[1:] + [("", "rise")]):
+            if edge == "rise" and following == "rise":
+                observed.add(instance)
+    sinks = {}
+    drivers = {}
+    for name, (cell, pins) in instances.items():
+        for pin, net in pins.items():
+            if isinstance(net, str):
+                sinks.setdefault(net, []).append((name, pin))
+                if pin in ("X", "Y", "GCLK", "Q", "p2c"):
+                    drivers[net] = name
+
+    def gated(net):
+        for _ in range(64):
+            name = drivers.get(net)
+            if name is None:
+                return False
+            cell, pins = instances[name]
+            if cell.startswith("sg13g2_slgcp"):
+                return True
+            if "A" not in pins or cell.startswith("sg13g2_IOPad"):
+                return False
+            net = pins["A"]
+        return True
+
+    for name, (cell, pins) in instances.items():
+        if cell != "sg13g2_inv_1":
+            continue
+        for flop, pin in sinks.get(pins.get("Y"), []):
+            flop_cell, flop_pins = instances[flop]
+            if pin == "D" and flop in observed and flop_cell.startswith("sg13g2_sdf") and not gated(flop_pins["CLK"]):
+                text = Path(netlist).read_text()
+                token = re.escape(name) + r"\b" if re.fullmatch(r"\w+", name) else re.escape("\\" + name) + r"\s"
+                pattern = re.compile(r"\bsg13g2_inv_1(\s+" + token + r"\s*\()([^;]*?)\.Y\(")
+                text, count = pattern.subn(r"sg13g2_buf_1\1\2.X(", text, count=1)
+                if count != 1:
+                    raise Failure(f"{netlist}: cannot rewrite {name}")
+                Path(out).write_text(text)
+                print(f"{name}, before the D pin of {flop}, is a buffer in {out}")
+                return
+    raise Failure(f"{netlist}: no inverter drives the D pin of a captured flop")
+
+
 def longer(lengths_file, out):
     values = read_lengths(lengths_file)
     values[0] += 1
@@ -167,21 +244,29 @@ def main():
     command.add_argument("log")
     command.add_argument("status", help="the simulator's exit status")
     command.add_argument("lengths")
+    command.add_argument("--record", required=True, help="the bench's capture record")
+    command.add_argument("--netlist", required=True, help="the netlist whose cell functions give the capture")
+    command.add_argument("--chains", required=True, help="the flow's chain file")
+    command.add_argument("--liberty", nargs="+", required=True, help="the kit's Liberty files")
     command = commands.add_parser("cut", help="bad input: the netlist with one scan link tied low")
     command.add_argument("netlist")
     command.add_argument("out")
     command = commands.add_parser("shifting", help="bad input: the netlist with every scan flop's enable tied high")
     command.add_argument("netlist")
     command.add_argument("out")
+    command = commands.add_parser("changed", help="bad input: one inverter before a captured flop turned into a buffer")
+    command.add_argument("netlist")
+    command.add_argument("chains")
+    command.add_argument("out")
     command = commands.add_parser("longer", help="bad input: chain 0 one cycle longer than it is")
     command.add_argument("lengths")
     command.add_argument("out")
     arguments = vars(parser.parse_args())
     action = {"lengths": lengths, "judge": judge, "cut": cut, "shifting": shifting,
-              "longer": longer}[arguments.pop("command")]
+              "changed": changed, "longer": longer}[arguments.pop("command")]
     try:
         action(*arguments.values())
-    except (Failure, OSError, ValueError) as failure:
+    except (Failure, scan_capture.Failure, OSError, ValueError, KeyError, IndexError) as failure:
         print(f"scan flush: FAIL: {failure}")
         return 1
     return 0

@@ -12,8 +12,8 @@ module scan_flush_tb;
   logic        rst_n = 1;
   logic        test_mode = 1;
   logic        rx_clk = 0;
-  logic [8:0]  rx_i = 0;
-  logic [8:0]  rx_q = 0;
+  wire  [8:0]  rx_i;
+  wire  [8:0]  rx_q;
   wire         tx_clk;
   wire  [16:0] tx_data;
   logic        spi_sclk = 0;
@@ -45,16 +45,15 @@ module scan_flush_tb;
     .jtag_tdo  (jtag_tdo)
   );
 
-  // Random memory contents, so that a capture reads known words
-  bind SRAM_2P_behavioral_bm_bist sram_preset #(
-    .WIDTH (P_DATA_WIDTH),
-    .WORDS (P_ADDR_COUNT)
-  ) u_bench_preset ();
+  // The memories keep the model's unknown start, as a tester knows nothing of their contents.
 
-  // Scan-in c is rx_i[c] for c below 4 and rx_q[c-4] above, scan-out c is tx_data[c].
+  // Scan-in c is rx_i[c] for c below 4 and rx_q[c-4] above, scan-out c is tx_data[c]. The other
+  // data pins hold 0 in shift and take random levels in the capture cycle.
   logic [CHAINS-1:0] scan_in;
-  assign rx_i[3:0] = scan_in[3:0];
-  assign rx_q[3:0] = scan_in[7:4];
+  logic [4:0] rx_i_high = 0;
+  logic [4:0] rx_q_high = 0;
+  assign rx_i = {rx_i_high, scan_in[3:0]};
+  assign rx_q = {rx_q_high, scan_in[7:4]};
 
   int lengths [CHAINS];
   int seed = 1;
@@ -74,6 +73,10 @@ module scan_flush_tb;
   bit recording = 0;
   byte applied [CHAINS][$];
   logic seen [CHAINS][$];
+  // Capture record for the cell-function check: the load, the capture cycle's pins and the unload
+  bit unloading = 0;
+  logic unloaded [CHAINS][$];
+  string capture_pins [$];
 
   function automatic void fail(input string message);
     errors++;
@@ -108,20 +111,35 @@ module scan_flush_tb;
         fail($sformatf("chain %0d: length %0d out of range", c, lengths[c]));
   endtask
 
-  // One clock cycle: inputs after the falling edge, outputs taken just before the rise of all three
-  // clocks, then the model follows the edge.
+  // One clock cycle: inputs 1 ns after the falling edge, outputs taken 1 ns before the rise of all
+  // three clocks, then the model follows the edge. The scan enable must not change in the time step
+  // of the falling edge, or the TAP's falling-edge flops would race it at the end of the capture.
   task automatic test_cycle(input bit shift);
     logic [CHAINS-1:0] bits;
+    #1;
     bits = $urandom;
     spi_cs_n = shift;
     scan_in = bits;
-    #(PERIOD / 2 - 1);
+    {rx_i_high, rx_q_high, spi_sclk, jtag_tms, jtag_tdi} = shift ? 0 : $urandom;
+    #(PERIOD / 2 - 2);
     for (int c = 0; c < CHAINS; c++) begin
       observe(c, tx_data[c]);
       if (recording) begin
         seen[c].push_back(tx_data[c]);
         applied[c].push_back(bits[c] ? 1 : 0);
       end
+      if (unloading)
+        unloaded[c].push_back(tx_data[c]);
+    end
+    if (!shift) begin
+      capture_pins.push_back($sformatf("pin test_mode %b", test_mode));
+      capture_pins.push_back($sformatf("pin rst_n %b", rst_n));
+      capture_pins.push_back($sformatf("pin spi_cs_n %b", spi_cs_n));
+      capture_pins.push_back($sformatf("pin spi_sclk %b", spi_sclk));
+      capture_pins.push_back($sformatf("pin jtag_tms %b", jtag_tms));
+      capture_pins.push_back($sformatf("pin jtag_tdi %b", jtag_tdi));
+      capture_pins.push_back($sformatf("pin rx_i %b", rx_i));
+      capture_pins.push_back($sformatf("pin rx_q %b", rx_q));
     end
     #1;
     clk = 1;
@@ -183,6 +201,38 @@ module scan_flush_tb;
     return -1;
   endfunction
 
+  // The record that scripts/scan_capture.py checks the unload against
+  task automatic write_record();
+    string file_name;
+    int file;
+    if (!$value$plusargs("record=%s", file_name)) begin
+      fail("no capture record file (+record=FILE)");
+      return;
+    end
+    file = $fopen(file_name, "w");
+    if (file == 0) begin
+      fail({"cannot write ", file_name});
+      return;
+    end
+    for (int c = 0; c < CHAINS; c++) begin
+      $fwrite(file, "load %0d ", c);
+      for (int i = 0; i < applied[c].size(); i++)
+        $fwrite(file, "%0d", applied[c][i]);
+      $fwrite(file, "\n");
+    end
+    foreach (capture_pins[i])
+      $fdisplay(file, "%s", capture_pins[i]);
+    $fdisplay(file, "pull spi_sdio 1");
+    $fdisplay(file, "pull jtag_tdo 1");
+    for (int c = 0; c < CHAINS; c++) begin
+      $fwrite(file, "unload %0d ", c);
+      for (int i = 0; i < unloaded[c].size(); i++)
+        $fwrite(file, "%b", unloaded[c][i]);
+      $fwrite(file, "\n");
+    end
+    $fclose(file);
+  endtask
+
   initial begin
     int longest;
     $timeformat(-9, 3, " ns", 14);
@@ -211,8 +261,11 @@ module scan_flush_tb;
       test_cycle(1);
     recording = 0;
     test_cycle(0);
+    unloading = 1;
     repeat (longest + TAIL)
       test_cycle(1);
+    unloading = 0;
+    write_record();
 
     foreach (lengths[c]) begin
       $display("chain %0d: length %0d, %0d bits compared, %0d wrong; capture: %0d bits, %0d unknown, %0d as if shifted",
