@@ -10,7 +10,7 @@ NETCHECK_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 NETCHECK_BENCH = tests/netlist/sram_preset.sv
 
 .PHONY: netcheck xcheck xcheck-rtl xcheck-netlist bist-netlist scan-flush current-density \
-  netcheck-netlist-exists netcheck-bad xcheck-bad bist-bad scan-flush-bad current-density-bad
+  netcheck-netlist-exists netcheck-bad xcheck-bad bist-bad scan-flush-bad scan-flush-changed current-density-bad
 
 netcheck: xcheck bist-netlist scan-flush current-density
 
@@ -52,13 +52,19 @@ bist-netlist: netcheck-netlist-exists
 	@$(call netcheck_run,bist_netlist_1,$(NETCHECK_NETLIST) $(BIST_BENCH),bist_tb,+seed=1,bist_netlist.py)
 	@$(call netcheck_run,bist_netlist_2,$(NETCHECK_NETLIST) $(BIST_BENCH),bist_tb,+seed=2,bist_netlist.py)
 
-# scan shift through the eight chains with one capture
-FLUSH_BENCH = $(NETCHECK_BENCH) tests/netlist/scan_flush_tb.sv
+# scan shift through the eight chains with one capture, whose unload is checked against the
+# netlist's cell functions in the kit's Liberty
+FLUSH_BENCH = tests/netlist/scan_flush_tb.sv
 FLUSH_LENGTHS = $(NETCHECK_DIR)/scan_lengths.txt
+FLUSH_LIBERTY = $(NETCHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(NETCHECK_KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(foreach macro,$(MACROS),$(NETCHECK_KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+# $(call flush_verdict,LENGTHS,RECORD): the judge's arguments beside the log
+flush_verdict = $(1) --record $(2) --netlist $(NETCHECK_NETLIST) --chains $(NETCHECK_CHAINS) --liberty $(FLUSH_LIBERTY)
 scan-flush: netcheck-netlist-exists
 	@mkdir -p $(NETCHECK_DIR)
 	python3 scripts/scan_flush.py lengths $(NETCHECK_CHAINS) $(FLUSH_LENGTHS)
-	@$(call netcheck_run,scan_flush,$(NETCHECK_NETLIST) $(FLUSH_BENCH),scan_flush_tb,+lengths=$(FLUSH_LENGTHS),scan_flush.py,$(FLUSH_LENGTHS))
+	@$(call netcheck_run,scan_flush,$(NETCHECK_NETLIST) $(FLUSH_BENCH),scan_flush_tb,+lengths=$(FLUSH_LENGTHS) +record=$(NETCHECK_DIR)/scan_flush.record,scan_flush.py,$(call flush_verdict,$(FLUSH_LENGTHS),$(NETCHECK_DIR)/scan_flush.record))
 
 # current density of the supply nets in the sign-off power run, at 1.25 times its currents, on the
 # layout that sign-off read
@@ -104,16 +110,27 @@ bist-bad: netcheck-netlist-exists
 # chain 0 taken one cycle longer than it is, one scan link tied low, every scan enable tied high,
 # and no chain file
 LONGER_LENGTHS = $(NETCHECK_BAD)/scan_lengths.txt
-scan-flush-bad: netcheck-netlist-exists
+# $(call flush_bad,NAME,NETLIST,LENGTHS): the flush of a bad input, judged against the netlist's cell
+# functions
+flush_bad = $(call netcheck_run,bad/$(1),$(2) $(FLUSH_BENCH),scan_flush_tb,+lengths=$(3) +record=$(NETCHECK_BAD)/$(1).record,scan_flush.py,$(call flush_verdict,$(3),$(NETCHECK_BAD)/$(1).record))
+scan-flush-bad: netcheck-netlist-exists scan-flush-changed
 	@mkdir -p $(NETCHECK_BAD)
 	python3 scripts/scan_flush.py lengths $(NETCHECK_CHAINS) $(FLUSH_LENGTHS)
 	python3 scripts/scan_flush.py longer $(FLUSH_LENGTHS) $(LONGER_LENGTHS)
-	$(call netcheck_expect,scan_flush_longer,FAIL chain 0,$(call netcheck_run,bad/scan_flush_longer,$(NETCHECK_NETLIST) $(FLUSH_BENCH),scan_flush_tb,+lengths=$(LONGER_LENGTHS),scan_flush.py,$(LONGER_LENGTHS)))
+	$(call netcheck_expect,scan_flush_longer,FAIL chain 0,$(call flush_bad,scan_flush_longer,$(NETCHECK_NETLIST),$(LONGER_LENGTHS)))
 	python3 scripts/scan_flush.py cut $(NETCHECK_NETLIST) $(NETCHECK_BAD)/cut.v
-	$(call netcheck_expect,scan_flush_cut,FAIL chain,$(call netcheck_run,bad/scan_flush_cut,$(NETCHECK_BAD)/cut.v $(FLUSH_BENCH),scan_flush_tb,+lengths=$(FLUSH_LENGTHS),scan_flush.py,$(FLUSH_LENGTHS)))
+	$(call netcheck_expect,scan_flush_cut,FAIL chain,$(call flush_bad,scan_flush_cut,$(NETCHECK_BAD)/cut.v,$(FLUSH_LENGTHS)))
 	python3 scripts/scan_flush.py shifting $(NETCHECK_NETLIST) $(NETCHECK_BAD)/shifting.v
-	$(call netcheck_expect,scan_flush_shifting,shifted instead of capturing,$(call netcheck_run,bad/scan_flush_shifting,$(NETCHECK_BAD)/shifting.v $(FLUSH_BENCH),scan_flush_tb,+lengths=$(FLUSH_LENGTHS),scan_flush.py,$(FLUSH_LENGTHS)))
+	$(call netcheck_expect,scan_flush_shifting,shifted instead of capturing,$(call flush_bad,scan_flush_shifting,$(NETCHECK_BAD)/shifting.v,$(FLUSH_LENGTHS)))
 	$(call netcheck_expect,scan_flush_no_chains,no chain file,python3 scripts/scan_flush.py lengths $(NETCHECK_BAD)/missing.txt $(NETCHECK_BAD)/unused.txt)
+
+# The simulation of a netlist with one inverter before a captured flop turned into a buffer, judged
+# against the cell functions of the netlist as it is
+scan-flush-changed: netcheck-netlist-exists
+	@mkdir -p $(NETCHECK_BAD)
+	python3 scripts/scan_flush.py lengths $(NETCHECK_CHAINS) $(FLUSH_LENGTHS)
+	python3 scripts/scan_flush.py changed $(NETCHECK_NETLIST) $(NETCHECK_CHAINS) $(NETCHECK_BAD)/changed.v
+	$(call netcheck_expect,scan_flush_changed,the cell functions give,$(call flush_bad,scan_flush_changed,$(NETCHECK_BAD)/changed.v,$(FLUSH_LENGTHS)))
 
 # The cases' wiring is one 2 um Metal5 stripe over a 3 x 3 Via4 array. The passing case holds
 # 68.8% and 69.4% of the limits, and the two over it hold 71.9% and 72.9% only once scaled by 1.25.
