@@ -249,11 +249,6 @@ for {set c 0} {$c < $scan_chains} {incr c} {
   if {$last_run >= 0} {
     set runs [concat [lreplace $runs $last_run $last_run] [list [lindex $runs $last_run]]]
   }
-  foreach run [lrange $runs 1 end] {
-    if {[lindex $run 0 4] || [lindex $run end 4]} {
-      error "chain $c: a run of [lindex $run 0 3] starts or ends on a falling edge next to a lockup latch"
-    }
-  }
 
   # The chain must not end on a synchronizer's first stage: the nearest other register ends it.
   set last [lindex $runs end]
@@ -306,8 +301,10 @@ for {set c 0} {$c < $scan_chains} {incr c} {
   set previous ""
   set length 0
   foreach run $runs {
-    if {$previous ne ""} {
-      # lockup latch, open while the launching clock is low
+    # A lockup latch, open while the launching clock is low, goes only between two rising edges. A
+    # falling-edge register on either side already keeps half a cycle between launch and capture,
+    # and a latch before one would delay its bit by a whole cycle.
+    if {$previous ne "" && ![lindex $previous 4] && ![lindex $run 0 4]} {
       set launch [lindex $previous 0]
       lassign [center $launch] x y
       set latch [odb::dbInst_create $block $latch_master scan_lockup_${c}_$latches]

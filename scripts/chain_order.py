@@ -310,7 +310,8 @@ def read_chain_file(path):
 
 def crossings(chain, traced):
     """A chain starts on an rx_clk flop, and a lockup latch of the launching clock sits exactly
-    where the clock changes."""
+    where the clock changes between two rising-edge flops. Next to a falling-edge flop the half
+    cycle between launch and capture needs no latch, and a latch there would cost a cycle."""
     problems = []
     flops = [element for element in traced if element["kind"] == "flop"]
     if not flops or traced[0]["kind"] != "flop" or traced[0]["clock"] != "rx_clk":
@@ -320,10 +321,12 @@ def crossings(chain, traced):
         if element["kind"] == "lockup":
             after = traced[position + 1] if position + 1 < len(traced) else None
             if before["kind"] != "flop" or after is None or after["kind"] != "flop" \
-                    or after["clock"] == before["clock"] or element["clock"] != before["clock"]:
+                    or after["clock"] == before["clock"] or element["clock"] != before["clock"] \
+                    or before["edge"] != "rise" or after["edge"] != "rise":
                 problems.append(f"chain {chain}: lockup latch {element['instance']} is not between "
-                                "runs of two clocks with the launching clock on its gate")
-        elif before["kind"] == "flop" and before["clock"] != element["clock"]:
+                                "rising-edge runs of two clocks with the launching clock on its gate")
+        elif before["kind"] == "flop" and before["clock"] != element["clock"] \
+                and before["edge"] == "rise" and element["edge"] == "rise":
             problems.append(f"chain {chain}: {before['instance']} ({before['clock']}) feeds "
                             f"{element['instance']} ({element['clock']}) without a lockup latch")
     return problems

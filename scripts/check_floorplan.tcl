@@ -278,6 +278,27 @@ proc pad_of {block name} {
   return ""
 }
 
+# whether a register counts the falling edge: an odd number of inverters back to the clock port
+proc clock_falling {iterm} {
+  set inverted 0
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    switch -glob [[$inst getMaster] getName] {
+      sg13g2_IOPad* { set net [[$inst findITerm pad] getNet] }
+      sg13g2_inv_* { set inverted [expr {!$inverted}]; set net [[$inst findITerm A] getNet] }
+      sg13g2_buf_* { set net [[$inst findITerm A] getNet] }
+      sg13g2_slgcp_1 { set net [[$inst findITerm CLK] getNet] }
+      default { break }
+    }
+  }
+  return $inverted
+}
+
 proc clock_of {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
@@ -384,6 +405,7 @@ for {set c 0} {$c < $scan_chains} {incr c} {
   set loads [scan_loads [[$pad findITerm p2c] getNet]]
   set length 0
   set clock ""
+  set falling 0
   set previous ""
   set latched 0
   set inversions 0
@@ -425,11 +447,17 @@ for {set c 0} {$c < $scan_chains} {incr c} {
       }
       break
     }
+    # A lockup latch is needed only between two rising edges of different clocks.
     set flop_clock [clock_of [$inst findITerm CLK]]
-    if {$clock ne "" && $flop_clock ne $clock && !$latched} {
+    set flop_falling [clock_falling [$inst findITerm CLK]]
+    if {$clock ne "" && $flop_clock ne $clock && !$latched && !$falling && !$flop_falling} {
       finding "chain $c: no lockup latch between $clock and $flop_clock at [$inst getName]"
     }
+    if {$latched && ($falling || $flop_falling)} {
+      finding "chain $c: a lockup latch next to a falling-edge register at [$inst getName]"
+    }
     set clock $flop_clock
+    set falling $flop_falling
     set latched 0
     set previous $inst
     incr length
