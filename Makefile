@@ -6,7 +6,7 @@ DESIGN ?= design.json
 SDC ?= constraints/func.sdc
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan global-place place timing check check-design check-floorplan check-floorplan-bad picture pad-drc pad-drc-bad \
+.PHONY: all synth floorplan global-place place timing check check-design check-floorplan check-floorplan-bad picture pad-drc pad-drc-bad worst-paths worst-paths-bad \
   equivalence early bench ci signoff clean FORCE
 
 all: place timing check
@@ -118,6 +118,15 @@ pad-drc-bad: $(BUILD)/gds/$(TOP).gds
 	@if $(PAD_DRC) --out $(BUILD)/pad_drc_bad --bond-offset 5,-71 > $(BUILD)/logs/pad_drc_bad.log 2>&1; then \
 	  echo "pad-drc-bad: a bond pad 1 um off its pad passed"; exit 1; fi
 	@tail -2 $(BUILD)/logs/pad_drc_bad.log
+
+# worst setup and hold path of each mode at each corner, for the run record; the bad input has an
+# item that cannot be read
+SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
+worst-paths:
+	@python3 scripts/worst_paths.py $(SIGNOFF_REPORT)
+worst-paths-bad:
+	@if python3 scripts/worst_paths.py tests/cases/worst_paths/garbled.json; then \
+	  echo "worst-paths-bad: an unread item passed"; exit 1; fi
 
 # picture of the placed layout
 picture: doc/layout_placed.png
