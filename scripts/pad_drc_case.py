@@ -161,6 +161,8 @@ def build_case(output, masters, fillers, bond_trans):
 
 
 def run_deck(gds, top, report, log, threads, switches):
+    # The deck takes a relative report path from somewhere else than our working folder.
+    report, log = report.resolve(), log.resolve()
     command = ["klayout", "-b", "-r", str(KIT_DECK), "-rd", f"input={gds}", "-rd", f"topcell={top}",
                "-rd", f"report={report}", "-rd", f"log={log}", "-rd", f"threads={threads}",
                "-rd", "no_recommended=false"] + [item for switch in switches for item in ("-rd", switch)]
