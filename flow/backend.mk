@@ -69,15 +69,136 @@ doc/layout.png: $(BUILD)/final/$(TOP).def flow/layout_picture.tcl
 	BUILD_DIR=$(BUILD) SDC_FILE=$(SDC) PICTURE=$@ $(PICTURE) flow/layout_picture.tcl > $(BUILD)/logs/layout_picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/layout_picture.log; exit 1; }
 
-# hand-off views: GDS, abstract LEF, a timing model for each corner, netlist, SPEF and SDC
+# Hand-off views: the GDS, both netlists, the abstract LEF, a timing model and SPEF for each corner,
+# and the constraints of each mode in one file
+HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typ fast
-handoff: gds $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/handoff/$(corner).done)
-	cp $(BUILD)/gds/$(TOP).gds $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).spef $(BUILD)/handoff/
-	cp constraints/*.sdc $(BUILD)/handoff/
-	@ls $(BUILD)/handoff
+HANDOFF_RUNS := $(BUILD)/handoff_runs
+handoff: $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).pg.v $(HANDOFF)/scan_chains.txt \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RUNS)/$(corner).done)
+	@ls $(HANDOFF)
 
-$(BUILD)/handoff/%.done: $(call sum,$(BUILD)/final/$(TOP).odb flow/handoff.tcl constraints/handoff.sdc)
+$(BUILD)/final/$(TOP).pg.v: $(BUILD)/final/$(TOP).odb ;
+$(HANDOFF)/$(TOP).gds: $(BUILD)/gds/$(TOP).gds
+$(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).pg.v: $(HANDOFF)/%: $(BUILD)/final/%
+$(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).pg.v:
 	@mkdir -p $(@D)
-	HANDOFF_CORNER=$* $(LAYOUT) flow/handoff.tcl > $(BUILD)/logs/handoff_$*.log 2>&1 \
-	  || { tail -20 $(BUILD)/logs/handoff_$*.log; exit 1; }
+	cp $< $@
+
+# the scan chains as the layout stitched them, which the interface specification hands off with the netlist
+$(HANDOFF)/scan_chains.txt: $(BUILD)/final/$(TOP).odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/reports/scan_chains.txt $@
+
+$(HANDOFF_RUNS)/%.done: $(call sum,$(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).spef flow/handoff.tcl $(SDC_FILES))
+	@mkdir -p $(@D) $(HANDOFF)
+	@start=$$(date +%s); HANDOFF_CORNER=$* $(LAYOUT) flow/handoff.tcl > $(BUILD)/logs/handoff_$*.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/handoff_$*.log; exit 1; }; \
+	  echo "handoff $*: $$(( $$(date +%s) - start )) s"
 	@touch $@
+
+# Read-backs of the hand-off views, against sign-off's timing and lvs of the same layout. On the board a
+# model's port times must lie within HANDOFF_TIMES_NS of sign-off's, and its slacks at most the first of
+# HANDOFF_SLACK_NS below and the second above. The layout tool's timer and extraction read port paths a
+# little more pessimistically than sign-off, while a model without derates reads over 0.1 ns more setup
+# slack. Each corner's total wire capacitance must lie within HANDOFF_SPEF_PCT of sign-off's extraction.
+.PHONY: handoff-check handoff-check-bad
+HANDOFF_CHECK := $(BUILD)/handoff_check
+HANDOFF_SIGNOFF := $(BUILD)/handoff_signoff
+HANDOFF_LIBERTY := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_RC := max nom min
+HANDOFF_MODES := func mbist shift capture handoff
+HANDOFF_TIMES_NS := 0.1
+HANDOFF_SLACK_NS := 0.15 0.03
+HANDOFF_SPEF_PCT := 4
+HANDOFF_READ = python3 scripts/handoff_check.py
+
+# A sign-off run exits 1 on any failed check of its own, while the read-backs need only its reports. So its
+# status is ignored, and its report must exist.
+HANDOFF_LIMITS := signoff/$(TOP).toml signoff/$(TOP).limits.toml
+$(HANDOFF_SIGNOFF)/timing/report.json: $(call sum,$(BUILD)/final/$(TOP).def $(BUILD)/synth/$(TOP).v $(SDC_FILES) $(HANDOFF_LIMITS))
+	@mkdir -p $(HANDOFF_SIGNOFF)
+	-signoff run signoff/$(TOP).toml --only timing -j 4 --out $(@D) $(LAYOUT_FILES) > $(@D).log 2>&1
+	@tail -1 $(@D).log; test -f $@
+$(HANDOFF_SIGNOFF)/lvs/report.json: $(call sum,$(HANDOFF)/$(TOP).gds $(BUILD)/final/$(TOP).def $(HANDOFF_LIMITS))
+	@mkdir -p $(HANDOFF_SIGNOFF)
+	-signoff run signoff/$(TOP).toml --only lvs -j 4 --out $(@D) -D synth_file=$(BUILD)/synth/$(TOP).v \
+	  -D def_file=$(BUILD)/final/$(TOP).def -D gds_file=$(HANDOFF)/$(TOP).gds > $(@D).log 2>&1
+	sha256sum $(HANDOFF)/$(TOP).gds > $(@D).gds.sha256
+	@tail -1 $(@D).log; test -f $@
+
+# $(call handoff_board,CORNER,MODEL,REPORT): a model's port paths on the board
+handoff_board = HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$(1) HANDOFF_MODEL=$(2) HANDOFF_REPORT=$(3) \
+  $(LAYOUT) scripts/handoff_timing.tcl > $(basename $(3)).log 2>&1 || { tail -20 $(basename $(3)).log; exit 1; }
+# $(call handoff_sdc,SDC,FOLDER,WRITTEN): an SDC read from FOLDER on the routed chip and written back
+handoff_sdc = HANDOFF_SDC=$(1) HANDOFF_FROM=$(2) HANDOFF_WRITTEN=$(3) $(LAYOUT) scripts/handoff_sdc.tcl \
+  > $(basename $(3)).log 2>&1 || { tail -5 $(basename $(3)).log; exit 1; }
+
+# one corner's model on the board against sign-off, and one mode's SDC as its source reads
+define handoff_timing_check
+@$(call handoff_board,$(1),$(HANDOFF)/$(TOP)_$(1).lib,$(HANDOFF_CHECK)/$(1).rpt)
+$(HANDOFF_READ) timing $(HANDOFF_CHECK)/$(1).rpt --signoff $(HANDOFF_SIGNOFF)/timing --corner $(1) \
+  --times $(HANDOFF_TIMES_NS) --slack $(HANDOFF_SLACK_NS)
+
+endef
+define handoff_sdc_check
+@$(call handoff_sdc,constraints/$(1).sdc,.,$(HANDOFF_CHECK)/sdc/$(1).source.sdc)
+@$(call handoff_sdc,$(HANDOFF)/$(1).sdc,$(HANDOFF_CHECK)/sdc/empty,$(HANDOFF_CHECK)/sdc/$(1).flat.sdc)
+$(HANDOFF_READ) sdc $(HANDOFF)/$(1).sdc --source constraints/$(1).sdc \
+  --original-written $(HANDOFF_CHECK)/sdc/$(1).source.sdc --flat-written $(HANDOFF_CHECK)/sdc/$(1).flat.sdc
+
+endef
+
+handoff-check: handoff $(HANDOFF_SIGNOFF)/timing/report.json $(HANDOFF_SIGNOFF)/lvs/report.json
+	@rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)/sdc/empty
+	$(HANDOFF_READ) pins $(HANDOFF)/$(TOP).lef --rtl rtl/$(TOP).sv --interface doc/interface.rst --gds $(HANDOFF)/$(TOP).gds
+	$(HANDOFF_READ) netlist --def $(BUILD)/final/$(TOP).def --pg $(HANDOFF)/$(TOP).pg.v --sim $(HANDOFF)/$(TOP).v
+	$(HANDOFF_READ) lvs $(HANDOFF_SIGNOFF)/lvs --gds $(HANDOFF)/$(TOP).gds --built $(BUILD)/gds/$(TOP).gds \
+	  --read $(HANDOFF_SIGNOFF)/lvs.gds.sha256
+	$(foreach corner,$(HANDOFF_LIBERTY),$(call handoff_timing_check,$(corner)))
+	$(HANDOFF_READ) spef --spef $(foreach rc,$(HANDOFF_RC),$(HANDOFF)/$(TOP)_$(rc).spef) --corner $(HANDOFF_LIBERTY) \
+	  --nominal $(HANDOFF)/$(TOP)_nom.spef --signoff $(HANDOFF_SIGNOFF)/timing --tolerance $(HANDOFF_SPEF_PCT)
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc_check,$(mode)))
+
+# Bad inputs: each read-back must fail on its own and name the fault.
+HANDOFF_BAD := $(HANDOFF_CHECK)/bad
+HANDOFF_CASES := tests/cases/handoff
+# $(call handoff_expect,NAME,TEXT,COMMAND)
+define handoff_expect
+	@{ $(3); } > $(HANDOFF_BAD)/$(1).out 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "$(1): the bad input passed"; tail -5 $(HANDOFF_BAD)/$(1).out; exit 1; fi; \
+	  grep -F -q -- '$(2)' $(HANDOFF_BAD)/$(1).out \
+	  || { echo "$(1): failed without '$(2)'"; tail -5 $(HANDOFF_BAD)/$(1).out; exit 1; }; \
+	  echo "$(1): fails as it should: $$(grep -F -m1 -- '$(2)' $(HANDOFF_BAD)/$(1).out)"
+endef
+
+# the abstract without one signal pin and without one VDD pad's port, a netlist with a bond pad on the
+# wrong pin, the typical model taken for the slow one, a slow model written without derates, the nominal
+# parasitics for max RC, an SDC without the output bus's hold multicycle, one that still sources a file,
+# and a failed lvs
+handoff-check-bad: handoff-check
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/empty
+	awk '/^  PIN rx_q\[4\]$$/ { skip = 1 } !skip { print } /^  END rx_q\[4\]$$/ { skip = 0 }' \
+	  $(HANDOFF)/$(TOP).lef > $(HANDOFF_BAD)/no_pin.lef
+	$(call handoff_expect,lef_no_pin,LEF has no pin rx_q[4],$(HANDOFF_READ) pins $(HANDOFF_BAD)/no_pin.lef --rtl rtl/$(TOP).sv --interface doc/interface.rst --gds $(HANDOFF)/$(TOP).gds)
+	awk '/^  PIN VDD$$/ { inside = 1 } inside && !done && /^    PORT$$/ { skip = 1 } !skip { print } \
+	  skip && /^    END$$/ { skip = 0; done = 1 } /^  END VDD$$/ { inside = 0 }' $(HANDOFF)/$(TOP).lef > $(HANDOFF_BAD)/no_port.lef
+	$(call handoff_expect,lef_no_port,LEF pin VDD has 4 ports for 5 pads,$(HANDOFF_READ) pins $(HANDOFF_BAD)/no_port.lef --rtl rtl/$(TOP).sv --interface doc/interface.rst --gds $(HANDOFF)/$(TOP).gds)
+	sed 's/IO_BOND_u_pad_tx_data_0 (.pad(tx_data\[0\]))/IO_BOND_u_pad_tx_data_0 (.pad(tx_data[1]))/' \
+	  $(HANDOFF)/$(TOP).pg.v > $(HANDOFF_BAD)/swapped.pg.v
+	$(call handoff_expect,netlist_swapped,IO_BOND_u_pad_tx_data_0/pad is on tx_data[1],$(HANDOFF_READ) netlist --def $(BUILD)/final/$(TOP).def --pg $(HANDOFF_BAD)/swapped.pg.v --sim $(HANDOFF)/$(TOP).v)
+	$(call handoff_expect,timing_corner,max arrival: model,$(HANDOFF_READ) timing $(HANDOFF_CHECK)/typ_1p20V_25C.rpt \
+	  --signoff $(HANDOFF_SIGNOFF)/timing --corner slow_1p08V_125C --times $(HANDOFF_TIMES_NS) --slack $(HANDOFF_SLACK_NS))
+	@HANDOFF_CORNER=slow HANDOFF_FOLDER=$(HANDOFF_BAD)/no_derate HANDOFF_SDC=$(HANDOFF_CASES)/no_derate.sdc \
+	  $(LAYOUT) flow/handoff.tcl > $(HANDOFF_BAD)/no_derate.log 2>&1 || { tail -20 $(HANDOFF_BAD)/no_derate.log; exit 1; }
+	@$(call handoff_board,slow_1p08V_125C,$(HANDOFF_BAD)/no_derate/$(TOP)_slow_1p08V_125C.lib,$(HANDOFF_BAD)/no_derate.rpt)
+	$(call handoff_expect,timing_no_derate,max slack$(comma) bound: model,$(HANDOFF_READ) timing $(HANDOFF_BAD)/no_derate.rpt \
+	  --signoff $(HANDOFF_SIGNOFF)/timing --corner slow_1p08V_125C --times $(HANDOFF_TIMES_NS) --slack $(HANDOFF_SLACK_NS))
+	$(call handoff_expect,spef_corner,beyond $(HANDOFF_SPEF_PCT)%,$(HANDOFF_READ) spef --spef $(HANDOFF)/$(TOP)_nom.spef --corner slow_1p08V_125C --nominal $(HANDOFF)/$(TOP)_nom.spef --signoff $(HANDOFF_SIGNOFF)/timing --tolerance $(HANDOFF_SPEF_PCT))
+	grep -v '^set_multicycle_path -hold' $(HANDOFF)/func.sdc > $(HANDOFF_BAD)/func.sdc
+	@$(call handoff_sdc,$(HANDOFF_BAD)/func.sdc,$(HANDOFF_BAD)/empty,$(HANDOFF_BAD)/func.flat.sdc)
+	$(call handoff_expect,sdc_line,constraints differ from constraints/func.sdc,$(HANDOFF_READ) sdc $(HANDOFF_BAD)/func.sdc --source constraints/func.sdc --original-written $(HANDOFF_CHECK)/sdc/func.source.sdc --flat-written $(HANDOFF_BAD)/func.flat.sdc)
+	@HANDOFF_SDC=$(HANDOFF_CASES)/sourcing.sdc HANDOFF_FROM=$(HANDOFF_BAD)/empty HANDOFF_WRITTEN=$(HANDOFF_BAD)/sourcing.flat.sdc \
+	  $(LAYOUT) scripts/handoff_sdc.tcl > $(HANDOFF_BAD)/sourcing.flat.log 2>&1 || echo "sourcing.sdc: not read from an empty folder"
+	$(call handoff_expect,sdc_source,still sources a file,$(HANDOFF_READ) sdc $(HANDOFF_CASES)/sourcing.sdc --source constraints/func.sdc --original-written $(HANDOFF_CHECK)/sdc/func.source.sdc --flat-written $(HANDOFF_BAD)/sourcing.flat.sdc)
+	$(call handoff_expect,lvs_failed,sign-off lvs is fail,$(HANDOFF_READ) lvs $(HANDOFF_CASES)/lvs_failed --gds $(HANDOFF)/$(TOP).gds --built $(BUILD)/gds/$(TOP).gds --read $(HANDOFF_SIGNOFF)/lvs.gds.sha256)
