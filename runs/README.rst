@@ -99,4 +99,53 @@ no clock tree exists yet.
      - 0
      - 40,816
      - ``r7_signoff.rst``
-
+   * - R9 output bus relation
+     - 605ee21
+     - timing, func
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 40,816
+     - ``r9_tx_data_relation.rst``
+   * - R10 scan capture
+     - 78a31bb
+     - GDS, scan flush
+     - +0.241 (router)
+     - 0.00
+     - +0.102 (router)
+     - none
+     - 
+     - 40,553
+     - ``r10_scan_capture.rst``
+   * - R11 spi gate-level failure of R6
+     - 8632157
+     - gate-level bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r11_spi_gatesim.rst``
+   * - R12 Pad.fR at the bond pads
+     - 740e7fe
+     - pad DRC case
+     - 
+     - 
+     - 
+     - 
+     - 878 Pad.fR (explained)
+     - 
+     - ``r12_pad_ring_drc.rst``
+   * - R13 clean make signoff
+     - d30a8fd
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +0.399
+     - 0.00
+     - +0.063
+     - none
+     - 0
+     - 40,478
+     - ``r13_clean_signoff.rst``
