@@ -1,0 +1,393 @@
+Oyonnax-TCM integration notes
+=============================
+
+Oyonnax-TCM is a flat IHP SG13G2 chip of 1,904 x 2,420 um with 68 pads on
+four sides. These notes give what a board or package design needs beyond
+the pins and registers of the interface specification: supplies, clocks,
+reset, loads, power and the hand-off views. The figures come from the
+sign-off run named in the README's table unless a section names another.
+
+Supplies and pad ring
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Nominal
+     - Signed off at
+     - Pads
+     - Feeds
+   * - ``VDD``
+     - 1.20 V
+     - 1.08 V (slow, 125 C) and 1.32 V (fast, -40 C)
+     - 5 ``sg13g2_IOPadVdd``: 3 north, 2 south
+     - the core grid, logic and the nine SRAMs
+   * - ``VSS``
+     - 0 V
+     -
+     - 5 ``sg13g2_IOPadVss``: 3 north, 2 south
+     - as ``VDD``
+   * - ``IOVDD``
+     - 3.3 V
+     - 3.0 V (slow) and 3.6 V (fast)
+     - 6 ``sg13g2_IOPadIOVdd``: 3 north, 2 east, 1 west
+     - the pad ring's drivers and receivers
+   * - ``IOVSS``
+     - 0 V
+     -
+     - 5 ``sg13g2_IOPadIOVss``: 1 north, 2 east, 1 south, 1 west
+     - as ``IOVDD``
+
+The core grid is fed only over the ten core supply pads, and the static drop
+below is computed from those pads. The ring carries ``IOVDD`` and ``IOVSS``
+round the die through the pads, four corner cells and the fillers between
+them. The GDS holds the seal ring and the fill. Each pad's bond pad
+(70 x 70 um) sits on its outer edge, and the pad and bond pad centres of
+every pin are in the pinout.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Frequency
+     - Relation
+   * - ``clk``
+     - 137.5 MHz (7.272 ns)
+     - the core clock
+   * - ``rx_clk``
+     - 100 MHz at most, one symbol a rising edge
+     - asynchronous to ``clk``, forwarded with the input bus
+   * - ``tx_clk`` (output)
+     - 68.75 MHz at most, gapped
+     - made from ``clk`` and forwarded with ``tx_data``
+   * - ``jtag_tck``
+     - 10 MHz at most
+     - asynchronous to ``clk``
+   * - ``spi_sclk``
+     - 10 MHz at most
+     - sampled by ``clk``, not a clock inside the chip
+
+Setup is signed off with 0.22 ns of uncertainty and hold with 0.05 ns, on
+top of 5% on-chip variation and the clock trees' own skew, which the
+sign-off takes from the extracted layout. The uncertainty is what is left
+for the board: the cycle-to-cycle jitter of ``clk`` at its pin and any
+other source that shortens a cycle must stay within 0.22 ns, and the edges
+of ``rx_clk`` and ``jtag_tck`` must keep the same bound against their own
+period. The input bus must be stable from 4.5 ns after a rising edge of
+``rx_clk`` to the next edge, and ``tx_data`` is valid from 6.5 ns before to
+0 ns after the rising edge of ``tx_clk``, both at the pins.
+
+Reset
+-----
+
+``rst_n`` is asynchronous and active low, and must be held low for at least
+20 ns. It is released into each domain through a two-flop synchronizer, so
+each domain leaves reset on the second rising edge of its own clock after
+``rst_n`` rises: ``clk`` for the core and the SPI slave, ``rx_clk`` for the
+input side, ``jtag_tck`` for the TAP. The first symbol is taken on the third
+rising edge of ``rx_clk``. ``rst_n`` also resets the TAP, which has no TRST
+pin. ``test_mode`` must be low in operation, and the scan modes are left
+with ``rst_n`` low. The soft reset and the BIST hold are described in the
+interface specification.
+
+Board loads and drivers
+-----------------------
+
+Timing and the pad checks assume the loads and drivers of the interface
+specification (Board loads and drivers): 10 pF on ``tx_clk`` and
+``tx_data`` in every mode, 5 pF on ``spi_sdio`` and ``jtag_tdo``, and an
+``sg13g2_buf_4`` driving each input. The output pads drive these loads
+beyond their Liberty limits of 2.1 to 2.2 pF and 2.5 ns, but within their
+delay tables, which the sign-off holds them to. ``spi_sdio`` as an input is
+timed with a 2.5 ns edge at the pad.
+
+Power, drop and current density
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Window
+     - Power
+     - In the SRAMs
+     - In the pads
+     - IR drop, worst rail
+     - Current density at 1.25 times
+   * - 128-QAM workload with adaptation
+     - blocks 1 to 11, 17.25 to 36.45 us
+     - 71.72 mW
+     - 5.97 mW
+     - 23.74 mW
+     - 0.587% (6.34 mV)
+     - 19.2% of the DC limit on wires, 2.0% on via arrays
+   * - memory BIST alone, all 18 ports busy
+     - run bit to earliest done, 44.19 to 81.35 us
+     - 53.51 mW
+     - 29.01 mW
+     - 2.36 mW
+     - 0.588% (6.35 mV)
+     - 20.7% on wires, 2.4% on via arrays
+
+The limits are 1.6% of drop at peak power and 70% of the DC current limit
+at 1.25 times peak. The workload draws more in all, mostly because the
+output pads drive 10 pF, while BIST alone draws a little more from the core
+supply, so both runs are checked for drop and current density.
+
+Power is taken at the slow corner (1.08 V, 125 C) from the activity of the
+final netlist in simulation, with extracted parasitics and without glitch
+power. The SRAMs' share comes from the access energies in their Liberty
+(state-dependent internal power on the clock pins, at the slow corner 12 to
+16 pJ a read or write of a 256x16 macro and 22 to 30 pJ of the 256x32), weighted by the pins' activity, so it rests on the kit's characterization
+of the macros. The pads' own current is
+left out of the drop. The drop and the current density are static, with
+the supplies ideal at the ten core pads.
+
+Hand-off views
+--------------
+
+The views of the routed chip are written by ``make handoff`` into the
+``handoff`` folder of the build, each from the committed flow and constraints
+on the final layout, and the GDS is the sealed and filled one of ``make gds``.
+Only the timing models and the parasitics have a corner. A rebuild from a
+clean checkout takes about four minutes at four threads, and the views alone
+take about 15 seconds once the layout is there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Corner
+     - Read back by
+   * - layout, sealed and filled
+     - ``oyonnax.gds``
+     - 
+     - sign-off's lvs on this file, with its bond pad openings under the abstract's pins
+   * - netlist with supplies, for LVS
+     - ``oyonnax.pg.v``
+     - 
+     - every instance and pin against the DEF that sign-off's lvs holds the GDS to
+   * - netlist without supplies, for simulation
+     - ``oyonnax.v``
+     - 
+     - as the netlist with supplies
+   * - scan chains
+     - ``scan_chains.txt``
+     - 
+     - not read back; it is a copy of the chain file that the scan flush reads
+   * - abstract
+     - ``oyonnax.lef``
+     - 
+     - its pins against the pads of the RTL, the pin table of the interface specification and the GDS
+   * - timing models
+     - ``oyonnax_slow_1p08V_125C.lib``, ``oyonnax_typ_1p20V_25C.lib``, ``oyonnax_fast_1p32V_m40C.lib``
+     - slow, typical, fast
+     - the chip on a board, against sign-off's port paths at the same corner
+   * - parasitics
+     - ``oyonnax_max.spef``, ``oyonnax_nom.spef``, ``oyonnax_min.spef``
+     - max RC (slow), nominal (typical), min RC (fast)
+     - their nets and total capacitance against sign-off's extraction at the same corner
+   * - constraints of each mode
+     - ``func.sdc``, ``mbist.sdc``, ``shift.sdc``, ``capture.sdc``
+     - 
+     - read on the routed chip from a folder without ``constraints/``, against the file they were made of
+   * - constraints of the timing models
+     - ``handoff.sdc``
+     - 
+     - as the constraints of each mode
+
+Netlists and layout
+~~~~~~~~~~~~~~~~~~~
+
+Both netlists are written from the final database, as the DEF is. The one
+for LVS holds every cell, fillers included, with its supply pins on ``VDD``,
+``VSS``, ``IOVDD`` and ``IOVSS``. The one for simulation leaves out the core
+fillers and the supplies, and its supply bond pads are tied to constants. The
+kit has no model for the bond pads, so a simulation needs a stand-in such as
+``tests/netlist/bondpad_70x70.sv``.
+
+The SRAMs, pads, corner cells and bond pads are the kit's, and sign-off's
+lvs compares them at their pins only. Their insides rest on the kit's
+layouts and are not checked here.
+
+Abstract
+~~~~~~~~
+
+The abstract is a block of the die's size with one pin per signal pad and
+one pin per supply net, each pad a port of its pin: five on ``VDD`` and on
+``VSS``, six on ``IOVDD`` and five on ``IOVSS``. Every port is the 70 um
+Metal5 square of its bond pad, whose 65.7 um passivation opening is centered
+on it. The layout tool writes no port on TopMetal2, and the abstract's
+TopMetal2 obstruction covers the pads, so a tool that bonds to the top metal
+must take the pin's position from its Metal5 square.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a session of its own, with the corner's cell, pad
+and SRAM libraries, its parasitics, and the clocks of the functional mode
+propagated (``handoff.sdc``). With several corners in one session, the fast
+model took the slow corner's clock-to-output. The models hold
+``test_mode`` at 0, so they serve ``func`` and ``mbist`` and no scan mode.
+They carry no board drivers or loads, since a driving cell counts into every
+arc of the model, so the user sets them, as in ``board.sdc``.
+
+The layout tool takes sign-off's 5% derates into the setup, hold,
+pulse-width and period checks of the model, and leaves its delay arcs
+(clock-to-output and clock tree) nominal. The user derates the delays by 5%
+early and late, as ``func.sdc`` does, and then comes within the read-back's
+tolerance of sign-off. For example, the board constraints of the read-back
+(``scripts/handoff_board.sdc``) source ``derate.sdc`` beside the model.
+
+The model cannot remove the pessimism of the clock path that ``tx_data`` and
+``tx_clk`` share inside the chip, because both are arcs from ``clk``. Its
+``tx_data`` slack against ``tx_clk`` is therefore smaller than sign-off's by
+that removal, which sign-off prints on each such path. The ``area`` of a
+model is the cells' area, and the die is the abstract's size. The layout tool
+gives every supply of the model the core voltage, so the flow sets ``IOVDD``
+to the I/O library's voltage of the corner (3.0, 3.3 and 3.6 V).
+
+Parasitics
+~~~~~~~~~~
+
+The kit's extraction rules (``IHP_rcx_patterns.rules``, the ones that the
+flow's estimates and sign-off use) are nominal only. As in sign-off, max and
+min RC are the nominal extraction with every capacitance times 1.12 and 0.88
+and the resistance unchanged. The nominal file is the final stage's
+extraction, made by the layout tool, while sign-off extracts afresh with its
+own extractor. The two give the same nets, and their totals differ by a few
+percent, more on single nets. The 47 nets between a bond pad and its pad cell
+have no wire and are left out, as in sign-off, so neither the SPEF nor the
+models count the bond pads' own capacitance.
+
+Constraints
+~~~~~~~~~~~
+
+Each mode's file is its file in ``constraints/`` with every ``source`` line
+replaced by the file it names, between comments that name it, and ends with
+``set_propagated_clock [all_clocks]``, since the routed chip is timed with its
+clock trees. ``mbist.sdc`` equals ``func.sdc``, and ``shift.sdc`` and
+``capture.sdc`` hold the tester's clocks and budgets.
+
+Read-backs
+~~~~~~~~~~
+
+``make handoff-check`` reads each view back once. It runs sign-off's timing
+and lvs on the same layout first, into ``handoff_signoff`` in the build,
+when the layout has changed. ``make handoff-check-bad`` runs each read-back
+on a bad input, which must fail and name its fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read-back
+     - Passes when
+     - Bad input
+   * - pins
+     - the RTL has 68 pads and every signal pin of the interface
+       specification, each signal pin has one port and each supply one port
+       per pad, directions agree, each pin lies on its documented side, and
+       each port covers exactly one of the GDS's 68 pad openings at its center
+     - the abstract without ``rx_q[4]``, and without one ``VDD`` port
+   * - netlists
+     - both have the DEF's instances (the simulation netlist without
+       fillers) with its masters, and every pin sits on the DEF's net
+     - a bond pad moved from ``tx_data[0]`` to ``tx_data[1]``
+   * - lvs
+     - the hand-off GDS is the built one byte for byte, and sign-off's lvs
+       on it passed
+     - a sign-off report with a failed lvs
+   * - timing models
+     - on the board, each port path that sign-off reports in full has its
+       arrival and required time within 0.1 ns of sign-off's (its pessimism
+       removal taken out) and its slack between 0.15 ns below and 0.03 ns
+       above sign-off's, and no input pin's worst setup or hold slack lies
+       more than 0.03 ns above the least that sign-off lists for it
+     - the typical model taken for the slow corner, and a slow model written
+       without derates
+   * - parasitics
+     - the nets equal sign-off's, one factor scales every net from the
+       nominal file, and the total is within 4% of sign-off's at the corner
+     - the nominal file taken for max RC
+   * - constraints
+     - no ``source`` line is left, and the file read from an empty folder
+       gives the same constraints as its source read from the project
+     - ``func.sdc`` without the output bus's hold multicycle, and a file
+       that still sources ``clocks.sdc``
+
+The slack window is lopsided on purpose. The layout tool's timer and
+extraction read the port paths a little more pessimistically than sign-off,
+so the model may show less slack, but a model that shows more slack than
+sign-off is wrong. A model written without derates shows over 0.1 ns more
+setup slack on the input bus and the TAP, and one of the wrong corner is off
+by nanoseconds (bad inputs ``timing_no_derate`` and ``timing_corner``).
+
+Sign-off reports in full only the worst paths of each clock. The other input
+pins are compared by slack alone, with sign-off's table of endpoints, which
+keeps the worst path of each endpoint. A pin's paths to endpoints that have a
+worse path from elsewhere are not in that table, so the least slack that it
+lists for a pin is only an upper bound on the pin's worst slack, and the
+model may lie below it by any amount. A pin that the table does not list at
+all is printed as not compared.
+
+What was not compared
+~~~~~~~~~~~~~~~~~~~~~
+
+* The models' arcs from and to ``rst_n``, ``spi_*`` and ``test_mode``, which
+  sign-off bounds by ``set_max_delay`` into the synchronizers, and the
+  ``tx_data`` bits that sign-off does not report in full.
+* The models' internal clock tree arcs, pin capacitances and limits.
+* The scan modes, which have no model.
+* The insides of the kit's SRAMs, pads and bond pads in the GDS.
+* Supply pins of the netlist with supplies that the DEF joins by a wildcard
+  are checked only where the netlist writes them.
+
+Estimates
+~~~~~~~~~
+
+The kit's SRAM views exist at all three corners, the fast one at -55 C
+against the chip's -40 C. No arc of the models passes through an SRAM, since
+the SRAMs sit between registers, so no figure of the models rests on an SRAM
+view. The extraction sees the SRAMs and pads only as their LEF views, so the
+capacitance of the wires over them is an estimate in every SPEF and, through
+it, in the models. The parasitics are the layout tool's extraction, which
+differs from sign-off's as given above.
+
+Known limits and open items
+---------------------------
+
+* The timing models cover ``func`` and ``mbist``; the scan modes have none.
+  Their slack on ``tx_data`` against ``tx_clk`` is 0.09 to 0.26 ns below
+  sign-off's, which removes the common clock path's pessimism.
+* The hand-off SPEF is the layout tool's extraction, 2.5% above sign-off's
+  in total capacitance.
+* The bond pads' own capacitance is in no view.
+* The kit's recommended rule Pad.fR marks 878 places where the bond pads
+  meet the pad cells. Each lies in the first 7 um of a pad cell and comes
+  from the kit's cells as they are (run R12).
+* The SRAM read flops hold their scan load in capture, so scan does not
+  observe the read data, which the memory BIST covers.
+* Two captured bits never reach a scan-out (chains 5 and 7). No ATPG
+  pattern set or fault coverage comes with the chip.
+* The scan modes must be left with ``rst_n`` low, since the scan cells hold
+  the pad driver enables until a reset.
+* ``test_mode`` must be tied low on the board.
+
+The design is signed off (SIGNOFF PASS in R13), and no sign-off item is
+open.
+
+What was run
+------------
+
+The figures above come from R13, ``make signoff`` from a clean checkout of
+commit d30a8fd, whose layout release 1.0 carries. The hand-off views and
+their read-backs ran with ``make handoff-check-bad`` on the same layout,
+and the release run R14 rebuilt everything at the release commit (release
+note). Not run: a timing model of a scan mode, an extraction of the
+package or board, a simulation of the chip with its bond wires, and any
+measurement on silicon.
