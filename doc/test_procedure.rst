@@ -1,0 +1,602 @@
+Oyonnax-TCM test procedure
+==========================
+
+Oyonnax-TCM is tested from its pads in two ways. The logic is full scan, with
+4,420 scan flops in eight chains that run from ``rx_i[3:0]`` and ``rx_q[3:0]``
+to ``tx_data[7:0]``. The nine two-port SRAMs carry a March C- memory BIST,
+which is started and read through the 1149.1 TAP. Pin and register names are
+those of the interface specification.
+
+Test flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Mode
+     - Length
+     - Passes when
+   * - 1. reset and IDCODE
+     - ``func``
+     - 43 ``jtag_tck`` cycles (4.3 us)
+     - ``jtag_tdo`` returns 0x10A7C001
+   * - 2. scan
+     - ``shift`` and ``capture``
+     - 554 cycles of 40 ns a pattern, one more load at the start
+     - every compared scan-out bit matches
+   * - 3. memory BIST
+     - ``mbist``
+     - 488 ``jtag_tck`` cycles (48.8 us)
+     - ``BIST_STATUS`` reads done 1 and no fail bit
+
+In shift the SRAMs' enables and addresses come from scan flops, so the
+memories are read and written at random and keep arbitrary contents. The BIST
+does not depend on them, so it can follow the scan step. The scan step ends
+by leaving the scan modes under reset, as given below.
+
+Scan test
+---------
+
+Pins in shift and capture
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``test_mode`` high selects the scan modes. It turns ``spi_cs_n`` into the scan
+enable, selects the chains onto ``tx_data[7:0]``, passes ``rst_n`` straight to
+the flops' resets and holds the ``spi_sdio`` and ``jtag_tdo`` drivers off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - ``shift``
+     - ``capture``
+   * - ``test_mode``
+     - 1
+     - 1
+   * - ``spi_cs_n`` (scan enable)
+     - 1
+     - 0
+   * - ``rst_n``
+     - 1, low only at entry and exit
+     - 1
+   * - ``clk``, ``rx_clk``, ``jtag_tck``
+     - pulsed together, 40 ns
+     - one pulse, as in shift
+   * - ``rx_i[3:0]``, ``rx_q[3:0]``
+     - scan-in of chains 0 to 7
+     - pattern levels, taken as data
+   * - ``rx_i[8:4]``, ``rx_q[8:4]``
+     - not used
+     - pattern levels, taken as data
+   * - ``spi_sclk``, ``spi_sdio`` (as input), ``jtag_tms``, ``jtag_tdi``
+     - any level
+     - pattern levels, taken as data
+   * - ``tx_data[7:0]``
+     - scan-out of chains 0 to 7
+     - scan-out
+   * - ``tx_data[16:8]``, ``tx_clk``
+     - not compared
+     - not compared
+   * - ``spi_sdio`` and ``jtag_tdo`` drivers
+     - off
+     - off
+
+Note that all 18 ``rx`` pins are written into the rx FIFO in the capture
+cycle, so they must hold the levels that the expected response was simulated
+with. The same holds for ``spi_sclk``, ``jtag_tms``, ``jtag_tdi`` and
+``spi_sdio``, which the SPI and TAP flops take. ``spi_sdio`` must be driven
+by the tester, since its own driver is off. ``rst_n`` low in either mode
+resets at once every flop that has a reset.
+
+Entry and exit
+~~~~~~~~~~~~~~
+
+1. Raise ``test_mode`` with ``spi_cs_n`` high, then pulse ``rst_n`` low for at
+   least 20 ns. Keep ``rst_n`` high through every load, capture and unload.
+2. After the last unload, lower ``rst_n``, then lower ``test_mode``, then
+   release ``rst_n``.
+
+The order of step 2 is required by the interface specification (Scan test).
+Until a reset the scan cells keep the shifted data, and that includes the
+enables of the ``spi_sdio`` and ``jtag_tdo`` drivers. If ``test_mode`` fell
+first, both pins would drive what the last shift left in those flops until
+the TAP and the SPI slave next act on a clock edge, against the tester's own
+driver on ``spi_sdio``.
+
+Tester timing
+~~~~~~~~~~~~~
+
+The three clocks run at a 40 ns period (25 MHz), in phase, rising at 0 ns and
+falling at 20 ns of each cycle. These are the tester clocks that shift and
+capture are timed with.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Window in the cycle
+   * - scan-in and every other input except ``spi_cs_n``
+     - changes from 0 to 10 ns after the rising edge
+   * - ``spi_cs_n``
+     - changes only after the falling edge, with the clocks low
+   * - scan-out
+     - strobed from 30 ns to the next rising edge at 40 ns
+
+The timing constraints of both scan modes hold the scan enable constant (case
+analysis), so no timing check covers its path to the 4,420 scan flops.
+Changing it after the falling edge leaves it the 20 ns low phase to settle.
+It also keeps the three falling-edge flops of the TAP (flop 21 of chain 5,
+flops 2 and 3 of chain 7) in step with the rest. Were it changed in the high
+phase, those flops would shift or capture half a cycle away from the others.
+
+Chains
+~~~~~~
+
+Each chain starts with a scan head flop on ``rx_clk`` at its scan-in pad and
+ends on ``clk`` registers, followed by a test-mode multiplexer ahead of its
+scan-out pad. The shift length is the flop count less one for each run of
+falling-edge flops, which only the TAP has. Chains 5 and 7 hold one such run
+each. The figures are those of the final layout that the runs below used.
+The generated chain list (``doc/scan_chains.csv``) gives every element flop
+by flop, numbered from the scan-in pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Scan-in
+     - Scan-out
+     - Flops
+     - Shift cycles
+     - Clock runs from the scan-in
+   * - 0
+     - ``rx_i[0]``
+     - ``tx_data[0]``
+     - 552
+     - 552
+     - ``rx_clk`` 117, ``clk`` 435
+   * - 1
+     - ``rx_i[1]``
+     - ``tx_data[1]``
+     - 552
+     - 552
+     - ``rx_clk`` 1, ``clk`` 551
+   * - 2
+     - ``rx_i[2]``
+     - ``tx_data[2]``
+     - 552
+     - 552
+     - ``rx_clk`` 1, ``clk`` 551
+   * - 3
+     - ``rx_i[3]``
+     - ``tx_data[3]``
+     - 552
+     - 552
+     - ``rx_clk`` 1, ``clk`` 551
+   * - 4
+     - ``rx_q[0]``
+     - ``tx_data[4]``
+     - 553
+     - 553
+     - ``rx_clk`` 47, ``clk`` 506
+   * - 5
+     - ``rx_q[1]``
+     - ``tx_data[5]``
+     - 553
+     - 552
+     - ``rx_clk`` 1, ``jtag_tck`` 40 (flop 21 on the falling edge),
+       ``clk`` 512
+   * - 6
+     - ``rx_q[2]``
+     - ``tx_data[6]``
+     - 553
+     - 553
+     - ``rx_clk`` 1, ``jtag_tck`` 9, ``clk`` 543
+   * - 7
+     - ``rx_q[3]``
+     - ``tx_data[7]``
+     - 553
+     - 552
+     - ``rx_clk`` 1, ``jtag_tck`` 2 (flops 2 and 3 on the falling
+       edge), ``clk`` 550
+
+Lockup latches
+~~~~~~~~~~~~~~
+
+A chain passes between two rising-edge flops of different clocks through a
+lockup latch (``sg13g2_dllrq_1``), which is open while the launching clock is
+low. It holds the launching flop's bit through the high phase, so the next
+flop takes the bit of the previous cycle even if its own clock arrives late.
+A latch adds no shift cycle. Next to a falling-edge flop there is no latch,
+because half a cycle already separates launch and capture there. There are
+nine latches, and chain 7 has none: its head flop feeds the falling-edge
+``tdo_oe`` of the TAP, and ``tdo`` feeds the first ``clk`` flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Latch
+     - From flop (clock)
+     - To flop (clock)
+   * - 0
+     - ``scan_lockup_0_0``
+     - 117 ``u_core.u_rx_fifo.storage[7][10]$_DFFE_PP_`` (``rx_clk``)
+     - 118 ``u_core.u_rx_fifo.u_write_pointer_sync.meta[3]$_DFF_PN0_`` (``clk``)
+   * - 1
+     - ``scan_lockup_1_1``
+     - 1 ``scan_head_1`` (``rx_clk``)
+     - 2 ``u_core.u_dfe.delay_q[1][8]$_DFF_PN0_`` (``clk``)
+   * - 2
+     - ``scan_lockup_2_2``
+     - 1 ``scan_head_2`` (``rx_clk``)
+     - 2 ``u_core.u_bmu.unc[6]$_DFFE_PN0P_`` (``clk``)
+   * - 3
+     - ``scan_lockup_3_3``
+     - 1 ``scan_head_3`` (``rx_clk``)
+     - 2 ``u_core.u_bmu.unc[34]$_DFFE_PN0P_`` (``clk``)
+   * - 4
+     - ``scan_lockup_4_4``
+     - 47 ``u_core.u_rx_fifo.storage[6][2]$_DFFE_PP_`` (``rx_clk``)
+     - 48 ``u_core.u_dfe.partial_re[17]$_DFFE_PN0P_`` (``clk``)
+   * - 5
+     - ``scan_lockup_5_5``
+     - 1 ``scan_head_5`` (``rx_clk``)
+     - 2 ``u_core.u_jtag_tap.dr_shift[24]$_DFFE_PN0P_`` (``jtag_tck``)
+   * - 5
+     - ``scan_lockup_5_6``
+     - 41 ``u_core.u_jtag_tap.dr_shift[8]$_DFFE_PN0P_`` (``jtag_tck``)
+     - 42 ``u_core.u_dfe.partial_im[18]$_DFFE_PN0P_`` (``clk``)
+   * - 6
+     - ``scan_lockup_6_7``
+     - 1 ``scan_head_6`` (``rx_clk``)
+     - 2 ``u_core.u_jtag_tap.dr_shift[29]$_DFFE_PN0P_`` (``jtag_tck``)
+   * - 6
+     - ``scan_lockup_6_8``
+     - 10 ``u_core.u_jtag_tap.dr_shift[18]$_DFFE_PN0P_`` (``jtag_tck``)
+     - 11 ``u_core.u_dfe.further_re[14]$_DFFE_PN0P_`` (``clk``)
+
+Load, capture and unload
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pattern is loaded in 553 shift cycles, the longest chain's length. A chain
+of ``L`` shift cycles keeps the last ``L`` bits applied to its scan-in, so the
+first bit of a 552-cycle chain is padding. In the chains without a
+falling-edge flop (0 to 4 and 6) the bit applied ``j`` cycles before the end
+of the load (0 for the last) ends in flop ``j + 1``.
+
+The capture cycle then runs as follows:
+
+1. After the falling edge of the last shift cycle, ``spi_cs_n`` goes low.
+2. One clock pulse follows. Every rising-edge flop takes its functional input
+   on the rising edge, and the three falling-edge TAP flops take theirs on the
+   falling edge.
+3. After that falling edge, ``spi_cs_n`` goes high again.
+
+Clock gates are held open by the scan enable in shift. In the capture cycle
+their own enables act, so a gated flop can keep its loaded value.
+
+The unload shifts the chains again for 553 cycles while the next pattern is
+loaded. The strobe before the first rising edge shows the captured value of
+the last flop. In a chain of ``L`` flops without a falling-edge flop, the
+strobe before rising edge ``k`` of the unload shows flop ``L + 1 - k``, for
+``k`` from 1 to ``L``.
+
+Chains 5 and 7 differ from flop ``p`` on, their first falling-edge flop. In a
+load, flops 1 to ``p - 1`` take the bits applied 0 to ``p - 2`` cycles before
+the end, flop ``p`` takes the same bit as flop ``p - 1``, and every later flop
+``i`` takes the bit applied ``i - 2`` cycles before the end (551 for flop
+553). In the unload, flop ``p - 1`` takes the bit ahead of it (the scan-in,
+in chain 7) on the first rising edge, half a cycle before flop ``p`` would
+take the captured value of flop ``p - 1``, so that value is never seen. Strobe ``k`` shows flop ``554 - k`` for ``k`` up to
+``554 - p``, and flop ``553 - k`` for ``k`` from ``555 - p`` to 552.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flop ``p``
+     - Unload strobes
+     - Captured value never seen
+   * - 5
+     - 21, ``u_core.u_jtag_tap.bist_run$_DFFE_NN0P_``
+     - 1 to 533 show flops 553 to 21, 534 to 552 show flops 19 to 1
+     - flop 20, ``u_core.u_jtag_tap.ir_shift[2]$_DFFE_PN0P_``
+   * - 7
+     - 2, ``u_core.u_jtag_tap.tdo_oe$_DFF_NN0_`` (``tdo`` is flop 3)
+     - 1 to 552 show flops 553 to 2
+     - flop 1, ``scan_head_7``, which always captures 0
+
+There is no ATPG pattern set. The expected unload of a pattern comes from a
+simulation of the final netlist with the same load and input levels, as in
+the scan flush run below. Three groups of flops capture in their own way:
+
+* The 320 SRAM read-capture flops (``a_q`` and ``b_q`` of ``u_dec_ram`` and
+  ``u_unc_ram_0`` to ``u_unc_ram_7``) run on a clock gate of their own, which
+  is closed in capture. Each of them captures its loaded value, so scan does
+  not observe the memories' read data, which the BIST covers. Chains 0 to 7
+  hold 27, 4, 0, 65, 8, 31, 130 and 55 of them.
+* Flop 1 of every chain, the scan head, has its data input tied low and
+  always captures 0.
+* The three falling-edge TAP flops capture half a cycle after the rest, from
+  the values that the rising edge has just captured.
+
+No unloaded bit needs a mask. Every captured value follows from the load and
+the levels of the input pins in the capture cycle. The read-capture flops are
+the only flops whose inputs reach a memory output, their clock stays low in
+capture whatever the scan cells hold, and no flop's reset acts with ``rst_n``
+high. Two conditions must hold for this. Every input pin must be at a known
+level in the capture cycle, ``spi_sdio`` included. The three clocks must be
+in phase, as the capture timing constraints assume, because those time every
+path between ``clk``, ``rx_clk`` and ``jtag_tck``, the synchronizers' first
+stages included.
+
+Pass and fail
+~~~~~~~~~~~~~
+
+A first load with no capture (a flush) checks the chains. Each scan-out must
+repeat its scan-in exactly ``L`` cycles later, where ``L`` is the chain's
+shift length from the table. The strobes before that show the contents left
+by power-up and reset and are not compared. After a capture, every unloaded
+bit must equal the simulated one. Any mismatch fails the device. A chain
+whose flush comes out after a different number of cycles, or not at all, is
+broken or cut.
+
+TAP
+---
+
+The TAP follows IEEE 1149.1 for its state machine, a 4-bit instruction
+register, BYPASS and IDCODE. There is no TRST pin. ``rst_n`` low resets the
+TAP, and so do five cycles with ``jtag_tms`` high. After ``rst_n`` rises, the TAP
+stays in Test-Logic-Reset for two more rising edges of ``jtag_tck``, which the
+five-cycle reset covers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instruction
+     - Code
+     - Data register
+     - Capture-DR loads
+   * - IDCODE (after a reset)
+     - 0010
+     - 32 bits
+     - 0x10A7C001
+   * - BIST_CTRL
+     - 1000
+     - 1 bit
+     - the run bit
+   * - BIST_STATUS
+     - 1001
+     - 10 bits
+     - [0] done, [9:1] fail bits, all 0 until done is 1
+   * - BYPASS
+     - 1111 and every other code
+     - 1 bit
+     - 0
+
+The instruction register captures 0101. Update-DR of BIST_CTRL writes the run
+bit on the falling edge of ``jtag_tck``.
+
+Conventions
+~~~~~~~~~~~
+
+``jtag_tck`` runs at 100 ns (10 MHz) or slower. ``jtag_tms`` and ``jtag_tdi``
+are sampled on the rising edge. The timing was closed with them settled 40 ns
+after the preceding rising edge, so they should change in the first 40 ns
+after it. Changing them on the falling edge, as many testers do, lands 10 ns
+outside that budget. ``jtag_tdo`` changes on the falling edge, is valid 60 ns
+after the rising edge and is strobed just before the next rising edge. It
+drives from the falling edge in Shift-IR or Shift-DR to the falling edge in
+Exit1, and is off otherwise.
+
+Registers shift least significant bit first. ``jtag_tdi`` carries bit 0
+first and ``jtag_tdo`` returns bit 0 first. Every bit string below is written
+in the order applied, first bit on the left, one character a ``jtag_tck``
+cycle. Spaces only group the characters, and ``-`` marks a ``jtag_tdo`` that
+is not compared. A scan starts and ends in Run-Test/Idle.
+
+An instruction scan of code ``c3 c2 c1 c0`` takes 10 cycles::
+
+  TMS  1100  0   0   0   1    10
+  TDI  0000  c0  c1  c2  c3   00
+  TDO  ----  1   0   1   0    --
+
+A data scan of ``n`` bits takes ``n + 5`` cycles. The first three enter
+Shift-DR and the last two pass Update-DR back to Run-Test/Idle::
+
+  TMS  100  0 ... 0 1 (n bits)  10
+  TDI  000  d0 ... d(n-1)       00
+  TDO  ---  q0 ... q(n-1)       --
+
+Each instruction scan must return 1010 on ``jtag_tdo``, the captured 0101. Note
+that an instruction scan leaves Run-Test/Idle with two cycles of ``jtag_tms``
+high. A third would enter Test-Logic-Reset, which aborts a BIST run.
+
+IDCODE
+~~~~~~
+
+From any state, five cycles with ``jtag_tms`` high reach Test-Logic-Reset,
+which selects IDCODE. One cycle low reaches Run-Test/Idle, and a 32-bit data
+scan reads the code. The whole read is 43 cycles::
+
+  reset, 5 cycles
+    TMS  11111
+    TDI  00000
+    TDO  -----
+  to Run-Test/Idle, 1 cycle
+    TMS  0
+    TDI  0
+    TDO  -
+  IDCODE data scan, 37 cycles
+    TMS  100 00000000000000000000000000000001 10
+    TDI  000 00000000000000000000000000000000 00
+    TDO  --- 10000000000000111110010100001000 --
+
+The 32 bits on ``jtag_tdo`` are 0x10A7C001, least significant first. Its
+fields are the version 0x1 (bits 31:28), the part number 0x0A7C (bits 27:12),
+the manufacturer field 0x000 (bits 11:1) and bit 0 at 1. The step passes when
+all 32 bits match. It fails on any other value, and also when ``jtag_tdo``
+stays undriven.
+
+Memory BIST
+-----------
+
+The BIST tests all nine macros at once at the core clock, with both ports of
+every macro busy. While it runs, the datapath is held in reset and symbols
+on the input bus are lost.
+
+Setup
+~~~~~
+
+``test_mode`` is low and ``spi_cs_n`` high, so no SPI frame starts. ``clk``
+runs at 7.272 ns (137.5 MHz), and ``rst_n`` has been pulsed low for at least
+20 ns and released with ``clk`` running. After the scan step, the reset of
+its exit serves, provided ``clk`` runs when ``rst_n`` rises. ``rx_clk`` and
+the input bus may run or stand still.
+
+Sequence
+~~~~~~~~
+
+The run takes 488 ``jtag_tck`` cycles from Test-Logic-Reset::
+
+  step                       cycles  TMS                TDI                TDO
+  1  reset                       5   11111              00000              -----
+  2  to Run-Test/Idle            1   0                  0                  -
+  3  instruction BIST_CTRL      10   1100 0001 10       0000 0001 00       ---- 1010 --
+  4  run bit 1                   6   100 1 10           000 1 00           --- 0 --
+  5  instruction BIST_STATUS    10   1100 0001 10       0000 1001 00       ---- 1010 --
+  6  wait in Run-Test/Idle     400   0 (400 times)      0 (400 times)      -
+  7  read BIST_STATUS           15   100 0000000001 10  000 0000000000 00  --- 1000000000 --
+  8  instruction BIST_CTRL      10   1100 0001 10       0000 0001 00       ---- 1010 --
+  9  run bit 0                   6   100 1 10           000 0 00           --- 1 --
+  10 instruction BIST_STATUS    10   1100 0001 10       0000 1001 00       ---- 1010 --
+  11 read BIST_STATUS           15   100 0000000001 10  000 0000000000 00  --- 0000000000 --
+
+The ``jtag_tdo`` of step 7 is the pass value. Step 4 reads the run bit before
+it is written (0), and step 9 reads it while set (1). Step 9 clears done and
+the fail bits and releases the datapath, which starts again from symbol 0.
+Step 11 then reads all zeros. A tester may instead repeat step 7 until done
+reads 1, as the netlist BIST run does, but the run must still end within the
+wait derived below.
+
+Wait
+~~~~
+
+The wait of step 6 follows from the run's length and the two synchronizers
+between ``jtag_tck`` and ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Length
+   * - run bit into ``clk`` (``sync_2ff``), from the falling edge in Update-DR
+     - 2 ``clk`` edges, 3 with a metastable first stage
+   * - sequencer start, HOLD and ENABLE_ON
+     - 9 cycles
+   * - March C-, two passes of 2,560 cycles
+     - 5,120 cycles
+   * - DRAIN, ENABLE_OFF and the done register
+     - 9 cycles
+   * - run bit to done in ``clk``
+     - 5,140 cycles (37.38 us), 5,141 at worst
+   * - done into ``jtag_tck`` (``sync_2ff``) and Capture-DR
+     - 3 ``jtag_tck`` cycles before the Capture-DR edge at worst
+
+The Capture-DR edge of step 7 comes 13.5 + ``N`` cycles after the run bit is
+written: half a cycle to the end of step 4, 10 for step 5, ``N`` for the wait
+and 3 into step 7. Done must be set 3 cycles before that edge, and at worst
+it is set 5,141 x 7.272 ns = 37,385 ns, or 373.9 ``jtag_tck`` cycles, after
+the run bit. So ``N`` must be at least 373.9 + 3 - 13.5 = 363.4, or 364.
+
+We wait 400 cycles. The status is then captured 413.5 cycles (41.35 us)
+after the run bit, 36.6 cycles (3.66 us, about 10% of the run) later than the
+worst case. The margin also covers a ``clk`` period of up to 7.98 ns. A slower
+``jtag_tck`` only adds to it.
+
+The netlist BIST run below reports 5,508 ``clk`` cycles from the run bit to
+done. That figure is not the run's length. The bench reads ``BIST_STATUS``
+every 15 cycles and counts to the end of the first read that shows done, 401
+``jtag_tck`` cycles after the run bit, with the simulator's ``clk`` of 7.28 ns
+(its 10 ps time step rounds the half period). The capture of step 7 falls
+after that point too.
+
+Results
+~~~~~~~
+
+For a pass, step 7 reads ``BIST_STATUS`` = 0x001, that is done 1 and the nine
+fail bits 0. The step fails when done reads 0, because the run has not ended
+(no ``clk``, a ``clk`` period above 7.98 ns, or an abort). It also fails on any fail
+bit at 1, which marks a macro that missed a comparison. For example, a fault
+in ``u_unc_ram_5`` reads ``1000000100`` in step 7.
+
+Fail bit ``b`` comes out of ``jtag_tdo`` as the ``(b+1)``-th bit of the
+read. Bit 1 is the decision RAM and bits 2 to 9 are the uncoded RAMs 0 to 7.
+The eight uncoded RAMs sit in the north and south bands of the core and the
+decision RAM lies along the middle band, as in the specification (Floorplan).
+The table below is generated from the final layout.
+
+.. include:: bist_fail_map.rst
+
+A read of ``BIST_STATUS`` before done shows all zeros, because the fail bits
+are only let through with done. Such a read is not a pass. Writing 0 to the run bit
+during a run, or passing through Test-Logic-Reset, aborts it, and done then
+stays 0.
+
+Runs on the final netlist
+-------------------------
+
+Two simulations of the final netlist drive these sequences from the pads,
+with the kit's cell, pad and SRAM models at zero delay. Both are part of the
+project's netlist checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sequence
+     - Bench and verdict
+     - Run
+     - Commit
+     - Result
+   * - scan flush: load, capture, unload of all eight chains
+     - ``tests/netlist/scan_flush_tb.sv``, ``scripts/scan_flush.py``
+     - R13, the own checks of ``make signoff``
+     - d30a8fd
+     - pass, every chain at its shift length, 4,418 unloaded bits as the
+       cell functions give them, none unknown
+   * - IDCODE, BIST start, status reads, clear (seeds 1 and 2)
+     - ``tests/netlist/bist_tb.sv``, ``scripts/bist_netlist.py``
+     - R13, the own checks of ``make signoff``
+     - d30a8fd
+     - pass, IDCODE 0x10A7C001, done 1 and no fail bit on all nine macros
+
+The scan flush leaves the memories at the model's unknown start. It resets
+the flops with ``rst_n`` in two shift cycles, loads random scan-in bits for
+617 cycles (the longest chain and 64 more), runs one capture cycle with
+random levels on the other data pins, and unloads for 617 cycles while
+loading again, 1,237 cycles in all. Its inputs change 1 ns after the falling
+edge. It checks that each chain's bits come out after its shift length (129
+or 131 bits compared a chain), that the capture unloads a chain's full length
+with no unknown bit, and that the capture cycle did not simply shift. Its
+judge then computes every unloaded bit from the netlist and the kit's
+Liberty cell functions, with the memories' outputs unknown, and fails on a
+bit that either leaves unknown and on any difference. The captured values
+of flop 20 of chain 5 and flop 1 of chain 7 never reach the scan-out, so
+4,418 of the 4,420 flops are checked.
+
+The BIST bench starts from random SRAM contents. It reads IDCODE after the
+reset, checks the captured 0101 of every instruction scan, writes the run
+bit and then reads ``BIST_STATUS`` until done. It saw done in its 26th read
+and no fail bit, with both ports of every macro busy in 5,120 cycles. It then clears the run bit and reads all
+zeros. Unlike the sequence above it polls instead of waiting 400 cycles, and
+it changes ``jtag_tms`` and ``jtag_tdi`` at the falling edge.
+
+Not among the netlist checks: the fixed-wait BIST sequence as listed (steps
+1 to 11 with the 400-cycle wait), the load and unload positions of chains 5
+and 7 flop by flop, and the exit from the scan modes. The exit under reset is
+exercised by the gate-level spi test of the testbench (run R11, on earlier
+layouts). The flush checks one capture cycle at zero delay, so the capture's
+timing is left to the timing runs of the capture mode. No fault grading of
+the scan test was made.
