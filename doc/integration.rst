@@ -385,9 +385,8 @@ What was run
 ------------
 
 The figures above come from R13, ``make signoff`` from a clean checkout of
-commit d30a8fd, whose layout release 1.0 carries. The hand-off views and
-their read-backs ran with ``make handoff-check-bad`` on the same layout,
-and the release run R14 rebuilt everything at the release commit (release
-note). Not run: a timing model of a scan mode, an extraction of the
+commit d30a8fd. The hand-off views and their read-backs ran with ``make
+handoff-check-bad`` on the same layout. The release run has not been made.
+Not run: a timing model of a scan mode, an extraction of the
 package or board, a simulation of the chip with its bond wires, and any
 measurement on silicon.
