@@ -5,6 +5,7 @@ NETCHECK_DIR := build/netcheck
 # the final netlist and the flow's chain file
 NETCHECK_NETLIST ?= $(BUILD)/final/$(TOP).v
 NETCHECK_CHAINS ?= $(BUILD)/reports/scan_chains.txt
+# the draw of the flush and X benches' random data (the BIST runs draw seeds 1 and 2 each time)
 NETCHECK_SEED ?= 1
 NETCHECK_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 NETCHECK_BENCH = tests/netlist/sram_preset.sv
@@ -40,11 +41,11 @@ XCHECK_BENCH = tests/netlist/xcheck_tb.sv
 # run shifts random data from an unknown start.
 xcheck: xcheck-rtl xcheck-netlist
 xcheck-rtl:
-	@$(call netcheck_run,xcheck_rtl_func,$(RTL) $(XCHECK_BENCH),xcheck_tb,+mode=func,xcheck.py,func)
-	@$(call netcheck_run,xcheck_rtl_test,$(RTL) $(XCHECK_BENCH),xcheck_tb,--no-assert +mode=test,xcheck.py,test)
+	@$(call netcheck_run,xcheck_rtl_func,$(RTL) $(XCHECK_BENCH),xcheck_tb,+mode=func +seed=$(NETCHECK_SEED),xcheck.py,func)
+	@$(call netcheck_run,xcheck_rtl_test,$(RTL) $(XCHECK_BENCH),xcheck_tb,--no-assert +mode=test +seed=$(NETCHECK_SEED),xcheck.py,test)
 xcheck-netlist: netcheck-netlist-exists
-	@$(call netcheck_run,xcheck_netlist_func,$(NETCHECK_NETLIST) $(XCHECK_BENCH),xcheck_tb,+mode=func,xcheck.py,func)
-	@$(call netcheck_run,xcheck_netlist_test,$(NETCHECK_NETLIST) $(XCHECK_BENCH),xcheck_tb,+mode=test,xcheck.py,test)
+	@$(call netcheck_run,xcheck_netlist_func,$(NETCHECK_NETLIST) $(XCHECK_BENCH),xcheck_tb,+mode=func +seed=$(NETCHECK_SEED),xcheck.py,func)
+	@$(call netcheck_run,xcheck_netlist_test,$(NETCHECK_NETLIST) $(XCHECK_BENCH),xcheck_tb,+mode=test +seed=$(NETCHECK_SEED),xcheck.py,test)
 
 # memory BIST through the TAP, from random memory contents in two draws
 BIST_BENCH = $(NETCHECK_BENCH) tests/netlist/bist_tb.sv
@@ -64,7 +65,7 @@ flush_verdict = $(1) --record $(2) --netlist $(NETCHECK_NETLIST) --chains $(NETC
 scan-flush: netcheck-netlist-exists
 	@mkdir -p $(NETCHECK_DIR)
 	python3 scripts/scan_flush.py lengths $(NETCHECK_CHAINS) $(FLUSH_LENGTHS)
-	@$(call netcheck_run,scan_flush,$(NETCHECK_NETLIST) $(FLUSH_BENCH),scan_flush_tb,+lengths=$(FLUSH_LENGTHS) +record=$(NETCHECK_DIR)/scan_flush.record,scan_flush.py,$(call flush_verdict,$(FLUSH_LENGTHS),$(NETCHECK_DIR)/scan_flush.record))
+	@$(call netcheck_run,scan_flush,$(NETCHECK_NETLIST) $(FLUSH_BENCH),scan_flush_tb,+seed=$(NETCHECK_SEED) +lengths=$(FLUSH_LENGTHS) +record=$(NETCHECK_DIR)/scan_flush.record,scan_flush.py,$(call flush_verdict,$(FLUSH_LENGTHS),$(NETCHECK_DIR)/scan_flush.record))
 
 # current density of the supply nets in the sign-off power run, at 1.25 times its currents, on the
 # layout that sign-off read
@@ -99,9 +100,9 @@ UNGATED_RTL = $(subst rtl/oyonnax_core.sv,$(NETCHECK_BAD)/oyonnax_core.sv,$(RTL)
 xcheck-bad: netcheck-netlist-exists
 	@mkdir -p $(NETCHECK_BAD)
 	python3 scripts/xcheck.py ungate rtl/oyonnax_core.sv $(NETCHECK_BAD)/oyonnax_core.sv
-	$(call netcheck_expect,xcheck_ungated,FAIL test: spi_sdio driver unknown,$(call netcheck_run,bad/xcheck_ungated,$(UNGATED_RTL) $(XCHECK_BENCH),xcheck_tb,--no-assert +mode=test,xcheck.py,test))
+	$(call netcheck_expect,xcheck_ungated,FAIL test: spi_sdio driver unknown,$(call netcheck_run,bad/xcheck_ungated,$(UNGATED_RTL) $(XCHECK_BENCH),xcheck_tb,--no-assert +mode=test +seed=$(NETCHECK_SEED),xcheck.py,test))
 	python3 scripts/xcheck.py float $(NETCHECK_NETLIST) $(NETCHECK_BAD)/floating.v
-	$(call netcheck_expect,xcheck_floating,spi_sdio driver unknown,$(call netcheck_run,bad/xcheck_floating,$(NETCHECK_BAD)/floating.v $(XCHECK_BENCH),xcheck_tb,+mode=func,xcheck.py,func))
+	$(call netcheck_expect,xcheck_floating,spi_sdio driver unknown,$(call netcheck_run,bad/xcheck_floating,$(NETCHECK_BAD)/floating.v $(XCHECK_BENCH),xcheck_tb,+mode=func +seed=$(NETCHECK_SEED),xcheck.py,func))
 
 # bit 0 of port A's read data held low in one memory
 bist-bad: netcheck-netlist-exists
@@ -112,7 +113,7 @@ bist-bad: netcheck-netlist-exists
 LONGER_LENGTHS = $(NETCHECK_BAD)/scan_lengths.txt
 # $(call flush_bad,NAME,NETLIST,LENGTHS): the flush of a bad input, judged against the netlist's cell
 # functions
-flush_bad = $(call netcheck_run,bad/$(1),$(2) $(FLUSH_BENCH),scan_flush_tb,+lengths=$(3) +record=$(NETCHECK_BAD)/$(1).record,scan_flush.py,$(call flush_verdict,$(3),$(NETCHECK_BAD)/$(1).record))
+flush_bad = $(call netcheck_run,bad/$(1),$(2) $(FLUSH_BENCH),scan_flush_tb,+seed=$(NETCHECK_SEED) +lengths=$(3) +record=$(NETCHECK_BAD)/$(1).record,scan_flush.py,$(call flush_verdict,$(3),$(NETCHECK_BAD)/$(1).record))
 scan-flush-bad: netcheck-netlist-exists scan-flush-changed
 	@mkdir -p $(NETCHECK_BAD)
 	python3 scripts/scan_flush.py lengths $(NETCHECK_CHAINS) $(FLUSH_LENGTHS)
