@@ -1,0 +1,75 @@
+#!/usr/bin/env python3
+"""Verdict of the SRAM read-register gate check on the RTL, and its bad input."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+WRAPPERS = 9
+PHASES = ["functional", "shift", "capture", "shift again", "capture again", "functional again"]
+
+
+class Failure(Exception):
+    pass
+
+
+def judge(log, status):
+    path = Path(log)
+    if not path.is_file():
+        raise Failure(f"no simulation log {log}")
+    if int(status) == 124:
+        raise Failure("the simulation timed out")
+    if int(status) != 0:
+        raise Failure(f"the simulator ended with status {status}; see {log}")
+    lines = [line.strip() for line in path.read_text(errors="replace").splitlines()]
+    failures = [line for line in lines if " FAIL " in f" {line} "]
+    if failures:
+        raise Failure(f"{len(failures)} failures, the first: {failures[0]}")
+    summary = [re.search(r"(\d+) wrapper phases checked, 0 errors$", line) for line in lines]
+    summary = [match for match in summary if match]
+    expected = WRAPPERS * len(PHASES)
+    if len(summary) != 1 or int(summary[0].group(1)) != expected:
+        raise Failure(f"no summary with {expected} wrapper phases checked")
+    verdicts = [line for line in lines if line in ("READ GATE PASS", "READ GATE FAIL")]
+    if verdicts != ["READ GATE PASS"]:
+        raise Failure(f"the bench's verdicts: {verdicts or 'none'}")
+    print(f"read gate: PASS, {WRAPPERS} wrappers load in {', '.join(p for p in PHASES if 'capture' not in p)} "
+          f"and hold in capture")
+
+
+def untest(core, instance, out):
+    """The core with the scan enable of one wrapper's read-register gate tied low."""
+    text = Path(core).read_text()
+    start = re.search(rf"^\s*sram_2p_\w+ {re.escape(instance)} \($", text, re.M)
+    if not start:
+        raise Failure(f"{core}: no wrapper {instance}")
+    end = text.find(");", start.end())
+    body, count = re.subn(r"\.scan_en(\s*)\(scan_en\)", r".scan_en\1(1'b0)", text[start.end():end])
+    if count != 1:
+        raise Failure(f"{core}: {instance} has no scan_en connection")
+    Path(out).write_text(text[:start.end()] + body + text[end:])
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+    command = commands.add_parser("judge", help="the bench's verdict on the log")
+    command.add_argument("log")
+    command.add_argument("status", help="the simulator's exit status")
+    command = commands.add_parser("untest", help="bad input: one wrapper's gate without its scan enable")
+    command.add_argument("core")
+    command.add_argument("instance")
+    command.add_argument("out")
+    arguments = vars(parser.parse_args())
+    action = {"judge": judge, "untest": untest}[arguments.pop("command")]
+    try:
+        action(*arguments.values())
+    except (Failure, OSError, ValueError) as failure:
+        print(f"read gate: FAIL: {failure}")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
