@@ -11,9 +11,9 @@ NETCHECK_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 NETCHECK_BENCH = tests/netlist/sram_preset.sv
 
 .PHONY: netcheck xcheck xcheck-rtl xcheck-netlist bist-netlist scan-flush current-density \
-  netcheck-netlist-exists netcheck-bad xcheck-bad bist-bad scan-flush-bad scan-flush-changed current-density-bad
+  netcheck-netlist-exists netcheck-bad read-gate read-gate-bad xcheck-bad bist-bad scan-flush-bad scan-flush-changed current-density-bad
 
-netcheck: xcheck bist-netlist scan-flush current-density
+netcheck: xcheck read-gate bist-netlist scan-flush current-density
 
 # Zero-delay models, sources in four states, at most 4 threads. A run that hangs ends after
 # 15 minutes with status 124, which the scripts count as a failure.
@@ -46,6 +46,11 @@ xcheck-rtl:
 xcheck-netlist: netcheck-netlist-exists
 	@$(call netcheck_run,xcheck_netlist_func,$(NETCHECK_NETLIST) $(XCHECK_BENCH),xcheck_tb,+mode=func +seed=$(NETCHECK_SEED),xcheck.py,func)
 	@$(call netcheck_run,xcheck_netlist_test,$(NETCHECK_NETLIST) $(XCHECK_BENCH),xcheck_tb,+mode=test +seed=$(NETCHECK_SEED),xcheck.py,test)
+
+# the SRAM read registers' gate on the RTL: load in functional mode and in shift, hold in capture
+READ_GATE_BENCH = tests/netlist/read_gate_tb.sv
+read-gate:
+	@$(call netcheck_run,read_gate,$(RTL) $(READ_GATE_BENCH),read_gate_tb,+seed=$(NETCHECK_SEED),read_gate.py)
 
 # memory BIST through the TAP, from random memory contents in two draws
 BIST_BENCH = $(NETCHECK_BENCH) tests/netlist/bist_tb.sv
@@ -91,7 +96,7 @@ define netcheck_expect
 	  echo "$(1): fails as it should: $$(grep -F -m1 -- '$(2)' $(NETCHECK_BAD)/$(1).out)"
 endef
 
-netcheck-bad: xcheck-bad bist-bad scan-flush-bad current-density-bad
+netcheck-bad: xcheck-bad read-gate-bad bist-bad scan-flush-bad current-density-bad
 
 NETCHECK_BAD = $(NETCHECK_DIR)/bad
 
@@ -103,6 +108,13 @@ xcheck-bad: netcheck-netlist-exists
 	$(call netcheck_expect,xcheck_ungated,FAIL test: spi_sdio driver unknown,$(call netcheck_run,bad/xcheck_ungated,$(UNGATED_RTL) $(XCHECK_BENCH),xcheck_tb,--no-assert +mode=test +seed=$(NETCHECK_SEED),xcheck.py,test))
 	python3 scripts/xcheck.py float $(NETCHECK_NETLIST) $(NETCHECK_BAD)/floating.v
 	$(call netcheck_expect,xcheck_floating,spi_sdio driver unknown,$(call netcheck_run,bad/xcheck_floating,$(NETCHECK_BAD)/floating.v $(XCHECK_BENCH),xcheck_tb,+mode=func +seed=$(NETCHECK_SEED),xcheck.py,func))
+
+# the read-register gate of u_unc_ram_1 with its scan enable tied low
+UNTESTED_RTL = $(subst rtl/oyonnax_core.sv,$(NETCHECK_BAD)/untested_core.sv,$(RTL))
+read-gate-bad:
+	@mkdir -p $(NETCHECK_BAD)
+	python3 scripts/read_gate.py untest rtl/oyonnax_core.sv u_unc_ram_1 $(NETCHECK_BAD)/untested_core.sv
+	$(call netcheck_expect,read_gate_untested,FAIL shift: u_unc_ram_1 read registers,$(call netcheck_run,bad/read_gate_untested,$(UNTESTED_RTL) $(READ_GATE_BENCH),read_gate_tb,+seed=$(NETCHECK_SEED),read_gate.py))
 
 # bit 0 of port A's read data held low in one memory
 bist-bad: netcheck-netlist-exists
