@@ -656,7 +656,8 @@ the single level ``oyonnax`` in the four modes at the slow and fast corners
 (with the typical one for power). The project's own scripts cover what it
 does not measure: the scan shift through all eight chains on the final
 netlist from the pads, a four-state simulation in which no control output is
-unknown after reset in functional and test mode, memory BIST through the TAP
+unknown after reset in functional and test mode, the SRAM read registers'
+clock gate in every mode on the RTL from the pads, memory BIST through the TAP
 on the final netlist from random memory contents, the supply current density
 at 1.25 times the sign-off power against 70% of the technology LEF's DC
 limit, and the floorplan and scan targets.
