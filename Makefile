@@ -145,7 +145,7 @@ early: $(BUILD)/7_detail_place.def
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff-bench
 
-ci: bench place timing check equivalence early
+ci: bench place timing check equivalence early read-gate read-gate-bad
 
 # Everything from a clean checkout to the GDS, then the whole sign-off run with its figures
 # recorded, the power and drop of BIST alone, and the project's own netlist checks with their bad
