@@ -149,3 +149,13 @@ no clock tree exists yet.
      - 0
      - 40,478
      - ``r13_clean_signoff.rst``
+   * - R14 release 1.0
+     - 0a79fde
+     - GDS, whole sign-off, hand-off views, release run
+     - +0.399
+     - 0.00
+     - +0.063
+     - none
+     - 0
+     - 40,478
+     - ``r14_release.rst``
