@@ -1,0 +1,94 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 of Oyonnax-TCM is commit 0a79fde, tagged ``v1.0``. It is signed
+off: the release run R14 gave SIGNOFF PASS from ``make signoff`` and from
+``signoff run signoff/oyonnax.toml --release``, every own check passed and
+failed on its bad input, and every hand-off view was built and read back.
+``signoff/pending`` and ``tb/pending`` are empty, so no sign-off item is
+open. The run and its excerpts are in ``runs/r14_release.rst``.
+
+Contents
+~~~~~~~~
+
+The release is the source tree at the tag. Nothing built is committed; every
+view below rebuilds from it with the IHP SG13G2 kit and the tools in
+``tools/README.rst``.
+
+* The RTL of the chip and its pad ring (``rtl/``), the bit-exact reference
+  model (``model/``) and the testbench with its cases (``tb/``, ``tests/``).
+* The constraints of the four modes ``func``, ``mbist``, ``shift`` and
+  ``capture`` with the board loads (``constraints/``), and the flow from
+  synthesis to the sealed and filled GDS (``flow/``, ``scripts/``).
+* The sign-off configuration, the locked limits and the recorded figures
+  (``signoff/``, ``runs/signoff.csv``).
+* The documents: specification, interface specification, design review,
+  pinout, test procedure with the scan chain order and the BIST fail map,
+  integration notes, and the run records in ``runs/``.
+
+``make gds`` builds the layout and ``make handoff`` the hand-off views: the
+sealed and filled GDS, the netlist with supplies for LVS and the one without
+for simulation, the scan chain file, the abstract LEF with the pad pins, the
+Liberty timing models at the slow, typical and fast corners, the SPEF at max,
+nominal and min RC, and the SDC of each mode with that of the models. The
+integration notes say what each view is, how it was read back and what it
+does not cover.
+
+In R14 the final DEF had the SHA-256 sum
+``2129e03a23d30e2efb9095f01a1da6b7efe0fb8706047737a07126c12b4c7b33``, the
+same as that of R13 and of the working build, so a rebuild can be compared
+with the release. The GDS carries its write time in its headers, so its sum
+changes with each build.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command, from a clean clone of 0a79fde
+     - Verdict
+   * - R14
+     - ``make signoff``
+     - SIGNOFF PASS, 29 checks passed; every own check passed and every bad
+       input failed (44 minutes)
+   * - R14
+     - ``make handoff handoff-check-bad``
+     - all views built; pins, netlists, LVS, timing at three corners, SPEF at
+       three corners and five SDC files read back; nine bad inputs failed
+       (21 minutes)
+   * - R14
+     - ``signoff run signoff/oyonnax.toml --release``
+     - SIGNOFF PASS with the release bars, 30 checks passed (the record
+       among them), nothing open (20 minutes)
+
+Figures
+~~~~~~~
+
+Setup slack +0.399 ns and hold slack +0.063 ns over all four modes at the
+slow and fast corners; 40,478 logic cells on a 1,904 x 2,420 um die; 71.72 mW
+at the 128-QAM workload and 53.51 mW with BIST alone, with 0.59% of IR drop
+and 20.7% of the DC current limit at 1.25 times either; 0 DRC markers and
+LVS 27 of 27 on the sealed and filled GDS; 99.97 Mbaud sustained. The README
+gives each target against its figure.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+None of them is a sign-off item. Each is explained in the README and the
+run records.
+
+* The sign-off command counts two of its 30 general mutants as surviving.
+  One cannot be told from the design; the other is caught by the project's
+  read-register gate check, which that count does not include.
+* Two captured scan bits never reach a scan-out, no fault coverage was
+  computed and there is no ATPG pattern set.
+* 878 markers of the kit's recommended Pad.fR rule stand inside the pad
+  cells (run R12).
+* The hand-off SPEF is 2.5% above sign-off's extraction in total
+  capacitance, and the timing models cover ``func`` and ``mbist`` only.
+* No silicon has been made or measured.
