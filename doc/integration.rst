@@ -378,15 +378,16 @@ Known limits and open items
   the pad driver enables until a reset.
 * ``test_mode`` must be tied low on the board.
 
-The design is signed off (SIGNOFF PASS in R13), and no sign-off item is
-open.
+Release 1.0 (commit 0a79fde) is signed off (SIGNOFF PASS in R14, with the
+release bars too), and no sign-off item is open.
 
 What was run
 ------------
 
-The figures above come from R13, ``make signoff`` from a clean checkout of
-commit d30a8fd. The hand-off views and their read-backs ran with ``make
-handoff-check-bad`` on the same layout. The release run has not been made.
-Not run: a timing model of a scan mode, an extraction of the
+The figures above come from R14, the release run: ``make signoff``, ``make
+handoff handoff-check-bad`` and ``signoff run signoff/oyonnax.toml
+--release``, from a clean clone of commit 0a79fde. R14's layout and figures
+equal those of R13 (commit d30a8fd), on which the views were first read
+back. Not run: a timing model of a scan mode, an extraction of the
 package or board, a simulation of the chip with its bond wires, and any
 measurement on silicon.

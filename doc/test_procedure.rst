@@ -562,14 +562,14 @@ project's netlist checks.
      - Result
    * - scan flush: load, capture, unload of all eight chains
      - ``tests/netlist/scan_flush_tb.sv``, ``scripts/scan_flush.py``
-     - R13, the own checks of ``make signoff``
-     - d30a8fd
+     - R14, the own checks of ``make signoff`` (and R13 on d30a8fd)
+     - 0a79fde
      - pass, every chain at its shift length, 4,418 unloaded bits as the
        cell functions give them, none unknown
    * - IDCODE, BIST start, status reads, clear (seeds 1 and 2)
      - ``tests/netlist/bist_tb.sv``, ``scripts/bist_netlist.py``
-     - R13, the own checks of ``make signoff``
-     - d30a8fd
+     - R14, the own checks of ``make signoff`` (and R13 on d30a8fd)
+     - 0a79fde
      - pass, IDCODE 0x10A7C001, done 1 and no fail bit on all nine macros
 
 The scan flush leaves the memories at the model's unknown start. It resets
