@@ -65,8 +65,10 @@ FLUSH_LENGTHS = $(NETCHECK_DIR)/scan_lengths.txt
 FLUSH_LIBERTY = $(NETCHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(NETCHECK_KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $(foreach macro,$(MACROS),$(NETCHECK_KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
-# $(call flush_verdict,LENGTHS,RECORD): the judge's arguments beside the log
-flush_verdict = $(1) --record $(2) --netlist $(NETCHECK_NETLIST) --chains $(NETCHECK_CHAINS) --liberty $(FLUSH_LIBERTY)
+# $(call flush_verdict,LENGTHS,RECORD[,NETLIST,CHAINS]): the judge's arguments beside the log, by
+# default on the netlist and chain file under test
+flush_verdict = $(1) --record $(2) --netlist $(or $(3),$(NETCHECK_NETLIST)) --chains $(or $(4),$(NETCHECK_CHAINS)) \
+  --liberty $(FLUSH_LIBERTY)
 scan-flush: netcheck-netlist-exists
 	@mkdir -p $(NETCHECK_DIR)
 	python3 scripts/scan_flush.py lengths $(NETCHECK_CHAINS) $(FLUSH_LENGTHS)
@@ -121,11 +123,12 @@ bist-bad: netcheck-netlist-exists
 	$(call netcheck_expect,bist_stuck,FAIL macro u_unc_ram_5: fail bit 1,$(call netcheck_run,bad/bist_stuck,$(NETCHECK_NETLIST) $(BIST_BENCH),bist_tb,+stuck=u_unc_ram_5,bist_netlist.py))
 
 # chain 0 taken one cycle longer than it is, one scan link tied low, every scan enable tied high,
-# and no chain file
+# scan_head_5 moved ahead of the falling-edge flop at the scan-in of chain 5, and no chain file
 LONGER_LENGTHS = $(NETCHECK_BAD)/scan_lengths.txt
-# $(call flush_bad,NAME,NETLIST,LENGTHS): the flush of a bad input, judged against the netlist's cell
-# functions
-flush_bad = $(call netcheck_run,bad/$(1),$(2) $(FLUSH_BENCH),scan_flush_tb,+seed=$(NETCHECK_SEED) +lengths=$(3) +record=$(NETCHECK_BAD)/$(1).record,scan_flush.py,$(call flush_verdict,$(3),$(NETCHECK_BAD)/$(1).record))
+AHEAD_LENGTHS = $(NETCHECK_BAD)/ahead_lengths.txt
+# $(call flush_bad,NAME,NETLIST,LENGTHS[,CHAINS]): the flush of a bad input, judged against the
+# netlist's cell functions
+flush_bad = $(call netcheck_run,bad/$(1),$(2) $(FLUSH_BENCH),scan_flush_tb,+seed=$(NETCHECK_SEED) +lengths=$(3) +record=$(NETCHECK_BAD)/$(1).record,scan_flush.py,$(call flush_verdict,$(3),$(NETCHECK_BAD)/$(1).record,$(if $(4),$(2)),$(4)))
 scan-flush-bad: netcheck-netlist-exists scan-flush-changed
 	@mkdir -p $(NETCHECK_BAD)
 	python3 scripts/scan_flush.py lengths $(NETCHECK_CHAINS) $(FLUSH_LENGTHS)
@@ -135,6 +138,9 @@ scan-flush-bad: netcheck-netlist-exists scan-flush-changed
 	$(call netcheck_expect,scan_flush_cut,FAIL chain,$(call flush_bad,scan_flush_cut,$(NETCHECK_BAD)/cut.v,$(FLUSH_LENGTHS)))
 	python3 scripts/scan_flush.py shifting $(NETCHECK_NETLIST) $(NETCHECK_BAD)/shifting.v
 	$(call netcheck_expect,scan_flush_shifting,shifted instead of capturing,$(call flush_bad,scan_flush_shifting,$(NETCHECK_BAD)/shifting.v,$(FLUSH_LENGTHS)))
+	python3 scripts/scan_flush.py ahead $(NETCHECK_NETLIST) $(NETCHECK_CHAINS) $(NETCHECK_BAD)/ahead.v $(NETCHECK_BAD)/ahead_chains.txt --chain 5
+	python3 scripts/scan_flush.py lengths $(NETCHECK_BAD)/ahead_chains.txt $(AHEAD_LENGTHS)
+	$(call netcheck_expect,scan_flush_ahead,captured value of scan_head_5 never reaches tx_data[5],$(call flush_bad,scan_flush_ahead,$(NETCHECK_BAD)/ahead.v,$(AHEAD_LENGTHS),$(NETCHECK_BAD)/ahead_chains.txt))
 	$(call netcheck_expect,scan_flush_no_chains,no chain file,python3 scripts/scan_flush.py lengths $(NETCHECK_BAD)/missing.txt $(NETCHECK_BAD)/unused.txt)
 
 # The simulation of a netlist with one inverter before a captured flop turned into a buffer, judged
