@@ -52,8 +52,9 @@ CHAIN_ORDER = python3 scripts/chain_order.py order --lefs $(DOCS_LEF_LIST)
 chain-order: docs-views
 	$(CHAIN_ORDER) $(DOCS_NETLIST) --chains $(DOCS_CHAINS) --out doc/scan_chains.csv
 
-# The scan input of flop 200 of chain 5 left open, and a chain file with flops 10 and 11 of chain 3
-# in each other's place.
+# The scan input of flop 200 of chain 5 left open, a chain file with flops 10 and 11 of chain 3 in
+# each other's place, and a netlist with its chain file in which scan_head_5 feeds the falling-edge
+# flop at the scan-in of chain 5.
 chain-order-bad: docs-views
 	@mkdir -p $(DOCS_BAD)
 	python3 scripts/chain_order.py cut $(DOCS_NETLIST) $(DOCS_BAD)/cut.v --chains $(DOCS_CHAINS) \
@@ -65,3 +66,7 @@ chain-order-bad: docs-views
 	    if (count == 11) { print; print held; next } } { print }' $(DOCS_CHAINS) > $(DOCS_BAD)/swapped_chains.txt
 	$(call docs_expect,chain_order_swapped,chain 3 element 10:,\
 	  $(CHAIN_ORDER) $(DOCS_NETLIST) --chains $(DOCS_BAD)/swapped_chains.txt)
+	python3 scripts/scan_flush.py ahead $(DOCS_NETLIST) $(DOCS_CHAINS) $(DOCS_BAD)/ahead.v \
+	  $(DOCS_BAD)/ahead_chains.txt --chain 5
+	$(call docs_expect,chain_order_ahead,rising-edge flop scan_head_5 (rx_clk) feeds falling-edge flop,\
+	  $(CHAIN_ORDER) $(DOCS_BAD)/ahead.v --chains $(DOCS_BAD)/ahead_chains.txt)

@@ -309,13 +309,16 @@ def read_chain_file(path):
 
 
 def crossings(chain, traced):
-    """A chain starts on an rx_clk flop, and a lockup latch of the launching clock sits exactly
-    where the clock changes between two rising-edge flops. Next to a falling-edge flop the half
-    cycle between launch and capture needs no latch, and a latch there would cost a cycle."""
+    """A chain starts at its scan-in pad with an rx_clk flop or with a falling-edge run, and a lockup
+    latch of the launching clock sits exactly where the clock changes between two rising-edge flops.
+    Next to a falling-edge flop the half cycle between launch and capture needs no latch, and a latch
+    there would cost a cycle. A rising-edge flop never feeds a falling-edge one, which would sample
+    only after the first unload edge had overwritten the captured value."""
     problems = []
-    flops = [element for element in traced if element["kind"] == "flop"]
-    if not flops or traced[0]["kind"] != "flop" or traced[0]["clock"] != "rx_clk":
-        problems.append(f"chain {chain} does not start on an rx_clk flop at its scan-in pad")
+    first = traced[0] if traced else None
+    if first is None or first["kind"] != "flop" or (first["edge"] != "fall" and first["clock"] != "rx_clk"):
+        problems.append(f"chain {chain} does not start on an rx_clk flop or a falling-edge flop "
+                        "at its scan-in pad")
     for position in range(1, len(traced)):
         element, before = traced[position], traced[position - 1]
         if element["kind"] == "lockup":
@@ -325,6 +328,10 @@ def crossings(chain, traced):
                     or before["edge"] != "rise" or after["edge"] != "rise":
                 problems.append(f"chain {chain}: lockup latch {element['instance']} is not between "
                                 "rising-edge runs of two clocks with the launching clock on its gate")
+        elif before["kind"] == "flop" and before["edge"] == "rise" and element["edge"] == "fall":
+            problems.append(f"chain {chain}: rising-edge flop {before['instance']} ({before['clock']}) feeds "
+                            f"falling-edge flop {element['instance']} ({element['clock']}), so its captured "
+                            "value is lost at the first unload edge")
         elif before["kind"] == "flop" and before["clock"] != element["clock"] \
                 and before["edge"] == "rise" and element["edge"] == "rise":
             problems.append(f"chain {chain}: {before['instance']} ({before['clock']}) feeds "

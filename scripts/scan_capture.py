@@ -699,7 +699,12 @@ def expected_capture(netlist, chain_file, liberty, record_file):
     result = {}
     for c, elements in sorted(chains.items()):
         values = {instance: design.state.get(instance, X) for instance, _ in elements}
-        sources = {instance: instance for instance, _ in elements}
+        # A latch that is open in the low phase still holds what the element ahead of it captured.
+        sources = {}
+        previous = None
+        for instance, kind in elements:
+            sources[instance] = instance if kind != "low" else sources[previous] if previous else None
+            previous = instance
         result[c] = [(shift(elements, values, X), shift(elements, sources, None))
                      for _ in record["unload"][c]]
     return design, record, result, loaded, before, clocks

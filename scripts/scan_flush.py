@@ -18,20 +18,17 @@ class Failure(Exception):
 
 
 def shift_cycles(elements):
-    """Shift cycles from scan-in to scan-out. A run of falling-edge flops between rising-edge ones
-    takes its bit half a cycle after the rise and hands it on half a cycle before the next, so the
-    run costs one cycle less than its length. A lockup latch only holds the bit over the low phase."""
+    """Shift cycles from scan-in to scan-out, one for each flop with one exception. A falling-edge
+    flop right behind a rising-edge one takes the bit half a cycle after the rise and hands it on half
+    a cycle before the next, so a run of falling-edge flops between rising-edge ones costs one cycle
+    less than its length. A falling-edge run right behind the scan-in samples the pin once a cycle and
+    costs a cycle for each flop, as does a falling-edge flop behind a lockup latch, which only holds
+    the bit over the low phase. The chain must end on a rising-edge flop."""
     cycles = 0
     previous = None
-    flops = [element for element in elements if element[1] != "lockup"]
-    if flops[0][1] != "rise":
-        raise Failure(f"the chain starts on {flops[0][0]}, which is not a rising-edge flop")
     for instance, edge in elements:
-        if edge == "lockup":
-            continue
-        if edge == "fall" and previous == "rise":
-            cycles -= 1
-        cycles += 1
+        if edge != "lockup" and not (edge == "fall" and previous == "rise"):
+            cycles += 1
         previous = edge
     if previous != "rise":
         raise Failure(f"the chain ends on {elements[-1][0]}, which is not a rising-edge flop")
@@ -92,10 +89,22 @@ def read_lengths(path):
     return [int(value) for value in values]
 
 
+def lost_bits(listed, unloads, lengths):
+    """Flops whose captured value is not among the sources of their chain's first unload bits."""
+    lost = []
+    for c, chain in sorted(listed.items()):
+        sources = {source for _, source in unloads[c][:lengths[c]]}
+        for instance, edge in chain["elements"]:
+            if edge != "lockup" and instance not in sources:
+                lost.append(f"chain {c}: the captured value of {instance} never reaches {chain['out']}")
+    return lost
+
+
 def judge(log, status, lengths_file, record, netlist, chains, liberty):
-    """The bench's verdict, with every chain's line, its length and a clean capture, and every
-    captured bit checked against the netlist's cell functions."""
+    """The bench's verdict, with every chain's line, its length and a clean capture, every captured
+    bit checked against the netlist's cell functions, and every flop's captured bit at the scan-out."""
     expected = read_lengths(lengths_file)
+    listed = read_chains(Path(chains))
     path = Path(log)
     if not path.is_file():
         raise Failure(f"no simulation log {log}")
@@ -139,6 +148,12 @@ def judge(log, status, lengths_file, record, netlist, chains, liberty):
             raise Failure(f"chain {c}: {seen[c]}")
     if evaluation:
         raise Failure(evaluation)
+    lost = lost_bits(listed, unloads, expected)
+    for line in lost:
+        print(f"  {line}")
+    if lost:
+        raise Failure(f"{len(lost)} {'captured bit' if len(lost) == 1 else 'captured bits'} lost in the "
+                      f"unload, the first: {lost[0]}")
     for c in range(CHAINS):
         if summary[c][1] or summary[c][2]:
             raise Failure(f"chain {c}: {summary[c][1]} captured bits differ from the cell functions and "
@@ -146,8 +161,11 @@ def judge(log, status, lengths_file, record, netlist, chains, liberty):
     verdicts = [line.strip() for line in text.splitlines() if line.strip() in ("SCAN FLUSH PASS", "SCAN FLUSH FAIL")]
     if verdicts != ["SCAN FLUSH PASS"]:
         raise Failure(f"the bench's verdicts: {verdicts or 'none'}")
+    compared = sum(summary[c][0] for c in range(CHAINS))
+    flops = sum(chain["flops"] for chain in listed.values())
     print(f"scan flush: PASS, {CHAINS} chains of {', '.join(str(value) for value in expected)} shift cycles "
-          f"and one capture, {sum(expected)} captured bits as the cell functions give them")
+          f"and one capture, {compared} captured bits of {flops} flops compared, as the cell functions "
+          f"give them")
 
 
 def cut(netlist, out):
@@ -228,6 +246,57 @@ def changed(netlist, chains, out):
     raise Failure(f"{netlist}: no inverter drives the D pin of a captured flop")
 
 
+def repin(text, instance, pin, net=None):
+    """The netlist text with one pin of an instance moved onto another net, and the pin's old net."""
+    name = instance if re.fullmatch(r"[A-Za-z_][\w$]*", instance) else f"\\{instance} "
+    pattern = re.compile(r"(?<=\s)" + re.escape(name) + r"\s*\([^;]*?\." + pin + r"\(([^()]*)\)")
+    matches = list(pattern.finditer(text))
+    if len(matches) != 1:
+        raise Failure(f"{len(matches)} {pin} pins of {instance} in the netlist")
+    match = matches[0]
+    if net is None:
+        return text, match.group(1)
+    return text[:match.start(1)] + net + text[match.end(1):], match.group(1)
+
+
+def ahead(netlist, chains, out, out_chains, chain):
+    """Copies of the netlist and the chain file in which the falling-edge flop at the scan-in of a
+    chain and the rising-edge flop behind it change places. The rising-edge flop then feeds the
+    falling-edge one and loses its captured value at the first unload edge."""
+    c = int(chain)
+    listed = read_chains(Path(chains))
+    elements = listed[c]["elements"]
+    if len(elements) < 3 or elements[0][1] != "fall" or elements[1][1] != "rise":
+        raise Failure(f"chain {c} does not start with a falling-edge flop and a rising-edge one")
+    (first, _), (second, _), (third, kind) = elements[:3]
+    following = "D" if kind == "lockup" else "SCD"
+
+    # scan-in, first, second, third becomes scan-in, second, first, third
+    text = Path(netlist).read_text()
+    _, scan_in = repin(text, first, "SCD")
+    _, first_out = repin(text, second, "SCD")
+    _, second_out = repin(text, third, following)
+    text, _ = repin(text, second, "SCD", scan_in)
+    text, _ = repin(text, first, "SCD", second_out)
+    text, _ = repin(text, third, following, first_out)
+    note = (f"Generated by scripts/scan_flush.py ahead as a bad input: {second} moved ahead of {first} "
+            f"in chain {c}")
+    Path(out).write_text(f"// {note}\n{text}")
+
+    lines = Path(chains).read_text().splitlines()
+    current = None
+    rows = []
+    for index, line in enumerate(lines):
+        words = line.split("#")[0].split()
+        if words and words[0] == "chain":
+            current = int(words[1])
+        elif words and current == c:
+            rows.append(index)
+    lines[rows[0]], lines[rows[1]] = lines[rows[1]], lines[rows[0]]
+    Path(out_chains).write_text("\n".join([f"# {note}"] + lines) + "\n")
+    print(f"{second} is ahead of {first} in chain {c} of {out} and {out_chains}")
+
+
 def longer(lengths_file, out):
     values = read_lengths(lengths_file)
     values[0] += 1
@@ -258,12 +327,19 @@ def main():
     command.add_argument("netlist")
     command.add_argument("chains")
     command.add_argument("out")
+    command = commands.add_parser("ahead", help="bad input: a chain's rising-edge flop moved ahead of the "
+                                  "falling-edge flop at its scan-in")
+    command.add_argument("netlist")
+    command.add_argument("chains")
+    command.add_argument("out")
+    command.add_argument("out_chains")
+    command.add_argument("--chain", required=True)
     command = commands.add_parser("longer", help="bad input: chain 0 one cycle longer than it is")
     command.add_argument("lengths")
     command.add_argument("out")
     arguments = vars(parser.parse_args())
     action = {"lengths": lengths, "judge": judge, "cut": cut, "shifting": shifting,
-              "changed": changed, "longer": longer}[arguments.pop("command")]
+              "changed": changed, "ahead": ahead, "longer": longer}[arguments.pop("command")]
     try:
         action(*arguments.values())
     except (Failure, scan_capture.Failure, OSError, ValueError, KeyError, IndexError) as failure:
