@@ -29,6 +29,17 @@ FORCE:
 
 include tools/tools.mk
 
+# Release 1.1 is the scan ECO on release 1.0's routed database, which the flow in $(BUILD) rebuilds
+# as it was. Its views, and all that is made or judged from them, are in $(ECO).
+ECO := build/scan_eco
+VIEWS := $(ECO)
+SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
+SIGNOFF_NAME := $(TOP)_eco
+NETCHECK_NETLIST := $(VIEWS)/final/$(TOP).v
+NETCHECK_CHAINS := $(VIEWS)/reports/scan_chains.txt
+NETCHECK_LAYOUT := $(VIEWS)/final/$(TOP).def
+NETCHECK_IR := build/signoff/$(SIGNOFF_NAME)/ir
+
 # one layout stage: script, log and run time
 define layout
 	@mkdir -p $(BUILD)/logs
@@ -99,29 +110,59 @@ check-floorplan-bad: $(BUILD)/7_detail_place.odb
 	    > $(BAD)/check.log 2>&1; then echo "floorplan check passed a turned decision RAM"; exit 1; fi
 	@grep -i "dec_ram" $(BAD)/check.log | head -3
 
-# later stages and the netlist checks
+# later stages, the scan ECO and the netlist checks
 -include flow/backend.mk
+include eco/eco.mk
 -include tools/netcheck.mk
+include tools/scan_enable.mk
 -include flow/docs.mk
 -include flow/testdoc.mk
 
+# the documents come from the released layout
+DOCS_DEF = $(VIEWS)/final/$(TOP).def
+DOCS_NETLIST = $(VIEWS)/final/$(TOP).v
+DOCS_CHAINS = $(VIEWS)/reports/scan_chains.txt
+DOCS_LEF_LIST = $(VIEWS)/final/lefs.txt
+DOCS_BAD = $(VIEWS)/bad_docs
+FAIL_MAP_DEF = $(VIEWS)/final/$(TOP).def
+FAIL_MAP_LEFS = $(VIEWS)/final/lefs.txt
+FAIL_MAP_BAD = $(VIEWS)/bad_fail_map
+
 # The bond pads' Pad.fR markers against the kit's deck: a case of each pad cell with its bond pad
 # as the DEF places it, and the chip's markers counted by pad. The bad input leaves a 1 um gap.
-PAD_DRC = python3 scripts/pad_drc_case.py --threads 4 --def $(BUILD)/final/$(TOP).def
-pad-drc: $(BUILD)/gds/$(TOP).gds
-	@mkdir -p $(BUILD)/logs
-	$(PAD_DRC) --out $(BUILD)/pad_drc --chip $(BUILD)/gds/$(TOP).gds > $(BUILD)/logs/pad_drc.log 2>&1 \
-	  || { tail -20 $(BUILD)/logs/pad_drc.log; exit 1; }
-	@tail -3 $(BUILD)/logs/pad_drc.log
-pad-drc-bad: $(BUILD)/gds/$(TOP).gds
-	@mkdir -p $(BUILD)/logs
-	@if $(PAD_DRC) --out $(BUILD)/pad_drc_bad --bond-offset 5,-71 > $(BUILD)/logs/pad_drc_bad.log 2>&1; then \
+PAD_DRC = python3 scripts/pad_drc_case.py --threads 4 --def $(VIEWS)/final/$(TOP).def
+pad-drc: $(VIEWS)/gds/$(TOP).gds
+	@mkdir -p $(VIEWS)/logs
+	$(PAD_DRC) --out $(VIEWS)/pad_drc --chip $(VIEWS)/gds/$(TOP).gds > $(VIEWS)/logs/pad_drc.log 2>&1 \
+	  || { tail -20 $(VIEWS)/logs/pad_drc.log; exit 1; }
+	@tail -3 $(VIEWS)/logs/pad_drc.log
+pad-drc-bad: $(VIEWS)/gds/$(TOP).gds
+	@mkdir -p $(VIEWS)/logs
+	@if $(PAD_DRC) --out $(VIEWS)/pad_drc_bad --bond-offset 5,-71 > $(VIEWS)/logs/pad_drc_bad.log 2>&1; then \
 	  echo "pad-drc-bad: a bond pad 1 um off its pad passed"; exit 1; fi
-	@tail -2 $(BUILD)/logs/pad_drc_bad.log
+	@tail -2 $(VIEWS)/logs/pad_drc_bad.log
+
+# the test procedure's tables of the chains and their lockup latches, from the generated chain list;
+# the bad inputs are a list without its edge column and one with a latch at the end of chain 0
+.PHONY: scan-tables scan-tables-bad
+SCAN_TABLES_BAD = $(VIEWS)/bad_scan_tables
+scan-tables: doc/scan_chains.csv
+	python3 scripts/scan_tables.py doc/scan_chains.csv --out doc/scan_tables.rst
+scan-tables-bad: doc/scan_chains.csv
+	@rm -rf $(SCAN_TABLES_BAD) && mkdir -p $(SCAN_TABLES_BAD)
+	sed 's/,edge$$//; s/,\(rise\|fall\|lockup\)$$//' doc/scan_chains.csv > $(SCAN_TABLES_BAD)/no_edge.csv
+	@if python3 scripts/scan_tables.py $(SCAN_TABLES_BAD)/no_edge.csv --out $(SCAN_TABLES_BAD)/no_edge.rst \
+	    > $(SCAN_TABLES_BAD)/no_edge.out; then echo "scan-tables-bad: a list without edges passed"; exit 1; fi
+	@grep -F 'the columns are not' $(SCAN_TABLES_BAD)/no_edge.out
+	awk -F, '!/^#/ && $$1 == "0" { last = $$2 } { print } END { printf "0,%d,,scan_lockup_extra,sg13g2_dllrq_1,clk,lockup\n", last + 1 }' \
+	  doc/scan_chains.csv > $(SCAN_TABLES_BAD)/end_latch.csv
+	@if python3 scripts/scan_tables.py $(SCAN_TABLES_BAD)/end_latch.csv --out $(SCAN_TABLES_BAD)/end_latch.rst \
+	    > $(SCAN_TABLES_BAD)/end_latch.out; then echo "scan-tables-bad: a latch at a chain's end passed"; exit 1; fi
+	@grep -F 'at an end of the chain' $(SCAN_TABLES_BAD)/end_latch.out
 
 # worst setup and hold path of each mode at each corner, for the run record; the bad input has an
 # item that cannot be read
-SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
+SIGNOFF_REPORT ?= build/signoff/$(SIGNOFF_NAME)/report.json
 worst-paths:
 	@python3 scripts/worst_paths.py $(SIGNOFF_REPORT)
 worst-paths-bad:
@@ -147,20 +188,24 @@ bench:
 
 ci: bench place timing check equivalence early read-gate read-gate-bad
 
-# Everything from a clean checkout to the GDS, then the whole sign-off run with its figures
-# recorded, the power and drop of BIST alone, and the project's own netlist checks with their bad
-# inputs. Current density is checked at the currents of both runs.
+# Everything from a clean checkout: release 1.0's layout to its GDS, its final DEF against release
+# 1.0's checksum (and, if it differs, release 1.0's whole sign-off first), the scan ECO to its GDS,
+# then the ECO's whole sign-off run with its figures recorded, the power and drop of BIST alone, and
+# the project's own netlist checks with their bad inputs. Current density is checked at the currents
+# of both runs.
 LAYOUT_FILES = -D synth_file=$(BUILD)/synth/$(TOP).v -D def_file=$(BUILD)/final/$(TOP).def \
   -D gds_file=$(BUILD)/gds/$(TOP).gds
-BIST_POWER = $(BUILD)/signoff-power-bist
-signoff: gds
-	signoff run signoff/$(TOP).toml -j 8 --record $(LAYOUT_FILES); status=$$?; \
-	  signoff run signoff/$(TOP).toml --only power,ir -j 8 -D power_run=test=bist $(LAYOUT_FILES) \
-	    --out $(BIST_POWER) || status=1; \
+BIST_POWER = $(VIEWS)/signoff-power-bist
+signoff: gds base-check eco-gds
+	@status=0; if grep -q '^differs' $(ECO)/base_check.txt; then \
+	  echo "the rebuilt base layout differs from release 1.0's, so release 1.0's whole sign-off runs first"; \
+	  signoff run signoff/$(TOP).toml -j 8 $(LAYOUT_FILES) || status=1; fi; \
+	  signoff run $(SIGNOFF_CONFIG) -j 8 --record || status=1; \
+	  signoff run $(SIGNOFF_CONFIG) --only power,ir -j 8 -D power_run=test=bist --out $(BIST_POWER) || status=1; \
 	  $(MAKE) netcheck netcheck-bad || status=1; \
 	  $(MAKE) current-density NETCHECK_IR=$(BIST_POWER)/ir || status=1; \
-	  $(MAKE) pad-drc pad-drc-bad pinout pinout-bad chain-order chain-order-bad fail-map fail-map-bad \
-	    || status=1; exit $$status
+	  $(MAKE) pad-drc pad-drc-bad pinout pinout-bad chain-order chain-order-bad scan-tables scan-tables-bad \
+	    fail-map fail-map-bad base-check-bad || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)

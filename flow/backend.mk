@@ -8,6 +8,14 @@ KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
 CORNERS := flow/corners.tcl
 
+# The picture and the hand-off views are made from the layout in $(VIEWS), the released one, and
+# judged by the sign-off configuration $(SIGNOFF_CONFIG). Its layout sessions read that folder.
+VIEWS ?= $(BUILD)
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+VIEWS_LAYOUT = $(patsubst BUILD_DIR=%,BUILD_DIR=$(VIEWS),$(LAYOUT))
+VIEW_FILES = -D synth_file=$(BUILD)/synth/$(TOP).v -D def_file=$(VIEWS)/final/$(TOP).def \
+  -D gds_file=$(VIEWS)/gds/$(TOP).gds
+
 cts: $(BUILD)/cts/$(TOP).odb
 test-hold: $(BUILD)/test_hold/$(TOP).odb
 route: $(BUILD)/route/$(TOP).odb
@@ -65,35 +73,35 @@ $(BUILD)/gds/$(TOP).gds: $(call sum,$(BUILD)/gds/$(TOP).merged.gds scripts/seal_
 
 # picture of the routed layout, for the README
 layout-picture: doc/layout.png
-doc/layout.png: $(BUILD)/final/$(TOP).def flow/layout_picture.tcl
-	BUILD_DIR=$(BUILD) SDC_FILE=$(SDC) PICTURE=$@ $(PICTURE) flow/layout_picture.tcl > $(BUILD)/logs/layout_picture.log 2>&1 \
-	  || { tail -20 $(BUILD)/logs/layout_picture.log; exit 1; }
+doc/layout.png: $(VIEWS)/final/$(TOP).def flow/layout_picture.tcl
+	BUILD_DIR=$(VIEWS) SDC_FILE=$(SDC) PICTURE=$@ $(PICTURE) flow/layout_picture.tcl > $(VIEWS)/logs/layout_picture.log 2>&1 \
+	  || { tail -20 $(VIEWS)/logs/layout_picture.log; exit 1; }
 
 # Hand-off views: the GDS, both netlists, the abstract LEF, a timing model and SPEF for each corner,
 # and the constraints of each mode in one file
-HANDOFF := $(BUILD)/handoff
+HANDOFF := $(VIEWS)/handoff
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_RUNS := $(BUILD)/handoff_runs
+HANDOFF_RUNS := $(VIEWS)/handoff_runs
 handoff: $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).pg.v $(HANDOFF)/scan_chains.txt \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RUNS)/$(corner).done)
 	@ls $(HANDOFF)
 
 $(BUILD)/final/$(TOP).pg.v: $(BUILD)/final/$(TOP).odb ;
-$(HANDOFF)/$(TOP).gds: $(BUILD)/gds/$(TOP).gds
-$(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).pg.v: $(HANDOFF)/%: $(BUILD)/final/%
+$(HANDOFF)/$(TOP).gds: $(VIEWS)/gds/$(TOP).gds
+$(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).pg.v: $(HANDOFF)/%: $(VIEWS)/final/%
 $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).pg.v:
 	@mkdir -p $(@D)
 	cp $< $@
 
 # the scan chains as the layout stitched them, which the interface specification hands off with the netlist
-$(HANDOFF)/scan_chains.txt: $(BUILD)/final/$(TOP).odb
+$(HANDOFF)/scan_chains.txt: $(VIEWS)/final/$(TOP).odb
 	@mkdir -p $(@D)
-	cp $(BUILD)/reports/scan_chains.txt $@
+	cp $(VIEWS)/reports/scan_chains.txt $@
 
-$(HANDOFF_RUNS)/%.done: $(call sum,$(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).spef flow/handoff.tcl $(SDC_FILES))
+$(HANDOFF_RUNS)/%.done: $(call sum,$(VIEWS)/final/$(TOP).odb $(VIEWS)/final/$(TOP).spef flow/handoff.tcl $(SDC_FILES))
 	@mkdir -p $(@D) $(HANDOFF)
-	@start=$$(date +%s); HANDOFF_CORNER=$* $(LAYOUT) flow/handoff.tcl > $(BUILD)/logs/handoff_$*.log 2>&1 \
-	  || { tail -20 $(BUILD)/logs/handoff_$*.log; exit 1; }; \
+	@start=$$(date +%s); HANDOFF_CORNER=$* $(VIEWS_LAYOUT) flow/handoff.tcl > $(VIEWS)/logs/handoff_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS)/logs/handoff_$*.log; exit 1; }; \
 	  echo "handoff $*: $$(( $$(date +%s) - start )) s"
 	@touch $@
 
@@ -103,8 +111,8 @@ $(HANDOFF_RUNS)/%.done: $(call sum,$(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TO
 # little more pessimistically than sign-off, while a model without derates reads over 0.1 ns more setup
 # slack. Each corner's total wire capacitance must lie within HANDOFF_SPEF_PCT of sign-off's extraction.
 .PHONY: handoff-check handoff-check-bad
-HANDOFF_CHECK := $(BUILD)/handoff_check
-HANDOFF_SIGNOFF := $(BUILD)/handoff_signoff
+HANDOFF_CHECK := $(VIEWS)/handoff_check
+HANDOFF_SIGNOFF := $(VIEWS)/handoff_signoff
 HANDOFF_LIBERTY := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_RC := max nom min
 HANDOFF_MODES := func mbist shift capture handoff
@@ -115,23 +123,23 @@ HANDOFF_READ = python3 scripts/handoff_check.py
 
 # A sign-off run exits 1 on any failed check of its own, while the read-backs need only its reports. So its
 # status is ignored, and its report must exist.
-HANDOFF_LIMITS := signoff/$(TOP).toml signoff/$(TOP).limits.toml
-$(HANDOFF_SIGNOFF)/timing/report.json: $(call sum,$(BUILD)/final/$(TOP).def $(BUILD)/synth/$(TOP).v $(SDC_FILES) $(HANDOFF_LIMITS))
+HANDOFF_LIMITS := $(SIGNOFF_CONFIG) signoff/$(TOP).limits.toml
+$(HANDOFF_SIGNOFF)/timing/report.json: $(call sum,$(VIEWS)/final/$(TOP).def $(BUILD)/synth/$(TOP).v $(SDC_FILES) $(HANDOFF_LIMITS))
 	@mkdir -p $(HANDOFF_SIGNOFF)
-	-signoff run signoff/$(TOP).toml --only timing -j 4 --out $(@D) $(LAYOUT_FILES) > $(@D).log 2>&1
+	-signoff run $(SIGNOFF_CONFIG) --only timing -j 4 --out $(@D) $(VIEW_FILES) > $(@D).log 2>&1
 	@tail -1 $(@D).log; test -f $@
-$(HANDOFF_SIGNOFF)/lvs/report.json: $(call sum,$(HANDOFF)/$(TOP).gds $(BUILD)/final/$(TOP).def $(HANDOFF_LIMITS))
+$(HANDOFF_SIGNOFF)/lvs/report.json: $(call sum,$(HANDOFF)/$(TOP).gds $(VIEWS)/final/$(TOP).def $(HANDOFF_LIMITS))
 	@mkdir -p $(HANDOFF_SIGNOFF)
-	-signoff run signoff/$(TOP).toml --only lvs -j 4 --out $(@D) -D synth_file=$(BUILD)/synth/$(TOP).v \
-	  -D def_file=$(BUILD)/final/$(TOP).def -D gds_file=$(HANDOFF)/$(TOP).gds > $(@D).log 2>&1
+	-signoff run $(SIGNOFF_CONFIG) --only lvs -j 4 --out $(@D) -D synth_file=$(BUILD)/synth/$(TOP).v \
+	  -D def_file=$(VIEWS)/final/$(TOP).def -D gds_file=$(HANDOFF)/$(TOP).gds > $(@D).log 2>&1
 	sha256sum $(HANDOFF)/$(TOP).gds > $(@D).gds.sha256
 	@tail -1 $(@D).log; test -f $@
 
 # $(call handoff_board,CORNER,MODEL,REPORT): a model's port paths on the board
 handoff_board = HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$(1) HANDOFF_MODEL=$(2) HANDOFF_REPORT=$(3) \
-  $(LAYOUT) scripts/handoff_timing.tcl > $(basename $(3)).log 2>&1 || { tail -20 $(basename $(3)).log; exit 1; }
+  $(VIEWS_LAYOUT) scripts/handoff_timing.tcl > $(basename $(3)).log 2>&1 || { tail -20 $(basename $(3)).log; exit 1; }
 # $(call handoff_sdc,SDC,FOLDER,WRITTEN): an SDC read from FOLDER on the routed chip and written back
-handoff_sdc = HANDOFF_SDC=$(1) HANDOFF_FROM=$(2) HANDOFF_WRITTEN=$(3) $(LAYOUT) scripts/handoff_sdc.tcl \
+handoff_sdc = HANDOFF_SDC=$(1) HANDOFF_FROM=$(2) HANDOFF_WRITTEN=$(3) $(VIEWS_LAYOUT) scripts/handoff_sdc.tcl \
   > $(basename $(3)).log 2>&1 || { tail -5 $(basename $(3)).log; exit 1; }
 
 # one corner's model on the board against sign-off, and one mode's SDC as its source reads
@@ -152,8 +160,8 @@ endef
 handoff-check: handoff $(HANDOFF_SIGNOFF)/timing/report.json $(HANDOFF_SIGNOFF)/lvs/report.json
 	@rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)/sdc/empty
 	$(HANDOFF_READ) pins $(HANDOFF)/$(TOP).lef --rtl rtl/$(TOP).sv --interface doc/interface.rst --gds $(HANDOFF)/$(TOP).gds
-	$(HANDOFF_READ) netlist --def $(BUILD)/final/$(TOP).def --pg $(HANDOFF)/$(TOP).pg.v --sim $(HANDOFF)/$(TOP).v
-	$(HANDOFF_READ) lvs $(HANDOFF_SIGNOFF)/lvs --gds $(HANDOFF)/$(TOP).gds --built $(BUILD)/gds/$(TOP).gds \
+	$(HANDOFF_READ) netlist --def $(VIEWS)/final/$(TOP).def --pg $(HANDOFF)/$(TOP).pg.v --sim $(HANDOFF)/$(TOP).v
+	$(HANDOFF_READ) lvs $(HANDOFF_SIGNOFF)/lvs --gds $(HANDOFF)/$(TOP).gds --built $(VIEWS)/gds/$(TOP).gds \
 	  --read $(HANDOFF_SIGNOFF)/lvs.gds.sha256
 	$(foreach corner,$(HANDOFF_LIBERTY),$(call handoff_timing_check,$(corner)))
 	$(HANDOFF_READ) spef --spef $(foreach rc,$(HANDOFF_RC),$(HANDOFF)/$(TOP)_$(rc).spef) --corner $(HANDOFF_LIBERTY) \
@@ -186,11 +194,11 @@ handoff-check-bad: handoff-check
 	$(call handoff_expect,lef_no_port,LEF pin VDD has 4 ports for 5 pads,$(HANDOFF_READ) pins $(HANDOFF_BAD)/no_port.lef --rtl rtl/$(TOP).sv --interface doc/interface.rst --gds $(HANDOFF)/$(TOP).gds)
 	sed 's/IO_BOND_u_pad_tx_data_0 (.pad(tx_data\[0\]))/IO_BOND_u_pad_tx_data_0 (.pad(tx_data[1]))/' \
 	  $(HANDOFF)/$(TOP).pg.v > $(HANDOFF_BAD)/swapped.pg.v
-	$(call handoff_expect,netlist_swapped,IO_BOND_u_pad_tx_data_0/pad is on tx_data[1],$(HANDOFF_READ) netlist --def $(BUILD)/final/$(TOP).def --pg $(HANDOFF_BAD)/swapped.pg.v --sim $(HANDOFF)/$(TOP).v)
+	$(call handoff_expect,netlist_swapped,IO_BOND_u_pad_tx_data_0/pad is on tx_data[1],$(HANDOFF_READ) netlist --def $(VIEWS)/final/$(TOP).def --pg $(HANDOFF_BAD)/swapped.pg.v --sim $(HANDOFF)/$(TOP).v)
 	$(call handoff_expect,timing_corner,max arrival: model,$(HANDOFF_READ) timing $(HANDOFF_CHECK)/typ_1p20V_25C.rpt \
 	  --signoff $(HANDOFF_SIGNOFF)/timing --corner slow_1p08V_125C --times $(HANDOFF_TIMES_NS) --slack $(HANDOFF_SLACK_NS))
 	@HANDOFF_CORNER=slow HANDOFF_FOLDER=$(HANDOFF_BAD)/no_derate HANDOFF_SDC=$(HANDOFF_CASES)/no_derate.sdc \
-	  $(LAYOUT) flow/handoff.tcl > $(HANDOFF_BAD)/no_derate.log 2>&1 || { tail -20 $(HANDOFF_BAD)/no_derate.log; exit 1; }
+	  $(VIEWS_LAYOUT) flow/handoff.tcl > $(HANDOFF_BAD)/no_derate.log 2>&1 || { tail -20 $(HANDOFF_BAD)/no_derate.log; exit 1; }
 	@$(call handoff_board,slow_1p08V_125C,$(HANDOFF_BAD)/no_derate/$(TOP)_slow_1p08V_125C.lib,$(HANDOFF_BAD)/no_derate.rpt)
 	$(call handoff_expect,timing_no_derate,max slack$(comma) bound: model,$(HANDOFF_READ) timing $(HANDOFF_BAD)/no_derate.rpt \
 	  --signoff $(HANDOFF_SIGNOFF)/timing --corner slow_1p08V_125C --times $(HANDOFF_TIMES_NS) --slack $(HANDOFF_SLACK_NS))
@@ -199,6 +207,6 @@ handoff-check-bad: handoff-check
 	@$(call handoff_sdc,$(HANDOFF_BAD)/func.sdc,$(HANDOFF_BAD)/empty,$(HANDOFF_BAD)/func.flat.sdc)
 	$(call handoff_expect,sdc_line,constraints differ from constraints/func.sdc,$(HANDOFF_READ) sdc $(HANDOFF_BAD)/func.sdc --source constraints/func.sdc --original-written $(HANDOFF_CHECK)/sdc/func.source.sdc --flat-written $(HANDOFF_BAD)/func.flat.sdc)
 	@HANDOFF_SDC=$(HANDOFF_CASES)/sourcing.sdc HANDOFF_FROM=$(HANDOFF_BAD)/empty HANDOFF_WRITTEN=$(HANDOFF_BAD)/sourcing.flat.sdc \
-	  $(LAYOUT) scripts/handoff_sdc.tcl > $(HANDOFF_BAD)/sourcing.flat.log 2>&1 || echo "sourcing.sdc: not read from an empty folder"
+	  $(VIEWS_LAYOUT) scripts/handoff_sdc.tcl > $(HANDOFF_BAD)/sourcing.flat.log 2>&1 || echo "sourcing.sdc: not read from an empty folder"
 	$(call handoff_expect,sdc_source,still sources a file,$(HANDOFF_READ) sdc $(HANDOFF_CASES)/sourcing.sdc --source constraints/func.sdc --original-written $(HANDOFF_CHECK)/sdc/func.source.sdc --flat-written $(HANDOFF_BAD)/sourcing.flat.sdc)
-	$(call handoff_expect,lvs_failed,sign-off lvs is fail,$(HANDOFF_READ) lvs $(HANDOFF_CASES)/lvs_failed --gds $(HANDOFF)/$(TOP).gds --built $(BUILD)/gds/$(TOP).gds --read $(HANDOFF_SIGNOFF)/lvs.gds.sha256)
+	$(call handoff_expect,lvs_failed,sign-off lvs is fail,$(HANDOFF_READ) lvs $(HANDOFF_CASES)/lvs_failed --gds $(HANDOFF)/$(TOP).gds --built $(VIEWS)/gds/$(TOP).gds --read $(HANDOFF_SIGNOFF)/lvs.gds.sha256)
