@@ -160,3 +160,47 @@ A second reading of the plan against the requirements gave four more cases.
      - The current-density check multiplies the sign-off currents by 1.25
        before comparing them with 70% of the DC limit.
      - the current-density script on the sign-off power run's current files
+
+Timing exceptions inside one clock
+----------------------------------
+
+The sign-off does not prove a multicycle path, or a false path inside one
+clock, by itself. Each such exception of the constraints has its proof or
+testbench assertion below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Exception
+     - Paths
+     - Proof or assertion
+   * - ``set_multicycle_path -setup 2 -start`` (``constraints/tx.sdc``,
+       line 13)
+     - ``clk`` registers to ``tx_data``, captured on ``tx_clk``
+     - The relation report of run R9 (14.544 ns setup, 0 ns hold), and
+       the assertions ``tx_data_stable_before_rise`` in the bench's
+       ``tx_receiver`` and ``data_settled_before_rise`` in ``tx_out``,
+       which every bench run checks: ``tx_data`` never changes on the
+       ``clk`` edge before a ``tx_clk`` rise (DR-1, DR-12).
+   * - ``set_multicycle_path -hold 1 -start`` (``constraints/tx.sdc``,
+       line 14)
+     - the same paths
+     - The same report and assertions. With ``-start`` the hold check
+       falls on the launch edge, as the data is held until the rise two
+       ``clk`` edges later.
+   * - ``set_false_path -hold -to $scan_inputs``
+       (``constraints/scan_inputs.sdc``, line 16)
+     - every scan input in ``func`` and ``mbist``, within and between
+       clocks
+     - The scan-enable assertion on the final netlist (``make
+       scan-enable``). With ``test_mode`` low it checks at every clock
+       edge and input change that the scan enable of each of the 4,420
+       scan flops and the 11 scan clock gates is low, so no flop takes its
+       scan input, while
+       ``spi_cs_n``, ``rst_n`` and the data pins take random levels. It
+       also checks that every scan enable is high in shift and low in
+       capture, so the checker is seen to reach each flop. Its bad input
+       moves one flop's scan enable onto ``spi_cs_n`` alone, and the run
+       fails naming that flop. Shift timing checks the hold of every scan
+       input.

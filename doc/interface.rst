@@ -192,12 +192,12 @@ With ``test_mode`` high, ``spi_cs_n`` is the scan enable, and ``clk``,
 ``rx_clk`` and ``jtag_tck`` are pulsed together by the tester at 40 ns. The
 eight chains run from ``rx_i[3:0]`` and ``rx_q[3:0]`` to ``tx_data[7:0]``
 (chain ``c`` from ``rx_i[c]`` or ``rx_q[c-4]`` to ``tx_data[c]``). Each
-starts with a scan flop on ``rx_clk`` at its scan-in pad and ends on ``clk``
-registers, and lockup latches join rising-edge runs of different clocks.
-Chains 0 to 3 hold 552 flops and chains 4 to 7 hold 553. A chain's shift
-length is its flop count less one for each run of falling-edge flops, which
-only the TAP has. The chain order, flop by flop, is in the test procedure's
-generated chain list. ``spi_sdio`` and ``jtag_tdo`` stay undriven throughout.
+ends on ``clk`` registers, and lockup latches join rising-edge runs of
+different clocks. Chains 5 and 7 start with the TAP's falling-edge flops
+right behind their scan-in pad, the others with a scan flop on ``rx_clk``.
+Chains 0 to 3 and 7 hold 552 flops, chains 4 and 5 hold 553 and chain 6
+holds 554, and a chain's shift length is its flop count. The chain order,
+flop by flop, is in the test procedure's generated chain list. ``spi_sdio`` and ``jtag_tdo`` stay undriven throughout.
 
 The scan modes must be left with ``rst_n`` low: lower ``rst_n``, then
 ``test_mode``, then release ``rst_n``. Until a reset the scan cells hold the

@@ -549,13 +549,35 @@ Test
 Every flop is a scan flop, stitched into eight chains by placement after the
 first global placement. Chain ``c`` starts at ``rx_i[c]`` (``c`` below 4) or
 ``rx_q[c-4]`` and ends at ``tx_data[c]``, through a test-mode multiplexer
-added with the chains. Each chain starts on an ``rx_clk`` flop at its pad
-and ends on its ``clk`` registers, since the scan-out pins are timed against
-``clk``. A lockup latch (``sg13g2_dllrq_1``) goes wherever a chain passes
-between two rising-edge flops of ``clk``, ``rx_clk`` and ``tck``. Next to a
-falling-edge flop no latch is needed, because half a cycle already separates
-launch and capture. No chain ends on a synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1`` behind
+added with the chains. The chains end on their ``clk`` registers, since the
+scan-out pins are timed against ``clk``. A lockup latch (``sg13g2_dllrq_1``)
+goes wherever a chain passes between two rising-edge flops of ``clk``,
+``rx_clk`` and ``tck``. Next to a falling-edge flop no latch is needed,
+because half a cycle already separates launch and capture. No chain ends on
+a synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1`` behind
 ``clock_gate``, with the test enable on the scan enable.
+
+A rising-edge flop must never feed a falling-edge flop in a chain. On the
+first unload edge it takes its neighbour's bit half a cycle before the
+falling-edge flop behind it samples, so its own captured value is lost. The
+three falling-edge flops of the TAP (``bist_run``, ``tdo_oe`` and ``tdo``)
+therefore stand right behind the scan-in pins of chains 5 and 7. There a
+falling-edge flop takes the tester's bit, which is stable from 10 ns after
+the rising edge to the next one, and the rising-edge flop behind it takes
+the run's bit half a cycle later. The other chains start on an ``rx_clk``
+head flop at their pad, and the head of chain 7 stands second in chain 6,
+behind that chain's own head. Every one of the 4,420 captured bits then
+reaches a scan-out.
+
+Release 1.0 does not keep this rule. Its stitch puts the falling-edge
+registers in the middle of their clock's run, so that in chains 5 and 7 a
+rising-edge flop sits right ahead of them and two captured bits are lost.
+Release 1.1 reorders those chains by an ECO on the routed layout of release
+1.0 and leaves the base flow's stitch as it was, so that the base still
+rebuilds release 1.0's layout exactly. The stitch rule of the base flow is
+therefore still wrong. The next release that rebuilds the base must put
+every falling-edge run right behind its scan-in pin, and its stitch must
+fail when a rising-edge flop feeds a falling-edge one.
 
 Memory BIST runs March C- at 137.5 MHz on all nine macros at once, with both
 ports of every macro busy in the same cycles. In the first pass port A runs

@@ -126,145 +126,55 @@ capture are timed with.
 The timing constraints of both scan modes hold the scan enable constant (case
 analysis), so no timing check covers its path to the 4,420 scan flops.
 Changing it after the falling edge leaves it the 20 ns low phase to settle.
-It also keeps the three falling-edge flops of the TAP (flop 21 of chain 5,
-flops 2 and 3 of chain 7) in step with the rest. Were it changed in the high
+It also keeps the three falling-edge flops of the TAP (flop 1 of chain 5,
+flops 1 and 2 of chain 7) in step with the rest. Were it changed in the high
 phase, those flops would shift or capture half a cycle away from the others.
+
+The scan-in pins must keep to their window after the rising edge. The first
+flops of chains 5 and 7 take their scan-in on the falling edge, and a scan-in
+changed just after that edge would race their clock.
 
 Chains
 ~~~~~~
 
-Each chain starts with a scan head flop on ``rx_clk`` at its scan-in pad and
-ends on ``clk`` registers, followed by a test-mode multiplexer ahead of its
-scan-out pad. The shift length is the flop count less one for each run of
-falling-edge flops, which only the TAP has. Chains 5 and 7 hold one such run
-each. The figures are those of the final layout that the runs below used.
-The generated chain list (``doc/scan_chains.csv``) gives every element flop
-by flop, numbered from the scan-in pin.
+Each chain ends on ``clk`` registers, followed by a test-mode multiplexer
+ahead of its scan-out pad. Chains 0 to 4 and 6 start with a scan head flop
+on ``rx_clk`` at their scan-in pad, and chain 6 holds the head of chain 7 as
+its second flop. Chains 5 and 7 start with the falling-edge flops of the TAP
+right behind their scan-in pad: ``bist_run`` ahead of the head of chain 5,
+and ``tdo_oe`` and ``tdo`` ahead of the ``clk`` flops of chain 7. No
+rising-edge flop feeds a falling-edge one, so every flop is a stage of its
+own and a chain shifts in as many cycles as it has flops. The generated
+chain list (``doc/scan_chains.csv``) gives every element flop by flop,
+numbered from the scan-in pin, and the tables below are generated from it.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Chain
-     - Scan-in
-     - Scan-out
-     - Flops
-     - Shift cycles
-     - Clock runs from the scan-in
-   * - 0
-     - ``rx_i[0]``
-     - ``tx_data[0]``
-     - 552
-     - 552
-     - ``rx_clk`` 117, ``clk`` 435
-   * - 1
-     - ``rx_i[1]``
-     - ``tx_data[1]``
-     - 552
-     - 552
-     - ``rx_clk`` 1, ``clk`` 551
-   * - 2
-     - ``rx_i[2]``
-     - ``tx_data[2]``
-     - 552
-     - 552
-     - ``rx_clk`` 1, ``clk`` 551
-   * - 3
-     - ``rx_i[3]``
-     - ``tx_data[3]``
-     - 552
-     - 552
-     - ``rx_clk`` 1, ``clk`` 551
-   * - 4
-     - ``rx_q[0]``
-     - ``tx_data[4]``
-     - 553
-     - 553
-     - ``rx_clk`` 47, ``clk`` 506
-   * - 5
-     - ``rx_q[1]``
-     - ``tx_data[5]``
-     - 553
-     - 552
-     - ``rx_clk`` 1, ``jtag_tck`` 40 (flop 21 on the falling edge),
-       ``clk`` 512
-   * - 6
-     - ``rx_q[2]``
-     - ``tx_data[6]``
-     - 553
-     - 553
-     - ``rx_clk`` 1, ``jtag_tck`` 9, ``clk`` 543
-   * - 7
-     - ``rx_q[3]``
-     - ``tx_data[7]``
-     - 553
-     - 552
-     - ``rx_clk`` 1, ``jtag_tck`` 2 (flops 2 and 3 on the falling
-       edge), ``clk`` 550
-
-Lockup latches
-~~~~~~~~~~~~~~
+The flush delay is the number of cycles from a bit on the scan-in to its
+strobe on the scan-out, with the scan-in changed in its window after the
+rising edge. It is one cycle less than the shift length in chains 5 and 7,
+because their first flop takes the bit on the falling edge of the cycle in
+which it is applied, where a rising-edge flop takes it a cycle later.
 
 A chain passes between two rising-edge flops of different clocks through a
 lockup latch (``sg13g2_dllrq_1``), which is open while the launching clock is
 low. It holds the launching flop's bit through the high phase, so the next
 flop takes the bit of the previous cycle even if its own clock arrives late.
 A latch adds no shift cycle. Next to a falling-edge flop there is no latch,
-because half a cycle already separates launch and capture there. There are
-nine latches, and chain 7 has none: its head flop feeds the falling-edge
-``tdo_oe`` of the TAP, and ``tdo`` feeds the first ``clk`` flop.
+because half a cycle already separates launch and capture there.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Chain
-     - Latch
-     - From flop (clock)
-     - To flop (clock)
-   * - 0
-     - ``scan_lockup_0_0``
-     - 117 ``u_core.u_rx_fifo.storage[7][10]$_DFFE_PP_`` (``rx_clk``)
-     - 118 ``u_core.u_rx_fifo.u_write_pointer_sync.meta[3]$_DFF_PN0_`` (``clk``)
-   * - 1
-     - ``scan_lockup_1_1``
-     - 1 ``scan_head_1`` (``rx_clk``)
-     - 2 ``u_core.u_dfe.delay_q[1][8]$_DFF_PN0_`` (``clk``)
-   * - 2
-     - ``scan_lockup_2_2``
-     - 1 ``scan_head_2`` (``rx_clk``)
-     - 2 ``u_core.u_bmu.unc[6]$_DFFE_PN0P_`` (``clk``)
-   * - 3
-     - ``scan_lockup_3_3``
-     - 1 ``scan_head_3`` (``rx_clk``)
-     - 2 ``u_core.u_bmu.unc[34]$_DFFE_PN0P_`` (``clk``)
-   * - 4
-     - ``scan_lockup_4_4``
-     - 47 ``u_core.u_rx_fifo.storage[6][2]$_DFFE_PP_`` (``rx_clk``)
-     - 48 ``u_core.u_dfe.partial_re[17]$_DFFE_PN0P_`` (``clk``)
-   * - 5
-     - ``scan_lockup_5_5``
-     - 1 ``scan_head_5`` (``rx_clk``)
-     - 2 ``u_core.u_jtag_tap.dr_shift[24]$_DFFE_PN0P_`` (``jtag_tck``)
-   * - 5
-     - ``scan_lockup_5_6``
-     - 41 ``u_core.u_jtag_tap.dr_shift[8]$_DFFE_PN0P_`` (``jtag_tck``)
-     - 42 ``u_core.u_dfe.partial_im[18]$_DFFE_PN0P_`` (``clk``)
-   * - 6
-     - ``scan_lockup_6_7``
-     - 1 ``scan_head_6`` (``rx_clk``)
-     - 2 ``u_core.u_jtag_tap.dr_shift[29]$_DFFE_PN0P_`` (``jtag_tck``)
-   * - 6
-     - ``scan_lockup_6_8``
-     - 10 ``u_core.u_jtag_tap.dr_shift[18]$_DFFE_PN0P_`` (``jtag_tck``)
-     - 11 ``u_core.u_dfe.further_re[14]$_DFFE_PN0P_`` (``clk``)
+.. include:: scan_tables.rst
 
 Load, capture and unload
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A pattern is loaded in 553 shift cycles, the longest chain's length. A chain
-of ``L`` shift cycles keeps the last ``L`` bits applied to its scan-in, so the
-first bit of a 552-cycle chain is padding. In the chains without a
-falling-edge flop (0 to 4 and 6) the bit applied ``j`` cycles before the end
-of the load (0 for the last) ends in flop ``j + 1``.
+A pattern is loaded in 554 shift cycles, the longest chain's length, and
+the bits at the start of a shorter chain's load are padding. With cycle
+``k`` the cycle of the ``k``-th rising edge of the load, a rising-edge flop
+at the scan-in takes on that edge the bit applied in cycle ``k - 1``, and a
+falling-edge flop at the scan-in takes on the falling edge the bit applied
+in cycle ``k``. After a load of ``L`` cycles, flop ``i`` of chains 0 to 4
+and 6 holds the bit applied in cycle ``L - i``, and the bit of the last cycle
+is not loaded. Flop ``i`` of chains 5 and 7 holds the bit applied in cycle
+``L + 1 - i``: their first flop takes the last cycle's bit.
 
 The capture cycle then runs as follows:
 
@@ -277,36 +187,12 @@ The capture cycle then runs as follows:
 Clock gates are held open by the scan enable in shift. In the capture cycle
 their own enables act, so a gated flop can keep its loaded value.
 
-The unload shifts the chains again for 553 cycles while the next pattern is
-loaded. The strobe before the first rising edge shows the captured value of
-the last flop. In a chain of ``L`` flops without a falling-edge flop, the
-strobe before rising edge ``k`` of the unload shows flop ``L + 1 - k``, for
-``k`` from 1 to ``L``.
-
-Chains 5 and 7 differ from flop ``p`` on, their first falling-edge flop. In a
-load, flops 1 to ``p - 1`` take the bits applied 0 to ``p - 2`` cycles before
-the end, flop ``p`` takes the same bit as flop ``p - 1``, and every later flop
-``i`` takes the bit applied ``i - 2`` cycles before the end (551 for flop
-553). In the unload, flop ``p - 1`` takes the bit ahead of it (the scan-in,
-in chain 7) on the first rising edge, half a cycle before flop ``p`` would
-take the captured value of flop ``p - 1``, so that value is never seen. Strobe ``k`` shows flop ``554 - k`` for ``k`` up to
-``554 - p``, and flop ``553 - k`` for ``k`` from ``555 - p`` to 552.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Chain
-     - Flop ``p``
-     - Unload strobes
-     - Captured value never seen
-   * - 5
-     - 21, ``u_core.u_jtag_tap.bist_run$_DFFE_NN0P_``
-     - 1 to 533 show flops 553 to 21, 534 to 552 show flops 19 to 1
-     - flop 20, ``u_core.u_jtag_tap.ir_shift[2]$_DFFE_PN0P_``
-   * - 7
-     - 2, ``u_core.u_jtag_tap.tdo_oe$_DFF_NN0_`` (``tdo`` is flop 3)
-     - 1 to 552 show flops 553 to 2
-     - flop 1, ``scan_head_7``, which always captures 0
+The unload shifts the chains again for 554 cycles while the next pattern is
+loaded. In a chain of ``N`` flops, the strobe before rising edge ``k`` of
+the unload shows the captured value of flop ``N + 1 - k``, for ``k`` from 1
+to ``N``, so every captured value reaches the scan-out. In chains 5 and 7
+the first flop's captured value moves on with the first rising edge, half a
+cycle before the flop takes its first new bit.
 
 There is no ATPG pattern set. The expected unload of a pattern comes from a
 simulation of the final netlist with the same load and input levels, as in
@@ -317,8 +203,8 @@ the scan flush run below. Three groups of flops capture in their own way:
   is closed in capture. Each of them captures its loaded value, so scan does
   not observe the memories' read data, which the BIST covers. Chains 0 to 7
   hold 27, 4, 0, 65, 8, 31, 130 and 55 of them.
-* Flop 1 of every chain, the scan head, has its data input tied low and
-  always captures 0.
+* The eight scan head flops (flop 1 of chains 0 to 4 and 6, flop 2 of
+  chains 5 and 6) have their data input tied low and always capture 0.
 * The three falling-edge TAP flops capture half a cycle after the rest, from
   the values that the rising edge has just captured.
 
@@ -582,9 +468,17 @@ or 131 bits compared a chain), that the capture unloads a chain's full length
 with no unknown bit, and that the capture cycle did not simply shift. Its
 judge then computes every unloaded bit from the netlist and the kit's
 Liberty cell functions, with the memories' outputs unknown, and fails on a
-bit that either leaves unknown and on any difference. The captured values
-of flop 20 of chain 5 and flop 1 of chain 7 never reach the scan-out, so
-4,418 of the 4,420 flops are checked.
+bit that either leaves unknown and on any difference. It also fails when the
+captured value of any flop does not reach the scan-out, and so checks all
+4,420 captured bits.
+
+The flush bench applies its scan-in bits 1 ns after the falling edge, not
+in the window after the rising edge. The first flops of chains 5 and 7
+then take the bit of the cycle before, as a rising-edge flop would, so in
+the bench every chain comes out after its shift length, and chains 5 and 7
+sit one cycle later against the other chains than on a tester that keeps
+the window. Patterns for a tester must be simulated with the scan-in in the
+window.
 
 The BIST bench starts from random SRAM contents. It reads IDCODE after the
 reset, checks the captured 0101 of every instruction scan, writes the run
@@ -594,8 +488,9 @@ zeros. Unlike the sequence above it polls instead of waiting 400 cycles, and
 it changes ``jtag_tms`` and ``jtag_tdi`` at the falling edge.
 
 Not among the netlist checks: the fixed-wait BIST sequence as listed (steps
-1 to 11 with the 400-cycle wait), the load and unload positions of chains 5
-and 7 flop by flop, and the exit from the scan modes. The exit under reset is
+1 to 11 with the 400-cycle wait), the load of chains 5 and 7 with the
+scan-in in its window after the rising edge, and the exit from the scan
+modes. The exit under reset is
 exercised by the gate-level spi test of the testbench (run R11, on earlier
 layouts). The flush checks one capture cycle at zero delay, so the capture's
 timing is left to the timing runs of the capture mode. No fault grading of
