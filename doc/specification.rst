@@ -677,7 +677,9 @@ budgets and timing across levels does not apply. The sign-off command judges
 the single level ``oyonnax`` in the four modes at the slow and fast corners
 (with the typical one for power). The project's own scripts cover what it
 does not measure: the scan shift through all eight chains on the final
-netlist from the pads, a four-state simulation in which no control output is
+netlist from the pads, with every captured bit checked, the scan enable of
+every scan flop and clock gate held low while ``test_mode`` is low, a
+four-state simulation in which no control output is
 unknown after reset in functional and test mode, the SRAM read registers'
 clock gate in every mode on the RTL from the pads, memory BIST through the TAP
 on the final netlist from random memory contents, the supply current density
