@@ -150,9 +150,10 @@ the supplies ideal at the ten core pads.
 Hand-off views
 --------------
 
-The views of the routed chip are written by ``make handoff`` into the
-``handoff`` folder of the build, each from the committed flow and constraints
-on the final layout, and the GDS is the sealed and filled one of ``make gds``.
+The views of the routed chip are written by ``make handoff`` into
+``build/scan_eco/handoff``, each from the committed flow and constraints on
+the final layout of release 1.1, the scan ECO, and the GDS is the sealed and
+filled one of ``make eco-gds``.
 Only the timing models and the parasitics have a corner. A rebuild from a
 clean checkout takes about four minutes at four threads, and the views alone
 take about 15 seconds once the layout is there.
@@ -372,7 +373,7 @@ Known limits and open items
   from the kit's cells as they are (run R12).
 * The SRAM read flops hold their scan load in capture, so scan does not
   observe the read data, which the memory BIST covers.
-* Two captured bits never reach a scan-out (chains 5 and 7). No ATPG
+* Every one of the 4,420 captured bits reaches a scan-out, but no ATPG
   pattern set or fault coverage comes with the chip.
 * The scan modes must be left with ``rst_n`` low, since the scan cells hold
   the pad driver enables until a reset.

@@ -159,3 +159,13 @@ no clock tree exists yet.
      - 0
      - 40,478
      - ``r14_release.rst``
+   * - R15 scan ECO on release 1.0's layout
+     - a887f2e
+     - ECO on the routed database, whole sign-off
+     - +0.399
+     - 0.00
+     - +0.064
+     - none
+     - 0
+     - 40,478
+     - ``r15_scan_eco.rst``
