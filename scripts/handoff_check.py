@@ -331,7 +331,8 @@ def report_paths(text):
         port = re.search(r"^.*\s(-?[\d.]+)\s+[v^]\s+tx_clk \(out\)", capture, re.M) \
             or re.search(r"^\s*-?[\d.]+\s+(-?[\d.]+)\s+clock network delay \(propagated\)", capture, re.M)
         latency = float(port[1]) - float(edge[2]) if edge and port else None
-        paths.append({"start": start, "end": end[1], "type": kind[1], "arrival": float(arrival[1]),
+        scan = re.search(r"/SCD \(\S+\)\s*\n\s*-?[\d.]+\s+data arrival time", block) is not None
+        paths.append({"start": start, "end": end[1], "scan": scan, "type": kind[1], "arrival": float(arrival[1]),
                       "required": float(required[1]), "slack": float(slack[1]),
                       "pessimism": float(pessimism[1]) if pessimism else 0.0, "latency": latency})
     return paths
@@ -355,6 +356,10 @@ def check_timing(args):
     model = report_paths(read(args.model_report))
     folder = Path(args.signoff) / "timing" / args.mode / args.corner
     signoff = report_paths(read(folder / "setup.rpt") + read(folder / "hold.rpt"))
+    # A path into a scan input is bounded by set_max_delay in func and mbist, where no flop takes its scan
+    # input; a timing model has no arc for it, so sign-off's such paths are left out, and counted.
+    scan_inputs = [path for path in signoff if path["scan"]]
+    signoff = [path for path in signoff if not path["scan"]]
     inputs = {f"rx_{part}[{bit}]" for part in "iq" for bit in range(9)} | {"jtag_tdi", "jtag_tms"}
     outputs = {f"tx_data[{bit}]" for bit in range(17)} | {"jtag_tdo"}
     ports = inputs | outputs
@@ -398,7 +403,8 @@ def check_timing(args):
     listed = {}
     for row in table.splitlines():
         fields = row.split("\t")
-        if fields[0] == "slack" and len(fields) >= 7 and fields[2] in ("setup", "hold") and fields[6] in inputs:
+        if fields[0] == "slack" and len(fields) >= 7 and fields[2] in ("setup", "hold") and fields[6] in inputs \
+                and not fields[5].endswith("/SCD"):
             key = (fields[6], fields[1])
             listed[key] = min(listed.get(key, float("inf")), float(fields[4]))
     # The table keeps the worst path of each endpoint, so it misses a pin's paths to endpoints that have a
@@ -420,6 +426,9 @@ def check_timing(args):
     print("\n".join(rows))
     if absent:
         print(f"  not in sign-off's table, not compared: {', '.join(absent)}")
+    if scan_inputs:
+        print(f"  left out: {len(scan_inputs)} of sign-off's reported paths end on a scan input, "
+              f"the worst {min(path['slack'] for path in scan_inputs):+.4f} ns from {min(scan_inputs, key=lambda path: path['slack'])['start']}")
     return faults
 
 
