@@ -379,16 +379,17 @@ Known limits and open items
   the pad driver enables until a reset.
 * ``test_mode`` must be tied low on the board.
 
-Release 1.0 (commit 0a79fde) is signed off (SIGNOFF PASS in R14, with the
-release bars too), and no sign-off item is open.
+Release 1.1 (commit c6eac83, the scan ECO on release 1.0's layout) is signed
+off (SIGNOFF PASS in R16, with the release bars too), and no sign-off item
+is open.
 
 What was run
 ------------
 
-The figures above come from R14, the release run: ``make signoff``, ``make
-handoff handoff-check-bad`` and ``signoff run signoff/oyonnax.toml
---release``, from a clean clone of commit 0a79fde. R14's layout and figures
-equal those of R13 (commit d30a8fd), on which the views were first read
-back. Not run: a timing model of a scan mode, an extraction of the
-package or board, a simulation of the chip with its bond wires, and any
-measurement on silicon.
+The figures above come from R16, the release run of release 1.1: ``make
+signoff``, ``make handoff handoff-check-bad`` and ``signoff run
+signoff/oyonnax_eco.toml --release``, in a fresh clone with an empty build.
+The ECO changed eight scan nets and no cell, so the figures of release 1.0
+(R14) stand but for the scan chains. Not run: a timing model of a scan
+mode, an extraction of the package or board, a simulation of the chip with
+its bond wires, and any measurement on silicon.

@@ -1,6 +1,95 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 of Oyonnax-TCM is commit c6eac83, tagged ``v1.1``. It is the
+layout of release 1.0 with its scan chains 5, 6 and 7 reordered by an ECO on
+the routed database, so that every one of the 4,420 captured scan bits
+reaches a scan-out. It is signed off: the release run R16 gave SIGNOFF PASS
+from ``make signoff`` and from ``signoff run signoff/oyonnax_eco.toml
+--release`` at a3d67a4, which differs from c6eac83 only in the hand-off
+read-back script, every own check passed and failed on its bad inputs, and
+every hand-off view was built and read back at c6eac83. The run and its excerpts are in
+``runs/r16_release.rst``, and the ECO's design in ``runs/r15_scan_eco.rst``.
+
+What changed
+~~~~~~~~~~~~
+
+In release 1.0 a rising-edge flop sat right ahead of the TAP's falling-edge
+flops in chains 5 and 7, so two captured bits were lost on the first unload
+edge. In release 1.1 the falling-edge flops stand right behind the scan-in
+pads of those chains, the head flop of chain 7 stands behind that of chain
+6, and no rising-edge flop feeds a falling-edge one.
+
+* The chains have 552, 552, 552, 552, 553, 553, 554 and 552 flops, and each
+  shifts in as many cycles as it has flops. A pattern takes 554 cycles. The
+  test procedure, chain list and BIST fail map come from the ECO's layout;
+  the pinout is unchanged.
+* The change is metal-only. Six scan pins move onto other nets and eight
+  nets are routed again on Metal1 to Metal5. No cell is added, removed,
+  resized or moved, fill included, and TopMetal1 and TopMetal2 keep the
+  masks of release 1.0.
+* The RTL, constraints and flow of release 1.0 are unchanged, and ``make``
+  still rebuilds its layout, whose final DEF it compares with R14's checksum
+  below before the ECO.
+* The project's checks now fail on a captured bit that never reaches its
+  scan-out, and a new netlist check holds every scan enable low while
+  ``test_mode`` is low, which the hold cut to the scan inputs in ``func``
+  and ``mbist`` relies on.
+
+The base flow's stitch rule is still the one of release 1.0. A release that
+rebuilds the base layout must carry the corrected rule (specification,
+Test).
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command, in a fresh clone with an empty build
+     - Verdict
+   * - R16
+     - ``make signoff``
+     - SIGNOFF PASS on ``signoff/oyonnax_eco.toml``, 30 checks passed;
+       every own check passed and every bad input failed (42 minutes,
+       6 more for the layouts)
+   * - R16
+     - ``make handoff handoff-check-bad``
+     - all views of the ECO layout built and read back; nine bad inputs
+       failed
+   * - R16
+     - ``signoff run signoff/oyonnax_eco.toml --release``
+     - SIGNOFF PASS with the release bars, 31 checks passed (the record among them), nothing open
+
+The ECO's final DEF has the SHA-256 sum
+``3f1fbce01163edc577305160d1526aaa419670883aaf85dab428779d54cdcc40``, in R15 and R16 alike.
+
+Figures
+~~~~~~~
+
+The figures of release 1.0 stand, since only eight scan nets changed:
+setup slack +0.399 ns and hold slack +0.064 ns, 40,478 logic cells, 71.73 mW
+at the workload and 53.51 mW with BIST alone, 0.59% of IR drop and 20.7% of
+the DC current limit at 1.25 times either, 0 DRC markers and LVS 27 of 27,
+99.97 Mbaud sustained. All 4,420 captured bits now reach a scan-out, against
+4,418 in release 1.0. ``runs/r16_release.rst`` compares each with R14.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The base flow's stitch rule is still the one of release 1.0, so a rebuild
+  of the base alone loses the two captured bits again.
+* The scan flush applies scan-in after the falling edge, not in the
+  tester's window, so it does not show the load of chains 5 and 7 as a
+  tester sees it.
+* The hold cells ahead of the old scan heads of chains 5 and 7 stay in place
+  and drive nothing.
+* The others of release 1.0 stand, but for the two lost scan bits.
+
 Release 1.0
 -----------
 

@@ -448,23 +448,23 @@ project's netlist checks.
      - Result
    * - scan flush: load, capture, unload of all eight chains
      - ``tests/netlist/scan_flush_tb.sv``, ``scripts/scan_flush.py``
-     - R14, the own checks of ``make signoff`` (and R13 on d30a8fd)
-     - 0a79fde
-     - pass, every chain at its shift length, 4,418 unloaded bits as the
-       cell functions give them, none unknown
+     - R16, the own checks of ``make signoff`` (and R15)
+     - a3d67a4
+     - pass, every chain at its shift length, all 4,420 captured bits
+       unloaded as the cell functions give them, none unknown
    * - IDCODE, BIST start, status reads, clear (seeds 1 and 2)
      - ``tests/netlist/bist_tb.sv``, ``scripts/bist_netlist.py``
-     - R14, the own checks of ``make signoff`` (and R13 on d30a8fd)
-     - 0a79fde
+     - R16, the own checks of ``make signoff`` (and R15)
+     - a3d67a4
      - pass, IDCODE 0x10A7C001, done 1 and no fail bit on all nine macros
 
 The scan flush leaves the memories at the model's unknown start. It resets
 the flops with ``rst_n`` in two shift cycles, loads random scan-in bits for
-617 cycles (the longest chain and 64 more), runs one capture cycle with
-random levels on the other data pins, and unloads for 617 cycles while
-loading again, 1,237 cycles in all. Its inputs change 1 ns after the falling
+618 cycles (the longest chain and 64 more), runs one capture cycle with
+random levels on the other data pins, and unloads for 618 cycles while
+loading again, 1,239 cycles in all. Its inputs change 1 ns after the falling
 edge. It checks that each chain's bits come out after its shift length (129
-or 131 bits compared a chain), that the capture unloads a chain's full length
+to 133 bits compared a chain), that the capture unloads a chain's full length
 with no unknown bit, and that the capture cycle did not simply shift. Its
 judge then computes every unloaded bit from the netlist and the kit's
 Liberty cell functions, with the memories' outputs unknown, and fails on a

@@ -169,3 +169,13 @@ no clock tree exists yet.
      - 0
      - 40,478
      - ``r15_scan_eco.rst``
+   * - R16 release 1.1
+     - c6eac83 (sign-off at a3d67a4)
+     - base and ECO to GDS, whole sign-off, hand-off views, release run
+     - +0.399
+     - 0.00
+     - +0.064
+     - none
+     - 0
+     - 40,478
+     - ``r16_release.rst``
