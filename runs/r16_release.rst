@@ -348,3 +348,11 @@ Not checked
 As in R14: no ATPG pattern set or fault coverage, no timing model of a scan
 mode, and the flush bench applies scan-in after the falling edge rather than
 in the tester's window (R15).
+
+Release 1.0 rebuilt
+-------------------
+
+After R16, ``git checkout v1.0 && make signoff`` in a fresh clone with an
+empty build rebuilt release 1.0's final DEF with R14's checksum and gave
+``SIGNOFF PASS oyonnax: 29 passed``, with every own check passed and every
+bad input failed (43 minutes).
