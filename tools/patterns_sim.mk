@@ -1,0 +1,164 @@
+# The scan pattern set simulated on the final netlist with the tester's timing, run by poppy with the
+# settings and models of netcheck.mk. Every log is judged by scripts/pattern_sim.py against the map of
+# strobes that scripts/stil_vectors.py writes beside the vectors.
+
+.PHONY: patterns-exist patterns-sim patterns-sim-bad patterns-faults patterns-fault-one patterns-faults-bad
+
+PATTERNS_DIR ?= build/patterns
+PATTERNS_STIL = $(PATTERNS_DIR)/oyonnax.stil
+PATTERNS_FAULTS = $(PATTERNS_DIR)/faults.txt
+PATTERNS_OUT = build/pattern_sim
+PATTERNS_BENCH = tests/netlist/pattern_tb.sv
+# the draws of the sampled patterns and faults, printed in the logs
+PATTERNS_SEED ?= 1
+FAULTS_SEED ?= $(PATTERNS_SEED)
+# the fault sample's size
+FAULTS_DETECTED ?= 20
+FAULTS_UNTESTABLE ?= 10
+# simulations at once in patterns-faults, each on the four threads of NETCHECK_SIMULATE
+PATTERNS_JOBS ?= 4
+
+# The whole set runs when its estimate stays under 30 minutes. It then runs in parts of at most 10
+# minutes each, because NETCHECK_SIMULATE ends a run after 15.
+PATTERNS_BUDGET = 1800
+PATTERNS_PART = 600
+
+# $(call patterns_run,NAME,VECTORS,NETLIST,JUDGE ARGUMENTS): one simulation of VECTORS.vec, its run
+# time in NAME.time, and the judge's verdict on NAME.log with VECTORS.map
+patterns_run = start=$$(date +%s.%N); \
+  $(NETCHECK_SIMULATE) $(NETCHECK_MODELS) $(3) $(PATTERNS_BENCH) --top pattern_tb +vectors=$(2).vec \
+    > $(1).log 2>&1; \
+  status=$$?; seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
+  echo "$$seconds" > $(1).time; echo "$(notdir $(1)): $$seconds s"; \
+  python3 scripts/pattern_sim.py judge $(1).log $$status $(2).map $(4)
+
+patterns-exist: netcheck-netlist-exists
+	@test -f $(PATTERNS_STIL) || { echo "no pattern set $(PATTERNS_STIL)"; exit 1; }
+
+# The first 32 capture patterns and 32 drawn, with the chain test, give the rate. The plan then says
+# whether the whole set runs. sets.txt keeps the vector sets that were simulated, and sets.sum the
+# pattern file and netlist they were made for.
+PATTERNS_SAMPLE = $(PATTERNS_OUT)/sample
+patterns-sim: patterns-exist
+	@mkdir -p $(PATTERNS_OUT) && rm -f $(PATTERNS_OUT)/sets.txt $(PATTERNS_OUT)/sets.sum
+	python3 scripts/stil_vectors.py vectors $(PATTERNS_STIL) $(PATTERNS_SAMPLE).vec $(PATTERNS_SAMPLE).map \
+	  --first 32 --draw 32 --seed $(PATTERNS_SEED) --chain-test --chains $(NETCHECK_CHAINS)
+	@$(call patterns_run,$(PATTERNS_SAMPLE),$(PATTERNS_SAMPLE),$(NETCHECK_NETLIST))
+	python3 scripts/stil_vectors.py plan $(PATTERNS_STIL) $(PATTERNS_SAMPLE) --budget $(PATTERNS_BUDGET) \
+	  --part $(PATTERNS_PART) > $(PATTERNS_OUT)/plan.txt
+	@cat $(PATTERNS_OUT)/plan.txt
+	@if grep -q '^all' $(PATTERNS_OUT)/plan.txt; then \
+	  grep '^part' $(PATTERNS_OUT)/plan.txt > $(PATTERNS_OUT)/parts.txt; : > $(PATTERNS_OUT)/sets.txt; \
+	  while read -r _ name range chain_test; do \
+	    python3 scripts/stil_vectors.py vectors $(PATTERNS_STIL) $(PATTERNS_OUT)/$$name.vec $(PATTERNS_OUT)/$$name.map \
+	      --patterns $$range $${chain_test:+--chain-test} || exit 1; \
+	    { $(call patterns_run,$(PATTERNS_OUT)/$$name,$(PATTERNS_OUT)/$$name,$(NETCHECK_NETLIST)); } || exit 1; \
+	    echo $$name >> $(PATTERNS_OUT)/sets.txt; \
+	  done < $(PATTERNS_OUT)/parts.txt; \
+	  echo "patterns-sim: every capture pattern of $(PATTERNS_STIL) simulated in $$(wc -l < $(PATTERNS_OUT)/sets.txt) parts"; \
+	else \
+	  echo sample > $(PATTERNS_OUT)/sets.txt; \
+	  echo "patterns-sim: the whole set is estimated over $(PATTERNS_BUDGET) s, so only the first 32 and 32 drawn (seed $(PATTERNS_SEED)) were simulated"; \
+	fi
+	@echo "$$(sha256sum < $(PATTERNS_STIL)) $(NETCHECK_NETLIST)" > $(PATTERNS_OUT)/sets.sum
+
+# One expected bit of the unload after pattern_0's capture inverted: the run must fail there.
+# The expander must refuse a parameter of the wrong length, a statement outside the subset and a
+# missing procedure, the bench a vector file cut short, and the judge a log without its last lines,
+# a map longer than the run and a run without compares.
+PATTERNS_BAD = $(PATTERNS_OUT)/bad
+# $(call patterns_expect,NAME,TEXT,COMMAND): the command must fail and print TEXT
+define patterns_expect
+	@mkdir -p $(PATTERNS_BAD)
+	@{ $(3); } > $(PATTERNS_BAD)/$(1).out 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "$(1): the bad input passed"; tail -5 $(PATTERNS_BAD)/$(1).out; exit 1; fi; \
+	  grep -F -q -- "$(2)" $(PATTERNS_BAD)/$(1).out \
+	  || { echo "$(1): failed without '$(2)'"; tail -5 $(PATTERNS_BAD)/$(1).out; exit 1; }; \
+	  echo "$(1): fails as it should: $$(grep -F -m1 -- "$(2)" $(PATTERNS_BAD)/$(1).out)"
+endef
+PATTERNS_FLIPPED = $(PATTERNS_BAD)/flipped
+patterns-sim-bad: patterns-exist
+	@mkdir -p $(PATTERNS_BAD)
+	python3 scripts/stil_vectors.py flip $(PATTERNS_STIL) $(PATTERNS_FLIPPED).stil --pattern 0 \
+	  --seed $(PATTERNS_SEED) --expect $(PATTERNS_FLIPPED).txt
+	python3 scripts/stil_vectors.py vectors $(PATTERNS_FLIPPED).stil $(PATTERNS_FLIPPED).vec $(PATTERNS_FLIPPED).map \
+	  --patterns 0
+	$(call patterns_expect,flipped,$$(cat $(PATTERNS_FLIPPED).txt),$(call patterns_run,$(PATTERNS_FLIPPED),$(PATTERNS_FLIPPED),$(NETCHECK_NETLIST)))
+	sed '0,/"_data"=\([01]*\);/s//"_data"=\10;/' $(PATTERNS_STIL) > $(PATTERNS_BAD)/long_data.stil
+	$(call patterns_expect,long_data,23 characters for _data of 22 signals,python3 scripts/stil_vectors.py vectors $(PATTERNS_BAD)/long_data.stil $(PATTERNS_BAD)/unused.vec $(PATTERNS_BAD)/unused.map --patterns 0)
+	sed '0,/V { "rst_n"=0; }/s//Loop 2 { V { "rst_n"=0; } }/' $(PATTERNS_STIL) > $(PATTERNS_BAD)/loop.stil
+	$(call patterns_expect,loop,statement 'Loop' is not understood,python3 scripts/stil_vectors.py vectors $(PATTERNS_BAD)/loop.stil $(PATTERNS_BAD)/unused.vec $(PATTERNS_BAD)/unused.map --patterns 0)
+	sed 's/^\( *\)"test_end" {/\1"test_exit" {/' $(PATTERNS_STIL) > $(PATTERNS_BAD)/no_end.stil
+	$(call patterns_expect,no_end,no procedure test_end,python3 scripts/stil_vectors.py vectors $(PATTERNS_BAD)/no_end.stil $(PATTERNS_BAD)/unused.vec $(PATTERNS_BAD)/unused.map --patterns 0)
+	grep -v '^PATTERN SIM' $(PATTERNS_FLIPPED).log > $(PATTERNS_BAD)/cut.log
+	$(call patterns_expect,cut_log,the log lacks the line,python3 scripts/pattern_sim.py judge $(PATTERNS_BAD)/cut.log 0 $(PATTERNS_FLIPPED).map)
+	sed 's/^cycles [0-9]*$$/cycles 999999/' $(PATTERNS_FLIPPED).map > $(PATTERNS_BAD)/long.map
+	$(call patterns_expect,long_map,of the map's 999999 cycles ran,python3 scripts/pattern_sim.py judge $(PATTERNS_FLIPPED).log 0 $(PATTERNS_BAD)/long.map)
+	sed 's/^compares [0-9]*$$/compares 0/' $(PATTERNS_FLIPPED).log > $(PATTERNS_BAD)/no_compare.log
+	$(call patterns_expect,no_compare,no compare was made,python3 scripts/pattern_sim.py judge $(PATTERNS_BAD)/no_compare.log 0 $(PATTERNS_FLIPPED).map)
+	head -n -100 $(PATTERNS_FLIPPED).vec > $(PATTERNS_BAD)/short.vec
+	cp $(PATTERNS_FLIPPED).map $(PATTERNS_BAD)/short.map
+	$(call patterns_expect,short_vectors,bench: $(PATTERNS_BAD)/short.vec: the file ends after,$(call patterns_run,$(PATTERNS_BAD)/short,$(PATTERNS_BAD)/short,$(NETCHECK_NETLIST)))
+
+# Each sampled fault in a netlist copy of its own: a detected fault over the patterns that strobe its
+# label, which must first mismatch exactly at its label, chain and cycle, and an untestable one over
+# the vector sets of patterns-sim, which must not mismatch at all.
+PATTERNS_FAULT_LIST = $(PATTERNS_OUT)/fault_list.txt
+patterns-faults: patterns-exist
+	@test "$$(sha256sum < $(PATTERNS_STIL)) $(NETCHECK_NETLIST)" = "$$(cat $(PATTERNS_OUT)/sets.sum 2>/dev/null)" \
+	  || $(MAKE) --no-print-directory patterns-sim
+	@test -f $(PATTERNS_FAULTS) || { echo "no fault list $(PATTERNS_FAULTS)"; exit 1; }
+	@rm -rf $(PATTERNS_OUT)/faults && mkdir -p $(PATTERNS_OUT)/faults
+	python3 scripts/fault_sample.py $(PATTERNS_FAULTS) $(PATTERNS_FAULT_LIST) --detected $(FAULTS_DETECTED) --untestable $(FAULTS_UNTESTABLE) \
+	  --seed $(FAULTS_SEED)
+	@echo "patterns-faults: vector sets of patterns-sim for the untestable faults: $$(cat $(PATTERNS_OUT)/sets.txt)"
+	@count=$$(grep -c -v '^#' $(PATTERNS_FAULT_LIST)); \
+	  seq 1 $$count | xargs -P $(PATTERNS_JOBS) -I NUMBER $(MAKE) --no-print-directory -s patterns-fault-one FAULT=NUMBER; \
+	  passed=$$(cat $(PATTERNS_OUT)/faults/*/verdict | grep -c '^PASS'); \
+	  echo "patterns-faults: $$passed of $$count faults as expected"; \
+	  for number in $$(seq 1 $$count); do \
+	    printf '%3d %s\n' $$number "$$(cat $(PATTERNS_OUT)/faults/$$number/verdict 2>/dev/null || echo 'FAIL no verdict')"; \
+	  done; \
+	  test "$$passed" -eq "$$count"
+
+# $(FAULT) is the fault's line number in the sample, counted without comments.
+patterns-fault-one:
+	@directory=$(PATTERNS_OUT)/faults/$(FAULT); mkdir -p $$directory; \
+	  grep -v '^#' $(PATTERNS_FAULT_LIST) | sed -n '$(FAULT)p' > $$directory/fault.txt; \
+	  read -r pin stuck class unit detail < $$directory/fault.txt; \
+	  name="$$pin $$stuck ($$class, $$unit)"; \
+	  python3 scripts/fault_netlist.py $(NETCHECK_NETLIST) "$$pin" $$stuck $$directory/netlist.v \
+	    --models $(NETCHECK_MODELS) > $$directory/netlist.out 2>&1 \
+	    || { echo "FAIL $$name: $$(tail -1 $$directory/netlist.out)" > $$directory/verdict; exit 1; }; \
+	  if [ "$$class" = DT ]; then \
+	    python3 scripts/stil_vectors.py vectors $(PATTERNS_STIL) $$directory/run.vec $$directory/run.map \
+	      --detail "$$detail" > $$directory/vectors.out 2>&1 \
+	      || { echo "FAIL $$name: $$(tail -1 $$directory/vectors.out)" > $$directory/verdict; exit 1; }; \
+	    { $(call patterns_run,$$directory/run,$$directory/run,$$directory/netlist.v,--detail "$$detail" --fault "$$name"); } \
+	      > $$directory/judge.out 2>&1 || { grep '^FAIL' $$directory/judge.out | tail -1 > $$directory/verdict; exit 1; }; \
+	    echo "PASS $$(grep 'as expected' $$directory/judge.out)" > $$directory/verdict; \
+	  else \
+	    for set in $$(cat $(PATTERNS_OUT)/sets.txt); do \
+	      { $(call patterns_run,$$directory/$$set,$(PATTERNS_OUT)/$$set,$$directory/netlist.v,--untestable --fault "$$name"); } \
+	        >> $$directory/judge.out 2>&1 || { grep '^FAIL' $$directory/judge.out | tail -1 > $$directory/verdict; exit 1; }; \
+	    done; \
+	    echo "PASS $$name: no mismatch in $$(tr '\n' ' ' < $(PATTERNS_OUT)/sets.txt)" > $$directory/verdict; \
+	  fi
+
+# The first detected fault of the list, judged with its cycle or unload bit one later and then as
+# untestable: both runs must fail.
+PATTERNS_FAULT_BAD = $(PATTERNS_BAD)/fault
+patterns-faults-bad: patterns-exist
+	@test -f $(PATTERNS_FAULTS) || { echo "no fault list $(PATTERNS_FAULTS)"; exit 1; }
+	@mkdir -p $(PATTERNS_BAD)
+	grep -m1 '^[^#]* DT ' $(PATTERNS_FAULTS) > $(PATTERNS_FAULT_BAD).txt
+	cut -d ' ' -f 5- $(PATTERNS_FAULT_BAD).txt > $(PATTERNS_FAULT_BAD).detail
+	awk '{ split($$NF, place, "="); $$NF = place[1] "=" place[2] + 1; print }' $(PATTERNS_FAULT_BAD).detail \
+	  > $(PATTERNS_FAULT_BAD).later
+	python3 scripts/fault_netlist.py $(NETCHECK_NETLIST) "$$(cut -d ' ' -f 1 $(PATTERNS_FAULT_BAD).txt)" \
+	  $$(cut -d ' ' -f 2 $(PATTERNS_FAULT_BAD).txt) $(PATTERNS_FAULT_BAD).v --models $(NETCHECK_MODELS)
+	python3 scripts/stil_vectors.py vectors $(PATTERNS_STIL) $(PATTERNS_FAULT_BAD).vec $(PATTERNS_FAULT_BAD).map \
+	  --detail "$$(cat $(PATTERNS_FAULT_BAD).detail)"
+	@$(call patterns_run,$(PATTERNS_FAULT_BAD),$(PATTERNS_FAULT_BAD),$(PATTERNS_FAULT_BAD).v,--detail "$$(cat $(PATTERNS_FAULT_BAD).detail)")
+	$(call patterns_expect,fault_later,is at pattern,python3 scripts/pattern_sim.py judge $(PATTERNS_FAULT_BAD).log 0 $(PATTERNS_FAULT_BAD).map --detail "$$(cat $(PATTERNS_FAULT_BAD).later)")
+	$(call patterns_expect,fault_as_untestable,mismatches$(comma) the first at,python3 scripts/pattern_sim.py judge $(PATTERNS_FAULT_BAD).log 0 $(PATTERNS_FAULT_BAD).map --untestable)
