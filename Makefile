@@ -7,7 +7,7 @@ SDC ?= constraints/func.sdc
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan global-place place timing check check-design check-floorplan check-floorplan-bad picture pad-drc pad-drc-bad worst-paths worst-paths-bad \
-  equivalence early bench ci signoff clean FORCE
+  equivalence early bench ci signoff patterns clean FORCE
 
 all: place timing check
 
@@ -115,6 +115,8 @@ check-floorplan-bad: $(BUILD)/7_detail_place.odb
 include eco/eco.mk
 -include tools/netcheck.mk
 include tools/scan_enable.mk
+include atpg/patterns.mk
+include tools/patterns_sim.mk
 -include flow/docs.mk
 -include flow/testdoc.mk
 
@@ -186,7 +188,11 @@ early: $(BUILD)/7_detail_place.def
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff-bench
 
-ci: bench place timing check equivalence early read-gate read-gate-bad
+ci: bench place timing check equivalence early read-gate read-gate-bad atpg-small atpg-small-bad
+
+# Release 1.2's pattern set, with its simulation on the routed netlist from the pads, the sampled faults
+# forced into copies of the netlist, and the generator's own test, each with its bad input
+patterns: pattern-set patterns-sim patterns-sim-bad patterns-faults patterns-faults-bad atpg-small atpg-small-bad
 
 # Everything from a clean checkout: release 1.0's layout to its GDS, its final DEF against release
 # 1.0's checksum (and, if it differs, release 1.0's whole sign-off first), the scan ECO to its GDS,

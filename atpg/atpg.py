@@ -1,0 +1,777 @@
+#!/usr/bin/env python3
+"""Stuck-at scan patterns for the flat netlist: chain test, random fill with fault dropping, then
+one satisfiability instance a fault, with the pattern set in STIL, the fault list and the coverage."""
+
+import argparse
+import hashlib
+import multiprocessing
+import random
+import re
+import sys
+import time
+from collections import Counter, defaultdict
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from faults import FaultList, unit_label  # noqa: E402
+from model import GATE, SOURCE_PI, SOURCE_STATE, SOURCE_UNKNOWN, Failure, Model  # noqa: E402
+from sat import ABORTED, TESTABLE, UNTESTABLE, Generator  # noqa: E402
+from simulate import ALL, WORD, Engine  # noqa: E402
+import stil  # noqa: E402
+
+def natural(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def chain_pins(path):
+    """Scan-in and scan-out pin of each chain, from the chain file's chain lines."""
+    pins = {}
+    for line in Path(path).read_text().splitlines():
+        words = line.split("#")[0].split()
+        if words and words[0] == "chain":
+            if len(words) != 5:
+                raise Failure(f"{path}: unread chain line '{line}'")
+            pins[int(words[1])] = (words[2], words[3])
+    return pins
+
+
+# kinds of pin that a fault's fanout can reach
+DATA, SHIFT_DATA, SCAN_ENABLE, RESET, CLOCK, MEMORY, COMPARED, OUTPUT, READ_DATA = (1 << k for k in range(9))
+CLASSES = ("DT", "UT", "UU", "UR", "AU", "AB", "ND")
+
+
+def word_of(bits):
+    """A list of up to 64 bits as (one, zero) words."""
+    one = 0
+    for index, bit in enumerate(bits):
+        if bit:
+            one |= 1 << index
+    mask = (1 << len(bits)) - 1
+    return np.uint64(one), np.uint64(mask & ~one)
+
+
+def constant(bit):
+    return (ALL, np.uint64(0)) if bit else (np.uint64(0), ALL)
+
+
+class Patterns:
+    """The test: the model, its faults and the generated patterns."""
+
+    def __init__(self, arguments):
+        self.arguments = arguments
+        self.log = open(Path(arguments.out) / "atpg.log", "w")
+        started = time.time()
+        self.model = Model(arguments.netlist, arguments.chains, arguments.liberty)
+        self.faults = FaultList(self.model)
+        self.engine = Engine(arguments.engine, self.model, arguments.threads)
+        self.random = random.Random(arguments.seed)
+        self.netlist_sum = hashlib.sha256(Path(arguments.netlist).read_bytes()).hexdigest()
+        self.say(f"model: {len(self.model.logic)} instances, {len(self.model.kind)} nodes, "
+                 f"{max(self.model.level)} levels, read in {time.time() - started:.1f} s")
+        self.say(f"faults: {len(self.faults.faults)} uncollapsed, {len(self.faults.classes)} collapsed")
+        self.prepare_chains()
+        self.status = {}
+        self.detail = {}
+        self.reason = {}
+        self.found_in = {}
+
+    def say(self, text):
+        print(text, flush=True)
+        self.log.write(text + "\n")
+        self.log.flush()
+
+    # chains and the capture frame
+
+    def prepare_chains(self):
+        model = self.model
+        self.chain_flops = {}
+        self.unload_rank = {}
+        for chain, elements in sorted(model.chains.items()):
+            flops = [(name, edge) for name, edge in elements if edge in ("rise", "fall")]
+            self.chain_flops[chain] = flops
+            for position, (name, _) in enumerate(flops, start=1):
+                # unload bit 1 is the capture strobe of the chain's last flop
+                self.unload_rank[name] = (len(flops) + 1 - position, chain)
+        self.length = stil.load_length(self.chain_flops)
+        self.flop_names = sorted(model.states)
+        self.observed_capture = np.full(len(model.kind), -1, dtype=np.int32)
+        self.rank_of = {}
+        for name in self.flop_names:
+            bit, chain = self.unload_rank[name]
+            rank = bit * 8 + chain
+            self.observed_capture[model.next[name]] = rank
+            self.rank_of[rank] = (chain, bit, name)
+        arguments = self.arguments
+        self.controls = [arguments.reset, arguments.test_mode, arguments.scan_enable]
+        for port in self.controls:
+            if port not in model.pi:
+                raise Failure(f"no input pad for {port}")
+        self.data_pins = sorted((port for port in model.pi if port not in self.controls), key=natural)
+        pins = chain_pins(arguments.chains)
+        self.scan_in = [pins[c][0] for c in sorted(pins)]
+        self.scan_out = [pins[c][1] for c in sorted(pins)]
+        self.clocks = sorted(model.clock_source, key=natural)
+        self.outputs = sorted((port for port in model.outputs if not port.endswith(" enable") and port not in model.pi),
+                              key=natural)
+        for port in self.scan_in:
+            if port not in self.data_pins:
+                raise Failure(f"scan-in {port} is not a data input")
+        for port in self.scan_out:
+            if port not in model.outputs:
+                raise Failure(f"scan-out {port} is not an output pad")
+        self.fixed_capture = {model.pi[arguments.test_mode]: 1, model.pi[arguments.reset]: 1,
+                              model.pi[arguments.scan_enable]: 0}
+        for port, node in model.clock_source.items():
+            self.fixed_capture[node] = 1
+        for port, node in model.late_pi.items():
+            if port in self.controls:
+                self.fixed_capture[node] = self.fixed_capture[model.pi[port]]
+        self.same_capture = {node: model.pi[port] for port, node in model.late_pi.items()
+                             if port not in self.controls}
+
+    def capture_sources(self, loads, data):
+        """Sources of 64 capture frames: loads maps a flop to its (one, zero) word, data a pin."""
+        model = self.model
+        sources = {}
+        for node, bit in self.fixed_capture.items():
+            sources[node] = constant(bit)
+        for port in self.data_pins:
+            sources[model.pi[port]] = data[port]
+            if port in model.late_pi:
+                sources[model.late_pi[port]] = data[port]
+        for name in self.flop_names:
+            sources[model.states[name]] = loads[name]
+        return sources
+
+    # classes that need no patterns
+
+    def structural(self):
+        model = self.model
+        sources = {node: constant(1) for node in model.clock_source.values()}
+        one, zero = self.engine.good({})
+        tied = {}
+        for node in range(len(model.kind)):
+            if one[node] == ALL:
+                tied[node] = 1
+            elif zero[node] == ALL:
+                tied[node] = 0
+        del sources
+        targets = set(model.next.values()) | set(model.memory_inputs) | set(model.outputs.values())
+        reaching = set()
+        pending = list(targets)
+        while pending:
+            node = pending.pop()
+            if node in reaching:
+                continue
+            reaching.add(node)
+            pending.extend(model.fanin[node])
+        self.reaching = reaching
+        counts = Counter()
+        for number, (representative, _) in enumerate(self.faults.classes):
+            fault = self.faults.faults[representative]
+            if not fault.sites:
+                self.status[number] = "AU"
+                self.reason[number] = fault.note
+                counts["AU"] += 1
+                continue
+            if all(tied.get(node if pin < 0 else model.fanin[node][pin]) == value for node, pin, value in fault.sites):
+                self.status[number] = "UT"
+                counts["UT"] += 1
+                continue
+            if not any(node in reaching for node, _, _ in fault.sites):
+                self.status[number] = "UU"
+                counts["UU"] += 1
+        self.say(f"structural: {counts['UT']} tied, {counts['UU']} unused, {counts['AU']} without effect at zero delay")
+
+    def open_faults(self):
+        return [number for number in range(len(self.faults.classes)) if number not in self.status]
+
+    def sites(self, number):
+        return self.faults.faults[self.faults.classes[number][0]].sites
+
+    # chain test
+
+    def chain_test_cycles(self):
+        """The tester cycles of the setup and the chain test: inputs applied, clock pulse or not."""
+        cycles = []
+        arguments = self.arguments
+        base = {port: 0 for port in self.data_pins}
+        base.update({arguments.test_mode: 1, arguments.scan_enable: 1, arguments.reset: 1})
+        cycles.append(("setup", 1, dict(base), False))
+        cycles.append(("setup", 2, dict(base, **{arguments.reset: 0}), False))
+        cycles.append(("setup", 3, dict(base), False))
+        for label in ("chain_test", "chain_test_unload"):
+            for k in range(1, self.length + 1):
+                step = len(cycles) - 3
+                bit = (step // 2) % 2
+                pins = dict(base)
+                for port in self.scan_in:
+                    pins[port] = bit
+                cycles.append((label, k, pins, True))
+        return cycles
+
+    def shift_inputs(self, cycles):
+        """Input words of each cycle for the sequential simulation: the rising edge sees the levels of
+        the cycle before (they change 5 ns after it), the falling edge those of its own cycle, and
+        spi_cs_n, which changes at 25 ns, the cycle before's at both edges."""
+        model = self.model
+        nodes = []
+        columns = []
+        for port, node in sorted(model.pi.items()):
+            nodes.append(node)
+            columns.append(("early", port))
+        for port, node in sorted(model.late_pi.items()):
+            nodes.append(node)
+            columns.append(("late", port))
+        for port, node in sorted(model.clock_source.items()):
+            nodes.append(node)
+            columns.append(("clock", port))
+        one = np.zeros((len(cycles) + 1, len(nodes)), dtype=WORD)
+        zero = np.zeros((len(cycles) + 1, len(nodes)), dtype=WORD)
+        for index in range(len(cycles) + 1):
+            current = cycles[min(index, len(cycles) - 1)]
+            previous = cycles[max(index - 1, 0)]
+            for column, (view, port) in enumerate(columns):
+                if view == "clock":
+                    bit = 1 if index < len(cycles) and current[3] else 0
+                elif view == "early" or port == self.arguments.scan_enable:
+                    bit = previous[2][port]
+                else:
+                    bit = current[2][port]
+                one[index, column], zero[index, column] = constant(bit)
+        return np.array(nodes, dtype=np.int32), one, zero
+
+    def chain_test(self):
+        """Faults that the chain test shows, each with its first differing strobe."""
+        model = self.model
+        cycles = self.chain_test_cycles()
+        input_nodes, input_one, input_zero = self.shift_inputs(cycles)
+        states = [model.states[name] for name in self.flop_names]
+        nexts = [model.next[name] for name in self.flop_names]
+        strobes = [model.outputs[port] for port in self.scan_out]
+        # the fault-free run, which also gives each cycle's frame for the screening below
+        state_one = np.zeros(len(states), dtype=WORD)
+        state_zero = np.zeros(len(states), dtype=WORD)
+        expect_one = np.zeros((len(cycles) + 1, len(strobes)), dtype=WORD)
+        expect_zero = np.zeros((len(cycles) + 1, len(strobes)), dtype=WORD)
+        frames = []
+        history = []
+        for index in range(len(cycles) + 1):
+            sources = {int(node): (input_one[index, c], input_zero[index, c]) for c, node in enumerate(input_nodes)}
+            for s, node in enumerate(states):
+                sources[node] = (state_one[s], state_zero[s])
+            history.append((state_one, state_zero))
+            one, zero = self.engine.good(sources)
+            frames.append(sources)
+            expect_one[index] = [one[node] for node in strobes]
+            expect_zero[index] = [zero[node] for node in strobes]
+            state_one = np.array([one[node] for node in nexts], dtype=WORD)
+            state_zero = np.array([zero[node] for node in nexts], dtype=WORD)
+        # the setup's strobes are not compared
+        expect_one[:4] = 0
+        expect_zero[:4] = 0
+        self.chain_expect = (cycles, expect_one, expect_zero)
+        unknown = sum(1 for index in range(4 + self.length, len(cycles) + 1)
+                      for p in range(len(strobes)) if not (expect_one[index, p] or expect_zero[index, p]))
+        if unknown:
+            raise Failure(f"the chain test's fault-free unload has {unknown} unknown strobes")
+
+        # Screening: a fault can only change the run in a cycle whose fault-free frame it changes, an
+        # unknown against a known level included.
+        observed = np.full(len(model.kind), -1, dtype=np.int32)
+        for node in nexts + strobes:
+            observed[node] = 0
+        first_change = {}
+        changed_late = set()
+        numbers = self.open_faults()
+        for first in range(0, len(frames), 64):
+            chunk = frames[first:first + 64]
+            sources = {}
+            for node in chunk[0]:
+                ones = zeros = 0
+                for bit, frame_sources in enumerate(chunk):
+                    high, low = frame_sources[node]
+                    if high:
+                        ones |= 1 << bit
+                    if low:
+                        zeros |= 1 << bit
+                sources[node] = (np.uint64(ones), np.uint64(zeros))
+            good = self.engine.good(sources)
+            compare = ALL if len(chunk) == 64 else np.uint64((1 << len(chunk)) - 1)
+            open_numbers = [n for n in numbers if n not in changed_late]
+            detected, _ = self.engine.propagate(good, [self.sites(n) for n in open_numbers], observed, compare,
+                                                any_change=True)
+            for number, word in zip(open_numbers, detected):
+                word = int(word)
+                if word and number not in first_change:
+                    first_change[number] = first + (word & -word).bit_length() - 1
+                # frames 0 to 3 are the setup's, with the entry reset
+                if word >> max(0, 4 - first):
+                    changed_late.add(number)
+        # A faulty machine runs as the fault-free one up to the first cycle that its fault changes,
+        # so each batch starts from the fault-free states of its earliest such cycle.
+        candidates = sorted(first_change, key=lambda n: (first_change[n], n))
+        started = time.time()
+        batch = 64 * self.arguments.threads
+        found = 0
+        for position in range(0, len(candidates), batch):
+            members = candidates[position:position + batch]
+            begin = first_change[members[0]]
+            cycle_seen, strobe_seen = self.engine.shift(
+                input_nodes, input_one[begin:], input_zero[begin:], np.array(states, dtype=np.int32),
+                np.array(nexts, dtype=np.int32), history[begin][0], history[begin][1],
+                np.array(strobes, dtype=np.int32), expect_one[begin:], expect_zero[begin:],
+                [self.sites(n) for n in members])
+            found += self.chain_found(members, cycle_seen + begin, strobe_seen, cycles, cycle_seen >= 0)
+        # A fault that changes a shift cycle after the setup, but that the chain test sees only as
+        # unknown strobes, leaves the loads and unloads unknown too, so no capture pattern is credited
+        # with it.
+        unknown = 0
+        for number in sorted(changed_late):
+            if self.status.get(number) != "DT":
+                self.status[number] = "ND"
+                self.reason[number] = "changes the shift, which the chain test sees only as unknown levels"
+                unknown += 1
+        self.say(f"chain test: {len(candidates)} faults change a shift cycle, {found} detected, {unknown} seen only "
+                 f"as unknown levels ({time.time() - started:.1f} s)")
+
+    def chain_found(self, members, cycle_seen, strobe_seen, cycles, valid):
+        found = 0
+        for number, index, point, seen in zip(members, cycle_seen, strobe_seen, valid):
+            if not seen:
+                continue
+            # evaluation k shows the strobe of tester cycle k-1
+            label, k, _, _ = cycles[index - 1]
+            self.status[number] = "DT"
+            self.detail[number] = f"pattern={label} chain={point} cycle={k}"
+            found += 1
+        return found
+
+    # capture patterns
+
+    def random_block(self):
+        loads = {name: word_of([self.random.getrandbits(1) for _ in range(64)]) for name in self.flop_names}
+        data = {port: word_of([self.random.getrandbits(1) for _ in range(64)]) for port in self.data_pins}
+        return loads, data
+
+    def grade_block(self, loads, data, count, numbers):
+        """Fault simulation of up to 64 capture patterns; returns the faults that they detect with
+        the pattern index within the block and the observation rank."""
+        compare = np.uint64((1 << count) - 1) if count < 64 else ALL
+        good = self.engine.good(self.capture_sources(loads, data))
+        detected, point = self.engine.propagate(good, [self.sites(n) for n in numbers], self.observed_capture, compare)
+        result = {}
+        for number, word, rank in zip(numbers, detected, point):
+            word = int(word)
+            if word:
+                result[number] = ((word & -word).bit_length() - 1, int(rank))
+        return good, result
+
+    def random_phase(self):
+        self.patterns = []
+        started = time.time()
+        blocks = 0
+        while blocks < self.arguments.random_blocks:
+            numbers = self.open_faults()
+            loads, data = self.random_block()
+            _, found = self.grade_block(loads, data, 64, numbers)
+            useful = sorted(set(index for index, _ in found.values()))
+            keep = {index: len(self.patterns) + position for position, index in enumerate(useful)}
+            for index in useful:
+                self.patterns.append(({name: (int(loads[name][0]) >> index) & 1 for name in self.flop_names},
+                                      {port: (int(data[port][0]) >> index) & 1 for port in self.data_pins}))
+            for number, (index, rank) in found.items():
+                self.status[number] = "DT"
+                self.found_in[number] = f"random block {blocks} pattern {keep[index]}"
+            blocks += 1
+            if blocks % 8 == 0:
+                self.say(f"random: {blocks} blocks, {len(self.patterns)} patterns kept, {len(found)} new, "
+                         f"{len(self.open_faults())} open ({time.time() - started:.0f} s)")
+            if len(found) < self.arguments.random_stop:
+                break
+        self.say(f"random: {blocks} blocks of 64, {len(self.patterns)} patterns kept, "
+                 f"{len(self.open_faults())} faults open ({time.time() - started:.0f} s)")
+
+    def deterministic_phase(self):
+        started = time.time()
+        numbers = self.open_faults()
+        if self.arguments.try_limit:
+            numbers = numbers[:self.arguments.try_limit]
+        observed = set(int(node) for node in np.nonzero(self.observed_capture >= 0)[0])
+        batch = self.arguments.batch
+        aborted = []
+        untestable = []
+        generated = 0
+        position = 0
+        workers = Workers(self.arguments.threads, lambda: Generator(
+            self.model, self.fixed_capture, self.same_capture, observed, self.arguments.budget))
+        try:
+            while position < len(numbers):
+                chunk = [n for n in numbers[position:position + batch] if n not in self.status]
+                position += batch
+                if not chunk:
+                    continue
+                results = workers.solve([self.sites(n) for n in chunk])
+                cubes = []
+                for number, (answer, cube, why) in zip(chunk, results):
+                    if answer == TESTABLE:
+                        cubes.append((number, cube))
+                    elif answer == UNTESTABLE:
+                        untestable.append((number, why))
+                        self.status[number] = "untestable"
+                    else:
+                        aborted.append(number)
+                        self.status[number] = "AB"
+                generated += len(cubes)
+                self.merge_cubes(cubes)
+                self.say(f"deterministic: {position}/{len(numbers)} tried, {generated} cubes, "
+                         f"{len(untestable)} untestable, {len(aborted)} aborted, {len(self.patterns)} patterns "
+                         f"({time.time() - started:.0f} s)")
+        finally:
+            workers.close()
+        self.untestable = untestable
+
+    def merge_cubes(self, cubes):
+        """Compatible cubes share a pattern; the rest of each pattern is filled at random."""
+        model = self.model
+        label = model.label
+        merged = []
+        for number, cube in cubes:
+            for pattern in merged:
+                if all(pattern[0].get(node, bit) == bit for node, bit in cube.items()):
+                    pattern[0].update(cube)
+                    pattern[1].append(number)
+                    break
+            else:
+                merged.append((dict(cube), [number]))
+        for first in range(0, len(merged), 64):
+            group = merged[first:first + 64]
+            rows = []
+            for assigned, _ in group:
+                loads = {name: assigned.get(model.states[name], self.random.getrandbits(1)) for name in self.flop_names}
+                data = {port: assigned.get(model.pi[port], self.random.getrandbits(1)) for port in self.data_pins}
+                rows.append((loads, data))
+            loads = {name: word_of([row[0][name] for row in rows]) for name in self.flop_names}
+            data = {port: word_of([row[1][port] for row in rows]) for port in self.data_pins}
+            numbers = self.open_faults()
+            _, found = self.grade_block(loads, data, len(rows), numbers)
+            useful = sorted(set(index for index, _ in found.values()))
+            for index in useful:
+                self.patterns.append(rows[index])
+            for number, (index, rank) in found.items():
+                self.status[number] = "DT"
+                self.found_in[number] = f"cube pattern {len(self.patterns) - len(useful) + useful.index(index)}"
+            for _, members in group:
+                for number in members:
+                    if self.status.get(number) != "DT":
+                        self.status[number] = "cube"
+        del label
+
+    # final grading in pattern order
+
+    def regrade(self):
+        """The kept patterns in their final order, each fault named by its first strobe."""
+        started = time.time()
+        numbers = sorted(n for n, state in self.status.items() if state in ("DT", "cube")
+                         and not self.detail.get(n, "").startswith("pattern=chain_test"))
+        self.cubes_left = {n for n in numbers if self.status[n] == "cube"}
+        for n in numbers:
+            self.status.pop(n)
+            self.detail.pop(n, None)
+        # reverse order first: a pattern that detects nothing that later patterns leave is dropped
+        survivors = set()
+        remaining = list(numbers)
+        for last in range(len(self.patterns), 0, -64):
+            block = list(range(max(0, last - 64), last))[::-1]
+            rows = [self.patterns[i] for i in block]
+            loads = {name: word_of([row[0][name] for row in rows]) for name in self.flop_names}
+            data = {port: word_of([row[1][port] for row in rows]) for port in self.data_pins}
+            _, found = self.grade_block(loads, data, len(rows), remaining)
+            survivors.update(block[index] for index, _ in found.values())
+            remaining = [n for n in remaining if n not in found]
+        self.say(f"reverse grading: {len(survivors)} of {len(self.patterns)} patterns detect a fault that no later "
+                 f"one does")
+        self.patterns = [pattern for index, pattern in enumerate(self.patterns) if index in survivors]
+        self.responses = []
+        kept = []
+        for first in range(0, len(self.patterns), 64):
+            rows = self.patterns[first:first + 64]
+            loads = {name: word_of([row[0][name] for row in rows]) for name in self.flop_names}
+            data = {port: word_of([row[1][port] for row in rows]) for port in self.data_pins}
+            open_numbers = [n for n in numbers if n not in self.status]
+            good, found = self.grade_block(loads, data, len(rows), open_numbers)
+            one, zero = good
+            for index in range(len(rows)):
+                response = {}
+                for name in self.flop_names:
+                    node = self.model.next[name]
+                    bit = 1 << index
+                    response[name] = 1 if int(one[node]) & bit else 0 if int(zero[node]) & bit else None
+                self.responses.append(response)
+            useful = set()
+            for number, (index, rank) in found.items():
+                chain, bit, _ = self.rank_of[rank]
+                pattern = first + index
+                self.status[number] = "DT"
+                self.detail[number] = (pattern, chain, bit)
+                useful.add(pattern)
+            kept.extend(sorted(useful))
+        self.say(f"final grading: {len(self.patterns)} patterns, {len(set(kept))} detect a fault first "
+                 f"({time.time() - started:.0f} s)")
+        # drop the patterns that detect nothing first, and renumber
+        keep = sorted(set(kept))
+        renumber = {old: new for new, old in enumerate(keep)}
+        self.patterns = [self.patterns[i] for i in keep]
+        self.responses = [self.responses[i] for i in keep]
+        for number, detail in list(self.detail.items()):
+            if isinstance(detail, tuple):
+                pattern, chain, bit = detail
+                self.detail[number] = f"pattern=pattern_{renumber[pattern]} chain={chain} unload={bit}"
+        for number in numbers:
+            if number not in self.status and number in self.cubes_left:
+                self.status[number] = "ND"
+            elif number not in self.status:
+                raise Failure(f"fault {self.faults.faults[self.faults.classes[number][0]].name} "
+                              f"lost its detection in the final grading ({self.found_in.get(number)})")
+
+    # untestable faults: in any mode, or only under the scan procedure
+
+    def classify_untestable(self):
+        model = self.model
+        everything = set(model.next.values()) | set(model.memory_inputs) | set(model.outputs.values())
+        numbers = [n for n, state in self.status.items() if state == "untestable"]
+        workers = Workers(self.arguments.threads, lambda: Generator(model, {}, {}, everything, self.arguments.budget))
+        try:
+            results = workers.solve([self.sites(n) for n in numbers])
+        finally:
+            workers.close()
+        counts = Counter()
+        for number, (answer, _, why) in zip(numbers, results):
+            if answer == UNTESTABLE:
+                self.status[number] = "UR"
+            else:
+                self.status[number] = "AU"
+            counts[self.status[number]] += 1
+        self.say(f"untestable in capture: {counts['UR']} redundant in every mode, {counts['AU']} only under the "
+                 "scan procedure")
+
+    def sink_masks(self):
+        """For every node, the kinds of pin that its fanout reaches."""
+        model = self.model
+        kinds = {"CLK": CLOCK, "D": DATA, "RESET_B": RESET, "SCD": SHIFT_DATA, "SCE": SCAN_ENABLE, "Q": 0}
+        read_flops = {model.next[name] for name in model.states if ".a_q[" in name or ".b_q[" in name}
+        pin_kind = {}
+        for name, node in model.next.items():
+            pins = model.program[node][0]
+            pin_kind[node] = [READ_DATA if pin == "D" and node in read_flops else kinds[pin] for pin in pins]
+        for node, original in getattr(model, "copy_of", {}).items():
+            if original in pin_kind and node not in pin_kind:
+                pin_kind[node] = pin_kind[original]
+        compared = {model.outputs[port] for port in self.scan_out}
+        mask = [0] * len(model.kind)
+        for node in model.memory_inputs:
+            mask[node] = MEMORY
+        for port, node in model.outputs.items():
+            mask[node] = COMPARED if node in compared else OUTPUT
+        for node in reversed(model.ordered):
+            for target in model.fanout[node]:
+                if target in pin_kind:
+                    for pin, source in enumerate(model.fanin[target]):
+                        if source == node:
+                            mask[node] |= pin_kind[target][pin]
+                else:
+                    mask[node] |= mask[target]
+        self.pin_kind = pin_kind
+        return mask
+
+    def causes(self):
+        """Each undetected fault's group, from the kinds of pin that its fanout reaches."""
+        model = self.model
+        mask = self.sink_masks()
+        groups = {}
+        for number, state in self.status.items():
+            if state not in ("AU", "AB", "ND"):
+                continue
+            fault = self.faults.faults[self.faults.classes[number][0]]
+            if self.reason.get(number):
+                groups[number] = self.reason[number]
+                continue
+            reach = 0
+            for node, pin, _ in fault.sites:
+                if pin >= 0 and node in self.pin_kind:
+                    reach |= self.pin_kind[node][pin]
+                else:
+                    reach |= mask[node]
+            tested = reach & (DATA | SHIFT_DATA | SCAN_ENABLE | RESET | CLOCK | COMPARED)
+            if ".u_macro" in fault.instance:
+                groups[number] = "memory pins (read data held in capture, memory inputs not observed)"
+            elif not tested and reach & READ_DATA:
+                groups[number] = "read data held in capture"
+            elif not tested and reach & MEMORY:
+                groups[number] = "logic that only feeds memory inputs"
+            elif not tested and reach & OUTPUT:
+                groups[number] = "outputs not compared in the scan modes"
+            elif not tested:
+                groups[number] = "no observed pin in the fanout"
+            elif tested == RESET:
+                groups[number] = "reset paths (rst_n held high in capture)"
+            elif tested == SCAN_ENABLE:
+                groups[number] = "scan enable paths (spi_cs_n held in each scan mode)"
+            elif tested == CLOCK:
+                groups[number] = "clock gate enables"
+            elif state == "AB":
+                groups[number] = "aborted search"
+            elif state == "ND":
+                groups[number] = "unknown read data in the way"
+            else:
+                groups[number] = "blocked by test_mode, rst_n and the scan enable held in capture"
+        self.groups = groups
+
+    # output
+
+    def write(self):
+        out = Path(self.arguments.out)
+        names = stil.Names(self.model, self.chain_flops, self.length)
+        loads = [names.load_bits(pattern[0]) for pattern in self.patterns]
+        stil.write(out / "oyonnax.stil", self, names, loads)
+        with open(out / "faults.txt", "w") as handle:
+            handle.write("# Collapsed stuck-at faults of the pattern set, written by atpg/atpg.py\n")
+            handle.write("# fault class unit detail (the first strobe that shows a detected fault)\n")
+            for number, (representative, members) in enumerate(self.faults.classes):
+                fault = self.faults.faults[representative]
+                state = self.status.get(number, "ND")
+                detail = self.detail.get(number) or self.groups.get(number, "") if state != "DT" else self.detail[number]
+                detail = detail.replace(" ", "_") if state != "DT" else detail
+                handle.write(f"{fault.instance}/{fault.pin} sa{fault.value} {state} {fault.unit} {detail or '-'}\n")
+        with open(out / "faults_all.txt", "w") as handle:
+            handle.write("# Uncollapsed stuck-at faults with the class of their equivalence class, written by "
+                         "atpg/atpg.py\n")
+            handle.write("# fault class representative\n")
+            for number, fault in enumerate(self.faults.faults):
+                group = self.faults.class_of[number]
+                representative = self.faults.faults[self.faults.classes[group][0]]
+                handle.write(f"{fault.instance}/{fault.pin} sa{fault.value} {self.status.get(group, 'ND')} "
+                             f"{representative.instance}/{representative.pin}_sa{representative.value}\n")
+
+    def report(self, elapsed):
+        out = Path(self.arguments.out)
+        classes = Counter(self.status.get(n, "ND") for n in range(len(self.faults.classes)))
+        total = len(self.faults.classes)
+        untestable = classes["UT"] + classes["UU"] + classes["UR"]
+        by_unit = defaultdict(Counter)
+        for number, (representative, _) in enumerate(self.faults.classes):
+            by_unit[self.faults.faults[representative].unit][self.status.get(number, "ND")] += 1
+        uncollapsed, collapsed = self.faults.counts_by_unit()
+        cycles = stil.test_cycles(len(self.patterns), self.length)
+        lines = []
+        lines.append("Stuck-at coverage of the scan pattern set")
+        lines.append("")
+        lines.append(f"netlist sha256 {hashlib.sha256(Path(self.arguments.netlist).read_bytes()).hexdigest()}")
+        lines.append(f"seed {self.arguments.seed}, threads {self.arguments.threads}, run time {elapsed:.0f} s")
+        lines.append(f"faults {len(self.faults.faults)} uncollapsed, {total} collapsed")
+        for name in CLASSES:
+            lines.append(f"class {name} {classes[name]}")
+        lines.append(f"fault coverage {100.0 * classes['DT'] / total:.2f}%")
+        lines.append(f"test coverage {100.0 * classes['DT'] / (total - untestable):.2f}%")
+        lines.append(f"patterns {len(self.patterns)} capture patterns and the chain test")
+        lines.append(f"test cycles {cycles}, test time {cycles * 40e-9 * 1e3:.3f} ms at 40 ns")
+        lines.append("")
+        lines.append("unit uncollapsed collapsed DT UT UU UR AU AB ND test_coverage")
+        for unit in sorted(by_unit):
+            counts = by_unit[unit]
+            base = collapsed[unit] - counts["UT"] - counts["UU"] - counts["UR"]
+            coverage = 100.0 * counts["DT"] / base if base else 100.0
+            lines.append(f"{unit} {uncollapsed[unit]} {collapsed[unit]} " +
+                         " ".join(str(counts[name]) for name in CLASSES) + f" {coverage:.2f}%")
+        lines.append("")
+        lines.append("undetected faults by cause (classes AU, AB and ND)")
+        for group, count in sorted(Counter(self.groups.values()).items(), key=lambda item: -item[1]):
+            lines.append(f"cause {count} {group}")
+        (out / "coverage.rpt").write_text("\n".join(lines) + "\n")
+        for line in lines:
+            self.say(line)
+
+
+class Workers:
+    """Solver processes. Fault k of a round goes to worker k mod n, so a run repeats exactly at a
+    given thread count."""
+
+    def __init__(self, count, make):
+        context = multiprocessing.get_context("fork")
+        self.pipes = []
+        self.processes = []
+        for _ in range(count):
+            parent, child = context.Pipe()
+            process = context.Process(target=serve, args=(child, make), daemon=True)
+            process.start()
+            self.pipes.append(parent)
+            self.processes.append(process)
+
+    def solve(self, jobs):
+        count = len(self.pipes)
+        for index, pipe in enumerate(self.pipes):
+            pipe.send(jobs[index::count])
+        results = [None] * len(jobs)
+        for index, pipe in enumerate(self.pipes):
+            results[index::count] = pipe.recv()
+        return results
+
+    def close(self):
+        for pipe in self.pipes:
+            pipe.send(None)
+        for process in self.processes:
+            process.join()
+
+
+def serve(pipe, make):
+    generator = make()
+    while True:
+        jobs = pipe.recv()
+        if jobs is None:
+            break
+        pipe.send([generator.solve(sites) for sites in jobs])
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--engine", required=True, help="the compiled atpg/engine.c")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--test-mode", default="test_mode", help="input held high in the scan modes")
+    parser.add_argument("--scan-enable", default="spi_cs_n", help="input that is the scan enable in test mode")
+    parser.add_argument("--reset", default="rst_n", help="reset input, held high but at the entry")
+    parser.add_argument("--threads", type=int, default=8)
+    parser.add_argument("--random-blocks", type=int, default=64, help="most blocks of 64 random patterns")
+    parser.add_argument("--random-stop", type=int, default=20,
+                        help="random fill ends at a block that detects fewer new faults")
+    parser.add_argument("--batch", type=int, default=512, help="faults a round of the deterministic phase")
+    parser.add_argument("--try-limit", type=int, default=0, help="most faults for the satisfiability search "
+                        "(0: all), for short trial runs")
+    parser.add_argument("--budget", type=int, default=20000, help="conflicts a fault")
+    arguments = parser.parse_args()
+    Path(arguments.out).mkdir(parents=True, exist_ok=True)
+    started = time.time()
+    try:
+        patterns = Patterns(arguments)
+        patterns.structural()
+        patterns.chain_test()
+        patterns.random_phase()
+        patterns.deterministic_phase()
+        patterns.classify_untestable()
+        patterns.regrade()
+        patterns.causes()
+        patterns.write()
+        patterns.report(time.time() - started)
+    except (Failure, OSError, ValueError, KeyError, EOFError) as failure:
+        print(f"atpg: FAIL: {failure}")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,433 @@
+"""Scan test model of a flat netlist: the capture and shift frames as one levelized network, the
+stuck-at fault list and its equivalence classes."""
+
+import re
+import sys
+from collections import defaultdict, deque
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
+from scan_capture import Failure, chain_elements, compile_function, pins_of, read_liberty, read_netlist  # noqa: E402
+
+# Three-valued operations of a gate program. Registers 0 to k-1 hold the gate's inputs.
+OP_COPY, OP_NOT, OP_AND, OP_OR, OP_XOR, OP_ZERO, OP_ONE = range(7)
+
+# Node kinds. Sources take their values from the frame; every other node is a gate.
+SOURCE_PI, SOURCE_STATE, SOURCE_UNKNOWN, SOURCE_ONE, GATE = range(5)
+
+CLOCK_PINS = ("clk", "rx_clk", "jtag_tck")
+INPUT_PAD = "sg13g2_IOPadIn"
+OUTPUT_PADS = ("sg13g2_IOPadOut16mA", "sg13g2_IOPadTriOut16mA")
+BIDIRECTIONAL_PAD = "sg13g2_IOPadInOut16mA"
+PAD_SIDE = "pad"
+SCAN_FLOP = re.compile(r"sg13g2_sdfrbpq_\d+$")
+CLOCK_GATE = re.compile(r"sg13g2_slgcp_\d+$")
+LOCKUP = re.compile(r"sg13g2_dllrq_\d+$")
+# Bond pads, corner and filler pads have no Liberty view and no logic.
+PASSIVE = re.compile(r"bondpad_70x70$|sg13g2_Corner$|sg13g2_Filler\d+$")
+
+
+class Program:
+    """A cell function compiled to three-valued register operations."""
+
+    cache = {}
+
+    @classmethod
+    def of_function(cls, text):
+        if text in cls.cache:
+            return cls.cache[text]
+        tree = compile_function(text)
+        inputs = sorted(pins_of(tree))
+        operations = []
+        registers = [len(inputs)]
+
+        def emit(node):
+            kind = node[0]
+            if kind == "pin":
+                return inputs.index(node[1])
+            target = registers[0]
+            registers[0] += 1
+            if kind == "const":
+                operations.append((OP_ONE if node[1] else OP_ZERO, target, 0, 0))
+            elif kind == "not":
+                operations.append((OP_NOT, target, emit(node[1]), 0))
+            else:
+                left, right = emit(node[1]), emit(node[2])
+                operations.append(({"and": OP_AND, "or": OP_OR, "xor": OP_XOR}[kind], target, left, right))
+            return target
+
+        result = emit(tree)
+        if not operations or operations[-1][1] != result:
+            operations.append((OP_COPY, registers[0], result, 0))
+            registers[0] += 1
+        program = (tuple(inputs), tuple(operations))
+        cls.cache[text] = program
+        return program
+
+
+# Programs of the model's own nodes, written as Liberty functions
+FLOP_NEXT = Program.of_function("RESET_B * ((CLK * ((SCE * SCD) + (!SCE * D))) + (!CLK * Q))")
+CLOCK_ENABLE = Program.of_function("CLK * (GATE + SCE)")
+LOCKUP_LATCH = Program.of_function("D * RESET_B")
+COPY = Program.of_function("A")
+
+
+def evaluate_program(program, levels):
+    """A program on 0/1 inputs, for constant folding and the truth tables of collapsing."""
+    inputs, operations = program
+    registers = list(levels) + [0] * (len(operations) + 1)
+    for operation, target, left, right in operations:
+        a, b = registers[left], registers[right]
+        registers[target] = {OP_COPY: a, OP_NOT: 1 - a, OP_AND: a & b, OP_OR: a | b, OP_XOR: a ^ b,
+                             OP_ZERO: 0, OP_ONE: 1}[operation]
+    return registers[operations[-1][1]]
+
+
+class Model:
+    """Nodes of the two capture stages and the shift, with the map from each physical pin fault to
+    the node inputs or outputs that carry it."""
+
+    def __init__(self, netlist, chain_file, liberty):
+        self.ports, self.instances = read_netlist(netlist)
+        self.cells = read_liberty(liberty)
+        self.chains = chain_elements(chain_file)
+        self.kind = []
+        self.program = []
+        self.fanin = []
+        self.label = []
+        self.pi = {}
+        self.late_pi = {}
+        self.clock_source = {}
+        self.states = {}
+        self.next = {}
+        self.outputs = {}
+        self.memory_inputs = []
+        # physical pin (instance, pin) -> list of (node, input index or -1 for the output)
+        self.sites = defaultdict(list)
+        # pins whose faults of either value stop a clock: (instance, pin) -> True
+        self.clock_pins = set()
+        self.lockup_enables = set()
+        self.unconnected = []
+        self.build()
+
+    # nodes
+
+    def add(self, kind, program=None, fanin=(), label=""):
+        self.kind.append(kind)
+        self.program.append(program)
+        self.fanin.append(list(fanin))
+        self.label.append(label)
+        return len(self.kind) - 1
+
+    def build(self):
+        self.read_cells()
+        self.find_clock_network()
+        self.make_nodes()
+        self.make_falling_stage()
+        self.order()
+
+    def read_cells(self):
+        """Logic instances with their input and output pins, bus pins split into bits; the driver
+        of every net."""
+        self.logic = {}
+        self.driver = {}
+        self.loads = defaultdict(list)
+        for name, (cell_name, pins) in sorted(self.instances.items()):
+            if PASSIVE.match(cell_name):
+                continue
+            if cell_name not in self.cells:
+                raise Failure(f"{name}: cell {cell_name} has no Liberty view")
+            cell = self.cells[cell_name]
+            if not any(attributes.get("direction") in ("output", "inout") for attributes in cell["pins"].values()):
+                # antenna diodes and supply pads carry no logic
+                continue
+            inputs, outputs = [], []
+            for pin, attributes in sorted(cell["pins"].items()):
+                direction = attributes.get("direction")
+                if direction not in ("input", "output", "inout") or pin == PAD_SIDE and "IOPad" in cell_name:
+                    continue
+                nets = pins.get(pin)
+                bits = [(pin, nets)] if not isinstance(nets, list) else \
+                    [(f"{pin}[{len(nets) - 1 - index}]", net) for index, net in enumerate(nets)]
+                for bit, net in bits:
+                    (outputs if direction != "input" else inputs).append((bit, net))
+            self.logic[name] = (cell_name, inputs, outputs)
+            for bit, net in outputs:
+                if net is None:
+                    self.unconnected.append((name, bit))
+                    continue
+                if net in self.driver:
+                    raise Failure(f"net {net} has two drivers, {self.driver[net][0]} and {name}")
+                self.driver[net] = (name, bit)
+            for bit, net in inputs:
+                if net is None:
+                    raise Failure(f"{name}: input {bit} is unconnected")
+                self.loads[net].append((name, bit))
+
+    def find_clock_network(self):
+        """The cells between the clock pads and the clock pins of flops, clock gates, latches and
+        memories. A clock gate's GATE and SCE inputs are data."""
+        clock_inputs = {}
+        for name, (cell_name, inputs, outputs) in self.logic.items():
+            for bit, net in inputs:
+                if (SCAN_FLOP.match(cell_name) and bit == "CLK") or (CLOCK_GATE.match(cell_name) and bit == "CLK") \
+                        or (LOCKUP.match(cell_name) and bit == "GATE_N") or (cell_name.startswith("RM_") and "CLK" in bit):
+                    clock_inputs[(name, bit)] = net
+        self.clock_cells = set()
+        pending = deque(clock_inputs.values())
+        seen = set()
+        while pending:
+            net = pending.popleft()
+            if net in seen:
+                continue
+            seen.add(net)
+            if net not in self.driver:
+                raise Failure(f"clock net {net} has no driver")
+            name, _ = self.driver[net]
+            cell_name, inputs, _ = self.logic[name]
+            if cell_name == INPUT_PAD:
+                continue
+            if CLOCK_GATE.match(cell_name):
+                self.clock_cells.add(name)
+                pending.append(dict(inputs)["CLK"])
+                continue
+            function = self.cells[cell_name]["pins"][self.driver[net][1]].get("function", "")
+            if len(inputs) != 1 or re.sub(r"[\s()]", "", function) not in ("A", "!A", "A'"):
+                raise Failure(f"{name} ({cell_name}) on a clock path is not a buffer, an inverter or a clock gate")
+            self.clock_cells.add(name)
+            pending.append(inputs[0][1])
+        self.clock_nets = seen
+        for net in seen:
+            for name, bit in self.loads[net]:
+                if name in self.clock_cells or (name, bit) in clock_inputs:
+                    continue
+                raise Failure(f"clock net {net} also feeds {name}/{bit} as data")
+        self.clock_inputs = clock_inputs
+
+    def make_nodes(self):
+        net_node = {}
+        self.net_node = net_node
+        one = self.add(SOURCE_ONE, label="1")
+        net_node["1'b1"] = one
+        zero = self.add(GATE, Program.of_function("0"), label="0")
+        net_node["1'b0"] = zero
+        self.flops = {}
+        self.edge = {}
+        for chain, elements in self.chains.items():
+            for position, (instance, edge) in enumerate(elements):
+                if edge in ("rise", "fall"):
+                    self.edge[instance] = edge
+
+        # sources: input pads, flop states, memory read data
+        for name, (cell_name, inputs, outputs) in self.logic.items():
+            if cell_name in (INPUT_PAD, BIDIRECTIONAL_PAD):
+                port = self.instances[name][1][PAD_SIDE]
+                for bit, net in outputs:
+                    if bit != "p2c" or net is None:
+                        continue
+                    if net in self.clock_nets:
+                        # 1 in a cycle with a clock pulse
+                        node = self.add(SOURCE_PI, label=port)
+                        self.clock_source[port] = node
+                        self.clock_pins.add((name, bit))
+                    else:
+                        node = self.add(SOURCE_PI, label=port)
+                        self.pi[port] = node
+                    net_node[net] = node
+                    self.sites[(name, bit)].append((node, -1))
+            elif SCAN_FLOP.match(cell_name):
+                if name not in self.edge:
+                    raise Failure(f"flop {name} is in no scan chain")
+                node = self.add(SOURCE_STATE, label=name)
+                self.states[name] = node
+                net = dict(outputs)["Q"]
+                if net is not None:
+                    net_node[net] = node
+                self.sites[(name, "Q")].append((node, -1))
+            elif cell_name.startswith("RM_"):
+                for bit, net in outputs:
+                    node = self.add(SOURCE_UNKNOWN, label=f"{name}/{bit}")
+                    if net is not None:
+                        net_node[net] = node
+                    self.sites[(name, bit)].append((node, -1))
+
+        # gates in any order; their inputs are joined once every net has its node
+        pending = []
+        for name, (cell_name, inputs, outputs) in self.logic.items():
+            if cell_name in (INPUT_PAD,) or SCAN_FLOP.match(cell_name) or cell_name.startswith("RM_"):
+                continue
+            cell = self.cells[cell_name]
+            if cell_name in OUTPUT_PADS or cell_name == BIDIRECTIONAL_PAD:
+                port = self.instances[name][1][PAD_SIDE]
+                pins = dict(inputs)
+                node = self.add(GATE, COPY, label=f"{port} out")
+                pending.append((node, [(name, "c2p", pins["c2p"])]))
+                self.outputs[port] = node
+                self.sites[(name, "c2p")].append((node, 0))
+                if "c2p_en" in pins:
+                    # The driver enable is held off in the scan modes and never compared.
+                    enable = self.add(GATE, COPY, label=f"{port} enable")
+                    pending.append((enable, [(name, "c2p_en", pins["c2p_en"])]))
+                    self.outputs[port + " enable"] = enable
+                    self.sites[(name, "c2p_en")].append((enable, 0))
+                continue
+            if CLOCK_GATE.match(cell_name):
+                pins = dict(inputs)
+                node = self.add(GATE, CLOCK_ENABLE, label=name)
+                pending.append((node, [(name, pin, pins[pin]) for pin in CLOCK_ENABLE[0]]))
+                net = dict(outputs)["GCLK"]
+                net_node[net] = node
+                for index, pin in enumerate(CLOCK_ENABLE[0]):
+                    self.sites[(name, pin)].append((node, index))
+                self.sites[(name, "GCLK")].append((node, -1))
+                self.clock_pins.update({(name, "CLK"), (name, "GCLK")})
+                continue
+            if LOCKUP.match(cell_name):
+                pins = dict(inputs)
+                node = self.add(GATE, LOCKUP_LATCH, label=name)
+                pending.append((node, [(name, pin, pins[pin]) for pin in LOCKUP_LATCH[0]]))
+                net = dict(outputs)["Q"]
+                if net is not None:
+                    net_node[net] = node
+                for index, pin in enumerate(LOCKUP_LATCH[0]):
+                    self.sites[(name, pin)].append((node, index))
+                self.sites[(name, "Q")].append((node, -1))
+                self.lockup_enables.add((name, "GATE_N"))
+                continue
+            for bit, net in outputs:
+                attributes = cell["pins"][bit]
+                text = attributes.get("function")
+                if text is None:
+                    raise Failure(f"{name} ({cell_name}): output {bit} has no function")
+                if name in self.clock_cells:
+                    # A clock buffer or inverter passes the clock on: its node is 1 while pulses pass.
+                    program = COPY
+                    pins = [(name, inputs[0][0], inputs[0][1])]
+                    self.clock_pins.update({(name, inputs[0][0]), (name, bit)})
+                else:
+                    program = Program.of_function(text)
+                    by_pin = dict(inputs)
+                    pins = [(name, pin, by_pin[pin]) for pin in program[0]]
+                node = self.add(GATE, program, label=f"{name}/{bit}")
+                pending.append((node, pins))
+                if net is not None:
+                    net_node[net] = node
+                for index, (_, pin, _) in enumerate(pins):
+                    self.sites[(name, pin)].append((node, index))
+                self.sites[(name, bit)].append((node, -1))
+
+        # flop next states of the first stage, memory inputs
+        for name, (cell_name, inputs, outputs) in self.logic.items():
+            pins = dict(inputs)
+            if SCAN_FLOP.match(cell_name):
+                node = self.add(GATE, FLOP_NEXT, label=f"{name} next")
+                sources = [(name, pin, pins[pin]) if pin != "Q" else None for pin in FLOP_NEXT[0]]
+                pending.append((node, sources))
+                self.next[name] = node
+                for index, pin in enumerate(FLOP_NEXT[0]):
+                    if pin != "Q":
+                        self.sites[(name, pin)].append((node, index))
+                self.clock_pins.add((name, "CLK"))
+            elif cell_name.startswith("RM_"):
+                for bit, net in inputs:
+                    node = self.add(GATE, COPY, label=f"{name}/{bit}")
+                    pending.append((node, [(name, bit, net)]))
+                    self.memory_inputs.append(node)
+                    self.sites[(name, bit)].append((node, 0))
+                    if "CLK" in bit:
+                        self.clock_pins.add((name, bit))
+        for node, pins in pending:
+            fanin = []
+            for entry in pins:
+                if entry is None:
+                    fanin.append(self.states[self.label[node][:-len(" next")]])
+                    continue
+                name, pin, net = entry
+                if net not in net_node:
+                    raise Failure(f"{name}/{pin}: net {net} has no driver in the model")
+                fanin.append(net_node[net])
+            self.fanin[node] = fanin
+
+    def make_falling_stage(self):
+        """The falling-edge flops sample half a cycle after the rest, so their next state is
+        computed again from the rising-edge flops' new states. The gates between are copied, and
+        each copy carries the faults of its original."""
+        self.second_stage = {}
+        copies = {}
+        falling = [name for name, edge in self.edge.items() if edge == "fall"]
+        fall_set = set(falling)
+
+        def copy(node):
+            if node in copies:
+                return copies[node]
+            kind = self.kind[node]
+            if kind == SOURCE_STATE:
+                name = self.label[node]
+                result = node if name in fall_set else self.next[name]
+            elif kind == SOURCE_PI and node not in self.clock_source.values():
+                # The falling edge sees the inputs of its own cycle, the rising edge those of the cycle
+                # before. In capture they are the same, in shift the scan-in pins differ.
+                port = self.label[node]
+                result = self.add(SOURCE_PI, label=port + " (falling edge)")
+                self.late_pi[port] = result
+                self.copy_of = getattr(self, "copy_of", {})
+                self.copy_of[result] = node
+            elif kind != GATE:
+                result = node
+            else:
+                fanin = [copy(source) for source in self.fanin[node]]
+                if fanin == self.fanin[node]:
+                    result = node
+                else:
+                    result = self.add(GATE, self.program[node], fanin, self.label[node] + " (falling stage)")
+                    self.copy_of = getattr(self, "copy_of", {})
+                    self.copy_of[result] = node
+            copies[node] = result
+            return result
+
+        sys.setrecursionlimit(100000)
+        for name in sorted(falling):
+            original = self.next[name]
+            fanin = [copy(source) if source != self.states[name] else source for source in self.fanin[original]]
+            node = self.add(GATE, FLOP_NEXT, fanin, f"{name} next (falling stage)")
+            self.copy_of = getattr(self, "copy_of", {})
+            self.copy_of[node] = original
+            self.second_stage[name] = node
+        # every physical site of a copied gate also sits on the copy
+        originals = defaultdict(list)
+        for node, original in getattr(self, "copy_of", {}).items():
+            originals[original].append(node)
+        for key, sites in self.sites.items():
+            extra = []
+            for node, index in sites:
+                for duplicate in originals.get(node, ()):
+                    extra.append((duplicate, index))
+            sites.extend(extra)
+        for name in falling:
+            self.next[name] = self.second_stage[name]
+
+    def order(self):
+        """Levels: sources at 0, every gate one above its highest input."""
+        count = len(self.kind)
+        self.level = [0] * count
+        fanout = [[] for _ in range(count)]
+        waiting = [0] * count
+        for node in range(count):
+            for source in self.fanin[node]:
+                fanout[source].append(node)
+            waiting[node] = len(self.fanin[node])
+        ready = deque(node for node in range(count) if waiting[node] == 0)
+        ordered = []
+        while ready:
+            node = ready.popleft()
+            ordered.append(node)
+            for target in fanout[node]:
+                self.level[target] = max(self.level[target], self.level[node] + 1)
+                waiting[target] -= 1
+                if waiting[target] == 0:
+                    ready.append(target)
+        if len(ordered) != count:
+            stuck = next(node for node in range(count) if waiting[node] > 0)
+            raise Failure(f"combinational loop through {self.label[stuck]}")
+        self.ordered = sorted(range(count), key=lambda node: (self.level[node], node))
+        self.fanout = fanout

@@ -1,0 +1,59 @@
+# Release 1.2: the stuck-at pattern set of release 1.1's final netlist, its fault list and coverage,
+# and the generator's own test on a small circuit with known answers
+
+.PHONY: patterns pattern-set atpg-small atpg-small-bad
+
+PATTERNS_DIR ?= build/patterns
+PATTERN_NETLIST = $(VIEWS)/final/$(TOP).v
+PATTERN_CHAINS = $(VIEWS)/reports/scan_chains.txt
+# The draw and the solvers' rounds depend on both, so a set rebuilds byte for byte only at the same two.
+PATTERN_SEED := 1
+PATTERN_THREADS := 8
+PATTERN_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PATTERN_LIBERTY = $(PATTERN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(PATTERN_KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(foreach macro,$(MACROS),$(PATTERN_KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+ATPG_SOURCES = atpg/atpg.py atpg/model.py atpg/faults.py atpg/sat.py atpg/simulate.py atpg/stil.py \
+  scripts/scan_capture.py
+
+# The engine is compiled for the machine it runs on, without -march so that any x86-64 host gives the
+# same arithmetic.
+ATPG_ENGINE = $(PATTERNS_DIR)/engine.so
+$(ATPG_ENGINE): $(call sum,atpg/engine.c)
+	@mkdir -p $(@D)
+	gcc -O2 -std=c11 -Wall -shared -fPIC -pthread -o $@ atpg/engine.c
+
+# $(call atpg_run,NETLIST,CHAINS,FOLDER,LIBERTY)
+atpg_run = python3 atpg/atpg.py --netlist $(1) --chains $(2) --liberty $(4) --engine $(ATPG_ENGINE) \
+  --seed $(PATTERN_SEED) --threads $(PATTERN_THREADS) --out $(3)
+
+$(PATTERNS_DIR)/$(TOP).stil: $(call sum,$(PATTERN_NETLIST) $(PATTERN_CHAINS) $(ATPG_SOURCES)) $(ATPG_ENGINE)
+	@mkdir -p $(@D)
+	@start=$$(date +%s); $(call atpg_run,$(PATTERN_NETLIST),$(PATTERN_CHAINS),$(@D),$(PATTERN_LIBERTY)) \
+	  > $(@D)/run.log 2>&1 || { tail -20 $(@D)/run.log; exit 1; }; \
+	  echo "pattern generation: $$(( $$(date +%s) - start )) s"
+	@cd $(@D) && sha256sum $(TOP).stil faults.txt faults_all.txt coverage.rpt > checksums.txt
+	@grep -E '^(faults|class|fault coverage|test coverage|patterns|test cycles)' $(@D)/coverage.rpt
+$(PATTERNS_DIR)/faults.txt $(PATTERNS_DIR)/faults_all.txt $(PATTERNS_DIR)/coverage.rpt: $(PATTERNS_DIR)/$(TOP).stil ;
+
+pattern-set: $(PATTERNS_DIR)/$(TOP).stil
+
+# The generator on a small circuit whose answers an exhaustive search gave. The bad input is the circuit
+# with one answer turned round in a copy of the expected list.
+ATPG_SMALL := tests/cases/atpg_small
+ATPG_SMALL_OUT := $(PATTERNS_DIR)/small
+ATPG_SMALL_LIBERTY = $(PATTERN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(PATTERN_KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+atpg-small: $(ATPG_ENGINE)
+	@rm -rf $(ATPG_SMALL_OUT) && mkdir -p $(ATPG_SMALL_OUT)
+	$(call atpg_run,$(ATPG_SMALL)/small.v,$(ATPG_SMALL)/small_chains.txt,$(ATPG_SMALL_OUT),$(ATPG_SMALL_LIBERTY)) \
+	  > $(ATPG_SMALL_OUT)/run.log 2>&1 || { tail -20 $(ATPG_SMALL_OUT)/run.log; exit 1; }
+	python3 $(ATPG_SMALL)/compare.py $(ATPG_SMALL_OUT) --expected $(ATPG_SMALL)/expected.txt
+
+atpg-small-bad: atpg-small
+	@awk '!done && !/^#/ && / testable / { sub(/ testable /, " untestable unused "); done = 1 } { print }' $(ATPG_SMALL)/expected.txt \
+	  > $(ATPG_SMALL_OUT)/expected_bad.txt
+	@if python3 $(ATPG_SMALL)/compare.py $(ATPG_SMALL_OUT) --expected $(ATPG_SMALL_OUT)/expected_bad.txt \
+	    > $(ATPG_SMALL_OUT)/bad.log 2>&1; then \
+	  echo "atpg-small-bad: a turned answer passed"; exit 1; fi
+	@echo "atpg-small-bad: fails as it should: $$(tail -1 $(ATPG_SMALL_OUT)/bad.log)"

@@ -1,0 +1,216 @@
+"""The pattern set in STIL (IEEE 1450) with the tester timing of the test procedure."""
+
+SETUP_CYCLES = 3
+END_CYCLES = 3
+
+
+def shift_sources(flops, cycles):
+    """Where each flop's bit comes from after 'cycles' shift cycles: the number of the cycle whose
+    scan-in bit it holds (1-based; 0 or less is a cycle before the shift), or ('flop', i) for a value
+    held before the shift. A rising-edge flop at the scan-in takes the level of the cycle before, as
+    the scan-in changes 5 ns after the rising edge; a falling-edge flop takes its own cycle's."""
+    state = [("flop", i) for i in range(len(flops))]
+    for k in range(1, cycles + 1):
+        for edge, applied in (("rise", k - 1), ("fall", k)):
+            for i in range(len(flops) - 1, -1, -1):
+                if flops[i][1] == edge:
+                    state[i] = state[i - 1] if i > 0 else applied
+    return state
+
+
+def load_length(chains):
+    """Shift cycles that load every flop of every chain from scan-in bits of the load itself."""
+    cycles = max(len(flops) for flops in chains.values())
+    while any(not isinstance(source, int) or source < 1
+              for flops in chains.values() for source in shift_sources(flops, cycles)):
+        cycles += 1
+    return cycles
+
+
+def test_cycles(patterns, length):
+    return SETUP_CYCLES + 2 * length + patterns * (length + 2) + length + END_CYCLES
+
+
+class Names:
+    """Per chain, the scan-in bits that load a pattern and the flop that each unload strobe shows."""
+
+    def __init__(self, model, chain_flops, length):
+        self.chains = chain_flops
+        self.length = length
+        self.sources = {c: shift_sources(flops, length) for c, flops in chain_flops.items()}
+        # unload: strobe 0 is the capture strobe, strobe j the one of shift cycle j
+        self.unload = {}
+        for c, flops in chain_flops.items():
+            shows = [("flop", len(flops) - 1)]
+            for j in range(1, length + 1):
+                source = shift_sources(flops, j)[-1]
+                shows.append(source if isinstance(source, tuple) else None)
+            self.unload[c] = shows
+
+    def load_bits(self, loads):
+        bits = {}
+        for c, flops in self.chains.items():
+            row = ["0"] * self.length
+            for (name, _), source in zip(flops, self.sources[c]):
+                row[source - 1] = str(loads[name])
+            bits[c] = "".join(row)
+        return bits
+
+    def unload_strobes(self, response):
+        """'H', 'L' or 'X' for the capture strobe and for each shift cycle of the next load."""
+        strobes = {}
+        for c, flops in self.chains.items():
+            row = []
+            for shown in self.unload[c]:
+                if shown is None:
+                    row.append("X")
+                    continue
+                value = response[flops[shown[1]][0]]
+                row.append("X" if value is None else "H" if value else "L")
+            strobes[c] = "".join(row)
+        return strobes
+
+
+def quoted(names):
+    return " + ".join(f'"{name}"' for name in names)
+
+
+def wrap(text, indent, width=96):
+    return ("\n" + " " * indent).join(text[i:i + width] for i in range(0, len(text), width))
+
+
+def write(path, patterns, names, loads):
+    length = names.length
+    CLOCKS, DATA, OUTPUTS = patterns.clocks, patterns.data_pins, patterns.outputs
+    SCAN_IN, SCAN_OUT = patterns.scan_in, patterns.scan_out
+    reset, test_mode, scan_enable = patterns.controls
+    CONTROL = [reset, test_mode, scan_enable]
+    chains = len(SCAN_IN)
+    lines = []
+    add = lines.append
+    add("STIL 1.0;")
+    add("")
+    add("Header {")
+    add('  Title "Oyonnax-TCM stuck-at scan patterns";')
+    add(f'  Source "netlist sha256 {patterns.netlist_sum}";')
+    add(f"  Ann {{* written by atpg/atpg.py, seed {patterns.arguments.seed}; {len(patterns.patterns)} capture "
+        f"patterns after the chain test; load {length} shift cycles *}}")
+    add("}")
+    add("")
+    add("Signals {")
+    for name in CLOCKS + CONTROL + DATA:
+        add(f'  "{name}" {"InOut" if name in patterns.model.outputs else "In"};')
+    for name in OUTPUTS:
+        add(f'  "{name}" Out;')
+    add("}")
+    add("")
+    add("SignalGroups {")
+    add(f"  \"clocks\" = '{quoted(CLOCKS)}';")
+    add(f"  \"_pi\" = '{quoted(CONTROL + DATA)}';")
+    add(f"  \"_data\" = '{quoted(DATA)}';")
+    add(f"  \"_si\" = '{quoted(SCAN_IN)}';")
+    add(f"  \"_po\" = '{quoted(OUTPUTS)}';")
+    add(f"  \"_so\" = '{quoted(SCAN_OUT)}';")
+    add("}")
+    add("")
+    add("Timing {")
+    add('  WaveformTable "tester" {')
+    add("    Period '40ns';")
+    add("    Waveforms {")
+    add("      \"clocks\" { 01P { '0ns' D/U/U; '20ns' D/U/D; } }")
+    add(f"      \"{scan_enable}\" {{ 01 {{ '25ns' D/U; }} }}")
+    add(f"      \"{reset}\" {{ 01 {{ '5ns' D/U; }} }}")
+    add(f"      \"{test_mode}\" {{ 01 {{ '5ns' D/U; }} }}")
+    add("      \"_data\" { 01 { '5ns' D/U; } }")
+    add("      \"_po\" { LHX { '0ns' X; '30ns' L/H/X; } }")
+    add("    }")
+    add("  }")
+    add("}")
+    add("")
+    add("ScanStructures {")
+    for c, flops in sorted(names.chains.items()):
+        add(f'  ScanChain "chain{c}" {{')
+        add(f"    ScanLength {len(flops)};")
+        add(f'    ScanIn "{SCAN_IN[c]}";')
+        add(f'    ScanOut "{SCAN_OUT[c]}";')
+        add("    ScanCells")
+        for name, _ in flops:
+            add(f'      "{name}"')
+        add("    ;")
+        add("  }")
+    add("}")
+    add("")
+    add('PatternBurst "scan_burst" { PatList { "scan"; } }')
+    add('PatternExec { PatternBurst "scan_burst"; }')
+    add("")
+    quiet = "0" * len(DATA)
+    masked = "X" * len(OUTPUTS)
+    add("Procedures {")
+    add('  "test_setup" {')
+    add('    W "tester";')
+    add(f'    V {{ "clocks"={"0" * len(CLOCKS)}; "{test_mode}"=1; "{scan_enable}"=1; "{reset}"=1; "_data"={quiet}; "_po"={masked}; }}')
+    add(f'    V {{ "{reset}"=0; }}')
+    add(f'    V {{ "{reset}"=1; }}')
+    add("  }")
+    add('  "load_unload" {')
+    add('    W "tester";')
+    add(f'    C {{ "clocks"={"0" * len(CLOCKS)}; "{test_mode}"=1; "{reset}"=1; "{scan_enable}"=1; "_data"={quiet}; "_po"={masked}; }}')
+    shift = " ".join(f'"{name}"=#;' for name in SCAN_IN + SCAN_OUT)
+    add(f'    Shift {{ V {{ {shift} "clocks"={"P" * len(CLOCKS)}; }} }}')
+    add("  }")
+    add('  "capture" {')
+    add('    W "tester";')
+    add(f'    V {{ "clocks"={"0" * len(CLOCKS)}; "_data"=#; "{scan_enable}"=0; "_po"={masked}; }}')
+    add(f'    V {{ "clocks"={"P" * len(CLOCKS)}; "{scan_enable}"=1; "_so"=#; }}')
+    add("  }")
+    add('  "test_end" {')
+    add('    W "tester";')
+    add(f'    V {{ "clocks"={"0" * len(CLOCKS)}; "{reset}"=0; "_po"={masked}; }}')
+    add(f'    V {{ "{test_mode}"=0; }}')
+    add(f'    V {{ "{reset}"=1; }}')
+    add("  }")
+    add("}")
+    add("")
+    add('Pattern "scan" {')
+    add('  W "tester";')
+    add('  Call "test_setup";')
+
+    def call(label, scan_in, scan_out):
+        head = f'  "{label}": ' if label else "  "
+        add(head + 'Call "load_unload" {')
+        for c in range(chains):
+            add(f'    "{SCAN_IN[c]}"=')
+            add("      " + wrap(scan_in[c], 6) + ";")
+        for c in range(chains):
+            add(f'    "{SCAN_OUT[c]}"=')
+            add("      " + wrap(scan_out[c], 6) + ";")
+        add("  }")
+
+    # chain test: the fault-free strobes of the generator's shift run
+    cycles, expect_one, expect_zero = patterns.chain_expect
+    for label in ("chain_test", "chain_test_unload"):
+        scan_in = {c: "" for c in range(chains)}
+        scan_out = {c: "" for c in range(chains)}
+        for index, (name, k, pins, _) in enumerate(cycles):
+            if name != label:
+                continue
+            for c in range(chains):
+                scan_in[c] += str(pins[SCAN_IN[c]])
+                one, zero = int(expect_one[index + 1, c]), int(expect_zero[index + 1, c])
+                scan_out[c] += "H" if one else "L" if zero else "X"
+        call(label, scan_in, scan_out)
+
+    previous = None
+    for number, (load, (_, data)) in enumerate(zip(loads, patterns.patterns)):
+        scan_out = {c: "X" * length for c in range(chains)} if previous is None else \
+            {c: previous[c][1:] for c in range(chains)}
+        call(f"pattern_{number}", load, scan_out)
+        strobes = names.unload_strobes(patterns.responses[number])
+        first = "".join(strobes[c][0] for c in range(chains))
+        add(f'  Call "capture" {{ "_data"={"".join(str(data[port]) for port in DATA)}; "_so"={first}; }}')
+        previous = strobes
+    scan_out = {c: "X" * length for c in range(chains)} if previous is None else {c: previous[c][1:] for c in range(chains)}
+    call("unload", {c: "0" * length for c in range(chains)}, scan_out)
+    add('  Call "test_end";')
+    add("}")
+    path.write_text("\n".join(lines) + "\n")

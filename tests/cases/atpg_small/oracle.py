@@ -1,0 +1,446 @@
+#!/usr/bin/env python3
+"""Brute-force stuck-at answers for the small scan circuit, written to expected.txt for the pattern
+generator's test. Every uncollapsed fault is held in the netlist and simulated with the scan capture
+model over a chain flush and over every flop load and data-pin level of a capture cycle. It takes a
+few minutes, so it is run only when the circuit changes."""
+
+import argparse
+import itertools
+import multiprocessing
+import re
+import sys
+import tempfile
+import time
+from collections import defaultdict
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+sys.path.insert(0, str(HERE.parents[2] / "scripts"))
+from scan_capture import CLOCKS, X, Design, Failure, Function, chain_elements, read_liberty, read_netlist  # noqa: E402
+
+PASSIVE = re.compile(r"bondpad_70x70$|sg13g2_Corner$|sg13g2_Filler\d+$")
+SCAN_FLOP = re.compile(r"sg13g2_sdfrbpq_\d+$")
+CLOCK_GATE = re.compile(r"sg13g2_slgcp_\d+$")
+INPUT_PAD = "sg13g2_IOPadIn"
+OUTPUT_PAD = "sg13g2_IOPadOut16mA"
+CONTROLS = {"test_mode": 1, "rst_n": 1, "spi_cs_n": 0}
+
+# Fault counts of small.v by the collapsing rules, worked out by hand.
+#
+# Uncollapsed, two faults a pin:
+#   8 input pads (p2c)                            16
+#   3 output pads (c2p)                            6
+#   8 scan flops (Q CLK D RESET_B SCD SCE)        96
+#   clock gate (CLK GATE SCE GCLK)                 8
+#   and2, 3 nand2, 2 nor2, 2 xor2, 2 xnor2        60   (10 cells of 3 pins)
+#   4 mux2 (A0 A1 S X)                            32
+#   a21oi (A1 A2 B1 Y)                             8
+#   inv                                            4
+#   tielo                                          2
+#   total                                        232
+# The antenna diode, the bond pads, the corner, the filler and the supply pad carry none.
+#
+# Joins, each of which merges two classes because no join path closes a loop:
+#   nets with one load, both values: spi_cs_n_core, clock_enable, the 8 D nets, tie_low, select,
+#   tdo_sum, tdo_core, scan_out_0 and scan_out_1 (16 nets)          32
+#   controlling inputs: and2 A0 B0, each nand2 A0 B0, each nor2 A1 B1, a21oi B1 sa1,
+#   inv A0 A1                                                       2 + 6 + 4 + 1 + 2 = 15
+# Collapsed: 232 - 32 - 15 = 185.
+UNCOLLAPSED = 232
+COLLAPSED = 185
+
+
+# Faults and their classes
+
+def fault_pins(instances, cells):
+    """(instance, pin, direction) of every pin that carries faults."""
+    result = []
+    for name, (cell_name, pins) in sorted(instances.items()):
+        if PASSIVE.match(cell_name):
+            continue
+        if cell_name not in cells:
+            raise Failure(f"{name}: cell {cell_name} has no Liberty view")
+        directions = {pin: attributes.get("direction") for pin, attributes in cells[cell_name]["pins"].items()}
+        if not any(direction in ("output", "inout") for direction in directions.values()):
+            continue
+        for pin, direction in sorted(directions.items()):
+            if direction not in ("input", "output", "inout") or ("IOPad" in cell_name and pin == "pad"):
+                continue
+            if isinstance(pins.get(pin), list):
+                raise Failure(f"{name}/{pin}: a bus pin, which this oracle does not take")
+            if direction == "input" and pins.get(pin) is None:
+                raise Failure(f"{name}/{pin}: an unconnected input")
+            result.append((name, pin, "input" if direction == "input" else "output"))
+    return result
+
+
+def collapse(instances, cells, pins):
+    """Equivalence classes by the two rules: a net with one load joins its driver's output fault to
+    the load's input fault of the same value, and an input level that alone fixes a single-output
+    combinational cell joins that input fault to the output fault it fixes."""
+    parent = {}
+
+    def find(fault):
+        while parent[fault] != fault:
+            fault = parent[fault]
+        return fault
+
+    def join(a, b):
+        a, b = find(a), find(b)
+        if a != b:
+            parent[max(a, b)] = min(a, b)
+
+    for name, pin, _ in pins:
+        for value in (0, 1):
+            parent[(name, pin, value)] = (name, pin, value)
+
+    driver = {}
+    loads = defaultdict(list)
+    for name, pin, direction in pins:
+        net = instances[name][1].get(pin)
+        if direction == "input":
+            loads[net].append((name, pin))
+        elif net is not None:
+            driver[net] = (name, pin)
+    for net, (name, pin) in driver.items():
+        if len(loads[net]) == 1:
+            load, load_pin = loads[net][0]
+            for value in (0, 1):
+                join((name, pin, value), (load, load_pin, value))
+
+    by_instance = defaultdict(list)
+    for name, pin, direction in pins:
+        by_instance[name].append((pin, direction))
+    for name, entries in by_instance.items():
+        cell_name = instances[name][0]
+        cell = cells[cell_name]
+        outputs = [pin for pin, direction in entries if direction == "output"]
+        if len(outputs) != 1 or len(entries) == 1 or cell["ff"] or cell["latch"] or cell["statetable"] \
+                or "IOPad" in cell_name:
+            continue
+        function = Function(cell["pins"][outputs[0]]["function"])
+        for index, pin in enumerate(function.pins):
+            for value in (0, 1):
+                results = {function(*levels) for levels in itertools.product((0, 1), repeat=len(function.pins))
+                           if levels[index] == value}
+                if len(results) == 1:
+                    join((name, pin, value), (name, outputs[0], results.pop()))
+    return {fault: find(fault) for fault in parent}
+
+
+def observed_structurally(instances, pins):
+    """Pins with a path to a flop, the clock gate or an output pad."""
+    loads = defaultdict(list)
+    for name, pin, direction in pins:
+        if direction == "input":
+            loads[instances[name][1][pin]].append(name)
+    sinks = {name for name, (cell_name, _) in instances.items()
+             if SCAN_FLOP.match(cell_name) or CLOCK_GATE.match(cell_name) or cell_name == OUTPUT_PAD}
+    outputs_of = defaultdict(list)
+    for name, pin, direction in pins:
+        if direction == "output" and instances[name][1].get(pin) is not None:
+            outputs_of[name].append(instances[name][1][pin])
+
+    def reaches(nets):
+        seen = set()
+        pending = list(nets)
+        while pending:
+            net = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for load in loads[net]:
+                if load in sinks:
+                    return True
+                pending.extend(outputs_of[load])
+        return False
+
+    result = set()
+    for name, pin, direction in pins:
+        if direction == "input" and name in sinks:
+            result.add((name, pin))
+        elif reaches(outputs_of[name] if direction == "input" else [instances[name][1].get(pin)]):
+            result.add((name, pin))
+    return result
+
+
+# Netlist with a held pin
+
+def verilog_name(name):
+    return name if re.fullmatch(r"[A-Za-z_]\w*(\[\d+\])?|1'b[01]", name) else f"\\{name} "
+
+
+def write_netlist(path, ports, instances):
+    lines = [f"module oracle_fault ({', '.join(ports)});"]
+    for port, (direction, width) in ports.items():
+        lines.append(f" {direction} {f'[{width[0]}:{width[1]}] ' if width else ''}{port};")
+    for name, (cell_name, pins) in instances.items():
+        connections = ", ".join(f".{pin}({verilog_name(net) if net is not None else ''})" for pin, net in pins.items())
+        lines.append(f" {cell_name} {verilog_name(name)} ({connections});")
+    lines.append("endmodule")
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+def held(instances, fault):
+    """The instances with the fault's pin held: an input pin tied to the constant, an output pin cut
+    from its net and the net driven by a tie cell."""
+    name, pin, value, direction = fault
+    edited = {other: (cell_name, dict(pins)) for other, (cell_name, pins) in instances.items()}
+    pins = edited[name][1]
+    if direction == "input":
+        pins[pin] = f"1'b{value}"
+    elif pins.get(pin) is not None:
+        net = pins[pin]
+        pins[pin] = "oracle_cut"
+        edited["oracle_hold"] = ("sg13g2_tiehi", {"L_HI": net}) if value else ("sg13g2_tielo", {"L_LO": net})
+    return edited
+
+
+# Simulation
+
+class Circuit:
+    """The fault-free circuit's frames and flush, shared by the workers."""
+
+    def __init__(self, netlist, chains, liberty):
+        self.netlist = netlist
+        self.liberty = liberty
+        self.ports, self.instances = read_netlist(netlist)
+        self.cells = read_liberty(liberty)
+        self.chains = chain_elements(chains)
+        self.scan_pins = read_chain_pins(chains, self.chains)
+        self.flops = [name for _, elements in sorted(self.chains.items()) for name, _ in elements]
+        pads_in = [pins["pad"] for cell_name, pins in self.instances.values() if cell_name == INPUT_PAD]
+        self.outputs = sorted(pins["pad"] for cell_name, pins in self.instances.values() if cell_name == OUTPUT_PAD)
+        for port in list(CONTROLS) + ["clk"]:
+            if port not in pads_in:
+                raise Failure(f"no input pad for {port}")
+        self.data = sorted(port for port in pads_in if port not in CONTROLS and port not in CLOCKS)
+        self.pins = fault_pins(self.instances, self.cells)
+        self.classes = collapse(self.instances, self.cells, self.pins)
+        self.used = observed_structurally(self.instances, self.pins)
+        design = Design(netlist, liberty)
+        missing = set(self.flops) ^ set(design.flops)
+        if missing:
+            raise Failure(f"flops not in both the chains and the netlist: {', '.join(sorted(missing))}")
+        self.good_flush = flush(design, self)
+        self.good_capture = [capture(design, self, load, frame) for load, frame in self.capture_frames()]
+        self.good_free = []
+        self.levels = defaultdict(set)
+        for load, frame in self.free_frames():
+            self.good_free.append(capture(design, self, load, frame, self.levels))
+        levels = [level for strobe in self.good_flush for level in strobe]
+        levels += [level for states, outputs in self.good_capture + self.good_free for level in states + outputs]
+        if X in levels:
+            raise Failure("the fault-free circuit has unknown levels in the flush or a capture frame")
+
+    def capture_frames(self):
+        for data in itertools.product((0, 1), repeat=len(self.data)):
+            frame = dict(CONTROLS, **dict(zip(self.data, data)))
+            for load in itertools.product((0, 1), repeat=len(self.flops)):
+                yield load, frame
+
+    def free_frames(self):
+        for controls in itertools.product((0, 1), repeat=len(CONTROLS)):
+            for data in itertools.product((0, 1), repeat=len(self.data)):
+                frame = dict(zip(CONTROLS, controls), **dict(zip(self.data, data)))
+                for load in itertools.product((0, 1), repeat=len(self.flops)):
+                    yield load, frame
+
+
+def read_chain_pins(path, chains):
+    """Scan-in and scan-out of each chain from the chain file's header lines."""
+    pins = {}
+    for line in Path(path).read_text().splitlines():
+        words = line.split("#")[0].split()
+        if words and words[0] == "chain":
+            chain, length = int(words[1]), int(words[4])
+            if length != len(chains[chain]):
+                raise Failure(f"chain {chain} lists {len(chains[chain])} elements, its header {length}")
+            pins[chain] = (words[2], words[3])
+    return pins
+
+
+def capture(design, circuit, load, frame, levels=None, initial=None):
+    """Flop states after one capture cycle, and the outputs before its clock edge."""
+    design.state = dict(zip(circuit.flops, load), **(initial or {}))
+    before, _ = design.cycle(frame, {})
+    if levels is not None:
+        for net, level in before.items():
+            levels[net].add(level)
+    return tuple(design.state.get(name, X) for name in circuit.flops), tuple(before.get(port, X) for port in circuit.outputs)
+
+
+def flush(design, circuit, initial=None):
+    """Scan-outs before each rising edge of a flush: reset without clock pulses, then 0011 into
+    every chain with the scan enable high and the other data pins low, for twice the longest chain."""
+    design.state = dict(initial or {})
+    base = {port: 0 for port in circuit.data}
+    base.update(test_mode=1, spi_cs_n=1, rst_n=1)
+    for reset in (1, 0, 1):
+        low = dict(base, rst_n=reset, **{clock: 0 for clock in CLOCKS})
+        design.apply_resets(design.settle(low, {}))
+        design.settle(low, {})
+    strobes = []
+    length = max(len(elements) for elements in circuit.chains.values())
+    for step in range(2 * length):
+        pins = dict(base)
+        for chain, (scan_in, _) in circuit.scan_pins.items():
+            pins[scan_in] = (step // 2) % 2
+        before, _ = design.cycle(pins, {})
+        strobes.append(tuple(before.get(scan_out, X) for _, (_, scan_out) in sorted(circuit.scan_pins.items())))
+    return strobes
+
+
+def differs(good, faulty):
+    """Index of the first position where both are known and differ, and whether the faulty side is
+    unknown anywhere that the good side is known."""
+    unknown = False
+    for index, (expected, seen) in enumerate(zip(good, faulty)):
+        if expected != X and seen != X and expected != seen:
+            return index, unknown
+        unknown = unknown or (seen == X and expected != X)
+    return None, unknown
+
+
+def bits(levels):
+    return "".join("01x"[level] for level in levels)
+
+
+CIRCUIT = None
+
+
+def every_power_up(search, names):
+    """The search's first finding, and whether an unknown left it undecided. Where the search from
+    unknown power-up levels finds nothing but meets unknowns, every power-up level of the named
+    elements is tried, and the fault counts only when each of them shows it. This settles a flop
+    that the reset misses, and a clock gate whose latch never opens because its CLK is held high."""
+    found, unknown = search(None)
+    if found is not None or not unknown or not names:
+        return found, unknown
+    trials = [search(dict(zip(names, levels))) for levels in itertools.product((0, 1), repeat=len(names))]
+    if all(found is not None for found, _ in trials):
+        return trials[0][0], False
+    return None, all(unknown for found, unknown in trials if found is None)
+
+
+def judge(fault):
+    """Whether the scan test can show the fault, and how that was decided."""
+    circuit = CIRCUIT
+    with tempfile.NamedTemporaryFile("w", suffix=".v") as handle:
+        write_netlist(handle.name, circuit.ports, held(circuit.instances, fault))
+        design = Design(handle.name, circuit.liberty)
+    name, pin, value, _ = fault
+
+    def by_flush(initial):
+        strobes = flush(design, circuit, initial)
+        position, unknown = differs([level for cycle in circuit.good_flush for level in cycle],
+                                    [level for cycle in strobes for level in cycle])
+        if position is None:
+            return None, unknown
+        chains = sorted(circuit.scan_pins)
+        return f"flush chain={chains[position % len(chains)]} cycle={position // len(chains) + 1}", unknown
+
+    def by_capture(initial):
+        unknown = False
+        for (load, frame), good in zip(circuit.capture_frames(), circuit.good_capture):
+            states, _ = capture(design, circuit, load, frame, initial=initial)
+            flop, seen_unknown = differs(good[0], states)
+            unknown = unknown or seen_unknown
+            if flop is not None:
+                return (f"capture load={bits(load)} data={bits(frame[port] for port in circuit.data)} "
+                        f"flop={circuit.flops[flop]}"), unknown
+        return None, unknown
+
+    def by_free_frame(initial):
+        unknown = False
+        for (load, frame), good in zip(circuit.free_frames(), circuit.good_free):
+            states, outputs = capture(design, circuit, load, frame, initial=initial)
+            position, seen_unknown = differs(good[0] + good[1], states + outputs)
+            unknown = unknown or seen_unknown
+            if position is not None:
+                seen = (circuit.flops + circuit.outputs)[position]
+                controls = " ".join(f"{control}={frame[control]}" for control in CONTROLS)
+                return (f"procedure {controls} load={bits(load)} "
+                        f"data={bits(frame[port] for port in circuit.data)} seen={seen}"), unknown
+        return None, unknown
+
+    latches = sorted(design.tables) + sorted(design.latches)
+    undecided = []
+    for search, names in ((by_flush, circuit.flops + latches), (by_capture, latches)):
+        found, unknown = every_power_up(search, names)
+        if found:
+            return "testable", found
+        if unknown:
+            undecided.append(search.__name__)
+    if undecided:
+        raise Failure(f"{name}/{pin} sa{value}: unknown levels leave the {' and '.join(undecided)} search undecided")
+    found, unknown = every_power_up(by_free_frame, latches)
+    if found:
+        if (name, pin) not in circuit.used:
+            raise Failure(f"{name}/{pin} sa{value} has no path to a flop or output, yet shows: {found}")
+        return "untestable", found
+    if unknown:
+        raise Failure(f"{name}/{pin} sa{value}: unknown levels leave the free-frame search undecided")
+
+    net = circuit.instances[name][1].get(pin)
+    if circuit.levels.get(net) == {value}:
+        return "untestable", "tied"
+    if (name, pin) not in circuit.used:
+        return "untestable", "unused"
+    return "untestable", "redundant"
+
+
+def start_worker(circuit):
+    global CIRCUIT
+    CIRCUIT = circuit
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--netlist", default=str(HERE / "small.v"))
+    parser.add_argument("--chains", default=str(HERE / "small_chains.txt"))
+    parser.add_argument("--out", default=str(HERE / "expected.txt"))
+    parser.add_argument("--jobs", type=int, default=2)
+    arguments = parser.parse_args()
+    started = time.time()
+    try:
+        circuit = Circuit(arguments.netlist, arguments.chains, arguments.liberty)
+        faults = [(name, pin, value, direction) for name, pin, direction in circuit.pins for value in (0, 1)]
+        collapsed = len(set(circuit.classes.values()))
+        if len(faults) != UNCOLLAPSED or collapsed != COLLAPSED:
+            raise Failure(f"the rules give {len(faults)} uncollapsed and {collapsed} collapsed faults, "
+                          f"the hand count {UNCOLLAPSED} and {COLLAPSED}")
+        print(f"oracle: {len(faults)} faults, {len(circuit.good_capture)} capture frames, "
+              f"{len(circuit.good_free)} free frames ({time.time() - started:.0f} s)", flush=True)
+        context = multiprocessing.get_context("fork")
+        with context.Pool(arguments.jobs, initializer=start_worker, initargs=(circuit,)) as pool:
+            answers = pool.map(judge, faults, chunksize=1)
+    except (Failure, OSError, ValueError, KeyError) as failure:
+        print(f"oracle: FAIL: {failure}")
+        return 1
+
+    library = "$PDK_ROOT/ihp-sg13g2/libs.ref"
+    lines = [
+        "# Expected stuck-at answers for small.v and small_chains.txt, generated by oracle.py (do not edit).",
+        "# Regenerate with",
+        f"#   python3 tests/cases/atpg_small/oracle.py --liberty {library}/sg13g2_stdcell/lib/"
+        f"sg13g2_stdcell_slow_1p08V_125C.lib {library}/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib",
+        "# A fault is testable when the flush or one capture cycle shows it, and an untestable fault that",
+        "# shows with the control pins free and every output observed is marked 'procedure'.",
+        f"# load bits, in chain order from scan-in: {' '.join(circuit.flops)}",
+        f"# data bits: {' '.join(circuit.data)}",
+        f"count uncollapsed {len(faults)}",
+        f"count collapsed {collapsed}",
+    ]
+    for (name, pin, value, _), (verdict, how) in zip(faults, answers):
+        lines.append(f"{name}/{pin} sa{value} {verdict} {how}")
+    Path(arguments.out).write_text("\n".join(lines) + "\n")
+    untestable = sum(verdict == "untestable" for verdict, _ in answers)
+    print(f"oracle: {len(faults) - untestable} testable, {untestable} untestable, wrote {arguments.out} "
+          f"({time.time() - started:.0f} s)")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

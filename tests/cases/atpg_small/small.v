@@ -1,0 +1,217 @@
+// Small scan circuit with known stuck-at answers for the pattern generator's test
+module small (clk,
+    rst_n,
+    test_mode,
+    spi_cs_n,
+    jtag_tms,
+    jtag_tdi,
+    jtag_tdo,
+    rx_i,
+    tx_data);
+ input clk;
+ input rst_n;
+ input test_mode;
+ input spi_cs_n;
+ input jtag_tms;
+ input jtag_tdi;
+ output jtag_tdo;
+ input [1:0] rx_i;
+ output [1:0] tx_data;
+
+ wire clk_core;
+ wire rst_n_core;
+ wire test_mode_core;
+ wire spi_cs_n_core;
+ wire tms_core;
+ wire tdi_core;
+ wire rx_i0_core;
+ wire rx_i1_core;
+ wire scan_enable;
+ wire clock_enable;
+ wire gated_clk;
+ wire ring_d0;
+ wire ring_d1;
+ wire ring_d2;
+ wire ring_d3;
+ wire ring_q0;
+ wire ring_q1;
+ wire ring_q2;
+ wire ring_q3;
+ wire hold_d0;
+ wire hold_d1;
+ wire hold_d2;
+ wire hold_d3;
+ wire hold_q0;
+ wire hold_q1;
+ wire hold_q2;
+ wire hold_q3;
+ wire tie_low;
+ wire select;
+ wire spare;
+ wire tdo_sum;
+ wire tdo_core;
+ wire scan_out_0;
+ wire scan_out_1;
+
+ // bond pads, corner, filler and supply pads
+ bondpad_70x70 IO_BOND_u_pad_clk (.pad(clk));
+ bondpad_70x70 IO_BOND_u_pad_rst_n (.pad(rst_n));
+ bondpad_70x70 IO_BOND_u_pad_test_mode (.pad(test_mode));
+ bondpad_70x70 IO_BOND_u_pad_spi_cs_n (.pad(spi_cs_n));
+ bondpad_70x70 IO_BOND_u_pad_jtag_tms (.pad(jtag_tms));
+ bondpad_70x70 IO_BOND_u_pad_jtag_tdi (.pad(jtag_tdi));
+ bondpad_70x70 IO_BOND_u_pad_jtag_tdo (.pad(jtag_tdo));
+ bondpad_70x70 IO_BOND_u_pad_rx_i_0 (.pad(rx_i[0]));
+ bondpad_70x70 IO_BOND_u_pad_rx_i_1 (.pad(rx_i[1]));
+ bondpad_70x70 IO_BOND_u_pad_tx_data_0 (.pad(tx_data[0]));
+ bondpad_70x70 IO_BOND_u_pad_tx_data_1 (.pad(tx_data[1]));
+ sg13g2_Corner IO_CORNER_NORTH_EAST_INST ();
+ sg13g2_Filler1000 IO_FILL_IO_NORTH_0_0 ();
+ sg13g2_IOPadVdd u_pad_vdd_n0 ();
+
+ // input pads
+ sg13g2_IOPadIn u_pad_clk (.p2c(clk_core),
+    .pad(clk));
+ sg13g2_IOPadIn u_pad_rst_n (.p2c(rst_n_core),
+    .pad(rst_n));
+ sg13g2_IOPadIn u_pad_test_mode (.p2c(test_mode_core),
+    .pad(test_mode));
+ sg13g2_IOPadIn u_pad_spi_cs_n (.p2c(spi_cs_n_core),
+    .pad(spi_cs_n));
+ sg13g2_IOPadIn u_pad_jtag_tms (.p2c(tms_core),
+    .pad(jtag_tms));
+ sg13g2_IOPadIn u_pad_jtag_tdi (.p2c(tdi_core),
+    .pad(jtag_tdi));
+ sg13g2_IOPadIn u_pad_rx_i_0 (.p2c(rx_i0_core),
+    .pad(rx_i[0]));
+ sg13g2_IOPadIn u_pad_rx_i_1 (.p2c(rx_i1_core),
+    .pad(rx_i[1]));
+
+ // scan enable
+ sg13g2_and2_1 scan_enable_and (.A(test_mode_core),
+    .B(spi_cs_n_core),
+    .X(scan_enable));
+ sg13g2_antennanp ANTENNA_1 (.A(test_mode_core));
+
+ // chain 0 on the free-running clock
+ sg13g2_nand2_1 u_in_nand (.A(rx_i0_core),
+    .B(tms_core),
+    .Y(ring_d0));
+ sg13g2_sdfrbpq_1 \ring_q[0]$_DFF_PN0_  (.Q(ring_q0),
+    .CLK(clk_core),
+    .D(ring_d0),
+    .RESET_B(rst_n_core),
+    .SCD(rx_i0_core),
+    .SCE(scan_enable));
+ sg13g2_xnor2_1 u_feedback_xnor (.A(ring_q0),
+    .B(ring_q3),
+    .Y(ring_d1));
+ sg13g2_sdfrbpq_1 \ring_q[1]$_DFF_PN0_  (.Q(ring_q1),
+    .CLK(clk_core),
+    .D(ring_d1),
+    .RESET_B(rst_n_core),
+    .SCD(ring_q0),
+    .SCE(scan_enable));
+ sg13g2_tielo u_tie_low (.L_LO(tie_low));
+ sg13g2_nor2_1 u_low_nor (.A(ring_q1),
+    .B(tie_low),
+    .Y(ring_d2));
+ sg13g2_sdfrbpq_1 \ring_q[2]$_DFF_PN0_  (.Q(ring_q2),
+    .CLK(clk_core),
+    .D(ring_d2),
+    .RESET_B(rst_n_core),
+    .SCD(ring_q1),
+    .SCE(scan_enable));
+
+ // The product rx_i[1] & hold_q[3] is the consensus of the mux terms, so it never sets the output.
+ sg13g2_mux2_1 u_select_mux (.A0(hold_q3),
+    .A1(rx_i1_core),
+    .S(ring_q2),
+    .X(select));
+ sg13g2_a21oi_1 u_merge (.A1(rx_i1_core),
+    .A2(hold_q3),
+    .B1(select),
+    .Y(ring_d3));
+ sg13g2_sdfrbpq_1 \ring_q[3]$_DFF_PN0_  (.Q(ring_q3),
+    .CLK(clk_core),
+    .D(ring_d3),
+    .RESET_B(rst_n_core),
+    .SCD(ring_q2),
+    .SCE(scan_enable));
+
+ // chain 1, mostly behind the clock gate
+ sg13g2_nor2_1 u_enable_nor (.A(tdi_core),
+    .B(ring_q1),
+    .Y(clock_enable));
+ sg13g2_slgcp_1 u_clock_gate (.GATE(clock_enable),
+    .SCE(scan_enable),
+    .CLK(clk_core),
+    .GCLK(gated_clk));
+ sg13g2_xnor2_1 u_hold_xnor (.A(hold_q3),
+    .B(tdi_core),
+    .Y(hold_d0));
+ sg13g2_sdfrbpq_1 \hold_q[0]$_DFF_PN0_  (.Q(hold_q0),
+    .CLK(clk_core),
+    .D(hold_d0),
+    .RESET_B(rst_n_core),
+    .SCD(rx_i1_core),
+    .SCE(scan_enable));
+ sg13g2_nand2_1 u_hold_nand (.A(hold_q0),
+    .B(ring_q0),
+    .Y(hold_d1));
+ sg13g2_sdfrbpq_1 \hold_q[1]$_DFFE_PN0P_  (.Q(hold_q1),
+    .CLK(gated_clk),
+    .D(hold_d1),
+    .RESET_B(rst_n_core),
+    .SCD(hold_q0),
+    .SCE(scan_enable));
+ // The mux passes hold_q[1] only while jtag_tdi holds the clock gate shut, so its A1 and S sa0
+ // faults are redundant.
+ sg13g2_mux2_1 u_hold_mux (.A0(ring_q2),
+    .A1(hold_q1),
+    .S(tdi_core),
+    .X(hold_d2));
+ sg13g2_sdfrbpq_1 \hold_q[2]$_DFFE_PN0P_  (.Q(hold_q2),
+    .CLK(gated_clk),
+    .D(hold_d2),
+    .RESET_B(rst_n_core),
+    .SCD(hold_q1),
+    .SCE(scan_enable));
+ sg13g2_xor2_1 u_hold_xor (.A(hold_q2),
+    .B(rx_i0_core),
+    .X(hold_d3));
+ sg13g2_sdfrbpq_1 \hold_q[3]$_DFFE_PN0P_  (.Q(hold_q3),
+    .CLK(gated_clk),
+    .D(hold_d3),
+    .RESET_B(rst_n_core),
+    .SCD(hold_q2),
+    .SCE(scan_enable));
+
+ // spare gate that drives nothing
+ sg13g2_nand2_1 u_spare_nand (.A(ring_q2),
+    .B(tdi_core),
+    .Y(spare));
+
+ // jtag_tdo is not compared by the scan test
+ sg13g2_xor2_1 u_tdo_xor (.A(tms_core),
+    .B(hold_q1),
+    .X(tdo_sum));
+ sg13g2_inv_1 u_tdo_inv (.A(tdo_sum),
+    .Y(tdo_core));
+
+ // scan-out muxes and output pads
+ sg13g2_mux2_1 scan_out_mux_0 (.A0(ring_q1),
+    .A1(ring_q3),
+    .S(test_mode_core),
+    .X(scan_out_0));
+ sg13g2_mux2_1 scan_out_mux_1 (.A0(hold_q2),
+    .A1(hold_q3),
+    .S(test_mode_core),
+    .X(scan_out_1));
+ sg13g2_IOPadOut16mA u_pad_tx_data_0 (.c2p(scan_out_0),
+    .pad(tx_data[0]));
+ sg13g2_IOPadOut16mA u_pad_tx_data_1 (.c2p(scan_out_1),
+    .pad(tx_data[1]));
+ sg13g2_IOPadOut16mA u_pad_jtag_tdo (.c2p(tdo_core),
+    .pad(jtag_tdo));
+endmodule
