@@ -83,8 +83,14 @@ HANDOFF := $(VIEWS)/handoff
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_RUNS := $(VIEWS)/handoff_runs
 handoff: $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).pg.v $(HANDOFF)/scan_chains.txt \
-    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RUNS)/$(corner).done)
-	@ls $(HANDOFF)
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RUNS)/$(corner).done) $(HANDOFF)/patterns/checksums.txt
+	@ls $(HANDOFF) $(HANDOFF)/patterns
+
+# the scan pattern set with its fault list, coverage report and checksums
+HANDOFF_PATTERN_FILES := $(TOP).stil faults.txt faults_all.txt coverage.rpt checksums.txt
+$(HANDOFF)/patterns/checksums.txt: $(PATTERNS_DIR)/$(TOP).stil
+	@mkdir -p $(@D)
+	cd $(PATTERNS_DIR) && cp $(HANDOFF_PATTERN_FILES) $(abspath $(@D))/
 
 $(BUILD)/final/$(TOP).pg.v: $(BUILD)/final/$(TOP).odb ;
 $(HANDOFF)/$(TOP).gds: $(VIEWS)/gds/$(TOP).gds
@@ -167,6 +173,7 @@ handoff-check: handoff $(HANDOFF_SIGNOFF)/timing/report.json $(HANDOFF_SIGNOFF)/
 	$(HANDOFF_READ) spef --spef $(foreach rc,$(HANDOFF_RC),$(HANDOFF)/$(TOP)_$(rc).spef) --corner $(HANDOFF_LIBERTY) \
 	  --nominal $(HANDOFF)/$(TOP)_nom.spef --signoff $(HANDOFF_SIGNOFF)/timing --tolerance $(HANDOFF_SPEF_PCT)
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc_check,$(mode)))
+	python3 atpg/readback.py $(HANDOFF)/patterns --chains $(HANDOFF)/scan_chains.txt
 
 # Bad inputs: each read-back must fail on its own and name the fault.
 HANDOFF_BAD := $(HANDOFF_CHECK)/bad
@@ -209,4 +216,13 @@ handoff-check-bad: handoff-check
 	@HANDOFF_SDC=$(HANDOFF_CASES)/sourcing.sdc HANDOFF_FROM=$(HANDOFF_BAD)/empty HANDOFF_WRITTEN=$(HANDOFF_BAD)/sourcing.flat.sdc \
 	  $(VIEWS_LAYOUT) scripts/handoff_sdc.tcl > $(HANDOFF_BAD)/sourcing.flat.log 2>&1 || echo "sourcing.sdc: not read from an empty folder"
 	$(call handoff_expect,sdc_source,still sources a file,$(HANDOFF_READ) sdc $(HANDOFF_CASES)/sourcing.sdc --source constraints/func.sdc --original-written $(HANDOFF_CHECK)/sdc/func.source.sdc --flat-written $(HANDOFF_BAD)/sourcing.flat.sdc)
+	rm -rf $(HANDOFF_BAD)/patterns && cp -r $(HANDOFF)/patterns $(HANDOFF_BAD)/patterns
+	sed -i '0,/ DT /s// ND /' $(HANDOFF_BAD)/patterns/faults.txt
+	cd $(HANDOFF_BAD)/patterns && sha256sum $(TOP).stil faults.txt faults_all.txt coverage.rpt > checksums.txt
+	$(call handoff_expect,pattern_class,faults of class DT$(comma) the coverage report gives,python3 atpg/readback.py $(HANDOFF_BAD)/patterns --chains $(HANDOFF)/scan_chains.txt)
+	sed -i '0,/ ND /s// DT /' $(HANDOFF_BAD)/patterns/faults.txt
+	$(call handoff_expect,pattern_checksum,checksum,python3 atpg/readback.py $(HANDOFF_BAD)/patterns --chains $(HANDOFF)/scan_chains.txt)
+	awk '/^      "/ && !done { sub(/"$$/, "_x\""); done = 1 } { print }' $(HANDOFF)/patterns/$(TOP).stil > $(HANDOFF_BAD)/patterns/$(TOP).stil
+	cd $(HANDOFF_BAD)/patterns && sha256sum $(TOP).stil faults.txt faults_all.txt coverage.rpt > checksums.txt
+	$(call handoff_expect,pattern_chain,they part at flop 1,python3 atpg/readback.py $(HANDOFF_BAD)/patterns --chains $(HANDOFF)/scan_chains.txt)
 	$(call handoff_expect,lvs_failed,sign-off lvs is fail,$(HANDOFF_READ) lvs $(HANDOFF_CASES)/lvs_failed --gds $(HANDOFF)/$(TOP).gds --built $(VIEWS)/gds/$(TOP).gds --read $(HANDOFF_SIGNOFF)/lvs.gds.sha256)

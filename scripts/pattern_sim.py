@@ -1,0 +1,220 @@
+#!/usr/bin/env python3
+"""Verdict of the scan pattern simulation on the netlist, fault-free or with one stuck-at fault."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+
+class Failure(Exception):
+    pass
+
+
+def read_map(path):
+    path = Path(path)
+    if not path.is_file():
+        raise Failure(f"no strobe map {path}")
+    outputs = {}
+    strobes = {}
+    cycles = None
+    for number, line in enumerate(path.read_text().splitlines(), start=1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "output" and len(words) == 4 and words[1].isdigit():
+            outputs[words[2]] = (int(words[1]), None if words[3] == "-" else int(words[3]))
+        elif words[0] == "cycles" and len(words) == 2 and words[1].isdigit():
+            cycles = int(words[1])
+        elif words[0] == "strobe" and len(words) == 7 and words[1].isdigit() and words[4].isdigit():
+            strobes[int(words[1])] = {"label": words[2], "call": words[3], "within": int(words[4]),
+                                      "response": words[5], "mask": int(words[6], 16)}
+        else:
+            raise Failure(f"{path}:{number}: unread line '{line}'")
+    if cycles is None or not outputs:
+        raise Failure(f"{path}: no cycle count or no outputs")
+    if not strobes:
+        raise Failure(f"{path}: no strobed cycle")
+    return outputs, strobes, cycles
+
+
+MISMATCH = re.compile(r"^mismatch cycle (\d+) (\S+) expected ([LH]) seen (\S+)$")
+
+
+def read_log(path, status):
+    path = Path(path)
+    if not path.is_file():
+        raise Failure(f"no simulation log {path}")
+    if int(status) == 124:
+        raise Failure(f"the simulation timed out ({path})")
+    if int(status) != 0:
+        raise Failure(f"the simulator ended with status {status}; see {path}")
+    result = {"mismatch": [], "errors": [], "unprinted": 0}
+    for line in path.read_text(errors="replace").splitlines():
+        line = line.strip()
+        match = MISMATCH.match(line)
+        if match:
+            result["mismatch"].append((int(match.group(1)), match.group(2), match.group(3), match.group(4)))
+        elif line.startswith("FAIL "):
+            result["errors"].append(line[5:])
+        elif re.fullmatch(r"\d+ further mismatches not printed", line):
+            result["unprinted"] = int(line.split()[0])
+        elif re.fullmatch(r"cycles \d+ of -?\d+", line):
+            result["cycles"], result["vectors"] = int(line.split()[1]), int(line.split()[3])
+        elif re.fullmatch(r"compares \d+", line):
+            result["compares"] = int(line.split()[1])
+        elif re.fullmatch(r"mismatches \d+", line):
+            result["mismatches"] = int(line.split()[1])
+        elif line in ("PATTERN SIM PASS", "PATTERN SIM FAIL"):
+            result["verdict"] = line.split()[-1]
+    return result
+
+
+def place(outputs, strobes, cycle, pin):
+    """Pattern label, chain and cycle within the call of one bench cycle and pin."""
+    if pin not in outputs:
+        return f"cycle {cycle} pin {pin}, not an output of the map"
+    bit, chain = outputs[pin]
+    where = f"chain {chain}" if chain is not None else f"pin {pin}"
+    if cycle not in strobes:
+        return f"bench cycle {cycle} {where}, a cycle the map does not strobe"
+    strobe = strobes[cycle]
+    text = (f"pattern {strobe['label']} {where} cycle {strobe['within']} "
+            f"({strobe['call']}, response of {strobe['response']}, bench cycle {cycle})")
+    if not strobe["mask"] >> bit & 1:
+        text += ", an output the map does not compare there"
+    return text
+
+
+def targets_of(detail, strobes):
+    """The strobed cycles of a fault list's detail. 'cycle=K' counts the vectors of the labelled
+    call, where a capture call carries its pattern's label. 'unload=B' counts the strobes of the
+    pattern's response: 1 is the capture strobe, B the strobe of shift cycle B-1 of the next load."""
+    match = re.fullmatch(r"pattern=(\S+) chain=(\d+) (cycle|unload)=(\d+)", detail.strip())
+    if not match:
+        raise Failure(f"detail '{detail}' is not 'pattern=L chain=C cycle=K' or 'pattern=L chain=C unload=B'")
+    label, chain, kind, number = match.group(1), int(match.group(2)), match.group(3), int(match.group(4))
+    if kind == "cycle":
+        targets = [cycle for cycle, strobe in strobes.items() if strobe["label"] == label and strobe["within"] == number]
+        expected = f"pattern {label} chain {chain} cycle {number}"
+    elif number == 1:
+        targets = [cycle for cycle, strobe in strobes.items()
+                   if strobe["call"] == "capture" and strobe["label"] == label and strobe["within"] == 2]
+        expected = f"pattern {label} chain {chain} capture strobe (unload bit 1)"
+    else:
+        targets = [cycle for cycle, strobe in strobes.items()
+                   if strobe["call"] == "load_unload" and strobe["response"] == label and strobe["within"] == number - 1]
+        expected = f"pattern {label} chain {chain} unload bit {number} (shift cycle {number - 1} of the next load)"
+    return label, chain, sorted(targets), expected
+
+
+def complete(log, strobes, cycles):
+    """Problems of a run that did not run to its end or compared nothing."""
+    problems = [f"bench: {error}" for error in log["errors"]]
+    for key, line in (("cycles", "cycles N of M"), ("compares", "compares N"), ("mismatches", "mismatches N"),
+                      ("verdict", "PATTERN SIM PASS or FAIL")):
+        if key not in log:
+            problems.append(f"the log lacks the line '{line}'")
+    if "cycles" in log:
+        if log["vectors"] != cycles:
+            problems.append(f"the bench read {log['vectors']} vectors, the map lists {cycles} cycles")
+        if log["cycles"] < cycles:
+            problems.append(f"only {log['cycles']} of the map's {cycles} cycles ran")
+    if "compares" in log:
+        expected = sum(bin(strobe["mask"]).count("1") for strobe in strobes.values())
+        if log["compares"] == 0:
+            problems.append("no compare was made")
+        elif "cycles" in log and log["cycles"] == cycles and log["compares"] != expected:
+            problems.append(f"{log['compares']} compares made, the map strobes {expected}")
+    if "mismatches" in log and log["mismatches"] != len(log["mismatch"]) + log["unprinted"]:
+        problems.append(f"{log['mismatches']} mismatches counted, {len(log['mismatch'])} printed and "
+                        f"{log['unprinted']} reported unprinted")
+    return problems
+
+
+def judge(arguments):
+    outputs, strobes, cycles = read_map(arguments.map)
+    log = read_log(arguments.log, arguments.status)
+    problems = complete(log, strobes, cycles)
+    name = arguments.fault or ("the faulted run" if arguments.detail or arguments.untestable else "fault-free")
+    if problems:
+        for problem in problems:
+            print(f"  {problem}")
+        raise Failure(f"{name}: the run is incomplete ({arguments.log})")
+    print(f"{name}: {log['cycles']} cycles, {log['compares']} compares, {log['mismatches']} mismatches")
+
+    if arguments.detail:
+        label, chain, targets, expected = targets_of(arguments.detail, strobes)
+        pins = [pin for pin, (_, number) in outputs.items() if number == chain]
+        if len(pins) != 1:
+            raise Failure(f"{name}: chain {chain} has no scan-out in the map")
+        bit = outputs[pins[0]][0]
+        targets = [cycle for cycle in targets if strobes[cycle]["mask"] >> bit & 1]
+        if not targets:
+            raise Failure(f"{name}: the run does not compare {expected}")
+        # The grader counts a strobe as a detection only where the faulty level is known, so an unknown
+        # strobe of the faulted netlist is listed but neither detects nor comes first.
+        known = [entry for entry in log["mismatch"] if entry[3] in ("0", "1")]
+        unknown = len(log["mismatch"]) - len(known)
+        if unknown:
+            print(f"{name}: {unknown} strobes unknown in the faulted run, not counted as detections")
+        if not known:
+            raise Failure(f"{name}: no mismatch at a known level, expected at {expected}")
+        first = min(cycle for cycle, _, _, _ in known)
+        hits = [cycle for cycle, pin, _, _ in known if cycle in targets and pin == pins[0]]
+        firsts = [place(outputs, strobes, cycle, pin) for cycle, pin, _, _ in known if cycle == first]
+        if not hits:
+            raise Failure(f"{name}: no mismatch at {expected}; the first is at {firsts[0]}")
+        if first < min(hits):
+            raise Failure(f"{name}: the first mismatch is at {firsts[0]}, ahead of the expected {expected}")
+        print(f"{name}: detected at {place(outputs, strobes, min(hits), pins[0])} as expected"
+              + (f", with {len(firsts) - 1} more in that cycle" if len(firsts) > 1 else ""))
+        return
+
+    if arguments.untestable:
+        known = [entry for entry in log["mismatch"] if entry[3] in ("0", "1")]
+        for cycle, pin, want, seen in log["mismatch"][:20]:
+            print(f"  mismatch at {place(outputs, strobes, cycle, pin)}: expected {want}, seen {seen}")
+        if known or log["unprinted"]:
+            first = known[0] if known else None
+            where = place(outputs, strobes, first[0], first[1]) if first else "an unprinted place"
+            raise Failure(f"{name}: {len(known)} mismatches, the first at {where}, at a known level")
+        print(f"{name}: no mismatch at a known level, as an untestable fault must give"
+              + (f" ({len(log['mismatch'])} unknown strobes)" if log["mismatch"] else ""))
+        return
+
+    for cycle, pin, want, seen in log["mismatch"]:
+        print(f"  mismatch at {place(outputs, strobes, cycle, pin)}: expected {want}, seen {seen}")
+    if log["unprinted"]:
+        print(f"  {log['unprinted']} more mismatches not printed by the bench")
+    if log["mismatches"] or log["verdict"] != "PASS":
+        first = log["mismatch"][0] if log["mismatch"] else None
+        where = place(outputs, strobes, first[0], first[1]) if first else "an unprinted place"
+        raise Failure(f"{name}: {log['mismatches']} mismatches, the first at {where}")
+    if arguments.untestable:
+        print(f"{name}: no mismatch, as an untestable fault must give")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+    command = commands.add_parser("judge")
+    command.add_argument("log")
+    command.add_argument("status")
+    command.add_argument("map")
+    mode = command.add_mutually_exclusive_group()
+    mode.add_argument("--detail", help="a faulted run must first mismatch exactly at this detail of the "
+                      "fault list ('pattern=L chain=C cycle=K' or 'pattern=L chain=C unload=B')")
+    mode.add_argument("--untestable", action="store_true", help="a faulted run must not mismatch")
+    command.add_argument("--fault", help="the fault's name for the messages")
+    arguments = parser.parse_args()
+    try:
+        judge(arguments)
+    except Failure as failure:
+        print(f"FAIL {failure}")
+        sys.exit(1)
+    print("PASS")
+
+
+if __name__ == "__main__":
+    main()

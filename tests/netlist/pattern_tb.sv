@@ -1,0 +1,304 @@
+`timescale 1ns / 1ps
+// Scan pattern vectors at the pads with the tester's timing, scan-out compared at the strobe
+module pattern_tb;
+
+  localparam int INPUTS = 28;
+  localparam int OUTPUTS = 19;
+  localparam int MAX_COLUMNS = 64;
+
+  // Pins, unknown until the first vector drives them
+  logic [INPUTS-1:0] drive = 'x;
+  wire  [8:0]  rx_i;
+  wire  [8:0]  rx_q;
+  wire         tx_clk;
+  wire  [16:0] tx_data;
+  wire         spi_sdio;
+  wire         jtag_tdo;
+  wire  [OUTPUTS-1:0] sense;
+
+  string input_names [INPUTS] = '{"clk", "rx_clk", "jtag_tck", "rst_n", "test_mode", "spi_cs_n",
+    "spi_sclk", "spi_sdio", "jtag_tms", "jtag_tdi",
+    "rx_i[0]", "rx_i[1]", "rx_i[2]", "rx_i[3]", "rx_i[4]", "rx_i[5]", "rx_i[6]", "rx_i[7]", "rx_i[8]",
+    "rx_q[0]", "rx_q[1]", "rx_q[2]", "rx_q[3]", "rx_q[4]", "rx_q[5]", "rx_q[6]", "rx_q[7]", "rx_q[8]"};
+  string output_names [OUTPUTS] = '{"tx_data[0]", "tx_data[1]", "tx_data[2]", "tx_data[3]",
+    "tx_data[4]", "tx_data[5]", "tx_data[6]", "tx_data[7]", "tx_data[8]", "tx_data[9]",
+    "tx_data[10]", "tx_data[11]", "tx_data[12]", "tx_data[13]", "tx_data[14]", "tx_data[15]",
+    "tx_data[16]", "tx_clk", "jtag_tdo"};
+
+  assign rx_i = drive[18:10];
+  assign rx_q = drive[27:19];
+  // The tester drives spi_sdio, whose pad driver is off in test mode.
+  assign spi_sdio = drive[7];
+  assign sense = {jtag_tdo, tx_clk, tx_data};
+
+  oyonnax dut (
+    .clk       (drive[0]),
+    .rx_clk    (drive[1]),
+    .jtag_tck  (drive[2]),
+    .rst_n     (drive[3]),
+    .test_mode (drive[4]),
+    .spi_cs_n  (drive[5]),
+    .spi_sclk  (drive[6]),
+    .spi_sdio  (spi_sdio),
+    .jtag_tms  (drive[8]),
+    .jtag_tdi  (drive[9]),
+    .rx_i      (rx_i),
+    .rx_q      (rx_q),
+    .tx_clk    (tx_clk),
+    .tx_data   (tx_data),
+    .jtag_tdo  (jtag_tdo)
+  );
+
+  // Vector file columns: kind 0 clock, 1 input, 2 output
+  int columns = 0;
+  int kind [MAX_COLUMNS];
+  int pin [MAX_COLUMNS];
+  longint first_time [MAX_COLUMNS];
+  longint second_time [MAX_COLUMNS];
+  longint period = 0;
+  longint times [$];
+  int vectors = -1;
+  bit ready = 0;
+
+  int errors = 0;
+  int cycles = 0;
+  longint compares = 0;
+  longint mismatches = 0;
+  int print_limit = 100;
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("FAIL %s", message);
+  endfunction
+
+  function automatic string strip(input string text);
+    int last;
+    last = text.len() - 1;
+    while (last >= 0 && (text[last] == "\n" || text[last] == "\r" || text[last] == " "))
+      last--;
+    return text.substr(0, last);
+  endfunction
+
+  function automatic void add_time(input longint value);
+    foreach (times[i])
+      if (times[i] == value)
+        return;
+    times.push_back(value);
+  endfunction
+
+  function automatic int find(input string name, input bit output_pin);
+    if (output_pin) begin
+      foreach (output_names[i])
+        if (output_names[i] == name)
+          return i;
+    end else begin
+      foreach (input_names[i])
+        if (input_names[i] == name)
+          return i;
+    end
+    return -1;
+  endfunction
+
+  // Header: period, one line per column in vector order, then the vector count
+  task automatic read_header(input int file, input string file_name);
+    string line;
+    string word;
+    string name;
+    longint first;
+    longint second;
+    int number;
+    bit seen_in [INPUTS];
+    bit seen_out [OUTPUTS];
+    number = 0;
+    while (vectors < 0 && errors == 0) begin
+      line = "";
+      if ($fgets(line, file) == 0) begin
+        fail($sformatf("%s:%0d: the header ends before 'vectors'", file_name, number));
+        return;
+      end
+      number++;
+      line = strip(line);
+      if (line.len() == 0 || line[0] == "#")
+        continue;
+      word = "";
+      void'($sscanf(line, "%s", word));
+      if (word == "period") begin
+        if ($sscanf(line, "period %d", period) != 1 || period <= 0)
+          fail($sformatf("%s:%0d: bad period line '%s'", file_name, number, line));
+      end else if (word == "clock" || word == "input" || word == "output") begin
+        if (columns == MAX_COLUMNS) begin
+          fail($sformatf("%s:%0d: more than %0d columns", file_name, number, MAX_COLUMNS));
+          return;
+        end
+        if (word == "clock") begin
+          if ($sscanf(line, "clock %s %d %d", name, first, second) != 3 || first >= second) begin
+            fail($sformatf("%s:%0d: bad clock line '%s'", file_name, number, line));
+            return;
+          end
+        end else begin
+          second = -1;
+          if ($sscanf(line, "%s %s %d", word, name, first) != 3) begin
+            fail($sformatf("%s:%0d: bad %s line '%s'", file_name, number, word, line));
+            return;
+          end
+        end
+        kind[columns] = word == "clock" ? 0 : word == "input" ? 1 : 2;
+        pin[columns] = find(name, kind[columns] == 2);
+        if (pin[columns] < 0) begin
+          fail($sformatf("%s:%0d: %s %s is not a pin of the bench", file_name, number, word, name));
+          return;
+        end
+        if (kind[columns] == 2 ? seen_out[pin[columns]] : seen_in[pin[columns]]) begin
+          fail($sformatf("%s:%0d: %s appears twice", file_name, number, name));
+          return;
+        end
+        if (kind[columns] == 2)
+          seen_out[pin[columns]] = 1;
+        else
+          seen_in[pin[columns]] = 1;
+        first_time[columns] = first;
+        second_time[columns] = second;
+        columns++;
+      end else if (word == "vectors") begin
+        if ($sscanf(line, "vectors %d", vectors) != 1 || vectors <= 0) begin
+          fail($sformatf("%s:%0d: bad vector count '%s'", file_name, number, line));
+          vectors = 0;
+        end
+      end else begin
+        fail($sformatf("%s:%0d: unknown header line '%s'", file_name, number, line));
+      end
+    end
+    if (period <= 0)
+      fail($sformatf("%s: no period", file_name));
+    foreach (seen_in[i])
+      if (!seen_in[i])
+        fail($sformatf("%s: no column for input %s", file_name, input_names[i]));
+    foreach (seen_out[i])
+      if (!seen_out[i])
+        fail($sformatf("%s: no column for output %s", file_name, output_names[i]));
+    for (int c = 0; c < columns; c++) begin
+      if (first_time[c] < 0 || first_time[c] >= period || second_time[c] >= period)
+        fail($sformatf("%s: an event of column %0d lies outside the period", file_name, c + 1));
+      add_time(first_time[c]);
+      if (kind[c] == 0)
+        add_time(second_time[c]);
+    end
+    times.sort();
+  endtask
+
+  task automatic strobe(input int c, input byte want);
+    logic level;
+    level = sense[pin[c]];
+    compares++;
+    if (level !== (want == "H")) begin
+      mismatches++;
+      if (mismatches <= print_limit)
+        $display("mismatch cycle %0d %s expected %s seen %b", cycles, output_names[pin[c]],
+                 want == "H" ? "H" : "L", level);
+    end
+  endtask
+
+  // One vector: every column's event at its time within the period
+  task automatic apply(input string vector);
+    longint now;
+    now = 0;
+    foreach (times[t]) begin
+      if (times[t] > now)
+        #((times[t] - now) * 1ps);
+      now = times[t];
+      for (int c = 0; c < columns; c++) begin
+        byte value;
+        value = vector[c];
+        case (kind[c])
+          0: if (first_time[c] == now)
+               drive[pin[c]] = value == "P" || value == "1";
+             else if (second_time[c] == now)
+               drive[pin[c]] = value == "1";
+          1: if (first_time[c] == now)
+               drive[pin[c]] = value == "1";
+          2: if (first_time[c] == now && (value == "L" || value == "H"))
+               strobe(c, value);
+        endcase
+      end
+    end
+    if (period > now)
+      #((period - now) * 1ps);
+  endtask
+
+  function automatic bit valid(input string vector, input int number);
+    for (int c = 0; c < columns; c++) begin
+      byte value;
+      value = vector[c];
+      if (kind[c] == 0 && !(value inside {"0", "1", "P"}) || kind[c] == 1 && !(value inside {"0", "1"})
+          || kind[c] == 2 && !(value inside {"L", "H", "X"})) begin
+        fail($sformatf("vector %0d: character '%s' in column %0d", number, value, c + 1));
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  initial begin
+    string file_name;
+    string line;
+    int file;
+    void'($value$plusargs("print_limit=%d", print_limit));
+    if (!$value$plusargs("vectors=%s", file_name)) begin
+      fail("no vector file (+vectors=FILE)");
+    end else begin
+      file = $fopen(file_name, "r");
+      if (file == 0)
+        fail({"cannot open ", file_name});
+      else
+        read_header(file, file_name);
+    end
+    if (errors == 0) begin
+      $display("%s: %0d vectors of %0d ps, %0d columns", file_name, vectors, period, columns);
+      ready = 1;
+      while (cycles < vectors && errors == 0) begin
+        line = "";
+        if ($fgets(line, file) == 0) begin
+          fail($sformatf("%s: the file ends after %0d of %0d vectors", file_name, cycles, vectors));
+          break;
+        end
+        line = strip(line);
+        if (line.len() != columns) begin
+          fail($sformatf("%s: vector %0d has %0d characters for %0d columns", file_name, cycles + 1,
+                         line.len(), columns));
+          break;
+        end
+        if (!valid(line, cycles + 1))
+          break;
+        cycles++;
+        apply(line);
+      end
+      if (errors == 0) begin
+        line = "";
+        void'($fgets(line, file));
+        if (strip(line) != "end")
+          fail($sformatf("%s: '%s' after the last vector, expected 'end'", file_name, strip(line)));
+      end
+    end
+    if (mismatches > print_limit)
+      $display("%0d further mismatches not printed", mismatches - print_limit);
+    $display("cycles %0d of %0d", cycles, vectors);
+    $display("compares %0d", compares);
+    $display("mismatches %0d", mismatches);
+    if (errors == 0 && mismatches == 0 && compares > 0 && cycles == vectors)
+      $display("PATTERN SIM PASS");
+    else
+      $display("PATTERN SIM FAIL");
+    $finish;
+  end
+
+  // A run that stalls ends ten periods after its last vector.
+  initial begin
+    wait (ready);
+    #((vectors + 10) * period * 1ps);
+    fail($sformatf("watchdog: %0d of %0d vectors after %0d periods", cycles, vectors, vectors + 10));
+    $display("cycles %0d of %0d", cycles, vectors);
+    $display("PATTERN SIM FAIL");
+    $finish;
+  end
+
+endmodule
