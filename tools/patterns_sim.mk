@@ -145,20 +145,22 @@ patterns-fault-one:
 	    echo "PASS $$name: no mismatch in $$(tr '\n' ' ' < $(PATTERNS_OUT)/sets.txt)" > $$directory/verdict; \
 	  fi
 
-# The first detected fault of the list, judged with its cycle or unload bit one later and then as
-# untestable: both runs must fail.
+# The first fault of the list that a capture pattern detects, judged as if the chain test had shown
+# it in its last cycle, where a fault that changes no shift cycle leaves every strobe as it is, and
+# then as untestable: both runs must fail.
 PATTERNS_FAULT_BAD = $(PATTERNS_BAD)/fault
+# the load length, the last shift cycle of the chain test
+PATTERNS_LOAD = 555
 patterns-faults-bad: patterns-exist
 	@test -f $(PATTERNS_FAULTS) || { echo "no fault list $(PATTERNS_FAULTS)"; exit 1; }
 	@mkdir -p $(PATTERNS_BAD)
-	grep -m1 '^[^#]* DT ' $(PATTERNS_FAULTS) > $(PATTERNS_FAULT_BAD).txt
+	grep -m1 '^[^#]* DT .* unload=' $(PATTERNS_FAULTS) > $(PATTERNS_FAULT_BAD).txt
 	cut -d ' ' -f 5- $(PATTERNS_FAULT_BAD).txt > $(PATTERNS_FAULT_BAD).detail
-	awk '{ split($$NF, place, "="); $$NF = place[1] "=" place[2] + 1; print }' $(PATTERNS_FAULT_BAD).detail \
-	  > $(PATTERNS_FAULT_BAD).later
+	awk '{ print "pattern=chain_test", $$2, "cycle=" $(PATTERNS_LOAD) }' $(PATTERNS_FAULT_BAD).detail > $(PATTERNS_FAULT_BAD).later
 	python3 scripts/fault_netlist.py $(NETCHECK_NETLIST) "$$(cut -d ' ' -f 1 $(PATTERNS_FAULT_BAD).txt)" \
 	  $$(cut -d ' ' -f 2 $(PATTERNS_FAULT_BAD).txt) $(PATTERNS_FAULT_BAD).v --models $(NETCHECK_MODELS)
 	python3 scripts/stil_vectors.py vectors $(PATTERNS_STIL) $(PATTERNS_FAULT_BAD).vec $(PATTERNS_FAULT_BAD).map \
-	  --detail "$$(cat $(PATTERNS_FAULT_BAD).detail)"
+	  --detail "$$(cat $(PATTERNS_FAULT_BAD).detail)" --chain-test
 	@$(call patterns_run,$(PATTERNS_FAULT_BAD),$(PATTERNS_FAULT_BAD),$(PATTERNS_FAULT_BAD).v,--detail "$$(cat $(PATTERNS_FAULT_BAD).detail)")
-	$(call patterns_expect,fault_later,is at pattern,python3 scripts/pattern_sim.py judge $(PATTERNS_FAULT_BAD).log 0 $(PATTERNS_FAULT_BAD).map --detail "$$(cat $(PATTERNS_FAULT_BAD).later)")
+	$(call patterns_expect,fault_elsewhere,no mismatch at pattern chain_test,python3 scripts/pattern_sim.py judge $(PATTERNS_FAULT_BAD).log 0 $(PATTERNS_FAULT_BAD).map --detail "$$(cat $(PATTERNS_FAULT_BAD).later)")
 	$(call patterns_expect,fault_as_untestable,mismatches$(comma) the first at,python3 scripts/pattern_sim.py judge $(PATTERNS_FAULT_BAD).log 0 $(PATTERNS_FAULT_BAD).map --untestable)
