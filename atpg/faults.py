@@ -82,15 +82,15 @@ class FaultList:
         model = self.model
         units = {}
         for name, (cell_name, _, _) in model.logic.items():
-            if name in model.clock_cells:
-                units[name] = "clock_tree"
-            elif name.startswith("u_core."):
+            if name.startswith("u_core."):
                 parts = name.split(".")
                 units[name] = parts[1] if len(parts) > 2 else "u_core"
             elif name.startswith("scan_"):
                 units[name] = "scan"
             elif name.startswith("u_pad_"):
                 units[name] = "pads"
+            elif name in model.clock_cells:
+                units[name] = "clock_tree"
         net_loads = model.loads
         outputs_of = {name: [net for _, net in outputs if net is not None]
                       for name, (_, _, outputs) in model.logic.items()}
