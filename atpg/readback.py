@@ -96,7 +96,7 @@ def check_faults(path, all_path, figures):
     for number, line in enumerate(read(path).splitlines(), start=1):
         if line.startswith("#"):
             continue
-        words = line.split(" ")
+        words = line.split(" ", 4)
         if len(words) != 5 or words[1] not in ("sa0", "sa1"):
             raise Failure(f"{path}:{number}: unread line '{line}'")
         classes[words[2]] += 1

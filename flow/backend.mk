@@ -222,7 +222,7 @@ handoff-check-bad: handoff-check
 	$(call handoff_expect,pattern_class,faults of class DT$(comma) the coverage report gives,python3 atpg/readback.py $(HANDOFF_BAD)/patterns --chains $(HANDOFF)/scan_chains.txt)
 	sed -i '0,/ ND /s// DT /' $(HANDOFF_BAD)/patterns/faults.txt
 	$(call handoff_expect,pattern_checksum,checksum,python3 atpg/readback.py $(HANDOFF_BAD)/patterns --chains $(HANDOFF)/scan_chains.txt)
-	awk '/^      "/ && !done { sub(/"$$/, "_x\""); done = 1 } { print }' $(HANDOFF)/patterns/$(TOP).stil > $(HANDOFF_BAD)/patterns/$(TOP).stil
+	awk '/^      "[^"]*"$$/ && !done { sub(/"$$/, "_x\""); done = 1 } { print }' $(HANDOFF)/patterns/$(TOP).stil > $(HANDOFF_BAD)/patterns/$(TOP).stil
 	cd $(HANDOFF_BAD)/patterns && sha256sum $(TOP).stil faults.txt faults_all.txt coverage.rpt > checksums.txt
 	$(call handoff_expect,pattern_chain,they part at flop 1,python3 atpg/readback.py $(HANDOFF_BAD)/patterns --chains $(HANDOFF)/scan_chains.txt)
 	$(call handoff_expect,lvs_failed,sign-off lvs is fail,$(HANDOFF_READ) lvs $(HANDOFF_CASES)/lvs_failed --gds $(HANDOFF)/$(TOP).gds --built $(VIEWS)/gds/$(TOP).gds --read $(HANDOFF_SIGNOFF)/lvs.gds.sha256)
