@@ -111,11 +111,11 @@ check-floorplan-bad: $(BUILD)/7_detail_place.odb
 	@grep -i "dec_ram" $(BAD)/check.log | head -3
 
 # later stages, the scan ECO and the netlist checks
+include atpg/patterns.mk
 -include flow/backend.mk
 include eco/eco.mk
 -include tools/netcheck.mk
 include tools/scan_enable.mk
-include atpg/patterns.mk
 include tools/patterns_sim.mk
 -include flow/docs.mk
 -include flow/testdoc.mk
