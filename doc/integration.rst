@@ -201,6 +201,14 @@ take about 15 seconds once the layout is there.
      - ``handoff.sdc``
      - 
      - as the constraints of each mode
+   * - scan pattern set, fault lists, coverage report, checksums
+     - ``patterns/oyonnax.stil``, ``patterns/faults.txt``,
+       ``patterns/faults_all.txt``, ``patterns/coverage.rpt``,
+       ``patterns/checksums.txt``
+     - 
+     - each file against its checksum, the STIL scan structures against
+       ``scan_chains.txt``, its patterns against the report's count, the
+       fault lists against the report's classes
 
 Netlists and layout
 ~~~~~~~~~~~~~~~~~~~
@@ -320,6 +328,12 @@ on a bad input, which must fail and name its fault.
        gives the same constraints as its source read from the project
      - ``func.sdc`` without the output bus's hold multicycle, and a file
        that still sources ``clocks.sdc``
+   * - pattern files
+     - every file has its listed checksum, the STIL file's chains hold the
+       chain list's flops in order, it has as many capture patterns as the
+       coverage report, and the fault lists' classes add up to the report's
+     - a fault's class changed, a file that no longer has its checksum, and
+       a renamed scan cell
 
 The slack window is lopsided on purpose. The layout tool's timer and
 extraction read the port paths a little more pessimistically than sign-off,
@@ -379,16 +393,17 @@ Known limits and open items
   the pad driver enables until a reset.
 * ``test_mode`` must be tied low on the board.
 
-Release 1.1 (commit c6eac83, the scan ECO on release 1.0's layout) is signed
-off (SIGNOFF PASS in R16, with the release bars too), and no sign-off item
-is open.
+Release 1.2 (release 1.1's layout with the scan pattern set) is signed off
+(SIGNOFF PASS in R17, with the release bars too), and no sign-off item is
+open.
 
 What was run
 ------------
 
-The figures above come from R16, the release run of release 1.1: ``make
-signoff``, ``make handoff handoff-check-bad`` and ``signoff run
-signoff/oyonnax_eco.toml --release``, in a fresh clone with an empty build.
+The figures above come from R17, the release run of release 1.2: ``make
+signoff``, ``make patterns``, ``make handoff handoff-check-bad`` and
+``signoff run signoff/oyonnax_eco.toml --release``, in a fresh clone with an
+empty build. R16, the release run of release 1.1, gave the same figures.
 The ECO changed eight scan nets and no cell, so the figures of release 1.0
 (R14) stand but for the scan chains. Not run: a timing model of a scan
 mode, an extraction of the package or board, a simulation of the chip with

@@ -1,10 +1,99 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 of Oyonnax-TCM is release 1.1's layout with the production scan
+pattern set. It is commit 450af7f (tag ``v1.2`` in the project's
+repository), rebuilt with ``git checkout 450af7f && make signoff && make
+patterns``. The layout is unchanged: ``make signoff`` rebuilds release 1.1's
+final DEF and a GDS of the same content (only the GDS's date fields change
+from build to build), and no design file differs. What is new is test
+content. The documents and the run record that describe the release were
+committed after 450af7f and change nothing that is built.
+
+What changed
+~~~~~~~~~~~~
+
+* ``make patterns`` generates the stuck-at pattern set from release 1.1's
+  final netlist and chain list with the project's own generator
+  (``atpg/``). It writes the STIL pattern file, the collapsed and the full
+  fault list with each fault's class, and a coverage report by unit. The
+  generator's capture model, collapsing rules and compaction are described
+  in the specification (Test).
+* The pattern set is simulated on the routed netlist from the pads with the
+  tester timing of the test procedure, reading the STIL file itself, and
+  sampled faults are forced into copies of the netlist. The generator is
+  also checked on a small circuit whose answers an exhaustive search gave.
+* The hand-off carries the pattern files, and its read-back checks them.
+* The test procedure describes the pattern set and corrects the load length
+  to 555 cycles. The longest chain has 554 flops behind a rising-edge head,
+  which takes its bit on the edge after the one in which the bit is applied,
+  so a load of 554 cycles would take that chain's last bit from the cycle
+  before the load.
+
+The reason is production test. A device is tested with what the tester loads,
+and release 1.1 had no pattern set and no coverage figure.
+
+Coverage
+~~~~~~~~
+
+The pattern set has 3,071 capture patterns after the chain test and takes
+1,712,218 cycles (68.49 ms) at the test procedure's 40 ns. Of the 246,335
+collapsed stuck-at faults (357,336 uncollapsed), it detects 229,613, a fault
+coverage of 93.21% and a test coverage of 94.97%, with 4,572 faults proven
+untestable in every mode. The target of 98% is missed. Most of the
+undetected faults lie in the reset paths, which the procedure holds inactive
+(4,015), behind the 1,056 scan flops without a reset, whose levels stay
+unknown (3,888), and at the SRAM macros and the logic that only feeds them
+(4,104). The README lists each group with the change that would recover it,
+and the coverage report gives the figures by unit. The STIL file has the
+SHA-256 sum ``b0cd49102fc215305fc4fe0d00f6394e02534f810d89457c1b8c54fa96d7306b``.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command, in a fresh clone of 450af7f with an empty build
+     - Verdict
+   * - R17
+     - ``make signoff``
+     - SIGNOFF PASS on ``signoff/oyonnax_eco.toml``, 30 checks passed;
+       every own check passed and every bad input failed (52 minutes)
+   * - R17
+     - ``make patterns``
+     - pattern set generated (19 minutes on eight threads); every pattern
+       simulated from the pads without a mismatch; 30 of 30 forced faults
+       as graded; every bad input failed (33 minutes in all)
+   * - R17
+     - ``make handoff handoff-check-bad``
+     - every view built and read back, the pattern files included; twelve
+       bad inputs failed
+   * - R17
+     - ``signoff run signoff/oyonnax_eco.toml --release``
+     - SIGNOFF PASS with the release bars, 31 checks passed, nothing open
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The stuck-at test coverage misses the 98% target (94.97%), for the causes
+  above.
+* The pattern set covers stuck-at faults only. Transition-delay faults need
+  an at-speed capture, which the four modes do not have.
+* The grader counts unknown levels as undetected, so faults that only make
+  the unreset flops unknown count against the coverage.
+* The others of release 1.1 stand, but for the flush bench's scan-in
+  timing, which the pattern set's simulation now keeps as a tester does.
+
 Release 1.1
 -----------
 
-Release 1.1 of Oyonnax-TCM is commit c6eac83, tagged ``v1.1``. It is the
+Release 1.1 of Oyonnax-TCM is commit c6eac83 (tag ``v1.1`` in the project's
+repository), rebuilt with ``git checkout c6eac83 && make signoff``. It is the
 layout of release 1.0 with its scan chains 5, 6 and 7 reordered by an ECO on
 the routed database, so that every one of the 4,420 captured scan bits
 reaches a scan-out. It is signed off: the release run R16 gave SIGNOFF PASS
@@ -93,7 +182,8 @@ Known weaknesses
 Release 1.0
 -----------
 
-Release 1.0 of Oyonnax-TCM is commit 0a79fde, tagged ``v1.0``. It is signed
+Release 1.0 of Oyonnax-TCM is commit 0a79fde (tag ``v1.0`` in the project's
+repository), rebuilt with ``git checkout 0a79fde && make signoff``. It is signed
 off: the release run R14 gave SIGNOFF PASS from ``make signoff`` and from
 ``signoff run signoff/oyonnax.toml --release``, every own check passed and
 failed on its bad input, and every hand-off view was built and read back.
@@ -103,7 +193,7 @@ open. The run and its excerpts are in ``runs/r14_release.rst``.
 Contents
 ~~~~~~~~
 
-The release is the source tree at the tag. Nothing built is committed; every
+The release is the source tree at that commit. Nothing built is committed; every
 view below rebuilds from it with the IHP SG13G2 kit and the tools in
 ``tools/README.rst``.
 

@@ -23,7 +23,7 @@ Test flow
      - ``jtag_tdo`` returns 0x10A7C001
    * - 2. scan
      - ``shift`` and ``capture``
-     - 554 cycles of 40 ns a pattern, one more load at the start
+     - 557 cycles of 40 ns a pattern, after a chain test of two loads
      - every compared scan-out bit matches
    * - 3. memory BIST
      - ``mbist``
@@ -166,8 +166,13 @@ because half a cycle already separates launch and capture there.
 Load, capture and unload
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A pattern is loaded in 554 shift cycles, the longest chain's length, and
-the bits at the start of a shorter chain's load are padding. With cycle
+A pattern is loaded in 555 shift cycles, one more than the longest chain's
+554 flops, and the bits at the start of a shorter chain's load are padding.
+The extra cycle is needed because a rising-edge head flop takes on its edge
+the bit applied in the cycle before, so that chain 6 would otherwise take its
+last flop's bit from the cycle ahead of the load. (Release 1.1 of this
+procedure gave 554 load cycles, which leaves that flop loaded from the
+preceding capture cycle.) With cycle
 ``k`` the cycle of the ``k``-th rising edge of the load, a rising-edge flop
 at the scan-in takes on that edge the bit applied in cycle ``k - 1``, and a
 falling-edge flop at the scan-in takes on the falling edge the bit applied
@@ -176,9 +181,12 @@ and 6 holds the bit applied in cycle ``L - i``, and the bit of the last cycle
 is not loaded. Flop ``i`` of chains 5 and 7 holds the bit applied in cycle
 ``L + 1 - i``: their first flop takes the last cycle's bit.
 
-The capture cycle then runs as follows:
+The capture then runs as follows:
 
 1. After the falling edge of the last shift cycle, ``spi_cs_n`` goes low.
+   The pattern set does this in a cycle of its own without a clock pulse,
+   with the data pins at their capture levels, so a capture takes two
+   cycles.
 2. One clock pulse follows. Every rising-edge flop takes its functional input
    on the rising edge, and the three falling-edge TAP flops take theirs on the
    falling edge.
@@ -187,16 +195,63 @@ The capture cycle then runs as follows:
 Clock gates are held open by the scan enable in shift. In the capture cycle
 their own enables act, so a gated flop can keep its loaded value.
 
-The unload shifts the chains again for 554 cycles while the next pattern is
+The unload shifts the chains again for 555 cycles while the next pattern is
 loaded. In a chain of ``N`` flops, the strobe before rising edge ``k`` of
 the unload shows the captured value of flop ``N + 1 - k``, for ``k`` from 1
 to ``N``, so every captured value reaches the scan-out. In chains 5 and 7
 the first flop's captured value moves on with the first rising edge, half a
 cycle before the flop takes its first new bit.
 
-There is no ATPG pattern set. The expected unload of a pattern comes from a
-simulation of the final netlist with the same load and input levels, as in
-the scan flush run below. Three groups of flops capture in their own way:
+Pattern set
+~~~~~~~~~~~
+
+The production pattern set is ``oyonnax.stil`` (IEEE 1450), which ``make
+patterns`` writes with its fault list and coverage report and ``make
+handoff`` hands off in ``patterns/``. It holds the scan structures, the tester
+timing above, and the procedures ``test_setup`` (entry), ``load_unload``
+(555 shift cycles), ``capture`` (the two capture cycles) and ``test_end``
+(exit). The pattern first runs the chain test, two loads of 0011 on every
+chain whose second compares the flush, and then 3,071 capture
+patterns, each load overlapped with the unload of the pattern before. Every
+strobe that a pattern does not compare is an X in the file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value (R17)
+   * - faults, uncollapsed and collapsed
+     - 357,336 and 246,335
+   * - detected (DT)
+     - 229,613
+   * - proven untestable in every mode (UT, UU, UR)
+     - 4,572 (2,954 tied, 854 unused, 764 redundant)
+   * - untestable under the scan procedure (AU)
+     - 8,209
+   * - aborted (AB) and not detected (ND)
+     - 33 and 3,908
+   * - fault coverage
+     - 93.21%
+   * - test coverage (target 98%)
+     - 94.97%
+   * - capture patterns
+     - 3,071, after the chain test
+   * - test time at 40 ns, unload and next load overlapped
+     - 1,712,218 cycles, 68.49 ms
+   * - generator run time
+     - 1,119 s on eight threads
+
+The coverage by unit, the faults left undetected by cause and the change
+that would recover each group are in the coverage report that comes with
+the file, and in the README.
+
+The STIL file is applied as written: ``test_setup`` once, then each call in
+order, then ``test_end``. The expected strobes were computed by the
+generator from the final netlist, and a simulation of the routed netlist from
+the pads with this timing gave the same strobes (R17). Any mismatch on a
+compared strobe fails the device.
+
+Three groups of flops capture in their own way:
 
 * The 320 SRAM read-capture flops (``a_q`` and ``b_q`` of ``u_dec_ram`` and
   ``u_unc_ram_0`` to ``u_unc_ram_7``) run on a clock gate of their own, which
@@ -448,15 +503,22 @@ project's netlist checks.
      - Result
    * - scan flush: load, capture, unload of all eight chains
      - ``tests/netlist/scan_flush_tb.sv``, ``scripts/scan_flush.py``
-     - R16, the own checks of ``make signoff`` (and R15)
-     - a3d67a4
+     - R17, the own checks of ``make signoff`` (and R15, R16)
+     - 450af7f
      - pass, every chain at its shift length, all 4,420 captured bits
        unloaded as the cell functions give them, none unknown
    * - IDCODE, BIST start, status reads, clear (seeds 1 and 2)
      - ``tests/netlist/bist_tb.sv``, ``scripts/bist_netlist.py``
-     - R16, the own checks of ``make signoff`` (and R15)
-     - a3d67a4
+     - R17, the own checks of ``make signoff`` (and R15, R16)
+     - 450af7f
      - pass, IDCODE 0x10A7C001, done 1 and no fail bit on all nine macros
+   * - the pattern set as written, with the tester timing
+     - ``tests/netlist/pattern_tb.sv``, ``scripts/stil_vectors.py``,
+       ``scripts/pattern_sim.py``
+     - R17, ``make patterns``
+     - 450af7f
+     - pass, every one of the 3,071 patterns and the chain test, 1,712,218
+       cycles and 13,581,645 compared strobes, no mismatch
 
 The scan flush leaves the memories at the model's unknown start. It resets
 the flops with ``rst_n`` in two shift cycles, loads random scan-in bits for
@@ -477,8 +539,7 @@ in the window after the rising edge. The first flops of chains 5 and 7
 then take the bit of the cycle before, as a rising-edge flop would, so in
 the bench every chain comes out after its shift length, and chains 5 and 7
 sit one cycle later against the other chains than on a tester that keeps
-the window. Patterns for a tester must be simulated with the scan-in in the
-window.
+the window. The pattern set's simulation below keeps the tester's window.
 
 The BIST bench starts from random SRAM contents. It reads IDCODE after the
 reset, checks the captured 0101 of every instruction scan, writes the run
@@ -487,11 +548,17 @@ and no fail bit, with both ports of every macro busy in 5,120 cycles. It then cl
 zeros. Unlike the sequence above it polls instead of waiting 400 cycles, and
 it changes ``jtag_tms`` and ``jtag_tdi`` at the falling edge.
 
+The pattern bench reads the STIL file through ``scripts/stil_vectors.py``,
+which expands every call into tester cycles, and drives the pads at the
+waveform table's times. It compares ``tx_data[7:0]`` at 30 ns wherever the
+file expects L or H, and an unknown counts as a mismatch. Since it applies the
+scan-in 5 ns after the rising edge, it also shows the load of chains 5 and
+7 as a tester sees it.
+
 Not among the netlist checks: the fixed-wait BIST sequence as listed (steps
-1 to 11 with the 400-cycle wait), the load of chains 5 and 7 with the
-scan-in in its window after the rising edge, and the exit from the scan
-modes. The exit under reset is
-exercised by the gate-level spi test of the testbench (run R11, on earlier
-layouts). The flush checks one capture cycle at zero delay, so the capture's
-timing is left to the timing runs of the capture mode. No fault grading of
-the scan test was made.
+1 to 11 with the 400-cycle wait) and the exit from the scan modes. The exit
+under reset is exercised by the gate-level spi test of the testbench (run
+R11, on earlier layouts). The pattern bench runs at zero delay, so the
+capture's timing is left to the timing runs of the capture mode. The pattern
+set is graded for stuck-at faults only. Transition-delay faults need a
+launch and a capture at speed, which none of the four modes provides.

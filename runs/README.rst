@@ -179,3 +179,14 @@ no clock tree exists yet.
      - 0
      - 40,478
      - ``r16_release.rst``
+   * - R17 release 1.2
+     - 450af7f
+     - base and ECO to GDS, whole sign-off, pattern set and its checks,
+       hand-off views, release run
+     - +0.399
+     - 0.00
+     - +0.064
+     - none
+     - 0
+     - 40,478
+     - ``r17_release.rst``
