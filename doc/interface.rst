@@ -199,6 +199,14 @@ Chains 0 to 3 and 7 hold 552 flops, chains 4 and 5 hold 553 and chain 6
 holds 554, and a chain's shift length is its flop count. The chain order,
 flop by flop, is in the test procedure's generated chain list. ``spi_sdio`` and ``jtag_tdo`` stay undriven throughout.
 
+In test mode ``rst_n`` resets every scan flop directly, since each reset
+synchronizer passes it through. A pulse of ``rst_n`` low for at least 20 ns,
+with the clocks stopped, leaves every scan cell at a known level, the SPI pin
+synchronizer and the SRAM capture flops included, and the chain test starts
+from there. With ``test_mode`` high and ``spi_cs_n`` low (capture), each SRAM
+capture flop takes a bypass bit made from its macro's inputs instead of the
+read data (specification, Memories).
+
 The scan modes must be left with ``rst_n`` low: lower ``rst_n``, then
 ``test_mode``, then release ``rst_n``. Until a reset the scan cells hold the
 shifted data, and that includes the driver enables of ``spi_sdio`` and

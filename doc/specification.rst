@@ -424,13 +424,44 @@ Memories
      - reads in time order for the demapper
 
 The read clock-to-output at the slow corner is 5.32 ns, so each DOUT pin
-drives one capture flop in the wrapper and nothing else. The capture flops
-serve the function and the BIST comparators. They run on a clock gate of
-their own, which is closed in capture (``test_mode`` high, scan enable low),
-so that they keep their scan load instead of taking read data from contents
-that a tester cannot know. Each port's functional and BIST
-clock pins are tied to ``clk``, the bit masks to all ones, and ``A_DLY`` and
-``B_DLY`` high.
+drives one multiplexer and one capture flop in the wrapper and nothing else.
+The capture flops serve the function and the BIST comparators. They run on
+the free ``clk`` tree and are reset by ``rst_n`` through the ``clk`` reset
+synchronizer, not by the datapath reset. The BIST holds the datapath reset
+for its whole run, and capture flops on it would read zero. Each port's
+functional and BIST clock pins are tied to ``clk``, the bit masks to all
+ones, and ``A_DLY`` and ``B_DLY`` high.
+
+In test mode the multiplexer gives each capture flop a bypass bit in place
+of the read data, whose contents a tester cannot know. The bypass word of a
+port is its write data XOR its BIST write data, with the port's 23 control
+bits folded in: control bit ``j`` goes into bypass bit ``j`` modulo the
+width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Control bits
+     - Signal of the port
+   * - 0 to 7
+     - functional address
+   * - 8 to 15
+     - BIST address
+   * - 16, 17, 18
+     - functional ``REN``, ``WEN``, ``MEN``
+   * - 19, 20, 21
+     - BIST ``REN``, ``WEN``, ``MEN``
+   * - 22
+     - ``BIST_EN``
+
+On a 32-bit port bypass bit ``j`` below 23 thus takes control bit ``j``. On a
+16-bit port, for example, bypass bit 0 is ``din[0] ^ bist_din[0] ^ addr[0] ^
+ren``, bypass bit 6 is ``din[6] ^ bist_din[6] ^ addr[6] ^ bist_en`` and
+bypass bit 8 is ``din[8] ^ bist_din[8] ^ bist_addr[0]``. Every net that feeds
+a macro input is then observed in capture, and the capture flops and the
+logic behind them take known values. The arrays and the macros' own pins
+stay with the BIST, which runs with ``test_mode`` low and so reads through
+the functional path.
 
 Clocks
 ------
@@ -488,6 +519,14 @@ Resets
 ``reset_sync`` in each domain. It is also the TAP's power-on reset. In test
 mode each ``reset_sync`` passes ``rst_n`` straight through.
 
+Every flop has a reset. The traceback banks, the FIFO storage and the SRAM
+capture flops are cleared to zero by their domain's reset like the rest of
+the logic, although the function never reads them before writing. The SPI
+pin synchronizer and the SPI edge flops run through a reset in ``func`` and
+``mbist``, so that a chip select falling in the first cycle after the reset
+is still seen as an edge. In test mode ``rst_n`` clears them too. After a
+reset in test mode every scan flop therefore holds a known level.
+
 .. list-table::
    :header-rows: 1
 
@@ -495,11 +534,11 @@ mode each ``reset_sync`` passes ``rst_n`` straight through.
      - Scope
      - Minimum length
    * - ``rst_n`` low
-     - everything
+     - everything; the SPI pin synchronizer and edge flops in test mode only
      - 20 ns
    * - soft reset (``SOFT_RESET`` write)
-     - datapath, both sides of the FIFO, counters and status; keeps ``CTRL``
-       and ``SYNC_THRESHOLD``
+     - datapath, both sides of the FIFO (storage included), counters and
+       status; keeps ``CTRL`` and ``SYNC_THRESHOLD``
      - fixed at 16 ``clk`` cycles
    * - BIST run
      - holds the datapath as the soft reset does, for the whole run
@@ -512,7 +551,7 @@ The soft reset lasts 16 ``clk`` cycles (116 ns), which covers the
 ``rx_clk`` side's synchronizer at any ``rx_clk`` period up to 50 ns. No port
 accepts a transfer while the logic behind it is in reset: the FIFO writes
 nothing, the SPI slave ignores a frame while ``rst_n`` is low, and the TAP
-stays in Test-Logic-Reset.
+stays in Test-Logic-Reset. The added resets change none of these lengths.
 
 Modes
 -----
@@ -560,27 +599,59 @@ a synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1`` behind
 A rising-edge flop must never feed a falling-edge flop in a chain. On the
 first unload edge it takes its neighbour's bit half a cycle before the
 falling-edge flop behind it samples, so its own captured value is lost. The
-three falling-edge flops of the TAP (``bist_run``, ``tdo_oe`` and ``tdo``)
-therefore stand right behind the scan-in pins of chains 5 and 7. There a
+stitch therefore puts every falling-edge run (the TAP's ``bist_run``,
+``tdo_oe`` and ``tdo``) right behind its chain's scan-in pin, where a
 falling-edge flop takes the tester's bit, which is stable from 10 ns after
-the rising edge to the next one, and the rising-edge flop behind it takes
-the run's bit half a cycle later. The other chains start on an ``rx_clk``
-head flop at their pad, and the head of chain 7 stands second in chain 6,
-behind that chain's own head. Every one of the 4,420 captured bits then
-reaches a scan-out.
-
-Release 1.0 does not keep this rule. Its stitch puts the falling-edge
-registers in the middle of their clock's run, so that in chains 5 and 7 a
-rising-edge flop sits right ahead of them and two captured bits are lost.
-Release 1.1 reorders those chains by an ECO on the routed layout of release
-1.0 and leaves the base flow's stitch as it was, so that the base still
-rebuilds release 1.0's layout exactly. The stitch rule of the base flow is
-therefore still wrong. The next release that rebuilds the base must put
-every falling-edge run right behind its scan-in pin, and its stitch must
-fail when a rising-edge flop feeds a falling-edge one.
+the rising edge to the next one. The rising-edge flop behind it takes the
+run's bit half a cycle later. The other chains start on an ``rx_clk`` head
+flop at their pad. The stitch stops with an error where a rising-edge flop
+or a lockup latch would feed a falling-edge flop, and the chain check of the
+placed layout fails on such a chain list. Releases 1.0 to 1.2 did not keep
+this rule in the base flow, and release 1.1 mended it by an ECO on the
+routed layout. From release 2.0 on the base layout alone is right.
 
 The production target of the scan test is 98% test coverage of the
 collapsed single stuck-at faults of the final netlist.
+
+Test points
+~~~~~~~~~~~
+
+Release 1.2's pattern set reached 94.97% test coverage (run R17). Release
+2.0 adds three groups of test logic, each aimed at the faults that R17
+counted against it. None of them changes the function with ``test_mode``
+low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test point
+     - Faults in R17
+     - Change
+   * - reset on every scan flop
+     - 3,888 not detected, because a fault that changes the shift left the
+       1,056 flops without a reset (traceback banks, FIFO storage, SRAM
+       capture flops, the SPI pin synchronizer and edge flops, the scan
+       heads) at unknown levels
+     - every flop has a reset (see Resets), and the chain test starts from
+       a reset in test mode
+   * - SRAM bypass
+     - 2,890 on the memories' pins and read data, 756 in logic that only
+       feeds memory inputs, 458 on the capture flops' scan enables and
+       read data
+     - the capture flops take the bypass word in test mode (see Memories),
+       and their clock gate is removed, so that they capture in every
+       capture cycle
+   * - clock gates and blocked nets
+     - 69, of which 27 on the capture flops' clock gates and most of the
+       rest on the scan-out multiplexers and the reset bypass
+     - the capture flops' clock gates are gone with the bypass; the reset
+       bypass is exercised by the reset capture of the pattern set
+
+The macros' own pins stay untestable by scan, since their only load or
+driver is the array. About 2,000 of the memory faults of R17 lie on those
+pins and still count against the coverage. The 4,015 faults of R17 on reset
+paths and the 32 on outputs that were not compared are recovered by test
+content alone (see Stuck-at patterns).
 
 Stuck-at patterns
 ~~~~~~~~~~~~~~~~~

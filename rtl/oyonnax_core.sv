@@ -353,6 +353,7 @@ module oyonnax_core #(
   spi_slave u_spi_slave (
     .clk          (clk),
     .rst_n        (rst_clk_n),
+    .test_mode    (test_mode),
     .spi_sclk     (spi_sclk),
     .spi_cs_n     (spi_cs_n),
     .spi_sdio_in  (spi_sdio_in),
@@ -429,8 +430,8 @@ module oyonnax_core #(
   // Decision memory
   sram_2p_256x32 u_dec_ram (
     .clk         (clk),
+    .rst_n       (rst_clk_n),
     .test_mode   (test_mode),
-    .scan_en     (scan_en),
     .a_men       (dec_a_men),
     .a_wen       (dec_a_wen),
     .a_ren       (dec_a_ren),
@@ -494,8 +495,8 @@ module oyonnax_core #(
   // Uncoded memory 0
   sram_2p_256x16 u_unc_ram_0 (
     .clk         (clk),
+    .rst_n       (rst_clk_n),
     .test_mode   (test_mode),
-    .scan_en     (scan_en),
     .a_men       (unc_a_men),
     .a_wen       (unc_a_wen),
     .a_ren       (unc_a_ren),
@@ -559,8 +560,8 @@ module oyonnax_core #(
   // Uncoded memory 1
   sram_2p_256x16 u_unc_ram_1 (
     .clk         (clk),
+    .rst_n       (rst_clk_n),
     .test_mode   (test_mode),
-    .scan_en     (scan_en),
     .a_men       (unc_a_men),
     .a_wen       (unc_a_wen),
     .a_ren       (unc_a_ren),
@@ -624,8 +625,8 @@ module oyonnax_core #(
   // Uncoded memory 2
   sram_2p_256x16 u_unc_ram_2 (
     .clk         (clk),
+    .rst_n       (rst_clk_n),
     .test_mode   (test_mode),
-    .scan_en     (scan_en),
     .a_men       (unc_a_men),
     .a_wen       (unc_a_wen),
     .a_ren       (unc_a_ren),
@@ -689,8 +690,8 @@ module oyonnax_core #(
   // Uncoded memory 3
   sram_2p_256x16 u_unc_ram_3 (
     .clk         (clk),
+    .rst_n       (rst_clk_n),
     .test_mode   (test_mode),
-    .scan_en     (scan_en),
     .a_men       (unc_a_men),
     .a_wen       (unc_a_wen),
     .a_ren       (unc_a_ren),
@@ -754,8 +755,8 @@ module oyonnax_core #(
   // Uncoded memory 4
   sram_2p_256x16 u_unc_ram_4 (
     .clk         (clk),
+    .rst_n       (rst_clk_n),
     .test_mode   (test_mode),
-    .scan_en     (scan_en),
     .a_men       (unc_a_men),
     .a_wen       (unc_a_wen),
     .a_ren       (unc_a_ren),
@@ -819,8 +820,8 @@ module oyonnax_core #(
   // Uncoded memory 5
   sram_2p_256x16 u_unc_ram_5 (
     .clk         (clk),
+    .rst_n       (rst_clk_n),
     .test_mode   (test_mode),
-    .scan_en     (scan_en),
     .a_men       (unc_a_men),
     .a_wen       (unc_a_wen),
     .a_ren       (unc_a_ren),
@@ -884,8 +885,8 @@ module oyonnax_core #(
   // Uncoded memory 6
   sram_2p_256x16 u_unc_ram_6 (
     .clk         (clk),
+    .rst_n       (rst_clk_n),
     .test_mode   (test_mode),
-    .scan_en     (scan_en),
     .a_men       (unc_a_men),
     .a_wen       (unc_a_wen),
     .a_ren       (unc_a_ren),
@@ -949,8 +950,8 @@ module oyonnax_core #(
   // Uncoded memory 7
   sram_2p_256x16 u_unc_ram_7 (
     .clk         (clk),
+    .rst_n       (rst_clk_n),
     .test_mode   (test_mode),
-    .scan_en     (scan_en),
     .a_men       (unc_a_men),
     .a_wen       (unc_a_wen),
     .a_ren       (unc_a_ren),

@@ -57,8 +57,12 @@ module rx_fifo (
   // Storage
   logic [17:0] storage [8];
 
-  always_ff @(posedge rx_clk) begin
-    if (write) begin
+  always_ff @(posedge rx_clk or negedge pointer_rst_n) begin
+    if (!pointer_rst_n) begin
+      for (int i = 0; i < 8; i++) begin
+        storage[i] <= 18'd0;
+      end
+    end else if (write) begin
       storage[write_binary[2:0]] <= {rx_i, rx_q};
     end
   end

@@ -7,6 +7,7 @@
 module spi_slave (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic        spi_sclk,
   input  logic        spi_cs_n,
@@ -21,6 +22,7 @@ module spi_slave (
   input  logic [15:0] reg_rdata
 );
 
+  logic        pins_rst_n;
   logic [2:0]  pins;
   logic        sclk;
   logic        cs_n;
@@ -36,12 +38,15 @@ module spi_slave (
 
   // Pin synchronizer, left running through a reset so that a chip select
   // falling in the first cycle after the reset is seen as an edge, while a
-  // frame that was already running stays without one.
+  // frame that was already running stays without one. Only in test mode does
+  // the reset clear it and the edge flops, so that scan starts from known levels.
+  assign pins_rst_n = rst_n | ~test_mode;
+
   sync_2ff #(
     .WIDTH (3)
   ) u_sync (
     .clk   (clk),
-    .rst_n (1'b1),
+    .rst_n (pins_rst_n),
     .d     ({spi_sclk, spi_cs_n, spi_sdio_in}),
     .q     (pins)
   );
@@ -51,9 +56,14 @@ module spi_slave (
   assign sdio = pins[0];
 
   // Edges
-  always_ff @(posedge clk) begin
-    sclk_last <= sclk;
-    cs_n_last <= cs_n;
+  always_ff @(posedge clk or negedge pins_rst_n) begin
+    if (!pins_rst_n) begin
+      sclk_last <= 1'b0;
+      cs_n_last <= 1'b0;
+    end else begin
+      sclk_last <= sclk;
+      cs_n_last <= cs_n;
+    end
   end
 
   assign rise = frame & sclk & ~sclk_last;

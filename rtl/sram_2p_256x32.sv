@@ -1,8 +1,8 @@
 // Two-port 256x32 SRAM with capture flops on both read ports
 module sram_2p_256x32 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        test_mode,
-  input  logic        scan_en,
 
   input  logic        a_men,
   input  logic        a_wen,
@@ -72,21 +72,38 @@ module sram_2p_256x32 (
     .B_BIST_BM   ({32{1'b1}})
   );
 
-  // The capture flops hold their scan load in capture, because the read data then comes from
-  // contents that the tester cannot know. The gate keeps the read path free of any logic.
-  logic capture_clk;
+  // In test mode the capture flops take an XOR mix of every macro input of their port in place
+  // of the read data, whose contents the tester cannot know. The logic that feeds the macro is
+  // then observed, and the capture flops and the logic behind them are controlled.
+  localparam int WIDTH = 32;
+  localparam int CONTROLS = 23;
 
-  clock_gate u_clock_gate (
-    .clk         (clk),
-    .enable      (~test_mode),
-    .test_enable (scan_en),
-    .gclk        (capture_clk)
-  );
+  logic [CONTROLS-1:0] a_controls;
+  logic [CONTROLS-1:0] b_controls;
+  logic [WIDTH-1:0]    a_bypass;
+  logic [WIDTH-1:0]    b_bypass;
 
-  // The read clock-to-output leaves room for nothing but these flops.
-  always_ff @(posedge capture_clk) begin
-    a_q <= a_dout;
-    b_q <= b_dout;
+  assign a_controls = {bist_en, bist_a_men, bist_a_wen, bist_a_ren, a_men, a_wen, a_ren, bist_a_addr, a_addr};
+  assign b_controls = {bist_en, bist_b_men, bist_b_wen, bist_b_ren, b_men, b_wen, b_ren, bist_b_addr, b_addr};
+
+  always_comb begin
+    a_bypass = a_din ^ bist_a_din;
+    b_bypass = b_din ^ bist_b_din;
+    for (int i = 0; i < CONTROLS; i++) begin
+      a_bypass[i % WIDTH] ^= a_controls[i];
+      b_bypass[i % WIDTH] ^= b_controls[i];
+    end
+  end
+
+  // The read clock-to-output leaves room for one multiplexer, placed next to these flops.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_q <= '0;
+      b_q <= '0;
+    end else begin
+      a_q <= test_mode ? a_bypass : a_dout;
+      b_q <= test_mode ? b_bypass : b_dout;
+    end
   end
 
 endmodule

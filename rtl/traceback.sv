@@ -264,8 +264,12 @@ module traceback (
       .gclk        (gated_clk)
     );
 
-    always_ff @(posedge gated_clk) begin
-      if (push_bank[b]) begin
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int i = 0; i < 96; i++) begin
+          entry[i] <= 3'd0;
+        end
+      end else if (push_bank[b]) begin
         entry[0] <= subset;
         for (int i = 1; i < 96; i++) begin
           entry[i] <= entry[i-1];
