@@ -71,7 +71,8 @@
       "+test=rst_all",
       "+test=spi",
       "+test=bist",
-      "+test=slip"
+      "+test=slip",
+      "+test=points"
     ]
   },
   "spec": "doc/specification.rst",
