@@ -29,12 +29,10 @@ FORCE:
 
 include tools/tools.mk
 
-# Release 1.1 is the scan ECO on release 1.0's routed database, which the flow in $(BUILD) rebuilds
-# as it was. Its views, and all that is made or judged from them, are in $(ECO).
-ECO := build/scan_eco
-VIEWS := $(ECO)
-SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
-SIGNOFF_NAME := $(TOP)_eco
+# the released layout: its views, and all that is made or judged from them
+VIEWS := $(BUILD)
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_NAME := $(TOP)
 NETCHECK_NETLIST := $(VIEWS)/final/$(TOP).v
 NETCHECK_CHAINS := $(VIEWS)/reports/scan_chains.txt
 NETCHECK_LAYOUT := $(VIEWS)/final/$(TOP).def
@@ -76,6 +74,7 @@ $(BUILD)/7_detail_place.odb: $(call sum,$(BUILD)/6_scan_stitch.odb flow/detail_p
 
 $(BUILD)/1_floorplan.def: $(BUILD)/1_floorplan.odb ;
 $(BUILD)/7_detail_place.def $(BUILD)/7_detail_place.v: $(BUILD)/7_detail_place.odb ;
+$(BUILD)/reports/scan_chains.txt: $(BUILD)/6_scan_stitch.odb ;
 
 floorplan: $(BUILD)/2_macros.odb
 global-place: $(BUILD)/5_global_place.odb
@@ -110,10 +109,23 @@ check-floorplan-bad: $(BUILD)/7_detail_place.odb
 	    > $(BAD)/check.log 2>&1; then echo "floorplan check passed a turned decision RAM"; exit 1; fi
 	@grep -i "dec_ram" $(BAD)/check.log | head -3
 
-# later stages, the scan ECO and the netlist checks
+# The stitched chain list against the scan rules. The bad input has a falling-edge flop moved
+# behind a rising-edge one.
+.PHONY: chain-list chain-list-bad
+CHAIN_LIST = python3 scripts/chain_order.py chains
+CHAIN_LIST_BAD := $(BUILD)/bad_chain_list
+chain-list: $(BUILD)/7_detail_place.odb
+	$(CHAIN_LIST) $(BUILD)/reports/scan_chains.txt
+chain-list-bad: $(BUILD)/7_detail_place.odb
+	@rm -rf $(CHAIN_LIST_BAD) && mkdir -p $(CHAIN_LIST_BAD)
+	python3 scripts/chain_order.py late $(BUILD)/reports/scan_chains.txt $(CHAIN_LIST_BAD)/late.txt
+	@if $(CHAIN_LIST) $(CHAIN_LIST_BAD)/late.txt > $(CHAIN_LIST_BAD)/late.out; then \
+	  echo "chain-list-bad: a falling-edge flop behind a rising-edge one passed"; exit 1; fi
+	@grep -F 'feeds falling-edge flop' $(CHAIN_LIST_BAD)/late.out
+
+# later stages and the netlist checks
 include atpg/patterns.mk
 -include flow/backend.mk
-include eco/eco.mk
 -include tools/netcheck.mk
 include tools/scan_enable.mk
 include tools/patterns_sim.mk
@@ -188,30 +200,29 @@ early: $(BUILD)/7_detail_place.def
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff-bench
 
-ci: bench place timing check equivalence early read-gate read-gate-bad atpg-small atpg-small-bad
+ci: bench place timing check chain-list chain-list-bad equivalence early read-bypass read-bypass-bad atpg-small \
+  atpg-small-bad
 
 # Release 1.2's pattern set, with its simulation on the routed netlist from the pads, the sampled faults
 # forced into copies of the netlist, and the generator's own test, each with its bad input
 patterns: pattern-set patterns-sim patterns-sim-bad patterns-faults patterns-faults-bad atpg-small atpg-small-bad
 
-# Everything from a clean checkout: release 1.0's layout to its GDS, its final DEF against release
-# 1.0's checksum (and, if it differs, release 1.0's whole sign-off first), the scan ECO to its GDS,
-# then the ECO's whole sign-off run with its figures recorded, the power and drop of BIST alone, and
-# the project's own netlist checks with their bad inputs. Current density is checked at the currents
-# of both runs.
-LAYOUT_FILES = -D synth_file=$(BUILD)/synth/$(TOP).v -D def_file=$(BUILD)/final/$(TOP).def \
-  -D gds_file=$(BUILD)/gds/$(TOP).gds
+# Everything from a clean checkout: the layout to its GDS, the whole sign-off run with its figures
+# recorded, the power and drop of BIST alone, and the project's own checks with their bad inputs.
+# Current density is checked at the currents of both runs. The sign-off configuration names the
+# files in build/flow, so no other build folder is judged.
 BIST_POWER = $(VIEWS)/signoff-power-bist
-signoff: gds base-check eco-gds
-	@status=0; if grep -q '^differs' $(ECO)/base_check.txt; then \
-	  echo "the rebuilt base layout differs from release 1.0's, so release 1.0's whole sign-off runs first"; \
-	  signoff run signoff/$(TOP).toml -j 8 $(LAYOUT_FILES) || status=1; fi; \
+.PHONY: signoff-folder
+signoff-folder:
+	@test "$(BUILD)" = build/flow || { echo "signoff judges build/flow, not $(BUILD)"; exit 1; }
+signoff: signoff-folder gds
+	@status=0; \
 	  signoff run $(SIGNOFF_CONFIG) -j 8 --record || status=1; \
 	  signoff run $(SIGNOFF_CONFIG) --only power,ir -j 8 -D power_run=test=bist --out $(BIST_POWER) || status=1; \
 	  $(MAKE) netcheck netcheck-bad || status=1; \
 	  $(MAKE) current-density NETCHECK_IR=$(BIST_POWER)/ir || status=1; \
-	  $(MAKE) pad-drc pad-drc-bad pinout pinout-bad chain-order chain-order-bad scan-tables scan-tables-bad \
-	    fail-map fail-map-bad base-check-bad || status=1; exit $$status
+	  $(MAKE) chain-list chain-list-bad pad-drc pad-drc-bad pinout pinout-bad chain-order chain-order-bad \
+	    scan-tables scan-tables-bad fail-map fail-map-bad || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)

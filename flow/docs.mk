@@ -53,8 +53,8 @@ chain-order: docs-views
 	$(CHAIN_ORDER) $(DOCS_NETLIST) --chains $(DOCS_CHAINS) --out doc/scan_chains.csv
 
 # The scan input of flop 200 of chain 5 left open, a chain file with flops 10 and 11 of chain 3 in
-# each other's place, and a netlist with its chain file in which scan_head_5 feeds the falling-edge
-# flop at the scan-in of chain 5.
+# each other's place, and a netlist with its chain file in which a chain's scan head feeds the
+# falling-edge flop at its scan-in.
 chain-order-bad: docs-views
 	@mkdir -p $(DOCS_BAD)
 	python3 scripts/chain_order.py cut $(DOCS_NETLIST) $(DOCS_BAD)/cut.v --chains $(DOCS_CHAINS) \
@@ -67,6 +67,6 @@ chain-order-bad: docs-views
 	$(call docs_expect,chain_order_swapped,chain 3 element 10:,\
 	  $(CHAIN_ORDER) $(DOCS_NETLIST) --chains $(DOCS_BAD)/swapped_chains.txt)
 	python3 scripts/scan_flush.py ahead $(DOCS_NETLIST) $(DOCS_CHAINS) $(DOCS_BAD)/ahead.v \
-	  $(DOCS_BAD)/ahead_chains.txt --chain 5
-	$(call docs_expect,chain_order_ahead,rising-edge flop scan_head_5 (rx_clk) feeds falling-edge flop,\
+	  $(DOCS_BAD)/ahead_chains.txt
+	$(call docs_expect,chain_order_ahead,rising-edge flop scan_head_,\
 	  $(CHAIN_ORDER) $(DOCS_BAD)/ahead.v --chains $(DOCS_BAD)/ahead_chains.txt)

@@ -57,7 +57,8 @@ proc clock_of {iterm} {
   error "no clock source for [[$iterm getInst] getName]"
 }
 
-# A synchronizer's first stage loads from a tie, a pad or a register of another clock.
+# A synchronizer's first stage loads from a tie, a pad or a register of another clock. Timing-driven
+# global placement may already have put buffers or inverter pairs on the way.
 proc first_stage {flop clock} {
   set net [[$flop findITerm D] getNet]
   while {$net ne "NULL"} {
@@ -68,7 +69,7 @@ proc first_stage {flop clock} {
     set inst [$driver getInst]
     set master [$inst getMaster]
     switch -glob [$master getName] {
-      sg13g2_buf_* { set net [[$inst findITerm A] getNet] }
+      sg13g2_buf_* - sg13g2_inv_* { set net [[$inst findITerm A] getNet] }
       sg13g2_tie* - sg13g2_IOPad* { return 1 }
       default {
         if {[$inst findITerm SCD] ne "NULL"} {
@@ -188,8 +189,7 @@ proc pair_stages {order} {
   return $paired
 }
 
-# Within a chain each clock forms one run, from west to east, with the falling-edge registers
-# in the middle of their run so that a run starts and ends on a rising edge.
+# Within a chain each clock forms one run, from west to east
 proc order_run {run} {
   set xs [lmap flop $run { lindex $flop 1 }]
   set ys [lmap flop $run { lindex $flop 2 }]
@@ -203,18 +203,7 @@ proc order_run {run} {
     lappend keyed [list $index [expr {$index % 2 ? -$y : $y}] $flop]
   }
   set serpentine [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
-  set serpentine [pair_stages $serpentine]
-  set rising {}
-  set falling {}
-  foreach flop $serpentine {
-    if {[lindex $flop 4]} {
-      lappend falling $flop
-    } else {
-      lappend rising $flop
-    }
-  }
-  set half [expr {[llength $rising] / 2}]
-  return [pair_stages [concat [lrange $rising 0 [expr {$half - 1}]] $falling [lrange $rising $half end]]]
+  return [pair_stages $serpentine]
 }
 
 set test_mode [[[pad_of_port $test_mode_port] findITerm p2c] getNet]
@@ -229,11 +218,28 @@ set latch_master [$db findMaster $lockup_master]
 set mux_master [$db findMaster $scan_mux_master]
 set latches 0
 
+# reset of the rx_clk registers, rst_n itself in test mode
+set rx_reset_mux [$block findInst u_core.u_rst_rx.u_bypass]
+if {$rx_reset_mux eq "NULL"} {
+  error "no rx_clk reset synchronizer output u_core.u_rst_rx.u_bypass"
+}
+set rx_reset [[$rx_reset_mux findITerm X] getNet]
+
 for {set c 0} {$c < $scan_chains} {incr c} {
+  # The falling-edge registers come first, right behind the scan-in pin. The tester changes the pin
+  # in the first 10 ns after the rising edge, they take it half a cycle later, and a rising-edge flop
+  # behind them takes their bit half a cycle after that. Behind a rising-edge flop they would take
+  # its new bit at the first unload edge, and its captured bit would be lost.
+  set falling [lsearch -all -inline -exact -index 4 $members($c) 1]
+  set rising [lsearch -all -inline -exact -index 4 $members($c) 0]
+  if {[llength [lsort -unique [lmap flop $falling { lindex $flop 3 }]]] > 1} {
+    error "chain $c: falling-edge registers of two clocks"
+  }
+
   set runs {}
-  foreach clock [lsort -unique [lmap flop $members($c) { lindex $flop 3 }]] {
+  foreach clock [lsort -unique [lmap flop $rising { lindex $flop 3 }]] {
     set run {}
-    foreach flop $members($c) {
+    foreach flop $rising {
       if {[lindex $flop 3] eq $clock} {
         lappend run $flop
       }
@@ -251,11 +257,13 @@ for {set c 0} {$c < $scan_chains} {incr c} {
   }
 
   # The chain must not end on a synchronizer's first stage: the nearest other register ends it.
+  if {[llength $runs] == 0} {
+    error "chain $c: no rising-edge register to end on"
+  }
   set last [lindex $runs end]
   for {set i [expr {[llength $last] - 1}]} {$i >= 0} {incr i -1} {
     set flop [lindex $last $i]
-    if {![first_stage [lindex $flop 0] [lindex $flop 3]] && ![lindex $flop 4] && \
-        [[lindex $flop 0] getName] ni $seconds} {
+    if {![first_stage [lindex $flop 0] [lindex $flop 3]] && [[lindex $flop 0] getName] ni $seconds} {
       break
     }
   }
@@ -264,27 +272,29 @@ for {set c 0} {$c < $scan_chains} {incr c} {
   }
   set runs [lreplace $runs end end [concat [lreplace $last $i $i] [list [lindex $last $i]]]]
 
-  # Head flop on rx_clk at the scan-in pad. In func the scan-in pins carry the
-  # rx bus's 4.5 ns budget, and a path from them into another clock's scan
-  # input had 2.5 ns left under the crossing bound, less than the hold delay
-  # that shift needs there. Into an rx_clk register it is timed as the rx bus.
+  # Head flop on rx_clk at the scan-in pad, or next to the falling-edge run that the pad feeds. In
+  # func the scan-in pins carry the rx bus's 4.5 ns budget, and a path from them into another
+  # clock's rising-edge scan input had 2.5 ns left under the crossing bound, less than the hold
+  # delay that shift needs there. Into an rx_clk register it is timed as the rx bus. The head takes
+  # the rx_clk reset, so that it starts the chain test known after the reset pulse.
   set in_pad [pad_of_port [lindex $scan_in_ports $c]]
   set head [odb::dbInst_create $block $head_master scan_head_$c]
   set head_low [odb::dbInst_create $block $tie_low_master scan_head_tie_low_$c]
-  set head_high [odb::dbInst_create $block $tie_master scan_head_tie_high_$c]
   set low_net [odb::dbNet_create $block scan_head_low_$c]
-  set high_net [odb::dbNet_create $block scan_head_high_$c]
   [$head_low findITerm L_LO] connect $low_net
-  [$head_high findITerm L_HI] connect $high_net
   [$head findITerm D] connect $low_net
-  [$head findITerm RESET_B] connect $high_net
+  [$head findITerm RESET_B] connect $rx_reset
   [$head findITerm SCE] connect [[[lindex $runs 0 0 0] findITerm SCE] getNet]
   [$head findITerm CLK] connect [[[pad_of_port rx_clk] findITerm p2c] getNet]
   set core [$block getCoreArea]
-  lassign [center $in_pad] x y
+  if {[llength $falling]} {
+    lassign [center [lindex $falling end 0]] x y
+  } else {
+    lassign [center $in_pad] x y
+  }
   set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$head getMaster] getWidth])}]
   set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$head getMaster] getHeight])}]
-  foreach inst [list $head $head_low $head_high] {
+  foreach inst [list $head $head_low] {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
   }
@@ -293,6 +303,9 @@ for {set c 0} {$c < $scan_chains} {incr c} {
     set runs [lreplace $runs 0 0 [concat [list $head_entry] [lindex $runs 0]]]
   } else {
     set runs [concat [list [list $head_entry]] $runs]
+  }
+  if {[llength $falling]} {
+    set runs [concat [list [order_run $falling]] $runs]
   }
 
   # stitch
@@ -325,6 +338,10 @@ for {set c 0} {$c < $scan_chains} {incr c} {
     }
     foreach flop $run {
       set inst [lindex $flop 0]
+      if {[lindex $flop 4] && [llength $elements] && [lindex $elements end 2] ne "fall"} {
+        error "chain $c: [lindex $elements end 0] ([lindex $elements end 2]) would feed the\
+          falling-edge register [$inst getName]"
+      }
       lappend elements [list [string map {\\ {}} [$inst getName]] [lindex $flop 3] [expr {[lindex $flop 4] ? "fall" : "rise"}]]
       [$inst findITerm SCD] connect $net
       set q [$inst findITerm Q]
