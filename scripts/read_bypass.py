@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Verdict of the SRAM read-register gate check on the RTL, and its bad input."""
+"""Verdict of the SRAM capture-flop bypass check on the RTL, and its bad input."""
 
 import argparse
 import re
@@ -31,23 +31,23 @@ def judge(log, status):
     expected = WRAPPERS * len(PHASES)
     if len(summary) != 1 or int(summary[0].group(1)) != expected:
         raise Failure(f"no summary with {expected} wrapper phases checked")
-    verdicts = [line for line in lines if line in ("READ GATE PASS", "READ GATE FAIL")]
-    if verdicts != ["READ GATE PASS"]:
+    verdicts = [line for line in lines if line in ("READ BYPASS PASS", "READ BYPASS FAIL")]
+    if verdicts != ["READ BYPASS PASS"]:
         raise Failure(f"the bench's verdicts: {verdicts or 'none'}")
-    print(f"read gate: PASS, {WRAPPERS} wrappers load in {', '.join(p for p in PHASES if 'capture' not in p)} "
-          f"and hold in capture")
+    print(f"read bypass: PASS, {WRAPPERS} wrappers load the read data in func and the bypass word "
+          f"in shift and capture")
 
 
-def untest(core, instance, out):
-    """The core with the scan enable of one wrapper's read-register gate tied low."""
+def unbypass(core, instance, out):
+    """The core with one wrapper's test_mode tied low, so that its capture flops never take the bypass."""
     text = Path(core).read_text()
     start = re.search(rf"^\s*sram_2p_\w+ {re.escape(instance)} \($", text, re.M)
     if not start:
         raise Failure(f"{core}: no wrapper {instance}")
     end = text.find(");", start.end())
-    body, count = re.subn(r"\.scan_en(\s*)\(scan_en\)", r".scan_en\1(1'b0)", text[start.end():end])
+    body, count = re.subn(r"\.test_mode(\s*)\(test_mode\)", r".test_mode\1(1'b0)", text[start.end():end])
     if count != 1:
-        raise Failure(f"{core}: {instance} has no scan_en connection")
+        raise Failure(f"{core}: {instance} has no test_mode connection")
     Path(out).write_text(text[:start.end()] + body + text[end:])
 
 
@@ -57,16 +57,16 @@ def main():
     command = commands.add_parser("judge", help="the bench's verdict on the log")
     command.add_argument("log")
     command.add_argument("status", help="the simulator's exit status")
-    command = commands.add_parser("untest", help="bad input: one wrapper's gate without its scan enable")
+    command = commands.add_parser("unbypass", help="bad input: one wrapper without its bypass")
     command.add_argument("core")
     command.add_argument("instance")
     command.add_argument("out")
     arguments = vars(parser.parse_args())
-    action = {"judge": judge, "untest": untest}[arguments.pop("command")]
+    action = {"judge": judge, "unbypass": unbypass}[arguments.pop("command")]
     try:
         action(*arguments.values())
     except (Failure, OSError, ValueError) as failure:
-        print(f"read gate: FAIL: {failure}")
+        print(f"read bypass: FAIL: {failure}")
         return 1
     return 0
 

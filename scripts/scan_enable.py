@@ -10,7 +10,7 @@ import scan_capture
 
 # cells with an SCE pin: scan flops also have SCD, the scan clock gates do not
 FLOPS = 4420
-GATES = 11
+GATES = 2
 # where the bench instantiates the chip
 SCOPE = "scan_enable_tb.dut"
 PHASES = [("functional", 0), ("shift", 1), ("capture", 0), ("functional again", 0)]

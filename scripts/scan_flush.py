@@ -18,14 +18,14 @@ class Failure(Exception):
 
 
 def shift_cycles(elements):
-    """Shift cycles from scan-in to scan-out, one for each flop with one exception. A falling-edge
-    flop right behind a rising-edge one takes the bit half a cycle after the rise and hands it on half
-    a cycle before the next, so a run of falling-edge flops between rising-edge ones costs one cycle
-    less than its length. A falling-edge run right behind the scan-in samples the pin once a cycle and
-    costs a cycle for each flop, as does a falling-edge flop behind a lockup latch, which only holds
-    the bit over the low phase. The chain must end on a rising-edge flop."""
+    """Shift cycles from scan-in to scan-out, one for each flop with one exception. The tester
+    changes the scan-in pin after the rising edge, as a rising-edge flop would, and a falling-edge
+    flop right behind the pin or a rising-edge flop takes the bit half a cycle later and hands it on
+    half a cycle before the next rise, so it costs no cycle of its own. A falling-edge flop behind
+    another one costs a cycle, and a lockup latch costs none. The chain must end on a rising-edge
+    flop."""
     cycles = 0
-    previous = None
+    previous = "rise"
     for instance, edge in elements:
         if edge != "lockup" and not (edge == "fall" and previous == "rise"):
             cycles += 1
@@ -72,21 +72,33 @@ def read_chains(path):
                 raise Failure(f"{instance} stands in two places")
             names.add(instance)
         chain["cycles"] = shift_cycles(chain["elements"])
+        chain["edge"] = "fall" if chain["elements"][0][1] == "fall" else "rise"
     return chains
 
 
 def lengths(chain_file, out):
+    """Each chain's shift cycles and the edge on which its first element takes the scan-in pin."""
     chains = read_chains(Path(chain_file))
     for c, chain in sorted(chains.items()):
-        print(f"chain {c}: {chain['in']} to {chain['out']}, {chain['flops']} flops, {chain['cycles']} shift cycles")
-    Path(out).write_text("".join(f"{chains[c]['cycles']}\n" for c in range(CHAINS)))
+        print(f"chain {c}: {chain['in']} to {chain['out']}, {chain['flops']} flops, {chain['cycles']} shift "
+              f"cycles, scan-in taken on the {chain['edge']} edge")
+    Path(out).write_text("".join(f"{chains[c]['cycles']} {chains[c]['edge']}\n" for c in range(CHAINS)))
 
 
 def read_lengths(path):
-    values = Path(path).read_text().split()
-    if len(values) != CHAINS or not all(value.isdigit() for value in values):
-        raise Failure(f"{path}: {len(values)} values, expected {CHAINS} lengths")
-    return [int(value) for value in values]
+    rows = [line.split() for line in Path(path).read_text().splitlines() if line.strip()]
+    if len(rows) != CHAINS or not all(len(row) == 2 and row[0].isdigit() and row[1] in ("rise", "fall")
+                                      for row in rows):
+        raise Failure(f"{path}: {len(rows)} lines, expected {CHAINS} lines of shift cycles and edge")
+    return [(int(cycles), edge) for cycles, edge in rows]
+
+
+def captured_bits(length):
+    """Captured bits in the unload: one for each shift cycle, and one more for a falling-edge flop at
+    the scan-in, which captures half a cycle after the others and hands its bit on at the first
+    unload edge."""
+    cycles, edge = length
+    return cycles + (edge == "fall")
 
 
 def lost_bits(listed, unloads, lengths):
@@ -103,7 +115,8 @@ def lost_bits(listed, unloads, lengths):
 def judge(log, status, lengths_file, record, netlist, chains, liberty):
     """The bench's verdict, with every chain's line, its length and a clean capture, every captured
     bit checked against the netlist's cell functions, and every flop's captured bit at the scan-out."""
-    expected = read_lengths(lengths_file)
+    lengths = read_lengths(lengths_file)
+    expected = [captured_bits(length) for length in lengths]
     listed = read_chains(Path(chains))
     path = Path(log)
     if not path.is_file():
@@ -144,7 +157,7 @@ def judge(log, status, lengths_file, record, netlist, chains, liberty):
         raise Failure(f"{len(failures)} failures, the first: {failures[0].strip()}")
     for c in range(CHAINS):
         length, compared, wrong, unloaded, unknown, shifted = seen[c]
-        if length != expected[c] or wrong or unloaded != length or unknown or shifted == unloaded:
+        if length != lengths[c][0] or wrong or unloaded != expected[c] or unknown or shifted == unloaded:
             raise Failure(f"chain {c}: {seen[c]}")
     if evaluation:
         raise Failure(evaluation)
@@ -163,9 +176,9 @@ def judge(log, status, lengths_file, record, netlist, chains, liberty):
         raise Failure(f"the bench's verdicts: {verdicts or 'none'}")
     compared = sum(summary[c][0] for c in range(CHAINS))
     flops = sum(chain["flops"] for chain in listed.values())
-    print(f"scan flush: PASS, {CHAINS} chains of {', '.join(str(value) for value in expected)} shift cycles "
-          f"and one capture, {compared} captured bits of {flops} flops compared, as the cell functions "
-          f"give them")
+    print(f"scan flush: PASS, {CHAINS} chains of {', '.join(str(cycles) for cycles, _ in lengths)} shift "
+          f"cycles and one capture, {compared} captured bits of {flops} flops compared, as the cell "
+          f"functions give them")
 
 
 def cut(netlist, out):
@@ -262,9 +275,16 @@ def repin(text, instance, pin, net=None):
 def ahead(netlist, chains, out, out_chains, chain):
     """Copies of the netlist and the chain file in which the falling-edge flop at the scan-in of a
     chain and the rising-edge flop behind it change places. The rising-edge flop then feeds the
-    falling-edge one and loses its captured value at the first unload edge."""
-    c = int(chain)
+    falling-edge one and loses its captured value at the first unload edge. Without a chain number
+    the first chain that starts on a falling-edge flop and a rising-edge one is taken."""
     listed = read_chains(Path(chains))
+    if chain is None:
+        starts = [c for c, listing in sorted(listed.items()) if [edge for _, edge in listing["elements"][:2]]
+                  == ["fall", "rise"]]
+        if not starts:
+            raise Failure(f"{chains}: no chain starts with a falling-edge flop and a rising-edge one")
+        chain = starts[0]
+    c = int(chain)
     elements = listed[c]["elements"]
     if len(elements) < 3 or elements[0][1] != "fall" or elements[1][1] != "rise":
         raise Failure(f"chain {c} does not start with a falling-edge flop and a rising-edge one")
@@ -299,8 +319,8 @@ def ahead(netlist, chains, out, out_chains, chain):
 
 def longer(lengths_file, out):
     values = read_lengths(lengths_file)
-    values[0] += 1
-    Path(out).write_text("".join(f"{value}\n" for value in values))
+    values[0] = (values[0][0] + 1, values[0][1])
+    Path(out).write_text("".join(f"{cycles} {edge}\n" for cycles, edge in values))
 
 
 def main():
@@ -333,7 +353,7 @@ def main():
     command.add_argument("chains")
     command.add_argument("out")
     command.add_argument("out_chains")
-    command.add_argument("--chain", required=True)
+    command.add_argument("--chain", help="the chain, by default the first that starts on a falling-edge flop")
     command = commands.add_parser("longer", help="bad input: chain 0 one cycle longer than it is")
     command.add_argument("lengths")
     command.add_argument("out")

@@ -38,7 +38,7 @@ def read_list(path):
 
 
 def shift_cycles(elements):
-    """The flush's rule: every flop is a stage, less one for a falling-edge flop behind a rising-edge one."""
+    """Stages of a load: every flop is one, less one for a falling-edge flop behind a rising-edge one."""
     cycles = 0
     previous = None
     for row in elements:
@@ -51,8 +51,8 @@ def shift_cycles(elements):
 
 def flush_delay(elements):
     """Cycles from a bit on the scan-in to its strobe with the scan-in changed after the rising edge, as
-    the test procedure's tester does: a falling-edge flop at the scan-in takes the bit half a cycle
-    after it is applied, one cycle ahead of a rising-edge one."""
+    the test procedure's tester and the scan flush do: a falling-edge flop at the scan-in takes the
+    bit half a cycle after it is applied, one cycle ahead of a rising-edge one."""
     flops = [row for row in elements if row["edge"] != "lockup"]
     return shift_cycles(elements) - (1 if flops[0]["edge"] == "fall" else 0)
 

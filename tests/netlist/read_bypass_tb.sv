@@ -1,9 +1,8 @@
-// The SRAM read registers' clock gate in every mode, on the RTL from the pads: each of the nine
-// wrappers' read registers must load the macro's read data in functional mode and in scan shift,
-// and hold it in capture. The read data are forced at the wrappers, so that every edge brings new
-// values. In the RTL the scan chains do not exist yet, so shift is the only mode in which the
-// gate's test enable decides anything; the general bench never reaches it.
-module read_gate_tb;
+// The SRAM capture flops in every mode, on the RTL from the pads: each of the nine wrappers' capture
+// flops must load the macro's read data with test_mode low and the bypass word of the macro's inputs
+// with test_mode high. The read data and every macro input are forced at the wrappers to new random
+// values before each edge. The RTL has no scan chains, so shift and capture differ only in spi_cs_n.
+module read_bypass_tb;
 
   localparam real PERIOD = 40.0;
 
@@ -47,50 +46,93 @@ module read_gate_tb;
       $display("%t FAIL %s", $realtime, message);
   endfunction
 
-  // One wrapper: force new read data before each edge, then compare the registers with the data
-  // (load) or with their value before the edge (hold).
-  `define READ_GATE(NAME, WIDTH) \
+  // Bypass word: write data XOR BIST write data, with control bit j folded into bit j modulo the
+  // width. Control bits from 0 up: address, BIST address, REN, WEN, MEN, BIST REN, WEN, MEN, BIST_EN.
+  function automatic logic [31:0] bypass(input int width, input logic [31:0] din, input logic [31:0] bist_din,
+                                         input logic [7:0] addr, input logic [7:0] bist_addr,
+                                         input logic [2:0] enables, input logic [2:0] bist_enables,
+                                         input logic bist_en);
+    logic [22:0] controls;
+    logic [31:0] word;
+    controls = {bist_en, bist_enables, enables, bist_addr, addr};
+    word = din ^ bist_din;
+    for (int j = 0; j < 23; j++)
+      word[j % width] ^= controls[j];
+    return width < 32 ? word & ((32'd1 << width) - 32'd1) : word;
+  endfunction
+
+  // One wrapper: force new read data and macro inputs before each edge, then compare the capture
+  // flops with the read data (test_mode low) or the bypass word (test_mode high).
+  `define READ_BYPASS(NAME, WIDTH) \
     begin : check_``NAME \
-      logic [WIDTH-1:0] a_data, b_data, a_before, b_before; \
+      logic [WIDTH-1:0] a_data, b_data, a_din, b_din, bist_a_din, bist_b_din, a_expect, b_expect; \
+      logic [7:0] a_addr, b_addr, bist_a_addr, bist_b_addr; \
+      logic [2:0] a_enables, b_enables, bist_a_enables, bist_b_enables; \
+      logic bist_en; \
       forever begin \
         @(negedge clk); \
-        a_data = {$urandom, $urandom}; \
-        b_data = {$urandom, $urandom}; \
+        {a_data, b_data, a_din, b_din} = {$urandom, $urandom, $urandom, $urandom}; \
+        {bist_a_din, bist_b_din} = {$urandom, $urandom}; \
+        {a_addr, b_addr, bist_a_addr, bist_b_addr} = $urandom; \
+        {a_enables, b_enables, bist_a_enables, bist_b_enables, bist_en} = 13'($urandom); \
         force dut.u_core.NAME.a_dout = a_data; \
         force dut.u_core.NAME.b_dout = b_data; \
-        a_before = dut.u_core.NAME.a_q; \
-        b_before = dut.u_core.NAME.b_q; \
+        force dut.u_core.NAME.a_din = a_din; \
+        force dut.u_core.NAME.b_din = b_din; \
+        force dut.u_core.NAME.bist_a_din = bist_a_din; \
+        force dut.u_core.NAME.bist_b_din = bist_b_din; \
+        force dut.u_core.NAME.a_addr = a_addr; \
+        force dut.u_core.NAME.b_addr = b_addr; \
+        force dut.u_core.NAME.bist_a_addr = bist_a_addr; \
+        force dut.u_core.NAME.bist_b_addr = bist_b_addr; \
+        force dut.u_core.NAME.a_ren = a_enables[0]; \
+        force dut.u_core.NAME.a_wen = a_enables[1]; \
+        force dut.u_core.NAME.a_men = a_enables[2]; \
+        force dut.u_core.NAME.b_ren = b_enables[0]; \
+        force dut.u_core.NAME.b_wen = b_enables[1]; \
+        force dut.u_core.NAME.b_men = b_enables[2]; \
+        force dut.u_core.NAME.bist_a_ren = bist_a_enables[0]; \
+        force dut.u_core.NAME.bist_a_wen = bist_a_enables[1]; \
+        force dut.u_core.NAME.bist_a_men = bist_a_enables[2]; \
+        force dut.u_core.NAME.bist_b_ren = bist_b_enables[0]; \
+        force dut.u_core.NAME.bist_b_wen = bist_b_enables[1]; \
+        force dut.u_core.NAME.bist_b_men = bist_b_enables[2]; \
+        force dut.u_core.NAME.bist_en = bist_en; \
+        a_expect = WIDTH'(bypass(WIDTH, 32'(a_din), 32'(bist_a_din), a_addr, bist_a_addr, a_enables, bist_a_enables, bist_en)); \
+        b_expect = WIDTH'(bypass(WIDTH, 32'(b_din), 32'(bist_b_din), b_addr, bist_b_addr, b_enables, bist_b_enables, bist_en)); \
+        if (!expect_bypass) begin \
+          a_expect = a_data; \
+          b_expect = b_data; \
+        end \
         @(posedge clk); \
         #1; \
         if (phase != "") begin \
-          if (expect_load && (dut.u_core.NAME.a_q !== a_data || dut.u_core.NAME.b_q !== b_data)) \
-            fail($sformatf("%s: %s read registers %h %h did not load %h %h", phase, `"NAME`", \
-                           dut.u_core.NAME.a_q, dut.u_core.NAME.b_q, a_data, b_data)); \
-          else if (!expect_load && (dut.u_core.NAME.a_q !== a_before || dut.u_core.NAME.b_q !== b_before)) \
-            fail($sformatf("%s: %s read registers %h %h did not hold %h %h", phase, `"NAME`", \
-                           dut.u_core.NAME.a_q, dut.u_core.NAME.b_q, a_before, b_before)); \
+          if (dut.u_core.NAME.a_q !== a_expect || dut.u_core.NAME.b_q !== b_expect) \
+            fail($sformatf("%s: %s capture flops %h %h, expected %s %h %h", phase, `"NAME`", \
+                           dut.u_core.NAME.a_q, dut.u_core.NAME.b_q, expect_bypass ? "bypass" : "read data", \
+                           a_expect, b_expect)); \
           checks[{phase, " ", `"NAME`"}]++; \
         end \
       end \
     end
 
   string phase = "";
-  bit expect_load = 0;
+  bit expect_bypass = 0;
 
   initial fork
-    `READ_GATE(u_dec_ram, 32)
-    `READ_GATE(u_unc_ram_0, 16)
-    `READ_GATE(u_unc_ram_1, 16)
-    `READ_GATE(u_unc_ram_2, 16)
-    `READ_GATE(u_unc_ram_3, 16)
-    `READ_GATE(u_unc_ram_4, 16)
-    `READ_GATE(u_unc_ram_5, 16)
-    `READ_GATE(u_unc_ram_6, 16)
-    `READ_GATE(u_unc_ram_7, 16)
+    `READ_BYPASS(u_dec_ram, 32)
+    `READ_BYPASS(u_unc_ram_0, 16)
+    `READ_BYPASS(u_unc_ram_1, 16)
+    `READ_BYPASS(u_unc_ram_2, 16)
+    `READ_BYPASS(u_unc_ram_3, 16)
+    `READ_BYPASS(u_unc_ram_4, 16)
+    `READ_BYPASS(u_unc_ram_5, 16)
+    `READ_BYPASS(u_unc_ram_6, 16)
+    `READ_BYPASS(u_unc_ram_7, 16)
   join_none
 
   // Pins change a quarter period after the falling edge, and phases start on the next edge.
-  task automatic run(input string name, input bit mode, input bit scan_enable, input bit load, input int cycles);
+  task automatic run(input string name, input bit mode, input bit scan_enable, input bit bypass_mode, input int cycles);
     @(negedge clk);
     phase = "";
     #(PERIOD / 4);
@@ -98,7 +140,7 @@ module read_gate_tb;
     spi_cs_n = scan_enable;
     @(negedge clk);
     phase = name;
-    expect_load = load;
+    expect_bypass = bypass_mode;
     repeat (cycles) @(negedge clk);
   endtask
 
@@ -111,12 +153,14 @@ module read_gate_tb;
     join_none
     #(4 * PERIOD);
     rst_n = 1;
-    run("functional", 0, 1, 1, 20);
+    // the reset synchronizer of clk releases the capture flops two edges later
+    repeat (3) @(negedge clk);
+    run("functional", 0, 1, 0, 20);
     run("shift", 1, 1, 1, 20);
-    run("capture", 1, 0, 0, 20);
+    run("capture", 1, 0, 1, 20);
     run("shift again", 1, 1, 1, 20);
-    run("capture again", 1, 0, 0, 5);
-    run("functional again", 0, 0, 1, 20);
+    run("capture again", 1, 0, 1, 5);
+    run("functional again", 0, 0, 0, 20);
     @(negedge clk);
     phase = "";
     foreach (checks[key])
@@ -124,16 +168,16 @@ module read_gate_tb;
         fail({"no check in ", key});
     $display("%t %0d wrapper phases checked, %0d errors", $realtime, checks.num(), errors);
     if (errors == 0 && checks.num() == 54)
-      $display("READ GATE PASS");
+      $display("READ BYPASS PASS");
     else
-      $display("READ GATE FAIL");
+      $display("READ BYPASS FAIL");
     $finish;
   end
 
   initial begin
     #20000;
     fail("watchdog: the run did not end");
-    $display("READ GATE FAIL");
+    $display("READ BYPASS FAIL");
     $finish;
   end
 

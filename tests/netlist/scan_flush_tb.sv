@@ -3,6 +3,11 @@ module scan_flush_tb;
 
   localparam int CHAINS = 8;
   localparam real PERIOD = 40.0;
+  // Tester windows from the rising edge: inputs at the end of their 0 to 10 ns window, the scan
+  // enable with the clocks low, the scan-outs at the start of their strobe window
+  localparam real INPUT_TIME = 10.0;
+  localparam real ENABLE_TIME = 25.0;
+  localparam real STROBE_TIME = 30.0;
   localparam int MAX_LENGTH = 4096;
   // Shift cycles beyond the longest chain in each load: the bits that pass every flop
   localparam int TAIL = 64;
@@ -56,12 +61,17 @@ module scan_flush_tb;
   assign rx_q = {rx_q_high, scan_in[7:4]};
 
   int lengths [CHAINS];
+  // Chains whose first flop takes the scan-in pin on the falling edge
+  bit falls_first [CHAINS];
   int seed = 1;
   int errors = 0;
   int cycle = 0;
 
-  // Expected chain contents, index 0 next to the scan-in: 0 or 1, 2 for unknown, 3 for captured
+  // Expected chain contents, index 0 next to the scan-in: 0 or 1, 2 for unknown, 3 for captured.
+  // The bit applied in a cycle waits in pending until the next rising edge, and a falling-edge
+  // flop at the scan-in holds it there.
   byte expected [CHAINS][$];
+  byte pending [CHAINS];
   // What a capture edge would have left, had it shifted
   byte shifted [CHAINS][$];
   int unload_bits [CHAINS];
@@ -69,10 +79,15 @@ module scan_flush_tb;
   int unload_as_shifted [CHAINS];
   int compared [CHAINS];
   int mismatches [CHAINS];
-  // Inputs and outputs of the load, for the length that the chain shows
+  // Inputs and outputs of the load: the bits applied in each cycle, those that entered the chain
+  // model at each rising edge, and the scan-out
   bit recording = 0;
   byte applied [CHAINS][$];
+  byte entered [CHAINS][$];
   logic seen [CHAINS][$];
+  // Pin levels of the capture, applied from the last load cycle on
+  logic [CHAINS-1:0] capture_scan_in;
+  logic [12:0] capture_levels;
   // Capture record for the cell-function check: the load, the capture cycle's pins and the unload
   bit unloading = 0;
   logic unloaded [CHAINS][$];
@@ -89,6 +104,7 @@ module scan_flush_tb;
     int file;
     int count;
     int value;
+    string taken_on;
     if (!$value$plusargs("lengths=%s", file_name)) begin
       fail("no chain length file (+lengths=FILE)");
       return;
@@ -99,8 +115,11 @@ module scan_flush_tb;
       return;
     end
     count = 0;
-    while (count < CHAINS && $fscanf(file, "%d", value) == 1) begin
+    while (count < CHAINS && $fscanf(file, "%d %s", value, taken_on) == 2) begin
       lengths[count] = value;
+      if (taken_on != "rise" && taken_on != "fall")
+        fail($sformatf("%s: chain %0d takes its scan-in on edge '%s'", file_name, count, taken_on));
+      falls_first[count] = taken_on == "fall";
       count++;
     end
     $fclose(file);
@@ -111,25 +130,54 @@ module scan_flush_tb;
         fail($sformatf("chain %0d: length %0d out of range", c, lengths[c]));
   endtask
 
-  // One clock cycle: inputs 1 ns after the falling edge, outputs taken 1 ns before the rise of all
-  // three clocks, then the model follows the edge. The scan enable must not change in the time step
-  // of the falling edge, or the TAP's falling-edge flops would race it at the end of the capture.
-  task automatic test_cycle(input bit shift);
+  // One tester cycle, from the low phase before its rising edge: the scan enable, the strobe, the
+  // rising edge, the inputs, then the falling edge. In 'hold' the inputs take the capture levels,
+  // so that the rising edge of the capture sees the same pins as its falling edge.
+  task automatic test_cycle(input bit shift, input bit hold);
     logic [CHAINS-1:0] bits;
-    #1;
-    bits = $urandom;
     spi_cs_n = shift;
-    scan_in = bits;
-    {rx_i_high, rx_q_high, spi_sclk, jtag_tms, jtag_tdi} = shift ? 0 : $urandom;
-    #(PERIOD / 2 - 2);
+    #(STROBE_TIME - ENABLE_TIME);
     for (int c = 0; c < CHAINS; c++) begin
       observe(c, tx_data[c]);
-      if (recording) begin
+      if (recording)
         seen[c].push_back(tx_data[c]);
-        applied[c].push_back(bits[c] ? 1 : 0);
-      end
       if (unloading)
         unloaded[c].push_back(tx_data[c]);
+    end
+
+    #(PERIOD - STROBE_TIME);
+    clk = 1;
+    rx_clk = 1;
+    jtag_tck = 1;
+    for (int c = 0; c < CHAINS; c++) begin
+      if (shift) begin
+        // a scan-in bit is lost while the reset holds the first flop
+        expected[c].push_front(!rst_n ? 2 : pending[c]);
+        void'(expected[c].pop_back());
+        if (recording)
+          entered[c].push_back(!rst_n ? 2 : pending[c]);
+      end else begin
+        shifted[c] = expected[c];
+        shifted[c].push_front(pending[c]);
+        void'(shifted[c].pop_back());
+        foreach (expected[c][i])
+          expected[c][i] = 3;
+      end
+    end
+
+    #(INPUT_TIME);
+    if (hold) begin
+      bits = capture_scan_in;
+      {rx_i_high, rx_q_high, spi_sclk, jtag_tms, jtag_tdi} = capture_levels;
+    end else begin
+      bits = $urandom;
+      {rx_i_high, rx_q_high, spi_sclk, jtag_tms, jtag_tdi} = 0;
+    end
+    scan_in = bits;
+    for (int c = 0; c < CHAINS; c++) begin
+      pending[c] = !rst_n ? 2 : !shift && falls_first[c] ? 3 : bits[c] ? 1 : 0;
+      if (recording)
+        applied[c].push_back(!rst_n ? 2 : bits[c] ? 1 : 0);
     end
     if (!shift) begin
       capture_pins.push_back($sformatf("pin test_mode %b", test_mode));
@@ -141,27 +189,12 @@ module scan_flush_tb;
       capture_pins.push_back($sformatf("pin rx_i %b", rx_i));
       capture_pins.push_back($sformatf("pin rx_q %b", rx_q));
     end
-    #1;
-    clk = 1;
-    rx_clk = 1;
-    jtag_tck = 1;
-    for (int c = 0; c < CHAINS; c++) begin
-      if (shift) begin
-        // a scan-in bit is lost while the reset holds the first flop
-        expected[c].push_front(!rst_n ? 2 : bits[c] ? 1 : 0);
-        void'(expected[c].pop_back());
-      end else begin
-        shifted[c] = expected[c];
-        shifted[c].push_front(bits[c] ? 1 : 0);
-        void'(shifted[c].pop_back());
-        foreach (expected[c][i])
-          expected[c][i] = 3;
-      end
-    end
-    #(PERIOD / 2);
+
+    #(PERIOD / 2 - INPUT_TIME);
     clk = 0;
     rx_clk = 0;
     jtag_tck = 0;
+    #(ENABLE_TIME - PERIOD / 2);
     cycle++;
   endtask
 
@@ -189,11 +222,11 @@ module scan_flush_tb;
 
   // The length at which the chain's output repeats its input over at least TAIL bits of the load
   function automatic int measured_length(input int c);
-    for (int delay = 1; delay + TAIL <= applied[c].size(); delay++) begin
+    for (int delay = 1; delay + TAIL <= entered[c].size(); delay++) begin
       bit fits;
       fits = 1;
-      for (int t = delay; t < applied[c].size() && fits; t++)
-        if (seen[c][t] !== applied[c][t - delay][0])
+      for (int t = delay; t < entered[c].size() && fits; t++)
+        if (entered[c][t - delay] <= 1 && seen[c][t] !== entered[c][t - delay][0])
           fits = 0;
       if (fits)
         return delay;
@@ -201,7 +234,9 @@ module scan_flush_tb;
     return -1;
   endfunction
 
-  // The record that scripts/scan_capture.py checks the unload against
+  // The record that scripts/scan_capture.py checks the unload against. Its load gives, for each
+  // cycle, the level that the first flop of the chain took: a rising-edge flop takes the bit applied
+  // in the cycle before, a falling-edge flop the bit of its own cycle.
   task automatic write_record();
     string file_name;
     int file;
@@ -217,7 +252,7 @@ module scan_flush_tb;
     for (int c = 0; c < CHAINS; c++) begin
       $fwrite(file, "load %0d ", c);
       for (int i = 0; i < applied[c].size(); i++)
-        $fwrite(file, "%0d", applied[c][i]);
+        $fwrite(file, "%s", level_text(falls_first[c] ? applied[c][i] : entered[c][i]));
       $fwrite(file, "\n");
     end
     foreach (capture_pins[i])
@@ -232,6 +267,10 @@ module scan_flush_tb;
     end
     $fclose(file);
   endtask
+
+  function automatic string level_text(input byte level);
+    return level == 0 ? "0" : level == 1 ? "1" : "x";
+  endfunction
 
   initial begin
     int longest;
@@ -248,22 +287,26 @@ module scan_flush_tb;
       longest = lengths[c] > longest ? lengths[c] : longest;
       for (int i = 0; i < lengths[c]; i++)
         expected[c].push_back(2);
+      pending[c] = 2;
     end
     scan_in = 0;
 
     // reset in test mode, then a load, a capture and an unload that loads again
     rst_n = 0;
     repeat (2)
-      test_cycle(1);
+      test_cycle(1, 0);
     rst_n = 1;
     recording = 1;
-    repeat (longest + TAIL)
-      test_cycle(1);
+    repeat (longest + TAIL - 1)
+      test_cycle(1, 0);
+    capture_scan_in = $urandom;
+    capture_levels = $urandom;
+    test_cycle(1, 1);
     recording = 0;
-    test_cycle(0);
+    test_cycle(0, 1);
     unloading = 1;
     repeat (longest + TAIL)
-      test_cycle(1);
+      test_cycle(1, 0);
     unloading = 0;
     write_record();
 
@@ -276,8 +319,9 @@ module scan_flush_tb;
         $display("chain %0d: the load does not come out whole", c);
       if (compared[c] < 2 * TAIL)
         fail($sformatf("chain %0d: only %0d bits compared", c, compared[c]));
-      if (unload_bits[c] != lengths[c])
-        fail($sformatf("chain %0d: %0d captured bits unloaded, expected %0d", c, unload_bits[c], lengths[c]));
+      if (unload_bits[c] != lengths[c] + falls_first[c])
+        fail($sformatf("chain %0d: %0d captured bits unloaded, expected %0d", c, unload_bits[c],
+                       lengths[c] + falls_first[c]));
       if (unload_unknown[c] > 0)
         fail($sformatf("chain %0d: %0d captured bits unknown", c, unload_unknown[c]));
       if (unload_as_shifted[c] == unload_bits[c])
