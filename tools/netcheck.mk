@@ -11,9 +11,9 @@ NETCHECK_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 NETCHECK_BENCH = tests/netlist/sram_preset.sv
 
 .PHONY: netcheck xcheck xcheck-rtl xcheck-netlist bist-netlist scan-flush current-density \
-  netcheck-netlist-exists netcheck-bad read-gate read-gate-bad xcheck-bad bist-bad scan-flush-bad scan-flush-changed current-density-bad
+  netcheck-netlist-exists netcheck-bad read-bypass read-bypass-bad xcheck-bad bist-bad scan-flush-bad scan-flush-changed current-density-bad
 
-netcheck: xcheck read-gate bist-netlist scan-flush current-density
+netcheck: xcheck read-bypass bist-netlist scan-flush current-density
 
 # Zero-delay models, sources in four states, at most 4 threads. A run that hangs ends after
 # 15 minutes with status 124, which the scripts count as a failure.
@@ -47,10 +47,10 @@ xcheck-netlist: netcheck-netlist-exists
 	@$(call netcheck_run,xcheck_netlist_func,$(NETCHECK_NETLIST) $(XCHECK_BENCH),xcheck_tb,+mode=func +seed=$(NETCHECK_SEED),xcheck.py,func)
 	@$(call netcheck_run,xcheck_netlist_test,$(NETCHECK_NETLIST) $(XCHECK_BENCH),xcheck_tb,+mode=test +seed=$(NETCHECK_SEED),xcheck.py,test)
 
-# the SRAM read registers' gate on the RTL: load in functional mode and in shift, hold in capture
-READ_GATE_BENCH = tests/netlist/read_gate_tb.sv
-read-gate:
-	@$(call netcheck_run,read_gate,$(RTL) $(READ_GATE_BENCH),read_gate_tb,+seed=$(NETCHECK_SEED),read_gate.py)
+# the SRAM capture flops on the RTL: read data in func, the bypass word in shift and capture
+READ_BYPASS_BENCH = tests/netlist/read_bypass_tb.sv
+read-bypass:
+	@$(call netcheck_run,read_bypass,$(RTL) $(READ_BYPASS_BENCH),read_bypass_tb,+seed=$(NETCHECK_SEED),read_bypass.py)
 
 # memory BIST through the TAP, from random memory contents in two draws
 BIST_BENCH = $(NETCHECK_BENCH) tests/netlist/bist_tb.sv
@@ -58,8 +58,8 @@ bist-netlist: netcheck-netlist-exists
 	@$(call netcheck_run,bist_netlist_1,$(NETCHECK_NETLIST) $(BIST_BENCH),bist_tb,+seed=1,bist_netlist.py)
 	@$(call netcheck_run,bist_netlist_2,$(NETCHECK_NETLIST) $(BIST_BENCH),bist_tb,+seed=2,bist_netlist.py)
 
-# scan shift through the eight chains with one capture, whose unload is checked against the
-# netlist's cell functions in the kit's Liberty
+# scan shift through the eight chains with one capture, in the tester's timing, whose unload is
+# checked against the netlist's cell functions in the kit's Liberty
 FLUSH_BENCH = tests/netlist/scan_flush_tb.sv
 FLUSH_LENGTHS = $(NETCHECK_DIR)/scan_lengths.txt
 FLUSH_LIBERTY = $(NETCHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -98,7 +98,7 @@ define netcheck_expect
 	  echo "$(1): fails as it should: $$(grep -F -m1 -- '$(2)' $(NETCHECK_BAD)/$(1).out)"
 endef
 
-netcheck-bad: xcheck-bad read-gate-bad bist-bad scan-flush-bad current-density-bad
+netcheck-bad: xcheck-bad read-bypass-bad bist-bad scan-flush-bad current-density-bad
 
 NETCHECK_BAD = $(NETCHECK_DIR)/bad
 
@@ -111,19 +111,20 @@ xcheck-bad: netcheck-netlist-exists
 	python3 scripts/xcheck.py float $(NETCHECK_NETLIST) $(NETCHECK_BAD)/floating.v
 	$(call netcheck_expect,xcheck_floating,spi_sdio driver unknown,$(call netcheck_run,bad/xcheck_floating,$(NETCHECK_BAD)/floating.v $(XCHECK_BENCH),xcheck_tb,+mode=func +seed=$(NETCHECK_SEED),xcheck.py,func))
 
-# the read-register gate of u_unc_ram_1 with its scan enable tied low
-UNTESTED_RTL = $(subst rtl/oyonnax_core.sv,$(NETCHECK_BAD)/untested_core.sv,$(RTL))
-read-gate-bad:
+# u_unc_ram_1 with its test_mode tied low
+UNBYPASSED_RTL = $(subst rtl/oyonnax_core.sv,$(NETCHECK_BAD)/unbypassed_core.sv,$(RTL))
+read-bypass-bad:
 	@mkdir -p $(NETCHECK_BAD)
-	python3 scripts/read_gate.py untest rtl/oyonnax_core.sv u_unc_ram_1 $(NETCHECK_BAD)/untested_core.sv
-	$(call netcheck_expect,read_gate_untested,FAIL shift: u_unc_ram_1 read registers,$(call netcheck_run,bad/read_gate_untested,$(UNTESTED_RTL) $(READ_GATE_BENCH),read_gate_tb,+seed=$(NETCHECK_SEED),read_gate.py))
+	python3 scripts/read_bypass.py unbypass rtl/oyonnax_core.sv u_unc_ram_1 $(NETCHECK_BAD)/unbypassed_core.sv
+	$(call netcheck_expect,read_bypass_unbypassed,FAIL shift: u_unc_ram_1 capture flops,$(call netcheck_run,bad/read_bypass_unbypassed,$(UNBYPASSED_RTL) $(READ_BYPASS_BENCH),read_bypass_tb,+seed=$(NETCHECK_SEED),read_bypass.py))
 
 # bit 0 of port A's read data held low in one memory
 bist-bad: netcheck-netlist-exists
 	$(call netcheck_expect,bist_stuck,FAIL macro u_unc_ram_5: fail bit 1,$(call netcheck_run,bad/bist_stuck,$(NETCHECK_NETLIST) $(BIST_BENCH),bist_tb,+stuck=u_unc_ram_5,bist_netlist.py))
 
 # chain 0 taken one cycle longer than it is, one scan link tied low, every scan enable tied high,
-# scan_head_5 moved ahead of the falling-edge flop at the scan-in of chain 5, and no chain file
+# the scan head moved ahead of the falling-edge flop at the scan-in of the first chain that has one,
+# and no chain file
 LONGER_LENGTHS = $(NETCHECK_BAD)/scan_lengths.txt
 AHEAD_LENGTHS = $(NETCHECK_BAD)/ahead_lengths.txt
 # $(call flush_bad,NAME,NETLIST,LENGTHS[,CHAINS]): the flush of a bad input, judged against the
@@ -138,9 +139,9 @@ scan-flush-bad: netcheck-netlist-exists scan-flush-changed
 	$(call netcheck_expect,scan_flush_cut,FAIL chain,$(call flush_bad,scan_flush_cut,$(NETCHECK_BAD)/cut.v,$(FLUSH_LENGTHS)))
 	python3 scripts/scan_flush.py shifting $(NETCHECK_NETLIST) $(NETCHECK_BAD)/shifting.v
 	$(call netcheck_expect,scan_flush_shifting,shifted instead of capturing,$(call flush_bad,scan_flush_shifting,$(NETCHECK_BAD)/shifting.v,$(FLUSH_LENGTHS)))
-	python3 scripts/scan_flush.py ahead $(NETCHECK_NETLIST) $(NETCHECK_CHAINS) $(NETCHECK_BAD)/ahead.v $(NETCHECK_BAD)/ahead_chains.txt --chain 5
+	python3 scripts/scan_flush.py ahead $(NETCHECK_NETLIST) $(NETCHECK_CHAINS) $(NETCHECK_BAD)/ahead.v $(NETCHECK_BAD)/ahead_chains.txt
 	python3 scripts/scan_flush.py lengths $(NETCHECK_BAD)/ahead_chains.txt $(AHEAD_LENGTHS)
-	$(call netcheck_expect,scan_flush_ahead,captured value of scan_head_5 never reaches tx_data[5],$(call flush_bad,scan_flush_ahead,$(NETCHECK_BAD)/ahead.v,$(AHEAD_LENGTHS),$(NETCHECK_BAD)/ahead_chains.txt))
+	$(call netcheck_expect,scan_flush_ahead,the captured value of scan_head_,$(call flush_bad,scan_flush_ahead,$(NETCHECK_BAD)/ahead.v,$(AHEAD_LENGTHS),$(NETCHECK_BAD)/ahead_chains.txt))
 	$(call netcheck_expect,scan_flush_no_chains,no chain file,python3 scripts/scan_flush.py lengths $(NETCHECK_BAD)/missing.txt $(NETCHECK_BAD)/unused.txt)
 
 # The simulation of a netlist with one inverter before a captured flop turned into a buffer, judged
