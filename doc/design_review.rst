@@ -161,6 +161,115 @@ A second reading of the plan against the requirements gave four more cases.
        before comparing them with 70% of the DC limit.
      - the current-density script on the sign-off power run's current files
 
+Test logic of release 2.0
+-------------------------
+
+The test points of release 2.0 (specification, Test points) were worked
+through in concrete cases from the requirements and the changed sections of
+the specification, before the layout was closed: the read path with its
+multiplexer, reset recovery and removal in every mode, BIST in ``mbist``,
+the bypass in shift and capture, and the scan enable's reach. The cases
+that held are not listed. The read path, the reset paths and the scan
+enable met their checks on the first layout of the new RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-16
+     - The bypass rule and its example disagree, and the RTL follows
+       neither. On a 16-bit port control bit 16 lands in bypass bit 0, so
+       ``bist_addr[0]`` (bit 8) and ``BIST_EN`` (bit 22, into bypass bit 6)
+       cannot be in bit 0 as the example says. The RTL packs ``REN`` as bit
+       16 and ``MEN`` as bit 18 (``BIST_REN`` 19, ``BIST_MEN`` 21), the rule
+       the reverse. A port A write in capture (``MEN`` 1, ``REN`` 0) then
+       flips ``a_q[2]`` where the rule flips ``a_q[0]``. The bench's model
+       takes the rule's order but checks only port B reads, where ``MEN``
+       equals ``REN``, so it cannot tell.
+     - low
+     - One order, the RTL's, in a table of the specification with worked
+       examples, and the bench's bypass model in that order.
+     - the read-bypass check (``make read-bypass``), which forces random
+       read data and macro inputs, ``MEN`` and ``REN`` independent, at all
+       nine wrappers and compares ``a_q`` and ``b_q`` with the bypass word
+       in shift and capture; its bad input ties one wrapper's
+       ``test_mode`` low
+   * - DR-17
+     - With the nine capture gates gone the netlist holds 2 clock gates
+       (the traceback banks), but the scan-enable check expects 11 and
+       stops on the count, and the exception table below still names 11.
+       The read-gate bench and the Sign-off section still require the
+       capture flops to hold their load in capture, where they now take the
+       bypass, and the stuck-at model still describes that gate. The
+       scan-enable check is the proof behind the cut hold paths into every
+       scan input.
+     - medium
+     - Expect 2 clock gates and 4,420 scan flops, retire the read-gate check
+       in favour of a bypass check in capture, and correct the Sign-off
+       section, the stuck-at model and the exception table.
+     - ``make scan-enable`` and its bad inputs, and the read-bypass check,
+       on the release 2.0 netlist
+   * - DR-18
+     - In the first layout of the release 2.0 RTL the falling-edge TAP flops
+       fell into chains 1 and 7, each behind ``scan_head`` (``rx_clk``,
+       rising), and the stitch did not stop. In chain 1 the head and
+       ``bist_run`` take the same bit at each shift cycle, so 552 flops
+       shift in 551 cycles, and chain 7 shifts in 552. The interface still
+       gives chains 5 and 7 and lengths of 552, 553 and 554, while the
+       stitch gave 552 in chains 0 to 3 and 553 in chains 4 to 7.
+     - high
+     - The stitch puts the falling-edge run ahead of the head and stops
+       where a rising-edge flop would feed a falling-edge one. The interface
+       and the test procedure take chain numbers and lengths from the
+       generated chain list.
+     - the chain-list check in CI (``make chain-list``) and its bad input;
+       the scan flush through all chains on the final netlist, with the
+       head moved ahead as its bad input
+   * - DR-19
+     - The read path holds, but not as planned. Of the 320 capture flops
+       270 lie more than 50 um from their DOUT pin (up to 1,116 um, against
+       148 in release 1.2), and 45 DOUT pins drive a repair buffer ahead of
+       the multiplexer. The worst read path has 0.499 ns at the slow corner
+       (``u_unc_ram_7`` ``B_DOUT[1]``): 5.395 ns clock-to-output from
+       1.320 ns, 0.780 ns in a ``buf_1`` driving 0.159 pF at 1.0 ns slew,
+       0.424 ns in the multiplexer. Release 1.2 had 0.858 ns. The capture
+       flops now take ``clk`` at 1.68 ns, so the SRAM clock leads them by
+       0.36 ns, not 0.6 ns.
+     - medium
+     - No placement region: the read path is not the worst path of
+       ``func``, and a region would pull the flops away from their loads.
+       The specification no longer places the flops at the pins, and Clocks
+       gives the lead of the SRAM clock as measured.
+     - the read paths in sign-off timing at the slow corner, in the run
+       record of release 2.0
+   * - DR-20
+     - "Reset with the ``clk`` domain" fits both ``clk`` resets. On the
+       datapath reset, which the BIST holds for the whole run, the capture
+       flops would read zero and every ``r1`` element would fail a good
+       macro. The RTL takes the ``rst_n`` reset of ``clk``, which is right.
+     - low
+     - The specification (Memories) names the ``rst_n`` reset of ``clk``
+       for the capture flops and gives the reason.
+     - the bench's BIST run; BIST on the final netlist
+   * - DR-21
+     - The Test points table cannot be checked against a coverage report.
+       It credits a reset capture that the Stuck-at patterns section does
+       not describe, where every capture has ``rst_n`` high. It leaves out
+       the new multiplexers, whose select side cannot be tested with
+       ``test_mode`` high: one stuck value is the good machine and the
+       other selects unknown read data, so up to two faults a capture flop
+       (640) stay undetected.
+     - low
+     - Stuck-at patterns describes the reset capture, and the table lists
+       the multiplexers' faults with the expected coverage of release 2.0.
+     - open: the coverage report of the release 2.0 pattern set
+
+
 Timing exceptions inside one clock
 ----------------------------------
 
@@ -196,7 +305,7 @@ testbench assertion below.
      - The scan-enable assertion on the final netlist (``make
        scan-enable``). With ``test_mode`` low it checks at every clock
        edge and input change that the scan enable of each of the 4,420
-       scan flops and the 11 scan clock gates is low, so no flop takes its
+       scan flops and the 2 scan clock gates is low, so no flop takes its
        scan input, while
        ``spi_cs_n``, ``rst_n`` and the data pins take random levels. It
        also checks that every scan enable is high in shift and low in
