@@ -499,11 +499,13 @@ into the ``rx_clk`` reset synchronizer, and the SPI pins and ``rst_n`` into
 
 The clock trees of ``clk``, ``rx_clk`` and ``tck`` are built with bounded
 skew. The nine SRAMs' clock pins are not hung on the register tree but get a
-small tree of their own from the ``clk`` root, which clocks them about
-0.6 ns before the registers at the slow corner (1.29 to 1.32 ns against
-about 1.9 ns). That gives the 5.32 ns read path more room and cut the hold
-buffers at the SRAM inputs from 2,830 (on a leaf driver of the register
-tree) to 1,055 in the trial runs.
+small tree of their own from the ``clk`` root, which clocks them ahead of
+the registers at the slow corner. That gives the 5.32 ns read path more room
+and cut the hold buffers at the SRAM inputs from 2,830 (on a leaf driver of
+the register tree) to 1,055 in the trial runs. In the layout of release 2.0
+(run R18) the macros take ``clk`` at about 1.3 ns and their capture flops,
+which are placed between the macro and their loads, at about 1.5 to 1.7 ns.
+The tightest read path then has 0.71 ns of setup slack at the slow corner.
 
 The FIFO's pointers are cleared by the reset of either side, so each side's
 reset also reaches the pointer flops of the other. The release of such a
