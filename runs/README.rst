@@ -190,3 +190,14 @@ no clock tree exists yet.
      - 0
      - 40,478
      - ``r17_release.rst``
+   * - R18 test points
+     - b71557a (RTL 1ef3a7b)
+     - base to GDS, whole sign-off (gatesim failed on the bench's new
+       run), own checks
+     - +0.707
+     - 0.00
+     - +0.054
+     - none
+     - 0
+     - 41,674
+     - ``r18_test_points.rst``
