@@ -63,7 +63,7 @@ class Patterns:
         self.arguments = arguments
         self.log = open(Path(arguments.out) / "atpg.log", "w")
         started = time.time()
-        self.model = Model(arguments.netlist, arguments.chains, arguments.liberty)
+        self.model = Model(arguments.netlist, arguments.chains, arguments.liberty, arguments.reset, arguments.scan_enable)
         self.faults = FaultList(self.model)
         self.engine = Engine(arguments.engine, self.model, arguments.threads)
         self.random = random.Random(arguments.seed)
@@ -72,6 +72,8 @@ class Patterns:
                  f"{max(self.model.level)} levels, read in {time.time() - started:.1f} s")
         self.say(f"faults: {len(self.faults.faults)} uncollapsed, {len(self.faults.classes)} collapsed")
         self.prepare_chains()
+        self.say(f"outputs strobed in capture: {' '.join(self.compared)}; not compared: "
+                 f"{' '.join(port for port in self.outputs if port not in self.compared) or 'none'}")
         self.status = {}
         self.detail = {}
         self.reason = {}
@@ -96,13 +98,6 @@ class Patterns:
                 self.unload_rank[name] = (len(flops) + 1 - position, chain)
         self.length = stil.load_length(self.chain_flops)
         self.flop_names = sorted(model.states)
-        self.observed_capture = np.full(len(model.kind), -1, dtype=np.int32)
-        self.rank_of = {}
-        for name in self.flop_names:
-            bit, chain = self.unload_rank[name]
-            rank = bit * 8 + chain
-            self.observed_capture[model.next[name]] = rank
-            self.rank_of[rank] = (chain, bit, name)
         arguments = self.arguments
         self.controls = [arguments.reset, arguments.test_mode, arguments.scan_enable]
         for port in self.controls:
@@ -115,6 +110,8 @@ class Patterns:
         self.clocks = sorted(model.clock_source, key=natural)
         self.outputs = sorted((port for port in model.outputs if not port.endswith(" enable") and port not in model.pi),
                               key=natural)
+        self.compared = [port for port in self.outputs if self.comparable(port)]
+        self.observe()
         for port in self.scan_in:
             if port not in self.data_pins:
                 raise Failure(f"scan-in {port} is not a data input")
@@ -128,8 +125,62 @@ class Patterns:
         for port, node in model.late_pi.items():
             if port in self.controls:
                 self.fixed_capture[node] = self.fixed_capture[model.pi[port]]
+        self.fixed_capture.update(model.reset_fixed)
         self.same_capture = {node: model.pi[port] for port, node in model.late_pi.items()
                              if port not in self.controls}
+
+    def comparable(self, port):
+        """An output pad is strobed in capture where its driver is always on and its level follows
+        from the frame. Pads with an output enable are held off in the scan modes, and an output
+        behind a clock net would change with the pulse."""
+        model = self.model
+        if port + " enable" in model.outputs:
+            return False
+        clocks = set(model.clock_source.values())
+        pending, seen = [model.outputs[port]], set()
+        while pending:
+            node = pending.pop()
+            if node in clocks:
+                return False
+            if node not in seen:
+                seen.add(node)
+                pending.extend(model.fanin[node])
+        return True
+
+    def observe(self):
+        """Ranks of the observation points, in the order of their strobes: the outputs strobed in
+        the capture procedure, the unload of its capture, then the same two for the reset capture.
+        A pattern of either procedure counts only the points of its own."""
+        model = self.model
+        self.observed_capture = np.full(len(model.kind), -1, dtype=np.int32)
+        self.rank_of = {}
+        width = len(self.compared)
+        bits = max(bit for bit, _ in self.unload_rank.values())
+        self.split = width + (bits + 1) * 8
+        views = (("capture", 0, model.outputs, model.next), ("reset", self.split, model.reset_outputs, model.reset_next))
+        for procedure, base, outputs, nexts in views:
+            for index, port in enumerate(self.compared):
+                node = outputs[port]
+                # in the reset capture the scan-out strobe is unload bit 1
+                if procedure == "reset" and port in self.scan_out:
+                    continue
+                if self.observed_capture[node] < 0:
+                    self.observed_capture[node] = base + index
+                    self.rank_of[base + index] = ("output", port)
+            for name in self.flop_names:
+                bit, chain = self.unload_rank[name]
+                rank = base + width + bit * 8 + chain
+                self.observed_capture[nexts[name]] = rank
+                self.rank_of[rank] = ("unload", chain, bit, name)
+        self.reset_points = {int(node) for node in np.nonzero(self.observed_capture >= self.split)[0]}
+
+    def block_words(self, rows):
+        """Load and data words of up to 64 patterns, and the masks of its capture and reset patterns."""
+        loads = {name: word_of([row[0][name] for row in rows]) for name in self.flop_names}
+        data = {port: word_of([row[1][port] for row in rows]) for port in self.data_pins}
+        reset = sum(1 << index for index, row in enumerate(rows) if row[2] == "reset")
+        capture = ((1 << len(rows)) - 1) & ~reset
+        return loads, data, np.uint64(capture), np.uint64(reset)
 
     def capture_sources(self, loads, data):
         """Sources of 64 capture frames: loads maps a flop to its (one, zero) word, data a pin."""
@@ -351,17 +402,23 @@ class Patterns:
 
     # capture patterns
 
-    def random_block(self):
-        loads = {name: word_of([self.random.getrandbits(1) for _ in range(64)]) for name in self.flop_names}
-        data = {port: word_of([self.random.getrandbits(1) for _ in range(64)]) for port in self.data_pins}
-        return loads, data
+    def random_block(self, procedure):
+        rows = [({}, {}, procedure) for _ in range(64)]
+        for name in self.flop_names:
+            for row in rows:
+                row[0][name] = self.random.getrandbits(1)
+        for port in self.data_pins:
+            for row in rows:
+                row[1][port] = self.random.getrandbits(1)
+        return rows
 
-    def grade_block(self, loads, data, count, numbers):
-        """Fault simulation of up to 64 capture patterns; returns the faults that they detect with
-        the pattern index within the block and the observation rank."""
-        compare = np.uint64((1 << count) - 1) if count < 64 else ALL
+    def grade_block(self, rows, numbers):
+        """Fault simulation of up to 64 patterns; returns the faults that they detect with the
+        pattern index within the block and the observation rank."""
+        loads, data, capture, reset = self.block_words(rows)
         good = self.engine.good(self.capture_sources(loads, data))
-        detected, point = self.engine.propagate(good, [self.sites(n) for n in numbers], self.observed_capture, compare)
+        detected, point = self.engine.propagate(good, [self.sites(n) for n in numbers], self.observed_capture, capture,
+                                                compare_late=reset, split=self.split)
         result = {}
         for number, word, rank in zip(numbers, detected, point):
             word = int(word)
@@ -370,29 +427,30 @@ class Patterns:
         return good, result
 
     def random_phase(self):
+        """Random capture blocks first, then random reset captures, each until a block detects
+        fewer new faults than the stop."""
         self.patterns = []
         started = time.time()
-        blocks = 0
-        while blocks < self.arguments.random_blocks:
-            numbers = self.open_faults()
-            loads, data = self.random_block()
-            _, found = self.grade_block(loads, data, 64, numbers)
-            useful = sorted(set(index for index, _ in found.values()))
-            keep = {index: len(self.patterns) + position for position, index in enumerate(useful)}
-            for index in useful:
-                self.patterns.append(({name: (int(loads[name][0]) >> index) & 1 for name in self.flop_names},
-                                      {port: (int(data[port][0]) >> index) & 1 for port in self.data_pins}))
-            for number, (index, rank) in found.items():
-                self.status[number] = "DT"
-                self.found_in[number] = f"random block {blocks} pattern {keep[index]}"
-            blocks += 1
-            if blocks % 8 == 0:
-                self.say(f"random: {blocks} blocks, {len(self.patterns)} patterns kept, {len(found)} new, "
-                         f"{len(self.open_faults())} open ({time.time() - started:.0f} s)")
-            if len(found) < self.arguments.random_stop:
-                break
-        self.say(f"random: {blocks} blocks of 64, {len(self.patterns)} patterns kept, "
-                 f"{len(self.open_faults())} faults open ({time.time() - started:.0f} s)")
+        for procedure in ("capture", "reset"):
+            blocks = 0
+            while blocks < self.arguments.random_blocks:
+                numbers = self.open_faults()
+                rows = self.random_block(procedure)
+                _, found = self.grade_block(rows, numbers)
+                useful = sorted(set(index for index, _ in found.values()))
+                keep = {index: len(self.patterns) + position for position, index in enumerate(useful)}
+                self.patterns.extend(rows[index] for index in useful)
+                for number, (index, rank) in found.items():
+                    self.status[number] = "DT"
+                    self.found_in[number] = f"random {procedure} block {blocks} pattern {keep[index]}"
+                blocks += 1
+                if blocks % 8 == 0:
+                    self.say(f"random {procedure}: {blocks} blocks, {len(self.patterns)} patterns kept, {len(found)} "
+                             f"new, {len(self.open_faults())} open ({time.time() - started:.0f} s)")
+                if len(found) < self.arguments.random_stop:
+                    break
+            self.say(f"random {procedure}: {blocks} blocks of 64, {len(self.patterns)} patterns kept, "
+                     f"{len(self.open_faults())} faults open ({time.time() - started:.0f} s)")
 
     def deterministic_phase(self):
         started = time.time()
@@ -406,7 +464,7 @@ class Patterns:
         generated = 0
         position = 0
         workers = Workers(self.arguments.threads, lambda: Generator(
-            self.model, self.fixed_capture, self.same_capture, observed, self.arguments.budget))
+            self.model, self.fixed_capture, self.same_capture, observed, self.arguments.budget, self.reset_points))
         try:
             while position < len(numbers):
                 chunk = [n for n in numbers[position:position + batch] if n not in self.status]
@@ -429,45 +487,60 @@ class Patterns:
                 self.say(f"deterministic: {position}/{len(numbers)} tried, {generated} cubes, "
                          f"{len(untestable)} untestable, {len(aborted)} aborted, {len(self.patterns)} patterns "
                          f"({time.time() - started:.0f} s)")
+            # The few aborted faults get a second search with a far larger budget.
+            if aborted and self.arguments.retry_budget:
+                retry, aborted, cubes = aborted, [], []
+                results = workers.solve([(self.sites(n), self.arguments.retry_budget) for n in retry])
+                for number, (answer, cube, why) in zip(retry, results):
+                    self.status.pop(number)
+                    if answer == TESTABLE:
+                        cubes.append((number, cube))
+                    elif answer == UNTESTABLE:
+                        untestable.append((number, why))
+                        self.status[number] = "untestable"
+                    else:
+                        aborted.append(number)
+                        self.status[number] = "AB"
+                        self.reason[number] = f"aborted search ({self.arguments.retry_budget} conflicts)"
+                self.merge_cubes(cubes)
+                self.say(f"deterministic: {len(retry)} aborted faults tried again with {self.arguments.retry_budget} "
+                         f"conflicts: {len(cubes)} cubes, {len(aborted)} still aborted ({time.time() - started:.0f} s)")
         finally:
             workers.close()
         self.untestable = untestable
 
     def merge_cubes(self, cubes):
-        """Compatible cubes share a pattern; the rest of each pattern is filled at random."""
+        """Compatible cubes of the same procedure share a pattern; the rest of each pattern is
+        filled at random."""
         model = self.model
-        label = model.label
         merged = []
-        for number, cube in cubes:
+        for number, (cube, procedure) in cubes:
             for pattern in merged:
-                if all(pattern[0].get(node, bit) == bit for node, bit in cube.items()):
+                if pattern[2] == procedure and all(pattern[0].get(node, bit) == bit for node, bit in cube.items()):
                     pattern[0].update(cube)
                     pattern[1].append(number)
                     break
             else:
-                merged.append((dict(cube), [number]))
+                merged.append((dict(cube), [number], procedure))
         for first in range(0, len(merged), 64):
             group = merged[first:first + 64]
             rows = []
-            for assigned, _ in group:
+            for assigned, _, procedure in group:
                 loads = {name: assigned.get(model.states[name], self.random.getrandbits(1)) for name in self.flop_names}
                 data = {port: assigned.get(model.pi[port], self.random.getrandbits(1)) for port in self.data_pins}
-                rows.append((loads, data))
-            loads = {name: word_of([row[0][name] for row in rows]) for name in self.flop_names}
-            data = {port: word_of([row[1][port] for row in rows]) for port in self.data_pins}
+                rows.append((loads, data, procedure))
             numbers = self.open_faults()
-            _, found = self.grade_block(loads, data, len(rows), numbers)
+            _, found = self.grade_block(rows, numbers)
             useful = sorted(set(index for index, _ in found.values()))
             for index in useful:
                 self.patterns.append(rows[index])
             for number, (index, rank) in found.items():
                 self.status[number] = "DT"
                 self.found_in[number] = f"cube pattern {len(self.patterns) - len(useful) + useful.index(index)}"
-            for _, members in group:
+            for _, members, _ in group:
                 for number in members:
                     if self.status.get(number) != "DT":
                         self.status[number] = "cube"
-        del label
 
     # final grading in pattern order
 
@@ -486,9 +559,7 @@ class Patterns:
         for last in range(len(self.patterns), 0, -64):
             block = list(range(max(0, last - 64), last))[::-1]
             rows = [self.patterns[i] for i in block]
-            loads = {name: word_of([row[0][name] for row in rows]) for name in self.flop_names}
-            data = {port: word_of([row[1][port] for row in rows]) for port in self.data_pins}
-            _, found = self.grade_block(loads, data, len(rows), remaining)
+            _, found = self.grade_block(rows, remaining)
             survivors.update(block[index] for index, _ in found.values())
             remaining = [n for n in remaining if n not in found]
         self.say(f"reverse grading: {len(survivors)} of {len(self.patterns)} patterns detect a fault that no later "
@@ -498,24 +569,26 @@ class Patterns:
         kept = []
         for first in range(0, len(self.patterns), 64):
             rows = self.patterns[first:first + 64]
-            loads = {name: word_of([row[0][name] for row in rows]) for name in self.flop_names}
-            data = {port: word_of([row[1][port] for row in rows]) for port in self.data_pins}
             open_numbers = [n for n in numbers if n not in self.status]
-            good, found = self.grade_block(loads, data, len(rows), open_numbers)
+            good, found = self.grade_block(rows, open_numbers)
             one, zero = good
-            for index in range(len(rows)):
-                response = {}
-                for name in self.flop_names:
-                    node = self.model.next[name]
-                    bit = 1 << index
-                    response[name] = 1 if int(one[node]) & bit else 0 if int(zero[node]) & bit else None
+            model = self.model
+            for index, row in enumerate(rows):
+                bit = 1 << index
+
+                def level(node):
+                    return 1 if int(one[node]) & bit else 0 if int(zero[node]) & bit else None
+                nexts, outputs = (model.reset_next, model.reset_outputs) if row[2] == "reset" else \
+                    (model.next, model.outputs)
+                response = {name: level(nexts[name]) for name in self.flop_names}
+                # outputs strobed by the procedure, in the capture before the pulse
+                response["outputs"] = {port: level(outputs[port]) for port in self.compared}
                 self.responses.append(response)
             useful = set()
             for number, (index, rank) in found.items():
-                chain, bit, _ = self.rank_of[rank]
                 pattern = first + index
                 self.status[number] = "DT"
-                self.detail[number] = (pattern, chain, bit)
+                self.detail[number] = (pattern, self.rank_of[rank])
                 useful.add(pattern)
             kept.extend(sorted(useful))
         self.say(f"final grading: {len(self.patterns)} patterns, {len(set(kept))} detect a fault first "
@@ -527,8 +600,11 @@ class Patterns:
         self.responses = [self.responses[i] for i in keep]
         for number, detail in list(self.detail.items()):
             if isinstance(detail, tuple):
-                pattern, chain, bit = detail
-                self.detail[number] = f"pattern=pattern_{renumber[pattern]} chain={chain} unload={bit}"
+                pattern, point = detail
+                if point[0] == "unload":
+                    self.detail[number] = f"pattern=pattern_{renumber[pattern]} chain={point[1]} unload={point[2]}"
+                else:
+                    self.detail[number] = f"pattern=pattern_{renumber[pattern]} output={point[1]}"
         for number in numbers:
             if number not in self.status and number in self.cubes_left:
                 self.status[number] = "ND"
@@ -540,7 +616,8 @@ class Patterns:
 
     def classify_untestable(self):
         model = self.model
-        everything = set(model.next.values()) | set(model.memory_inputs) | set(model.outputs.values())
+        everything = set(model.next.values()) | set(model.memory_inputs) | set(model.outputs.values()) | \
+            set(model.reset_next.values()) | set(model.reset_outputs.values())
         numbers = [n for n, state in self.status.items() if state == "untestable"]
         workers = Workers(self.arguments.threads, lambda: Generator(model, {}, {}, everything, self.arguments.budget))
         try:
@@ -569,7 +646,7 @@ class Patterns:
         for node, original in getattr(model, "copy_of", {}).items():
             if original in pin_kind and node not in pin_kind:
                 pin_kind[node] = pin_kind[original]
-        compared = {model.outputs[port] for port in self.scan_out}
+        compared = {model.outputs[port] for port in self.compared}
         mask = [0] * len(model.kind)
         for node in model.memory_inputs:
             mask[node] = MEMORY
@@ -606,9 +683,9 @@ class Patterns:
                     reach |= mask[node]
             tested = reach & (DATA | SHIFT_DATA | SCAN_ENABLE | RESET | CLOCK | COMPARED)
             if ".u_macro" in fault.instance:
-                groups[number] = "memory pins (read data held in capture, memory inputs not observed)"
+                groups[number] = "memory macro pins"
             elif not tested and reach & READ_DATA:
-                groups[number] = "read data held in capture"
+                groups[number] = "memory read data"
             elif not tested and reach & MEMORY:
                 groups[number] = "logic that only feeds memory inputs"
             elif not tested and reach & OUTPUT:
@@ -616,7 +693,7 @@ class Patterns:
             elif not tested:
                 groups[number] = "no observed pin in the fanout"
             elif tested == RESET:
-                groups[number] = "reset paths (rst_n held high in capture)"
+                groups[number] = "reset paths"
             elif tested == SCAN_ENABLE:
                 groups[number] = "scan enable paths (spi_cs_n held in each scan mode)"
             elif tested == CLOCK:
@@ -677,21 +754,73 @@ class Patterns:
         lines.append(f"test coverage {100.0 * classes['DT'] / (total - untestable):.2f}%")
         lines.append(f"patterns {len(self.patterns)} capture patterns and the chain test")
         lines.append(f"test cycles {cycles}, test time {cycles * 40e-9 * 1e3:.3f} ms at 40 ns")
+        reference = read_reference(self.arguments.reference) if self.arguments.reference else None
         lines.append("")
-        lines.append("unit uncollapsed collapsed DT UT UU UR AU AB ND test_coverage")
+        lines.append("unit uncollapsed collapsed DT UT UU UR AU AB ND test_coverage" +
+                     (" reference_test_coverage" if reference else ""))
         for unit in sorted(by_unit):
             counts = by_unit[unit]
             base = collapsed[unit] - counts["UT"] - counts["UU"] - counts["UR"]
             coverage = 100.0 * counts["DT"] / base if base else 100.0
             lines.append(f"{unit} {uncollapsed[unit]} {collapsed[unit]} " +
-                         " ".join(str(counts[name]) for name in CLASSES) + f" {coverage:.2f}%")
+                         " ".join(str(counts[name]) for name in CLASSES) + f" {coverage:.2f}%" +
+                         (f" {reference['units'].get(unit, '-')}" if reference else ""))
         lines.append("")
         lines.append("undetected faults by cause (classes AU, AB and ND)")
-        for group, count in sorted(Counter(self.groups.values()).items(), key=lambda item: -item[1]):
+        causes = Counter(self.groups.values())
+        for group, count in sorted(causes.items(), key=lambda item: -item[1]):
             lines.append(f"cause {count} {group}")
+        if reference:
+            lines.append("")
+            lines.append(f"against {reference['name']}: this run, then the reference")
+            for key in ("test coverage", "fault coverage", "patterns", "DT", "AU", "AB", "ND"):
+                here = {"test coverage": f"{100.0 * classes['DT'] / (total - untestable):.2f}%",
+                        "fault coverage": f"{100.0 * classes['DT'] / total:.2f}%",
+                        "patterns": str(len(self.patterns))}.get(key, str(classes[key]))
+                lines.append(f"against {key} {here} {reference['figures'][key]}")
+            for group in sorted(set(causes) | set(reference["causes"]),
+                                key=lambda name: (-reference["causes"].get(name, 0), -causes[name], name)):
+                lines.append(f"against cause {causes[group]} {reference['causes'].get(group, 0)} {group}")
         (out / "coverage.rpt").write_text("\n".join(lines) + "\n")
         for line in lines:
             self.say(line)
+
+
+# causes that the reference report names otherwise
+RENAMED = {"reset paths (rst_n held high in capture)": "reset paths",
+           "memory pins (read data held in capture, memory inputs not observed)": "memory macro pins",
+           "read data held in capture": "memory read data"}
+
+
+def read_reference(path):
+    """Figures, unit coverage and causes of an earlier run's coverage report, for the comparison."""
+    reference = {"name": Path(path).stem.split("_")[0].upper(), "figures": {}, "units": {}, "causes": {}}
+    unit_table = False
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if not words or line.startswith("#"):
+            unit_table = False
+            continue
+        if line.startswith("class "):
+            reference["figures"][words[1]] = words[2]
+        elif line.startswith(("test coverage ", "fault coverage ")):
+            reference["figures"][" ".join(words[:2])] = words[2]
+        elif line.startswith("patterns "):
+            reference["figures"]["patterns"] = words[1]
+        elif line.startswith("cause "):
+            text = " ".join(words[2:])
+            reference["causes"][RENAMED.get(text, text)] = int(words[1])
+        elif words[0] == "unit":
+            unit_table = True
+        elif unit_table:
+            if len(words) != 11:
+                raise Failure(f"{path}: unread unit line '{line}'")
+            reference["units"][words[0]] = words[10]
+    missing = [key for key in ("test coverage", "fault coverage", "patterns", "DT", "AU", "AB", "ND")
+               if key not in reference["figures"]]
+    if missing or not reference["units"] or not reference["causes"]:
+        raise Failure(f"{path}: no {', '.join(missing) or 'unit table or causes'} in the reference report")
+    return reference
 
 
 class Workers:
@@ -731,7 +860,7 @@ def serve(pipe, make):
         jobs = pipe.recv()
         if jobs is None:
             break
-        pipe.send([generator.solve(sites) for sites in jobs])
+        pipe.send([generator.solve(*job) if isinstance(job, tuple) else generator.solve(job) for job in jobs])
 
 
 def main():
@@ -753,6 +882,9 @@ def main():
     parser.add_argument("--try-limit", type=int, default=0, help="most faults for the satisfiability search "
                         "(0: all), for short trial runs")
     parser.add_argument("--budget", type=int, default=20000, help="conflicts a fault")
+    parser.add_argument("--retry-budget", type=int, default=2000000, help="conflicts a fault in the second search "
+                        "of the aborted ones (0: none)")
+    parser.add_argument("--reference", help="an earlier run's coverage report to compare with")
     arguments = parser.parse_args()
     Path(arguments.out).mkdir(parents=True, exist_ok=True)
     started = time.time()

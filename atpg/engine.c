@@ -106,6 +106,8 @@ typedef struct {
     const int32_t *site_start, *site_count, *site_node, *site_pin, *site_value;
     const int32_t *observed; /* rank of the node as an observation point, or -1 */
     word compare;            /* patterns in this word that count */
+    word compare_late;       /* the same for observation points of rank split and above */
+    int split;
     int any_change;          /* count an unknown against a known value too */
     int first, last;
     word *detected;
@@ -220,7 +222,7 @@ static void *propagate_range(void *argument)
                 continue;
             word seen = job->any_change ? ((g1[node] ^ f_one[node]) | (g0[node] ^ f_zero[node]))
                                         : ((g1[node] & f_zero[node]) | (g0[node] & f_one[node]));
-            any |= seen & job->compare;
+            any |= seen & (job->observed[node] >= job->split ? job->compare_late : job->compare);
         }
         if (any) {
             word first = any & (~any + 1);
@@ -232,6 +234,7 @@ static void *propagate_range(void *argument)
                     continue;
                 word seen = job->any_change ? ((g1[node] ^ f_one[node]) | (g0[node] ^ f_zero[node]))
                                             : ((g1[node] & f_zero[node]) | (g0[node] & f_one[node]));
+                seen &= rank >= job->split ? job->compare_late : job->compare;
                 if ((seen & first) && (best < 0 || rank < best))
                     best = rank;
             }
@@ -256,8 +259,8 @@ static void *propagate_range(void *argument)
 
 void propagate_faults(const word *good_one, const word *good_zero, int faults, const int32_t *site_start,
                       const int32_t *site_count, const int32_t *site_node, const int32_t *site_pin,
-                      const int32_t *site_value, const int32_t *observed, word compare, int any_change,
-                      int threads, word *detected, int32_t *point)
+                      const int32_t *site_value, const int32_t *observed, word compare, word compare_late,
+                      int split, int any_change, int threads, word *detected, int32_t *point)
 {
     if (threads < 1)
         threads = 1;
@@ -274,6 +277,8 @@ void propagate_faults(const word *good_one, const word *good_zero, int faults, c
         job->site_value = site_value;
         job->observed = observed;
         job->compare = compare;
+        job->compare_late = compare_late;
+        job->split = split;
         job->any_change = any_change;
         job->first = (int)((long)faults * t / threads);
         job->last = (int)((long)faults * (t + 1) / threads);
@@ -297,6 +302,8 @@ typedef struct {
     const int32_t *state_node, *next_node; /* per state */
     const word *start_one, *start_zero;  /* per state */
     const int32_t *strobe_node;  /* per strobe point */
+    int evaluated;               /* nodes evaluated each cycle, in level order */
+    const int32_t *evaluate_order;
     const word *expect_one, *expect_zero; /* cycles x strobes, fault-free */
     const int32_t *site_start, *site_count, *site_node, *site_pin, *site_value;
     int first_group, last_group, faults;
@@ -375,8 +382,8 @@ static void *shift_groups(void *argument)
                 one[job->state_node[s]] = state_one[s];
                 zero[job->state_node[s]] = state_zero[s];
             }
-            for (int k = 0; k < node_count; k++) {
-                int node = order[k];
+            for (int k = 0; k < job->evaluated; k++) {
+                int node = job->evaluate_order[k];
                 int kd = kind[node];
                 if (kd == SOURCE_ONE) {
                     one[node] = ~(word)0;
@@ -450,7 +457,8 @@ void shift_faults(int cycles, int inputs, const int32_t *input_node, const word 
                   const word *start_one, const word *start_zero, int strobes, const int32_t *strobe_node,
                   const word *expect_one, const word *expect_zero, int faults, const int32_t *site_start,
                   const int32_t *site_count, const int32_t *site_node, const int32_t *site_pin,
-                  const int32_t *site_value, int threads, int32_t *cycle_seen, int32_t *strobe_seen)
+                  const int32_t *site_value, int threads, int evaluated, const int32_t *evaluate_order,
+                  int32_t *cycle_seen, int32_t *strobe_seen)
 {
     int groups = (faults + 63) / 64;
     if (threads < 1)
@@ -471,6 +479,8 @@ void shift_faults(int cycles, int inputs, const int32_t *input_node, const word 
         job->start_one = start_one;
         job->start_zero = start_zero;
         job->strobe_node = strobe_node;
+        job->evaluated = evaluated;
+        job->evaluate_order = evaluate_order;
         job->expect_one = expect_one;
         job->expect_zero = expect_zero;
         job->site_start = site_start;

@@ -54,10 +54,13 @@ class FaultList:
                 fault.unit = self.units[instance]
                 if (instance, pin) in model.lockup_enables:
                     # GATE_N low holds the latch open, which changes nothing at zero delay; high
-                    # closes it for good, and it keeps the 0 of the entry reset.
-                    latch = model.net_node[dict(model.logic[instance][2])["Q"]]
-                    fault.sites = [(latch, -1, 0)] if value else []
-                    fault.note = None if value else "lockup latch held open"
+                    # closes it for good, and it keeps the 0 of the entry reset. The clock buffers
+                    # that drive GATE_N alone count the same.
+                    name, inverted = model.latch_enable[(instance, pin)]
+                    closed = value ^ inverted
+                    latch = model.net_node[dict(model.logic[name][2])["Q"]]
+                    fault.sites = [(latch, -1, 0)] if closed else []
+                    fault.note = None if closed else "lockup latch held open"
                 elif (instance, pin) in model.clock_pins:
                     # either level on a clock pin stops the pulses
                     fault.sites = [(node, index, 0) for node, index in model.sites[(instance, pin)]]

@@ -68,6 +68,8 @@ class Program:
 # Programs of the model's own nodes, written as Liberty functions
 FLOP_NEXT = Program.of_function("RESET_B * ((CLK * ((SCE * SCD) + (!SCE * D))) + (!CLK * Q))")
 CLOCK_ENABLE = Program.of_function("CLK * (GATE + SCE)")
+RESET_HOLD = Program.of_function("RESET_B * Q")
+BOTH = Program.of_function("A * B")
 LOCKUP_LATCH = Program.of_function("D * RESET_B")
 COPY = Program.of_function("A")
 
@@ -87,7 +89,9 @@ class Model:
     """Nodes of the two capture stages and the shift, with the map from each physical pin fault to
     the node inputs or outputs that carry it."""
 
-    def __init__(self, netlist, chain_file, liberty):
+    def __init__(self, netlist, chain_file, liberty, reset="rst_n", scan_enable="spi_cs_n"):
+        self.reset_port = reset
+        self.scan_enable_port = scan_enable
         self.ports, self.instances = read_netlist(netlist)
         self.cells = read_liberty(liberty)
         self.chains = chain_elements(chain_file)
@@ -108,6 +112,9 @@ class Model:
         self.clock_pins = set()
         self.lockup_enables = set()
         self.unconnected = []
+        self.reset_next = {}
+        self.reset_outputs = {}
+        self.reset_fixed = {}
         self.build()
 
     # nodes
@@ -123,7 +130,10 @@ class Model:
         self.read_cells()
         self.find_clock_network()
         self.make_nodes()
+        self.find_latch_enables()
+        self.reset_net = {name: self.fanin[node][FLOP_NEXT[0].index("RESET_B")] for name, node in self.next.items()}
         self.make_falling_stage()
+        self.make_reset_stage()
         self.order()
 
     def read_cells(self):
@@ -138,6 +148,10 @@ class Model:
             if cell_name not in self.cells:
                 raise Failure(f"{name}: cell {cell_name} has no Liberty view")
             cell = self.cells[cell_name]
+            sequential = cell["ff"] or cell["latch"] or cell["statetable"]
+            if sequential and not (SCAN_FLOP.match(cell_name) or CLOCK_GATE.match(cell_name) or LOCKUP.match(cell_name)):
+                # a set pin or a second clock would need a model of its own
+                raise Failure(f"{name}: sequential cell {cell_name}, which the model does not take")
             if not any(attributes.get("direction") in ("output", "inout") for attributes in cell["pins"].values()):
                 # antenna diodes and supply pads carry no logic
                 continue
@@ -348,6 +362,28 @@ class Model:
                 fanin.append(net_node[net])
             self.fanin[node] = fanin
 
+    def find_latch_enables(self):
+        """A clock buffer or inverter that drives nothing but one lockup latch's GATE_N, directly or
+        through others of its kind, is that latch's enable too: (instance, pin) -> (latch, inverted)."""
+        self.latch_enable = {}
+        for name in sorted(self.lockup_enables):
+            latch = name[0]
+            self.latch_enable[name] = (latch, False)
+            net = dict(self.logic[latch][1])["GATE_N"]
+            inverted = False
+            while net in self.driver and len(self.loads[net]) == 1 and net not in self.ports:
+                driver, bit = self.driver[net]
+                cell_name, inputs, _ = self.logic[driver]
+                if driver not in self.clock_cells or CLOCK_GATE.match(cell_name) or len(inputs) != 1:
+                    break
+                self.latch_enable[(driver, bit)] = (latch, inverted)
+                function = self.cells[cell_name]["pins"][bit].get("function", "")
+                if re.sub(r"[\s()]", "", function) != "A":
+                    inverted = not inverted
+                self.latch_enable[(driver, inputs[0][0])] = (latch, inverted)
+                net = inputs[0][1]
+        self.lockup_enables = set(self.latch_enable)
+
     def make_falling_stage(self):
         """The falling-edge flops sample half a cycle after the rest, so their next state is
         computed again from the rising-edge flops' new states. The gates between are copied, and
@@ -405,6 +441,103 @@ class Model:
             sites.extend(extra)
         for name in falling:
             self.next[name] = self.second_stage[name]
+
+    def make_reset_stage(self):
+        """The reset capture: after the load, rst_n low and then high with the clocks low and the
+        scan enable high. A flop whose RESET_B falls holds 0 from then on. A flop in the fanin of some
+        RESET_B can reset others in turn, but each such flop changes at most once, so each phase
+        settles within one evaluation more than there are such flops."""
+        cone = set()
+        pending = list(set(self.reset_net.values()))
+        while pending:
+            node = pending.pop()
+            if node in cone:
+                continue
+            cone.add(node)
+            pending.extend(self.fanin[node])
+        sources = sorted(self.label[node] for node in cone if self.kind[node] == SOURCE_STATE)
+        scan_enable = self.pi.get(self.scan_enable_port)
+        reset = self.pi.get(self.reset_port)
+        if reset is None or scan_enable is None:
+            raise Failure(f"no input pad for {self.reset_port} or {self.scan_enable_port}")
+        copies = defaultdict(list)
+
+        def stage_input(original, label, level):
+            node = self.add(SOURCE_PI, label=f"{label} (reset capture)")
+            self.reset_fixed[node] = level
+            copies[original].append(node)
+            return node
+
+        held_enable = stage_input(scan_enable, self.scan_enable_port, 1)
+        clocks = {node: stage_input(node, port, 0) for port, node in self.clock_source.items()}
+        phases = [stage_input(reset, f"{self.reset_port} low", 0), stage_input(reset, f"{self.reset_port} high", 1)]
+
+        def copier(inputs, states):
+            memo = {}
+
+            def copy(node):
+                if node in memo:
+                    return memo[node]
+                kind = self.kind[node]
+                if kind == SOURCE_STATE:
+                    result = states.get(self.label[node], node)
+                elif kind == SOURCE_PI:
+                    result = inputs.get(node, node)
+                elif kind != GATE:
+                    result = node
+                else:
+                    fanin = [copy(source) for source in self.fanin[node]]
+                    if fanin == self.fanin[node]:
+                        result = node
+                    else:
+                        result = self.add(GATE, self.program[node], fanin, self.label[node] + " (reset capture)")
+                        copies[node].append(result)
+                memo[node] = result
+                return result
+            return copy
+
+        hold_reset = RESET_HOLD[0].index("RESET_B")
+        state = {name: self.states[name] for name in sources}
+        settled = {}
+        for reset_level in phases:
+            inputs = {scan_enable: held_enable, reset: reset_level, **clocks}
+            for _ in range(len(sources) + 1):
+                copy = copier(inputs, state)
+                levels = {net: copy(net) for net in sorted(set(self.reset_net.values()))}
+                for net, node in levels.items():
+                    settled[net] = node if net not in settled else \
+                        self.add(GATE, BOTH, [settled[net], node], f"{self.label[net]} (reset capture, held)")
+                following = {}
+                for name in sources:
+                    fanin = [None, None]
+                    fanin[hold_reset] = levels[self.reset_net[name]]
+                    fanin[1 - hold_reset] = state[name]
+                    following[name] = self.add(GATE, RESET_HOLD, fanin, f"{name} (reset capture)")
+                    self.sites[(name, "RESET_B")].append((following[name], hold_reset))
+                    self.sites[(name, "Q")].append((following[name], -1))
+                state = following
+        for name, node in self.states.items():
+            if name in state:
+                self.reset_next[name] = state[name]
+                continue
+            fanin = [None, None]
+            fanin[hold_reset] = settled[self.reset_net[name]]
+            fanin[1 - hold_reset] = node
+            final = self.add(GATE, RESET_HOLD, fanin, f"{name} (reset capture)")
+            self.sites[(name, "RESET_B")].append((final, hold_reset))
+            self.sites[(name, "Q")].append((final, -1))
+            self.reset_next[name] = final
+        # outputs strobed after rst_n has risen
+        copy = copier({scan_enable: held_enable, reset: phases[1], **clocks}, self.reset_next)
+        for port, node in self.outputs.items():
+            self.reset_outputs[port] = copy(node)
+        for key, sites in self.sites.items():
+            extra = []
+            for node, index in sites:
+                for duplicate in copies.get(node, ()):
+                    extra.append((duplicate, index))
+            sites.extend(extra)
+        self.reset_sources = sources
 
     def order(self):
         """Levels: sources at 0, every gate one above its highest input."""

@@ -1,5 +1,5 @@
-# Release 1.2: the stuck-at pattern set of release 1.1's final netlist, its fault list and coverage,
-# and the generator's own test on a small circuit with known answers
+# The stuck-at pattern set of the final netlist, its fault list and coverage against run R17, and
+# the generator's own test on a small circuit with known answers
 
 .PHONY: patterns pattern-set atpg-small atpg-small-bad
 
@@ -13,8 +13,10 @@ PATTERN_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PATTERN_LIBERTY = $(PATTERN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(PATTERN_KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $(foreach macro,$(MACROS),$(PATTERN_KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+# R17's coverage report, which the report sets its figures against
+PATTERN_REFERENCE = tests/fixtures/r17_coverage.rpt
 ATPG_SOURCES = atpg/atpg.py atpg/model.py atpg/faults.py atpg/sat.py atpg/simulate.py atpg/stil.py \
-  scripts/scan_capture.py
+  scripts/scan_capture.py $(PATTERN_REFERENCE)
 
 # The engine is compiled for the machine it runs on, without -march so that any x86-64 host gives the
 # same arithmetic.
@@ -30,6 +32,7 @@ atpg_run = python3 atpg/atpg.py --netlist $(1) --chains $(2) --liberty $(4) --en
 $(PATTERNS_DIR)/$(TOP).stil: $(call sum,$(PATTERN_NETLIST) $(PATTERN_CHAINS) $(ATPG_SOURCES)) $(ATPG_ENGINE)
 	@mkdir -p $(@D)
 	@start=$$(date +%s); $(call atpg_run,$(PATTERN_NETLIST),$(PATTERN_CHAINS),$(@D),$(PATTERN_LIBERTY)) \
+	  --reference $(PATTERN_REFERENCE) \
 	  > $(@D)/run.log 2>&1 || { tail -20 $(@D)/run.log; exit 1; }; \
 	  echo "pattern generation: $$(( $$(date +%s) - start )) s"
 	@cd $(@D) && sha256sum $(TOP).stil faults.txt faults_all.txt coverage.rpt > checksums.txt
@@ -38,8 +41,9 @@ $(PATTERNS_DIR)/faults.txt $(PATTERNS_DIR)/faults_all.txt $(PATTERNS_DIR)/covera
 
 pattern-set: $(PATTERNS_DIR)/$(TOP).stil
 
-# The generator on a small circuit whose answers an exhaustive search gave. The bad input is the circuit
-# with one answer turned round in a copy of the expected list.
+# The generator on a small circuit whose answers an exhaustive search gave. The bad inputs are the
+# circuit with one answer turned round in a copy of the expected list, and a copy of the circuit with
+# a flop that has a set pin, which the model must refuse.
 ATPG_SMALL := tests/cases/atpg_small
 ATPG_SMALL_OUT := $(PATTERNS_DIR)/small
 ATPG_SMALL_LIBERTY = $(PATTERN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -57,3 +61,9 @@ atpg-small-bad: atpg-small
 	    > $(ATPG_SMALL_OUT)/bad.log 2>&1; then \
 	  echo "atpg-small-bad: a turned answer passed"; exit 1; fi
 	@echo "atpg-small-bad: fails as it should: $$(tail -1 $(ATPG_SMALL_OUT)/bad.log)"
+	@sed '0,/sg13g2_sdfrbpq_1 /s//sg13g2_sdfbbp_1 /' $(ATPG_SMALL)/small.v > $(ATPG_SMALL_OUT)/set_flop.v
+	@if $(call atpg_run,$(ATPG_SMALL_OUT)/set_flop.v,$(ATPG_SMALL)/small_chains.txt,$(ATPG_SMALL_OUT)/set_flop,$(ATPG_SMALL_LIBERTY)) \
+	    > $(ATPG_SMALL_OUT)/set_flop.log 2>&1; then echo "atpg-small-bad: a flop with a set pin was taken"; exit 1; fi
+	@grep -q "which the model does not take" $(ATPG_SMALL_OUT)/set_flop.log \
+	  || { echo "atpg-small-bad: the flop with a set pin failed otherwise"; tail -3 $(ATPG_SMALL_OUT)/set_flop.log; exit 1; }
+	@echo "atpg-small-bad: fails as it should: $$(tail -1 $(ATPG_SMALL_OUT)/set_flop.log)"

@@ -78,7 +78,7 @@ def check_stil(path, chains, figures):
             raise Failure(f"chain {number}: ScanLength {length} and {len(names)} cells, the chain list has "
                           f"{len(listed)} flops; they part at flop {first + 1}")
     labels = re.findall(r'"(pattern_\d+)": Call "load_unload"', text)
-    captures = len(re.findall(r'Call "capture"', text))
+    captures = len(re.findall(r'Call "(?:reset_)?capture"', text))
     if captures != figures["patterns"] or len(labels) != figures["patterns"]:
         raise Failure(f"{path}: {captures} capture calls and {len(labels)} pattern loads, the coverage report "
                       f"gives {figures['patterns']} patterns")

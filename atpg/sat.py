@@ -55,10 +55,12 @@ def forcing_inputs(program, levels):
 class Generator:
     """One worker's solver. 'fixed' gives the inputs that the procedure holds (node: 0 or 1),
     'same' maps a node to the node whose variable it shares, and 'observed' is the set of nodes that
-    count as observation points."""
+    count as observation points. A test that shows the fault at a point of the capture procedure is
+    a capture pattern, and one that shows it only at a point of 'late' a reset capture."""
 
-    def __init__(self, model, fixed, same, observed, budget):
+    def __init__(self, model, fixed, same, observed, budget, late=()):
         self.model = model
+        self.late = set(late)
         self.fixed = fixed
         self.same = same
         self.observed = observed
@@ -66,6 +68,9 @@ class Generator:
         self.templates = {}
         self.forcing = {}
         self.solver = Cadical153()
+        # Variable elimination over the growing clause set took minutes on a single fault, where the
+        # conflict budget does not reach it, so it is off.
+        self.solver.configure({"elim": 0})
         self.count = 0
         self.variable = {}
         for node in model.ordered:
@@ -109,7 +114,7 @@ class Generator:
                 literals.append(-guard)
             add(literals)
 
-    def solve(self, sites):
+    def solve(self, sites, budget=None):
         model = self.model
         cone = set()
         pending = []
@@ -160,10 +165,13 @@ class Generator:
             add([-difference, -variable[node], -faulty[node]])
             differences.append(difference)
         add(differences + [-guard])
-        self.solver.conf_budget(self.budget)
+        self.solver.conf_budget(budget or self.budget)
         answer = self.solver.solve_limited(assumptions=[guard])
         if answer:
-            cube = self.justify(sites, cone, set(lit for lit in self.solver.get_model() if lit > 0))
+            true = set(lit for lit in self.solver.get_model() if lit > 0)
+            shown = [node for node, difference in zip(points, differences) if difference in true]
+            procedure = "capture" if any(node not in self.late for node in shown) else "reset"
+            cube = (self.justify(sites, cone, true), procedure)
         add([-guard])
         if answer is None:
             return ABORTED, None, None

@@ -63,13 +63,15 @@ class Engine:
                                pointer(a["out_count"], i32), pointer(a["fanout"], i32), pointer(a["level"], i32),
                                pointer(a["order"], i32), max(model.level) + 1)
         self.library.propagate_faults.argtypes = [ctypes.c_void_p] * 2 + [ctypes.c_int] + [ctypes.c_void_p] * 6 + \
-            [ctypes.c_uint64, ctypes.c_int, ctypes.c_int, ctypes.c_void_p, ctypes.c_void_p]
+            [ctypes.c_uint64, ctypes.c_uint64, ctypes.c_int, ctypes.c_int, ctypes.c_int, ctypes.c_void_p,
+             ctypes.c_void_p]
         self.library.shift_faults.argtypes = [ctypes.c_int, ctypes.c_int, ctypes.c_void_p, ctypes.c_void_p,
                                               ctypes.c_void_p, ctypes.c_int, ctypes.c_void_p, ctypes.c_void_p,
                                               ctypes.c_void_p, ctypes.c_void_p, ctypes.c_int, ctypes.c_void_p,
                                               ctypes.c_void_p, ctypes.c_void_p, ctypes.c_int, ctypes.c_void_p,
                                               ctypes.c_void_p, ctypes.c_void_p, ctypes.c_void_p, ctypes.c_void_p,
-                                              ctypes.c_int, ctypes.c_void_p, ctypes.c_void_p]
+                                              ctypes.c_int, ctypes.c_int, ctypes.c_void_p, ctypes.c_void_p,
+                                              ctypes.c_void_p]
         self.library.simulate_good.argtypes = [ctypes.c_void_p, ctypes.c_void_p]
 
     def good(self, sources):
@@ -96,16 +98,20 @@ class Engine:
         make = lambda values: np.array(values or [0], dtype=np.int32)  # noqa: E731
         return make(start), make(count), make(node), make(pin), make(value)
 
-    def propagate(self, good, faults, observed, compare=ALL, any_change=False):
+    def propagate(self, good, faults, observed, compare=ALL, any_change=False, compare_late=None, split=None):
         """For each fault (a list of sites), the mask of frames that detect it and the rank of the
-        observation point that shows it first in the first of them."""
+        observation point that shows it first in the first of them. Points of rank split and above
+        count in the frames of compare_late instead of compare."""
+        if split is None:
+            split, compare_late = np.iinfo(np.int32).max, np.uint64(0)
         one, zero = good
         start, count, node, pin, value = self.site_arrays(faults)
         detected = np.zeros(max(len(faults), 1), dtype=WORD)
         point = np.zeros(max(len(faults), 1), dtype=np.int32)
         self.library.propagate_faults(one.ctypes.data, zero.ctypes.data, len(faults), start.ctypes.data,
                                       count.ctypes.data, node.ctypes.data, pin.ctypes.data, value.ctypes.data,
-                                      observed.ctypes.data, ctypes.c_uint64(int(compare)), int(any_change),
+                                      observed.ctypes.data, ctypes.c_uint64(int(compare)),
+                                      ctypes.c_uint64(int(compare_late)), int(split), int(any_change),
                                       self.threads,
                                       detected.ctypes.data, point.ctypes.data)
         return detected[:len(faults)], point[:len(faults)]
@@ -115,6 +121,18 @@ class Engine:
         """Faulty machines through a sequence of cycles: for each fault the first cycle and strobe
         point that differ from the fault-free strobes, or -1."""
         start, count, node, pin, value = self.site_arrays(faults)
+        # only the nodes that the next states and strobes depend on
+        key = (tuple(next_nodes), tuple(strobe_nodes))
+        if getattr(self, "shift_key", None) != key:
+            needed = set()
+            pending = [int(n) for n in next_nodes] + [int(n) for n in strobe_nodes]
+            while pending:
+                current = pending.pop()
+                if current not in needed:
+                    needed.add(current)
+                    pending.extend(self.model.fanin[current])
+            self.shift_key = key
+            self.shift_order = np.array([n for n in self.model.ordered if n in needed], dtype=np.int32)
         cycles = input_one.shape[0]
         cycle_seen = np.zeros(max(len(faults), 1), dtype=np.int32)
         strobe_seen = np.zeros(max(len(faults), 1), dtype=np.int32)
@@ -126,6 +144,7 @@ class Engine:
                                   len(strobe_nodes), arrays[7].ctypes.data, arrays[8].ctypes.data,
                                   arrays[9].ctypes.data, len(faults), start.ctypes.data, count.ctypes.data,
                                   node.ctypes.data, pin.ctypes.data, value.ctypes.data, self.threads,
+                                  len(self.shift_order), self.shift_order.ctypes.data,
                                   cycle_seen.ctypes.data, strobe_seen.ctypes.data)
         return cycle_seen[:len(faults)], strobe_seen[:len(faults)]
 

@@ -93,8 +93,9 @@ def write(path, patterns, names, loads):
     add("Header {")
     add('  Title "Oyonnax-TCM stuck-at scan patterns";')
     add(f'  Source "netlist sha256 {patterns.netlist_sum}";')
+    resets = sum(1 for pattern in patterns.patterns if pattern[2] == "reset")
     add(f"  Ann {{* written by atpg/atpg.py, seed {patterns.arguments.seed}; {len(patterns.patterns)} capture "
-        f"patterns after the chain test; load {length} shift cycles *}}")
+        f"patterns after the chain test, {resets} of them reset captures; load {length} shift cycles *}}")
     add("}")
     add("")
     add("Signals {")
@@ -111,6 +112,8 @@ def write(path, patterns, names, loads):
     add(f"  \"_si\" = '{quoted(SCAN_IN)}';")
     add(f"  \"_po\" = '{quoted(OUTPUTS)}';")
     add(f"  \"_so\" = '{quoted(SCAN_OUT)}';")
+    if len(OUTPUTS) > len(SCAN_OUT):
+        add(f"  \"_xo\" = '{quoted([name for name in OUTPUTS if name not in SCAN_OUT])}';")
     add("}")
     add("")
     add("Timing {")
@@ -160,8 +163,15 @@ def write(path, patterns, names, loads):
     add("  }")
     add('  "capture" {')
     add('    W "tester";')
-    add(f'    V {{ "clocks"={"0" * len(CLOCKS)}; "_data"=#; "{scan_enable}"=0; "_po"={masked}; }}')
-    add(f'    V {{ "clocks"={"P" * len(CLOCKS)}; "{scan_enable}"=1; "_so"=#; }}')
+    add(f'    V {{ "clocks"={"0" * len(CLOCKS)}; "_data"=#; "{scan_enable}"=0; "_po"=#; }}')
+    # the output strobes of the first cycle would hold into the second
+    others = f'"_xo"={"X" * (len(OUTPUTS) - len(SCAN_OUT))}; ' if len(OUTPUTS) > len(SCAN_OUT) else ""
+    add(f'    V {{ "clocks"={"P" * len(CLOCKS)}; "{scan_enable}"=1; {others}"_so"=#; }}')
+    add("  }")
+    add('  "reset_capture" {')
+    add('    W "tester";')
+    add(f'    V {{ "clocks"={"0" * len(CLOCKS)}; "_data"=#; "{reset}"=0; "_po"={masked}; }}')
+    add(f'    V {{ "{reset}"=1; "_po"=#; }}')
     add("  }")
     add('  "test_end" {')
     add('    W "tester";')
@@ -200,14 +210,26 @@ def write(path, patterns, names, loads):
                 scan_out[c] += "H" if one else "L" if zero else "X"
         call(label, scan_in, scan_out)
 
+    def level(value):
+        return "X" if value is None else "H" if value else "L"
+
     previous = None
-    for number, (load, (_, data)) in enumerate(zip(loads, patterns.patterns)):
+    for number, (load, (_, data, procedure)) in enumerate(zip(loads, patterns.patterns)):
         scan_out = {c: "X" * length for c in range(chains)} if previous is None else \
             {c: previous[c][1:] for c in range(chains)}
         call(f"pattern_{number}", load, scan_out)
-        strobes = names.unload_strobes(patterns.responses[number])
+        response = patterns.responses[number]
+        strobes = names.unload_strobes(response)
         first = "".join(strobes[c][0] for c in range(chains))
-        add(f'  Call "capture" {{ "_data"={"".join(str(data[port]) for port in DATA)}; "_so"={first}; }}')
+        outputs = response["outputs"]
+        levels = "".join(str(data[port]) for port in DATA)
+        if procedure == "reset":
+            shown = "".join(strobes[SCAN_OUT.index(port)][0] if port in SCAN_OUT else level(outputs.get(port))
+                            for port in OUTPUTS)
+            add(f'  Call "reset_capture" {{ "_data"={levels}; "_po"={shown}; }}')
+        else:
+            shown = "".join(level(outputs.get(port)) for port in OUTPUTS)
+            add(f'  Call "capture" {{ "_data"={levels}; "_po"={shown}; "_so"={first}; }}')
         previous = strobes
     scan_out = {c: "X" * length for c in range(chains)} if previous is None else {c: previous[c][1:] for c in range(chains)}
     call("unload", {c: "0" * length for c in range(chains)}, scan_out)

@@ -59,7 +59,7 @@ the flops' resets and holds the ``spi_sdio`` and ``jtag_tdo`` drivers off.
      - 0
    * - ``rst_n``
      - 1, low only at entry and exit
-     - 1
+     - 1, pulsed low in a reset capture
    * - ``clk``, ``rx_clk``, ``jtag_tck``
      - pulsed together, 40 ns
      - one pulse, as in shift
@@ -77,10 +77,16 @@ the flops' resets and holds the ``spi_sdio`` and ``jtag_tdo`` drivers off.
      - scan-out
    * - ``tx_data[16:8]``, ``tx_clk``
      - not compared
-     - not compared
+     - compared at their known levels
    * - ``spi_sdio`` and ``jtag_tdo`` drivers
      - off
      - off
+
+In capture the output registers drive ``tx_data[16:8]`` and ``tx_clk``
+straight from their loaded values, so the pattern set compares them, and
+``tx_data[7:0]`` too, wherever the generator knows their level. ``jtag_tdo``
+and ``spi_sdio`` are never compared, because ``test_mode`` holds their
+drivers off and the pins float or carry the tester's own level.
 
 Note that all 18 ``rx`` pins are written into the rx FIFO in the capture
 cycle, so they must hold the levels that the expected response was simulated
@@ -93,7 +99,8 @@ Entry and exit
 ~~~~~~~~~~~~~~
 
 1. Raise ``test_mode`` with ``spi_cs_n`` high, then pulse ``rst_n`` low for at
-   least 20 ns. Keep ``rst_n`` high through every load, capture and unload.
+   least 20 ns. Keep ``rst_n`` high through every load, capture and unload,
+   except in the first cycle of a reset capture.
 2. After the last unload, lower ``rst_n``, then lower ``test_mode``, then
    release ``rst_n``.
 
@@ -126,31 +133,32 @@ capture are timed with.
 The timing constraints of both scan modes hold the scan enable constant (case
 analysis), so no timing check covers its path to the 4,420 scan flops.
 Changing it after the falling edge leaves it the 20 ns low phase to settle.
-It also keeps the three falling-edge flops of the TAP (flop 1 of chain 5,
+It also keeps the three falling-edge flops of the TAP (flop 1 of chain 1,
 flops 1 and 2 of chain 7) in step with the rest. Were it changed in the high
 phase, those flops would shift or capture half a cycle away from the others.
 
 The scan-in pins must keep to their window after the rising edge. The first
-flops of chains 5 and 7 take their scan-in on the falling edge, and a scan-in
+flops of chains 1 and 7 take their scan-in on the falling edge, and a scan-in
 changed just after that edge would race their clock.
 
 Chains
 ~~~~~~
 
 Each chain ends on ``clk`` registers, followed by a test-mode multiplexer
-ahead of its scan-out pad. Chains 0 to 4 and 6 start with a scan head flop
-on ``rx_clk`` at their scan-in pad, and chain 6 holds the head of chain 7 as
-its second flop. Chains 5 and 7 start with the falling-edge flops of the TAP
-right behind their scan-in pad: ``bist_run`` ahead of the head of chain 5,
-and ``tdo_oe`` and ``tdo`` ahead of the ``clk`` flops of chain 7. No
-rising-edge flop feeds a falling-edge one, so every flop is a stage of its
-own and a chain shifts in as many cycles as it has flops. The generated
+ahead of its scan-out pad, and each has a scan head flop on ``rx_clk`` near
+its scan-in pad. The falling-edge flops of the TAP stand right behind the
+scan-in pad of the chain that holds them, ahead of its head: ``bist_run`` in
+chain 1, ``tdo`` and ``tdo_oe`` in chain 7. The stitch places them so, and
+fails if a rising-edge flop would feed a falling-edge one. Chains 0 to 3
+hold 552 flops and chains 4 to 7 hold 553, every head flop included.
+Chains 1 and 7 shift in one cycle fewer than they have flops, since their
+falling-edge flops take their bits half a cycle ahead of the head. The generated
 chain list (``doc/scan_chains.csv``) gives every element flop by flop,
 numbered from the scan-in pin, and the tables below are generated from it.
 
 The flush delay is the number of cycles from a bit on the scan-in to its
 strobe on the scan-out, with the scan-in changed in its window after the
-rising edge. It is one cycle less than the shift length in chains 5 and 7,
+rising edge. It is one cycle less than the flop count in chains 1 and 7,
 because their first flop takes the bit on the falling edge of the cycle in
 which it is applied, where a rising-edge flop takes it a cycle later.
 
@@ -166,19 +174,17 @@ because half a cycle already separates launch and capture there.
 Load, capture and unload
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A pattern is loaded in 555 shift cycles, one more than the longest chain's
-554 flops, and the bits at the start of a shorter chain's load are padding.
+A pattern is loaded in 554 shift cycles, one more than the longest chains'
+553 flops, and the bits at the start of a shorter chain's load are padding.
 The extra cycle is needed because a rising-edge head flop takes on its edge
-the bit applied in the cycle before, so that chain 6 would otherwise take its
-last flop's bit from the cycle ahead of the load. (Release 1.1 of this
-procedure gave 554 load cycles, which leaves that flop loaded from the
-preceding capture cycle.) With cycle
+the bit applied in the cycle before, so that chains 4 to 6 would otherwise
+take their last flop's bit from the cycle ahead of the load. With cycle
 ``k`` the cycle of the ``k``-th rising edge of the load, a rising-edge flop
 at the scan-in takes on that edge the bit applied in cycle ``k - 1``, and a
 falling-edge flop at the scan-in takes on the falling edge the bit applied
-in cycle ``k``. After a load of ``L`` cycles, flop ``i`` of chains 0 to 4
-and 6 holds the bit applied in cycle ``L - i``, and the bit of the last cycle
-is not loaded. Flop ``i`` of chains 5 and 7 holds the bit applied in cycle
+in cycle ``k``. After a load of ``L`` cycles, flop ``i`` of chains 0, 2 to 6
+holds the bit applied in cycle ``L - i``, and the bit of the last cycle is
+not loaded. Flop ``i`` of chains 1 and 7 holds the bit applied in cycle
 ``L + 1 - i``: their first flop takes the last cycle's bit.
 
 The capture then runs as follows:
@@ -195,10 +201,25 @@ The capture then runs as follows:
 Clock gates are held open by the scan enable in shift. In the capture cycle
 their own enables act, so a gated flop can keep its loaded value.
 
-The unload shifts the chains again for 555 cycles while the next pattern is
+A pattern can end its load with a reset capture instead. It shows the reset
+paths, which a capture cannot show with ``rst_n`` high. It also takes two
+cycles, with the clocks stopped and ``spi_cs_n`` high throughout:
+
+1. In the first cycle the data pins take the pattern's levels and ``rst_n``
+   falls at 5 ns. Every flop whose reset follows ``rst_n`` in test mode is
+   cleared. A flop can also be cleared by another one through its reset
+   logic.
+2. In the second cycle ``rst_n`` rises at 5 ns, and the outputs are strobed
+   at 30 ns. ``tx_data[7:0]`` then shows unload bit 1.
+
+The unload then shifts out every flop's state after the reset, and the
+strobes compare it as after a capture. For example, a flop loaded with 1
+must unload 0, and a stuck-at-1 on its ``RESET_B`` leaves it at 1.
+
+The unload shifts the chains again for 554 cycles while the next pattern is
 loaded. In a chain of ``N`` flops, the strobe before rising edge ``k`` of
 the unload shows the captured value of flop ``N + 1 - k``, for ``k`` from 1
-to ``N``, so every captured value reaches the scan-out. In chains 5 and 7
+to ``N``, so every captured value reaches the scan-out. In chains 1 and 7
 the first flop's captured value moves on with the first rising edge, half a
 cycle before the flop takes its first new bit.
 
@@ -209,37 +230,105 @@ The production pattern set is ``oyonnax.stil`` (IEEE 1450), which ``make
 patterns`` writes with its fault list and coverage report and ``make
 handoff`` hands off in ``patterns/``. It holds the scan structures, the tester
 timing above, and the procedures ``test_setup`` (entry), ``load_unload``
-(555 shift cycles), ``capture`` (the two capture cycles) and ``test_end``
-(exit). The pattern first runs the chain test, two loads of 0011 on every
-chain whose second compares the flush, and then 3,071 capture
-patterns, each load overlapped with the unload of the pattern before. Every
-strobe that a pattern does not compare is an X in the file.
+(one shift cycle more than the longest chain), ``capture`` and
+``reset_capture`` (two cycles each, as above) and ``test_end`` (exit). The
+pattern first runs the chain test, two loads of 0011 on every chain whose
+second compares the flush, and then the capture patterns, each load
+overlapped with the unload of the pattern before. Each pattern calls the
+procedure that its test needs. Every strobe that a pattern does not compare
+is an X in the file.
+
+The first column below is the set of release 1.2 (run R17). The second is
+the set generated for the release 2.0 netlist of sha256 ``ec553490``, on
+which the new test points and the reset capture first act. The latter ran
+at seed 1 on eight threads, like R17.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value (R17)
+     - R17
+     - Release 2.0 (``ec553490``)
    * - faults, uncollapsed and collapsed
      - 357,336 and 246,335
+     - 376,026 and 252,943
    * - detected (DT)
      - 229,613
+     - 244,603
    * - proven untestable in every mode (UT, UU, UR)
      - 4,572 (2,954 tied, 854 unused, 764 redundant)
+     - 3,433 (1,699 tied, 858 unused, 876 redundant)
    * - untestable under the scan procedure (AU)
      - 8,209
+     - 4,544
    * - aborted (AB) and not detected (ND)
      - 33 and 3,908
+     - 0 and 363
    * - fault coverage
      - 93.21%
+     - 96.70%
    * - test coverage (target 98%)
      - 94.97%
+     - 98.03%
    * - capture patterns
      - 3,071, after the chain test
+     - 3,100 (12 of them reset captures), after the chain test
+   * - load length
+     - 555 cycles
+     - 554 cycles
    * - test time at 40 ns, unload and next load overlapped
      - 1,712,218 cycles, 68.49 ms
+     - 1,725,268 cycles, 69.01 ms
    * - generator run time
      - 1,119 s on eight threads
+     - 1,183 s on eight threads
+
+The faults still undetected on the 2.0 netlist fall into these groups, as the
+coverage report gives them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - R17
+     - Release 2.0
+   * - memory macro pins, whose only load or driver is the array
+     - 2,890
+     - 2,721
+   * - memory read data, which the bypass replaces in test mode
+     - 130
+     - 1,213
+   * - logic that only feeds memory inputs outside the bypass
+     - 756
+     - 772
+   * - scan enable paths, held in each scan mode
+     - 328
+     - 73
+   * - blocked by ``test_mode``, ``rst_n`` and the scan enable
+     - 39
+     - 72
+   * - reset paths
+     - 4,015
+     - 31
+   * - outputs not compared (``jtag_tdo``)
+     - 32
+     - 12
+   * - lockup latch held open
+     - 9
+     - 11
+   * - changes the shift, seen only as unknown levels
+     - 3,888
+     - 2
+   * - clock gate enables
+     - 30
+     - 0
+   * - aborted search
+     - 33
+     - 0
+
+About 4,700 of the faults left lie in the memories or in their read path, so
+the 98% target leaves little room. Most of them lie on paths that the memory
+BIST exercises, which the stuck-at figures do not credit.
 
 The coverage by unit, the faults left undetected by cause and the change
 that would recover each group are in the coverage report that comes with
@@ -254,20 +343,21 @@ compared strobe fails the device.
 Three groups of flops capture in their own way:
 
 * The 320 SRAM read-capture flops (``a_q`` and ``b_q`` of ``u_dec_ram`` and
-  ``u_unc_ram_0`` to ``u_unc_ram_7``) run on a clock gate of their own, which
-  is closed in capture. Each of them captures its loaded value, so scan does
-  not observe the memories' read data, which the BIST covers. Chains 0 to 7
-  hold 27, 4, 0, 65, 8, 31, 130 and 55 of them.
-* The eight scan head flops (flop 1 of chains 0 to 4 and 6, flop 2 of
-  chains 5 and 6) have their data input tied low and always capture 0.
+  ``u_unc_ram_0`` to ``u_unc_ram_7``) take a bypass word in test mode instead
+  of the read data. Each bit is an XOR of the write data, address, enables
+  and BIST inputs of its port, so the logic that feeds a memory is observed
+  and the read data, which the BIST covers, never reach a scan cell.
+* The eight scan head flops have their data input tied low and always
+  capture 0.
 * The three falling-edge TAP flops capture half a cycle after the rest, from
   the values that the rising edge has just captured.
 
 No unloaded bit needs a mask. Every captured value follows from the load and
-the levels of the input pins in the capture cycle. The read-capture flops are
-the only flops whose inputs reach a memory output, their clock stays low in
-capture whatever the scan cells hold, and no flop's reset acts with ``rst_n``
-high. Two conditions must hold for this. Every input pin must be at a known
+the levels of the input pins in the capture cycle. No flop takes a memory
+output in test mode, and with ``rst_n`` high a flop's reset acts only where
+the loaded states clear it, which the generator models. In a reset capture
+every value follows from the load and ``rst_n`` alone. Two conditions must
+hold for this. Every input pin must be at a known
 level in the capture cycle, ``spi_sdio`` included. The three clocks must be
 in phase, as the capture timing constraints assume, because those time every
 path between ``clk``, ``rx_clk`` and ``jtag_tck``, the synchronizers' first
@@ -519,27 +609,35 @@ project's netlist checks.
      - 450af7f
      - pass, every one of the 3,071 patterns and the chain test, 1,712,218
        cycles and 13,581,645 compared strobes, no mismatch
+   * - the pattern set as written, with the tester timing
+     - as above
+     - ``make patterns`` on the 2.0 netlist ``ec553490``
+     - uncommitted work tree of release 2.0
+     - pass, every one of the 3,100 patterns (12 reset captures) and the
+       chain test, 1,725,268 cycles and 13,766,568 compared strobes, no
+       mismatch
+   * - the chain test and 64 capture patterns with the delays of the slow
+       and the fast corner (SDF from sign-off's parasitics of that layout)
+     - as above, ``make patterns-sdf``
+     - ``make patterns-sdf`` on the 2.0 netlist ``ec553490``
+     - uncommitted work tree of release 2.0
+     - pass at both corners, 37,252 cycles and 292,896 compared strobes
+       each, no mismatch and no timing check violation (392 s and 401 s)
 
 The scan flush leaves the memories at the model's unknown start. It resets
 the flops with ``rst_n`` in two shift cycles, loads random scan-in bits for
-618 cycles (the longest chain and 64 more), runs one capture cycle with
-random levels on the other data pins, and unloads for 618 cycles while
-loading again, 1,239 cycles in all. Its inputs change 1 ns after the falling
-edge. It checks that each chain's bits come out after its shift length (129
-to 133 bits compared a chain), that the capture unloads a chain's full length
-with no unknown bit, and that the capture cycle did not simply shift. Its
-judge then computes every unloaded bit from the netlist and the kit's
-Liberty cell functions, with the memories' outputs unknown, and fails on a
-bit that either leaves unknown and on any difference. It also fails when the
-captured value of any flop does not reach the scan-out, and so checks all
-4,420 captured bits.
-
-The flush bench applies its scan-in bits 1 ns after the falling edge, not
-in the window after the rising edge. The first flops of chains 5 and 7
-then take the bit of the cycle before, as a rising-edge flop would, so in
-the bench every chain comes out after its shift length, and chains 5 and 7
-sit one cycle later against the other chains than on a tester that keeps
-the window. The pattern set's simulation below keeps the tester's window.
+617 cycles (the longest chain and 64 more), runs one capture cycle with
+random levels on the other data pins, and unloads for 617 cycles while
+loading again, 1,237 cycles in all. It keeps the tester timing above: its
+inputs change 10 ns after the rising edge, ``spi_cs_n`` at 25 ns, and it
+strobes at 30 ns. It checks that each chain's bits come out after its shift
+length (128 or 129 bits compared a chain), that the capture unloads a
+chain's full length with no unknown bit, and that the capture cycle did not
+simply shift. Its judge then computes every unloaded bit from the netlist
+and the kit's Liberty cell functions, with the memories' outputs unknown,
+and fails on a bit that either leaves unknown and on any difference. It
+also fails when the captured value of any flop does not reach the scan-out,
+and so checks all 4,420 captured bits.
 
 The BIST bench starts from random SRAM contents. It reads IDCODE after the
 reset, checks the captured 0101 of every instruction scan, writes the run
@@ -550,15 +648,28 @@ it changes ``jtag_tms`` and ``jtag_tdi`` at the falling edge.
 
 The pattern bench reads the STIL file through ``scripts/stil_vectors.py``,
 which expands every call into tester cycles, and drives the pads at the
-waveform table's times. It compares ``tx_data[7:0]`` at 30 ns wherever the
-file expects L or H, and an unknown counts as a mismatch. Since it applies the
-scan-in 5 ns after the rising edge, it also shows the load of chains 5 and
-7 as a tester sees it.
+waveform table's times. It compares every output at 30 ns wherever the file
+expects L or H, and an unknown counts as a mismatch. Since it applies the
+scan-in 5 ns after the rising edge, it also shows the load of chains 1 and
+7 as a tester sees it. Reset captures run through the same bench, since the
+file spells out their ``rst_n`` pulse like any other vector.
+
+The same bench also runs with delays (``make patterns-sdf``). The layout
+tool writes an SDF for the slow and for the fast corner from the final DEF
+and the parasitics that sign-off extracted at that corner, and the simulator
+annotates the cell models with it, the slow corner at its maximum and the
+fast one at its minimum delays. The chain test and 64 capture patterns (the
+first 32 and 32 drawn with the printed seed) must then pass, with no timing
+check violation reported. The reset and set arcs of the flops carry no
+delay in that SDF, because the timer leaves them out, but the reset nets do.
+The bad input slows the scan-out multiplexer of chain 0 to 35 ns, so that
+its strobe at 30 ns sees the bit before and the run fails. The sample of seed 1
+holds no reset capture, so the twelve reset captures were also run once by
+hand at the slow corner.
 
 Not among the netlist checks: the fixed-wait BIST sequence as listed (steps
 1 to 11 with the 400-cycle wait) and the exit from the scan modes. The exit
 under reset is exercised by the gate-level spi test of the testbench (run
-R11, on earlier layouts). The pattern bench runs at zero delay, so the
-capture's timing is left to the timing runs of the capture mode. The pattern
-set is graded for stuck-at faults only. Transition-delay faults need a
+R11, on earlier layouts). The timed runs cover only the sample of 64
+patterns. The pattern set is graded for stuck-at faults only. Transition-delay faults need a
 launch and a capture at speed, which none of the four modes provides.

@@ -65,6 +65,8 @@ def read_log(path, status):
             result["compares"] = int(line.split()[1])
         elif re.fullmatch(r"mismatches \d+", line):
             result["mismatches"] = int(line.split()[1])
+        elif re.fullmatch(r"known mismatches \d+", line):
+            result["known"] = int(line.split()[2])
         elif line in ("PATTERN SIM PASS", "PATTERN SIM FAIL"):
             result["verdict"] = line.split()[-1]
     return result
@@ -86,20 +88,31 @@ def place(outputs, strobes, cycle, pin):
     return text
 
 
+CAPTURES = ("capture", "reset_capture")
+
+
 def targets_of(detail, strobes):
-    """The strobed cycles of a fault list's detail. 'cycle=K' counts the vectors of the labelled
-    call, where a capture call carries its pattern's label. 'unload=B' counts the strobes of the
-    pattern's response: 1 is the capture strobe, B the strobe of shift cycle B-1 of the next load."""
+    """The strobed cycles of a fault list's detail and the pin they show it on (a chain number or an
+    output name). 'cycle=K' counts the vectors of the labelled call, where a capture call carries its
+    pattern's label. 'unload=B' counts the strobes of the pattern's response: 1 is the capture
+    strobe, B the strobe of shift cycle B-1 of the next load. 'output=PIN' is the output strobe of
+    the pattern's capture call."""
+    output = re.fullmatch(r"pattern=(\S+) output=(\S+)", detail.strip())
+    if output:
+        label, pin = output.groups()
+        targets = [cycle for cycle, strobe in strobes.items() if strobe["call"] in CAPTURES and strobe["label"] == label]
+        return label, pin, sorted(targets), f"pattern {label} pin {pin} in its capture"
     match = re.fullmatch(r"pattern=(\S+) chain=(\d+) (cycle|unload)=(\d+)", detail.strip())
     if not match:
-        raise Failure(f"detail '{detail}' is not 'pattern=L chain=C cycle=K' or 'pattern=L chain=C unload=B'")
+        raise Failure(f"detail '{detail}' is not 'pattern=L chain=C cycle=K', 'pattern=L chain=C unload=B' "
+                      f"or 'pattern=L output=PIN'")
     label, chain, kind, number = match.group(1), int(match.group(2)), match.group(3), int(match.group(4))
     if kind == "cycle":
         targets = [cycle for cycle, strobe in strobes.items() if strobe["label"] == label and strobe["within"] == number]
         expected = f"pattern {label} chain {chain} cycle {number}"
     elif number == 1:
         targets = [cycle for cycle, strobe in strobes.items()
-                   if strobe["call"] == "capture" and strobe["label"] == label and strobe["within"] == 2]
+                   if strobe["call"] in CAPTURES and strobe["label"] == label and strobe["within"] == 2]
         expected = f"pattern {label} chain {chain} capture strobe (unload bit 1)"
     else:
         targets = [cycle for cycle, strobe in strobes.items()
@@ -112,7 +125,7 @@ def complete(log, strobes, cycles):
     """Problems of a run that did not run to its end or compared nothing."""
     problems = [f"bench: {error}" for error in log["errors"]]
     for key, line in (("cycles", "cycles N of M"), ("compares", "compares N"), ("mismatches", "mismatches N"),
-                      ("verdict", "PATTERN SIM PASS or FAIL")):
+                      ("known", "known mismatches N"), ("verdict", "PATTERN SIM PASS or FAIL")):
         if key not in log:
             problems.append(f"the log lacks the line '{line}'")
     if "cycles" in log:
@@ -145,9 +158,9 @@ def judge(arguments):
 
     if arguments.detail:
         label, chain, targets, expected = targets_of(arguments.detail, strobes)
-        pins = [pin for pin, (_, number) in outputs.items() if number == chain]
+        pins = [pin for pin, (_, number) in outputs.items() if number == chain or pin == chain]
         if len(pins) != 1:
-            raise Failure(f"{name}: chain {chain} has no scan-out in the map")
+            raise Failure(f"{name}: {chain} is neither a chain with a scan-out nor an output of the map")
         bit = outputs[pins[0]][0]
         targets = [cycle for cycle in targets if strobes[cycle]["mask"] >> bit & 1]
         if not targets:
@@ -176,10 +189,10 @@ def judge(arguments):
         known = [entry for entry in log["mismatch"] if entry[3] in ("0", "1")]
         for cycle, pin, want, seen in log["mismatch"][:20]:
             print(f"  mismatch at {place(outputs, strobes, cycle, pin)}: expected {want}, seen {seen}")
-        if known or log["unprinted"]:
+        if known or log["known"]:
             first = known[0] if known else None
             where = place(outputs, strobes, first[0], first[1]) if first else "an unprinted place"
-            raise Failure(f"{name}: {len(known)} mismatches, the first at {where}, at a known level")
+            raise Failure(f"{name}: {log['known']} mismatches at a known level, the first at {where}")
         print(f"{name}: no mismatch at a known level, as an untestable fault must give"
               + (f" ({len(log['mismatch'])} unknown strobes)" if log["mismatch"] else ""))
         return
@@ -205,7 +218,8 @@ def main():
     command.add_argument("map")
     mode = command.add_mutually_exclusive_group()
     mode.add_argument("--detail", help="a faulted run must mismatch at a known level exactly at this detail "
-                      "of the fault list ('pattern=L chain=C cycle=K' or 'pattern=L chain=C unload=B')")
+                      "of the fault list ('pattern=L chain=C cycle=K', 'pattern=L chain=C unload=B' or "
+                      "'pattern=L output=PIN')")
     mode.add_argument("--untestable", action="store_true", help="a faulted run must not mismatch")
     command.add_argument("--fault", help="the fault's name for the messages")
     arguments = parser.parse_args()

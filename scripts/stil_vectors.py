@@ -11,6 +11,8 @@ from pathlib import Path
 CHAINS = 8
 LOAD_UNLOAD = "load_unload"
 CAPTURE = "capture"
+RESET_CAPTURE = "reset_capture"
+CAPTURES = (CAPTURE, RESET_CAPTURE)
 SETUP = "test_setup"
 END = "test_end"
 BLOCKS = ("STIL", "Header", "Signals", "SignalGroups", "Timing", "ScanStructures", "PatternBurst",
@@ -548,7 +550,7 @@ def structure(patterns):
     for index, call in enumerate(calls):
         if call["procedure"] in (SETUP, END) and 0 < index < len(calls) - 1:
             raise Failure(f"{call['where']}: {call['procedure']} in the middle of the pattern")
-        if call["procedure"] == CAPTURE:
+        if call["procedure"] in CAPTURES:
             previous = calls[index - 1]
             if previous["procedure"] != LOAD_UNLOAD:
                 raise Failure(f"{call['where']}: capture not after a load_unload")
@@ -570,7 +572,7 @@ def structure(patterns):
         call["index"] = index
     for index, call in enumerate(calls):
         if call["procedure"] == LOAD_UNLOAD and re.fullmatch(r"pattern_\d+", call["label"]) \
-                and calls[index + 1]["procedure"] != CAPTURE:
+                and calls[index + 1]["procedure"] not in CAPTURES:
             raise Failure(f"{call['where']}: {call['label']} is not followed by a capture")
     chain_test = [index for index, call in enumerate(calls) if call["label"].startswith("chain_test")]
     check_calls(patterns, calls)
@@ -781,14 +783,14 @@ def for_label(label, calls, numbered, chain_test):
     wanted, with_chain_test = set(), False
     for call in matches:
         index = call["index"]
-        if call["procedure"] == CAPTURE:
+        if call["procedure"] in CAPTURES:
             wanted.add(int(label.split("_")[1]))
         elif call["procedure"] == LOAD_UNLOAD:
             match = re.fullmatch(r"pattern_(\d+)", label)
             if match:
                 wanted.add(int(match.group(1)))
             previous = calls[index - 1]
-            if previous["procedure"] == CAPTURE:
+            if previous["procedure"] in CAPTURES:
                 wanted.add(int(previous["label"].split("_")[1]))
             elif previous["procedure"] == LOAD_UNLOAD or label.startswith("chain_test"):
                 with_chain_test = True
@@ -878,16 +880,17 @@ def vectors_command(arguments):
     notes = [f"from {arguments.stil}"]
     with_chain_test = arguments.chain_test
     if arguments.detail:
-        match = re.fullmatch(r"pattern=(\S+) chain=\d+ (cycle|unload)=\d+", arguments.detail.strip())
+        match = re.fullmatch(r"pattern=(\S+) (?:chain=\d+ (cycle|unload)=\d+|(output)=\S+)", arguments.detail.strip())
         if not match:
-            raise Failure(f"detail '{arguments.detail}' is not 'pattern=L chain=C cycle=K' or 'unload=B'")
+            raise Failure(f"detail '{arguments.detail}' is not 'pattern=L chain=C cycle=K', 'unload=B' "
+                          f"or 'pattern=L output=PIN'")
         if match.group(2) == "cycle":
             wanted, needs_chain_test = for_label(match.group(1), calls, numbered, chain_test)
             with_chain_test = with_chain_test or needs_chain_test
         elif re.fullmatch(r"pattern_\d+", match.group(1)):
             wanted = parse_numbers(match.group(1).replace("pattern_", ""), numbered)
         else:
-            raise Failure(f"detail '{arguments.detail}': an unload bit of {match.group(1)}, not of a capture pattern")
+            raise Failure(f"detail '{arguments.detail}': a strobe of {match.group(1)}, not of a capture pattern")
         notes.append(f"patterns for the strobes of {arguments.detail}: {wanted or 'none'}")
     elif arguments.patterns is not None:
         wanted = parse_numbers(arguments.patterns, numbered)
@@ -915,7 +918,8 @@ def vectors_command(arguments):
         raise Failure("the selection strobes no output")
     write_vectors(arguments.vectors, patterns, vectors, notes)
     write_map(arguments.map, patterns, strobes, len(vectors), notes)
-    print(f"{arguments.stil}: {len(numbered)} capture patterns, {len(wanted)} selected"
+    resets = sum(1 for number in wanted if calls[numbered[number] + 1]["procedure"] == RESET_CAPTURE)
+    print(f"{arguments.stil}: {len(numbered)} capture patterns, {len(wanted)} selected ({resets} reset captures)"
           f"{', with the chain test' if with_chain_test else ''}: {len(vectors)} cycles, "
           f"{len(strobes)} strobed")
 
@@ -1013,7 +1017,7 @@ def main():
     vectors.add_argument("--draw", type=int, default=0)
     vectors.add_argument("--seed", type=int)
     vectors.add_argument("--detail", help="the patterns whose run strobes a detected fault's detail in the "
-                         "fault list ('pattern=L chain=C cycle=K' or 'pattern=L chain=C unload=B')")
+                         "fault list ('pattern=L chain=C cycle=K', 'pattern=L chain=C unload=B' or 'pattern=L output=PIN')")
     vectors.add_argument("--chain-test", action="store_true")
     vectors.add_argument("--chains", help="the flow's chain list to check the scan structures against")
     plan = commands.add_parser("plan", help="all patterns or the measured selection, from a run's rate")

@@ -64,6 +64,8 @@ module pattern_tb;
   int cycles = 0;
   longint compares = 0;
   longint mismatches = 0;
+  longint known_mismatches = 0;
+  longint printed = 0;
   int print_limit = 100;
 
   function automatic void fail(input string message);
@@ -190,11 +192,17 @@ module pattern_tb;
     logic level;
     level = sense[pin[c]];
     compares++;
+    // Known levels get a print limit of their own, so that unknown strobes cannot hide them.
     if (level !== (want == "H")) begin
       mismatches++;
-      if (mismatches <= print_limit)
+      if (level === 1'b0 || level === 1'b1)
+        known_mismatches++;
+      if ((level === 1'b0 || level === 1'b1) ? known_mismatches <= print_limit
+                                               : mismatches - known_mismatches <= print_limit) begin
+        printed++;
         $display("mismatch cycle %0d %s expected %s seen %b", cycles, output_names[pin[c]],
                  want == "H" ? "H" : "L", level);
+      end
     end
   endtask
 
@@ -279,11 +287,12 @@ module pattern_tb;
           fail($sformatf("%s: '%s' after the last vector, expected 'end'", file_name, strip(line)));
       end
     end
-    if (mismatches > print_limit)
-      $display("%0d further mismatches not printed", mismatches - print_limit);
+    if (mismatches > printed)
+      $display("%0d further mismatches not printed", mismatches - printed);
     $display("cycles %0d of %0d", cycles, vectors);
     $display("compares %0d", compares);
     $display("mismatches %0d", mismatches);
+    $display("known mismatches %0d", known_mismatches);
     if (errors == 0 && mismatches == 0 && compares > 0 && cycles == vectors)
       $display("PATTERN SIM PASS");
     else

@@ -11,7 +11,7 @@ CLASSES = ("DT", "UT", "UU", "UR", "AU", "AB", "ND")
 FAULT = r"(\S+/\S+) (sa[01])"
 COLLAPSED_LINE = re.compile(rf"{FAULT} ({'|'.join(CLASSES)}) \S.*$")
 ALL_LINE = re.compile(rf"{FAULT} ({'|'.join(CLASSES)}) (\S+/\S+)_(sa[01])$")
-EXPECTED_LINE = re.compile(rf"{FAULT} (testable (?:flush|capture)|untestable (?:procedure|tied|unused|redundant))(?: \S.*)?$")
+EXPECTED_LINE = re.compile(rf"{FAULT} (testable (?:flush|capture|reset)|untestable (?:procedure|tied|unused|redundant))(?: \S.*)?$")
 COUNT_LINE = re.compile(r"count (uncollapsed|collapsed) (\d+)$")
 
 # Classes that the generator may give an untestable fault, by how the oracle decided it

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Brute-force stuck-at answers for the small scan circuit, written to expected.txt for the pattern
 generator's test. Every uncollapsed fault is held in the netlist and simulated with the scan capture
-model over a chain flush and over every flop load and data-pin level of a capture cycle. It takes a
-few minutes, so it is run only when the circuit changes."""
+model over a chain flush and over every flop load and data-pin level of a capture cycle and of a
+reset capture. It takes a few minutes, so it is run only when the circuit changes."""
 
 import argparse
 import itertools
@@ -30,24 +30,24 @@ CONTROLS = {"test_mode": 1, "rst_n": 1, "spi_cs_n": 0}
 # Uncollapsed, two faults a pin:
 #   8 input pads (p2c)                            16
 #   3 output pads (c2p)                            6
-#   8 scan flops (Q CLK D RESET_B SCD SCE)        96
+#   9 scan flops (Q CLK D RESET_B SCD SCE)       108
 #   clock gate (CLK GATE SCE GCLK)                 8
-#   and2, 3 nand2, 2 nor2, 2 xor2, 2 xnor2        60   (10 cells of 3 pins)
+#   2 and2, 4 nand2, 2 nor2, 2 xor2, 2 xnor2, or2 78   (13 cells of 3 pins)
 #   4 mux2 (A0 A1 S X)                            32
 #   a21oi (A1 A2 B1 Y)                             8
 #   inv                                            4
 #   tielo                                          2
-#   total                                        232
+#   total                                        262
 # The antenna diode, the bond pads, the corner, the filler and the supply pad carry none.
 #
 # Joins, each of which merges two classes because no join path closes a loop:
-#   nets with one load, both values: spi_cs_n_core, clock_enable, the 8 D nets, tie_low, select,
-#   tdo_sum, tdo_core, scan_out_0 and scan_out_1 (16 nets)          32
-#   controlling inputs: and2 A0 B0, each nand2 A0 B0, each nor2 A1 B1, a21oi B1 sa1,
-#   inv A0 A1                                                       2 + 6 + 4 + 1 + 2 = 15
-# Collapsed: 232 - 32 - 15 = 185.
-UNCOLLAPSED = 232
-COLLAPSED = 185
+#   nets with one load, both values: spi_cs_n_core, clock_enable, the 9 D nets, tie_low, select,
+#   tdo_sum, tdo_core, scan_out_0, scan_out_1, soft_enable, soft_reset_n and soft_q (20 nets)  40
+#   controlling inputs: each and2 A0 B0, each nand2 A0 B0, each nor2 A1 B1, or2 A1 B1,
+#   a21oi B1 sa1, inv A0 A1                                         4 + 8 + 4 + 2 + 1 + 2 = 21
+# Collapsed: 262 - 40 - 21 = 201.
+UNCOLLAPSED = 262
+COLLAPSED = 201
 
 
 # Faults and their classes
@@ -224,12 +224,14 @@ class Circuit:
             raise Failure(f"flops not in both the chains and the netlist: {', '.join(sorted(missing))}")
         self.good_flush = flush(design, self)
         self.good_capture = [capture(design, self, load, frame) for load, frame in self.capture_frames()]
+        self.good_reset = [reset_capture(design, self, load, frame) for load, frame in self.capture_frames()]
         self.good_free = []
         self.levels = defaultdict(set)
         for load, frame in self.free_frames():
             self.good_free.append(capture(design, self, load, frame, self.levels))
         levels = [level for strobe in self.good_flush for level in strobe]
-        levels += [level for states, outputs in self.good_capture + self.good_free for level in states + outputs]
+        levels += [level for states, outputs in self.good_capture + self.good_reset + self.good_free
+                   for level in states + outputs]
         if X in levels:
             raise Failure("the fault-free circuit has unknown levels in the flush or a capture frame")
 
@@ -268,6 +270,24 @@ def capture(design, circuit, load, frame, levels=None, initial=None):
         for net, level in before.items():
             levels[net].add(level)
     return tuple(design.state.get(name, X) for name in circuit.flops), tuple(before.get(port, X) for port in circuit.outputs)
+
+
+def reset_capture(design, circuit, load, frame, initial=None):
+    """Flop states after rst_n low and then high with the clocks low and the scan enable high, and
+    the outputs after rst_n has risen. A reset may clear a flop that clears another, so each level
+    is held until nothing changes."""
+    design.state = dict(zip(circuit.flops, load), **(initial or {}))
+    for level in (0, 1):
+        pins = dict(frame, rst_n=level, spi_cs_n=1, **{clock: 0 for clock in CLOCKS})
+        for _ in range(len(circuit.flops) + 2):
+            before = dict(design.state)
+            design.apply_resets(design.settle(pins, {}))
+            if design.state == before:
+                break
+        else:
+            raise Failure("the reset capture does not settle")
+    after = design.settle(pins, {})
+    return tuple(design.state.get(name, X) for name in circuit.flops), tuple(after.get(port, X) for port in circuit.outputs)
 
 
 def flush(design, circuit, initial=None):
@@ -340,16 +360,22 @@ def judge(fault):
         chains = sorted(circuit.scan_pins)
         return f"flush chain={chains[position % len(chains)]} cycle={position // len(chains) + 1}", unknown
 
-    def by_capture(initial):
+    def by_procedure(initial, procedure, run, goods):
         unknown = False
-        for (load, frame), good in zip(circuit.capture_frames(), circuit.good_capture):
-            states, _ = capture(design, circuit, load, frame, initial=initial)
-            flop, seen_unknown = differs(good[0], states)
+        for (load, frame), good in zip(circuit.capture_frames(), goods):
+            states, outputs = run(design, circuit, load, frame, initial=initial)
+            position, seen_unknown = differs(good[0] + good[1], states + outputs)
             unknown = unknown or seen_unknown
-            if flop is not None:
-                return (f"capture load={bits(load)} data={bits(frame[port] for port in circuit.data)} "
-                        f"flop={circuit.flops[flop]}"), unknown
+            if position is not None:
+                return (f"{procedure} load={bits(load)} data={bits(frame[port] for port in circuit.data)} "
+                        f"seen={(circuit.flops + circuit.outputs)[position]}"), unknown
         return None, unknown
+
+    def by_capture(initial):
+        return by_procedure(initial, "capture", capture, circuit.good_capture)
+
+    def by_reset_capture(initial):
+        return by_procedure(initial, "reset", reset_capture, circuit.good_reset)
 
     def by_free_frame(initial):
         unknown = False
@@ -366,7 +392,7 @@ def judge(fault):
 
     latches = sorted(design.tables) + sorted(design.latches)
     undecided = []
-    for search, names in ((by_flush, circuit.flops + latches), (by_capture, latches)):
+    for search, names in ((by_flush, circuit.flops + latches), (by_capture, latches), (by_reset_capture, latches)):
         found, unknown = every_power_up(search, names)
         if found:
             return "testable", found
@@ -426,8 +452,9 @@ def main():
         "# Regenerate with",
         f"#   python3 tests/cases/atpg_small/oracle.py --liberty {library}/sg13g2_stdcell/lib/"
         f"sg13g2_stdcell_slow_1p08V_125C.lib {library}/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib",
-        "# A fault is testable when the flush or one capture cycle shows it, and an untestable fault that",
-        "# shows with the control pins free and every output observed is marked 'procedure'.",
+        "# A fault is testable when the flush, one capture cycle or one reset capture shows it, at a flop or",
+        "# an output, and an untestable fault that shows with the control pins free and every output",
+        "# observed is marked 'procedure'.",
         f"# load bits, in chain order from scan-in: {' '.join(circuit.flops)}",
         f"# data bits: {' '.join(circuit.data)}",
         f"count uncollapsed {len(faults)}",

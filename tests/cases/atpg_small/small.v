@@ -52,6 +52,10 @@ module small (clk,
  wire tdo_core;
  wire scan_out_0;
  wire scan_out_1;
+ wire soft_enable;
+ wire soft_reset_n;
+ wire soft_d;
+ wire soft_q;
 
  // bond pads, corner, filler and supply pads
  bondpad_70x70 IO_BOND_u_pad_clk (.pad(clk));
@@ -187,12 +191,30 @@ module small (clk,
     .SCD(hold_q2),
     .SCE(scan_enable));
 
+ // A flop cleared by ring_q[2] outside test mode, so that one reset can follow another in the
+ // reset capture
+ sg13g2_or2_1 u_soft_or (.A(ring_q2),
+    .B(test_mode_core),
+    .X(soft_enable));
+ sg13g2_and2_1 u_soft_and (.A(rst_n_core),
+    .B(soft_enable),
+    .X(soft_reset_n));
+ sg13g2_nand2_1 u_soft_nand (.A(hold_q0),
+    .B(tms_core),
+    .Y(soft_d));
+ sg13g2_sdfrbpq_1 \soft_q$_DFF_PN0_  (.Q(soft_q),
+    .CLK(clk_core),
+    .D(soft_d),
+    .RESET_B(soft_reset_n),
+    .SCD(hold_q3),
+    .SCE(scan_enable));
+
  // spare gate that drives nothing
  sg13g2_nand2_1 u_spare_nand (.A(ring_q2),
     .B(tdi_core),
     .Y(spare));
 
- // jtag_tdo is not compared by the scan test
+ // jtag_tdo has no output enable, so the capture strobes it
  sg13g2_xor2_1 u_tdo_xor (.A(tms_core),
     .B(hold_q1),
     .X(tdo_sum));
@@ -205,7 +227,7 @@ module small (clk,
     .S(test_mode_core),
     .X(scan_out_0));
  sg13g2_mux2_1 scan_out_mux_1 (.A0(hold_q2),
-    .A1(hold_q3),
+    .A1(soft_q),
     .S(test_mode_core),
     .X(scan_out_1));
  sg13g2_IOPadOut16mA u_pad_tx_data_0 (.c2p(scan_out_0),
