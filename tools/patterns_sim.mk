@@ -15,6 +15,7 @@ FAULTS_SEED ?= $(PATTERNS_SEED)
 # the fault sample's size
 FAULTS_DETECTED ?= 20
 FAULTS_UNTESTABLE ?= 10
+FAULTS_AU ?= 5
 # simulations at once in patterns-faults, each on the four threads of NETCHECK_SIMULATE
 PATTERNS_JOBS ?= 4
 
@@ -101,15 +102,16 @@ patterns-sim-bad: patterns-exist
 	$(call patterns_expect,short_vectors,bench: $(PATTERNS_BAD)/short.vec: the file ends after,$(call patterns_run,$(PATTERNS_BAD)/short,$(PATTERNS_BAD)/short,$(NETCHECK_NETLIST)))
 
 # Each sampled fault in a netlist copy of its own: a detected fault over the patterns that strobe its
-# label, which must first mismatch exactly at its label, chain and cycle, and an untestable one over
-# the vector sets of patterns-sim, which must not mismatch at all.
+# label, which must first mismatch exactly at its label, chain and cycle (or output), and an
+# untestable one (UT, UU, UR or AU) over the vector sets of patterns-sim, which must not mismatch at
+# a known level.
 PATTERNS_FAULT_LIST = $(PATTERNS_OUT)/fault_list.txt
 patterns-faults: patterns-exist
 	@test "$$(sha256sum < $(PATTERNS_STIL)) $(NETCHECK_NETLIST)" = "$$(cat $(PATTERNS_OUT)/sets.sum 2>/dev/null)" \
 	  || $(MAKE) --no-print-directory patterns-sim
 	@test -f $(PATTERNS_FAULTS) || { echo "no fault list $(PATTERNS_FAULTS)"; exit 1; }
 	@rm -rf $(PATTERNS_OUT)/faults && mkdir -p $(PATTERNS_OUT)/faults
-	python3 scripts/fault_sample.py $(PATTERNS_FAULTS) $(PATTERNS_FAULT_LIST) --detected $(FAULTS_DETECTED) --untestable $(FAULTS_UNTESTABLE) \
+	python3 scripts/fault_sample.py $(PATTERNS_FAULTS) $(PATTERNS_FAULT_LIST) --detected $(FAULTS_DETECTED) --untestable $(FAULTS_UNTESTABLE) --au $(FAULTS_AU) \
 	  --seed $(FAULTS_SEED)
 	@echo "patterns-faults: vector sets of patterns-sim for the untestable faults: $$(cat $(PATTERNS_OUT)/sets.txt)"
 	@count=$$(grep -c -v '^#' $(PATTERNS_FAULT_LIST)); \
@@ -149,18 +151,85 @@ patterns-fault-one:
 # it in its last cycle, where a fault that changes no shift cycle leaves every strobe as it is, and
 # then as untestable: both runs must fail.
 PATTERNS_FAULT_BAD = $(PATTERNS_BAD)/fault
-# the load length, the last shift cycle of the chain test
-PATTERNS_LOAD = 555
+# the load length, the last shift cycle of the chain test, from the pattern file's header
+PATTERNS_LOAD = $$(sed -n 's/.*; load \([0-9]*\) shift cycles.*/\1/p' $(PATTERNS_STIL))
 patterns-faults-bad: patterns-exist
 	@test -f $(PATTERNS_FAULTS) || { echo "no fault list $(PATTERNS_FAULTS)"; exit 1; }
 	@mkdir -p $(PATTERNS_BAD)
 	grep -m1 '^[^#]* DT .* unload=' $(PATTERNS_FAULTS) > $(PATTERNS_FAULT_BAD).txt
 	cut -d ' ' -f 5- $(PATTERNS_FAULT_BAD).txt > $(PATTERNS_FAULT_BAD).detail
-	awk '{ print "pattern=chain_test", $$2, "cycle=" $(PATTERNS_LOAD) }' $(PATTERNS_FAULT_BAD).detail > $(PATTERNS_FAULT_BAD).later
+	load=$(PATTERNS_LOAD); test -n "$$load" || { echo "no load length in $(PATTERNS_STIL)"; exit 1; }; \
+	  awk -v load=$$load '{ print "pattern=chain_test", $$2, "cycle=" load }' $(PATTERNS_FAULT_BAD).detail > $(PATTERNS_FAULT_BAD).later
 	python3 scripts/fault_netlist.py $(NETCHECK_NETLIST) "$$(cut -d ' ' -f 1 $(PATTERNS_FAULT_BAD).txt)" \
 	  $$(cut -d ' ' -f 2 $(PATTERNS_FAULT_BAD).txt) $(PATTERNS_FAULT_BAD).v --models $(NETCHECK_MODELS)
 	python3 scripts/stil_vectors.py vectors $(PATTERNS_STIL) $(PATTERNS_FAULT_BAD).vec $(PATTERNS_FAULT_BAD).map \
 	  --detail "$$(cat $(PATTERNS_FAULT_BAD).detail)" --chain-test
 	@$(call patterns_run,$(PATTERNS_FAULT_BAD),$(PATTERNS_FAULT_BAD),$(PATTERNS_FAULT_BAD).v,--detail "$$(cat $(PATTERNS_FAULT_BAD).detail)")
 	$(call patterns_expect,fault_elsewhere,no mismatch at pattern chain_test,python3 scripts/pattern_sim.py judge $(PATTERNS_FAULT_BAD).log 0 $(PATTERNS_FAULT_BAD).map --detail "$$(cat $(PATTERNS_FAULT_BAD).later)")
-	$(call patterns_expect,fault_as_untestable,mismatches$(comma) the first at,python3 scripts/pattern_sim.py judge $(PATTERNS_FAULT_BAD).log 0 $(PATTERNS_FAULT_BAD).map --untestable)
+	$(call patterns_expect,fault_as_untestable,mismatches at a known level,python3 scripts/pattern_sim.py judge $(PATTERNS_FAULT_BAD).log 0 $(PATTERNS_FAULT_BAD).map --untestable)
+
+# Timing simulation of the chain test and the sample of patterns-sim (the first 32 capture patterns
+# and 32 drawn), with the delays of the final layout at the slow and the fast corner. The SDF of a
+# corner comes from the layout's DEF and sign-off's parasitics of that corner, written by the layout
+# tool. The simulator then runs the cell models' specify blocks with the SDF's delays and checks, the
+# slow corner at its maximum and the fast one at its minimum delays. Its timing checks only report,
+# so a run also fails on any reported violation, besides any mismatch.
+PATTERNS_PARASITICS ?= build/signoff/$(SIGNOFF_NAME)/parasitics
+PATTERNS_DEF ?= $(NETCHECK_LAYOUT)
+PATTERNS_LEFS ?= $(dir $(NETCHECK_LAYOUT))lefs.txt
+PATTERNS_SDF = $(PATTERNS_OUT)/sdf
+PATTERNS_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PATTERNS_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+PATTERNS_DELAYS_slow_1p08V_125C = max
+PATTERNS_DELAYS_fast_1p32V_m40C = min
+# the SRAM views of the fast corner are characterized at -55 C
+PATTERNS_LIBERTY_slow_1p08V_125C = $(PATTERNS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(PATTERNS_KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(foreach macro,$(MACROS),$(PATTERNS_KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+PATTERNS_LIBERTY_fast_1p32V_m40C = $(PATTERNS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(PATTERNS_KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $(foreach macro,$(MACROS),$(PATTERNS_KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+PATTERNS_TIMED = timeout 1800 poppy sim -DFUNCTIONAL --threads 4 --build-threads 4 --seed $(NETCHECK_SEED)
+
+# $(call patterns_sdf,CORNER,SDF): the corner's SDF, with the layout tool's log beside it
+patterns_sdf = SDF_LEFS="$$(cat $(PATTERNS_LEFS))" SDF_LIBERTY="$(PATTERNS_LIBERTY_$(1))" SDF_DEF=$(PATTERNS_DEF) \
+  SDF_SPEF=$(PATTERNS_PARASITICS)/$(1).spef SDF_OUT=$(2) $(LAYOUT_TOOL) scripts/pattern_sdf.tcl > $(2).log 2>&1 \
+  || { tail -20 $(2).log; exit 1; }
+
+# $(call patterns_timed_run,NAME,VECTORS,SDF,DELAYS): one timed simulation, judged as patterns_run,
+# then its annotation and timing check lines
+patterns_timed_run = start=$$(date +%s.%N); \
+  $(PATTERNS_TIMED) $(NETCHECK_MODELS) $(NETCHECK_NETLIST) $(PATTERNS_BENCH) --top pattern_tb +vectors=$(2).vec \
+    -sdf $(4):pattern_tb.dut=$(3) > $(1).log 2>&1; \
+  status=$$?; seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
+  echo "$$seconds" > $(1).time; echo "$(notdir $(1)): $$seconds s"; \
+  python3 scripts/pattern_sim.py judge $(1).log $$status $(2).map \
+  && { grep -E -q '^\[sdf\] .* cells ([0-9]+)/\1 matched .* parse errors 0;' $(1).log \
+       || { echo "FAIL $(notdir $(1)): the SDF $(3) was not read whole"; grep -E '^\[sdf\]' $(1).log | head -3; false; }; } \
+  && { grep -E '^\[tchk\] timing checks' $(1).log | tail -1; \
+       grep -E -q '^\[tchk\] timing checks .*: 0 violation' $(1).log \
+       || { echo "FAIL $(notdir $(1)): timing check violations"; grep -E '^\[tchk\]' $(1).log | head -5; false; }; }
+
+.PHONY: patterns-sdf patterns-sdf-bad
+patterns-sdf: patterns-exist
+	@for corner in $(PATTERNS_CORNERS); do \
+	  test -f $(PATTERNS_PARASITICS)/$$corner.spef || { echo "no parasitics $(PATTERNS_PARASITICS)/$$corner.spef"; exit 1; }; \
+	done
+	@test -f $(PATTERNS_DEF) -a -f $(PATTERNS_LEFS) || { echo "no layout $(PATTERNS_DEF) or $(PATTERNS_LEFS)"; exit 1; }
+	@mkdir -p $(PATTERNS_SDF)
+	python3 scripts/stil_vectors.py vectors $(PATTERNS_STIL) $(PATTERNS_SDF)/sample.vec $(PATTERNS_SDF)/sample.map \
+	  --first 32 --draw 32 --seed $(PATTERNS_SEED) --chain-test --chains $(NETCHECK_CHAINS)
+	@$(foreach corner,$(PATTERNS_CORNERS),$(call patterns_sdf,$(corner),$(PATTERNS_SDF)/$(corner).sdf) && \
+	  { $(call patterns_timed_run,$(PATTERNS_SDF)/sample_$(corner),$(PATTERNS_SDF)/sample,$(PATTERNS_SDF)/$(corner).sdf,$(PATTERNS_DELAYS_$(corner))); } && ) true
+	@echo "patterns-sdf: the chain test and 64 capture patterns of $(PATTERNS_STIL) pass at $(PATTERNS_CORNERS)"
+
+# The slow corner's SDF with the scan-out multiplexer of chain 0 made 35 ns slow, so that the scan-out
+# changes after the strobe at 30 ns: the run of pattern 0 must mismatch.
+PATTERNS_SDF_BAD = $(PATTERNS_BAD)/sdf_slow_mux
+patterns-sdf-bad: patterns-exist
+	@test -f $(PATTERNS_SDF)/slow_1p08V_125C.sdf || { echo "no SDF $(PATTERNS_SDF)/slow_1p08V_125C.sdf (run patterns-sdf)"; exit 1; }
+	@mkdir -p $(PATTERNS_BAD)
+	awk '/\(INSTANCE scan_out_mux_0\)/ { inside = 1 } inside && /IOPATH/ { gsub(/\([0-9.]+::[0-9.]+\)/, "(35.0::35.0)"); changed++ } \
+	  inside && /^ \)$$/ { inside = 0 } { print } END { if (!changed) exit 1 }' $(PATTERNS_SDF)/slow_1p08V_125C.sdf > $(PATTERNS_SDF_BAD).sdf
+	python3 scripts/stil_vectors.py vectors $(PATTERNS_STIL) $(PATTERNS_SDF_BAD).vec $(PATTERNS_SDF_BAD).map --patterns 0
+	$(call patterns_expect,sdf_slow_mux,mismatches$(comma) the first at,$(call patterns_timed_run,$(PATTERNS_SDF_BAD),$(PATTERNS_SDF_BAD),$(PATTERNS_SDF_BAD).sdf,max))
