@@ -120,18 +120,18 @@ Power, drop and current density
      - Current density at 1.25 times
    * - 128-QAM workload with adaptation
      - blocks 1 to 11, 17.25 to 36.45 us
-     - 71.72 mW
-     - 5.97 mW
+     - 71.00 mW
+     - 5.98 mW
      - 23.74 mW
-     - 0.587% (6.34 mV)
-     - 19.2% of the DC limit on wires, 2.0% on via arrays
+     - 0.591% (6.38 mV)
+     - 26.2% of the DC limit on wires, 2.0% on via arrays
    * - memory BIST alone, all 18 ports busy
      - run bit to earliest done, 44.19 to 81.35 us
-     - 53.51 mW
+     - 52.20 mW
      - 29.01 mW
      - 2.36 mW
-     - 0.588% (6.35 mV)
-     - 20.7% on wires, 2.4% on via arrays
+     - 0.576% (6.23 mV)
+     - 23.2% on wires, 2.3% on via arrays
 
 The limits are 1.6% of drop at peak power and 70% of the DC current limit
 at 1.25 times peak. The workload draws more in all, mostly because the
@@ -151,9 +151,9 @@ Hand-off views
 --------------
 
 The views of the routed chip are written by ``make handoff`` into
-``build/scan_eco/handoff``, each from the committed flow and constraints on
-the final layout of release 1.1, the scan ECO, and the GDS is the sealed and
-filled one of ``make eco-gds``.
+``build/flow/handoff``, each from the committed flow and constraints on
+the final layout of release 2.0, and the GDS is the sealed and filled one
+of ``make gds``.
 Only the timing models and the parasitics have a corner. A rebuild from a
 clean checkout takes about four minutes at four threads, and the views alone
 take about 15 seconds once the layout is there.
@@ -377,34 +377,30 @@ Known limits and open items
 ---------------------------
 
 * The timing models cover ``func`` and ``mbist``; the scan modes have none.
-  Their slack on ``tx_data`` against ``tx_clk`` is 0.09 to 0.26 ns below
-  sign-off's, which removes the common clock path's pessimism.
+  Their slack on ``tx_data`` against ``tx_clk`` is 0.04 to 0.10 ns below
+  sign-off's (R19), which removes the common clock path's pessimism.
 * The hand-off SPEF is the layout tool's extraction, 2.5% above sign-off's
   in total capacitance.
 * The bond pads' own capacitance is in no view.
 * The kit's recommended rule Pad.fR marks 878 places where the bond pads
   meet the pad cells. Each lies in the first 7 um of a pad cell and comes
   from the kit's cells as they are (run R12).
-* The SRAM read flops hold their scan load in capture, so scan does not
-  observe the read data, which the memory BIST covers.
-* Every one of the 4,420 captured bits reaches a scan-out, but no ATPG
-  pattern set or fault coverage comes with the chip.
+* In test mode the SRAM capture flops take a bypass of the macros' inputs,
+  so scan does not observe the read data or the macros' own pins, which the
+  memory BIST covers.
 * The scan modes must be left with ``rst_n`` low, since the scan cells hold
   the pad driver enables until a reset.
 * ``test_mode`` must be tied low on the board.
 
-Release 1.2 (release 1.1's layout with the scan pattern set) is signed off
-(SIGNOFF PASS in R17, with the release bars too), and no sign-off item is
-open.
+Release 2.0 is signed off (SIGNOFF PASS in R19, with the release bars
+too), and no sign-off item is open.
 
 What was run
 ------------
 
-The figures above come from R17, the release run of release 1.2: ``make
+The figures above come from R19, the release run of release 2.0: ``make
 signoff``, ``make patterns``, ``make handoff handoff-check-bad`` and
-``signoff run signoff/oyonnax_eco.toml --release``, in a fresh clone with an
-empty build. R16, the release run of release 1.1, gave the same figures.
-The ECO changed eight scan nets and no cell, so the figures of release 1.0
-(R14) stand but for the scan chains. Not run: a timing model of a scan
+``signoff run signoff/oyonnax.toml --release``, in a fresh clone with an
+empty build. Not run: a timing model of a scan
 mode, an extraction of the package or board, a simulation of the chip with
 its bond wires, and any measurement on silicon.

@@ -1,6 +1,102 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 of Oyonnax-TCM is commit 7a8092b (tag ``v2.0`` in the
+project's repository), rebuilt with ``git checkout 7a8092b && make signoff
+&& make patterns``. It is a new base layout: the RTL has test points, the
+flow's stitch keeps the scan rules on its own, and there is no ECO. It is
+signed off on ``signoff/oyonnax.toml`` with the locked limits and the frozen
+outline of 1,904 x 2,420 um.
+
+What changed
+~~~~~~~~~~~~
+
+* RTL test points (commit 1ef3a7b), each aimed at a group of faults that
+  release 1.2's pattern set could not detect (run R17). Every scan flop now
+  has a reset: the traceback banks, the FIFO storage and the SRAM capture
+  flops are cleared with their domain, and the SPI pin synchronizer and
+  edge flops by ``rst_n`` in test mode only, so that their behaviour in
+  ``func`` is unchanged. In test mode each SRAM capture flop takes an XOR of
+  its port's macro inputs in place of the read data, and the capture flops'
+  clock gates are gone. The function with ``test_mode`` low is unchanged,
+  as the bench, the equivalence and sign-off's RTL comparison show.
+* The stitch of the base flow puts every falling-edge run right behind its
+  scan-in pin and stops where a rising-edge flop or a lockup latch would
+  feed a falling-edge flop. A chain-list check in CI fails on such a chain.
+  The scan heads take the ``rx_clk`` reset. Release 1.1's scan ECO, its
+  configuration and its base checksum check are gone.
+* The pattern set has a second capture procedure with ``rst_n`` pulsed,
+  starts its chain test from a reset, and strobes the outputs that the
+  procedure holds at known levels in capture. Searches that ran out of their conflict budget are retried with a larger
+  one, so no fault is left aborted. The chain test and 64 capture patterns
+  are also simulated with the extracted delays of the slow and the fast
+  corner.
+* The scan flush applies its scan-in bits in the tester's window. The SRAM
+  read-gate check became a read-bypass check, and the bench has a
+  test-points run.
+* The new layout is the base flow's, on the frozen outline: 41,674 logic
+  cells (release 1.2: 40,478), 64.9% utilization after routing, and the
+  same floorplan, power grid and pad ring. Its final DEF has the SHA-256 sum
+  ``0fb193f8d0d2ee1f099ccaa9631118c0bbe2a23454fd6b219ab92a27794171db`` in
+  the development run R18 and in the release run R19.
+
+The reason is the stuck-at target of 98%, which release 1.2 missed at
+94.97%, and a base layout that is right without an ECO.
+
+Coverage
+~~~~~~~~
+
+The pattern set has 3,100 capture patterns, 12 of them reset captures,
+after the chain test, and takes 1,725,268 cycles (69.01 ms) at 40 ns. Of
+the 252,943 collapsed stuck-at faults (376,026 uncollapsed) it detects
+244,614, a fault coverage of 96.71% and a test coverage of 98.03% (release
+1.2: 94.97%). No fault is left aborted. The 4,918 that count against the
+coverage lie mostly on the macros' own pins (2,721) and their read data
+(1,213), which the memory BIST exercises. The reset paths (4,015 in R17)
+are down to 31, and the faults that only changed the shift (3,888) to 2.
+The STIL file has the SHA-256 sum
+``4b734bf8301e874ebdb72060723f0619d1388b87431e2102092c8fed81da1134``.
+
+Runs
+~~~~
+
+The release run R19 ran these in a fresh clone of 7a8092b with an empty
+build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Verdict
+   * - ``make signoff``
+     - SIGNOFF PASS on ``signoff/oyonnax.toml``, 29 checks passed; every own
+       check passed and every bad input failed (47 minutes)
+   * - ``make patterns``
+     - pattern set generated (23 minutes on eight threads); every pattern
+       simulated from the pads without a mismatch; the chain test and 64
+       patterns also at both corners with extracted delays; 35 of 35
+       forced faults as graded; every bad input failed (52 minutes in all)
+   * - ``make handoff handoff-check-bad``
+     - every view built and read back, the pattern files included; twelve
+       bad inputs failed
+   * - ``signoff run signoff/oyonnax.toml --release``
+     - SIGNOFF PASS with the release bars, 30 checks passed, nothing open
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* The test coverage meets the 98% target by 0.03 points. Transition-delay
+  faults have no patterns, and the grader counts unknown levels as not
+  detected.
+* Three mutants survive the bench: the reset of ``u_mbist.pass`` and two
+  bits of the SRAM bypass, which the project's read-bypass check catches.
+* The others of release 1.2 stand but for the flush bench's scan-in timing,
+  the base flow's stitch rule and the ECO's dead hold cells, which this
+  release removes.
+
 Release 1.2
 -----------
 

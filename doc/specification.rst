@@ -842,8 +842,12 @@ edge and the core ring takes 35 um more, so the core is 452 rows of 3.78 um
 
 The RTL was frozen at commit a3b4884, and the outline with it: a core of
 1,193.28 x 1,708.56 um (2,038,790 um2) and a die of 1,904 x 2,420 um
-(4,607,680 um2). Later RTL changes need a reason from a report, a review or
-a failing test.
+(4,607,680 um2). It changed once after that, in d5ac0f8, where the SRAM
+read flops got a clock gate that held them in capture (run R10). For release
+2.0 the coverage report of R17 was the reason for the test points (Test
+points), and the RTL was frozen again at commit 1ef3a7b, with the outline
+unchanged. Later RTL changes need a reason from a report, a review or a
+failing test.
 
 Floorplan
 ---------

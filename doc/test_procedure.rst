@@ -239,9 +239,9 @@ procedure that its test needs. Every strobe that a pattern does not compare
 is an X in the file.
 
 The first column below is the set of release 1.2 (run R17). The second is
-the set generated for the release 2.0 netlist of sha256 ``ec553490``, on
-which the new test points and the reset capture first act. The latter ran
-at seed 1 on eight threads, like R17.
+the set of release 2.0 (run R19), generated for its final netlist of sha256
+``ec553490``, on which the new test points and the reset capture first act.
+Both ran at seed 1 on eight threads.
 
 .. list-table::
    :header-rows: 1
@@ -254,19 +254,19 @@ at seed 1 on eight threads, like R17.
      - 376,026 and 252,943
    * - detected (DT)
      - 229,613
-     - 244,603
+     - 244,614
    * - proven untestable in every mode (UT, UU, UR)
      - 4,572 (2,954 tied, 854 unused, 764 redundant)
-     - 3,433 (1,699 tied, 858 unused, 876 redundant)
+     - 3,411 (1,699 tied, 836 unused, 876 redundant)
    * - untestable under the scan procedure (AU)
      - 8,209
-     - 4,544
+     - 4,555
    * - aborted (AB) and not detected (ND)
      - 33 and 3,908
      - 0 and 363
    * - fault coverage
      - 93.21%
-     - 96.70%
+     - 96.71%
    * - test coverage (target 98%)
      - 94.97%
      - 98.03%
@@ -281,9 +281,9 @@ at seed 1 on eight threads, like R17.
      - 1,725,268 cycles, 69.01 ms
    * - generator run time
      - 1,119 s on eight threads
-     - 1,183 s on eight threads
+     - 1,403 s on eight threads
 
-The faults still undetected on the 2.0 netlist fall into these groups, as the
+The faults still undetected in R19 fall into these groups, as the
 coverage report gives them:
 
 .. list-table::
@@ -315,7 +315,7 @@ coverage report gives them:
      - 12
    * - lockup latch held open
      - 9
-     - 11
+     - 22
    * - changes the shift, seen only as unknown levels
      - 3,888
      - 2
@@ -579,7 +579,7 @@ stays 0.
 Runs on the final netlist
 -------------------------
 
-Two simulations of the final netlist drive these sequences from the pads,
+Simulations of the final netlist drive these sequences from the pads,
 with the kit's cell, pad and SRAM models at zero delay. Both are part of the
 project's netlist checks.
 
@@ -593,14 +593,15 @@ project's netlist checks.
      - Result
    * - scan flush: load, capture, unload of all eight chains
      - ``tests/netlist/scan_flush_tb.sv``, ``scripts/scan_flush.py``
-     - R17, the own checks of ``make signoff`` (and R15, R16)
-     - 450af7f
-     - pass, every chain at its shift length, all 4,420 captured bits
-       unloaded as the cell functions give them, none unknown
+     - R19, the own checks of ``make signoff`` (and R18)
+     - 7a8092b
+     - pass in the tester's window, every chain at its shift length (551 to
+       553 cycles), all 4,420 captured bits unloaded as the cell functions
+       give them, none unknown
    * - IDCODE, BIST start, status reads, clear (seeds 1 and 2)
      - ``tests/netlist/bist_tb.sv``, ``scripts/bist_netlist.py``
-     - R17, the own checks of ``make signoff`` (and R15, R16)
-     - 450af7f
+     - R19, the own checks of ``make signoff`` (and R18)
+     - 7a8092b
      - pass, IDCODE 0x10A7C001, done 1 and no fail bit on all nine macros
    * - the pattern set as written, with the tester timing
      - ``tests/netlist/pattern_tb.sv``, ``scripts/stil_vectors.py``,
@@ -612,7 +613,7 @@ project's netlist checks.
    * - the pattern set as written, with the tester timing
      - as above
      - ``make patterns`` on the 2.0 netlist ``ec553490``
-     - uncommitted work tree of release 2.0
+     - R19, commit 7a8092b
      - pass, every one of the 3,100 patterns (12 reset captures) and the
        chain test, 1,725,268 cycles and 13,766,568 compared strobes, no
        mismatch
@@ -620,9 +621,9 @@ project's netlist checks.
        and the fast corner (SDF from sign-off's parasitics of that layout)
      - as above, ``make patterns-sdf``
      - ``make patterns-sdf`` on the 2.0 netlist ``ec553490``
-     - uncommitted work tree of release 2.0
+     - R19, commit 7a8092b
      - pass at both corners, 37,252 cycles and 292,896 compared strobes
-       each, no mismatch and no timing check violation (392 s and 401 s)
+       each, no mismatch and no timing check violation (406 s and 395 s)
 
 The scan flush leaves the memories at the model's unknown start. It resets
 the flops with ``rst_n`` in two shift cycles, loads random scan-in bits for

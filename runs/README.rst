@@ -201,3 +201,14 @@ no clock tree exists yet.
      - 0
      - 41,674
      - ``r18_test_points.rst``
+   * - R19 release 2.0
+     - 7a8092b
+     - base to GDS, whole sign-off, pattern set and its checks, hand-off
+       views, release run
+     - +0.707
+     - 0.00
+     - +0.054
+     - none
+     - 0
+     - 41,674
+     - ``r19_release.rst``
