@@ -91,7 +91,7 @@ module oyonnax_core #(
   logic               unc_valid;
   logic [8*16-1:0]    unc;
   logic               sm_valid;
-  logic [16*18-1:0]   sm;
+  logic [16*17-1:0]   sm;
   logic [31:0]        dec;
   logic               dec_valid;
   logic signed [5:0]  dec_i0;
@@ -99,7 +99,7 @@ module oyonnax_core #(
   logic signed [5:0]  dec_i1;
   logic signed [5:0]  dec_q1;
   logic [3:0]         best;
-  logic [17:0]        best_metric;
+  logic [16:0]        best_metric;
   logic               step_valid;
   logic [2:0]         step_k;
   logic [15:0]        step_unc;

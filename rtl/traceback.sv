@@ -20,7 +20,7 @@ module traceback (
   input  logic [31:0]  dec,
   input  logic         dec_valid,
   input  logic [3:0]   best,
-  input  logic [17:0]  best_metric,
+  input  logic [16:0]  best_metric,
   input  logic         unc_valid,
   input  logic [127:0] unc,
 
@@ -338,16 +338,16 @@ module traceback (
   end
 
   // Best metric growth
-  logic [17:0] previous_metric;
-  logic [17:0] growth;
+  logic [16:0] previous_metric;
+  logic [16:0] growth;
   logic        growth_valid;
   logic [5:0]  window_step;
   logic        window_end;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      previous_metric <= 18'd0;
-      growth <= 18'd0;
+      previous_metric <= 17'd0;
+      growth <= 17'd0;
       growth_valid <= 1'b0;
       window_step <= 6'd0;
       window_end <= 1'b0;
@@ -368,7 +368,7 @@ module traceback (
   logic        window_check;
   logic [20:0] sum_next;
 
-  assign sum_next = (window_restart ? 21'd0 : {1'b0, window_sum}) + {3'b000, growth};
+  assign sum_next = (window_restart ? 21'd0 : {1'b0, window_sum}) + {4'b0000, growth};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
