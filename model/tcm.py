@@ -3,7 +3,11 @@
 import random
 
 STATES = 16
-METRIC_MODULUS = 1 << 18
+METRIC_MODULUS = 1 << 17
+# A branch metric is at most 4 x 63^2; any state is reached from any other in
+# three steps, so the state metrics spread by at most three branch metrics.
+BRANCH_METRIC_MAX = 4 * 63 * 63
+METRIC_SPREAD_MAX = 3 * BRANCH_METRIC_MAX
 WINDOW_STEPS = 64
 WINDOW_LIMIT = (1 << 20) - 1
 SLIP_WINDOWS = 4
@@ -111,7 +115,13 @@ def branch_subset(state, branch):
 
 
 def metric_less(a, b):
-    return ((a - b) % METRIC_MODULUS) >> 17 == 1
+    return ((a - b) % METRIC_MODULUS) >> 16 == 1
+
+
+def metric_distance(a, b):
+    # signed a - b, valid while it lies within half the modulus
+    half = METRIC_MODULUS >> 1
+    return (a - b + half) % METRIC_MODULUS - half
 
 
 # transmitter
@@ -305,6 +315,8 @@ def acs(state_metrics, branch_metrics):
     for state in range(STATES):
         candidates = [(state_metrics[predecessor(state, b)] + branch_metrics[branch_subset(state, b)]) % METRIC_MODULUS
                       for b in range(4)]
+        spread = max(abs(metric_distance(x, candidates[0])) for x in candidates)
+        assert spread <= METRIC_SPREAD_MAX + BRANCH_METRIC_MAX, f"state {state}: candidates spread by {spread}"
         low = 1 if metric_less(candidates[1], candidates[0]) else 0
         high = 3 if metric_less(candidates[3], candidates[2]) else 2
         chosen = high if metric_less(candidates[high], candidates[low]) else low
@@ -318,6 +330,8 @@ def best_state(state_metrics, decisions, points):
     for state in range(1, STATES):
         if metric_less(state_metrics[state], state_metrics[best]):
             best = state
+    spread = max(metric_distance(metric, state_metrics[best]) for metric in state_metrics)
+    assert spread <= METRIC_SPREAD_MAX, f"state metrics spread by {spread}"
     k = branch_subset(best, (decisions >> (2 * best)) & 3)
     return best, state_metrics[best], k, points[k]
 
