@@ -8,6 +8,9 @@
 // normalizing. Any state is reached from any other in three steps, so the
 // metrics spread by at most three branch metrics (3 x 15,876) and two
 // candidates of one state differ by at most four (63,504), below 2^16.
+//
+// The middle registers load in every cycle. Their inputs only change with a
+// step, and S4 reads them only when middle_valid is set.
 
 module acs (
   input  logic               clk,
@@ -67,14 +70,12 @@ module acs (
       middle_high_pick <= 16'd0;
     end else begin
       middle_valid <= bm_valid;
-      if (bm_valid) begin
-        for (int s = 0; s < 16; s++) begin
-          middle_low[s] <= low_pick[s] ? candidate[s][1] : candidate[s][0];
-          middle_high[s] <= high_pick[s] ? candidate[s][3] : candidate[s][2];
-        end
-        middle_low_pick <= low_pick;
-        middle_high_pick <= high_pick;
+      for (int s = 0; s < 16; s++) begin
+        middle_low[s] <= low_pick[s] ? candidate[s][1] : candidate[s][0];
+        middle_high[s] <= high_pick[s] ? candidate[s][3] : candidate[s][2];
       end
+      middle_low_pick <= low_pick;
+      middle_high_pick <= high_pick;
     end
   end
 

@@ -4,16 +4,15 @@
 // winning when it beats every lower state of the group strictly and no higher
 // one beats it. The four group winners are then compared in the same way, so
 // the lowest index wins a tie at both levels and the result equals an
-// all-pairs search. Meanwhile each state looks up the points of the 4D subset
-// on its own last branch, so the one-hot vector only has to select among
-// sixteen ready answers. The branch metric unit's points are held from S2
-// until the step's metrics arrive two cycles later.
+// all-pairs search. While the group winners are compared, each group looks up
+// its winner's last-branch subset and that subset's two 2D points, so the
+// final choice is among four ready answers.
 
 module best_state (
   input  logic              clk,
   input  logic              rst_n,
-  input  logic              bm_valid,
-  input  logic [8*24-1:0]   bm_points,
+  input  logic [8*12-1:0]   bm_points,
+  input  logic [7:0]        bm_choice,
   input  logic              sm_valid,
   input  logic [16*17-1:0]  sm,
   input  logic [31:0]       dec,
@@ -26,14 +25,18 @@ module best_state (
   output logic [16:0]       best_metric
 );
 
-  // Points of the step, steady until its metrics arrive
-  logic [8*24-1:0] points;
+  // Points of the step, steady until its metrics arrive. The branch metric
+  // unit holds them until the next step, so they load in every cycle.
+  logic [8*12-1:0] points;
+  logic [7:0]      choice;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       points <= '0;
-    end else if (bm_valid) begin
+      choice <= 8'd0;
+    end else begin
       points <= bm_points;
+      choice <= bm_choice;
     end
   end
 
@@ -91,24 +94,37 @@ module best_state (
     end
   end
 
-  // Each state's last-branch points, selected by the one-hot vector
-  logic [23:0] state_points [0:15];
+  // Last-branch subset of each group's best state, then its two 2D points
+  logic [2:0]  group_subset [0:3];
+  logic [23:0] group_points [0:3];
   logic [23:0] chosen_points;
   logic [3:0]  chosen_state;
   logic [16:0] chosen_metric;
 
   always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      logic [1:0] t1;
+      logic [1:0] t2;
+      logic       u;
+
+      group_subset[g] = 3'd0;
+      for (int s = 0; s < 4; s++) begin
+        group_subset[g] |= {dec[2*(4*g+s) +: 2], 1'(g / 2)} & {3{local_winner[g][s]}};
+      end
+      u = choice[group_subset[g]];
+      t1 = 2'(2 * u + group_subset[g] / 4);
+      t2 = 2'((group_subset[g] % 4) - (group_subset[g] / 4)) ^ 2'(2 * u);
+      group_points[g] = {points[48 + 12*t2 +: 12], points[12*t1 +: 12]};
+    end
     chosen_points = 24'd0;
     chosen_state = 4'd0;
     chosen_metric = 17'd0;
+    for (int g = 0; g < 4; g++) begin
+      chosen_points |= group_points[g] & {24{group_winner[g]}};
+      chosen_metric |= group_metric[g] & {17{group_winner[g]}};
+    end
     for (int s = 0; s < 16; s++) begin
-      logic [2:0] subset;
-
-      subset = {dec[2*s +: 2], s[3]};
-      state_points[s] = points[24*subset +: 24];
-      chosen_points = chosen_points | (state_points[s] & {24{winner[s]}});
-      chosen_state = chosen_state | (4'(s) & {4{winner[s]}});
-      chosen_metric = chosen_metric | (sm[17*s +: 17] & {17{winner[s]}});
+      chosen_state |= 4'(s) & {4{winner[s]}};
     end
   end
 

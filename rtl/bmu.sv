@@ -4,8 +4,9 @@
 // distances, with the corner replacement's metric alongside. The first
 // symbol's 2D subset metrics are resolved in the cycle its partner spends in
 // S1, so S2 only resolves the second symbol's subsets and forms the eight 4D
-// metrics as the lesser of two sums. The uncoded words follow a cycle later,
-// off the loop.
+// metrics as the lesser of two sums. S2 keeps the eight 2D points and the
+// pair choices rather than each 4D subset's points, so the uncoded words, a
+// cycle later and off the loop, index eight points instead of sixteen.
 
 module bmu (
   input  logic              clk,
@@ -17,7 +18,8 @@ module bmu (
   input  logic signed [9:0] y_q,
   output logic              bm_valid,
   output logic [8*14-1:0]   bm,
-  output logic [8*24-1:0]   bm_points,
+  output logic [8*12-1:0]   bm_points,
+  output logic [7:0]        bm_choice,
   output logic              unc_valid,
   output logic [8*16-1:0]   unc
 );
@@ -146,15 +148,15 @@ module bmu (
         s1_beyond[c] <= 1'b0;
       end
     end else begin
+      // S1 loads in every cycle: the DFE holds y between symbols, so the
+      // registers only change with a valid one.
       s1_valid <= y_valid;
-      if (y_valid) begin
-        s1_second <= y_second;
-        for (int c = 0; c < 4; c++) begin
-          s1_x[c] <= slice_x[c];
-          s1_metric[c] <= dimension_metric((c < 2) ? y_i : y_q, slice_x[c], mode512);
-          s1_corner_metric[c] <= dimension_metric((c < 2) ? y_i : y_q, corner_member(slice_x[c], c[0], mode512), mode512);
-          s1_beyond[c] <= beyond_corner(slice_x[c], mode512);
-        end
+      s1_second <= y_second;
+      for (int c = 0; c < 4; c++) begin
+        s1_x[c] <= slice_x[c];
+        s1_metric[c] <= dimension_metric((c < 2) ? y_i : y_q, slice_x[c], mode512);
+        s1_corner_metric[c] <= dimension_metric((c < 2) ? y_i : y_q, corner_member(slice_x[c], c[0], mode512), mode512);
+        s1_beyond[c] <= beyond_corner(slice_x[c], mode512);
       end
     end
   end
@@ -231,45 +233,49 @@ module bmu (
     end
   end
 
-  logic [7:0] chosen_u;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bm_valid <= 1'b0;
       bm <= '0;
       bm_points <= '0;
-      chosen_u <= 8'd0;
+      bm_choice <= 8'd0;
     end else begin
       bm_valid <= s1_valid & s1_second;
       if (s1_valid && s1_second) begin
         for (int k = 0; k < 8; k++) begin
-          logic [1:0] t1;
-          logic [1:0] t2;
-
-          t1 = 2'(2 * pair_choice[k] + (k / 4));
-          t2 = 2'((k % 4) - (k / 4)) ^ 2'(2 * pair_choice[k]);
           bm[14*k +: 14] <= pair_metric[k][pair_choice[k]];
-          bm_points[24*k +: 24] <= {subset_q[t2], subset_i[t2], first_q[t1], first_i[t1]};
         end
-        chosen_u <= pair_choice;
+        for (int t = 0; t < 4; t++) begin
+          bm_points[12*t +: 12] <= {first_q[t], first_i[t]};
+          bm_points[48 + 12*t +: 12] <= {subset_q[t], subset_i[t]};
+        end
+        bm_choice <= pair_choice;
       end
     end
   end
 
-  // Uncoded words
+  // Uncoded words from the point indices of the eight 2D subsets
+  logic [6:0] index [0:7];
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      index[p] = point_index(bm_points[12*p +: 6], bm_points[12*p+6 +: 6], mode512);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       unc_valid <= 1'b0;
       unc <= '0;
     end else begin
       unc_valid <= bm_valid;
-      if (bm_valid) begin
-        for (int k = 0; k < 8; k++) begin
-          unc[16*k +: 16] <= {1'b0,
-                              point_index(bm_points[24*k+12 +: 6], bm_points[24*k+18 +: 6], mode512),
-                              point_index(bm_points[24*k +: 6], bm_points[24*k+6 +: 6], mode512),
-                              chosen_u[k]};
-        end
+      for (int k = 0; k < 8; k++) begin
+        logic [1:0] t1;
+        logic [1:0] t2;
+
+        t1 = 2'(2 * bm_choice[k] + (k / 4));
+        t2 = 2'((k % 4) - (k / 4)) ^ 2'(2 * bm_choice[k]);
+        unc[16*k +: 16] <= {1'b0, index[4 + t2], index[t1], bm_choice[k]};
       end
     end
   end

@@ -87,7 +87,8 @@ module oyonnax_core #(
   logic signed [9:0]  y_q;
   logic               bm_valid;
   logic [8*14-1:0]    bm;
-  logic [8*24-1:0]    bm_points;
+  logic [8*12-1:0]    bm_points;
+  logic [7:0]         bm_choice;
   logic               unc_valid;
   logic [8*16-1:0]    unc;
   logic               sm_valid;
@@ -254,6 +255,7 @@ module oyonnax_core #(
     .bm_valid  (bm_valid),
     .bm        (bm),
     .bm_points (bm_points),
+    .bm_choice (bm_choice),
     .unc_valid (unc_valid),
     .unc       (unc)
   );
@@ -271,8 +273,8 @@ module oyonnax_core #(
   best_state u_best_state (
     .clk         (clk),
     .rst_n       (dp_rst_n),
-    .bm_valid    (bm_valid),
     .bm_points   (bm_points),
+    .bm_choice   (bm_choice),
     .sm_valid    (sm_valid),
     .sm          (sm),
     .dec         (dec),
