@@ -27,7 +27,9 @@ set_design_rules -same_polarity
 read_rtl -top $top $sources
 read_sdc $sdc_file
 
-synthesize -stages $out_dir/stages
+# Area first: every unit ends within a few tenths of a nanosecond of the clock at the balanced goal,
+# so the area goal loses no stage, and four seeds keep the smallest netlist by the estimate.
+synthesize -stages $out_dir/stages -goal area -effort high -tries 4
 write_netlist $out_dir/$top.v
 
 report_results
