@@ -1,0 +1,99 @@
+#!/usr/bin/env python3
+"""Verdict of a datapath unit test against release 2.0's unit, and the broken units of its bad inputs."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+UNITS = ["best_state", "bmu", "acs"]
+
+# Broken copies of the RTL: the unit, the text that must occur exactly once, and its replacement
+BREAKS = {
+    # group 1's ties go to the higher index
+    "best_state_ties": ("best_state", [
+        ("          if (t < s) begin\n            local_winner[g][s] &= less(",
+         "          if (g == 1 ? t > s : t < s) begin\n            local_winner[g][s] &= less("),
+        ("          end else if (t > s) begin\n            local_winner[g][s] &= ~less(",
+         "          end else if (g == 1 ? t < s : t > s) begin\n            local_winner[g][s] &= ~less("),
+    ]),
+    # the second symbol's 2D subset flipped by the pair choice in the wrong bit
+    "best_state_t2": ("best_state", [
+        ("t2 = 2'((group_subset[g] % 4) - (group_subset[g] / 4)) ^ 2'(2 * u);",
+         "t2 = 2'((group_subset[g] % 4) - (group_subset[g] / 4)) ^ 2'(u);"),
+    ]),
+    # metrics ordered by bit 15 of their difference
+    "best_state_bit15": ("best_state", [("less = difference[16];", "less = difference[15];")]),
+    "bmu_t2": ("bmu", [
+        ("t2 = 2'((k % 4) - (k / 4)) ^ 2'(2 * bm_choice[k]);", "t2 = 2'((k % 4) - (k / 4)) ^ 2'(bm_choice[k]);"),
+    ]),
+    "acs_bit15": ("acs", [("less = difference[16];", "less = difference[15];")]),
+}
+
+
+class Failure(Exception):
+    pass
+
+
+def judge(log, status, unit):
+    if unit not in UNITS:
+        raise Failure(f"no unit test of {unit}")
+    path = Path(log)
+    if not path.is_file():
+        raise Failure(f"no simulation log {log}")
+    lines = [line.rstrip() for line in path.read_text(errors="replace").splitlines() if line.strip()]
+    failures = [line for line in lines if line.startswith("ERROR") or re.match(r"\w+: FAIL", line)]
+    if failures:
+        raise Failure(f"{len(failures)} failure lines, the first: {failures[0]}")
+    if int(status) == 124:
+        raise Failure("the simulation timed out")
+    if int(status) != 0:
+        raise Failure(f"the simulator ended with status {status}; see {log}")
+    passes = [line for line in lines if line.startswith(f"{unit}: PASS ")]
+    if len(passes) != 1:
+        raise Failure(f"{len(passes)} PASS lines of {unit}, expected one")
+    unread = [line for line in lines if line not in passes]
+    if unread:
+        raise Failure(f"{len(unread)} unread lines, the first: {unread[0]}")
+    print(passes[0])
+
+
+def broken(name, source, out):
+    if name not in BREAKS:
+        raise Failure(f"no broken unit {name}")
+    unit, edits = BREAKS[name]
+    if Path(source).stem != unit:
+        raise Failure(f"{name} breaks {unit}, not {source}")
+    text = Path(source).read_text()
+    for old, new in edits:
+        if text.count(old) != 1:
+            raise Failure(f"{source}: {text.count(old)} places of '{old.strip()}', expected one")
+        text = text.replace(old, new)
+    Path(out).parent.mkdir(parents=True, exist_ok=True)
+    Path(out).write_text(text)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+    command = commands.add_parser("judge", help="the bench's verdict on the log")
+    command.add_argument("log")
+    command.add_argument("status", help="the simulator's exit status")
+    command.add_argument("unit", choices=UNITS)
+    command = commands.add_parser("break", help="bad input: a broken copy of a unit")
+    command.add_argument("name", choices=sorted(BREAKS))
+    command.add_argument("source")
+    command.add_argument("out")
+    arguments = vars(parser.parse_args())
+    action = {"judge": judge, "break": broken}[arguments.pop("command")]
+    label = arguments.get("unit") or arguments.get("name")
+    try:
+        action(*arguments.values())
+    except (Failure, OSError, ValueError) as failure:
+        print(f"unit test {label}: FAIL: {failure}")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
