@@ -129,6 +129,7 @@ include atpg/patterns.mk
 -include tools/netcheck.mk
 include tools/scan_enable.mk
 include tools/patterns_sim.mk
+include tools/unit.mk
 -include flow/docs.mk
 -include flow/testdoc.mk
 
@@ -201,7 +202,7 @@ bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff-bench
 
 ci: bench place timing check chain-list chain-list-bad equivalence early read-bypass read-bypass-bad atpg-small \
-  atpg-small-bad
+  atpg-small-bad unit unit-bad
 
 # The pattern set, with its simulation on the routed netlist from the pads and with extracted delays, the sampled faults
 # forced into copies of the netlist, and the generator's own test, each with its bad input

@@ -1,0 +1,47 @@
+# Unit tests of best_state, bmu and acs against release 2.0's units, run by poppy. The judge fails on
+# a missing PASS line, an error, a time-out or a nonzero status.
+
+UNIT_DIR := build/unit
+UNIT_SEED ?= 1
+UNIT_TWINS = tests/fixtures/release20
+
+.PHONY: unit unit-bad
+
+# A bench takes under a second, so one that runs for a minute has hung.
+UNIT_SIMULATE = timeout 60 poppy sim --threads 2 --build-threads 2 --seed $(UNIT_SEED)
+
+# $(call unit_run,NAME,RTL,UNIT): one bench on the unit's RTL beside its twin, its run time, and the
+# judge's verdict on the log
+unit_run = mkdir -p $(dir $(UNIT_DIR)/$(1)); start=$$(date +%s); \
+  $(UNIT_SIMULATE) $(2) $(UNIT_TWINS)/$(3)_r20.sv tests/unit/$(3)_tb.sv --top $(3)_tb > $(UNIT_DIR)/$(1).log 2>&1; \
+  status=$$?; echo "$(1): $$(( $$(date +%s) - start )) s"; \
+  python3 scripts/unit_judge.py judge $(UNIT_DIR)/$(1).log $$status $(3)
+
+unit:
+	@$(call unit_run,best_state,rtl/best_state.sv,best_state)
+	@$(call unit_run,bmu,rtl/bmu.sv,bmu)
+	@$(call unit_run,acs,rtl/acs.sv,acs)
+
+# Bad inputs: each bench on a broken copy of its unit must fail and print the line given.
+UNIT_BAD = $(UNIT_DIR)/bad
+
+# $(call unit_expect,NAME,UNIT,PATTERN)
+define unit_expect
+	@mkdir -p $(UNIT_BAD)
+	@python3 scripts/unit_judge.py break $(1) rtl/$(2).sv $(UNIT_BAD)/$(1)/$(2).sv
+	@{ $(call unit_run,bad/$(1)/run,$(UNIT_BAD)/$(1)/$(2).sv,$(2)); } > $(UNIT_BAD)/$(1).out 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "$(1): the broken $(2) passed"; tail -3 $(UNIT_BAD)/$(1).out; exit 1; fi; \
+	  grep -E -q -- '$(3)' $(UNIT_BAD)/$(1)/run.log \
+	  || { echo "$(1): failed without '$(3)'"; tail -3 $(UNIT_BAD)/$(1).out; exit 1; }; \
+	  echo "$(1): fails as it should: $$(grep -E -m1 -- '$(3)' $(UNIT_BAD)/$(1)/run.log)"
+endef
+
+# group 1's ties to the higher index, the second symbol's subset flipped in the wrong bit by the
+# pair choice in best_state and bmu, and metrics ordered by bit 15 in best_state and acs
+unit-bad:
+	rm -rf $(UNIT_BAD)
+	$(call unit_expect,best_state_ties,best_state,best_state: FAIL step [0-9]+: best [0-9]+)
+	$(call unit_expect,best_state_t2,best_state,best_state: FAIL step [0-9]+: points)
+	$(call unit_expect,best_state_bit15,best_state,best_state: FAIL step [0-9]+: best)
+	$(call unit_expect,bmu_t2,bmu,bmu: FAIL step [0-9]+ mode [01]: unc of subset)
+	$(call unit_expect,acs_bit15,acs,acs: FAIL step [0-9]+: (dec|metric of state))
