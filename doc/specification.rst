@@ -42,15 +42,17 @@ Symbols flow from the west pads to the east pads.
    * - branch metrics
      - ``bmu``
      - slices each 2D symbol into the four 2D subsets, pairs them into eight
-       4D subset metrics, keeps each 4D subset's best uncoded bits
+       4D subset metrics, keeps the eight 2D points and the pair choices, and
+       builds the uncoded words from the indices of those eight points
    * - add-compare-select
      - ``acs``
      - 16 states with four branches each, two-stage recursion, modulo
        metrics, 32 decision bits per step
    * - best state
      - ``best_state``
-     - all-pairs comparison of the 16 new metrics, one-hot selection of the
-       best state's last branch, two tentative 2D decisions
+     - grouped search of the 16 new metrics (four groups of four, then the
+       four group winners), each group's lookup of its winner's last-branch
+       subset and two 2D points, two tentative 2D decisions
    * - traceback
      - ``traceback``
      - block traceback over the decision RAM, two LIFO banks, reads of the
@@ -275,18 +277,21 @@ when the steps enter back to back.
      - nearest point and metric in each of the four 2D subsets
    * - S2
      - 4D metrics
-     - eight 4D subset metrics as the lesser of two sums, with their points
-       and uncoded bits
+     - eight 4D subset metrics as the lesser of two sums, the eight 2D points
+       (one per 2D subset and symbol) and the eight pair choices
    * - S3
      - ACS middle
-     - 64 additions of state metric and branch metric, first comparison
+     - 64 additions of 17-bit state metric and branch metric, first
+       comparison
    * - S4
      - state metrics
      - final comparison and selection, decision bits
    * - S5
      - tentative decision
-     - all-pairs best-state comparison, one-hot selection of the best state's
-       last branch, and that 4D subset's two 2D points
+     - best of each group of four states, and meanwhile each group's lookup
+       of its winner's last-branch subset and that subset's two 2D points,
+       then the best of the four group winners and the selection of its
+       points
 
 The partial sum is built ahead of S0 from older decisions. The products of
 taps 9 and up are summed two symbols ahead, and tap 8's product is added one
@@ -296,6 +301,16 @@ index, the update of step ``j`` waits in a short queue until the last
 product of step ``j + 4`` that uses the old value is formed: after symbol
 ``2j+7`` for taps 9 and up, ``2j+8`` for tap 8 and ``2j+9`` for tap 7. At
 most four updates wait.
+
+The uncoded words are formed a cycle after S2, off the loop. Each of the
+eight 2D points gets its index once, and the word of 4D subset ``k`` takes
+two of those indices by its pair choice.
+
+The S1 registers, the ACS middle registers, the best-state unit's copy of the
+points and the uncoded words load in every cycle, with no enable. Their
+sources hold between valid symbols and steps (the DFE holds ``y``, and S2
+holds the points and pair choices), and every reader takes them only with
+their valid bit, so the outputs are the same as with an enable.
 
 Branch metrics
 ~~~~~~~~~~~~~~
@@ -321,13 +336,21 @@ strictly smaller (14 bits). Its uncoded word is
 Add-compare-select
 ~~~~~~~~~~~~~~~~~~
 
-State metrics are 18 bits modulo ``2^18``, all 0 after a reset, and smaller
-is better. ``a`` is less than ``b`` when ``(a - b) mod 2^18`` has bit 17 set.
+State metrics are 17 bits modulo ``2^17``, all 0 after a reset, and smaller
+is better. ``a`` is less than ``b`` when ``(a - b) mod 2^17`` has bit 16 set.
 For the new state ``s'`` the candidate on branch ``b`` is
 ``SM(p) + BM(k)``. The first comparison picks branch 1 over 0 and 3 over 2
 when strictly less, and the second picks the winner of (2, 3) over the winner
 of (0, 1) when strictly less. The decision of ``s'`` is the chosen ``b``, held
 in bits ``[2s'+1:2s']`` of the step's 32-bit decision word.
+
+The modular comparison is right only while the two values lie less than
+``2^16`` apart, and this bound must hold on every step. A branch metric is at
+most 4 x 63^2 = 15,876. Any state is reached from any other in three steps,
+so the state metrics of a step spread by at most three branch metrics
+(47,628), and the four candidates of a state by at most four (63,504), which
+is below ``2^16`` = 65,536. Sixteen-bit metrics would not do, since 63,504 is
+more than ``2^15``. The reference model asserts both bounds on every step.
 
 Best state
 ~~~~~~~~~~
@@ -336,6 +359,12 @@ The best state is the one with the least new metric, the lowest index on a
 tie. Its decision gives the step's 4D subset ``k*``, and the two 2D points
 that the branch metrics chose for ``k*`` are the tentative decisions of the
 step's two symbols.
+
+The search runs in two rounds. Each group of four states (0 to 3, 4 to 7, 8
+to 11 and 12 to 15) finds its best, and the four group winners are compared
+in the same way, the lower index winning a tie in both rounds. While the
+metrics spread by less than ``2^16`` the modular order is a total order over
+them, so this gives exactly the result of comparing all 16 at once.
 
 Traceback
 ~~~~~~~~~
@@ -370,11 +399,13 @@ Node-sync monitor
 
 If reception starts on the second symbol of a step, every pair straddles two
 steps and the decoder never settles. The monitor watches the growth of the
-best state metric, ``delta(m) = (best(m) - best(m-1)) mod 2^18`` with
+best state metric, ``delta(m) = (best(m) - best(m-1)) mod 2^17`` with
 ``best(-1) = 0``, summed over windows of 64 steps (saturating at
-``2^20 - 1``). A window is bad when its sum exceeds ``16*SYNC_THRESHOLD``.
-When three of the last four windows are bad, with ``SLIP_EN`` set, the
-monitor sends a slip request to ``rx_fifo`` at the end of that window and
+``2^20 - 1``). The best metric never falls and grows by at most one branch
+metric a step, so ``delta`` never wraps and takes the same value as with the
+18-bit metrics of release 2.0. A window is bad when its sum exceeds
+``16*SYNC_THRESHOLD``. When three of the last four windows are bad, with
+``SLIP_EN`` set, the monitor sends a slip request to ``rx_fifo`` at the end of that window and
 counts it, and the window history is cleared. ``rx_fifo`` then lets the pair
 in progress complete and discards exactly one symbol, the next one it would
 have released, before forming the next pair. Which symbol that is depends on
@@ -828,26 +859,92 @@ N_TAPS   Logic cells  Note
 
 Even at four taps the design is 28% over the planned 32,000 instances, so
 ``N_TAPS`` is 4 and the planned size is corrected to the measured count.
-Nothing was added or removed to move the count. The largest units at four
-taps are the ACS (10,345 cells), the DFE (9,947), the branch metrics
+Nothing was added or removed then to move the count. The largest units at
+four taps are the ACS (10,345 cells), the DFE (9,947), the branch metrics
 (9,864) and the best-state search (4,742).
 
-The outline follows from the measured area. The netlist holds 585,022 um2
-of cells and the nine macros 556,431 um2, 1,141,453 um2 together, which at
-56% utilization needs a core of 2,038,309 um2. The east side's 22 pads fix
-the die height at 2,420 um. A pad's inner edge lies 320 um inside the die
-edge and the core ring takes 35 um more, so the core is 452 rows of 3.78 um
-(1,708.56 um) high and 1,193.28 um wide, and the die is 1,904 x 2,420 um
-(4.608 mm2).
+Area recovery
+~~~~~~~~~~~~~
 
-The RTL was frozen at commit a3b4884, and the outline with it: a core of
-1,193.28 x 1,708.56 um (2,038,790 um2) and a die of 1,904 x 2,420 um
-(4,607,680 um2). It changed once after that, in d5ac0f8, where the SRAM
-read flops got a clock gate that held them in capture (run R10). For release
-2.0 the coverage report of R17 was the reason for the test points (Test
-points), and the RTL was frozen again at commit 1ef3a7b, with the outline
-unchanged. Later RTL changes need a reason from a report, a review or a
-failing test.
+Release 3.0 keeps release 2.0's function at the pins in fewer cells. The
+target is at most 35,200 logic cells, within 10% of the planned 32,000.
+Release 2.0's synthesis counted 41,749 (run R18), and sign-off counted 41,674
+on its final netlist (run R19). By unit, the datapath lay well over the
+architecture's estimates, the traceback excepted:
+
+=================  ========  ======  ======
+Unit               Estimate  R18     R20
+=================  ========  ======  ======
+u_dfe              5,200     10,011  9,555
+u_acs              6,000     10,274  9,438
+u_bmu              3,000     9,662   6,546
+u_best_state       3,500     4,696   1,971
+u_traceback        2,800     2,860   2,799
+rest                         4,246   4,211
+total                        41,749  34,520
+=================  ========  ======  ======
+
+Five changes make up the difference. Synthesis aims at area at high effort
+and keeps the smallest netlist of four seeds, one setting for the whole flat
+design. The metrics drop from 18 to 17 bits (see Add-compare-select). The
+best-state search compares 30 pairs in two rounds instead of all 120 (see
+Best state). S2 keeps the eight 2D points and pair choices (104 bits) in
+place of each 4D subset's points (192 bits), so the uncoded words need eight
+index circuits instead of sixteen and the best-state unit looks up four
+subsets instead of sixteen. Last, the registers listed under DFE loop stages
+load in every cycle and lose their enable multiplexers.
+
+The count after each change, from synthesis (run R20):
+
+===================================================  ===========  ======
+Change                                               Logic cells  Saving
+===================================================  ===========  ======
+none (release 2.0)                                   41,749
+synthesis for area at high effort                    39,622       2,127
+17-bit metrics and the grouped best-state search     38,268       1,354
+eight 2D points at S2 and their indices              36,368       1,900
+no enables where the source holds                    34,754       1,614
+best of four seeds                                   34,520       234
+===================================================  ===========  ======
+
+The rows before the last come from one seed each. One seed's count varies by
+1 to 2%, so a row's saving is only roughly that of its change. The result is
+34,520 logic cells, under the target of 35,200. The target applies to
+sign-off's count of the final netlist, which comes from the layout and is
+not part of R20. Five and six taps are not reported, because four taps
+already stay above 30,000. ``N_TAPS`` stays 4.
+
+Outline
+~~~~~~~
+
+The outline follows from the measured area. The east side's 22 pads fix the
+die height at 2,420 um. A pad's inner edge lies 320 um inside the die edge
+and the core ring takes 35 um more, so the core is 452 rows of 3.78 um
+(1,708.56 um) high. The core width is the cell and macro area at 56%
+utilization over that height, on the 0.48 um grid, and the die width is
+rounded up to a whole micron.
+
+Up to release 2.0 the netlist held 585,022 um2 of cells and the nine macros
+556,431 um2, 1,141,453 um2 together, which needed a core of 2,038,309 um2.
+The core was 1,193.28 um wide (2,038,790 um2) and the die 1,904 x 2,420 um
+(4,607,680 um2).
+
+Release 3.0's netlist holds 499,938 um2 of cells, 1,056,369 um2 with the
+macros. At 56% the core needs 1,886,373 um2, so it is 1,104.48 um wide
+(1,887,070 um2), and the die is 1,815 x 2,420 um (4,392,300 um2), 4.7% less
+than release 2.0's. The east side's pads still set the height. The south
+side's 14 pads need 1,780 um (80 um a pad, 2 um of filler beside each of its
+five supply pads and the pad depth at both ends), so they do not yet limit
+the width.
+
+The RTL was frozen at commit a3b4884, and the outline with it. It changed
+once after that, in d5ac0f8, where the SRAM read flops got a clock gate that
+held them in capture (run R10). For release 2.0 the coverage report of R17
+was the reason for the test points (Test points), and the RTL was frozen
+again at commit 1ef3a7b, with the outline unchanged. For release 3.0 the size
+report of R18 was the reason for the area recovery, and the RTL is frozen at
+commit 4466c08, with the outline above. Later RTL changes need a reason from
+a report, a review or a failing test.
 
 Floorplan
 ---------
@@ -861,7 +958,10 @@ the band's write registers, capture flops and collars. Band macros keep
 them can route past. The north band's gap is in its middle, for the clock
 trunk from the ``clk`` pad. The south band's gap is at its west end and takes
 the SPI, TAP and test signals, because the decision RAM sits above the band's
-east part.
+east part. The two macros of each south row stand 30 um apart, so that a
+whole TopMetal1 strap fits between them. In release 2.0 they stood 20 um
+apart, and the strap there crossed a macro edge, where the via arrays of the
+two macros' grids overlapped under it.
 
 The 256x32 decision RAM lies flat (MX) along the middle band's south edge,
 east of center, with its pins facing north to the ACS. Turned upright, its
