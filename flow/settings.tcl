@@ -27,13 +27,15 @@ set dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_s
 # 2,420 um high. The pads' inner edge lies 320 um inside the die edge (70 um seal-ring space, 70 um
 # bond pad, 180 um pad) and the core ring needs 35 um more, so the core starts 355 um in, rounded up
 # to the routing grid (0.48 um across, 0.42 um up). That leaves 452 rows of 3.78 um, 1,708.56 um.
-# The core width came from the synthesized cell and macro area at this utilization over that
-# height, on the 0.48 um grid. At the RTL freeze the netlist held 585,022 um2 of cells and the SRAMs
-# 556,431 um2, together 1,141,453 um2. At 56% the core needs 2,038,309 um2, so it is
-# 1,193.28 x 1,708.56 um (2.039 mm2) and the die 1,904 x 2,420 um (4.608 mm2). The outline is frozen
-# there, and the floorplan only reports the width that the current netlist would give.
+# The core width comes from the synthesized cell and macro area at this utilization over that
+# height, on the 0.48 um grid. At the release 3.0 RTL freeze the netlist held 499,938 um2 of cells
+# and the SRAMs 556,431 um2, together 1,056,369 um2. At 56% the core needs 1,886,373 um2, so it is
+# 1,104.48 x 1,708.56 um (1.887 mm2) and the die 1,815 x 2,420 um (4.392 mm2), against release
+# 2.0's 1,193.28 um core width and 1,904 um die width. The south side's 14 pads need 1,780 um, so
+# the die can narrow by 35 um more before they set its width. The outline is frozen there, and the
+# floorplan only reports the width that the current netlist would give.
 set utilization 0.56
-set core_width 1193.28
+set core_width 1104.48
 set die_height 2420.0
 set pad_depth 320.0
 set core_ring_space 35.0
@@ -71,7 +73,9 @@ set packed_sides {south}
 # band's at its west end.
 set band_edge_space 40.0
 set band_channel 120.0
-set south_pair_gap 20.0
+# The south pair's gap holds a whole TopMetal1 strap (975.2 to 985.2 um on this core). At 20 um
+# the strap crossed the west macro's edge, and the two macro grids' via arrays under it overlapped.
+set south_pair_gap 30.0
 set macro_halo 40.0
 # The pin edges get a narrow halo, so that the capture flops sit at the DOUT pins and the channel
 # keeps 100 um of rows for the write registers and collars.

@@ -128,4 +128,4 @@ reason = "lockup latches where a scan chain passes between clk, rx_clk and tck"
 # Core outline frozen with the RTL; the die's goal is in the limits
 [[goal]]
 figure = "core_area_um2"
-max = 2038791
+max = 1887072
