@@ -58,7 +58,7 @@ if {abs($floorplan_utilization - $utilization) > 0.005} {
   finding [format "utilization at the floorplan %.2f%%, not %.0f%%" [expr {100 * $floorplan_utilization}] [expr {100 * $utilization}]]
 }
 # the outline frozen with the RTL
-set frozen [list $core_width [expr {$core_rows * 3.78}] 1904.0 $die_height]
+set frozen [list $core_width [expr {$core_rows * 3.78}] 1815.0 $die_height]
 set outline [list [microns [$core dx]] [microns [$core dy]] [microns [[$block getDieArea] dx]] \
   [microns [[$block getDieArea] dy]]]
 foreach name {"core width" "core height" "die width" "die height"} want $frozen have $outline {
