@@ -51,6 +51,28 @@ TIMED := $(SETTINGS) flow/parasitics.tcl tools/estimates.tcl $(SDC_FILES)
 
 synth: $(BUILD)/synth/$(TOP).v
 
+# Cells and area of the synthesized netlist by unit, kind and register group, held to synthesis's own
+# counts. The bad inputs are a netlist with a cell master that no library has and a count by unit
+# that is one cell off.
+.PHONY: area-study area-study-bad
+AREA_STUDY_LIBS = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(foreach macro,$(MACROS),$(KIT_LIBS)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+AREA_STUDY = python3 scripts/area_study.py $(foreach lib,$(AREA_STUDY_LIBS),--liberty $(lib))
+AREA_STUDY_BAD = $(BUILD)/bad_area_study
+area-study: $(BUILD)/synth/$(TOP).v
+	$(AREA_STUDY) $< --units $(<D)/cells_by_unit.txt
+area-study-bad: $(BUILD)/synth/$(TOP).v
+	@rm -rf $(AREA_STUDY_BAD) && mkdir -p $(AREA_STUDY_BAD)
+	sed '0,/^  sg13g2_nand2_1 /s//  sg13g2_nand2_7 /' $< > $(AREA_STUDY_BAD)/$(TOP).v
+	@if $(AREA_STUDY) $(AREA_STUDY_BAD)/$(TOP).v --units $(<D)/cells_by_unit.txt > $(AREA_STUDY_BAD)/master.out; then \
+	  echo "area-study-bad: an unknown cell master passed"; exit 1; fi
+	@grep -F 'unknown cell master sg13g2_nand2_7' $(AREA_STUDY_BAD)/master.out
+	awk '$$1 == "u_acs" { $$2 += 1 } { print }' $(<D)/cells_by_unit.txt > $(AREA_STUDY_BAD)/cells_by_unit.txt
+	@if $(AREA_STUDY) $< --units $(AREA_STUDY_BAD)/cells_by_unit.txt > $(AREA_STUDY_BAD)/units.out; then \
+	  echo "area-study-bad: a count by unit one cell off passed"; exit 1; fi
+	@grep -F 'u_acs:' $(AREA_STUDY_BAD)/units.out
+
 $(BUILD)/1_floorplan.odb: $(call sum,$(BUILD)/synth/$(TOP).v flow/floorplan.tcl $(SETTINGS) $(SDC_FILES))
 	$(call layout,floorplan)
 
