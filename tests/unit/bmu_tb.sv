@@ -67,6 +67,9 @@ module bmu_tb;
   int subsets_compared;
   int corners;
   int saturated;
+  int held;
+  logic [8*12-1:0] step_points;
+  logic [7:0]      step_choice;
 
   function automatic void fail(input string message);
     errors++;
@@ -168,15 +171,17 @@ module bmu_tb;
       fail($sformatf("%0d branch metric and %0d uncoded steps compared of %0d", bm_compared, unc_compared, STEPS));
     end
     if (errors == 0) begin
-      $display("bmu: PASS %0d steps (%0d in mode 0, %0d in mode 512), %0d bm, %0d unc and %0d 4D subsets' points compared; %0d symbols beyond 128 in both coordinates, %0d at saturation",
-               STEPS, mode_steps[0], mode_steps[1], bm_compared, unc_compared, subsets_compared, corners, saturated);
+      $display("bmu: PASS %0d steps (%0d in mode 0, %0d in mode 512), %0d bm, %0d unc and %0d 4D subsets' points compared, points held over %0d cycles; %0d symbols beyond 128 in both coordinates, %0d at saturation",
+               STEPS, mode_steps[0], mode_steps[1], bm_compared, unc_compared, subsets_compared, held, corners,
+               saturated);
     end else begin
       $display("bmu: FAIL %0d errors", errors);
     end
     $finish;
   end
 
-  // The outputs that the ACS, the best-state search and the traceback read, on their valid bits
+  // The outputs that the ACS, the best-state search and the traceback read, on their valid bits. The
+  // best-state search loads the points and choices in every cycle, so they must hold between steps.
   always @(negedge clk) begin
     if (rst_n) begin
       if (bm_valid !== bm_valid_r20) begin
@@ -193,6 +198,13 @@ module bmu_tb;
                            mode512, k, subset_view(bm_points, bm_choice, k), bm_choice[k], bm_points_r20[24*k +: 24]));
           end
           subsets_compared++;
+        end
+        step_points = bm_points;
+        step_choice = bm_choice;
+      end else if (bm_compared > 0) begin
+        held++;
+        if ({bm_points, bm_choice} !== {step_points, step_choice}) begin
+          fail($sformatf("step %0d mode %0d: points or choice changed before the next step", bm_compared, mode512));
         end
       end
       if (unc_valid !== unc_valid_r20) begin
