@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Release 2.0's bmu, acs and best_state, renamed, as twins for the unit tests."""
+"""Release 2.0's bmu, acs, best_state and traceback, renamed, as twins for the unit tests."""
 
 import argparse
 import re
@@ -9,7 +9,7 @@ from pathlib import Path
 
 RELEASE = "7a8092b"
 ROOT = Path(__file__).resolve().parent.parent
-UNITS = ["bmu", "acs", "best_state"]
+UNITS = ["bmu", "acs", "best_state", "traceback"]
 
 
 def fixture(unit):

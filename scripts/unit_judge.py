@@ -6,7 +6,7 @@ import re
 import sys
 from pathlib import Path
 
-UNITS = ["best_state", "bmu", "acs"]
+UNITS = ["best_state", "bmu", "acs", "traceback"]
 
 # Broken copies of the RTL: the unit, the text that must occur exactly once, and its replacement
 BREAKS = {
@@ -28,6 +28,8 @@ BREAKS = {
         ("t2 = 2'((k % 4) - (k / 4)) ^ 2'(2 * bm_choice[k]);", "t2 = 2'((k % 4) - (k / 4)) ^ 2'(bm_choice[k]);"),
     ]),
     "acs_bit15": ("acs", [("less = difference[16];", "less = difference[15];")]),
+    # previous metric cut to 16 bits, so each growth gains 2^16 while bit 16 of the metric is set
+    "traceback_previous16": ("traceback", [("  logic [16:0] previous_metric;", "  logic [15:0] previous_metric;")]),
 }
 
 
