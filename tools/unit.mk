@@ -1,5 +1,5 @@
-# Unit tests of best_state, bmu and acs against release 2.0's units, run by poppy. The judge fails on
-# a missing PASS line, an error, a time-out or a nonzero status.
+# Unit tests of best_state, bmu, acs and traceback against release 2.0's units, run by poppy. The
+# judge fails on a missing PASS line, an error, a time-out or a nonzero status.
 
 UNIT_DIR := build/unit
 UNIT_SEED ?= 1
@@ -10,10 +10,16 @@ UNIT_TWINS = tests/fixtures/release20
 # A bench takes under a second, so one that runs for a minute has hung.
 UNIT_SIMULATE = timeout 60 poppy sim --threads 2 --build-threads 2 --seed $(UNIT_SEED)
 
+# The traceback's banks run on clock_gate, the kit's gating cell. The kit's model has a time unit,
+# so the sources without one are given 1 ns.
+UNIT_KIT_MODELS = $(KIT_LIBS)/sg13g2_stdcell/verilog
+UNIT_EXTRA_traceback = --timescale 1ns/1ps rtl/clock_gate.sv $(UNIT_KIT_MODELS)/sg13g2_stdcell.v \
+  $(UNIT_KIT_MODELS)/sg13g2_udp.v
+
 # $(call unit_run,NAME,RTL,UNIT): one bench on the unit's RTL beside its twin, its run time, and the
 # judge's verdict on the log
 unit_run = mkdir -p $(dir $(UNIT_DIR)/$(1)); start=$$(date +%s); \
-  $(UNIT_SIMULATE) $(2) $(UNIT_TWINS)/$(3)_r20.sv tests/unit/$(3)_tb.sv --top $(3)_tb > $(UNIT_DIR)/$(1).log 2>&1; \
+  $(UNIT_SIMULATE) $(UNIT_EXTRA_$(3)) $(2) $(UNIT_TWINS)/$(3)_r20.sv tests/unit/$(3)_tb.sv --top $(3)_tb > $(UNIT_DIR)/$(1).log 2>&1; \
   status=$$?; echo "$(1): $$(( $$(date +%s) - start )) s"; \
   python3 scripts/unit_judge.py judge $(UNIT_DIR)/$(1).log $$status $(3)
 
@@ -21,6 +27,7 @@ unit:
 	@$(call unit_run,best_state,rtl/best_state.sv,best_state)
 	@$(call unit_run,bmu,rtl/bmu.sv,bmu)
 	@$(call unit_run,acs,rtl/acs.sv,acs)
+	@$(call unit_run,traceback,rtl/traceback.sv,traceback)
 
 # Bad inputs: each bench on a broken copy of its unit must fail and print the line given.
 UNIT_BAD = $(UNIT_DIR)/bad
@@ -37,7 +44,8 @@ define unit_expect
 endef
 
 # group 1's ties to the higher index, the second symbol's subset flipped in the wrong bit by the
-# pair choice in best_state and bmu, and metrics ordered by bit 15 in best_state and acs
+# pair choice in best_state and bmu, metrics ordered by bit 15 in best_state and acs, and the
+# traceback's previous metric without bit 16
 unit-bad:
 	rm -rf $(UNIT_BAD)
 	$(call unit_expect,best_state_ties,best_state,best_state: FAIL step [0-9]+: best [0-9]+)
@@ -45,3 +53,4 @@ unit-bad:
 	$(call unit_expect,best_state_bit15,best_state,best_state: FAIL step [0-9]+: best)
 	$(call unit_expect,bmu_t2,bmu,bmu: FAIL step [0-9]+ mode [01]: unc of subset)
 	$(call unit_expect,acs_bit15,acs,acs: FAIL step [0-9]+: (dec|metric of state))
+	$(call unit_expect,traceback_previous16,traceback,traceback: FAIL cycle [0-9]+ \(window [0-9]+\): sync_bad)
