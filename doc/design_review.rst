@@ -269,6 +269,127 @@ enable met their checks on the first layout of the new RTL.
        the multiplexers' faults with the expected coverage of release 2.0.
      - open: the coverage report of the release 2.0 pattern set
 
+Area recovery of release 3.0
+----------------------------
+
+These findings come from reading the release 3.0 plan (run R20 and the
+specification's Area recovery) and its RTL before the layout. We worked
+concrete cases through the metric bound, the grouped search and its ties,
+the eight 2D points and their indices, the registers without enables, the
+outline and each pin, from reset, soft reset, slip, BIST and CTRL writes
+during traffic. The three-step bound and the growth bound hold for this
+trellis, the grouped search gives the all-pairs result with the same tie
+rule, and the point and index arithmetic matches release 2.0. Those cases
+are not listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-22
+     - The model's two spread asserts work on the 17-bit values, so they
+       cannot see the wrap they guard against. The candidate check measures
+       each candidate against candidate 0 modulo ``2^17``, and the state
+       check takes only the largest distance above the chosen best. Fifteen
+       metrics of 0 and one of 100,000 make state 15 the best at a distance
+       of 31,072, and nothing fires. From reset, branch metrics drawn from 0
+       and 40,000 put the 17-bit metrics off the exact ones within 12 steps,
+       again with no assert. No corrupt input of the model check reaches
+       either assert, and no make target runs the model check, so "both
+       bounds asserted on every step" has never been seen to fail.
+     - medium
+     - The model keeps exact metrics beside the 17-bit ones and asserts
+       that they agree modulo ``2^17`` and that the exact spreads stay
+       within 47,628 (states) and 63,504 (a state's candidates). The model
+       check gets a corrupt case with a branch metric above 15,876, and CI
+       runs the model check and its corrupt run.
+     - open: the model check with exact metrics, its corrupt case and its
+       place in CI
+   * - DR-23
+     - Area recovery says release 3.0 keeps release 2.0's function at the
+       pins, which holds only with ``test_mode`` low. The release 3.0
+       netlist has 4,185 scan flops in chains of 523 and 524 (the floorplan
+       check of the frozen outline), against 4,420 in chains of 552 and
+       553. The interface specification still gives 552 and 553, and the
+       test procedure 4,420 flops and 557 cycles a pattern, so release
+       2.0's test program shifts about 30 cycles too many on the new die.
+       The scan-enable check still expects 4,420 flops and stops on this
+       netlist (``4185 scan flops with an SCE pin, expected 4420``).
+       IDCODE (0x10A7C001) and the ``ID`` register (0x4F59) are the same on
+       both dies, so a tester cannot choose the pattern set by reading them.
+     - medium
+     - Area recovery limits the claim to ``test_mode`` low and says that
+       the chains, the pattern set and the test procedure change. The
+       interface specification and the test procedure take their lengths
+       from the release 3.0 chain list, and the scan-enable check expects
+       4,185 flops (4,184 in its bad input), as does the scan-input
+       exception below. The test procedure says how a tester tells the
+       releases apart, since IDCODE and ``ID`` stay as the locked bench
+       checks them.
+     - open: the chain list, pattern set and documents of the release 3.0
+       layout, and ``make scan-enable`` on its netlist
+   * - DR-24
+     - DFE loop stages says the registers without enables see sources that
+       hold between steps, and the ACS header says the middle registers'
+       inputs change only with a step. The state metrics change in the
+       cycle after S4, so when the next step is three or more cycles away
+       the middle registers load the new metrics plus the old branch
+       metrics, which S4 never reads. With steps at cycles 0 and 3, for
+       example, they load at cycle 3 the metrics written at cycle 2 plus
+       step 0's branch metrics. At 100 Mbaud a step comes every 2.75
+       cycles, so about three steps in four take this second load, and at
+       76 Mbaud every step does. The 576 flops and S4's 16 comparisons
+       behind them then switch twice a step, and no power run has measured
+       it. The S1 comment in the branch metric unit makes the same claim,
+       though a CTRL write between symbols also changes the S1 registers.
+     - low
+     - none: S4 reads the middle registers only with ``middle_valid``, and
+       every S1 reader waits for ``s1_valid``. DFE loop stages and the two
+       RTL comments say that the middle registers take a second value
+       after S4. The power and drop of the release 3.0 layout are compared
+       with R19's (71.00 mW, 0.591%) before the middle enables' 101 to 166
+       cells count as saved.
+     - open: sign-off's power runs on the release 3.0 layout
+   * - DR-25
+     - Area recovery says one seed's count varies by 1 to 2%. R20 has the
+       same RTL at 36,368 cells with one seed and 34,957 with four (3.9%),
+       and ``u_dfe`` between 9,420 and 9,958 with no change in it. The
+       table's row for the eight 2D points (1,900) also holds the enables
+       of the best-state points and the uncoded words, which the text puts
+       under the last change. Outline sizes the core from 499,938 um2 of
+       cells, a figure of no recorded run, where R20's committed netlist
+       has 499,796 um2. That gives a 1,104.00 um core and the same 1,815 um
+       die. The comment on the synthesis settings says the area goal loses
+       no stage and four seeds keep the smallest netlist, while R20 leaves
+       the slack to the layout and says the kept netlist need not be the
+       smallest.
+     - low
+     - none: the outline and the settings stand. Area recovery quotes
+       R20's spread and says what the row of the 2D points holds, Outline
+       names the netlist behind its area or takes R20's, and the settings
+       comment follows R20.
+     - R20's tables (Cells by kind, Count after each change)
+   * - DR-26
+     - The DFE loop bench (``tests/units/loop``), the only one that checks
+       ``y``, branch metrics, state metrics, decisions and best state
+       against the model step by step, still connects ``bm_valid`` to
+       ``best_state`` and expects 192-bit points and 18-bit metrics, so it
+       no longer builds (``best_state has no port bm_valid``). No make
+       target runs it, nor the back-end bench beside it, which has not
+       built since release 2.0 took ``scan_en`` off the memory wrappers.
+       The model's 17-bit metrics therefore meet the RTL only through
+       ``tx_data``.
+     - low
+     - The loop bench takes release 3.0's ports, the model's 17-bit
+       metrics and the eight 2D points, and runs in CI with a bad input.
+       Until then both benches are listed as misses.
+     - open
+
 
 Timing exceptions inside one clock
 ----------------------------------
