@@ -317,7 +317,9 @@ module scan_flush_tb;
         $display("chain %0d: the load comes out after %0d cycles", c, measured_length(c));
       else if (mismatches[c] > 0)
         $display("chain %0d: the load does not come out whole", c);
-      if (compared[c] < 2 * TAIL)
+      // A falling-edge flop at the scan-in takes the first load bit half a cycle late, so that
+      // chain compares one bit fewer when it is also the longest.
+      if (compared[c] < 2 * TAIL - falls_first[c])
         fail($sformatf("chain %0d: only %0d bits compared", c, compared[c]));
       if (unload_bits[c] != lengths[c] + falls_first[c])
         fail($sformatf("chain %0d: %0d captured bits unloaded, expected %0d", c, unload_bits[c],
