@@ -7,7 +7,7 @@ SDC ?= constraints/func.sdc
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan global-place place timing check check-design check-floorplan check-floorplan-bad picture pad-drc pad-drc-bad worst-paths worst-paths-bad \
-  equivalence early bench ci signoff patterns clean FORCE
+  equivalence early bench ci signoff patterns clean FORCE model model-bad
 
 all: place timing check
 
@@ -220,10 +220,22 @@ equivalence: $(BUILD)/equivalence/report.json
 early: $(BUILD)/7_detail_place.def
 	signoff run signoff/$(TOP).toml --early $(BUILD)/7_detail_place.def --out $(BUILD)/signoff-early
 
+# the reference model against itself and the vectors, and the same checks on corrupt inputs, each of
+# which must fail
+model:
+	python3 model/check_model.py
+model-bad:
+	@mkdir -p $(BUILD)
+	@if python3 model/check_model.py --corrupt > $(BUILD)/model_corrupt.log 2>&1; then \
+	  echo "model-bad: the corrupt inputs passed"; exit 1; fi
+	@grep -q '^0 passed' $(BUILD)/model_corrupt.log || { echo "model-bad: a check passed a corrupt input"; \
+	  cat $(BUILD)/model_corrupt.log; exit 1; }
+	@grep '^FAIL metric_bound' $(BUILD)/model_corrupt.log
+
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff-bench
 
-ci: bench place timing check chain-list chain-list-bad equivalence early read-bypass read-bypass-bad atpg-small \
+ci: model model-bad bench place timing check chain-list chain-list-bad equivalence early read-bypass read-bypass-bad atpg-small \
   atpg-small-bad unit unit-bad
 
 # The pattern set, with its simulation on the routed netlist from the pads and with extracted delays, the sampled faults

@@ -55,6 +55,23 @@ def check_trellis(corrupt):
     return None
 
 
+def check_metric_bound(corrupt):
+    # Random branch metrics up to the largest, step after step from reset; the corrupt run draws
+    # them up to 40,000, beyond the bound that 17-bit metrics need.
+    draw = random.Random(11)
+    largest = 40000 if corrupt else tcm.BRANCH_METRIC_MAX
+    state_metrics = [0] * tcm.STATES
+    exact_metrics = [0] * tcm.STATES
+    for step in range(20000):
+        branch_metrics = [draw.choice((0, largest, draw.randint(0, largest))) for _ in range(8)]
+        state_metrics, decisions = tcm.acs(state_metrics, branch_metrics)
+        try:
+            exact_metrics = tcm.exact_acs(exact_metrics, branch_metrics, state_metrics, decisions)
+        except tcm.MetricBoundError as error:
+            return f"step {step}: {error}"
+    return None
+
+
 def check_loopback(mode, corrupt):
     words = tcm.random_words(2000, mode, random.Random(7))
     symbols = tcm.transmit(words, mode)
@@ -133,6 +150,7 @@ def main():
         report(f"points_{size}", check_points(tcm.Mode(size), arguments.corrupt))
         report(f"loopback_{size}", check_loopback(mode, arguments.corrupt))
     report("trellis", check_trellis(arguments.corrupt))
+    report("metric_bound", check_metric_bound(arguments.corrupt))
     for name in gen_cases.CASES:
         report(f"case_{name}", check_case(name, arguments.corrupt))
 

@@ -118,10 +118,32 @@ def metric_less(a, b):
     return ((a - b) % METRIC_MODULUS) >> 16 == 1
 
 
-def metric_distance(a, b):
-    # signed a - b, valid while it lies within half the modulus
-    half = METRIC_MODULUS >> 1
-    return (a - b + half) % METRIC_MODULUS - half
+class MetricBoundError(AssertionError):
+    pass
+
+
+def exact_acs(exact_metrics, branch_metrics, state_metrics, decisions):
+    """The same step on unbounded metrics, which must take the modular step's decisions and give its
+    metrics modulo 2^17, with the spreads within their bounds."""
+    new_metrics = []
+    for state in range(STATES):
+        candidates = [exact_metrics[predecessor(state, b)] + branch_metrics[branch_subset(state, b)]
+                      for b in range(4)]
+        spread = max(candidates) - min(candidates)
+        if spread > METRIC_SPREAD_MAX + BRANCH_METRIC_MAX:
+            raise MetricBoundError(f"state {state}: candidates spread by {spread}")
+        low = 1 if candidates[1] < candidates[0] else 0
+        high = 3 if candidates[3] < candidates[2] else 2
+        chosen = high if candidates[high] < candidates[low] else low
+        if chosen != (decisions >> (2 * state)) & 3:
+            raise MetricBoundError(f"state {state}: modular decision {(decisions >> (2 * state)) & 3}, exact {chosen}")
+        new_metrics.append(candidates[chosen])
+    if any(exact % METRIC_MODULUS != metric for exact, metric in zip(new_metrics, state_metrics)):
+        raise MetricBoundError("modular metrics differ from the exact ones")
+    spread = max(new_metrics) - min(new_metrics)
+    if spread > METRIC_SPREAD_MAX:
+        raise MetricBoundError(f"state metrics spread by {spread}")
+    return new_metrics
 
 
 # transmitter
@@ -315,8 +337,6 @@ def acs(state_metrics, branch_metrics):
     for state in range(STATES):
         candidates = [(state_metrics[predecessor(state, b)] + branch_metrics[branch_subset(state, b)]) % METRIC_MODULUS
                       for b in range(4)]
-        spread = max(abs(metric_distance(x, candidates[0])) for x in candidates)
-        assert spread <= METRIC_SPREAD_MAX + BRANCH_METRIC_MAX, f"state {state}: candidates spread by {spread}"
         low = 1 if metric_less(candidates[1], candidates[0]) else 0
         high = 3 if metric_less(candidates[3], candidates[2]) else 2
         chosen = high if metric_less(candidates[high], candidates[low]) else low
@@ -330,8 +350,6 @@ def best_state(state_metrics, decisions, points):
     for state in range(1, STATES):
         if metric_less(state_metrics[state], state_metrics[best]):
             best = state
-    spread = max(metric_distance(metric, state_metrics[best]) for metric in state_metrics)
-    assert spread <= METRIC_SPREAD_MAX, f"state metrics spread by {spread}"
     k = branch_subset(best, (decisions >> (2 * best)) & 3)
     return best, state_metrics[best], k, points[k]
 
@@ -413,6 +431,7 @@ class Receiver:
         self.depth = depth
         self.block = block
         self.state_metrics = [0] * STATES
+        self.exact_metrics = [0] * STATES
         self.decision_words = []
         self.uncoded_words = []
         self.best_states = []
@@ -429,7 +448,10 @@ class Receiver:
 
         branch_metrics, points, uncoded = bmu(y_first, y_second, self.mode)
         self.state_metrics, decisions = acs(self.state_metrics, branch_metrics)
+        self.exact_metrics = exact_acs(self.exact_metrics, branch_metrics, self.state_metrics, decisions)
         best, best_metric, k, decided = best_state(self.state_metrics, decisions, points)
+        if best != self.exact_metrics.index(min(self.exact_metrics)):
+            raise MetricBoundError(f"step {step}: best state {best}, exact {self.exact_metrics.index(min(self.exact_metrics))}")
         self.dfe.end_step(step, (y_first, y_second), decided)
 
         self.decision_words.append(decisions)
