@@ -273,25 +273,33 @@ def repin(text, instance, pin, net=None):
 
 
 def ahead(netlist, chains, out, out_chains, chain):
-    """Copies of the netlist and the chain file in which the falling-edge flop at the scan-in of a
-    chain and the rising-edge flop behind it change places. The rising-edge flop then feeds the
-    falling-edge one and loses its captured value at the first unload edge. Without a chain number
-    the first chain that starts on a falling-edge flop and a rising-edge one is taken."""
+    """Copies of the netlist and the chain file in which the last falling-edge flop of the run at the
+    scan-in of a chain and the rising-edge flop behind it change places. The rising-edge flop then
+    feeds a falling-edge one and loses its captured value at the first unload edge. Without a chain
+    number the first chain that starts on falling-edge flops and then a rising-edge one is taken."""
     listed = read_chains(Path(chains))
+
+    def falling_run(listing):
+        edges = [edge for _, edge in listing["elements"]]
+        run = 0
+        while run < len(edges) and edges[run] == "fall":
+            run += 1
+        return run if 0 < run < len(edges) - 1 and edges[run] == "rise" else 0
+
     if chain is None:
-        starts = [c for c, listing in sorted(listed.items()) if [edge for _, edge in listing["elements"][:2]]
-                  == ["fall", "rise"]]
+        starts = [c for c, listing in sorted(listed.items()) if falling_run(listing)]
         if not starts:
             raise Failure(f"{chains}: no chain starts with a falling-edge flop and a rising-edge one")
         chain = starts[0]
     c = int(chain)
     elements = listed[c]["elements"]
-    if len(elements) < 3 or elements[0][1] != "fall" or elements[1][1] != "rise":
+    run = falling_run(listed[c])
+    if not run:
         raise Failure(f"chain {c} does not start with a falling-edge flop and a rising-edge one")
-    (first, _), (second, _), (third, kind) = elements[:3]
+    (first, _), (second, _), (third, kind) = elements[run - 1:run + 2]
     following = "D" if kind == "lockup" else "SCD"
 
-    # scan-in, first, second, third becomes scan-in, second, first, third
+    # before, first, second, third becomes before, second, first, third
     text = Path(netlist).read_text()
     _, scan_in = repin(text, first, "SCD")
     _, first_out = repin(text, second, "SCD")
@@ -312,7 +320,7 @@ def ahead(netlist, chains, out, out_chains, chain):
             current = int(words[1])
         elif words and current == c:
             rows.append(index)
-    lines[rows[0]], lines[rows[1]] = lines[rows[1]], lines[rows[0]]
+    lines[rows[run - 1]], lines[rows[run]] = lines[rows[run]], lines[rows[run - 1]]
     Path(out_chains).write_text("\n".join([f"# {note}"] + lines) + "\n")
     print(f"{second} is ahead of {first} in chain {c} of {out} and {out_chains}")
 
