@@ -9,8 +9,9 @@
 // metrics spread by at most three branch metrics (3 x 15,876) and two
 // candidates of one state differ by at most four (63,504), below 2^16.
 //
-// The middle registers load in every cycle. Their inputs only change with a
-// step, and S4 reads them only when middle_valid is set.
+// The middle registers load in every cycle, and S4 reads them only when
+// middle_valid is set. Between steps they also take the new state metrics
+// with the old branch metrics, which nothing reads.
 
 module acs (
   input  logic               clk,

@@ -148,8 +148,9 @@ module bmu (
         s1_beyond[c] <= 1'b0;
       end
     end else begin
-      // S1 loads in every cycle: the DFE holds y between symbols, so the
-      // registers only change with a valid one.
+      // S1 loads in every cycle. The DFE holds y between symbols, so the
+      // registers change only with a valid one or a mode change, and their
+      // readers take them only with s1_valid.
       s1_valid <= y_valid;
       s1_second <= y_second;
       for (int c = 0; c < 4; c++) begin
