@@ -27,8 +27,8 @@ set_design_rules -same_polarity
 read_rtl -top $top $sources
 read_sdc $sdc_file
 
-# Area first: every unit ends within a few tenths of a nanosecond of the clock at the balanced goal,
-# so the area goal loses no stage, and four seeds keep the smallest netlist by the estimate.
+# Area first, at high effort, keeping the best of four seeds by the estimate. The routed layout of
+# this netlist still meets the clock in every mode (run R21).
 synthesize -stages $out_dir/stages -goal area -effort high -tries 4
 write_netlist $out_dir/$top.v
 
