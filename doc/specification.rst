@@ -907,8 +907,9 @@ no enables where the source holds                    34,754       1,614
 best of four seeds                                   34,520       234
 ===================================================  ===========  ======
 
-The rows before the last come from one seed each. One seed's count varies by
-1 to 2%, so a row's saving is only roughly that of its change. The result is
+The rows before the last come from one seed each. The draw alone moves the
+count by 0.7 to 3.9% (one seed against four on the same RTL in R20), so a
+row's saving is only roughly that of its change. The result is
 34,520 logic cells, under the target of 35,200. The target applies to
 sign-off's count of the final netlist, which comes from the layout and is
 not part of R20. Five and six taps are not reported, because four taps
@@ -929,8 +930,8 @@ Up to release 2.0 the netlist held 585,022 um2 of cells and the nine macros
 The core was 1,193.28 um wide (2,038,790 um2) and the die 1,904 x 2,420 um
 (4,607,680 um2).
 
-Release 3.0's netlist holds 499,938 um2 of cells, 1,056,369 um2 with the
-macros. At 56% the core needs 1,886,373 um2, so it is 1,104.48 um wide
+Release 3.0's netlist holds 499,938 um2 of cells by their LEF outlines,
+1,056,369 um2 with the macros. At 56% the core needs 1,886,373 um2, so it is 1,104.48 um wide
 (1,887,070 um2), and the die is 1,815 x 2,420 um (4,392,300 um2), 4.7% less
 than release 2.0's. The east side's pads still set the height. The south
 side's 14 pads need 1,780 um (80 um a pad, 2 um of filler beside each of its
@@ -943,7 +944,8 @@ held them in capture (run R10). For release 2.0 the coverage report of R17
 was the reason for the test points (Test points), and the RTL was frozen
 again at commit 1ef3a7b, with the outline unchanged. For release 3.0 the size
 report of R18 was the reason for the area recovery, and the RTL is frozen at
-commit 4466c08, with the outline above. Later RTL changes need a reason from
+commit bfe12dd, with the outline above. Of the RTL, only comments changed
+after commit 4466c08, and synthesis gives the same netlist byte for byte. Later RTL changes need a reason from
 a report, a review or a failing test.
 
 Floorplan
