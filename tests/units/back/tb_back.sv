@@ -17,7 +17,7 @@ module tb;
   logic [31:0]  dec;
   logic         dec_valid;
   logic [3:0]   best;
-  logic [17:0]  best_metric;
+  logic [16:0]  best_metric;
   logic         unc_valid;
   logic [127:0] unc;
 
@@ -101,8 +101,8 @@ module tb;
 
   sram_2p_256x32 u_dec_ram (
     .clk         (clk),
+    .rst_n       (rst_n),
     .test_mode   (1'b0),
-    .scan_en     (1'b0),
     .a_men       (dec_a_men),
     .a_wen       (dec_a_wen),
     .a_ren       (dec_a_ren),
@@ -131,8 +131,8 @@ module tb;
   for (genvar k = 0; k < 8; k++) begin : unc_ram
     sram_2p_256x16 u_ram (
       .clk         (clk),
+      .rst_n       (rst_n),
       .test_mode   (1'b0),
-      .scan_en     (1'b0),
       .a_men       (unc_a_men),
       .a_wen       (unc_a_wen),
       .a_ren       (unc_a_ren),
@@ -183,7 +183,7 @@ module tb;
   // Stimulus of one run
   logic [31:0]  word_dec [MAX_STEPS];
   logic [3:0]   word_best [MAX_STEPS];
-  logic [17:0]  word_metric [MAX_STEPS];
+  logic [16:0]  word_metric [MAX_STEPS];
   logic [127:0] word_unc [MAX_STEPS];
   int           step_count;
   int           unc_delay;
@@ -250,7 +250,7 @@ module tb;
     for (int m = 0; m + 64 <= step_count; m += 64) begin
       total = 0;
       for (int i = m; i < m + 64; i++) begin
-        total += (word_metric[i] - ((i == 0) ? 18'd0 : word_metric[i-1])) & 18'h3FFFF;
+        total += (word_metric[i] - ((i == 0) ? 17'd0 : word_metric[i-1])) & 17'h1FFFF;
         if (total > 20'hFFFFF) begin
           total = 20'hFFFFF;
         end
@@ -270,7 +270,7 @@ module tb;
   function automatic void make_steps(int count);
     int kind;
     int limit;
-    logic [17:0] metric;
+    logic [16:0] metric;
     int sum;
     step_count = count;
     metric = $urandom;
@@ -294,7 +294,7 @@ module tb;
         end
       endcase
       if (m == 0) begin
-        metric = metric & 18'h0FFFF;
+        metric = metric & 17'h0FFFF;
       end
       word_metric[m] = metric;
       // Paths merge fast under random decisions, so some blocks take one
@@ -360,7 +360,7 @@ module tb;
           end
           best_metric = word_metric[j];
           if (fault == "metric" && j == 300) begin
-            best_metric = word_metric[j] + 18'h20000;
+            best_metric = word_metric[j] + 17'h10000;
           end
           m = j + 1;
         end
@@ -530,7 +530,7 @@ module tb;
     unc_valid = 1'b0;
     dec = 32'd0;
     best = 4'd0;
-    best_metric = 18'd0;
+    best_metric = 17'd0;
     unc = 128'd0;
     mode512 = 1'b0;
     slip_en = 1'b0;

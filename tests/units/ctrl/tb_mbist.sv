@@ -147,8 +147,8 @@ module tb_mbist;
     if (k == 0) begin : dec
       sram_2p_256x32 u_sram (
         .clk         (clk),
+        .rst_n       (rst_n),
         .test_mode   (1'b0),
-        .scan_en     (1'b0),
         .a_men       (traffic_a),
         .a_wen       (traffic_a),
         .a_ren       (1'b0),
@@ -176,8 +176,8 @@ module tb_mbist;
     end else begin : unc
       sram_2p_256x16 u_sram (
         .clk         (clk),
+        .rst_n       (rst_n),
         .test_mode   (1'b0),
-        .scan_en     (1'b0),
         .a_men       (traffic_a),
         .a_wen       (traffic_a),
         .a_ren       (1'b0),

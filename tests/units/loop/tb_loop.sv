@@ -21,11 +21,12 @@ module tb_loop;
   logic signed [9:0] y_q;
   logic              bm_valid;
   logic [8*14-1:0]   bm;
-  logic [8*24-1:0]   bm_points;
+  logic [8*12-1:0]   bm_points;
+  logic [7:0]        bm_choice;
   logic              unc_valid;
   logic [8*16-1:0]   unc;
   logic              sm_valid;
-  logic [16*18-1:0]  sm;
+  logic [16*17-1:0]  sm;
   logic [31:0]       dec;
   logic              dec_valid;
   logic signed [5:0] dec_i0;
@@ -33,7 +34,7 @@ module tb_loop;
   logic signed [5:0] dec_i1;
   logic signed [5:0] dec_q1;
   logic [3:0]        best;
-  logic [17:0]       best_metric;
+  logic [16:0]       best_metric;
 
   always #(CLK_HALF) clk = ~clk;
 
@@ -68,6 +69,7 @@ module tb_loop;
     .bm_valid  (bm_valid),
     .bm        (bm),
     .bm_points (bm_points),
+    .bm_choice (bm_choice),
     .unc_valid (unc_valid),
     .unc       (unc)
   );
@@ -85,8 +87,8 @@ module tb_loop;
   best_state u_best_state (
     .clk         (clk),
     .rst_n       (rst_n),
-    .bm_valid    (bm_valid),
     .bm_points   (bm_points),
+    .bm_choice   (bm_choice),
     .sm_valid    (sm_valid),
     .sm          (sm),
     .dec         (dec),
@@ -105,9 +107,9 @@ module tb_loop;
   logic [111:0]     expect_bm [MAX_SYMBOLS/2];
   logic [191:0]     expect_points [MAX_SYMBOLS/2];
   logic [127:0]     expect_unc [MAX_SYMBOLS/2];
-  logic [287:0]     expect_sm [MAX_SYMBOLS/2];
+  logic [271:0]     expect_sm [MAX_SYMBOLS/2];
   logic [31:0]      expect_dec [MAX_SYMBOLS/2];
-  logic [45:0]      expect_best [MAX_SYMBOLS/2];
+  logic [44:0]      expect_best [MAX_SYMBOLS/2];
 
   int symbol_total;
   int gap_percent;
@@ -131,6 +133,18 @@ module tb_loop;
     end
   endtask
 
+  // 4D subsets' points from the 2D points and pair choices, in the model's form
+  function automatic logic [191:0] subset_points(input logic [95:0] points, input logic [7:0] choice);
+    for (int k = 0; k < 8; k++) begin
+      logic [1:0] t1;
+      logic [1:0] t2;
+
+      t1 = 2'(2 * choice[k] + (k / 4));
+      t2 = 2'((k % 4) - (k / 4)) ^ 2'(2 * choice[k]);
+      subset_points[24*k +: 24] = {points[48 + 12*t2 +: 12], points[12*t1 +: 12]};
+    end
+  endfunction
+
   // Checks at each stage's valid
   always @(posedge clk) begin
     if (rst_n) begin
@@ -140,7 +154,7 @@ module tb_loop;
       end
       if (bm_valid) begin
         check("bm", bm_count, 288'(bm), 288'(expect_bm[bm_count]));
-        check("points", bm_count, 288'(bm_points), 288'(expect_points[bm_count]));
+        check("points", bm_count, 288'(subset_points(bm_points, bm_choice)), 288'(expect_points[bm_count]));
         bm_count++;
       end
       if (unc_valid) begin
