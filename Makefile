@@ -152,6 +152,7 @@ include atpg/patterns.mk
 include tools/scan_enable.mk
 include tools/patterns_sim.mk
 include tools/unit.mk
+include tools/units.mk
 -include flow/docs.mk
 -include flow/testdoc.mk
 
@@ -236,7 +237,7 @@ bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff-bench
 
 ci: model model-bad bench place timing check chain-list chain-list-bad equivalence early read-bypass read-bypass-bad atpg-small \
-  atpg-small-bad unit unit-bad
+  atpg-small-bad unit unit-bad units units-bad
 
 # The pattern set, with its simulation on the routed netlist from the pads and with extracted delays, the sampled faults
 # forced into copies of the netlist, and the generator's own test, each with its bad input
