@@ -308,8 +308,9 @@ are not listed.
        within 47,628 (states) and 63,504 (a state's candidates). The model
        check gets a corrupt case with a branch metric above 15,876, and CI
        runs the model check and its corrupt run.
-     - open: the model check with exact metrics, its corrupt case and its
-       place in CI
+     - ``make model`` and ``make model-bad`` in CI: the model keeps exact
+       metrics beside the 17-bit ones, and the new metric-bound check's
+       corrupt input (branch metrics up to 40,000) fails at step 1
    * - DR-23
      - Area recovery says release 3.0 keeps release 2.0's function at the
        pins, which holds only with ``test_mode`` low. The release 3.0
@@ -354,7 +355,9 @@ are not listed.
        after S4. The power and drop of the release 3.0 layout are compared
        with R19's (71.00 mW, 0.591%) before the middle enables' 101 to 166
        cells count as saved.
-     - open: sign-off's power runs on the release 3.0 layout
+     - the RTL comments of commit bfe12dd; run R21's power runs, 65.41 mW in
+       the workload (R19 71.00) and 50.80 mW with BIST alone (R19 52.20),
+       drop 0.507% and 0.530%
    * - DR-25
      - Area recovery says one seed's count varies by 1 to 2%. R20 has the
        same RTL at 36,368 cells with one seed and 34,957 with four (3.9%),
@@ -373,7 +376,8 @@ are not listed.
        R20's spread and says what the row of the 2D points holds, Outline
        names the netlist behind its area or takes R20's, and the settings
        comment follows R20.
-     - R20's tables (Cells by kind, Count after each change)
+     - R20's tables (Cells by kind, Count after each change); the
+       specification's Area recovery and Outline as corrected
    * - DR-26
      - The DFE loop bench (``tests/units/loop``), the only one that checks
        ``y``, branch metrics, state metrics, decisions and best state
@@ -388,7 +392,10 @@ are not listed.
      - The loop bench takes release 3.0's ports, the model's 17-bit
        metrics and the eight 2D points, and runs in CI with a bad input.
        Until then both benches are listed as misses.
-     - open
+     - ``make units`` and ``make units-bad`` in CI: all ten benches of
+       ``tests/units/`` build and pass, and four broken units fail. The loop
+       cases spread the metrics by at most 1,056, so a comparison on bit 15
+       passes them; ``make unit`` catches that
 
 
 Timing exceptions inside one clock

@@ -866,7 +866,10 @@ four taps are the ACS (10,345 cells), the DFE (9,947), the branch metrics
 Area recovery
 ~~~~~~~~~~~~~
 
-Release 3.0 keeps release 2.0's function at the pins in fewer cells. The
+Release 3.0 keeps release 2.0's function at the pins in fewer cells, with
+``test_mode`` low. In test mode the chains (4,185 scan flops in chains of 523
+and 524, against 4,420 in chains of 552 and 553), the pattern set and the test
+procedure are the new layout's. The
 target is at most 35,200 logic cells, within 10% of the planned 32,000.
 Release 2.0's synthesis counted 41,749 (run R18), and sign-off counted 41,674
 on its final netlist (run R19). By unit, the datapath lay well over the
@@ -902,10 +905,14 @@ Change                                               Logic cells  Saving
 none (release 2.0)                                   41,749
 synthesis for area at high effort                    39,622       2,127
 17-bit metrics and the grouped best-state search     38,268       1,354
-eight 2D points at S2 and their indices              36,368       1,900
+eight 2D points at S2 and their indices (1)          36,368       1,900
 no enables where the source holds                    34,754       1,614
 best of four seeds                                   34,520       234
 ===================================================  ===========  ======
+
+(1) With the best-state points and the uncoded words already loading in
+every cycle; the last change then took the enables off the ACS middle and S1
+registers.
 
 The rows before the last come from one seed each. The draw alone moves the
 count by 0.7 to 3.9% (one seed against four on the same RTL in R20), so a
