@@ -4,6 +4,7 @@ one satisfiability instance a fault, with the pattern set in STIL, the fault lis
 
 import argparse
 import hashlib
+import itertools
 import multiprocessing
 import random
 import re
@@ -40,6 +41,8 @@ def chain_pins(path):
 # kinds of pin that a fault's fanout can reach
 DATA, SHIFT_DATA, SCAN_ENABLE, RESET, CLOCK, MEMORY, COMPARED, OUTPUT, READ_DATA = (1 << k for k in range(9))
 CLASSES = ("DT", "UT", "UU", "UR", "AU", "AB", "ND")
+# the most lockup latches whose start levels are tried in every combination for one fault
+MOST_LATCHES = 8
 
 
 def word_of(bits):
@@ -302,32 +305,54 @@ class Patterns:
         states = [model.states[name] for name in self.flop_names]
         nexts = [model.next[name] for name in self.flop_names]
         strobes = [model.outputs[port] for port in self.scan_out]
-        # the fault-free run, which also gives each cycle's frame for the screening below
-        state_one = np.zeros(len(states), dtype=WORD)
-        state_zero = np.zeros(len(states), dtype=WORD)
-        expect_one = np.zeros((len(cycles) + 1, len(strobes)), dtype=WORD)
-        expect_zero = np.zeros((len(cycles) + 1, len(strobes)), dtype=WORD)
-        frames = []
-        history = []
-        for index in range(len(cycles) + 1):
-            sources = {int(node): (input_one[index, c], input_zero[index, c]) for c, node in enumerate(input_nodes)}
-            for s, node in enumerate(states):
-                sources[node] = (state_one[s], state_zero[s])
-            history.append((state_one, state_zero))
-            one, zero = self.engine.good(sources)
-            frames.append(sources)
-            expect_one[index] = [one[node] for node in strobes]
-            expect_zero[index] = [zero[node] for node in strobes]
-            state_one = np.array([one[node] for node in nexts], dtype=WORD)
-            state_zero = np.array([zero[node] for node in nexts], dtype=WORD)
-        # the setup's strobes are not compared
-        expect_one[:4] = 0
-        expect_zero[:4] = 0
+        # The lockup latches keep RESET_B tied high, so nothing sets them at the entry. Their level at
+        # the first shift edge is taken as unknown, which holds whether or not they follow D through
+        # the setup.
+        first_shift = next(index for index, cycle in enumerate(cycles) if cycle[3])
+        latches = sorted(model.lockups.values())
+
+        def run(held):
+            """The fault-free strobes of every cycle, each cycle's frame and the states before it."""
+            state_one = np.zeros(len(states), dtype=WORD)
+            state_zero = np.zeros(len(states), dtype=WORD)
+            expect_one = np.zeros((len(cycles) + 1, len(strobes)), dtype=WORD)
+            expect_zero = np.zeros((len(cycles) + 1, len(strobes)), dtype=WORD)
+            frames = []
+            history = []
+            for index in range(len(cycles) + 1):
+                sources = {int(node): (input_one[index, c], input_zero[index, c]) for c, node in enumerate(input_nodes)}
+                for s, node in enumerate(states):
+                    sources[node] = (state_one[s], state_zero[s])
+                history.append((state_one, state_zero))
+                unknown = {node: ALL for node in latches} if held and index == first_shift else None
+                one, zero = self.engine.good(sources, unknown)
+                frames.append(sources)
+                expect_one[index] = [one[node] for node in strobes]
+                expect_zero[index] = [zero[node] for node in strobes]
+                state_one = np.array([one[node] for node in nexts], dtype=WORD)
+                state_zero = np.array([zero[node] for node in nexts], dtype=WORD)
+            # the setup's strobes are not compared
+            expect_one[:4] = 0
+            expect_zero[:4] = 0
+            return expect_one, expect_zero, frames, history
+
+        expect_one, expect_zero, frames, history = run(True)
         self.chain_expect = (cycles, expect_one, expect_zero)
         unknown = sum(1 for index in range(4 + self.length, len(cycles) + 1)
                       for p in range(len(strobes)) if not (expect_one[index, p] or expect_zero[index, p]))
         if unknown:
             raise Failure(f"the chain test's fault-free unload has {unknown} unknown strobes")
+        known_one, known_zero, _, _ = run(False)
+        known = (known_one | known_zero) & ~(expect_one | expect_zero)
+        self.masked = int(np.count_nonzero(known))
+        self.say(f"chain test: {len(latches)} lockup latches, {self.masked} strobes of the first unload masked "
+                 f"for their start level")
+
+        # A job is a fault's site list with the latches' levels at the first shift edge (0, 1, 2 for
+        # unknown or 3 for the level the faulty machine gives), and a fault that closes a latch has a
+        # site list for each level the latch may keep.
+        unknown_start = (2,) * len(latches)
+        jobs = [(number, sites, unknown_start) for number in self.open_faults() for sites in self.variants(number)]
 
         # Screening: a fault can only change the run in a cycle whose fault-free frame it changes, an
         # unknown against a known level included.
@@ -336,7 +361,6 @@ class Patterns:
             observed[node] = 0
         first_change = {}
         changed_late = set()
-        numbers = self.open_faults()
         for first in range(0, len(frames), 64):
             chunk = frames[first:first + 64]
             sources = {}
@@ -351,48 +375,138 @@ class Patterns:
                 sources[node] = (np.uint64(ones), np.uint64(zeros))
             good = self.engine.good(sources)
             compare = ALL if len(chunk) == 64 else np.uint64((1 << len(chunk)) - 1)
-            open_numbers = [n for n in numbers if n not in changed_late]
-            detected, _ = self.engine.propagate(good, [self.sites(n) for n in open_numbers], observed, compare,
+            open_jobs = [j for j, (number, _, _) in enumerate(jobs) if number not in changed_late]
+            detected, _ = self.engine.propagate(good, [jobs[j][1] for j in open_jobs], observed, compare,
                                                 any_change=True)
-            for number, word in zip(open_numbers, detected):
+            for j, word in zip(open_jobs, detected):
                 word = int(word)
-                if word and number not in first_change:
-                    first_change[number] = first + (word & -word).bit_length() - 1
+                if word and j not in first_change:
+                    first_change[j] = first + (word & -word).bit_length() - 1
                 # frames 0 to 3 are the setup's, with the entry reset
                 if word >> max(0, 4 - first):
-                    changed_late.add(number)
-        # A faulty machine runs as the fault-free one up to the first cycle that its fault changes,
-        # so each batch starts from the fault-free states of its earliest such cycle.
-        candidates = sorted(first_change, key=lambda n: (first_change[n], n))
+                    changed_late.add(jobs[j][0])
+        begins = {}
+        for j, cycle in first_change.items():
+            number = jobs[j][0]
+            begins[number] = min(cycle, begins.get(number, cycle))
+
+        def shift(jobs, early=()):
+            """The first differing cycle and strobe of each job that the chain test shows. A faulty
+            machine runs as the fault-free one up to the first cycle that its fault changes, so each
+            batch starts from the fault-free states of its earliest such cycle. The faults in early
+            start no later than the first shift edge, where the fault-free states do not yet hold the
+            unknown start levels."""
+            start = {number: min(begins[number], first_shift) if number in early else begins[number]
+                     for number, _, _ in jobs}
+            order = sorted(range(len(jobs)), key=lambda j: (start[jobs[j][0]], j))
+            seen = {}
+            for position in range(0, len(order), 64 * self.arguments.threads):
+                members = order[position:position + 64 * self.arguments.threads]
+                begin = start[jobs[members[0]][0]]
+                cycle_seen, strobe_seen = self.engine.shift(
+                    input_nodes, input_one[begin:], input_zero[begin:], np.array(states, dtype=np.int32),
+                    np.array(nexts, dtype=np.int32), history[begin][0], history[begin][1],
+                    np.array(strobes, dtype=np.int32), expect_one[begin:], expect_zero[begin:],
+                    [jobs[j][1] for j in members], first_shift - begin, latches,
+                    np.array([jobs[j][2] for j in members], dtype=np.int8).reshape(len(members), len(latches)))
+                for j, index, point in zip(members, cycle_seen, strobe_seen):
+                    if index >= 0:
+                        seen[j] = (int(index) + begin, int(point))
+            return seen
+
         started = time.time()
-        batch = 64 * self.arguments.threads
-        found = 0
-        for position in range(0, len(candidates), batch):
-            members = candidates[position:position + batch]
-            begin = first_change[members[0]]
-            cycle_seen, strobe_seen = self.engine.shift(
-                input_nodes, input_one[begin:], input_zero[begin:], np.array(states, dtype=np.int32),
-                np.array(nexts, dtype=np.int32), history[begin][0], history[begin][1],
-                np.array(strobes, dtype=np.int32), expect_one[begin:], expect_zero[begin:],
-                [self.sites(n) for n in members])
-            found += self.chain_found(members, cycle_seen + begin, strobe_seen, cycles, cycle_seen >= 0)
+        closed = {number for number, _, _ in jobs if len(self.variants(number)) > 1}
+        jobs = [job for job in jobs if job[0] in begins]
+        found = self.chain_found(jobs, shift(jobs, closed), cycles)
+        lost = sorted(number for number in changed_late | closed if self.status.get(number) != "DT")
+        recovered = self.start_levels([number for number in lost if number in begins], latches, shift, cycles)
         # A fault that changes a shift cycle after the setup, but that the chain test sees only as
         # unknown strobes, leaves the loads and unloads unknown too, so no capture pattern is credited
-        # with it.
+        # with it. Nor is a closed latch, whose level in capture is unknown.
         unknown = 0
-        for number in sorted(changed_late):
+        for number in lost:
             if self.status.get(number) != "DT":
                 self.status[number] = "ND"
-                self.reason[number] = "changes the shift, which the chain test sees only as unknown levels"
+                self.reason[number] = "changes the shift, which the chain test sees only as unknown levels" \
+                    if number in changed_late else "lockup latch held closed at an unknown level"
                 unknown += 1
-        self.say(f"chain test: {len(candidates)} faults change a shift cycle, {found} detected, {unknown} seen only "
-                 f"as unknown levels ({time.time() - started:.1f} s)")
+        self.say(f"chain test: {len(begins)} faults change a shift cycle, {found + recovered} detected "
+                 f"({recovered} of them at every start level of the latches they need), {unknown} seen only as "
+                 f"unknown levels ({time.time() - started:.1f} s)")
 
-    def chain_found(self, members, cycle_seen, strobe_seen, cycles, valid):
+    def start_levels(self, numbers, latches, shift, cycles):
+        """The faults that the unknown start levels alone hide, each shown at every level of a few
+        latches with the others unknown, which shows it whatever the levels are. The few are first
+        the latches whose unknown level alone hides the fault, then each latch, then each pair."""
+        if not numbers or not latches:
+            return 0
+        own = (3,) * len(latches)
+        trial = []
+        for number in numbers:
+            for sites in self.variants(number):
+                trial.append((number, sites, own))
+                trial += [(number, sites, own[:l] + (2,) + own[l + 1:]) for l in range(len(latches))]
+        seen = shift(trial, set(numbers))
+        needed = defaultdict(set)
+        hidden = set()
+        named = {}
+        for j, (number, _, levels) in enumerate(trial):
+            if j not in seen:
+                if 2 in levels:
+                    needed[number].add(levels.index(2))
+                else:
+                    hidden.add(number)
+            elif 2 not in levels:
+                named.setdefault(number, seen[j])
+        pending = [number for number in numbers if number not in hidden]
+        singles = [(l,) for l in range(len(latches))]
+        pairs = list(itertools.combinations(range(len(latches)), 2))
+        stages = [lambda number: [tuple(sorted(needed[number]))] if 0 < len(needed[number]) <= MOST_LATCHES else [],
+                  lambda number: singles, lambda number: pairs]
+        recovered = 0
+        for stage in stages:
+            jobs, chosen = [], []
+            for number in pending:
+                for group in stage(number):
+                    for sites in self.variants(number):
+                        for combination in range(1 << len(group)):
+                            levels = [2] * len(latches)
+                            for bit, l in enumerate(group):
+                                levels[l] = (combination >> bit) & 1
+                            jobs.append((number, sites, tuple(levels)))
+                            chosen.append(group)
+            seen = shift(jobs, set(pending))
+            # a group counts where every job of it shows
+            results = defaultdict(list)
+            for j, (number, _, _) in enumerate(jobs):
+                results[(number, chosen[j])].append((j, seen.get(j)))
+            for (number, _), entries in sorted(results.items()):
+                if number in self.status or any(result is None for _, result in entries):
+                    continue
+                self.chain_found([jobs[j] for j, _ in entries], {k: result for k, (_, result) in enumerate(entries)},
+                                 cycles, named)
+                recovered += 1
+            pending = [number for number in pending if number not in self.status]
+        return recovered
+
+    def variants(self, number):
+        """Site lists of a fault: its own, or one for each level that a closed lockup latch may keep."""
+        fault = self.faults.faults[self.faults.classes[number][0]]
+        return fault.levels or [fault.sites]
+
+    def chain_found(self, jobs, seen, cycles, named=None):
+        """Faults whose every job the chain test shows, each named by the strobe of its first job or
+        by the result that named gives for it. The name is where the chip shows the fault with its
+        latches as the faulty machine sets them, or with a closed latch at 0, which is the strobe that
+        the netlist's own simulation can check."""
+        by_number = defaultdict(list)
+        for j, (number, _, _) in enumerate(jobs):
+            by_number[number].append(seen.get(j))
         found = 0
-        for number, index, point, seen in zip(members, cycle_seen, strobe_seen, valid):
-            if not seen:
+        for number, results in by_number.items():
+            if None in results:
                 continue
+            index, point = (named or {}).get(number, results[0])
             # evaluation k shows the strobe of tester cycle k-1
             label, k, _, _ = cycles[index - 1]
             self.status[number] = "DT"
@@ -754,6 +868,8 @@ class Patterns:
         lines.append(f"test coverage {100.0 * classes['DT'] / (total - untestable):.2f}%")
         lines.append(f"patterns {len(self.patterns)} capture patterns and the chain test")
         lines.append(f"test cycles {cycles}, test time {cycles * 40e-9 * 1e3:.3f} ms at 40 ns")
+        lines.append(f"masked strobes {self.masked} in the chain test's first unload, for the lockup latches' "
+                     f"start level")
         reference = read_reference(self.arguments.reference) if self.arguments.reference else None
         lines.append("")
         lines.append("unit uncollapsed collapsed DT UT UU UR AU AB ND test_coverage" +

@@ -76,8 +76,9 @@ static void evaluate(int node, const word *in_one, const word *in_zero, word *ou
     *out_zero = zero[target];
 }
 
-/* Fault-free values of every node; sources are set by the caller in one/zero. */
-void simulate_good(word *one, word *zero)
+/* Fault-free values of every node; sources are set by the caller in one/zero. A gate's bits in
+ * unknown (one word a node, or NULL) are left unknown whatever its inputs. */
+void simulate_good(word *one, word *zero, const word *unknown)
 {
     word in_one[MAX_REGISTERS], in_zero[MAX_REGISTERS];
     for (int k = 0; k < node_count; k++) {
@@ -94,6 +95,10 @@ void simulate_good(word *one, word *zero)
             in_zero[i] = zero[source[i]];
         }
         evaluate(node, in_one, in_zero, one + node, zero + node);
+        if (unknown) {
+            one[node] &= ~unknown[node];
+            zero[node] &= ~unknown[node];
+        }
     }
 }
 
@@ -304,6 +309,10 @@ typedef struct {
     const int32_t *strobe_node;  /* per strobe point */
     int evaluated;               /* nodes evaluated each cycle, in level order */
     const int32_t *evaluate_order;
+    int latch_cycle;             /* the cycle of the first shift edge, or -1 */
+    int latches;
+    const int32_t *latch_node;   /* per latch */
+    const int8_t *latch_level;   /* faults x latches: 0, 1, 2 unknown, 3 as evaluated */
     const word *expect_one, *expect_zero; /* cycles x strobes, fault-free */
     const int32_t *site_start, *site_count, *site_node, *site_pin, *site_value;
     int first_group, last_group, faults;
@@ -320,7 +329,16 @@ static void *shift_groups(void *argument)
     /* injections of the group by node */
     int32_t *inject_start = malloc(sizeof(int32_t) * node_count);
     int32_t *inject_count = calloc(node_count, sizeof(int32_t));
+    /* the latches' levels at the first shift edge, a mask of each kind a latch */
+    int32_t *latch_of = malloc(sizeof(int32_t) * node_count);
+    word *latch_one = malloc(sizeof(word) * (job->latches + 1));
+    word *latch_zero = malloc(sizeof(word) * (job->latches + 1));
+    word *latch_kept = malloc(sizeof(word) * (job->latches + 1));
     word in_one[MAX_REGISTERS], in_zero[MAX_REGISTERS];
+    for (int k = 0; k < node_count; k++)
+        latch_of[k] = -1;
+    for (int l = 0; l < job->latches; l++)
+        latch_of[job->latch_node[l]] = l;
 
     for (int group = job->first_group; group < job->last_group; group++) {
         int f0 = group * 64;
@@ -362,6 +380,19 @@ static void *shift_groups(void *argument)
             if (i == 0 || inject_node[i] != inject_node[i - 1])
                 inject_start[inject_node[i]] = i;
             inject_count[inject_node[i]]++;
+        }
+        for (int l = 0; l < job->latches; l++) {
+            latch_one[l] = latch_zero[l] = latch_kept[l] = 0;
+            for (int f = f0; f < f1; f++) {
+                int level = job->latch_level[(long)f * job->latches + l];
+                word m = (word)1 << (f - f0);
+                if (level == 1)
+                    latch_one[l] |= m;
+                else if (level == 0)
+                    latch_zero[l] |= m;
+                else if (level == 3)
+                    latch_kept[l] |= m;
+            }
         }
         word live = (f1 - f0 == 64) ? ~(word)0 : (((word)1 << (f1 - f0)) - 1);
         word pending = live;
@@ -407,6 +438,11 @@ static void *shift_groups(void *argument)
                         in_zero[pin] = (in_zero[pin] & ~m) | (inject_value[i] ? 0 : m);
                     }
                     evaluate(node, in_one, in_zero, one + node, zero + node);
+                    int l = latch_of[node];
+                    if (cycle == job->latch_cycle && l >= 0) {
+                        one[node] = (one[node] & latch_kept[l]) | latch_one[l];
+                        zero[node] = (zero[node] & latch_kept[l]) | latch_zero[l];
+                    }
                 }
                 for (int q = 0; q < inject_count[node]; q++) {
                     int i = inject_start[node] + q;
@@ -448,6 +484,10 @@ static void *shift_groups(void *argument)
     free(state_zero);
     free(inject_start);
     free(inject_count);
+    free(latch_of);
+    free(latch_one);
+    free(latch_zero);
+    free(latch_kept);
     return NULL;
 }
 
@@ -458,6 +498,7 @@ void shift_faults(int cycles, int inputs, const int32_t *input_node, const word 
                   const word *expect_one, const word *expect_zero, int faults, const int32_t *site_start,
                   const int32_t *site_count, const int32_t *site_node, const int32_t *site_pin,
                   const int32_t *site_value, int threads, int evaluated, const int32_t *evaluate_order,
+                  int latch_cycle, int latches, const int32_t *latch_node, const int8_t *latch_level,
                   int32_t *cycle_seen, int32_t *strobe_seen)
 {
     int groups = (faults + 63) / 64;
@@ -481,6 +522,10 @@ void shift_faults(int cycles, int inputs, const int32_t *input_node, const word 
         job->strobe_node = strobe_node;
         job->evaluated = evaluated;
         job->evaluate_order = evaluate_order;
+        job->latch_cycle = latch_cycle;
+        job->latches = latches;
+        job->latch_node = latch_node;
+        job->latch_level = latch_level;
         job->expect_one = expect_one;
         job->expect_zero = expect_zero;
         job->site_start = site_start;

@@ -26,7 +26,7 @@ def unit_label(unit):
 
 
 class Fault:
-    __slots__ = ("instance", "pin", "value", "sites", "unit", "note")
+    __slots__ = ("instance", "pin", "value", "sites", "unit", "note", "levels")
 
     def __init__(self, instance, pin, value):
         self.instance = instance
@@ -35,6 +35,7 @@ class Fault:
         self.sites = []
         self.unit = None
         self.note = None
+        self.levels = None
 
     @property
     def name(self):
@@ -53,13 +54,15 @@ class FaultList:
                 fault = Fault(instance, pin, value)
                 fault.unit = self.units[instance]
                 if (instance, pin) in model.lockup_enables:
-                    # GATE_N low holds the latch open, which changes nothing at zero delay; high
-                    # closes it for good, and it keeps the 0 of the entry reset. The clock buffers
-                    # that drive GATE_N alone count the same.
+                    # GATE_N low holds the latch open, which changes nothing at zero delay. High
+                    # closes it for good, and with RESET_B tied high it keeps whatever level it had,
+                    # so the fault has a site list for each level and counts only where both show.
+                    # The clock buffers that drive GATE_N alone count the same.
                     name, inverted = model.latch_enable[(instance, pin)]
                     closed = value ^ inverted
                     latch = model.net_node[dict(model.logic[name][2])["Q"]]
-                    fault.sites = [(latch, -1, 0)] if closed else []
+                    fault.levels = [[(latch, -1, 0)], [(latch, -1, 1)]] if closed else None
+                    fault.sites = fault.levels[0] if closed else []
                     fault.note = None if closed else "lockup latch held open"
                 elif (instance, pin) in model.clock_pins:
                     # either level on a clock pin stops the pulses

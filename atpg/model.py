@@ -111,6 +111,7 @@ class Model:
         # pins whose faults of either value stop a clock: (instance, pin) -> True
         self.clock_pins = set()
         self.lockup_enables = set()
+        self.lockups = {}
         self.unconnected = []
         self.reset_next = {}
         self.reset_outputs = {}
@@ -299,6 +300,7 @@ class Model:
             if LOCKUP.match(cell_name):
                 pins = dict(inputs)
                 node = self.add(GATE, LOCKUP_LATCH, label=name)
+                self.lockups[name] = node
                 pending.append((node, [(name, pin, pins[pin]) for pin in LOCKUP_LATCH[0]]))
                 net = dict(outputs)["Q"]
                 if net is not None:

@@ -70,19 +70,25 @@ class Engine:
                                               ctypes.c_void_p, ctypes.c_void_p, ctypes.c_int, ctypes.c_void_p,
                                               ctypes.c_void_p, ctypes.c_void_p, ctypes.c_int, ctypes.c_void_p,
                                               ctypes.c_void_p, ctypes.c_void_p, ctypes.c_void_p, ctypes.c_void_p,
-                                              ctypes.c_int, ctypes.c_int, ctypes.c_void_p, ctypes.c_void_p,
+                                              ctypes.c_int, ctypes.c_int, ctypes.c_void_p, ctypes.c_int,
+                                              ctypes.c_int, ctypes.c_void_p, ctypes.c_void_p, ctypes.c_void_p,
                                               ctypes.c_void_p]
-        self.library.simulate_good.argtypes = [ctypes.c_void_p, ctypes.c_void_p]
+        self.library.simulate_good.argtypes = [ctypes.c_void_p, ctypes.c_void_p, ctypes.c_void_p]
 
-    def good(self, sources):
+    def good(self, sources, unknown=None):
         """Values of every node for 64 frames; sources maps a node to (one, zero) words. Sources not
-        given are unknown."""
+        given are unknown, and so is a gate in the frames of its word in unknown."""
         one = np.zeros(self.count, dtype=WORD)
         zero = np.zeros(self.count, dtype=WORD)
         for node, (high, low) in sources.items():
             one[node] = high
             zero[node] = low
-        self.library.simulate_good(one.ctypes.data, zero.ctypes.data)
+        held = None
+        if unknown:
+            held = np.zeros(self.count, dtype=WORD)
+            for node, frames in unknown.items():
+                held[node] = frames
+        self.library.simulate_good(one.ctypes.data, zero.ctypes.data, None if held is None else held.ctypes.data)
         return one, zero
 
     @staticmethod
@@ -117,9 +123,10 @@ class Engine:
         return detected[:len(faults)], point[:len(faults)]
 
     def shift(self, input_nodes, input_one, input_zero, state_nodes, next_nodes, start_one, start_zero,
-              strobe_nodes, expect_one, expect_zero, faults):
+              strobe_nodes, expect_one, expect_zero, faults, latch_cycle=-1, latches=(), levels=None):
         """Faulty machines through a sequence of cycles: for each fault the first cycle and strobe
-        point that differ from the fault-free strobes, or -1."""
+        point that differ from the fault-free strobes, or -1. In cycle latch_cycle each node of latches
+        takes the fault's level in levels (a row a fault: 0, 1, 2 for unknown or 3 for its own)."""
         start, count, node, pin, value = self.site_arrays(faults)
         # only the nodes that the next states and strobes depend on
         key = (tuple(next_nodes), tuple(strobe_nodes))
@@ -138,6 +145,12 @@ class Engine:
         strobe_seen = np.zeros(max(len(faults), 1), dtype=np.int32)
         arrays = [np.ascontiguousarray(a) for a in (input_nodes, input_one, input_zero, state_nodes, next_nodes,
                                                     start_one, start_zero, strobe_nodes, expect_one, expect_zero)]
+        latch_nodes = np.array(list(latches) or [0], dtype=np.int32)
+        if levels is None:
+            levels = np.full((len(faults), len(latches)), 2, dtype=np.int8)
+        levels = np.ascontiguousarray(levels, dtype=np.int8)
+        if levels.shape != (len(faults), len(latches)):
+            raise ValueError(f"latch levels of shape {levels.shape} for {len(faults)} faults and {len(latches)} latches")
         self.library.shift_faults(cycles, len(input_nodes), arrays[0].ctypes.data, arrays[1].ctypes.data,
                                   arrays[2].ctypes.data, len(state_nodes), arrays[3].ctypes.data,
                                   arrays[4].ctypes.data, arrays[5].ctypes.data, arrays[6].ctypes.data,
@@ -145,6 +158,7 @@ class Engine:
                                   arrays[9].ctypes.data, len(faults), start.ctypes.data, count.ctypes.data,
                                   node.ctypes.data, pin.ctypes.data, value.ctypes.data, self.threads,
                                   len(self.shift_order), self.shift_order.ctypes.data,
+                                  int(latch_cycle), len(latches), latch_nodes.ctypes.data, levels.ctypes.data,
                                   cycle_seen.ctypes.data, strobe_seen.ctypes.data)
         return cycle_seen[:len(faults)], strobe_seen[:len(faults)]
 

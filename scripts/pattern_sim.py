@@ -49,7 +49,7 @@ def read_log(path, status):
         raise Failure(f"the simulation timed out ({path})")
     if int(status) != 0:
         raise Failure(f"the simulator ended with status {status}; see {path}")
-    result = {"mismatch": [], "errors": [], "unprinted": 0}
+    result = {"mismatch": [], "errors": [], "unprinted": 0, "held": []}
     for line in path.read_text(errors="replace").splitlines():
         line = line.strip()
         match = MISMATCH.match(line)
@@ -69,6 +69,10 @@ def read_log(path, status):
             result["known"] = int(line.split()[2])
         elif line in ("PATTERN SIM PASS", "PATTERN SIM FAIL"):
             result["verdict"] = line.split()[-1]
+        elif re.fullmatch(r"lockup \S+ held at [01]", line):
+            result["held"].append(line.split()[1])
+        elif re.fullmatch(r"lockup start level [01] held on \d+ latches", line):
+            result["lockup"] = (int(line.split()[3]), int(line.split()[6]))
     return result
 
 
@@ -155,6 +159,13 @@ def judge(arguments):
             print(f"  {problem}")
         raise Failure(f"{name}: the run is incomplete ({arguments.log})")
     print(f"{name}: {log['cycles']} cycles, {log['compares']} compares, {log['mismatches']} mismatches")
+    if arguments.lockup is not None:
+        wanted = (arguments.lockup, arguments.latches)
+        if log.get("lockup") != wanted or len(log["held"]) != arguments.latches:
+            raise Failure(f"{name}: the bench held {len(log['held'])} lockup latches "
+                          f"({'at level %d' % log['lockup'][0] if 'lockup' in log else 'with no summary'}), "
+                          f"expected all {arguments.latches} at {arguments.lockup}")
+        print(f"{name}: lockup start level {arguments.lockup} held on {' '.join(log['held'])}")
 
     if arguments.detail:
         label, chain, targets, expected = targets_of(arguments.detail, strobes)
@@ -222,7 +233,13 @@ def main():
                       "'pattern=L output=PIN')")
     mode.add_argument("--untestable", action="store_true", help="a faulted run must not mismatch")
     command.add_argument("--fault", help="the fault's name for the messages")
+    command.add_argument("--lockup", type=int, choices=(0, 1), help="the start level the bench held the lockup "
+                         "latches at (+lockup)")
+    command.add_argument("--latches", type=int, help="the lockup latches of the chain list, all of which "
+                         "the bench must have held")
     arguments = parser.parse_args()
+    if (arguments.lockup is None) != (arguments.latches is None):
+        parser.error("--lockup and --latches go together")
     try:
         judge(arguments)
     except Failure as failure:

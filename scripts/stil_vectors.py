@@ -644,11 +644,13 @@ def selection(calls, numbered, chain_test, wanted, with_chain_test):
 # Vectors
 
 def expand(patterns, calls, sequence):
-    """Cycle vectors of the call sequence, one character for each signal in declaration order, and
-    for every strobed cycle the label, call, cycle within the call and the response it shows."""
+    """Cycle vectors of the call sequence, one character for each signal in declaration order, for
+    every strobed cycle the label, call, cycle within the call and the response it shows, and by
+    label the scan-out strobes that the file masks with X."""
     state = {}
     vectors = []
     strobes = []
+    masked = {}
     inputs = [signal for signal in patterns.order if patterns.signals[signal] != "Out"]
     outputs = [signal for signal in patterns.order if patterns.signals[signal] == "Out"]
     scan_length = {chain["ScanOut"]: chain["length"] for chain in patterns.chains.values()}
@@ -709,6 +711,15 @@ def expand(patterns, calls, sequence):
                         length = scan_length[value["name"]] - 1
                         data = value["data"][:length] + "X" * max(0, len(value["data"]) - length)
                         parameters[value["name"]] = {**value, "data": data}
+                        masked[label] = masked.get(label, 0) + value["data"][:length].count("X")
+        if call["procedure"] == LOAD_UNLOAD and unload == index:
+            for value in parameters.values():
+                if value["name"] in scan_length:
+                    masked[label] = masked.get(label, 0) + value["data"].count("X")
+        elif call["procedure"] in CAPTURES:
+            scan_outs = [value for value in parameters.values() if is_output(value)
+                         and set(value["signals"]) <= set(scan_length)]
+            masked[label] = masked.get(label, 0) + sum(value["data"].count("X") for value in scan_outs)
         if previous is None:
             response = "-"
         elif calls[previous]["procedure"] == SETUP:
@@ -738,7 +749,7 @@ def expand(patterns, calls, sequence):
                     apply(statement["values"], data, step, call)
                     within += 1
                     cycle(label, call, within, response)
-    return vectors, strobes
+    return vectors, strobes, masked
 
 
 def allowed(patterns, signal, table):
@@ -913,7 +924,7 @@ def vectors_command(arguments):
             raise Failure("--chain-test, but no call is labelled chain_test*")
         notes.append("with the chain test")
     sequence = selection(calls, numbered, chain_test, wanted, with_chain_test)
-    vectors, strobes = expand(patterns, calls, sequence)
+    vectors, strobes, masked = expand(patterns, calls, sequence)
     if not strobes:
         raise Failure("the selection strobes no output")
     write_vectors(arguments.vectors, patterns, vectors, notes)
@@ -922,6 +933,11 @@ def vectors_command(arguments):
     print(f"{arguments.stil}: {len(numbered)} capture patterns, {len(wanted)} selected ({resets} reset captures)"
           f"{', with the chain test' if with_chain_test else ''}: {len(vectors)} cycles, "
           f"{len(strobes)} strobed")
+    chain = {label: count for label, count in masked.items() if label.startswith("chain_test")}
+    others = [count for label, count in masked.items() if label not in chain and count]
+    print(f"masked scan-out strobes: {sum(masked.values())}, "
+          + ", ".join(f"{count} in {label}" for label, count in chain.items())
+          + f"{', ' if chain else ''}{sum(others)} in {len(others)} other calls")
 
 
 def call_cycles(patterns, call):
@@ -1005,6 +1021,29 @@ def flip_command(arguments):
         Path(arguments.expect).write_text(f"pattern {unload['label']} chain {chain} cycle {within} \n")
 
 
+def unmask_command(arguments):
+    """A copy of the pattern file with every masked scan-out strobe of one load_unload call set to
+    a level, as a generator that takes the lockup latches to start at that level writes them."""
+    patterns = parse(arguments.stil)
+    calls, _, _ = structure(patterns)
+    matches = [call for call in calls if call["label"] == arguments.label and call["procedure"] == LOAD_UNLOAD]
+    if not matches:
+        raise Failure(f"no load_unload call labelled {arguments.label}")
+    chain_of = {chain["ScanOut"]: c for c, chain in patterns.chains.items()}
+    positions = []
+    for value in matches[0]["parameters"]:
+        if value["name"] in chain_of:
+            for part in value["parts"]:
+                positions += [part.start + offset for offset, char in enumerate(part.text) if char == "X"]
+    if not positions:
+        raise Failure(f"{matches[0]['where']}: {arguments.label} masks no scan-out strobe")
+    text = list(patterns.text)
+    for position in positions:
+        text[position] = arguments.level
+    Path(arguments.out).write_text("".join(text))
+    print(f"unmasked {len(positions)} scan-out strobes of {arguments.label} as {arguments.level}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -1031,9 +1070,15 @@ def main():
     flip.add_argument("--pattern", type=int, default=0)
     flip.add_argument("--seed", type=int, default=1)
     flip.add_argument("--expect", help="file for the label, chain and cycle of the inverted bit")
+    unmask = commands.add_parser("unmask", help="a copy with the masked scan-out strobes of a call set to a level")
+    unmask.add_argument("stil")
+    unmask.add_argument("out")
+    unmask.add_argument("--label", default="chain_test")
+    unmask.add_argument("--level", choices=("L", "H"), default="L")
     arguments = parser.parse_args()
     try:
-        {"vectors": vectors_command, "plan": plan_command, "flip": flip_command}[arguments.command](arguments)
+        {"vectors": vectors_command, "plan": plan_command, "flip": flip_command,
+         "unmask": unmask_command}[arguments.command](arguments)
     except Failure as failure:
         print(f"FAIL {failure}")
         sys.exit(1)

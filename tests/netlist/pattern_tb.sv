@@ -68,6 +68,12 @@ module pattern_tb;
   longint printed = 0;
   int print_limit = 100;
 
+  // Lockup latches' start level: with +lockup=0 or 1 every scan_lockup_* latch is held at it from
+  // the rising edge of the entry reset until its clock first falls in the shift.
+  int lockup_level = -1;
+  int lockup_held = 0;
+  bind sg13g2_dllrq_1 pattern_lockup start ();
+
   function automatic void fail(input string message);
     errors++;
     $display("FAIL %s", message);
@@ -251,6 +257,8 @@ module pattern_tb;
     string line;
     int file;
     void'($value$plusargs("print_limit=%d", print_limit));
+    if ($value$plusargs("lockup=%d", lockup_level) && !(lockup_level inside {0, 1}))
+      fail($sformatf("+lockup=%0d is neither 0 nor 1", lockup_level));
     if (!$value$plusargs("vectors=%s", file_name)) begin
       fail("no vector file (+vectors=FILE)");
     end else begin
@@ -287,6 +295,11 @@ module pattern_tb;
           fail($sformatf("%s: '%s' after the last vector, expected 'end'", file_name, strip(line)));
       end
     end
+    if (lockup_level >= 0) begin
+      $display("lockup start level %0d held on %0d latches", lockup_level, lockup_held);
+      if (lockup_held == 0)
+        fail("+lockup is given, but no scan_lockup_* latch was held");
+    end
     if (mismatches > printed)
       $display("%0d further mismatches not printed", mismatches - printed);
     $display("cycles %0d of %0d", cycles, vectors);
@@ -308,6 +321,38 @@ module pattern_tb;
     $display("cycles %0d of %0d", cycles, vectors);
     $display("PATTERN SIM FAIL");
     $finish;
+  end
+
+endmodule
+
+
+// Bound into every sg13g2_dllrq_1: a scan_lockup_* latch is held at the start level of +lockup. The
+// latch is open through the setup and would follow D, so the force on the kit model's latch output
+// lasts until the clock first falls, after the first shift edge has taken the level.
+module pattern_lockup;
+
+  int level;
+  string path;
+
+  function automatic bit scan_lockup(input string name);
+    for (int i = 0; i + 13 <= name.len(); i++)
+      if (name.substr(i, i + 12) == ".scan_lockup_")
+        return 1;
+    return 0;
+  endfunction
+
+  initial begin
+    path = $sformatf("%m");
+    path = path.substr(0, path.len() - 7);
+    if ($value$plusargs("lockup=%d", level) && level inside {0, 1} && scan_lockup(path)) begin
+      @(negedge pattern_tb.drive[3]);
+      @(posedge pattern_tb.drive[3]);
+      force sg13g2_dllrq_1.int_fwire_IQ = level[0];
+      pattern_tb.lockup_held++;
+      $display("lockup %s held at %0d", path, level);
+      @(negedge sg13g2_dllrq_1.GATE_N);
+      release sg13g2_dllrq_1.int_fwire_IQ;
+    end
   end
 
 endmodule

@@ -11,11 +11,11 @@ CLASSES = ("DT", "UT", "UU", "UR", "AU", "AB", "ND")
 FAULT = r"(\S+/\S+) (sa[01])"
 COLLAPSED_LINE = re.compile(rf"{FAULT} ({'|'.join(CLASSES)}) \S.*$")
 ALL_LINE = re.compile(rf"{FAULT} ({'|'.join(CLASSES)}) (\S+/\S+)_(sa[01])$")
-EXPECTED_LINE = re.compile(rf"{FAULT} (testable (?:flush|capture|reset)|untestable (?:procedure|tied|unused|redundant))(?: \S.*)?$")
+EXPECTED_LINE = re.compile(rf"{FAULT} (testable (?:flush|capture|reset)|untestable (?:procedure|open|tied|unused|redundant))(?: \S.*)?$")
 COUNT_LINE = re.compile(r"count (uncollapsed|collapsed) (\d+)$")
 
 # Classes that the generator may give an untestable fault, by how the oracle decided it
-UNTESTABLE_CLASSES = {"procedure": "AU", "tied": "UT", "unused": "UU", "redundant": "UR"}
+UNTESTABLE_CLASSES = {"procedure": "AU", "open": "AU", "tied": "UT", "unused": "UU", "redundant": "UR"}
 
 
 class Failure(Exception):

@@ -32,22 +32,24 @@ CONTROLS = {"test_mode": 1, "rst_n": 1, "spi_cs_n": 0}
 #   3 output pads (c2p)                            6
 #   9 scan flops (Q CLK D RESET_B SCD SCE)       108
 #   clock gate (CLK GATE SCE GCLK)                 8
+#   lockup latch (D GATE_N RESET_B Q)              8
 #   2 and2, 4 nand2, 2 nor2, 2 xor2, 2 xnor2, or2 78   (13 cells of 3 pins)
 #   4 mux2 (A0 A1 S X)                            32
 #   a21oi (A1 A2 B1 Y)                             8
 #   inv                                            4
-#   tielo                                          2
-#   total                                        262
+#   tielo, tiehi                                   4
+#   total                                        272
 # The antenna diode, the bond pads, the corner, the filler and the supply pad carry none.
 #
 # Joins, each of which merges two classes because no join path closes a loop:
 #   nets with one load, both values: spi_cs_n_core, clock_enable, the 9 D nets, tie_low, select,
-#   tdo_sum, tdo_core, scan_out_0, scan_out_1, soft_enable, soft_reset_n and soft_q (20 nets)  40
+#   tdo_sum, tdo_core, scan_out_0, scan_out_1, soft_enable, soft_reset_n, soft_q and the latch's
+#   tie and output nets (22 nets)                                                              44
 #   controlling inputs: each and2 A0 B0, each nand2 A0 B0, each nor2 A1 B1, or2 A1 B1,
 #   a21oi B1 sa1, inv A0 A1                                         4 + 8 + 4 + 2 + 1 + 2 = 21
-# Collapsed: 262 - 40 - 21 = 201.
-UNCOLLAPSED = 262
-COLLAPSED = 201
+# Collapsed: 272 - 44 - 21 = 207.
+UNCOLLAPSED = 272
+COLLAPSED = 207
 
 
 # Faults and their classes
@@ -208,7 +210,8 @@ class Circuit:
         self.cells = read_liberty(liberty)
         self.chains = chain_elements(chains)
         self.scan_pins = read_chain_pins(chains, self.chains)
-        self.flops = [name for _, elements in sorted(self.chains.items()) for name, _ in elements]
+        self.flops = [name for _, elements in sorted(self.chains.items()) for name, edge in elements
+                      if edge != "lockup"]
         pads_in = [pins["pad"] for cell_name, pins in self.instances.values() if cell_name == INPUT_PAD]
         self.outputs = sorted(pins["pad"] for cell_name, pins in self.instances.values() if cell_name == OUTPUT_PAD)
         for port in list(CONTROLS) + ["clk"]:
@@ -256,8 +259,9 @@ def read_chain_pins(path, chains):
         words = line.split("#")[0].split()
         if words and words[0] == "chain":
             chain, length = int(words[1]), int(words[4])
-            if length != len(chains[chain]):
-                raise Failure(f"chain {chain} lists {len(chains[chain])} elements, its header {length}")
+            flops = sum(1 for _, edge in chains[chain] if edge != "lockup")
+            if length != flops:
+                raise Failure(f"chain {chain} lists {flops} flops, its header {length}")
             pins[chain] = (words[2], words[3])
     return pins
 
@@ -309,6 +313,18 @@ def flush(design, circuit, initial=None):
         before, _ = design.cycle(pins, {})
         strobes.append(tuple(before.get(scan_out, X) for _, (_, scan_out) in sorted(circuit.scan_pins.items())))
     return strobes
+
+
+def holds_open(cell, pin, value):
+    """Whether the pin at this level keeps the cell's latch open whatever its other inputs."""
+    if not cell["latch"]:
+        return False
+    enable = Function(cell["latch"][1]["enable"])
+    if pin not in enable.pins:
+        return False
+    index = enable.pins.index(pin)
+    return all(enable(*levels) == 1 for levels in itertools.product((0, 1), repeat=len(enable.pins))
+               if levels[index] == value)
 
 
 def differs(good, faulty):
@@ -408,6 +424,9 @@ def judge(fault):
     if unknown:
         raise Failure(f"{name}/{pin} sa{value}: unknown levels leave the free-frame search undecided")
 
+    # At zero delay a latch held open passes its bit just as one that closes in the high phase.
+    if holds_open(circuit.cells[circuit.instances[name][0]], pin, value):
+        return "untestable", "open"
     net = circuit.instances[name][1].get(pin)
     if circuit.levels.get(net) == {value}:
         return "untestable", "tied"
@@ -454,7 +473,7 @@ def main():
         f"sg13g2_stdcell_slow_1p08V_125C.lib {library}/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib",
         "# A fault is testable when the flush, one capture cycle or one reset capture shows it, at a flop or",
         "# an output, and an untestable fault that shows with the control pins free and every output",
-        "# observed is marked 'procedure'.",
+        "# observed is marked 'procedure', and one that holds a lockup latch open 'open'.",
         f"# load bits, in chain order from scan-in: {' '.join(circuit.flops)}",
         f"# data bits: {' '.join(circuit.data)}",
         f"count uncollapsed {len(faults)}",

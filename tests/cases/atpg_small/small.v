@@ -56,6 +56,8 @@ module small (clk,
  wire soft_reset_n;
  wire soft_d;
  wire soft_q;
+ wire scan_lockup_high_0_0;
+ wire scan_lockup_q_0_0;
 
  // bond pads, corner, filler and supply pads
  bondpad_70x70 IO_BOND_u_pad_clk (.pad(clk));
@@ -120,11 +122,18 @@ module small (clk,
  sg13g2_nor2_1 u_low_nor (.A(ring_q1),
     .B(tie_low),
     .Y(ring_d2));
+ // A lockup latch as the stitch places one, open while clk is low and with its reset tied off,
+ // although both flops share a clock here
+ sg13g2_tiehi scan_lockup_tie_0_0 (.L_HI(scan_lockup_high_0_0));
+ sg13g2_dllrq_1 scan_lockup_0_0 (.D(ring_q1),
+    .GATE_N(clk_core),
+    .RESET_B(scan_lockup_high_0_0),
+    .Q(scan_lockup_q_0_0));
  sg13g2_sdfrbpq_1 \ring_q[2]$_DFF_PN0_  (.Q(ring_q2),
     .CLK(clk_core),
     .D(ring_d2),
     .RESET_B(rst_n_core),
-    .SCD(ring_q1),
+    .SCD(scan_lockup_q_0_0),
     .SCE(scan_enable));
 
  // The product rx_i[1] & hold_q[3] is the consensus of the mux terms, so it never sets the output.
