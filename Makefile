@@ -242,7 +242,7 @@ ci: model model-bad bench place timing check chain-list chain-list-bad equivalen
 # The pattern set, with its simulation on the routed netlist from the pads and with extracted delays, the sampled faults
 # forced into copies of the netlist, and the generator's own test, each with its bad input
 patterns: pattern-set patterns-sim patterns-sim-bad patterns-faults patterns-faults-bad patterns-sdf patterns-sdf-bad \
-  atpg-small atpg-small-bad
+  patterns-lockup patterns-lockup-bad atpg-small atpg-small-bad
 
 # Everything from a clean checkout: the layout to its GDS, the whole sign-off run with its figures
 # recorded, the power and drop of BIST alone, and the project's own checks with their bad inputs.

@@ -2,7 +2,8 @@
 # settings and models of netcheck.mk. Every log is judged by scripts/pattern_sim.py against the map of
 # strobes that scripts/stil_vectors.py writes beside the vectors.
 
-.PHONY: patterns-exist patterns-sim patterns-sim-bad patterns-faults patterns-fault-one patterns-faults-bad
+.PHONY: patterns-exist patterns-sim patterns-sim-bad patterns-faults patterns-fault-one patterns-faults-bad \
+  patterns-lockup patterns-lockup-bad
 
 PATTERNS_DIR ?= build/patterns
 PATTERNS_STIL = $(PATTERNS_DIR)/oyonnax.stil
@@ -24,10 +25,10 @@ PATTERNS_JOBS ?= 4
 PATTERNS_BUDGET = 1800
 PATTERNS_PART = 600
 
-# $(call patterns_run,NAME,VECTORS,NETLIST,JUDGE ARGUMENTS): one simulation of VECTORS.vec, its run
-# time in NAME.time, and the judge's verdict on NAME.log with VECTORS.map
+# $(call patterns_run,NAME,VECTORS,NETLIST,JUDGE ARGUMENTS[,BENCH ARGUMENTS]): one simulation of
+# VECTORS.vec, its run time in NAME.time, and the judge's verdict on NAME.log with VECTORS.map
 patterns_run = start=$$(date +%s.%N); \
-  $(NETCHECK_SIMULATE) $(NETCHECK_MODELS) $(3) $(PATTERNS_BENCH) --top pattern_tb +vectors=$(2).vec \
+  $(NETCHECK_SIMULATE) $(NETCHECK_MODELS) $(3) $(PATTERNS_BENCH) --top pattern_tb +vectors=$(2).vec $(5) \
     > $(1).log 2>&1; \
   status=$$?; seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
   echo "$$seconds" > $(1).time; echo "$(notdir $(1)): $$seconds s"; \
@@ -100,6 +101,31 @@ patterns-sim-bad: patterns-exist
 	head -n -100 $(PATTERNS_FLIPPED).vec > $(PATTERNS_BAD)/short.vec
 	cp $(PATTERNS_FLIPPED).map $(PATTERNS_BAD)/short.map
 	$(call patterns_expect,short_vectors,bench: $(PATTERNS_BAD)/short.vec: the file ends after,$(call patterns_run,$(PATTERNS_BAD)/short,$(PATTERNS_BAD)/short,$(NETCHECK_NETLIST)))
+
+# The chain test and pattern_0 with every lockup latch held at 0 and then at 1 from the entry reset
+# until its clock first opens it. Both runs must match every strobe that the pattern file does not
+# mask, and the bench must have held every latch of the chain list.
+PATTERNS_LOCKUP = $(PATTERNS_OUT)/lockup
+PATTERNS_LATCHES = $$(grep -c ' lockup$$' $(NETCHECK_CHAINS))
+patterns-lockup: patterns-exist
+	@mkdir -p $(PATTERNS_LOCKUP)
+	python3 scripts/stil_vectors.py vectors $(PATTERNS_STIL) $(PATTERNS_LOCKUP)/run.vec $(PATTERNS_LOCKUP)/run.map \
+	  --patterns 0 --chain-test --chains $(NETCHECK_CHAINS)
+	@latches=$(PATTERNS_LATCHES); test "$$latches" -gt 0 || { echo "no lockup latch in $(NETCHECK_CHAINS)"; exit 1; }; \
+	  for level in 0 1; do \
+	    { $(call patterns_run,$(PATTERNS_LOCKUP)/level_$$level,$(PATTERNS_LOCKUP)/run,$(NETCHECK_NETLIST),--lockup $$level --latches $$latches,+lockup=$$level); } \
+	      || exit 1; \
+	  done
+
+# The chain test's masked strobes set to L, as a generator that takes every latch to start at 0
+# writes them: with the latches held at 1 the run must mismatch in the chain test.
+PATTERNS_UNMASKED = $(PATTERNS_BAD)/unmasked
+patterns-lockup-bad: patterns-exist
+	@mkdir -p $(PATTERNS_BAD)
+	python3 scripts/stil_vectors.py unmask $(PATTERNS_STIL) $(PATTERNS_UNMASKED).stil --label chain_test --level L
+	python3 scripts/stil_vectors.py vectors $(PATTERNS_UNMASKED).stil $(PATTERNS_UNMASKED).vec $(PATTERNS_UNMASKED).map \
+	  --patterns 0 --chain-test
+	$(call patterns_expect,unmasked,mismatches$(comma) the first at pattern chain_test chain,$(call patterns_run,$(PATTERNS_UNMASKED),$(PATTERNS_UNMASKED),$(NETCHECK_NETLIST),--lockup 1 --latches $(PATTERNS_LATCHES),+lockup=1))
 
 # Each sampled fault in a netlist copy of its own: a detected fault over the patterns that strobe its
 # label, which must first mismatch exactly at its label, chain and cycle (or output), and an
