@@ -1,7 +1,7 @@
 Oyonnax-TCM integration notes
 =============================
 
-Oyonnax-TCM is a flat IHP SG13G2 chip of 1,904 x 2,420 um with 68 pads on
+Oyonnax-TCM is a flat IHP SG13G2 chip of 1,815 x 2,420 um with 68 pads on
 four sides. These notes give what a board or package design needs beyond
 the pins and registers of the interface specification: supplies, clocks,
 reset, loads, power and the hand-off views. The figures come from the
@@ -44,7 +44,10 @@ below is computed from those pads. The ring carries ``IOVDD`` and ``IOVSS``
 round the die through the pads, four corner cells and the fillers between
 them. The GDS holds the seal ring and the fill. Each pad's bond pad
 (70 x 70 um) sits on its outer edge, and the pad and bond pad centres of
-every pin are in the pinout.
+every pin are in the pinout. That table is generated from the final DEF of
+run R21 (SHA-256 ``2b51a88f4ae735a4``). Against release 2.0 (1,904 um wide),
+the north and south pads moved with the narrower die, and the west and east
+pads keep their y coordinates.
 
 Clocks
 ------
@@ -120,23 +123,24 @@ Power, drop and current density
      - Current density at 1.25 times
    * - 128-QAM workload with adaptation
      - blocks 1 to 11, 17.25 to 36.45 us
-     - 71.00 mW
+     - 65.41 mW
      - 5.98 mW
      - 23.74 mW
-     - 0.591% (6.38 mV)
-     - 26.2% of the DC limit on wires, 2.0% on via arrays
+     - 0.507% (5.47 mV)
+     - 19.2% of the DC limit on wires, 1.9% on via arrays
    * - memory BIST alone, all 18 ports busy
      - run bit to earliest done, 44.19 to 81.35 us
-     - 52.20 mW
+     - 50.80 mW
      - 29.01 mW
-     - 2.36 mW
-     - 0.576% (6.23 mV)
-     - 23.2% on wires, 2.3% on via arrays
+     - 2.37 mW
+     - 0.530% (5.72 mV)
+     - 17.2% on wires, 2.5% on via arrays
 
-The limits are 1.6% of drop at peak power and 70% of the DC current limit
-at 1.25 times peak. The workload draws more in all, mostly because the
-output pads drive 10 pF, while BIST alone draws a little more from the core
-supply, so both runs are checked for drop and current density.
+The figures are R21's, on the release 3.0 layout. The limits are 1.6% of
+drop at peak power and 70% of the DC current limit at 1.25 times peak. The
+workload draws more in all, mostly because the output pads drive 10 pF,
+while BIST alone draws more from the core supply, so both runs are checked
+for drop and current density.
 
 Power is taken at the slow corner (1.08 V, 125 C) from the activity of the
 final netlist in simulation, with extracted parasitics and without glitch
@@ -151,9 +155,9 @@ Hand-off views
 --------------
 
 The views of the routed chip are written by ``make handoff`` into
-``build/flow/handoff``, each from the committed flow and constraints on
-the final layout of release 2.0, and the GDS is the sealed and filled one
-of ``make gds``.
+``build/flow/handoff``, each from the committed flow and constraints. The
+release views are those of the release run R22, made from the final layout
+of R21, and the GDS is the sealed and filled one of ``make gds``.
 Only the timing models and the parasitics have a corner. A rebuild from a
 clean checkout takes about four minutes at four threads, and the views alone
 take about 15 seconds once the layout is there.
@@ -377,30 +381,37 @@ Known limits and open items
 ---------------------------
 
 * The timing models cover ``func`` and ``mbist``; the scan modes have none.
-  Their slack on ``tx_data`` against ``tx_clk`` is 0.04 to 0.10 ns below
-  sign-off's (R19), which removes the common clock path's pessimism.
+  Their slack on ``tx_data`` against ``tx_clk`` was 0.04 to 0.10 ns below
+  sign-off's on release 2.0's layout (R19), since sign-off removes the
+  common clock path's pessimism.
 * The hand-off SPEF is the layout tool's extraction, 2.5% above sign-off's
-  in total capacitance.
+  in total capacitance on release 2.0's layout (R19).
 * The bond pads' own capacitance is in no view.
 * The kit's recommended rule Pad.fR marks 878 places where the bond pads
   meet the pad cells. Each lies in the first 7 um of a pad cell and comes
-  from the kit's cells as they are (run R12).
+  from the kit's cells as they are (run R12). The R21 layout has the same
+  878.
 * In test mode the SRAM capture flops take a bypass of the macros' inputs,
   so scan does not observe the read data or the macros' own pins, which the
   memory BIST covers.
 * The scan modes must be left with ``rst_n`` low, since the scan cells hold
   the pad driver enables until a reset.
 * ``test_mode`` must be tied low on the board.
+* The scan pattern set reaches 97.66% test coverage of the collapsed
+  stuck-at faults, against the specification's 98%. This stands as a
+  pending sign-off item (test procedure, Pattern set).
 
-Release 2.0 is signed off (SIGNOFF PASS in R19, with the release bars
-too), and no sign-off item is open.
+The release 3.0 layout passed sign-off in R21 (SIGNOFF PASS, 29 checks passed).
+The release bars are run by the release run R22.
 
 What was run
 ------------
 
-The figures above come from R19, the release run of release 2.0: ``make
-signoff``, ``make patterns``, ``make handoff handoff-check-bad`` and
-``signoff run signoff/oyonnax.toml --release``, in a fresh clone with an
-empty build. Not run: a timing model of a scan
-mode, an extraction of the package or board, a simulation of the chip with
-its bond wires, and any measurement on silicon.
+The power, drop and current density figures above come from R21, ``make
+signoff`` on the release 3.0 layout at commit 21b0416, with its second power
+run of BIST alone. The hand-off views come from R22, the release run of
+release 3.0: ``make signoff``, ``make patterns``, ``make handoff
+handoff-check-bad`` and ``signoff run signoff/oyonnax.toml --release``, in a
+fresh clone with an empty build. Not run: a timing model of a scan mode, an
+extraction of the package or board, a simulation of the chip with its bond
+wires, and any measurement on silicon.

@@ -2,7 +2,7 @@ Oyonnax-TCM test procedure
 ==========================
 
 Oyonnax-TCM is tested from its pads in two ways. The logic is full scan, with
-4,420 scan flops in eight chains that run from ``rx_i[3:0]`` and ``rx_q[3:0]``
+4,185 scan flops in eight chains that run from ``rx_i[3:0]`` and ``rx_q[3:0]``
 to ``tx_data[7:0]``. The nine two-port SRAMs carry a March C- memory BIST,
 which is started and read through the 1149.1 TAP. Pin and register names are
 those of the interface specification.
@@ -23,7 +23,7 @@ Test flow
      - ``jtag_tdo`` returns 0x10A7C001
    * - 2. scan
      - ``shift`` and ``capture``
-     - 557 cycles of 40 ns a pattern, after a chain test of two loads
+     - 526 cycles of 40 ns a pattern, after a chain test of two loads
      - every compared scan-out bit matches
    * - 3. memory BIST
      - ``mbist``
@@ -34,6 +34,22 @@ In shift the SRAMs' enables and addresses come from scan flops, so the
 memories are read and written at random and keep arbitrary contents. The BIST
 does not depend on them, so it can follow the scan step. The scan step ends
 by leaving the scan modes under reset, as given below.
+
+Release 3.0 and release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This procedure describes release 3.0. Its die is 1,815 x 2,420 um, against
+1,904 x 2,420 um for release 2.0, and its scan chains and pattern set are
+its own. IDCODE (0x10A7C001) and the ``ID`` register (0x4F59) are the same
+on both dies, so the tester cannot tell them apart by reading them. The
+pattern set must be chosen by the die's marking or by its size before the
+scan step starts.
+
+Release 2.0's test program does not fit a release 3.0 die. Its 4,420 scan
+flops lay in chains of 552 and 553, with ``bist_run`` at the scan-in of
+chain 1 and ``tdo`` and ``tdo_oe`` at that of chain 7, and it loads in 554
+cycles, 30 more than release 3.0 needs. The IDCODE and memory BIST steps
+are the same on both releases.
 
 Scan test
 ---------
@@ -131,36 +147,35 @@ capture are timed with.
      - strobed from 30 ns to the next rising edge at 40 ns
 
 The timing constraints of both scan modes hold the scan enable constant (case
-analysis), so no timing check covers its path to the 4,420 scan flops.
+analysis), so no timing check covers its path to the 4,185 scan flops.
 Changing it after the falling edge leaves it the 20 ns low phase to settle.
-It also keeps the three falling-edge flops of the TAP (flop 1 of chain 1,
-flops 1 and 2 of chain 7) in step with the rest. Were it changed in the high
-phase, those flops would shift or capture half a cycle away from the others.
+It also keeps the three falling-edge flops of the TAP (flops 1 to 3 of
+chain 7) in step with the rest. Were it changed in the high phase, those
+flops would shift or capture half a cycle away from the others.
 
 The scan-in pins must keep to their window after the rising edge. The first
-flops of chains 1 and 7 take their scan-in on the falling edge, and a scan-in
-changed just after that edge would race their clock.
+flop of chain 7 takes its scan-in on the falling edge, and a scan-in changed
+just after that edge would race its clock.
 
 Chains
 ~~~~~~
 
 Each chain ends on ``clk`` registers, followed by a test-mode multiplexer
 ahead of its scan-out pad, and each has a scan head flop on ``rx_clk`` near
-its scan-in pad. The falling-edge flops of the TAP stand right behind the
-scan-in pad of the chain that holds them, ahead of its head: ``bist_run`` in
-chain 1, ``tdo`` and ``tdo_oe`` in chain 7. The stitch places them so, and
-fails if a rising-edge flop would feed a falling-edge one. Chains 0 to 3
-hold 552 flops and chains 4 to 7 hold 553, every head flop included.
-Chains 1 and 7 shift in one cycle fewer than they have flops, since their
-falling-edge flops take their bits half a cycle ahead of the head. The generated
-chain list (``doc/scan_chains.csv``) gives every element flop by flop,
-numbered from the scan-in pin, and the tables below are generated from it.
+its scan-in pad. The three falling-edge flops of the TAP (``tdo``,
+``tdo_oe`` and ``bist_run``, in that order) stand right behind the scan-in
+pad of chain 7, ahead of its head. The stitch places them so, and fails if a
+rising-edge flop would feed a falling-edge one. Chains 0 to 6 hold 523 flops
+and chain 7 holds 524, every head flop included. The generated chain list
+(``doc/scan_chains.csv``) gives every element flop by flop, numbered from
+the scan-in pin, and the tables below are generated from it.
 
 The flush delay is the number of cycles from a bit on the scan-in to its
 strobe on the scan-out, with the scan-in changed in its window after the
-rising edge. It is one cycle less than the flop count in chains 1 and 7,
-because their first flop takes the bit on the falling edge of the cycle in
-which it is applied, where a rising-edge flop takes it a cycle later.
+rising edge. It is 523 cycles on every chain. In chain 7 that is one cycle
+less than the flop count, because its first flop takes the bit on the
+falling edge of the cycle in which it is applied, where a rising-edge flop
+takes it a cycle later.
 
 A chain passes between two rising-edge flops of different clocks through a
 lockup latch (``sg13g2_dllrq_1``), which is open while the launching clock is
@@ -169,23 +184,30 @@ flop takes the bit of the previous cycle even if its own clock arrives late.
 A latch adds no shift cycle. Next to a falling-edge flop there is no latch,
 because half a cycle already separates launch and capture there.
 
+A latch's own reset pin is tied high, so ``rst_n`` does not clear it. The
+clocks stand low through the entry reset, so every latch is open and takes
+the reset level of the flop before it, which is 0 in a good chip. The
+pattern set does not rely on that. The generator
+takes each latch's level at the start of the chain test as unknown, and the
+9 strobes of the chain test's first unload that show it are written X.
+
 .. include:: scan_tables.rst
 
 Load, capture and unload
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A pattern is loaded in 554 shift cycles, one more than the longest chains'
-553 flops, and the bits at the start of a shorter chain's load are padding.
-The extra cycle is needed because a rising-edge head flop takes on its edge
-the bit applied in the cycle before, so that chains 4 to 6 would otherwise
-take their last flop's bit from the cycle ahead of the load. With cycle
-``k`` the cycle of the ``k``-th rising edge of the load, a rising-edge flop
-at the scan-in takes on that edge the bit applied in cycle ``k - 1``, and a
+A pattern is loaded in 524 shift cycles, one more than the 523 flops of
+chains 0 to 6. The extra cycle is needed because a rising-edge head flop
+takes on its edge the bit applied in the cycle before, so that those chains
+would otherwise take their last flop's bit from the cycle ahead of the load.
+Chain 7 uses all 524 cycles, one for each of its flops. With cycle ``k`` the
+cycle of the ``k``-th rising edge of the load, a rising-edge flop at the
+scan-in takes on that edge the bit applied in cycle ``k - 1``, and a
 falling-edge flop at the scan-in takes on the falling edge the bit applied
-in cycle ``k``. After a load of ``L`` cycles, flop ``i`` of chains 0, 2 to 6
+in cycle ``k``. After a load of ``L`` cycles, flop ``i`` of chains 0 to 6
 holds the bit applied in cycle ``L - i``, and the bit of the last cycle is
-not loaded. Flop ``i`` of chains 1 and 7 holds the bit applied in cycle
-``L + 1 - i``: their first flop takes the last cycle's bit.
+not loaded. Flop ``i`` of chain 7 holds the bit applied in cycle
+``L + 1 - i``, so its first flop takes the last cycle's bit.
 
 The capture then runs as follows:
 
@@ -216,12 +238,13 @@ The unload then shifts out every flop's state after the reset, and the
 strobes compare it as after a capture. For example, a flop loaded with 1
 must unload 0, and a stuck-at-1 on its ``RESET_B`` leaves it at 1.
 
-The unload shifts the chains again for 554 cycles while the next pattern is
+The unload shifts the chains again for 524 cycles while the next pattern is
 loaded. In a chain of ``N`` flops, the strobe before rising edge ``k`` of
 the unload shows the captured value of flop ``N + 1 - k``, for ``k`` from 1
-to ``N``, so every captured value reaches the scan-out. In chains 1 and 7
-the first flop's captured value moves on with the first rising edge, half a
-cycle before the flop takes its first new bit.
+to ``N``, so every captured value reaches the scan-out. In chain 7 the
+captured value of ``bist_run`` moves on to the head with the first rising
+edge. Half a cycle later the falling-edge run shifts by one and ``tdo``
+takes its first new bit.
 
 Pattern set
 ~~~~~~~~~~~
@@ -230,10 +253,10 @@ The production pattern set is ``oyonnax.stil`` (IEEE 1450), which ``make
 patterns`` writes with its fault list and coverage report and ``make
 handoff`` hands off in ``patterns/``. It holds the scan structures, the tester
 timing above, and the procedures ``test_setup`` (entry), ``load_unload``
-(one shift cycle more than the longest chain), ``capture`` and
-``reset_capture`` (two cycles each, as above) and ``test_end`` (exit). The
-pattern first runs the chain test, two loads of 0011 on every chain whose
-second compares the flush, and then the capture patterns, each load
+(524 shift cycles), ``capture`` and ``reset_capture`` (two cycles each, as
+above) and ``test_end`` (exit). The pattern first runs the chain test, two
+loads of 0011 on every chain, whose first unload compares the reset state
+and whose second compares the flush. The capture patterns follow, each load
 overlapped with the unload of the pattern before. Each pattern calls the
 procedure that its test needs. Every strobe that a pattern does not compare
 is an X in the file.
@@ -241,7 +264,11 @@ is an X in the file.
 The first column below is the set of release 1.2 (run R17). The second is
 the set of release 2.0 (run R19), generated for its final netlist of sha256
 ``ec553490``, on which the new test points and the reset capture first act.
-Both ran at seed 1 on eight threads.
+The third is the set of release 3.0, generated by the release run R22 for
+the final netlist of the R21 layout, sha256 ``3e0c3e05``. All three ran at
+seed 1 on eight threads. Release 3.0's generator takes the lockup latches'
+start level as unknown (see Chains). A fault that keeps a latch closed then
+counts as detected only where it is detected with the latch at 0 and at 1.
 
 .. list-table::
    :header-rows: 1
@@ -249,42 +276,54 @@ Both ran at seed 1 on eight threads.
    * - Figure
      - R17
      - Release 2.0 (``ec553490``)
+     - Release 3.0 (``3e0c3e05``)
    * - faults, uncollapsed and collapsed
      - 357,336 and 246,335
      - 376,026 and 252,943
+     - 291,922 and 206,358
    * - detected (DT)
      - 229,613
      - 244,614
+     - 198,542
    * - proven untestable in every mode (UT, UU, UR)
      - 4,572 (2,954 tied, 854 unused, 764 redundant)
      - 3,411 (1,699 tied, 836 unused, 876 redundant)
+     - 3,053 (1,729 tied, 838 unused, 486 redundant)
    * - untestable under the scan procedure (AU)
      - 8,209
      - 4,555
+     - 4,409
    * - aborted (AB) and not detected (ND)
      - 33 and 3,908
      - 0 and 363
+     - 0 and 354
    * - fault coverage
      - 93.21%
      - 96.71%
+     - 96.21%
    * - test coverage (target 98%)
      - 94.97%
      - 98.03%
+     - 97.66%, below the target
    * - capture patterns
      - 3,071, after the chain test
      - 3,100 (12 of them reset captures), after the chain test
+     - 1,875 (12 of them reset captures), after the chain test
    * - load length
      - 555 cycles
      - 554 cycles
+     - 524 cycles
    * - test time at 40 ns, unload and next load overlapped
      - 1,712,218 cycles, 68.49 ms
      - 1,725,268 cycles, 69.01 ms
+     - 987,828 cycles, 39.51 ms
    * - generator run time
      - 1,119 s on eight threads
      - 1,403 s on eight threads
+     - 850 s on eight threads (development run)
 
-The faults still undetected in R19 fall into these groups, as the
-coverage report gives them:
+The faults left undetected fall into these groups, as the coverage report
+gives them:
 
 .. list-table::
    :header-rows: 1
@@ -292,42 +331,59 @@ coverage report gives them:
    * - Cause
      - R17
      - Release 2.0
+     - Release 3.0
    * - memory macro pins, whose only load or driver is the array
      - 2,890
      - 2,721
+     - 2,947
    * - memory read data, which the bypass replaces in test mode
      - 130
      - 1,213
+     - 1,155
    * - logic that only feeds memory inputs outside the bypass
      - 756
      - 772
+     - 512
    * - scan enable paths, held in each scan mode
      - 328
      - 73
+     - 39
    * - blocked by ``test_mode``, ``rst_n`` and the scan enable
      - 39
      - 72
+     - 48
    * - reset paths
      - 4,015
      - 31
+     - 29
    * - outputs not compared (``jtag_tdo``)
      - 32
+     - 12
      - 12
    * - lockup latch held open
      - 9
      - 22
+     - 16
    * - changes the shift, seen only as unknown levels
      - 3,888
      - 2
+     - 5
    * - clock gate enables
      - 30
+     - 0
      - 0
    * - aborted search
      - 33
      - 0
+     - 0
 
-About 4,700 of the faults left lie in the memories or in their read path, so
-the 98% target leaves little room. Most of them lie on paths that the memory
+Release 3.0 misses the 98% target. The area recovery took out about 46,600
+collapsed faults (252,943 down to 206,358), nearly all in logic that scan
+tests well, while the faults at the memories stayed. Of the 4,763 faults
+left, 4,614 lie on the macros' pins, on their read data or in logic that only
+feeds memory inputs, so they now weigh more and the test coverage falls to
+97.66%. The shortfall stands as a pending item of sign-off
+(``stuck_at_coverage``). Most of these faults lie on paths that the memory
 BIST exercises, which the stuck-at figures do not credit.
 
 The coverage by unit, the faults left undetected by cause and the change
@@ -336,9 +392,10 @@ the file, and in the README.
 
 The STIL file is applied as written: ``test_setup`` once, then each call in
 order, then ``test_end``. The expected strobes were computed by the
-generator from the final netlist, and a simulation of the routed netlist from
-the pads with this timing gave the same strobes (R17). Any mismatch on a
-compared strobe fails the device.
+generator from the final netlist. A simulation of the routed netlist from the
+pads with this timing gave the same strobes for release 1.2 (R17) and 2.0
+(R19), and R22 runs it for release 3.0 (see Runs on the final netlist). Any
+mismatch on a compared strobe fails the device.
 
 Three groups of flops capture in their own way:
 
@@ -366,13 +423,14 @@ stages included.
 Pass and fail
 ~~~~~~~~~~~~~
 
-A first load with no capture (a flush) checks the chains. Each scan-out must
-repeat its scan-in exactly ``L`` cycles later, where ``L`` is the chain's
-shift length from the table. The strobes before that show the contents left
-by power-up and reset and are not compared. After a capture, every unloaded
-bit must equal the simulated one. Any mismatch fails the device. A chain
-whose flush comes out after a different number of cycles, or not at all, is
-broken or cut.
+The chain test checks the chains with two loads and no capture. Its first
+unload shows the state that the entry reset left, so every compared strobe
+must read 0. The 9 strobes that show a lockup latch's start level are not
+compared. In the second unload each scan-out must repeat its scan-in exactly
+``L`` cycles later, where ``L`` is the chain's flush delay from the table
+(523 cycles). After a capture, every unloaded bit must equal the simulated
+one. Any mismatch fails the device. A chain whose flush comes out after a
+different number of cycles, or not at all, is broken or cut.
 
 TAP
 ---
@@ -580,8 +638,10 @@ Runs on the final netlist
 -------------------------
 
 Simulations of the final netlist drive these sequences from the pads,
-with the kit's cell, pad and SRAM models at zero delay. Both are part of the
-project's netlist checks.
+with the kit's cell, pad and SRAM models at zero delay unless a row says
+otherwise. The scan flush and the BIST run are part of the project's netlist
+checks, which ``make signoff`` runs. The pattern runs are part of ``make
+patterns``.
 
 .. list-table::
    :header-rows: 1
@@ -593,52 +653,98 @@ project's netlist checks.
      - Result
    * - scan flush: load, capture, unload of all eight chains
      - ``tests/netlist/scan_flush_tb.sv``, ``scripts/scan_flush.py``
-     - R19, the own checks of ``make signoff`` (and R18)
-     - 7a8092b
-     - pass in the tester's window, every chain at its shift length (551 to
-       553 cycles), all 4,420 captured bits unloaded as the cell functions
-       give them, none unknown
+     - R21's layout, ``make netcheck``
+     - f20b119
+     - pass in the tester's window, every chain at its flush delay of 523
+       cycles, all 4,185 captured bits unloaded as the cell functions give
+       them, none unknown
    * - IDCODE, BIST start, status reads, clear (seeds 1 and 2)
      - ``tests/netlist/bist_tb.sv``, ``scripts/bist_netlist.py``
-     - R19, the own checks of ``make signoff`` (and R18)
-     - 7a8092b
+     - R21's layout, ``make netcheck``
+     - f20b119
      - pass, IDCODE 0x10A7C001, done 1 and no fail bit on all nine macros
-   * - the pattern set as written, with the tester timing
+   * - the chain test and ``pattern_0`` with every lockup latch forced to 0
+       and then to 1 (``make patterns-lockup``)
      - ``tests/netlist/pattern_tb.sv``, ``scripts/stil_vectors.py``,
        ``scripts/pattern_sim.py``
+     - development run on the R21 netlist
+     - 10e9d11
+     - pass at both levels, 2,104 cycles and 12,578 compared strobes each,
+       no mismatch, all 9 latches held
+   * - release 1.2's pattern set as written, with the tester timing
+     - as above
      - R17, ``make patterns``
      - 450af7f
      - pass, every one of the 3,071 patterns and the chain test, 1,712,218
        cycles and 13,581,645 compared strobes, no mismatch
-   * - the pattern set as written, with the tester timing
+   * - release 2.0's pattern set as written, with the tester timing
      - as above
-     - ``make patterns`` on the 2.0 netlist ``ec553490``
-     - R19, commit 7a8092b
+     - R19, ``make patterns`` on the 2.0 netlist ``ec553490``
+     - 7a8092b
      - pass, every one of the 3,100 patterns (12 reset captures) and the
        chain test, 1,725,268 cycles and 13,766,568 compared strobes, no
        mismatch
-   * - the chain test and 64 capture patterns with the delays of the slow
-       and the fast corner (SDF from sign-off's parasitics of that layout)
+   * - release 2.0's chain test and 64 capture patterns with the delays of
+       the slow and the fast corner (SDF from sign-off's parasitics of that
+       layout)
      - as above, ``make patterns-sdf``
-     - ``make patterns-sdf`` on the 2.0 netlist ``ec553490``
-     - R19, commit 7a8092b
+     - R19, ``make patterns-sdf`` on the 2.0 netlist ``ec553490``
+     - 7a8092b
      - pass at both corners, 37,252 cycles and 292,896 compared strobes
        each, no mismatch and no timing check violation (406 s and 395 s)
 
+The release run R22 repeats the scan flush and the BIST run with ``make
+signoff``, and it checks release 3.0's pattern set with the targets below of
+``make patterns``, where each bad input must fail. Their verdicts are in
+R22's run record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Passes when
+     - Bad input, which must fail
+   * - ``patterns-sim``
+     - the chain test and the first 32 and 32 drawn capture patterns (seed
+       1), then the whole set if the sample's rate puts it under 30
+       minutes, show no mismatch on any compared strobe
+     - one expected bit of ``pattern_0``'s unload inverted, and for the
+       expander, bench and judge a parameter of the wrong length, an unknown
+       statement, a missing procedure, a vector file cut short, a log
+       without its last lines, a map longer than the run and a run without
+       compares
+   * - ``patterns-faults``
+     - of a sample of 20 detected, 10 proven untestable and 5 AU faults,
+       each injected into its own copy of the netlist, every detected one
+       first mismatches at exactly the strobe that the fault list names, and
+       no untestable one mismatches at a known level
+     - the first detected fault judged as if the chain test had shown it in
+       its last cycle, and the same fault judged as untestable
+   * - ``patterns-sdf``
+     - the chain test and the 64 sampled capture patterns pass with the
+       delays of the slow and the fast corner, with no timing check
+       violation
+     - the scan-out multiplexer of chain 0 slowed to 35 ns in the slow
+       corner's SDF
+   * - ``patterns-lockup``
+     - the chain test and ``pattern_0`` pass with every lockup latch forced
+       to 0 and then to 1, and all latches of the chain list were held
+     - the 9 masked strobes set to L, run with the latches at 1
+
 The scan flush leaves the memories at the model's unknown start. It resets
 the flops with ``rst_n`` in two shift cycles, loads random scan-in bits for
-617 cycles (the longest chain and 64 more), runs one capture cycle with
-random levels on the other data pins, and unloads for 617 cycles while
-loading again, 1,237 cycles in all. It keeps the tester timing above: its
+587 cycles (the longest flush delay and 64 more), runs one capture cycle
+with random levels on the other data pins, and unloads for 587 cycles while
+loading again, 1,177 cycles in all. It keeps the tester timing above: its
 inputs change 10 ns after the rising edge, ``spi_cs_n`` at 25 ns, and it
-strobes at 30 ns. It checks that each chain's bits come out after its shift
-length (128 or 129 bits compared a chain), that the capture unloads a
-chain's full length with no unknown bit, and that the capture cycle did not
-simply shift. Its judge then computes every unloaded bit from the netlist
+strobes at 30 ns. It checks that each chain's bits come out after its flush
+delay (128 bits compared a chain, one fewer in chain 7, whose scan-in takes
+the falling-edge run), that the capture unloads a chain's full length with
+no unknown bit, and that the capture cycle did not simply shift. Its judge then computes every unloaded bit from the netlist
 and the kit's Liberty cell functions, with the memories' outputs unknown,
 and fails on a bit that either leaves unknown and on any difference. It
 also fails when the captured value of any flop does not reach the scan-out,
-and so checks all 4,420 captured bits.
+and so checks all 4,185 captured bits.
 
 The BIST bench starts from random SRAM contents. It reads IDCODE after the
 reset, checks the captured 0101 of every instruction scan, writes the run
@@ -651,9 +757,16 @@ The pattern bench reads the STIL file through ``scripts/stil_vectors.py``,
 which expands every call into tester cycles, and drives the pads at the
 waveform table's times. It compares every output at 30 ns wherever the file
 expects L or H, and an unknown counts as a mismatch. Since it applies the
-scan-in 5 ns after the rising edge, it also shows the load of chains 1 and
-7 as a tester sees it. Reset captures run through the same bench, since the
-file spells out their ``rst_n`` pulse like any other vector.
+scan-in 5 ns after the rising edge, it also shows the load of chain 7 as a
+tester sees it. Reset captures run through the same bench, since the file
+spells out their ``rst_n`` pulse like any other vector.
+
+The lockup run holds every ``scan_lockup_*`` latch at 0, and in a second run
+at 1, from the entry reset until its clock first falls. Both runs must match
+every strobe that the file does not mask. Its bad input writes the 9 masked
+strobes as L, as a generator that takes every latch to start at 0 would.
+In the development run on the R21 netlist both levels passed, and the bad
+input failed at 1 with 9 mismatches, the first on chain 4 in cycle 407.
 
 The same bench also runs with delays (``make patterns-sdf``). The layout
 tool writes an SDF for the slow and for the fast corner from the final DEF
@@ -664,9 +777,10 @@ first 32 and 32 drawn with the printed seed) must then pass, with no timing
 check violation reported. The reset and set arcs of the flops carry no
 delay in that SDF, because the timer leaves them out, but the reset nets do.
 The bad input slows the scan-out multiplexer of chain 0 to 35 ns, so that
-its strobe at 30 ns sees the bit before and the run fails. The sample of seed 1
-holds no reset capture, so the twelve reset captures were also run once by
-hand at the slow corner.
+its strobe at 30 ns sees the bit before and the run fails. The sample of
+seed 1 holds no reset capture in either release. Release 2.0's twelve reset
+captures were also run once by hand at the slow corner. Release 3.0's
+(``pattern_287`` to ``pattern_298``) are not part of a timed run.
 
 Not among the netlist checks: the fixed-wait BIST sequence as listed (steps
 1 to 11 with the 400-cycle wait) and the exit from the scan modes. The exit
