@@ -332,8 +332,10 @@ are not listed.
        exception below. The test procedure says how a tester tells the
        releases apart, since IDCODE and ``ID`` stay as the locked bench
        checks them.
-     - open: the chain list, pattern set and documents of the release 3.0
-       layout, and ``make scan-enable`` on its netlist
+     - ``make scan-enable`` and its bad inputs on the release 3.0 netlist
+       (4,185 scan flops and 2 clock gates in every phase, run R21); the
+       chain tables, interface specification and test procedure of the
+       release 3.0 layout, which name the die by its marking and size
    * - DR-24
      - DFE loop stages says the registers without enables see sources that
        hold between steps, and the ACS header says the middle registers'
