@@ -384,8 +384,9 @@ Known limits and open items
   Their slack on ``tx_data`` against ``tx_clk`` was 0.04 to 0.10 ns below
   sign-off's on release 2.0's layout (R19), since sign-off removes the
   common clock path's pessimism.
-* The hand-off SPEF is the layout tool's extraction, 2.5% above sign-off's
-  in total capacitance on release 2.0's layout (R19).
+* The hand-off SPEF is the layout tool's extraction, 2.78% above sign-off's
+  in total capacitance on release 3.0's layout (R22; 2.48% on release 2.0's
+  in R19).
 * The bond pads' own capacitance is in no view.
 * The kit's recommended rule Pad.fR marks 878 places where the bond pads
   meet the pad cells. Each lies in the first 7 um of a pad cell and comes
@@ -397,7 +398,7 @@ Known limits and open items
 * The scan modes must be left with ``rst_n`` low, since the scan cells hold
   the pad driver enables until a reset.
 * ``test_mode`` must be tied low on the board.
-* The scan pattern set reaches 97.66% test coverage of the collapsed
+* The scan pattern set reaches 97.65% test coverage of the collapsed
   stuck-at faults, against the specification's 98%. This stands as a
   pending sign-off item (test procedure, Pattern set).
 

@@ -1,6 +1,124 @@
 Release notes
 =============
 
+Release 3.0
+-----------
+
+Release 3.0 of Oyonnax-TCM is commit 0600e99 (tag ``v3.0`` in the
+project's repository), rebuilt with ``git checkout 0600e99 && make
+signoff && make patterns``. It takes release 2.0's function into fewer cells
+and a smaller die. It passes sign-off on ``signoff/oyonnax.toml`` with the
+locked limits and the locked bench. The stuck-at coverage of the scan test,
+a target of the project's own, misses 98% at 97.65% and stands in
+``signoff/pending``.
+
+What changed
+~~~~~~~~~~~~
+
+* Synthesis builds for area at high effort and keeps the best of four seeds
+  (run R20).
+* The state metrics, the best metric and its growth are 17 bits modulo
+  ``2^17`` instead of 18. Two candidates of one state differ by at most four
+  branch metrics (63,504), below ``2^16``; the model keeps exact metrics
+  beside the 17-bit ones and checks the bound on every step.
+* The best-state search compares within four groups of four and then among
+  the group winners, 30 comparators instead of 120, with the same tie rule.
+* The branch metric unit keeps the eight 2D points and the pair choices at
+  S2, so the uncoded words take eight point indices instead of sixteen and
+  the best-state unit looks up one subset per group.
+* Registers whose sources hold between valid steps load in every cycle and
+  lose their enable multiplexers (the ACS middle registers, S1, the
+  best-state points and the uncoded words).
+* The outline follows the new area at 56%: the core narrows from 1,193.28 to
+  1,104.48 um and the die from 1,904 to 1,815 um. The south macro pair's gap
+  widens from 20 to 30 um so that it holds a whole TopMetal1 strap.
+* The pattern generator takes the lockup latches' level at the start of the
+  chain test as unknown and masks the strobes that depend on it, and the
+  chain test and first pattern are simulated with every latch at 0 and at 1.
+* New project checks: unit benches of the new units against release 2.0's
+  (``make unit``), the first development's unit benches brought back into CI
+  (``make units``), the model check in CI (``make model``), and the area
+  study script (``make area-study``), each with bad inputs.
+
+The function with ``test_mode`` low is release 2.0's: the locked bench's
+twelve runs pass unchanged on the RTL and on the synthesized and final
+netlists, and equivalence of the final netlist with the RTL passes. In test
+mode the chains, the pattern set and the test procedure are the new
+layout's. The final DEF has the SHA-256 sum
+``2b51a88f4ae735a417dcbcc805325fe9731d89a94d624d8d41192a5c4410036e`` in
+the development run R21 and in the release run R22.
+
+Release 2.0 against release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 (R19)
+     - Release 3.0 (R22)
+   * - logic cells, sign-off's count
+     - 41,674
+     - 34,445
+   * - logic cells, synthesis
+     - 41,749
+     - 34,520
+   * - core
+     - 1,193.28 x 1,708.56 um (2.039 mm2)
+     - 1,104.48 x 1,708.56 um (1.887 mm2)
+   * - die
+     - 1,904 x 2,420 um (4.608 mm2)
+     - 1,815 x 2,420 um (4.392 mm2)
+   * - power, workload
+     - 71.00 mW
+     - 65.41 mW
+   * - power, BIST alone
+     - 52.20 mW
+     - 50.80 mW
+   * - worst setup slack
+     - +0.707 ns
+     - +0.362 ns
+   * - worst hold slack
+     - +0.054 ns
+     - +0.091 ns
+   * - stuck-at test coverage
+     - 98.03%
+     - 97.65% (target 98%, missed)
+   * - capture patterns
+     - 3,100
+     - 1,889
+   * - test time at 40 ns
+     - 69.01 ms
+     - 39.81 ms
+
+Runs
+~~~~
+
+The release run R22 ran these in a fresh clone of 0600e99 with an empty
+build (``runs/r22_release.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Verdict
+   * - ``make signoff``
+     - SIGNOFF PASS on ``signoff/oyonnax.toml``, 29 checks passed; every own
+       check passed and every bad input failed (47 minutes)
+   * - ``make patterns``
+     - pattern set generated (19 minutes on eight threads), 97.65% test
+       coverage; every pattern simulated from the pads without a mismatch;
+       the chain test and 64 patterns also at both corners with extracted
+       delays; the chain test and first pattern with the lockup latches at 0
+       and at 1; 35 of 35 sampled faults as graded; every bad input failed
+       (44 minutes)
+   * - ``make handoff handoff-check-bad``
+     - every view built and read back, the pattern files included; all 12
+       bad inputs failed (20 minutes)
+   * - ``signoff run signoff/oyonnax.toml --release``
+     - SIGNOFF PASS, 30 checks passed (the record among them), release true,
+       nothing left out (18 minutes)
+
 Release 2.0
 -----------
 

@@ -280,19 +280,19 @@ counts as detected only where it is detected with the latch at 0 and at 1.
    * - faults, uncollapsed and collapsed
      - 357,336 and 246,335
      - 376,026 and 252,943
-     - 291,922 and 206,358
+     - 291,922 and 206,000
    * - detected (DT)
      - 229,613
      - 244,614
-     - 198,542
+     - 198,184
    * - proven untestable in every mode (UT, UU, UR)
      - 4,572 (2,954 tied, 854 unused, 764 redundant)
      - 3,411 (1,699 tied, 836 unused, 876 redundant)
-     - 3,053 (1,729 tied, 838 unused, 486 redundant)
+     - 3,051 (1,729 tied, 838 unused, 484 redundant)
    * - untestable under the scan procedure (AU)
      - 8,209
      - 4,555
-     - 4,409
+     - 4,411
    * - aborted (AB) and not detected (ND)
      - 33 and 3,908
      - 0 and 363
@@ -304,11 +304,11 @@ counts as detected only where it is detected with the latch at 0 and at 1.
    * - test coverage (target 98%)
      - 94.97%
      - 98.03%
-     - 97.66%, below the target
+     - 97.65%, below the target
    * - capture patterns
      - 3,071, after the chain test
      - 3,100 (12 of them reset captures), after the chain test
-     - 1,875 (12 of them reset captures), after the chain test
+     - 1,889 (12 of them reset captures), after the chain test
    * - load length
      - 555 cycles
      - 554 cycles
@@ -316,11 +316,11 @@ counts as detected only where it is detected with the latch at 0 and at 1.
    * - test time at 40 ns, unload and next load overlapped
      - 1,712,218 cycles, 68.49 ms
      - 1,725,268 cycles, 69.01 ms
-     - 987,828 cycles, 39.51 ms
+     - 995,192 cycles, 39.81 ms
    * - generator run time
      - 1,119 s on eight threads
      - 1,403 s on eight threads
-     - 850 s on eight threads (development run)
+     - 1,132 s on eight threads (R22)
 
 The faults left undetected fall into these groups, as the coverage report
 gives them:
@@ -335,7 +335,7 @@ gives them:
    * - memory macro pins, whose only load or driver is the array
      - 2,890
      - 2,721
-     - 2,947
+     - 2,589
    * - memory read data, which the bypass replaces in test mode
      - 130
      - 1,213
@@ -343,7 +343,7 @@ gives them:
    * - logic that only feeds memory inputs outside the bypass
      - 756
      - 772
-     - 512
+     - 870
    * - scan enable paths, held in each scan mode
      - 328
      - 73
@@ -351,7 +351,7 @@ gives them:
    * - blocked by ``test_mode``, ``rst_n`` and the scan enable
      - 39
      - 72
-     - 48
+     - 50
    * - reset paths
      - 4,015
      - 31
@@ -377,12 +377,12 @@ gives them:
      - 0
      - 0
 
-Release 3.0 misses the 98% target. The area recovery took out about 46,600
-collapsed faults (252,943 down to 206,358), nearly all in logic that scan
-tests well, while the faults at the memories stayed. Of the 4,763 faults
+Release 3.0 misses the 98% target. The area recovery took out about 46,900
+collapsed faults (252,943 down to 206,000), nearly all in logic that scan
+tests well, while the faults at the memories stayed. Of the 4,765 faults
 left, 4,614 lie on the macros' pins, on their read data or in logic that only
 feeds memory inputs, so they now weigh more and the test coverage falls to
-97.66%. The shortfall stands as a pending item of sign-off
+97.65%. The shortfall stands as a pending item of sign-off
 (``stuck_at_coverage``). Most of these faults lie on paths that the memory
 BIST exercises, which the stuck-at figures do not credit.
 
@@ -667,8 +667,8 @@ patterns``.
        and then to 1 (``make patterns-lockup``)
      - ``tests/netlist/pattern_tb.sv``, ``scripts/stil_vectors.py``,
        ``scripts/pattern_sim.py``
-     - development run on the R21 netlist
-     - 10e9d11
+     - R22, ``make patterns``
+     - 0600e99
      - pass at both levels, 2,104 cycles and 12,578 compared strobes each,
        no mismatch, all 9 latches held
    * - release 1.2's pattern set as written, with the tester timing
@@ -692,11 +692,26 @@ patterns``.
      - 7a8092b
      - pass at both corners, 37,252 cycles and 292,896 compared strobes
        each, no mismatch and no timing check violation (406 s and 395 s)
+   * - release 3.0's pattern set as written, with the tester timing
+     - as above
+     - R22, ``make patterns`` on the 3.0 netlist ``3e0c3e05``
+     - 0600e99
+     - pass, every one of the 1,889 patterns (12 reset captures) and the
+       chain test, 995,192 cycles and 7,947,746 compared strobes, no
+       mismatch
+   * - release 3.0's chain test and 64 capture patterns with the delays of
+       the slow and the fast corner
+     - as above, ``make patterns-sdf``
+     - R22, ``make patterns-sdf`` on the 3.0 netlist ``3e0c3e05``
+     - 0600e99
+     - pass at both corners, 35,242 cycles and 277,359 compared strobes
+       each, no mismatch and no timing check violation (338 s and 357 s)
 
 The release run R22 repeats the scan flush and the BIST run with ``make
 signoff``, and it checks release 3.0's pattern set with the targets below of
-``make patterns``, where each bad input must fail. Their verdicts are in
-R22's run record.
+``make patterns``, where each bad input must fail. In R22 every target
+passed and every bad input failed; 35 of 35 sampled faults behaved as the
+grader says.
 
 .. list-table::
    :header-rows: 1
@@ -765,8 +780,8 @@ The lockup run holds every ``scan_lockup_*`` latch at 0, and in a second run
 at 1, from the entry reset until its clock first falls. Both runs must match
 every strobe that the file does not mask. Its bad input writes the 9 masked
 strobes as L, as a generator that takes every latch to start at 0 would.
-In the development run on the R21 netlist both levels passed, and the bad
-input failed at 1 with 9 mismatches, the first on chain 4 in cycle 407.
+In R22 both levels passed, and the bad input failed at 1 with 9
+mismatches, the first on chain 4 in cycle 407.
 
 The same bench also runs with delays (``make patterns-sdf``). The layout
 tool writes an SDF for the slow and for the fast corner from the final DEF
@@ -780,7 +795,7 @@ The bad input slows the scan-out multiplexer of chain 0 to 35 ns, so that
 its strobe at 30 ns sees the bit before and the run fails. The sample of
 seed 1 holds no reset capture in either release. Release 2.0's twelve reset
 captures were also run once by hand at the slow corner. Release 3.0's
-(``pattern_287`` to ``pattern_298``) are not part of a timed run.
+(``pattern_304`` to ``pattern_315``) are not part of a timed run.
 
 Not among the netlist checks: the fixed-wait BIST sequence as listed (steps
 1 to 11 with the 400-cycle wait) and the exit from the scan modes. The exit

@@ -212,3 +212,35 @@ no clock tree exists yet.
      - 0
      - 41,674
      - ``r19_release.rst``
+   * - R20 area study
+     - 4466c08, settings 3bfc735
+     - synthesis of each area recovery attempt, cells by unit, kind and
+       register group
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 34,520 (synthesis)
+     - ``r20_area_study.rst``
+   * - R21 release 3.0 closure
+     - 21b0416
+     - base to GDS on the new outline, whole sign-off, own checks
+     - +0.362
+     - 0.00
+     - +0.091
+     - none
+     - 0
+     - 34,445
+     - ``r21_closure.rst``
+   * - R22 release 3.0
+     - 0600e99
+     - base to GDS, whole sign-off, pattern set and its checks, hand-off
+       views, release run
+     - +0.362
+     - 0.00
+     - +0.091
+     - none
+     - 0
+     - 34,445
+     - ``r22_release.rst``
