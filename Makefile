@@ -207,6 +207,17 @@ worst-paths-bad:
 	@if python3 scripts/worst_paths.py tests/cases/worst_paths/garbled.json; then \
 	  echo "worst-paths-bad: an unread item passed"; exit 1; fi
 
+# the pattern set's coverage report against release 2.0's (run R19), and a cut copy of that report,
+# which must fail
+coverage-compare:
+	@python3 scripts/coverage_compare.py tests/fixtures/r19_coverage.rpt build/patterns/coverage.rpt --names R19 "this run"
+coverage-compare-bad:
+	@mkdir -p $(BUILD)
+	@head -20 tests/fixtures/r19_coverage.rpt > $(BUILD)/r19_coverage_cut.rpt
+	@if python3 scripts/coverage_compare.py $(BUILD)/r19_coverage_cut.rpt tests/fixtures/r19_coverage.rpt > $(BUILD)/coverage_compare_bad.log; then \
+	  echo "coverage-compare-bad: a cut report passed"; exit 1; fi
+	@cat $(BUILD)/coverage_compare_bad.log
+
 # picture of the placed layout
 picture: doc/layout_placed.png
 doc/layout_placed.png: $(BUILD)/7_detail_place.odb flow/save_picture.tcl
