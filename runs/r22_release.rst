@@ -189,9 +189,12 @@ The coverage report of the pattern set compares itself with release 1.2's
 release 2.0's report (R19, ``tests/fixtures/r19_coverage.rpt``, sum
 ``6993fbb0e5ce49e8790d9707624dd1893fd07ea0d9b6f8a0a77642022a605cc1``) the
 tables below come from ``make coverage-compare``
-(``scripts/coverage_compare.py``) on R22's report. Every unit of logic
-keeps its coverage or gains; the memory wrappers stay near 62%, and the
-coverage falls only because they now weigh more.
+(``scripts/coverage_compare.py``) on R22's report. The datapath units keep
+100% or gain, and the memory wrappers stay near 62%, so the total falls
+mainly because the wrappers now weigh more. A few small groups lose a
+little: the clock tree (98.19% to 97.15%), the pads (75.00% to 70.83%),
+``u_rst_rx`` (90.32% to 88.89%), ``u_mbist`` and two collars (100% to
+99.8%), and the wrappers by up to 1.1 points.
 
 .. list-table::
    :header-rows: 1
