@@ -95,14 +95,24 @@ module sram_2p_256x16 (
     end
   end
 
+  // Read select, set only by a scan load. A memory pattern sets it to capture the read data of
+  // a write and a later read in place of the bypass. It holds through every capture pulse and
+  // stays 0 from reset in func.
+  logic read_select;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) read_select <= 1'b0;
+    else        read_select <= read_select;
+  end
+
   // The read clock-to-output leaves room for one multiplexer, placed next to these flops.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       a_q <= '0;
       b_q <= '0;
     end else begin
-      a_q <= test_mode ? a_bypass : a_dout;
-      b_q <= test_mode ? b_bypass : b_dout;
+      a_q <= (test_mode && !read_select) ? a_bypass : a_dout;
+      b_q <= (test_mode && !read_select) ? b_bypass : b_dout;
     end
   end
 

@@ -7,7 +7,9 @@ import sys
 from pathlib import Path
 
 WRAPPERS = 9
-PHASES = ["functional", "shift", "capture", "shift again", "capture again", "functional again"]
+PHASES = ["functional", "shift", "capture", "shift again", "capture again", "functional again",
+          "capture read selected", "functional read selected", "capture read select released",
+          "capture after reset"]
 
 
 class Failure(Exception):
@@ -35,7 +37,8 @@ def judge(log, status):
     if verdicts != ["READ BYPASS PASS"]:
         raise Failure(f"the bench's verdicts: {verdicts or 'none'}")
     print(f"read bypass: PASS, {WRAPPERS} wrappers load the read data in func and the bypass word "
-          f"in shift and capture")
+          f"in shift and capture, the read data in capture with the read select set, and the bypass "
+          f"again after the reset")
 
 
 def unbypass(core, instance, out):
@@ -51,6 +54,15 @@ def unbypass(core, instance, out):
     Path(out).write_text(text[:start.end()] + body + text[end:])
 
 
+def unselect(wrapper, out):
+    """A wrapper whose capture flops ignore the read select."""
+    text = Path(wrapper).read_text()
+    text, count = re.subn(r"\(test_mode && !read_select\)", "test_mode", text)
+    if count != 2:
+        raise Failure(f"{wrapper}: {count} capture multiplexers with the read select, expected 2")
+    Path(out).write_text(text)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -61,8 +73,11 @@ def main():
     command.add_argument("core")
     command.add_argument("instance")
     command.add_argument("out")
+    command = commands.add_parser("unselect", help="bad input: a wrapper whose capture flops ignore the read select")
+    command.add_argument("wrapper")
+    command.add_argument("out")
     arguments = vars(parser.parse_args())
-    action = {"judge": judge, "unbypass": unbypass}[arguments.pop("command")]
+    action = {"judge": judge, "unbypass": unbypass, "unselect": unselect}[arguments.pop("command")]
     try:
         action(*arguments.values())
     except (Failure, OSError, ValueError) as failure:

@@ -9,7 +9,7 @@ from pathlib import Path
 import scan_capture
 
 # cells with an SCE pin: scan flops also have SCD, the scan clock gates do not
-FLOPS = 4185
+FLOPS = 4194
 GATES = 2
 # where the bench instantiates the chip
 SCOPE = "scan_enable_tb.dut"

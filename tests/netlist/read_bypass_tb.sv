@@ -1,7 +1,9 @@
 // The SRAM capture flops in every mode, on the RTL from the pads: each of the nine wrappers' capture
 // flops must load the macro's read data with test_mode low and the bypass word of the macro's inputs
-// with test_mode high. The read data and every macro input are forced at the wrappers to new random
-// values before each edge. The RTL has no scan chains, so shift and capture differ only in spi_cs_n.
+// with test_mode high, unless the wrapper's read select is set. The read data and every macro input
+// are forced at the wrappers to new random values before each edge. The RTL has no scan chains, so
+// shift and capture differ only in spi_cs_n, and the read selects are forced where a scan load would
+// set them.
 module read_bypass_tb;
 
   localparam real PERIOD = 40.0;
@@ -131,6 +133,32 @@ module read_bypass_tb;
     `READ_BYPASS(u_unc_ram_7, 16)
   join_none
 
+  // The read selects as a memory pattern's load sets them. A released select keeps its level, since
+  // it only holds itself, until the reset clears it.
+  task automatic select_reads(input bit level);
+    force dut.u_core.u_dec_ram.read_select = level;
+    force dut.u_core.u_unc_ram_0.read_select = level;
+    force dut.u_core.u_unc_ram_1.read_select = level;
+    force dut.u_core.u_unc_ram_2.read_select = level;
+    force dut.u_core.u_unc_ram_3.read_select = level;
+    force dut.u_core.u_unc_ram_4.read_select = level;
+    force dut.u_core.u_unc_ram_5.read_select = level;
+    force dut.u_core.u_unc_ram_6.read_select = level;
+    force dut.u_core.u_unc_ram_7.read_select = level;
+  endtask
+
+  task automatic release_reads();
+    release dut.u_core.u_dec_ram.read_select;
+    release dut.u_core.u_unc_ram_0.read_select;
+    release dut.u_core.u_unc_ram_1.read_select;
+    release dut.u_core.u_unc_ram_2.read_select;
+    release dut.u_core.u_unc_ram_3.read_select;
+    release dut.u_core.u_unc_ram_4.read_select;
+    release dut.u_core.u_unc_ram_5.read_select;
+    release dut.u_core.u_unc_ram_6.read_select;
+    release dut.u_core.u_unc_ram_7.read_select;
+  endtask
+
   // Pins change a quarter period after the falling edge, and phases start on the next edge.
   task automatic run(input string name, input bit mode, input bit scan_enable, input bit bypass_mode, input int cycles);
     @(negedge clk);
@@ -161,13 +189,29 @@ module read_bypass_tb;
     run("shift again", 1, 1, 1, 20);
     run("capture again", 1, 0, 1, 5);
     run("functional again", 0, 0, 0, 20);
+
+    // read selects set: the read data in capture and in func
+    select_reads(1);
+    run("capture read selected", 1, 0, 0, 20);
+    run("functional read selected", 0, 0, 0, 10);
+    release_reads();
+    run("capture read select released", 1, 0, 0, 10);
+
+    // the reset clears every read select
+    @(negedge clk);
+    phase = "";
+    rst_n = 0;
+    repeat (2) @(negedge clk);
+    rst_n = 1;
+    repeat (3) @(negedge clk);
+    run("capture after reset", 1, 0, 1, 10);
     @(negedge clk);
     phase = "";
     foreach (checks[key])
       if (checks[key] == 0)
         fail({"no check in ", key});
     $display("%t %0d wrapper phases checked, %0d errors", $realtime, checks.num(), errors);
-    if (errors == 0 && checks.num() == 54)
+    if (errors == 0 && checks.num() == 90)
       $display("READ BYPASS PASS");
     else
       $display("READ BYPASS FAIL");
@@ -175,7 +219,7 @@ module read_bypass_tb;
   end
 
   initial begin
-    #20000;
+    #40000;
     fail("watchdog: the run did not end");
     $display("READ BYPASS FAIL");
     $finish;
