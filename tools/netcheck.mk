@@ -111,12 +111,15 @@ xcheck-bad: netcheck-netlist-exists
 	python3 scripts/xcheck.py float $(NETCHECK_NETLIST) $(NETCHECK_BAD)/floating.v
 	$(call netcheck_expect,xcheck_floating,spi_sdio driver unknown,$(call netcheck_run,bad/xcheck_floating,$(NETCHECK_BAD)/floating.v $(XCHECK_BENCH),xcheck_tb,+mode=func +seed=$(NETCHECK_SEED),xcheck.py,func))
 
-# u_unc_ram_1 with its test_mode tied low
+# u_unc_ram_1 with its test_mode tied low, and the 256x16 wrappers without their read select
+UNSELECTED_RTL = $(subst rtl/sram_2p_256x16.sv,$(NETCHECK_BAD)/sram_2p_256x16.sv,$(RTL))
 UNBYPASSED_RTL = $(subst rtl/oyonnax_core.sv,$(NETCHECK_BAD)/unbypassed_core.sv,$(RTL))
 read-bypass-bad:
 	@mkdir -p $(NETCHECK_BAD)
 	python3 scripts/read_bypass.py unbypass rtl/oyonnax_core.sv u_unc_ram_1 $(NETCHECK_BAD)/unbypassed_core.sv
 	$(call netcheck_expect,read_bypass_unbypassed,FAIL shift: u_unc_ram_1 capture flops,$(call netcheck_run,bad/read_bypass_unbypassed,$(UNBYPASSED_RTL) $(READ_BYPASS_BENCH),read_bypass_tb,+seed=$(NETCHECK_SEED),read_bypass.py))
+	python3 scripts/read_bypass.py unselect rtl/sram_2p_256x16.sv $(NETCHECK_BAD)/sram_2p_256x16.sv
+	$(call netcheck_expect,read_bypass_unselected,FAIL capture read selected: u_unc_ram_,$(call netcheck_run,bad/read_bypass_unselected,$(UNSELECTED_RTL) $(READ_BYPASS_BENCH),read_bypass_tb,+seed=$(NETCHECK_SEED),read_bypass.py))
 
 # bit 0 of port A's read data held low in one memory
 bist-bad: netcheck-netlist-exists

@@ -25,7 +25,7 @@ scan-enable-bad: netcheck-netlist-exists
 	python3 scripts/scan_enable.py unconnect $(NETCHECK_NETLIST) '$(SCAN_ENABLE_FLOP)' $(NETCHECK_BAD)/scan_enable_open.v
 	$(call netcheck_expect,scan_enable_open,SCE unconnected: $(SCAN_ENABLE_FLOP),$(call scan_enable_pins,$(NETCHECK_BAD)/scan_enable_open.v,$(NETCHECK_BAD)/scan_enable_open_pins.sv))
 	python3 scripts/scan_enable.py drop $(NETCHECK_NETLIST) '$(SCAN_ENABLE_FLOP)' $(NETCHECK_BAD)/scan_enable_drop.v
-	$(call netcheck_expect,scan_enable_drop,4184 scan flops with an SCE pin,$(call scan_enable_pins,$(NETCHECK_BAD)/scan_enable_drop.v,$(NETCHECK_BAD)/scan_enable_drop_pins.sv))
+	$(call netcheck_expect,scan_enable_drop,4193 scan flops with an SCE pin,$(call scan_enable_pins,$(NETCHECK_BAD)/scan_enable_drop.v,$(NETCHECK_BAD)/scan_enable_drop_pins.sv))
 
 netcheck: scan-enable
 netcheck-bad: scan-enable-bad
