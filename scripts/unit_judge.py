@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
-"""Verdict of a datapath unit test against release 2.0's unit, and the broken units of its bad inputs."""
+"""Verdict of a unit test against an earlier release's unit, and the broken units of its bad inputs."""
 
 import argparse
 import re
 import sys
 from pathlib import Path
 
-UNITS = ["best_state", "bmu", "acs", "traceback"]
+UNITS = ["best_state", "bmu", "acs", "traceback", "sram_2p"]
 
 # Broken copies of the RTL: the unit, the text that must occur exactly once, and its replacement
 BREAKS = {
@@ -31,6 +31,21 @@ BREAKS = {
     # previous metric cut to 16 bits, so each growth gains 2^16 while bit 16 of the metric is set
     "traceback_previous16": ("traceback", [("  logic [16:0] previous_metric;", "  logic [15:0] previous_metric;")]),
 }
+
+# SRAM wrappers: the read select left out of the capture multiplexer, its flop loading 0, and its
+# reset to 1
+for width in (16, 32):
+    wrapper = f"sram_2p_256x{width}"
+    BREAKS[f"{wrapper}_ignored"] = (wrapper, [
+        ("a_q <= (test_mode && !read_select) ? a_bypass : a_dout;", "a_q <= test_mode ? a_bypass : a_dout;"),
+        ("b_q <= (test_mode && !read_select) ? b_bypass : b_dout;", "b_q <= test_mode ? b_bypass : b_dout;"),
+    ])
+    BREAKS[f"{wrapper}_unheld"] = (wrapper, [
+        ("else        read_select <= read_select;", "else        read_select <= 1'b0;"),
+    ])
+    BREAKS[f"{wrapper}_reset1"] = (wrapper, [
+        ("if (!rst_n) read_select <= 1'b0;", "if (!rst_n) read_select <= 1'b1;"),
+    ])
 
 
 class Failure(Exception):
