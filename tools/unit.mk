@@ -1,7 +1,8 @@
-# Unit tests of best_state, bmu, acs and traceback against release 2.0's units, run by poppy. The
-# judge fails on a missing PASS line, an error, a time-out or a nonzero status.
+# Unit tests of best_state, bmu, acs and traceback against release 2.0's units, and of the SRAM
+# wrappers against release 3.0's, run by poppy. The judge fails on a missing PASS line, an error, a
+# time-out or a nonzero status.
 
-UNIT_DIR := build/unit
+UNIT_DIR ?= build/unit
 UNIT_SEED ?= 1
 UNIT_TWINS = tests/fixtures/release20
 
@@ -23,11 +24,27 @@ unit_run = mkdir -p $(dir $(UNIT_DIR)/$(1)); start=$$(date +%s); \
   status=$$?; echo "$(1): $$(( $$(date +%s) - start )) s"; \
   python3 scripts/unit_judge.py judge $(UNIT_DIR)/$(1).log $$status $(3)
 
+# The SRAM wrappers run on the kit's functional macro model. Their twins are written by
+# python3 scripts/release30_fixtures.py, and its --check option compares them with commit 0600e99.
+UNIT_SRAM_RTL = rtl/sram_2p_256x16.sv rtl/sram_2p_256x32.sv
+UNIT_SRAM_TWINS = tests/fixtures/release30/sram_2p_256x16_r30.sv tests/fixtures/release30/sram_2p_256x32_r30.sv
+UNIT_SRAM_KIT = $(KIT_LIBS)/sg13g2_sram/verilog
+UNIT_SRAM_MODELS = -DFUNCTIONAL $(UNIT_SRAM_KIT)/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
+  $(UNIT_SRAM_KIT)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(UNIT_SRAM_KIT)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+# $(call unit_sram_run,NAME,RTL): the wrappers' bench on RTL beside both twins
+unit_sram_run = mkdir -p $(dir $(UNIT_DIR)/$(1)); start=$$(date +%s); \
+  $(UNIT_SIMULATE) $(UNIT_SRAM_MODELS) $(2) $(UNIT_SRAM_TWINS) tests/unit/sram_2p_tb.sv --top sram_2p_tb \
+  > $(UNIT_DIR)/$(1).log 2>&1; \
+  status=$$?; echo "$(1): $$(( $$(date +%s) - start )) s"; \
+  python3 scripts/unit_judge.py judge $(UNIT_DIR)/$(1).log $$status sram_2p
+
 unit:
 	@$(call unit_run,best_state,rtl/best_state.sv,best_state)
 	@$(call unit_run,bmu,rtl/bmu.sv,bmu)
 	@$(call unit_run,acs,rtl/acs.sv,acs)
 	@$(call unit_run,traceback,rtl/traceback.sv,traceback)
+	@$(call unit_sram_run,sram_2p,$(UNIT_SRAM_RTL))
 
 # Bad inputs: each bench on a broken copy of its unit must fail and print the line given.
 UNIT_BAD = $(UNIT_DIR)/bad
@@ -43,9 +60,22 @@ define unit_expect
 	  echo "$(1): fails as it should: $$(grep -E -m1 -- '$(3)' $(UNIT_BAD)/$(1)/run.log)"
 endef
 
+# $(call unit_sram_expect,NAME,WRAPPER,PATTERN): the broken wrapper beside the other, good one
+define unit_sram_expect
+	@mkdir -p $(UNIT_BAD)
+	@python3 scripts/unit_judge.py break $(1) rtl/$(2).sv $(UNIT_BAD)/$(1)/$(2).sv
+	@{ $(call unit_sram_run,bad/$(1)/run,$(subst rtl/$(2).sv,$(UNIT_BAD)/$(1)/$(2).sv,$(UNIT_SRAM_RTL))); } \
+	  > $(UNIT_BAD)/$(1).out 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "$(1): the broken $(2) passed"; tail -3 $(UNIT_BAD)/$(1).out; exit 1; fi; \
+	  grep -E -q -- '$(3)' $(UNIT_BAD)/$(1)/run.log \
+	  || { echo "$(1): failed without '$(3)'"; tail -3 $(UNIT_BAD)/$(1).out; exit 1; }; \
+	  echo "$(1): fails as it should: $$(grep -E -m1 -- '$(3)' $(UNIT_BAD)/$(1)/run.log)"
+endef
+
 # group 1's ties to the higher index, the second symbol's subset flipped in the wrong bit by the
-# pair choice in best_state and bmu, metrics ordered by bit 15 in best_state and acs, and the
-# traceback's previous metric without bit 16
+# pair choice in best_state and bmu, metrics ordered by bit 15 in best_state and acs, the
+# traceback's previous metric without bit 16, and in each SRAM wrapper a read select that the capture
+# flops ignore, that is not held or that resets to 1
 unit-bad:
 	rm -rf $(UNIT_BAD)
 	$(call unit_expect,best_state_ties,best_state,best_state: FAIL step [0-9]+: best [0-9]+)
@@ -54,3 +84,9 @@ unit-bad:
 	$(call unit_expect,bmu_t2,bmu,bmu: FAIL step [0-9]+ mode [01]: unc of subset)
 	$(call unit_expect,acs_bit15,acs,acs: FAIL step [0-9]+: (dec|metric of state))
 	$(call unit_expect,traceback_previous16,traceback,traceback: FAIL cycle [0-9]+ \(window [0-9]+\): sync_bad)
+	$(call unit_sram_expect,sram_2p_256x16_ignored,sram_2p_256x16,sram_2p: FAIL cycle [0-9]+: 256x16 [ab]_q [0-9a-f]+, read data [0-9a-f]+ of the cycle before)
+	$(call unit_sram_expect,sram_2p_256x16_unheld,sram_2p_256x16,sram_2p: FAIL cycle [0-9]+: 256x16 read_select 0, loaded 1, edges since the load 1)
+	$(call unit_sram_expect,sram_2p_256x16_reset1,sram_2p_256x16,sram_2p: FAIL cycle [0-9]+: 256x16 read_select 1 after reset)
+	$(call unit_sram_expect,sram_2p_256x32_ignored,sram_2p_256x32,sram_2p: FAIL cycle [0-9]+: 256x32 [ab]_q [0-9a-f]+, read data [0-9a-f]+ of the cycle before)
+	$(call unit_sram_expect,sram_2p_256x32_unheld,sram_2p_256x32,sram_2p: FAIL cycle [0-9]+: 256x32 read_select 0, loaded 1, edges since the load 1)
+	$(call unit_sram_expect,sram_2p_256x32_reset1,sram_2p_256x32,sram_2p: FAIL cycle [0-9]+: 256x32 read_select 1 after reset)
