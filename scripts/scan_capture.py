@@ -735,6 +735,35 @@ def compare(expected, record, lengths):
     return summary, problems
 
 
+def read_selects(chains):
+    """The read select flops of the chains, each with its SRAM wrapper's instance path."""
+    selects = {}
+    for elements in chains.values():
+        for instance, _ in elements:
+            match = re.fullmatch(r"(.+)\.read_select(\$\w*)?", instance)
+            if match:
+                selects[instance] = match.group(1)
+    return selects
+
+
+def unselected(chains, loaded, expected, lengths):
+    """Read selects that the load leaves other than 0, with the wrapper's capture flops among the
+    captured bits compared. Such a wrapper's capture flops take the macro's read data."""
+    judged = {source for c, bits in expected.items() for _, source in bits[:lengths[c]]}
+    problems = []
+    for select, wrapper in sorted(read_selects(chains).items()):
+        level = loaded.get(select, X)
+        if level == 0:
+            continue
+        captures = sorted(flop for flop in judged if flop.startswith(wrapper + ".") and flop != select)
+        if captures:
+            problems.append(f"{select} is loaded {'01x'[level]}, so the capture flops of {wrapper} take "
+                            f"its read data: {len(captures)} of them judged, the first {captures[0]}")
+        else:
+            problems.append(f"{select} is loaded {'01x'[level]}, the test procedure loads it 0")
+    return problems
+
+
 def explain(design, before, flop, depth):
     """The input cone of one flop before the capture edge, for tracing an unknown or a mismatch."""
     if flop not in design.flops:
@@ -779,10 +808,15 @@ def main():
             print(f"chain {c}: {compared} captured bits, {wrong} differ, {unknown} unknown")
         for problem in problems:
             print(problem)
+        loose = unselected(chain_elements(arguments.chains), loaded, expected, lengths)
+        for problem in loose:
+            print(problem)
         for flop in arguments.explain:
             print(f"{flop}: loaded {'01x'[loaded.get(flop, X)]}, clock {clocks['low'].get(flop)} to "
                   f"{clocks['high'].get(flop)}, captured {'01x'[design.state.get(flop, X)]}")
             explain(design, before, flop, arguments.depth)
+        if loose:
+            raise Failure(f"{len(loose)} read selects not loaded 0, the first: {loose[0]}")
     except (Failure, OSError, ValueError, KeyError) as failure:
         print(f"scan capture: FAIL: {failure}")
         return 1

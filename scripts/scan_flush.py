@@ -85,6 +85,45 @@ def lengths(chain_file, out):
     Path(out).write_text("".join(f"{chains[c]['cycles']} {chains[c]['edge']}\n" for c in range(CHAINS)))
 
 
+def zeros(chain_file, out):
+    """Positions of the read selects, which the test procedure loads 0 outside memory patterns: the
+    chain, the flop's place among the chain's flops from the scan-in, and its name."""
+    chains = read_chains(Path(chain_file))
+    selects = scan_capture.read_selects({c: chain["elements"] for c, chain in chains.items()})
+    rows = []
+    for c, chain in sorted(chains.items()):
+        # The bench counts one shift cycle for each flop after the first, so a falling-edge flop
+        # behind a rising-edge one further down would put every later position one cycle off.
+        previous = "rise"
+        uneven = None
+        index = 0
+        for place, (instance, edge) in enumerate(chain["elements"]):
+            if place > 0 and edge == "fall" and previous == "rise":
+                uneven = uneven or instance
+            previous = edge
+            if edge == "lockup":
+                continue
+            if instance in selects:
+                if uneven:
+                    raise Failure(f"chain {c}: {instance} lies behind {uneven}, a falling-edge flop after "
+                                  f"a rising-edge one, which the bench's chain model does not place")
+                rows.append((c, index, instance))
+            index += 1
+    if not rows:
+        raise Failure(f"{chain_file}: no read select in the chains")
+    Path(out).write_text("".join(f"{c} {index} {instance}\n" for c, index, instance in rows))
+    print(f"{len(rows)} read selects held at 0 in the load: "
+          + ", ".join(f"chain {c} flop {index}" for c, index, _ in rows))
+
+
+def misplace(zeros_file, out):
+    """Every read select position moved one flop towards the scan-out."""
+    rows = [line.split() for line in Path(zeros_file).read_text().splitlines() if line.strip()]
+    if not rows or not all(len(row) == 3 and row[0].isdigit() and row[1].isdigit() for row in rows):
+        raise Failure(f"{zeros_file}: no positions to move")
+    Path(out).write_text("".join(f"{c} {int(index) + 1} {instance}\n" for c, index, instance in rows))
+
+
 def read_lengths(path):
     rows = [line.split() for line in Path(path).read_text().splitlines() if line.strip()]
     if len(rows) != CHAINS or not all(len(row) == 2 and row[0].isdigit() and row[1] in ("rise", "fall")
@@ -139,9 +178,12 @@ def judge(log, status, lengths_file, record, netlist, chains, liberty):
 
     # captured bits against the cell functions, from the bench's record
     evaluation = None
+    loose = []
     try:
-        _, bench_record, unloads, _, _, _ = scan_capture.expected_capture(netlist, chains, liberty, record)
+        _, bench_record, unloads, loaded, _, _ = scan_capture.expected_capture(netlist, chains, liberty, record)
         summary, problems = scan_capture.compare(unloads, bench_record, dict(enumerate(expected)))
+        loose = scan_capture.unselected(scan_capture.chain_elements(chains), loaded, unloads,
+                                        dict(enumerate(expected)))
     except scan_capture.Failure as failure:
         summary, problems, evaluation = {}, [], str(failure)
     for c in range(CHAINS):
@@ -149,10 +191,23 @@ def judge(log, status, lengths_file, record, netlist, chains, liberty):
         checked = (f"{summary[c][1]} differ from the cell functions, {summary[c][2]} unknown to them"
                    if c in summary else "not checked against the cell functions")
         print(f"chain {c}: {unloaded} captured bits, {unknown} unknown in the simulation, {checked}")
-    for problem in problems + ([f"no check against the cell functions: {evaluation}"] if evaluation else []):
+    for problem in problems + loose + ([f"no check against the cell functions: {evaluation}"] if evaluation else []):
         print(f"  {problem}")
 
+    # A chain out of order misplaces every later load bit, and a read select left at 1 explains the
+    # unknown bits behind it, so both are named ahead of the bench's failures.
     failures = [line for line in text.splitlines() if " FAIL " in f" {line} "]
+    bench = f"; the bench's first failure: {failures[0].strip()}" if failures else ""
+    lost = [] if evaluation else lost_bits(listed, unloads, expected)
+    for line in lost:
+        print(f"  {line}")
+    if lost:
+        raise Failure(f"{len(lost)} {'captured bit' if len(lost) == 1 else 'captured bits'} lost in the "
+                      f"unload, the first: {lost[0]}{bench}")
+    if loose:
+        raise Failure(f"{len(loose)} read {'select' if len(loose) == 1 else 'selects'} not loaded 0, "
+                      f"the first: {loose[0]}{bench}")
+
     if failures:
         raise Failure(f"{len(failures)} failures, the first: {failures[0].strip()}")
     for c in range(CHAINS):
@@ -161,12 +216,6 @@ def judge(log, status, lengths_file, record, netlist, chains, liberty):
             raise Failure(f"chain {c}: {seen[c]}")
     if evaluation:
         raise Failure(evaluation)
-    lost = lost_bits(listed, unloads, expected)
-    for line in lost:
-        print(f"  {line}")
-    if lost:
-        raise Failure(f"{len(lost)} {'captured bit' if len(lost) == 1 else 'captured bits'} lost in the "
-                      f"unload, the first: {lost[0]}")
     for c in range(CHAINS):
         if summary[c][1] or summary[c][2]:
             raise Failure(f"chain {c}: {summary[c][1]} captured bits differ from the cell functions and "
@@ -176,9 +225,10 @@ def judge(log, status, lengths_file, record, netlist, chains, liberty):
         raise Failure(f"the bench's verdicts: {verdicts or 'none'}")
     compared = sum(summary[c][0] for c in range(CHAINS))
     flops = sum(chain["flops"] for chain in listed.values())
+    selects = len(scan_capture.read_selects(scan_capture.chain_elements(chains)))
     print(f"scan flush: PASS, {CHAINS} chains of {', '.join(str(cycles) for cycles, _ in lengths)} shift "
           f"cycles and one capture, {compared} captured bits of {flops} flops compared, as the cell "
-          f"functions give them")
+          f"functions give them, {selects} read selects loaded 0")
 
 
 def cut(netlist, out):
@@ -337,6 +387,9 @@ def main():
     command = commands.add_parser("lengths", help="shift cycles of each chain from the flow's chain file")
     command.add_argument("chains")
     command.add_argument("out")
+    command = commands.add_parser("zeros", help="positions of the read selects in the chains, loaded 0")
+    command.add_argument("chains")
+    command.add_argument("out")
     command = commands.add_parser("judge", help="the bench's verdict on the log")
     command.add_argument("log")
     command.add_argument("status", help="the simulator's exit status")
@@ -362,12 +415,15 @@ def main():
     command.add_argument("out")
     command.add_argument("out_chains")
     command.add_argument("--chain", help="the chain, by default the first that starts on a falling-edge flop")
+    command = commands.add_parser("misplace", help="bad input: every read select position one flop too far")
+    command.add_argument("zeros")
+    command.add_argument("out")
     command = commands.add_parser("longer", help="bad input: chain 0 one cycle longer than it is")
     command.add_argument("lengths")
     command.add_argument("out")
     arguments = vars(parser.parse_args())
-    action = {"lengths": lengths, "judge": judge, "cut": cut, "shifting": shifting,
-              "changed": changed, "ahead": ahead, "longer": longer}[arguments.pop("command")]
+    action = {"lengths": lengths, "zeros": zeros, "judge": judge, "cut": cut, "shifting": shifting,
+              "changed": changed, "ahead": ahead, "misplace": misplace, "longer": longer}[arguments.pop("command")]
     try:
         action(*arguments.values())
     except (Failure, scan_capture.Failure, OSError, ValueError, KeyError, IndexError) as failure:

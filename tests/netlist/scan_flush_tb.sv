@@ -88,6 +88,13 @@ module scan_flush_tb;
   // Pin levels of the capture, applied from the last load cycle on
   logic [CHAINS-1:0] capture_scan_in;
   logic [12:0] capture_levels;
+  // Load bits held at 0 as the test procedure holds the read selects: each position's flop, its
+  // name, the bit the draw gave and the load cycle, counted back from the capture, that reaches it
+  int zero_flops [CHAINS][$];
+  string zero_names [CHAINS][$];
+  int zero_cycles [CHAINS][$];
+  logic zero_drawn [CHAINS][$];
+  int to_capture = 0;
   // Capture record for the cell-function check: the load, the capture cycle's pins and the unload
   bit unloading = 0;
   logic unloaded [CHAINS][$];
@@ -129,6 +136,86 @@ module scan_flush_tb;
       if (lengths[c] < 1 || lengths[c] > MAX_LENGTH)
         fail($sformatf("chain %0d: length %0d out of range", c, lengths[c]));
   endtask
+
+  // Positions 'CHAIN FLOP INSTANCE', FLOP counted from the scan-in over the chain's flops. The bit
+  // that flop k holds at the capture enters k + 2 cycles before it, or k + 1 cycles where a
+  // falling-edge flop takes the scan-in, because that flop holds the last load cycle's own bit.
+  task automatic read_zeros(input int load_cycles);
+    string file_name;
+    string chain_text;
+    string flop_text;
+    string name;
+    int file;
+    int chain;
+    int flop;
+    int count;
+    if (!$value$plusargs("zeros=%s", file_name)) begin
+      $display("no load bits held at 0 (+zeros=FILE)");
+      return;
+    end
+    file = $fopen(file_name, "r");
+    if (file == 0) begin
+      fail({"cannot open ", file_name});
+      return;
+    end
+    // Numbers are read as text because %d takes x and z.
+    while ((count = $fscanf(file, "%s %s %s", chain_text, flop_text, name)) == 3) begin
+      if (!is_number(chain_text) || !is_number(flop_text)) begin
+        fail($sformatf("%s: unread position '%s %s %s'", file_name, chain_text, flop_text, name));
+        continue;
+      end
+      chain = chain_text.atoi();
+      flop = flop_text.atoi();
+      if (chain < 0 || chain >= CHAINS || flop < 0 || flop - falls_first[chain] >= lengths[chain]
+          || flop + 2 - falls_first[chain] > load_cycles) begin
+        fail($sformatf("%s: %s at chain %0d flop %0d lies outside the chains", file_name, name, chain, flop));
+        continue;
+      end
+      zero_flops[chain].push_back(flop);
+      zero_names[chain].push_back(name);
+      zero_cycles[chain].push_back(flop + 2 - falls_first[chain]);
+      zero_drawn[chain].push_back(1'bx);
+    end
+    if (count != -1)
+      fail($sformatf("%s: unread line after %0d positions", file_name, zero_count()));
+    $fclose(file);
+  endtask
+
+  function automatic bit is_number(input string text);
+    if (text.len() == 0 || text.len() > 6)
+      return 0;
+    for (int i = 0; i < text.len(); i++)
+      if (text[i] < "0" || text[i] > "9")
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic int zero_count();
+    int count = 0;
+    foreach (zero_flops[c])
+      count += zero_flops[c].size();
+    return count;
+  endfunction
+
+  // The chain model at the end of the load must hold 0 at every position.
+  function automatic void check_zeros();
+    int drawn_high = 0;
+    foreach (zero_flops[c])
+      foreach (zero_flops[c][i]) begin
+        int place;
+        byte level;
+        place = zero_flops[c][i] - falls_first[c];
+        level = place < 0 ? pending[c] : expected[c][place];
+        $display("chain %0d: flop %0d (%s) loaded %0d, %0d cycles before the capture, in place of a drawn %b",
+                 c, zero_flops[c][i], zero_names[c][i], level, zero_cycles[c][i], zero_drawn[c][i]);
+        if (zero_drawn[c][i] === 1'b1)
+          drawn_high++;
+        if (level != 0)
+          fail($sformatf("chain %0d: %s holds %0d at the capture in the bench's chain model", c,
+                         zero_names[c][i], level));
+      end
+    $display("%0d load bits held at 0, %0d of them drawn 1", zero_count(), drawn_high);
+  endfunction
 
   // One tester cycle, from the low phase before its rising edge: the scan enable, the strobe, the
   // rising edge, the inputs, then the falling edge. In 'hold' the inputs take the capture levels,
@@ -172,6 +259,17 @@ module scan_flush_tb;
     end else begin
       bits = $urandom;
       {rx_i_high, rx_q_high, spi_sclk, jtag_tms, jtag_tdi} = 0;
+    end
+    if (shift && to_capture > 0) begin
+      for (int c = 0; c < CHAINS; c++)
+        foreach (zero_cycles[c][i])
+          if (zero_cycles[c][i] == to_capture) begin
+            zero_drawn[c][i] = bits[c];
+            bits[c] = 0;
+          end
+      if (hold)
+        capture_scan_in = bits;
+      to_capture--;
     end
     scan_in = bits;
     for (int c = 0; c < CHAINS; c++) begin
@@ -290,6 +388,7 @@ module scan_flush_tb;
       pending[c] = 2;
     end
     scan_in = 0;
+    read_zeros(longest + TAIL);
 
     // reset in test mode, then a load, a capture and an unload that loads again
     rst_n = 0;
@@ -297,12 +396,14 @@ module scan_flush_tb;
       test_cycle(1, 0);
     rst_n = 1;
     recording = 1;
+    to_capture = longest + TAIL;
     repeat (longest + TAIL - 1)
       test_cycle(1, 0);
     capture_scan_in = $urandom;
     capture_levels = $urandom;
     test_cycle(1, 1);
     recording = 0;
+    check_zeros();
     test_cycle(0, 1);
     unloading = 1;
     repeat (longest + TAIL)
