@@ -62,6 +62,9 @@ bist-netlist: netcheck-netlist-exists
 # checked against the netlist's cell functions in the kit's Liberty
 FLUSH_BENCH = tests/netlist/scan_flush_tb.sv
 FLUSH_LENGTHS = $(NETCHECK_DIR)/scan_lengths.txt
+# The read selects are loaded 0 as in the capture procedures, since a 1 lets their wrappers' capture
+# flops take the unknown read data.
+FLUSH_ZEROS = $(NETCHECK_DIR)/scan_zeros.txt
 FLUSH_LIBERTY = $(NETCHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(NETCHECK_KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $(foreach macro,$(MACROS),$(NETCHECK_KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
@@ -72,7 +75,8 @@ flush_verdict = $(1) --record $(2) --netlist $(or $(3),$(NETCHECK_NETLIST)) --ch
 scan-flush: netcheck-netlist-exists
 	@mkdir -p $(NETCHECK_DIR)
 	python3 scripts/scan_flush.py lengths $(NETCHECK_CHAINS) $(FLUSH_LENGTHS)
-	@$(call netcheck_run,scan_flush,$(NETCHECK_NETLIST) $(FLUSH_BENCH),scan_flush_tb,+seed=$(NETCHECK_SEED) +lengths=$(FLUSH_LENGTHS) +record=$(NETCHECK_DIR)/scan_flush.record,scan_flush.py,$(call flush_verdict,$(FLUSH_LENGTHS),$(NETCHECK_DIR)/scan_flush.record))
+	python3 scripts/scan_flush.py zeros $(NETCHECK_CHAINS) $(FLUSH_ZEROS)
+	@$(call netcheck_run,scan_flush,$(NETCHECK_NETLIST) $(FLUSH_BENCH),scan_flush_tb,+seed=$(NETCHECK_SEED) +lengths=$(FLUSH_LENGTHS) +zeros=$(FLUSH_ZEROS) +record=$(NETCHECK_DIR)/scan_flush.record,scan_flush.py,$(call flush_verdict,$(FLUSH_LENGTHS),$(NETCHECK_DIR)/scan_flush.record))
 
 # current density of the supply nets in the sign-off power run, at 1.25 times its currents, on the
 # layout that sign-off read
@@ -127,15 +131,20 @@ bist-bad: netcheck-netlist-exists
 
 # chain 0 taken one cycle longer than it is, one scan link tied low, every scan enable tied high,
 # the scan head moved ahead of the falling-edge flop at the scan-in of the first chain that has one,
-# and no chain file
+# the read selects left to the random load or held at 0 one flop off, the read select positions
+# taken from the moved chain file, and no chain file
 LONGER_LENGTHS = $(NETCHECK_BAD)/scan_lengths.txt
 AHEAD_LENGTHS = $(NETCHECK_BAD)/ahead_lengths.txt
-# $(call flush_bad,NAME,NETLIST,LENGTHS[,CHAINS]): the flush of a bad input, judged against the
-# netlist's cell functions
-flush_bad = $(call netcheck_run,bad/$(1),$(2) $(FLUSH_BENCH),scan_flush_tb,+seed=$(NETCHECK_SEED) +lengths=$(3) +record=$(NETCHECK_BAD)/$(1).record,scan_flush.py,$(call flush_verdict,$(3),$(NETCHECK_BAD)/$(1).record,$(if $(4),$(2)),$(4)))
+MISPLACED_ZEROS = $(NETCHECK_BAD)/misplaced_zeros.txt
+# $(call flush_bad,NAME,NETLIST,LENGTHS[,CHAINS[,ZEROS]]): the flush of a bad input, judged against
+# the netlist's cell functions, with the read selects at 0 unless ZEROS is 'none'
+flush_zeros = $(if $(filter none,$(1)),,+zeros=$(or $(1),$(FLUSH_ZEROS)))
+flush_bad = $(call netcheck_run,bad/$(1),$(2) $(FLUSH_BENCH),scan_flush_tb,+seed=$(NETCHECK_SEED) +lengths=$(3) $(call flush_zeros,$(5)) +record=$(NETCHECK_BAD)/$(1).record,scan_flush.py,$(call flush_verdict,$(3),$(NETCHECK_BAD)/$(1).record,$(if $(4),$(2)),$(4)))
+# The two read select cases fail unless the draw loads all nine 0, one load in 512.
 scan-flush-bad: netcheck-netlist-exists scan-flush-changed
 	@mkdir -p $(NETCHECK_BAD)
 	python3 scripts/scan_flush.py lengths $(NETCHECK_CHAINS) $(FLUSH_LENGTHS)
+	python3 scripts/scan_flush.py zeros $(NETCHECK_CHAINS) $(FLUSH_ZEROS)
 	python3 scripts/scan_flush.py longer $(FLUSH_LENGTHS) $(LONGER_LENGTHS)
 	$(call netcheck_expect,scan_flush_longer,FAIL chain 0,$(call flush_bad,scan_flush_longer,$(NETCHECK_NETLIST),$(LONGER_LENGTHS)))
 	python3 scripts/scan_flush.py cut $(NETCHECK_NETLIST) $(NETCHECK_BAD)/cut.v
@@ -145,6 +154,10 @@ scan-flush-bad: netcheck-netlist-exists scan-flush-changed
 	python3 scripts/scan_flush.py ahead $(NETCHECK_NETLIST) $(NETCHECK_CHAINS) $(NETCHECK_BAD)/ahead.v $(NETCHECK_BAD)/ahead_chains.txt
 	python3 scripts/scan_flush.py lengths $(NETCHECK_BAD)/ahead_chains.txt $(AHEAD_LENGTHS)
 	$(call netcheck_expect,scan_flush_ahead,the captured value of scan_head_,$(call flush_bad,scan_flush_ahead,$(NETCHECK_BAD)/ahead.v,$(AHEAD_LENGTHS),$(NETCHECK_BAD)/ahead_chains.txt))
+	$(call netcheck_expect,scan_flush_zeros_uneven,a falling-edge flop after a rising-edge one,python3 scripts/scan_flush.py zeros $(NETCHECK_BAD)/ahead_chains.txt $(NETCHECK_BAD)/ahead_zeros.txt)
+	$(call netcheck_expect,scan_flush_unselected,is loaded 1$(comma) so the capture flops of u_core.,$(call flush_bad,scan_flush_unselected,$(NETCHECK_NETLIST),$(FLUSH_LENGTHS),,none))
+	python3 scripts/scan_flush.py misplace $(FLUSH_ZEROS) $(MISPLACED_ZEROS)
+	$(call netcheck_expect,scan_flush_misplaced,is loaded 1$(comma) so the capture flops of u_core.,$(call flush_bad,scan_flush_misplaced,$(NETCHECK_NETLIST),$(FLUSH_LENGTHS),,$(MISPLACED_ZEROS)))
 	$(call netcheck_expect,scan_flush_no_chains,no chain file,python3 scripts/scan_flush.py lengths $(NETCHECK_BAD)/missing.txt $(NETCHECK_BAD)/unused.txt)
 
 # The simulation of a netlist with one inverter before a captured flop turned into a buffer, judged
@@ -152,6 +165,7 @@ scan-flush-bad: netcheck-netlist-exists scan-flush-changed
 scan-flush-changed: netcheck-netlist-exists
 	@mkdir -p $(NETCHECK_BAD)
 	python3 scripts/scan_flush.py lengths $(NETCHECK_CHAINS) $(FLUSH_LENGTHS)
+	python3 scripts/scan_flush.py zeros $(NETCHECK_CHAINS) $(FLUSH_ZEROS)
 	python3 scripts/scan_flush.py changed $(NETCHECK_NETLIST) $(NETCHECK_CHAINS) $(NETCHECK_BAD)/changed.v
 	$(call netcheck_expect,scan_flush_changed,the cell functions give,$(call flush_bad,scan_flush_changed,$(NETCHECK_BAD)/changed.v,$(FLUSH_LENGTHS)))
 
