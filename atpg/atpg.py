@@ -17,6 +17,7 @@ import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from faults import FaultList, unit_label  # noqa: E402
+from memory import MemoryModel, last_shift_levels, read_select_flops  # noqa: E402
 from model import GATE, SOURCE_PI, SOURCE_STATE, SOURCE_UNKNOWN, Failure, Model  # noqa: E402
 from sat import ABORTED, TESTABLE, UNTESTABLE, Generator  # noqa: E402
 from simulate import ALL, WORD, Engine  # noqa: E402
@@ -129,6 +130,11 @@ class Patterns:
             if port in self.controls:
                 self.fixed_capture[node] = self.fixed_capture[model.pi[port]]
         self.fixed_capture.update(model.reset_fixed)
+        # The read selects stay 0 in the capture and reset patterns, so that the capture flops take
+        # the bypass; only memory patterns load them.
+        self.read_selects = read_select_flops(model)
+        for name in self.read_selects:
+            self.fixed_capture[model.states[name]] = 0
         self.same_capture = {node: model.pi[port] for port, node in model.late_pi.items()
                              if port not in self.controls}
 
@@ -521,6 +527,9 @@ class Patterns:
         for name in self.flop_names:
             for row in rows:
                 row[0][name] = self.random.getrandbits(1)
+        for name in self.read_selects:
+            for row in rows:
+                row[0][name] = 0
         for port in self.data_pins:
             for row in rows:
                 row[1][port] = self.random.getrandbits(1)
@@ -641,6 +650,8 @@ class Patterns:
             rows = []
             for assigned, _, procedure in group:
                 loads = {name: assigned.get(model.states[name], self.random.getrandbits(1)) for name in self.flop_names}
+                for name in self.read_selects:
+                    loads[name] = 0
                 data = {port: assigned.get(model.pi[port], self.random.getrandbits(1)) for port in self.data_pins}
                 rows.append((loads, data, procedure))
             numbers = self.open_faults()
@@ -725,6 +736,129 @@ class Patterns:
             elif number not in self.status:
                 raise Failure(f"fault {self.faults.faults[self.faults.classes[number][0]].name} "
                               f"lost its detection in the final grading ({self.found_in.get(number)})")
+
+    # memory patterns: several pulses, the SRAMs' read data captured
+
+    def memory_phase(self):
+        """Faults left undetected by the capture and reset patterns, searched again in the memory
+        capture. A fault that this search cannot solve keeps its class: the SRAMs' contents before
+        the capture are unknown, so no answer here proves a fault untestable."""
+        started = time.time()
+        model, arguments = self.model, self.arguments
+        self.memory_count = 0
+        if not self.read_selects or arguments.memory_budget <= 0:
+            self.say("memory capture: not run (" + ("no read select in the netlist" if not self.read_selects
+                                                     else "no budget") + ")")
+            return
+        memory = MemoryModel(model, stil.MEMORY_PULSES, last_shift_levels(self.chain_flops, self.length))
+        self.memory = memory
+        self.memory_engine = Engine(arguments.engine, memory, arguments.threads)
+        self.say(f"memory capture: {memory.pulses} pulses, {len(memory.macros)} macros, {len(memory.kind)} nodes, "
+                 f"{max(memory.level)} levels, read selects {len(self.read_selects)}")
+        self.observed_memory = np.full(len(memory.kind), -1, dtype=np.int32)
+        self.memory_rank = {}
+        for name in self.flop_names:
+            bit, chain = self.unload_rank[name]
+            rank = bit * 8 + chain
+            self.observed_memory[memory.next[name]] = rank
+            self.memory_rank[rank] = ("unload", chain, bit, name)
+        self.fixed_memory = {memory.pi[arguments.test_mode]: 1, memory.pi[arguments.reset]: 1,
+                             memory.pi[arguments.scan_enable]: 0}
+        for port in model.clock_source:
+            self.fixed_memory[memory.pi[port]] = 1
+        # A fault that the chain test leaves unknown or that holds a lockup latch closed is never
+        # credited to a capture, since the load and unload assume a good shift.
+        targets = [n for n in range(len(self.faults.classes)) if self.status.get(n, "ND") in ("AU", "AB", "ND")
+                   and not self.reason.get(n) and memory.sites(self.sites(n))]
+        observed = set(int(node) for node in np.nonzero(self.observed_memory >= 0)[0])
+        workers = Workers(arguments.threads, lambda: Generator(
+            memory, self.fixed_memory, {}, observed, arguments.memory_budget, known=memory.known))
+        cubes = []
+        solved = Counter()
+        try:
+            for first in range(0, len(targets), arguments.batch):
+                chunk = [n for n in targets[first:first + arguments.batch] if self.status.get(n) != "DT"]
+                results = workers.solve([memory.sites(self.sites(n)) for n in chunk])
+                found = []
+                for number, (answer, cube, _) in zip(chunk, results):
+                    solved[answer] += 1
+                    if answer == TESTABLE:
+                        found.append((number, cube[0]))
+                cubes.extend(found)
+                detected = self.memory_patterns(found)
+                self.say(f"memory capture: {min(first + arguments.batch, len(targets))}/{len(targets)} tried, "
+                         f"{len(found)} cubes, {detected} detected, {self.memory_count} patterns "
+                         f"({time.time() - started:.0f} s)")
+        finally:
+            workers.close()
+        self.say(f"memory capture: {solved[TESTABLE]} cubes, {solved[UNTESTABLE]} without a memory test, "
+                 f"{solved[ABORTED]} aborted, {self.memory_count} patterns ({time.time() - started:.0f} s)")
+
+    def memory_sources(self, loads, data):
+        memory = self.memory
+        sources = {node: constant(bit) for node, bit in self.fixed_memory.items()}
+        for port in self.data_pins:
+            sources[memory.pi[port]] = data[port]
+        for name in self.flop_names:
+            sources[memory.states[name]] = loads[name]
+        return sources
+
+    def memory_patterns(self, cubes):
+        """Cubes merged into memory patterns, graded in order against every fault still open at the
+        memory boundary; a pattern is kept where it detects a fault first."""
+        memory = self.memory
+        merged = []
+        for number, cube in cubes:
+            for pattern in merged:
+                if all(pattern[0].get(node, bit) == bit for node, bit in cube.items()):
+                    pattern[0].update(cube)
+                    pattern[1].append(number)
+                    break
+            else:
+                merged.append((dict(cube), [number]))
+        detected = 0
+        for first in range(0, len(merged), 64):
+            group = merged[first:first + 64]
+            rows = []
+            for assigned, _ in group:
+                loads = {name: assigned.get(memory.states[name], self.random.getrandbits(1)) for name in self.flop_names}
+                for name in self.read_selects:
+                    loads[name] = assigned.get(memory.states[name], 0)
+                data = {port: assigned.get(memory.pi[port], self.random.getrandbits(1)) for port in self.data_pins}
+                rows.append((loads, data, "memory"))
+            numbers = [n for n in range(len(self.faults.classes)) if self.status.get(n, "ND") in ("AU", "AB", "ND")
+                       and not self.reason.get(n)]
+            block_loads, block_data, _, _ = self.block_words(rows)
+            good = self.memory_engine.good(self.memory_sources(block_loads, block_data))
+            sites = [memory.sites(self.sites(n)) for n in numbers]
+            keep = [(n, s) for n, s in zip(numbers, sites) if s]
+            found, point = self.memory_engine.propagate(good, [s for _, s in keep], self.observed_memory)
+            hits = {}
+            for (number, _), word, rank in zip(keep, found, point):
+                word = int(word)
+                if word:
+                    hits[number] = ((word & -word).bit_length() - 1, int(rank))
+            useful = sorted(set(index for index, _ in hits.values()))
+            renumber = {}
+            one, zero = good
+            for index in useful:
+                renumber[index] = len(self.patterns)
+                self.patterns.append(rows[index])
+                bit = 1 << index
+
+                def level(node):
+                    return 1 if int(one[node]) & bit else 0 if int(zero[node]) & bit else None
+                response = {name: level(memory.next[name]) for name in self.flop_names}
+                response["outputs"] = {}
+                self.responses.append(response)
+                self.memory_count += 1
+            for number, (index, rank) in hits.items():
+                point = self.memory_rank[rank]
+                self.status[number] = "DT"
+                self.reason.pop(number, None)
+                self.detail[number] = f"pattern=pattern_{renumber[index]} chain={point[1]} unload={point[2]}"
+                detected += 1
+        return detected
 
     # untestable faults: in any mode, or only under the scan procedure
 
@@ -855,7 +989,8 @@ class Patterns:
         for number, (representative, _) in enumerate(self.faults.classes):
             by_unit[self.faults.faults[representative].unit][self.status.get(number, "ND")] += 1
         uncollapsed, collapsed = self.faults.counts_by_unit()
-        cycles = stil.test_cycles(len(self.patterns), self.length)
+        memory = getattr(self, "memory_count", 0)
+        cycles = stil.test_cycles(len(self.patterns), self.length, memory)
         lines = []
         lines.append("Stuck-at coverage of the scan pattern set")
         lines.append("")
@@ -867,6 +1002,8 @@ class Patterns:
         lines.append(f"fault coverage {100.0 * classes['DT'] / total:.2f}%")
         lines.append(f"test coverage {100.0 * classes['DT'] / (total - untestable):.2f}%")
         lines.append(f"patterns {len(self.patterns)} capture patterns and the chain test")
+        lines.append(f"memory patterns {memory} of them, each with {getattr(self, 'memory', None) and self.memory.pulses or 0} "
+                     f"capture pulses")
         lines.append(f"test cycles {cycles}, test time {cycles * 40e-9 * 1e3:.3f} ms at 40 ns")
         lines.append(f"masked strobes {self.masked} in the chain test's first unload, for the lockup latches' "
                      f"start level")
@@ -929,7 +1066,8 @@ def read_reference(path):
         elif words[0] == "unit":
             unit_table = True
         elif unit_table:
-            if len(words) != 11:
+            # a report with a reference of its own has one column more
+            if len(words) not in (11, 12):
                 raise Failure(f"{path}: unread unit line '{line}'")
             reference["units"][words[0]] = words[10]
     missing = [key for key in ("test coverage", "fault coverage", "patterns", "DT", "AU", "AB", "ND")
@@ -1000,6 +1138,8 @@ def main():
     parser.add_argument("--budget", type=int, default=20000, help="conflicts a fault")
     parser.add_argument("--retry-budget", type=int, default=2000000, help="conflicts a fault in the second search "
                         "of the aborted ones (0: none)")
+    parser.add_argument("--memory-budget", type=int, default=20000, help="conflicts a fault in the search of "
+                        "memory patterns (0: no memory patterns)")
     parser.add_argument("--reference", help="an earlier run's coverage report to compare with")
     arguments = parser.parse_args()
     Path(arguments.out).mkdir(parents=True, exist_ok=True)
@@ -1012,6 +1152,7 @@ def main():
         patterns.deterministic_phase()
         patterns.classify_untestable()
         patterns.regrade()
+        patterns.memory_phase()
         patterns.causes()
         patterns.write()
         patterns.report(time.time() - started)

@@ -13,9 +13,9 @@ PATTERN_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PATTERN_LIBERTY = $(PATTERN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(PATTERN_KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $(foreach macro,$(MACROS),$(PATTERN_KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
-# R17's coverage report, which the report sets its figures against
-PATTERN_REFERENCE = tests/fixtures/r17_coverage.rpt
-ATPG_SOURCES = atpg/atpg.py atpg/model.py atpg/faults.py atpg/sat.py atpg/simulate.py atpg/stil.py \
+# R22's coverage report (release 3.0), which the report sets its figures against
+PATTERN_REFERENCE = tests/fixtures/r22_coverage.rpt
+ATPG_SOURCES = atpg/atpg.py atpg/memory.py atpg/model.py atpg/faults.py atpg/sat.py atpg/simulate.py atpg/stil.py \
   scripts/scan_capture.py $(PATTERN_REFERENCE)
 
 # The engine is compiled for the machine it runs on, without -march so that any x86-64 host gives the

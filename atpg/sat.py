@@ -58,8 +58,11 @@ class Generator:
     count as observation points. A test that shows the fault at a point of the capture procedure is
     a capture pattern, and one that shows it only at a point of 'late' a reset capture."""
 
-    def __init__(self, model, fixed, same, observed, budget, late=()):
+    def __init__(self, model, fixed, same, observed, budget, late=(), known=None):
         self.model = model
+        # node -> the node that is 1 where its value is known; a fault passes such a node only where
+        # both machines know it
+        self.known = known or {}
         self.late = set(late)
         self.fixed = fixed
         self.same = same
@@ -142,13 +145,31 @@ class Generator:
             else:
                 stuck_inputs.setdefault(node, {})[pin] = value
         variable = self.variable
+        known = self.known
         for node in sorted(cone):
+            output = faulty[node]
+            if node in known:
+                # the faulty value counts only where both machines know it, and is the fault-free
+                # one elsewhere
+                output = self.fresh()
+                sure = known[node]
+                both = self.fresh()
+                add([-both, variable[sure], -guard])
+                if node not in stuck_outputs:
+                    add([-both, faulty[sure] if sure in cone else variable[sure], -guard])
+                    add([both, -variable[sure], -(faulty[sure] if sure in cone else variable[sure]), -guard])
+                else:
+                    add([both, -variable[sure], -guard])
+                add([-both, -output, faulty[node], -guard])
+                add([-both, output, -faulty[node], -guard])
+                add([both, -variable[node], faulty[node], -guard])
+                add([both, variable[node], -faulty[node], -guard])
             if node in stuck_outputs:
-                add([faulty[node] if stuck_outputs[node] else -faulty[node], -guard])
+                add([output if stuck_outputs[node] else -output, -guard])
                 continue
             if model.kind[node] != GATE:
-                add([-faulty[node], variable[node], -guard])
-                add([faulty[node], -variable[node], -guard])
+                add([-output, variable[node], -guard])
+                add([output, -variable[node], -guard])
                 continue
             inputs = []
             for pin, source in enumerate(model.fanin[node]):
@@ -157,7 +178,7 @@ class Generator:
                     inputs.append(self.one if held else -self.one)
                 else:
                     inputs.append(faulty[source] if source in cone else variable[source])
-            self.encode(node, faulty[node], inputs, guard)
+            self.encode(node, output, inputs, guard)
         differences = []
         for node in points:
             difference = self.fresh()

@@ -8,6 +8,8 @@ from model import GATE, SOURCE_ONE
 
 WORD = np.uint64
 ALL = np.uint64(0xFFFFFFFFFFFFFFFF)
+# the engine whose model each loaded library holds
+ACTIVE = {}
 
 
 def pointer(array, kind):
@@ -55,13 +57,7 @@ class Engine:
             "fanout": np.array(fanout or [0], dtype=np.int32),
             "level": np.array(model.level, dtype=np.int32), "order": np.array(model.ordered, dtype=np.int32),
         })
-        i32 = ctypes.c_int32
-        a = self.arrays
-        self.library.model_set(count, pointer(a["kind"], i32), pointer(a["starts"], i32), pointer(a["lengths"], i32),
-                               pointer(a["operations"], i32), pointer(a["in_start"], i32),
-                               pointer(a["in_count"], i32), pointer(a["fanin"], i32), pointer(a["out_start"], i32),
-                               pointer(a["out_count"], i32), pointer(a["fanout"], i32), pointer(a["level"], i32),
-                               pointer(a["order"], i32), max(model.level) + 1)
+        self.activate()
         self.library.propagate_faults.argtypes = [ctypes.c_void_p] * 2 + [ctypes.c_int] + [ctypes.c_void_p] * 6 + \
             [ctypes.c_uint64, ctypes.c_uint64, ctypes.c_int, ctypes.c_int, ctypes.c_int, ctypes.c_void_p,
              ctypes.c_void_p]
@@ -75,9 +71,23 @@ class Engine:
                                               ctypes.c_void_p]
         self.library.simulate_good.argtypes = [ctypes.c_void_p, ctypes.c_void_p, ctypes.c_void_p]
 
+    def activate(self):
+        """The library holds one model at a time: this engine's, from here on."""
+        if ACTIVE.get(self.library._handle) is self:
+            return
+        i32 = ctypes.c_int32
+        a = self.arrays
+        self.library.model_set(self.count, pointer(a["kind"], i32), pointer(a["starts"], i32),
+                               pointer(a["lengths"], i32), pointer(a["operations"], i32), pointer(a["in_start"], i32),
+                               pointer(a["in_count"], i32), pointer(a["fanin"], i32), pointer(a["out_start"], i32),
+                               pointer(a["out_count"], i32), pointer(a["fanout"], i32), pointer(a["level"], i32),
+                               pointer(a["order"], i32), max(self.model.level) + 1)
+        ACTIVE[self.library._handle] = self
+
     def good(self, sources, unknown=None):
         """Values of every node for 64 frames; sources maps a node to (one, zero) words. Sources not
         given are unknown, and so is a gate in the frames of its word in unknown."""
+        self.activate()
         one = np.zeros(self.count, dtype=WORD)
         zero = np.zeros(self.count, dtype=WORD)
         for node, (high, low) in sources.items():
@@ -108,6 +118,7 @@ class Engine:
         """For each fault (a list of sites), the mask of frames that detect it and the rank of the
         observation point that shows it first in the first of them. Points of rank split and above
         count in the frames of compare_late instead of compare."""
+        self.activate()
         if split is None:
             split, compare_late = np.iinfo(np.int32).max, np.uint64(0)
         one, zero = good
@@ -127,6 +138,7 @@ class Engine:
         """Faulty machines through a sequence of cycles: for each fault the first cycle and strobe
         point that differ from the fault-free strobes, or -1. In cycle latch_cycle each node of latches
         takes the fault's level in levels (a row a fault: 0, 1, 2 for unknown or 3 for its own)."""
+        self.activate()
         start, count, node, pin, value = self.site_arrays(faults)
         # only the nodes that the next states and strobes depend on
         key = (tuple(next_nodes), tuple(strobe_nodes))

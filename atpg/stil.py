@@ -27,8 +27,13 @@ def load_length(chains):
     return cycles
 
 
-def test_cycles(patterns, length):
-    return SETUP_CYCLES + 2 * length + patterns * (length + 2) + length + END_CYCLES
+# The memory capture's pulses: a write, a second write and a read, then the capture. Five pulses
+# made the search abort on most address faults.
+MEMORY_PULSES = 4
+
+
+def test_cycles(patterns, length, memory=0):
+    return SETUP_CYCLES + 2 * length + patterns * (length + 2) + memory * (MEMORY_PULSES - 1) + length + END_CYCLES
 
 
 class Names:
@@ -94,8 +99,10 @@ def write(path, patterns, names, loads):
     add('  Title "Oyonnax-TCM stuck-at scan patterns";')
     add(f'  Source "netlist sha256 {patterns.netlist_sum}";')
     resets = sum(1 for pattern in patterns.patterns if pattern[2] == "reset")
+    memories = sum(1 for pattern in patterns.patterns if pattern[2] == "memory")
     add(f"  Ann {{* written by atpg/atpg.py, seed {patterns.arguments.seed}; {len(patterns.patterns)} capture "
-        f"patterns after the chain test, {resets} of them reset captures; load {length} shift cycles *}}")
+        f"patterns after the chain test, {resets} of them reset captures and {memories} memory captures; "
+        f"load {length} shift cycles *}}")
     add("}")
     add("")
     add("Signals {")
@@ -168,6 +175,13 @@ def write(path, patterns, names, loads):
     others = f'"_xo"={"X" * (len(OUTPUTS) - len(SCAN_OUT))}; ' if len(OUTPUTS) > len(SCAN_OUT) else ""
     add(f'    V {{ "clocks"={"P" * len(CLOCKS)}; "{scan_enable}"=1; {others}"_so"=#; }}')
     add("  }")
+    add('  "memory_capture" {')
+    add('    W "tester";')
+    add(f'    V {{ "clocks"={"0" * len(CLOCKS)}; "_data"=#; "{scan_enable}"=0; "_po"={masked}; }}')
+    for _ in range(MEMORY_PULSES - 1):
+        add(f'    V {{ "clocks"={"P" * len(CLOCKS)}; }}')
+    add(f'    V {{ "clocks"={"P" * len(CLOCKS)}; "{scan_enable}"=1; {others}"_so"=#; }}')
+    add("  }")
     add('  "reset_capture" {')
     add('    W "tester";')
     add(f'    V {{ "clocks"={"0" * len(CLOCKS)}; "_data"=#; "{reset}"=0; "_po"={masked}; }}')
@@ -223,7 +237,9 @@ def write(path, patterns, names, loads):
         first = "".join(strobes[c][0] for c in range(chains))
         outputs = response["outputs"]
         levels = "".join(str(data[port]) for port in DATA)
-        if procedure == "reset":
+        if procedure == "memory":
+            add(f'  Call "memory_capture" {{ "_data"={levels}; "_so"={first}; }}')
+        elif procedure == "reset":
             shown = "".join(strobes[SCAN_OUT.index(port)][0] if port in SCAN_OUT else level(outputs.get(port))
                             for port in OUTPUTS)
             add(f'  Call "reset_capture" {{ "_data"={levels}; "_po"={shown}; }}')
