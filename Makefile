@@ -151,8 +151,23 @@ include atpg/patterns.mk
 -include tools/netcheck.mk
 include tools/scan_enable.mk
 include tools/patterns_sim.mk
+include tools/bist_faults.mk
 include tools/unit.mk
 include tools/units.mk
+
+# The undetected faults of the pattern set at the SRAM boundary by group, macro and pin kind, with the
+# classes of every fault there. The bad inputs are the fault list cut at a line's end and inside a
+# line, each of which must fail.
+.PHONY: boundary-faults boundary-faults-bad
+BOUNDARY_FAULTS = python3 scripts/boundary_faults.py --netlist $(PATTERN_NETLIST) \
+  --report $(PATTERNS_DIR)/coverage.rpt $(foreach lib,$(PATTERN_LIBERTY),--liberty $(lib))
+boundary-faults:
+	@$(BOUNDARY_FAULTS) $(PATTERNS_DIR)/faults.txt
+boundary-faults-bad:
+	@for name in truncated garbled; do \
+	  if $(BOUNDARY_FAULTS) tests/cases/boundary_faults/$$name.txt > $(PATTERNS_DIR)/boundary_faults_$$name.log; then \
+	    echo "boundary-faults-bad: the $$name fault list passed"; exit 1; fi; \
+	  cat $(PATTERNS_DIR)/boundary_faults_$$name.log; done
 -include flow/docs.mk
 -include flow/testdoc.mk
 
@@ -253,7 +268,8 @@ ci: model model-bad bench place timing check chain-list chain-list-bad equivalen
 # The pattern set, with its simulation on the routed netlist from the pads and with extracted delays, the sampled faults
 # forced into copies of the netlist, and the generator's own test, each with its bad input
 patterns: pattern-set patterns-sim patterns-sim-bad patterns-faults patterns-faults-bad patterns-sdf patterns-sdf-bad \
-  patterns-lockup patterns-lockup-bad atpg-small atpg-small-bad
+  patterns-lockup patterns-lockup-bad atpg-small atpg-small-bad boundary-faults boundary-faults-bad \
+  bist-faults bist-faults-bad
 
 # Everything from a clean checkout: the layout to its GDS, the whole sign-off run with its figures
 # recorded, the power and drop of BIST alone, and the project's own checks with their bad inputs.
