@@ -49,6 +49,12 @@ def report_figures(path):
             figures["class"][words[1]] = int(words[2])
         elif line.startswith("patterns "):
             figures["patterns"] = int(words[1])
+        elif line.startswith("memory patterns "):
+            if "memory" in figures:
+                raise Failure(f"{path}: two 'memory patterns' lines")
+            figures["memory"] = int(words[2])
+            pulses = re.search(r"\bwith (\d+) capture pulses\b", line)
+            figures["pulses"] = int(pulses.group(1)) if pulses else None
         elif line.startswith("test coverage "):
             figures["test coverage"] = words[2]
     for key in ("uncollapsed", "collapsed", "patterns", "test coverage"):
@@ -78,17 +84,48 @@ def check_stil(path, chains, figures):
             raise Failure(f"chain {number}: ScanLength {length} and {len(names)} cells, the chain list has "
                           f"{len(listed)} flops; they part at flop {first + 1}")
     labels = re.findall(r'"(pattern_\d+)": Call "load_unload"', text)
-    captures = len(re.findall(r'Call "(?:reset_)?capture"', text))
+    calls = re.findall(r'Call "((?:reset_|memory_)?capture)"', text)
+    captures = len(calls)
     if captures != figures["patterns"] or len(labels) != figures["patterns"]:
         raise Failure(f"{path}: {captures} capture calls and {len(labels)} pattern loads, the coverage report "
                       f"gives {figures['patterns']} patterns")
     if labels != [f"pattern_{k}" for k in range(len(labels))]:
         raise Failure(f"{path}: the pattern labels are not numbered in order")
+    memory = check_memory(path, text, calls, figures)
     lengths = Counter(len(re.sub(r"\s", "", value)) for value in
                       re.findall(r'"(?:rx_[iq]\[\d\]|tx_data\[\d\])"=\s*([01HLX\s]+);', text))
     if len(lengths) != 1:
         raise Failure(f"{path}: load and unload strings of lengths {sorted(lengths)}")
-    return captures, len(found), next(iter(lengths))
+    return captures, memory, len(found), next(iter(lengths))
+
+
+def check_memory(path, text, calls, figures):
+    """The memory captures of the STIL against the coverage report and the STIL's own header. A report
+    without a memory line is one of a release before memory patterns, which the STIL must match."""
+    memory = calls.count("memory_capture")
+    procedure = re.search(r'^\s*"memory_capture" \{(.*?)^\s*\}', text, re.M | re.S)
+    if "memory" not in figures:
+        if memory or procedure:
+            raise Failure(f"{path}: {memory} memory capture calls{' and the procedure' if procedure else ''}, "
+                          f"but the coverage report has no 'memory patterns' line")
+        return 0
+    if memory != figures["memory"]:
+        raise Failure(f"{path}: {memory} memory capture calls, the coverage report gives {figures['memory']} "
+                      f"memory patterns")
+    if memory and not procedure:
+        raise Failure(f"{path}: memory capture calls without the procedure memory_capture")
+    if procedure:
+        pulses = len(re.findall(r'V \{[^}]*"clocks"=P+;', procedure.group(1)))
+        if figures["pulses"] is not None and memory and pulses != figures["pulses"]:
+            raise Failure(f"{path}: memory_capture pulses the clocks in {pulses} cycles, the coverage report "
+                          f"gives {figures['pulses']} capture pulses")
+    header = re.search(r"Ann \{\*[^*]*?\b(\d+) memory captures\b", text)
+    if header is None or int(header.group(1)) != memory:
+        raise Failure(f"{path}: the header gives {header.group(1) if header else 'no count of'} memory captures, "
+                      f"the pattern {memory}")
+    if memory and calls.index("memory_capture") < len(calls) - memory:
+        raise Failure(f"{path}: a memory capture before the last capture or reset capture")
+    return memory
 
 
 def check_faults(path, all_path, figures):
@@ -122,13 +159,13 @@ def main():
         files = check_sums(folder, folder / "checksums.txt")
         figures = report_figures(folder / "coverage.rpt")
         chains = chain_elements(arguments.chains)
-        patterns, count, length = check_stil(folder / arguments.stil, chains, figures)
+        patterns, memory, count, length = check_stil(folder / arguments.stil, chains, figures)
         classes = check_faults(folder / "faults.txt", folder / "faults_all.txt", figures)
     except (Failure, OSError, ValueError) as failure:
         print(f"pattern read-back: FAIL: {failure}")
         return 1
     print(f"pattern read-back: PASS, {files} files as listed, {count} chains as the chain list, {patterns} "
-          f"patterns with loads of {length} cycles, {sum(classes.values())} faults in the report's classes, "
+          f"patterns ({memory} memory captures) with loads of {length} cycles, {sum(classes.values())} faults in the report's classes, "
           f"test coverage {figures['test coverage']}")
     return 0
 

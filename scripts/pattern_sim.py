@@ -6,6 +6,8 @@ import re
 import sys
 from pathlib import Path
 
+CAPTURES = ("capture", "reset_capture", "memory_capture")
+
 
 class Failure(Exception):
     pass
@@ -17,6 +19,7 @@ def read_map(path):
         raise Failure(f"no strobe map {path}")
     outputs = {}
     strobes = {}
+    captures = {}
     cycles = None
     for number, line in enumerate(path.read_text().splitlines(), start=1):
         words = line.split()
@@ -26,6 +29,8 @@ def read_map(path):
             outputs[words[2]] = (int(words[1]), None if words[3] == "-" else int(words[3]))
         elif words[0] == "cycles" and len(words) == 2 and words[1].isdigit():
             cycles = int(words[1])
+        elif words[0] == "capture" and len(words) == 3 and words[1] in CAPTURES and words[2].isdigit():
+            captures[words[1]] = int(words[2])
         elif words[0] == "strobe" and len(words) == 7 and words[1].isdigit() and words[4].isdigit():
             strobes[int(words[1])] = {"label": words[2], "call": words[3], "within": int(words[4]),
                                       "response": words[5], "mask": int(words[6], 16)}
@@ -35,7 +40,10 @@ def read_map(path):
         raise Failure(f"{path}: no cycle count or no outputs")
     if not strobes:
         raise Failure(f"{path}: no strobed cycle")
-    return outputs, strobes, cycles
+    for strobe in strobes.values():
+        if strobe["call"] in CAPTURES and strobe["call"] not in captures:
+            raise Failure(f"{path}: a strobe of {strobe['call']}, whose cycle count the map does not give")
+    return outputs, strobes, cycles, captures
 
 
 MISMATCH = re.compile(r"^mismatch cycle (\d+) (\S+) expected ([LH]) seen (\S+)$")
@@ -92,15 +100,12 @@ def place(outputs, strobes, cycle, pin):
     return text
 
 
-CAPTURES = ("capture", "reset_capture")
-
-
-def targets_of(detail, strobes):
+def targets_of(detail, strobes, captures):
     """The strobed cycles of a fault list's detail and the pin they show it on (a chain number or an
     output name). 'cycle=K' counts the vectors of the labelled call, where a capture call carries its
-    pattern's label. 'unload=B' counts the strobes of the pattern's response: 1 is the capture
-    strobe, B the strobe of shift cycle B-1 of the next load. 'output=PIN' is the output strobe of
-    the pattern's capture call."""
+    pattern's label. 'unload=B' counts the strobes of the pattern's response: 1 is the capture strobe
+    in the last cycle of the capture call, B the strobe of shift cycle B-1 of the next load.
+    'output=PIN' is the output strobe of the pattern's capture call."""
     output = re.fullmatch(r"pattern=(\S+) output=(\S+)", detail.strip())
     if output:
         label, pin = output.groups()
@@ -116,7 +121,8 @@ def targets_of(detail, strobes):
         expected = f"pattern {label} chain {chain} cycle {number}"
     elif number == 1:
         targets = [cycle for cycle, strobe in strobes.items()
-                   if strobe["call"] in CAPTURES and strobe["label"] == label and strobe["within"] == 2]
+                   if strobe["call"] in CAPTURES and strobe["label"] == label
+                   and strobe["within"] == captures[strobe["call"]]]
         expected = f"pattern {label} chain {chain} capture strobe (unload bit 1)"
     else:
         targets = [cycle for cycle, strobe in strobes.items()
@@ -150,7 +156,7 @@ def complete(log, strobes, cycles):
 
 
 def judge(arguments):
-    outputs, strobes, cycles = read_map(arguments.map)
+    outputs, strobes, cycles, captures = read_map(arguments.map)
     log = read_log(arguments.log, arguments.status)
     problems = complete(log, strobes, cycles)
     name = arguments.fault or ("the faulted run" if arguments.detail or arguments.untestable else "fault-free")
@@ -168,7 +174,7 @@ def judge(arguments):
         print(f"{name}: lockup start level {arguments.lockup} held on {' '.join(log['held'])}")
 
     if arguments.detail:
-        label, chain, targets, expected = targets_of(arguments.detail, strobes)
+        label, chain, targets, expected = targets_of(arguments.detail, strobes, captures)
         pins = [pin for pin, (_, number) in outputs.items() if number == chain or pin == chain]
         if len(pins) != 1:
             raise Failure(f"{name}: {chain} is neither a chain with a scan-out nor an output of the map")

@@ -12,7 +12,9 @@ CHAINS = 8
 LOAD_UNLOAD = "load_unload"
 CAPTURE = "capture"
 RESET_CAPTURE = "reset_capture"
-CAPTURES = (CAPTURE, RESET_CAPTURE)
+MEMORY_CAPTURE = "memory_capture"
+CAPTURES = (CAPTURE, RESET_CAPTURE, MEMORY_CAPTURE)
+MEMORY_PULSES = 4
 SETUP = "test_setup"
 END = "test_end"
 BLOCKS = ("STIL", "Header", "Signals", "SignalGroups", "Timing", "ScanStructures", "PatternBurst",
@@ -575,8 +577,37 @@ def structure(patterns):
                 and calls[index + 1]["procedure"] not in CAPTURES:
             raise Failure(f"{call['where']}: {call['label']} is not followed by a capture")
     chain_test = [index for index, call in enumerate(calls) if call["label"].startswith("chain_test")]
+    check_memory_capture(patterns)
     check_calls(patterns, calls)
+    memory = memory_patterns(calls, numbered)
+    others = [number for number in numbered if number not in memory]
+    if memory and others and min(memory) < max(others):
+        raise Failure(f"{calls[numbered[memory[0]] + 1]['where']}: memory pattern pattern_{memory[0]} before "
+                      f"pattern_{max(others)}, which is not one")
     return calls, numbered, chain_test
+
+
+def check_memory_capture(patterns):
+    """One cycle with the clocks at 0, then MEMORY_PULSES cycles that pulse them all. The generator's
+    model unrolls exactly that many frames, so another count would strobe responses it never computed."""
+    procedure = patterns.procedures.get(MEMORY_CAPTURE)
+    if procedure is None:
+        return
+    clocks = next(iter(patterns.tables.values()))["clock"]
+    levels, cycles = {}, ""
+    for statement in procedure:
+        if statement["kind"] == "Shift":
+            raise Failure(f"{statement['where']}: a Shift in {MEMORY_CAPTURE}")
+        for value in statement.get("values", []):
+            data = value["data"] * len(value["signals"]) if value["data"] == "#" else value["data"]
+            levels.update((signal, char) for signal, char in zip(value["signals"], data) if signal in clocks)
+        if statement["kind"] == "V":
+            seen = {levels.get(clock) for clock in clocks}
+            cycles += seen.pop() if len(seen) == 1 and seen <= {"0", "P"} else "?"
+    if cycles != "0" + "P" * MEMORY_PULSES:
+        where = procedure[0]["where"] if procedure else f"procedure {MEMORY_CAPTURE}"
+        raise Failure(f"{where}: {MEMORY_CAPTURE} pulses the clocks in {cycles.count('P')} of its {len(cycles)} "
+                      f"cycles ({cycles}), expected one cycle at 0 and {MEMORY_PULSES} pulses")
 
 
 def check_calls(patterns, calls):
@@ -878,6 +909,11 @@ def write_map(path, patterns, strobes, cycles, notes):
         for bit, signal in enumerate(outputs):
             out.write(f"output {bit} {signal} {chain_of.get(signal, '-')}\n")
         out.write(f"cycles {cycles}\n")
+        # the capture procedures' cycles, the last of which strobes unload bit 1
+        for name in CAPTURES:
+            if name in patterns.procedures:
+                count = sum(1 for statement in patterns.procedures[name] if statement["kind"] == "V")
+                out.write(f"capture {name} {count}\n")
         # strobed cycle, label, call, cycle within the call, response shown, compared outputs (bit mask)
         for cycle, label, call, within, response, mask in strobes:
             out.write(f"strobe {cycle} {label} {call} {within} {response} {mask:x}\n")
@@ -919,6 +955,16 @@ def vectors_command(arguments):
                      f"{','.join(str(number) for number in drawn)}")
     else:
         raise Failure("no selection: --patterns, --first/--draw or --detail")
+    memory = memory_patterns(calls, numbered)
+    if arguments.memory:
+        added = [number for number in memory[:arguments.memory] if number not in wanted]
+        wanted = sorted(set(wanted) | set(memory[:arguments.memory]))
+        if memory:
+            print(f"the first {min(arguments.memory, len(memory))} memory patterns of {len(memory)} "
+                  f"({len(added)} not selected before)")
+            notes.append(f"the first {min(arguments.memory, len(memory))} memory patterns of {len(memory)}")
+        else:
+            print("no memory pattern in the file to add")
     if with_chain_test:
         if not chain_test:
             raise Failure("--chain-test, but no call is labelled chain_test*")
@@ -930,7 +976,9 @@ def vectors_command(arguments):
     write_vectors(arguments.vectors, patterns, vectors, notes)
     write_map(arguments.map, patterns, strobes, len(vectors), notes)
     resets = sum(1 for number in wanted if calls[numbered[number] + 1]["procedure"] == RESET_CAPTURE)
-    print(f"{arguments.stil}: {len(numbered)} capture patterns, {len(wanted)} selected ({resets} reset captures)"
+    chosen = sum(1 for number in wanted if number in memory)
+    print(f"{arguments.stil}: {len(numbered)} capture patterns ({len(memory)} memory captures), {len(wanted)} "
+          f"selected ({resets} reset captures, {chosen} memory captures)"
           f"{', with the chain test' if with_chain_test else ''}: {len(vectors)} cycles, "
           f"{len(strobes)} strobed")
     chain = {label: count for label, count in masked.items() if label.startswith("chain_test")}
@@ -938,6 +986,10 @@ def vectors_command(arguments):
     print(f"masked scan-out strobes: {sum(masked.values())}, "
           + ", ".join(f"{count} in {label}" for label, count in chain.items())
           + f"{', ' if chain else ''}{sum(others)} in {len(others)} other calls")
+
+
+def memory_patterns(calls, numbered):
+    return [number for number in sorted(numbered) if calls[numbered[number] + 1]["procedure"] == MEMORY_CAPTURE]
 
 
 def call_cycles(patterns, call):
@@ -968,7 +1020,8 @@ def plan_command(arguments):
     rate = cycles / seconds
     estimate = total / rate
     print(f"rate {rate:.0f} cycles/s, measured on {cycles} cycles in {seconds:.1f} s (build included)")
-    print(f"whole {len(numbered)} capture patterns, {total} cycles, {estimate:.0f} s estimated")
+    print(f"whole {len(numbered)} capture patterns ({len(memory_patterns(calls, numbered))} memory captures), "
+          f"{total} cycles, {estimate:.0f} s estimated")
     if estimate >= arguments.budget:
         print(f"sample: over {arguments.budget} s, so the measured selection stands")
         return
@@ -993,6 +1046,11 @@ def flip_command(arguments):
     follows a capture pattern, and the label, chain and cycle of that bit."""
     patterns = parse(arguments.stil)
     calls, numbered, _ = structure(patterns)
+    if arguments.memory:
+        memory = memory_patterns(calls, numbered)
+        if not memory:
+            raise Failure(f"{arguments.stil} has no memory pattern")
+        arguments.pattern = memory[0]
     if arguments.pattern not in numbered:
         raise Failure(f"no capture pattern pattern_{arguments.pattern}")
     unload = calls[numbered[arguments.pattern] + 2]
@@ -1017,8 +1075,9 @@ def flip_command(arguments):
     print(f"flipped {char} of pattern {unload['label']} chain {chain} cycle {within} "
           f"(the unload of pattern_{arguments.pattern}, seed {arguments.seed})")
     if arguments.expect:
-        # the judge's words for the place, with the space that ends them
-        Path(arguments.expect).write_text(f"pattern {unload['label']} chain {chain} cycle {within} \n")
+        # the judge's words for the place, up to the comma after the response
+        Path(arguments.expect).write_text(f"pattern {unload['label']} chain {chain} cycle {within} "
+                                          f"(load_unload, response of pattern_{arguments.pattern},\n")
 
 
 def unmask_command(arguments):
@@ -1055,6 +1114,7 @@ def main():
     vectors.add_argument("--first", type=int)
     vectors.add_argument("--draw", type=int, default=0)
     vectors.add_argument("--seed", type=int)
+    vectors.add_argument("--memory", type=int, default=0, help="the first memory patterns, added to the selection")
     vectors.add_argument("--detail", help="the patterns whose run strobes a detected fault's detail in the "
                          "fault list ('pattern=L chain=C cycle=K', 'pattern=L chain=C unload=B' or 'pattern=L output=PIN')")
     vectors.add_argument("--chain-test", action="store_true")
@@ -1068,6 +1128,7 @@ def main():
     flip.add_argument("stil")
     flip.add_argument("out")
     flip.add_argument("--pattern", type=int, default=0)
+    flip.add_argument("--memory", action="store_true", help="the first memory pattern instead of --pattern")
     flip.add_argument("--seed", type=int, default=1)
     flip.add_argument("--expect", help="file for the label, chain and cycle of the inverted bit")
     unmask = commands.add_parser("unmask", help="a copy with the masked scan-out strobes of a call set to a level")
