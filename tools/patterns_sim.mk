@@ -8,6 +8,7 @@
 PATTERNS_DIR ?= build/patterns
 PATTERNS_STIL = $(PATTERNS_DIR)/oyonnax.stil
 PATTERNS_FAULTS = $(PATTERNS_DIR)/faults.txt
+PATTERNS_FAULTS_ALL = $(PATTERNS_DIR)/faults_all.txt
 PATTERNS_OUT = build/pattern_sim
 PATTERNS_BENCH = tests/netlist/pattern_tb.sv
 # the draws of the sampled patterns and faults, printed in the logs
@@ -17,6 +18,10 @@ FAULTS_SEED ?= $(PATTERNS_SEED)
 FAULTS_DETECTED ?= 20
 FAULTS_UNTESTABLE ?= 10
 FAULTS_AU ?= 5
+# detected faults on macro pins, read data and cells that only feed SRAM inputs, besides FAULTS_DETECTED
+FAULTS_MEMORY ?= 10
+# the first memory patterns, which join the drawn sample
+PATTERNS_MEMORY = 8
 # simulations at once in patterns-faults, each on the four threads of NETCHECK_SIMULATE
 PATTERNS_JOBS ?= 4
 
@@ -37,14 +42,14 @@ patterns_run = start=$$(date +%s.%N); \
 patterns-exist: netcheck-netlist-exists
 	@test -f $(PATTERNS_STIL) || { echo "no pattern set $(PATTERNS_STIL)"; exit 1; }
 
-# The first 32 capture patterns and 32 drawn, with the chain test, give the rate. The plan then says
-# whether the whole set runs. sets.txt keeps the vector sets that were simulated, and sets.sum the
-# pattern file and netlist they were made for.
+# The first 32 capture patterns, 32 drawn and the first memory patterns, with the chain test, give the
+# rate. The plan then says whether the whole set runs. sets.txt keeps the vector sets that were
+# simulated, and sets.sum the pattern file and netlist they were made for.
 PATTERNS_SAMPLE = $(PATTERNS_OUT)/sample
 patterns-sim: patterns-exist
 	@mkdir -p $(PATTERNS_OUT) && rm -f $(PATTERNS_OUT)/sets.txt $(PATTERNS_OUT)/sets.sum
 	python3 scripts/stil_vectors.py vectors $(PATTERNS_STIL) $(PATTERNS_SAMPLE).vec $(PATTERNS_SAMPLE).map \
-	  --first 32 --draw 32 --seed $(PATTERNS_SEED) --chain-test --chains $(NETCHECK_CHAINS)
+	  --first 32 --draw 32 --memory $(PATTERNS_MEMORY) --seed $(PATTERNS_SEED) --chain-test --chains $(NETCHECK_CHAINS)
 	@$(call patterns_run,$(PATTERNS_SAMPLE),$(PATTERNS_SAMPLE),$(NETCHECK_NETLIST))
 	python3 scripts/stil_vectors.py plan $(PATTERNS_STIL) $(PATTERNS_SAMPLE) --budget $(PATTERNS_BUDGET) \
 	  --part $(PATTERNS_PART) > $(PATTERNS_OUT)/plan.txt
@@ -60,14 +65,16 @@ patterns-sim: patterns-exist
 	  echo "patterns-sim: every capture pattern of $(PATTERNS_STIL) simulated in $$(wc -l < $(PATTERNS_OUT)/sets.txt) parts"; \
 	else \
 	  echo sample > $(PATTERNS_OUT)/sets.txt; \
-	  echo "patterns-sim: the whole set is estimated over $(PATTERNS_BUDGET) s, so only the first 32 and 32 drawn (seed $(PATTERNS_SEED)) were simulated"; \
+	  echo "patterns-sim: the whole set is estimated over $(PATTERNS_BUDGET) s, so only the first 32, 32 drawn (seed $(PATTERNS_SEED)) and the first $(PATTERNS_MEMORY) memory patterns were simulated"; \
 	fi
 	@echo "$$(sha256sum < $(PATTERNS_STIL)) $(NETCHECK_NETLIST)" > $(PATTERNS_OUT)/sets.sum
 
-# One expected bit of the unload after pattern_0's capture inverted: the run must fail there.
-# The expander must refuse a parameter of the wrong length, a statement outside the subset and a
-# missing procedure, the bench a vector file cut short, and the judge a log without its last lines,
-# a map longer than the run and a run without compares.
+# One expected bit of the unload after pattern_0's capture inverted: the run must fail there, and so
+# must the run of the first memory pattern with a bit of its unload inverted. The expander must refuse
+# a parameter of the wrong length, a statement outside the subset, a missing procedure and a memory
+# capture with a pulse less, the bench a vector file cut short, and the judge a log without its last
+# lines, a map longer than the run and a run without compares. A pattern file without memory patterns
+# (release 3.0) skips the memory inputs and says so.
 PATTERNS_BAD = $(PATTERNS_OUT)/bad
 # $(call patterns_expect,NAME,TEXT,COMMAND): the command must fail and print TEXT
 define patterns_expect
@@ -101,6 +108,21 @@ patterns-sim-bad: patterns-exist
 	head -n -100 $(PATTERNS_FLIPPED).vec > $(PATTERNS_BAD)/short.vec
 	cp $(PATTERNS_FLIPPED).map $(PATTERNS_BAD)/short.map
 	$(call patterns_expect,short_vectors,bench: $(PATTERNS_BAD)/short.vec: the file ends after,$(call patterns_run,$(PATTERNS_BAD)/short,$(PATTERNS_BAD)/short,$(NETCHECK_NETLIST)))
+	@if grep -q '^ *Call "memory_capture"' $(PATTERNS_STIL); then $(MAKE) --no-print-directory patterns-sim-bad-memory; \
+	  else echo "patterns-sim-bad: $(PATTERNS_STIL) has no memory pattern, so memory_pulses and flipped_memory were not run"; fi
+
+PATTERNS_FLIPPED_MEMORY = $(PATTERNS_BAD)/flipped_memory
+.PHONY: patterns-sim-bad-memory
+patterns-sim-bad-memory: patterns-exist
+	@mkdir -p $(PATTERNS_BAD)
+	awk '/^  "memory_capture" \{/ { inside = 1 } inside && !done && /^    V \{ "clocks"=P+; \}$$/ { done = 1; next } \
+	  /^  \}/ { inside = 0 } { print } END { if (!done) exit 1 }' $(PATTERNS_STIL) > $(PATTERNS_BAD)/memory_pulses.stil
+	$(call patterns_expect,memory_pulses,memory_capture pulses the clocks in 3 of its 4 cycles,python3 scripts/stil_vectors.py vectors $(PATTERNS_BAD)/memory_pulses.stil $(PATTERNS_BAD)/unused.vec $(PATTERNS_BAD)/unused.map --patterns none --memory 1)
+	python3 scripts/stil_vectors.py flip $(PATTERNS_STIL) $(PATTERNS_FLIPPED_MEMORY).stil --memory \
+	  --seed $(PATTERNS_SEED) --expect $(PATTERNS_FLIPPED_MEMORY).txt
+	python3 scripts/stil_vectors.py vectors $(PATTERNS_FLIPPED_MEMORY).stil $(PATTERNS_FLIPPED_MEMORY).vec \
+	  $(PATTERNS_FLIPPED_MEMORY).map --patterns none --memory 1
+	$(call patterns_expect,flipped_memory,$$(cat $(PATTERNS_FLIPPED_MEMORY).txt),$(call patterns_run,$(PATTERNS_FLIPPED_MEMORY),$(PATTERNS_FLIPPED_MEMORY),$(NETCHECK_NETLIST)))
 
 # The chain test and pattern_0 with every lockup latch held at 0 and then at 1 from the entry reset
 # until its clock first opens it. Both runs must match every strobe that the pattern file does not
@@ -138,6 +160,7 @@ patterns-faults: patterns-exist
 	@test -f $(PATTERNS_FAULTS) || { echo "no fault list $(PATTERNS_FAULTS)"; exit 1; }
 	@rm -rf $(PATTERNS_OUT)/faults && mkdir -p $(PATTERNS_OUT)/faults
 	python3 scripts/fault_sample.py $(PATTERNS_FAULTS) $(PATTERNS_FAULT_LIST) --detected $(FAULTS_DETECTED) --untestable $(FAULTS_UNTESTABLE) --au $(FAULTS_AU) \
+	  --memory $(FAULTS_MEMORY) --netlist $(NETCHECK_NETLIST) --liberty $(PATTERNS_LIBERTY_slow_1p08V_125C) --members $(PATTERNS_FAULTS_ALL) \
 	  --seed $(FAULTS_SEED)
 	@echo "patterns-faults: vector sets of patterns-sim for the untestable faults: $$(cat $(PATTERNS_OUT)/sets.txt)"
 	@count=$$(grep -c -v '^#' $(PATTERNS_FAULT_LIST)); \
@@ -194,12 +217,12 @@ patterns-faults-bad: patterns-exist
 	$(call patterns_expect,fault_elsewhere,no mismatch at pattern chain_test,python3 scripts/pattern_sim.py judge $(PATTERNS_FAULT_BAD).log 0 $(PATTERNS_FAULT_BAD).map --detail "$$(cat $(PATTERNS_FAULT_BAD).later)")
 	$(call patterns_expect,fault_as_untestable,mismatches at a known level,python3 scripts/pattern_sim.py judge $(PATTERNS_FAULT_BAD).log 0 $(PATTERNS_FAULT_BAD).map --untestable)
 
-# Timing simulation of the chain test and the sample of patterns-sim (the first 32 capture patterns
-# and 32 drawn), with the delays of the final layout at the slow and the fast corner. The SDF of a
-# corner comes from the layout's DEF and sign-off's parasitics of that corner, written by the layout
-# tool. The simulator then runs the cell models' specify blocks with the SDF's delays and checks, the
-# slow corner at its maximum and the fast one at its minimum delays. Its timing checks only report,
-# so a run also fails on any reported violation, besides any mismatch.
+# Timing simulation of the chain test and the sample of patterns-sim (the first 32 capture patterns,
+# 32 drawn and the first memory patterns), with the delays of the final layout at the slow and the
+# fast corner. The SDF of a corner comes from the layout's DEF and sign-off's parasitics of that
+# corner, written by the layout tool. The simulator then runs the cell models' specify blocks with the
+# SDF's delays and checks, the slow corner at its maximum and the fast one at its minimum delays. Its
+# timing checks only report, so a run also fails on any reported violation, besides any mismatch.
 PATTERNS_PARASITICS ?= build/signoff/$(SIGNOFF_NAME)/parasitics
 PATTERNS_DEF ?= $(NETCHECK_LAYOUT)
 PATTERNS_LEFS ?= $(dir $(NETCHECK_LAYOUT))lefs.txt
@@ -244,10 +267,13 @@ patterns-sdf: patterns-exist
 	@test -f $(PATTERNS_DEF) -a -f $(PATTERNS_LEFS) || { echo "no layout $(PATTERNS_DEF) or $(PATTERNS_LEFS)"; exit 1; }
 	@mkdir -p $(PATTERNS_SDF)
 	python3 scripts/stil_vectors.py vectors $(PATTERNS_STIL) $(PATTERNS_SDF)/sample.vec $(PATTERNS_SDF)/sample.map \
-	  --first 32 --draw 32 --seed $(PATTERNS_SEED) --chain-test --chains $(NETCHECK_CHAINS)
+	  --first 32 --draw 32 --memory $(PATTERNS_MEMORY) --seed $(PATTERNS_SEED) --chain-test --chains $(NETCHECK_CHAINS) \
+	  > $(PATTERNS_SDF)/sample.txt || { cat $(PATTERNS_SDF)/sample.txt; exit 1; }
+	@cat $(PATTERNS_SDF)/sample.txt
 	@$(foreach corner,$(PATTERNS_CORNERS),$(call patterns_sdf,$(corner),$(PATTERNS_SDF)/$(corner).sdf) && \
 	  { $(call patterns_timed_run,$(PATTERNS_SDF)/sample_$(corner),$(PATTERNS_SDF)/sample,$(PATTERNS_SDF)/$(corner).sdf,$(PATTERNS_DELAYS_$(corner))); } && ) true
-	@echo "patterns-sdf: the chain test and 64 capture patterns of $(PATTERNS_STIL) pass at $(PATTERNS_CORNERS)"
+	@echo "patterns-sdf: the chain test and $$(sed -n 's/.*), \([0-9]*\) selected (.*, \([0-9]*\) memory captures).*/\1 capture patterns, \2 of them memory patterns,/p' \
+	  $(PATTERNS_SDF)/sample.txt) of $(PATTERNS_STIL) pass at $(PATTERNS_CORNERS)"
 
 # The slow corner's SDF with the scan-out multiplexer of chain 0 made 35 ns slow, so that the scan-out
 # changes after the strobe at 30 ns: the run of pattern 0 must mismatch.
