@@ -400,6 +400,138 @@ are not listed.
        passes them; ``make unit`` catches that
 
 
+Release 3.1 review
+------------------
+
+These findings come from reading the release 3.1 plan (the read select, the
+memory capture and its model in the generator, the capture mode's timing)
+against the RTL, the constraints, the generator and the kit's SRAM model,
+Liberty and datasheet, before the first graded pattern set. We worked
+through func and BIST with the select left at 1, the resets, test_mode entry
+and exit, the scan enable in the tester cycle, the capture mode's
+exceptions, the read data holding between reads, and why four pulses are
+the fewest. None of those cases needed a change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-27
+     - The scan flush loads random bits, so about half of the nine read
+       selects hold 1 in its capture. Their capture flops then take the
+       unknown read data, and the bench and its judge fail on any unknown
+       captured bit.
+     - high
+     - The flush loads 0 into every read select, as every load but a memory
+       pattern's does, and the judge fails where a reconstructed load leaves
+       one at 1 and its wrapper's capture flops were judged.
+     - ``make scan-flush`` (4,194 captured bits of 4,194 flops, 9 read
+       selects loaded 0) and ``make scan-flush-bad``: the zeros left out and
+       moved one flop both fail naming the read select
+   * - DR-28
+     - The datasheet allows no read or write in the cycle before or after a
+       ``BIST_EN`` change. ``BIST_EN`` comes from the collar flop, which holds
+       its load at the first pulse and follows the sequencer afterwards, and
+       in the load's last shift cycle it held its chain successor's bit. The
+       kit's model reads normally through such a change, and no timing arc
+       covers it, so neither the simulation nor the timing could show a
+       pattern that relies on one.
+     - high
+     - The generator's model counts a pulse only where ``BIST_EN`` of both
+       ports holds over the pulses before and after it, the first pulse
+       judged against the load's last shift cycle. After a pulse that does
+       not count, the read data and every word are unknown.
+     - the model in ``atpg/memory.py`` (specification, Memory patterns). No
+       check replays ``BIST_EN`` per pattern from the expanded vectors, so
+       this rests on the generator alone
+   * - DR-29
+     - The timed pattern runs build the SRAMs from the kit's functional
+       model, which has no delay from clock to ``DOUT``. The capture flops
+       are clocked after the macros, so in a timed run a memory pattern's
+       capture flop would take the read of the same edge.
+     - high
+     - TIMED_FIX
+     - TIMED_COVER
+   * - DR-30
+     - In the RTL the read select is 0 from reset on, so the locked bench and
+       the sign-off command's mutants cannot reach the new branch of the
+       capture multiplexer.
+     - medium
+     - The read-bypass check forces the selects where a scan load would set
+       them, and the wrappers' unit test runs them beside release 3.0's
+       wrappers. On the netlist the memory patterns' simulation from the
+       pads shows that each select reaches its capture flops.
+     - ``make read-bypass read-bypass-bad`` (a wrapper that ignores the
+       select fails) and ``make unit unit-bad`` (select ignored, not held,
+       reset to 1: each fails in both widths); ``make patterns-sim``
+   * - DR-31
+     - The memory search took every AU, AB and ND fault, including the faults
+       that change the shift and that the chain test sees only as unknown
+       levels, and those that hold a lockup latch closed. No capture may be
+       credited with those, because the load and unload assume a good shift.
+     - medium
+     - The memory search and its grading leave out every fault that carries
+       such a reason.
+     - the coverage report's causes, where they stay undetected
+   * - DR-32
+     - The kit's model is more optimistic than the generator's rules: it
+       gives old data on a read of a word that the other port writes in the
+       same edge, one port's word where both write, and nothing written for
+       an unknown address. A generator that gave a known value there would
+       still pass the pattern simulation.
+     - medium
+     - The generator gives unknown in each of these cases, so its known
+       strobes are a subset of the kit's. No stricter SRAM model runs in the
+       pattern simulation.
+     - open: the generator's model is not checked against a stricter
+       reference
+   * - DR-33
+     - Nine more flops change every count: 4,194 scan flops, chains of 524
+       and 525, a longer load. The scan-enable check expects 4,185, and the
+       RTL changes after its freeze, so synthesis gives a new netlist.
+     - medium
+     - The counts follow the new chain list. The layout is rebuilt on
+       release 3.0's outline and signed off in full.
+     - ``make scan-enable`` (4,194) and ``make chain-list``; the release
+       3.1 run record
+   * - DR-34
+     - Synthesis may no longer put a single multiplexer between ``DOUT`` and
+       its capture flop, which the read path's budget assumes.
+     - low
+     - The run record gives the worst read paths of the new layout.
+     - sign-off's slack check of the new layout at the slow corner
+   * - DR-35
+     - The plan did not say that ``DOUT`` holds between reads, and several
+       macro faults can never be detected under three values: ties of
+       ``BM``, ``BIST_BM``, ``B_DIN`` and ``A_REN``, ``DLY``, the clock pins
+       and enables stuck inactive.
+     - low
+     - The specification (Memory patterns) states the hold rule and lists
+       these groups, and ``make boundary-faults`` counts them.
+     - the coverage report and ``make boundary-faults`` of the release 3.1
+       pattern set
+   * - DR-36
+     - Test time is set by the pattern count: a memory pattern costs a load
+       and five capture cycles. The plan gave no estimate.
+     - low
+     - The run record gives the pattern count and test time against release
+       3.0's 1,889 patterns and 39.81 ms.
+     - the release 3.1 run record
+   * - DR-37
+     - Nothing compares release 3.1 with release 3.0 with ``test_mode`` low,
+       and AU would claim more than the memory search proves.
+     - low
+     - The specification defines AU as untestable under the capture and the
+       reset capture. The wrappers' unit test compares the new wrappers with
+       release 3.0's under random stimulus with ``test_mode`` low, and
+       sign-off proves the final netlist equal to the RTL.
+     - ``make unit``; no formal comparison of the two releases was run
+
 Timing exceptions inside one clock
 ----------------------------------
 
@@ -434,7 +566,7 @@ testbench assertion below.
        clocks
      - The scan-enable assertion on the final netlist (``make
        scan-enable``). With ``test_mode`` low it checks at every clock
-       edge and input change that the scan enable of each of the 4,420
+       edge and input change that the scan enable of each of the 4,194
        scan flops and the 2 scan clock gates is low, so no flop takes its
        scan input, while
        ``spi_cs_n``, ``rst_n`` and the data pins take random levels. It

@@ -490,9 +490,21 @@ On a 32-bit port bypass bit ``j`` below 23 thus takes control bit ``j``. On a
 ren``, bypass bit 6 is ``din[6] ^ bist_din[6] ^ addr[6] ^ bist_en`` and
 bypass bit 8 is ``din[8] ^ bist_din[8] ^ bist_addr[0]``. Every net that feeds
 a macro input is then observed in capture, and the capture flops and the
-logic behind them take known values. The arrays and the macros' own pins
-stay with the BIST, which runs with ``test_mode`` low and so reads through
-the functional path.
+logic behind them take known values.
+
+Each wrapper also has a read select (``read_select``), a scan flop that holds
+itself and that the reset clears. Only a scan load sets it. With the select
+set and ``test_mode`` high, the capture flops take the read data as in func,
+so that a memory pattern can write a word and read it back within one
+capture (see Memory patterns). Every other load leaves the selects at 0, and
+with ``test_mode`` low the select has no effect. The BIST runs with
+``test_mode`` low and so reads through the functional path.
+
+The select came in release 3.1. Release 3.0's pattern set left 4,614 faults
+undetected at the SRAM boundary (run R22): on the macros' pins, on the read
+data and in the hold delay cells in front of the macro inputs. With the
+macros as black boxes no single capture can observe any of them, which held
+the scan test below 98% (run R23).
 
 Clocks
 ------
@@ -749,8 +761,8 @@ The generator classes the collapsed faults as follows:
      - How it is shown
    * - DT
      - detected
-     - fault simulation of the chain test or of a capture pattern names the
-       first strobe that differs
+     - fault simulation of the chain test, of a capture pattern or of a
+       memory pattern names the first strobe that differs
    * - UT
      - tied
      - the tie cells alone hold the site at the stuck value
@@ -763,9 +775,9 @@ The generator classes the collapsed faults as follows:
        free, and with flops, memory inputs and output pads observed in both
        frames
    * - AU
-     - untestable under the scan procedure
+     - untestable under the capture and the reset capture
      - unsatisfiable in both frames under the procedure, or blocked, but not
-       redundant
+       redundant, and no memory pattern detects it
    * - AB
      - aborted
      - the search ran out of its conflict budget twice
@@ -810,12 +822,66 @@ order, and a pattern that detects no fault first is dropped.
 The coverage report gives the classes, the coverage by unit and the
 undetected faults by cause. With the option ``--reference`` it also sets
 these against an earlier run's report. The pattern set of ``make patterns``
-is compared with run R17 this way, from the copy of R17's report in
-``tests/fixtures``.
+is compared with run R22 (release 3.0) this way, from the copy of R22's
+report in ``tests/fixtures``.
 
 The draw uses a fixed seed, and fault ``k`` of each round goes to solver
 ``k`` modulo the thread count. The pattern set rebuilds byte for byte at the
 same seed and thread count.
+
+Memory patterns
+~~~~~~~~~~~~~~~
+
+A memory pattern uses the memory capture procedure: four clock pulses
+between the load and the unload, with ``spi_cs_n`` low until the last, and
+no output strobed. It loads the read select of each wrapper whose read data
+it observes. The capture and reset patterns load every read select with 0.
+Four pulses are the fewest that show an address fault at the capture flops
+(write one word, write a second, read the first, capture). Five made the
+search abort on most address faults.
+
+The generator models the memory capture as the capture frame unrolled four
+times. The flops of pulse ``k`` hold the next states of pulse ``k-1``, the
+data pins hold their levels, and each copy carries the faults of its
+original. Each macro becomes gates of the same three-valued network, which
+follow the kit's model where it is defined and give unknown elsewhere:
+
+* ``BIST_EN`` selects between each port's BIST and functional pins, as in the
+  kit's model.
+* A port writes at a pulse where ``MEN`` and ``WEN`` are 1, bit by bit where
+  ``BM`` is 1. It reads where ``MEN`` and ``REN`` are 1 and ``WEN`` is 0, and
+  gives the written word where all three are 1. Otherwise ``DOUT`` holds.
+* The read data is the word of the latest write to that address at an
+  earlier pulse of the same capture. It is unknown where no earlier pulse
+  wrote the address, where both ports wrote it in one pulse, where the other
+  port writes it in the pulse of the read, and in masked bits.
+* The datasheet allows no access in the cycle before or after a change of
+  ``BIST_EN``. A pulse counts only where ``BIST_EN`` of both ports is the same
+  at the pulses before and after it. For the first pulse the level before is
+  the one of the load's last shift cycle, which is the load of the next flop
+  in the chain. After a pulse that does not count, the read data and every
+  word are unknown.
+* ``DOUT`` before the first pulse and every word before the capture are
+  unknown, since the shift writes at random.
+
+Each macro node has a node beside it that is 1 where its value is known.
+The satisfiability search lets a fault pass a macro node only where both
+the fault-free and the faulty machine know its value, and three-valued fault
+simulation of the four pulses alone decides detection. The memory search
+takes every fault left AU, AB or ND after the capture and reset patterns,
+except the faults that the chain test sees only as unknown levels and those
+that hold a lockup latch closed, which no capture is credited with. Its
+tests are merged, filled at random (read selects at 0 where the test leaves
+them free), graded in order, and a pattern is kept where it detects a fault
+first. An unsatisfiable memory search proves nothing, since the contents
+before the capture are unknown, and the fault keeps its class. AU thus
+means untestable under the capture and the reset capture.
+
+Under three values some macro faults stay undetected whatever the patterns
+do. A tie of ``BM``, ``BIST_BM``, ``B_DIN`` or ``A_REN`` stuck at its other
+value leaves a bit unwritten or a read away, ``DLY`` has no logic effect,
+either value on a clock pin stops the port, and an enable stuck inactive
+leaves the access out. These groups are listed by ``make boundary-faults``.
 
 Memory BIST runs March C- at 137.5 MHz on all nine macros at once, with both
 ports of every macro busy in the same cycles. In the first pass port A runs

@@ -38,9 +38,9 @@ set max_skew 0.1
 clock_tree_synthesis -sink_clustering_size 8 -max_skew $max_skew
 
 # SRAM tree
-# The nine SRAMs get a small tree of their own from the root of clk, which ends about 0.7 ns before
-# the registers' tree at the slow corner. The read path, with 5.3 ns from clock to output, gains that
-# time, and the writes give it from their 4 ns to spare. The SRAM inputs' hold (0.3 ns at the fast
+# The nine SRAMs get a small tree of their own from the root of clk, which ends about 0.4 ns before
+# the registers' tree at the slow corner and 0.15 ns at the fast one (run R23). The read path, with
+# 5.3 ns from clock to output, gains that time, and the writes give it from their 4 ns to spare. The SRAM inputs' hold (0.3 ns at the fast
 # corner) then needs a third of the buffers that it takes with the SRAMs among the registers' leaves.
 set clock_pad [[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst]
 set root [[$clock_pad findITerm p2c] getNet]

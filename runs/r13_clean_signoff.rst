@@ -25,12 +25,14 @@ Sign-off
   PASS  mutants      2 of 2 items passed
   PASS  lvs          27 of 27 items passed
   PASS  drc          3 of 3 items passed, 1330 s
-  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   lock         (folder of locked limits not found), so nothing was compared
   N/A   record       17 figures were written to runs/signoff.csv, not compared
   SIGNOFF PASS oyonnax: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-Every check passed. The lock and record checks had nothing to compare in
-this run: the clone stood outside the project's working folder, where the
+Every check passed. The lock line is shown without the folder that the
+command named: it printed that the folder of the locked limits outside the
+clone did not exist, so nothing was compared. The lock and record checks had
+nothing to compare in this run: the clone stood outside the project's working folder, where the
 locked limits are not found (``signoff lock`` passes in the working
 folder), and the run wrote the figures that later runs are held to.
 
