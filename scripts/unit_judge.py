@@ -30,7 +30,17 @@ BREAKS = {
     "acs_bit15": ("acs", [("less = difference[16];", "less = difference[15];")]),
     # previous metric cut to 16 bits, so each growth gains 2^16 while bit 16 of the metric is set
     "traceback_previous16": ("traceback", [("  logic [16:0] previous_metric;", "  logic [15:0] previous_metric;")]),
+    # the LIFO banks without their reset
+    "traceback_entry_reset": ("traceback", [("          entry[i] <= 3'd0;\n", "")]),
 }
+
+# the sign-off draw's two surviving bypass mutants: bit 7 of port B's bypass inverted, and bit 17
+# of the write data mix stuck at 1
+BREAKS["sram_2p_256x16_bypass7"] = ("sram_2p_256x16", [
+    ("      b_bypass[i % WIDTH] ^= b_controls[i];\n    end\n",
+     "      b_bypass[i % WIDTH] ^= b_controls[i];\n    end\n    b_bypass[7] = ~b_bypass[7];\n")])
+BREAKS["sram_2p_256x32_din17"] = ("sram_2p_256x32", [
+    ("    a_bypass = a_din ^ bist_a_din;", "    a_bypass = (a_din ^ bist_a_din) | 32'h0002_0000;")])
 
 # SRAM wrappers: the read select left out of the capture multiplexer, its flop loading 0, and its
 # reset to 1

@@ -338,6 +338,12 @@ module traceback_tb;
     steered = 1'b0;
     repeat (3) @(posedge clk);
     #1;
+    // every flop has a reset, the LIFO banks' entries included, since a scan test starts from it
+    for (int i = 0; i < 96; i++) begin
+      if (u_traceback.bank[0].entry[i] !== 3'd0 || u_traceback.bank[1].entry[i] !== 3'd0)
+        fail($sformatf("LIFO entry %0d is %b %b under reset", i, u_traceback.bank[0].entry[i],
+                       u_traceback.bank[1].entry[i]));
+    end
     rst_n = 1'b1;
 
     since = 0;
