@@ -455,8 +455,17 @@ the fewest. None of those cases needed a change.
        are clocked after the macros, so in a timed run a memory pattern's
        capture flop would take the read of the same edge.
      - high
-     - TIMED_FIX
-     - TIMED_COVER
+     - No change. The simulator annotates the SDF's SRAM arcs on the macro
+       instances whatever their model: its log of the timed run reads
+       ``macro shells: 9/9 matched (IOPATH 320 applied, TIMINGCHECK
+       6740 ...)``, so every ``DOUT`` bit carries the corner's clock to
+       output and the macros' setup and hold are checked. A project model
+       with its own delay on ``DOUT`` was tried and gave the same result.
+       The timed sample takes the first eight memory patterns.
+     - ``make patterns-sdf`` at both corners on the development set: the
+       chain test and 72 patterns, 9 of them memory patterns, 0 mismatches
+       and 0 timing violations, with the kit's model and with the delayed
+       one
    * - DR-30
      - In the RTL the read select is 0 from reset on, so the locked bench and
        the sign-off command's mutants cannot reach the new branch of the
