@@ -58,10 +58,12 @@ class FaultList:
                     # closes it for good, and with RESET_B tied high it keeps whatever level it had,
                     # so the fault has a site list for each level and counts only where both show.
                     # The clock buffers that drive GATE_N alone count the same.
-                    name, inverted = model.latch_enable[(instance, pin)]
-                    closed = value ^ inverted
-                    latch = model.net_node[dict(model.logic[name][2])["Q"]]
-                    fault.levels = [[(latch, -1, 0)], [(latch, -1, 1)]] if closed else None
+                    # A buffer that drives several latches closes them all, and each keeps a
+                    # level of its own.
+                    closed = [model.net_node[dict(model.logic[name][2])["Q"]]
+                              for name, inverted in model.latch_enable[(instance, pin)] if value ^ inverted]
+                    fault.levels = [[(latch, -1, level) for latch, level in zip(closed, levels)]
+                                    for levels in itertools.product((0, 1), repeat=len(closed))] if closed else None
                     fault.sites = fault.levels[0] if closed else []
                     fault.note = None if closed else "lockup latch held open"
                 elif (instance, pin) in model.clock_pins:

@@ -365,26 +365,58 @@ class Model:
             self.fanin[node] = fanin
 
     def find_latch_enables(self):
-        """A clock buffer or inverter that drives nothing but one lockup latch's GATE_N, directly or
-        through others of its kind, is that latch's enable too: (instance, pin) -> (latch, inverted)."""
+        """A clock buffer or inverter whose output reaches nothing but lockup latches' GATE_N,
+        directly or through others of its kind, is an enable of those latches: (instance, pin) ->
+        list of (latch, inverted)."""
         self.latch_enable = {}
-        for name in sorted(self.lockup_enables):
+        gates = set(self.lockup_enables)
+        reach = {}
+
+        def latches_of(net):
+            """The latches that a net reaches through clock buffers and inverters alone, or None
+            where it reaches anything else."""
+            if net in reach:
+                return reach[net]
+            reach[net] = None
+            if net in self.ports or not self.loads[net]:
+                return None
+            found = []
+            for name, pin in self.loads[net]:
+                if (name, pin) in gates:
+                    found.append((name, False))
+                    continue
+                cell_name, inputs, outputs = self.logic[name]
+                if name not in self.clock_cells or CLOCK_GATE.match(cell_name) or len(inputs) != 1 \
+                        or len(outputs) != 1:
+                    return None
+                below = latches_of(outputs[0][1])
+                if below is None:
+                    return None
+                flip = self.inverts(name, outputs[0][0])
+                found.extend((latch, inverted ^ flip) for latch, inverted in below)
+            reach[net] = found
+            return found
+
+        for name in sorted(gates):
             latch = name[0]
-            self.latch_enable[name] = (latch, False)
+            self.latch_enable[name] = [(latch, False)]
             net = dict(self.logic[latch][1])["GATE_N"]
-            inverted = False
-            while net in self.driver and len(self.loads[net]) == 1 and net not in self.ports:
+            while net in self.driver:
+                found = latches_of(net)
                 driver, bit = self.driver[net]
                 cell_name, inputs, _ = self.logic[driver]
-                if driver not in self.clock_cells or CLOCK_GATE.match(cell_name) or len(inputs) != 1:
+                if not found or driver not in self.clock_cells or CLOCK_GATE.match(cell_name) or len(inputs) != 1:
                     break
-                self.latch_enable[(driver, bit)] = (latch, inverted)
-                function = self.cells[cell_name]["pins"][bit].get("function", "")
-                if re.sub(r"[\s()]", "", function) != "A":
-                    inverted = not inverted
-                self.latch_enable[(driver, inputs[0][0])] = (latch, inverted)
+                self.latch_enable[(driver, bit)] = found
+                flip = self.inverts(driver, bit)
+                self.latch_enable[(driver, inputs[0][0])] = [(other, inverted ^ flip) for other, inverted in found]
                 net = inputs[0][1]
         self.lockup_enables = set(self.latch_enable)
+
+    def inverts(self, name, bit):
+        cell_name = self.logic[name][0]
+        function = self.cells[cell_name]["pins"][bit].get("function", "")
+        return re.sub(r"[\s()]", "", function) != "A"
 
     def make_falling_stage(self):
         """The falling-edge flops sample half a cycle after the rest, so their next state is
