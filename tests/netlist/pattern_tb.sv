@@ -74,6 +74,18 @@ module pattern_tb;
   int lockup_held = 0;
   bind sg13g2_dllrq_1 pattern_lockup start ();
 
+  // The generator takes every SRAM word and the read data as unknown at the start of a capture,
+  // since the shift writes at random. The kit's model keeps what the shift wrote, which could show
+  // a fault that the generator does not claim, so they are made unknown where the scan enable falls
+  // in test mode.
+  int memories_forgotten = 0;
+  int captures = 0;
+  bind SRAM_2P_behavioral_bm_bist pattern_memory forget ();
+
+  always @(negedge drive[5])
+    if (drive[4] === 1'b1)
+      captures++;
+
   function automatic void fail(input string message);
     errors++;
     $display("FAIL %s", message);
@@ -300,6 +312,9 @@ module pattern_tb;
       if (lockup_held == 0)
         fail("+lockup is given, but no scan_lockup_* latch was held");
     end
+    if (memories_forgotten != 9 * captures)
+      fail($sformatf("SRAM contents made unknown %0d times in %0d captures, expected 9 each", memories_forgotten,
+                     captures));
     if (mismatches > printed)
       $display("%0d further mismatches not printed", mismatches - printed);
     $display("cycles %0d of %0d", cycles, vectors);
@@ -352,6 +367,21 @@ module pattern_lockup;
       $display("lockup %s held at %0d", path, level);
       @(negedge sg13g2_dllrq_1.GATE_N);
       release sg13g2_dllrq_1.int_fwire_IQ;
+    end
+  end
+
+endmodule
+
+// Unknown contents and read data in one SRAM, from the fall of the scan enable on
+module pattern_memory;
+
+  always @(negedge pattern_tb.drive[5]) begin
+    if (pattern_tb.drive[4] === 1'b1) begin
+      for (int i = 0; i < 256; i++)
+        SRAM_2P_behavioral_bm_bist.mem_arr[i] = 'x;
+      SRAM_2P_behavioral_bm_bist.dr_a_r = 'x;
+      SRAM_2P_behavioral_bm_bist.dr_b_r = 'x;
+      pattern_tb.memories_forgotten++;
     end
   end
 
