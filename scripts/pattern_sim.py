@@ -206,12 +206,29 @@ def judge(arguments):
         known = [entry for entry in log["mismatch"] if entry[3] in ("0", "1")]
         for cycle, pin, want, seen in log["mismatch"][:20]:
             print(f"  mismatch at {place(outputs, strobes, cycle, pin)}: expected {want}, seen {seen}")
+        if arguments.au:
+            # AU is untestable under the capture and the reset capture. In a memory capture the kit's
+            # SRAM model can give a word that the generator takes as unknown, so a known mismatch
+            # there is listed and not held against the class.
+            memory = {strobe["label"] for strobe in strobes.values() if strobe["call"] == "memory_capture"}
+            shown = [entry for entry in known if strobes.get(entry[0], {}).get("response") in memory
+                     or strobes.get(entry[0], {}).get("call") == "memory_capture"]
+            for cycle, pin, want, seen in shown:
+                print(f"  known mismatch in a memory pattern's response, not held against AU: "
+                      f"{place(outputs, strobes, cycle, pin)}: expected {want}, seen {seen}")
+            if len(log["mismatch"]) < log["mismatches"] and shown:
+                raise Failure(f"{name}: {log['mismatches'] - len(log['mismatch'])} mismatches not printed, so "
+                              f"the memory patterns' share cannot be told")
+            log["known"] -= len(shown)
+            known = [entry for entry in known if entry not in shown]
         if known or log["known"]:
             first = known[0] if known else None
             where = place(outputs, strobes, first[0], first[1]) if first else "an unprinted place"
             raise Failure(f"{name}: {log['known']} mismatches at a known level, the first at {where}")
+        unknown = sum(1 for entry in log["mismatch"] if entry[3] not in ("0", "1"))
         print(f"{name}: no mismatch at a known level, as an untestable fault must give"
-              + (f" ({len(log['mismatch'])} unknown strobes)" if log["mismatch"] else ""))
+              + (f" ({unknown} unknown strobes)" if unknown else "")
+              + (f", {len(shown)} in memory patterns listed" if arguments.au and shown else ""))
         return
 
     for cycle, pin, want, seen in log["mismatch"]:
@@ -238,6 +255,8 @@ def main():
                       "of the fault list ('pattern=L chain=C cycle=K', 'pattern=L chain=C unload=B' or "
                       "'pattern=L output=PIN')")
     mode.add_argument("--untestable", action="store_true", help="a faulted run must not mismatch")
+    command.add_argument("--au", action="store_true", help="with --untestable: the fault is of class AU, so "
+                         "known mismatches in memory patterns' responses are listed instead")
     command.add_argument("--fault", help="the fault's name for the messages")
     command.add_argument("--lockup", type=int, choices=(0, 1), help="the start level the bench held the lockup "
                          "latches at (+lockup)")
