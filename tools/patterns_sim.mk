@@ -152,7 +152,8 @@ patterns-lockup-bad: patterns-exist
 # Each sampled fault in a netlist copy of its own: a detected fault over the patterns that strobe its
 # label, which must first mismatch exactly at its label, chain and cycle (or output), and an
 # untestable one (UT, UU, UR or AU) over the vector sets of patterns-sim, which must not mismatch at
-# a known level.
+# a known level. AU holds for the capture and the reset capture only, so an AU fault's known
+# mismatches in memory patterns are listed and not held against it.
 PATTERNS_FAULT_LIST = $(PATTERNS_OUT)/fault_list.txt
 patterns-faults: patterns-exist
 	@test "$$(sha256sum < $(PATTERNS_STIL)) $(NETCHECK_NETLIST)" = "$$(cat $(PATTERNS_OUT)/sets.sum 2>/dev/null)" \
@@ -190,7 +191,7 @@ patterns-fault-one:
 	    echo "PASS $$(grep 'as expected' $$directory/judge.out)" > $$directory/verdict; \
 	  else \
 	    for set in $$(cat $(PATTERNS_OUT)/sets.txt); do \
-	      { $(call patterns_run,$$directory/$$set,$(PATTERNS_OUT)/$$set,$$directory/netlist.v,--untestable --fault "$$name"); } \
+	      { $(call patterns_run,$$directory/$$set,$(PATTERNS_OUT)/$$set,$$directory/netlist.v,--untestable $$([ "$$class" = AU ] && echo --au) --fault "$$name"); } \
 	        >> $$directory/judge.out 2>&1 || { grep '^FAIL' $$directory/judge.out | tail -1 > $$directory/verdict; exit 1; }; \
 	    done; \
 	    echo "PASS $$name: no mismatch in $$(tr '\n' ' ' < $(PATTERNS_OUT)/sets.txt)" > $$directory/verdict; \
