@@ -244,3 +244,27 @@ no clock tree exists yet.
      - 0
      - 34,445
      - ``r22_release.rst``
+   * - R23 SRAM boundary and memory patterns
+     - ef5f2b2 (record), development runs on 2177468
+     - cause of the boundary faults on R22's views; base to GDS with the read
+       selects; three attempts of memory patterns graded by the full pattern
+       generation (99.41%)
+     - +0.485
+     - 0.00
+     - +0.106
+     - none
+     - 0
+     - 34,294
+     - ``r23_memory_boundary.rst``
+   * - R24 release 3.1
+     - ade0f5e (layout, sign-off, pattern set), df9be53 (pattern checks,
+       release run)
+     - base to GDS, whole sign-off, pattern set and its checks, BIST fault
+       grading, hand-off views (one read-back figure pending), release run
+     - +0.485
+     - 0.00
+     - +0.106
+     - none
+     - 0
+     - 34,294
+     - ``r24_release.rst``
