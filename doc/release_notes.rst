@@ -1,6 +1,129 @@
 Release notes
 =============
 
+Release 3.1
+-----------
+
+Release 3.1 of Oyonnax-TCM is commit df9be53 (tag ``v3.1`` in the
+project's repository), rebuilt with ``git checkout df9be53 && make
+signoff && make patterns``. It keeps release 3.0's function, outline and
+pads, and brings the scan test's stuck-at coverage to 99.40%, above the
+specification's 98%. It passes sign-off on ``signoff/oyonnax.toml`` with the
+locked limits (the die goal now release 3.0's die) and the locked bench.
+One item stands in ``signoff/pending``: the hand-off timing model of the slow
+corner reads one output 0.125 ns later than sign-off, outside its read-back's
+0.1 ns.
+
+What changed
+~~~~~~~~~~~~
+
+* Each SRAM wrapper has a read select, a scan flop that holds itself and
+  that the reset clears (commit 54cc094). With the select loaded 1 in test
+  mode the capture flops take the read data instead of the bypass. Nothing
+  changes with ``test_mode`` low.
+* The pattern generator adds memory patterns: a memory capture of four clock
+  pulses, and a model of the two-port SRAMs that gives a read the word of an
+  earlier write of the same capture and unknown wherever the datasheet leaves
+  the result open (specification, Memory patterns).
+* A clock buffer that drives several lockup latches is now taken as their
+  enable, as one with a single latch was.
+* The pattern bench makes the SRAM contents and read data unknown at every
+  capture, as the generator takes them.
+* New checks: the read-bypass check with the select set, the wrappers' unit
+  test against release 3.0's wrappers, the LIFO reset in the traceback's
+  unit test, the scan flush with the read selects loaded 0, the boundary
+  fault table (``make boundary-faults``) and the memory BIST run graded on
+  the faults that the scan test leaves (``make bist-faults``), each with
+  bad inputs.
+* The coverage report compares itself with release 3.0's (R22).
+
+The function with ``test_mode`` low is release 3.0's: the locked bench's
+runs pass unchanged on the RTL and on both netlists, and equivalence of the
+final netlist with the RTL passes. The final DEF has the SHA-256 sum
+``80ccda3cc7527bdb...`` in the development run of R23 and in the release run
+R24, and the pattern set ``58ac8cb4...`` in both.
+
+Release 3.0 against release 3.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0 (R22)
+     - Release 3.1 (R24)
+   * - stuck-at test coverage (fault coverage)
+     - 97.65% (96.21%), target missed
+     - 99.40% (97.97%)
+   * - undetected: macro pins, read data, logic feeding memory inputs
+     - 2,589, 1,155, 870
+     - 988, 11, 60
+   * - undetected: other causes
+     - 151
+     - 149
+   * - capture patterns (reset, memory)
+     - 1,889 (12, 0)
+     - 2,039 (12, 253)
+   * - test cycles, test time at 40 ns
+     - 995,192, 39.81 ms
+     - 1,078,935, 43.16 ms
+   * - scan flops, chains, load
+     - 4,185, 523 and 524, 524 cycles
+     - 4,194, 524 and 525, 526 cycles
+   * - logic cells, sign-off's count
+     - 34,445
+     - 34,294
+   * - utilization at the floorplan, routed
+     - 56.0%, 62.9%
+     - 55.96%, 63.1%
+   * - worst setup slack, worst hold slack
+     - +0.362 ns, +0.091 ns
+     - +0.485 ns, +0.106 ns
+   * - power, workload and BIST alone
+     - 65.41 mW, 50.80 mW
+     - 66.10 mW, 51.21 mW
+   * - static IR drop, workload and BIST alone
+     - 0.507%, 0.530%
+     - 0.489%, 0.533%
+   * - test program coverage (scan and memory BIST)
+     - not computed
+     - 99.61% (409 of the 1,059 boundary faults that the scan leaves)
+
+Runs
+~~~~
+
+R24 (``runs/r24_release.rst``) started from a fresh clone of ade0f5e with an
+empty build. Its first ``make patterns`` failed in the forced-fault sample on
+an AU tie at the SRAM boundary, which the pattern bench showed where the
+generator cannot. The bench (1b01404) and then the sample's rule for AU
+faults in memory patterns (c64e0be, df9be53) were changed, and the clone was
+brought to df9be53 for the rest. The pattern set itself did not change, and
+the commits after ade0f5e change no input of the layout or of sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Verdict
+   * - ``make signoff`` (ade0f5e)
+     - SIGNOFF PASS on ``signoff/oyonnax.toml``, 29 checks passed; every own
+       check passed and every bad input failed (45 minutes)
+   * - ``make patterns`` (df9be53)
+     - pattern set generated at ade0f5e (24 minutes on eight threads), 99.40%
+       test coverage; every pattern simulated from the pads without a
+       mismatch; the chain test and 72 patterns (9 memory patterns) also at
+       both corners with extracted delays; the chain test and first pattern
+       with the lockup latches at 0 and at 1; 45 of 45 sampled faults as
+       graded; the boundary table and the BIST fault grading; every bad
+       input failed (32 minutes)
+   * - ``make handoff handoff-check-bad`` (ade0f5e)
+     - every view built; the read-back failed on the slow model's
+       ``tx_data[16]`` max arrival (+0.125 ns against 0.1 ns, pending); every
+       other read-back passed and all 12 bad inputs failed
+   * - ``signoff run signoff/oyonnax.toml --release`` (df9be53)
+     - SIGNOFF PASS, 30 checks passed (the record among them), release true,
+       nothing left out (18 minutes)
+
 Release 3.0
 -----------
 
