@@ -45,7 +45,8 @@ round the die through the pads, four corner cells and the fillers between
 them. The GDS holds the seal ring and the fill. Each pad's bond pad
 (70 x 70 um) sits on its outer edge, and the pad and bond pad centres of
 every pin are in the pinout. That table is generated from the final DEF of
-run R21 (SHA-256 ``2b51a88f4ae735a4``). Against release 2.0 (1,904 um wide),
+run R24 (SHA-256 ``80ccda3cc7527bdb``); release 3.1 keeps release 3.0's pads
+where they were. Against release 2.0 (1,904 um wide),
 the north and south pads moved with the narrower die, and the west and east
 pads keep their y coordinates.
 
@@ -123,20 +124,20 @@ Power, drop and current density
      - Current density at 1.25 times
    * - 128-QAM workload with adaptation
      - blocks 1 to 11, 17.25 to 36.45 us
-     - 65.41 mW
+     - 66.10 mW
      - 5.98 mW
      - 23.74 mW
-     - 0.507% (5.47 mV)
-     - 19.2% of the DC limit on wires, 1.9% on via arrays
+     - 0.489% (5.29 mV)
+     - 14.3% of the DC limit on wires, 2.0% on via arrays
    * - memory BIST alone, all 18 ports busy
      - run bit to earliest done, 44.19 to 81.35 us
-     - 50.80 mW
+     - 51.21 mW
      - 29.01 mW
-     - 2.37 mW
-     - 0.530% (5.72 mV)
-     - 17.2% on wires, 2.5% on via arrays
+     - 2.36 mW
+     - 0.533% (5.76 mV)
+     - 17.3% on wires, 2.5% on via arrays
 
-The figures are R21's, on the release 3.0 layout. The limits are 1.6% of
+The figures are R24's, on the release 3.1 layout. The limits are 1.6% of
 drop at peak power and 70% of the DC current limit at 1.25 times peak. The
 workload draws more in all, mostly because the output pads drive 10 pF,
 while BIST alone draws more from the core supply, so both runs are checked
@@ -156,8 +157,12 @@ Hand-off views
 
 The views of the routed chip are written by ``make handoff`` into
 ``build/flow/handoff``, each from the committed flow and constraints. The
-release views are those of the release run R22, made from the final layout
-of R21, and the GDS is the sealed and filled one of ``make gds``.
+release views are those of the release run R24, and the GDS is the sealed
+and filled one of ``make gds``. Their read-back passed but for one figure:
+the slow model gives ``tx_data[16]`` a max arrival of 19.257 ns against
+sign-off's 19.133 ns, 0.125 ns later and outside the read-back's 0.1 ns. The
+model is characterized on the layout tool's extraction, so it is the more
+pessimistic for setup at the receiver (pending item of sign-off).
 Only the timing models and the parasitics have a corner. A rebuild from a
 clean checkout takes about four minutes at four threads, and the views alone
 take about 15 seconds once the layout is there.
@@ -385,34 +390,49 @@ Known limits and open items
   sign-off's on release 2.0's layout (R19), since sign-off removes the
   common clock path's pessimism.
 * The hand-off SPEF is the layout tool's extraction, 2.78% above sign-off's
-  in total capacitance on release 3.0's layout (R22; 2.48% on release 2.0's
-  in R19).
+  in total capacitance on release 3.1's layout (R24, as on release 3.0's in
+  R22; 2.48% on release 2.0's in R19).
 * The bond pads' own capacitance is in no view.
 * The kit's recommended rule Pad.fR marks 878 places where the bond pads
   meet the pad cells. Each lies in the first 7 um of a pad cell and comes
-  from the kit's cells as they are (run R12). The R21 layout has the same
+  from the kit's cells as they are (run R12). The R24 layout has the same
   878.
 * In test mode the SRAM capture flops take a bypass of the macros' inputs,
-  so scan does not observe the read data or the macros' own pins, which the
-  memory BIST covers.
+  except in a memory pattern, which loads its wrapper's read select with 1
+  so that they take the read data. The memory patterns observe most of the
+  macros' pins and read data, but not the ties of ``BM``, ``BIST_BM``,
+  ``B_DIN``, ``DLY`` and ``A_REN``, the clock pins or enables stuck
+  inactive. The arrays themselves are tested by the memory BIST alone.
 * The scan modes must be left with ``rst_n`` low, since the scan cells hold
   the pad driver enables until a reset.
 * ``test_mode`` must be tied low on the board.
-* The scan pattern set reaches 97.65% test coverage of the collapsed
-  stuck-at faults, against the specification's 98%. This stands as a
-  pending sign-off item (test procedure, Pattern set).
+* Release 3.1 has release 3.0's die and pads, and its own scan chains: 4,194
+  flops in eight chains of 524 (chains 0 to 5) and 525 (chains 6 and 7),
+  loaded in 526 cycles. Release 3.0's test program does not fit it.
+* The scan pattern set of release 3.1 reaches 99.40% test coverage of the
+  collapsed stuck-at faults (fault coverage 97.97%), above the
+  specification's 98%, with 2,039 capture patterns after the chain test, 12
+  of them reset captures and 253 memory patterns, in 1,078,935 cycles
+  (43.16 ms at 40 ns). The memory BIST detects 409 of the 1,059 faults that
+  the scan test leaves at the SRAM boundary, which gives the test program
+  99.61%. That is a second figure beside the scan test's and never counted
+  into it (test procedure, Test program coverage).
 
-The release 3.0 layout passed sign-off in R21 (SIGNOFF PASS, 29 checks passed).
-The release bars are run by the release run R22.
+The release 3.1 layout passed sign-off in R24 (SIGNOFF PASS, 29 checks passed,
+and 30 with the release bars).
 
 What was run
 ------------
 
-The power, drop and current density figures above come from R21, ``make
-signoff`` on the release 3.0 layout at commit 21b0416, with its second power
-run of BIST alone. The hand-off views come from R22, the release run of
-release 3.0: ``make signoff``, ``make patterns``, ``make handoff
-handoff-check-bad`` and ``signoff run signoff/oyonnax.toml --release``, in a
-fresh clone with an empty build. Not run: a timing model of a scan mode, an
+The power, drop and current density figures above come from R24, ``make
+signoff`` on the release 3.1 layout at commit ade0f5e, with its second power
+run of BIST alone. The hand-off views come from R24 as well (``make handoff
+handoff-check-bad``; the read-backs after the failing one were run by hand
+and passed, and the bad inputs all failed). The scan chains, pattern counts and coverage
+come from R24, the release run of release 3.1, in a fresh clone of commit
+ade0f5e. Its first ``make patterns`` there generated the pattern set, and
+its third, with the clone at df9be53, passed the pattern checks and graded
+the memory BIST on the faults at the SRAM boundary (test procedure, Runs on
+the final netlist). Not run: a timing model of a scan mode, an
 extraction of the package or board, a simulation of the chip with its bond
 wires, and any measurement on silicon.
