@@ -85,7 +85,14 @@ $(BUILD)/3_scan_swap.odb: $(call sum,$(BUILD)/2_macros.odb flow/scan_swap.tcl $(
 $(BUILD)/4_power_grid.odb: $(call sum,$(BUILD)/3_scan_swap.odb flow/power_grid.tcl $(SETTINGS))
 	$(call layout,power_grid)
 
-$(BUILD)/5_global_place.odb: $(call sum,$(BUILD)/4_power_grid.odb flow/global_place.tcl $(TIMED))
+$(BUILD)/reports/spare_sites.txt: $(call sum,$(BUILD)/4_power_grid.odb flow/spare_sites.tcl $(SETTINGS))
+	$(call layout,spare_sites)
+
+$(BUILD)/4_spares.odb: $(call sum,$(BUILD)/4_power_grid.odb $(BUILD)/reports/spare_sites.txt flow/spares.tcl $(SETTINGS))
+	$(call layout,spares)
+	@grep "^Spares:\|^Revision" $(BUILD)/logs/spares.log
+
+$(BUILD)/5_global_place.odb: $(call sum,$(BUILD)/4_spares.odb flow/global_place.tcl $(TIMED))
 	$(call layout,global_place)
 
 $(BUILD)/6_scan_stitch.odb: $(call sum,$(BUILD)/5_global_place.odb flow/scan_stitch.tcl $(SETTINGS))

@@ -17,6 +17,7 @@
     "rtl/tx_out.sv",
     "rtl/spi_slave.sv",
     "rtl/csr.sv",
+    "rtl/revision.sv",
     "rtl/jtag_tap.sv",
     "rtl/mbist_collar.sv",
     "rtl/mbist.sv",

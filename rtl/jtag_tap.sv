@@ -40,7 +40,8 @@ module jtag_tap (
   localparam logic [3:0] IR_BIST_CTRL = 4'b1000;
   localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
   localparam logic [3:0] IR_CAPTURE = 4'b0101;
-  localparam logic [31:0] IDCODE = 32'h10A7C001;
+  // version field from the revision cells, the rest fixed
+  localparam logic [27:0] IDCODE_FIXED = 28'h0A7C001;
 
   tap_state_t  state;
   tap_state_t  state_next;
@@ -48,6 +49,11 @@ module jtag_tap (
   logic [3:0]  ir;
   logic [31:0] dr_shift;
   logic        done;
+  logic [3:0]  version;
+
+  revision u_revision (
+    .version (version)
+  );
 
   // Done bit into tck
   sync_2ff u_sync_done (
@@ -115,7 +121,7 @@ module jtag_tap (
       dr_shift <= '0;
     end else if (state == CAPTURE_DR) begin
       case (ir)
-        IR_IDCODE:      dr_shift <= IDCODE;
+        IR_IDCODE:      dr_shift <= {version, IDCODE_FIXED};
         IR_BIST_CTRL:   dr_shift <= {31'd0, bist_run};
         IR_BIST_STATUS: dr_shift <= {22'd0, bist_fail & {9{done}}, done};
         default:        dr_shift <= '0;
