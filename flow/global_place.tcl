@@ -5,7 +5,7 @@ set_thread_count $threads
 foreach lib $libs {
   read_liberty $lib
 }
-read_db $build/4_power_grid.odb
+read_db $build/4_spares.odb
 read_sdc $sdc_file
 source [file dirname [info script]]/parasitics.tcl
 

@@ -93,6 +93,11 @@ foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL"} {
     continue
   }
+  # spare flops, clock held by a tie
+  set driver [driver_of [[$inst findITerm CLK] getNet]]
+  if {$driver ne "" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
   lassign [clock_of [$inst findITerm CLK]] clock falling
   lassign [center $inst] x y
   lappend flops [list $inst $x $y $clock $falling]

@@ -108,3 +108,35 @@ set scan_out_ports {tx_data[0] tx_data[1] tx_data[2] tx_data[3] tx_data[4] tx_da
 set test_mode_port test_mode
 set lockup_master sg13g2_dllrq_1
 set scan_mux_master sg13g2_mux2_2
+
+# spare cells
+# Clusters sit on a staggered lattice with rows 39 cell rows (147.42 um) apart and points 614 sites
+# (294.72 um) apart in a row, every other row shifted by half a pitch, the first column 73.92 um
+# west of the core. Every point of the core then lies within 147.4 um (Manhattan) of a lattice
+# point, which leaves 2.6 um of the 150 um reach for the clusters' own width and snapping. A point
+# whose reach holds no row is dropped, one off the rows moves to the nearest free rows, and gaps that
+# the moves leave get a cluster of their own.
+set spare_reach 150.0
+set spare_pitch 294.72
+set spare_row_pitch 147.42
+set spare_offset -73.92
+# Each cluster takes two rows: lower row, then upper row, each as {kind master} from west to east.
+set spare_lower {dff0 sg13g2_sdfrbpq_1 nand0 sg13g2_nand2_1 nor0 sg13g2_nor2_1 inv0 sg13g2_inv_1 tielo0 sg13g2_tielo}
+set spare_upper {mux0 sg13g2_mux2_1 ao0 sg13g2_a21o_1 xor0 sg13g2_xor2_1 buf0 sg13g2_buf_8 tiehi0 sg13g2_tiehi
+  tielo1 sg13g2_tielo}
+# Tie loads, at most eight each, the fanout limit of the library
+set spare_ties {
+  tielo0 L_LO low0 {dff0 D dff0 SCD dff0 SCE dff0 CLK dff0 RESET_B buf0 A inv0 A nand0 A}
+  tiehi0 L_HI high0 {nand0 B nor0 A nor0 B mux0 A0 mux0 A1 mux0 S}
+  tielo1 L_LO low1 {ao0 A1 ao0 A2 ao0 B1 xor0 A xor0 B}
+}
+# Extra clusters where a fix is likeliest, at the centre of these units after a trial placement
+set spare_hotspots {
+  spi {u_core.u_csr.* u_core.u_spi_slave.*}
+  tap {u_core.u_jtag_tap.* u_core.u_mbist.*}
+  dfe {u_core.u_dfe.g_tap* u_core.u_dfe.symbol_count*}
+  format {u_core.u_demapper.* u_core.u_tx_out.*}
+}
+# The revision tie pairs go beside the IDCODE register's version bits.
+set revision_pattern {u_core.u_jtag_tap.u_revision.*}
+set revision_anchor {u_core.u_jtag_tap.dr_shift*}
