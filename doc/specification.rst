@@ -1055,6 +1055,150 @@ straps at a 100 um pitch, Metal1 rails, and 3 um Metal5 straps at a 20 um
 pitch over each macro, which cross its Metal4 supply pins and join
 TopMetal1. Signals route on Metal1 to Metal5.
 
+Spare cells stand in clusters over the rows, and the revision tie cells
+beside the TAP's IDCODE register (ECO resources).
+
+ECO resources
+-------------
+
+A production block must be fixable after tapeout by a change of the metal
+masks alone. From release 3.2 the core therefore carries clusters of spare
+cells spread over the standard-cell rows, and the version field of IDCODE
+comes from tie cells that a metal change can reconnect. The function is
+unchanged by either.
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+Every cluster holds the same eleven cells, chosen for what a metal-only fix
+usually needs: a register, the basic gates, a selector, a complex gate, a
+parity gate, a strong buffer for a long net, and constants.
+
+==========  ====================  =====  ==========================
+Kind        Cell                  Count  Inputs tied to
+==========  ====================  =====  ==========================
+dff         sg13g2_sdfrbpq_1      1      low0 (D, SCD, SCE, CLK,
+                                         RESET_B)
+nand        sg13g2_nand2_1        1      low0 (A), high0 (B)
+nor         sg13g2_nor2_1         1      high0
+inv         sg13g2_inv_1          1      low0
+mux         sg13g2_mux2_1         1      high0
+ao          sg13g2_a21o_1         1      low1
+xor         sg13g2_xor2_1         1      low1
+buf         sg13g2_buf_8          1      low0
+tielo0      sg13g2_tielo          1      drives low0 (8 loads)
+tiehi0      sg13g2_tiehi          1      drives high0 (6 loads)
+tielo1      sg13g2_tielo          1      drives low1 (5 loads)
+==========  ====================  =====  ==========================
+
+Each tie drives at most eight inputs, the library's fanout limit, so the
+tie-high and the second tie-low keep two and three loads free for the
+constants of a fix. Every output is left open. The spare register is held
+in reset with its clock tied low, so its output is a steady 0, and it is
+in no scan chain. A fix that uses it disconnects ``RESET_B`` and ``CLK``
+from ``low0``.
+
+Budget and reach
+~~~~~~~~~~~~~~~~
+
+The spares must reach every row position within 150 um (Manhattan), and
+must stay near 1% of the logic cells and under 2% of them. The
+specification allows at most 35,200 logic cells, counted without buffers
+and ties (Size and outline). Release 3.2's netlist has 34,574 by the
+sign-off count, so 626 logic cells are left, and 2% of the logic is 691
+cells. A cluster has seven logic cells, one buffer and three ties.
+
+The clusters sit on a staggered lattice. Its rows lie 39 cell rows
+(147.42 um) apart, its points 614 sites (294.72 um) apart along a row, and
+every other row is shifted by half a pitch, with the first column 73.92 um
+west of the core. Every point of the core then lies within 147.4 um of a
+lattice point, which leaves 2.6 um of the 150 um for the width of a
+cluster and for snapping it to the rows and sites.
+
+A lattice point that reaches no free row position is dropped. One that
+falls on a macro, a halo or outside the core moves to the nearest two free
+rows. The gaps that such moves leave are filled by extra clusters, each
+placed where, once legalized, it reaches the most uncovered row positions.
+A cluster whose every row position is also reached by another one is then
+taken out again. Four more clusters go where a fix is likeliest, at the
+centre of these units after a trial placement on wire length alone:
+
+=====  ================================  ==================================
+Name   Area                              Cells that set the centre
+=====  ================================  ==================================
+spi    SPI register file                 ``u_csr``, ``u_spi_slave``
+tap    TAP and BIST controller           ``u_jtag_tap``, ``u_mbist``
+dfe    DFE adaptation control            ``u_dfe.g_tap*``,
+                                         ``u_dfe.symbol_count``
+format demapper output formatting        ``u_demapper``, ``u_tx_out``
+=====  ================================  ==================================
+
+On release 3.2's floorplan this gives 59 clusters, 51 on the lattice, 4 at
+the hot spots and 4 in gaps (8 were taken out again), and no row position
+lies farther than 149.9 um from a cluster's centre.
+
+==================================================  ======  ==============
+Count                                               Cells   Share of logic
+==================================================  ======  ==============
+spare cells                                         649     1.88%
+spare logic cells (without the buffers and ties)    413     1.19%
+logic cells with the spares                         34,987  (cap 35,200)
+all cells with the spares, buffers and ties of      35,223
+the spares included
+==================================================  ======  ==============
+
+The cap holds on the specification's count. Counted with the spares' own
+buffers and ties it would be 23 cells over. A reach of 175 um would need
+47 clusters (517 cells) and stay under the cap either way, but the 150 um
+reach was kept.
+
+No cluster lies in a macro halo or outside the core, because the halos are
+hard blockages and the pad ring lies outside the core.
+
+Placement and names
+~~~~~~~~~~~~~~~~~~~
+
+The clusters are inserted after the power grid and before the timing-driven
+placement, placed on two abutting rows, fixed, and marked untouchable, so
+repair, resizing and filler insertion leave them as they are. The cell
+table of each run counts them apart from the logic.
+
+A cluster is named after its lattice slot, ``spare_rRR_cCC``, where ``RR``
+counts lattice rows of 147.42 um up from the core's bottom edge and ``CC``
+counts half pitches of 147.36 um east from 73.92 um west of the core's left
+edge. Hot-spot clusters add ``_h`` and gap clusters ``_g`` to the name of
+their nearest slot. A cell is named ``CLUSTER_KINDn`` (for example
+``spare_r04_c02_nand0``), and the tie nets ``CLUSTER_low0``,
+``CLUSTER_high0`` and ``CLUSTER_low1``. An ECO script finds the nearest
+spare of a kind by matching ``spare_*_KIND*`` and sorting by distance from
+the net to be fixed.
+
+Revision bits
+~~~~~~~~~~~~~
+
+IDCODE bits 31 to 28 come from the ``revision`` module inside the TAP. For
+each bit it has a tie-high and a tie-low cell, both kept by synthesis. The
+bit reads the one that gives the release's value, 0x1, and the other's
+output stays open.
+
+=====  ==========  =====  ==================
+Bit    IDCODE bit  Value  Read from
+=====  ==========  =====  ==================
+0      28          1      ``g_bit[0].u_high``
+1      29          0      ``g_bit[1].u_low``
+2      30          0      ``g_bit[2].u_low``
+3      31          0      ``g_bit[3].u_low``
+=====  ==========  =====  ==================
+
+The eight cells are placed in one row, each bit's tie-high and tie-low
+abutting, beside the IDCODE register's version bits (at the centre of
+``u_jtag_tap.dr_shift`` after the trial placement), and fixed. A metal
+revision flips a bit by moving the bit's net from one cell's output to its
+neighbour's, which changes one via and a short wire. Release 3.2 reads
+0x10A7C001 as before. A netlist check fails if a bit no longer reaches its
+IDCODE register from its tie cell, which is what folding the constant
+would leave.
+
 Sign-off
 --------
 
