@@ -41,6 +41,28 @@ foreach clock [all_clocks] {
     lappend clock_ports [get_full_name $source]
   }
 }
+# A register whose clock a tie cell holds is a spare and is counted, not timed.
+proc tied_clock {name} {
+  if {![regexp {^(.*)/CLK$} $name -> inst_name]} {
+    return 0
+  }
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set tied_clocks 0
+
 check_setup -verbose > $build/reports/check_setup.rpt
 set file [open $build/reports/check_setup.rpt]
 set warning ""
@@ -54,7 +76,9 @@ while {[gets $file line] >= 0} {
     set listed 0
   } elseif {[regexp {^\s+(\S+)$} $line -> name] && $warning ne ""} {
     incr listed
-    if {$name ni $clock_ports} {
+    if {[string match "*unclocked register*" $warning] && [tied_clock $name]} {
+      incr tied_clocks
+    } elseif {$name ni $clock_ports} {
       lappend findings "check_setup: $warning $name"
     }
   } elseif {[string trim $line] ne ""} {
@@ -131,7 +155,7 @@ foreach net $supply_nets {
 foreach finding $findings {
   puts "Finding: $finding"
 }
-puts "Design check: [llength $findings] findings, [llength $macros] macros, supply nets $supply_nets"
+puts "Design check: [llength $findings] findings, [llength $macros] macros, supply nets $supply_nets, $tied_clocks spare registers with a tied clock"
 if {[llength $findings]} {
   exit 1
 }

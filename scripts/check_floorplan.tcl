@@ -368,10 +368,29 @@ proc scan_loads {net {inverted 0}} {
   return $loads
 }
 
+# Spare flops have their clock held by a tie cell and stay out of the chains.
+proc tied {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[$inst findITerm SCD] ne "NULL"} {
+  if {[$inst findITerm SCD] ne "NULL" && [tied [$inst findITerm CLK]]} {
+    incr spare_flops
+    if {![tied [$inst findITerm SCE]]} {
+      finding "spare flop [$inst getName] has its scan enable on [[[$inst findITerm SCE] getNet] getName]"
+    }
+  } elseif {[$inst findITerm SCD] ne "NULL"} {
     incr scan_flops
   } elseif {[string match sg13g2_df* $master]} {
     finding "[$inst getName] is a flop without scan"
@@ -380,7 +399,7 @@ foreach inst [$block getInsts] {
 # One scan enable, the net that the RTL takes to the clock gates, on every scan flop
 set enables {}
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCE] ne "NULL"} {
+  if {[$inst findITerm SCE] ne "NULL" && !([$inst findITerm SCD] ne "NULL" && [tied [$inst findITerm CLK]])} {
     set root [[unbuffered [[$inst findITerm SCE] getNet]] getName]
     if {[lsearch -exact $enables $root] < 0} {
       lappend enables $root
@@ -498,7 +517,7 @@ close $file
 foreach text $findings {
   puts "Finding: $text"
 }
-puts "Floorplan check: [llength $findings] findings, $scan_flops scan flops in chains of $shortest to $longest"
+puts "Floorplan check: [llength $findings] findings, $scan_flops scan flops in chains of $shortest to $longest, $spare_flops spare flops out of the chains"
 if {[llength $findings]} {
   exit 1
 }
