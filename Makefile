@@ -229,16 +229,26 @@ worst-paths-bad:
 	@if python3 scripts/worst_paths.py tests/cases/worst_paths/garbled.json; then \
 	  echo "worst-paths-bad: an unread item passed"; exit 1; fi
 
-# the pattern set's coverage report against release 2.0's (run R19), and a cut copy of that report,
-# which must fail
+# The pattern set's coverage report against release 3.1's (run R24) and release 2.0's (R19). The bad
+# inputs are copies of R24's report cut in its unit table and in its causes, and one without a unit line.
+COVERAGE_COMPARE_REPORT ?= $(PATTERNS_DIR)/coverage.rpt
+COVERAGE_COMPARE_BAD = $(BUILD)/coverage_compare_bad
 coverage-compare:
-	@python3 scripts/coverage_compare.py tests/fixtures/r19_coverage.rpt build/patterns/coverage.rpt --names R19 "this run"
+	@python3 scripts/coverage_compare.py tests/fixtures/r19_coverage.rpt tests/fixtures/r24_coverage.rpt \
+	  $(COVERAGE_COMPARE_REPORT) --names R19 R24 "this run"
 coverage-compare-bad:
-	@mkdir -p $(BUILD)
-	@head -20 tests/fixtures/r19_coverage.rpt > $(BUILD)/r19_coverage_cut.rpt
-	@if python3 scripts/coverage_compare.py $(BUILD)/r19_coverage_cut.rpt tests/fixtures/r19_coverage.rpt > $(BUILD)/coverage_compare_bad.log; then \
-	  echo "coverage-compare-bad: a cut report passed"; exit 1; fi
-	@cat $(BUILD)/coverage_compare_bad.log
+	@mkdir -p $(COVERAGE_COMPARE_BAD)
+	@head -40 tests/fixtures/r24_coverage.rpt > $(COVERAGE_COMPARE_BAD)/cut_units.rpt
+	@head -69 tests/fixtures/r24_coverage.rpt > $(COVERAGE_COMPARE_BAD)/cut_causes.rpt
+	@grep -v '^u_tx_out ' tests/fixtures/r24_coverage.rpt > $(COVERAGE_COMPARE_BAD)/unit_dropped.rpt
+	@for case in "cut_units:the units hold" "cut_causes:the causes hold" "unit_dropped:the units hold"; do \
+	  name=$${case%%:*}; \
+	  if python3 scripts/coverage_compare.py tests/fixtures/r24_coverage.rpt $(COVERAGE_COMPARE_BAD)/$$name.rpt \
+	    > $(COVERAGE_COMPARE_BAD)/$$name.log; then echo "coverage-compare-bad: $$name passed"; exit 1; fi; \
+	  grep -q -F "$${case#*:}" $(COVERAGE_COMPARE_BAD)/$$name.log \
+	    || { echo "coverage-compare-bad: $$name failed otherwise"; cat $(COVERAGE_COMPARE_BAD)/$$name.log; exit 1; }; \
+	  echo "$$name: $$(cat $(COVERAGE_COMPARE_BAD)/$$name.log)"; \
+	done
 
 # picture of the placed layout
 picture: doc/layout_placed.png
