@@ -157,15 +157,16 @@ Hand-off views
 
 The views of the routed chip are written by ``make handoff`` into
 ``build/flow/handoff``, each from the committed flow and constraints. The
-release views are those of the release run R24, and the GDS is the sealed
-and filled one of ``make gds``. Their read-back passed but for one figure:
-the slow model gives ``tx_data[16]`` a max arrival of 19.257 ns against
-sign-off's 19.133 ns, 0.125 ns later and outside the read-back's 0.1 ns. The
-model is characterized on the layout tool's extraction, so it is the more
-pessimistic for setup at the receiver (pending item of sign-off).
-Only the timing models and the parasitics have a corner. A rebuild from a
-clean checkout takes about four minutes at four threads, and the views alone
-take about 15 seconds once the layout is there.
+timing models and the parasitics come from sign-off's own timing run on the
+same layout, which ``make handoff`` starts first whenever the layout has
+changed. The release views are those of the release run R24, and the GDS is
+the sealed and filled one of ``make gds``. In R24 the models were still
+characterized on the layout tool's own extraction, and their read-back
+failed on one figure: the slow model gave ``tx_data[16]`` a max arrival of
+19.257 ns against sign-off's 19.133 ns, 0.125 ns later and outside the
+read-back's 0.1 ns. Only the timing models and the parasitics have a
+corner. Once the layout is there, the views take about four minutes at four
+threads, nearly all of it sign-off's timing run.
 
 .. list-table::
    :header-rows: 1
@@ -201,7 +202,7 @@ take about 15 seconds once the layout is there.
    * - parasitics
      - ``oyonnax_max.spef``, ``oyonnax_nom.spef``, ``oyonnax_min.spef``
      - max RC (slow), nominal (typical), min RC (fast)
-     - their nets and total capacitance against sign-off's extraction at the same corner
+     - each net's capacitance and the whole file against sign-off's extraction at the same corner
    * - constraints of each mode
      - ``func.sdc``, ``mbist.sdc``, ``shift.sdc``, ``capture.sdc``
      - 
@@ -248,12 +249,12 @@ Timing models
 ~~~~~~~~~~~~~
 
 Each model is written in a session of its own, with the corner's cell, pad
-and SRAM libraries, its parasitics, and the clocks of the functional mode
-propagated (``handoff.sdc``). With several corners in one session, the fast
-model took the slow corner's clock-to-output. The models hold
-``test_mode`` at 0, so they serve ``func`` and ``mbist`` and no scan mode.
-They carry no board drivers or loads, since a driving cell counts into every
-arc of the model, so the user sets them, as in ``board.sdc``.
+and SRAM libraries, sign-off's parasitics of the corner, and the clocks of
+the functional mode propagated (``handoff.sdc``). With several corners in
+one session, the fast model took the slow corner's clock-to-output. The
+models hold ``test_mode`` at 0, so they serve ``func`` and ``mbist`` and no
+scan mode. They carry no board drivers or loads, since a driving cell counts
+into every arc of the model, so the user sets them, as in ``board.sdc``.
 
 The layout tool takes sign-off's 5% derates into the setup, hold,
 pulse-width and period checks of the model, and leaves its delay arcs
@@ -273,15 +274,20 @@ to the I/O library's voltage of the corner (3.0, 3.3 and 3.6 V).
 Parasitics
 ~~~~~~~~~~
 
-The kit's extraction rules (``IHP_rcx_patterns.rules``, the ones that the
-flow's estimates and sign-off use) are nominal only. As in sign-off, max and
-min RC are the nominal extraction with every capacitance times 1.12 and 0.88
-and the resistance unchanged. The nominal file is the final stage's
-extraction, made by the layout tool, while sign-off extracts afresh with its
-own extractor. The two give the same nets, and their totals differ by a few
-percent, more on single nets. The 47 nets between a bond pad and its pad cell
-have no wire and are left out, as in sign-off, so neither the SPEF nor the
-models count the bond pads' own capacitance.
+Each corner's SPEF is the file that sign-off's timing run extracted for
+that corner, handed off unchanged, and the corner's timing model is
+characterized on the same file. Sign-off extracts the final layout with the
+kit's rules (``IHP_rcx_patterns.rules``), which are nominal only. Its max
+and min RC files therefore hold the nominal extraction under a ``*C_UNIT``
+of 1.12 and 0.88 pF, which scales every capacitance and leaves the
+resistance unchanged. A tool that reads these files must apply that line.
+The 47 nets between a bond pad and its pad cell have no wire and are left
+out, as in sign-off, so neither the SPEF nor the models count the bond pads'
+own capacitance.
+
+The layout tool's own extraction of the final stage, on which the flow
+times the layout, is not handed off. It has the same nets as sign-off's,
+but in R24 its total capacitance was 2.78% higher, and more on single nets.
 
 Constraints
 ~~~~~~~~~~~
@@ -326,12 +332,15 @@ on a bad input, which must fail and name its fault.
        removal taken out) and its slack between 0.15 ns below and 0.03 ns
        above sign-off's, and no input pin's worst setup or hold slack lies
        more than 0.03 ns above the least that sign-off lists for it
-     - the typical model taken for the slow corner, and a slow model written
-       without derates
+     - the typical model taken for the slow corner, a slow model written
+       without derates, and a slow model characterized on the min RC
+       extraction
    * - parasitics
-     - the nets equal sign-off's, one factor scales every net from the
-       nominal file, and the total is within 4% of sign-off's at the corner
-     - the nominal file taken for max RC
+     - the file is sign-off's extraction of the corner byte for byte, so its
+       nets, every net's capacitance and the total equal sign-off's, and one
+       factor scales every net from the nominal file
+     - the nominal file taken for max RC, and the layout tool's own
+       extraction taken for nominal
    * - constraints
      - no ``source`` line is left, and the file read from an empty folder
        gives the same constraints as its source read from the project
@@ -344,12 +353,16 @@ on a bad input, which must fail and name its fault.
      - a fault's class changed, a file that no longer has its checksum, and
        a renamed scan cell
 
-The slack window is lopsided on purpose. The layout tool's timer and
-extraction read the port paths a little more pessimistically than sign-off,
-so the model may show less slack, but a model that shows more slack than
-sign-off is wrong. A model written without derates shows over 0.1 ns more
-setup slack on the input bus and the TAP, and one of the wrong corner is off
-by nanoseconds (bad inputs ``timing_no_derate`` and ``timing_corner``).
+The slack window is lopsided on purpose. On the same extraction the layout
+tool's timer still reads the port paths a little more pessimistically than
+sign-off, which also times the cells with the ORFS platform's copy of their
+Liberty, one revision older than the kit's that the models use. So the model
+may show less slack, but a model that shows more slack than sign-off is
+wrong. A model written without derates shows over 0.1 ns more setup slack on
+the input bus and the TAP, one of the wrong corner is off by nanoseconds, and
+one characterized on the min RC extraction reads the output bus's max
+arrival too early (bad inputs ``timing_no_derate``, ``timing_corner`` and
+``timing_min_rc``).
 
 Sign-off reports in full only the worst paths of each clock. The other input
 pins are compared by slack alone, with sign-off's table of endpoints, which

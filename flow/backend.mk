@@ -81,7 +81,10 @@ doc/layout.png: $(VIEWS)/final/$(TOP).def flow/layout_picture.tcl
 # and the constraints of each mode in one file
 HANDOFF := $(VIEWS)/handoff
 HANDOFF_CORNERS := slow typ fast
+HANDOFF_LIBERTY := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_RUNS := $(VIEWS)/handoff_runs
+HANDOFF_SIGNOFF := $(VIEWS)/handoff_signoff
+HANDOFF_PARASITICS := $(HANDOFF_SIGNOFF)/timing/parasitics
 handoff: $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).pg.v $(HANDOFF)/scan_chains.txt \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RUNS)/$(corner).done) $(HANDOFF)/patterns/checksums.txt
 	@ls $(HANDOFF) $(HANDOFF)/patterns
@@ -104,36 +107,39 @@ $(HANDOFF)/scan_chains.txt: $(VIEWS)/final/$(TOP).odb
 	@mkdir -p $(@D)
 	cp $(VIEWS)/reports/scan_chains.txt $@
 
-$(HANDOFF_RUNS)/%.done: $(call sum,$(VIEWS)/final/$(TOP).odb $(VIEWS)/final/$(TOP).spef flow/handoff.tcl $(SDC_FILES))
-	@mkdir -p $(@D) $(HANDOFF)
-	@start=$$(date +%s); HANDOFF_CORNER=$* $(VIEWS_LAYOUT) flow/handoff.tcl > $(VIEWS)/logs/handoff_$*.log 2>&1 \
+# Each corner's model is timed on sign-off's extraction of that corner, from its timing run on the same
+# layout below, and the hand-off passes that SPEF on as it is.
+HANDOFF_SPEF_SOURCES := $(foreach corner,$(HANDOFF_LIBERTY),$(HANDOFF_PARASITICS)/$(corner).spef)
+$(HANDOFF_RUNS)/%.done: $(call sum,$(VIEWS)/final/$(TOP).odb flow/handoff.tcl $(SDC_FILES) $(HANDOFF_SPEF_SOURCES))
+	@mkdir -p $(@D) $(HANDOFF) $(VIEWS)/logs
+	@start=$$(date +%s); HANDOFF_CORNER=$* HANDOFF_PARASITICS=$(HANDOFF_PARASITICS) $(VIEWS_LAYOUT) flow/handoff.tcl \
+	  > $(VIEWS)/logs/handoff_$*.log 2>&1 \
 	  || { tail -20 $(VIEWS)/logs/handoff_$*.log; exit 1; }; \
 	  echo "handoff $*: $$(( $$(date +%s) - start )) s"
 	@touch $@
 
 # Read-backs of the hand-off views, against sign-off's timing and lvs of the same layout. On the board a
 # model's port times must lie within HANDOFF_TIMES_NS of sign-off's, and its slacks at most the first of
-# HANDOFF_SLACK_NS below and the second above. The layout tool's timer and extraction read port paths a
-# little more pessimistically than sign-off, while a model without derates reads over 0.1 ns more setup
-# slack. Each corner's total wire capacitance must lie within HANDOFF_SPEF_PCT of sign-off's extraction.
+# HANDOFF_SLACK_NS below and the second above. On the same extraction the layout tool's timer still reads
+# port paths a little more pessimistically than sign-off, while a model without derates reads over 0.1 ns
+# more setup slack. Each corner's SPEF must be sign-off's extraction of that corner, byte for byte.
 .PHONY: handoff-check handoff-check-bad
 HANDOFF_CHECK := $(VIEWS)/handoff_check
-HANDOFF_SIGNOFF := $(VIEWS)/handoff_signoff
-HANDOFF_LIBERTY := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_RC := max nom min
 HANDOFF_MODES := func mbist shift capture handoff
 HANDOFF_TIMES_NS := 0.1
 HANDOFF_SLACK_NS := 0.15 0.03
-HANDOFF_SPEF_PCT := 4
 HANDOFF_READ = python3 scripts/handoff_check.py
 
-# A sign-off run exits 1 on any failed check of its own, while the read-backs need only its reports. So its
-# status is ignored, and its report must exist.
+# A sign-off run exits 1 on any failed check of its own, while the hand-off needs only its reports and
+# parasitics. So its status is ignored, and its report and each corner's SPEF must exist.
 HANDOFF_LIMITS := $(SIGNOFF_CONFIG) signoff/$(TOP).limits.toml
 $(HANDOFF_SIGNOFF)/timing/report.json: $(call sum,$(VIEWS)/final/$(TOP).def $(BUILD)/synth/$(TOP).v $(SDC_FILES) $(HANDOFF_LIMITS))
 	@mkdir -p $(HANDOFF_SIGNOFF)
 	-signoff run $(SIGNOFF_CONFIG) --only timing -j 4 --out $(@D) $(VIEW_FILES) > $(@D).log 2>&1
 	@tail -1 $(@D).log; test -f $@
+	@for spef in $(HANDOFF_SPEF_SOURCES); do test -s $$spef || { echo "sign-off left no $$spef"; exit 1; }; done
+$(HANDOFF_SPEF_SOURCES): $(HANDOFF_SIGNOFF)/timing/report.json ;
 $(HANDOFF_SIGNOFF)/lvs/report.json: $(call sum,$(HANDOFF)/$(TOP).gds $(VIEWS)/final/$(TOP).def $(HANDOFF_LIMITS))
 	@mkdir -p $(HANDOFF_SIGNOFF)
 	-signoff run $(SIGNOFF_CONFIG) --only lvs -j 4 --out $(@D) -D synth_file=$(BUILD)/synth/$(TOP).v \
@@ -171,7 +177,7 @@ handoff-check: handoff $(HANDOFF_SIGNOFF)/timing/report.json $(HANDOFF_SIGNOFF)/
 	  --read $(HANDOFF_SIGNOFF)/lvs.gds.sha256
 	$(foreach corner,$(HANDOFF_LIBERTY),$(call handoff_timing_check,$(corner)))
 	$(HANDOFF_READ) spef --spef $(foreach rc,$(HANDOFF_RC),$(HANDOFF)/$(TOP)_$(rc).spef) --corner $(HANDOFF_LIBERTY) \
-	  --nominal $(HANDOFF)/$(TOP)_nom.spef --signoff $(HANDOFF_SIGNOFF)/timing --tolerance $(HANDOFF_SPEF_PCT)
+	  --nominal $(HANDOFF)/$(TOP)_nom.spef --signoff $(HANDOFF_SIGNOFF)/timing
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc_check,$(mode)))
 	python3 atpg/readback.py $(HANDOFF)/patterns --chains $(HANDOFF)/scan_chains.txt
 
@@ -188,9 +194,9 @@ define handoff_expect
 endef
 
 # the abstract without one signal pin and without one VDD pad's port, a netlist with a bond pad on the
-# wrong pin, the typical model taken for the slow one, a slow model written without derates, the nominal
-# parasitics for max RC, an SDC without the output bus's hold multicycle, one that still sources a file,
-# and a failed lvs
+# wrong pin, the typical model taken for the slow one, a slow model written without derates, a slow model
+# timed on the min RC extraction, the nominal parasitics for max RC, the layout tool's own extraction for
+# nominal, an SDC without the output bus's hold multicycle, one that still sources a file, and a failed lvs
 handoff-check-bad: handoff-check
 	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/empty
 	awk '/^  PIN rx_q\[4\]$$/ { skip = 1 } !skip { print } /^  END rx_q\[4\]$$/ { skip = 0 }' \
@@ -205,11 +211,20 @@ handoff-check-bad: handoff-check
 	$(call handoff_expect,timing_corner,max arrival: model,$(HANDOFF_READ) timing $(HANDOFF_CHECK)/typ_1p20V_25C.rpt \
 	  --signoff $(HANDOFF_SIGNOFF)/timing --corner slow_1p08V_125C --times $(HANDOFF_TIMES_NS) --slack $(HANDOFF_SLACK_NS))
 	@HANDOFF_CORNER=slow HANDOFF_FOLDER=$(HANDOFF_BAD)/no_derate HANDOFF_SDC=$(HANDOFF_CASES)/no_derate.sdc \
-	  $(VIEWS_LAYOUT) flow/handoff.tcl > $(HANDOFF_BAD)/no_derate.log 2>&1 || { tail -20 $(HANDOFF_BAD)/no_derate.log; exit 1; }
+	  HANDOFF_PARASITICS=$(HANDOFF_PARASITICS) $(VIEWS_LAYOUT) flow/handoff.tcl > $(HANDOFF_BAD)/no_derate.model.log 2>&1 \
+	  || { tail -20 $(HANDOFF_BAD)/no_derate.model.log; exit 1; }
 	@$(call handoff_board,slow_1p08V_125C,$(HANDOFF_BAD)/no_derate/$(TOP)_slow_1p08V_125C.lib,$(HANDOFF_BAD)/no_derate.rpt)
 	$(call handoff_expect,timing_no_derate,max slack$(comma) bound: model,$(HANDOFF_READ) timing $(HANDOFF_BAD)/no_derate.rpt \
 	  --signoff $(HANDOFF_SIGNOFF)/timing --corner slow_1p08V_125C --times $(HANDOFF_TIMES_NS) --slack $(HANDOFF_SLACK_NS))
-	$(call handoff_expect,spef_corner,beyond $(HANDOFF_SPEF_PCT)%,$(HANDOFF_READ) spef --spef $(HANDOFF)/$(TOP)_nom.spef --corner slow_1p08V_125C --nominal $(HANDOFF)/$(TOP)_nom.spef --signoff $(HANDOFF_SIGNOFF)/timing --tolerance $(HANDOFF_SPEF_PCT))
+	mkdir -p $(HANDOFF_BAD)/min_rc/parasitics
+	cp $(HANDOFF_PARASITICS)/fast_1p32V_m40C.spef $(HANDOFF_BAD)/min_rc/parasitics/slow_1p08V_125C.spef
+	@HANDOFF_CORNER=slow HANDOFF_FOLDER=$(HANDOFF_BAD)/min_rc HANDOFF_PARASITICS=$(HANDOFF_BAD)/min_rc/parasitics \
+	  $(VIEWS_LAYOUT) flow/handoff.tcl > $(HANDOFF_BAD)/min_rc.model.log 2>&1 || { tail -20 $(HANDOFF_BAD)/min_rc.model.log; exit 1; }
+	@$(call handoff_board,slow_1p08V_125C,$(HANDOFF_BAD)/min_rc/$(TOP)_slow_1p08V_125C.lib,$(HANDOFF_BAD)/min_rc.rpt)
+	$(call handoff_expect,timing_min_rc,max arrival: model,$(HANDOFF_READ) timing $(HANDOFF_BAD)/min_rc.rpt \
+	  --signoff $(HANDOFF_SIGNOFF)/timing --corner slow_1p08V_125C --times $(HANDOFF_TIMES_NS) --slack $(HANDOFF_SLACK_NS))
+	$(call handoff_expect,spef_corner,nets differ from the sign-off extraction at slow_1p08V_125C,$(HANDOFF_READ) spef --spef $(HANDOFF)/$(TOP)_nom.spef --corner slow_1p08V_125C --nominal $(HANDOFF)/$(TOP)_nom.spef --signoff $(HANDOFF_SIGNOFF)/timing)
+	$(call handoff_expect,spef_layout,nets differ from the sign-off extraction at typ_1p20V_25C,$(HANDOFF_READ) spef --spef $(VIEWS)/final/$(TOP).spef --corner typ_1p20V_25C --nominal $(VIEWS)/final/$(TOP).spef --signoff $(HANDOFF_SIGNOFF)/timing)
 	grep -v '^set_multicycle_path -hold' $(HANDOFF)/func.sdc > $(HANDOFF_BAD)/func.sdc
 	@$(call handoff_sdc,$(HANDOFF_BAD)/func.sdc,$(HANDOFF_BAD)/empty,$(HANDOFF_BAD)/func.flat.sdc)
 	$(call handoff_expect,sdc_line,constraints differ from constraints/func.sdc,$(HANDOFF_READ) sdc $(HANDOFF_BAD)/func.sdc --source constraints/func.sdc --original-written $(HANDOFF_CHECK)/sdc/func.source.sdc --flat-written $(HANDOFF_BAD)/func.flat.sdc)

@@ -27,36 +27,17 @@ foreach master $macro_masters {
 read_db $build/final/$top.odb
 
 # parasitics of the corner
-# The kit's extraction rules are nominal only. Sign-off takes max and min RC as the nominal
-# extraction with every capacitance times 1.12 and 0.88 and the resistance unchanged, and so do we.
-proc scale_capacitance {source target factor} {
-  set in [open $source]
-  set out [open $target w]
-  set section {}
-  while {[gets $in line] >= 0} {
-    if {[regexp {^\*(D_NET|CONN|CAP|RES|END)\M} $line -> section]} {
-      if {$section eq "D_NET"} {
-        set fields [split $line]
-        lset fields 2 [format %.6g [expr {[lindex $fields 2] * $factor}]]
-        set line [join $fields]
-      }
-    } elseif {$section eq "CAP" && $line ne ""} {
-      set fields [split $line]
-      lset fields end [format %.6g [expr {[lindex $fields end] * $factor}]]
-      set line [join $fields]
-    }
-    puts $out $line
-  }
-  close $in
-  close $out
+# The model is timed on sign-off's own extraction of the corner, and that file is handed off
+# unchanged as the corner's SPEF. Sign-off writes max and min RC as its nominal extraction under a
+# C_UNIT of 1.12 and 0.88 pF.
+set parasitics $::env(HANDOFF_PARASITICS)/$name.spef
+if {![file isfile $parasitics]} {
+  error "no sign-off parasitics $parasitics"
 }
 set spef $folder/${top}_$rc.spef
-if {$rc eq "nom"} {
-  file copy -force $build/final/$top.spef $spef
-} else {
-  scale_capacitance $build/final/$top.spef $spef [dict get {max 1.12 min 0.88} $rc]
-}
+file copy -force $parasitics $spef
 read_spef $spef
+report_parasitic_annotation
 
 # timing model
 set ::clock_tree_built 1

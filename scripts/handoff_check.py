@@ -4,6 +4,7 @@
 import argparse
 import hashlib
 import json
+import math
 import re
 import sys
 from pathlib import Path
@@ -459,8 +460,8 @@ def check_spef(args):
     faults = []
     nominal = spef_totals(args.nominal)
     for path, corner in zip(args.spef, args.corner, strict=True):
-        mine = spef_totals(path)
-        theirs = spef_totals(Path(args.signoff) / "parasitics" / f"{corner}.spef")
+        source = Path(args.signoff) / "parasitics" / f"{corner}.spef"
+        mine, theirs = spef_totals(path), spef_totals(source)
         name = Path(path).name
         only_mine, only_theirs = sorted(set(mine) - set(theirs)), sorted(set(theirs) - set(mine))
         faults += [f"{name}: net {net} is not in sign-off's {corner} extraction" for net in only_mine[:5]]
@@ -474,15 +475,23 @@ def check_spef(args):
             faults.append(f"{name}: {uneven} nets off the common factor {factor:.5f}, "
                           f"{len(set(mine) ^ set(nominal))} nets not in both this and the nominal file")
 
-        total, reference = sum(mine.values()), sum(theirs.values())
-        ratio = total / reference - 1
-        each = sorted(mine[net] / theirs[net] for net in mine if theirs.get(net, 0) > 1e-6)
-        print(f"{name}: {len(mine)} nets, {total:.3f} pF, {factor:.5f} times nominal; sign-off {corner}: "
-              f"{len(theirs)} nets, {reference:.3f} pF ({100 * ratio:+.2f}%); by net, median "
-              f"{100 * (each[len(each) // 2] - 1):+.1f}%, 90% of nets within {100 * (each[int(0.05 * len(each))] - 1):+.1f}% "
-              f"and {100 * (each[int(0.95 * len(each))] - 1):+.1f}%")
-        if abs(ratio) > args.tolerance / 100:
-            faults.append(f"{name}: total capacitance {100 * ratio:+.2f}% from sign-off's {corner}, beyond {args.tolerance:g}%")
+        # The hand-off passes sign-off's file on, so every net and the file itself must be the same.
+        differing = sorted((net for net in mine if net in theirs and mine[net] != theirs[net]),
+                           key=lambda net: -abs(mine[net] - theirs[net]))
+        total, reference = math.fsum(mine.values()), math.fsum(theirs.values())
+        same_file = digest(path) == digest(source)
+        print(f"{name}: {len(mine)} nets, {total:.6f} pF, {factor:.5f} times nominal; sign-off {corner}: "
+              f"{len(theirs)} nets, {reference:.6f} pF; {len(differing)} nets differ; "
+              f"{'the same file' if same_file else 'another file'}")
+        if differing:
+            net = differing[0]
+            faults.append(f"{name}: {len(differing)} of {len(mine)} nets differ from the sign-off extraction at {corner}, "
+                          f"the most {net} ({1e3 * mine[net]:.4f} fF against {1e3 * theirs[net]:.4f} fF)")
+        if total != reference:
+            faults.append(f"{name}: total capacitance {total:.6f} pF differs from sign-off's {corner} "
+                          f"{reference:.6f} pF ({100 * (total / reference - 1):+.3f}%)")
+        if not same_file:
+            faults.append(f"{name}: not the file {source}")
     return faults
 
 
@@ -580,7 +589,6 @@ def main():
     spef.add_argument("--corner", nargs="+", required=True)
     spef.add_argument("--nominal", required=True)
     spef.add_argument("--signoff", required=True)
-    spef.add_argument("--tolerance", type=float, required=True, help="percent")
 
     sdc = commands.add_parser("sdc", help="a flattened SDC read as its source")
     sdc.add_argument("flat")
