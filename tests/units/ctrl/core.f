@@ -12,6 +12,7 @@ sram_model_256x32.sv
 ../../../rtl/demapper.sv
 ../../../rtl/dfe.sv
 ../../../rtl/dfe_tap.sv
+../../../rtl/revision.sv
 ../../../rtl/jtag_tap.sv
 ../../../rtl/mbist.sv
 ../../../rtl/mbist_collar.sv

@@ -13,6 +13,7 @@ $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_
 ../../../rtl/demapper.sv
 ../../../rtl/dfe.sv
 ../../../rtl/dfe_tap.sv
+../../../rtl/revision.sv
 ../../../rtl/jtag_tap.sv
 ../../../rtl/mbist.sv
 ../../../rtl/mbist_collar.sv
