@@ -56,18 +56,16 @@ foreach blockage [$block getBlockages] {
   }
 }
 
-# sample points along every row outside the blockages, for the reach
+# Every free site of every row, at its centre, for the reach
 set samples {}
 foreach y $row_ys {
+  set centre_y [expr {$y + $row_height / 2}]
   foreach segment $segments($y) {
     lassign $segment x0 x1
-    for {set x $x0} {$x < $x1} {incr x [expr {5 * $dbu}]} {
+    for {set x $x0} {$x < $x1} {incr x $site_width} {
       if {[free $y $x [expr {$x + $site_width}]]} {
-        lappend samples [list $x [expr {$y + $row_height / 2}]]
+        lappend samples [list [expr {$x + $site_width / 2}] $centre_y]
       }
-    }
-    if {[free $y [expr {$x1 - $site_width}] $x1]} {
-      lappend samples [list $x1 [expr {$y + $row_height / 2}]]
     }
   }
 }
@@ -401,8 +399,8 @@ foreach cover [lsort -integer -index 1 $covers] {
   foreach index $reached {
     incr reached_by($index) -1
   }
-  set nets [lsearch -all -inline -glob [lmap net [$block getNets] { $net getName }] ${name}_*]
-  set insts [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] ${name}_*]
+  set nets [lmap {tie pin net loads} $spare_ties { string cat ${name}_ $net }]
+  set insts [lmap {kind master} [concat $spare_lower $spare_upper] { string cat ${name}_ $kind }]
   foreach net $nets {
     [$block findNet $net] setDoNotTouch 0
   }
