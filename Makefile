@@ -155,6 +155,7 @@ chain-list-bad: $(BUILD)/7_detail_place.odb
 # later stages and the netlist checks
 include atpg/patterns.mk
 -include flow/backend.mk
+include flow/eco_checks.mk
 -include tools/netcheck.mk
 include tools/scan_enable.mk
 include tools/patterns_sim.mk
@@ -303,7 +304,8 @@ signoff: signoff-folder gds
 	  $(MAKE) netcheck netcheck-bad || status=1; \
 	  $(MAKE) current-density NETCHECK_IR=$(BIST_POWER)/ir || status=1; \
 	  $(MAKE) chain-list chain-list-bad pad-drc pad-drc-bad pinout pinout-bad chain-order chain-order-bad \
-	    scan-tables scan-tables-bad fail-map fail-map-bad || status=1; exit $$status
+	    scan-tables scan-tables-bad fail-map fail-map-bad || status=1; \
+	  $(MAKE) spares-check spares-check-bad revision-check revision-check-bad || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)
