@@ -6,7 +6,7 @@ DESIGN ?= design.json
 SDC ?= constraints/func.sdc
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan global-place place timing check check-design check-floorplan check-floorplan-bad picture pad-drc pad-drc-bad worst-paths worst-paths-bad \
+.PHONY: all synth floorplan global-place place timing check check-design check-floorplan check-floorplan-bad picture spares-picture pad-drc pad-drc-bad worst-paths worst-paths-bad \
   equivalence early bench ci signoff patterns clean FORCE model model-bad
 
 all: place timing check
@@ -257,6 +257,12 @@ doc/layout_placed.png: $(BUILD)/7_detail_place.odb flow/save_picture.tcl
 	BUILD_DIR=$(BUILD) SDC_FILE=$(SDC) PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/save_picture.tcl > $(BUILD)/logs/save_picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/save_picture.log; exit 1; }
+
+# map of the spare clusters and revision ties on the placed layout
+SPARES_PICTURE_MACROS = RM_IHPSG13_2P_256x16_c2_bm_bist=419.95x136.97 RM_IHPSG13_2P_256x32_c2_bm_bist=702.83x136.97
+spares-picture: doc/layout_spares.png
+doc/layout_spares.png: $(BUILD)/7_detail_place.def scripts/spares_picture.py
+	$(PYTHON_EXE) scripts/spares_picture.py $< $(addprefix --macro-size ,$(SPARES_PICTURE_MACROS)) --out $@
 
 # equivalence of the placed netlist with the RTL
 equivalence: $(BUILD)/equivalence/report.json

@@ -1134,8 +1134,8 @@ format demapper output formatting        ``u_demapper``, ``u_tx_out``
 =====  ================================  ==================================
 
 On release 3.2's floorplan this gives 59 clusters, 51 on the lattice, 4 at
-the hot spots and 4 in gaps (8 were taken out again), and no row position
-lies farther than 149.9 um from a cluster's centre.
+the hot spots and 4 in gaps (7 were taken out again), and no free row site
+lies farther than 149.4 um from a cluster's centre.
 
 ==================================================  ======  ==============
 Count                                               Cells   Share of logic
