@@ -21,6 +21,7 @@ from memory import MemoryModel, last_shift_levels, read_select_flops  # noqa: E4
 from model import GATE, SOURCE_PI, SOURCE_STATE, SOURCE_UNKNOWN, Failure, Model  # noqa: E402
 from sat import ABORTED, TESTABLE, UNTESTABLE, Generator  # noqa: E402
 from simulate import ALL, WORD, Engine  # noqa: E402
+from scan_capture import TIE_CELLS  # noqa: E402
 import stil  # noqa: E402
 
 def natural(name):
@@ -44,6 +45,8 @@ DATA, SHIFT_DATA, SCAN_ENABLE, RESET, CLOCK, MEMORY, COMPARED, OUTPUT, READ_DATA
 CLASSES = ("DT", "UT", "UU", "UR", "AU", "AB", "ND")
 # the most lockup latches whose start levels are tried in every combination for one fault
 MOST_LATCHES = 8
+# the tie pairs of the metal-programmable IDCODE version field
+REVISION = "u_core.u_jtag_tap.u_revision."
 
 
 def word_of(bits):
@@ -954,6 +957,37 @@ class Patterns:
                 groups[number] = "blocked by test_mode, rst_n and the scan enable held in capture"
         self.groups = groups
 
+    # spare cells and revision ties, counted apart in the report
+
+    def spare_cells(self):
+        """Spare cells found by structure: cells whose every input comes from a tie cell and whose
+        outputs drive nothing, with the tie cells that drive nothing else, and the number of those
+        tie nets."""
+        model = self.model
+        tie_nets = {net for net, (name, _) in model.driver.items() if model.logic[name][0] in TIE_CELLS}
+
+        def idle(name):
+            _, inputs, outputs = model.logic[name]
+            return inputs and all(net in tie_nets for _, net in inputs) and \
+                all(net is None or (not model.loads.get(net) and net not in model.ports) for _, net in outputs)
+
+        cells = {name for name in model.logic if idle(name)}
+        nets = [net for net in tie_nets if model.loads.get(net) and all(name in cells for name, _ in model.loads[net])]
+        cells.update(model.driver[net][0] for net in nets)
+        return cells, len(nets)
+
+    def group_counts(self, cells):
+        """Uncollapsed faults on the cells' pins by the class of their collapsed class, and the
+        number of collapsed classes they fall in."""
+        counts = Counter()
+        touched = set()
+        for number, fault in enumerate(self.faults.faults):
+            if fault.instance in cells:
+                group = self.faults.class_of[number]
+                touched.add(group)
+                counts[self.status.get(group, "ND")] += 1
+        return sum(counts.values()), len(touched), counts
+
     # output
 
     def write(self):
@@ -1018,6 +1052,17 @@ class Patterns:
             lines.append(f"{unit} {uncollapsed[unit]} {collapsed[unit]} " +
                          " ".join(str(counts[name]) for name in CLASSES) + f" {coverage:.2f}%" +
                          (f" {reference['units'].get(unit, '-')}" if reference else ""))
+        spares, tie_nets = self.spare_cells()
+        revision = {name for name in self.model.logic if name.startswith(REVISION)}
+        lines.append("")
+        lines.append(f"spare cells: cells fed by tie cells alone with open outputs, and their tie cells on {tie_nets} "
+                     f"nets; revision ties: the tie cells under {REVISION[:-1]}")
+        lines.append("group cells uncollapsed collapsed DT UT UU UR AU AB ND (uncollapsed faults by the class of "
+                     "their collapsed class)")
+        for label, cells in (("spare_cells", spares), ("revision_ties", revision)):
+            uncollapsed_count, collapsed_count, counts = self.group_counts(cells)
+            lines.append(f"{label} {len(cells)} {uncollapsed_count} {collapsed_count} " +
+                         " ".join(str(counts[name]) for name in CLASSES))
         lines.append("")
         lines.append("undetected faults by cause (classes AU, AB and ND)")
         causes = Counter(self.groups.values())

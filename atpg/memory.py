@@ -82,7 +82,7 @@ class MemoryModel:
             name, pin = base.label[node].rsplit("/", 1)
             macros[name][pin] = node
         for node, kind in enumerate(base.kind):
-            if kind == SOURCE_UNKNOWN and "/" in base.label[node]:
+            if kind == SOURCE_UNKNOWN and "/" in base.label[node] and node not in base.power_up:
                 name, pin = base.label[node].rsplit("/", 1)
                 if name in macros:
                     macros[name][pin] = node
@@ -123,6 +123,8 @@ class MemoryModel:
                 result = self.one
             elif kind == SOURCE_STATE:
                 result = states[base.label[node]]
+            elif kind == SOURCE_UNKNOWN and node in base.power_up:
+                result = self.unknown
             elif kind == SOURCE_UNKNOWN:
                 if node not in outputs:
                     raise Failure(f"{base.label[node]}: an unknown source that is no macro output")

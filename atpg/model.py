@@ -7,7 +7,8 @@ from collections import defaultdict, deque
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
-from scan_capture import Failure, chain_elements, compile_function, pins_of, read_liberty, read_netlist  # noqa: E402
+from scan_capture import Failure, chain_elements, compile_function, pins_of, read_liberty, read_netlist, \
+    unchained_flops  # noqa: E402
 
 # Three-valued operations of a gate program. Registers 0 to k-1 hold the gate's inputs.
 OP_COPY, OP_NOT, OP_AND, OP_OR, OP_XOR, OP_ZERO, OP_ONE = range(7)
@@ -72,6 +73,8 @@ RESET_HOLD = Program.of_function("RESET_B * Q")
 BOTH = Program.of_function("A * B")
 LOCKUP_LATCH = Program.of_function("D * RESET_B")
 COPY = Program.of_function("A")
+# what a held flop would take at an edge that never comes
+HELD_INPUTS = Program.of_function("CLK * ((SCE * SCD) + (!SCE * D))")
 
 
 def evaluate_program(program, levels):
@@ -95,6 +98,7 @@ class Model:
         self.ports, self.instances = read_netlist(netlist)
         self.cells = read_liberty(liberty)
         self.chains = chain_elements(chain_file)
+        self.held = unchained_flops(self.instances, self.chains)
         self.kind = []
         self.program = []
         self.fanin = []
@@ -116,6 +120,8 @@ class Model:
         self.reset_next = {}
         self.reset_outputs = {}
         self.reset_fixed = {}
+        # power-up levels of the held flops
+        self.power_up = set()
         self.build()
 
     # nodes
@@ -185,6 +191,8 @@ class Model:
         clock_inputs = {}
         for name, (cell_name, inputs, outputs) in self.logic.items():
             for bit, net in inputs:
+                if name in self.held:
+                    continue
                 if (SCAN_FLOP.match(cell_name) and bit == "CLK") or (CLOCK_GATE.match(cell_name) and bit == "CLK") \
                         or (LOCKUP.match(cell_name) and bit == "GATE_N") or (cell_name.startswith("RM_") and "CLK" in bit):
                     clock_inputs[(name, bit)] = net
@@ -234,6 +242,7 @@ class Model:
                     self.edge[instance] = edge
 
         # sources: input pads, flop states, memory read data
+        pending_held = []
         for name, (cell_name, inputs, outputs) in self.logic.items():
             if cell_name in (INPUT_PAD, BIDIRECTIONAL_PAD):
                 port = self.instances[name][1][PAD_SIDE]
@@ -250,6 +259,8 @@ class Model:
                         self.pi[port] = node
                     net_node[net] = node
                     self.sites[(name, bit)].append((node, -1))
+            elif SCAN_FLOP.match(cell_name) and name in self.held:
+                self.add_held_flop(name, inputs, outputs, net_node, pending_held)
             elif SCAN_FLOP.match(cell_name):
                 if name not in self.edge:
                     raise Failure(f"flop {name} is in no scan chain")
@@ -267,7 +278,7 @@ class Model:
                     self.sites[(name, bit)].append((node, -1))
 
         # gates in any order; their inputs are joined once every net has its node
-        pending = []
+        pending = pending_held
         for name, (cell_name, inputs, outputs) in self.logic.items():
             if cell_name in (INPUT_PAD,) or SCAN_FLOP.match(cell_name) or cell_name.startswith("RM_"):
                 continue
@@ -335,7 +346,7 @@ class Model:
         # flop next states of the first stage, memory inputs
         for name, (cell_name, inputs, outputs) in self.logic.items():
             pins = dict(inputs)
-            if SCAN_FLOP.match(cell_name):
+            if SCAN_FLOP.match(cell_name) and name not in self.held:
                 node = self.add(GATE, FLOP_NEXT, label=f"{name} next")
                 sources = [(name, pin, pins[pin]) if pin != "Q" else None for pin in FLOP_NEXT[0]]
                 pending.append((node, sources))
@@ -358,11 +369,32 @@ class Model:
                 if entry is None:
                     fanin.append(self.states[self.label[node][:-len(" next")]])
                     continue
+                if isinstance(entry, int):
+                    fanin.append(entry)
+                    continue
                 name, pin, net = entry
                 if net not in net_node:
                     raise Failure(f"{name}/{pin}: net {net} has no driver in the model")
                 fanin.append(net_node[net])
             self.fanin[node] = fanin
+
+    def add_held_flop(self, name, inputs, outputs, net_node, pending):
+        """A flop in no chain whose clock and reset are tied never samples: Q is RESET_B and its
+        power-up level, and D, SCD, SCE and CLK end in a node that feeds nothing."""
+        pins = dict(inputs)
+        power_up = self.add(SOURCE_UNKNOWN, label=f"{name} power-up level")
+        self.power_up.add(power_up)
+        node = self.add(GATE, RESET_HOLD, label=f"{name} held")
+        pending.append((node, [(name, pin, pins[pin]) if pin != "Q" else power_up for pin in RESET_HOLD[0]]))
+        net = dict(outputs)["Q"]
+        if net is not None:
+            net_node[net] = node
+        self.sites[(name, "RESET_B")].append((node, RESET_HOLD[0].index("RESET_B")))
+        self.sites[(name, "Q")].append((node, -1))
+        sink = self.add(GATE, HELD_INPUTS, label=f"{name} unclocked inputs")
+        pending.append((sink, [(name, pin, pins[pin]) for pin in HELD_INPUTS[0]]))
+        for index, pin in enumerate(HELD_INPUTS[0]):
+            self.sites[(name, pin)].append((sink, index))
 
     def find_latch_enables(self):
         """A clock buffer or inverter whose output reaches nothing but lockup latches' GATE_N,

@@ -42,8 +42,10 @@ $(PATTERNS_DIR)/faults.txt $(PATTERNS_DIR)/faults_all.txt $(PATTERNS_DIR)/covera
 pattern-set: $(PATTERNS_DIR)/$(TOP).stil
 
 # The generator on a small circuit whose answers an exhaustive search gave. The bad inputs are the
-# circuit with one answer turned round in a copy of the expected list, and a copy of the circuit with
-# a flop that has a set pin, which the model must refuse.
+# circuit with one answer turned round in a copy of the expected list, a report whose spare cell row
+# moves a fault from UT to UU, a copy of the circuit with a flop that has a set pin, and copies in
+# which the spare flop outside the chains takes the clock or the reset of chain 0, each of which the
+# model must refuse.
 ATPG_SMALL := tests/cases/atpg_small
 ATPG_SMALL_OUT := $(PATTERNS_DIR)/small
 ATPG_SMALL_LIBERTY = $(PATTERN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -61,9 +63,27 @@ atpg-small-bad: atpg-small
 	    > $(ATPG_SMALL_OUT)/bad.log 2>&1; then \
 	  echo "atpg-small-bad: a turned answer passed"; exit 1; fi
 	@echo "atpg-small-bad: fails as it should: $$(tail -1 $(ATPG_SMALL_OUT)/bad.log)"
+	@rm -rf $(ATPG_SMALL_OUT)/moved && mkdir -p $(ATPG_SMALL_OUT)/moved
+	@cp $(ATPG_SMALL_OUT)/faults.txt $(ATPG_SMALL_OUT)/faults_all.txt $(ATPG_SMALL_OUT)/moved/
+	@awk '$$1 == "spare_cells" { $$6++; $$7-- } { print }' $(ATPG_SMALL_OUT)/coverage.rpt > $(ATPG_SMALL_OUT)/moved/coverage.rpt
+	@if python3 $(ATPG_SMALL)/compare.py $(ATPG_SMALL_OUT)/moved > $(ATPG_SMALL_OUT)/moved.log 2>&1; then \
+	  echo "atpg-small-bad: a moved spare cell count passed"; exit 1; fi
+	@grep -q "spare cell row gives" $(ATPG_SMALL_OUT)/moved.log \
+	  || { echo "atpg-small-bad: the moved spare cell count failed otherwise"; tail -3 $(ATPG_SMALL_OUT)/moved.log; exit 1; }
+	@echo "atpg-small-bad: fails as it should: $$(grep -m1 'spare cell row gives' $(ATPG_SMALL_OUT)/moved.log)"
 	@sed '0,/sg13g2_sdfrbpq_1 /s//sg13g2_sdfbbp_1 /' $(ATPG_SMALL)/small.v > $(ATPG_SMALL_OUT)/set_flop.v
 	@if $(call atpg_run,$(ATPG_SMALL_OUT)/set_flop.v,$(ATPG_SMALL)/small_chains.txt,$(ATPG_SMALL_OUT)/set_flop,$(ATPG_SMALL_LIBERTY)) \
 	    > $(ATPG_SMALL_OUT)/set_flop.log 2>&1; then echo "atpg-small-bad: a flop with a set pin was taken"; exit 1; fi
 	@grep -q "which the model does not take" $(ATPG_SMALL_OUT)/set_flop.log \
 	  || { echo "atpg-small-bad: the flop with a set pin failed otherwise"; tail -3 $(ATPG_SMALL_OUT)/set_flop.log; exit 1; }
 	@echo "atpg-small-bad: fails as it should: $$(tail -1 $(ATPG_SMALL_OUT)/set_flop.log)"
+	@for pin in CLK RESET_B; do \
+	  python3 scripts/scan_flush.py clocked $(ATPG_SMALL)/small.v $(ATPG_SMALL)/small_chains.txt \
+	    $(ATPG_SMALL_OUT)/unheld_$$pin.v --pin $$pin > /dev/null || exit 1; \
+	  if $(call atpg_run,$(ATPG_SMALL_OUT)/unheld_$$pin.v,$(ATPG_SMALL)/small_chains.txt,$(ATPG_SMALL_OUT)/unheld_$$pin,$(ATPG_SMALL_LIBERTY)) \
+	      > $(ATPG_SMALL_OUT)/unheld_$$pin.log 2>&1; then \
+	    echo "atpg-small-bad: a flop in no chain with its $$pin on chain 0's was taken"; exit 1; fi; \
+	  grep -q "is in no scan chain" $(ATPG_SMALL_OUT)/unheld_$$pin.log \
+	    || { echo "atpg-small-bad: the flop with its $$pin on chain 0's failed otherwise"; \
+	      tail -3 $(ATPG_SMALL_OUT)/unheld_$$pin.log; exit 1; }; \
+	  echo "atpg-small-bad: fails as it should: $$(tail -1 $(ATPG_SMALL_OUT)/unheld_$$pin.log)"; done

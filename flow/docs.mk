@@ -61,6 +61,9 @@ chain-order-bad: docs-views
 	  --chain 5 --position 200
 	$(call docs_expect,chain_order_cut,chain 5 does not reach tx_data[5],\
 	  $(CHAIN_ORDER) $(DOCS_BAD)/cut.v --chains $(DOCS_CHAINS))
+	python3 scripts/scan_flush.py clocked $(DOCS_NETLIST) $(DOCS_CHAINS) $(DOCS_BAD)/clocked.v
+	$(call docs_expect,chain_order_clocked,on no chain without a CLK and RESET_B driven by tie cells,\
+	  $(CHAIN_ORDER) $(DOCS_BAD)/clocked.v --chains $(DOCS_CHAINS))
 	awk '$$1 == "chain" { chain = $$2; count = 0 } \
 	  chain == "3" && $$1 != "chain" && !/^#/ { count++; if (count == 10) { held = $$0; next } \
 	    if (count == 11) { print; print held; next } } { print }' $(DOCS_CHAINS) > $(DOCS_BAD)/swapped_chains.txt

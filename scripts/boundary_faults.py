@@ -184,6 +184,7 @@ def read_faults(path):
 class Netlist:
     def __init__(self, instances, outputs):
         self.instances = instances
+        self.cell_outputs = outputs
         self.outputs = {}
         self.driver = {}
         self.loads = defaultdict(list)
@@ -274,6 +275,9 @@ def place(netlist, instance, pin):
     if instance not in netlist.instances:
         raise Failure(f"instance {instance} is not in the netlist")
     cell, pins = netlist.instances[instance]
+    if pin not in pins and re.sub(r"\[\d+\]$", "", pin) in netlist.cell_outputs.get(cell, ()):
+        # an open output, such as a spare cell's, reaches nothing
+        return None
     if pin not in pins:
         raise Failure(f"pin {instance}/{pin} is not in the netlist")
     if cell.startswith("RM_"):
@@ -284,8 +288,12 @@ def place(netlist, instance, pin):
     sinks = netlist.sinks(instance)
     macro_sinks = {(name, sink_pin) for name, sink_pin in sinks if netlist.is_macro(name)}
     if TIE.match(cell):
-        if not sinks:
+        loads = [netlist.cell(load) for net in (pins[name] for name in netlist.outputs[instance])
+                 for load, _ in netlist.loads.get(net, ())]
+        if not sinks and loads and all(DIODE.match(load) for load in loads):
             return "memory macro pins", None, "-", "tie on an antenna diode only"
+        if not sinks:
+            return None
         if macro_sinks != sinks:
             return None
         return ("memory macro pins",) + describe(macro_sinks, "tie on ")

@@ -17,6 +17,7 @@ INVERTERS = re.compile(r"sg13g2_inv_\w+$")
 CLOCK_GATES = re.compile(r"sg13g2_s?lgcp_\w+$")
 LATCHES = re.compile(r"sg13g2_dl[lh]\w*$")
 MUXES = re.compile(r"sg13g2_mux2_\w+$")
+TIE_CELLS = ("sg13g2_tiehi", "sg13g2_tielo")
 
 
 class Failure(Exception):
@@ -144,6 +145,14 @@ class Netlist:
                     self.drivers[net] = (name, pin)
                 else:
                     self.loads.setdefault(net, []).append((name, pin))
+
+    def held(self, name):
+        """Whether a flop's clock and reset are both driven by tie cells, so that it never samples."""
+        for pin in ("CLK", "RESET_B"):
+            driver = self.drivers.get(self.pins[name].get(pin))
+            if driver is None or self.cells[driver[0]] not in TIE_CELLS:
+                return False
+        return True
 
     def pad_of(self, port):
         if port not in self.ports:
@@ -425,9 +434,11 @@ def order(arguments):
 
     on_chains = {element["instance"] for elements in chains for element in elements}
     scan_flops = {name for name, cell in netlist.cells.items() if "SCD" in directions[cell]}
-    off = sorted(scan_flops - on_chains)
+    held = {name for name in scan_flops - on_chains if netlist.held(name)}
+    off = sorted(scan_flops - on_chains - held)
     if off:
-        problems.append(f"{len(off)} scan flops are on no chain, the first {off[0]}")
+        problems.append(f"{len(off)} scan {plural(len(off), 'flop is', 'flops are')} on no chain without a CLK and "
+                        f"RESET_B driven by tie cells, the first {off[0]}")
     if problems:
         for problem in problems:
             print(f"chain order: {problem}")
@@ -438,6 +449,8 @@ def order(arguments):
         latches = len(elements) - flops
         print(f"chain {chain}: {SCAN_IN[chain]} to {SCAN_OUT[chain]} through {muxes[chain]}, {flops} flops, "
               f"{latches} lockup {plural(latches, 'latch', 'latches')}, as in the chain file")
+    print(f"chain order: {len(held)} scan {plural(len(held), 'flop', 'flops')} on no chain, each with its CLK and "
+          "RESET_B driven by tie cells")
     if arguments.out:
         digest = hashlib.sha256(arguments.netlist.read_bytes()).hexdigest()
         write_csv(arguments.out, "/".join(arguments.netlist.parts[-2:]),

@@ -141,7 +141,11 @@ def inject(netlist, fault, stuck, models, out):
         raise Failure(f"pin {pin} of {instance} is an inout, which is not faulted")
     connected = connections(text, open_at, close_at)
 
+    open_output = f"{instance}/{pin} ({cell} output) is open, so the fault changes nothing: {out} is an unchanged copy"
     if port not in connected:
+        if direction == "output" and width == 1:
+            Path(out).write_text(text)
+            return open_output
         if direction == "output" or width > 1:
             raise Failure(f"pin {pin} of {instance} is not connected")
         # an open input takes the constant through a connection of its own
@@ -164,6 +168,9 @@ def inject(netlist, fault, stuck, models, out):
             replacement = value
         changed = text[:start] + replacement + text[end:]
         summary = f"{instance}/{pin} ({cell} input on {net.strip()}) tied to {value}"
+    elif not net and not elements:
+        Path(out).write_text(text)
+        return open_output
     else:
         if not net or re.fullmatch(r"\d*'[bhd][0-9a-fA-FxzXZ]+", net):
             raise Failure(f"output pin {pin} of {instance} drives '{net}', not a net")

@@ -330,6 +330,7 @@ class Design:
 
     def __init__(self, netlist, liberty):
         self.ports, instances = read_netlist(netlist)
+        self.instances = instances
         cells = read_liberty(liberty)
         self.gates = []
         self.flops = {}
@@ -559,6 +560,40 @@ class Design:
         return before, {"low": clock_low, "high": clock_high}
 
 
+# Flops outside the chains
+
+TIE_CELLS = {"sg13g2_tiehi": 1, "sg13g2_tielo": 0}
+SCAN_FLOP = re.compile(r"sg13g2_sdfrbpq_\d+$")
+
+
+def held_flops(instances):
+    """Scan flops whose CLK and RESET_B are both driven by tie cells, each with the level its Q
+    keeps: 0 where RESET_B is tied low, X where the flop keeps its power-up level. Such a flop is
+    never clocked, so it may stay out of the chains (a spare flop is one)."""
+    tied = {}
+    for cell, pins in instances.values():
+        if cell in TIE_CELLS:
+            for net in pins.values():
+                if isinstance(net, str):
+                    tied[net] = TIE_CELLS[cell]
+    held = {}
+    for name, (cell, pins) in instances.items():
+        if SCAN_FLOP.match(cell) and pins.get("CLK") in tied and pins.get("RESET_B") in tied:
+            held[name] = 0 if tied[pins["RESET_B"]] == 0 else X
+    return held
+
+
+def unchained_flops(instances, chains):
+    """The scan flops in no chain, which must all be held; a flop in no chain that can be clocked
+    fails."""
+    chained = {instance for elements in chains.values() for instance, _ in elements}
+    held = held_flops(instances)
+    for name, (cell, _) in sorted(instances.items()):
+        if SCAN_FLOP.match(cell) and name not in chained and name not in held:
+            raise Failure(f"flop {name} is in no scan chain, and its CLK or RESET_B is not held by a tie cell")
+    return {name: level for name, level in held.items() if name not in chained}
+
+
 # Scan chains and the bench's record
 
 def chain_elements(path):
@@ -689,9 +724,8 @@ def expected_capture(netlist, chain_file, liberty, record_file):
             shift(elements, values, bit)
         for instance, _ in elements:
             design.state[instance] = level_of(values[instance])
-    unchained = set(design.flops) - {instance for elements in chains.values() for instance, _ in elements}
-    for name in unchained:
-        design.state[name] = X
+    for name, level in unchained_flops(design.instances, chains).items():
+        design.state[name] = level
 
     # the capture cycle, then the unload
     loaded = dict(design.state)

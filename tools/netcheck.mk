@@ -132,7 +132,8 @@ bist-bad: netcheck-netlist-exists
 # chain 0 taken one cycle longer than it is, one scan link tied low, every scan enable tied high,
 # the scan head moved ahead of the falling-edge flop at the scan-in of the first chain that has one,
 # the read selects left to the random load or held at 0 one flop off, the read select positions
-# taken from the moved chain file, and no chain file
+# taken from a chain file moved so in the first such chain that holds a read select, no chain file,
+# and a spare flop outside the chains clocked by chain 0's clock
 LONGER_LENGTHS = $(NETCHECK_BAD)/scan_lengths.txt
 AHEAD_LENGTHS = $(NETCHECK_BAD)/ahead_lengths.txt
 MISPLACED_ZEROS = $(NETCHECK_BAD)/misplaced_zeros.txt
@@ -154,11 +155,15 @@ scan-flush-bad: netcheck-netlist-exists scan-flush-changed
 	python3 scripts/scan_flush.py ahead $(NETCHECK_NETLIST) $(NETCHECK_CHAINS) $(NETCHECK_BAD)/ahead.v $(NETCHECK_BAD)/ahead_chains.txt
 	python3 scripts/scan_flush.py lengths $(NETCHECK_BAD)/ahead_chains.txt $(AHEAD_LENGTHS)
 	$(call netcheck_expect,scan_flush_ahead,the captured value of scan_head_,$(call flush_bad,scan_flush_ahead,$(NETCHECK_BAD)/ahead.v,$(AHEAD_LENGTHS),$(NETCHECK_BAD)/ahead_chains.txt))
-	$(call netcheck_expect,scan_flush_zeros_uneven,a falling-edge flop after a rising-edge one,python3 scripts/scan_flush.py zeros $(NETCHECK_BAD)/ahead_chains.txt $(NETCHECK_BAD)/ahead_zeros.txt)
+	python3 scripts/scan_flush.py ahead $(NETCHECK_NETLIST) $(NETCHECK_CHAINS) $(NETCHECK_BAD)/ahead_select.v \
+	  $(NETCHECK_BAD)/ahead_select_chains.txt --select
+	$(call netcheck_expect,scan_flush_zeros_uneven,a falling-edge flop after a rising-edge one,python3 scripts/scan_flush.py zeros $(NETCHECK_BAD)/ahead_select_chains.txt $(NETCHECK_BAD)/ahead_zeros.txt)
 	$(call netcheck_expect,scan_flush_unselected,is loaded 1$(comma) so the capture flops of u_core.,$(call flush_bad,scan_flush_unselected,$(NETCHECK_NETLIST),$(FLUSH_LENGTHS),,none))
 	python3 scripts/scan_flush.py misplace $(FLUSH_ZEROS) $(MISPLACED_ZEROS)
 	$(call netcheck_expect,scan_flush_misplaced,is loaded 1$(comma) so the capture flops of u_core.,$(call flush_bad,scan_flush_misplaced,$(NETCHECK_NETLIST),$(FLUSH_LENGTHS),,$(MISPLACED_ZEROS)))
 	$(call netcheck_expect,scan_flush_no_chains,no chain file,python3 scripts/scan_flush.py lengths $(NETCHECK_BAD)/missing.txt $(NETCHECK_BAD)/unused.txt)
+	python3 scripts/scan_flush.py clocked $(NETCHECK_NETLIST) $(NETCHECK_CHAINS) $(NETCHECK_BAD)/clocked.v
+	$(call netcheck_expect,scan_flush_clocked,is in no scan chain,$(call flush_bad,scan_flush_clocked,$(NETCHECK_BAD)/clocked.v,$(FLUSH_LENGTHS),$(NETCHECK_CHAINS)))
 
 # The simulation of a netlist with one inverter before a captured flop turned into a buffer, judged
 # against the cell functions of the netlist as it is

@@ -26,6 +26,8 @@ scan-enable-bad: netcheck-netlist-exists
 	$(call netcheck_expect,scan_enable_open,SCE unconnected: $(SCAN_ENABLE_FLOP),$(call scan_enable_pins,$(NETCHECK_BAD)/scan_enable_open.v,$(NETCHECK_BAD)/scan_enable_open_pins.sv))
 	python3 scripts/scan_enable.py drop $(NETCHECK_NETLIST) '$(SCAN_ENABLE_FLOP)' $(NETCHECK_BAD)/scan_enable_drop.v
 	$(call netcheck_expect,scan_enable_drop,4193 scan flops with an SCE pin,$(call scan_enable_pins,$(NETCHECK_BAD)/scan_enable_drop.v,$(NETCHECK_BAD)/scan_enable_drop_pins.sv))
+	python3 scripts/scan_flush.py clocked $(NETCHECK_NETLIST) $(NETCHECK_CHAINS) $(NETCHECK_BAD)/scan_enable_clocked.v
+	$(call netcheck_expect,scan_enable_clocked,4195 scan flops with an SCE pin,$(call scan_enable_pins,$(NETCHECK_BAD)/scan_enable_clocked.v,$(NETCHECK_BAD)/scan_enable_clocked_pins.sv))
 
 netcheck: scan-enable
 netcheck-bad: scan-enable-bad

@@ -13,6 +13,8 @@ COLLAPSED_LINE = re.compile(rf"{FAULT} ({'|'.join(CLASSES)}) \S.*$")
 ALL_LINE = re.compile(rf"{FAULT} ({'|'.join(CLASSES)}) (\S+/\S+)_(sa[01])$")
 EXPECTED_LINE = re.compile(rf"{FAULT} (testable (?:flush|capture|reset)|untestable (?:procedure|open|tied|unused|redundant))(?: \S.*)?$")
 COUNT_LINE = re.compile(r"count (uncollapsed|collapsed) (\d+)$")
+SPARE_LINE = re.compile(r"spare (\S+)$")
+SPARE_ROW = re.compile(r"spare_cells" + r" (\d+)" * (3 + len(CLASSES)))
 
 # Classes that the generator may give an untestable fault, by how the oracle decided it
 UNTESTABLE_CLASSES = {"procedure": "AU", "open": "AU", "tied": "UT", "unused": "UU", "redundant": "UR"}
@@ -48,23 +50,57 @@ def read_faults(path, pattern):
 def read_expected(path):
     counts = {}
     faults = {}
+    spares = set()
     for number, line in lines_of(path):
         count = COUNT_LINE.fullmatch(line)
         match = EXPECTED_LINE.fullmatch(line)
+        spare = SPARE_LINE.fullmatch(line)
         if count and count.group(1) not in counts:
             counts[count.group(1)] = int(count.group(2))
         elif match and f"{match.group(1)} {match.group(2)}" not in faults:
             faults[f"{match.group(1)} {match.group(2)}"] = match.group(3).split()
+        elif spare and spare.group(1) not in spares:
+            spares.add(spare.group(1))
         else:
             raise Failure(f"{path}:{number}: unread or repeated line '{line}'")
     for key in ("uncollapsed", "collapsed"):
         if key not in counts:
             raise Failure(f"{path} gives no {key} count")
-    return counts, faults
+    if not spares:
+        raise Failure(f"{path} names no spare cells")
+    return counts, faults, spares
+
+
+def spare_problems(run, expected, spares, uncollapsed):
+    """The report's spare cell row against the oracle's spare cells and their answers: the cells,
+    their faults, the classes those faults fall in and the count of each class."""
+    report = Path(run) / "coverage.rpt"
+    if not report.is_file():
+        raise Failure(f"no file {report}")
+    rows = [SPARE_ROW.fullmatch(line.strip()) for line in report.read_text().splitlines()
+            if line.startswith("spare_cells ")]
+    if len(rows) != 1 or rows[0] is None:
+        raise Failure(f"{report}: {len(rows)} spare cell rows, or one that is not read")
+    cells, faults, collapsed, *classes = (int(value) for value in rows[0].groups())
+    names = [name for name in expected if name.split("/")[0] in spares]
+    wanted = dict.fromkeys(CLASSES, 0)
+    for name in names:
+        verdict, how = expected[name][:2]
+        wanted["DT" if verdict == "testable" else UNTESTABLE_CLASSES[how]] += 1
+    representatives = {uncollapsed[name][1:] for name in names if name in uncollapsed}
+    problems = []
+    for label, seen, expected_count in (("cells", cells, len(spares)), ("faults", faults, len(names)),
+                                        ("collapsed classes", collapsed, len(representatives))):
+        if seen != expected_count:
+            problems.append(f"the report's spare cell row gives {seen} {label}, expected {expected_count}")
+    for name, seen in zip(CLASSES, classes):
+        if seen != wanted[name]:
+            problems.append(f"the report's spare cell row gives {seen} faults of class {name}, expected {wanted[name]}")
+    return problems
 
 
 def problems_of(run, expected_path):
-    counts, expected = read_expected(expected_path)
+    counts, expected, spares = read_expected(expected_path)
     collapsed = read_faults(Path(run) / "faults.txt", COLLAPSED_LINE)
     uncollapsed = read_faults(Path(run) / "faults_all.txt", ALL_LINE)
     problems = []
@@ -100,6 +136,7 @@ def problems_of(run, expected_path):
             problems.append(f"{name} is untestable ({how}) but DT")
         elif verdict == "untestable" and kind != UNTESTABLE_CLASSES[how]:
             problems.append(f"{name} is untestable ({how}) but {kind}, not {UNTESTABLE_CLASSES[how]}")
+    problems += spare_problems(run, expected, spares, uncollapsed)
     return problems, len(expected)
 
 
@@ -118,7 +155,7 @@ def main():
     if problems:
         print(f"atpg small: FAIL: findings {len(problems)}, faults {total}")
         return 1
-    print(f"atpg small: PASS: {total} faults and both counts agree with the oracle")
+    print(f"atpg small: PASS: {total} faults, both counts and the spare cell row agree with the oracle")
     return 0
 
 

@@ -16,7 +16,8 @@ from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE.parents[2] / "scripts"))
-from scan_capture import CLOCKS, X, Design, Failure, Function, chain_elements, read_liberty, read_netlist  # noqa: E402
+from scan_capture import CLOCKS, X, Design, Failure, Function, TIE_CELLS, chain_elements, read_liberty, \
+    read_netlist, unchained_flops  # noqa: E402
 
 PASSIVE = re.compile(r"bondpad_70x70$|sg13g2_Corner$|sg13g2_Filler\d+$")
 SCAN_FLOP = re.compile(r"sg13g2_sdfrbpq_\d+$")
@@ -38,7 +39,10 @@ CONTROLS = {"test_mode": 1, "rst_n": 1, "spi_cs_n": 0}
 #   a21oi (A1 A2 B1 Y)                             8
 #   inv                                            4
 #   tielo, tiehi                                   4
-#   total                                        272
+#   the tie-high with its output open              2
+#   spare cluster: scan flop 12, nand2 nor2 xor2 18, inv 4, mux2 8, a21o 8, buf 4, three ties 6
+#                                                 60
+#   total                                        334
 # The antenna diode, the bond pads, the corner, the filler and the supply pad carry none.
 #
 # Joins, each of which merges two classes because no join path closes a loop:
@@ -47,9 +51,12 @@ CONTROLS = {"test_mode": 1, "rst_n": 1, "spi_cs_n": 0}
 #   tie and output nets (22 nets)                                                              44
 #   controlling inputs: each and2 A0 B0, each nand2 A0 B0, each nor2 A1 B1, or2 A1 B1,
 #   a21oi B1 sa1, inv A0 A1                                         4 + 8 + 4 + 2 + 1 + 2 = 21
-# Collapsed: 272 - 44 - 21 = 207.
-UNCOLLAPSED = 272
-COLLAPSED = 207
+#   in the spare cluster: nand2 A0 B0, nor2 A1 B1, inv A0 A1, a21o B1 sa1, buf A0 A1
+#                                                                   2 + 2 + 2 + 1 + 2 = 9
+# The spare cluster's tie nets have several loads and its outputs none, so it adds no net join.
+# Collapsed: 334 - 44 - 21 - 9 = 260.
+UNCOLLAPSED = 334
+COLLAPSED = 260
 
 
 # Faults and their classes
@@ -130,14 +137,16 @@ def collapse(instances, cells, pins):
     return {fault: find(fault) for fault in parent}
 
 
-def observed_structurally(instances, pins):
-    """Pins with a path to a flop, the clock gate or an output pad."""
+def observed_structurally(instances, pins, held):
+    """Pins with a path to a flop, the clock gate or an output pad. A held flop is never clocked, so
+    only its RESET_B passes on to its Q, and none of its pins is a sink."""
     loads = defaultdict(list)
     for name, pin, direction in pins:
-        if direction == "input":
+        if direction == "input" and (name not in held or pin == "RESET_B"):
             loads[instances[name][1][pin]].append(name)
     sinks = {name for name, (cell_name, _) in instances.items()
-             if SCAN_FLOP.match(cell_name) or CLOCK_GATE.match(cell_name) or cell_name == OUTPUT_PAD}
+             if (SCAN_FLOP.match(cell_name) and name not in held) or CLOCK_GATE.match(cell_name)
+             or cell_name == OUTPUT_PAD}
     outputs_of = defaultdict(list)
     for name, pin, direction in pins:
         if direction == "output" and instances[name][1].get(pin) is not None:
@@ -161,9 +170,49 @@ def observed_structurally(instances, pins):
     for name, pin, direction in pins:
         if direction == "input" and name in sinks:
             result.add((name, pin))
+        elif name in held and direction == "input" and pin != "RESET_B":
+            continue
         elif reaches(outputs_of[name] if direction == "input" else [instances[name][1].get(pin)]):
             result.add((name, pin))
     return result
+
+
+def spare_cells(instances, cells):
+    """Cells whose every input is driven by a tie cell and whose every output drives nothing, and
+    the tie cells that drive only those: the spare cells, by structure."""
+    directions = {name: {pin: attributes.get("direction") for pin, attributes in cells[cell_name]["pins"].items()}
+                  for name, (cell_name, _) in instances.items() if cell_name in cells}
+    drivers, loads = {}, defaultdict(list)
+    for name, pins in directions.items():
+        for pin, direction in pins.items():
+            net = instances[name][1].get(pin)
+            if net is None or direction not in ("input", "output"):
+                continue
+            if direction == "output":
+                drivers[net] = name
+            else:
+                loads[net].append(name)
+    tie_nets = {net for net, name in drivers.items() if instances[name][0] in TIE_CELLS}
+    spares = set()
+    for name, pins in directions.items():
+        inputs = [instances[name][1].get(pin) for pin, direction in pins.items() if direction == "input"]
+        outputs = [instances[name][1].get(pin) for pin, direction in pins.items() if direction == "output"]
+        if inputs and all(net in tie_nets for net in inputs) and all(not loads.get(net) for net in outputs):
+            spares.add(name)
+    for net in tie_nets:
+        if loads[net] and all(name in spares for name in loads[net]):
+            spares.add(drivers[net])
+    return spares
+
+
+def name_open_outputs(instances, pins):
+    """The instances with a net of its own on every open output pin, so that the simulation gives
+    the pin a level."""
+    named = {name: (cell_name, dict(connections)) for name, (cell_name, connections) in instances.items()}
+    for index, (name, pin, direction) in enumerate(pins):
+        if direction == "output" and named[name][1].get(pin) is None:
+            named[name][1][pin] = f"oracle_open_{index}"
+    return named
 
 
 # Netlist with a held pin
@@ -220,9 +269,14 @@ class Circuit:
         self.data = sorted(port for port in pads_in if port not in CONTROLS and port not in CLOCKS)
         self.pins = fault_pins(self.instances, self.cells)
         self.classes = collapse(self.instances, self.cells, self.pins)
-        self.used = observed_structurally(self.instances, self.pins)
-        design = Design(netlist, liberty)
-        missing = set(self.flops) ^ set(design.flops)
+        self.held = unchained_flops(self.instances, self.chains)
+        self.used = observed_structurally(self.instances, self.pins, self.held)
+        self.spares = spare_cells(self.instances, self.cells)
+        self.instances = name_open_outputs(self.instances, self.pins)
+        with tempfile.NamedTemporaryFile("w", suffix=".v") as handle:
+            write_netlist(handle.name, self.ports, self.instances)
+            design = Design(handle.name, liberty)
+        missing = set(self.flops) ^ (set(design.flops) - set(self.held))
         if missing:
             raise Failure(f"flops not in both the chains and the netlist: {', '.join(sorted(missing))}")
         self.good_flush = flush(design, self)
@@ -435,6 +489,29 @@ def judge(fault):
     return "untestable", "redundant"
 
 
+def class_marks(faults, answers, classes):
+    """Answers with every tied, unused or redundant mark in a class replaced by its representative's,
+    which the fault list takes for the whole class: the first output fault of the class, or its first
+    fault where it has none. A nand2 with one input tied low shows why: its other input's sa0, whose
+    own net is high, joins the output's sa1, which is tied."""
+    members = defaultdict(list)
+    for fault, answer in zip(faults, answers):
+        members[classes[fault[:3]]].append((fault, answer))
+    marks = {}
+    for group in members.values():
+        outputs = [entry for entry in group if entry[0][3] == "output"]
+        (name, pin, value, _), (verdict, how) = min(outputs or group, key=lambda entry: entry[0][:3])
+        if verdict == "untestable" and how in ("tied", "unused", "redundant"):
+            for fault, _ in group:
+                marks[fault] = how
+    result = []
+    for fault, (verdict, how) in zip(faults, answers):
+        if fault in marks and verdict == "untestable" and how in ("tied", "unused", "redundant"):
+            how = marks[fault]
+        result.append((verdict, how))
+    return result
+
+
 def start_worker(circuit):
     global CIRCUIT
     CIRCUIT = circuit
@@ -460,7 +537,7 @@ def main():
               f"{len(circuit.good_free)} free frames ({time.time() - started:.0f} s)", flush=True)
         context = multiprocessing.get_context("fork")
         with context.Pool(arguments.jobs, initializer=start_worker, initargs=(circuit,)) as pool:
-            answers = pool.map(judge, faults, chunksize=1)
+            answers = class_marks(faults, pool.map(judge, faults, chunksize=1), circuit.classes)
     except (Failure, OSError, ValueError, KeyError) as failure:
         print(f"oracle: FAIL: {failure}")
         return 1
@@ -473,12 +550,15 @@ def main():
         f"sg13g2_stdcell_slow_1p08V_125C.lib {library}/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib",
         "# A fault is testable when the flush, one capture cycle or one reset capture shows it, at a flop or",
         "# an output, and an untestable fault that shows with the control pins free and every output",
-        "# observed is marked 'procedure', and one that holds a lockup latch open 'open'.",
+        "# observed is marked 'procedure', and one that holds a lockup latch open 'open'. A tied, unused or",
+        "# redundant fault takes the mark of its class's representative. The spare lines name the cells fed",
+        "# by tie cells alone whose outputs drive nothing, and the tie cells that feed them.",
         f"# load bits, in chain order from scan-in: {' '.join(circuit.flops)}",
         f"# data bits: {' '.join(circuit.data)}",
         f"count uncollapsed {len(faults)}",
         f"count collapsed {collapsed}",
     ]
+    lines += [f"spare {name}" for name in sorted(circuit.spares)]
     for (name, pin, value, _), (verdict, how) in zip(faults, answers):
         lines.append(f"{name}/{pin} sa{value} {verdict} {how}")
     Path(arguments.out).write_text("\n".join(lines) + "\n")

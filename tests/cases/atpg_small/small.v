@@ -58,6 +58,9 @@ module small (clk,
  wire soft_q;
  wire scan_lockup_high_0_0;
  wire scan_lockup_q_0_0;
+ wire spare_r00_c00_low0;
+ wire spare_r00_c00_high0;
+ wire spare_r00_c00_low1;
 
  // bond pads, corner, filler and supply pads
  bondpad_70x70 IO_BOND_u_pad_clk (.pad(clk));
@@ -119,6 +122,8 @@ module small (clk,
     .SCD(ring_q0),
     .SCE(scan_enable));
  sg13g2_tielo u_tie_low (.L_LO(tie_low));
+ // kept with its output open, as the unused tie of a revision bit
+ sg13g2_tiehi u_tie_high ();
  sg13g2_nor2_1 u_low_nor (.A(ring_q1),
     .B(tie_low),
     .Y(ring_d2));
@@ -222,6 +227,32 @@ module small (clk,
  sg13g2_nand2_1 u_spare_nand (.A(ring_q2),
     .B(tdi_core),
     .Y(spare));
+
+ // A spare cluster as the layout inserts it: inputs tied, outputs open, and the flop in no chain
+ // and held in reset
+ sg13g2_tielo spare_r00_c00_tielo0 (.L_LO(spare_r00_c00_low0));
+ sg13g2_tiehi spare_r00_c00_tiehi0 (.L_HI(spare_r00_c00_high0));
+ sg13g2_tielo spare_r00_c00_tielo1 (.L_LO(spare_r00_c00_low1));
+ sg13g2_sdfrbpq_1 spare_r00_c00_dff0 (.CLK(spare_r00_c00_low0),
+    .D(spare_r00_c00_low0),
+    .RESET_B(spare_r00_c00_low0),
+    .SCD(spare_r00_c00_low0),
+    .SCE(spare_r00_c00_low0));
+ sg13g2_nand2_1 spare_r00_c00_nand0 (.A(spare_r00_c00_low0),
+    .B(spare_r00_c00_high0));
+ sg13g2_nor2_1 spare_r00_c00_nor0 (.A(spare_r00_c00_high0),
+    .B(spare_r00_c00_high0));
+ sg13g2_inv_1 spare_r00_c00_inv0 (.A(spare_r00_c00_low0),
+    .Y());
+ sg13g2_mux2_1 spare_r00_c00_mux0 (.A0(spare_r00_c00_high0),
+    .A1(spare_r00_c00_high0),
+    .S(spare_r00_c00_high0));
+ sg13g2_a21o_1 spare_r00_c00_ao0 (.A1(spare_r00_c00_low1),
+    .A2(spare_r00_c00_low1),
+    .B1(spare_r00_c00_low1));
+ sg13g2_xor2_1 spare_r00_c00_xor0 (.A(spare_r00_c00_low1),
+    .B(spare_r00_c00_low1));
+ sg13g2_buf_8 spare_r00_c00_buf0 (.A(spare_r00_c00_low0));
 
  // jtag_tdo has no output enable, so the capture strobes it
  sg13g2_xor2_1 u_tdo_xor (.A(tms_core),
