@@ -26,8 +26,11 @@ endef
 # spare clusters
 SPARES_CHECK = python3 scripts/check_spares.py --lefs $(ECO_LEFS)
 
+# the logic cells of a sign-off run of this layout, which the spares join under the cap
+ECO_SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
+
 spares-check: eco-views
-	$(SPARES_CHECK) $(ECO_DEF) --chains $(ECO_CHAINS) --clusters $(ECO_CLUSTERS)
+	$(SPARES_CHECK) $(ECO_DEF) --chains $(ECO_CHAINS) --clusters $(ECO_CLUSTERS) --report $(ECO_SIGNOFF_REPORT)
 
 # The bad layouts are edits of the final DEF on the first cluster of the list: a cell taken out, a
 # cell left PLACED, an output on a net of its own, a logic pin on a tie net, the tie pair of
@@ -42,6 +45,9 @@ ECO_CLUSTER_ROW = $(shell awk -v name=$(ECO_CLUSTER) '$$1 == name { printf "%.2f
 
 spares-check-bad: eco-views
 	@rm -rf $(ECO_BAD)/spares && mkdir -p $(ECO_BAD)/spares
+	sed 's/"logic_cells": [0-9][0-9]*/"logic_cells": 34800/' $(ECO_SIGNOFF_REPORT) > $(ECO_BAD)/spares/report.json
+	$(call eco_expect,spares/cap,logic cells with the spares$(comma) more than 35200,\
+	  $(SPARES_CHECK) $(ECO_DEF) --chains $(ECO_CHAINS) --clusters $(ECO_CLUSTERS) --report $(ECO_BAD)/spares/report.json)
 	@test -n "$(ECO_CLUSTER)" -a -n "$(ECO_CLUSTER_ROW)" || { echo "spares-check-bad: no cluster in $(ECO_CLUSTERS)"; exit 1; }
 	awk -v cell=$(ECO_CLUSTER)_nor0 '$$1 == "-" && $$2 == cell { next } /^COMPONENTS [0-9]+ ;$$/ { $$2 -= 1 } { print }' \
 	  $(ECO_DEF) > $(ECO_BAD)/spares/missing_cell.def

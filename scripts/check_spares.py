@@ -2,6 +2,7 @@
 """Spare cell clusters and revision tie pairs of a placed layout, held to the ECO plan."""
 
 import argparse
+import json
 import re
 import sys
 from pathlib import Path
@@ -729,11 +730,31 @@ def check(arguments):
     print(f"spares: worst reach {worst[0] / dbu:.2f} um (limit {reach:.1f} um), from {worst[2]} to x {x / dbu:.2f} um "
           f"in the row at {y / dbu:.2f} um, over {positions} row sites clear of {len(layout.placement_blockages)} "
           f"placement blockages")
+    if arguments.report:
+        logic = logic_cells(arguments.report)
+        spare_logic = sum(count for kind, count in kinds.items() if kind not in TIES and kind != "buf0")
+        total = logic + spare_logic
+        print(f"spares: {logic} logic cells by sign-off and {spare_logic} spare logic cells (without buffers and "
+              f"ties), {total} of at most {LOGIC_CAP}; {logic + cells} with every spare cell")
+        if total > LOGIC_CAP:
+            raise Failure(f"{total} logic cells with the spares, more than {LOGIC_CAP}")
     row_y = pairs[0][1][1] / dbu
     left = min(min(pair[1][0], pair[2][0]) for pair in pairs) / dbu
     right = max(max(pair[1][2], pair[2][2]) for pair in pairs) / dbu
     print(f"spares: revision tie pairs of bits 0 to {REVISION_BITS - 1} FIXED and abutting in the row at "
           f"{row_y:.2f} um, x {left:.2f} to {right:.2f} um")
+
+
+# the specification's cap on logic cells, counted without buffers and ties
+LOGIC_CAP = 35200
+
+
+def logic_cells(report):
+    try:
+        figures = json.loads(report.read_text())["figures"]
+        return int(figures["logic_cells"])
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise Failure(f"no logic_cells figure in {report}: {error}")
 
 
 def raise_all(problems, where):
@@ -749,6 +770,7 @@ def main():
     parser.add_argument("--chains", type=Path, required=True, help="the flow's chain list")
     parser.add_argument("--clusters", type=Path, required=True, help="the cluster list of the spare stage")
     parser.add_argument("--settings", type=Path, default=Path("flow/settings.tcl"))
+    parser.add_argument("--report", type=Path, help="sign-off report whose logic_cells the spares join")
     arguments = parser.parse_args()
     try:
         check(arguments)
