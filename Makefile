@@ -159,6 +159,8 @@ include flow/eco_checks.mk
 -include tools/netcheck.mk
 include tools/scan_enable.mk
 include tools/patterns_sim.mk
+include eco/eco.mk
+include tools/idcode.mk
 include tools/bist_faults.mk
 include tools/unit.mk
 include tools/units.mk
