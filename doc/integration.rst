@@ -395,6 +395,99 @@ capacitance of the wires over them is an estimate in every SPEF and, through
 it, in the models. The parasitics are the layout tool's extraction, which
 differs from sign-off's as given above.
 
+Metal-only changes
+------------------
+
+From release 3.2 a fix after tapeout can be made on the metal masks alone.
+The core carries 59 clusters of spare cells, and the version field of
+IDCODE comes from tie cells that a metal change can reconnect. The
+specification (ECO resources) gives the plan and its budget. The map below
+shows the clusters in red, the revision tie pairs in blue and the SRAMs in
+green, on the placed layout of release 3.2.
+
+.. image:: layout_spares.png
+   :width: 320
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+Each cluster holds a scan flop with reset (``sg13g2_sdfrbpq_1``), a NAND2,
+a NOR2, an inverter, a 2:1 mux, an AND-OR (``sg13g2_a21o_1``), an XOR2, an
+8x buffer (``sg13g2_buf_8``) and three ties. Every input sits on one of the
+cluster's tie nets and every output is open. The flop is held in reset with
+its clock tied low and is in no scan chain. The clusters lie on a staggered
+lattice, rows 147.42 um apart and points 294.72 um apart in a row, with
+extra clusters where lattice points fell on a macro or halo and one at each
+of four hot spots (SPI register file, TAP and BIST controller, DFE
+adaptation control, output formatting). Every free row site lies within
+149.4 um (Manhattan) of a cluster's centre. The cells are fixed and marked
+untouchable in the database, so later repair and filler steps leave them
+alone.
+
+=============  ==================  ===================================
+Net            Driver              Loads
+=============  ==================  ===================================
+CLUSTER_low0   CLUSTER_tielo0      dff0 D, SCD, SCE, CLK, RESET_B;
+                                   buf0 A; inv0 A; nand0 A
+CLUSTER_high0  CLUSTER_tiehi0      nand0 B; nor0 A, B; mux0 A0, A1, S
+CLUSTER_low1   CLUSTER_tielo1      ao0 A1, A2, B1; xor0 A, B
+=============  ==================  ===================================
+
+``CLUSTER_low0`` is at the library's fanout limit of eight, so a fix takes
+new constants from ``high0`` (two loads free) or ``low1`` (three free).
+
+Finding a spare
+~~~~~~~~~~~~~~~
+
+Clusters are named after their lattice slot, ``spare_rRR_cCC``, with
+``_h`` for a hot spot and ``_g`` for a gap, and cells after their kind, so
+``spare_r04_c02_nand0`` is the NAND2 of the cluster in lattice row 4 and
+column 2. ``build/flow/reports/spares.txt`` lists every cluster with its
+centre. A script finds the nearest spare of a kind by matching the instance
+names ``spare_*_KIND0`` and sorting them by Manhattan distance from the pins
+of the net to be fixed. Before a spare is used, its inputs must be taken off
+their tie net, and a used flop also needs its ``RESET_B`` and ``CLK`` on a
+reset and a clock net.
+
+Revision bits
+~~~~~~~~~~~~~
+
+IDCODE bits 31 to 28 each come from a tie-high and a tie-low cell of the
+``revision`` module, placed side by side in one row next to the IDCODE
+register. Release 3.2 reads 0x10A7C001: bit 28 is taken from its tie-high,
+bits 29 to 31 from their tie-lows, and the other cell of each pair has an
+open output. A metal revision flips a bit by moving the bit's net from one
+cell's output to its neighbour's. Release 3.2 cannot be told from releases
+3.0 and 3.1 by IDCODE. The first metal revision should set its own value.
+
+ECO stage
+~~~~~~~~~
+
+A metal-only fix is a scripted stage on a copy of the routed database.
+``eco/metal_eco.tcl`` is the example that run R26 made, and ``make
+metal-eco`` runs it on ``build/flow/final`` into ``build/metal_eco``. The
+stage reads the final database, takes each spare's inputs off its tie net,
+connects the spares and moves the revision bits, destroys the wires of
+every net whose pins changed, and routes them again with an incremental
+global route and the detailed router. It then puts back the old wires of
+any other net that the router touched, unless the rule check names that
+net, and stops if a cell was added, moved or resized or if the rule or
+antenna check finds anything. The GDS comes from the base's own merge,
+seal ring and fill rules.
+
+The frozen check is sign-off's ``[frozen]`` table in
+``signoff/oyonnax_eco.toml``, against the base's final DEF. It keeps the
+ports, the logic (the changed registers excepted by name), the clock tree,
+the placement, the base layers with the fill, the pins and their order,
+the outline and the four top layers, with goals of no cell added, removed,
+resized or moved. In R26 IDCODE went to 0x20A7C001 and two spare
+inverters went into one quiet net. Nine nets were routed again, the frozen
+check passed 13 of 13, DRC and LVS were clean, and the worst slack of every
+mode and corner stayed within 2 ps. ``make idcode`` reads IDCODE through the
+TAP pins of the ECO and base netlists. The locked bench reads IDCODE as
+0x10A7C001, so a metal revision that changes it needs the bench's expected
+value renewed before sign-off can pass on it.
+
 Known limits and open items
 ---------------------------
 

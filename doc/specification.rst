@@ -1191,11 +1191,13 @@ Bit    IDCODE bit  Value  Read from
 =====  ==========  =====  ==================
 
 The eight cells are placed in one row, each bit's tie-high and tie-low
-abutting, beside the IDCODE register's version bits (at the centre of
-``u_jtag_tap.dr_shift`` after the trial placement), and fixed. A metal
-revision flips a bit by moving the bit's net from one cell's output to its
-neighbour's, which changes one via and a short wire. Release 3.2 reads
-0x10A7C001 as before. A netlist check fails if a bit no longer reaches its
+abutting, at the centre of ``u_jtag_tap.dr_shift`` after the trial
+placement, and fixed. The timing-driven placement then put the IDCODE
+register about 230 um away. A metal revision flips a bit by moving the
+bit's net from one cell's output to its neighbour's. Cut and joined by
+hand at the pair, that changes one via and a short wire. The trial ECO of
+run R26 let the router route the moved bits anew, about 290 um each.
+Release 3.2 reads 0x10A7C001 as before. A netlist check fails if a bit no longer reaches its
 IDCODE register from its tie cell, which is what folding the constant
 would leave.
 
