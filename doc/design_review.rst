@@ -541,6 +541,250 @@ the fewest. None of those cases needed a change.
        sign-off proves the final netlist equal to the RTL.
      - ``make unit``; no formal comparison of the two releases was run
 
+Release 3.2 review
+------------------
+
+These findings come from reading the release 3.2 plan (the specification's
+ECO resources, the spares and revision steps of the layout, and the checks
+that leave spare flops out of the chains) against the kit's Liberty and LEF,
+the sign-off report of release 3.1 and the test procedure. We worked the
+spare cells and the revision bits through functional operation, shift and
+capture, BIST, each reset, and ``test_mode`` entry and exit. A spare flop is
+held in reset with its clock low in every mode, and no spare output has a
+load, so none of those cases changes the function, and they are not listed.
+DR-38 rests on a two-flop netlist timed in the layout tool, and DR-45 on the
+first run of the spares step. The other rows were found by reading. The
+last column names the runs that covered a row afterwards (R25, R26), or
+says what is still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-38
+     - Each spare flop has ``CLK`` and ``RESET_B`` on its cluster's
+       ``low0``, so in every mode the timer finds 59 register clock pins
+       that no clock reaches. The placed-design check makes a finding of
+       every such pin, so ``make check-design``, which CI runs, fails on any
+       layout with spares. A two-flop netlist with one flop clocked by a
+       tie-low shows it, since the layout tool's timer lists that clock pin
+       as unclocked. On release 3.1 sign-off's constrained check reads no
+       register clock pin without a clock, no register clocked in no mode
+       and no reset that keeps one value in every mode, and a spare flop is
+       all three.
+     - high
+     - The placed-design check passes over the clock pin of a flop outside
+       the chains whose ``CLK`` and ``RESET_B`` tie cells drive, counts such
+       flops in its log and fails on every other unclocked pin. Its bad
+       input moves one spare flop's ``RESET_B`` onto a reset net, which
+       leaves an unclocked flop that is no spare and must fail. If sign-off
+       counts the spare flops as well, the plan is reopened, because
+       sign-off cannot be changed and the requirement keeps the spare flops'
+       clocks tied.
+     - ``make check-design`` and ``make check-floorplan`` now count flops
+       whose clock a tie cell holds apart (59 on the release 3.2 layout),
+       and the floorplan check fails where such a flop's scan enable is not
+       tied. Sign-off's constrained, structure, equiv and rtl checks passed
+       with the spares in R25. The bad input that this row proposes (a spare
+       flop's ``RESET_B`` on a reset net) was not added; the scan checks'
+       bad inputs move a spare flop's clock onto chain 0's instead (R25)
+   * - DR-39
+     - ``jtag_tap`` now holds a ``revision`` instance, which holds kit tie
+       cells. The file lists of the TAP's unit bench and of both core
+       benches in ``tests/units/ctrl`` do not name ``rtl/revision.sv``, and
+       the TAP bench's list has no kit cell models either. These three
+       benches no longer build, so ``make units`` fails in CI.
+     - medium
+     - The three lists take ``rtl/revision.sv``, and the TAP bench's list
+       the kit's cell models. The benches' expected IDCODE stays right.
+     - ``make units`` and ``make units-bad`` in CI, which passed with the
+       three lists fixed (R25)
+   * - DR-40
+     - Revision bits promises a netlist check that fails where a bit no
+       longer reaches its IDCODE register from its tie cell. No such check
+       exists, and a check of reach alone would pass a bit that reads the
+       wrong cell of its pair. The
+       layout keeps the eight tie cells untouchable but not the four nets
+       that they drive. The layout tool's tie repair splits tie nets with
+       many pins or long wires, and its restructuring rebuilds logic cones,
+       so a bit can end on a new tie cell away from its pair.
+     - medium
+     - A check of the synthesized and final netlists traces each bit from
+       the read cell of its pair through combinational cells to the D pin
+       of its ``dr_shift`` register and requires the other cell's output to
+       be open, so a bit moved to a new tie or to the wrong cell of its pair
+       fails. The four bit nets were not made untouchable, since that check
+       catches a moved bit.
+     - ``make revision-check`` and ``make revision-check-bad`` in ``make
+       signoff`` (bits folded to a constant, a register input tied off, a
+       bit moved to its other cell). The trial ECO of R26 flipped bits 28
+       and 29, and IDCODE read 0x20A7C001 through the TAP (``make
+       idcode``)
+   * - DR-41
+     - Budget and reach takes release 3.2 at 34,574 logic cells by the
+       sign-off count, a figure that no run record holds. Sign-off counted
+       34,294 on release 3.1 (R24). Release 3.2 changes the RTL, so
+       synthesis runs again, and R20 measured 0.7 to 3.9% between one seed
+       and the best of four on one RTL (about 240 to 1,350 cells). That
+       spread exceeds the 213 cells
+       that the plan leaves under 35,200 with the 413 spare logic cells.
+       Sign-off's own size limit is 96,000 cells (64,000 planned), so
+       nothing fails above 35,200.
+     - medium
+     - The run record of release 3.2 gives sign-off's count of the final
+       netlist, spares included, and a check fails where that count exceeds
+       35,200, with a report raised above it as its bad input. Where the
+       count is over, the reach goes to 175 um (47 clusters, 329 spare logic
+       cells), which the plan has already costed.
+     - ``make spares-check`` adds the spare logic cells to sign-off's
+       ``logic_cells`` and fails above 35,200, with a report raised to
+       34,800 as its bad input. R25: 34,574 + 413 = 34,987
+   * - DR-42
+     - The locked bench compares IDCODE as a whole with 0x10A7C001, and so
+       do the TAP's unit bench and step 1 of the test procedure. A metal
+       revision that sets the version field to 0x2 then fails sign-off's
+       bench, and the lock does not let the bench change. Patterns that load
+       the TAP into Capture-DR under IDCODE strobe the version bits, at
+       least those that detect the read tie cells' faults, so the release's
+       pattern set fails on a revised die. Release 3.2 itself reads 0x1, like
+       releases 3.0 and 3.1, so a tester still cannot pick the pattern set
+       by IDCODE (DR-23).
+     - medium
+     - None for release 3.2, whose value the requirement sets, and the test
+       procedure keeps choosing the set by the die's marking. ECO resources
+       says that a metal revision gets its own pattern set from its own
+       netlist, and that its sign-off needs the bench's IDCODE renewed in
+       the lock or listed as pending.
+     - open: no revised netlist exists. ``make patterns`` and the bench on
+       the first one
+   * - DR-43
+     - A fix that uses a spare flop connects its clock and reset, and the
+       flop is then clocked but in no chain. The chain check, the scan
+       flush, the scan-enable check and the generator all refuse such a
+       netlist, and no spare lockup latch exists for a flop whose clock
+       differs from its chain neighbours'. Equivalence pairs registers by
+       name, and a spare keeps a name that no RTL register has. The
+       layout's timing ECO removes fillers and places new cells, which a
+       metal-only change cannot do, and no flow yet makes a change on the
+       metal layers alone or shows that the other layers are as taped out.
+     - medium
+     - Placement and names says that a fix renames each spare it uses after
+       the RTL cell, stitches a used flop by metal between two flops of one
+       chain with its clock and edge, and updates the chain list, the
+       counts and the pattern set. A metal ECO flow takes cells from the
+       spares only, and its GDS is compared with the taped-out one on every
+       layer below Metal1.
+     - open: no metal-only ECO flow or layer comparison exists.
+       ``make chain-list``, ``make scan-flush`` and sign-off's equiv on the
+       first ECO netlist
+   * - DR-44
+     - A metal-only fix cannot add a cell, so a cluster must hold what a
+       fix needs. It has no antenna diode, while the router mends antennas
+       by inserting diodes, so a long new wire to a spare input can only be
+       mended by moving it to a higher layer. Nor does it hold a delay cell
+       for hold on a new path, a clock gate, a latch, a flop with a set, or
+       a second flop. With one flop a cluster and each lattice point
+       serving about 43,400 um2, a fix that adds an 8-bit register takes
+       flops from up to about 400 um away.
+     - low
+     - A ``sg13g2_antennanp`` goes into the free 1.92 um at the east end of
+       each cluster's upper row. That widens no cluster and adds no logic
+       cell. The metal ECO flow mends antennas only by layer changes and
+       with these diodes. ECO resources states the other limits, since the
+       requirement sets the contents.
+     - open: sign-off's antenna check on the layout with the diodes; the
+       metal ECO flow
+   * - DR-45
+     - The spares step counts only the macro halos as taken, not the
+       placement regions of the rx and tx strips, which the placer keeps for
+       their own registers. Its first run placed ``spare_r06_c00`` (centre
+       at 367.20, 1,239.84 um) inside the rx strip's region (355 to 455 um
+       across, 1,131 to 1,289 um up), which was sized at 50% for its 162
+       rx capture and FIFO registers. No cluster lies in a halo or outside
+       the core, so none lies in the pad ring.
+     - low
+     - None in release 3.2. A cluster is fixed and takes 174 um2, about 1%
+       of the strip's region, and the region's registers still placed and
+       met timing. The step does not read the regions.
+     - ``make check-design`` (legal placement) and sign-off's placement and
+       slack in R25; the spare check does not read the regions
+   * - DR-46
+     - Reach is measured from samples 5 um apart on each row's centre line
+       to a cluster's centre. Between two samples the nearest cluster can
+       lie up to 2.5 um farther, and a cell of the cluster lies up to 12 um
+       across and 3.8 um up from its centre. The reported 149.9 um can thus
+       be about 168 um at a spare's pin.
+     - low
+     - ECO resources gives the reach as the distance to a cluster's centre.
+       The spare check of the placed layout measures it from every row
+       site and fails, as its bad input, on a layout with one cluster taken
+       out.
+     - ``make spares-check`` measures every free row site to the nearest
+       centre (149.37 um in R25), and the spare stage now measures every
+       site too. Its bad input takes a cluster out. The distance to a
+       spare's own pins is not checked
+   * - DR-47
+     - Test still says that every flop is a scan flop in one of the eight
+       chains. Stuck-at patterns knows no scan flop outside the chains,
+       while the generator now models a held flop (``Q``
+       from ``RESET_B`` and a power-up level, the other inputs ending in a
+       node that feeds nothing) and its report lists spare cells and
+       revision ties apart. Every spare fault lands in UT or UU, so test
+       coverage is unchanged. A cluster adds 51 collapsed faults, as in the
+       small case, so 59 clusters add 3,009. On R24's figures fault coverage
+       would drop from 97.97% to about 96.5%.
+     - low
+     - Test excepts the spare flops, Stuck-at patterns describes the held
+       flop and why its faults are UT or UU, and the test procedure explains
+       the larger count of faults proven untestable.
+     - ``make atpg-small`` and ``make atpg-small-bad`` (the small case holds
+       one cluster and a tie cell with an open output); the coverage report
+       of the release 3.2 pattern set
+   * - DR-48
+     - ``low0`` drives eight inputs, the library's default fanout limit.
+       Sign-off's electrical check allows at most 8, and release 3.1's
+       worst pin already has 8, so the tie passes, but a fix cannot hang a
+       ninth input on it. The layout tool's tie repair leaves the spare tie
+       nets alone only because they are untouchable.
+     - low
+     - None: ECO resources sends a fix's constants to ``high0`` and
+       ``low1`` (two and three inputs free), and a fix that uses the flop
+       frees two ``low0`` inputs.
+     - sign-off's electrical fanout on the release 3.2 layout; the spare
+       check of the placed layout compares each tie net's loads with the
+       plan
+   * - DR-49
+     - A flip moves a bit's connection from one tie cell's output pin to
+       the abutting cell's, but nothing keeps other wires off the open
+       cell's pin, so a flip may have to move them too. The flip changes
+       Metal1, Via1 or Metal2, so a fix that otherwise touches only Metal3
+       to Metal5 pays for more masks to change the version.
+     - low
+     - A routing blockage on Metal1 and Metal2 over the pair row, open for
+       the four bit nets, keeps the open pins free. ECO resources names the
+       layers that a flip changes.
+     - Not done: no blockage was drawn. The trial ECO of R26 moved bits 28
+       and 29 by rerouting their nets whole on Metal1 to Metal5, and the
+       rule check found nothing
+   * - DR-50
+     - The 59 clusters add 10,277 um2 of cells and the revision pairs
+       58 um2, 0.55% of the core on top of Outline's 56%. Sign-off's
+       utilization would rise by about one point from R24's 63.11%. By the
+       Liberty the spares leak 0.61 uW at the slow corner against R24's
+       0.040 mW of leakage, and they never switch, so neither the power nor
+       the IR drop (0.49% in R24) moves by a figure that the limits can
+       see.
+     - low
+     - None: the outline stays.
+     - R25: floorplan utilization 56.14% without and 56.68% with the
+       spares, routed 63.55%, power 66.53 and 51.49 mW, drop 0.497% and
+       0.533%, against R24's in its record
+
 Timing exceptions inside one clock
 ----------------------------------
 

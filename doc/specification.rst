@@ -630,8 +630,11 @@ The scan enable is ``spi_cs_n`` while ``test_mode`` is high.
 Test
 ----
 
-Every flop is a scan flop, stitched into eight chains by placement after the
-first global placement. Chain ``c`` starts at ``rx_i[c]`` (``c`` below 4) or
+Every flop of the logic is a scan flop, stitched into eight chains by
+placement after the first global placement. The spare flops are the only
+exception: their clock and reset are held by tie cells, so they never
+change, and the stitch leaves every flop whose clock a tie cell holds out of
+the chains (ECO resources). Chain ``c`` starts at ``rx_i[c]`` (``c`` below 4) or
 ``rx_q[c-4]`` and ends at ``tx_data[c]``, through a test-mode multiplexer
 added with the chains. The chains end on their ``clk`` registers, since the
 scan-out pins are timed against ``clk``. A lockup latch (``sg13g2_dllrq_1``)
@@ -789,6 +792,14 @@ The generator classes the collapsed faults as follows:
 
 Test coverage is DT over all faults less UT, UU and UR. AU, AB and ND count
 as not detected. Fault coverage is DT over all faults.
+
+A spare flop outside the chains is allowed only where tie cells drive its
+clock and reset. The generator then gives it no next state, so its output
+is its reset level, and its inputs end in a node that feeds nothing. Every
+fault of a spare cell is therefore UT or UU by the rules above, so the
+spares leave test coverage as it was and lower fault coverage, whose
+denominator keeps them. The coverage report lists the spare cells and the
+revision ties in a table of their own.
 
 The chain test shifts 0011 through every chain for two loads after the entry
 reset, and every faulty machine is simulated through it cycle by cycle,
