@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Verdict of the scan pattern simulation on the netlist, fault-free or with one stuck-at fault."""
+"""Verdict of the scan pattern simulation on the netlist, fault-free or with one stuck-at fault, and
+of the strict SRAM model's own bench with its broken copies."""
 
 import argparse
 import re
@@ -47,6 +48,10 @@ def read_map(path):
 
 
 MISMATCH = re.compile(r"^mismatch cycle (\d+) (\S+) expected ([LH]) seen (\S+)$")
+STRICT_MODEL = re.compile(r"strict SRAM model in (\S+), \d+ words of \d+ bits")
+STRICT_COUNTS = re.compile(r"strict SRAM \S+: \d+ writes of both ports to one word, \d+ reads of a word being "
+                           r"written, \d+ accesses with unknown controls, \d+ accesses next to a BIST_EN change, "
+                           r"\d+ masked bits written through")
 
 
 def read_log(path, status):
@@ -57,7 +62,7 @@ def read_log(path, status):
         raise Failure(f"the simulation timed out ({path})")
     if int(status) != 0:
         raise Failure(f"the simulator ended with status {status}; see {path}")
-    result = {"mismatch": [], "errors": [], "unprinted": 0, "held": []}
+    result = {"mismatch": [], "errors": [], "unprinted": 0, "held": [], "strict": [], "strict_counts": []}
     for line in path.read_text(errors="replace").splitlines():
         line = line.strip()
         match = MISMATCH.match(line)
@@ -81,6 +86,12 @@ def read_log(path, status):
             result["held"].append(line.split()[1])
         elif re.fullmatch(r"lockup start level [01] held on \d+ latches", line):
             result["lockup"] = (int(line.split()[3]), int(line.split()[6]))
+        elif STRICT_MODEL.fullmatch(line):
+            result["strict"].append(STRICT_MODEL.fullmatch(line).group(1))
+        elif STRICT_COUNTS.fullmatch(line):
+            result["strict_counts"].append(line)
+        elif line.startswith("strict SRAM open cases in captures: "):
+            result["strict_captures"] = line
     return result
 
 
@@ -131,9 +142,20 @@ def targets_of(detail, strobes, captures):
     return label, chain, sorted(targets), expected
 
 
-def complete(log, strobes, cycles):
-    """Problems of a run that did not run to its end or compared nothing."""
+def complete(log, strobes, cycles, strict=None):
+    """Problems of a run that did not run to its end or compared nothing, or that ran another SRAM
+    model than the one asked for."""
     problems = [f"bench: {error}" for error in log["errors"]]
+    if strict is not None:
+        if strict <= 0:
+            problems.append(f"the netlist holds {strict} SRAM macros, so the strict model has nothing to run on")
+        elif len(log["strict"]) != strict or len(log["strict_counts"]) != strict:
+            problems.append(f"the strict SRAM model started in {len(log['strict'])} and ended in "
+                            f"{len(log['strict_counts'])} of the {strict} macros")
+        if "strict_captures" not in log:
+            problems.append("the log lacks the line 'strict SRAM open cases in captures: ...'")
+    elif log["strict"]:
+        problems.append(f"the strict SRAM model ran in {len(log['strict'])} macros, which the judge was not told")
     for key, line in (("cycles", "cycles N of M"), ("compares", "compares N"), ("mismatches", "mismatches N"),
                       ("known", "known mismatches N"), ("verdict", "PATTERN SIM PASS or FAIL")):
         if key not in log:
@@ -158,13 +180,15 @@ def complete(log, strobes, cycles):
 def judge(arguments):
     outputs, strobes, cycles, captures = read_map(arguments.map)
     log = read_log(arguments.log, arguments.status)
-    problems = complete(log, strobes, cycles)
+    problems = complete(log, strobes, cycles, arguments.strict)
     name = arguments.fault or ("the faulted run" if arguments.detail or arguments.untestable else "fault-free")
     if problems:
         for problem in problems:
             print(f"  {problem}")
         raise Failure(f"{name}: the run is incomplete ({arguments.log})")
     print(f"{name}: {log['cycles']} cycles, {log['compares']} compares, {log['mismatches']} mismatches")
+    if arguments.strict is not None:
+        print(f"{name}: {log['strict_captures']}")
     if arguments.lockup is not None:
         wanted = (arguments.lockup, arguments.latches)
         if log.get("lockup") != wanted or len(log["held"]) != arguments.latches:
@@ -243,6 +267,98 @@ def judge(arguments):
         print(f"{name}: no mismatch, as an untestable fault must give")
 
 
+def read_names(path):
+    path = Path(path)
+    if not path.is_file():
+        raise Failure(f"no case list {path}")
+    names = [line.strip() for line in path.read_text().splitlines() if line.strip() and not line.startswith("#")]
+    if not names:
+        raise Failure(f"{path}: no cases")
+    return names
+
+
+CASE = re.compile(r"case (\S+) (\S+): (PASS|FAIL)( .*)?")
+
+
+def model(arguments):
+    """The strict SRAM model's bench: every listed case of every macro must be reported once, and
+    each must pass."""
+    names = read_names(arguments.cases)
+    path = Path(arguments.log)
+    if not path.is_file():
+        raise Failure(f"no simulation log {path}")
+    if int(arguments.status) != 0:
+        raise Failure(f"the simulator ended with status {arguments.status}; see {path}")
+    seen, verdict, counted = {}, None, None
+    for line in path.read_text(errors="replace").splitlines():
+        line = line.strip()
+        match = CASE.fullmatch(line)
+        if match:
+            key = (match.group(1), match.group(2))
+            if key in seen:
+                raise Failure(f"{path}: case {key[1]} of {key[0]} reported twice")
+            seen[key] = (match.group(3), (match.group(4) or "").strip())
+        elif line in ("SRAM BENCH PASS", "SRAM BENCH FAIL"):
+            verdict = line.split()[-1]
+        elif re.fullmatch(r"cases \d+, failed \d+", line):
+            counted = int(line.split()[1].rstrip(","))
+    problems = []
+    for macro in arguments.macros:
+        for name in names:
+            if (macro, name) not in seen:
+                problems.append(f"no verdict for case {name} of {macro}")
+    strays = [f"{macro} {name}" for macro, name in seen if macro not in arguments.macros or name not in names]
+    if strays:
+        problems.append(f"cases not in the list: {', '.join(strays)}")
+    if verdict is None or counted is None:
+        problems.append("the log lacks the lines 'cases N, failed M' and 'SRAM BENCH PASS' or 'FAIL'")
+    elif counted != len(seen):
+        problems.append(f"the bench counts {counted} cases and reports {len(seen)}")
+    if problems:
+        for problem in problems:
+            print(f"  {problem}")
+        raise Failure(f"the SRAM bench is incomplete ({path})")
+    failures = [(macro, name, detail) for (macro, name), (result, detail) in seen.items() if result == "FAIL"]
+    for macro, name, detail in failures:
+        print(f"  case {name} of {macro}: {detail}")
+    if failures or verdict != "PASS":
+        raise Failure(f"{len(failures)} of {len(seen)} cases of the SRAM bench fail, the first {failures[0][1]}"
+                      if failures else "the SRAM bench fails with every case passed")
+    print(f"SRAM bench: {len(names)} cases on {len(arguments.macros)} macros as the datasheet requires")
+
+
+def broken(arguments):
+    """A copy of the strict model with the line of one break replaced."""
+    path = Path(arguments.breaks)
+    if not path.is_file():
+        raise Failure(f"no list of breaks {path}")
+    found = None
+    for number, line in enumerate(path.read_text().splitlines(), start=1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("|")
+        if len(fields) != 4 or not fields[0] or not fields[1] or not fields[2].strip():
+            raise Failure(f"{path}:{number}: unread line '{line}'")
+        if fields[0] == arguments.name:
+            found = fields
+    if found is None:
+        raise Failure(f"{path}: no break {arguments.name}")
+    _, case, original, replacement = found
+    source = Path(arguments.model)
+    if not source.is_file():
+        raise Failure(f"no model {source}")
+    lines = source.read_text().split("\n")
+    hits = [index for index, line in enumerate(lines) if line == original]
+    if len(hits) != 1:
+        raise Failure(f"{source}: the line of break {arguments.name} occurs {len(hits)} times: '{original}'")
+    if replacement:
+        lines[hits[0]] = replacement
+    else:
+        del lines[hits[0]]
+    Path(arguments.out).write_text("\n".join(lines))
+    print(f"break {arguments.name}: {source}:{hits[0] + 1} replaced in {arguments.out}; case {case} must fail")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -262,11 +378,23 @@ def main():
                          "latches at (+lockup)")
     command.add_argument("--latches", type=int, help="the lockup latches of the chain list, all of which "
                          "the bench must have held")
+    command.add_argument("--strict", type=int, help="the run's SRAM macros, each of which must have run the "
+                         "strict model")
+    bench = commands.add_parser("model", help="verdict of the strict SRAM model's bench")
+    bench.add_argument("log")
+    bench.add_argument("status")
+    bench.add_argument("--cases", required=True, help="the case names that the bench must report")
+    bench.add_argument("--macros", nargs="+", required=True, help="the macros that the bench must report")
+    copy = commands.add_parser("break", help="a copy of the strict model with one open case left known")
+    copy.add_argument("model")
+    copy.add_argument("breaks")
+    copy.add_argument("name")
+    copy.add_argument("out")
     arguments = parser.parse_args()
-    if (arguments.lockup is None) != (arguments.latches is None):
+    if arguments.command == "judge" and (arguments.lockup is None) != (arguments.latches is None):
         parser.error("--lockup and --latches go together")
     try:
-        judge(arguments)
+        {"judge": judge, "model": model, "break": broken}[arguments.command](arguments)
     except Failure as failure:
         print(f"FAIL {failure}")
         sys.exit(1)

@@ -77,10 +77,16 @@ module pattern_tb;
   // The generator takes every SRAM word and the read data as unknown at the start of a capture,
   // since the shift writes at random. The kit's model keeps what the shift wrote, which could show
   // a fault that the generator does not claim, so they are made unknown where the scan enable falls
-  // in test mode.
+  // in test mode. With SRAM_STRICT defined the macros are the strict model of sram_strict.sv.
   int memories_forgotten = 0;
   int captures = 0;
+`ifdef SRAM_STRICT
+  bind sram_strict pattern_memory_strict capture_start ();
+  // open cases that the strict model met between the fall and the rise of the scan enable
+  int strict_open [5];
+`else
   bind SRAM_2P_behavioral_bm_bist pattern_memory forget ();
+`endif
 
   always @(negedge drive[5])
     if (drive[4] === 1'b1)
@@ -315,6 +321,10 @@ module pattern_tb;
     if (memories_forgotten != 9 * captures)
       fail($sformatf("SRAM contents made unknown %0d times in %0d captures, expected 9 each", memories_forgotten,
                      captures));
+`ifdef SRAM_STRICT
+    $display("strict SRAM open cases in captures: %0d writes of both ports to one word, %0d reads of a word being written, %0d accesses with unknown controls, %0d accesses next to a BIST_EN change, %0d masked bits written through",
+             strict_open[0], strict_open[1], strict_open[2], strict_open[3], strict_open[4]);
+`endif
     if (mismatches > printed)
       $display("%0d further mismatches not printed", mismatches - printed);
     $display("cycles %0d of %0d", cycles, vectors);
@@ -382,6 +392,38 @@ module pattern_memory;
       SRAM_2P_behavioral_bm_bist.dr_a_r = 'x;
       SRAM_2P_behavioral_bm_bist.dr_b_r = 'x;
       pattern_tb.memories_forgotten++;
+    end
+  end
+
+endmodule
+
+// The same for the strict model, which also counts the open cases that it meets in the capture
+module pattern_memory_strict;
+
+  int start [5];
+  bit capturing = 0;
+
+  function automatic void counts(output int values [5]);
+    values = '{sram_strict.both_written, sram_strict.read_written, sram_strict.unknown_control,
+               sram_strict.bist_window, sram_strict.masked_through};
+  endfunction
+
+  always @(negedge pattern_tb.drive[5]) begin
+    if (pattern_tb.drive[4] === 1'b1) begin
+      sram_strict.forget();
+      pattern_tb.memories_forgotten++;
+      counts(start);
+      capturing = 1;
+    end
+  end
+
+  always @(posedge pattern_tb.drive[5]) begin
+    int now [5];
+    if (capturing) begin
+      counts(now);
+      foreach (now[i])
+        pattern_tb.strict_open[i] += now[i] - start[i];
+      capturing = 0;
     end
   end
 
