@@ -293,9 +293,16 @@ ci: model model-bad bench place timing check chain-list chain-list-bad equivalen
 
 # The pattern set, with its simulation on the routed netlist from the pads and with extracted delays, the sampled faults
 # forced into copies of the netlist, and the generator's own test, each with its bad input
-patterns: pattern-set patterns-sim patterns-sim-bad patterns-faults patterns-faults-bad patterns-sdf patterns-sdf-bad \
+patterns: pattern-set patterns-sim patterns-sim-bad patterns-strict-model patterns-sim-strict patterns-sim-strict-bad \
+  patterns-faults patterns-faults-bad patterns-sdf patterns-sdf-bad \
   patterns-lockup patterns-lockup-bad atpg-small atpg-small-bad boundary-faults boundary-faults-bad \
   bist-faults bist-faults-bad
+
+# The forced-fault sample on the strict SRAM model, with no known mismatch allowed for an AU fault in any
+# pattern. It failed on release 3.1's set (R25), where the generator takes a masked write bit as unknown
+# that the datasheet keeps, so it runs apart from make patterns and its verdict is recorded as it comes.
+.PHONY: patterns-strict
+patterns-strict: patterns-faults-strict patterns-faults-strict-bad
 
 # Everything from a clean checkout: the layout to its GDS, the whole sign-off run with its figures
 # recorded, the power and drop of BIST alone, and the project's own checks with their bad inputs.

@@ -3,7 +3,8 @@
 # strobes that scripts/stil_vectors.py writes beside the vectors.
 
 .PHONY: patterns-exist patterns-sim patterns-sim-bad patterns-faults patterns-fault-one patterns-faults-bad \
-  patterns-lockup patterns-lockup-bad
+  patterns-lockup patterns-lockup-bad patterns-strict-model patterns-sim-strict patterns-sim-strict-bad \
+  patterns-faults-strict patterns-faults-strict-bad patterns-sdf-strict patterns-sdf-strict-bad
 
 PATTERNS_DIR ?= build/patterns
 PATTERNS_STIL = $(PATTERNS_DIR)/oyonnax.stil
@@ -30,14 +31,29 @@ PATTERNS_JOBS ?= 4
 PATTERNS_BUDGET = 1800
 PATTERNS_PART = 600
 
+# The SRAM model of the runs: the kit's, or with PATTERNS_MODEL=strict the model of
+# tests/netlist/sram_strict.sv, which gives unknown wherever the datasheet leaves the result open.
+# The judge then requires the strict model in every macro of the netlist.
+PATTERNS_MODEL ?= kit
+PATTERNS_STRICT_MODEL = tests/netlist/sram_strict.sv
+PATTERNS_MODELS_kit = $(NETCHECK_MODELS)
+PATTERNS_MODELS_strict = $(filter-out $(NETCHECK_KIT)/sg13g2_sram/%,$(NETCHECK_MODELS)) $(PATTERNS_STRICT_MODEL)
+PATTERNS_DEFINE_strict = -DSRAM_STRICT
+patterns_macros_strict = --strict $$(grep -c -E '^ *RM_IHPSG13_' $(1))
+# AU holds for the capture and the reset capture only, so under the kit's model an AU fault's known
+# mismatches in memory patterns are listed (c64e0be). On the strict model they fail it.
+PATTERNS_AU_kit = --au
+# the strict model's sum, so that a changed model runs the vector sets again
+PATTERNS_SUM_strict = $$(sha256sum < $(PATTERNS_STRICT_MODEL))
+
 # $(call patterns_run,NAME,VECTORS,NETLIST,JUDGE ARGUMENTS[,BENCH ARGUMENTS]): one simulation of
 # VECTORS.vec, its run time in NAME.time, and the judge's verdict on NAME.log with VECTORS.map
 patterns_run = start=$$(date +%s.%N); \
-  $(NETCHECK_SIMULATE) $(NETCHECK_MODELS) $(3) $(PATTERNS_BENCH) --top pattern_tb +vectors=$(2).vec $(5) \
-    > $(1).log 2>&1; \
+  $(NETCHECK_SIMULATE) $(PATTERNS_DEFINE_$(PATTERNS_MODEL)) $(PATTERNS_MODELS_$(PATTERNS_MODEL)) $(3) \
+    $(PATTERNS_BENCH) --top pattern_tb +vectors=$(2).vec $(5) > $(1).log 2>&1; \
   status=$$?; seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
   echo "$$seconds" > $(1).time; echo "$(notdir $(1)): $$seconds s"; \
-  python3 scripts/pattern_sim.py judge $(1).log $$status $(2).map $(4)
+  python3 scripts/pattern_sim.py judge $(1).log $$status $(2).map $(4) $(call patterns_macros_$(PATTERNS_MODEL),$(3))
 
 patterns-exist: netcheck-netlist-exists
 	@test -f $(PATTERNS_STIL) || { echo "no pattern set $(PATTERNS_STIL)"; exit 1; }
@@ -67,7 +83,7 @@ patterns-sim: patterns-exist
 	  echo sample > $(PATTERNS_OUT)/sets.txt; \
 	  echo "patterns-sim: the whole set is estimated over $(PATTERNS_BUDGET) s, so only the first 32, 32 drawn (seed $(PATTERNS_SEED)) and the first $(PATTERNS_MEMORY) memory patterns were simulated"; \
 	fi
-	@echo "$$(sha256sum < $(PATTERNS_STIL)) $(NETCHECK_NETLIST)" > $(PATTERNS_OUT)/sets.sum
+	@echo "$$(sha256sum < $(PATTERNS_STIL)) $(strip $(NETCHECK_NETLIST) $(PATTERNS_SUM_$(PATTERNS_MODEL)))" > $(PATTERNS_OUT)/sets.sum
 
 # One expected bit of the unload after pattern_0's capture inverted: the run must fail there, and so
 # must the run of the first memory pattern with a bit of its unload inverted. The expander must refuse
@@ -156,7 +172,7 @@ patterns-lockup-bad: patterns-exist
 # mismatches in memory patterns are listed and not held against it.
 PATTERNS_FAULT_LIST = $(PATTERNS_OUT)/fault_list.txt
 patterns-faults: patterns-exist
-	@test "$$(sha256sum < $(PATTERNS_STIL)) $(NETCHECK_NETLIST)" = "$$(cat $(PATTERNS_OUT)/sets.sum 2>/dev/null)" \
+	@test "$$(sha256sum < $(PATTERNS_STIL)) $(strip $(NETCHECK_NETLIST) $(PATTERNS_SUM_$(PATTERNS_MODEL)))" = "$$(cat $(PATTERNS_OUT)/sets.sum 2>/dev/null)" \
 	  || $(MAKE) --no-print-directory patterns-sim
 	@test -f $(PATTERNS_FAULTS) || { echo "no fault list $(PATTERNS_FAULTS)"; exit 1; }
 	@rm -rf $(PATTERNS_OUT)/faults && mkdir -p $(PATTERNS_OUT)/faults
@@ -191,7 +207,7 @@ patterns-fault-one:
 	    echo "PASS $$(grep 'as expected' $$directory/judge.out)" > $$directory/verdict; \
 	  else \
 	    for set in $$(cat $(PATTERNS_OUT)/sets.txt); do \
-	      { $(call patterns_run,$$directory/$$set,$(PATTERNS_OUT)/$$set,$$directory/netlist.v,--untestable $$([ "$$class" = AU ] && echo --au) --fault "$$name"); } \
+	      { $(call patterns_run,$$directory/$$set,$(PATTERNS_OUT)/$$set,$$directory/netlist.v,--untestable $$([ "$$class" = AU ] && echo $(PATTERNS_AU_$(PATTERNS_MODEL))) --fault "$$name"); } \
 	        >> $$directory/judge.out 2>&1 || { grep '^FAIL' $$directory/judge.out | tail -1 > $$directory/verdict; exit 1; }; \
 	    done; \
 	    echo "PASS $$name: no mismatch in $$(tr '\n' ' ' < $(PATTERNS_OUT)/sets.txt)" > $$directory/verdict; \
@@ -246,14 +262,19 @@ patterns_sdf = SDF_LEFS="$$(cat $(PATTERNS_LEFS))" SDF_LIBERTY="$(PATTERNS_LIBER
   SDF_SPEF=$(PATTERNS_PARASITICS)/$(1).spef SDF_OUT=$(2) $(LAYOUT_TOOL) scripts/pattern_sdf.tcl > $(2).log 2>&1 \
   || { tail -20 $(2).log; exit 1; }
 
-# $(call patterns_timed_run,NAME,VECTORS,SDF,DELAYS): one timed simulation, judged as patterns_run,
-# then its annotation and timing check lines
+# $(call patterns_timed_run,NAME,VECTORS,SDF,DELAYS[,MODEL]): one timed simulation, judged as
+# patterns_run, then its annotation and timing check lines. On the strict model the SDF must also
+# have reached every macro's arcs and checks.
+patterns_shells_strict = && { grep -E -q 'macro shells: ([0-9]+)/\1 matched \(IOPATH [1-9][0-9]* applied, TIMINGCHECK [1-9]' $(1).log \
+  || { echo "FAIL $(notdir $(1)): the SDF did not reach the arcs of every SRAM macro"; grep -o 'macro shells: [^)]*)' $(1).log; false; }; }
 patterns_timed_run = start=$$(date +%s.%N); \
-  $(PATTERNS_TIMED) $(NETCHECK_MODELS) $(NETCHECK_NETLIST) $(PATTERNS_BENCH) --top pattern_tb +vectors=$(2).vec \
-    -sdf $(4):pattern_tb.dut=$(3) > $(1).log 2>&1; \
+  $(PATTERNS_TIMED) $(PATTERNS_DEFINE_$(or $(5),$(PATTERNS_MODEL))) $(PATTERNS_MODELS_$(or $(5),$(PATTERNS_MODEL))) \
+    $(NETCHECK_NETLIST) $(PATTERNS_BENCH) --top pattern_tb +vectors=$(2).vec -sdf $(4):pattern_tb.dut=$(3) > $(1).log 2>&1; \
   status=$$?; seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
   echo "$$seconds" > $(1).time; echo "$(notdir $(1)): $$seconds s"; \
   python3 scripts/pattern_sim.py judge $(1).log $$status $(2).map \
+    $(call patterns_macros_$(or $(5),$(PATTERNS_MODEL)),$(NETCHECK_NETLIST)) \
+  $(call patterns_shells_$(or $(5),$(PATTERNS_MODEL)),$(1)) \
   && { grep -E -q '^\[sdf\] .* cells ([0-9]+)/\1 matched .* parse errors 0;' $(1).log \
        || { echo "FAIL $(notdir $(1)): the SDF $(3) was not read whole"; grep -E '^\[sdf\]' $(1).log | head -3; false; }; } \
   && { grep -E '^\[tchk\] timing checks' $(1).log | tail -1; \
@@ -286,3 +307,137 @@ patterns-sdf-bad: patterns-exist
 	  inside && /^ \)$$/ { inside = 0 } { print } END { if (!changed) exit 1 }' $(PATTERNS_SDF)/slow_1p08V_125C.sdf > $(PATTERNS_SDF_BAD).sdf
 	python3 scripts/stil_vectors.py vectors $(PATTERNS_STIL) $(PATTERNS_SDF_BAD).vec $(PATTERNS_SDF_BAD).map --patterns 0
 	$(call patterns_expect,sdf_slow_mux,mismatches$(comma) the first at,$(call patterns_timed_run,$(PATTERNS_SDF_BAD),$(PATTERNS_SDF_BAD),$(PATTERNS_SDF_BAD).sdf,max))
+
+# The strict SRAM model's bench: each defined operation of the datasheet must give its value and
+# each open case unknown, on one macro of each width. It runs the kit's model as its bad input,
+# which must fail on the open cases, and every copy of the strict model in
+# tests/cases/sram_strict/breaks.txt, with one open case left known, which must fail on that case.
+PATTERNS_STRICT_OUT ?= build/pattern_sim_strict
+PATTERNS_STRICT_BENCH = tests/netlist/sram_strict_tb.sv
+PATTERNS_STRICT_CASES = tests/cases/sram_strict
+# $(call patterns_model_run,NAME,MODELS): the bench on MODELS and the judge's verdict on NAME.log
+patterns_model_run = $(NETCHECK_SIMULATE) $(2) $(PATTERNS_STRICT_BENCH) --top sram_strict_tb > $(1).log 2>&1; \
+  python3 scripts/pattern_sim.py model $(1).log $$? --cases $(PATTERNS_STRICT_CASES)/cases.txt --macros $(MACROS)
+patterns-strict-model:
+	@mkdir -p $(PATTERNS_STRICT_OUT)
+	@$(call patterns_model_run,$(PATTERNS_STRICT_OUT)/model,$(PATTERNS_STRICT_MODEL))
+
+# Every capture pattern on the strict model without a mismatch, so that no strobe of the pattern set
+# relies on a result that the datasheet leaves open
+patterns-sim-strict: patterns-exist patterns-strict-model
+	@$(MAKE) --no-print-directory patterns-sim PATTERNS_MODEL=strict PATTERNS_OUT=$(PATTERNS_STRICT_OUT)
+	@grep -q '^all' $(PATTERNS_STRICT_OUT)/plan.txt \
+	  || { echo "patterns-sim-strict: the plan left patterns out, and every pattern must run on the strict model"; exit 1; }
+	@echo "patterns-sim-strict: every capture pattern of $(PATTERNS_STIL) on the strict SRAM model in" \
+	  "$$(for set in $$(cat $(PATTERNS_STRICT_OUT)/sets.txt); do cat $(PATTERNS_STRICT_OUT)/$$set.time; done | awk '{ total += $$1 } END { print total }') s"
+
+# Besides the bench's bad inputs, the first memory pattern with a bit of its unload inverted must
+# mismatch on the strict model, and the judge must refuse that run's log without the strict model's
+# lines and the log as it is when it was not told of the strict model.
+patterns-sim-strict-bad: patterns-exist
+	@$(MAKE) --no-print-directory patterns-strict-bad PATTERNS_MODEL=strict PATTERNS_OUT=$(PATTERNS_STRICT_OUT)
+
+.PHONY: patterns-strict-bad
+patterns-strict-bad:
+	@mkdir -p $(PATTERNS_BAD)
+	$(call patterns_expect,kit_model,cases of the SRAM bench fail,$(call patterns_model_run,$(PATTERNS_BAD)/kit_model,$(filter $(NETCHECK_KIT)/sg13g2_sram/%,$(NETCHECK_MODELS))))
+	@names=$$(grep -v '^#' $(PATTERNS_STRICT_CASES)/breaks.txt | cut -d '|' -f 1 | grep .); \
+	  test -n "$$names" || { echo "no break in $(PATTERNS_STRICT_CASES)/breaks.txt"; exit 1; }; \
+	  for name in $$names; do \
+	    expected=$$(grep "^$$name|" $(PATTERNS_STRICT_CASES)/breaks.txt | cut -d '|' -f 2); \
+	    rm -f $(PATTERNS_BAD)/$$name.log; \
+	    { python3 scripts/pattern_sim.py break $(PATTERNS_STRICT_MODEL) $(PATTERNS_STRICT_CASES)/breaks.txt $$name \
+	        $(PATTERNS_BAD)/$$name.sv && $(call patterns_model_run,$(PATTERNS_BAD)/$$name,$(PATTERNS_BAD)/$$name.sv); } \
+	      > $(PATTERNS_BAD)/$$name.out 2>&1 && { echo "$$name: the broken model passed"; exit 1; }; \
+	    grep -q "^  case $$expected of " $(PATTERNS_BAD)/$$name.out \
+	      || { echo "$$name: failed without case $$expected"; tail -5 $(PATTERNS_BAD)/$$name.out; exit 1; }; \
+	    echo "$$name: fails as it should: $$(grep -m1 "^  case $$expected of " $(PATTERNS_BAD)/$$name.out)"; \
+	  done
+	python3 scripts/stil_vectors.py flip $(PATTERNS_STIL) $(PATTERNS_FLIPPED_MEMORY).stil --memory \
+	  --seed $(PATTERNS_SEED) --expect $(PATTERNS_FLIPPED_MEMORY).txt
+	python3 scripts/stil_vectors.py vectors $(PATTERNS_FLIPPED_MEMORY).stil $(PATTERNS_FLIPPED_MEMORY).vec \
+	  $(PATTERNS_FLIPPED_MEMORY).map --patterns none --memory 1
+	$(call patterns_expect,flipped_memory,$$(cat $(PATTERNS_FLIPPED_MEMORY).txt),$(call patterns_run,$(PATTERNS_FLIPPED_MEMORY),$(PATTERNS_FLIPPED_MEMORY),$(NETCHECK_NETLIST)))
+	grep -v '^strict SRAM' $(PATTERNS_FLIPPED_MEMORY).log > $(PATTERNS_BAD)/kit_log.log
+	$(call patterns_expect,no_strict_lines,the strict SRAM model started in 0 and ended in 0,python3 scripts/pattern_sim.py judge $(PATTERNS_BAD)/kit_log.log 0 $(PATTERNS_FLIPPED_MEMORY).map $(call patterns_macros_strict,$(NETCHECK_NETLIST)))
+	$(call patterns_expect,strict_untold,which the judge was not told,python3 scripts/pattern_sim.py judge $(PATTERNS_FLIPPED_MEMORY).log 0 $(PATTERNS_FLIPPED_MEMORY).map)
+
+# The forced-fault sample of patterns-faults on the strict model, where an AU fault may not mismatch at
+# a known level in any pattern, as before c64e0be
+patterns-faults-strict: patterns-exist patterns-strict-model
+	@$(MAKE) --no-print-directory patterns-faults PATTERNS_MODEL=strict PATTERNS_OUT=$(PATTERNS_STRICT_OUT)
+
+# The first fault of the list on an SRAM pin that a memory pattern detects, run on the strict model
+# over the patterns that strobe it and judged as untestable: the run must fail on the memory pattern's
+# known mismatch, which the listing rule of the kit's runs would set aside.
+PATTERNS_STRICT_FAULT = $(PATTERNS_BAD)/memory_fault
+patterns-faults-strict-bad: patterns-exist
+	@$(MAKE) --no-print-directory patterns-strict-fault-bad PATTERNS_MODEL=strict PATTERNS_OUT=$(PATTERNS_STRICT_OUT)
+
+.PHONY: patterns-strict-fault-bad
+patterns-strict-fault-bad:
+	@test -f $(PATTERNS_FAULTS) || { echo "no fault list $(PATTERNS_FAULTS)"; exit 1; }
+	@mkdir -p $(PATTERNS_BAD)
+	grep -m1 -E '^[^# ]+\.u_macro/[AB]_[A-Z_]+(\[[0-9]+\])? sa[01] DT ' $(PATTERNS_FAULTS) > $(PATTERNS_STRICT_FAULT).txt
+	cut -d ' ' -f 5- $(PATTERNS_STRICT_FAULT).txt > $(PATTERNS_STRICT_FAULT).detail
+	python3 scripts/fault_netlist.py $(NETCHECK_NETLIST) "$$(cut -d ' ' -f 1 $(PATTERNS_STRICT_FAULT).txt)" \
+	  $$(cut -d ' ' -f 2 $(PATTERNS_STRICT_FAULT).txt) $(PATTERNS_STRICT_FAULT).v --models $(NETCHECK_MODELS)
+	python3 scripts/stil_vectors.py vectors $(PATTERNS_STIL) $(PATTERNS_STRICT_FAULT).vec $(PATTERNS_STRICT_FAULT).map \
+	  --detail "$$(cat $(PATTERNS_STRICT_FAULT).detail)"
+	$(call patterns_expect,memory_fault_as_au,mismatches at a known level$(comma) the first at pattern,$(call patterns_run,$(PATTERNS_STRICT_FAULT),$(PATTERNS_STRICT_FAULT),$(PATTERNS_STRICT_FAULT).v,--untestable --fault "$$(cut -d ' ' -f 1-2 $(PATTERNS_STRICT_FAULT).txt)"))
+	@python3 scripts/pattern_sim.py judge $(PATTERNS_STRICT_FAULT).log 0 $(PATTERNS_STRICT_FAULT).map --untestable --au \
+	  --fault "$$(cut -d ' ' -f 1-2 $(PATTERNS_STRICT_FAULT).txt)" $(call patterns_macros_strict,$(PATTERNS_STRICT_FAULT).v) \
+	  > $(PATTERNS_BAD)/memory_fault_listed.out 2>&1; \
+	  echo "memory_fault_as_au: under the rule of c64e0be: $$(tail -2 $(PATTERNS_BAD)/memory_fault_listed.out | head -1)"
+
+# The timed sample of patterns-sdf on the strict model at both corners, with the SDF of patterns-sdf.
+# The bad input is the slow corner's SDF without the SRAM cells, on pattern 0.
+patterns-sdf-strict: patterns-exist patterns-strict-model
+	@for corner in $(PATTERNS_CORNERS); do \
+	  test -f $(PATTERNS_SDF)/$$corner.sdf || { echo "no SDF $(PATTERNS_SDF)/$$corner.sdf (run patterns-sdf)"; exit 1; }; \
+	done
+	@test -f $(PATTERNS_SDF)/sample.vec || { echo "no sample $(PATTERNS_SDF)/sample.vec (run patterns-sdf)"; exit 1; }
+	@mkdir -p $(PATTERNS_STRICT_OUT)/sdf
+	@$(foreach corner,$(PATTERNS_CORNERS),{ $(call patterns_timed_run,$(PATTERNS_STRICT_OUT)/sdf/sample_$(corner),$(PATTERNS_SDF)/sample,$(PATTERNS_SDF)/$(corner).sdf,$(PATTERNS_DELAYS_$(corner)),strict); } && ) true
+	@echo "patterns-sdf-strict: the sample of patterns-sdf passes on the strict SRAM model at $(PATTERNS_CORNERS)"
+
+PATTERNS_SDF_STRICT_BAD = $(PATTERNS_STRICT_OUT)/bad/sdf_no_macros
+patterns-sdf-strict-bad: patterns-exist
+	@test -f $(PATTERNS_SDF)/slow_1p08V_125C.sdf || { echo "no SDF $(PATTERNS_SDF)/slow_1p08V_125C.sdf (run patterns-sdf)"; exit 1; }
+	@mkdir -p $(dir $(PATTERNS_SDF_STRICT_BAD))
+	awk '/^ \(CELL$$/ { held = $$0; next } \
+	  held != "" { if ($$0 ~ /CELLTYPE "RM_IHPSG13_/) { skip = 1; dropped++ } else print held; held = "" } \
+	  skip { if ($$0 ~ /^ \)$$/) skip = 0; next } { print } END { if (!dropped) exit 1 }' \
+	  $(PATTERNS_SDF)/slow_1p08V_125C.sdf > $(PATTERNS_SDF_STRICT_BAD).sdf
+	python3 scripts/stil_vectors.py vectors $(PATTERNS_STIL) $(PATTERNS_SDF_STRICT_BAD).vec $(PATTERNS_SDF_STRICT_BAD).map --patterns 0
+	@$(MAKE) --no-print-directory patterns-sdf-strict-expect PATTERNS_OUT=$(PATTERNS_STRICT_OUT)
+
+.PHONY: patterns-sdf-strict-expect
+patterns-sdf-strict-expect:
+	$(call patterns_expect,sdf_no_macros,the SDF did not reach the arcs of every SRAM macro,$(call patterns_timed_run,$(PATTERNS_SDF_STRICT_BAD),$(PATTERNS_SDF_STRICT_BAD),$(PATTERNS_SDF_STRICT_BAD).sdf,max,strict))
+
+# One pattern under the kit's model on a copy of the netlist with a fault forced, with the accesses
+# of one SRAM around the pattern's capture (tests/netlist/sram_trace.sv) and the judge's view of the
+# run as an untestable fault's, for example
+#   make patterns-trace TRACE_FAULT='u_core.u_dec_ram.u_macro_12119/L_HI sa0' TRACE_PATTERN=1992 \
+#     TRACE_MACRO=u_dec_ram TRACE_BIT=10
+.PHONY: patterns-trace
+TRACE_BIT ?= 0
+PATTERNS_TRACE = $(PATTERNS_OUT)/trace
+patterns-trace: patterns-exist
+	@test -n "$(TRACE_FAULT)" -a -n "$(TRACE_PATTERN)" -a -n "$(TRACE_MACRO)" \
+	  || { echo "patterns-trace needs TRACE_FAULT, TRACE_PATTERN and TRACE_MACRO"; exit 1; }
+	@mkdir -p $(PATTERNS_TRACE)
+	python3 scripts/fault_netlist.py $(NETCHECK_NETLIST) $(TRACE_FAULT) $(PATTERNS_TRACE)/netlist.v --models $(NETCHECK_MODELS)
+	python3 scripts/stil_vectors.py vectors $(PATTERNS_STIL) $(PATTERNS_TRACE)/run.vec $(PATTERNS_TRACE)/run.map \
+	  --patterns $(TRACE_PATTERN)
+	@capture=$$(awk '$$1 == "strobe" && $$4 ~ /capture$$/ { print $$2; exit }' $(PATTERNS_TRACE)/run.map); \
+	  test -n "$$capture" || { echo "no capture in $(PATTERNS_TRACE)/run.map"; exit 1; }; \
+	  $(NETCHECK_SIMULATE) $(NETCHECK_MODELS) $(PATTERNS_TRACE)/netlist.v $(PATTERNS_BENCH) tests/netlist/sram_trace.sv \
+	    --top pattern_tb +vectors=$(PATTERNS_TRACE)/run.vec +trace=$(TRACE_MACRO) +trace_bit=$(TRACE_BIT) \
+	    +trace_from=$$((capture - 8)) +trace_to=$$((capture + 1)) > $(PATTERNS_TRACE)/run.log 2>&1; \
+	  grep -q '^trace .* port [AB]: ' $(PATTERNS_TRACE)/run.log \
+	    || { echo "no access of $(TRACE_MACRO) traced"; tail -5 $(PATTERNS_TRACE)/run.log; exit 1; }; \
+	  grep '^trace ' $(PATTERNS_TRACE)/run.log; \
+	  python3 scripts/pattern_sim.py judge $(PATTERNS_TRACE)/run.log 0 $(PATTERNS_TRACE)/run.map --untestable \
+	    --fault "$(TRACE_FAULT)" || true
