@@ -446,9 +446,11 @@ the fewest. None of those cases needed a change.
        ports holds over the pulses before and after it, the first pulse
        judged against the load's last shift cycle. After a pulse that does
        not count, the read data and every word are unknown.
-     - the model in ``atpg/memory.py`` (specification, Memory patterns). No
-       check replays ``BIST_EN`` per pattern from the expanded vectors, so
-       this rests on the generator alone
+     - the model in ``atpg/memory.py`` (specification, Memory patterns).
+       From R25 the strict SRAM model of the pattern simulation makes every
+       access in the cycle before or after a ``BIST_EN`` change unknown, and
+       every pattern of release 3.1 ran on it with no mismatch (``make
+       patterns-sim-strict``), so no strobe rests on such an access
    * - DR-29
      - The timed pattern runs build the SRAMs from the kit's functional
        model, which has no delay from clock to ``DOUT``. The capture flops
@@ -495,10 +497,13 @@ the fewest. None of those cases needed a change.
        still pass the pattern simulation.
      - medium
      - The generator gives unknown in each of these cases, so its known
-       strobes are a subset of the kit's. No stricter SRAM model runs in the
-       pattern simulation.
-     - open: the generator's model is not checked against a stricter
-       reference
+       strobes are a subset of the kit's. From R25 a strict SRAM model
+       gives unknown in each of these cases in the pattern simulation.
+     - ``make patterns-sim-strict`` with its bad inputs (every pattern,
+       0 mismatches on release 3.1's set, R25). The forced-fault sample on
+       the strict model (``make patterns-strict``) failed on one AU tie,
+       which a masked write really detects and the generator's model gives
+       up (R25)
    * - DR-33
      - Nine more flops change every count: 4,194 scan flops, chains of 524
        and 525, a longer load. The scan-enable check expects 4,185, and the
