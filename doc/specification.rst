@@ -875,6 +875,12 @@ follow the kit's model where it is defined and give unknown elsewhere:
 * ``DOUT`` before the first pulse and every word before the capture are
   unknown, since the shift writes at random.
 
+The rule on masked bits is pessimistic. The datasheet keeps a masked bit's
+content, so a bit that an earlier pulse wrote stays known through a later
+masked write. The strict SRAM model of the pattern simulation keeps it, and
+that is how ``pattern_1992`` of release 3.1 detects a ``BIST_BM`` tie that
+the generator counts as AU (run R25).
+
 Each macro node has a node beside it that is 1 where its value is known.
 The satisfiability search lets a fault pass a macro node only where both
 the fault-free and the faulty machine know its value, and three-valued fault
