@@ -268,3 +268,25 @@ no clock tree exists yet.
      - 0
      - 34,294
      - ``r24_release.rst``
+   * - R25 spare clusters and revision bits
+     - 521db10 (layout, sign-off), 0433b76 (strict SRAM model)
+     - plan, spare stage, base to GDS with the spares, whole sign-off; pattern
+       generation, strict SRAM model, hand-off models and BIST draws on the way
+     - +0.400
+     - 0.00
+     - +0.116
+     - none
+     - 0
+     - 34,574 (and 649 spare cells)
+     - ``r25_spares.rst``
+   * - R26 trial metal-only ECO
+     - 58c260f
+     - IDCODE version 2 and a spare inverter pair by metal on R25's routed
+       layout; frozen, DRC, LVS and timing
+     - +0.400
+     - 0.00
+     - +0.116
+     - none
+     - 0
+     - 34,574 (no cell added)
+     - ``r26_metal_eco.rst``
