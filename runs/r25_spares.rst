@@ -251,6 +251,14 @@ Not run here: the pattern set's simulation on the netlist and the sampled
 fault simulations, the BIST netlist runs, and the chain order check inside
 the documents' make targets.
 
+On the final netlist of this run (``0c641201``) ``make pattern-set`` gave
+99.41% test coverage and 96.55% fault coverage with 2,067 capture patterns,
+282 of them memory patterns, in 1,093,806 cycles (43.75 ms), in 1,481 s on
+eight threads. ``make patterns-sim`` and ``make patterns-sim-strict`` ran
+every pattern of it on the kit's and on the strict SRAM model with 8,662,658
+compares and no mismatch, and their bad inputs failed. The release run R27
+generates the set again.
+
 
 Hand-off timing models on sign-off's extraction
 -----------------------------------------------
