@@ -290,3 +290,16 @@ no clock tree exists yet.
      - 0
      - 34,574 (no cell added)
      - ``r26_metal_eco.rst``
+   * - R27 release 3.2
+     - c149815 (layout, sign-off, pattern set), 9b02451 (pattern checks,
+       hand-off, release run)
+     - base to GDS, whole sign-off, pattern set and its checks on both SRAM
+       models, the strict forced-fault sample (one listed miss), BIST fault
+       grading in two draws, hand-off views, release run
+     - +0.400
+     - 0.00
+     - +0.116
+     - none
+     - 0
+     - 34,574 (and 649 spare cells)
+     - ``r27_release.rst``
