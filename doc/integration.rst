@@ -45,8 +45,8 @@ round the die through the pads, four corner cells and the fillers between
 them. The GDS holds the seal ring and the fill. Each pad's bond pad
 (70 x 70 um) sits on its outer edge, and the pad and bond pad centres of
 every pin are in the pinout. That table is generated from the final DEF of
-run R24 (SHA-256 ``80ccda3cc7527bdb``); release 3.1 keeps release 3.0's pads
-where they were. Against release 2.0 (1,904 um wide),
+run R27 (SHA-256 ``83171e6cef3563f0``); releases 3.1 and 3.2 keep release
+3.0's pads where they were. Against release 2.0 (1,904 um wide),
 the north and south pads moved with the narrower die, and the west and east
 pads keep their y coordinates.
 
@@ -124,20 +124,21 @@ Power, drop and current density
      - Current density at 1.25 times
    * - 128-QAM workload with adaptation
      - blocks 1 to 11, 17.25 to 36.45 us
-     - 66.10 mW
-     - 5.98 mW
-     - 23.74 mW
-     - 0.489% (5.29 mV)
-     - 14.3% of the DC limit on wires, 2.0% on via arrays
+     - 66.53 mW
+     - 5.97 mW
+     - 23.73 mW
+     - 0.497% (5.37 mV)
+     - 18.6% of the DC limit on wires, 2.0% on via arrays
    * - memory BIST alone, all 18 ports busy
      - run bit to earliest done, 44.19 to 81.35 us
-     - 51.21 mW
+     - 51.49 mW
      - 29.01 mW
      - 2.36 mW
      - 0.533% (5.76 mV)
-     - 17.3% on wires, 2.5% on via arrays
+     - 20.8% on wires, 2.5% on via arrays
 
-The figures are R24's, on the release 3.1 layout. The limits are 1.6% of
+The figures are R27's, on the release 3.2 layout. The spare cells only
+leak, so they add nothing that these figures show. The limits are 1.6% of
 drop at peak power and 70% of the DC current limit at 1.25 times peak. The
 workload draws more in all, mostly because the output pads drive 10 pF,
 while BIST alone draws more from the core supply, so both runs are checked
@@ -159,12 +160,13 @@ The views of the routed chip are written by ``make handoff`` into
 ``build/flow/handoff``, each from the committed flow and constraints. The
 timing models and the parasitics come from sign-off's own timing run on the
 same layout, which ``make handoff`` starts first whenever the layout has
-changed. The release views are those of the release run R24, and the GDS is
-the sealed and filled one of ``make gds``. In R24 the models were still
-characterized on the layout tool's own extraction, and their read-back
-failed on one figure: the slow model gave ``tx_data[16]`` a max arrival of
-19.257 ns against sign-off's 19.133 ns, 0.125 ns later and outside the
-read-back's 0.1 ns. Only the timing models and the parasitics have a
+changed. The release views are those of the release run R27, and the GDS is
+the sealed and filled one of ``make gds``. Every port time of the three
+models reads back within 0.030 ns of sign-off's (slow corner, ``tx_data[15]``
+min arrival). In R24, when the models were still characterized on the layout
+tool's own extraction, the slow model gave ``tx_data[16]`` a max arrival
+0.125 ns later than sign-off, outside the read-back's 0.1 ns. Only the timing
+models and the parasitics have a
 corner. Once the layout is there, the views take about four minutes at four
 threads, nearly all of it sign-off's timing run.
 
@@ -495,13 +497,14 @@ Known limits and open items
   Their slack on ``tx_data`` against ``tx_clk`` was 0.04 to 0.10 ns below
   sign-off's on release 2.0's layout (R19), since sign-off removes the
   common clock path's pessimism.
-* The hand-off SPEF is the layout tool's extraction, 2.78% above sign-off's
-  in total capacitance on release 3.1's layout (R24, as on release 3.0's in
-  R22; 2.48% on release 2.0's in R19).
+* The models give ``rx_q[3]`` a hold slack of -1.90 ns at the slow corner
+  on a check against a falling-edge ``tck`` register, far below sign-off's.
+  The read-back bounds that figure only from above, by the least slack of
+  sign-off's table of endpoints (R27, as in R24). Its cause was not found.
 * The bond pads' own capacitance is in no view.
 * The kit's recommended rule Pad.fR marks 878 places where the bond pads
   meet the pad cells. Each lies in the first 7 um of a pad cell and comes
-  from the kit's cells as they are (run R12). The R24 layout has the same
+  from the kit's cells as they are (run R12). The R27 layout has the same
   878.
 * In test mode the SRAM capture flops take a bypass of the macros' inputs,
   except in a memory pattern, which loads its wrapper's read select with 1
@@ -512,33 +515,38 @@ Known limits and open items
 * The scan modes must be left with ``rst_n`` low, since the scan cells hold
   the pad driver enables until a reset.
 * ``test_mode`` must be tied low on the board.
-* Release 3.1 has release 3.0's die and pads, and its own scan chains: 4,194
+* Release 3.2 has release 3.0's die and pads, and its own scan chains: 4,194
   flops in eight chains of 524 (chains 0 to 5) and 525 (chains 6 and 7),
-  loaded in 526 cycles. Release 3.0's test program does not fit it.
-* The scan pattern set of release 3.1 reaches 99.40% test coverage of the
-  collapsed stuck-at faults (fault coverage 97.97%), above the
-  specification's 98%, with 2,039 capture patterns after the chain test, 12
-  of them reset captures and 253 memory patterns, in 1,078,935 cycles
-  (43.16 ms at 40 ns). The memory BIST detects 409 of the 1,059 faults that
-  the scan test leaves at the SRAM boundary, which gives the test program
-  99.61%. That is a second figure beside the scan test's and never counted
-  into it (test procedure, Test program coverage).
+  loaded in 526 cycles, in another order than release 3.1's. The 59 spare
+  flops are in no chain. Release 3.1's test program does not fit it.
+* The scan pattern set of release 3.2 reaches 99.41% test coverage of the
+  collapsed stuck-at faults (fault coverage 96.55%), above the
+  specification's 98%, with 2,067 capture patterns after the chain test, 12
+  of them reset captures and 282 memory patterns, in 1,093,806 cycles
+  (43.75 ms at 40 ns). The memory BIST detects 410 of the 1,054 faults that
+  the scan test leaves at the SRAM boundary in both of two draws of the
+  memory contents, which gives the test program 99.62%. That is a second
+  figure beside the scan test's and never counted into it (test procedure,
+  Test program coverage).
+* The spare cells and the revision bits serve metal-only fixes. The trial
+  ECO of R26 shows the router reaching them, but a revision that changes
+  IDCODE needs the locked bench's value renewed and a pattern set of its own.
 
-The release 3.1 layout passed sign-off in R24 (SIGNOFF PASS, 29 checks passed,
+The release 3.2 layout passed sign-off in R27 (SIGNOFF PASS, 29 checks passed,
 and 30 with the release bars).
 
 What was run
 ------------
 
-The power, drop and current density figures above come from R24, ``make
-signoff`` on the release 3.1 layout at commit ade0f5e, with its second power
-run of BIST alone. The hand-off views come from R24 as well (``make handoff
-handoff-check-bad``; the read-backs after the failing one were run by hand
-and passed, and the bad inputs all failed). The scan chains, pattern counts and coverage
-come from R24, the release run of release 3.1, in a fresh clone of commit
-ade0f5e. Its first ``make patterns`` there generated the pattern set, and
-its third, with the clone at df9be53, passed the pattern checks and graded
-the memory BIST on the faults at the SRAM boundary (test procedure, Runs on
-the final netlist). Not run: a timing model of a scan mode, an
+The power, drop and current density figures above come from R27, ``make
+signoff`` on the release 3.2 layout at commit c149815, with its second power
+run of BIST alone. The hand-off views come from R27 as well (``make handoff
+handoff-check-bad`` at 9b02451; every read-back passed and the bad inputs all
+failed). The scan chains, pattern counts and coverage come from R27, the
+release run of release 3.2, in a fresh clone: ``make pattern-set`` at c149815
+generated the set, and ``make patterns`` at 9b02451 passed the pattern checks
+and graded the memory BIST on the faults at the SRAM boundary (test
+procedure, Runs on the final netlist). The trial ECO is R26's, on the same
+layout. Not run: a timing model of a scan mode, an
 extraction of the package or board, a simulation of the chip with its bond
 wires, and any measurement on silicon.

@@ -1,6 +1,141 @@
 Release notes
 =============
 
+Release 3.2
+-----------
+
+Release 3.2 of Oyonnax-TCM is commit 9b02451 (tag ``v3.2`` in the
+project's repository), rebuilt with ``git checkout 9b02451 && make
+signoff && make patterns``. It keeps release 3.1's function, outline and
+pads, and makes the chip fixable by a change of the metal masks alone: 59
+clusters of spare cells stand over the standard-cell rows, and the IDCODE
+version field comes from tie cells that a metal revision can reconnect. It
+passes sign-off on ``signoff/oyonnax.toml`` with the locked limits and the
+locked bench. One item stands in ``signoff/pending``: the forced-fault
+sample on the strict SRAM model fails on one AU fault of 45, which a masked
+write really detects and the generator counts as untestable.
+
+What changed
+~~~~~~~~~~~~
+
+* ``rtl/revision.sv`` gives each of IDCODE bits 31 to 28 a kept tie-high
+  and a kept tie-low cell, and the bit reads the one that gives 0x1. IDCODE
+  still reads 0x10A7C001, and a netlist check fails where synthesis folded
+  a bit (``make revision-check``).
+* Two new layout stages place the spare clusters before the timing-driven
+  placement: a trial placement for the hot spots, then 59 clusters of
+  eleven cells on a staggered lattice, every free row site within 149.4 um
+  of one, fixed and untouchable, and the revision tie pairs side by side.
+  A plan check holds the layout to the plan and to the 35,200 cap (``make
+  spares-check``).
+* Flops whose clock and reset tie cells hold stay out of the chains, and
+  the generator, the scan checks and the CI checks take them as such. Their
+  faults are UT or UU, and the coverage report lists them apart.
+* The hand-off timing models and SPEF come from sign-off's own extraction.
+  Every port time of the three corners now reads back within 0.1 ns, and
+  the ``handoff_timing_model`` row is gone.
+* A strict SRAM model runs every pattern in ``make patterns``, and the
+  forced-fault sample with the AU rule before c64e0be runs on it apart
+  (``make patterns-strict``).
+* The BIST fault grading runs two draws of the memory contents, and
+  ``make coverage-compare`` sets the report beside R24's.
+* A trial metal-only ECO (R26, not released) set IDCODE to 0x20A7C001 and
+  wired a spare inverter pair into a net by metal alone.
+
+The function with ``test_mode`` low is release 3.1's: the locked bench's
+runs pass unchanged on the RTL and on both netlists, and equivalence of the
+final netlist with the RTL passes. The final DEF has the SHA-256 sum
+``83171e6cef3563f0...`` in the development run R25 and in the release run
+R27, and the pattern set ``d246acc4f6235a2d...`` in both.
+
+Release 3.1 against release 3.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.1 (R24)
+     - Release 3.2 (R27)
+   * - logic cells, sign-off's count
+     - 34,294
+     - 34,574
+   * - spare cells (without buffers and ties)
+     - none
+     - 649 (413); 34,987 logic cells with the spares
+   * - utilization at the floorplan, without and with the spares; routed
+     - 55.96%; 63.1%
+     - 56.14% and 56.68%; 63.55%
+   * - worst setup slack, worst hold slack
+     - +0.485 ns, +0.106 ns
+     - +0.400 ns, +0.116 ns
+   * - power, workload and BIST alone
+     - 66.10 mW, 51.21 mW
+     - 66.53 mW, 51.49 mW
+   * - static IR drop, workload and BIST alone
+     - 0.489%, 0.533%
+     - 0.497%, 0.533%
+   * - stuck-at test coverage (fault coverage)
+     - 99.40% (97.97%)
+     - 99.41% (96.55%)
+   * - capture patterns (reset, memory)
+     - 2,039 (12, 253)
+     - 2,067 (12, 282)
+   * - test cycles, test time at 40 ns
+     - 1,078,935, 43.16 ms
+     - 1,093,806, 43.75 ms
+   * - scan flops, chains, load
+     - 4,194, 524 and 525, 526 cycles
+     - 4,194, 524 and 525, 526 cycles (another order), 59 spare flops
+       outside
+   * - test program coverage (scan and memory BIST)
+     - 99.61% (409 of 1,059)
+     - 99.62% (410 of 1,054, the same in both draws)
+   * - IDCODE
+     - 0x10A7C001, a constant
+     - 0x10A7C001, version field from tie pairs
+
+The fault coverage falls because the spare cells' 3,009 collapsed faults
+stay in its denominator, while test coverage leaves them out.
+
+Runs
+~~~~
+
+R27 (``runs/r27_release.rst``) started from a fresh clone of c149815 with an
+empty build. The pattern set was generated there while sign-off ran, and
+the clone was brought to 9b02451 for the rest. The commits between
+change no input of the layout or of sign-off, nor of the generator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Verdict
+   * - ``make signoff`` (c149815)
+     - SIGNOFF PASS on ``signoff/oyonnax.toml``, 29 checks passed; every own
+       check passed and every bad input failed (45 minutes)
+   * - ``make pattern-set`` (c149815), then ``make patterns`` (9b02451)
+     - pattern set generated at c149815 (23 minutes on eight threads), 99.41%
+       test coverage; every pattern simulated from the pads without a
+       mismatch on the kit's and on the strict SRAM model; the chain test and
+       72 patterns (9 memory patterns) also at both corners with extracted
+       delays; the chain test and first pattern with the lockup latches at 0
+       and at 1; 45 of 45 sampled faults as graded; the boundary table and
+       the BIST fault grading in two draws; every bad input failed (35
+       minutes)
+   * - ``make patterns-strict`` (9b02451)
+     - failed as listed: 44 of 45 sampled faults as graded, the BIST_BM tie
+       ``u_dec_ram.u_macro_13844`` detected by ``pattern_1862``; its bad
+       inputs failed in a run of their own (8 minutes)
+   * - ``make handoff handoff-check-bad`` (9b02451)
+     - every view built and read back, port times within 0.030 ns of
+       sign-off at every corner, SPEF sign-off's own, all 14 bad inputs
+       failed (19 minutes)
+   * - ``signoff run signoff/oyonnax.toml --release`` (9b02451)
+     - SIGNOFF PASS, 30 checks passed (the record among them), release true,
+       nothing left out (19 minutes)
+
+
 Release 3.1
 -----------
 

@@ -36,24 +36,38 @@ memories are read and written at random and keep arbitrary contents. The BIST
 does not depend on them, so it can follow the scan step. The scan step ends
 by leaving the scan modes under reset, as given below.
 
-Release 3.1 and release 3.0
+Release 3.2 and release 3.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-This procedure describes release 3.1. It has release 3.0's die of 1,815 x
-2,420 um and the same pads, and it adds a read select to each of the nine
-SRAM wrappers, so that a scan pattern can write a memory word and read it
-back (see Load, capture and unload). Its scan chains and pattern set are
-its own. IDCODE (0x10A7C001) and the ``ID`` register (0x4F59) are the same
-on both releases, and so are the die size and the pinout, so the tester
-cannot tell the two apart by reading or measuring the die. The pattern set
-must be chosen by the die's marking before the scan step starts.
+This procedure describes release 3.2. It has release 3.1's die of 1,815 x
+2,420 um, its pads and its function, and it adds 59 clusters of spare cells
+(649 cells) and an IDCODE version field that a change of the metal masks can
+set (specification, ECO resources). The layout was built anew around them,
+so its scan chains and pattern set are its own. IDCODE (0x10A7C001) and the
+``ID`` register (0x4F59) are those of releases 3.0 and 3.1, and so are the
+die size and the pinout, so the tester cannot tell the three apart by
+reading or measuring the die. The pattern set must be chosen by the die's
+marking before the scan step starts.
 
-Release 3.0's test program does not fit a release 3.1 die. Its 4,185 scan
-flops lay in chains of 523 (chains 0 to 6) and 524 (chain 7), in another
-order, and it loads in 524 cycles, two fewer than release 3.1 needs. Its
-chain test would already fail on a release 3.1 die, because every flush
-there comes out one or two cycles later than the 523 cycles it expects. The
-IDCODE and memory BIST steps are the same on both releases.
+Release 3.1's test program does not fit a release 3.2 die, nor release
+3.2's a release 3.1 die. Both have 4,194 scan flops in chains of 524
+(chains 0 to 5) and 525 (chains 6 and 7) with the same flush delays, and
+both load in 526 cycles, but the flops stand in another order. Note that
+the chain test cannot catch the wrong program on a good die. Its first
+unload reads the reset state and its second the flush, and both are the
+same on the two releases. The capture patterns then fail, because every
+captured bit comes out at the position of another flop. The IDCODE and
+memory BIST steps are the same on all three releases.
+
+The spare cells add no step to the procedure (see Chains). Any metal
+revision changes the netlist, so it needs its own pattern set, generated
+from its own final netlist. One that changes the version field, as the
+trial ECO of run R26 did (0x20A7C001), also needs the expected value of the
+IDCODE step changed, and release 3.2's set would fail on it, because its
+patterns that capture IDCODE expect the version 0x1. A fix that takes a
+spare flop into use leaves a clocked flop outside the chains, which the
+pattern generator refuses, so such a revision needs the generator changed
+before it can be tested by scan.
 
 Scan test
 ---------
@@ -167,13 +181,15 @@ Chains
 
 Each chain ends on ``clk`` registers, followed by a test-mode multiplexer
 ahead of its scan-out pad, and each has a scan head flop on ``rx_clk`` near
-its scan-in pad. The three falling-edge flops of the TAP (``tdo``,
-``tdo_oe`` and ``bist_run``, in that order) stand right behind the scan-in
+its scan-in pad. The three falling-edge flops of the TAP (``tdo_oe``,
+``tdo`` and ``bist_run``, in that order) stand right behind the scan-in
 pad of chain 7, ahead of its head. The stitch places them so, and fails if a
 rising-edge flop would feed a falling-edge one. Chains 0 to 5 hold 524
 flops and chains 6 and 7 hold 525, every head flop included. The nine read
 selects (``read_select`` of each SRAM wrapper) are ``clk`` flops of chains
-3, 4, 6 and 7 like any other. The generated chain list
+3, 6 and 7 like any other. The spare flops (``spare_*_dff0``) are scan
+flops too, but tie cells hold their clock and reset low, so they stay at 0
+in every mode and the stitch leaves them out. The generated chain list
 (``doc/scan_chains.csv``) gives every element flop by flop, numbered from
 the scan-in pin, and the tables below are generated from it.
 
@@ -290,7 +306,7 @@ loaded. In a chain of ``N`` flops, the strobe before rising edge ``k`` of
 the unload shows the captured value of flop ``N + 1 - k``, for ``k`` from 1
 to ``N``, so every captured value reaches the scan-out. In chain 7 the
 captured value of ``bist_run`` moves on to the head with the first rising
-edge. Half a cycle later the falling-edge run shifts by one and ``tdo``
+edge. Half a cycle later the falling-edge run shifts by one and ``tdo_oe``
 takes its first new bit.
 
 Pattern set
@@ -317,12 +333,17 @@ the final netlist of the R21 layout, sha256 ``3e0c3e05``. The fourth is the
 set of release 3.1, generated by the first ``make patterns`` of the release
 run R24 (commit ade0f5e) for the final netlist of its layout, sha256
 ``e1d1a286``. R24's later runs of ``make patterns`` took that file as it was
-(sha256 ``58ac8cb4``). All four ran at seed 1 on eight threads.
+(sha256 ``58ac8cb4``). The fifth is the set of release 3.2, generated by the
+release run R27 for the final netlist of its layout, sha256 ``0c641201``.
+All five ran at seed 1 on eight threads.
 From release 3.0 on, the generator takes the lockup latches' start level as
 unknown (see Chains). A fault that keeps a latch closed then counts as
 detected only where it is detected with the latch at 0 and at 1. Release
 3.1's generator adds the memory patterns for the faults that the capture
 and reset patterns leave undetected (specification, Memory patterns).
+Release 3.2's generator gives a flop outside the chains no next state where
+tie cells hold its clock and reset, so each spare flop is a constant 0 to
+it (specification, Stuck-at patterns).
 
 .. list-table::
    :header-rows: 1
@@ -332,62 +353,75 @@ and reset patterns leave undetected (specification, Memory patterns).
      - Release 2.0 (``ec553490``)
      - Release 3.0 (``3e0c3e05``)
      - Release 3.1 (``e1d1a286``)
+     - Release 3.2 (``0c641201``)
    * - faults, uncollapsed and collapsed
      - 357,336 and 246,335
      - 376,026 and 252,943
      - 291,922 and 206,000
      - 291,686 and 205,733
+     - 296,336 and 209,579
    * - detected (DT)
      - 229,613
      - 244,614
      - 198,184
      - 201,549
+     - 202,353
    * - proven untestable in every mode (UT, UU, UR)
      - 4,572 (2,954 tied, 854 unused, 764 redundant)
      - 3,411 (1,699 tied, 836 unused, 876 redundant)
      - 3,051 (1,729 tied, 838 unused, 484 redundant)
      - 2,976 (1,732 tied, 836 unused, 408 redundant)
+     - 6,033 (3,208 tied, 2,374 unused, 451 redundant)
    * - untestable under the scan procedure (AU)
      - 8,209
      - 4,555
      - 4,411
      - 1,197
+     - 1,171
    * - aborted (AB) and not detected (ND)
      - 33 and 3,908
      - 0 and 363
      - 0 and 354
      - 0 and 11
+     - 0 and 22
    * - fault coverage
      - 93.21%
      - 96.71%
      - 96.21%
      - 97.97%
+     - 96.55%
    * - test coverage (target 98%)
      - 94.97%
      - 98.03%
      - 97.65%, below the target
      - 99.40%
+     - 99.41%
    * - capture patterns
      - 3,071, after the chain test
      - 3,100 (12 of them reset captures), after the chain test
      - 1,889 (12 of them reset captures), after the chain test
      - 2,039 (12 of them reset captures and 253 memory patterns),
        after the chain test
+     - 2,067 (12 of them reset captures and 282 memory patterns),
+       after the chain test
    * - load length
      - 555 cycles
      - 554 cycles
      - 524 cycles
+     - 526 cycles
      - 526 cycles
    * - test time at 40 ns, unload and next load overlapped
      - 1,712,218 cycles, 68.49 ms
      - 1,725,268 cycles, 69.01 ms
      - 995,192 cycles, 39.81 ms
      - 1,078,935 cycles, 43.16 ms
+     - 1,093,806 cycles, 43.75 ms
    * - generator run time
      - 1,119 s on eight threads
      - 1,403 s on eight threads
      - 1,132 s on eight threads (R22)
      - 1,432 s on eight threads (R24)
+     - 1,400 s on eight threads (R27)
 
 The faults left undetected fall into these groups, as the coverage report
 gives them:
@@ -400,39 +434,47 @@ gives them:
      - Release 2.0
      - Release 3.0
      - Release 3.1
+     - Release 3.2
    * - memory macro pins, whose only load or driver is the array
      - 2,890
      - 2,721
      - 2,589
      - 988
+     - 998
    * - memory read data, which the bypass replaces in test mode outside
        memory patterns
      - 130
      - 1,213
      - 1,155
      - 11
+     - 10
    * - logic that only feeds memory inputs outside the bypass
      - 756
      - 772
      - 870
      - 60
+     - 46
    * - scan enable paths, held in each scan mode
      - 328
      - 73
      - 39
      - 38
+     - 20
    * - blocked by ``test_mode``, ``rst_n`` and the scan enable
      - 39
      - 72
      - 50
      - 46
+     - 44
    * - reset paths
      - 4,015
      - 31
      - 29
      - 24
+     - 24
    * - outputs not compared (``jtag_tdo``)
      - 32
+     - 12
      - 12
      - 12
      - 12
@@ -441,18 +483,22 @@ gives them:
      - 22
      - 16
      - 18
+     - 17
    * - changes the shift, seen only as unknown levels
      - 3,888
      - 2
      - 5
      - 11
+     - 22
    * - clock gate enables
      - 30
      - 0
      - 0
      - 0
+     - 0
    * - aborted search
      - 33
+     - 0
      - 0
      - 0
      - 0
@@ -464,12 +510,27 @@ left, 4,614 lay on the macros' pins, on their read data or in logic that
 only feeds memory inputs, where no single capture can show a fault while the
 macros are black boxes (run R23), and the test coverage fell to 97.65%.
 Release 3.1's memory patterns bring these three groups down to 1,059 faults
-and the test coverage up to 99.40%, above the target. Most of what stays at
-the macros cannot be shown by any pattern under three values: the ties of
-``BM``, ``BIST_BM``, ``B_DIN``, ``DLY`` and ``A_REN``, the clock pins, and the
-enables stuck inactive (specification, Memory patterns). ``make
-boundary-faults`` lists them by pin kind. The memory BIST run is graded on
-them for a second coverage figure (see Test program coverage).
+and the test coverage up to 99.40%, above the target. In release 3.2 they
+hold 1,054 faults. Most of what stays at the macros cannot be shown by any
+pattern under three values: the ties of ``BM``, ``BIST_BM``, ``B_DIN``,
+``DLY`` and ``A_REN``, the clock pins, and the enables stuck inactive
+(specification, Memory patterns). ``make boundary-faults`` lists them by pin
+kind. The memory BIST run is graded on them for a second coverage figure
+(see Test program coverage).
+
+The spare cells of release 3.2 bring 3,540 faults in 3,009 classes, every
+one of them tied (1,829 faults) or unused (1,711), because a spare cell's
+inputs come from tie cells alone and its output is open. They raise UT and
+UU by about 1,500 classes each and leave the test coverage where it was,
+99.41% against release 3.1's 99.40%. The fault coverage keeps them in its
+denominator and falls from 97.97% to 96.55%. Of the 16 faults on the eight
+revision tie cells, the 4 that change the level of a tie that IDCODE reads
+are detected through the IDCODE capture, and the other 12 are tied (8) or
+unused (4). The coverage report lists both groups in a table of its own::
+
+  group cells uncollapsed collapsed DT UT UU UR AU AB ND
+  spare_cells 649 3540 3009 0 1829 1711 0 0 0 0
+  revision_ties 8 16 16 4 8 4 0 0 0 0
 
 The coverage by unit, the faults left undetected by cause and the change
 that would recover each group are in the coverage report that comes with
@@ -480,8 +541,11 @@ order, then ``test_end``. The expected strobes were computed by the
 generator from the final netlist. A simulation of the routed netlist from the
 pads with this timing gave the same strobes for release 1.2 (R17), 2.0
 (R19), 3.0 (R22) and 3.1 (R24), the memory patterns with the kit's
-functional SRAM model (see Runs on the final netlist). Any mismatch on a
-compared strobe fails the device.
+functional SRAM model (see Runs on the final netlist). For release 3.2, R27
+gave 8,662,658 compares and no mismatch. From release 3.2 on, ``make patterns`` also runs
+the whole set on a strict SRAM model, which leaves unknown every result that
+the macros' datasheet leaves open. Any mismatch on a compared strobe fails
+the device.
 
 Three groups of flops capture in their own way:
 
@@ -504,9 +568,9 @@ cycle. With the read selects at 0 no flop takes a memory output, and with
 which the generator models. In a reset capture every value follows from the
 load and ``rst_n`` alone. After a memory capture, every bit that the
 generator's model of the four pulses leaves unknown is masked, such as a
-read of a word that no earlier pulse of the capture wrote. In R24's set
-that is 1 to 335 of the 4,194 bits of a memory pattern's unload, 176 on
-average. Two conditions must hold for the rest. Every input pin must be at
+read of a word that no earlier pulse of the capture wrote. In release
+3.2's set that is 0 to 353 of the 4,194 bits of a memory pattern's unload,
+166 on average. Two conditions must hold for the rest. Every input pin must be at
 a known level in the capture cycles, ``spi_sdio`` included. The three clocks must be
 in phase, as the capture timing constraints assume, because those time every
 path between ``clk``, ``rx_clk`` and ``jtag_tck``, the synchronizers' first
@@ -617,9 +681,10 @@ scan reads the code. The whole read is 43 cycles::
 
 The 32 bits on ``jtag_tdo`` are 0x10A7C001, least significant first. Its
 fields are the version 0x1 (bits 31:28), the part number 0x0A7C (bits 27:12),
-the manufacturer field 0x000 (bits 11:1) and bit 0 at 1. The step passes when
-all 32 bits match. It fails on any other value, and also when ``jtag_tdo``
-stays undriven.
+the manufacturer field 0x000 (bits 11:1) and bit 0 at 1. The version comes
+from tie cells beside the TAP, which a metal revision can reconnect
+(specification, Revision bits). The step passes when all 32 bits match. It
+fails on any other value, and also when ``jtag_tdo`` stays undriven.
 
 Memory BIST
 -----------
@@ -697,12 +762,12 @@ after the run bit, 36.6 cycles (3.66 us, about 10% of the run) later than the
 worst case. The margin also covers a ``clk`` period of up to 7.98 ns. A slower
 ``jtag_tck`` only adds to it.
 
-The netlist BIST run below reports 5,508 ``clk`` cycles from the run bit to
-done. That figure is not the run's length. The bench reads ``BIST_STATUS``
-every 15 cycles and counts to the end of the first read that shows done, 401
-``jtag_tck`` cycles after the run bit, with the simulator's ``clk`` of 7.28 ns
-(its 10 ps time step rounds the half period). The capture of step 7 falls
-after that point too.
+The netlist BIST run below reported 5,508 ``clk`` cycles from the run bit
+to done in R24, and 5,508 again in R27. That figure is not the run's length.
+The bench reads ``BIST_STATUS`` every 15 cycles and counts to the end of the
+first read that shows done, 401 ``jtag_tck`` cycles after the run bit, with
+the simulator's ``clk`` of 7.28 ns (its 10 ps time step rounds the half
+period). The capture of step 7 falls after that point too.
 
 Results
 ~~~~~~~
@@ -734,14 +799,16 @@ memory BIST is never credited to it. Beside the scan figure we report the
 test program's coverage as a second figure. ``make bist-faults`` takes every
 fault that the scan test leaves undetected (AU, AB or ND) on the macros'
 pins, on their read data or in logic that only feeds memory inputs. It
-forces each one into the final netlist and runs the sequence above once for
-it, from the pads with the 400-cycle wait, starting from random memory
-contents (seed 1). A fault counts as detected where a compared ``jtag_tdo``
-bit is known and differs from the fault-free run, which must itself read
-the sequence as listed. An unknown bit is not a detection. The test program
-coverage is the scan DT plus the faults that the BIST detects, over the
-denominator of the scan figure (202,757 faults, the collapsed faults less
-UT, UU and UR).
+forces each one into the final netlist and runs the sequence above for it,
+from the pads with the 400-cycle wait, once from the random memory contents
+of seed 1 and once from those of seed 2. A fault counts as detected in a
+draw where a compared ``jtag_tdo`` bit is known and differs from that
+draw's fault-free run, which must itself read the sequence as listed. An
+unknown bit is not a detection. The report gives each draw and the faults
+detected in every draw, and we quote the latter. The test program coverage
+is the scan DT plus the faults that the BIST detects in every draw, over
+the denominator of the scan figure (203,546 faults for release 3.2, the
+collapsed faults less UT, UU and UR).
 
 .. list-table::
    :header-rows: 1
@@ -751,35 +818,49 @@ UT, UU and UR).
      - Coverage
      - Run
    * - scan test, held to the specification's 98%
-     - 201,549
-     - 99.40%
-     - R24, first ``make patterns`` (ade0f5e)
-   * - memory BIST, on the 1,059 faults that the scan test leaves at the
-       SRAM boundary
-     - 409
-     - 38.6% of the 1,059
-     - R24, third ``make patterns`` (df9be53), ``bist-faults``
-   * - test program, scan test and memory BIST
-     - 201,958
-     - 99.61%
+     - 202,353
+     - 99.41%
+     - R27, ``make patterns``
+   * - memory BIST from the contents of seed 1, on the 1,054 faults that
+       the scan test leaves at the SRAM boundary
+     - 99.62%
+     - 410 of the 1,054
+     - R27, ``make patterns`` (``bist-faults``)
+   * - memory BIST from the contents of seed 2, on the same faults
+     - 99.62%
+     - 410 of the 1,054, the same faults
+     - as above
+   * - test program, scan test and the faults that the memory BIST detects
+       in both draws
+     - 99.62%
+     - (202,353 + 410) of 203,546
      - as above
 
-Release 3.1's set holds 988 faults on macro pins, 11 on read data and 60 in
+Release 3.2's set holds 998 faults on macro pins, 10 on read data and 46 in
 logic that only feeds memory inputs. The BIST figure rests on a zero-delay
 simulation of the netlist with the kit's functional SRAM model, which
 ignores the functional pins while ``BIST_EN`` is high and has no faults
 inside the array. A fault that acts only on the functional pins therefore
 stays undetected in this run, and faults inside the arrays are in neither
-figure. The run starts from one draw of memory contents.
+figure.
 
-In R24 the fault-free run read step 7 as listed (``1000000000``), and of the
-1,059 faults 409 were detected, 650 were not and none gave an unknown
-result. The BIST detected all 11 on read data, 27 of the 60 in logic that
-only feeds memory inputs, and 371 on macro pins: the 320 ties of
-``BIST_BM``, the 36 faults on ``BIST_CLK`` and 15 on ``BIST_REN``. The 617
-macro pin faults that it missed are the ties of ``BM``, ``B_DIN``, ``DLY``
-and ``A_REN`` (507) and faults on the functional ``CLK``, ``MEN``,
-``WEN``, ``REN`` and ``ADDR`` pins (110).
+The two draws start from other contents in all nine macros. On release 3.1
+(run R25) they still gave the same verdict for each of the 1,059 faults,
+409 detected in both, and the test program coverage was 99.61% either way.
+This fits the sequencer. Its first March C- element writes every word, and
+a passive read in that element is compared only once the active port has
+passed its word, so the start contents should never reach a compared read.
+Two draws cannot show that this holds for every start.
+
+On release 3.1 (run R24) the BIST detected all 11 faults on read data, 27
+of the 60 in logic that only feeds memory inputs, and 371 on macro pins:
+the 320 ties of ``BIST_BM``, the 36 faults on ``BIST_CLK`` and 15 on
+``BIST_REN``. The 617 macro pin faults that it missed are the ties of
+``BM``, ``B_DIN``, ``DLY`` and ``A_REN`` (507) and faults on the functional
+``CLK``, ``MEN``, ``WEN``, ``REN`` and ``ADDR`` pins (110). For release
+3.2 it missed 625 macro pin faults, 19 in logic that only feeds memory
+inputs and none in the read data (R27). The split of the 625 by pin was not
+counted.
 
 Runs on the final netlist
 -------------------------
@@ -788,7 +869,8 @@ Simulations of the final netlist drive these sequences from the pads,
 with the kit's cell, pad and SRAM models at zero delay unless a row says
 otherwise. The scan flush and the BIST run are part of the project's netlist
 checks, which ``make signoff`` runs. The pattern runs and the fixed-wait
-BIST sequence are part of ``make patterns``.
+BIST sequence are part of ``make patterns``. The forced-fault sample on the
+strict SRAM model runs apart (``make patterns-strict``).
 
 .. list-table::
    :header-rows: 1
@@ -800,23 +882,22 @@ BIST sequence are part of ``make patterns``.
      - Result
    * - scan flush: load, capture, unload of all eight chains
      - ``tests/netlist/scan_flush_tb.sv``, ``scripts/scan_flush.py``
-     - R24, ``make signoff``
-     - ade0f5e
-     - pass in the tester's window, every chain at its flush delay (524
-       cycles, 525 on chain 6), all 4,194 captured bits unloaded as the
-       cell functions give them, none unknown, the 9 read selects loaded 0
+     - R27, ``make signoff``
+     - c149815
+     - pass, all 4,194 captured bits as the cell functions give them, the
+       read selects loaded 0, the 59 spare flops outside the chains
    * - IDCODE, BIST start, status reads, clear (seeds 1 and 2)
      - ``tests/netlist/bist_tb.sv``, ``scripts/bist_netlist.py``
-     - R24, ``make signoff``
-     - ade0f5e
+     - R27, ``make signoff``
+     - c149815
      - pass, IDCODE 0x10A7C001, done 1 and no fail bit on all nine macros
    * - the memory BIST sequence as listed (steps 1 to 11 with the
-       400-cycle wait), from random SRAM contents (seed 1)
+       400-cycle wait), from the random SRAM contents of seeds 1 and 2
      - ``tests/netlist/bist_sequence_tb.sv``, ``scripts/bist_faults.py``
-     - R24, third ``make patterns`` (``bist-faults bist-faults-bad``)
-     - df9be53
-     - pass, step 7 read as ``1000000000`` with its 38 strobes, then once
-       with each of the 1,059 faults (see Test program coverage)
+     - R27, ``make patterns`` (``bist-faults bist-faults-bad``)
+     - 9b02451
+     - pass, then once with each of the 1,054 faults in each draw (see
+       Test program coverage)
    * - release 3.0's chain test and ``pattern_0`` with every lockup latch
        forced to 0 and then to 1 (``make patterns-lockup``)
      - ``tests/netlist/pattern_tb.sv``, ``scripts/stil_vectors.py``,
@@ -832,6 +913,12 @@ BIST sequence are part of ``make patterns``.
      - df9be53
      - pass at both levels, 2,112 cycles and 12,619 compared strobes each,
        no mismatch, all 9 latches held
+   * - release 3.2's chain test and ``pattern_0`` with every lockup latch
+       forced to 0 and then to 1
+     - as above
+     - R27, ``make patterns``
+     - 9b02451
+     - no mismatch, all 9 latches held
    * - release 1.2's pattern set as written, with the tester timing
      - as above
      - R17, ``make patterns``
@@ -883,48 +970,69 @@ BIST sequence are part of ``make patterns``.
      - df9be53
      - pass at both corners, 39,627 cycles and 310,435 compared strobes
        each, no mismatch and no timing check violation (407 s and 417 s)
+   * - release 3.1's pattern set as written, with the tester timing and the
+       strict SRAM model
+     - as above, ``make patterns-sim-strict``
+     - R25, on the 3.1 netlist ``e1d1a286`` and its set ``58ac8cb4``
+     - not recorded
+     - pass, every one of the 2,039 patterns and the chain test, 1,078,935
+       cycles and 8,547,443 compared strobes, no mismatch
+   * - release 3.2's pattern set as written, with the tester timing and the
+       kit's functional SRAM model
+     - as above
+     - R27, ``make patterns`` on the 3.2 netlist ``0c641201``
+     - 9b02451
+     - no mismatch for every one of the 2,067 patterns (12 reset captures,
+       282 memory patterns) and the chain test, 1,093,806 cycles and
+       8,662,658 compared strobes
+   * - release 3.2's pattern set as written, with the tester timing and the
+       strict SRAM model
+     - as above, ``make patterns-sim-strict``
+     - R27, ``make patterns`` on the 3.2 netlist ``0c641201``
+     - 9b02451
+     - no mismatch, 8,662,658 compared strobes
+   * - release 3.2's chain test and 72 patterns, 9 of them memory patterns,
+       with the delays of the slow and the fast corner
+     - as above, ``make patterns-sdf``
+     - R27, ``make patterns`` on the 3.2 netlist ``0c641201``
+     - 9b02451
+     - no mismatch and no timing violation at either corner, 310,044
+       compared strobes at each
 
-The release run R24 repeats the scan flush and the BIST run with ``make
-signoff``, which passed at commit ade0f5e, and it checks release 3.1's
-pattern set with the targets below of ``make patterns``, where each bad
-input must fail. ``make patterns`` ran three times in R24's clone. The
-pattern set, its fault list and its coverage come from the first run, at
-ade0f5e, and the results of the pattern checks and of ``bist-faults`` from
-the third, at df9be53.
+The release run R27 repeats the scan flush and the BIST run with ``make
+signoff``, and it checks release 3.2's pattern set with the targets below
+of ``make patterns``, where each bad input must fail. In R27 every target passed and every bad
+input failed. Of
+the 45 sampled faults (20 detected, 10 more detected at the SRAM boundary,
+10 proven untestable and 5 AU), all 45 behaved as the grader says, and
+``boundary-faults`` placed 1,044 of the 1,054 faults of the coverage
+report's three causes at the SRAM boundary (998, 10 and 46).
 
-The first two runs simulated the whole set without a mismatch and then
-failed in ``patterns-faults`` on one AU fault,
-``u_core.u_dec_ram.u_macro_12119/L_HI`` stuck at 0, a tie on bit 10 of port
-B's ``BIST_BM``. In the first run it showed 18 mismatches at a known level
-in memory patterns, because the kit's SRAM model kept the words that the
-shift had written, where the generator takes every word as unknown at the
-start of a capture. Commit 1b01404 makes the bench set them unknown (see
-below).
-In the second run the fault still showed one known mismatch, in the unload
-after the memory pattern ``pattern_1992`` (expected L, seen 1). There the
-generator's faulty machine has an unknown bit and the kit's model a known
-one, and the path in the model that resolves it was not found. AU means
-untestable under the capture and the reset capture (specification,
-Stuck-at patterns), so from commit df9be53 on the sample lists an AU
-fault's known mismatches in memory patterns instead of failing on them. UT,
-UU and UR faults, and an AU fault in any other pattern or in the chain test,
-must still show none.
+The forced-fault sample of ``make patterns`` lists an AU fault's known
+mismatches in the unload of a memory pattern instead of failing on them
+(from commit c64e0be). UT, UU and UR faults, and an AU fault in any other
+pattern or in the chain test, must show none. The rule comes from release
+3.1's set, where the ``BIST_BM`` tie on bit 10 of port B of ``u_dec_ram``
+(``u_core.u_dec_ram.u_macro_12119/L_HI`` stuck at 0), an AU fault, showed
+one known mismatch in the unload after the memory pattern ``pattern_1992``
+(expected L, seen 1). Run R25 traced it to a masked write. The first pulse
+writes a word with bit 10 at 1, the second writes the same word through the
+other port with bit 10 at 0, and the third reads it. With the fault that
+bit is masked in the second write and keeps its 1. The datasheet keeps a
+masked bit, but the generator takes it as unknown and gives up the
+detection (specification, Memory patterns). The pattern does detect the
+fault, and AU holds for it only as the class is defined, untestable under
+the capture and the reset capture.
 
-The third run passed every target below, and every bad input failed. All
-45 sampled faults behaved as the grader says: 20 detected faults, 10 more
-detected at the SRAM boundary (drawn from the 2,610 detected there), 10
-proven untestable and 5 AU. The ``BIST_BM`` tie showed 38 unknown strobes
-and the known mismatch after ``pattern_1992``, which the sample listed. The timed sample's bad
-input failed with 268 mismatches, the first on chain 0 in cycle 2 of
-``pattern_0``, and ``boundary-faults`` found the 1,059 faults of the
-coverage report's three causes at the SRAM boundary (988, 11 and 60).
-
-An earlier start of R24 at ef5f2b2 had failed the same sample on a clock
-leaf buffer that drives only lockup latches, which the generator then
-classed UU although a stuck-at-1 there holds the latches closed. From
-ade0f5e the generator takes such a buffer as the latches' enable, and the
-four faults on the two buffers of this kind moved out of UU, two to DT and
-two to AU.
+``make patterns-strict`` runs the same sample on the strict SRAM model and
+allows an AU fault no known mismatch in any pattern, as before c64e0be. On
+release 3.1 it passed 44 of the 45 faults and failed on this tie, with the
+same mismatch (R25). It stays out of ``make patterns`` and is kept as a
+listed miss until the generator carries a masked bit through a write or
+credits such a detection. On release 3.2 it gave 44 of 45 (R27): the
+``BIST_BM`` tie ``u_core.u_dec_ram.u_macro_13844`` stuck at 0, AU in the
+report, showed 2 mismatches at a known level from the response of
+``pattern_1862`` on, the same masked-write case.
 
 .. list-table::
    :header-rows: 1
@@ -943,6 +1051,16 @@ two to AU.
        procedure, a memory capture with a pulse less, a vector file cut
        short, a log without its last lines, a map longer than the run and a
        run without compares
+   * - ``patterns-sim-strict``
+     - the strict model's bench gives each defined operation of the
+       datasheet its value and each open case unknown, on a macro of each
+       width, and the chain test and every pattern on the strict model show
+       no mismatch on any compared strobe
+     - the bench on the kit's model, each of the ten copies of the strict
+       model in ``tests/cases/sram_strict/breaks.txt`` that leaves one open
+       case known, one expected bit of the first memory pattern's unload
+       inverted, and that run's log judged without the strict model's lines
+       and without the judge being told of the model
    * - ``patterns-faults``
      - of a sample of 20 detected faults, 10 more detected at the SRAM
        boundary, 10 proven untestable and 5 AU faults, each injected into
@@ -952,6 +1070,11 @@ two to AU.
        memory pattern, where the mismatch is listed
      - the first detected fault judged as if the chain test had shown it in
        its last cycle, and the same fault judged as untestable
+   * - ``patterns-strict``, apart from ``make patterns``
+     - the sample of ``patterns-faults`` on the strict model, where no
+       untestable fault mismatches at a known level in any pattern
+     - the first fault on an SRAM pin that a memory pattern detects, judged
+       as untestable
    * - ``patterns-sdf``
      - the chain test and the sampled patterns of ``patterns-sim`` pass with
        the delays of the slow and the fast corner, with no timing check
@@ -968,13 +1091,16 @@ two to AU.
        report's
      - the fault list cut short, and cut inside a line
    * - ``bist-faults``
-     - the fault-free run reads the sequence as listed, every fault of the
-       set has its own run, and the fault list's classes equal the coverage
-       report's
-     - a stuck-at on a ``DOUT`` pin judged as undetected, the fault-free run
-       with one bit of step 7 inverted and with its result lines cut, a
-       coverage report whose DT does not give its own coverage, and a fault
-       line that cannot be read
+     - in each draw the fault-free run reads the sequence as listed, every
+       fault of the set has its own run, and the fault list's classes equal
+       the coverage report's, and the two draws start from different
+       contents
+     - a stuck-at on a ``DOUT`` pin judged as undetected (it must be
+       detected in both draws), the fault-free run with one bit of step 7
+       inverted and with its result lines cut, a coverage report whose DT
+       does not give its own coverage, a fault line that cannot be read, one
+       draw given twice, and a copy of the first draw relabelled with
+       another seed
 
 The scan flush leaves the memories at the model's unknown start. It resets
 the flops with ``rst_n`` in two shift cycles, loads random scan-in bits for
@@ -984,25 +1110,28 @@ loading again, 1,181 cycles in all. The bits that land in the nine read
 selects at the capture are 0, as in a capture pattern. It keeps the tester
 timing above: its inputs change 10 ns after the rising edge, ``spi_cs_n`` at
 25 ns, and it strobes at 30 ns. It checks that each chain's bits come out
-after its flush delay (128 bits compared a chain, one fewer in chain 7,
-whose scan-in takes the falling-edge run), that the capture unloads a
-chain's full length with no unknown bit, and that the capture cycle did not
-simply shift. Its judge then computes every unloaded bit from the netlist
-and the kit's Liberty cell functions, with the memories' outputs unknown,
-and fails on a bit that either leaves unknown and on any difference. It also
-fails when the captured value of any flop does not reach the scan-out, and
-so checks all 4,194 captured bits, and when a read select whose wrapper's
-capture flops it judged was loaded 1.
+after its flush delay (130 bits compared on chains 0 to 5, 128 on chain 6
+and 129 on chain 7, whose scan-in takes the falling-edge run), that the
+capture unloads a chain's full length with no unknown bit, and that the
+capture cycle did not simply shift. Its judge then computes every unloaded
+bit from the netlist and the kit's Liberty cell functions, with the
+memories' outputs unknown, and fails on a bit that either leaves unknown and
+on any difference. It also fails when the captured value of any flop does
+not reach the scan-out, and so checks all 4,194 captured bits, and when a
+read select whose wrapper's capture flops it judged was loaded 1. A flop in
+no chain must have its clock and reset held by tie cells, as the 59 spare
+flops have, or the judge fails.
 
 The BIST bench starts from random SRAM contents. It reads IDCODE after the
 reset, checks the captured 0101 of every instruction scan, writes the run
 bit and then reads ``BIST_STATUS`` until done. In R24 it saw done in its
 26th read and no fail bit, with both ports of every macro busy in 5,120
-cycles. It then clears the run bit and reads all zeros. Unlike the sequence
-above it polls instead of waiting 400 cycles, and it changes ``jtag_tms``
-and ``jtag_tdi`` at the falling edge. The sequence bench of ``make
-bist-faults`` applies steps 1 to 11 as listed, with the 400-cycle wait, and
-changes ``jtag_tms`` and ``jtag_tdi`` 10 ns after the rising edge.
+cycles, and in R27 the same. It then clears the run bit and reads all
+zeros. Unlike the sequence above it polls instead of waiting 400 cycles,
+and it changes ``jtag_tms`` and ``jtag_tdi`` at the falling edge. The
+sequence bench of ``make bist-faults`` applies steps 1 to 11 as listed,
+with the 400-cycle wait, and changes ``jtag_tms`` and ``jtag_tdi`` 10 ns
+after the rising edge.
 
 The pattern bench reads the STIL file through ``scripts/stil_vectors.py``,
 which expands every call into tester cycles, and drives the pads at the
@@ -1014,11 +1143,24 @@ the file spells out their ``rst_n`` pulse and their four clock pulses like
 any other vector. Where the scan enable falls in test mode, the bench makes
 every word of the nine SRAMs and their read data unknown, as the generator
 takes them at the start of a capture, and it fails unless it did so for
-all nine at every capture. The memory patterns then read what the kit's
-functional SRAM model gives. That model is more optimistic than the generator's, since it
-gives a value where the generator leaves a read unknown, for example a word
-that both ports write at one edge. A generator that gave a known value
-there would still pass this run (design review, DR-32).
+all nine at every capture. The memory patterns then read what the SRAM
+model gives. The kit's functional model is more optimistic than the
+generator's, since it gives a value where the generator leaves a read
+unknown, for example a word that both ports write at one edge. A generator
+that gave a known value there would still pass that run (design review,
+DR-32).
+
+The strict SRAM model (``tests/netlist/sram_strict.sv``, run R25) closes
+that gap. It keeps the kit's macro names and pins and follows the kit's
+model wherever the datasheet defines the result. Where the datasheet leaves
+the result open it gives unknown, for example for a word that both ports
+write in one cycle, a read of a word that the other port writes, an access
+at an unknown address or with an unknown enable, and any access in the
+cycle before or after a ``BIST_EN`` change. ``make patterns-sim-strict``
+runs the chain test and every pattern on it, so no compared strobe may rest
+on a result that the datasheet leaves open. On release 3.1 it met 56 reads
+of a word being written and 20,326 accesses next to a ``BIST_EN`` change in
+the captures, and none reached a compared strobe (R25).
 
 The lockup run holds every ``scan_lockup_*`` latch at 0, and in a second run
 at 1, from the entry reset until its clock first falls. Both runs must match
@@ -1027,7 +1169,9 @@ strobes as L, as a generator that takes every latch to start at 0 would.
 For release 3.0, in R22, both levels passed, and the bad input failed at
 1 with 9 mismatches, the first on chain 4 in cycle 407. For release 3.1, in
 R24, both levels passed, and the bad input failed with 9 mismatches, the
-first on chain 4 in cycle 398.
+first on chain 4 in cycle 398. For release 3.2, in R27, both levels passed,
+and the bad input failed with 9 mismatches, the first on chain 0 in cycle
+428.
 
 The same bench also runs with delays (``make patterns-sdf``). The layout
 tool writes an SDF for the slow and for the fast corner from the final DEF
@@ -1035,9 +1179,11 @@ and the parasitics that sign-off extracted at that corner, and the simulator
 annotates the cell models with it, the slow corner at its maximum and the
 fast one at its minimum delays. The chain test and the sample of
 ``patterns-sim`` must then pass, with no timing check violation reported.
-For release 3.1 that sample holds 72 patterns: the first 32, 32 drawn with
-the printed seed and the first 8 memory patterns, 9 memory patterns and one
-reset capture (``pattern_273``) among them. The reset and set arcs of the
+The sample holds 72 patterns: the first 32, 32 drawn with the printed seed
+and the first 8 memory patterns. At seed 1 the draw takes the same pattern
+numbers for release 3.2 as for release 3.1, which gives 9 memory patterns
+and, in release 3.2, no reset capture, since ``pattern_273`` is a capture
+pattern there. The reset and set arcs of the
 flops carry no delay in that SDF, because the timer leaves them out, but the
 reset nets do. The simulator also applies the SDF's arcs and timing checks
 of the SRAMs to the macro instances (320 clock-to-``DOUT`` arcs and 6,740
@@ -1045,11 +1191,14 @@ checks), so the memory patterns' reads carry the corner's clock to output
 (design review, DR-29). The bad input slows the scan-out multiplexer of chain 0 to 35 ns, so
 that its strobe at 30 ns sees the bit before and the run fails. The samples
 of releases 2.0 and 3.0 held no reset capture. Release 2.0's twelve reset
-captures were also run once by hand at the slow corner. Release 3.1's other
-eleven (``pattern_267`` to ``pattern_278``) are not part of a timed run.
+captures were also run once by hand at the slow corner. Release 3.1's
+sample held ``pattern_273``, one of its twelve. Release 3.2's twelve
+(``pattern_285`` to ``pattern_296``) are not part of a timed run.
 
 Not among the netlist checks: the exit from the scan modes. It is exercised
 under reset by the gate-level spi test of the testbench (run R11, on earlier
-layouts). The timed runs cover only the sample of 72 patterns. The pattern
+layouts). The timed runs cover only the sample of 72 patterns, and for
+release 3.2 no reset capture. No scan flush or pattern set ran on the
+layout of the trial metal ECO (run R26). The pattern
 set is graded for stuck-at faults only. Transition-delay faults need a
 launch and a capture at speed, which none of the four modes provides.
