@@ -789,6 +789,19 @@ says what is still open.
      - R25: floorplan utilization 56.14% without and 56.68% with the
        spares, routed 63.55%, power 66.53 and 51.49 mW, drop 0.497% and
        0.533%, against R24's in its record
+   * - DR-51
+     - Release 3.1 cannot be fixed by a change of the metal masks alone. It
+       has no spare cells, and its IDCODE version field is a constant that
+       synthesis folds into the TAP's capture logic, so no metal revision
+       can change it, and a tester cannot tell releases 2.0 to 3.1 apart by
+       IDCODE.
+     - high
+     - The RTL's IDCODE version field comes from ``rtl/revision.sv``, a
+       kept tie-high and tie-low cell for each bit (commit 8837a66), and the
+       layout places 59 spare clusters (specification, ECO resources). This
+       finding is the reason for the RTL change of release 3.2.
+     - ``make revision-check`` and ``make spares-check`` with their bad
+       inputs in ``make signoff`` (R25, R27); the trial ECO of R26
 
 Timing exceptions inside one clock
 ----------------------------------

@@ -1036,7 +1036,9 @@ again at commit 1ef3a7b, with the outline unchanged. For release 3.0 the size
 report of R18 was the reason for the area recovery, and the RTL is frozen at
 commit bfe12dd, with the outline above. Of the RTL, only comments changed
 after commit 4466c08, and synthesis gives the same netlist byte for byte. Later RTL changes need a reason from
-a report, a review or a failing test.
+a report, a review or a failing test. For release 3.2 the review's DR-51
+(no metal-only fix possible) was the reason for the revision wrapper of
+IDCODE (commit 8837a66), with the outline unchanged.
 
 Floorplan
 ---------
