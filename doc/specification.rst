@@ -1142,15 +1142,15 @@ A cluster whose every row position is also reached by another one is then
 taken out again. Four more clusters go where a fix is likeliest, at the
 centre of these units after a trial placement on wire length alone:
 
-=====  ================================  ==================================
-Name   Area                              Cells that set the centre
-=====  ================================  ==================================
-spi    SPI register file                 ``u_csr``, ``u_spi_slave``
-tap    TAP and BIST controller           ``u_jtag_tap``, ``u_mbist``
-dfe    DFE adaptation control            ``u_dfe.g_tap*``,
-                                         ``u_dfe.symbol_count``
-format demapper output formatting        ``u_demapper``, ``u_tx_out``
-=====  ================================  ==================================
+======  ================================  ==================================
+Name    Area                              Cells that set the centre
+======  ================================  ==================================
+spi     SPI register file                 ``u_csr``, ``u_spi_slave``
+tap     TAP and BIST controller           ``u_jtag_tap``, ``u_mbist``
+dfe     DFE adaptation control            ``u_dfe.g_tap*``,
+                                          ``u_dfe.symbol_count``
+format  demapper output formatting        ``u_demapper``, ``u_tx_out``
+======  ================================  ==================================
 
 On release 3.2's floorplan this gives 59 clusters, 51 on the lattice, 4 at
 the hot spots and 4 in gaps (7 were taken out again), and no free row site

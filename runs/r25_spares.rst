@@ -145,23 +145,23 @@ netlist, and the spares come with the layout. With the spare logic cells
 the count is 34,987 of at most 35,200, and 35,223 with the spares' buffers
 and ties as well.
 
-==================================================  =========  ========
-Figure                                              R24        R25
-==================================================  =========  ========
-floorplan utilization, without the spares           55.96%     56.14%
-floorplan utilization, with the spares (10,277 um2)            56.68%
-routed utilization                                  63.1%      63.55%
-power, workload                                     66.10 mW   66.53 mW
-static drop, workload                               0.489%     0.497%
-power, BIST alone                                   51.21 mW   51.49 mW
-static drop, BIST alone                             0.533%     0.533%
-current density, worst wire and via (BIST alone)    17.3%,     20.8%,
-                                                    2.5%       2.5%
-current density, worst wire and via (workload)      14.3%,     18.6%,
-                                                    2.0%       2.0%
-sustained rate                                      99.97      99.97
-                                                    Mbaud      Mbaud
-==================================================  =========  ========
+=======================================================  =========  ========
+Figure                                                   R24        R25
+=======================================================  =========  ========
+floorplan utilization, without the spares                55.96%     56.14%
+floorplan utilization, with the spares (10,277 um2)                 56.68%
+routed utilization                                       63.1%      63.55%
+power, workload                                          66.10 mW   66.53 mW
+static drop, workload                                    0.489%     0.497%
+power, BIST alone                                        51.21 mW   51.49 mW
+static drop, BIST alone                                  0.533%     0.533%
+current density, worst wire and via (BIST alone)         17.3%,     20.8%,
+                                                         2.5%       2.5%
+current density, worst wire and via (workload)           14.3%,     18.6%,
+                                                         2.0%       2.0%
+sustained rate                                           99.97      99.97
+                                                         Mbaud      Mbaud
+=======================================================  =========  ========
 
 The spares draw leakage only and do not switch, so the power rises with
 the new netlist, not with them.
