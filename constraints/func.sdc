@@ -11,6 +11,7 @@ source constraints/board.sdc
 source constraints/rx.sdc
 source constraints/tx.sdc
 source constraints/jtag.sdc
+source constraints/crossings.sdc
 source constraints/spi.sdc
 source constraints/reset.sdc
 source constraints/scan_inputs.sdc

@@ -59,6 +59,10 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
+[[mode]]
+name = "atspeed"
+sdc = ["constraints/atspeed.sdc"]
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
@@ -106,7 +110,7 @@ reason = "FIFO pointer reset from both sides: after a release the far side's flo
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-modes = ["shift", "capture"]
+modes = ["shift", "capture", "atspeed"]
 reason = "in test mode every reset_sync passes rst_n to its flops, and the tester times it against its clocks"
 
 # Board loads on the output pads

@@ -1,0 +1,44 @@
+# At-speed launch and capture mode
+
+# clk gives its launch and capture pulses 7.272 ns apart, while rx_clk and tck stay at the tester's
+# rate and do not pulse between the two.
+create_clock -name clk -period 7.272 [get_ports clk]
+create_clock -name rx_clk -period 40.0 [get_ports rx_clk]
+create_clock -name tck -period 40.0 [get_ports jtag_tck]
+
+set_clock_uncertainty -setup 0.22 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+source constraints/derate.sdc
+source constraints/board.sdc
+
+# The window holds test_mode high, which takes the resets straight from rst_n, and the scan enable
+# on spi_cs_n low, so the flops take their functional inputs on both pulses.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports spi_cs_n]
+
+source constraints/tester_ports.sdc
+
+# Held inputs
+# Every input keeps its last shift cycle's level until after the capture pulse (assertion
+# inputs_held in the pattern bench), and rst_n stays high through the whole at-speed set. A change
+# starts 5 ns into that shift cycle, and the launch pulse comes 125 ns later, so we give these pins
+# four periods of their capturing clock and keep the hold check on the edge that launches them. Both
+# multipliers count the capturing clock, because rx_clk and tck flops take these pins too.
+set_multicycle_path -setup -end 4 -from $core_inputs
+set_multicycle_path -hold -end 3 -from $core_inputs
+
+# Strobed outputs
+# No output is strobed in the window, and the first strobe after it (the unload's first scan-out
+# bit) comes 52.7 ns after the capture pulse (assertion outputs_after_capture in the pattern bench).
+# A path from either pulse to a pin therefore has five clk periods, and the hold check stays on its
+# launching edge.
+set_multicycle_path -setup 5 -from [get_clocks clk] -to $core_outputs
+set_multicycle_path -hold 4 -from [get_clocks clk] -to $core_outputs
+
+# Crossings and scan inputs
+# rx_clk and tck hold still in the window, so a crossing carries a level set in shift, and the
+# generator masks the flops that capture one. We keep the functional bounds all the same, and bound
+# the scan inputs as in func, since the scan enable is low in the window.
+source constraints/crossings.sdc
+source constraints/scan_inputs.sdc
