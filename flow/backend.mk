@@ -2,7 +2,7 @@
 
 include tools/backend.mk
 
-.PHONY: cts test-hold route fill eco final gds layout-picture handoff
+.PHONY: cts test-hold test-setup route fill eco final gds layout-picture handoff
 
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
@@ -18,9 +18,10 @@ VIEW_FILES = -D synth_file=$(BUILD)/synth/$(TOP).v -D def_file=$(VIEWS)/final/$(
 
 cts: $(BUILD)/cts/$(TOP).odb
 test-hold: $(BUILD)/test_hold/$(TOP).odb
+test-setup: $(BUILD)/test_setup/$(TOP).odb
 route: $(BUILD)/route/$(TOP).odb
 fill: $(BUILD)/fill/$(TOP).odb
-eco: $(BUILD)/eco/$(TOP).odb
+eco: $(BUILD)/eco/$(TOP).odb $(BUILD)/eco_atspeed/$(TOP).odb
 final: $(BUILD)/final/$(TOP).odb
 gds: $(BUILD)/gds/$(TOP).gds
 
@@ -28,8 +29,13 @@ $(BUILD)/cts/$(TOP).odb: $(call sum,$(BUILD)/7_detail_place.odb flow/cts.tcl $(C
 	$(call layout,cts)
 	@grep "^Stage" $(BUILD)/logs/cts.log
 
-# hold in the scan modes, against the shift constraints alone
-$(BUILD)/test_hold/$(TOP).odb: $(call sum,$(BUILD)/cts/$(TOP).odb flow/test_hold.tcl $(CORNERS) $(TIMED) constraints/shift.sdc)
+# setup in the at-speed window, against the at-speed constraints alone
+$(BUILD)/test_setup/$(TOP).odb: $(call sum,$(BUILD)/cts/$(TOP).odb flow/test_setup.tcl $(CORNERS) $(TIMED))
+	$(call layout,test_setup)
+	@grep "^Stage" $(BUILD)/logs/test_setup.log
+
+# hold in the scan modes, against the shift constraints alone, after the at-speed sizing
+$(BUILD)/test_hold/$(TOP).odb: $(call sum,$(BUILD)/test_setup/$(TOP).odb flow/test_hold.tcl $(CORNERS) $(TIMED) constraints/shift.sdc)
 	$(call layout,test_hold)
 	@grep "^Stage" $(BUILD)/logs/test_hold.log
 
@@ -49,7 +55,20 @@ $(BUILD)/eco/$(TOP).odb: $(call sum,$(BUILD)/fill/$(TOP).odb flow/eco.tcl $(CORN
 	$(call layout,eco)
 	@grep "^Stage\|^ECO:" $(BUILD)/logs/eco.log
 
-$(BUILD)/final/$(TOP).odb: $(call sum,$(BUILD)/eco/$(TOP).odb flow/final.tcl $(SETTINGS))
+# The same ECO in the at-speed mode, on func's result and always on our own extraction, since the
+# func ECO may have changed the layout that a sign-off run's parasitics describe. It keeps a margin
+# for the gap between that extraction and sign-off's.
+ATSPEED_ECO_MARGIN := 0.45
+ATSPEED_LAYOUT = ECO_FROM=eco ECO_STAGE=eco_atspeed ECO_SETUP_MARGIN=$(ATSPEED_ECO_MARGIN) PARASITICS_DIR= \
+  $(subst SDC_FILE=$(SDC),SDC_FILE=constraints/atspeed.sdc,$(LAYOUT))
+$(BUILD)/eco_atspeed/$(TOP).odb: $(call sum,$(BUILD)/eco/$(TOP).odb flow/eco.tcl $(CORNERS) $(TIMED))
+	@mkdir -p $(BUILD)/logs
+	@start=$$(date +%s); $(ATSPEED_LAYOUT) flow/eco.tcl > $(BUILD)/logs/eco_atspeed.log 2>&1 \
+	  || { tail -40 $(BUILD)/logs/eco_atspeed.log; exit 1; }; \
+	  echo "eco_atspeed: $$(( $$(date +%s) - start )) s"
+	@grep "^Stage\|^ECO:" $(BUILD)/logs/eco_atspeed.log
+
+$(BUILD)/final/$(TOP).odb: $(call sum,$(BUILD)/eco_atspeed/$(TOP).odb flow/final.tcl $(SETTINGS))
 	$(call layout,final)
 	@grep "^Final:" $(BUILD)/logs/final.log
 $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).spef: $(BUILD)/final/$(TOP).odb ;
@@ -126,7 +145,7 @@ $(HANDOFF_RUNS)/%.done: $(call sum,$(VIEWS)/final/$(TOP).odb flow/handoff.tcl $(
 .PHONY: handoff-check handoff-check-bad
 HANDOFF_CHECK := $(VIEWS)/handoff_check
 HANDOFF_RC := max nom min
-HANDOFF_MODES := func mbist shift capture handoff
+HANDOFF_MODES := func mbist shift capture atspeed handoff
 HANDOFF_TIMES_NS := 0.1
 HANDOFF_SLACK_NS := 0.15 0.03
 HANDOFF_READ = python3 scripts/handoff_check.py

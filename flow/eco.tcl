@@ -1,9 +1,13 @@
 # Timing ECO on the filled layout, on the sign-off parasitics where they are given
 
+# The stage runs once in func on the filled layout and once more in atspeed on func's result
+# (ECO_FROM, ECO_STAGE and SDC_FILE), since a session holds the constraints of one mode.
 source [file dirname [info script]]/settings.tcl
 set_thread_count $threads
 source [file dirname [info script]]/corners.tcl
-read_db $build/fill/$top.odb
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "fill"}]
+set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco"}]
+read_db $build/$eco_from/$top.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
@@ -16,7 +20,7 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 set block [ord::get_db_block]
-set folder $build/eco
+set folder $build/$eco_stage
 file mkdir $folder
 
 # Parasitics: the SPEF files of a sign-off run (PARASITICS_DIR) or our own extraction
@@ -26,13 +30,16 @@ if {[info exists ::env(PARASITICS_DIR)] && $::env(PARASITICS_DIR) ne ""} {
 } else {
   extract_for_timing $folder/start.spef
 }
-report_stage eco_start $folder
+report_stage ${eco_stage}_start $folder
 
 proc pin_name {iterm} {
   return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
 }
 
-set missed [expr {[worst_slack -max] < 0 || [worst_slack -min] < 0}]
+# The at-speed pass asks for a margin, because sign-off's extraction gave the weakly driven SRAM
+# bypass paths 0.39 ns less slack than ours (R28).
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.02}]
+set missed [expr {[worst_slack -max] < $setup_margin - 0.02 || [worst_slack -min] < 0}]
 if {$missed} {
   # Placement and connections before the repair
   set before {}
@@ -47,7 +54,7 @@ if {$missed} {
   remove_fillers
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin 0.02
+  repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin 0.05
 
   # Only new and resized cells move; the rest stay locked while the rows are legalised.
@@ -125,5 +132,5 @@ write_def $folder/$top.def
 # The new wires are extracted by us: the sign-off files describe the layout before the ECO.
 if {$missed} {
   extract_for_timing $folder/$top.spef
-  report_stage eco $folder
+  report_stage $eco_stage $folder
 }

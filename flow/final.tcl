@@ -3,7 +3,7 @@
 source [file dirname [info script]]/settings.tcl
 set_thread_count $threads
 source [file dirname [info script]]/corners.tcl
-read_db $build/eco/$top.odb
+read_db $build/eco_atspeed/$top.odb
 
 set folder $build/final
 file mkdir $folder

@@ -81,7 +81,7 @@ proc flatten {path out} {
 # views without a corner, once
 if {$corner eq "typ"} {
   write_abstract_lef $folder/$top.lef
-  foreach mode {func mbist shift capture handoff} {
+  foreach mode {func mbist shift capture atspeed handoff} {
     set out [open $folder/$mode.sdc w]
     puts $out "# $mode constraints of $top, flattened from constraints/$mode.sdc"
     flatten constraints/$mode.sdc $out

@@ -109,6 +109,11 @@ set test_mode_port test_mode
 set lockup_master sg13g2_dllrq_1
 set scan_mux_master sg13g2_mux2_2
 
+# at-speed repair
+# The at-speed mode is signed off on the routed layout, which loses some 0.1 to 0.2 ns against the
+# placement's estimate on the wrapper paths, so its repair keeps a wider margin than the others.
+set atspeed_setup_margin 0.3
+
 # spare cells
 # Clusters sit on a staggered lattice with rows 39 cell rows (147.42 um) apart and points 614 sites
 # (294.72 um) apart in a row, every other row shifted by half a pitch, the first column 73.92 um

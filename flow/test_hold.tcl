@@ -7,7 +7,7 @@
 source [file dirname [info script]]/settings.tcl
 set_thread_count $threads
 source [file dirname [info script]]/corners.tcl
-read_db $build/cts/$top.odb
+read_db $build/test_setup/$top.odb
 set ::clock_tree_built 1
 read_sdc constraints/shift.sdc
 set_propagated_clock [all_clocks]
