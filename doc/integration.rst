@@ -206,7 +206,8 @@ threads, nearly all of it sign-off's timing run.
      - max RC (slow), nominal (typical), min RC (fast)
      - each net's capacitance and the whole file against sign-off's extraction at the same corner
    * - constraints of each mode
-     - ``func.sdc``, ``mbist.sdc``, ``shift.sdc``, ``capture.sdc``
+     - ``func.sdc``, ``mbist.sdc``, ``shift.sdc``, ``capture.sdc``,
+       ``atspeed.sdc``
      - 
      - read on the routed chip from a folder without ``constraints/``, against the file they were made of
    * - constraints of the timing models
@@ -298,7 +299,8 @@ Each mode's file is its file in ``constraints/`` with every ``source`` line
 replaced by the file it names, between comments that name it, and ends with
 ``set_propagated_clock [all_clocks]``, since the routed chip is timed with its
 clock trees. ``mbist.sdc`` equals ``func.sdc``, and ``shift.sdc`` and
-``capture.sdc`` hold the tester's clocks and budgets.
+``capture.sdc`` hold the tester's clocks and budgets. ``atspeed.sdc`` holds
+the at-speed window (see At-speed test).
 
 Read-backs
 ~~~~~~~~~~
@@ -490,10 +492,43 @@ TAP pins of the ECO and base netlists. The locked bench reads IDCODE as
 0x10A7C001, so a metal revision that changes it needs the bench's expected
 value renewed before sign-off can pass on it.
 
+At-speed test
+-------------
+
+The at-speed test launches and captures each pattern with two ``clk``
+pulses 7.272 ns apart, with ``test_mode`` high and the scan enable low,
+while ``rx_clk`` and ``jtag_tck`` stand still. The shift around it runs at
+the tester's 25 MHz. The test procedure (At-speed test) gives the cycles
+and the strobes.
+
+A chip or board that drives the block's ``clk`` pin must pass the pulse
+pair through unchanged. The two rising edges must reach the pin 7.272 ns
+apart within +-100 ps, inside one 40 ns tester cycle, and any clock
+multiplexer, divider or buffer ahead of the pin must not drop, merge or
+widen either pulse. ``rx_clk`` and ``jtag_tck`` must stay low from the last
+shift cycle to the first strobe after the capture pulse.
+
+The block's timing in this mode is ``atspeed.sdc`` of the hand-off. It
+times ``clk`` at 7.272 ns and ``rx_clk`` and ``tck`` at 40 ns, keeps the
+tester's 10 ns port budgets and the 10 pF on ``tx_clk`` and ``tx_data``,
+and gives the ports two multicycles that rest on the procedure. Every input
+must hold its level from 5 ns into the last shift cycle until after the
+capture pulse, so inputs get four periods of their capturing clock. The
+outputs are not strobed before 52.7 ns after the capture pulse, so they get
+five ``clk`` periods. Logic of an embedding chip that drives or takes these
+pins in its own at-speed test must keep to the same two rules, or time the
+paths at one core period.
+
+The timing models hold ``test_mode`` at 0 and cover no scan mode, so an
+embedding chip's tools must time ``atspeed`` from ``atspeed.sdc`` on the
+block's netlist and SPEF. The hand-off's ``patterns/`` folder holds the
+stuck-at set only, and the at-speed set is not handed off.
+
 Known limits and open items
 ---------------------------
 
-* The timing models cover ``func`` and ``mbist``; the scan modes have none.
+* The timing models cover ``func`` and ``mbist``; the scan modes, ``atspeed``
+  included, have none.
   Their slack on ``tx_data`` against ``tx_clk`` was 0.04 to 0.10 ns below
   sign-off's on release 2.0's layout (R19), since sign-off removes the
   common clock path's pessimism.

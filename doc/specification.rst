@@ -624,8 +624,17 @@ Modes
      - 1
      - 0
      - as ``shift``
+   * - ``atspeed``
+     - 1
+     - 0
+     - two ``clk`` pulses 7.272 ns apart on the ``clk`` pad, ``rx_clk`` and
+       ``tck`` at the tester's 40 ns and still between the two pulses
 
-The scan enable is ``spi_cs_n`` while ``test_mode`` is high.
+The scan enable is ``spi_cs_n`` while ``test_mode`` is high. In ``atspeed``
+the pins keep the tester timing of ``shift`` and ``capture``, 10 ns on
+inputs and outputs, with the ``tx_*`` pins driving 10 pF. Only the
+launch and capture of the at-speed test run in this mode (see
+Transition-delay patterns).
 
 Test
 ----
@@ -659,7 +668,9 @@ this rule in the base flow, and release 1.1 mended it by an ECO on the
 routed layout. From release 2.0 on the base layout alone is right.
 
 The production target of the scan test is 98% test coverage of the
-collapsed single stuck-at faults of the final netlist.
+collapsed single stuck-at faults of the final netlist, and at least 85%
+transition test coverage of the collapsed transition faults of the same
+netlist (see Transition-delay patterns).
 
 Test points
 ~~~~~~~~~~~
@@ -917,6 +928,317 @@ The contents at power-up are random, and the BIST does not depend on them.
 The sequencer drops all enables in the cycle before and after each
 ``BIST_EN`` change, as the macro's datasheet requires, and holds the
 datapath in reset for the whole run.
+
+Transition-delay patterns
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The at-speed test looks for delay faults in the ``clk`` logic at the core
+clock. Each pattern is launched on capture (broadside). The chains are
+loaded at the tester's rate as for a stuck-at pattern, and then ``clk``
+gives two pulses 7.272 ns apart with the scan enable low. The launch pulse
+moves the flops from the loaded state to the state that the logic computes
+from it, and the capture pulse takes the logic's response one core period
+later. The unload shifts the response out at the tester's rate. Only
+``clk`` pulses at speed.
+
+Procedure
+^^^^^^^^^
+
+Every tester cycle lasts 40 ns. The load shifts at 25 MHz in timing set
+``tester`` exactly as for the stuck-at set, and it overlaps the unload of the
+previous pattern. The procedure ``launch_capture`` follows the load with
+four cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Timing set
+     - Clocks
+     - Inputs
+     - Strobes
+   * - ``se_fall``
+     - ``tester``
+     - all at 0
+     - ``spi_cs_n`` falls at 25 ns, every other input keeps its level
+     - none
+   * - ``dead``
+     - ``tester``
+     - all at 0
+     - no change
+     - none
+   * - ``atspeed``
+     - ``atspeed``
+     - ``clk`` rises at 10 ns and 17.272 ns, high for 3.636 ns each time,
+       ``rx_clk`` and ``jtag_tck`` at 0
+     - no change
+     - none
+   * - ``unload_start``
+     - ``tester``
+     - all at 0
+     - ``spi_cs_n`` rises at 25 ns
+     - ``tx_data[7:0]`` at 30 ns, the last flop of each chain
+
+The first shift cycle of the next pattern's load then brings the second
+unload bit to the scan-out pins, as in the stuck-at set. A pattern costs the
+526 cycles of the load and the four of the procedure, 530 cycles or 21.2 us.
+
+Counted from the start of ``se_fall``, the scan enable falls at 25 ns, the
+launch pulse rises at 90 ns, the capture pulse at 97.272 ns, and the first
+strobe comes at 150 ns, 52.7 ns after the capture pulse. The scan enable
+thus has 65 ns to settle at every flop and clock gate before the launch.
+
+From the last shift cycle to the capture pulse no input changes but the
+scan enable. The scan-in pins keep their last load bit, the other data pins
+stay 0, and ``rst_n`` and ``test_mode`` stay 1. No output is strobed in the
+``se_fall``, ``dead`` and ``atspeed`` cycles. The pattern bench checks both
+rules on every at-speed pattern with the assertions ``inputs_held`` and
+``outputs_after_capture``, and these two assertions are the proof of the port
+multicycles in the at-speed constraints:
+
+* Inputs get four periods of their capturing clock, because a held input
+  last changes 5 ns into the last shift cycle, 125 ns before the launch
+  pulse.
+* Outputs get five ``clk`` periods (36.4 ns) from either pulse, because the
+  first strobe comes 52.7 ns after the capture pulse.
+
+Both keep their hold check on the launching edge.
+
+``rx_clk`` and ``tck`` stay at 0 through the window, so their flops keep the
+loaded values and capture nothing. Their faults are not tested at speed, and
+the coverage report lists them in a table of their own. A ``clk`` flop whose
+input cone reaches an ``rx_clk`` or ``tck`` flop would capture a level left
+from the shift, so its unload strobe is masked. On R27's netlist these are
+23 flops: the FIFO's symbol registers (``sym_i``, ``sym_q``) that read the
+storage words, the first stages of the write pointer synchronizer and the
+first stage of the BIST run synchronizer. The report lists the masked flops
+and the faults behind them apart as well.
+
+Structures in the window
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The table shows how each structure behaves in the two pulses and how many
+collapsed transition faults it leaves untestable at speed. The counts are
+estimates from R27's netlist and stuck-at fault list. We propagated the
+window's constants (``test_mode`` 1, scan enable 0, ``rst_n`` 1, read selects
+0, held inputs), took a path as open wherever its side inputs are free, and
+left out the faults that are UT, UU or UR by the stuck-at classes. The counts
+are therefore a lower bound on what stays untested, and the generator's
+report (run R28) replaces them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Structure
+     - In the two pulses
+     - Faults
+   * - clock pins and clock trees
+     - Every flop's and clock gate's ``CLK`` pin is low in both frames, so
+       no fault there meets the launch condition. The clock delays are
+       covered by the timing of the ``atspeed`` mode.
+     - 9,758
+   * - scan enable and the ``SCE`` pins
+     - held 0 from ``se_fall`` to the capture pulse
+     - 9,726
+   * - scan data (``SCD``) pins and lockup latches
+     - ``SCD`` follows the flop ahead in the chain, but no flop takes it with
+       the scan enable low. The latches sit on the scan path only, so they
+       are in no capture path.
+     - 8,344
+   * - reset pins and the reset tree
+     - ``rst_n`` is held 1 and passes straight to every ``RESET_B`` in test
+       mode, so no reset pin moves. The test point that gave every flop a
+       reset cannot launch at speed.
+     - 9,919
+   * - ``test_mode`` tree
+     - held 1
+     - 68
+   * - SRAMs
+     - The read data are unknown in both frames, and writes change no
+       compared strobe. The capture flops take the bypass word, so the
+       bypass and the logic ahead of it are tested at speed. The macro
+       pins, the read data and the buffers between the bypass taps and the
+       macro pins are not, and are left to memory BIST, which runs at the
+       core clock in ``mbist``.
+     - 2,778
+   * - read selects
+     - loaded 0 and holding, so the selects of the capture multiplexers
+       stay still
+     - 1,868
+   * - clock gates
+     - follow their functional enable in each pulse, computed on the loaded
+       state for the launch and on the launched state for the capture, so
+       the enable logic is tested like data
+     - 0
+   * - ``rx_clk`` and ``tck`` domains
+     - no launch where only their flops feed a site, and no capture where
+       only their flops take it
+     - 3,184
+   * - crossings
+     - the 23 masked ``clk`` flops and the logic seen only through them
+     - 736
+   * - data inputs and pads
+     - held from the last shift cycle
+     - 446
+   * - outputs, the ``tx`` bus included
+     - Outputs are never compared at speed, so the ``tx`` bus's multicycle
+       path to the pads is not tested. The ``tx_out`` registers are captured
+       like any ``clk`` flop.
+     - 50
+   * - other logic
+     - no observed path under the window's constants
+     - 64
+   * - total
+     -
+     - 46,941
+
+By the same count R27's netlist has 296,336 transition faults, 241,522 after
+collapsing, and 7,233 of them are UT, UU or UR (the spare cells' 3,304
+among them). Of the 234,289 left, 187,348 lie on a path that the window can
+launch and capture, so the transition test coverage cannot exceed about
+80.0% on this netlist. The first four rows alone take 37,747 faults, and
+without them the coverage could reach at most 83.9% even if every other
+fault were detected. Even with every fault of the clock pins and clock
+trees counted as detected the ceiling would be 84.1%. The target below is
+therefore not expected to be met under this procedure, and the rule for a
+missed target is expected to apply.
+
+Fault model and coverage
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+A transition fault is a slow-to-rise (STR) or slow-to-fall (STF) fault at a
+cell pin, on the sites of the stuck-at list. An STR fault is detected when the
+pin is 0 in the launch frame and 1 in the capture frame of the fault-free
+circuit, and a stuck-at-0 at the pin in the capture frame reaches a compared
+capture strobe, which is the ``D`` or reset path of a ``clk`` flop taken at
+the capture pulse and unloaded unmasked. An STF fault is detected in the same
+way with 1, then 0 and a stuck-at-1. Faults are collapsed only where they are
+equivalent for transitions, through buffers and inverters and along a net
+with one load. Below, the stuck-at fault of the same value is stuck-at-0 for
+an STR fault and stuck-at-1 for an STF fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Meaning
+     - How it is shown
+   * - DT
+     - detected
+     - fault simulation of an at-speed pattern meets the launch condition
+       and names the first unload strobe that differs
+   * - UT
+     - tied
+     - the stuck-at fault of the same value is UT
+   * - UU
+     - unused
+     - the stuck-at fault of the same value is UU
+   * - UR
+     - redundant
+     - the stuck-at fault of the same value is UR, or the site is tied to
+       either level
+   * - AU
+     - untestable under the at-speed procedure
+     - unsatisfiable on the two frames, or blocked, with the inputs held,
+       ``rx_clk`` and ``tck`` still, the crossings masked, the read data
+       unknown and ``test_mode``, the scan enable and ``rst_n`` fixed, but
+       not UR
+   * - AB
+     - aborted
+     - the search ran out of its conflict budget twice
+   * - ND
+     - not detected
+     - a test was found, but no pattern showed the fault with the read data
+       unknown
+
+Transition test coverage is DT over all faults less UT, UU and UR, and fault
+coverage is DT over all faults. A fault that no at-speed launch and capture
+reaches is AU and stays in the denominator, as do AB and ND, unless it is
+proven UT, UU or UR. The spare cells and the revision ties fall into these
+classes as in the stuck-at report, which lists them in a table of their own.
+
+The target is 85% transition test coverage. If three different, well-founded
+attempts miss it, the best figure and the limit that holds it go to the
+sign-off pending list and to the README.
+
+Budget
+^^^^^^
+
+The at-speed set may take at most 4,000 patterns and 90 ms of test time at
+40 ns a cycle, and 4,000 patterns take 84.8 ms. With R27's stuck-at set of
+43.75 ms both sets together stay under 135 ms. The coverage report gives the
+patterns, cycles and time of the at-speed set and the total of both sets.
+
+Power in the window
+^^^^^^^^^^^^^^^^^^^
+
+The two pulses are the busiest part of the test, because most ``clk`` flops
+can change at both. We measure the pattern with the most ``clk`` flop toggles
+at the launch and capture pulses, as listed in the generator's
+``patterns.txt``. Its timed simulation at the slow corner gives the activity
+from ``se_fall`` to ``unload_start``, and sign-off's power and static IR-drop
+runs take that activity as they take the BIST-alone run's. The drop must stay
+within the IR-drop limit of Sign-off at the window's power, against R27's
+66.53 mW and 0.497% for the workload and 51.49 mW and 0.533% for BIST alone.
+Run R28 will give the window's figures. If the window exceeds the limit, the
+fallback is that the generator fills the don't-care load bits so as to limit
+the toggles. The fallback is a plan only and is not built.
+
+Generator
+^^^^^^^^^
+
+The set comes from ``atpg/atspeed.py`` with the two-frame model of
+``atpg/transition.py``, built from the same netlist, chain list and Liberty
+functions as the stuck-at set. The launch frame is the capture frame of
+Stuck-at patterns on the loaded state. The capture frame is the same network
+on the launched state, in which only the ``clk`` flops advance and every
+``rx_clk`` and ``tck`` flop keeps its loaded value. Each fault's search runs
+on both frames, with the site's initial value in the launch frame as a
+condition of the instance.
+
+The STIL file ``oyonnax_atspeed.stil`` holds the timing sets ``tester`` and
+``atspeed``, the procedures ``test_setup``, ``load_unload``,
+``launch_capture`` and ``test_end``, the chain test, the patterns and the
+final unload. Its header names the generator, the seed, the pattern count and
+the at-speed timing. The file rebuilds byte for byte at the same seed and
+thread count. Beside it the generator writes the fault list, the coverage
+report and ``patterns.txt``, which gives for each pattern the faults it
+detects first, its ``clk`` flop toggles at the launch and at the capture
+pulse, and whether it detects a fault in an SRAM wrapper, a test point or the
+TAP and BIST controls.
+
+Checks
+^^^^^^
+
+Each check also runs on a bad input that it must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Passes when
+   * - the generator on a small circuit against an exhaustive two-frame
+       search
+     - every class agrees
+   * - every at-speed pattern from the pads on the routed netlist, with the
+       kit's SRAM model and with the strict one
+     - no strobe mismatches, and ``inputs_held`` and
+       ``outputs_after_capture`` hold on every pattern
+   * - timed simulation with the extracted delays at the slow and the fast
+       corner, pulses 7.272 ns apart, on the chain test and at least 200
+       patterns a corner, among them every pattern that launches through an
+       SRAM wrapper, a test point or the TAP and BIST controls
+     - no strobe mismatches and no timing violation
+   * - the same sample at the slow corner with the pulses closer (the
+       spacing comes from run R28)
+     - strobes mismatch
+   * - a forced-fault sample of at least 30 detected and 10 undetected or
+       untestable transition faults, each a delay longer than the period on
+       its pin for its own edge, with the slow corner's delays
+     - every detected fault mismatches at its pattern, and no other shows a
+       mismatch at a known level
+   * - power and static IR drop of the busiest window
+     - within the limit above
 
 Pins and pad ring
 -----------------

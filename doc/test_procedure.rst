@@ -26,15 +26,21 @@ Test flow
      - 528 cycles of 40 ns a capture pattern and 531 a memory pattern,
        after a chain test of two loads
      - every compared scan-out bit matches
-   * - 3. memory BIST
+   * - 3. at-speed scan
+     - ``shift`` and ``atspeed``
+     - 530 cycles of 40 ns a pattern, after a chain test of two loads
+     - every compared scan-out bit matches
+   * - 4. memory BIST
      - ``mbist``
      - 488 ``jtag_tck`` cycles (48.8 us)
      - ``BIST_STATUS`` reads done 1 and no fail bit
 
 In shift the SRAMs' enables and addresses come from scan flops, so the
 memories are read and written at random and keep arbitrary contents. The BIST
-does not depend on them, so it can follow the scan step. The scan step ends
-by leaving the scan modes under reset, as given below.
+does not depend on them, so it can follow the scan steps. Each scan step ends
+by leaving the scan modes under reset, as given below. Release 3.2's program
+has no at-speed step (R27). The at-speed set is generated for the final
+netlist of run R28.
 
 Release 3.2 and release 3.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -588,6 +594,149 @@ compared. In the second unload each scan-out must repeat its scan-in exactly
 the simulated one. Any mismatch fails the device. A chain whose flush comes out after a
 different number of cycles, or not at all, is broken or cut.
 
+At-speed test
+-------------
+
+The at-speed step tests the ``clk`` logic for transition-delay faults. It
+uses the same chains, entry, exit and load as the scan step, but each
+pattern ends its load with two ``clk`` pulses 7.272 ns apart (137.5 MHz, the
+core clock) instead of a single capture at the tester's rate. The first
+pulse launches the transitions from the loaded state and the second captures
+the logic's response, which the unload then shifts out at 25 MHz. The
+specification (Transition-delay patterns) gives the fault model, the classes
+and the generator.
+
+Launch and capture
+~~~~~~~~~~~~~~~~~~
+
+After the last shift cycle of the load, the procedure ``launch_capture``
+runs four tester cycles of 40 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Timing set
+     - ``clk``
+     - ``rx_clk``, ``jtag_tck``
+     - ``spi_cs_n``
+     - Strobes
+   * - ``se_fall``
+     - ``tester``
+     - 0
+     - 0
+     - falls at 25 ns
+     - none
+   * - ``dead``
+     - ``tester``
+     - 0
+     - 0
+     - 0
+     - none
+   * - ``atspeed``
+     - ``atspeed``
+     - rises at 10 and 17.272 ns, falls at 13.636 and 20.908 ns
+     - 0
+     - 0
+     - none
+   * - ``unload_start``
+     - ``tester``
+     - 0
+     - 0
+     - rises at 25 ns
+     - ``tx_data[7:0]`` at 30 ns, unload bit 1
+
+Every other input keeps the level it had in the last shift cycle, from that
+cycle until ``unload_start``. The scan-in pins keep their last load bit, the
+other data pins stay at 0, and ``rst_n`` and ``test_mode`` stay at 1. Note
+that this differs from a stuck-at capture, where the data pins take pattern
+levels. The expected responses and the at-speed constraints both rest on
+pins that do not move after the last shift cycle, so the tester must not
+change any other pin in these cycles. The next pattern's load then shifts out unload bits 2 onwards, as in
+the scan step. A pattern thus costs 530 cycles, the 526 of the load and the
+four of the procedure.
+
+Only the scan-out pins are compared, in ``unload_start`` and in the load
+that follows. No other output is compared in an at-speed pattern, and
+``tx_data[16:8]`` and ``tx_clk`` are X throughout. The strobes of the 23
+``clk`` flops that take a value from the ``rx_clk`` or ``tck`` side (the
+crossings) are X in the file as well, as are the 9 lockup latch strobes of
+the chain test.
+
+Clock pulse pair
+~~~~~~~~~~~~~~~~
+
+The tester's ``clk`` channel must give both pulses within one 40 ns cycle
+(timing set ``atspeed``), while ``rx_clk`` and ``jtag_tck`` stay low. The two
+rising edges must lie 7.272 ns apart at the ``clk`` pad within +-100 ps. The
+at-speed constraints keep the same 0.22 ns of setup uncertainty on ``clk``
+as the function does. A pair that comes 100 ps early takes that much of the
+margin, which leaves 120 ps for the jitter of the pulses themselves, and one
+that comes 100 ps late lets a path that much slower than the core period
+pass. The +-100 ps is a requirement on the tester. The worst at-speed
+setup slack of the final layout, R28, is to be set beside it. The high
+phases (3.636 ns each) are set by the table above.
+
+Pattern set
+~~~~~~~~~~~
+
+The at-speed set is ``oyonnax_atspeed.stil`` (IEEE 1450), which ``make
+pattern-set-atspeed`` writes into ``patterns/atspeed`` with its fault lists,
+its coverage report and ``patterns.txt``. It holds the scan structures of
+``oyonnax.stil``, the timing sets ``tester`` (as in the stuck-at file) and
+``atspeed``, the procedures ``test_setup``, ``load_unload``,
+``launch_capture`` and ``test_end``, then the chain test, the patterns and
+the final unload. The stuck-at set runs first, and the at-speed set follows
+as a program of its own with the same entry and exit.
+
+The coverage report gives the transition fault classes, the transition test
+coverage and the fault coverage, the patterns, cycles and test time, and
+the total time of both sets. It lists apart the faults of the ``rx_clk``
+and ``tck`` domains, the masked crossings, the SRAM boundary, the spare
+cells and the revision ties, and the undetected faults by cause. The
+transition figure is reported beside the stuck-at figure and the test
+program coverage, and it is never added to either. The specification's
+estimate from R27's netlist puts its ceiling near 80%, below the 85%
+target, because the clock, scan enable, scan data and reset pins cannot see
+a transition under launch on capture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - transition faults, uncollapsed and collapsed
+     - R28
+   * - detected (DT)
+     - R28
+   * - proven untestable (UT, UU, UR)
+     - R28
+   * - untestable under the at-speed procedure (AU)
+     - R28
+   * - aborted (AB) and not detected (ND)
+     - R28
+   * - fault coverage
+     - R28
+   * - transition test coverage (target 85%)
+     - R28
+   * - at-speed patterns (at most 4,000)
+     - R28
+   * - test time at 40 ns (at most 90 ms)
+     - R28
+   * - both sets together (under 135 ms)
+     - R28
+   * - generator run time
+     - R28
+
+The cells marked R28 are filled from that run.
+
+Pass and fail
+~~~~~~~~~~~~~
+
+The chain test of the at-speed file is the stuck-at file's and passes in
+the same way. After each launch and capture, every compared unload bit must
+equal the simulated one, and any mismatch fails the device.
+
 TAP
 ---
 
@@ -998,6 +1147,32 @@ strict SRAM model runs apart (``make patterns-strict``).
      - 9b02451
      - no mismatch and no timing violation at either corner, 310,044
        compared strobes at each
+   * - every at-speed pattern as written, with the kit's functional SRAM
+       model and with the strict one
+     - ``tests/netlist/pattern_tb.sv`` with the pulse pair at 7.272 ns,
+       ``make patterns-atspeed-sim``
+     - R28
+     - R28
+     - R28, and ``inputs_held`` and ``outputs_after_capture`` on every
+       pattern
+   * - the at-speed chain test and at least 200 patterns a corner, every
+       flagged one among them, with the delays of the slow and the fast
+       corner
+     - as above, ``make patterns-atspeed-sdf``
+     - R28
+     - R28
+     - R28, and a mismatch at the slow corner with the pulses R28 apart
+   * - forced transition faults, at least 30 detected and 10 undetected or
+       untestable, each a delay longer than the period on its pin
+     - as above, ``make patterns-atspeed-faults``
+     - R28
+     - R28
+     - R28
+   * - power and static drop of the busiest launch and capture window
+     - as above, ``make patterns-atspeed-vcd`` and sign-off's power run
+     - R28
+     - R28
+     - R28
 
 The release run R27 repeats the scan flush and the BIST run with ``make
 signoff``, and it checks release 3.2's pattern set with the targets below
@@ -1199,6 +1374,7 @@ Not among the netlist checks: the exit from the scan modes. It is exercised
 under reset by the gate-level spi test of the testbench (run R11, on earlier
 layouts). The timed runs cover only the sample of 72 patterns, and for
 release 3.2 no reset capture. No scan flush or pattern set ran on the
-layout of the trial metal ECO (run R26). The pattern
-set is graded for stuck-at faults only. Transition-delay faults need a
-launch and a capture at speed, which none of the four modes provides.
+layout of the trial metal ECO (run R26). Release 3.2's pattern set is
+graded for stuck-at faults only, since none of its four modes gives a
+launch and a capture at speed. The at-speed set and its checks (At-speed
+test) run for the first time in R28.
