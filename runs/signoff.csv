@@ -5,16 +5,16 @@ oyonnax,bench_sustained_mbaud,99.97
 oyonnax,cell_area_um2,642840
 oyonnax,core_area_um2,1.88707e+06
 oyonnax,die_area_um2,4.3923e+06
-oyonnax,excepted_endpoints,17752
-oyonnax,exceptions,33
-oyonnax,hold_slack_ns,0.115562
+oyonnax,excepted_endpoints,34921
+oyonnax,exceptions,40
+oyonnax,hold_slack_ns,0.073314
 oyonnax,max_delays_ns,7
-oyonnax,multicycles,3
+oyonnax,multicycles,19
 oyonnax,period_ns,7.272
 oyonnax,power_mw,66.5338
-oyonnax,setup_slack_ns,0.400154
+oyonnax,setup_slack_ns,0.31411
 oyonnax,synth_cells,35664
-oyonnax,timed_endpoints,53726
+oyonnax,timed_endpoints,67158
 oyonnax,wire_length_um,2.30878e+06
 oyonnax_eco,bench_power_from_ns,17248.2
 oyonnax_eco,bench_power_to_ns,36453.6
