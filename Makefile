@@ -6,7 +6,7 @@ DESIGN ?= design.json
 SDC ?= constraints/func.sdc
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan global-place place timing check check-design check-floorplan check-floorplan-bad picture spares-picture pad-drc pad-drc-bad worst-paths worst-paths-bad \
+.PHONY: all synth floorplan global-place place timing check check-design check-design-bad check-floorplan check-floorplan-bad picture spares-picture pad-drc pad-drc-bad worst-paths worst-paths-bad \
   equivalence early bench ci signoff patterns clean FORCE model model-bad
 
 all: place timing check
@@ -116,11 +116,25 @@ $(BUILD)/reports/timing_placed.rpt: $(call sum,$(BUILD)/7_detail_place.odb flow/
 	@sed -n '1,4p' $@
 
 # CI checks: constraints, macros and supplies of the placed design; floorplan and scan targets
-check: check-design check-floorplan check-floorplan-bad
+check: check-design check-design-bad check-floorplan check-floorplan-bad
 
 check-design: $(BUILD)/7_detail_place.odb
 	$(call layout,check_design)
 	@grep "^Design check" $(BUILD)/logs/check_design.log
+
+# The design check on a bad input: a copy of the placed design whose first spare flop has its RESET_B
+# on a reset net, so that its clock is tied but it is no longer held, must fail it on that flop.
+CHECK_DESIGN_BAD := $(BUILD)/bad_design
+check-design-bad: $(BUILD)/7_detail_place.odb
+	rm -rf $(CHECK_DESIGN_BAD) && mkdir -p $(CHECK_DESIGN_BAD)
+	BUILD_DIR=$(BUILD) SDC_FILE=$(SDC) BAD_DIR=$(CHECK_DESIGN_BAD) $(LAYOUT_TOOL) flow/spare_reset_bad.tcl \
+	  > $(CHECK_DESIGN_BAD)/edit.log 2>&1 || { tail -5 $(CHECK_DESIGN_BAD)/edit.log; exit 1; }
+	@grep "^Spare reset:" $(CHECK_DESIGN_BAD)/edit.log
+	@if BUILD_DIR=$(CHECK_DESIGN_BAD) SDC_FILE=$(SDC) $(LAYOUT_TOOL) flow/check_design.tcl \
+	    > $(CHECK_DESIGN_BAD)/check.log 2>&1; then echo "design check passed a spare flop on a reset net"; exit 1; fi
+	@grep -q "^Finding: register spare_.* has its CLK on a tie cell but its RESET_B on" $(CHECK_DESIGN_BAD)/check.log \
+	  || { echo "design check failed the moved spare flop otherwise"; grep -E '^(Finding|Design check)' $(CHECK_DESIGN_BAD)/check.log | head -5; exit 1; }
+	@echo "check-design-bad: fails as it should: $$(grep -m1 '^Finding: register spare_' $(CHECK_DESIGN_BAD)/check.log)"
 
 check-floorplan: $(BUILD)/7_detail_place.odb
 	BUILD_DIR=$(BUILD) SDC_FILE=$(SDC) $(LAYOUT_TOOL) scripts/check_floorplan.tcl
@@ -164,6 +178,7 @@ include tools/idcode.mk
 include tools/bist_faults.mk
 include tools/unit.mk
 include tools/units.mk
+include tools/atspeed_power.mk
 
 # The undetected faults of the pattern set at the SRAM boundary by group, macro and pin kind, with the
 # classes of every fault there. The bad inputs are the fault list cut at a line's end and inside a

@@ -41,25 +41,32 @@ foreach clock [all_clocks] {
     lappend clock_ports [get_full_name $source]
   }
 }
-# A register whose clock a tie cell holds is a spare and is counted, not timed.
-proc tied_clock {name} {
-  if {![regexp {^(.*)/CLK$} $name -> inst_name]} {
+# A register whose CLK and RESET_B tie cells hold is a spare and is counted, not timed. One with a
+# tied clock and a live reset is no spare, and its finding says so.
+proc tied_pin {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     return 0
   }
-  set inst [[ord::get_db_block] findInst $inst_name]
-  if {$inst eq "NULL"} {
-    return 0
-  }
-  set net [[$inst findITerm CLK] getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
       return 1
     }
   }
   return 0
+}
+proc clock_tied {name} {
+  if {![regexp {^(.*)/CLK$} $name -> inst_name]} {
+    return 0
+  }
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL" || ![tied_pin $inst CLK]} {
+    return 0
+  }
+  if {![tied_pin $inst RESET_B]} {
+    return 2
+  }
+  return 1
 }
 set tied_clocks 0
 
@@ -76,8 +83,15 @@ while {[gets $file line] >= 0} {
     set listed 0
   } elseif {[regexp {^\s+(\S+)$} $line -> name] && $warning ne ""} {
     incr listed
-    if {[string match "*unclocked register*" $warning] && [tied_clock $name]} {
+    set tied [expr {[string match "*unclocked register*" $warning] ? [clock_tied $name] : 0}]
+    if {$tied == 1} {
       incr tied_clocks
+    } elseif {$tied == 2} {
+      regexp {^(.*)/CLK$} $name -> inst_name
+      set reset [[[[ord::get_db_block] findInst $inst_name] findITerm RESET_B] getNet]
+      set reset_name [expr {$reset eq "NULL" ? "no net" : [$reset getName]}]
+      lappend findings "register $inst_name has its CLK on a tie cell but its RESET_B on $reset_name,\
+        so it is not held like a spare"
     } elseif {$name ni $clock_ports} {
       lappend findings "check_setup: $warning $name"
     }
