@@ -41,7 +41,7 @@ def chain_pins(path):
 
 
 # kinds of pin that a fault's fanout can reach
-DATA, SHIFT_DATA, SCAN_ENABLE, RESET, CLOCK, MEMORY, COMPARED, OUTPUT, READ_DATA = (1 << k for k in range(9))
+DATA, SHIFT_DATA, SCAN_ENABLE, RESET, CLOCK, MEMORY, COMPARED, OUTPUT, READ_DATA, NONSCAN = (1 << k for k in range(10))
 CLASSES = ("DT", "UT", "UU", "UR", "AU", "AB", "ND")
 # the most lockup latches whose start levels are tried in every combination for one fault
 MOST_LATCHES = 8
@@ -78,6 +78,8 @@ class Patterns:
         self.say(f"model: {len(self.model.logic)} instances, {len(self.model.kind)} nodes, "
                  f"{max(self.model.level)} levels, read in {time.time() - started:.1f} s")
         self.say(f"faults: {len(self.faults.faults)} uncollapsed, {len(self.faults.classes)} collapsed")
+        self.say(f"flops outside the chains: {len(self.model.nonscan)} clocked, never loaded or strobed; "
+                 f"{len(self.model.held)} held by tie cells")
         self.prepare_chains()
         self.say(f"outputs strobed in capture: {' '.join(self.compared)}; not compared: "
                  f"{' '.join(port for port in self.outputs if port not in self.compared) or 'none'}")
@@ -104,7 +106,8 @@ class Patterns:
                 # unload bit 1 is the capture strobe of the chain's last flop
                 self.unload_rank[name] = (len(flops) + 1 - position, chain)
         self.length = stil.load_length(self.chain_flops)
-        self.flop_names = sorted(model.states)
+        # the flops that the chains load and unload; the flops outside them are never loaded
+        self.flop_names = sorted(name for name in model.states if name not in model.nonscan)
         arguments = self.arguments
         self.controls = [arguments.reset, arguments.test_mode, arguments.scan_enable]
         for port in self.controls:
@@ -221,15 +224,9 @@ class Patterns:
             elif zero[node] == ALL:
                 tied[node] = 0
         del sources
-        targets = set(model.next.values()) | set(model.memory_inputs) | set(model.outputs.values())
-        reaching = set()
-        pending = list(targets)
-        while pending:
-            node = pending.pop()
-            if node in reaching:
-                continue
-            reaching.add(node)
-            pending.extend(model.fanin[node])
+        targets = [model.next[name] for name in self.flop_names] + list(model.memory_inputs) + \
+            list(model.outputs.values())
+        reaching, _ = self.fanin_cone(targets)
         self.reaching = reaching
         counts = Counter()
         for number, (representative, _) in enumerate(self.faults.classes):
@@ -247,6 +244,26 @@ class Patterns:
                 self.status[number] = "UU"
                 counts["UU"] += 1
         self.say(f"structural: {counts['UT']} tied, {counts['UU']} unused, {counts['AU']} without effect at zero delay")
+
+    def fanin_cone(self, targets):
+        """The nodes that the targets depend on, through the flops outside the chains too, and those
+        flops. Such a flop passes a fault on only where its own output reaches a target."""
+        model = self.model
+        pending = list(targets)
+        reaching = set()
+        waiting = set(model.nonscan)
+        while pending:
+            while pending:
+                node = pending.pop()
+                if node in reaching:
+                    continue
+                reaching.add(node)
+                pending.extend(model.fanin[node])
+            for name in sorted(waiting):
+                if model.states[name] in reaching:
+                    waiting.discard(name)
+                    pending.append(model.next[name])
+        return reaching, sorted(set(model.nonscan) - waiting)
 
     def open_faults(self):
         return [number for number in range(len(self.faults.classes)) if number not in self.status]
@@ -311,8 +328,9 @@ class Patterns:
         model = self.model
         cycles = self.chain_test_cycles()
         input_nodes, input_one, input_zero = self.shift_inputs(cycles)
-        states = [model.states[name] for name in self.flop_names]
-        nexts = [model.next[name] for name in self.flop_names]
+        # the flops outside the chains are clocked in every shift cycle as well
+        states = [model.states[name] for name in self.flop_names + model.nonscan]
+        nexts = [model.next[name] for name in self.flop_names + model.nonscan]
         strobes = [model.outputs[port] for port in self.scan_out]
         # The lockup latches keep RESET_B tied high, so nothing sets them at the entry. Their level at
         # the first shift edge is taken as unknown, which holds whether or not they follow D through
@@ -364,9 +382,11 @@ class Patterns:
         jobs = [(number, sites, unknown_start) for number in self.open_faults() for sites in self.variants(number)]
 
         # Screening: a fault can only change the run in a cycle whose fault-free frame it changes, an
-        # unknown against a known level included.
+        # unknown against a known level included. A flop outside the chains counts only where its
+        # output reaches the chains or the scan-outs, since the capture takes it as unknown anyway.
+        _, feeding = self.fanin_cone([model.next[name] for name in self.flop_names] + strobes)
         observed = np.full(len(model.kind), -1, dtype=np.int32)
-        for node in nexts + strobes:
+        for node in [model.next[name] for name in self.flop_names + feeding] + strobes:
             observed[node] = 0
         first_change = {}
         changed_late = set()
@@ -885,15 +905,32 @@ class Patterns:
         self.say(f"untestable in capture: {counts['UR']} redundant in every mode, {counts['AU']} only under the "
                  "scan procedure")
 
+    def meets(self, sites, region):
+        """Whether the fanout of a fault's sites touches the region or takes an input from it."""
+        model = self.model
+        pending = [node for node, _, _ in sites]
+        seen = set()
+        while pending:
+            node = pending.pop()
+            if node in seen:
+                continue
+            seen.add(node)
+            if node in region or any(source in region for source in model.fanin[node]):
+                return True
+            pending.extend(model.fanout[node])
+        return False
+
     def sink_masks(self):
         """For every node, the kinds of pin that its fanout reaches."""
         model = self.model
         kinds = {"CLK": CLOCK, "D": DATA, "RESET_B": RESET, "SCD": SHIFT_DATA, "SCE": SCAN_ENABLE, "Q": 0}
         read_flops = {model.next[name] for name in model.states if ".a_q[" in name or ".b_q[" in name}
         pin_kind = {}
+        nonscan = set(model.nonscan)
         for name, node in model.next.items():
             pins = model.program[node][0]
-            pin_kind[node] = [READ_DATA if pin == "D" and node in read_flops else kinds[pin] for pin in pins]
+            pin_kind[node] = [NONSCAN if name in nonscan else READ_DATA if pin == "D" and node in read_flops
+                              else kinds[pin] for pin in pins]
         for node, original in getattr(model, "copy_of", {}).items():
             if original in pin_kind and node not in pin_kind:
                 pin_kind[node] = pin_kind[original]
@@ -918,6 +955,14 @@ class Patterns:
         """Each undetected fault's group, from the kinds of pin that its fanout reaches."""
         model = self.model
         mask = self.sink_masks()
+        # the nodes that an unknown flop outside the chains can reach
+        unknown_region = set()
+        pending = [model.states[name] for name in model.nonscan]
+        while pending:
+            node = pending.pop()
+            if node not in unknown_region:
+                unknown_region.add(node)
+                pending.extend(model.fanout[node])
         groups = {}
         for number, state in self.status.items():
             if state not in ("AU", "AB", "ND"):
@@ -941,6 +986,8 @@ class Patterns:
                 groups[number] = "logic that only feeds memory inputs"
             elif not tested and reach & OUTPUT:
                 groups[number] = "outputs not compared in the scan modes"
+            elif not tested and reach & NONSCAN:
+                groups[number] = "seen only at flops outside the chains"
             elif not tested:
                 groups[number] = "no observed pin in the fanout"
             elif tested == RESET:
@@ -951,6 +998,8 @@ class Patterns:
                 groups[number] = "clock gate enables"
             elif state == "AB":
                 groups[number] = "aborted search"
+            elif state == "ND" and unknown_region and self.meets(fault.sites, unknown_region):
+                groups[number] = "unknown flop outside the chains in the way"
             elif state == "ND":
                 groups[number] = "unknown read data in the way"
             else:

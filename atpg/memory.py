@@ -41,8 +41,9 @@ def last_shift_levels(chain_flops, length):
 class MemoryModel:
     """Nodes of the memory capture. Frame 1 is the capture frame after the load; the flops of frame
     k take the next states of frame k-1 and the inputs hold. A read's data is known only where an
-    earlier pulse of this capture wrote its address, from one port, with the bit unmasked, and the
-    other port does not write that address in the pulse of the read. Every macro node has a known
+    earlier pulse of this capture wrote its address, from one port, and the other port does not
+    write that address in the pulse of the read. A bit that a write masks keeps what it held, so it
+    stays known where an earlier write left it known. Every macro node has a known
     node beside it, which the search uses to keep a fault from passing through an unknown read."""
 
     def __init__(self, base, pulses=PULSES, before=None):
@@ -296,9 +297,11 @@ class MemoryModel:
                 for writer in "AB":
                     operation = operations[writer]
                     mask = operation["mask"][bit]
-                    written[writer] = self.gate(MUX, {"S": mask, "A": operation["data"][bit], "B": self.unknown},
+                    # a masked bit keeps its content, known where it was known before the write
+                    written[writer] = self.gate(MUX, {"S": mask, "A": operation["data"][bit], "B": value[bit]},
                                                 f"{label} bit {bit} from {writer} at pulse {pulse}")
-                    sure[writer] = mask
+                    sure[writer] = self.gate(OR, {"A": mask, "B": known[bit]},
+                                             f"{label} bit {bit} known from {writer} at pulse {pulse}")
                 data = self.gate(MUX, {"S": hits["A"], "A": written["A"], "B": written["B"]},
                                  f"{label} bit {bit} at pulse {pulse}")
                 data = self.gate(MUX, {"S": single, "A": data, "B": self.unknown}, f"{label} bit {bit} at pulse {pulse}")

@@ -7,8 +7,8 @@ from collections import defaultdict, deque
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
-from scan_capture import Failure, chain_elements, compile_function, pins_of, read_liberty, read_netlist, \
-    unchained_flops  # noqa: E402
+from scan_capture import TIE_CELLS, Failure, chain_elements, compile_function, held_flops, pins_of, read_liberty, \
+    read_netlist  # noqa: E402
 
 # Three-valued operations of a gate program. Registers 0 to k-1 hold the gate's inputs.
 OP_COPY, OP_NOT, OP_AND, OP_OR, OP_XOR, OP_ZERO, OP_ONE = range(7)
@@ -98,7 +98,11 @@ class Model:
         self.ports, self.instances = read_netlist(netlist)
         self.cells = read_liberty(liberty)
         self.chains = chain_elements(chain_file)
-        self.held = unchained_flops(self.instances, self.chains)
+        chained = {name for elements in self.chains.values() for name, _ in elements}
+        self.held = {name: level for name, level in held_flops(self.instances).items() if name not in chained}
+        # Clocked flops in no chain: never loaded or strobed, but they sample in every pulse.
+        self.nonscan = sorted(name for name, (cell_name, _) in self.instances.items()
+                              if SCAN_FLOP.match(cell_name) and name not in chained and name not in self.held)
         self.kind = []
         self.program = []
         self.fanin = []
@@ -106,6 +110,7 @@ class Model:
         self.pi = {}
         self.late_pi = {}
         self.clock_source = {}
+        self.edge = {}
         self.states = {}
         self.next = {}
         self.outputs = {}
@@ -187,11 +192,14 @@ class Model:
 
     def find_clock_network(self):
         """The cells between the clock pads and the clock pins of flops, clock gates, latches and
-        memories. A clock gate's GATE and SCE inputs are data."""
+        memories. A clock gate's GATE and SCE inputs are data, and so is the CLK of a flop outside
+        the chains that a tie cell holds, which never pulses."""
+        tie_nets = {net for net, (name, _) in self.driver.items() if self.logic[name][0] in TIE_CELLS}
+        self.tied_clocks = {name for name in self.nonscan if dict(self.logic[name][1])["CLK"] in tie_nets}
         clock_inputs = {}
         for name, (cell_name, inputs, outputs) in self.logic.items():
             for bit, net in inputs:
-                if name in self.held:
+                if name in self.held or name in self.tied_clocks:
                     continue
                 if (SCAN_FLOP.match(cell_name) and bit == "CLK") or (CLOCK_GATE.match(cell_name) and bit == "CLK") \
                         or (LOCKUP.match(cell_name) and bit == "GATE_N") or (cell_name.startswith("RM_") and "CLK" in bit):
@@ -220,12 +228,32 @@ class Model:
             self.clock_cells.add(name)
             pending.append(inputs[0][1])
         self.clock_nets = seen
+        for name in self.nonscan:
+            self.edge[name] = self.clock_edge(name)
         for net in seen:
             for name, bit in self.loads[net]:
                 if name in self.clock_cells or (name, bit) in clock_inputs:
                     continue
                 raise Failure(f"clock net {net} also feeds {name}/{bit} as data")
         self.clock_inputs = clock_inputs
+
+    def clock_edge(self, name):
+        """The edge of the clock pad at which a flop outside the chains samples, from the inverters
+        between them."""
+        if name in self.tied_clocks:
+            return "rise"
+        inverted = False
+        net = dict(self.logic[name][1])["CLK"]
+        while True:
+            driver, bit = self.driver[net]
+            cell_name, inputs, _ = self.logic[driver]
+            if cell_name == INPUT_PAD:
+                return "fall" if inverted else "rise"
+            if CLOCK_GATE.match(cell_name):
+                net = dict(inputs)["CLK"]
+                continue
+            inverted ^= self.inverts(driver, bit)
+            net = inputs[0][1]
 
     def make_nodes(self):
         net_node = {}
@@ -235,7 +263,6 @@ class Model:
         zero = self.add(GATE, Program.of_function("0"), label="0")
         net_node["1'b0"] = zero
         self.flops = {}
-        self.edge = {}
         for chain, elements in self.chains.items():
             for position, (instance, edge) in enumerate(elements):
                 if edge in ("rise", "fall"):
@@ -266,6 +293,14 @@ class Model:
                     raise Failure(f"flop {name} is in no scan chain")
                 node = self.add(SOURCE_STATE, label=name)
                 self.states[name] = node
+                if name in self.nonscan:
+                    # Nothing loads a flop outside the chains, so its state is unknown, but a reset that
+                    # is low in the frame clears its output.
+                    pins = dict(inputs)
+                    state = node
+                    node = self.add(GATE, RESET_HOLD, label=f"{name} output")
+                    pending_held.append((node, [(name, pin, pins[pin]) if pin != "Q" else state for pin in RESET_HOLD[0]]))
+                    self.sites[(name, "RESET_B")].append((node, RESET_HOLD[0].index("RESET_B")))
                 net = dict(outputs)["Q"]
                 if net is not None:
                     net_node[net] = node
@@ -349,12 +384,20 @@ class Model:
             if SCAN_FLOP.match(cell_name) and name not in self.held:
                 node = self.add(GATE, FLOP_NEXT, label=f"{name} next")
                 sources = [(name, pin, pins[pin]) if pin != "Q" else None for pin in FLOP_NEXT[0]]
-                pending.append((node, sources))
                 self.next[name] = node
                 for index, pin in enumerate(FLOP_NEXT[0]):
-                    if pin != "Q":
+                    if pin != "Q" and not (pin == "CLK" and name in self.tied_clocks):
                         self.sites[(name, pin)].append((node, index))
-                self.clock_pins.add((name, "CLK"))
+                if name in self.tied_clocks:
+                    # A tied clock has no edge, stuck or not, so the flop never samples and its CLK
+                    # faults end in a node that feeds nothing.
+                    sources[FLOP_NEXT[0].index("CLK")] = zero
+                    sink = self.add(GATE, COPY, label=f"{name} tied clock")
+                    pending.append((sink, [(name, "CLK", pins["CLK"])]))
+                    self.sites[(name, "CLK")].append((sink, 0))
+                else:
+                    self.clock_pins.add((name, "CLK"))
+                pending.append((node, sources))
             elif cell_name.startswith("RM_"):
                 for bit, net in inputs:
                     node = self.add(GATE, COPY, label=f"{name}/{bit}")

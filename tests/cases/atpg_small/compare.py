@@ -11,13 +11,15 @@ CLASSES = ("DT", "UT", "UU", "UR", "AU", "AB", "ND")
 FAULT = r"(\S+/\S+) (sa[01])"
 COLLAPSED_LINE = re.compile(rf"{FAULT} ({'|'.join(CLASSES)}) \S.*$")
 ALL_LINE = re.compile(rf"{FAULT} ({'|'.join(CLASSES)}) (\S+/\S+)_(sa[01])$")
-EXPECTED_LINE = re.compile(rf"{FAULT} (testable (?:flush|capture|reset)|untestable (?:procedure|open|tied|unused|redundant))(?: \S.*)?$")
+EXPECTED_LINE = re.compile(rf"{FAULT} (testable (?:flush|capture|reset)|untestable (?:procedure|open|tied|unused|redundant|unknown))(?: \S.*)?$")
 COUNT_LINE = re.compile(r"count (uncollapsed|collapsed) (\d+)$")
 SPARE_LINE = re.compile(r"spare (\S+)$")
 SPARE_ROW = re.compile(r"spare_cells" + r" (\d+)" * (3 + len(CLASSES)))
 
-# Classes that the generator may give an untestable fault, by how the oracle decided it
-UNTESTABLE_CLASSES = {"procedure": "AU", "open": "AU", "tied": "UT", "unused": "UU", "redundant": "UR"}
+# Classes that the generator may give an untestable fault, by how the oracle decided it. A fault that
+# only a given level of a flop outside the chains shows is found by the search but never confirmed.
+UNTESTABLE_CLASSES = {"procedure": "AU", "open": "AU", "tied": "UT", "unused": "UU", "redundant": "UR",
+                      "unknown": "ND"}
 
 
 class Failure(Exception):

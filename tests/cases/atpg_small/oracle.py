@@ -2,7 +2,8 @@
 """Brute-force stuck-at answers for the small scan circuit, written to expected.txt for the pattern
 generator's test. Every uncollapsed fault is held in the netlist and simulated with the scan capture
 model over a chain flush and over every flop load and data-pin level of a capture cycle and of a
-reset capture. It takes a few minutes, so it is run only when the circuit changes."""
+reset capture. A clocked flop outside the chains is unknown after the load. It takes a few minutes,
+so it is run only when a circuit changes."""
 
 import argparse
 import itertools
@@ -15,9 +16,10 @@ from collections import defaultdict
 from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
-sys.path.insert(0, str(HERE.parents[2] / "scripts"))
-from scan_capture import CLOCKS, X, Design, Failure, Function, TIE_CELLS, chain_elements, read_liberty, \
-    read_netlist, unchained_flops  # noqa: E402
+ROOT = HERE.parents[2]
+sys.path.insert(0, str(ROOT / "scripts"))
+from scan_capture import CLOCKS, X, Design, Failure, Function, TIE_CELLS, chain_elements, held_flops, \
+    read_liberty, read_netlist  # noqa: E402
 
 PASSIVE = re.compile(r"bondpad_70x70$|sg13g2_Corner$|sg13g2_Filler\d+$")
 SCAN_FLOP = re.compile(r"sg13g2_sdfrbpq_\d+$")
@@ -26,7 +28,8 @@ INPUT_PAD = "sg13g2_IOPadIn"
 OUTPUT_PAD = "sg13g2_IOPadOut16mA"
 CONTROLS = {"test_mode": 1, "rst_n": 1, "spi_cs_n": 0}
 
-# Fault counts of small.v by the collapsing rules, worked out by hand.
+# Fault counts of small.v by the collapsing rules, worked out by hand. Another circuit gives its own
+# with --counts.
 #
 # Uncollapsed, two faults a pin:
 #   8 input pads (p2c)                            16
@@ -55,6 +58,11 @@ CONTROLS = {"test_mode": 1, "rst_n": 1, "spi_cs_n": 0}
 #                                                                   2 + 2 + 2 + 1 + 2 = 9
 # The spare cluster's tie nets have several loads and its outputs none, so it adds no net join.
 # Collapsed: 334 - 44 - 21 - 9 = 260.
+#
+# tests/cases/atpg_small_nonscan/nonscan.v takes the spare flop, xor and nor into its logic and drops
+# u_tdo_inv: 330 uncollapsed. Its nets status_d and status_q have one load each (48 net joins), and
+# the inverter's two controlling joins go (28), so it has 330 - 48 - 28 = 254 collapsed. The unheld
+# copies that scripts/scan_flush.py writes only move a pin onto a net of many loads: 334 and 260.
 UNCOLLAPSED = 334
 COLLAPSED = 260
 
@@ -137,16 +145,17 @@ def collapse(instances, cells, pins):
     return {fault: find(fault) for fault in parent}
 
 
-def observed_structurally(instances, pins, held):
-    """Pins with a path to a flop, the clock gate or an output pad. A held flop is never clocked, so
-    only its RESET_B passes on to its Q, and none of its pins is a sink."""
+def observed_structurally(instances, pins, held, nonscan=()):
+    """Pins with a path to a flop, the clock gate or an output pad, and the flops outside the chains
+    that are sinks. A held flop is never clocked, so only its RESET_B passes on to its Q, and none of
+    its pins is a sink. A flop outside the chains is a sink only where its Q reaches one."""
     loads = defaultdict(list)
     for name, pin, direction in pins:
         if direction == "input" and (name not in held or pin == "RESET_B"):
             loads[instances[name][1][pin]].append(name)
     sinks = {name for name, (cell_name, _) in instances.items()
-             if (SCAN_FLOP.match(cell_name) and name not in held) or CLOCK_GATE.match(cell_name)
-             or cell_name == OUTPUT_PAD}
+             if (SCAN_FLOP.match(cell_name) and name not in held and name not in nonscan)
+             or CLOCK_GATE.match(cell_name) or cell_name == OUTPUT_PAD}
     outputs_of = defaultdict(list)
     for name, pin, direction in pins:
         if direction == "output" and instances[name][1].get(pin) is not None:
@@ -163,18 +172,25 @@ def observed_structurally(instances, pins, held):
             for load in loads[net]:
                 if load in sinks:
                     return True
-                pending.extend(outputs_of[load])
+                if load not in nonscan:
+                    pending.extend(outputs_of[load])
         return False
+
+    waiting = set(nonscan)
+    while any(reaches(outputs_of[name]) for name in waiting):
+        found = {name for name in waiting if reaches(outputs_of[name])}
+        sinks |= found
+        waiting -= found
 
     result = set()
     for name, pin, direction in pins:
         if direction == "input" and name in sinks:
             result.add((name, pin))
-        elif name in held and direction == "input" and pin != "RESET_B":
+        elif (name in held and pin != "RESET_B" or name in nonscan) and direction == "input":
             continue
         elif reaches(outputs_of[name] if direction == "input" else [instances[name][1].get(pin)]):
             result.add((name, pin))
-    return result
+    return result, sorted(sinks & set(nonscan))
 
 
 def spare_cells(instances, cells):
@@ -269,26 +285,40 @@ class Circuit:
         self.data = sorted(port for port in pads_in if port not in CONTROLS and port not in CLOCKS)
         self.pins = fault_pins(self.instances, self.cells)
         self.classes = collapse(self.instances, self.cells, self.pins)
-        self.held = unchained_flops(self.instances, self.chains)
-        self.used = observed_structurally(self.instances, self.pins, self.held)
+        chained = {name for elements in self.chains.values() for name, _ in elements}
+        self.held = {name: level for name, level in held_flops(self.instances).items() if name not in chained}
+        self.nonscan = sorted(name for name, (cell_name, _) in self.instances.items()
+                              if SCAN_FLOP.match(cell_name) and name not in chained and name not in self.held)
+        self.used, self.observed_nonscan = observed_structurally(self.instances, self.pins, self.held,
+                                                                 set(self.nonscan))
         self.spares = spare_cells(self.instances, self.cells)
         self.instances = name_open_outputs(self.instances, self.pins)
         with tempfile.NamedTemporaryFile("w", suffix=".v") as handle:
             write_netlist(handle.name, self.ports, self.instances)
             design = Design(handle.name, liberty)
-        missing = set(self.flops) ^ (set(design.flops) - set(self.held))
+        missing = set(self.flops) ^ (set(design.flops) - set(self.held) - set(self.nonscan))
         if missing:
             raise Failure(f"flops not in both the chains and the netlist: {', '.join(sorted(missing))}")
         self.good_flush = flush(design, self)
         self.good_capture = [capture(design, self, load, frame) for load, frame in self.capture_frames()]
         self.good_reset = [reset_capture(design, self, load, frame) for load, frame in self.capture_frames()]
+        # the fault-free captures with each level of the flops outside the chains after the load
+        self.good_levels = {}
+        for levels in itertools.product((0, 1), repeat=len(self.nonscan)) if self.nonscan else ():
+            initial = dict(zip(self.nonscan, levels))
+            self.good_levels[levels] = (
+                [capture(design, self, load, frame, initial=initial) for load, frame in self.capture_frames()],
+                [reset_capture(design, self, load, frame, initial=initial) for load, frame in self.capture_frames()])
         self.good_free = []
         self.levels = defaultdict(set)
         for load, frame in self.free_frames():
-            self.good_free.append(capture(design, self, load, frame, self.levels))
+            self.good_free.append(capture(design, self, load, frame, self.levels, flops=self.flops + self.nonscan,
+                                          observe=self.flops + self.observed_nonscan))
         levels = [level for strobe in self.good_flush for level in strobe]
-        levels += [level for states, outputs in self.good_capture + self.good_reset + self.good_free
-                   for level in states + outputs]
+        levels += [level for states, outputs in self.good_free for level in states + outputs]
+        # a flop outside the chains may leave a capture unknown
+        if not self.nonscan:
+            levels += [level for states, outputs in self.good_capture + self.good_reset for level in states + outputs]
         if X in levels:
             raise Failure("the fault-free circuit has unknown levels in the flush or a capture frame")
 
@@ -299,10 +329,11 @@ class Circuit:
                 yield load, frame
 
     def free_frames(self):
+        """Frames with the control pins free and every flop loaded, those outside the chains too."""
         for controls in itertools.product((0, 1), repeat=len(CONTROLS)):
             for data in itertools.product((0, 1), repeat=len(self.data)):
                 frame = dict(zip(CONTROLS, controls), **dict(zip(self.data, data)))
-                for load in itertools.product((0, 1), repeat=len(self.flops)):
+                for load in itertools.product((0, 1), repeat=len(self.flops) + len(self.nonscan)):
                     yield load, frame
 
 
@@ -320,14 +351,24 @@ def read_chain_pins(path, chains):
     return pins
 
 
-def capture(design, circuit, load, frame, levels=None, initial=None):
-    """Flop states after one capture cycle, and the outputs before its clock edge."""
-    design.state = dict(zip(circuit.flops, load), **(initial or {}))
+def capture(design, circuit, load, frame, levels=None, initial=None, flops=None, observe=None):
+    """States of the observed flops after one capture cycle, and the outputs before its clock edge.
+    The levels seen are taken with the clocks low and high, so that a clock net never counts as
+    tied."""
+    flops = flops or circuit.flops
+    design.state = dict(zip(flops, load), **(initial or {}))
+    if levels is not None:
+        loaded = dict(design.state)
+        design.apply_resets(design.settle(dict(frame, **{clock: 0 for clock in CLOCKS}), {}))
+        for net, level in design.settle(dict(frame, **{clock: 1 for clock in CLOCKS}), {}).items():
+            levels[net].add(level)
+        design.state = loaded
     before, _ = design.cycle(frame, {})
     if levels is not None:
         for net, level in before.items():
             levels[net].add(level)
-    return tuple(design.state.get(name, X) for name in circuit.flops), tuple(before.get(port, X) for port in circuit.outputs)
+    return tuple(design.state.get(name, X) for name in observe or flops), \
+        tuple(before.get(port, X) for port in circuit.outputs)
 
 
 def reset_capture(design, circuit, load, frame, initial=None):
@@ -441,20 +482,28 @@ def judge(fault):
                         f"seen={(circuit.flops + circuit.outputs)[position]}"), unknown
         return None, unknown
 
+    def levels_of(initial):
+        return tuple(initial[name] for name in circuit.nonscan) if initial and circuit.nonscan[0] in initial else None
+
     def by_capture(initial):
-        return by_procedure(initial, "capture", capture, circuit.good_capture)
+        levels = levels_of(initial)
+        return by_procedure(initial, "capture", capture,
+                            circuit.good_capture if levels is None else circuit.good_levels[levels][0])
 
     def by_reset_capture(initial):
-        return by_procedure(initial, "reset", reset_capture, circuit.good_reset)
+        levels = levels_of(initial)
+        return by_procedure(initial, "reset", reset_capture,
+                            circuit.good_reset if levels is None else circuit.good_levels[levels][1])
 
     def by_free_frame(initial):
         unknown = False
         for (load, frame), good in zip(circuit.free_frames(), circuit.good_free):
-            states, outputs = capture(design, circuit, load, frame, initial=initial)
+            states, outputs = capture(design, circuit, load, frame, initial=initial, flops=circuit.flops + circuit.nonscan,
+                                      observe=circuit.flops + circuit.observed_nonscan)
             position, seen_unknown = differs(good[0] + good[1], states + outputs)
             unknown = unknown or seen_unknown
             if position is not None:
-                seen = (circuit.flops + circuit.outputs)[position]
+                seen = (circuit.flops + circuit.observed_nonscan + circuit.outputs)[position]
                 controls = " ".join(f"{control}={frame[control]}" for control in CONTROLS)
                 return (f"procedure {controls} load={bits(load)} "
                         f"data={bits(frame[port] for port in circuit.data)} seen={seen}"), unknown
@@ -467,9 +516,23 @@ def judge(fault):
         if found:
             return "testable", found
         if unknown:
-            undecided.append(search.__name__)
+            undecided.append(search)
+    # A fault that only a given level of a flop outside the chains shows is not credited, since the
+    # load leaves that flop unknown. The generator's search may choose the level and find a test that
+    # its grading then does not confirm, so such a fault ends as ND.
+    if circuit.nonscan:
+        remaining = [search for search in undecided if search is by_flush]
+        for search in (by_capture, by_reset_capture):
+            trials = [search(dict(zip(circuit.nonscan, levels)))
+                      for levels in itertools.product((0, 1), repeat=len(circuit.nonscan))]
+            if any(found for found, _ in trials):
+                return "untestable", "unknown"
+            if search in undecided and any(unknown for _, unknown in trials):
+                remaining.append(search)
+        undecided = remaining
     if undecided:
-        raise Failure(f"{name}/{pin} sa{value}: unknown levels leave the {' and '.join(undecided)} search undecided")
+        raise Failure(f"{name}/{pin} sa{value}: unknown levels leave the "
+                      f"{' and '.join(search.__name__ for search in undecided)} search undecided")
     found, unknown = every_power_up(by_free_frame, latches)
     if found:
         if (name, pin) not in circuit.used:
@@ -523,6 +586,9 @@ def main():
     parser.add_argument("--netlist", default=str(HERE / "small.v"))
     parser.add_argument("--chains", default=str(HERE / "small_chains.txt"))
     parser.add_argument("--out", default=str(HERE / "expected.txt"))
+    parser.add_argument("--counts", type=int, nargs=2, default=(UNCOLLAPSED, COLLAPSED),
+                        metavar=("UNCOLLAPSED", "COLLAPSED"), help="the circuit's fault counts, worked out by hand")
+    parser.add_argument("--origin", help="the command that wrote the netlist, for the header")
     parser.add_argument("--jobs", type=int, default=2)
     arguments = parser.parse_args()
     started = time.time()
@@ -530,9 +596,9 @@ def main():
         circuit = Circuit(arguments.netlist, arguments.chains, arguments.liberty)
         faults = [(name, pin, value, direction) for name, pin, direction in circuit.pins for value in (0, 1)]
         collapsed = len(set(circuit.classes.values()))
-        if len(faults) != UNCOLLAPSED or collapsed != COLLAPSED:
+        if (len(faults), collapsed) != tuple(arguments.counts):
             raise Failure(f"the rules give {len(faults)} uncollapsed and {collapsed} collapsed faults, "
-                          f"the hand count {UNCOLLAPSED} and {COLLAPSED}")
+                          f"the hand count {arguments.counts[0]} and {arguments.counts[1]}")
         print(f"oracle: {len(faults)} faults, {len(circuit.good_capture)} capture frames, "
               f"{len(circuit.good_free)} free frames ({time.time() - started:.0f} s)", flush=True)
         context = multiprocessing.get_context("fork")
@@ -543,16 +609,35 @@ def main():
         return 1
 
     library = "$PDK_ROOT/ihp-sg13g2/libs.ref"
+    options = ""
+    for option, given, default in (("--netlist", arguments.netlist, HERE / "small.v"),
+                                   ("--chains", arguments.chains, HERE / "small_chains.txt"),
+                                   ("--out", arguments.out, HERE / "expected.txt")):
+        resolved = Path(given).resolve()
+        if resolved != default:
+            options += f" {option} {resolved.relative_to(ROOT) if resolved.is_relative_to(ROOT) else given}"
+    if tuple(arguments.counts) != (UNCOLLAPSED, COLLAPSED):
+        options += f" --counts {arguments.counts[0]} {arguments.counts[1]}"
     lines = [
-        "# Expected stuck-at answers for small.v and small_chains.txt, generated by oracle.py (do not edit).",
+        f"# Expected stuck-at answers for {Path(arguments.netlist).name} and {Path(arguments.chains).name}, "
+        "generated by oracle.py (do not edit).",
+    ] + ([f"# {Path(arguments.netlist).name} is written by {arguments.origin}"] if arguments.origin else []) + [
         "# Regenerate with",
         f"#   python3 tests/cases/atpg_small/oracle.py --liberty {library}/sg13g2_stdcell/lib/"
-        f"sg13g2_stdcell_slow_1p08V_125C.lib {library}/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib",
+        f"sg13g2_stdcell_slow_1p08V_125C.lib {library}/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib" + options,
         "# A fault is testable when the flush, one capture cycle or one reset capture shows it, at a flop or",
         "# an output, and an untestable fault that shows with the control pins free and every output",
         "# observed is marked 'procedure', and one that holds a lockup latch open 'open'. A tied, unused or",
         "# redundant fault takes the mark of its class's representative. The spare lines name the cells fed",
         "# by tie cells alone whose outputs drive nothing, and the tie cells that feed them.",
+    ]
+    if circuit.nonscan:
+        lines += [
+            f"# The flops outside the chains ({' '.join(circuit.nonscan)}) are unknown after the load and loaded",
+            "# freely in the procedure search. A fault that only a given level of theirs shows in a capture",
+            "# or a reset capture is marked 'unknown'.",
+        ]
+    lines += [
         f"# load bits, in chain order from scan-in: {' '.join(circuit.flops)}",
         f"# data bits: {' '.join(circuit.data)}",
         f"count uncollapsed {len(faults)}",
