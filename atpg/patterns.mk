@@ -41,12 +41,15 @@ $(PATTERNS_DIR)/faults.txt $(PATTERNS_DIR)/faults_all.txt $(PATTERNS_DIR)/covera
 
 pattern-set: $(PATTERNS_DIR)/$(TOP).stil
 
-# The generator on a small circuit whose answers an exhaustive search gave. The bad inputs are the
-# circuit with one answer turned round in a copy of the expected list, a report whose spare cell row
-# moves a fault from UT to UU, a copy of the circuit with a flop that has a set pin, and copies in
-# which the spare flop outside the chains takes the clock or the reset of chain 0, each of which the
-# model must refuse.
+# The generator on a small circuit whose answers an exhaustive search gave, and on its copy in
+# tests/cases/atpg_small_nonscan whose spare flop a fix has clocked outside the chains. The bad inputs
+# are the circuit with one answer turned round in a copy of the expected list, a report whose spare
+# cell row moves a fault from UT to UU, a copy of the circuit with a flop that has a set pin, and the
+# copy's expected list with a fault credited that only the flop outside the chains sees. The copies
+# in which the spare flop takes the clock or the reset of chain 0 must be taken, each with the
+# answers of its own expected list.
 ATPG_SMALL := tests/cases/atpg_small
+ATPG_NONSCAN := tests/cases/atpg_small_nonscan
 ATPG_SMALL_OUT := $(PATTERNS_DIR)/small
 ATPG_SMALL_LIBERTY = $(PATTERN_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(PATTERN_KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
@@ -55,6 +58,11 @@ atpg-small: $(ATPG_ENGINE)
 	$(call atpg_run,$(ATPG_SMALL)/small.v,$(ATPG_SMALL)/small_chains.txt,$(ATPG_SMALL_OUT),$(ATPG_SMALL_LIBERTY)) \
 	  > $(ATPG_SMALL_OUT)/run.log 2>&1 || { tail -20 $(ATPG_SMALL_OUT)/run.log; exit 1; }
 	python3 $(ATPG_SMALL)/compare.py $(ATPG_SMALL_OUT) --expected $(ATPG_SMALL)/expected.txt
+	$(call atpg_run,$(ATPG_NONSCAN)/nonscan.v,$(ATPG_SMALL)/small_chains.txt,$(ATPG_SMALL_OUT)/nonscan,$(ATPG_SMALL_LIBERTY)) \
+	  > $(ATPG_SMALL_OUT)/nonscan.log 2>&1 || { tail -20 $(ATPG_SMALL_OUT)/nonscan.log; exit 1; }
+	@grep -q '^flops outside the chains: 1 clocked' $(ATPG_SMALL_OUT)/nonscan.log \
+	  || { echo "atpg-small: the generator did not take status_q_reg as a flop outside the chains"; exit 1; }
+	python3 $(ATPG_SMALL)/compare.py $(ATPG_SMALL_OUT)/nonscan --expected $(ATPG_NONSCAN)/expected.txt
 
 atpg-small-bad: atpg-small
 	@awk '!done && !/^#/ && / testable / { sub(/ testable /, " untestable unused "); done = 1 } { print }' $(ATPG_SMALL)/expected.txt \
@@ -77,13 +85,84 @@ atpg-small-bad: atpg-small
 	@grep -q "which the model does not take" $(ATPG_SMALL_OUT)/set_flop.log \
 	  || { echo "atpg-small-bad: the flop with a set pin failed otherwise"; tail -3 $(ATPG_SMALL_OUT)/set_flop.log; exit 1; }
 	@echo "atpg-small-bad: fails as it should: $$(tail -1 $(ATPG_SMALL_OUT)/set_flop.log)"
+	@awk '!done && /^u_status_xor\// && / untestable procedure / { sub(/ untestable procedure .*$$/, " testable capture"); done = 1 } \
+	  { print } END { if (!done) exit 1 }' $(ATPG_NONSCAN)/expected.txt > $(ATPG_SMALL_OUT)/nonscan_credited.txt
+	@if python3 $(ATPG_SMALL)/compare.py $(ATPG_SMALL_OUT)/nonscan --expected $(ATPG_SMALL_OUT)/nonscan_credited.txt \
+	    > $(ATPG_SMALL_OUT)/nonscan_credited.log 2>&1; then \
+	  echo "atpg-small-bad: a fault seen only at the flop outside the chains was credited and passed"; exit 1; fi
+	@grep -q "is testable (capture) but AU" $(ATPG_SMALL_OUT)/nonscan_credited.log \
+	  || { echo "atpg-small-bad: the credited fault failed otherwise"; tail -3 $(ATPG_SMALL_OUT)/nonscan_credited.log; exit 1; }
+	@echo "atpg-small-bad: fails as it should: $$(grep -m1 'is testable (capture) but AU' $(ATPG_SMALL_OUT)/nonscan_credited.log)"
 	@for pin in CLK RESET_B; do \
 	  python3 scripts/scan_flush.py clocked $(ATPG_SMALL)/small.v $(ATPG_SMALL)/small_chains.txt \
 	    $(ATPG_SMALL_OUT)/unheld_$$pin.v --pin $$pin > /dev/null || exit 1; \
-	  if $(call atpg_run,$(ATPG_SMALL_OUT)/unheld_$$pin.v,$(ATPG_SMALL)/small_chains.txt,$(ATPG_SMALL_OUT)/unheld_$$pin,$(ATPG_SMALL_LIBERTY)) \
-	      > $(ATPG_SMALL_OUT)/unheld_$$pin.log 2>&1; then \
-	    echo "atpg-small-bad: a flop in no chain with its $$pin on chain 0's was taken"; exit 1; fi; \
-	  grep -q "is in no scan chain" $(ATPG_SMALL_OUT)/unheld_$$pin.log \
-	    || { echo "atpg-small-bad: the flop with its $$pin on chain 0's failed otherwise"; \
+	  $(call atpg_run,$(ATPG_SMALL_OUT)/unheld_$$pin.v,$(ATPG_SMALL)/small_chains.txt,$(ATPG_SMALL_OUT)/unheld_$$pin,$(ATPG_SMALL_LIBERTY)) \
+	    > $(ATPG_SMALL_OUT)/unheld_$$pin.log 2>&1 || { echo "atpg-small-bad: the flop in no chain with its $$pin on chain 0's was refused"; \
 	      tail -3 $(ATPG_SMALL_OUT)/unheld_$$pin.log; exit 1; }; \
-	  echo "atpg-small-bad: fails as it should: $$(tail -1 $(ATPG_SMALL_OUT)/unheld_$$pin.log)"; done
+	  python3 $(ATPG_SMALL)/compare.py $(ATPG_SMALL_OUT)/unheld_$$pin --expected $(ATPG_NONSCAN)/unheld_$$pin.txt \
+	    > $(ATPG_SMALL_OUT)/unheld_$$pin.compare 2>&1 || { tail -5 $(ATPG_SMALL_OUT)/unheld_$$pin.compare; exit 1; }; \
+	  echo "atpg-small-bad: the spare flop with its $$pin on chain 0's is taken outside the chains: $$(tail -1 $(ATPG_SMALL_OUT)/unheld_$$pin.compare)"; \
+	done
+
+# The at-speed set: launch on capture with clk's two pulses, against transition faults, beside the
+# stuck-at set. It rebuilds byte for byte at the same seed and thread count.
+.PHONY: pattern-set-atspeed atpg-small-atspeed atpg-small-atspeed-bad
+ATSPEED_DIR = $(PATTERNS_DIR)/atspeed
+ATSPEED_SOURCES = atpg/atspeed.py atpg/transition.py $(ATPG_SOURCES)
+
+# $(call atspeed_run,NETLIST,CHAINS,FOLDER,LIBERTY)
+atspeed_run = python3 atpg/atspeed.py --netlist $(1) --chains $(2) --liberty $(4) --engine $(ATPG_ENGINE) \
+  --seed $(PATTERN_SEED) --threads $(PATTERN_THREADS) --out $(3)
+
+$(ATSPEED_DIR)/$(TOP)_atspeed.stil: $(call sum,$(PATTERN_NETLIST) $(PATTERN_CHAINS) $(ATSPEED_SOURCES)) $(ATPG_ENGINE)
+	@mkdir -p $(@D)
+	@start=$$(date +%s); $(call atspeed_run,$(PATTERN_NETLIST),$(PATTERN_CHAINS),$(@D),$(PATTERN_LIBERTY)) \
+	  > $(@D)/run.log 2>&1 || { tail -20 $(@D)/run.log; exit 1; }; \
+	  echo "at-speed pattern generation: $$(( $$(date +%s) - start )) s"
+	@cd $(@D) && sha256sum $(TOP)_atspeed.stil faults.txt faults_all.txt coverage.rpt patterns.txt > checksums.txt
+	@grep -E '^(faults|class|fault coverage|transition test coverage|patterns|test cycles)' $(@D)/coverage.rpt
+$(ATSPEED_DIR)/faults.txt $(ATSPEED_DIR)/faults_all.txt $(ATSPEED_DIR)/coverage.rpt $(ATSPEED_DIR)/patterns.txt: \
+  $(ATSPEED_DIR)/$(TOP)_atspeed.stil ;
+
+pattern-set-atspeed: $(ATSPEED_DIR)/$(TOP)_atspeed.stil
+
+# The at-speed generator on a small circuit with an rx_clk head, a lockup latch, a crossing, a gated
+# clk flop and a tck flop, whose answers an exhaustive two-frame search gave. The bad inputs are a
+# copy of the expected list with one answer turned round, a chain list that puts the tck flop on clk,
+# which the generator must refuse, and a copy of the circuit in which that flop does take clk, whose
+# answers must then differ from the list.
+ATPG_SMALL_ATSPEED := tests/cases/atpg_small_atspeed
+ATPG_SMALL_ATSPEED_OUT := $(PATTERNS_DIR)/small_atspeed
+atpg-small-atspeed: $(ATPG_ENGINE)
+	@rm -rf $(ATPG_SMALL_ATSPEED_OUT) && mkdir -p $(ATPG_SMALL_ATSPEED_OUT)
+	$(call atspeed_run,$(ATPG_SMALL_ATSPEED)/small.v,$(ATPG_SMALL_ATSPEED)/small_chains.txt,$(ATPG_SMALL_ATSPEED_OUT),$(ATPG_SMALL_LIBERTY)) \
+	  > $(ATPG_SMALL_ATSPEED_OUT)/run.log 2>&1 || { tail -20 $(ATPG_SMALL_ATSPEED_OUT)/run.log; exit 1; }
+	python3 $(ATPG_SMALL_ATSPEED)/compare.py $(ATPG_SMALL_ATSPEED_OUT) --expected $(ATPG_SMALL_ATSPEED)/expected.txt
+
+atpg-small-atspeed-bad: atpg-small-atspeed
+	@awk '!done && !/^#/ && / testable / { sub(/ testable .*/, " untestable procedure"); done = 1 } { print }' \
+	  $(ATPG_SMALL_ATSPEED)/expected.txt > $(ATPG_SMALL_ATSPEED_OUT)/expected_bad.txt
+	@if python3 $(ATPG_SMALL_ATSPEED)/compare.py $(ATPG_SMALL_ATSPEED_OUT) --expected $(ATPG_SMALL_ATSPEED_OUT)/expected_bad.txt \
+	    > $(ATPG_SMALL_ATSPEED_OUT)/bad.log 2>&1; then \
+	  echo "atpg-small-atspeed-bad: a turned answer passed"; exit 1; fi
+	@grep -q "is untestable (procedure) but DT" $(ATPG_SMALL_ATSPEED_OUT)/bad.log \
+	  || { echo "atpg-small-atspeed-bad: the turned answer failed otherwise"; tail -3 $(ATPG_SMALL_ATSPEED_OUT)/bad.log; exit 1; }
+	@echo "atpg-small-atspeed-bad: fails as it should: $$(grep -m1 'but DT' $(ATPG_SMALL_ATSPEED_OUT)/bad.log)"
+	@sed 's/^t0_reg jtag_tck rise$$/t0_reg clk rise/' $(ATPG_SMALL_ATSPEED)/small_chains.txt > $(ATPG_SMALL_ATSPEED_OUT)/t0_on_clk.txt
+	@if $(call atspeed_run,$(ATPG_SMALL_ATSPEED)/small.v,$(ATPG_SMALL_ATSPEED_OUT)/t0_on_clk.txt,$(ATPG_SMALL_ATSPEED_OUT)/listed,$(ATPG_SMALL_LIBERTY)) \
+	    > $(ATPG_SMALL_ATSPEED_OUT)/listed.log 2>&1; then \
+	  echo "atpg-small-atspeed-bad: a tck flop listed on clk was taken as launching"; exit 1; fi
+	@grep -q "t0_reg is on clk in the chain file, but its clock pin stays low" $(ATPG_SMALL_ATSPEED_OUT)/listed.log \
+	  || { echo "atpg-small-atspeed-bad: the tck flop listed on clk failed otherwise"; tail -3 $(ATPG_SMALL_ATSPEED_OUT)/listed.log; exit 1; }
+	@echo "atpg-small-atspeed-bad: fails as it should: $$(tail -1 $(ATPG_SMALL_ATSPEED_OUT)/listed.log)"
+	@sed '/^ sg13g2_sdfrbpq_1 t0_reg /,/;/ s/\.CLK(tck_core)/.CLK(clk_leaf)/' $(ATPG_SMALL_ATSPEED)/small.v \
+	  > $(ATPG_SMALL_ATSPEED_OUT)/t0_on_clk.v
+	@grep -q "CLK(clk_leaf)" $(ATPG_SMALL_ATSPEED_OUT)/t0_on_clk.v && ! grep -A1 "t0_reg" $(ATPG_SMALL_ATSPEED_OUT)/t0_on_clk.v | grep -q tck_core
+	@$(call atspeed_run,$(ATPG_SMALL_ATSPEED_OUT)/t0_on_clk.v,$(ATPG_SMALL_ATSPEED_OUT)/t0_on_clk.txt,$(ATPG_SMALL_ATSPEED_OUT)/moved,$(ATPG_SMALL_LIBERTY)) \
+	  > $(ATPG_SMALL_ATSPEED_OUT)/moved.log 2>&1 || { tail -3 $(ATPG_SMALL_ATSPEED_OUT)/moved.log; exit 1; }
+	@if python3 $(ATPG_SMALL_ATSPEED)/compare.py $(ATPG_SMALL_ATSPEED_OUT)/moved --expected $(ATPG_SMALL_ATSPEED)/expected.txt \
+	    > $(ATPG_SMALL_ATSPEED_OUT)/moved_compare.log 2>&1; then \
+	  echo "atpg-small-atspeed-bad: the tck flop moved onto clk kept the answers"; exit 1; fi
+	@grep -q "^atpg small atspeed: FAIL: .*t0_reg.* but DT" $(ATPG_SMALL_ATSPEED_OUT)/moved_compare.log \
+	  || { echo "atpg-small-atspeed-bad: the tck flop moved onto clk failed otherwise"; tail -3 $(ATPG_SMALL_ATSPEED_OUT)/moved_compare.log; exit 1; }
+	@echo "atpg-small-atspeed-bad: fails as it should: $$(grep -m1 't0_reg.* but DT' $(ATPG_SMALL_ATSPEED_OUT)/moved_compare.log)"

@@ -57,6 +57,9 @@ def report_figures(path):
             figures["pulses"] = int(pulses.group(1)) if pulses else None
         elif line.startswith("test coverage "):
             figures["test coverage"] = words[2]
+        elif line.startswith("transition test coverage "):
+            figures["test coverage"] = words[3]
+            figures["transition"] = True
     for key in ("uncollapsed", "collapsed", "patterns", "test coverage"):
         if key not in figures:
             raise Failure(f"{path}: no '{key}' line")
@@ -84,7 +87,9 @@ def check_stil(path, chains, figures):
             raise Failure(f"chain {number}: ScanLength {length} and {len(names)} cells, the chain list has "
                           f"{len(listed)} flops; they part at flop {first + 1}")
     labels = re.findall(r'"(pattern_\d+)": Call "load_unload"', text)
-    calls = re.findall(r'Call "((?:reset_|memory_)?capture)"', text)
+    calls = re.findall(r'Call "((?:reset_|memory_|launch_)?capture)"', text)
+    if figures.get("transition") and set(calls) - {"launch_capture"}:
+        raise Failure(f"{path}: an at-speed set with calls other than launch_capture")
     captures = len(calls)
     if captures != figures["patterns"] or len(labels) != figures["patterns"]:
         raise Failure(f"{path}: {captures} capture calls and {len(labels)} pattern loads, the coverage report "
@@ -134,7 +139,7 @@ def check_faults(path, all_path, figures):
         if line.startswith("#"):
             continue
         words = line.split(" ", 4)
-        if len(words) != 5 or words[1] not in ("sa0", "sa1"):
+        if len(words) != 5 or words[1] not in (("STR", "STF") if figures.get("transition") else ("sa0", "sa1")):
             raise Failure(f"{path}:{number}: unread line '{line}'")
         classes[words[2]] += 1
     if sum(classes.values()) != figures["collapsed"]:

@@ -252,3 +252,178 @@ def write(path, patterns, names, loads):
     add('  Call "test_end";')
     add("}")
     path.write_text("\n".join(lines) + "\n")
+
+
+# The at-speed window: the scan enable's fall, a dead cycle, the launch and capture pulses and the
+# first unload strobe.
+LAUNCH_CAPTURE_CYCLES = 4
+LAUNCH_EDGES = ("10ns", "13.636ns", "17.272ns", "20.908ns")
+
+
+def atspeed_cycles(patterns, length):
+    return SETUP_CYCLES + 2 * length + patterns * (length + LAUNCH_CAPTURE_CYCLES) + length + END_CYCLES
+
+
+def write_atspeed(path, patterns, names, loads):
+    """The at-speed set: the stuck-at file's signals, tester timing, chain test, setup and shift,
+    with each load followed by the launch_capture procedure."""
+    length = names.length
+    CLOCKS, DATA, OUTPUTS = patterns.clocks, patterns.data_pins, patterns.outputs
+    SCAN_IN, SCAN_OUT = patterns.scan_in, patterns.scan_out
+    reset, test_mode, scan_enable = patterns.controls
+    CONTROL = [reset, test_mode, scan_enable]
+    launch_clock = patterns.launch_clock
+    chains = len(SCAN_IN)
+    lines = []
+    add = lines.append
+    add("STIL 1.0;")
+    add("")
+    add("Header {")
+    add('  Title "Oyonnax-TCM at-speed scan patterns";')
+    add(f'  Source "netlist sha256 {patterns.netlist_sum}";')
+    add(f"  Ann {{* written by atpg/atspeed.py, seed {patterns.arguments.seed}; {len(patterns.patterns)} at-speed "
+        f"patterns (launch on capture, transition faults) after the chain test; load {length} shift cycles at 40 ns; "
+        f"launch_capture: {scan_enable} falls at 25 ns, one dead cycle, then {launch_clock} pulses at "
+        f"{LAUNCH_EDGES[0]} and {LAUNCH_EDGES[2]} (7.272 ns apart) with the other clocks low, and the first unload "
+        f"strobe at 30 ns of the next cycle *}}")
+    add("}")
+    add("")
+    add("Signals {")
+    for name in CLOCKS + CONTROL + DATA:
+        add(f'  "{name}" {"InOut" if name in patterns.model.outputs else "In"};')
+    for name in OUTPUTS:
+        add(f'  "{name}" Out;')
+    add("}")
+    add("")
+    add("SignalGroups {")
+    add(f"  \"clocks\" = '{quoted(CLOCKS)}';")
+    add(f"  \"_pi\" = '{quoted(CONTROL + DATA)}';")
+    add(f"  \"_data\" = '{quoted(DATA)}';")
+    add(f"  \"_si\" = '{quoted(SCAN_IN)}';")
+    add(f"  \"_po\" = '{quoted(OUTPUTS)}';")
+    add(f"  \"_so\" = '{quoted(SCAN_OUT)}';")
+    others = [name for name in OUTPUTS if name not in SCAN_OUT]
+    if others:
+        add(f"  \"_xo\" = '{quoted(others)}';")
+    add("}")
+    add("")
+    held = [(f'"{scan_enable}"', "25ns"), (f'"{reset}"', "5ns"), (f'"{test_mode}"', "5ns"), ('"_data"', "5ns")]
+    add("Timing {")
+    add('  WaveformTable "tester" {')
+    add("    Period '40ns';")
+    add("    Waveforms {")
+    add("      \"clocks\" { 01P { '0ns' D/U/U; '20ns' D/U/D; } }")
+    for signal, edge in held:
+        add(f"      {signal} {{ 01 {{ '{edge}' D/U; }} }}")
+    add("      \"_po\" { LHX { '0ns' X; '30ns' L/H/X; } }")
+    add("    }")
+    add("  }")
+    add('  WaveformTable "atspeed" {')
+    add("    Period '40ns';")
+    add("    Waveforms {")
+    rise, fall, second_rise, second_fall = LAUNCH_EDGES
+    add(f"      \"{launch_clock}\" {{ 0 {{ '0ns' D; }} T {{ '0ns' D; '{rise}' U; '{fall}' D; '{second_rise}' U; "
+        f"'{second_fall}' D; }} }}")
+    for clock in CLOCKS:
+        if clock != launch_clock:
+            add(f"      \"{clock}\" {{ 0 {{ '0ns' D; }} }}")
+    for signal, edge in held:
+        add(f"      {signal} {{ 01 {{ '{edge}' D/U; }} }}")
+    add("      \"_po\" { X { '0ns' X; } }")
+    add("    }")
+    add("  }")
+    add("}")
+    add("")
+    add("ScanStructures {")
+    for c, flops in sorted(names.chains.items()):
+        add(f'  ScanChain "chain{c}" {{')
+        add(f"    ScanLength {len(flops)};")
+        add(f'    ScanIn "{SCAN_IN[c]}";')
+        add(f'    ScanOut "{SCAN_OUT[c]}";')
+        add("    ScanCells")
+        for name, _ in flops:
+            add(f'      "{name}"')
+        add("    ;")
+        add("  }")
+    add("}")
+    add("")
+    add('PatternBurst "scan_burst" { PatList { "scan"; } }')
+    add('PatternExec { PatternBurst "scan_burst"; }')
+    add("")
+    quiet = "0" * len(DATA)
+    masked = "X" * len(OUTPUTS)
+    low = "0" * len(CLOCKS)
+    add("Procedures {")
+    add('  "test_setup" {')
+    add('    W "tester";')
+    add(f'    V {{ "clocks"={low}; "{test_mode}"=1; "{scan_enable}"=1; "{reset}"=1; "_data"={quiet}; "_po"={masked}; }}')
+    add(f'    V {{ "{reset}"=0; }}')
+    add(f'    V {{ "{reset}"=1; }}')
+    add("  }")
+    add('  "load_unload" {')
+    add('    W "tester";')
+    add(f'    C {{ "clocks"={low}; "{test_mode}"=1; "{reset}"=1; "{scan_enable}"=1; "_data"={quiet}; "_po"={masked}; }}')
+    shift = " ".join(f'"{name}"=#;' for name in SCAN_IN + SCAN_OUT)
+    add(f'    Shift {{ V {{ {shift} "clocks"={"P" * len(CLOCKS)}; }} }}')
+    add("  }")
+    add('  "launch_capture" {')
+    add('    W "tester";')
+    add(f'    V {{ "clocks"={low}; "{scan_enable}"=0; "_po"={masked}; }}')
+    add("    V { }")
+    add('    W "atspeed";')
+    still = " ".join(f'"{clock}"=0;' for clock in CLOCKS if clock != launch_clock)
+    add(f'    V {{ "{launch_clock}"=T; {still} }}')
+    add('    W "tester";')
+    unmasked = f'"_xo"={"X" * len(others)}; ' if others else ""
+    add(f'    V {{ "clocks"={low}; "{scan_enable}"=1; {unmasked}"_so"=#; }}')
+    add("  }")
+    add('  "test_end" {')
+    add('    W "tester";')
+    add(f'    V {{ "clocks"={low}; "{reset}"=0; "_po"={masked}; }}')
+    add(f'    V {{ "{test_mode}"=0; }}')
+    add(f'    V {{ "{reset}"=1; }}')
+    add("  }")
+    add("}")
+    add("")
+    add('Pattern "scan" {')
+    add('  W "tester";')
+    add('  Call "test_setup";')
+
+    def call(label, scan_in, scan_out):
+        head = f'  "{label}": ' if label else "  "
+        add(head + 'Call "load_unload" {')
+        for c in range(chains):
+            add(f'    "{SCAN_IN[c]}"=')
+            add("      " + wrap(scan_in[c], 6) + ";")
+        for c in range(chains):
+            add(f'    "{SCAN_OUT[c]}"=')
+            add("      " + wrap(scan_out[c], 6) + ";")
+        add("  }")
+
+    cycles, expect_one, expect_zero = patterns.chain_expect
+    for label in ("chain_test", "chain_test_unload"):
+        scan_in = {c: "" for c in range(chains)}
+        scan_out = {c: "" for c in range(chains)}
+        for index, (name, k, pins, _) in enumerate(cycles):
+            if name != label:
+                continue
+            for c in range(chains):
+                scan_in[c] += str(pins[SCAN_IN[c]])
+                one, zero = int(expect_one[index + 1, c]), int(expect_zero[index + 1, c])
+                scan_out[c] += "H" if one else "L" if zero else "X"
+        call(label, scan_in, scan_out)
+
+    previous = None
+    for number, load in enumerate(loads):
+        scan_out = {c: "X" * length for c in range(chains)} if previous is None else \
+            {c: previous[c][1:] for c in range(chains)}
+        call(f"pattern_{number}", load, scan_out)
+        strobes = names.unload_strobes(patterns.responses[number])
+        first = "".join(strobes[c][0] for c in range(chains))
+        add(f'  Call "launch_capture" {{ "_so"={first}; }}')
+        previous = strobes
+    scan_out = {c: "X" * length for c in range(chains)} if previous is None else {c: previous[c][1:] for c in range(chains)}
+    call("unload", {c: "0" * length for c in range(chains)}, scan_out)
+    add('  Call "test_end";')
+    add("}")
+    path.write_text("\n".join(lines) + "\n")

@@ -1,0 +1,475 @@
+#!/usr/bin/env python3
+"""Exhaustive launch-on-capture answers for the small at-speed circuit, written to expected.txt for
+the at-speed generator's test. Every window (each load of the chain flops with each free scan-in
+level) is simulated at once, one bit a window, in the launch frame, after clk's launch pulse and after
+its capture pulse, for the fault-free circuit and for each transition fault held in the capture frame.
+It takes a few seconds."""
+
+import argparse
+import itertools
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+sys.path.insert(0, str(HERE.parents[2] / "scripts"))
+from scan_capture import Failure, chain_elements, compile_function, read_liberty, read_netlist  # noqa: E402
+
+PASSIVE = re.compile(r"bondpad_70x70$|sg13g2_Corner$|sg13g2_Filler\d+$")
+SCAN_FLOP = re.compile(r"sg13g2_sdfrbpq_\d+$")
+CLOCK_GATE = re.compile(r"sg13g2_slgcp_\d+$")
+LATCH = re.compile(r"sg13g2_dllrq_\d+$")
+TIES = {"sg13g2_tiehi": 1, "sg13g2_tielo": 0}
+INPUT_PAD = "sg13g2_IOPadIn"
+OUTPUT_PAD = "sg13g2_IOPadOut16mA"
+LAUNCH = "clk"
+CLOCKS = ("clk", "rx_clk", "jtag_tck")
+# levels of the window: the scan enable low, test mode and reset high, other data pins quiet
+CONTROLS = {"test_mode": 1, "rst_n": 1, "spi_cs_n": 0}
+NAMES = ("STR", "STF")
+
+
+def evaluate(tree, pins, full):
+    """A Liberty function tree on words, one bit a window."""
+    kind = tree[0]
+    if kind == "pin":
+        return pins[tree[1]]
+    if kind == "const":
+        return full if tree[1] else 0
+    if kind == "not":
+        return full ^ evaluate(tree[1], pins, full)
+    left, right = evaluate(tree[1], pins, full), evaluate(tree[2], pins, full)
+    return left & right if kind == "and" else left | right if kind == "or" else left ^ right
+
+
+def ternary(tree, pins):
+    """The same function on 0, 1 and None for unknown."""
+    kind = tree[0]
+    if kind == "pin":
+        return pins[tree[1]]
+    if kind == "const":
+        return tree[1]
+    if kind == "not":
+        value = ternary(tree[1], pins)
+        return None if value is None else 1 - value
+    left, right = ternary(tree[1], pins), ternary(tree[2], pins)
+    if kind == "and":
+        return 0 if 0 in (left, right) else None if None in (left, right) else 1
+    if kind == "or":
+        return 1 if 1 in (left, right) else None if None in (left, right) else 0
+    return None if None in (left, right) else left ^ right
+
+
+class Circuit:
+    def __init__(self, netlist, chains, liberty):
+        self.ports, instances = read_netlist(netlist)
+        self.cells = read_liberty(liberty)
+        self.chains = chain_elements(chains)
+        self.clock_of = {}
+        self.scan_in = {}
+        for line in Path(chains).read_text().splitlines():
+            words = line.split("#")[0].split()
+            if len(words) == 5 and words[0] == "chain":
+                self.scan_in[int(words[1])] = words[2]
+            elif len(words) == 3:
+                self.clock_of[words[0]] = words[1]
+        self.instances = {name: entry for name, entry in instances.items() if not PASSIVE.match(entry[0])}
+        self.pins = []
+        self.inputs = defaultdict(dict)
+        self.outputs = defaultdict(dict)
+        self.driver = {}
+        self.loads = defaultdict(list)
+        for name, (cell_name, connections) in sorted(self.instances.items()):
+            if cell_name not in self.cells:
+                raise Failure(f"{name}: cell {cell_name} has no Liberty view")
+            directions = {pin: attributes.get("direction") for pin, attributes in self.cells[cell_name]["pins"].items()}
+            if not any(direction in ("output", "inout") for direction in directions.values()):
+                continue
+            for pin, direction in sorted(directions.items()):
+                if direction not in ("input", "output") or (pin == "pad" and "IOPad" in cell_name):
+                    continue
+                net = connections.get(pin)
+                if isinstance(net, list):
+                    raise Failure(f"{name}/{pin}: a bus pin, which this oracle does not take")
+                self.pins.append((name, pin))
+                if direction == "input":
+                    if net is None:
+                        raise Failure(f"{name}/{pin}: an unconnected input")
+                    self.inputs[name][pin] = net
+                    self.loads[net].append((name, pin))
+                else:
+                    self.outputs[name][pin] = net
+                    if net is not None:
+                        self.driver[net] = (name, pin)
+        self.pad_port = {name: connections["pad"] for name, (cell_name, connections) in self.instances.items()
+                         if cell_name == INPUT_PAD}
+        self.flops = [name for _, elements in sorted(self.chains.items()) for name, edge in elements
+                      if edge != "lockup"]
+        for name, (cell_name, _) in self.instances.items():
+            if SCAN_FLOP.match(cell_name) and name not in self.flops:
+                raise Failure(f"flop {name} is in no chain, which this oracle does not take")
+        self.functions = {}
+        for name, pins in self.outputs.items():
+            cell_name = self.instances[name][0]
+            for pin in pins:
+                text = self.cells[cell_name]["pins"][pin].get("function")
+                if text is not None:
+                    self.functions[(name, pin)] = compile_function(text)
+        self.order = self.combinational_order()
+        self.clock_paths()
+        self.windows()
+
+    def combinational_order(self):
+        """Instances whose outputs follow their inputs in a settled frame, inputs before loads. The
+        lockup latch is open while its clock is low and the clock gate's output is low."""
+        order, state = [], {}
+
+        def visit(name):
+            if state.get(name) == 2:
+                return
+            if state.get(name) == 1:
+                raise Failure(f"combinational loop through {name}")
+            state[name] = 1
+            for net in self.inputs[name].values():
+                if net in self.driver:
+                    driver = self.driver[net][0]
+                    if not SCAN_FLOP.match(self.instances[driver][0]) and self.instances[driver][0] != INPUT_PAD:
+                        visit(driver)
+            state[name] = 2
+            order.append(name)
+
+        for name in sorted(self.outputs):
+            cell_name = self.instances[name][0]
+            if not SCAN_FLOP.match(cell_name) and cell_name != INPUT_PAD:
+                visit(name)
+        return order
+
+    def clock_paths(self):
+        """For each flop, the pins from its clock pad to its CLK pin and the clock gates on the way."""
+        self.path = {}
+        self.gates = {}
+        self.root = {}
+        for flop in self.flops:
+            pins = [(flop, "CLK")]
+            gates = []
+            net = self.inputs[flop]["CLK"]
+            while True:
+                name, pin = self.driver[net]
+                pins.append((name, pin))
+                cell_name = self.instances[name][0]
+                if cell_name == INPUT_PAD:
+                    self.root[flop] = self.pad_port[name]
+                    break
+                if CLOCK_GATE.match(cell_name):
+                    gates.append(name)
+                    pins.append((name, "CLK"))
+                    net = self.inputs[name]["CLK"]
+                elif len(self.inputs[name]) == 1:
+                    only = next(iter(self.inputs[name]))
+                    pins.append((name, only))
+                    net = self.inputs[name][only]
+                else:
+                    raise Failure(f"{flop}: its clock passes {name}, which this oracle does not take")
+            self.path[flop] = set(pins)
+            self.gates[flop] = gates
+            listed = self.clock_of.get(flop)
+            if listed != self.root[flop]:
+                raise Failure(f"{flop} is on {listed} in the chain file and on {self.root[flop]} in the netlist")
+        self.clock_pins = set().union(*self.path.values()) | {(name, "GATE_N") for name in self.outputs
+                                                               if LATCH.match(self.instances[name][0])}
+        self.launching = [flop for flop in self.flops if self.root[flop] == LAUNCH]
+
+    def windows(self):
+        """One variable a flop load and a free scan-in level; a rising-edge chain head never takes the
+        last shift cycle's scan-in level, which the pin then holds through the window."""
+        self.variables = list(self.flops)
+        self.free = {}
+        for chain, elements in sorted(self.chains.items()):
+            if not elements or elements[0][1] != "rise":
+                raise Failure(f"chain {chain} does not start with a rising-edge flop")
+            self.free[self.scan_in[chain]] = len(self.variables)
+            self.variables.append(self.scan_in[chain])
+        count = 1 << len(self.variables)
+        self.full = (1 << count) - 1
+        self.words = []
+        for index in range(len(self.variables)):
+            word = 0
+            for window in range(count):
+                if window >> index & 1:
+                    word |= 1 << window
+            self.words.append(word)
+
+    # simulation
+
+    def frame(self, state, fault=None):
+        """Net levels of a settled frame, with fault (instance, pin, level) held if given."""
+        full = self.full
+        nets = {}
+        held = {}
+        if fault is not None:
+            name, pin, level = fault
+            held[(name, pin)] = full if level else 0
+
+        def drive(name, pin, value):
+            net = self.outputs[name].get(pin)
+            value = held.get((name, pin), value)
+            if net is not None:
+                nets[net] = value
+
+        for name, port in self.pad_port.items():
+            if port in CLOCKS:
+                level = 0
+            elif port in CONTROLS:
+                level = full if CONTROLS[port] else 0
+            elif port in self.free:
+                level = self.words[self.free[port]]
+            else:
+                level = 0
+            drive(name, "p2c", level)
+        for flop in self.flops:
+            drive(flop, "Q", state[flop])
+        for name in self.order:
+            cell_name = self.instances[name][0]
+            pins = {pin: held.get((name, pin), nets[net]) for pin, net in self.inputs[name].items()}
+            if cell_name in TIES:
+                drive(name, next(iter(self.outputs[name])), full if TIES[cell_name] else 0)
+            elif LATCH.match(cell_name):
+                drive(name, "Q", pins["D"] & pins["RESET_B"])
+            elif CLOCK_GATE.match(cell_name):
+                drive(name, "GCLK", 0)
+            else:
+                for pin in self.outputs[name]:
+                    if (name, pin) in self.functions:
+                        drive(name, pin, evaluate(self.functions[(name, pin)], pins, full))
+        return nets, held
+
+    def pin_level(self, nets, held, name, pin):
+        if (name, pin) in held:
+            return held[(name, pin)]
+        net = self.inputs[name].get(pin) or self.outputs[name].get(pin)
+        return nets[net]
+
+    def pulse(self, state, nets, held, lost=()):
+        """The stored levels after a clk pulse: a clk flop whose clock gates are on takes its input,
+        every other flop keeps its level, and a low reset clears either."""
+        full = self.full
+        following = {}
+        for flop in self.flops:
+            level = lambda pin: self.pin_level(nets, held, flop, pin)  # noqa: E731
+            reset = level("RESET_B")
+            taken = (level("SCE") & level("SCD")) | ((full ^ level("SCE")) & level("D"))
+            pulsed = 0
+            if self.root[flop] == LAUNCH and flop not in lost:
+                pulsed = full
+                for gate in self.gates[flop]:
+                    pulsed &= self.pin_level(nets, held, gate, "GATE") | self.pin_level(nets, held, gate, "SCE")
+            following[flop] = reset & ((pulsed & taken) | ((full ^ pulsed) & state[flop]))
+        return following
+
+    def window_run(self, fault=None):
+        """Stored levels after the capture pulse, with a level fault held in the capture frame or a
+        clock fault's lost pulses."""
+        loaded = {flop: self.words[index] for index, flop in enumerate(self.flops)}
+        first, _ = self.frame(loaded)
+        level_fault = clock_fault = None
+        if fault is not None:
+            name, pin, value = fault
+            if (name, pin) in self.clock_pins:
+                clock_fault = ({flop for flop in self.flops if (name, pin) in self.path[flop]}, value)
+            else:
+                level_fault = fault
+        lost_launch = clock_fault[0] if clock_fault and clock_fault[1] == 0 else ()
+        lost_capture = clock_fault[0] if clock_fault else ()
+        launched = self.pulse(loaded, first, {}, lost_launch)
+        second, held = self.frame(launched, level_fault)
+        captured = self.pulse(launched, second, held, lost_capture)
+        return first, second, launched, captured
+
+    def masked_flops(self):
+        """clk flops whose capture a held flop's level can change in some window."""
+        loaded = {flop: self.words[index] for index, flop in enumerate(self.flops)}
+        first, _ = self.frame(loaded)
+        launched = self.pulse(loaded, first, {})
+        second, _ = self.frame(launched)
+        good = self.pulse(launched, second, {})
+        masked = set()
+        for held in self.flops:
+            if held in self.launching:
+                continue
+            flipped = dict(launched)
+            flipped[held] = self.full ^ launched[held]
+            nets, _ = self.frame(flipped)
+            other = self.pulse(launched, nets, {})
+            masked.update(flop for flop in self.launching if other[flop] != good[flop])
+        return masked
+
+    # faults and classes
+
+    def collapse(self):
+        """Classes by the two transition rules: a net with one load joins its driver's pin to that
+        load's pin, and a buffer or inverter joins its input to its output."""
+        parent = {}
+
+        def find(fault):
+            while parent[fault] != fault:
+                fault = parent[fault]
+            return fault
+
+        def join(a, b):
+            a, b = find(a), find(b)
+            if a != b:
+                parent[max(a, b)] = min(a, b)
+
+        for name, pin in self.pins:
+            for value in (0, 1):
+                parent[(name, pin, value)] = (name, pin, value)
+        for net, (name, pin) in self.driver.items():
+            loads = self.loads.get(net, [])
+            # a latch enable keeps its own faults, which leave the latch at whatever level it had
+            if len(loads) == 1 and net not in self.ports and loads[0][1] != "GATE_N":
+                for value in (0, 1):
+                    join((name, pin, value), (loads[0][0], loads[0][1], value))
+        for name, pins in self.outputs.items():
+            cell_name = self.instances[name][0]
+            if len(pins) != 1 or len(self.inputs[name]) != 1 or "IOPad" in cell_name:
+                continue
+            output = next(iter(pins))
+            source = next(iter(self.inputs[name]))
+            tree = self.functions.get((name, output))
+            if tree is None:
+                continue
+            low, high = ternary(tree, {source: 0}), ternary(tree, {source: 1})
+            if low == high:
+                continue
+            for value in (0, 1):
+                join((name, source, value), (name, output, value if high else 1 - value))
+        return {fault: find(fault) for fault in parent}
+
+    def tied(self):
+        """Pin levels that hold with every pad and flop unknown."""
+        nets = {}
+        for name in self.pad_port:
+            nets[self.outputs[name]["p2c"]] = None
+        for flop in self.flops:
+            if self.outputs[flop].get("Q") is not None:
+                nets[self.outputs[flop]["Q"]] = None
+        for name in self.order:
+            cell_name = self.instances[name][0]
+            pins = {pin: nets[net] for pin, net in self.inputs[name].items()}
+            for pin, net in self.outputs[name].items():
+                if net is None:
+                    continue
+                if cell_name in TIES:
+                    nets[net] = TIES[cell_name]
+                elif (name, pin) in self.functions and not LATCH.match(cell_name) and not CLOCK_GATE.match(cell_name):
+                    nets[net] = ternary(self.functions[(name, pin)], pins)
+                else:
+                    nets[net] = None
+        result = {}
+        for name, pin in self.pins:
+            net = self.inputs[name].get(pin) or self.outputs[name].get(pin)
+            result[(name, pin)] = nets.get(net)
+        return result
+
+    def used(self):
+        """Pins with a path to a flop, a clock gate or an output pad."""
+        sinks = {name for name, (cell_name, _) in self.instances.items()
+                 if SCAN_FLOP.match(cell_name) or CLOCK_GATE.match(cell_name) or cell_name == OUTPUT_PAD}
+
+        def reaches(net, seen):
+            for load, _ in self.loads.get(net, []):
+                if load in sinks:
+                    return True
+                for out in self.outputs[load].values():
+                    if out is not None and out not in seen:
+                        seen.add(out)
+                        if reaches(out, seen):
+                            return True
+            return False
+
+        result = set()
+        for name, pin in self.pins:
+            if pin in self.inputs[name]:
+                if name in sinks or any(out is not None and reaches(out, {out}) for out in self.outputs[name].values()):
+                    result.add((name, pin))
+            elif self.outputs[name].get(pin) is not None and reaches(self.outputs[name][pin], {self.outputs[name][pin]}):
+                result.add((name, pin))
+        return result
+
+
+def window_name(circuit, window):
+    load = "".join(str(window >> index & 1) for index, _ in enumerate(circuit.flops))
+    free = "".join(str(window >> circuit.free[port] & 1) for port in sorted(circuit.free))
+    return f"load={load} scan_in={free}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", default=str(HERE / "small.v"))
+    parser.add_argument("--chains", default=str(HERE / "small_chains.txt"))
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--out", default=str(HERE / "expected.txt"))
+    arguments = parser.parse_args()
+    try:
+        circuit = Circuit(arguments.netlist, arguments.chains, arguments.liberty)
+    except (Failure, OSError, KeyError) as failure:
+        print(f"oracle: FAIL: {failure}")
+        return 1
+    masked = circuit.masked_flops()
+    observed = [flop for flop in circuit.launching if flop not in masked]
+    first, second, _, good = circuit.window_run()
+    classes = circuit.collapse()
+    tied = circuit.tied()
+    used = circuit.used()
+    lines = [
+        "# Expected transition answers for small.v and small_chains.txt, generated by oracle.py (do not edit).",
+        "# Regenerate with",
+        "#   python3 tests/cases/atpg_small_atspeed/oracle.py --liberty "
+        "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib "
+        "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib",
+        "# A fault is testable when some window launches it (its pin at the start level in the launch frame",
+        "# and at the other level in the capture frame, or for a clock pin its lost pulses) and the capture",
+        "# differs at a clk flop whose strobe is not masked. An untestable fault is 'tied same' where its",
+        "# pin holds its stuck level with every pad and flop unknown, then 'unused' where no path leads to",
+        "# a flop, a clock gate or an output, 'tied other' where the pin holds the other level, and",
+        "# 'procedure' otherwise.",
+        f"# window bits: loads of {' '.join(circuit.flops)}, then scan-in levels of {' '.join(sorted(circuit.free))}",
+        f"# masked capture strobes: {' '.join(sorted(masked)) or 'none'}",
+        f"count uncollapsed {2 * len(circuit.pins)}",
+        f"count collapsed {len(set(classes.values()))}",
+    ]
+    for name, pin in sorted(circuit.pins):
+        for value in (0, 1):
+            fault = (name, pin, value)
+            label = f"{name}/{pin} {NAMES[value]}"
+            if (name, pin) in circuit.clock_pins:
+                launch = circuit.full
+            else:
+                start = circuit.pin_level(first, {}, name, pin)
+                end = circuit.pin_level(second, {}, name, pin)
+                launch = (start ^ circuit.full if value == 0 else start) & (end if value == 0 else end ^ circuit.full)
+            _, _, _, faulty = circuit.window_run(fault)
+            differ = 0
+            for flop in observed:
+                differ |= good[flop] ^ faulty[flop]
+            shown = differ & launch
+            if shown:
+                window = (shown & -shown).bit_length() - 1
+                lines.append(f"{label} testable {window_name(circuit, window)}")
+            elif tied[(name, pin)] == value:
+                lines.append(f"{label} untestable tied same")
+            elif (name, pin) not in used:
+                lines.append(f"{label} untestable unused")
+            elif tied[(name, pin)] is not None:
+                lines.append(f"{label} untestable tied other")
+            else:
+                lines.append(f"{label} untestable procedure")
+    Path(arguments.out).write_text("\n".join(lines) + "\n")
+    testable = sum(1 for line in lines if " testable " in line)
+    print(f"oracle: {2 * len(circuit.pins)} faults, {testable} testable, masked {' '.join(sorted(masked)) or 'none'}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
