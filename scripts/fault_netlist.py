@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""A copy of the netlist with one stuck-at fault on one instance pin."""
+"""A copy of the netlist with one fault on one instance pin: a stuck-at fault, or a transition fault
+made a delay of its rising (STR) or falling (STF) edge."""
 
 import argparse
 import re
@@ -117,7 +118,7 @@ def net_text(name):
     return name + " " if name.startswith("\\") else name
 
 
-def inject(netlist, fault, stuck, models, out):
+def inject(netlist, fault, stuck, models, out, delay=None):
     text = Path(netlist).read_text()
     if "/" not in fault:
         raise Failure(f"fault '{fault}' is not INSTANCE/PIN")
@@ -127,8 +128,17 @@ def inject(netlist, fault, stuck, models, out):
         raise Failure(f"pin '{pin}' is not a name or a name with a bit")
     port, bit = match.group(1), None if match.group(2) is None else int(match.group(2))
     value = {"sa0": "1'b0", "sa1": "1'b1"}.get(stuck)
-    if value is None:
-        raise Failure(f"fault kind '{stuck}', expected sa0 or sa1")
+    if stuck in ("STR", "STF"):
+        if delay is None or delay <= 0:
+            raise Failure(f"a transition fault ({stuck}) needs a delay in ns (--delay)")
+        # a continuous assignment's rise and fall delays; a change to X takes the shorter one
+        value = f"#({delay:g}ns, 0ns)" if stuck == "STR" else f"#(0ns, {delay:g}ns)"
+        edge = "rising" if stuck == "STR" else "falling"
+    elif value is None:
+        raise Failure(f"fault kind '{stuck}', expected sa0, sa1, STR or STF")
+    elif delay is not None:
+        raise Failure(f"--delay is for transition faults, not {stuck}")
+    transition = stuck in ("STR", "STF")
 
     cell, open_at, close_at = find_instance(text, instance)
     ports = model_ports(cell, models)
@@ -143,9 +153,10 @@ def inject(netlist, fault, stuck, models, out):
 
     open_output = f"{instance}/{pin} ({cell} output) is open, so the fault changes nothing: {out} is an unchanged copy"
     if port not in connected:
-        if direction == "output" and width == 1:
+        if direction == "output" and width == 1 or transition and direction == "input":
             Path(out).write_text(text)
-            return open_output
+            return open_output if direction == "output" else \
+                f"{instance}/{pin} ({cell} input) is open and never changes, so {out} is an unchanged copy"
         if direction == "output" or width > 1:
             raise Failure(f"pin {pin} of {instance} is not connected")
         # an open input takes the constant through a connection of its own
@@ -160,6 +171,30 @@ def inject(netlist, fault, stuck, models, out):
         raise Failure(f"pin {port} of {instance} is connected to '{expression.strip()[:60]}', "
                       f"not a concatenation of {width} bits")
     net = elements[width - 1 - bit] if elements else expression.strip()
+    if transition:
+        if not net:
+            Path(out).write_text(text)
+            return open_output
+        if elements:
+            elements[width - 1 - bit] = "fault_delayed"
+            replacement = "{" + ", ".join(net_text(element) for element in elements) + "}"
+        else:
+            replacement = "fault_delayed"
+        changed = text[:start] + replacement + text[end:]
+        tail = changed.rfind("endmodule")
+        if direction == "input":
+            assignment = f" wire fault_delayed;\n assign {value} fault_delayed = {net_text(net)};\n"
+            summary = f"{instance}/{pin} ({cell} input on {net.strip()}) takes its {edge} edges {delay:g} ns late"
+        else:
+            if re.fullmatch(r"\d*'[bhd][0-9a-fA-FxzXZ]+", net):
+                raise Failure(f"output pin {pin} of {instance} drives '{net}', not a net")
+            assignment = f" wire fault_delayed;\n assign {value} {net_text(net)}= fault_delayed;\n"
+            summary = f"{instance}/{pin} ({cell} output) gives its {edge} edges to {net.strip()} {delay:g} ns late"
+        changed = changed[:tail] + assignment + changed[tail:]
+        if changed.count("endmodule") != text.count("endmodule"):
+            raise Failure("the edit changed the module structure")
+        Path(out).write_text(changed)
+        return summary
     if direction == "input":
         if elements:
             elements[width - 1 - bit] = value
@@ -194,12 +229,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("pin", help="INSTANCE/PIN as in the fault list")
-    parser.add_argument("stuck", help="sa0 or sa1")
+    parser.add_argument("stuck", help="sa0, sa1, or STR or STF with --delay")
     parser.add_argument("out")
     parser.add_argument("--models", nargs="+", required=True, help="Verilog models of the cells")
+    parser.add_argument("--delay", type=float, help="ns by which a transition fault delays its edge")
     arguments = parser.parse_args()
     try:
-        print(inject(arguments.netlist, arguments.pin, arguments.stuck, arguments.models, arguments.out))
+        print(inject(arguments.netlist, arguments.pin, arguments.stuck, arguments.models, arguments.out,
+                     arguments.delay))
     except Failure as failure:
         print(f"FAIL {failure}")
         sys.exit(1)

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""A seeded draw from the pattern set's fault list for simulation on faulted netlists."""
+"""A seeded draw from a pattern set's fault list, stuck-at or transition, for simulation on faulted
+netlists."""
 
 import argparse
 import random
@@ -13,6 +14,8 @@ from scan_capture import PASSIVE, read_liberty, read_netlist  # noqa: E402
 
 CLASSES = ("DT", "UT", "UU", "UR", "AU", "AB", "ND")
 UNTESTABLE = ("UT", "UU", "UR")
+UNDETECTED = ("AB", "ND")
+KINDS = ("sa0", "sa1", "STR", "STF")
 DETAIL = re.compile(r"pattern=\S+ (chain=\d+ (cycle|unload)=\d+|output=\S+)")
 # the generator's cause groups at the SRAM boundary, as the fault list writes them
 MEMORY_GROUPS = ("memory_macro_pins", "memory_read_data", "logic_that_only_feeds_memory_inputs")
@@ -33,7 +36,7 @@ def read_faults(path):
         if not text:
             continue
         words = text.split(" ")
-        if len(words) < 4 or "/" not in words[0] or words[1] not in ("sa0", "sa1") or words[2] not in CLASSES:
+        if len(words) < 4 or "/" not in words[0] or words[1] not in KINDS or words[2] not in CLASSES:
             raise Failure(f"{path}:{number}: unread fault line '{line}'")
         fault = {"pin": words[0], "stuck": words[1], "class": words[2], "unit": words[3],
                  "detail": " ".join(words[4:]), "line": number}
@@ -205,6 +208,7 @@ def main():
     parser.add_argument("--detected", type=int, default=20)
     parser.add_argument("--untestable", type=int, default=10)
     parser.add_argument("--au", type=int, default=5, help="faults of class AU, untestable under the procedure")
+    parser.add_argument("--undetected", type=int, default=0, help="faults of class AB or ND")
     parser.add_argument("--memory", type=int, default=0, help="detected faults on macro pins, read data or cells "
                         "that only feed SRAM inputs, besides --detected")
     parser.add_argument("--netlist", help="the netlist that places a detected fault at the SRAM boundary")
@@ -245,6 +249,8 @@ def main():
         untestable = spread([fault for fault in faults if fault["class"] in UNTESTABLE], arguments.untestable,
                             generator, "UT, UU or UR")
         procedure = spread([fault for fault in faults if fault["class"] == "AU"], arguments.au, generator, "AU")
+        undetected = spread([fault for fault in faults if fault["class"] in UNDETECTED], arguments.undetected,
+                            generator, "AB or ND") if arguments.undetected else []
     except Failure as failure:
         print(f"FAIL {failure}")
         sys.exit(1)
@@ -253,12 +259,13 @@ def main():
         out.write("# pin, fault, class, unit and the detail of a detected fault\n")
         if arguments.memory:
             out.write(f"# faults {len(detected) + 1} to {len(detected) + len(memory)}: detected at the SRAM boundary\n")
-        for fault in detected + memory + untestable + procedure:
+        for fault in detected + memory + untestable + procedure + undetected:
             detail = fault["detail"] if fault["class"] == "DT" else "-"
             out.write(" ".join([fault["pin"], fault["stuck"], fault["class"], fault["unit"], detail]) + "\n")
     units = sorted({fault["unit"] for fault in detected})
     print(f"seed {seed}: {len(detected)} detected faults from {len(units)} units, {len(untestable)} "
-          f"untestable ones and {len(procedure)} of class AU, of {len(faults)} in {arguments.faults}")
+          f"untestable ones and {len(procedure)} of class AU"
+          f"{f', {len(undetected)} of class AB or ND' if undetected else ''}, of {len(faults)} in {arguments.faults}")
     if arguments.memory:
         groups = ", ".join(f"{found.get(group, 0)} {group}" for group in MEMORY_GROUPS)
         print(f"and {len(memory)} detected faults at the SRAM boundary from "

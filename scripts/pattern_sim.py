@@ -7,7 +7,7 @@ import re
 import sys
 from pathlib import Path
 
-CAPTURES = ("capture", "reset_capture", "memory_capture")
+CAPTURES = ("capture", "reset_capture", "memory_capture", "launch_capture")
 
 
 class Failure(Exception):
@@ -22,6 +22,7 @@ def read_map(path):
     strobes = {}
     captures = {}
     cycles = None
+    windows = None
     for number, line in enumerate(path.read_text().splitlines(), start=1):
         words = line.split()
         if not words or words[0].startswith("#"):
@@ -32,6 +33,8 @@ def read_map(path):
             cycles = int(words[1])
         elif words[0] == "capture" and len(words) == 3 and words[1] in CAPTURES and words[2].isdigit():
             captures[words[1]] = int(words[2])
+        elif words[0] == "windows" and len(words) == 2 and words[1].isdigit():
+            windows = int(words[1])
         elif words[0] == "strobe" and len(words) == 7 and words[1].isdigit() and words[4].isdigit():
             strobes[int(words[1])] = {"label": words[2], "call": words[3], "within": int(words[4]),
                                       "response": words[5], "mask": int(words[6], 16)}
@@ -44,11 +47,12 @@ def read_map(path):
     for strobe in strobes.values():
         if strobe["call"] in CAPTURES and strobe["call"] not in captures:
             raise Failure(f"{path}: a strobe of {strobe['call']}, whose cycle count the map does not give")
-    return outputs, strobes, cycles, captures
+    return outputs, strobes, cycles, captures, windows
 
 
 MISMATCH = re.compile(r"^mismatch cycle (\d+) (\S+) expected ([LH]) seen (\S+)$")
 STRICT_MODEL = re.compile(r"strict SRAM model in (\S+), \d+ words of \d+ bits")
+WINDOWS = re.compile(r"atspeed windows (\d+): inputs_held (\d+), outputs_after_capture (\d+) passed")
 STRICT_COUNTS = re.compile(r"strict SRAM \S+: \d+ writes of both ports to one word, \d+ reads of a word being "
                            r"written, \d+ accesses with unknown controls, \d+ accesses next to a BIST_EN change, "
                            r"\d+ masked bits written through")
@@ -92,6 +96,8 @@ def read_log(path, status):
             result["strict_counts"].append(line)
         elif line.startswith("strict SRAM open cases in captures: "):
             result["strict_captures"] = line
+        elif WINDOWS.fullmatch(line):
+            result["windows"] = tuple(map(int, WINDOWS.fullmatch(line).groups()))
     return result
 
 
@@ -142,10 +148,16 @@ def targets_of(detail, strobes, captures):
     return label, chain, sorted(targets), expected
 
 
-def complete(log, strobes, cycles, strict=None):
+def complete(log, strobes, cycles, strict=None, windows=None):
     """Problems of a run that did not run to its end or compared nothing, or that ran another SRAM
-    model than the one asked for."""
+    model than the one asked for, or whose at-speed windows the bench did not check one by one."""
     problems = [f"bench: {error}" for error in log["errors"]]
+    if windows is not None:
+        if "windows" not in log:
+            problems.append("the log lacks the line 'atspeed windows N: inputs_held N, outputs_after_capture N passed'")
+        elif "cycles" in log and log["cycles"] == cycles and log["windows"] != (windows,) * 3:
+            problems.append(f"the bench passed {log['windows'][1]} inputs_held and {log['windows'][2]} "
+                            f"outputs_after_capture assertions in {log['windows'][0]} windows, the map has {windows}")
     if strict is not None:
         if strict <= 0:
             problems.append(f"the netlist holds {strict} SRAM macros, so the strict model has nothing to run on")
@@ -177,16 +189,40 @@ def complete(log, strobes, cycles, strict=None):
     return problems
 
 
+def set_aside(log, path, strobes, cycles, name):
+    """The known mismatches that the fault-free run of the same vectors shows too, taken out of a
+    faulted run's log, since they are not the fault's."""
+    baseline = read_log(path, 0)
+    problems = complete(baseline, strobes, cycles)
+    if problems:
+        for problem in problems:
+            print(f"  baseline: {problem}")
+        raise Failure(f"{name}: the fault-free run {path} is incomplete")
+    if baseline["unprinted"]:
+        raise Failure(f"{name}: the fault-free run {path} has {baseline['unprinted']} mismatches not printed, "
+                      f"so its share cannot be told")
+    known = {entry for entry in baseline["mismatch"] if entry[3] in ("0", "1")}
+    kept = [entry for entry in log["mismatch"] if entry not in known]
+    removed = len(log["mismatch"]) - len(kept)
+    log["mismatch"] = kept
+    log["known"] -= removed
+    log["mismatches"] -= removed
+    print(f"{name}: {removed} known mismatches that the fault-free run {path} shows too are set aside "
+          f"({len(known)} there)")
+
+
 def judge(arguments):
-    outputs, strobes, cycles, captures = read_map(arguments.map)
+    outputs, strobes, cycles, captures, windows = read_map(arguments.map)
     log = read_log(arguments.log, arguments.status)
-    problems = complete(log, strobes, cycles, arguments.strict)
+    problems = complete(log, strobes, cycles, arguments.strict, windows)
     name = arguments.fault or ("the faulted run" if arguments.detail or arguments.untestable else "fault-free")
     if problems:
         for problem in problems:
             print(f"  {problem}")
         raise Failure(f"{name}: the run is incomplete ({arguments.log})")
     print(f"{name}: {log['cycles']} cycles, {log['compares']} compares, {log['mismatches']} mismatches")
+    if arguments.baseline:
+        set_aside(log, arguments.baseline, strobes, cycles, name)
     if arguments.strict is not None:
         print(f"{name}: {log['strict_captures']}")
     if arguments.lockup is not None:
@@ -217,6 +253,9 @@ def judge(arguments):
         first = min(cycle for cycle, _, _, _ in known)
         hits = [cycle for cycle, pin, _, _ in known if cycle in targets and pin == pins[0]]
         firsts = [place(outputs, strobes, cycle, pin) for cycle, pin, _, _ in known if cycle == first]
+        if not hits and windows is not None and log["unprinted"]:
+            raise Failure(f"{name}: {log['unprinted']} mismatches were not printed, so whether {expected} "
+                          f"mismatches is undecided")
         if not hits:
             raise Failure(f"{name}: no mismatch at {expected}; the first is at {firsts[0]}")
         # The grader's three-valued simulation can leave a strobe unknown that the netlist's four-state
@@ -374,6 +413,8 @@ def main():
     command.add_argument("--au", action="store_true", help="with --untestable: the fault is of class AU, so "
                          "known mismatches in memory patterns' responses are listed instead")
     command.add_argument("--fault", help="the fault's name for the messages")
+    command.add_argument("--baseline", help="the log of the fault-free run of the same vectors, whose known "
+                         "mismatches a faulted run does not count")
     command.add_argument("--lockup", type=int, choices=(0, 1), help="the start level the bench held the lockup "
                          "latches at (+lockup)")
     command.add_argument("--latches", type=int, help="the lockup latches of the chain list, all of which "

@@ -13,8 +13,16 @@ LOAD_UNLOAD = "load_unload"
 CAPTURE = "capture"
 RESET_CAPTURE = "reset_capture"
 MEMORY_CAPTURE = "memory_capture"
-CAPTURES = (CAPTURE, RESET_CAPTURE, MEMORY_CAPTURE)
+LAUNCH_CAPTURE = "launch_capture"
+CAPTURES = (CAPTURE, RESET_CAPTURE, MEMORY_CAPTURE, LAUNCH_CAPTURE)
 MEMORY_PULSES = 4
+# launch on capture: the tester's table, and the table of the cycle that gives clk its two pulses
+TESTER = "tester"
+ATSPEED = "atspeed"
+ATSPEED_CLOCK = "clk"
+LAUNCH_RISE = 10000
+PULSE_WIDTH = 3636
+SPACING = 7272
 SETUP = "test_setup"
 END = "test_end"
 BLOCKS = ("STIL", "Header", "Signals", "SignalGroups", "Timing", "ScanStructures", "PatternBurst",
@@ -277,27 +285,32 @@ def parse_table(reader, patterns, table_name):
                 target = reader.expect("string")
                 signals = resolve(patterns, target.text, reader.where(target))
                 reader.expect("punct", "{")
-                characters = reader.expect("word")
-                reader.expect("punct", "{")
-                events = []
+                wave = {}
                 while not reader.is_punct("}"):
-                    moment = reader.expect("quoted")
-                    at = parse_time(moment.text, reader.where(moment))
-                    kinds = reader.expect("word").text.split("/")
-                    reader.expect("punct", ";")
-                    if len(kinds) == 1:
-                        kinds = kinds * len(characters.text)
-                    if len(kinds) != len(characters.text):
-                        raise Failure(f"{reader.where(moment)}: {len(kinds)} events for the "
-                                      f"{len(characters.text)} characters {characters.text}")
-                    events.append((at, kinds))
-                reader.expect("punct", "}")
+                    characters = reader.expect("word")
+                    reader.expect("punct", "{")
+                    events = []
+                    while not reader.is_punct("}"):
+                        moment = reader.expect("quoted")
+                        at = parse_time(moment.text, reader.where(moment))
+                        kinds = reader.expect("word").text.split("/")
+                        reader.expect("punct", ";")
+                        if len(kinds) == 1:
+                            kinds = kinds * len(characters.text)
+                        if len(kinds) != len(characters.text):
+                            raise Failure(f"{reader.where(moment)}: {len(kinds)} events for the "
+                                          f"{len(characters.text)} characters {characters.text}")
+                        events.append((at, kinds))
+                    reader.expect("punct", "}")
+                    for index, char in enumerate(characters.text):
+                        if char in wave:
+                            raise Failure(f"{reader.where(characters)}: a second waveform for character {char}")
+                        wave[char] = [(at, kinds[index]) for at, kinds in events]
                 reader.expect("punct", "}")
                 for signal in signals:
                     if signal in waves:
                         raise Failure(f"{reader.where(target)}: a second waveform for {signal}")
-                    waves[signal] = {char: [(at, kinds[index]) for at, kinds in events]
-                                     for index, char in enumerate(characters.text)}
+                    waves[signal] = dict(wave)
                     waves[signal]["where"] = reader.where(target)
             reader.expect("punct", "}")
         else:
@@ -310,14 +323,26 @@ def parse_table(reader, patterns, table_name):
 def reduce_table(patterns, table_name, period, waves):
     """Each signal's events brought to the bench's terms: a clock's rise and fall, an input's drive
     time or an output's strobe time. A waveform that does not fit one of these shapes fails."""
-    timing = {"period": period, "clock": {}, "drive": {}, "strobe": {}}
+    timing = {"period": period, "clock": {}, "drive": {}, "strobe": {}, "pulses": {}, "characters": {}}
     for signal, wave in waves.items():
         where = wave.pop("where")
         characters = set(wave)
+        timing["characters"][signal] = characters
         times = [at for events in wave.values() for at, _ in events]
         if any(at < 0 or at >= period for at in times):
             raise Failure(f"{where}: {signal}: an event outside the period of {period} ps")
-        if "P" in characters:
+        if "T" in characters:
+            if not characters <= {"0", "T"}:
+                raise Failure(f"{where}: clock {signal} has characters {''.join(sorted(characters))}")
+            if "0" in wave and [kind for _, kind in wave["0"]] != ["D"]:
+                raise Failure(f"{where}: clock {signal}: 0 is not a steady level")
+            train = wave["T"][1:] if wave["T"] and wave["T"][0] == (0, "D") else wave["T"]
+            edges = [at for at, _ in train]
+            if [kind for _, kind in train] != ["U", "D"] * (len(train) // 2) or len(train) % 2 \
+                    or edges != sorted(set(edges)):
+                raise Failure(f"{where}: clock {signal}: T is not a train of rises and falls")
+            timing["pulses"][signal] = [tuple(edges[index:index + 2]) for index in range(0, len(edges), 2)]
+        elif "P" in characters:
             if not characters <= {"0", "1", "P"}:
                 raise Failure(f"{where}: clock {signal} has characters {''.join(sorted(characters))}")
             pulse = wave["P"]
@@ -578,6 +603,7 @@ def structure(patterns):
             raise Failure(f"{call['where']}: {call['label']} is not followed by a capture")
     chain_test = [index for index, call in enumerate(calls) if call["label"].startswith("chain_test")]
     check_memory_capture(patterns)
+    check_launch_capture(patterns)
     check_calls(patterns, calls)
     memory = memory_patterns(calls, numbered)
     others = [number for number in numbered if number not in memory]
@@ -593,7 +619,7 @@ def check_memory_capture(patterns):
     procedure = patterns.procedures.get(MEMORY_CAPTURE)
     if procedure is None:
         return
-    clocks = next(iter(patterns.tables.values()))["clock"]
+    clocks = base_table(patterns)["clock"]
     levels, cycles = {}, ""
     for statement in procedure:
         if statement["kind"] == "Shift":
@@ -610,11 +636,102 @@ def check_memory_capture(patterns):
                       f"cycles ({cycles}), expected one cycle at 0 and {MEMORY_PULSES} pulses")
 
 
+def base_table(patterns):
+    """The table whose times the vector file carries: the only one, or the tester's beside the
+    at-speed table, which may differ from it only in the pulses of clk."""
+    if len(patterns.tables) == 1:
+        return next(iter(patterns.tables.values()))
+    if set(patterns.tables) == {TESTER, ATSPEED}:
+        return patterns.tables[TESTER]
+    raise Failure(f"{len(patterns.tables)} WaveformTables, the bench takes one, or {TESTER} and {ATSPEED} "
+                  f"for {LAUNCH_CAPTURE}")
+
+
+def check_launch_capture(patterns):
+    """The at-speed table and the launch_capture procedure. The table must keep the tester's period
+    and every input's drive time, pulse clk twice at the protocol's times and hold the other clocks
+    at 0. The procedure runs the se_fall, dead, atspeed and unload_start cycles in that order. What
+    the cycles do to the other pins is left to the bench's inputs_held and outputs_after_capture."""
+    procedure = patterns.procedures.get(LAUNCH_CAPTURE)
+    atspeed = patterns.tables.get(ATSPEED)
+    for name, body in patterns.procedures.items():
+        for statement in body:
+            if statement["kind"] == "W" and statement["table"] == ATSPEED and name != LAUNCH_CAPTURE:
+                raise Failure(f"{statement['where']}: WaveformTable {ATSPEED} used in {name}")
+    for statement in patterns.pattern:
+        if statement["kind"] == "W" and statement["table"] == ATSPEED:
+            raise Failure(f"{statement['where']}: WaveformTable {ATSPEED} used in the pattern")
+    if procedure is None and atspeed is None:
+        return
+    if procedure is None:
+        raise Failure(f"a WaveformTable {ATSPEED} without a procedure {LAUNCH_CAPTURE}")
+    where = procedure[0]["where"] if procedure else f"procedure {LAUNCH_CAPTURE}"
+    if atspeed is None or TESTER not in patterns.tables:
+        raise Failure(f"{where}: {LAUNCH_CAPTURE} needs the WaveformTables {TESTER} and {ATSPEED}")
+    tester = base_table(patterns)
+
+    if atspeed["period"] != tester["period"]:
+        raise Failure(f"WaveformTable {ATSPEED}: period {atspeed['period']} ps, the {TESTER} table's is "
+                      f"{tester['period']} ps")
+    if tester["pulses"]:
+        raise Failure(f"WaveformTable {TESTER}: a pulse train on {', '.join(tester['pulses'])}")
+    if set(atspeed["pulses"]) != {ATSPEED_CLOCK}:
+        raise Failure(f"WaveformTable {ATSPEED}: pulse trains on {', '.join(atspeed['pulses']) or 'no clock'}, "
+                      f"expected on {ATSPEED_CLOCK} alone")
+    train = atspeed["pulses"][ATSPEED_CLOCK]
+    if len(train) != 2:
+        raise Failure(f"WaveformTable {ATSPEED}: {ATSPEED_CLOCK} gives {len(train)} pulse"
+                      f"{'' if len(train) == 1 else 's'} in T, and {LAUNCH_CAPTURE} needs a launch and a "
+                      f"capture pulse")
+    (launch, launch_end), (capture, capture_end) = train
+    if launch != LAUNCH_RISE or launch_end - launch != PULSE_WIDTH or capture_end - capture != PULSE_WIDTH:
+        raise Failure(f"WaveformTable {ATSPEED}: {ATSPEED_CLOCK} pulses at {launch}-{launch_end} and "
+                      f"{capture}-{capture_end} ps, expected a launch rise at {LAUNCH_RISE} ps and pulses of "
+                      f"{PULSE_WIDTH} ps")
+    if capture - launch != SPACING:
+        raise Failure(f"WaveformTable {ATSPEED}: the capture pulse rises {capture - launch} ps after the launch "
+                      f"pulse, and the spacing is {SPACING} ps")
+    for signal in patterns.order:
+        if signal == ATSPEED_CLOCK:
+            continue
+        if signal not in atspeed["characters"]:
+            raise Failure(f"WaveformTable {ATSPEED}: no waveform for {signal}")
+        characters = atspeed["characters"][signal]
+        if signal in tester["clock"]:
+            if characters != {"0"} or atspeed["drive"].get(signal) != 0:
+                raise Failure(f"WaveformTable {ATSPEED}: clock {signal} is not held at 0")
+        elif signal in tester["drive"]:
+            if atspeed["drive"].get(signal) != tester["drive"][signal] \
+                    or not characters <= tester["characters"][signal]:
+                raise Failure(f"WaveformTable {ATSPEED}: input {signal} is driven otherwise than in the "
+                              f"{TESTER} table")
+        elif characters - {"X"} and atspeed["strobe"].get(signal) != tester["strobe"][signal]:
+            raise Failure(f"WaveformTable {ATSPEED}: output {signal} is strobed at {atspeed['strobe'].get(signal)} "
+                          f"ps, the bench strobes it at the {TESTER} table's {tester['strobe'][signal]} ps")
+
+    clocks = [ATSPEED_CLOCK] + [clock for clock in tester["clock"] if clock != ATSPEED_CLOCK]
+    levels, table, cycles = {}, None, []
+    for statement in procedure:
+        if statement["kind"] == "Shift":
+            raise Failure(f"{statement['where']}: a Shift in {LAUNCH_CAPTURE}")
+        if statement["kind"] == "W":
+            table = statement["table"]
+        for value in statement.get("values", []):
+            data = value["data"] * len(value["signals"]) if value["data"] == "#" else value["data"]
+            levels.update((signal, char) for signal, char in zip(value["signals"], data) if signal in clocks)
+        if statement["kind"] == "V":
+            cycles.append(f"{''.join(levels.get(clock, '?') for clock in clocks)} ({table})")
+    expected = [f"000 ({TESTER})", f"000 ({TESTER})", f"T00 ({ATSPEED})", f"000 ({TESTER})"]
+    if cycles != expected:
+        raise Failure(f"{where}: {LAUNCH_CAPTURE} gives {'/'.join(clocks)} the levels {', '.join(cycles)}, expected "
+                      f"{', '.join(expected)} (se_fall, dead, atspeed, unload_start)")
+
+
 def check_calls(patterns, calls):
     """Every call's parameters against its procedure, the selected ones or not: each '#' given, each
     parameter used, its characters those of its signals, a group's one per member and the Shift
     data of every load_unload of one length, enough for the longest chain."""
-    timing = next(iter(patterns.tables.values()))
+    timing = base_table(patterns)
     loads = set()
     for call in calls:
         shifted, plain = set(), set()
@@ -786,13 +903,17 @@ def expand(patterns, calls, sequence):
 def allowed(patterns, signal, table):
     if table is None:
         return ""
-    if signal in table["clock"]:
-        return "01P"
-    if signal in table["drive"]:
-        return "01"
-    if signal in table["strobe"]:
-        return "LHX"
-    return ""
+    if signal in table["pulses"]:
+        kinds = "0T"
+    elif signal in table["clock"]:
+        kinds = "01P"
+    elif signal in table["drive"]:
+        kinds = "01"
+    elif signal in table["strobe"]:
+        kinds = "LHX"
+    else:
+        return ""
+    return "".join(char for char in kinds if char in table["characters"][signal])
 
 
 # Selection and files
@@ -875,9 +996,7 @@ def check_chains(patterns, chain_file):
 
 
 def write_vectors(path, patterns, vectors, notes):
-    if len(patterns.tables) != 1:
-        raise Failure(f"{len(patterns.tables)} WaveformTables, the bench takes one")
-    timing = next(iter(patterns.tables.values()))
+    timing = base_table(patterns)
     with open(path, "w") as out:
         out.write("# Generated by scripts/stil_vectors.py\n")
         for note in notes:
@@ -893,13 +1012,16 @@ def write_vectors(path, patterns, vectors, notes):
                 out.write(f"output {signal} {timing['strobe'][signal]}\n")
             else:
                 raise Failure(f"no waveform for signal {signal}")
+        if ATSPEED in patterns.tables:
+            for signal, train in patterns.tables[ATSPEED]["pulses"].items():
+                out.write(f"pulses {signal} {' '.join(f'{rise} {fall}' for rise, fall in train)}\n")
         out.write(f"vectors {len(vectors)}\n")
         for vector in vectors:
             out.write(vector + "\n")
         out.write("end\n")
 
 
-def write_map(path, patterns, strobes, cycles, notes):
+def write_map(path, patterns, strobes, cycles, notes, windows=0):
     with open(path, "w") as out:
         out.write("# Generated by scripts/stil_vectors.py\n")
         for note in notes:
@@ -914,6 +1036,9 @@ def write_map(path, patterns, strobes, cycles, notes):
             if name in patterns.procedures:
                 count = sum(1 for statement in patterns.procedures[name] if statement["kind"] == "V")
                 out.write(f"capture {name} {count}\n")
+        # the launch_capture calls of the run, each of which the bench's at-speed assertions must see
+        if LAUNCH_CAPTURE in patterns.procedures:
+            out.write(f"windows {windows}\n")
         # strobed cycle, label, call, cycle within the call, response shown, compared outputs (bit mask)
         for cycle, label, call, within, response, mask in strobes:
             out.write(f"strobe {cycle} {label} {call} {within} {response} {mask:x}\n")
@@ -955,6 +1080,19 @@ def vectors_command(arguments):
                      f"{','.join(str(number) for number in drawn)}")
     else:
         raise Failure("no selection: --patterns, --first/--draw or --detail")
+    if arguments.add:
+        added = parse_numbers(arguments.add, numbered)
+        notes.append(f"and the patterns {arguments.add}")
+        print(f"{len(set(added) - set(wanted))} patterns added to the {len(wanted)} selected")
+        wanted = sorted(set(wanted) | set(added))
+    if arguments.fill:
+        seed = arguments.seed if arguments.seed is not None else int(time.time()) % 100000
+        rest = [number for number in sorted(numbered) if number not in wanted]
+        drawn = sorted(random.Random(seed).sample(rest, min(max(0, arguments.fill - len(wanted)), len(rest))))
+        print(f"seed {seed}: {len(drawn)} drawn to fill the selection to {len(wanted) + len(drawn)}: "
+              f"{','.join(str(number) for number in drawn)}")
+        notes.append(f"{len(drawn)} drawn with seed {seed} to fill the selection")
+        wanted = sorted(set(wanted) | set(drawn))
     memory = memory_patterns(calls, numbered)
     if arguments.memory:
         added = [number for number in memory[:arguments.memory] if number not in wanted]
@@ -973,14 +1111,20 @@ def vectors_command(arguments):
     vectors, strobes, masked = expand(patterns, calls, sequence)
     if not strobes:
         raise Failure("the selection strobes no output")
+    if arguments.list:
+        Path(arguments.list).write_text("".join(f"{number}\n" for number in wanted))
+    windows = sum(1 for index, _, _ in sequence if calls[index]["procedure"] == LAUNCH_CAPTURE)
     write_vectors(arguments.vectors, patterns, vectors, notes)
-    write_map(arguments.map, patterns, strobes, len(vectors), notes)
+    write_map(arguments.map, patterns, strobes, len(vectors), notes, windows)
     resets = sum(1 for number in wanted if calls[numbered[number] + 1]["procedure"] == RESET_CAPTURE)
     chosen = sum(1 for number in wanted if number in memory)
     print(f"{arguments.stil}: {len(numbered)} capture patterns ({len(memory)} memory captures), {len(wanted)} "
           f"selected ({resets} reset captures, {chosen} memory captures)"
           f"{', with the chain test' if with_chain_test else ''}: {len(vectors)} cycles, "
           f"{len(strobes)} strobed")
+    if LAUNCH_CAPTURE in patterns.procedures:
+        train = " and ".join(f"{rise}-{fall}" for rise, fall in patterns.tables[ATSPEED]["pulses"][ATSPEED_CLOCK])
+        print(f"{windows} launch captures, {ATSPEED_CLOCK} pulses at {train} ps in each atspeed cycle")
     chain = {label: count for label, count in masked.items() if label.startswith("chain_test")}
     others = [count for label, count in masked.items() if label not in chain and count]
     print(f"masked scan-out strobes: {sum(masked.values())}, "
@@ -1103,6 +1247,48 @@ def unmask_command(arguments):
     print(f"unmasked {len(positions)} scan-out strobes of {arguments.label} as {arguments.level}")
 
 
+ACTIVITY_COLUMNS = ["pattern", "detected", "capture_toggles", "launch_toggles", "sram", "test_point", "tap_bist"]
+
+
+def activity_command(arguments):
+    """The generator's table of the at-speed patterns: the patterns flagged for an SRAM wrapper, a
+    test point or the TAP and BIST controls, and the pattern with the most clk flop toggles at the
+    launch and the capture pulse together (the first of them on a tie)."""
+    path = Path(arguments.table)
+    if not path.is_file():
+        raise Failure(f"no pattern table {path}")
+    rows, header = [], None
+    for number, line in enumerate(path.read_text().splitlines(), start=1):
+        words = line.split()
+        if not words or line.startswith("#"):
+            continue
+        if header is None:
+            if words != ACTIVITY_COLUMNS:
+                raise Failure(f"{path}:{number}: columns '{line}', expected '{' '.join(ACTIVITY_COLUMNS)}'")
+            header = words
+            continue
+        match = re.fullmatch(r"pattern_(\d+)", words[0])
+        if len(words) != len(header) or not match or not all(word.isdigit() for word in words[1:]) \
+                or not set(words[4:]) <= {"0", "1"}:
+            raise Failure(f"{path}:{number}: unread line '{line}'")
+        rows.append([int(match.group(1))] + [int(word) for word in words[1:]])
+    if not rows:
+        raise Failure(f"{path}: no pattern")
+    if [row[0] for row in rows] != list(range(len(rows))):
+        raise Failure(f"{path}: the patterns are not numbered 0 to {len(rows) - 1} in order")
+    if arguments.stil:
+        patterns = parse(arguments.stil)
+        _, numbered, _ = structure(patterns)
+        if sorted(numbered) != [row[0] for row in rows]:
+            raise Failure(f"{path} lists {len(rows)} patterns, {arguments.stil} has {len(numbered)}")
+    flagged = [row[0] for row in rows if any(row[4:])]
+    busiest = max(rows, key=lambda row: (row[2] + row[3], -row[0]))
+    counts = ", ".join(f"{sum(row[4 + index] for row in rows)} {name}" for index, name in enumerate(ACTIVITY_COLUMNS[4:]))
+    print(f"{path}: {len(rows)} patterns, {len(flagged)} flagged ({counts})")
+    print(f"flagged {','.join(map(str, flagged)) if flagged else 'none'}")
+    print(f"busiest {busiest[0]} with {busiest[2]} capture and {busiest[3]} launch toggles")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -1115,6 +1301,9 @@ def main():
     vectors.add_argument("--draw", type=int, default=0)
     vectors.add_argument("--seed", type=int)
     vectors.add_argument("--memory", type=int, default=0, help="the first memory patterns, added to the selection")
+    vectors.add_argument("--add", help="numbers and ranges of patterns added to the selection")
+    vectors.add_argument("--fill", type=int, help="patterns drawn with --seed until the selection holds this many")
+    vectors.add_argument("--list", help="file for the selected pattern numbers, one a line")
     vectors.add_argument("--detail", help="the patterns whose run strobes a detected fault's detail in the "
                          "fault list ('pattern=L chain=C cycle=K', 'pattern=L chain=C unload=B' or 'pattern=L output=PIN')")
     vectors.add_argument("--chain-test", action="store_true")
@@ -1136,10 +1325,14 @@ def main():
     unmask.add_argument("out")
     unmask.add_argument("--label", default="chain_test")
     unmask.add_argument("--level", choices=("L", "H"), default="L")
+    table = commands.add_parser("activity", help="the flagged and the busiest at-speed patterns of the "
+                                "generator's pattern table")
+    table.add_argument("table")
+    table.add_argument("--stil", help="the pattern file whose patterns the table must list")
     arguments = parser.parse_args()
     try:
         {"vectors": vectors_command, "plan": plan_command, "flip": flip_command,
-         "unmask": unmask_command}[arguments.command](arguments)
+         "unmask": unmask_command, "activity": activity_command}[arguments.command](arguments)
     except Failure as failure:
         print(f"FAIL {failure}")
         sys.exit(1)

@@ -60,6 +60,39 @@ module pattern_tb;
   int vectors = -1;
   bit ready = 0;
 
+  // At-speed cycles: a T on the clock column of the header's 'pulses' line gives a launch and a
+  // capture pulse. The capture rises +atspeed_ps=N after the launch (default 7272 ps), with the
+  // file's pulse width.
+  localparam longint SPACING = 7272;
+  int pulse_column = -1;
+  longint pulse_times [4];
+  longint spacing = SPACING;
+  bit spacing_given = 0;
+  longint launch_rise, launch_fall, capture_rise, capture_fall;
+
+  // Pad changes and strobes of the last four cycles, which the at-speed assertions look back on
+  typedef struct {
+    longint at;
+    int pin;
+    logic level;
+  } pad_change;
+  pad_change changes [$];
+  logic [INPUTS-1:0] last_drive = 'x;
+  longint starts [$];
+  string recent [$];
+  longint last_strobe = -1;
+  int windows = 0;
+  int held = 0;
+  int after_capture = 0;
+  int waiting = 0;
+  longint capture_at = 0;
+
+  // +vcd=FILE with +vcd_from=K and +vcd_to=L dumps every net of the netlist over cycles K to L.
+  string vcd_file = "";
+  int vcd_from = 0;
+  int vcd_to = 0;
+  longint vcd_start = 0;
+
   int errors = 0;
   int cycles = 0;
   longint compares = 0;
@@ -96,6 +129,19 @@ module pattern_tb;
     errors++;
     $display("FAIL %s", message);
   endfunction
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  always @(drive) begin
+    longint at;
+    at = now_ps();
+    for (int i = 0; i < INPUTS; i++)
+      if (drive[i] !== last_drive[i])
+        changes.push_back('{at, i, drive[i]});
+    last_drive = drive;
+  end
 
   function automatic string strip(input string text);
     int last;
@@ -185,6 +231,19 @@ module pattern_tb;
         first_time[columns] = first;
         second_time[columns] = second;
         columns++;
+      end else if (word == "pulses") begin
+        if ($sscanf(line, "pulses %s %d %d %d %d", name, pulse_times[0], pulse_times[1], pulse_times[2],
+                    pulse_times[3]) != 5 || pulse_column >= 0) begin
+          fail($sformatf("%s:%0d: bad pulses line '%s'", file_name, number, line));
+          return;
+        end
+        for (int c = 0; c < columns; c++)
+          if (kind[c] == 0 && input_names[pin[c]] == name)
+            pulse_column = c;
+        if (pulse_column < 0) begin
+          fail($sformatf("%s:%0d: pulses of %s, which is no clock column before it", file_name, number, name));
+          return;
+        end
       end else if (word == "vectors") begin
         if ($sscanf(line, "vectors %d", vectors) != 1 || vectors <= 0) begin
           fail($sformatf("%s:%0d: bad vector count '%s'", file_name, number, line));
@@ -209,6 +268,21 @@ module pattern_tb;
       if (kind[c] == 0)
         add_time(second_time[c]);
     end
+    if (pulse_column >= 0) begin
+      if (!spacing_given && pulse_times[2] - pulse_times[0] != SPACING)
+        fail($sformatf("%s: the capture pulse rises %0d ps after the launch, the bench's spacing is %0d ps",
+                       file_name, pulse_times[2] - pulse_times[0], SPACING));
+      launch_rise = pulse_times[0];
+      launch_fall = pulse_times[1];
+      capture_rise = launch_rise + spacing;
+      capture_fall = capture_rise + pulse_times[3] - pulse_times[2];
+      if (!(0 < launch_rise && launch_rise < launch_fall && launch_fall < capture_rise
+            && capture_rise < capture_fall && capture_fall < period))
+        fail($sformatf("%s: pulses at %0d-%0d and %0d-%0d ps do not fit a period of %0d ps", file_name,
+                       launch_rise, launch_fall, capture_rise, capture_fall, period));
+      foreach (pulse_times[i])
+        add_time(i == 0 ? launch_rise : i == 1 ? launch_fall : i == 2 ? capture_rise : capture_fall);
+    end
     times.sort();
   endtask
 
@@ -216,6 +290,15 @@ module pattern_tb;
     logic level;
     level = sense[pin[c]];
     compares++;
+    last_strobe = now_ps();
+    if (waiting > 0) begin
+      outputs_after_capture: assert (last_strobe - capture_at >= period)
+        after_capture++;
+      else
+        fail($sformatf("outputs_after_capture: window %0d: %s is strobed %0d ps after the capture pulse, under %0d ps",
+                       waiting, output_names[pin[c]], last_strobe - capture_at, period));
+      waiting = 0;
+    end
     // Known levels get a print limit of their own, so that unknown strobes cannot hide them.
     if (level !== (want == "H")) begin
       mismatches++;
@@ -242,7 +325,12 @@ module pattern_tb;
         byte value;
         value = vector[c];
         case (kind[c])
-          0: if (first_time[c] == now)
+          0: if (value == "T") begin
+               if (now == launch_rise || now == capture_rise)
+                 drive[pin[c]] = 1'b1;
+               else if (now == launch_fall || now == capture_fall || now == first_time[c])
+                 drive[pin[c]] = 1'b0;
+             end else if (first_time[c] == now)
                drive[pin[c]] = value == "P" || value == "1";
              else if (second_time[c] == now)
                drive[pin[c]] = value == "1";
@@ -261,7 +349,8 @@ module pattern_tb;
     for (int c = 0; c < columns; c++) begin
       byte value;
       value = vector[c];
-      if (kind[c] == 0 && !(value inside {"0", "1", "P"}) || kind[c] == 1 && !(value inside {"0", "1"})
+      if (kind[c] == 0 && !(value inside {"0", "1", "P"} || value == "T" && c == pulse_column)
+          || kind[c] == 1 && !(value inside {"0", "1"})
           || kind[c] == 2 && !(value inside {"L", "H", "X"})) begin
         fail($sformatf("vector %0d: character '%s' in column %0d", number, value, c + 1));
         return 0;
@@ -270,11 +359,82 @@ module pattern_tb;
     return 1;
   endfunction
 
+  function automatic string cycle_name(input longint at);
+    int k;
+    k = starts.size() - 1;
+    return at >= starts[k] ? "atspeed" : at >= starts[k - 1] ? "dead" : at >= starts[k - 2] ? "se_fall"
+           : "shift";
+  endfunction
+
+  // One at-speed window, checked after its atspeed cycle. inputs_held: from the end of the last shift
+  // cycle through the capture pulse no input pad changes, but for the fall of spi_cs_n in the se_fall
+  // cycle and the two pulses of the clock. outputs_after_capture: no strobe in the se_fall, dead and
+  // atspeed cycles, and the first strobe after them a period or more after the capture pulse.
+  task automatic check_window();
+    int k;
+    int edges;
+    bit fell;
+    bit early;
+    longint window_end;
+    string problem;
+    k = starts.size() - 1;
+    windows++;
+    problem = "";
+    edges = 0;
+    fell = 0;
+    window_end = starts[k] + capture_fall;
+    if (k < 3) begin
+      problem = "it has no shift cycle before it";
+    end else begin
+      for (int c = 0; c < columns; c++)
+        if (kind[c] == 0 && recent[k - 3][c] != "P" || kind[c] == 1 && pin[c] == 5 && recent[k - 3][c] != "1")
+          problem = "the cycle before se_fall is not a shift cycle";
+      foreach (changes[i]) begin
+        pad_change change;
+        change = changes[i];
+        if (change.at < starts[k - 2] || change.at > window_end || problem != "")
+          continue;
+        if (change.pin == 5 && change.level === 1'b0 && change.at < starts[k - 1] && !fell)
+          fell = 1;
+        else if (change.pin == pin[pulse_column] && edges < 4 && change.at - starts[k]
+                 == (edges == 0 ? launch_rise : edges == 1 ? launch_fall : edges == 2 ? capture_rise : capture_fall)
+                 && change.level === (edges % 2 == 0))
+          edges++;
+        else
+          problem = $sformatf("%s changes to %b in the %s cycle, %0d ps after the se_fall cycle began",
+                              input_names[change.pin], change.level, cycle_name(change.at), change.at - starts[k - 2]);
+      end
+      if (problem == "" && !fell)
+        problem = "spi_cs_n does not fall in the se_fall cycle";
+      if (problem == "" && edges != 4)
+        problem = $sformatf("%s gives %0d of the 4 edges of its two pulses", input_names[pin[pulse_column]], edges);
+    end
+    inputs_held: assert (problem == "")
+      held++;
+    else
+      fail($sformatf("inputs_held: window %0d (atspeed cycle %0d): %s", windows, cycles, problem));
+    early = k >= 2 && last_strobe >= starts[k - 2];
+    outputs_after_capture: assert (!early)
+    else
+      fail($sformatf("outputs_after_capture: window %0d (atspeed cycle %0d): a strobe in the %s cycle, %0d ps after the se_fall cycle began",
+                     windows, cycles, cycle_name(last_strobe), last_strobe - starts[k - 2]));
+    if (!early) begin
+      waiting = windows;
+      capture_at = starts[k] + capture_rise;
+    end
+  endtask
+
   initial begin
     string file_name;
     string line;
     int file;
     void'($value$plusargs("print_limit=%d", print_limit));
+    if ($value$plusargs("atspeed_ps=%d", spacing))
+      spacing_given = 1;
+    if ($value$plusargs("vcd=%s", vcd_file)
+        && !($value$plusargs("vcd_from=%d", vcd_from) && $value$plusargs("vcd_to=%d", vcd_to) && 0 < vcd_from
+             && vcd_from <= vcd_to))
+      fail("+vcd needs +vcd_from=K and +vcd_to=L with 0 < K <= L");
     if ($value$plusargs("lockup=%d", lockup_level) && !(lockup_level inside {0, 1}))
       fail($sformatf("+lockup=%0d is neither 0 nor 1", lockup_level));
     if (!$value$plusargs("vectors=%s", file_name)) begin
@@ -288,6 +448,10 @@ module pattern_tb;
     end
     if (errors == 0) begin
       $display("%s: %0d vectors of %0d ps, %0d columns", file_name, vectors, period, columns);
+      if (pulse_column >= 0)
+        $display("atspeed pulses of %s: launch %0d-%0d ps, capture %0d-%0d ps, %0d ps apart%s",
+                 input_names[pin[pulse_column]], launch_rise, launch_fall, capture_rise, capture_fall, spacing,
+                 spacing_given ? " (+atspeed_ps)" : "");
       ready = 1;
       while (cycles < vectors && errors == 0) begin
         line = "";
@@ -304,7 +468,28 @@ module pattern_tb;
         if (!valid(line, cycles + 1))
           break;
         cycles++;
+        starts.push_back(now_ps());
+        recent.push_back(line);
+        if (starts.size() > 4) begin
+          void'(starts.pop_front());
+          void'(recent.pop_front());
+        end
+        while (changes.size() > 0 && changes[0].at < starts[0])
+          void'(changes.pop_front());
+        if (cycles == vcd_from && vcd_file != "") begin
+          $dumpfile(vcd_file);
+          $dumpvars(0, dut);
+          vcd_start = now_ps();
+        end
         apply(line);
+        if (pulse_column >= 0 && line[pulse_column] == "T")
+          check_window();
+        if (cycles == vcd_to && vcd_file != "") begin
+          $dumpflush;
+          $dumpoff;
+          $display("vcd %s: cycles %0d to %0d, from %0d ps to %0d ps", vcd_file, vcd_from, vcd_to, vcd_start,
+                   now_ps());
+        end
       end
       if (errors == 0) begin
         line = "";
@@ -325,6 +510,13 @@ module pattern_tb;
     $display("strict SRAM open cases in captures: %0d writes of both ports to one word, %0d reads of a word being written, %0d accesses with unknown controls, %0d accesses next to a BIST_EN change, %0d masked bits written through",
              strict_open[0], strict_open[1], strict_open[2], strict_open[3], strict_open[4]);
 `endif
+    if (waiting > 0 && cycles == vectors)
+      fail($sformatf("outputs_after_capture: window %0d has no strobe after its capture pulse", waiting));
+    if (pulse_column >= 0)
+      $display("atspeed windows %0d: inputs_held %0d, outputs_after_capture %0d passed", windows, held,
+               after_capture);
+    if (vcd_file != "" && cycles < vcd_to)
+      fail($sformatf("+vcd: the run ended in cycle %0d, before cycle %0d", cycles, vcd_to));
     if (mismatches > printed)
       $display("%0d further mismatches not printed", mismatches - printed);
     $display("cycles %0d of %0d", cycles, vectors);
