@@ -10,9 +10,12 @@
 
 .PHONY: atspeed-power atspeed-power-bad
 
-# the window's dump, and its pattern and limits in ns (lines 'pattern NAME', 'start_ns T', 'end_ns T')
-ATSPEED_POWER_VCD ?= $(PATTERNS_OUT)/atspeed_window.vcd
-ATSPEED_POWER_WINDOW ?= $(PATTERNS_OUT)/atspeed_window.txt
+# The dump of the busiest pattern's window from patterns-atspeed-vcd, and one window file for the core
+# period after each pulse (lines 'pattern NAME', 'start_ns T', 'end_ns T'). The dump starts at the
+# se_fall cycle, so the launch pulse rises 90 ns into it and the capture pulse 97.272 ns.
+ATSPEED_POWER_VCD ?= $(PATTERNS_OUT)/atspeed/vcd/window.vcd
+ATSPEED_POWER_LOG ?= $(PATTERNS_OUT)/atspeed/vcd/window.log
+ATSPEED_POWER_WINDOW ?= $(ATSPEED_POWER_OUT)/capture.txt
 ATSPEED_POWER_SCOPE ?= pattern_tb/dut
 ATSPEED_POWER_OUT ?= $(PATTERNS_OUT)/atspeed_power
 ATSPEED_POWER_LIMIT ?= 1.6
@@ -31,11 +34,21 @@ atspeed_power = mkdir -p $(3) && POWER_ODB=$(ATSPEED_POWER_ODB) POWER_LIBERTY="$
 
 ATSPEED_POWER_LINES = '^(Window|Pins|Clock network|group|Sequential|Combinational|Macro|Pad|Total +[0-9]|Total power [0-9]|IR |FAIL|ATSPEED)'
 
+ATSPEED_POWER_PULSES := launch capture
 atspeed-power:
-	@status=0; $(call atspeed_power,$(ATSPEED_POWER_VCD),$(ATSPEED_POWER_WINDOW),$(ATSPEED_POWER_OUT),$(ATSPEED_POWER_LIMIT)) \
-	  || status=1; grep -E $(ATSPEED_POWER_LINES) $(ATSPEED_POWER_OUT)/run.log; \
-	  if [ $$status -ne 0 ]; then grep -q '^ATSPEED POWER' $(ATSPEED_POWER_OUT)/run.log || tail -20 $(ATSPEED_POWER_OUT)/run.log; \
-	    echo "atspeed-power: failed, log in $(ATSPEED_POWER_OUT)/run.log"; exit 1; fi
+	@test -f $(ATSPEED_POWER_LOG) || { echo "no window log $(ATSPEED_POWER_LOG)"; exit 1; }
+	@mkdir -p $(ATSPEED_POWER_OUT)
+	@from=$$(sed -n 's/^vcd .*, from \([0-9]*\) ps to [0-9]* ps$$/\1/p' $(ATSPEED_POWER_LOG)); \
+	  test -n "$$from" || { echo "atspeed-power: no window times in $(ATSPEED_POWER_LOG)"; exit 1; }; \
+	  pattern=$$(awk '$$1 == "busiest" { print "pattern_" $$2 }' $(dir $(ATSPEED_POWER_LOG))activity.txt); \
+	  awk -v from=$$from -v pattern=$$pattern 'BEGIN { \
+	    printf "pattern %s_launch\nstart_ns %.3f\nend_ns %.3f\n", pattern, from / 1000 + 90, from / 1000 + 97.272 > "$(ATSPEED_POWER_OUT)/launch.txt"; \
+	    printf "pattern %s_capture\nstart_ns %.3f\nend_ns %.3f\n", pattern, from / 1000 + 97.272, from / 1000 + 104.544 > "$(ATSPEED_POWER_OUT)/capture.txt" }'
+	@status=0; for pulse in $(ATSPEED_POWER_PULSES); do \
+	  $(call atspeed_power,$(ATSPEED_POWER_VCD),$(ATSPEED_POWER_OUT)/$$pulse.txt,$(ATSPEED_POWER_OUT)/$$pulse,$(ATSPEED_POWER_LIMIT)) \
+	    || status=1; grep -E $(ATSPEED_POWER_LINES) $(ATSPEED_POWER_OUT)/$$pulse/run.log; \
+	  grep -q '^ATSPEED POWER' $(ATSPEED_POWER_OUT)/$$pulse/run.log || tail -20 $(ATSPEED_POWER_OUT)/$$pulse/run.log; done; \
+	  if [ $$status -ne 0 ]; then echo "atspeed-power: failed, logs in $(ATSPEED_POWER_OUT)"; exit 1; fi
 
 # Bad inputs, each of which must fail with its message: a window of 1 ns between two edges of clk
 # (its first edge and the fall 3.636 ns later), a limit below any drop this grid can have, the dump
@@ -52,8 +65,7 @@ define atspeed_power_expect
 	  echo "$(1): fails as it should: $$(grep -F -m1 -- '$(2)' $(ATSPEED_POWER_BAD)/$(1)/run.log)"
 endef
 
-atspeed-power-bad:
-	@test -f $(ATSPEED_POWER_WINDOW) || { echo "no window file $(ATSPEED_POWER_WINDOW)"; exit 1; }
+atspeed-power-bad: atspeed-power
 	@mkdir -p $(ATSPEED_POWER_BAD)
 	awk '$$1 == "start_ns" { start = $$2 } END { if (start == "") exit 1; \
 	  printf "pattern quiet\nstart_ns %.3f\nend_ns %.3f\n", start + 1, start + 2 }' \

@@ -40,8 +40,11 @@ PATTERNS_MODELS_kit = $(NETCHECK_MODELS)
 PATTERNS_MODELS_strict = $(filter-out $(NETCHECK_KIT)/sg13g2_sram/%,$(NETCHECK_MODELS)) $(PATTERNS_STRICT_MODEL)
 PATTERNS_DEFINE_strict = -DSRAM_STRICT
 patterns_macros_strict = --strict $$(grep -c -E '^ *RM_IHPSG13_' $(1))
-# AU holds for the capture and the reset capture only, so under the kit's model an AU fault's known
-# mismatches in memory patterns are listed (c64e0be). On the strict model they fail it.
+# AU holds for the capture and the reset capture only, and the kit's model gives a known word in
+# memory captures where the generator and the strict model give unknown: a masked bit written
+# through, both ports on one word in one cycle, a read of the word that the other port writes, or an
+# access beside a change of BIST_EN. Under the kit's model an AU fault's known mismatches in memory
+# patterns are therefore listed (c64e0be). On the strict model they fail it.
 PATTERNS_AU_kit = --au
 # the strict model's sum, so that a changed model runs the vector sets again
 PATTERNS_SUM_strict = $$(sha256sum < $(PATTERNS_STRICT_MODEL))
@@ -441,3 +444,316 @@ patterns-trace: patterns-exist
 	  grep '^trace ' $(PATTERNS_TRACE)/run.log; \
 	  python3 scripts/pattern_sim.py judge $(PATTERNS_TRACE)/run.log 0 $(PATTERNS_TRACE)/run.map --untestable \
 	    --fault "$(TRACE_FAULT)" || true
+
+# The at-speed set (launch on capture), simulated from the pads on the final netlist. Its
+# launch_capture gives clk a launch and a capture pulse in one tester cycle, and the bench checks
+# each window with its assertions inputs_held and outputs_after_capture.
+.PHONY: patterns-atspeed patterns-atspeed-exist patterns-atspeed-sim patterns-atspeed-sim-bad patterns-atspeed-model \
+  patterns-atspeed-sdf patterns-atspeed-sdf-bad patterns-atspeed-faults patterns-atspeed-fault-one \
+  patterns-atspeed-faults-bad patterns-atspeed-vcd
+PATTERNS_ATSPEED_DIR ?= $(PATTERNS_DIR)/atspeed
+PATTERNS_ATSPEED_STIL = $(PATTERNS_ATSPEED_DIR)/oyonnax_atspeed.stil
+PATTERNS_ATSPEED_FAULTS = $(PATTERNS_ATSPEED_DIR)/faults.txt
+PATTERNS_ATSPEED_LIST = $(PATTERNS_ATSPEED_DIR)/patterns.txt
+PATTERNS_ATSPEED_OUT ?= $(PATTERNS_OUT)/atspeed
+PATTERNS_ATSPEED_STRICT_OUT ?= $(PATTERNS_STRICT_OUT)/atspeed
+# Every at-speed pattern runs, in parts of at most PATTERNS_PART seconds.
+PATTERNS_ATSPEED_BUDGET = 3600
+
+patterns-atspeed: patterns-atspeed-sim patterns-atspeed-sim-bad patterns-atspeed-sdf patterns-atspeed-sdf-bad \
+  patterns-atspeed-faults patterns-atspeed-faults-bad patterns-atspeed-vcd
+
+patterns-atspeed-exist: netcheck-netlist-exists
+	@test -f $(PATTERNS_ATSPEED_STIL) || { echo "no at-speed pattern set $(PATTERNS_ATSPEED_STIL)"; exit 1; }
+
+# every pattern on the kit's SRAM model and then on the strict model
+patterns-atspeed-sim: patterns-atspeed-exist
+	@$(MAKE) --no-print-directory patterns-atspeed-model
+	@$(MAKE) --no-print-directory patterns-atspeed-model PATTERNS_MODEL=strict PATTERNS_ATSPEED_OUT=$(PATTERNS_ATSPEED_STRICT_OUT)
+
+# The chain test and the first 16 patterns give the rate, from which the plan cuts the parts.
+patterns-atspeed-model: patterns-atspeed-exist
+	@mkdir -p $(PATTERNS_ATSPEED_OUT)
+	python3 scripts/stil_vectors.py vectors $(PATTERNS_ATSPEED_STIL) $(PATTERNS_ATSPEED_OUT)/rate.vec \
+	  $(PATTERNS_ATSPEED_OUT)/rate.map --first 16 --seed $(PATTERNS_SEED) --chain-test --chains $(NETCHECK_CHAINS)
+	@$(call patterns_run,$(PATTERNS_ATSPEED_OUT)/rate,$(PATTERNS_ATSPEED_OUT)/rate,$(NETCHECK_NETLIST))
+	python3 scripts/stil_vectors.py plan $(PATTERNS_ATSPEED_STIL) $(PATTERNS_ATSPEED_OUT)/rate \
+	  --budget $(PATTERNS_ATSPEED_BUDGET) --part $(PATTERNS_PART) > $(PATTERNS_ATSPEED_OUT)/plan.txt
+	@cat $(PATTERNS_ATSPEED_OUT)/plan.txt
+	@grep -q '^all' $(PATTERNS_ATSPEED_OUT)/plan.txt \
+	  || { echo "patterns-atspeed-sim: the whole set is estimated over $(PATTERNS_ATSPEED_BUDGET) s, and every pattern must run"; exit 1; }
+	@grep '^part' $(PATTERNS_ATSPEED_OUT)/plan.txt > $(PATTERNS_ATSPEED_OUT)/parts.txt; \
+	  while read -r _ name range chain_test; do \
+	    python3 scripts/stil_vectors.py vectors $(PATTERNS_ATSPEED_STIL) $(PATTERNS_ATSPEED_OUT)/$$name.vec \
+	      $(PATTERNS_ATSPEED_OUT)/$$name.map --patterns $$range $${chain_test:+--chain-test} || exit 1; \
+	    { $(call patterns_run,$(PATTERNS_ATSPEED_OUT)/$$name,$(PATTERNS_ATSPEED_OUT)/$$name,$(NETCHECK_NETLIST)); } || exit 1; \
+	  done < $(PATTERNS_ATSPEED_OUT)/parts.txt; \
+	  echo "patterns-atspeed-sim: every at-speed pattern of $(PATTERNS_ATSPEED_STIL) on the $(PATTERNS_MODEL) SRAM model in" \
+	    "$$(wc -l < $(PATTERNS_ATSPEED_OUT)/parts.txt) parts," \
+	    "$$(for name in $$(cut -d ' ' -f 2 $(PATTERNS_ATSPEED_OUT)/parts.txt); do cat $(PATTERNS_ATSPEED_OUT)/$$name.time; done | awk '{ total += $$1 } END { print total }') s"
+
+# One expected unload bit after pattern_0 inverted must mismatch there. Two copies of the set must
+# fail by the bench's assertions: one whose dead cycle drives jtag_tdi (inputs_held) and one that
+# strobes the scan-outs in the atspeed cycle (outputs_after_capture). The expander must refuse a T
+# with the capture pulse left out and a capture pulse 8 ns after the launch, and the judge a log
+# without the bench's line on the windows.
+PATTERNS_ATSPEED_BAD = $(PATTERNS_ATSPEED_OUT)/bad
+PATTERNS_ATSPEED_FLIPPED = $(PATTERNS_ATSPEED_BAD)/flipped
+# $(call atspeed_edit,NAME,SED SCRIPT): a copy of the set that the edit must change
+atspeed_edit = sed $(2) $(PATTERNS_ATSPEED_STIL) > $(PATTERNS_ATSPEED_BAD)/$(1).stil && \
+  ! cmp -s $(PATTERNS_ATSPEED_STIL) $(PATTERNS_ATSPEED_BAD)/$(1).stil || { echo "$(1): the edit changed nothing"; exit 1; }
+patterns-atspeed-sim-bad: patterns-atspeed-exist
+	@$(MAKE) --no-print-directory patterns-atspeed-bad PATTERNS_BAD=$(PATTERNS_ATSPEED_BAD)
+
+.PHONY: patterns-atspeed-bad
+patterns-atspeed-bad:
+	@mkdir -p $(PATTERNS_ATSPEED_BAD)
+	python3 scripts/stil_vectors.py flip $(PATTERNS_ATSPEED_STIL) $(PATTERNS_ATSPEED_FLIPPED).stil --pattern 0 \
+	  --seed $(PATTERNS_SEED) --expect $(PATTERNS_ATSPEED_FLIPPED).txt
+	python3 scripts/stil_vectors.py vectors $(PATTERNS_ATSPEED_FLIPPED).stil $(PATTERNS_ATSPEED_FLIPPED).vec \
+	  $(PATTERNS_ATSPEED_FLIPPED).map --patterns 0
+	$(call patterns_expect,atspeed_flipped,$$(cat $(PATTERNS_ATSPEED_FLIPPED).txt),$(call patterns_run,$(PATTERNS_ATSPEED_FLIPPED),$(PATTERNS_ATSPEED_FLIPPED),$(NETCHECK_NETLIST)))
+	@awk '/^  "launch_capture" \{/ { inside = 1 } inside && !done && /^    V \{ *\}/ { print "    V { \"jtag_tdi\"=1; }"; done = 1; next } \
+	  /^  \}/ { inside = 0 } { print } END { if (!done) exit 1 }' $(PATTERNS_ATSPEED_STIL) > $(PATTERNS_ATSPEED_BAD)/held.stil \
+	  || { echo "atspeed_held: no dead cycle in launch_capture"; exit 1; }
+	python3 scripts/stil_vectors.py vectors $(PATTERNS_ATSPEED_BAD)/held.stil $(PATTERNS_ATSPEED_BAD)/held.vec \
+	  $(PATTERNS_ATSPEED_BAD)/held.map --patterns 0-1
+	$(call patterns_expect,atspeed_held,bench: inputs_held: window 1,$(call patterns_run,$(PATTERNS_ATSPEED_BAD)/held,$(PATTERNS_ATSPEED_BAD)/held,$(NETCHECK_NETLIST)))
+	@$(call atspeed_edit,strobed,-e "s/\"_po\" { X { '0ns' X; } }/\"_po\" { LHX { '0ns' X; '30ns' L\/H\/X; } }/" \
+	  -e 's/\("clk"=T;[^}]*\)}/\1"_so"=LLLLLLLL; }/')
+	python3 scripts/stil_vectors.py vectors $(PATTERNS_ATSPEED_BAD)/strobed.stil $(PATTERNS_ATSPEED_BAD)/strobed.vec \
+	  $(PATTERNS_ATSPEED_BAD)/strobed.map --patterns 0-1
+	$(call patterns_expect,atspeed_strobed,bench: outputs_after_capture: window 1,$(call patterns_run,$(PATTERNS_ATSPEED_BAD)/strobed,$(PATTERNS_ATSPEED_BAD)/strobed,$(NETCHECK_NETLIST)))
+	@$(call atspeed_edit,one_pulse,"s/ *'17\.272ns' U; *'20\.908ns' D;//")
+	$(call patterns_expect,atspeed_one_pulse,clk gives 1 pulse in T,python3 scripts/stil_vectors.py vectors $(PATTERNS_ATSPEED_BAD)/one_pulse.stil $(PATTERNS_ATSPEED_BAD)/unused.vec $(PATTERNS_ATSPEED_BAD)/unused.map --patterns 0)
+	@$(call atspeed_edit,spacing,"s/'17\.272ns' U; *'20\.908ns' D;/'18ns' U; '21.636ns' D;/")
+	$(call patterns_expect,atspeed_spacing,the capture pulse rises 8000 ps after the launch pulse,python3 scripts/stil_vectors.py vectors $(PATTERNS_ATSPEED_BAD)/spacing.stil $(PATTERNS_ATSPEED_BAD)/unused.vec $(PATTERNS_ATSPEED_BAD)/unused.map --patterns 0)
+	grep -v '^atspeed windows' $(PATTERNS_ATSPEED_FLIPPED).log > $(PATTERNS_ATSPEED_BAD)/no_windows.log
+	$(call patterns_expect,atspeed_no_windows,the log lacks the line 'atspeed windows,python3 scripts/pattern_sim.py judge $(PATTERNS_ATSPEED_BAD)/no_windows.log 0 $(PATTERNS_ATSPEED_FLIPPED).map)
+
+# Timed simulation of the at-speed set with the delays of the final layout, the slow corner at its
+# maximum and the fast one at its minimum delays: the chain test, the first patterns, every pattern
+# that the generator's table flags (SRAM wrapper, test point, TAP and BIST controls) and drawn ones
+# up to PATTERNS_ATSPEED_SAMPLE. Each corner's SDF is the one patterns-sdf wrote, or is made here
+# the same way when there is none. A run fails on a mismatch, an SDF not read whole or a timing
+# check violation.
+PATTERNS_ATSPEED_SDF = $(PATTERNS_ATSPEED_OUT)/sdf
+PATTERNS_ATSPEED_FIRST ?= 32
+PATTERNS_ATSPEED_SAMPLE ?= 200
+# The table's flags count detections without fault dropping, so they can be set on every pattern,
+# and the sample is then the whole set. PATTERNS_ATSPEED_FLAGGED=no leaves them out of the sample.
+PATTERNS_ATSPEED_FLAGGED ?= yes
+# The timed simulator runs one thread at about 100 cycles/s whatever --threads says, so the sample
+# runs in parts of PATTERNS_ATSPEED_PART patterns (about 5 minutes), PATTERNS_ATSPEED_JOBS at once.
+PATTERNS_ATSPEED_PART ?= 60
+PATTERNS_ATSPEED_JOBS ?= 4
+PATTERNS_ATSPEED_TIMED = timeout 1800 poppy sim -DFUNCTIONAL --threads 1 --build-threads 1 --seed $(NETCHECK_SEED)
+# Every mismatch is printed, so that a faulted run can be judged at its strobe and a fault-free run
+# can serve as its baseline.
+PATTERNS_ATSPEED_PRINT = +print_limit=10000000
+
+# $(call atspeed_timed_run,NAME,VECTORS,SDF,DELAYS,NETLIST,JUDGE ARGUMENTS,BENCH ARGUMENTS): one timed
+# simulation judged as patterns_run, with the SDF read whole
+atspeed_timed_run = start=$$(date +%s.%N); \
+  $(PATTERNS_ATSPEED_TIMED) $(PATTERNS_DEFINE_$(PATTERNS_MODEL)) $(PATTERNS_MODELS_$(PATTERNS_MODEL)) $(5) \
+    $(PATTERNS_BENCH) --top pattern_tb +vectors=$(2).vec $(PATTERNS_ATSPEED_PRINT) $(7) -sdf $(4):pattern_tb.dut=$(3) > $(1).log 2>&1; \
+  status=$$?; seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
+  echo "$$seconds" > $(1).time; echo "$(notdir $(1)): $$seconds s"; \
+  python3 scripts/pattern_sim.py judge $(1).log $$status $(2).map $(6) $(call patterns_macros_$(PATTERNS_MODEL),$(5)) \
+  && { grep -E -q '^\[sdf\] .* cells ([0-9]+)/\1 matched .* parse errors 0;' $(1).log \
+       || { echo "FAIL $(notdir $(1)): the SDF $(3) was not read whole"; grep -E '^\[sdf\]' $(1).log | head -3; false; }; }
+# and no timing check violation
+atspeed_violations = grep -E '^\[tchk\] timing checks' $(1).log | tail -1; \
+  grep -E -q '^\[tchk\] timing checks .*: 0 violation' $(1).log \
+  || { echo "FAIL $(notdir $(1)): timing check violations"; grep -E '^\[tchk\]' $(1).log | head -5; false; }
+
+# the SDF of each corner, made again when it is older than the layout or its parasitics
+.PHONY: patterns-atspeed-sdf-files
+patterns-atspeed-sdf-files: patterns-atspeed-exist
+	@mkdir -p $(PATTERNS_SDF)
+	@test -f $(PATTERNS_DEF) -a -f $(PATTERNS_LEFS) || { echo "no layout $(PATTERNS_DEF) or $(PATTERNS_LEFS)"; exit 1; }
+	@$(foreach corner,$(PATTERNS_CORNERS),test -f $(PATTERNS_PARASITICS)/$(corner).spef \
+	  || { echo "no parasitics $(PATTERNS_PARASITICS)/$(corner).spef"; exit 1; }; \
+	  if [ $(PATTERNS_SDF)/$(corner).sdf -nt $(PATTERNS_DEF) -a $(PATTERNS_SDF)/$(corner).sdf -nt $(PATTERNS_PARASITICS)/$(corner).spef ]; then \
+	  echo "SDF $(PATTERNS_SDF)/$(corner).sdf"; else \
+	  $(call patterns_sdf,$(corner),$(PATTERNS_SDF)/$(corner).sdf) && echo "SDF $(PATTERNS_SDF)/$(corner).sdf made"; fi && ) true
+
+# The sample's parts: parts.txt holds a name and the pattern numbers of each, the first with the
+# chain test. A part's vectors are only rewritten when they change, so that its runs stay newer.
+.PHONY: patterns-atspeed-sample
+patterns-atspeed-sample: patterns-atspeed-exist
+	@test -f $(PATTERNS_ATSPEED_LIST) || { echo "no pattern table $(PATTERNS_ATSPEED_LIST)"; exit 1; }
+	@mkdir -p $(PATTERNS_ATSPEED_SDF)
+	python3 scripts/stil_vectors.py activity $(PATTERNS_ATSPEED_LIST) --stil $(PATTERNS_ATSPEED_STIL) \
+	  > $(PATTERNS_ATSPEED_SDF)/activity.txt || { cat $(PATTERNS_ATSPEED_SDF)/activity.txt; exit 1; }
+	@head -1 $(PATTERNS_ATSPEED_SDF)/activity.txt
+	@flagged=$$(test $(PATTERNS_ATSPEED_FLAGGED) = no || sed -n 's/^flagged //p' $(PATTERNS_ATSPEED_SDF)/activity.txt); \
+	  python3 scripts/stil_vectors.py vectors $(PATTERNS_ATSPEED_STIL) $(PATTERNS_ATSPEED_SDF)/sample.vec \
+	    $(PATTERNS_ATSPEED_SDF)/sample.map --first $(PATTERNS_ATSPEED_FIRST) $${flagged:+$$(test "$$flagged" = none || echo --add $$flagged)} \
+	    --fill $(PATTERNS_ATSPEED_SAMPLE) --seed $(PATTERNS_SEED) --chain-test --chains $(NETCHECK_CHAINS) \
+	    --list $(PATTERNS_ATSPEED_SDF)/sample.txt > $(PATTERNS_ATSPEED_SDF)/sample.out || { cat $(PATTERNS_ATSPEED_SDF)/sample.out; exit 1; }
+	@grep -v '^seed' $(PATTERNS_ATSPEED_SDF)/sample.out
+	@awk -v size=$(PATTERNS_ATSPEED_PART) '{ part = int((NR - 1) / size); list[part] = list[part] (list[part] == "" ? "" : ",") $$1 } \
+	  END { for (part = 0; part in list; part++) print "part_" part, list[part] }' $(PATTERNS_ATSPEED_SDF)/sample.txt \
+	  > $(PATTERNS_ATSPEED_SDF)/parts.txt
+	@while read -r name numbers; do \
+	  part=$(PATTERNS_ATSPEED_SDF)/$$name; \
+	  python3 scripts/stil_vectors.py vectors $(PATTERNS_ATSPEED_STIL) $$part.vec.new $$part.map.new \
+	    --patterns $$numbers $$([ $$name = part_0 ] && echo --chain-test) > $$part.out || { cat $$part.out; exit 1; }; \
+	  for kind in vec map; do \
+	    if cmp -s $$part.$$kind.new $$part.$$kind; then rm $$part.$$kind.new; else mv $$part.$$kind.new $$part.$$kind; fi; \
+	  done; \
+	done < $(PATTERNS_ATSPEED_SDF)/parts.txt
+	@echo "patterns-atspeed-sdf: $$(wc -l < $(PATTERNS_ATSPEED_SDF)/sample.txt) patterns in $$(wc -l < $(PATTERNS_ATSPEED_SDF)/parts.txt) parts"
+
+patterns-atspeed-sdf: patterns-atspeed-sdf-files patterns-atspeed-sample
+	@rm -f $(PATTERNS_ATSPEED_SDF)/*.verdict
+	@for corner in $(PATTERNS_CORNERS); do cut -d ' ' -f 1 $(PATTERNS_ATSPEED_SDF)/parts.txt | sed "s/^/$$corner /"; done \
+	  | xargs -P $(PATTERNS_ATSPEED_JOBS) -I LINE $(MAKE) --no-print-directory -s patterns-atspeed-sdf-one ARGUMENTS="LINE" || true
+	@passed=$$(cat $(PATTERNS_ATSPEED_SDF)/*.verdict | grep -c '^PASS'); \
+	  count=$$(( $$(wc -l < $(PATTERNS_ATSPEED_SDF)/parts.txt) * $(words $(PATTERNS_CORNERS)) )); \
+	  for corner in $(PATTERNS_CORNERS); do for name in $$(cut -d ' ' -f 1 $(PATTERNS_ATSPEED_SDF)/parts.txt); do \
+	    echo "$$corner $$name: $$(cat $(PATTERNS_ATSPEED_SDF)/$${name}_$$corner.verdict 2>/dev/null || echo 'FAIL no verdict')"; \
+	  done; done; \
+	  seconds=$$(for corner in $(PATTERNS_CORNERS); do for name in $$(cut -d ' ' -f 1 $(PATTERNS_ATSPEED_SDF)/parts.txt); do \
+	    cat $(PATTERNS_ATSPEED_SDF)/$${name}_$$corner.time 2>/dev/null; done; done | awk '{ total += $$1 } END { print total }'); \
+	  echo "patterns-atspeed-sdf: $$passed of $$count runs pass, the chain test and $$(wc -l < $(PATTERNS_ATSPEED_SDF)/sample.txt)" \
+	    "at-speed patterns at $(PATTERNS_CORNERS), in $$seconds s of simulation"; \
+	  test "$$passed" -eq "$$count"
+
+# one part at one corner, with ARGUMENTS 'CORNER PART' or 'CORNER PART SPACING', the last for +atspeed_ps
+.PHONY: patterns-atspeed-sdf-one
+atspeed_corner = $(word 1,$(ARGUMENTS))
+atspeed_part = $(word 2,$(ARGUMENTS))
+atspeed_spacing = $(word 3,$(ARGUMENTS))
+patterns-atspeed-sdf-one:
+	@name=$(PATTERNS_ATSPEED_SDF)/$(atspeed_part)_$(atspeed_corner)$(if $(atspeed_spacing),_$(atspeed_spacing)ps); \
+	  { $(call atspeed_timed_run,$$name,$(PATTERNS_ATSPEED_SDF)/$(atspeed_part),$(PATTERNS_SDF)/$(atspeed_corner).sdf,$(PATTERNS_DELAYS_$(atspeed_corner)),$(NETCHECK_NETLIST),,$(if $(atspeed_spacing),+atspeed_ps=$(atspeed_spacing))) \
+	    && { $(call atspeed_violations,$$name); }; } > $$name.judge 2>&1 \
+	  && echo "PASS $$(grep -E '^fault-free:' $$name.judge | head -1)" > $$name.verdict \
+	  || { grep -E '^FAIL' $$name.judge | tail -1 > $$name.verdict; false; }
+
+# The first parts of the sample of patterns-atspeed-sdf at the slow corner with the capture pulse moved to
+# PATTERNS_ATSPEED_BAD_PS after the launch: some part must mismatch. On the layout of e842e15 and
+# the generator's first full set, the first part of the sample still passed at 6400 ps and
+# mismatched from 6300 ps on, first in the SRAM wrappers' capture flops (u_unc_ram_4.b_q, then the
+# a_q of u_unc_ram_0 and u_unc_ram_2), so 6000 ps keeps a margin below the worst sensitized path.
+PATTERNS_ATSPEED_BAD_PS ?= 6000
+# the first parts of the sample that run with the close pulses (the chain test and 120 patterns)
+PATTERNS_ATSPEED_BAD_PARTS ?= 2
+patterns-atspeed-sdf-bad: patterns-atspeed-sdf-files patterns-atspeed-sample
+	@rm -f $(PATTERNS_ATSPEED_SDF)/*_$(PATTERNS_ATSPEED_BAD_PS)ps.verdict
+	@head -$(PATTERNS_ATSPEED_BAD_PARTS) $(PATTERNS_ATSPEED_SDF)/parts.txt | cut -d ' ' -f 1 | sed "s/.*/slow_1p08V_125C & $(PATTERNS_ATSPEED_BAD_PS)/" \
+	  | xargs -P $(PATTERNS_ATSPEED_JOBS) -I LINE $(MAKE) --no-print-directory -s patterns-atspeed-sdf-one ARGUMENTS="LINE" || true
+	@for name in $$(head -$(PATTERNS_ATSPEED_BAD_PARTS) $(PATTERNS_ATSPEED_SDF)/parts.txt | cut -d ' ' -f 1); do \
+	  echo "slow_1p08V_125C $$name at $(PATTERNS_ATSPEED_BAD_PS) ps: $$(cat $(PATTERNS_ATSPEED_SDF)/$${name}_slow_1p08V_125C_$(PATTERNS_ATSPEED_BAD_PS)ps.verdict 2>/dev/null || echo 'FAIL no verdict')"; \
+	done
+	@failed=$$(cat $(PATTERNS_ATSPEED_SDF)/*_$(PATTERNS_ATSPEED_BAD_PS)ps.verdict | grep -c 'mismatches, the first at'); \
+	  if [ "$$failed" -eq 0 ]; then echo "atspeed_close_pulses: the bad input passed, no part mismatches at $(PATTERNS_ATSPEED_BAD_PS) ps"; exit 1; fi; \
+	  echo "atspeed_close_pulses: fails as it should: $$failed of $$(head -$(PATTERNS_ATSPEED_BAD_PARTS) $(PATTERNS_ATSPEED_SDF)/parts.txt | wc -l) parts mismatch with the capture pulse $(PATTERNS_ATSPEED_BAD_PS) ps after the launch"
+
+# Forced transition faults: each sampled fault of the at-speed list is a delay of
+# PATTERNS_ATSPEED_DELAY ns on the rising (STR) or falling (STF) edges of its pin, in a copy of the
+# netlist simulated with the slow corner's SDF. A detected fault runs over the patterns that strobe
+# its detail, and the fault-free netlist over the same vectors beside it; it must mismatch at a known
+# level at its detail, in a strobe where the fault-free run does not. An untestable or undetected
+# fault runs over the first part of the timed sample and may show no known mismatch beyond those of
+# that part's fault-free run. Timing checks are not held against a faulted netlist, whose delayed
+# pin can move a data edge into a flop's setup or hold window.
+FAULTS_ATSPEED_DETECTED ?= 30
+FAULTS_ATSPEED_UNTESTABLE ?= 5
+FAULTS_ATSPEED_AU ?= 5
+FAULTS_ATSPEED_UNDETECTED ?= 0
+PATTERNS_ATSPEED_DELAY ?= 10
+PATTERNS_ATSPEED_FAULT_LIST = $(PATTERNS_ATSPEED_OUT)/fault_list.txt
+PATTERNS_ATSPEED_FAULT_RUNS = $(PATTERNS_ATSPEED_OUT)/faults
+PATTERNS_ATSPEED_BASELINE = $(PATTERNS_ATSPEED_SDF)/part_0_slow_1p08V_125C
+patterns-atspeed-faults: patterns-atspeed-sdf-files patterns-atspeed-sample
+	@test -f $(PATTERNS_ATSPEED_FAULTS) || { echo "no fault list $(PATTERNS_ATSPEED_FAULTS)"; exit 1; }
+	@test $(PATTERNS_ATSPEED_BASELINE).log -nt $(PATTERNS_ATSPEED_SDF)/part_0.vec \
+	  -a $(PATTERNS_ATSPEED_BASELINE).log -nt $(PATTERNS_SDF)/slow_1p08V_125C.sdf \
+	  || $(MAKE) --no-print-directory -s patterns-atspeed-sdf-one ARGUMENTS="slow_1p08V_125C part_0" || true
+	@rm -rf $(PATTERNS_ATSPEED_FAULT_RUNS) && mkdir -p $(PATTERNS_ATSPEED_FAULT_RUNS)
+	python3 scripts/fault_sample.py $(PATTERNS_ATSPEED_FAULTS) $(PATTERNS_ATSPEED_FAULT_LIST) --detected $(FAULTS_ATSPEED_DETECTED) \
+	  --untestable $(FAULTS_ATSPEED_UNTESTABLE) --au $(FAULTS_ATSPEED_AU) --undetected $(FAULTS_ATSPEED_UNDETECTED) --seed $(FAULTS_SEED)
+	@count=$$(grep -c -v '^#' $(PATTERNS_ATSPEED_FAULT_LIST)); \
+	  seq 1 $$count | xargs -P $(PATTERNS_ATSPEED_JOBS) -I NUMBER $(MAKE) --no-print-directory -s patterns-atspeed-fault-one FAULT=NUMBER; \
+	  passed=$$(cat $(PATTERNS_ATSPEED_FAULT_RUNS)/*/verdict | grep -c '^PASS'); \
+	  for number in $$(seq 1 $$count); do \
+	    printf '%3d %s\n' $$number "$$(cat $(PATTERNS_ATSPEED_FAULT_RUNS)/$$number/verdict 2>/dev/null || echo 'FAIL no verdict')"; \
+	  done; \
+	  echo "patterns-atspeed-faults: $$passed of $$count faults as expected, with $(PATTERNS_ATSPEED_DELAY) ns delays"; \
+	  test "$$passed" -eq "$$count"
+
+# $(FAULT) is the fault's line number in the sample, counted without comments, and DELAY may replace
+# PATTERNS_ATSPEED_DELAY.
+patterns-atspeed-fault-one:
+	@directory=$(PATTERNS_ATSPEED_FAULT_RUNS)/$(FAULT); mkdir -p $$directory; \
+	  grep -v '^#' $(PATTERNS_ATSPEED_FAULT_LIST) | sed -n '$(FAULT)p' > $$directory/fault.txt; \
+	  read -r pin kind class unit detail < $$directory/fault.txt; \
+	  name="$$pin $$kind ($$class, $$unit)"; \
+	  python3 scripts/fault_netlist.py $(NETCHECK_NETLIST) "$$pin" $$kind $$directory/netlist.v \
+	    --models $(NETCHECK_MODELS) --delay $(or $(DELAY),$(PATTERNS_ATSPEED_DELAY)) > $$directory/netlist.out 2>&1 \
+	    || { echo "FAIL $$name: $$(tail -1 $$directory/netlist.out)" > $$directory/verdict; exit 1; }; \
+	  if [ "$$class" = DT ]; then \
+	    python3 scripts/stil_vectors.py vectors $(PATTERNS_ATSPEED_STIL) $$directory/run.vec $$directory/run.map \
+	      --detail "$$detail" > $$directory/vectors.out 2>&1 \
+	      || { echo "FAIL $$name: $$(tail -1 $$directory/vectors.out)" > $$directory/verdict; exit 1; }; \
+	    { $(call atspeed_timed_run,$$directory/good,$$directory/run,$(PATTERNS_SDF)/slow_1p08V_125C.sdf,max,$(NETCHECK_NETLIST),,); } \
+	      > $$directory/good.out 2>&1; \
+	    { $(call atspeed_timed_run,$$directory/run,$$directory/run,$(PATTERNS_SDF)/slow_1p08V_125C.sdf,max,$$directory/netlist.v,--detail "$$detail" --fault "$$name" --baseline $$directory/good.log,); } \
+	      > $$directory/judge.out 2>&1 || { grep '^FAIL' $$directory/judge.out | tail -1 > $$directory/verdict; exit 1; }; \
+	    echo "PASS $$(grep 'as expected' $$directory/judge.out)" > $$directory/verdict; \
+	  else \
+	    { $(call atspeed_timed_run,$$directory/run,$(PATTERNS_ATSPEED_SDF)/part_0,$(PATTERNS_SDF)/slow_1p08V_125C.sdf,max,$$directory/netlist.v,--untestable --fault "$$name" --baseline $(PATTERNS_ATSPEED_BASELINE).log,); } \
+	      > $$directory/judge.out 2>&1 || { grep '^FAIL' $$directory/judge.out | tail -1 > $$directory/verdict; exit 1; }; \
+	    echo "PASS $$name: no known mismatch in part_0 of the timed sample beyond its fault-free run's" > $$directory/verdict; \
+	  fi
+
+# The first detected fault of the sample with a delay of 0.1 ns, less than the slack of its paths:
+# the check must report it not detected. Its 10 ns run of patterns-atspeed-faults must fail when it
+# is its own fault-free run, where every mismatch is set aside, and when that run's log is cut short.
+PATTERNS_ATSPEED_FIRST_FAULT = $(PATTERNS_ATSPEED_FAULT_RUNS)/1
+patterns-atspeed-faults-bad: PATTERNS_BAD = $(PATTERNS_ATSPEED_BAD)
+patterns-atspeed-faults-bad: patterns-atspeed-exist
+	@test -f $(PATTERNS_ATSPEED_FAULT_LIST) || { echo "no fault sample $(PATTERNS_ATSPEED_FAULT_LIST) (run patterns-atspeed-faults)"; exit 1; }
+	@test -f $(PATTERNS_ATSPEED_FIRST_FAULT)/good.log || { echo "no fault-free run $(PATTERNS_ATSPEED_FIRST_FAULT)/good.log (run patterns-atspeed-faults)"; exit 1; }
+	@mkdir -p $(PATTERNS_ATSPEED_BAD)
+	$(call patterns_expect,atspeed_own_baseline,no mismatch at a known level,python3 scripts/pattern_sim.py judge $(PATTERNS_ATSPEED_FIRST_FAULT)/run.log 0 $(PATTERNS_ATSPEED_FIRST_FAULT)/run.map --detail "$$(cut -d ' ' -f 5- $(PATTERNS_ATSPEED_FIRST_FAULT)/fault.txt)" --baseline $(PATTERNS_ATSPEED_FIRST_FAULT)/run.log)
+	grep -v '^PATTERN SIM' $(PATTERNS_ATSPEED_FIRST_FAULT)/good.log > $(PATTERNS_ATSPEED_BAD)/cut_baseline.log
+	$(call patterns_expect,atspeed_cut_baseline,is incomplete,python3 scripts/pattern_sim.py judge $(PATTERNS_ATSPEED_FIRST_FAULT)/run.log 0 $(PATTERNS_ATSPEED_FIRST_FAULT)/run.map --detail "$$(cut -d ' ' -f 5- $(PATTERNS_ATSPEED_FIRST_FAULT)/fault.txt)" --baseline $(PATTERNS_ATSPEED_BAD)/cut_baseline.log)
+	@$(MAKE) --no-print-directory -s patterns-atspeed-fault-one FAULT=1 DELAY=0.1 PATTERNS_ATSPEED_FAULT_RUNS=$(PATTERNS_ATSPEED_BAD)/short_delay \
+	  > /dev/null 2>&1; status=$$?; verdict=$$(cat $(PATTERNS_ATSPEED_BAD)/short_delay/1/verdict 2>/dev/null); \
+	  if [ $$status -eq 0 ]; then echo "atspeed_short_delay: the bad input passed: $$verdict"; exit 1; fi; \
+	  echo "$$verdict" | grep -q 'no mismatch' || { echo "atspeed_short_delay: failed otherwise: $$verdict"; exit 1; }; \
+	  echo "atspeed_short_delay: fails as it should: $$verdict"
+
+# Every net of the netlist over the launch and capture window of the busiest pattern of the
+# generator's table (the most clk flop toggles at the two pulses), from its se_fall cycle to its
+# unload_start cycle, with the slow corner's SDF, for the power run. The dump ends at the time stamp of
+# the bench's $dumpoff, whose unknown values are cut off.
+PATTERNS_ATSPEED_VCD = $(PATTERNS_ATSPEED_OUT)/vcd
+patterns-atspeed-vcd: patterns-atspeed-sdf-files
+	@test -f $(PATTERNS_ATSPEED_LIST) || { echo "no pattern table $(PATTERNS_ATSPEED_LIST)"; exit 1; }
+	@mkdir -p $(PATTERNS_ATSPEED_VCD)
+	python3 scripts/stil_vectors.py activity $(PATTERNS_ATSPEED_LIST) --stil $(PATTERNS_ATSPEED_STIL) \
+	  > $(PATTERNS_ATSPEED_VCD)/activity.txt || { cat $(PATTERNS_ATSPEED_VCD)/activity.txt; exit 1; }
+	@grep '^busiest' $(PATTERNS_ATSPEED_VCD)/activity.txt
+	python3 scripts/stil_vectors.py vectors $(PATTERNS_ATSPEED_STIL) $(PATTERNS_ATSPEED_VCD)/window.vec $(PATTERNS_ATSPEED_VCD)/window.map \
+	  --patterns $$(awk '$$1 == "busiest" { print $$2 }' $(PATTERNS_ATSPEED_VCD)/activity.txt)
+	@atspeed=$$(awk '/^(clock|input|output) / { column++; if ($$2 == "clk") clk = column } /^vectors / { body = 1; next } \
+	  body { row++; if (substr($$0, clk, 1) == "T") print row }' $(PATTERNS_ATSPEED_VCD)/window.vec); \
+	  test "$$(echo $$atspeed | wc -w)" -eq 1 || { echo "patterns-atspeed-vcd: the window's vectors hold atspeed cycles '$$atspeed'"; exit 1; }; \
+	  rm -f $(PATTERNS_ATSPEED_VCD)/window.vcd; \
+	  { $(call atspeed_timed_run,$(PATTERNS_ATSPEED_VCD)/window,$(PATTERNS_ATSPEED_VCD)/window,$(PATTERNS_SDF)/slow_1p08V_125C.sdf,max,$(NETCHECK_NETLIST),,+vcd=$(PATTERNS_ATSPEED_VCD)/window.vcd +vcd_from=$$((atspeed - 2)) +vcd_to=$$((atspeed + 1))); } \
+	    > $(PATTERNS_ATSPEED_VCD)/judge.out 2>&1; status=$$?; cat $(PATTERNS_ATSPEED_VCD)/judge.out; \
+	  grep -q '^vcd .*: cycles ' $(PATTERNS_ATSPEED_VCD)/window.log && grep -q '^\$$enddefinitions' $(PATTERNS_ATSPEED_VCD)/window.vcd \
+	    || { echo "FAIL patterns-atspeed-vcd: no dump of the window"; exit 1; }; \
+	  grep '^vcd ' $(PATTERNS_ATSPEED_VCD)/window.log; \
+	  awk '/^\$$dumpoff/ { exit } { print }' $(PATTERNS_ATSPEED_VCD)/window.vcd > $(PATTERNS_ATSPEED_VCD)/window.vcd.cut \
+	    && mv $(PATTERNS_ATSPEED_VCD)/window.vcd.cut $(PATTERNS_ATSPEED_VCD)/window.vcd; \
+	  echo "patterns-atspeed-vcd: $(PATTERNS_ATSPEED_VCD)/window.vcd, $$(grep -c '^\$$var' $(PATTERNS_ATSPEED_VCD)/window.vcd) signals," \
+	    "$$(du -h $(PATTERNS_ATSPEED_VCD)/window.vcd | cut -f 1)B, from the se_fall cycle $$((atspeed - 2)) to the unload_start cycle" \
+	    "$$((atspeed + 1)) of pattern_$$(awk '$$1 == "busiest" { print $$2 }' $(PATTERNS_ATSPEED_VCD)/activity.txt)," \
+	    "$$(sed -n 's/^vcd .*, from \([0-9]*\) ps to \([0-9]*\) ps$$/\1 ps to \2 ps/p' $(PATTERNS_ATSPEED_VCD)/window.log)" \
+	    "$$([ $$status -eq 0 ] || echo '(the run mismatched, see above)')"
