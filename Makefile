@@ -306,12 +306,14 @@ bench:
 ci: model model-bad bench place timing check chain-list chain-list-bad equivalence early read-bypass read-bypass-bad atpg-small \
   atpg-small-bad unit unit-bad units units-bad
 
-# The pattern set, with its simulation on the routed netlist from the pads and with extracted delays, the sampled faults
-# forced into copies of the netlist, and the generator's own test, each with its bad input
+# The stuck-at and the at-speed pattern sets, with their simulation on the routed netlist from the pads and with
+# extracted delays, the sampled faults forced into copies of the netlist, the at-speed window's power, and the
+# generator's own tests, each with its bad input
 patterns: pattern-set patterns-sim patterns-sim-bad patterns-strict-model patterns-sim-strict patterns-sim-strict-bad \
   patterns-faults patterns-faults-bad patterns-sdf patterns-sdf-bad \
   patterns-lockup patterns-lockup-bad atpg-small atpg-small-bad boundary-faults boundary-faults-bad \
-  bist-faults bist-faults-bad
+  bist-faults bist-faults-bad \
+  pattern-set-atspeed patterns-atspeed atspeed-power atspeed-power-bad atpg-small-atspeed atpg-small-atspeed-bad
 
 # The forced-fault sample on the strict SRAM model, with no known mismatch allowed for an AU fault in any
 # pattern. It failed on release 3.1's set (R25), where the generator takes a masked write bit as unknown

@@ -105,14 +105,21 @@ HANDOFF_RUNS := $(VIEWS)/handoff_runs
 HANDOFF_SIGNOFF := $(VIEWS)/handoff_signoff
 HANDOFF_PARASITICS := $(HANDOFF_SIGNOFF)/timing/parasitics
 handoff: $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).pg.v $(HANDOFF)/scan_chains.txt \
-    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RUNS)/$(corner).done) $(HANDOFF)/patterns/checksums.txt
-	@ls $(HANDOFF) $(HANDOFF)/patterns
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_RUNS)/$(corner).done) $(HANDOFF)/patterns/checksums.txt \
+    $(HANDOFF)/patterns_atspeed/checksums.txt
+	@ls $(HANDOFF) $(HANDOFF)/patterns $(HANDOFF)/patterns_atspeed
 
 # the scan pattern set with its fault list, coverage report and checksums
 HANDOFF_PATTERN_FILES := $(TOP).stil faults.txt faults_all.txt coverage.rpt checksums.txt
 $(HANDOFF)/patterns/checksums.txt: $(PATTERNS_DIR)/$(TOP).stil
 	@mkdir -p $(@D)
 	cd $(PATTERNS_DIR) && cp $(HANDOFF_PATTERN_FILES) $(abspath $(@D))/
+
+# the at-speed pattern set, with its fault list, coverage report, pattern table and checksums
+HANDOFF_ATSPEED_FILES := $(TOP)_atspeed.stil faults.txt faults_all.txt coverage.rpt patterns.txt checksums.txt
+$(HANDOFF)/patterns_atspeed/checksums.txt: $(PATTERNS_DIR)/atspeed/$(TOP)_atspeed.stil
+	@mkdir -p $(@D)
+	cd $(PATTERNS_DIR)/atspeed && cp $(HANDOFF_ATSPEED_FILES) $(abspath $(@D))/
 
 $(BUILD)/final/$(TOP).pg.v: $(BUILD)/final/$(TOP).odb ;
 $(HANDOFF)/$(TOP).gds: $(VIEWS)/gds/$(TOP).gds
@@ -199,6 +206,7 @@ handoff-check: handoff $(HANDOFF_SIGNOFF)/timing/report.json $(HANDOFF_SIGNOFF)/
 	  --nominal $(HANDOFF)/$(TOP)_nom.spef --signoff $(HANDOFF_SIGNOFF)/timing
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc_check,$(mode)))
 	python3 atpg/readback.py $(HANDOFF)/patterns --chains $(HANDOFF)/scan_chains.txt
+	python3 atpg/readback.py $(HANDOFF)/patterns_atspeed --stil $(TOP)_atspeed.stil --chains $(HANDOFF)/scan_chains.txt
 
 # Bad inputs: each read-back must fail on its own and name the fault.
 HANDOFF_BAD := $(HANDOFF_CHECK)/bad
@@ -259,4 +267,8 @@ handoff-check-bad: handoff-check
 	awk '/^      "[^"]*"$$/ && !done { sub(/"$$/, "_x\""); done = 1 } { print }' $(HANDOFF)/patterns/$(TOP).stil > $(HANDOFF_BAD)/patterns/$(TOP).stil
 	cd $(HANDOFF_BAD)/patterns && sha256sum $(TOP).stil faults.txt faults_all.txt coverage.rpt > checksums.txt
 	$(call handoff_expect,pattern_chain,they part at flop 1,python3 atpg/readback.py $(HANDOFF_BAD)/patterns --chains $(HANDOFF)/scan_chains.txt)
+	rm -rf $(HANDOFF_BAD)/patterns_atspeed && cp -r $(HANDOFF)/patterns_atspeed $(HANDOFF_BAD)/patterns_atspeed
+	sed -i '0,/ STR /s// sa0 /' $(HANDOFF_BAD)/patterns_atspeed/faults.txt
+	cd $(HANDOFF_BAD)/patterns_atspeed && sha256sum $(TOP)_atspeed.stil faults.txt faults_all.txt coverage.rpt patterns.txt > checksums.txt
+	$(call handoff_expect,pattern_atspeed_fault,unread line,python3 atpg/readback.py $(HANDOFF_BAD)/patterns_atspeed --stil $(TOP)_atspeed.stil --chains $(HANDOFF)/scan_chains.txt)
 	$(call handoff_expect,lvs_failed,sign-off lvs is fail,$(HANDOFF_READ) lvs $(HANDOFF_CASES)/lvs_failed --gds $(HANDOFF)/$(TOP).gds --built $(VIEWS)/gds/$(TOP).gds --read $(HANDOFF_SIGNOFF)/lvs.gds.sha256)
