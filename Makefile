@@ -304,7 +304,7 @@ bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff-bench
 
 ci: model model-bad bench place timing check chain-list chain-list-bad equivalence early read-bypass read-bypass-bad atpg-small \
-  atpg-small-bad unit unit-bad units units-bad
+  atpg-small-bad atpg-small-atspeed atpg-small-atspeed-bad unit unit-bad units units-bad
 
 # The stuck-at and the at-speed pattern sets, with their simulation on the routed netlist from the pads and with
 # extracted delays, the sampled faults forced into copies of the netlist, the at-speed window's power, and the
