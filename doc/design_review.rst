@@ -595,9 +595,11 @@ says what is still open.
        whose clock a tie cell holds apart (59 on the release 3.2 layout),
        and the floorplan check fails where such a flop's scan enable is not
        tied. Sign-off's constrained, structure, equiv and rtl checks passed
-       with the spares in R25. The bad input that this row proposes (a spare
-       flop's ``RESET_B`` on a reset net) was not added; the scan checks'
-       bad inputs move a spare flop's clock onto chain 0's instead (R25)
+       with the spares in R25. The placed-design check now passes over a
+       tied clock only where ``RESET_B`` is tied as well, and ``make
+       check-design-bad``, which CI runs, moves the first spare flop's
+       ``RESET_B`` onto a reset net in a copy of the placed design. The check
+       fails on that flop, which it passed before ``RESET_B`` was checked
    * - DR-39
      - ``jtag_tap`` now holds a ``revision`` instance, which holds kit tie
        cells. The file lists of the TAP's unit bench and of both core
@@ -686,7 +688,12 @@ says what is still open.
        layer below Metal1.
      - open: no metal-only ECO flow or layer comparison exists.
        ``make chain-list``, ``make scan-flush`` and sign-off's equiv on the
-       first ECO netlist
+       first ECO netlist. The generator now takes a clocked flop in no chain
+       as a non-scan flop, unknown after the load, clocked in every pulse and
+       never strobed, and ``make atpg-small`` checks that on a copy of its
+       small circuit whose spare flop is clocked and reset, against an
+       exhaustive search. The chain check, the scan flush and the
+       scan-enable check still refuse such a netlist
    * - DR-44
      - A metal-only fix cannot add a cell, so a cluster must hold what a
        fix needs. It has no antenna diode, while the router mends antennas
@@ -846,3 +853,236 @@ testbench assertion below.
        moves one flop's scan enable onto ``spi_cs_n`` alone, and the run
        fails naming that flop. Shift timing checks the hold of every scan
        input.
+
+At-speed test review
+--------------------
+
+These findings come from reading the at-speed plan (the specification's
+Modes, Test, Test points, Stuck-at patterns, Memory patterns and
+Transition-delay patterns, the test procedure's At-speed test and the
+integration notes' At-speed test) against the README's targets, the
+constraints of every mode, the locked limits of ``atspeed``, run R27, the
+RTL of the resets, the FIFO and the SRAM wrappers, and the generator,
+pattern bench, power check and setup repair stage as they stand before their
+first run. Nothing was run, and the figures below are worked by hand from
+those files. We took the four cycles of ``launch_capture`` through every
+structure of the window and found the procedure itself sound. The scan
+enable has 65 ns before the launch, no ``RESET_B`` can move while
+``test_mode`` is high, the read selects are loaded 0, the falling-edge TAP
+flops and every ``rx_clk`` flop hold, and both port multicycles are
+conservative against the 120 ns and 52.7 ns that the cycles give. The test
+time (84.8 ms for 4,000 patterns) and the coverage arithmetic of the
+estimate add up. The rows below are ranked by severity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-52
+     - The power and drop check of the window takes the timed simulation's
+       activity from ``se_fall`` to ``unload_start``, 160 ns, while nearly
+       all of the switching follows the launch and the capture edge, 7.272
+       ns apart. Averaged over the four cycles, the window's power comes out
+       about 22 times below its rate in one core period (160 / 7.272), so
+       the static drop stays far under 1.6% whatever the pattern does and
+       the check cannot fail on a real excess. None of its six bad inputs
+       gives a window that is too long. The busiest pattern is chosen by the
+       sum of launch and capture toggles, not by the larger pulse, and the
+       SRAM accesses that the load enables are not counted, although the
+       BIST-alone run shows how much the macros draw. The specification also
+       says that sign-off's power and drop runs take this activity. Sign-off
+       takes its activity from the locked bench alone, and the project's own
+       ``make atspeed-power`` stands in for it.
+     - high
+     - The activity window is one core period from the launch rise (10 to
+       17.272 ns of the ``atspeed`` cycle) and one from the capture rise,
+       and the larger result is held to the limit. The check refuses a
+       window longer than 7.272 ns, and a bad input gives it the four-cycle
+       window. The busiest pattern is the one with the most toggles at
+       either pulse, with the enabled SRAM ports counted. Power in the
+       window names the project's own check and says that the dynamic drop
+       at the launch edge is not analysed.
+     - ``make atspeed-power atspeed-power-bad`` on the busiest pattern's
+       slow-corner dump in R28. The dynamic drop stays open, since only a
+       static analysis is available.
+   * - DR-53
+     - The specification counts the 9,758 faults on clock pins and clock
+       trees as untestable, since no clock pin changes level between the
+       frames, and its fault model defines detection by levels alone. The
+       generator instead tries every pulsing clock pin as lost pulses (a
+       slow rise loses both pulses, a slow fall loses the capture), and the
+       small-circuit oracle agrees, so R28 will credit many of them. The
+       figure can then exceed the estimate by up to 4.2 points (9,758 of
+       234,289) on a model that no document states. The two kinds also
+       differ. A rise slow enough to swallow a 3.636 ns pulse moves the 25
+       MHz shift edge by as much and races the next flop in the chain, so
+       the chain test shows it anyway. A fall slower than the 3.636 ns low
+       phase is seen only at speed. The forced-fault sample is drawn at
+       random with a 10 ns delay, so it may hold no clock pin, and a
+       clock-pin rise that it does hold fails in the shift rather than in
+       the window.
+     - medium
+     - Fault model and coverage and Structures in the window state the
+       lost-pulse model and the delay that it assumes. The coverage report
+       gives clock-pin faults a row of their own and the transition test
+       coverage with and without them. The forced-fault sample holds at
+       least three detected and three untestable slow falls on clock pins,
+       forced with a delay between the 3.636 ns low phase and the shift's 20
+       ns low phase (5 ns, for example). A slow rise on a clock pin cannot
+       be forced without breaking the shift, so the report says that it is
+       credited on the model alone.
+     - ``make patterns-atspeed-faults`` with that sample, and the coverage
+       report of R28
+   * - DR-54
+     - The specification leaves the macro pins and the buffers between the
+       bypass taps and the macro pins to memory BIST at the core clock. BIST
+       drives the macros' ``BIST_*`` pins, however, and the functional
+       ``MEN``, ``WEN``, ``REN``, ``ADDR`` and ``DIN`` pins of both ports,
+       with the hold cells in front of them, see no BIST access. A slow hold
+       cell on ``A_ADDR`` thus passes the at-speed set, where the read data
+       are unknown, and BIST as well. Only the stuck-at memory patterns at
+       40 ns and static timing reach those paths. BIST does cover the array
+       and the read path through ``DOUT`` to the capture flops, since it
+       reads through the functional path.
+     - medium
+     - Structures in the window (SRAMs) says that the functional input pins
+       and their buffers have no delay test, and the coverage report's SRAM
+       boundary table lists them apart from the BIST-side pins.
+     - open, because a delay test of those pins needs a write and its
+       read-back inside the window (three pulses with the read select at 1),
+       which the procedure does not have. The coverage report of R28 will
+       list them.
+   * - DR-55
+     - The timed check runs at least 200 patterns a corner, among them every
+       pattern that the generator flags for an SRAM wrapper, a test point or
+       the TAP and BIST controls. The flags are set without fault dropping,
+       on every pattern that detects any fault of those units. The wrappers'
+       capture flops take a new bypass word at each pulse and the BIST
+       sequencer is ordinary ``clk`` logic, so nearly every random-fill
+       pattern is flagged and the sample grows to nearly the whole set. At
+       4,000 patterns that is about 2.1 million cycles a corner, about 5.9
+       hours at the simulator's 100 cycles/s on one thread or 1.5 hours with
+       four jobs, and the close-pulse bad input repeats it at the slow
+       corner.
+     - medium
+     - A pattern is flagged only where it is the first to detect a fault of
+       the group after fault dropping, or a fixed number of patterns is
+       taken for each group. The sample rule fails when the selection
+       exceeds a stated size, and Checks gives that size.
+     - ``make patterns-atspeed-sdf patterns-atspeed-sdf-bad`` with the
+       sample size in their log, in R28
+   * - DR-56
+     - The fault counts of Structures in the window (46,941 in all), the
+       241,522 collapsed faults with 7,233 of them untestable, the 187,348
+       faults on launchable paths, the ceilings of 80.0%, 83.9% and 84.1%
+       and the 23 masked flops are said to come from R27's netlist. R27
+       generated no transition-delay test, and no committed script or make
+       rule gives these numbers, so they cannot be reproduced, and the test
+       procedure repeats the 80% ceiling.
+     - medium
+     - The counts come from a committed rule (the generator's structural
+       pass gives them without a search) and name the run that made them, or
+       they are taken out until R28's report replaces them.
+     - the coverage report of R28 and its run record
+   * - DR-57
+     - ``atspeed.sdc`` times ``clk`` at 7.272 ns and ``rx_clk`` and ``tck``
+       at 40 ns from the same zero. The two periods share a step of 8 ps, so
+       any path between them that no bound or constant removes is timed
+       against edges as little as 8 ps apart. The mode sources
+       ``crossings.sdc`` and ``scan_inputs.sdc`` but not ``reset.sdc``, and
+       the test-mode reset paths from ``u_rst_dp.synced`` and
+       ``u_rst_rx.synced`` rest on case analysis through the ``reset_sync``
+       bypass multiplexer, whose ``A0`` arc has no condition in the Liberty.
+       A path that slipped through would fail sign-off rather than pass it,
+       but the at-speed repair stage would chase it first. No ``atspeed``
+       timing run exists yet.
+     - low
+     - None in the constraints now. R28 lists the paths of ``atspeed``
+       between ``clk`` and the other two clocks at both corners, each with
+       the bound or constant that covers it.
+     - sign-off timing of ``atspeed`` at the slow and the fast corner, and
+       the list in the R28 record
+   * - DR-58
+     - The 23 ``clk`` flops whose input cone reaches an ``rx_clk`` or
+       ``tck`` flop are masked because they would capture a level left from
+       the shift. That level is the held flop's load, which the generator
+       knows in both frames. The read pointer's path through the storage
+       multiplexer into ``sym_i`` and ``sym_q`` is a ``clk`` path timed at
+       7.272 ns, and the mask leaves it unobserved with the rest of the
+       estimate's 736 crossing faults. The mask costs coverage and hides no
+       error.
+     - low
+     - Unmask ``sym_i`` and ``sym_q``, whose storage words have held since
+       the last shift edge 130 ns before the launch, or keep the mask and
+       call it a choice in Procedure.
+     - the crossings table of R28's coverage report
+   * - DR-59
+     - The port multicycles rest on an input that last changes 5 ns into the
+       last shift cycle, 125 ns before the launch, and the integration notes
+       give the same 5 ns to an embedding chip. The tester window lets an
+       input change up to 10 ns after the edge, and the constraints give the
+       pins 10 ns, which leaves 120 ns. Both still exceed four periods, so
+       the timing is not wrong. The README still says that none of the four
+       modes launches and captures at speed.
+     - low
+     - 10 ns and 120 ns in Procedure, in the comment of the input multicycle
+       and in the integration notes (At-speed test), and the README's
+       weakness brought up to date with R28.
+     - the bench assertion ``inputs_held``, unchanged
+   * - DR-60
+     - The table of timing exceptions inside one clock has no row for the
+       at-speed multicycles on the ports (``-setup -end 4`` and ``-hold -end
+       3`` on the inputs, ``-setup 5`` and ``-hold 4`` on the outputs). Its
+       row for the scan-input hold cut names ``func`` and ``mbist`` and a
+       line that has moved, although ``scan_inputs.sdc`` now serves
+       ``atspeed`` too and also cuts the hold of the falling-edge TAP run.
+     - low
+     - Rows for the four multicycles with the assertions ``inputs_held`` and
+       ``outputs_after_capture`` and their bad inputs, and the hold-cut row
+       widened to ``atspeed`` and the falling-edge run.
+     - ``make patterns-atspeed-sim-bad`` (its ``held`` and ``strobed``
+       copies) in R28
+   * - DR-61
+     - The at-speed setup repair after the clock tree keeps a 0.3 ns margin
+       for a loss of 0.1 to 0.2 ns on the wrapper paths that no run shows.
+       Since ``atspeed`` times every ``clk`` path at the functional period
+       and uncertainty, the margin acts on all of them and not only on the
+       bypass and test-point paths. The repair after routing reads the
+       functional constraints alone, so nothing repairs ``atspeed`` on the
+       routed layout.
+     - low
+     - R28 records the worst ``atspeed`` slack after the repair stage and
+       after routing, with the cells that the stage added, and the margin's
+       comment cites it.
+     - sign-off timing of ``atspeed`` at the slow corner and the R28 record
+   * - DR-62
+     - The exhaustive small circuit has no falling-edge flop and no source
+       of unknown read data, so its comparison never sees the held
+       falling-edge stage or an unknown in two frames. The forced-fault
+       check's bad input tests only the detected half (a 0.1 ns delay), and
+       nothing shows that the untestable judge fails on a fault that does
+       mismatch.
+     - low
+     - A falling-edge ``jtag_tck`` flop and an unknown read-data source in
+       the small at-speed circuit, and a bad input that runs a detected
+       fault through the untestable judge.
+     - ``make atpg-small-atspeed-bad`` and ``make
+       patterns-atspeed-faults-bad``
+   * - DR-63
+     - The rule for a missed target asks for three different, well-founded
+       attempts, and the specification expects the miss before the first
+       run. The first four rows of Structures in the window hold 37,747
+       faults, which cap the figure at 83.9% under its formula, and no
+       attempt within launch on capture moves them. The plan names no
+       attempt.
+     - low
+     - Fault model and coverage names the three attempts and what each can
+       move, for example the crossing mask of DR-58, the clock-pin model of
+       DR-53 and a launch from the last shift edge for the scan-path faults,
+       which needs a scan enable timed at speed.
+     - open until R28
