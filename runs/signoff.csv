@@ -2,7 +2,7 @@ name,figure,value
 oyonnax,bench_power_from_ns,17248.2
 oyonnax,bench_power_to_ns,36453.6
 oyonnax,bench_sustained_mbaud,99.97
-oyonnax,cell_area_um2,642840
+oyonnax,cell_area_um2,648086
 oyonnax,core_area_um2,1.88707e+06
 oyonnax,die_area_um2,4.3923e+06
 oyonnax,excepted_endpoints,34921
@@ -11,11 +11,11 @@ oyonnax,hold_slack_ns,0.073314
 oyonnax,max_delays_ns,7
 oyonnax,multicycles,19
 oyonnax,period_ns,7.272
-oyonnax,power_mw,66.5338
+oyonnax,power_mw,65.5779
 oyonnax,setup_slack_ns,0.31411
 oyonnax,synth_cells,35664
 oyonnax,timed_endpoints,67158
-oyonnax,wire_length_um,2.30878e+06
+oyonnax,wire_length_um,2.33657e+06
 oyonnax_eco,bench_power_from_ns,17248.2
 oyonnax_eco,bench_power_to_ns,36453.6
 oyonnax_eco,bench_sustained_mbaud,99.97
