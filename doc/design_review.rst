@@ -838,10 +838,12 @@ testbench assertion below.
      - The same report and assertions. With ``-start`` the hold check
        falls on the launch edge, as the data is held until the rise two
        ``clk`` edges later.
-   * - ``set_false_path -hold -to $scan_inputs``
-       (``constraints/scan_inputs.sdc``, line 16)
-     - every scan input in ``func`` and ``mbist``, within and between
-       clocks
+   * - ``set_false_path -hold -to $scan_inputs`` and ``set_false_path
+       -hold -to $falling_run`` (``constraints/scan_inputs.sdc``, lines 23
+       and 24)
+     - every scan input in ``func``, ``mbist`` and ``atspeed``, within and
+       between clocks, and the scan inputs of the TAP's falling-edge run at
+       chain 7's head
      - The scan-enable assertion on the final netlist (``make
        scan-enable``). With ``test_mode`` low it checks at every clock
        edge and input change that the scan enable of each of the 4,194
@@ -853,6 +855,28 @@ testbench assertion below.
        moves one flop's scan enable onto ``spi_cs_n`` alone, and the run
        fails naming that flop. Shift timing checks the hold of every scan
        input.
+   * - ``set_multicycle_path -setup -end 4`` and ``-hold -end 3 -from
+       $core_inputs`` (``constraints/atspeed.sdc``, lines 28 and 29)
+     - ``rst_n``, ``spi_sclk`` and ``spi_sdio`` to ``clk``, ``rx_clk`` and
+       ``tck`` registers in ``atspeed``
+     - The pattern bench's assertion ``inputs_held`` on every at-speed
+       pattern (``make patterns-atspeed-sim``, on the kit's and the strict
+       SRAM model): no input but the scan enable changes from the last shift
+       cycle to the capture pulse. A held input last changes at most 15 ns
+       into that shift cycle and the launch pulse comes 130 ns after its
+       start, so four periods of the capturing clock (29.1 ns of ``clk``)
+       are conservative. Its bad input, a STIL whose ``launch_capture``
+       changes a data pin, fails on the assertion (``make
+       patterns-atspeed-sim-bad``).
+   * - ``set_multicycle_path -setup 5`` and ``-hold 4 -from [get_clocks clk]
+       -to $core_outputs`` (``constraints/atspeed.sdc``, lines 36 and 37)
+     - ``clk`` registers to ``tx_data``, ``tx_clk`` and ``spi_sdio`` in
+       ``atspeed``
+     - The assertion ``outputs_after_capture`` on every at-speed pattern: no
+       output is strobed in the ``se_fall``, ``dead`` and ``atspeed``
+       cycles, and the first strobe comes 52.7 ns after the capture pulse,
+       so five ``clk`` periods (36.4 ns) are conservative. Its bad input, a
+       STIL that strobes in the ``atspeed`` cycle, fails on the assertion.
 
 At-speed test review
 --------------------
@@ -907,9 +931,12 @@ estimate add up. The rows below are ranked by severity.
        either pulse, with the enabled SRAM ports counted. Power in the
        window names the project's own check and says that the dynamic drop
        at the launch edge is not analysed.
-     - ``make atspeed-power atspeed-power-bad`` on the busiest pattern's
-       slow-corner dump in R28. The dynamic drop stays open, since only a
-       static analysis is available.
+     - ``make atspeed-power atspeed-power-bad``: the core period after each
+       pulse of the busiest pattern's slow-corner dump, and a window of two
+       core periods among its bad inputs, refused (R28, R29: 112.41 mW and 1.048% of drop after the capture pulse, 109.18 mW and 0.989% after the launch pulse (``pattern_1835``)).
+       Sign-off cannot take the window, which ``atspeed_power`` in
+       ``signoff/pending`` says. The dynamic drop and the choice of the
+       busiest window by toggles stay open.
    * - DR-53
      - The specification counts the 9,758 faults on clock pins and clock
        trees as untestable, since no clock pin changes level between the
@@ -936,8 +963,11 @@ estimate add up. The rows below are ranked by severity.
        ns low phase (5 ns, for example). A slow rise on a clock pin cannot
        be forced without breaking the shift, so the report says that it is
        credited on the model alone.
-     - ``make patterns-atspeed-faults`` with that sample, and the coverage
-       report of R28
+     - partly: the specification states the lost-pulse model, and the
+       coverage report counts the clock pins' faults. The sample is still
+       drawn at random with 10 ns delays and holds no slow fall forced at
+       5 ns; in R28 two slow rises on clock pins mismatched in the shift,
+       as this row foresaw. In R29 the sample passed 40 of 40, with two clock-pin slow rises detected at their strobes.
    * - DR-54
      - The specification leaves the macro pins and the buffers between the
        bypass taps and the macro pins to memory BIST at the core clock. BIST
@@ -955,8 +985,9 @@ estimate add up. The rows below are ranked by severity.
        boundary table lists them apart from the BIST-side pins.
      - open, because a delay test of those pins needs a write and its
        read-back inside the window (three pulses with the read select at 1),
-       which the procedure does not have. The coverage report of R28 will
-       list them.
+       which the procedure does not have. The specification (Structures in
+       the window) says so, and the coverage report's SRAM boundary table
+       lists the faults (R29).
    * - DR-55
      - The timed check runs at least 200 patterns a corner, among them every
        pattern that the generator flags for an SRAM wrapper, a test point or
@@ -974,8 +1005,9 @@ estimate add up. The rows below are ranked by severity.
        the group after fault dropping, or a fixed number of patterns is
        taken for each group. The sample rule fails when the selection
        exceeds a stated size, and Checks gives that size.
-     - ``make patterns-atspeed-sdf patterns-atspeed-sdf-bad`` with the
-       sample size in their log, in R28
+     - the flags now count the pattern that first detects a fault of a
+       group, so the sample is 836 patterns, not the whole set (R29, ``make
+       patterns-atspeed-sdf``); no rule bounds its size yet
    * - DR-56
      - The fault counts of Structures in the window (46,941 in all), the
        241,522 collapsed faults with 7,233 of them untestable, the 187,348
@@ -988,7 +1020,8 @@ estimate add up. The rows below are ranked by severity.
      - The counts come from a committed rule (the generator's structural
        pass gives them without a search) and name the run that made them, or
        they are taken out until R28's report replaces them.
-     - the coverage report of R28 and its run record
+     - the specification's table now takes its counts from the release
+       run's coverage report (R29), and the hand counts are gone
    * - DR-57
      - ``atspeed.sdc`` times ``clk`` at 7.272 ns and ``rx_clk`` and ``tck``
        at 40 ns from the same zero. The two periods share a step of 8 ps, so
@@ -1005,8 +1038,10 @@ estimate add up. The rows below are ranked by severity.
      - None in the constraints now. R28 lists the paths of ``atspeed``
        between ``clk`` and the other two clocks at both corners, each with
        the bound or constant that covers it.
-     - sign-off timing of ``atspeed`` at the slow and the fast corner, and
-       the list in the R28 record
+     - sign-off timing of ``atspeed`` at every corner (R28, R29). The first
+       constraints did time rst_n and the TAP's scan input against edges
+       8 ps apart, and R28 gives each fix; no cross-clock path is left
+       unbounded
    * - DR-58
      - The 23 ``clk`` flops whose input cone reaches an ``rx_clk`` or
        ``tck`` flop are masked because they would capture a level left from
@@ -1020,7 +1055,8 @@ estimate add up. The rows below are ranked by severity.
      - Unmask ``sym_i`` and ``sym_q``, whose storage words have held since
        the last shift edge 130 ns before the launch, or keep the mask and
        call it a choice in Procedure.
-     - the crossings table of R28's coverage report
+     - kept as a choice (specification, Procedure); comparing the strobes
+       gave 83.04% against 82.72% (R28, attempt 2)
    * - DR-59
      - The port multicycles rest on an input that last changes 5 ns into the
        last shift cycle, 125 ns before the launch, and the integration notes
@@ -1033,7 +1069,9 @@ estimate add up. The rows below are ranked by severity.
      - 10 ns and 120 ns in Procedure, in the comment of the input multicycle
        and in the integration notes (At-speed test), and the README's
        weakness brought up to date with R28.
-     - the bench assertion ``inputs_held``, unchanged
+     - the bench assertion ``inputs_held``, unchanged; the timing-exception
+       table gives 15 ns and 130 ns. The README row on the four modes is
+       gone
    * - DR-60
      - The table of timing exceptions inside one clock has no row for the
        at-speed multicycles on the ports (``-setup -end 4`` and ``-hold -end
@@ -1045,8 +1083,9 @@ estimate add up. The rows below are ranked by severity.
      - Rows for the four multicycles with the assertions ``inputs_held`` and
        ``outputs_after_capture`` and their bad inputs, and the hold-cut row
        widened to ``atspeed`` and the falling-edge run.
-     - ``make patterns-atspeed-sim-bad`` (its ``held`` and ``strobed``
-       copies) in R28
+     - rows for the two pairs of multicycles in Timing exceptions inside one
+       clock, and ``make patterns-atspeed-sim-bad`` (its ``held`` and
+       ``strobed`` copies), R29
    * - DR-61
      - The at-speed setup repair after the clock tree keeps a 0.3 ns margin
        for a loss of 0.1 to 0.2 ns on the wrapper paths that no run shows.
@@ -1059,7 +1098,9 @@ estimate add up. The rows below are ranked by severity.
      - R28 records the worst ``atspeed`` slack after the repair stage and
        after routing, with the cells that the stage added, and the margin's
        comment cites it.
-     - sign-off timing of ``atspeed`` at the slow corner and the R28 record
+     - R28: the repair stage reached +0.097 ns on its estimate, routing
+       left -0.164 ns by sign-off's extraction, and an at-speed pass of the
+       routed ECO closed it at +0.314 ns
    * - DR-62
      - The exhaustive small circuit has no falling-edge flop and no source
        of unknown read data, so its comparison never sees the held
@@ -1071,8 +1112,9 @@ estimate add up. The rows below are ranked by severity.
      - A falling-edge ``jtag_tck`` flop and an unknown read-data source in
        the small at-speed circuit, and a bad input that runs a detected
        fault through the untestable judge.
-     - ``make atpg-small-atspeed-bad`` and ``make
-       patterns-atspeed-faults-bad``
+     - open: the small circuit was not extended. ``make
+       atpg-small-atspeed-bad`` and ``make patterns-atspeed-faults-bad``
+       hold their present bad inputs
    * - DR-63
      - The rule for a missed target asks for three different, well-founded
        attempts, and the specification expects the miss before the first
@@ -1085,4 +1127,6 @@ estimate add up. The rows below are ranked by severity.
        move, for example the crossing mask of DR-58, the clock-pin model of
        DR-53 and a launch from the last shift edge for the scan-path faults,
        which needs a scan enable timed at speed.
-     - open until R28
+     - R28 gives three attempts (a tenfold search budget, the crossing
+       strobes compared, the quiet data pins free) and the limit, and the
+       miss stands in ``signoff/pending``

@@ -222,6 +222,13 @@ threads, nearly all of it sign-off's timing run.
      - each file against its checksum, the STIL scan structures against
        ``scan_chains.txt``, its patterns against the report's count, the
        fault lists against the report's classes
+   * - at-speed pattern set, fault lists, coverage report, pattern table,
+       checksums
+     - ``patterns_atspeed/oyonnax_atspeed.stil``, ``faults.txt``,
+       ``faults_all.txt``, ``coverage.rpt``, ``patterns.txt``,
+       ``checksums.txt``
+     - 
+     - as the stuck-at set, with transition faults
 
 Netlists and layout
 ~~~~~~~~~~~~~~~~~~~
@@ -522,7 +529,10 @@ paths at one core period.
 The timing models hold ``test_mode`` at 0 and cover no scan mode, so an
 embedding chip's tools must time ``atspeed`` from ``atspeed.sdc`` on the
 block's netlist and SPEF. The hand-off's ``patterns/`` folder holds the
-stuck-at set only, and the at-speed set is not handed off.
+stuck-at set and ``patterns_atspeed/`` the at-speed set
+(``oyonnax_atspeed.stil`` with its fault lists, coverage report,
+``patterns.txt`` and checksums), which the read-back checks against the
+chain list, the report's classes and the checksums.
 
 Known limits and open items
 ---------------------------

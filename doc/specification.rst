@@ -749,7 +749,11 @@ network over the same loads and data levels:
 
 Only scan flops (``sg13g2_sdfrbpq``), clock gates and lockup latches are
 modelled as sequential cells. A netlist with any other sequential cell, one
-with a set pin for example, is refused.
+with a set pin for example, is refused. A scan flop that is clocked but in no
+chain, as after a fix that uses a spare flop, is a non-scan flop: it is
+unknown after the load, clocks in every pulse and is never strobed, so a
+fault seen only there is AU. Flops whose clock and reset tie cells hold stay
+out of the model, as the spares do.
 
 Values are three-valued (0, 1 and unknown) in 64-bit words, one pattern a
 bit. An unknown never counts as a detection, so a fault is detected only
@@ -875,8 +879,9 @@ follow the kit's model where it is defined and give unknown elsewhere:
   gives the written word where all three are 1. Otherwise ``DOUT`` holds.
 * The read data is the word of the latest write to that address at an
   earlier pulse of the same capture. It is unknown where no earlier pulse
-  wrote the address, where both ports wrote it in one pulse, where the other
-  port writes it in the pulse of the read, and in masked bits.
+  wrote the address, where both ports wrote it in one pulse, or where the
+  other port writes it in the pulse of the read. A bit that a write masks
+  keeps its content, known where it was known before the write.
 * The datasheet allows no access in the cycle before or after a change of
   ``BIST_EN``. A pulse counts only where ``BIST_EN`` of both ports is the same
   at the pulses before and after it. For the first pulse the level before is
@@ -886,11 +891,11 @@ follow the kit's model where it is defined and give unknown elsewhere:
 * ``DOUT`` before the first pulse and every word before the capture are
   unknown, since the shift writes at random.
 
-The rule on masked bits is pessimistic. The datasheet keeps a masked bit's
-content, so a bit that an earlier pulse wrote stays known through a later
-masked write. The strict SRAM model of the pattern simulation keeps it, and
-that is how ``pattern_1992`` of release 3.1 detects a ``BIST_BM`` tie that
-the generator counts as AU (run R25).
+Releases 3.1 and 3.2 took a masked bit as unknown, which the datasheet does
+not. Carrying it through the write moved 328 faults from AU to detected, the
+``A_BIST_BM`` and ``B_BIST_BM`` ties stuck at 0 among them (320), and the
+strict SRAM model's forced-fault sample now passes without a known mismatch
+on any AU fault (R29).
 
 Each macro node has a node beside it that is 1 where its value is known.
 The satisfiability search lets a fault pass a macro node only where both
@@ -1007,8 +1012,10 @@ Both keep their hold check on the launching edge.
 ``rx_clk`` and ``tck`` stay at 0 through the window, so their flops keep the
 loaded values and capture nothing. Their faults are not tested at speed, and
 the coverage report lists them in a table of their own. A ``clk`` flop whose
-input cone reaches an ``rx_clk`` or ``tck`` flop would capture a level left
-from the shift, so its unload strobe is masked. On R27's netlist these are
+input cone reaches an ``rx_clk`` or ``tck`` flop captures a level that its
+held source set in the shift. Its unload strobe is masked all the same, which
+keeps the crossings out of the at-speed test at a cost in coverage. On the
+release netlist these are
 23 flops: the FIFO's symbol registers (``sym_i``, ``sym_q``) that read the
 storage words, the first stages of the write pointer synchronizer and the
 first stage of the BIST run synchronizer. The report lists the masked flops
@@ -1017,91 +1024,83 @@ and the faults behind them apart as well.
 Structures in the window
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-The table shows how each structure behaves in the two pulses and how many
-collapsed transition faults it leaves untestable at speed. The counts are
-estimates from R27's netlist and stuck-at fault list. We propagated the
-window's constants (``test_mode`` 1, scan enable 0, ``rst_n`` 1, read selects
-0, held inputs), took a path as open wherever its side inputs are free, and
-left out the faults that are UT, UU or UR by the stuck-at classes. The counts
-are therefore a lower bound on what stays untested, and the generator's
-report (run R28) replaces them.
+The table shows how each structure behaves in the two pulses, and the cause
+under which the generator's coverage report counts the faults that it leaves
+untested.
 
 .. list-table::
    :header-rows: 1
 
    * - Structure
      - In the two pulses
-     - Faults
+     - Faults left (R29)
    * - clock pins and clock trees
-     - Every flop's and clock gate's ``CLK`` pin is low in both frames, so
-       no fault there meets the launch condition. The clock delays are
-       covered by the timing of the ``atspeed`` mode.
-     - 9,758
+     - A clock pin does not change level between the frames, so it is graded
+       as a lost pulse. A slow rise longer than the 3.636 ns pulse swallows
+       both pulses and the flop keeps its load, and a slow fall longer than
+       the 3.636 ns low phase swallows the capture pulse. A fault is detected
+       where a lost pulse changes a compared strobe.
+     - 70 whose lost pulses reach no compared strobe
    * - scan enable and the ``SCE`` pins
      - held 0 from ``se_fall`` to the capture pulse
-     - 9,726
+     - 9,802
    * - scan data (``SCD``) pins and lockup latches
      - ``SCD`` follows the flop ahead in the chain, but no flop takes it with
        the scan enable low. The latches sit on the scan path only, so they
        are in no capture path.
-     - 8,344
+     - 8,412, and 34 on the lockup latches
    * - reset pins and the reset tree
      - ``rst_n`` is held 1 and passes straight to every ``RESET_B`` in test
        mode, so no reset pin moves. The test point that gave every flop a
        reset cannot launch at speed.
-     - 9,919
-   * - ``test_mode`` tree
-     - held 1
-     - 68
+     - 10,014
    * - SRAMs
      - The read data are unknown in both frames, and writes change no
        compared strobe. The capture flops take the bypass word, so the
-       bypass and the logic ahead of it are tested at speed. The macro
-       pins, the read data and the buffers between the bypass taps and the
-       macro pins are not, and are left to memory BIST, which runs at the
-       core clock in ``mbist``.
-     - 2,778
+       bypass and the logic ahead of it are tested at speed. The macro pins
+       and the logic that only feeds them are not. Memory BIST at the core
+       clock covers the array and the read path through ``DOUT``, but it
+       drives the macros' ``BIST_*`` pins, so the functional ``MEN``,
+       ``WEN``, ``REN``, ``ADDR`` and ``DIN`` pins and the hold cells ahead
+       of them get no delay test from either.
+     - 1,814 on the macro pins, 858 in logic that only feeds them
    * - read selects
      - loaded 0 and holding, so the selects of the capture multiplexers
        stay still
-     - 1,868
+     - in the blocked count below
    * - clock gates
      - follow their functional enable in each pulse, computed on the loaded
-       state for the launch and on the launched state for the capture, so
-       the enable logic is tested like data
-     - 0
+       state for the launch and on the launched state for the capture. The
+       traceback banks' gates take the scan enable as their test enable, so
+       their 576 flops pulse only where the enable is on.
+     - 4 on the enables
    * - ``rx_clk`` and ``tck`` domains
      - no launch where only their flops feed a site, and no capture where
-       only their flops take it
-     - 3,184
+       only their flops take it; their clock pins do not pulse
+     - 2,877, and 618 on their clock pins
    * - crossings
-     - the 23 masked ``clk`` flops and the logic seen only through them
-     - 736
-   * - data inputs and pads
-     - held from the last shift cycle
-     - 446
-   * - outputs, the ``tx`` bus included
-     - Outputs are never compared at speed, so the ``tx`` bus's multicycle
-       path to the pads is not tested. The ``tx_out`` registers are captured
-       like any ``clk`` flop.
-     - 50
-   * - other logic
-     - no observed path under the window's constants
-     - 64
-   * - total
-     -
-     - 46,941
+     - the 23 masked ``clk`` flops and the logic seen only through them.
+       The sources hold their loads, so the mask is a choice that costs
+       coverage and hides no error (R28, attempt 2).
+     - 1,334
+   * - data inputs and outputs
+     - Inputs hold from the last shift cycle, and outputs are never
+       compared at speed, so the ``tx`` bus's multicycle path to the pads is
+       not tested. The ``tx_out`` registers are captured like any ``clk``
+       flop.
+     - 192 fed by held inputs alone, 102 on outputs
+   * - other logic blocked by the held controls
+     - the search proves no test with ``test_mode``, the scan enable,
+       ``rst_n`` and the read selects fixed
+     - 4,458
 
-By the same count R27's netlist has 296,336 transition faults, 241,522 after
-collapsing, and 7,233 of them are UT, UU or UR (the spare cells' 3,304
-among them). Of the 234,289 left, 187,348 lie on a path that the window can
-launch and capture, so the transition test coverage cannot exceed about
-80.0% on this netlist. The first four rows alone take 37,747 faults, and
-without them the coverage could reach at most 83.9% even if every other
-fault were detected. Even with every fault of the clock pins and clock
-trees counted as detected the ceiling would be 84.1%. The target below is
-therefore not expected to be met under this procedure, and the rule for a
-missed target is expected to apply.
+The release run's report counts 298,248 transition faults, 241,770 after
+collapsing, and 7,236 of them are UT, UU or UR (the spare cells' 3,304
+among them). The reset, scan enable and scan data rows alone take 28,228 of
+the 234,534 left, which caps the transition test coverage near 88% under
+launch on capture, and the blocked and domain rows take it lower. The set
+reaches 82.69% (R29), so the target below is missed, and R28 gives the three
+attempts that the rule for a missed target asks for.
 
 Fault model and coverage
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1173,16 +1172,21 @@ Power in the window
 ^^^^^^^^^^^^^^^^^^^
 
 The two pulses are the busiest part of the test, because most ``clk`` flops
-can change at both. We measure the pattern with the most ``clk`` flop toggles
-at the launch and capture pulses, as listed in the generator's
-``patterns.txt``. Its timed simulation at the slow corner gives the activity
-from ``se_fall`` to ``unload_start``, and sign-off's power and static IR-drop
-runs take that activity as they take the BIST-alone run's. The drop must stay
-within the IR-drop limit of Sign-off at the window's power, against R27's
-66.53 mW and 0.497% for the workload and 51.49 mW and 0.533% for BIST alone.
-Run R28 will give the window's figures. If the window exceeds the limit, the
-fallback is that the generator fills the don't-care load bits so as to limit
-the toggles. The fallback is a plan only and is not built.
+can change at both. We take the pattern with the most ``clk`` flop toggles at
+either pulse from the generator's ``patterns.txt``, simulate its window with
+the slow corner's delays, and dump every net. The power and static drop are
+then computed for the core period after the launch pulse and for the one
+after the capture pulse, each 7.272 ns, since a longer window would average
+the pulse's current away. Sign-off's power and drop checks take their
+activity from the locked bench alone, which cannot load the chains, so the
+project's own check (``make atspeed-power``) stands in for them. It reads the
+same slow Liberty and sign-off parasitics as the BIST-alone run, leaves the
+pads' own current out of the drop and feeds each supply at its bond pads. The
+limit is 2% at 1.25 times the window's power, 1.6% at the power itself. Only
+the static drop is computed. The dynamic drop at the pulse edges is not
+analysed. If a window exceeded the limit, the generator would fill the
+don't-care load bits so as to limit the toggles. That fallback is a plan only
+and is not built.
 
 Generator
 ^^^^^^^^^
@@ -1229,16 +1233,22 @@ Each check also runs on a bad input that it must fail.
        patterns a corner, among them every pattern that launches through an
        SRAM wrapper, a test point or the TAP and BIST controls
      - no strobe mismatches and no timing violation
-   * - the same sample at the slow corner with the pulses closer (the
-       spacing comes from run R28)
+   * - the first two parts of the same sample at the slow corner with the
+       capture pulse 6,000 ps after the launch (the first part passed at
+       6,400 ps and mismatched from 6,300 ps on, in the SRAM wrappers'
+       capture flops, in R28)
      - strobes mismatch
    * - a forced-fault sample of at least 30 detected and 10 undetected or
-       untestable transition faults, each a delay longer than the period on
-       its pin for its own edge, with the slow corner's delays
+       untestable transition faults, each a 10 ns delay on its pin for its
+       own edge, with the slow corner's delays
      - every detected fault mismatches at its pattern, and no other shows a
-       mismatch at a known level
-   * - power and static IR drop of the busiest window
-     - within the limit above
+       mismatch at a known level. A slow rise on a clock pin also breaks
+       the 25 MHz shift through its flop, which the lost-pulse model leaves
+       out, so such a fault can mismatch elsewhere (R28)
+   * - power and static drop of the core period after each pulse of the
+       busiest window
+     - within the limit above, with more than 5% of the pins without
+       activity, a window longer than 7.272 ns and no clock edge refused
 
 Pins and pad ring
 -----------------
@@ -1547,8 +1557,8 @@ Sign-off
 
 The chip is implemented flat, as one level, so there are no partition
 budgets and timing across levels does not apply. The sign-off command judges
-the single level ``oyonnax`` in the four modes at the slow and fast corners
-(with the typical one for power). The project's own scripts cover what it
+the single level ``oyonnax`` in the five modes at the slow and fast corners
+(with the slow one for power, as the limits set it). The project's own scripts cover what it
 does not measure: the scan shift through all eight chains on the final
 netlist from the pads, with every captured bit checked, the scan enable of
 every scan flop and clock gate held low while ``test_mode`` is low, a

@@ -39,8 +39,8 @@ In shift the SRAMs' enables and addresses come from scan flops, so the
 memories are read and written at random and keep arbitrary contents. The BIST
 does not depend on them, so it can follow the scan steps. Each scan step ends
 by leaving the scan modes under reset, as given below. Release 3.2's program
-has no at-speed step (R27). The at-speed set is generated for the final
-netlist of run R28.
+has no at-speed step (R27). Release 3.3's at-speed set is generated for the
+final netlist of the release run R29.
 
 Release 3.2 and release 3.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -674,7 +674,8 @@ as the function does. A pair that comes 100 ps early takes that much of the
 margin, which leaves 120 ps for the jitter of the pulses themselves, and one
 that comes 100 ps late lets a path that much slower than the core period
 pass. The +-100 ps is a requirement on the tester. The worst at-speed
-setup slack of the final layout, R28, is to be set beside it. The high
+setup slack of the final layout is +0.314 ns at the slow corner (R29), so a
+pair 100 ps early still leaves 0.214 ns. The high
 phases (3.636 ns each) are set by the table above.
 
 Pattern set
@@ -695,10 +696,10 @@ the total time of both sets. It lists apart the faults of the ``rx_clk``
 and ``tck`` domains, the masked crossings, the SRAM boundary, the spare
 cells and the revision ties, and the undetected faults by cause. The
 transition figure is reported beside the stuck-at figure and the test
-program coverage, and it is never added to either. The specification's
-estimate from R27's netlist puts its ceiling near 80%, below the 85%
-target, because the clock, scan enable, scan data and reset pins cannot see
-a transition under launch on capture.
+program coverage, and it is never added to either. The scan enable, scan
+data and reset pins cannot see a transition under launch on capture, which
+caps the figure near 88%, and the set reaches 82.69%, so the 85% target is
+missed (R29, and ``signoff/pending``).
 
 .. list-table::
    :header-rows: 1
@@ -706,29 +707,30 @@ a transition under launch on capture.
    * - Figure
      - Value
    * - transition faults, uncollapsed and collapsed
-     - R28
+     - 298,248 and 241,770
    * - detected (DT)
-     - R28
+     - 193,945
    * - proven untestable (UT, UU, UR)
-     - R28
+     - 3,386, 2,492 and 1,358
    * - untestable under the at-speed procedure (AU)
-     - R28
+     - 40,589
    * - aborted (AB) and not detected (ND)
-     - R28
+     - 0 and 0
    * - fault coverage
-     - R28
+     - 80.22%
    * - transition test coverage (target 85%)
-     - R28
+     - 82.69%, missed
    * - at-speed patterns (at most 4,000)
-     - R28
+     - 3,390 after the chain test
    * - test time at 40 ns (at most 90 ms)
-     - R28
+     - 1,798,284 cycles, 71.93 ms
    * - both sets together (under 135 ms)
-     - R28
+     - 115.62 ms (stuck-at 43.69 ms)
    * - generator run time
-     - R28
+     - 599 and 602 s on eight threads, in two clones
 
-The cells marked R28 are filled from that run.
+The figures come from the release run R29, whose two clones gave the same
+STIL, fault lists and pattern table byte for byte.
 
 Pass and fail
 ~~~~~~~~~~~~~
@@ -1151,28 +1153,32 @@ strict SRAM model runs apart (``make patterns-strict``).
        model and with the strict one
      - ``tests/netlist/pattern_tb.sv`` with the pulse pair at 7.272 ns,
        ``make patterns-atspeed-sim``
-     - R28
-     - R28
-     - R28, and ``inputs_held`` and ``outputs_after_capture`` on every
-       pattern
+     - R29, ``make patterns`` on the 3.3 netlist ``397c02bc``
+     - 794c510
+     - no mismatch, 14,148,097 compared strobes on each model, and
+       ``inputs_held`` and ``outputs_after_capture`` in all 3,390 windows
    * - the at-speed chain test and at least 200 patterns a corner, every
        flagged one among them, with the delays of the slow and the fast
        corner
      - as above, ``make patterns-atspeed-sdf``
-     - R28
-     - R28
-     - R28, and a mismatch at the slow corner with the pulses R28 apart
+     - R29, as above
+     - 794c510
+     - 836 patterns at each corner, no mismatch and no timing violation;
+       with the capture pulse 6,000 ps after the launch the first two parts
+       mismatch at the slow corner, as they must
    * - forced transition faults, at least 30 detected and 10 undetected or
        untestable, each a delay longer than the period on its pin
-     - as above, ``make patterns-atspeed-faults``
-     - R28
-     - R28
-     - R28
+     - as above, ``make patterns-atspeed-faults``, 10 ns delays
+     - R29, as above
+     - 794c510
+     - 40 of 40 as graded (30 detected, 10 untestable or AU)
    * - power and static drop of the busiest launch and capture window
-     - as above, ``make patterns-atspeed-vcd`` and sign-off's power run
-     - R28
-     - R28
-     - R28
+     - as above, ``make patterns-atspeed-vcd`` and the project's own
+       ``make atspeed-power``, since sign-off's power run takes the locked
+       bench alone
+     - R29, as above
+     - 794c510
+     - 112.41 mW and 1.048% of drop after the capture pulse, 109.18 mW and 0.989% after the launch pulse (``pattern_1835``)
 
 The release run R27 repeats the scan flush and the BIST run with ``make
 signoff``, and it checks release 3.2's pattern set with the targets below
@@ -1377,4 +1383,4 @@ release 3.2 no reset capture. No scan flush or pattern set ran on the
 layout of the trial metal ECO (run R26). Release 3.2's pattern set is
 graded for stuck-at faults only, since none of its four modes gives a
 launch and a capture at speed. The at-speed set and its checks (At-speed
-test) run for the first time in R28.
+test) ran for the first time in R28 and for the release in R29.
