@@ -1,6 +1,139 @@
 Release notes
 =============
 
+Release 3.3
+-----------
+
+Release 3.3 of Oyonnax-TCM is commit 2444352 (tag ``v3.3`` in the
+project's repository), rebuilt with ``git checkout 2444352 && make
+signoff && make patterns && make patterns-strict``. It keeps release 3.2's
+function, outline, pads, die and spare clusters, and adds an at-speed
+transition-delay test: a fifth mode, ``atspeed``, in which ``clk`` gives a
+launch and a capture pulse 7.272 ns apart, its constraints closed at every
+corner, and a launch-on-capture pattern set with its checks. It passes
+sign-off on ``signoff/oyonnax.toml`` with the locked limits of five modes and
+the locked bench. The at-speed set reaches 82.69% transition test
+coverage against the 85% target, which stands in ``signoff/pending``
+(``transition_coverage``), beside a ``tool:`` row for the window's power
+(``atspeed_power``).
+
+What changed
+~~~~~~~~~~~~
+
+* ``constraints/atspeed.sdc`` times the window: ``clk`` at 7.272 ns,
+  ``rx_clk`` and ``tck`` at 40 ns, the tester's port budgets with
+  multicycles on the held inputs and the late strobes, which two pattern
+  bench assertions prove, and the functional crossing and scan-input
+  bounds. The tester's port budgets and the crossing bounds moved to files
+  of their own, unchanged.
+* Two layout stages close the mode at its cause: a setup repair against the
+  at-speed constraints after the clock tree (the SRAM wrappers' bypass paths
+  missed by up to 1.47 ns on release 3.2's layout), then the scan-mode hold
+  repair, and an at-speed pass of the routed ECO with a margin for the gap
+  to sign-off's extraction.
+* The generator writes a launch-on-capture set (``atpg/atspeed.py``,
+  ``atpg/transition.py``), with its fault list, coverage report and pattern
+  table, and a unit test against an exhaustive two-frame search.
+* The pattern bench drives the at-speed window, asserts the held inputs and
+  the late strobes, and forces transition faults as pin delays. ``make
+  patterns`` runs the at-speed set from the pads on both SRAM models, a
+  timed sample at both corners, the same sample with the pulses closer, the
+  forced faults and the window's power and drop.
+* The generator carries a masked SRAM write bit through the write, which
+  moved the ``BIST_BM`` ties from AU to detected, so ``make
+  patterns-strict`` passes and its pending row is gone. It takes a clocked
+  flop outside the chains as a non-scan flop instead of refusing it.
+* The design check passes over a tied clock only with a tied reset, and has
+  DR-38's bad input.
+* The hand-off carries the at-speed constraints and the at-speed set.
+
+The function with ``test_mode`` low is release 3.2's: the RTL is unchanged,
+the locked bench's runs pass on the RTL and on both netlists, and
+equivalence of the final netlist with the RTL passes. The final DEF has the
+SHA-256 sum ``87f7e23e...`` in the development run R28 and in the release
+run R29.
+
+Release 3.2 against release 3.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.2 (R27)
+     - Release 3.3 (R29)
+   * - modes signed off
+     - four
+     - five, ``atspeed`` added
+   * - logic cells, sign-off's count; with the spares
+     - 34,574; 34,987
+     - 34,574; 34,987
+   * - utilization at the floorplan, without and with the spares; routed
+     - 56.14% and 56.68%; 63.55%
+     - 56.14% and 56.68%; 63.83%
+   * - worst setup slack, worst hold slack
+     - +0.400 ns, +0.116 ns
+     - +0.314 ns (``atspeed``), +0.073 ns (shift)
+   * - power, workload and BIST alone
+     - 66.53 mW, 51.49 mW
+     - 65.58 mW, 50.71 mW
+   * - static IR drop, workload and BIST alone
+     - 0.497%, 0.533%
+     - 0.486%, 0.534%
+   * - at-speed window power and drop (own check)
+     - none
+     - 112.41 mW and 1.048% of drop after the capture pulse, 109.18 mW and 0.989% after the launch pulse (``pattern_1835``)
+   * - stuck-at test coverage (fault coverage)
+     - 99.41% (96.55%)
+     - 99.58% (96.72%)
+   * - stuck-at patterns (memory), test time
+     - 2,067 (282), 43.75 ms
+     - 2,064 (277), 43.69 ms
+   * - transition test coverage (fault coverage)
+     - none
+     - 82.69% (80.22%)
+   * - at-speed patterns, test time; both sets
+     - none
+     - 3,390, 71.93 ms; 115.62 ms
+   * - test program coverage (scan and memory BIST)
+     - 99.62% (410 of 1,054)
+     - 99.62% (78 of 717, the same in both draws)
+   * - ``make patterns-strict``
+     - 44 of 45, listed miss
+     - 45 of 45, no allowance for AU
+
+Runs
+~~~~
+
+R29 (``runs/r29_release.rst``) ran from fresh clones with empty builds:
+``make signoff`` at 77caf17, the pattern sets and their checks at 794c510
+and a1fd963, which change no input of the layout or of sign-off, and the
+release bars at 2444352.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Verdict
+   * - ``make signoff`` (77caf17)
+     - SIGNOFF PASS on ``signoff/oyonnax.toml`` in five modes, 29 checks
+       passed; every own check passed and every bad input failed (49
+       minutes)
+   * - the targets of ``make patterns`` (794c510, a1fd963)
+     - both sets generated, each the same byte for byte in a second clone;
+       every pattern from the pads without a mismatch on both SRAM models;
+       the timed samples at both corners, 836 at-speed patterns among them;
+       the close pulses mismatch; 45 of 45 stuck-at and 40 of 40 transition
+       faults as graded; the window's power and drop within the limit;
+       every bad input failed
+   * - ``make patterns-strict`` (a1fd963)
+     - 45 of 45 sampled faults as graded, no allowance for AU (10 minutes)
+   * - ``make handoff handoff-check-bad`` (a1fd963)
+     - every view built and read back, port times within 0.046 ns of
+       sign-off, all 15 bad inputs failed (25 minutes)
+   * - ``signoff run signoff/oyonnax.toml --release`` (2444352)
+     - SIGNOFF PASS (30 passed, release true, nothing left out; 20 minutes)
+
 Release 3.2
 -----------
 

@@ -303,3 +303,27 @@ no clock tree exists yet.
      - 0
      - 34,574 (and 649 spare cells)
      - ``r27_release.rst``
+   * - R28 at-speed mode, closure and first sets
+     - e842e15 (layout), 794c510 (pattern sets)
+     - base to GDS with the at-speed repair and ECO, whole sign-off in five
+       modes, at-speed sets and their checks, three coverage attempts, the
+       window's power
+     - +0.314
+     - 0.00
+     - +0.073
+     - none
+     - 0
+     - 34,574 (and 649 spare cells)
+     - ``r28_atspeed.rst``
+   * - R29 release 3.3
+     - 77caf17 (layout, sign-off), 794c510 and a1fd963 (pattern sets and checks, hand-off), 2444352 (release run)
+     - base to GDS, whole sign-off, both pattern sets and their checks on
+       both SRAM models, the strict forced-fault sample, hand-off views,
+       release run
+     - +0.314
+     - 0.00
+     - +0.073
+     - none
+     - 0
+     - 34,574 (and 649 spare cells)
+     - ``r29_release.rst``
