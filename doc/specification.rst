@@ -626,11 +626,12 @@ Modes
      - as ``shift``
    * - ``atspeed``
      - 1
-     - 0
+     - 1 at the launch of launch on shift, else 0
      - two ``clk`` pulses 7.272 ns apart on the ``clk`` pad, ``rx_clk`` and
        ``tck`` at the tester's 40 ns and still between the two pulses
 
-The scan enable is ``spi_cs_n`` while ``test_mode`` is high. In ``atspeed``
+The scan enable comes from ``spi_cs_n`` while ``test_mode`` is high. It rises
+with the pad and falls one ``clk`` edge after it (see Scan enable). In ``atspeed``
 the pins keep the tester timing of ``shift`` and ``capture``, 10 ns on
 inputs and outputs, with the ``tx_*`` pins driving 10 pF. Only the
 launch and capture of the at-speed test run in this mode (see
@@ -652,6 +653,53 @@ goes wherever a chain passes between two rising-edge flops of ``clk``,
 because half a cycle already separates launch and capture. No chain ends on
 a synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1`` behind
 ``clock_gate``, with the test enable on the scan enable.
+
+Scan enable
+~~~~~~~~~~~
+
+From release 4.0 the scan enable is retimed on ``clk`` in each chain's band,
+so that it can fall at speed for launch on shift (see Transition-delay
+patterns). The scan stage adds two cells a band, at the band's centre:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Kind
+     - Connections
+   * - ``scan_enable_retime_<c>``
+     - ``sg13g2_dfrbpq_1``, outside the chains
+     - ``CLK`` on ``clk``, ``D`` on ``test_mode & spi_cs_n``, ``RESET_B`` on
+       the ``clk`` reset, ``Q`` on ``scan_enable_q_<c>``
+   * - ``scan_enable_gate_<c>``
+     - ``sg13g2_a21o_1``
+     - ``scan_enable_<c> = test_mode & scan_enable_q_<c> | test_mode & spi_cs_n``
+
+``scan_enable_<c>`` and its buffer tree drive the ``SCE`` pin of every flop
+of chain ``c``, its head flop included, and of the clock gate in the band.
+The enable thus rises with the pad through the gate, at the tester's
+timing, and falls only at a ``clk`` edge that samples the pad low. That
+edge is still a shift edge, because the retime flop held 1 before it, and
+the fall then runs from the flop's clock-to-output through the tree within
+one core period. The tree must reach every ``SCE`` within 7.272 ns at the
+slow corner with the derates and uncertainty of ``atspeed``.
+
+``test_mode`` low holds every ``SCE`` at 0 in ``func`` and ``mbist``, whatever
+the retime flops hold, and the flops themselves then load 0. ``rst_n`` clears
+them, and with the pad high the enable stays 1 through the reset of
+``test_setup``. At a change from ``func`` or ``mbist`` to ``shift`` the pad and
+``test_mode`` raise the enable at once. From ``shift`` to a capture the pad
+must fall one ``clk`` edge before the first capture edge, which moves the
+pad's fall into the load (see the test procedure's shift and capture
+below). The eight flops are non-scan flops with a known level: 0 at every
+capture edge and 1 at the launch of launch on shift. Since they stay out of
+the chains, the scan checks take them apart, and a retime flop in a chain or
+an ``SCE`` that follows the pad a cycle late fails them.
+
+Each band has its own flop so that the trees stay within their band and a
+fault on one tree is seen in its chain alone. The stitch moves the pins after
+the first global placement, and the next placement puts both cells by their
+loads.
 
 A rising-edge flop must never feed a falling-edge flop in a chain. On the
 first unload edge it takes its neighbour's bit half a cycle before the
@@ -724,7 +772,9 @@ network over the same loads and data levels:
 
 * The loaded value of every scan flop and the levels of the data pins are
   the inputs. ``test_mode`` is 1 in both procedures.
-* In the capture frame ``rst_n`` is 1 and ``spi_cs_n`` is 0. A flop's next
+* In the capture frame ``rst_n`` is 1, ``spi_cs_n`` is 0 and the scan
+  enable's retime flops are 0, since the load's last shift edge sampled the
+  pad low (see Scan enable). A flop's next
   state is its D input where its clock gate is open (``GATE`` or ``SCE``),
   and its loaded value where the gate is closed, or 0 where its ``RESET_B``
   is low.
@@ -938,20 +988,50 @@ Transition-delay patterns
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The at-speed test looks for delay faults in the ``clk`` logic at the core
-clock. Each pattern is launched on capture (broadside). The chains are
-loaded at the tester's rate as for a stuck-at pattern, and then ``clk``
-gives two pulses 7.272 ns apart with the scan enable low. The launch pulse
-moves the flops from the loaded state to the state that the logic computes
-from it, and the capture pulse takes the logic's response one core period
-later. The unload shifts the response out at the tester's rate. Only
-``clk`` pulses at speed.
+clock. The chains are loaded at the tester's rate as for a stuck-at pattern,
+then ``clk`` gives two pulses 7.272 ns apart, and the unload shifts the
+response out at the tester's rate. Two kinds of pattern share the window:
+
+* Launch on capture (broadside). The scan enable is low at both pulses. The
+  launch pulse moves the flops from the loaded state to the state that the
+  logic computes from it, and the capture pulse takes the logic's response
+  one core period later.
+* Launch on shift (from release 4.0). The scan enable is high at the launch
+  pulse, which is one more shift of every ``clk`` flop, and falls at speed
+  behind it, so the capture pulse takes the logic's response with the
+  enable low. Only the retimed enable makes this possible (see Scan enable).
+
+The generator makes launch-on-capture patterns first and adds launch on
+shift as a top-off on the faults left. Only ``clk`` pulses at speed.
 
 Procedure
 ^^^^^^^^^
 
 Every tester cycle lasts 40 ns. The load shifts at 25 MHz in timing set
-``tester`` exactly as for the stuck-at set, and it overlaps the unload of the
-previous pattern. The procedure ``launch_capture`` follows the load with
+``tester``, as for the stuck-at set, and overlaps the unload of the previous
+pattern. From release 4.0 the load also carries ``spi_cs_n``, one level a
+shift cycle, since the retimed enable follows the pad's fall one ``clk`` edge
+late:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load before
+     - ``spi_cs_n`` in the load's cycles
+     - Effect
+   * - ``capture``, ``memory_capture``, ``launch_capture``
+     - 1, and 0 in the last two cycles
+     - the last shift edge samples the pad low, so the enable is low from
+       it to the first capture edge
+   * - ``launch_shift``
+     - 1, and 0 in the last cycle
+     - the enable is still high at the launch pulse, which samples the pad
+       low, and falls behind it
+   * - the chain test, ``reset_capture`` and the final unload
+     - 1
+     - the enable stays high
+
+The procedures ``launch_capture`` and ``launch_shift`` then have the same
 four cycles:
 
 .. list-table::
@@ -965,7 +1045,7 @@ four cycles:
    * - ``se_fall``
      - ``tester``
      - all at 0
-     - ``spi_cs_n`` falls at 25 ns, every other input keeps its level
+     - ``spi_cs_n`` 0, every other input keeps its level
      - none
    * - ``dead``
      - ``tester``
@@ -986,20 +1066,29 @@ four cycles:
 
 The first shift cycle of the next pattern's load then brings the second
 unload bit to the scan-out pins, as in the stuck-at set. A pattern costs the
-526 cycles of the load and the four of the procedure, 530 cycles or 21.2 us.
+526 cycles of the load and the four of the procedure, 530 cycles or 21.2 us,
+for either kind.
 
-Counted from the start of ``se_fall``, the scan enable falls at 25 ns, the
+In ``launch_capture`` the enable falls behind the last shift edge, 130 ns
+before the launch pulse. In ``launch_shift`` the launch pulse is the 527th
+shift of the ``clk`` flops. The ``rx_clk`` and ``tck`` flops do not pulse, so a
+``clk`` flop behind one of them in the chain takes its neighbour's loaded
+bit, through the lockup latch where there is one. The enable then falls from
+the retime flops' clock-to-output, and the capture pulse 7.272 ns later must
+find it low at every ``SCE``. Counted from the start of ``se_fall``, the
 launch pulse rises at 90 ns, the capture pulse at 97.272 ns, and the first
-strobe comes at 150 ns, 52.7 ns after the capture pulse. The scan enable
-thus has 65 ns to settle at every flop and clock gate before the launch.
+strobe comes at 150 ns, 52.7 ns after the capture pulse.
 
-From the last shift cycle to the capture pulse no input changes but the
-scan enable. The scan-in pins keep their last load bit, the other data pins
-stay 0, and ``rst_n`` and ``test_mode`` stay 1. No output is strobed in the
-``se_fall``, ``dead`` and ``atspeed`` cycles. The pattern bench checks both
-rules on every at-speed pattern with the assertions ``inputs_held`` and
-``outputs_after_capture``, and these two assertions are the proof of the port
-multicycles in the at-speed constraints:
+From the last shift cycle to the capture pulse no input changes. The
+scan-in pins keep their last load bit, the other data pins stay 0, and
+``rst_n``, ``test_mode`` and ``spi_cs_n`` hold their levels. No output is
+strobed in the ``se_fall``, ``dead`` and ``atspeed`` cycles. The pattern bench
+checks these rules on every at-speed pattern with the assertions
+``inputs_held`` and ``outputs_after_capture``, and the enable with two more:
+``scan_enable_at_shift`` (every ``SCE`` is 1 at every shift edge, the launch
+of ``launch_shift`` included) and ``scan_enable_at_capture`` (every ``SCE``
+is 0 at every capture edge). These assertions are the proof of the
+exceptions in the at-speed constraints:
 
 * Inputs get four periods of their capturing clock, because a held input
   last changes 5 ns into the last shift cycle, 125 ns before the launch
@@ -1007,7 +1096,10 @@ multicycles in the at-speed constraints:
 * Outputs get five ``clk`` periods (36.4 ns) from either pulse, because the
   first strobe comes 52.7 ns after the capture pulse.
 
-Both keep their hold check on the launching edge.
+Both keep their hold check on the launching edge. The path from the retime
+flops through the trees to every ``SCE`` is timed as a single-cycle ``clk``
+path in ``atspeed``, and the scan data paths are timed there too, since the
+enable is no longer a constant in that mode.
 
 ``rx_clk`` and ``tck`` stay at 0 through the window, so their flops keep the
 loaded values and capture nothing. Their faults are not tested at speed, and
@@ -1020,6 +1112,53 @@ release netlist these are
 storage words, the first stages of the write pointer synchronizer and the
 first stage of the BIST run synchronizer. The report lists the masked flops
 and the faults behind them apart as well.
+
+Release 4.0 plan
+^^^^^^^^^^^^^^^^
+
+R29's causes table gives what each change can gain. The figures are faults
+of R29's collapsed list, 234,534 in the denominator, of which 193,935 (82.69%)
+were detected. 85% needs about 5,400 more, and the new cells add their own
+faults on both sides of the ratio.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Faults left in R29
+     - Expected gain
+   * - a. retimed scan enable, one flop a band
+     - 9,802 on the enable and the ``SCE`` pins
+     - none alone. It makes b possible and adds 16 cells and the trees'
+       buffers to the fault list.
+   * - b. launch on shift as a top-off
+     - slow falls on the enable tree and every ``SCE`` pin, about half of the
+       9,802. Slow rises stay AU, since the enable rises through the pad at
+       the tester's rate. ``SCD`` pins (8,412) stay AU too, because the shift
+       edge before the launch is slow. Two at-speed shift pulses would test
+       them, but they would need the pad to fall between two at-speed pulses
+       or a second retime stage, and neither is built.
+     - 4,500 to 4,900, and a few hundred in the logic that a launch from a
+       shifted state reaches and launch on capture does not
+   * - c. generator order and budgets
+     - none
+     - none. Launch on capture runs first, and launch on shift adds patterns
+       within 4,000 patterns and 90 ms.
+   * - d. pulse pairs for ``rx_clk`` at 10 ns and ``tck`` at 40 ns, with ``clk``
+       held
+     - 2,877 in the two domains, 618 on their clock pins
+     - up to 2,000, with the crossings still masked
+   * - e. an SRAM write and read-back inside the window
+     - 1,814 on the macro pins, 858 in logic that only feeds them
+     - not planned in 4.0. It needs four at-speed pulses and a memory model
+       that trusts a read two pulses after its write.
+
+The reset paths (10,014) stay AU, because ``rst_n`` is held high. With b
+alone the figure is expected near 84.5% to 85%, and d gives the margin.
+Each change is judged by the coverage report's causes table against R29's.
+The fault list, its collapsing and the coverage formula stay as they are.
+A change of class or of the list other than the new cells' faults needs a
+before and after table and a reason from the fault model.
 
 Structures in the window
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1041,13 +1180,17 @@ untested.
        the 3.636 ns low phase swallows the capture pulse. A fault is detected
        where a lost pulse changes a compared strobe.
      - 70 whose lost pulses reach no compared strobe
-   * - scan enable and the ``SCE`` pins
-     - held 0 from ``se_fall`` to the capture pulse
+   * - scan enable, the retime flops, the trees and the ``SCE`` pins
+     - low at both pulses in launch on capture. In launch on shift, high at
+       the launch and falling behind it, so a slow fall keeps a flop in
+       shift at the capture pulse and it takes its ``SCD`` bit instead of
+       its ``D`` input.
      - 9,802
    * - scan data (``SCD``) pins and lockup latches
-     - ``SCD`` follows the flop ahead in the chain, but no flop takes it with
-       the scan enable low. The latches sit on the scan path only, so they
-       are in no capture path.
+     - ``SCD`` follows the flop ahead in the chain. No flop takes it at the
+       capture pulse, and in launch on shift the edge before the launch is
+       a slow shift. The latches sit on the scan path only, so they are in
+       no capture path.
      - 8,412, and 34 on the lockup latches
    * - reset pins and the reset tree
      - ``rst_n`` is held 1 and passes straight to every ``RESET_B`` in test
@@ -1072,7 +1215,8 @@ untested.
      - follow their functional enable in each pulse, computed on the loaded
        state for the launch and on the launched state for the capture. The
        traceback banks' gates take the scan enable as their test enable, so
-       their 576 flops pulse only where the enable is on.
+       their 576 flops pulse only where the enable is on, in launch on shift
+       at the launch pulse as well.
      - 4 on the enables
    * - ``rx_clk`` and ``tck`` domains
      - no launch where only their flops feed a site, and no capture where
@@ -1090,17 +1234,16 @@ untested.
        flop.
      - 192 fed by held inputs alone, 102 on outputs
    * - other logic blocked by the held controls
-     - the search proves no test with ``test_mode``, the scan enable,
-       ``rst_n`` and the read selects fixed
+     - the search proves no test with ``test_mode``, ``spi_cs_n``, ``rst_n``
+       and the read selects fixed
      - 4,458
 
 The release run's report counts 298,248 transition faults, 241,770 after
 collapsing, and 7,236 of them are UT, UU or UR (the spare cells' 3,304
 among them). The reset, scan enable and scan data rows alone take 28,228 of
-the 234,534 left, which caps the transition test coverage near 88% under
-launch on capture, and the blocked and domain rows take it lower. The set
-reaches 82.69% (R29), so the target below is missed, and R28 gives the three
-attempts that the rule for a missed target asks for.
+the 234,534 left, which capped the transition test coverage near 88% under
+launch on capture alone, and the blocked and domain rows took it lower. R29
+reached 82.69%, and R28 gives the three attempts within launch on capture.
 
 Fault model and coverage
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1138,9 +1281,10 @@ an STR fault and stuck-at-1 for an STF fault.
        either level
    * - AU
      - untestable under the at-speed procedure
-     - unsatisfiable on the two frames, or blocked, with the inputs held,
-       ``rx_clk`` and ``tck`` still, the crossings masked, the read data
-       unknown and ``test_mode``, the scan enable and ``rst_n`` fixed, but
+     - unsatisfiable on the two frames of both kinds of pattern, or
+       blocked, with the inputs held, ``rx_clk`` and ``tck`` still, the
+       crossings masked, the read data unknown, ``test_mode``, ``spi_cs_n``
+       and ``rst_n`` fixed and the retime flops at their known levels, but
        not UR
    * - AB
      - aborted
@@ -1163,8 +1307,9 @@ sign-off pending list and to the README.
 Budget
 ^^^^^^
 
-The at-speed set may take at most 4,000 patterns and 90 ms of test time at
-40 ns a cycle, and 4,000 patterns take 84.8 ms. With R27's stuck-at set of
+The at-speed set, both kinds together, may take at most 4,000 patterns and
+90 ms of test time at 40 ns a cycle, and 4,000 patterns take 84.8 ms. The
+pad's fall moves into the load, so neither set gains a cycle. With R27's stuck-at set of
 43.75 ms both sets together stay under 135 ms. The coverage report gives the
 patterns, cycles and time of the at-speed set and the total of both sets.
 
@@ -1172,8 +1317,10 @@ Power in the window
 ^^^^^^^^^^^^^^^^^^^
 
 The two pulses are the busiest part of the test, because most ``clk`` flops
-can change at both. We take the pattern with the most ``clk`` flop toggles at
-either pulse from the generator's ``patterns.txt``, simulate its window with
+can change at both. We take the pattern of each kind with the most ``clk``
+flop toggles at either pulse from the generator's ``patterns.txt``. In a
+launch-on-shift window the enable trees fall behind the launch pulse as
+well. We simulate each window with
 the slow corner's delays, and dump every net. The power and static drop are
 then computed for the core period after the launch pulse and for the one
 after the capture pulse, each 7.272 ns, since a longer window would average
@@ -1200,9 +1347,19 @@ on the launched state, in which only the ``clk`` flops advance and every
 on both frames, with the site's initial value in the launch frame as a
 condition of the instance.
 
+The two kinds differ only in the retime flops' level in the launch frame: 0
+for launch on capture and 1 for launch on shift. With 1 every ``SCE`` is high,
+so the launch frame's next state of a ``clk`` flop is its ``SCD`` input, which
+the netlist gives through the chain's wiring and lockup latches. The flops'
+next state is their ``D`` input, which is 0 in the window, so the capture
+frame sees them low in both kinds. The generator first runs the whole
+launch-on-capture flow of R29. It then builds the launch-on-shift frames,
+simulates the faults left, and searches each fault that is still open on
+them, so that a fault counts as AU only where both kinds prove no test.
+
 The STIL file ``oyonnax_atspeed.stil`` holds the timing sets ``tester`` and
 ``atspeed``, the procedures ``test_setup``, ``load_unload``,
-``launch_capture`` and ``test_end``, the chain test, the patterns and the
+``launch_capture``, ``launch_shift`` and ``test_end``, the chain test, the patterns and the
 final unload. Its header names the generator, the seed, the pattern count and
 the at-speed timing. The file rebuilds byte for byte at the same seed and
 thread count. Beside it the generator writes the fault list, the coverage
@@ -1226,12 +1383,14 @@ Each check also runs on a bad input that it must fail.
      - every class agrees
    * - every at-speed pattern from the pads on the routed netlist, with the
        kit's SRAM model and with the strict one
-     - no strobe mismatches, and ``inputs_held`` and
-       ``outputs_after_capture`` hold on every pattern
+     - no strobe mismatches, and ``inputs_held``, ``outputs_after_capture``,
+       ``scan_enable_at_shift`` and ``scan_enable_at_capture`` hold on every
+       pattern
    * - timed simulation with the extracted delays at the slow and the fast
        corner, pulses 7.272 ns apart, on the chain test and at least 200
        patterns a corner, among them every pattern that launches through an
-       SRAM wrapper, a test point or the TAP and BIST controls
+       SRAM wrapper, a test point or the TAP and BIST controls, and every
+       launch-on-shift pattern that first detects a fault
      - no strobe mismatches and no timing violation
    * - the first two parts of the same sample at the slow corner with the
        capture pulse 6,000 ps after the launch (the first part passed at
@@ -1244,9 +1403,13 @@ Each check also runs on a bad input that it must fail.
      - every detected fault mismatches at its pattern, and no other shows a
        mismatch at a known level. A slow rise on a clock pin also breaks
        the 25 MHz shift through its flop, which the lost-pulse model leaves
-       out, so such a fault can mismatch elsewhere (R28)
+       out, so such a fault can mismatch elsewhere (R28). The sample holds at
+       least five detected slow falls on ``SCE`` pins or the enable trees,
+       and three detected and three untestable slow falls on clock pins,
+       which are forced at 5 ns, longer than the low phase of the window and
+       shorter than the shift's (DR-53)
    * - power and static drop of the core period after each pulse of the
-       busiest window
+       busiest window of each kind
      - within the limit above, with more than 5% of the pins without
        activity, a window longer than 7.272 ns and no clock edge refused
 
