@@ -1130,3 +1130,293 @@ estimate add up. The rows below are ranked by severity.
      - R28 gives three attempts (a tenfold search budget, the crossing
        strobes compared, the quiet data pins free) and the limit, and the
        miss stands in ``signoff/pending``
+
+Release 4.0 plan review
+-----------------------
+
+These findings come from reading the release 4.0 plan (the specification's
+Modes, Scan enable, Stuck-at patterns and Transition-delay patterns) against
+the stitch, the constraints of every mode, the repair stages, the generator
+and its model, the STIL writer, the scan-enable check, the chain list of the
+release layout, the test procedure, the integration notes and runs R28 and
+R29. Nothing was run, and the figures below are worked by hand from those
+files. We took the load's last cycles, both window procedures, the chain
+test, the reset capture, the memory capture and each mode change through
+every kind of element in the chains. Much of the plan holds. A ``clk`` flop
+sees the enable high at the last load edge and low at the next edge. The
+hold of the enable at the launch edge is a ``clk`` path that the at-speed
+constraints time and the at-speed repair stage repairs. A clock gate's latch
+is closed while the enable falls behind a rising edge, and it opens on a
+settled enable in the low phase. The lockup latches carry no enable, and a
+latch in front of a ``clk`` run stays open in the window, since ``rx_clk``
+and ``tck`` stay low. Entry, exit and both resets leave the enable at the
+pad's level. The rows below are ranked by severity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-64
+     - Before a ``capture``, ``memory_capture`` or ``launch_capture`` the
+       retimed enable falls just after the rising edge of the last load
+       cycle, while the clocks are high. The three falling-edge TAP flops at
+       the head of chain 7 (``tdo_oe``, ``tdo`` and ``bist_run``) take their
+       last shift on the falling edge 20 ns later, with the enable already
+       low, so they capture their ``D`` inputs instead of the last scan-in
+       bits. The test procedure (Tester timing) rules this out by changing
+       ``spi_cs_n`` only with the clocks low. ``tck`` does not pulse in the
+       window, so every launch-on-capture pattern unloads the three flops'
+       functional values, and ``tdo`` and ``tdo_oe`` follow the loaded TAP
+       state, so about half of the patterns mismatch there on a good die. In
+       the stuck-at set ``bist_run`` leaves its load early wherever the
+       loaded TAP state is Test-Logic-Reset or Update-DR under the BIST
+       instruction, and the BIST run synchronizer takes that value at the
+       capture edge, or at all four pulses of a memory capture. The other
+       218 ``rx_clk`` and ``tck`` flops of the chains, the heads among them,
+       take the same enable at the same tester edge through their own clock
+       trees, which makes a hold race between clocks.
+     - high
+     - Every ``rx_clk`` and ``tck`` flop, the heads and the falling-edge run
+       included, takes a ninth enable retimed in the same way on the falling
+       edge of ``jtag_tck``. Before a capture it falls at 20 ns of the last
+       load cycle, after the last shift of every such flop, and in a
+       launch-on-shift window it stays high, where those clocks do not
+       pulse. The eight ``clk`` trees then reach ``clk`` flops and clock
+       gates alone. Scan enable and Procedure say which flops take which
+       enable.
+     - open: the pattern bench from the pads on a stitched netlist for both
+       sets, with ``scan_enable_at_shift`` sampled at the falling edges of
+       chain 7's run; the stitch's chain report naming each flop's enable
+   * - DR-65
+     - In ``atspeed`` the trees reach the ``SCE`` pins of the 221 ``rx_clk``
+       and ``tck`` flops of the chains as well. The at-speed constraints
+       time ``clk`` at 7.272 ns and the other two clocks at 40 ns from the
+       same zero, so these paths are timed against edges as little as 8 ps
+       apart (DR-57), and sign-off's ``atspeed`` timing would fail on them,
+       as it did on ``rst_n`` in R28. The plan gives them no bound, false
+       path or reason. The real race on these paths, at the last load edge
+       with the three clocks in phase, is timed only in ``capture``, and no
+       repair stage reads the capture constraints. The scan-mode hold repair
+       reads shift, where case analysis holds the enable at 1, and the
+       at-speed stage reads ``atspeed``. Scan enable gives the trees a setup
+       budget and no hold check.
+     - high
+     - With DR-64's ninth enable no tree crosses clocks. Otherwise
+       ``atspeed`` cuts the paths from the retime flops to the ``SCE`` pins
+       of ``rx_clk`` and ``tck`` flops, with the reason that those clocks do
+       not pulse in the window, and the hold repair also reads the capture
+       constraints. Scan enable states both checks of the trees, setup at
+       the slow corner in ``atspeed`` and hold at the fast corner in
+       ``atspeed`` and ``capture``.
+     - open: sign-off timing of ``atspeed`` and ``capture`` at both corners
+       on the first 4.0 layout, with the run record giving the number of
+       ``SCE`` endpoints timed from the retime flops and the worst of them
+   * - DR-66
+     - Both STIL files have one ``load_unload`` whose condition holds
+       ``spi_cs_n`` at 1 through the whole ``Shift``, while the plan needs
+       it low in the last one or two cycles, by the procedure that follows.
+       The plan gives neither the STIL form nor the tester channel. As
+       per-cycle data in the ``Shift``, ``spi_cs_n`` becomes one more scan
+       channel on the tester. The test procedure (Pins in shift and capture,
+       Tester timing, Load, capture and unload, At-speed test) still lowers
+       ``spi_cs_n`` after the last shift cycle, although the specification
+       (Scan enable) sends the reader there for the pad's new timing. The
+       interface specification (Scan test) still calls the pin the scan
+       enable, and the integration notes (At-speed test) still hold every
+       input from 5 ns into the last shift cycle, which the pad's fall at 25
+       ns of that cycle before ``launch_shift`` breaks. An embedding chip
+       that drives ``spi_cs_n`` from its own scan enable, which drops after
+       the last shift, shifts the ``clk`` flops once more at every capture
+       edge, so every pattern fails.
+     - medium
+     - The STIL files carry three load procedures that differ only in their
+       last cycles (the pad high to the end, low in the last two, low in the
+       last one), written as vectors after a shorter ``Shift``, or the test
+       procedure makes ``spi_cs_n`` scan data on a scan channel. The
+       hand-off's read-back and the pattern bench read the chosen form. The
+       test procedure, the interface specification and the integration notes
+       say how long before each procedure the pin must fall, and that the
+       enable follows it one edge late. The plan lists the stuck-at set,
+       whose loads change too, among the sets to regenerate.
+     - open: ``make handoff-check`` with a bad input whose load keeps the
+       pad high before a capture; the pattern bench of both sets from the
+       pads
+   * - DR-67
+     - Stuck-at patterns refuses every sequential cell but scan flops, clock
+       gates and lockup latches, and it knows a flop outside the chains only
+       as a held spare, whose input faults end UT or UU, or as an unknown
+       non-scan flop. The retime flops are ``sg13g2_dfrbpq_1`` and fit
+       neither. As spares their ``D``, ``CLK`` and ``RESET_B`` faults would
+       be UU and leave the test coverage of both sets, although they are
+       testable. At a fixed known level the model misses every fault that
+       moves the enable's fall by an edge, such as a stuck-at-0 on ``Q``,
+       ``D`` or ``RESET_B`` or a stuck ``CLK``. The enable then follows the
+       pad, and the last load edge of the band becomes a capture. The chain
+       test keeps the pad high and the capture frame starts after the load,
+       so neither sees such a fault, and a broken retime flop first shows as
+       every pattern failing in one chain. Test still calls the spares the
+       only flops outside the chains.
+     - medium
+     - The model takes each retime flop as a state whose next state is
+       evaluated at the load's last two edges for each procedure in every
+       faulty machine, so that a fault that moves the fall changes its
+       band's loaded state, and no fault on the retime path can be UT or UU.
+       The small stuck-at and at-speed circuits get a band with a retime
+       flop, checked against the exhaustive search. The chain test adds a
+       load that ends as before ``launch_shift`` and one ``clk`` pulse, so
+       that a retime flop that drops the enable early shows in its chain's
+       unload. Test names the retime flops as a second exception.
+     - open: ``make atpg-small`` and ``make atpg-small-atspeed`` with a
+       retime flop, with their bad inputs; the class of every retime-path
+       fault in both coverage reports
+   * - DR-68
+     - The eight retime flops have no RTL counterpart, and sign-off's
+       configuration names only scan flops, chains, lockup latches and the
+       scan-out multiplexers as cells that the layout adds. Equivalence
+       pairs registers by name (DR-43), and the crossing table declares
+       ``spi_cs_n`` as sampled by ``clk`` through a synchronizer, while
+       eight ``clk`` flops now take it through one gate. With ``test_mode``
+       low the flops reach nothing, but no run shows that sign-off's
+       equivalence, structure and crossing checks accept them.
+     - medium
+     - A trial netlist with the eight flops and gates goes through
+       sign-off's equivalence, structure and crossing checks before the
+       stitch is changed. If they refuse it, the flops move into the RTL
+       beside ``scan_en``, one for each chain, and the stitch keeps them out
+       of the chains by name, with this row as the reason for the RTL
+       change. The configuration's reason for added cells names the retime
+       flops.
+     - open: sign-off's equiv, structure and crossing checks on the trial
+       netlist, then on the first 4.0 layout
+   * - DR-69
+     - Checks requires a bad input for every check, but the plan gives none
+       for ``scan_enable_at_shift`` and ``scan_enable_at_capture``. As
+       built, ``inputs_held`` also needs ``spi_cs_n`` high in the last
+       shift cycle and falling in ``se_fall``, so it would fail on every
+       pattern of the plan. The pattern bench runs without the extracted
+       delays, so the assertions prove the protocol and not the at-speed
+       fall. Only the timed sample sees that fall, and its close-pulse bad
+       input takes the chain test and the first 120 patterns, all launch on
+       capture, so nothing shows that it fails on an enable that falls late.
+       The scan-enable check sets ``spi_cs_n`` low and expects every ``SCE``
+       low from that moment, so it would fail on a correct retimed enable,
+       and it has no bad input for a retime flop in a chain or an ``SCE`` on
+       the wrong tree, although the plan says that the scan checks fail
+       them. The timed sample also takes every launch-on-shift pattern,
+       since each kept pattern detects a fault first, with no bound (DR-55).
+     - medium
+     - ``inputs_held`` takes the pad's fall where each load now puts it, and
+       the pattern bench fails on two bad STIL copies, a ``launch_shift``
+       load with the pad low in its last two cycles and a ``capture`` load
+       with the pad high to the end. The close-pulse bad input also takes
+       the first launch-on-shift patterns, and an SDF that delays one band's
+       tree by a core period must mismatch. The scan-enable check pulses
+       ``clk`` after the pad falls, checks each ``SCE`` against its band in
+       the chain list and fails on three bad inputs (a ``clk`` flop on the
+       pad's enable, a flop on another band's tree, a retime flop in a
+       chain). Checks bounds the launch-on-shift part of the timed sample.
+     - open: ``make patterns-atspeed-sim-bad``, ``make scan-enable`` with
+       the new bad inputs, and the timed sample's bad inputs on the first
+       4.0 set
+   * - DR-70
+     - Structures in the window and the AU definition keep the nine read
+       selects loaded 0 and still, and the generator fixes only their loaded
+       state. In launch on shift each select takes the bit of the flop ahead
+       of it in its chain at the launch pulse. Where that bit is 1, the
+       wrapper's capture flops take the unknown read data at the capture
+       pulse instead of the bypass word, so the bypass and the logic ahead
+       of it go unobserved in that pattern, and a model that keeps the
+       selects at 0 in both frames, as the AU definition reads, expects a
+       bypass word that the die does not capture.
+     - medium
+     - A launch-on-shift load also sets the flop ahead of each read select
+       to 0, the launch frame takes each select's ``SCD`` like any other
+       ``clk`` flop's, and Structures in the window and the AU definition
+       describe both kinds.
+     - open: ``make atpg-small-atspeed`` with a read select behind a flop
+       loaded 1; the pattern bench on the kit's SRAM model
+   * - DR-71
+     - Change b expects 4,500 to 4,900 of the 4,901 slow falls on the
+       enable. The 221 ``rx_clk`` and ``tck`` flops of the chain list do not
+       pulse at speed and the 23 crossing flops are masked, so at most about
+       4,650 can be detected. With a few hundred more in the logic, b alone
+       gives about 84.8%, and less once the new trees' slow rises, all AU,
+       join the denominator. Change d is counted as the margin, but the plan
+       gives it no procedure, timing set, mode or check, and ``atspeed``
+       times ``rx_clk`` at 40 ns, so nothing closes a 10 ns pulse pair on
+       the paths that test mode opens. R29 used 3,390 of the 4,000 patterns,
+       which leaves 610 (12.9 ms) for b and d together. The plan also gives
+       R29's detected faults as 193,935, where R29 reports 193,945.
+     - medium
+     - The gain of b comes from a structural count by the generator on R29's
+       netlist (slow falls on the ``SCE`` pins of compared ``clk`` flops and
+       on the trees above them), with the run named. Change d gets a
+       procedure, a timing set and a mode, or a proof that ``func`` times
+       every ``rx_clk`` path that test mode opens, and a pattern estimate,
+       or it leaves the plan's figure. The plan names the attempts that the
+       rule for a missed target asks for if 85% is missed again.
+     - open: the structural count on R29's netlist; the causes table of the
+       first 4.0 set against R29's
+   * - DR-72
+     - At the launch of launch on shift every ``clk`` flop shifts, so with
+       random fill about half of the 3,973 ``clk`` flops (about 1,990)
+       toggle, against 1,637 in R29's busiest window. A load whose bits
+       alternate along a chain toggles nearly all of them, 2.4 times R29's
+       count, and the random fill bounds this only on average. The eight
+       trees' fall at about 4,200 ``SCE`` pins comes in the same core
+       period. The fill that would limit the toggles is a plan only, and the
+       dynamic drop at the launch edge, which slows the very tree that must
+       fall within that period, is not analysed.
+     - medium
+     - Launch-on-shift loads take a repeat fill, in which every free bit
+       copies the bit ahead of it in its chain, so that only care bits
+       toggle at the launch. ``patterns.txt`` counts the ``SCE`` pins with
+       the launch toggles, and the power check runs on the busiest window of
+       each kind. Power in the window states the dynamic drop on the trees
+       as unchecked, or the slow-corner timing of the trees keeps a margin
+       for it.
+     - open: ``make atspeed-power`` on the busiest launch-on-shift window;
+       the launch toggles of every launch-on-shift pattern in
+       ``patterns.txt``
+   * - DR-73
+     - Scan enable says that the next placement puts the retime flop and
+       gate by their loads. The stage after the stitch is detailed
+       placement, which only legalizes, and its electrical repair builds
+       each tree for fanout and slew alone. A band is a strip across the
+       whole 1,104 um core, and the at-speed setup repair after the clock
+       tree is the first stage that sees the 7.272 ns budget. The
+       traceback's two clock gates take the enable of the band they stand
+       in, while their 576 flops can lie in other chains, so a slow fall on
+       one tree can show in another chain, against the plan's claim that a
+       tree's fault is seen in its chain alone.
+     - low
+     - The stitch places each retime flop and gate at the centre of its
+       band's ``SCE`` pins, as it places the heads and lockup latches, and
+       gives each clock gate the enable of the band that holds most of its
+       flops. Scan enable states that exception. The run record gives each
+       tree's buffers, depth and worst ``SCE`` arrival at both corners.
+     - open: the placed-design check on the stitched layout; the record of
+       the first 4.0 layout
+   * - DR-74
+     - The at-speed constraints still give as the reason for their case
+       analysis that ``spi_cs_n`` low keeps the flops on their functional
+       inputs at both pulses, and the scan-input constraints cut the hold of
+       every ``SCD`` in ``atspeed`` because the enable is 0 there. The cut
+       now also covers the launch of launch on shift, a shift edge, while
+       the row of Timing exceptions inside one clock for that cut rests on
+       the enable being low outside shift. The paths from the ``spi_cs_n``
+       pad to the retime flops' ``D`` and through the gates to every ``SCE``
+       carry the pad's edge at 25 ns to the rising edge 15 ns later, and
+       case analysis holds the pad in shift, capture and ``atspeed``, so no
+       mode times them.
+     - low
+     - The reasons are rewritten for both kinds, and the table's row cites
+       shift timing for the hold at the launch edge, which checks the same
+       ``clk`` edges on the same tree. ``capture`` bounds the pad's paths to
+       the retime flops and the ``SCE`` pins within 15 ns.
+     - open: sign-off timing of ``capture`` with the bound; the table's row
