@@ -659,7 +659,8 @@ Scan enable
 
 From release 4.0 the scan enable is retimed on ``clk`` in each chain's band,
 so that it can fall at speed for launch on shift (see Transition-delay
-patterns). The scan stage adds two cells a band, at the band's centre:
+patterns). The scan stage adds two cells a band, and one more pair for the
+``rx_clk`` and ``tck`` flops:
 
 .. list-table::
    :header-rows: 1
@@ -674,9 +675,26 @@ patterns). The scan stage adds two cells a band, at the band's centre:
    * - ``scan_enable_gate_<c>``
      - ``sg13g2_a21o_1``
      - ``scan_enable_<c> = test_mode & scan_enable_q_<c> | test_mode & spi_cs_n``
+   * - ``scan_enable_retime_tck``
+     - ``sg13g2_dfrbpq_1``, outside the chains
+     - ``CLK`` on the inverted ``jtag_tck`` of the TAP's falling-edge flops,
+       ``D`` on ``test_mode & spi_cs_n``, ``RESET_B`` on the ``tck`` reset,
+       ``Q`` on ``scan_enable_q_tck``
+   * - ``scan_enable_gate_tck``
+     - ``sg13g2_a21o_1``
+     - ``scan_enable_tck = test_mode & scan_enable_q_tck | test_mode & spi_cs_n``
 
-``scan_enable_<c>`` and its buffer tree drive the ``SCE`` pin of every flop
-of chain ``c``, its head flop included, and of the clock gate in the band.
+``scan_enable_<c>`` and its buffer tree drive the ``SCE`` pin of every ``clk``
+flop of chain ``c`` and of the clock gate in the band.
+``scan_enable_tck`` drives the ``SCE`` pin of every ``rx_clk`` and ``tck``
+flop, the chains' ``rx_clk`` head flops included. The band enables fall just
+after a ``clk`` rising edge, inside the high phase, so the three
+falling-edge TAP flops at the head of chain 7 would take their ``D`` input at
+the last shift's falling edge (design review, DR-64). In ``atspeed`` a path
+from a ``clk`` flop to an ``rx_clk`` or ``tck`` flop is also timed between
+edges 8 ps apart (DR-65). Sampled at ``tck``'s falling edge, the pad's fall
+reaches those flops half a tester cycle after the last shift's rising edge
+and after its falling edge, as the pad itself did in release 3.3.
 The enable thus rises with the pad through the gate, at the tester's
 timing, and falls only at a ``clk`` edge that samples the pad low. That
 edge is still a shift edge, because the retime flop held 1 before it, and
@@ -690,9 +708,9 @@ them, and with the pad high the enable stays 1 through the reset of
 ``test_setup``. At a change from ``func`` or ``mbist`` to ``shift`` the pad and
 ``test_mode`` raise the enable at once. From ``shift`` to a capture the pad
 must fall one ``clk`` edge before the first capture edge, which moves the
-pad's fall into the load (see the test procedure's shift and capture
-below). The eight flops are non-scan flops with a known level: 0 at every
-capture edge and 1 at the launch of launch on shift. Since they stay out of
+pad's fall into the load (see Transition-delay patterns, Procedure). The
+nine flops are non-scan flops with a known level: 0 at every capture edge,
+and 1 at the launch of launch on shift. Since they stay out of
 the chains, the scan checks take them apart, and a retime flop in a chain or
 an ``SCE`` that follows the pad a cycle late fails them.
 
@@ -1117,9 +1135,9 @@ Release 4.0 plan
 ^^^^^^^^^^^^^^^^
 
 R29's causes table gives what each change can gain. The figures are faults
-of R29's collapsed list, 234,534 in the denominator, of which 193,935 (82.69%)
-were detected. 85% needs about 5,400 more, and the new cells add their own
-faults on both sides of the ratio.
+of R29's collapsed list, 234,534 in the denominator, of which 193,945 (82.69%)
+were detected. The new cells add their own faults on both sides of the
+ratio.
 
 .. list-table::
    :header-rows: 1
@@ -1132,13 +1150,13 @@ faults on both sides of the ratio.
      - none alone. It makes b possible and adds 16 cells and the trees'
        buffers to the fault list.
    * - b. launch on shift as a top-off
-     - slow falls on the enable tree and every ``SCE`` pin, about half of the
-       9,802. Slow rises stay AU, since the enable rises through the pad at
+     - slow falls on the enable trees and the ``SCE`` pins of ``clk`` flops,
+       about half of the 9,802 less the ``rx_clk`` and ``tck`` flops' pins. Slow rises stay AU, since the enable rises through the pad at
        the tester's rate. ``SCD`` pins (8,412) stay AU too, because the shift
        edge before the launch is slow. Two at-speed shift pulses would test
        them, but they would need the pad to fall between two at-speed pulses
        or a second retime stage, and neither is built.
-     - 4,500 to 4,900, and a few hundred in the logic that a launch from a
+     - about 4,650 (DR-71), and a few hundred in the logic that a launch from a
        shifted state reaches and launch on capture does not
    * - c. generator order and budgets
      - none
@@ -1154,7 +1172,8 @@ faults on both sides of the ratio.
        that trusts a read two pulses after its write.
 
 The reset paths (10,014) stay AU, because ``rst_n`` is held high. With b
-alone the figure is expected near 84.5% to 85%, and d gives the margin.
+alone the figure is expected near 84.8%, so d is needed for the margin. R29
+detected 193,945 faults, and 85% needs 5,410 more.
 Each change is judged by the coverage report's causes table against R29's.
 The fault list, its collapsing and the coverage formula stay as they are.
 A change of class or of the list other than the new cells' faults needs a
