@@ -82,7 +82,8 @@ Pins in shift and capture
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``test_mode`` high selects the scan modes. It turns ``spi_cs_n`` into the scan
-enable, selects the chains onto ``tx_data[7:0]``, passes ``rst_n`` straight to
+enable, which rises with the pin and falls one clock edge after it (see
+Tester timing), selects the chains onto ``tx_data[7:0]``, passes ``rst_n`` straight to
 the flops' resets and holds the ``spi_sdio`` and ``jtag_tdo`` drivers off.
 
 .. list-table::
@@ -95,7 +96,7 @@ the flops' resets and holds the ``spi_sdio`` and ``jtag_tdo`` drivers off.
      - 1
      - 1
    * - ``spi_cs_n`` (scan enable)
-     - 1
+     - 1, and 0 in the last two cycles of a load before a capture
      - 0
    * - ``rst_n``
      - 1, low only at entry and exit
@@ -171,12 +172,19 @@ capture are timed with.
    * - scan-out
      - strobed from 30 ns to the next rising edge at 40 ns
 
-The timing constraints of both scan modes hold the scan enable constant (case
-analysis), so no timing check covers its path to the 4,194 scan flops.
-Changing it after the falling edge leaves it the 20 ns low phase to settle.
-It also keeps the three falling-edge flops of the TAP (flops 1 to 3 of
-chain 7) in step with the rest. Were it changed in the high phase, those
-flops would shift or capture half a cycle away from the others.
+From release 4.0 the scan enable is retimed inside the block
+(specification, Scan enable). It rises with ``spi_cs_n`` through a gate, so
+a rise at 25 ns has the 15 ns to the next rising edge to reach every flop.
+Its fall, however, takes effect one clock edge after the pin's: the ``clk``
+flops see it at the first rising edge after that, and the ``rx_clk`` and
+``tck`` flops at the first falling edge of ``jtag_tck``. The edge that samples
+the pin low is therefore still a shift edge. For this reason every load before
+a capture carries ``spi_cs_n`` as data, one level a shift cycle, with 0 in
+its last two cycles, so that the capture finds the enable low. The tester
+must drive ``spi_cs_n`` as a data channel in the load, with its change at
+25 ns of each cycle as before. Changing it after the falling edge keeps the
+three falling-edge flops of the TAP (flops 1 to 3 of chain 7) in step with
+the rest, since their enable is sampled on that edge.
 
 The scan-in pins must keep to their window after the rising edge. The first
 flop of chain 7 takes its scan-in on the falling edge, and a scan-in changed
@@ -240,12 +248,17 @@ holds the bit applied in cycle ``L - i``, and the bit of the last cycle is
 not loaded. Flop ``i`` of chain 7 holds the bit applied in cycle
 ``L + 1 - i``, so its first flop takes the last cycle's bit.
 
+A load before a capture or a memory capture takes ``spi_cs_n`` low at
+25 ns of its second-last cycle. The last shift edge then samples the pin
+low, and the enable falls behind it, at speed for the ``clk`` flops and
+after the falling edge for the others. A load before a reset capture, the
+chain test and the final unload keep ``spi_cs_n`` high throughout.
+
 The capture then runs as follows:
 
-1. After the falling edge of the last shift cycle, ``spi_cs_n`` goes low.
-   The pattern set does this in a cycle of its own without a clock pulse,
-   with the data pins at their capture levels, so a capture takes two
-   cycles.
+1. After the last shift cycle, a cycle without a clock pulse sets the data
+   pins to their capture levels, with ``spi_cs_n`` still low, so a capture
+   takes two cycles.
 2. One clock pulse follows. Every rising-edge flop takes its functional input
    on the rising edge, and the three falling-edge TAP flops take theirs on the
    falling edge.
@@ -273,8 +286,9 @@ A memory pattern ends its load with a memory capture instead. It gives the
 SRAMs four clock pulses, so that a word can be written and read back before
 the unload, and it takes five cycles:
 
-1. In the first cycle the clocks stay low, the data pins take the pattern's
-   levels and ``spi_cs_n`` goes low, as in a capture. No output is strobed.
+1. In the first cycle the clocks stay low and the data pins take the
+   pattern's levels, with ``spi_cs_n`` low since the load, as in a capture.
+   No output is strobed.
 2. The next three cycles each pulse ``clk``, ``rx_clk`` and ``jtag_tck``
    together, with ``spi_cs_n`` low.
 3. The fourth pulse follows in the same way. After its falling edge
@@ -601,16 +615,22 @@ The at-speed step tests the ``clk`` logic for transition-delay faults. It
 uses the same chains, entry, exit and load as the scan step, but each
 pattern ends its load with two ``clk`` pulses 7.272 ns apart (137.5 MHz, the
 core clock) instead of a single capture at the tester's rate. The first
-pulse launches the transitions from the loaded state and the second captures
-the logic's response, which the unload then shifts out at 25 MHz. The
-specification (Transition-delay patterns) gives the fault model, the classes
-and the generator.
+pulse launches the transitions and the second captures the logic's
+response, which the unload then shifts out at 25 MHz. A launch-on-capture
+pattern has the scan enable low at both pulses, so the first pulse launches
+from the state that the logic computes from the load. A launch-on-shift
+pattern has the enable high at the first pulse, which shifts the chains once
+more, and the enable falls at speed before the second. The specification
+(Transition-delay patterns) gives the fault model, the classes and the
+generator.
 
 Launch and capture
 ~~~~~~~~~~~~~~~~~~
 
-After the last shift cycle of the load, the procedure ``launch_capture``
-runs four tester cycles of 40 ns:
+The load takes ``spi_cs_n`` low at 25 ns of its second-last cycle before
+``launch_capture``, as before a capture, and at 25 ns of its last cycle
+before ``launch_shift``. After the last shift cycle, either procedure runs
+the same four tester cycles of 40 ns:
 
 .. list-table::
    :header-rows: 1
@@ -625,7 +645,7 @@ runs four tester cycles of 40 ns:
      - ``tester``
      - 0
      - 0
-     - falls at 25 ns
+     - 0
      - none
    * - ``dead``
      - ``tester``
@@ -645,6 +665,12 @@ runs four tester cycles of 40 ns:
      - 0
      - rises at 25 ns
      - ``tx_data[7:0]`` at 30 ns, unload bit 1
+
+In ``launch_capture`` the enable fell behind the last shift edge, so both
+pulses capture. In ``launch_shift`` the first pulse samples the pin low and
+is the last shift of every ``clk`` flop, while the ``rx_clk`` and ``tck``
+flops keep their bits. The enable then falls from the retime flops through
+their trees within the 7.272 ns before the second pulse.
 
 Every other input keeps the level it had in the last shift cycle, from that
 cycle until ``unload_start``. The scan-in pins keep their last load bit, the
@@ -667,7 +693,8 @@ Clock pulse pair
 ~~~~~~~~~~~~~~~~
 
 The tester's ``clk`` channel must give both pulses within one 40 ns cycle
-(timing set ``atspeed``), while ``rx_clk`` and ``jtag_tck`` stay low. The two
+(timing set ``atspeed``), while ``rx_clk`` and ``jtag_tck`` stay low. Both
+procedures use the same pair. The two
 rising edges must lie 7.272 ns apart at the ``clk`` pad within +-100 ps. The
 at-speed constraints keep the same 0.22 ns of setup uncertainty on ``clk``
 as the function does. A pair that comes 100 ps early takes that much of the
