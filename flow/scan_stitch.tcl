@@ -386,9 +386,155 @@ for {set c 0} {$c < $scan_chains} {incr c} {
 
   set clocks [lmap run $runs { lindex $run 0 3 }]
   puts "Scan chain $c: [lindex $scan_in_ports $c] to [lindex $scan_out_ports $c], $length flops, clocks $clocks"
+  set band_flops($c) [concat [list $head_entry] $members($c)]
 }
 puts "Scan stitch: $latches lockup latches"
 close $chain_file
+
+# Retimed scan enable
+# Each band gets its own enable, test_mode & (spi_cs_n | q), where q is the RTL's enable sampled by
+# clk. It still rises with the pad, but falls only at a clk edge, so launch on shift sees the fall
+# arrive through the band's tree at the core period. The RTL's enable then drives only the eight
+# retime flops and gates.
+proc unbuffered {net} {
+  while {[set driver [driver_of $net]] ne ""
+      && [regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no output"
+}
+
+# The loads of the RTL's enable behind the buffers and inverters that timing-driven placement put
+# on it, each with its polarity, and those buffers and inverters
+proc enable_tree {net inverted} {
+  global tree_cells tree_loads
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      lappend tree_cells $inst
+      enable_tree [[output_of $inst] getNet] [expr {$inverted ^ [string match sg13g2_inv_* $master]}]
+    } else {
+      lappend tree_loads [list $iterm $inverted]
+    }
+  }
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    lappend gates $inst
+  }
+}
+if {[llength $gates] == 0} {
+  error "no clock gate to take the scan enable from"
+}
+set scan_enable [unbuffered [[[lindex $gates 0] findITerm SCE] getNet]]
+set tree_cells {}
+set tree_loads {}
+enable_tree $scan_enable 0
+foreach load $tree_loads {
+  lassign $load iterm inverted
+  if {[[$iterm getMTerm] getName] ne "SCE" || $inverted} {
+    error "the scan enable [$scan_enable getName] reaches [[$iterm getInst] getName]/[[$iterm getMTerm] getName]\
+      [expr {$inverted ? "inverted" : ""}]"
+  }
+}
+puts "Scan enable: [$scan_enable getName], [llength $tree_loads] loads behind [llength $tree_cells] buffers and inverters"
+
+set clk_net [[[pad_of_port clk] findITerm p2c] getNet]
+set clk_reset_mux [$block findInst u_core.u_rst_clk.u_bypass]
+if {$clk_reset_mux eq "NULL"} {
+  error "no clk reset synchronizer output u_core.u_rst_clk.u_bypass"
+}
+set clk_reset [[$clk_reset_mux findITerm X] getNet]
+set retime_master [$db findMaster sg13g2_dfrbpq_1]
+set gate_master [$db findMaster sg13g2_a21o_1]
+
+set moved 0
+for {set c 0} {$c < $scan_chains} {incr c} {
+  set xs [lmap flop $members($c) { lindex $flop 1 }]
+  set ys [lmap flop $members($c) { lindex $flop 2 }]
+  set band_low($c) [tcl::mathfunc::min {*}$ys]
+  set band_high($c) [tcl::mathfunc::max {*}$ys]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {($band_low($c) + $band_high($c)) / 2}]
+
+  set retime [odb::dbInst_create $block $retime_master scan_enable_retime_$c]
+  set gate [odb::dbInst_create $block $gate_master scan_enable_gate_$c]
+  set q_net [odb::dbNet_create $block scan_enable_q_$c]
+  set band_enable($c) [odb::dbNet_create $block scan_enable_$c]
+  [$retime findITerm CLK] connect $clk_net
+  [$retime findITerm D] connect $scan_enable
+  [$retime findITerm RESET_B] connect $clk_reset
+  [$retime findITerm Q] connect $q_net
+  [$gate findITerm A1] connect $test_mode
+  [$gate findITerm A2] connect $q_net
+  [$gate findITerm B1] connect $scan_enable
+  [$gate findITerm X] connect $band_enable($c)
+  foreach inst [list $retime $gate] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+
+  foreach flop $band_flops($c) {
+    set sce [[lindex $flop 0] findITerm SCE]
+    $sce disconnect
+    $sce connect $band_enable($c)
+    incr moved
+  }
+  puts [format "Scan enable %d: %d flops, retime flop and gate at %.2f %.2f um" $c [llength $band_flops($c)] \
+    [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+}
+
+# A clock gate takes the enable of the band that it lies in, or of the nearest band.
+foreach inst $gates {
+  set y [lindex [center $inst] 1]
+  set nearest ""
+  for {set c 0} {$c < $scan_chains} {incr c} {
+    set distance [expr {max($band_low($c) - $y, $y - $band_high($c), 0)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $c
+      set best $distance
+    }
+  }
+  set sce [$inst findITerm SCE]
+  $sce disconnect
+  $sce connect $band_enable($nearest)
+  puts "Scan enable $nearest: clock gate [$inst getName]"
+  incr moved
+}
+
+# The old tree has no load left.
+if {$moved != [llength $tree_loads]} {
+  error "moved $moved scan enable pins of [llength $tree_loads]"
+}
+foreach inst $tree_cells {
+  set net [[output_of $inst] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+set loads {}
+foreach iterm [$scan_enable getITerms] {
+  if {![$iterm isOutputSignal]} {
+    lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+}
+if {[llength $loads] != 2 * $scan_chains} {
+  error "the scan enable [$scan_enable getName] still drives [llength $loads] pins: [lrange $loads 0 5]"
+}
 
 global_connect
 
