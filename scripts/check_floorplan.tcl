@@ -383,9 +383,12 @@ proc tied {iterm} {
 }
 set scan_flops 0
 set spare_flops 0
+set retime_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[$inst findITerm SCD] ne "NULL" && [tied [$inst findITerm CLK]]} {
+  if {[string match scan_enable_retime_* [$inst getName]] && [string match sg13g2_dfrbpq_* $master]} {
+    incr retime_flops
+  } elseif {[$inst findITerm SCD] ne "NULL" && [tied [$inst findITerm CLK]]} {
     incr spare_flops
     if {![tied [$inst findITerm SCE]]} {
       finding "spare flop [$inst getName] has its scan enable on [[[$inst findITerm SCE] getNet] getName]"
@@ -396,7 +399,10 @@ foreach inst [$block getInsts] {
     finding "[$inst getName] is a flop without scan"
   }
 }
-# One scan enable, the net that the RTL takes to the clock gates, on every scan flop
+# One retimed scan enable a chain, scan_enable_<c>, on every scan flop and clock gate
+if {$retime_flops != $scan_chains} {
+  finding "$retime_flops scan enable retime flops, not $scan_chains"
+}
 set enables {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCE] ne "NULL" && !([$inst findITerm SCD] ne "NULL" && [tied [$inst findITerm CLK]])} {
@@ -406,8 +412,12 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {[llength $enables] != 1} {
-  finding "the scan enables come from [llength $enables] nets: [lrange $enables 0 3]"
+set band_enables {}
+for {set c 0} {$c < $scan_chains} {incr c} {
+  lappend band_enables scan_enable_$c
+}
+if {[lsort $enables] ne [lsort $band_enables]} {
+  finding "the scan enables come from [llength $enables] nets: [lrange [lsort $enables] 0 8]"
 }
 
 set test_mode_pad [pad_of $block $test_mode_port]
@@ -466,6 +476,10 @@ for {set c 0} {$c < $scan_chains} {incr c} {
       }
       break
     }
+    set enable [[unbuffered [[$inst findITerm SCE] getNet]] getName]
+    if {$enable ne "scan_enable_$c"} {
+      finding "chain $c: [$inst getName] has its scan enable on $enable"
+    }
     # A lockup latch is needed only between two rising edges of different clocks.
     set flop_clock [clock_of [$inst findITerm CLK]]
     set flop_falling [clock_falling [$inst findITerm CLK]]
@@ -517,7 +531,7 @@ close $file
 foreach text $findings {
   puts "Finding: $text"
 }
-puts "Floorplan check: [llength $findings] findings, $scan_flops scan flops in chains of $shortest to $longest, $spare_flops spare flops out of the chains"
+puts "Floorplan check: [llength $findings] findings, $scan_flops scan flops in chains of $shortest to $longest, $spare_flops spare flops out of the chains, $retime_flops scan enable retime flops"
 if {[llength $findings]} {
   exit 1
 }
