@@ -21,6 +21,8 @@ $(BUILD)/synth/$(TOP).v: $(call sum,$(RTL) $(SDC_FILES) $(DESIGN) tools/synth.tc
 # folder, so it runs in the build folder's real path with its inputs one folder below. The RTL has no
 # scan enable port, so the netlist's copy holds the scan flops' enables and the scan-out
 # multiplexers' selects at 0 instead, which leaves test_mode free and the functional outputs compared.
+# It also holds each band gate's retimed input (A2) at 0, which gives the clock gates the RTL's
+# enable, test_mode & spi_cs_n, and leaves the retime flops with no load.
 EQCHECK_DIR = $(realpath $(BUILD))/equivalence
 KIT_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 EQCHECK_LIBS = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -28,7 +30,8 @@ EQCHECK_LIBS = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
   $(foreach macro,$(MACROS),$(KIT_LIBS)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 SCAN_HELD = '/^ [A-Za-z]/ { cell = $$1; name = $$2 } \
   cell ~ /^sg13g2_sdf/ && /\.SCE\(/ { sub(/\.SCE\([^)]*\)/, ".SCE(1'"'"'b0)") } \
-  name ~ /^scan_out_mux_/ && /\.S\(/ { sub(/\.S\([^)]*\)/, ".S(1'"'"'b0)") } { print }'
+  name ~ /^scan_out_mux_/ && /\.S\(/ { sub(/\.S\([^)]*\)/, ".S(1'"'"'b0)") } \
+  name ~ /^scan_enable_gate_/ && /\.A2\(/ { sub(/\.A2\([^)]*\)/, ".A2(1'"'"'b0)") } { print }'
 
 $(BUILD)/equivalence/report.json: $(BUILD)/7_detail_place.v $(BUILD)/synth/$(TOP).v $(call sum,$(RTL) tools/tools.mk)
 	rm -rf $(EQCHECK_DIR)
