@@ -12,8 +12,10 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 source constraints/derate.sdc
 source constraints/board.sdc
 
-# The window holds test_mode high, which takes the resets straight from rst_n, and the scan enable
-# on spi_cs_n low, so the flops take their functional inputs on both pulses.
+# The window holds test_mode high, which takes the resets straight from rst_n, and spi_cs_n low, so
+# each band's scan enable follows its retime flop. That flop falls at the last shift edge before
+# launch on capture and at the launch pulse of launch on shift, and the capture pulse sees the
+# enable low in both.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports spi_cs_n]
 
@@ -39,6 +41,17 @@ set_multicycle_path -hold 4 -from [get_clocks clk] -to $core_outputs
 # Crossings and scan inputs
 # rx_clk and tck hold still in the window, so a crossing carries a level set in shift, and the
 # generator masks the flops that capture one. We keep the functional bounds all the same, and bound
-# the scan inputs as in func, since the scan enable is low in the window.
+# the scan inputs as in func. A scan input is taken in the window only at the launch pulse of
+# launch on shift, from a bit that the last shift edge launched a tester cycle before.
 source constraints/crossings.sdc
 source constraints/scan_inputs.sdc
+
+# Scan enable into rx_clk and tck
+# Each band's enable, and chain 7's through its latch, also reaches the band's rx_clk and tck flops,
+# scan_head_<c> among them, whose edges come within 8 ps of clk's here. Neither clock pulses in the
+# window, and the next edge that they take is the unload's, before which the pad has raised the
+# enable again through the band's gate. Capture times the same paths at the tester's rate. We bound
+# them within one clk period, as the other crossings, and cut hold.
+set enable_launch [get_pins {scan_enable_retime_*/CLK scan_enable_lockup_*/GATE_N}]
+set_max_delay -ignore_clock_latency 7.0 -from $enable_launch -to [get_clocks {rx_clk tck}]
+set_false_path -hold -from $enable_launch -to [get_clocks {rx_clk tck}]

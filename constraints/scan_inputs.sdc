@@ -1,10 +1,10 @@
 # Scan inputs in func, mbist and atspeed, once the chains are stitched
 
-# The scan enable is test_mode & spi_cs_n. Case analysis holds test_mode at 0 in func and mbist
-# and spi_cs_n at 0 in atspeed, so every scan flop's enable is 0 and no flop takes its scan input.
-# The chains still pass between clk, rx_clk and tck through lockup latches, so we bound every path
-# into a scan input within one clk period, as the other crossings, and cut its hold, which shift
-# checks.
+# Each band's scan enable is test_mode & (spi_cs_n | q), q being its retime flop. Case analysis
+# holds test_mode at 0 in func and mbist, so no flop takes its scan input there. In atspeed the
+# enable follows q, and a scan input is taken only at the launch pulse of launch on shift. The
+# chains pass between clk, rx_clk and tck through lockup latches, so we bound every path into a
+# scan input within one clk period, as the other crossings, and cut its hold, which shift checks.
 # The head flop of each chain is an rx_clk register fed by its scan-in pin, so its scan input is
 # timed as the rx bus and needs no bound. Chain 7 starts on the TAP's falling-edge run (tdo_oe, tdo,
 # bist_run), whose first flop takes the scan-in pad, so we leave the run's scan inputs to the clocks
