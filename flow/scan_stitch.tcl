@@ -464,6 +464,7 @@ set retime_master [$db findMaster sg13g2_dfrbpq_1]
 set gate_master [$db findMaster sg13g2_a21o_1]
 
 set moved 0
+set fall_gates 0
 for {set c 0} {$c < $scan_chains} {incr c} {
   set xs [lmap flop $members($c) { lindex $flop 1 }]
   set ys [lmap flop $members($c) { lindex $flop 2 }]
@@ -497,6 +498,39 @@ for {set c 0} {$c < $scan_chains} {incr c} {
   }
   puts [format "Scan enable %d: %d flops, retime flop and gate at %.2f %.2f um" $c [llength $band_flops($c)] \
     [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+
+  # Falling-edge flops
+  # The retime flop falls at the last shift edge, 20 ns before the falling edge on which these flops
+  # take their last scan bit. Their enable therefore comes from q through a latch that opens while
+  # clk is low, so it falls only after that edge, and from a gate of its own.
+  set falling [lsearch -all -inline -exact -index 4 $band_flops($c) 1]
+  if {[llength $falling] == 0} {
+    continue
+  }
+  set latch [odb::dbInst_create $block $latch_master scan_enable_lockup_$c]
+  set fall_gate [odb::dbInst_create $block $gate_master scan_enable_fall_gate_$c]
+  set late_net [odb::dbNet_create $block scan_enable_late_$c]
+  set fall_enable [odb::dbNet_create $block scan_enable_fall_$c]
+  [$latch findITerm D] connect $q_net
+  [$latch findITerm GATE_N] connect $clk_net
+  [$latch findITerm RESET_B] connect $clk_reset
+  [$latch findITerm Q] connect $late_net
+  [$fall_gate findITerm A1] connect $test_mode
+  [$fall_gate findITerm A2] connect $late_net
+  [$fall_gate findITerm B1] connect $scan_enable
+  [$fall_gate findITerm X] connect $fall_enable
+  lassign [center [lindex $falling 0 0]] x y
+  foreach inst [list $latch $fall_gate] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  foreach flop $falling {
+    set sce [[lindex $flop 0] findITerm SCE]
+    $sce disconnect
+    $sce connect $fall_enable
+  }
+  puts "Scan enable $c: [llength $falling] falling-edge flops behind latch [$latch getName]"
+  incr fall_gates
 }
 
 # A clock gate takes the enable of the band that it lies in, or of the nearest band.
@@ -532,7 +566,7 @@ foreach iterm [$scan_enable getITerms] {
     lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   }
 }
-if {[llength $loads] != 2 * $scan_chains} {
+if {[llength $loads] != 2 * $scan_chains + $fall_gates} {
   error "the scan enable [$scan_enable getName] still drives [llength $loads] pins: [lrange $loads 0 5]"
 }
 

@@ -416,7 +416,8 @@ set band_enables {}
 for {set c 0} {$c < $scan_chains} {incr c} {
   lappend band_enables scan_enable_$c
 }
-if {[lsort $enables] ne [lsort $band_enables]} {
+set falling_enables [lsearch -all -inline -regexp $enables {^scan_enable_fall_\d+$}]
+if {[lsort $enables] ne [lsort [concat $band_enables $falling_enables]]} {
   finding "the scan enables come from [llength $enables] nets: [lrange [lsort $enables] 0 8]"
 }
 
@@ -476,9 +477,11 @@ for {set c 0} {$c < $scan_chains} {incr c} {
       }
       break
     }
+    # A falling-edge flop takes its band's enable behind a latch, which falls after its last shift edge.
     set enable [[unbuffered [[$inst findITerm SCE] getNet]] getName]
-    if {$enable ne "scan_enable_$c"} {
-      finding "chain $c: [$inst getName] has its scan enable on $enable"
+    set band_enable [expr {[clock_falling [$inst findITerm CLK]] ? "scan_enable_fall_$c" : "scan_enable_$c"}]
+    if {$enable ne $band_enable} {
+      finding "chain $c: [$inst getName] has its scan enable on $enable, not $band_enable"
     }
     # A lockup latch is needed only between two rising edges of different clocks.
     set flop_clock [clock_of [$inst findITerm CLK]]
