@@ -67,7 +67,8 @@ sdc = ["constraints/atspeed.sdc"]
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_rx_fifo.write_gray*", "u_core.u_rx_fifo.read_gray*"]
-reason = "FIFO Gray pointers, each through a sync_2ff on the other side"
+gated_by = ["scan_lockup_*"]
+reason = "FIFO Gray pointers, each through a sync_2ff on the other side; in capture and atspeed a first stage's scan input, from a lockup latch, joins its pointer bit in the scan multiplexer, and the retimed scan enable selects it only at shift edges"
 
 [[crossing]]
 scheme = "qualified"
@@ -113,6 +114,26 @@ from = ["rst_n"]
 modes = ["shift", "capture", "atspeed"]
 reason = "in test mode every reset_sync passes rst_n to its flops, and the tester times it against its clocks"
 
+# Scan paths in capture and atspeed, where the retimed scan enable is no longer a constant
+[[crossing]]
+scheme = "other"
+from = ["scan_enable_retime_*", "scan_enable_lockup_*"]
+modes = ["capture", "atspeed"]
+reason = "each band's scan enable, launched on clk, also reaches the band's rx_clk and tck flops: capture pulses the three clocks in phase at the tester's rate and times these paths, and rx_clk and tck take no edge in the at-speed window"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*"]
+modes = ["capture", "atspeed"]
+reason = "a scan chain passes between clocks through its lockup latches; a scan input is taken only at a shift edge, where the tester pulses the three clocks in phase"
+
+[[crossing]]
+scheme = "other"
+from = ["rx_q[3]", "u_core.u_jtag_tap.bist_run*"]
+to = ["u_core.u_jtag_tap.tdo_oe", "scan_head_7"]
+modes = ["capture", "atspeed"]
+reason = "chain 7's scan-in pin into its falling-edge run, and the end of that run into the chain's head flop, taken only at shift edges, half a tester cycle apart"
+
 # Board loads on the output pads
 [[timing.macro_pin]]
 name = ["u_pad_tx_clk/pad", "u_pad_tx_data_*/pad", "u_pad_spi_sdio/pad", "u_pad_jtag_tdo/pad"]
@@ -128,6 +149,11 @@ reason = "scan flops, chains, lockup latches and the scan-out multiplexers on tx
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between clk, rx_clk and tck"
+
+[[allow]]
+what = "latch"
+names = ["scan_enable_lockup_*"]
+reason = "the retimed scan enable of the falling-edge flops at chain 7's scan-in, held over clk's high phase so that it falls after their last shift edge"
 
 # Core outline frozen with the RTL; the die's goal is in the limits
 [[goal]]
