@@ -502,25 +502,30 @@ for {set c 0} {$c < $scan_chains} {incr c} {
   # Falling-edge flops
   # The retime flop falls at the last shift edge, 20 ns before the falling edge on which these flops
   # take their last scan bit. Their enable therefore comes from q through a latch that opens while
-  # clk is low, so it falls only after that edge, and from a gate of its own.
+  # clk is low, so it falls only after that edge, and from a gate of its own. The latch has no reset,
+  # as the lockup latches: on rst_n it would count among the port registers, whose clock it takes
+  # at the falling edge, half a nanosecond after their mean at the slow corner.
   set falling [lsearch -all -inline -exact -index 4 $band_flops($c) 1]
   if {[llength $falling] == 0} {
     continue
   }
   set latch [odb::dbInst_create $block $latch_master scan_enable_lockup_$c]
+  set tie [odb::dbInst_create $block $tie_master scan_enable_lockup_tie_$c]
   set fall_gate [odb::dbInst_create $block $gate_master scan_enable_fall_gate_$c]
+  set high_net [odb::dbNet_create $block scan_enable_lockup_high_$c]
   set late_net [odb::dbNet_create $block scan_enable_late_$c]
   set fall_enable [odb::dbNet_create $block scan_enable_fall_$c]
+  [$tie findITerm L_HI] connect $high_net
   [$latch findITerm D] connect $q_net
   [$latch findITerm GATE_N] connect $clk_net
-  [$latch findITerm RESET_B] connect $clk_reset
+  [$latch findITerm RESET_B] connect $high_net
   [$latch findITerm Q] connect $late_net
   [$fall_gate findITerm A1] connect $test_mode
   [$fall_gate findITerm A2] connect $late_net
   [$fall_gate findITerm B1] connect $scan_enable
   [$fall_gate findITerm X] connect $fall_enable
   lassign [center [lindex $falling 0 0]] x y
-  foreach inst [list $latch $fall_gate] {
+  foreach inst [list $latch $tie $fall_gate] {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
   }
