@@ -139,7 +139,8 @@ check-design-bad: $(BUILD)/7_detail_place.odb
 check-floorplan: $(BUILD)/7_detail_place.odb
 	BUILD_DIR=$(BUILD) SDC_FILE=$(SDC) $(LAYOUT_TOOL) scripts/check_floorplan.tcl
 
-# The floorplan check on a bad input: the decision RAM turned from MX to R0 must fail it.
+# The floorplan check on bad inputs: the decision RAM turned from MX to R0 must fail it, and so must
+# chain 0's head flop on chain 1's scan enable.
 BAD := $(BUILD)/bad_floorplan
 check-floorplan-bad: $(BUILD)/7_detail_place.odb
 	rm -rf $(BAD) && mkdir -p $(BAD)
@@ -151,6 +152,11 @@ check-floorplan-bad: $(BUILD)/7_detail_place.odb
 	@if BUILD_DIR=$(BAD) SDC_FILE=$(SDC) $(LAYOUT_TOOL) scripts/check_floorplan.tcl \
 	    > $(BAD)/check.log 2>&1; then echo "floorplan check passed a turned decision RAM"; exit 1; fi
 	@grep -i "dec_ram" $(BAD)/check.log | head -3
+	awk '{ sub(/\( scan_head_0 SCE \) /, ""); sub(/\( scan_head_1 SCE \)/, "& ( scan_head_0 SCE )"); print }' \
+	  $(BUILD)/7_detail_place.def > $(BAD)/7_detail_place.def
+	@if BUILD_DIR=$(BAD) SDC_FILE=$(SDC) $(LAYOUT_TOOL) scripts/check_floorplan.tcl \
+	    > $(BAD)/enable.log 2>&1; then echo "floorplan check passed a flop on another chain's scan enable"; exit 1; fi
+	@grep -F "scan_head_0 has its scan enable on scan_enable_1" $(BAD)/enable.log
 
 # The stitched chain list against the scan rules. The bad input has a falling-edge flop moved
 # behind a rising-edge one.
