@@ -143,7 +143,7 @@ reason = "the output pads drive the board, 10 pF on tx_clk and tx_data and 5 pF 
 [[inserted]]
 hold = { test_mode = 0 }
 stage = "layout"
-reason = "scan flops, chains, lockup latches and the scan-out multiplexers on tx_data[7:0] are added in the layout; test_mode low selects the functional paths"
+reason = "scan flops, chains, lockup latches, the scan-out multiplexers on tx_data[7:0] and each chain's retimed scan enable (its retime flop, latch and gates) are added in the layout; test_mode low selects the functional paths and holds every scan enable low"
 
 [[allow]]
 what = "latch"
