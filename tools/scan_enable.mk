@@ -1,22 +1,40 @@
 # Scan enable of every scan flop and clock gate on the final netlist, run by poppy: low while
-# test_mode is low, which the cut hold paths to the scan inputs in func and mbist rely on
+# test_mode is low, which the cut hold paths to the scan inputs in func and mbist rely on, and in
+# test mode high with spi_cs_n or with its level at the last clk rising edge. The structure check
+# traces the eight retime flops and gates and the band of every SCE pin.
 
-.PHONY: scan-enable scan-enable-bad
+.PHONY: scan-enable scan-enable-bad scan-enable-structure scan-enable-unit scan-enable-unit-bad
 
 SCAN_ENABLE_BENCH = tests/netlist/scan_enable_tb.sv
 # $(call scan_enable_pins,NETLIST,OUT): the bench's SCE list of a netlist
 scan_enable_pins = python3 scripts/scan_enable.py checker $(1) $(2) $(NETCHECK_MODELS)
 # $(call scan_enable_run,NAME,NETLIST,PINS)
 scan_enable_run = $(call netcheck_run,$(1),$(2) $(3) $(SCAN_ENABLE_BENCH),scan_enable_tb,+seed=$(NETCHECK_SEED),scan_enable.py)
+# $(call scan_enable_structure,NETLIST[,CHAINS])
+scan_enable_structure = python3 scripts/scan_enable.py structure $(1) $(or $(2),$(NETCHECK_CHAINS)) --liberty $(FLUSH_LIBERTY)
 
-scan-enable: netcheck-netlist-exists
+scan-enable: netcheck-netlist-exists scan-enable-structure
 	@mkdir -p $(NETCHECK_DIR)
 	$(call scan_enable_pins,$(NETCHECK_NETLIST),$(NETCHECK_DIR)/scan_enable_pins.sv)
 	@$(call scan_enable_run,scan_enable,$(NETCHECK_NETLIST),$(NETCHECK_DIR)/scan_enable_pins.sv)
 
-# One scan flop's SCE on the spi_cs_n pad's output, then left open, then the flop taken out
+scan-enable-structure: netcheck-netlist-exists
+	@start=$$(date +%s); $(call scan_enable_structure,$(NETCHECK_NETLIST)); status=$$?; \
+	  echo "scan_enable_structure: $$(( $$(date +%s) - start )) s"; exit $$status
+
+# Bad inputs on one scan flop: its SCE on the spi_cs_n pad's output, left open, one clk
+# edge late behind an extra flop, on its band's retime flop output alone, on the RTL's enable as before the
+# retime, and on the next band's enable; the flop taken out; a held flop outside the chains clocked.
+# Then band 3's retime flop with its D on test_mode, its reset tied high or on the rx_clk reset, and
+# stitched into its chain. The simulation cannot tell the band or the rx_clk reset, which are the
+# same nets' functions in test mode, so those go to the structure check alone.
 SCAN_ENABLE_FLOP = u_core.u_csr.mode512$$_DFFE_PN0P_
+SCAN_ENABLE_BAND = 3
 SCAN_ENABLE_FOLLOW = $(NETCHECK_BAD)/scan_enable_follow
+# $(call scan_enable_bad_run,NAME): the pin list and the simulation of the bad netlist NAME.v
+scan_enable_bad_run = $(call scan_enable_pins,$(NETCHECK_BAD)/$(1).v,$(NETCHECK_BAD)/$(1)_pins.sv) \
+  && $(call scan_enable_run,bad/$(1),$(NETCHECK_BAD)/$(1).v,$(NETCHECK_BAD)/$(1)_pins.sv)
+
 scan-enable-bad: netcheck-netlist-exists
 	@mkdir -p $(NETCHECK_BAD)
 	python3 scripts/scan_enable.py follow $(NETCHECK_NETLIST) '$(SCAN_ENABLE_FLOP)' $(SCAN_ENABLE_FOLLOW).v
@@ -28,6 +46,65 @@ scan-enable-bad: netcheck-netlist-exists
 	$(call netcheck_expect,scan_enable_drop,4193 scan flops with an SCE pin,$(call scan_enable_pins,$(NETCHECK_BAD)/scan_enable_drop.v,$(NETCHECK_BAD)/scan_enable_drop_pins.sv))
 	python3 scripts/scan_flush.py clocked $(NETCHECK_NETLIST) $(NETCHECK_CHAINS) $(NETCHECK_BAD)/scan_enable_clocked.v
 	$(call netcheck_expect,scan_enable_clocked,4195 scan flops with an SCE pin,$(call scan_enable_pins,$(NETCHECK_BAD)/scan_enable_clocked.v,$(NETCHECK_BAD)/scan_enable_clocked_pins.sv))
+	python3 scripts/scan_enable.py late $(NETCHECK_NETLIST) '$(SCAN_ENABLE_FLOP)' $(NETCHECK_BAD)/scan_enable_late.v
+	$(call netcheck_expect,scan_enable_late_structure,has its SCE from scan_enable_late_flop,$(call scan_enable_structure,$(NETCHECK_BAD)/scan_enable_late.v))
+	$(call netcheck_expect,scan_enable_late,scan flop $(SCAN_ENABLE_FLOP) SCE 0$(comma) expected 1,$(call scan_enable_bad_run,scan_enable_late))
+	python3 scripts/scan_enable.py retimed $(NETCHECK_NETLIST) '$(SCAN_ENABLE_FLOP)' $(NETCHECK_BAD)/scan_enable_retimed.v
+	$(call netcheck_expect,scan_enable_retimed_structure,has its SCE from scan_enable_retime_,$(call scan_enable_structure,$(NETCHECK_BAD)/scan_enable_retimed.v))
+	$(call netcheck_expect,scan_enable_retimed,scan flop $(SCAN_ENABLE_FLOP) SCE 0$(comma) expected 1,$(call scan_enable_bad_run,scan_enable_retimed))
+	python3 scripts/scan_enable.py unretimed $(NETCHECK_NETLIST) '$(SCAN_ENABLE_FLOP)' $(NETCHECK_BAD)/scan_enable_unretimed.v
+	$(call netcheck_expect,scan_enable_unretimed_structure,scan flop $(SCAN_ENABLE_FLOP) of chain,$(call scan_enable_structure,$(NETCHECK_BAD)/scan_enable_unretimed.v))
+	$(call netcheck_expect,scan_enable_unretimed,scan flop $(SCAN_ENABLE_FLOP) SCE 0$(comma) expected 1,$(call scan_enable_bad_run,scan_enable_unretimed))
+	python3 scripts/scan_enable.py other-band $(NETCHECK_NETLIST) '$(SCAN_ENABLE_FLOP)' $(NETCHECK_BAD)/scan_enable_band.v
+	$(call netcheck_expect,scan_enable_band_structure,has its SCE from scan_enable_gate_,$(call scan_enable_structure,$(NETCHECK_BAD)/scan_enable_band.v))
+	python3 scripts/scan_enable.py retime-pin $(NETCHECK_NETLIST) $(SCAN_ENABLE_BAND) D test_mode $(NETCHECK_BAD)/scan_enable_retime_d.v
+	$(call netcheck_expect,scan_enable_retime_d_structure,scan_enable_retime_$(SCAN_ENABLE_BAND): D is not test_mode & spi_cs_n,$(call scan_enable_structure,$(NETCHECK_BAD)/scan_enable_retime_d.v))
+	$(call netcheck_expect,scan_enable_retime_d,SCE 1$(comma) expected 0,$(call scan_enable_bad_run,scan_enable_retime_d))
+	python3 scripts/scan_enable.py retime-pin $(NETCHECK_NETLIST) $(SCAN_ENABLE_BAND) RESET_B "1'b1" $(NETCHECK_BAD)/scan_enable_reset_tied.v
+	$(call netcheck_expect,scan_enable_reset_tied_structure,scan_enable_retime_$(SCAN_ENABLE_BAND): RESET_B comes from 1,$(call scan_enable_structure,$(NETCHECK_BAD)/scan_enable_reset_tied.v))
+	$(call netcheck_expect,scan_enable_reset_tied,SCE 1$(comma) expected 0,$(call scan_enable_bad_run,scan_enable_reset_tied))
+	python3 scripts/scan_enable.py retime-pin $(NETCHECK_NETLIST) $(SCAN_ENABLE_BAND) RESET_B u_core.u_rst_rx.u_bypass $(NETCHECK_BAD)/scan_enable_reset_rx.v
+	$(call netcheck_expect,scan_enable_reset_rx_structure,scan_enable_retime_$(SCAN_ENABLE_BAND): RESET_B comes from u_core.u_rst_rx.u_bypass,$(call scan_enable_structure,$(NETCHECK_BAD)/scan_enable_reset_rx.v))
+	python3 scripts/scan_enable.py stitched $(NETCHECK_NETLIST) $(NETCHECK_CHAINS) $(SCAN_ENABLE_BAND) $(NETCHECK_BAD)/scan_enable_stitched.v \
+	  $(NETCHECK_BAD)/scan_enable_stitched_chains.txt
+	$(call netcheck_expect,scan_enable_stitched_structure,scan_enable_retime_$(SCAN_ENABLE_BAND) is sg13g2_sdfrbpq_1,$(call scan_enable_structure,$(NETCHECK_BAD)/scan_enable_stitched.v,$(NETCHECK_BAD)/scan_enable_stitched_chains.txt))
+	$(call netcheck_expect,scan_enable_stitched_pins,4195 scan flops with an SCE pin,$(call scan_enable_pins,$(NETCHECK_BAD)/scan_enable_stitched.v,$(NETCHECK_BAD)/scan_enable_stitched_pins.sv))
+
+# One band of the structure in the kit's cells, against the test procedure's model: the rise with
+# spi_cs_n, the fall one clk edge after it, test_mode low holding the enable low, and the reset. Its
+# bad inputs drop test_mode from the gate, take the retime flop's D from the pad or tie its reset
+# high, and move one flop's SCE onto the retime flop alone or behind an extra flop.
+SCAN_ENABLE_UNIT_DIR = $(NETCHECK_DIR)/scan_enable_unit
+SCAN_ENABLE_BAND_NETLIST = tests/cases/scan_enable_retime/band.v
+SCAN_ENABLE_UNIT_BENCH = tests/unit/scan_enable_retime_tb.sv
+SCAN_ENABLE_UNIT_MODELS = $(NETCHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(NETCHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+# $(call scan_enable_unit_run,NAME,BAND)
+scan_enable_unit_run = mkdir -p $(dir $(SCAN_ENABLE_UNIT_DIR)/$(1)); start=$$(date +%s); \
+  timeout 60 poppy sim -nospecify -DFUNCTIONAL --threads 4 --build-threads 4 --seed $(NETCHECK_SEED) \
+  $(SCAN_ENABLE_UNIT_MODELS) $(2) $(SCAN_ENABLE_UNIT_BENCH) --top scan_enable_retime_tb +seed=$(NETCHECK_SEED) \
+  > $(SCAN_ENABLE_UNIT_DIR)/$(1).log 2>&1; status=$$?; echo "$(1): $$(( $$(date +%s) - start )) s"; \
+  python3 scripts/scan_enable.py unit $(SCAN_ENABLE_UNIT_DIR)/$(1).log $$status
+
+scan-enable-unit:
+	@$(call scan_enable_unit_run,band,$(SCAN_ENABLE_BAND_NETLIST))
+
+# $(call scan_enable_unit_expect,FAULT,TEXT)
+define scan_enable_unit_expect
+	@mkdir -p $(SCAN_ENABLE_UNIT_DIR)/bad
+	python3 scripts/scan_enable.py band-fault $(1) $(SCAN_ENABLE_BAND_NETLIST) $(SCAN_ENABLE_UNIT_DIR)/bad/$(1).v
+	@{ $(call scan_enable_unit_run,bad/$(1)_run,$(SCAN_ENABLE_UNIT_DIR)/bad/$(1).v); } > $(SCAN_ENABLE_UNIT_DIR)/bad/$(1).out 2>&1; \
+	  status=$$?; if [ $$status -eq 0 ]; then echo "$(1): the bad band passed"; tail -3 $(SCAN_ENABLE_UNIT_DIR)/bad/$(1).out; exit 1; fi; \
+	  grep -F -q -- '$(2)' $(SCAN_ENABLE_UNIT_DIR)/bad/$(1).out \
+	  || { echo "$(1): failed without '$(2)'"; tail -3 $(SCAN_ENABLE_UNIT_DIR)/bad/$(1).out; exit 1; }; \
+	  echo "$(1): fails as it should: $$(grep -F -m1 -- '$(2)' $(SCAN_ENABLE_UNIT_DIR)/bad/$(1).out)"
+endef
+
+scan-enable-unit-bad:
+	$(call scan_enable_unit_expect,no_test_mode,FAIL mbist: flop_fall SCE 1$(comma) expected 0 after a test_mode change)
+	$(call scan_enable_unit_expect,d_on_pad,FAIL entry: flop_fall SCE 1$(comma) expected 0 after a test_mode change)
+	$(call scan_enable_unit_expect,reset_tied,FAIL reset: flop_fall SCE 1$(comma) expected 0 after a reset change)
+	$(call scan_enable_unit_expect,q_only,FAIL rise: flop_2 SCE 0$(comma) expected 1)
+	$(call scan_enable_unit_expect,late,FAIL rise: flop_2 SCE 0$(comma) expected 1)
 
 netcheck: scan-enable
 netcheck-bad: scan-enable-bad
