@@ -639,12 +639,13 @@ def shift(elements, values, scan_in):
 
 
 def read_record(path):
-    """The bench's record: 'load C BITS' (scan-in of each load cycle), 'pin NAME BITS' (inputs in the
-    capture cycle, most significant bit first), 'pull NAME BIT' (the bench's weak drive on a pin
-    that the chip may drive) and 'unload C BITS' (scan-out seen in each unload cycle)."""
+    """The bench's record: 'load C BITS' (scan-in of each load cycle), 'last NAME BITS' (inputs at the
+    last load edge), 'pin NAME BITS' (inputs in the capture cycle, most significant bit first), 'pull
+    NAME BIT' (the bench's weak drive on a pin that the chip may drive) and 'unload C BITS' (scan-out
+    seen in each unload cycle)."""
     if not Path(path).is_file():
         raise Failure(f"no capture record {path}")
-    record = {"load": {}, "pin": {}, "pull": {}, "unload": {}}
+    record = {"load": {}, "last": {}, "pin": {}, "pull": {}, "unload": {}}
     for number, line in enumerate(Path(path).read_text().splitlines(), start=1):
         words = line.split()
         if not words:
@@ -660,9 +661,9 @@ def level_of(bit):
     return {"0": 0, "1": 1}.get(bit, X)
 
 
-def port_values(design, record):
+def port_values(design, record, key="pin"):
     pins = {}
-    for name, bits in record["pin"].items():
+    for name, bits in record[key].items():
         if name not in design.ports:
             raise Failure(f"the record drives {name}, which the netlist has no port for")
         direction, width = design.ports[name]
@@ -676,7 +677,7 @@ def port_values(design, record):
         for offset, bit in enumerate(bits):
             pins[f"{name}[{high + step * offset}]"] = level_of(bit)
     for name, direction in ((name, kind) for name, (kind, _) in design.ports.items()):
-        if direction == "input" and name not in record["pin"] and name not in CLOCKS:
+        if direction == "input" and name not in record[key] and name not in CLOCKS:
             raise Failure(f"the record leaves input {name} undriven")
     external = {name: level_of(bit) for name, bit in record["pull"].items()}
     return pins, external
@@ -724,8 +725,10 @@ def expected_capture(netlist, chain_file, liberty, record_file):
             shift(elements, values, bit)
         for instance, _ in elements:
             design.state[instance] = level_of(values[instance])
-    for name, level in unchained_flops(design.instances, chains).items():
+    held = unchained_flops(design.instances, chains)
+    for name, level in held.items():
         design.state[name] = level
+    non_scan_flops(design, chains, held, record, external)
 
     # the capture cycle, then the unload
     loaded = dict(design.state)
@@ -742,6 +745,30 @@ def expected_capture(netlist, chain_file, liberty, record_file):
         result[c] = [(shift(elements, values, X), shift(elements, sources, None))
                      for _ in record["unload"][c]]
     return design, record, result, loaded, before, clocks
+
+
+def non_scan_flops(design, chains, held, record, external):
+    """The level of each flop outside the chains that can be clocked, such as a scan enable's retime
+    flop, at the capture: what it took at the last load edge from the pins alone. Its input cone is
+    evaluated with every chain flop unknown, so a flop that depends on the load stays unknown."""
+    chained = {instance for elements in chains.values() for instance, _ in elements}
+    names = sorted(name for name in design.flops if name not in chained and name not in held)
+    if not names:
+        return
+    if not record["last"]:
+        raise Failure(f"the record has no pins of the last load edge, which {len(names)} flops outside the "
+                      f"chains take, the first {names[0]}")
+    pins, _ = port_values(design, record, "last")
+    loaded = design.state
+    design.state = {name: level for name, level in held.items()}
+    values = design.settle(dict(pins, **{clock: 0 for clock in CLOCKS}), external)
+    levels = {}
+    for name in names:
+        flop = design.flops[name]
+        cleared = "clear" in flop and design.read(flop["clear"], values) == 1
+        levels[name] = 0 if cleared else design.read(flop["next_state"], values)
+    design.state = loaded
+    design.state.update(levels)
 
 
 def compare(expected, record, lengths):

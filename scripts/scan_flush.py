@@ -7,6 +7,7 @@ import sys
 from pathlib import Path
 
 import scan_capture
+import scan_enable
 
 CHAINS = 8
 SCAN_IN = [f"rx_i[{c}]" for c in range(4)] + [f"rx_q[{c}]" for c in range(4)]
@@ -151,9 +152,43 @@ def lost_bits(listed, unloads, lengths):
     return lost
 
 
+def enable_sources(netlist, liberty):
+    """The flops, latches and pads that the SCE pins of the netlist depend on, through its gates."""
+    logic = scan_enable.Logic(netlist, liberty)
+    memo = {}
+
+    def sources(net):
+        if net in memo:
+            return memo[net]
+        memo[net] = set()
+        driver = logic.drivers.get(net)
+        found = set()
+        if driver:
+            function = logic.function(*driver)
+            if function is None:
+                found = {driver[0]}
+            else:
+                for pin in function.pins:
+                    found |= sources(logic.instances[driver[0]][1].get(pin))
+        memo[net] = found
+        return found
+
+    found = set()
+    for cell, pins in logic.instances.values():
+        if isinstance(pins.get("SCE"), str):
+            found |= sources(pins["SCE"])
+    return found
+
+
+ENABLE_LINE = re.compile(r"^scan enable: (\d+) rising and (\d+) falling shift edges and (\d+) capture edges checked "
+                         r"on (\d+) scan flops and (\d+) clock gates, (\d+) shift edges with spi_cs_n low; "
+                         r"(\d+) failures$")
+
+
 def judge(log, status, lengths_file, record, netlist, chains, liberty):
-    """The bench's verdict, with every chain's line, its length and a clean capture, every captured
-    bit checked against the netlist's cell functions, and every flop's captured bit at the scan-out."""
+    """The bench's verdict, with every chain's line, its length and a clean capture, every SCE pin at
+    its flop's shift and capture edges, every captured bit checked against the netlist's cell
+    functions, and every flop's captured bit at the scan-out."""
     lengths = read_lengths(lengths_file)
     expected = [captured_bits(length) for length in lengths]
     listed = read_chains(Path(chains))
@@ -194,10 +229,30 @@ def judge(log, status, lengths_file, record, netlist, chains, liberty):
     for problem in problems + loose + ([f"no check against the cell functions: {evaluation}"] if evaluation else []):
         print(f"  {problem}")
 
-    # A chain out of order misplaces every later load bit, and a read select left at 1 explains the
-    # unknown bits behind it, so both are named ahead of the bench's failures.
-    failures = [line for line in text.splitlines() if " FAIL " in f" {line} "]
-    bench = f"; the bench's first failure: {failures[0].strip()}" if failures else ""
+    # A chain flop that steers the scan enable, an enable wrong at an edge, a chain out of order, and
+    # a read select left at 1 each explain the bench's later failures, so they are named first.
+    failures = [line.strip() for line in text.splitlines() if " FAIL " in f" {line} "]
+    for line in failures:
+        print(f"  {line}")
+    bench = f"; the bench's first failure: {failures[0]}" if failures else ""
+    chained = {instance: c for c, chain in listed.items() for instance, _ in chain["elements"]}
+    steering = sorted(set(chained) & enable_sources(netlist, liberty))
+    if steering:
+        raise Failure(f"{steering[0]} of chain {chained[steering[0]]} feeds the scan enable, so the load "
+                      f"steers shift and capture")
+    enables = [ENABLE_LINE.match(line.strip()).groups() for line in text.splitlines()
+               if ENABLE_LINE.match(line.strip())]
+    if len(enables) != 1:
+        raise Failure(f"no line of the scan enable at the edges{bench}")
+    rising, falling, captures, flops, gates, low, wrong = map(int, enables[0])
+    if wrong:
+        first = next((line for line in failures if "FAIL scan enable:" in line), "")
+        raise Failure(f"{wrong} SCE pins wrong at their edges, the first: {first}")
+    listed_flops = sum(chain["flops"] for chain in listed.values())
+    if flops != listed_flops or captures != 1 or low != 1 or not rising or not falling:
+        raise Failure(f"the scan enable was checked on {flops} flops of {listed_flops}, at {rising} rising and "
+                      f"{falling} falling shift edges and {captures} capture edges, {low} with spi_cs_n low; "
+                      f"expected one capture edge and one shift edge with spi_cs_n low")
     lost = [] if evaluation else lost_bits(listed, unloads, expected)
     for line in lost:
         print(f"  {line}")
@@ -209,7 +264,7 @@ def judge(log, status, lengths_file, record, netlist, chains, liberty):
                       f"the first: {loose[0]}{bench}")
 
     if failures:
-        raise Failure(f"{len(failures)} failures, the first: {failures[0].strip()}")
+        raise Failure(f"{len(failures)} failures, the first: {failures[0]}")
     for c in range(CHAINS):
         length, compared, wrong, unloaded, unknown, shifted = seen[c]
         if length != lengths[c][0] or wrong or unloaded != expected[c] or unknown or shifted == unloaded:
@@ -228,7 +283,8 @@ def judge(log, status, lengths_file, record, netlist, chains, liberty):
     selects = len(scan_capture.read_selects(scan_capture.chain_elements(chains)))
     print(f"scan flush: PASS, {CHAINS} chains of {', '.join(str(cycles) for cycles, _ in lengths)} shift "
           f"cycles and one capture, {compared} captured bits of {flops} flops compared, as the cell "
-          f"functions give them, {selects} read selects loaded 0")
+          f"functions give them, {selects} read selects loaded 0; SCE right at {rising} rising and {falling} "
+          f"falling shift edges and the capture edge, spi_cs_n low at the last load edge")
 
 
 def cut(netlist, out):

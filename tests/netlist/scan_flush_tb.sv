@@ -9,6 +9,7 @@ module scan_flush_tb;
   localparam real ENABLE_TIME = 25.0;
   localparam real STROBE_TIME = 30.0;
   localparam int MAX_LENGTH = 4096;
+  localparam int SHOWN = 20;
   // Shift cycles beyond the longest chain in each load: the bits that pass every flop
   localparam int TAIL = 64;
 
@@ -52,6 +53,9 @@ module scan_flush_tb;
 
   // The memories keep the model's unknown start, as a tester knows nothing of their contents.
 
+  // SCE of every chain flop and clock gate, generated from the netlist and the chain file
+  scan_enable_pins pins ();
+
   // Scan-in c is rx_i[c] for c below 4 and rx_q[c-4] above, scan-out c is tx_data[c]. The other
   // data pins hold 0 in shift and take random levels in the capture cycle.
   logic [CHAINS-1:0] scan_in;
@@ -88,6 +92,8 @@ module scan_flush_tb;
   // Pin levels of the capture, applied from the last load cycle on
   logic [CHAINS-1:0] capture_scan_in;
   logic [12:0] capture_levels;
+  // pin levels at the last load edge, at which the retime flops take spi_cs_n low
+  string last_pins [$];
   // Load bits held at 0 as the test procedure holds the read selects: each position's flop, its
   // name, the bit the draw gave and the load cycle, counted back from the capture, that reaches it
   int zero_flops [CHAINS][$];
@@ -99,6 +105,12 @@ module scan_flush_tb;
   bit unloading = 0;
   logic unloaded [CHAINS][$];
   string capture_pins [$];
+  // SCE at every edge: 1 at each flop's shift edges, 0 at its capture edge
+  int rising_shifts = 0;
+  int falling_shifts = 0;
+  int captures = 0;
+  int low_shifts = 0;
+  int enable_failures = 0;
 
   function automatic void fail(input string message);
     errors++;
@@ -217,12 +229,39 @@ module scan_flush_tb;
     $display("%0d load bits held at 0, %0d of them drawn 1", zero_count(), drawn_high);
   endfunction
 
-  // One tester cycle, from the low phase before its rising edge: the scan enable, the strobe, the
-  // rising edge, the inputs, then the falling edge. In 'hold' the inputs take the capture levels,
-  // so that the rising edge of the capture sees the same pins as its falling edge.
-  task automatic test_cycle(input bit shift, input bit hold);
+  // The SCE pins of the flops that sample on one edge, just ahead of it
+  function automatic void check_enables(input bit falling, input bit shift);
+    if (falling)
+      falling_shifts += shift;
+    else begin
+      rising_shifts += shift;
+      captures += !shift;
+      low_shifts += shift && !spi_cs_n;
+    end
+    for (int i = 0; i < pins.FLOPS; i++)
+      if (pins.flop_falls[i] == falling && pins.flop_sce[i] !== shift)
+        enable_failure("scan flop", pins.flop_names[i], pins.flop_sce[i], falling, shift);
+    if (!falling)
+      for (int i = 0; i < pins.GATES; i++)
+        if (pins.gate_sce[i] !== shift)
+          enable_failure("clock gate", pins.gate_names[i], pins.gate_sce[i], falling, shift);
+  endfunction
+
+  function automatic void enable_failure(input string kind, input string name, input logic level, input bit falling,
+                                         input bit shift);
+    enable_failures++;
+    if (enable_failures <= SHOWN)
+      fail($sformatf("scan enable: %s %s SCE %b at the %s %s edge of cycle %0d (spi_cs_n %b)", kind, name, level,
+                     falling ? "falling" : "rising", shift ? "shift" : "capture", cycle, spi_cs_n));
+  endfunction
+
+  // One tester cycle, from the low phase before its rising edge: spi_cs_n, the strobe, the rising
+  // edge, the inputs, then the falling edge. The spi_cs_n level is the one the retime flops take at
+  // the rising edge. In 'hold' the inputs take the capture levels, so that the rising edge of the
+  // capture sees the same pins as its falling edge.
+  task automatic test_cycle(input bit shift, input bit hold, input bit select);
     logic [CHAINS-1:0] bits;
-    spi_cs_n = shift;
+    spi_cs_n = select;
     #(STROBE_TIME - ENABLE_TIME);
     for (int c = 0; c < CHAINS; c++) begin
       observe(c, tx_data[c]);
@@ -233,6 +272,9 @@ module scan_flush_tb;
     end
 
     #(PERIOD - STROBE_TIME);
+    check_enables(0, shift);
+    if (shift && hold)
+      record_pins(last_pins);
     clk = 1;
     rx_clk = 1;
     jtag_tck = 1;
@@ -277,23 +319,27 @@ module scan_flush_tb;
       if (recording)
         applied[c].push_back(!rst_n ? 2 : bits[c] ? 1 : 0);
     end
-    if (!shift) begin
-      capture_pins.push_back($sformatf("pin test_mode %b", test_mode));
-      capture_pins.push_back($sformatf("pin rst_n %b", rst_n));
-      capture_pins.push_back($sformatf("pin spi_cs_n %b", spi_cs_n));
-      capture_pins.push_back($sformatf("pin spi_sclk %b", spi_sclk));
-      capture_pins.push_back($sformatf("pin jtag_tms %b", jtag_tms));
-      capture_pins.push_back($sformatf("pin jtag_tdi %b", jtag_tdi));
-      capture_pins.push_back($sformatf("pin rx_i %b", rx_i));
-      capture_pins.push_back($sformatf("pin rx_q %b", rx_q));
-    end
+    if (!shift)
+      record_pins(capture_pins);
 
     #(PERIOD / 2 - INPUT_TIME);
+    check_enables(1, shift);
     clk = 0;
     rx_clk = 0;
     jtag_tck = 0;
     #(ENABLE_TIME - PERIOD / 2);
     cycle++;
+  endtask
+
+  task automatic record_pins(inout string levels [$]);
+    levels.push_back($sformatf("test_mode %b", test_mode));
+    levels.push_back($sformatf("rst_n %b", rst_n));
+    levels.push_back($sformatf("spi_cs_n %b", spi_cs_n));
+    levels.push_back($sformatf("spi_sclk %b", spi_sclk));
+    levels.push_back($sformatf("jtag_tms %b", jtag_tms));
+    levels.push_back($sformatf("jtag_tdi %b", jtag_tdi));
+    levels.push_back($sformatf("rx_i %b", rx_i));
+    levels.push_back($sformatf("rx_q %b", rx_q));
   endtask
 
   function automatic void observe(input int c, input logic level);
@@ -334,7 +380,8 @@ module scan_flush_tb;
 
   // The record that scripts/scan_capture.py checks the unload against. Its load gives, for each
   // cycle, the level that the first flop of the chain took: a rising-edge flop takes the bit applied
-  // in the cycle before, a falling-edge flop the bit of its own cycle.
+  // in the cycle before, a falling-edge flop the bit of its own cycle. The pins of the last load edge
+  // give the retime flops' level at the capture.
   task automatic write_record();
     string file_name;
     int file;
@@ -353,8 +400,10 @@ module scan_flush_tb;
         $fwrite(file, "%s", level_text(falls_first[c] ? applied[c][i] : entered[c][i]));
       $fwrite(file, "\n");
     end
+    foreach (last_pins[i])
+      $fdisplay(file, "last %s", last_pins[i]);
     foreach (capture_pins[i])
-      $fdisplay(file, "%s", capture_pins[i]);
+      $fdisplay(file, "pin %s", capture_pins[i]);
     $fdisplay(file, "pull spi_sdio 1");
     $fdisplay(file, "pull jtag_tdo 1");
     for (int c = 0; c < CHAINS; c++) begin
@@ -390,24 +439,25 @@ module scan_flush_tb;
     scan_in = 0;
     read_zeros(longest + TAIL);
 
-    // reset in test mode, then a load, a capture and an unload that loads again
+    // Reset in test mode, then a load, a capture and an unload that loads again. spi_cs_n falls ahead
+    // of the last load edge, which still shifts and leaves the retime flops low for the capture.
     rst_n = 0;
     repeat (2)
-      test_cycle(1, 0);
+      test_cycle(1, 0, 1);
     rst_n = 1;
     recording = 1;
     to_capture = longest + TAIL;
     repeat (longest + TAIL - 1)
-      test_cycle(1, 0);
+      test_cycle(1, 0, 1);
     capture_scan_in = $urandom;
     capture_levels = $urandom;
-    test_cycle(1, 1);
+    test_cycle(1, 1, 0);
     recording = 0;
     check_zeros();
-    test_cycle(0, 1);
+    test_cycle(0, 1, 0);
     unloading = 1;
     repeat (longest + TAIL)
-      test_cycle(1, 0);
+      test_cycle(1, 0, 1);
     unloading = 0;
     write_record();
 
@@ -430,6 +480,8 @@ module scan_flush_tb;
       if (unload_as_shifted[c] == unload_bits[c])
         fail($sformatf("chain %0d: the capture cycle shifted instead of capturing", c));
     end
+    $display("scan enable: %0d rising and %0d falling shift edges and %0d capture edges checked on %0d scan flops and %0d clock gates, %0d shift edges with spi_cs_n low; %0d failures",
+             rising_shifts, falling_shifts, captures, pins.FLOPS, pins.GATES, low_shifts, enable_failures);
     $display("%t %0d cycles, %0d errors", $realtime, cycle, errors);
     if (errors == 0)
       $display("SCAN FLUSH PASS");
