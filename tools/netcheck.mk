@@ -11,7 +11,8 @@ NETCHECK_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 NETCHECK_BENCH = tests/netlist/sram_preset.sv
 
 .PHONY: netcheck xcheck xcheck-rtl xcheck-netlist bist-netlist scan-flush current-density \
-  netcheck-netlist-exists netcheck-bad read-bypass read-bypass-bad xcheck-bad bist-bad scan-flush-bad scan-flush-changed current-density-bad
+  netcheck-netlist-exists netcheck-bad read-bypass read-bypass-bad xcheck-bad bist-bad scan-flush-bad scan-flush-changed \
+  scan-flush-retime-bad current-density-bad
 
 netcheck: xcheck read-bypass bist-netlist scan-flush current-density
 
@@ -59,9 +60,13 @@ bist-netlist: netcheck-netlist-exists
 	@$(call netcheck_run,bist_netlist_2,$(NETCHECK_NETLIST) $(BIST_BENCH),bist_tb,+seed=2,bist_netlist.py)
 
 # scan shift through the eight chains with one capture, in the tester's timing, whose unload is
-# checked against the netlist's cell functions in the kit's Liberty
+# checked against the netlist's cell functions in the kit's Liberty, with every SCE pin checked at
+# its flop's shift and capture edges
 FLUSH_BENCH = tests/netlist/scan_flush_tb.sv
 FLUSH_LENGTHS = $(NETCHECK_DIR)/scan_lengths.txt
+FLUSH_PINS = $(NETCHECK_DIR)/scan_flush_pins.sv
+# $(call flush_pins,NETLIST,CHAINS,OUT): the bench's SCE list of the chain file's flops
+flush_pins = python3 scripts/scan_enable.py flush-pins $(1) $(2) $(3) $(NETCHECK_MODELS)
 # The read selects are loaded 0 as in the capture procedures, since a 1 lets their wrappers' capture
 # flops take the unknown read data.
 FLUSH_ZEROS = $(NETCHECK_DIR)/scan_zeros.txt
@@ -76,7 +81,8 @@ scan-flush: netcheck-netlist-exists
 	@mkdir -p $(NETCHECK_DIR)
 	python3 scripts/scan_flush.py lengths $(NETCHECK_CHAINS) $(FLUSH_LENGTHS)
 	python3 scripts/scan_flush.py zeros $(NETCHECK_CHAINS) $(FLUSH_ZEROS)
-	@$(call netcheck_run,scan_flush,$(NETCHECK_NETLIST) $(FLUSH_BENCH),scan_flush_tb,+seed=$(NETCHECK_SEED) +lengths=$(FLUSH_LENGTHS) +zeros=$(FLUSH_ZEROS) +record=$(NETCHECK_DIR)/scan_flush.record,scan_flush.py,$(call flush_verdict,$(FLUSH_LENGTHS),$(NETCHECK_DIR)/scan_flush.record))
+	$(call flush_pins,$(NETCHECK_NETLIST),$(NETCHECK_CHAINS),$(FLUSH_PINS))
+	@$(call netcheck_run,scan_flush,$(NETCHECK_NETLIST) $(FLUSH_PINS) $(FLUSH_BENCH),scan_flush_tb,+seed=$(NETCHECK_SEED) +lengths=$(FLUSH_LENGTHS) +zeros=$(FLUSH_ZEROS) +record=$(NETCHECK_DIR)/scan_flush.record,scan_flush.py,$(call flush_verdict,$(FLUSH_LENGTHS),$(NETCHECK_DIR)/scan_flush.record))
 
 # current density of the supply nets in the sign-off power run, at 1.25 times its currents, on the
 # layout that sign-off read
@@ -137,15 +143,16 @@ bist-bad: netcheck-netlist-exists
 LONGER_LENGTHS = $(NETCHECK_BAD)/scan_lengths.txt
 AHEAD_LENGTHS = $(NETCHECK_BAD)/ahead_lengths.txt
 MISPLACED_ZEROS = $(NETCHECK_BAD)/misplaced_zeros.txt
-# $(call flush_bad,NAME,NETLIST,LENGTHS[,CHAINS[,ZEROS]]): the flush of a bad input, judged against
-# the netlist's cell functions, with the read selects at 0 unless ZEROS is 'none'
+# $(call flush_bad,NAME,NETLIST,LENGTHS[,CHAINS[,ZEROS[,PINS]]]): the flush of a bad input, judged
+# against the netlist's cell functions, with the read selects at 0 unless ZEROS is 'none'
 flush_zeros = $(if $(filter none,$(1)),,+zeros=$(or $(1),$(FLUSH_ZEROS)))
-flush_bad = $(call netcheck_run,bad/$(1),$(2) $(FLUSH_BENCH),scan_flush_tb,+seed=$(NETCHECK_SEED) +lengths=$(3) $(call flush_zeros,$(5)) +record=$(NETCHECK_BAD)/$(1).record,scan_flush.py,$(call flush_verdict,$(3),$(NETCHECK_BAD)/$(1).record,$(if $(4),$(2)),$(4)))
+flush_bad = $(call netcheck_run,bad/$(1),$(2) $(or $(6),$(FLUSH_PINS)) $(FLUSH_BENCH),scan_flush_tb,+seed=$(NETCHECK_SEED) +lengths=$(3) $(call flush_zeros,$(5)) +record=$(NETCHECK_BAD)/$(1).record,scan_flush.py,$(call flush_verdict,$(3),$(NETCHECK_BAD)/$(1).record,$(if $(4),$(2)),$(4)))
 # The two read select cases fail unless the draw loads all nine 0, one load in 512.
-scan-flush-bad: netcheck-netlist-exists scan-flush-changed
+scan-flush-bad: netcheck-netlist-exists scan-flush-changed scan-flush-retime-bad
 	@mkdir -p $(NETCHECK_BAD)
 	python3 scripts/scan_flush.py lengths $(NETCHECK_CHAINS) $(FLUSH_LENGTHS)
 	python3 scripts/scan_flush.py zeros $(NETCHECK_CHAINS) $(FLUSH_ZEROS)
+	$(call flush_pins,$(NETCHECK_NETLIST),$(NETCHECK_CHAINS),$(FLUSH_PINS))
 	python3 scripts/scan_flush.py longer $(FLUSH_LENGTHS) $(LONGER_LENGTHS)
 	$(call netcheck_expect,scan_flush_longer,FAIL chain 0,$(call flush_bad,scan_flush_longer,$(NETCHECK_NETLIST),$(LONGER_LENGTHS)))
 	python3 scripts/scan_flush.py cut $(NETCHECK_NETLIST) $(NETCHECK_BAD)/cut.v
@@ -165,12 +172,33 @@ scan-flush-bad: netcheck-netlist-exists scan-flush-changed
 	python3 scripts/scan_flush.py clocked $(NETCHECK_NETLIST) $(NETCHECK_CHAINS) $(NETCHECK_BAD)/clocked.v
 	$(call netcheck_expect,scan_flush_clocked,is in no scan chain,$(call flush_bad,scan_flush_clocked,$(NETCHECK_BAD)/clocked.v,$(FLUSH_LENGTHS),$(NETCHECK_CHAINS)))
 
+# The retimed scan enable: one flop's SCE one clk edge late or on the RTL's enable as before the
+# retime, one band's retime flop with its D on test_mode, and that retime flop stitched into its chain.
+FLUSH_STITCHED = $(NETCHECK_BAD)/flush_stitched
+scan-flush-retime-bad: netcheck-netlist-exists
+	@mkdir -p $(NETCHECK_BAD)
+	python3 scripts/scan_flush.py lengths $(NETCHECK_CHAINS) $(FLUSH_LENGTHS)
+	python3 scripts/scan_flush.py zeros $(NETCHECK_CHAINS) $(FLUSH_ZEROS)
+	$(call flush_pins,$(NETCHECK_NETLIST),$(NETCHECK_CHAINS),$(FLUSH_PINS))
+	python3 scripts/scan_enable.py late $(NETCHECK_NETLIST) '$(SCAN_ENABLE_FLOP)' $(NETCHECK_BAD)/flush_late.v
+	$(call netcheck_expect,scan_flush_late,FAIL scan enable: scan flop $(SCAN_ENABLE_FLOP) SCE 1 at the rising capture edge,$(call flush_bad,scan_flush_late,$(NETCHECK_BAD)/flush_late.v,$(FLUSH_LENGTHS)))
+	python3 scripts/scan_enable.py unretimed $(NETCHECK_NETLIST) '$(SCAN_ENABLE_FLOP)' $(NETCHECK_BAD)/flush_unretimed.v
+	$(call netcheck_expect,scan_flush_unretimed,FAIL scan enable: scan flop $(SCAN_ENABLE_FLOP) SCE 0 at the rising shift edge,$(call flush_bad,scan_flush_unretimed,$(NETCHECK_BAD)/flush_unretimed.v,$(FLUSH_LENGTHS)))
+	python3 scripts/scan_enable.py retime-pin $(NETCHECK_NETLIST) $(SCAN_ENABLE_BAND) D test_mode $(NETCHECK_BAD)/flush_retime_d.v
+	$(call netcheck_expect,scan_flush_retime_d,SCE 1 at the rising capture edge,$(call flush_bad,scan_flush_retime_d,$(NETCHECK_BAD)/flush_retime_d.v,$(FLUSH_LENGTHS)))
+	python3 scripts/scan_enable.py stitched $(NETCHECK_NETLIST) $(NETCHECK_CHAINS) $(SCAN_ENABLE_BAND) $(FLUSH_STITCHED).v $(FLUSH_STITCHED)_chains.txt
+	python3 scripts/scan_flush.py lengths $(FLUSH_STITCHED)_chains.txt $(FLUSH_STITCHED)_lengths.txt
+	python3 scripts/scan_flush.py zeros $(FLUSH_STITCHED)_chains.txt $(FLUSH_STITCHED)_zeros.txt
+	$(call flush_pins,$(FLUSH_STITCHED).v,$(FLUSH_STITCHED)_chains.txt,$(FLUSH_STITCHED)_pins.sv)
+	$(call netcheck_expect,scan_flush_stitched,scan_enable_retime_$(SCAN_ENABLE_BAND) of chain $(SCAN_ENABLE_BAND) feeds the scan enable,$(call flush_bad,scan_flush_stitched,$(FLUSH_STITCHED).v,$(FLUSH_STITCHED)_lengths.txt,$(FLUSH_STITCHED)_chains.txt,$(FLUSH_STITCHED)_zeros.txt,$(FLUSH_STITCHED)_pins.sv))
+
 # The simulation of a netlist with one inverter before a captured flop turned into a buffer, judged
 # against the cell functions of the netlist as it is
 scan-flush-changed: netcheck-netlist-exists
 	@mkdir -p $(NETCHECK_BAD)
 	python3 scripts/scan_flush.py lengths $(NETCHECK_CHAINS) $(FLUSH_LENGTHS)
 	python3 scripts/scan_flush.py zeros $(NETCHECK_CHAINS) $(FLUSH_ZEROS)
+	$(call flush_pins,$(NETCHECK_NETLIST),$(NETCHECK_CHAINS),$(FLUSH_PINS))
 	python3 scripts/scan_flush.py changed $(NETCHECK_NETLIST) $(NETCHECK_CHAINS) $(NETCHECK_BAD)/changed.v
 	$(call netcheck_expect,scan_flush_changed,the cell functions give,$(call flush_bad,scan_flush_changed,$(NETCHECK_BAD)/changed.v,$(FLUSH_LENGTHS)))
 
