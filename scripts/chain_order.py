@@ -11,6 +11,9 @@ CHAINS = 8
 SCAN_IN = [f"rx_i[{c}]" for c in range(4)] + [f"rx_q[{c}]" for c in range(4)]
 SCAN_OUT = [f"tx_data[{c}]" for c in range(CHAINS)]
 TEST_MODE = "test_mode"
+# the retimed scan enable of each chain's band
+RETIME = "scan_enable_retime_{}"
+GATE = "scan_enable_gate_{}"
 
 BUFFERS = re.compile(r"sg13g2_(buf|dlygate)\w*$")
 INVERTERS = re.compile(r"sg13g2_inv_\w+$")
@@ -352,6 +355,40 @@ def crossings(chain, traced):
     return problems
 
 
+def outside(chain, elements):
+    """The retime flops and gates of the scan enable stay out of the chains."""
+    return [f"chain {chain}: {element['instance']} stands in the chain, and the scan enable's retime flops "
+            "and gates stay outside the chains"
+            for element in elements if re.fullmatch(r"scan_enable_(retime|gate)_\d+", element["instance"])]
+
+
+def enables(netlist, chain, traced):
+    """Every flop of a chain takes its SCE from its own band's gate, and the band's retime flop is a
+    plain flop whose output reaches no scan input."""
+    problems = []
+    gate = GATE.format(chain)
+    retime = RETIME.format(chain)
+    if retime not in netlist.cells or gate not in netlist.cells:
+        return [f"chain {chain}: no {retime if retime not in netlist.cells else gate} in the netlist"]
+    if "SCD" in netlist.pins[retime]:
+        problems.append(f"chain {chain}: {retime} is a scan flop ({netlist.cells[retime]})")
+    q = netlist.pins[retime].get("Q")
+    if q is not None and scan_sinks(netlist, q, set()):
+        problems.append(f"chain {chain}: {retime} feeds a scan input")
+    wrong = []
+    for element in traced:
+        if element["kind"] != "flop":
+            continue
+        net = netlist.pins[element["instance"]].get("SCE")
+        source, inverted = netlist.source(net, f"SCE of {element['instance']}") if net else ("nothing", False)
+        if source != gate or inverted:
+            wrong.append(f"{element['instance']} from {source}{' inverted' if inverted else ''}")
+    if wrong:
+        problems.append(f"chain {chain}: {len(wrong)} {plural(len(wrong), 'flop takes', 'flops take')} the SCE "
+                        f"from elsewhere than {gate}, the first {wrong[0]}")
+    return problems
+
+
 def compare(chain, traced, listed):
     problems = []
     if (listed["in"], listed["out"]) != (SCAN_IN[chain], SCAN_OUT[chain]):
@@ -430,6 +467,8 @@ def order(arguments):
             continue
         chains.append(traced)
         problems += crossings(chain, traced)
+        problems += outside(chain, traced)
+        problems += enables(netlist, chain, traced)
         problems += compare(chain, traced, listed[chain])
 
     on_chains = {element["instance"] for elements in chains for element in elements}
@@ -448,7 +487,8 @@ def order(arguments):
         flops = sum(1 for element in elements if element["kind"] == "flop")
         latches = len(elements) - flops
         print(f"chain {chain}: {SCAN_IN[chain]} to {SCAN_OUT[chain]} through {muxes[chain]}, {flops} flops, "
-              f"{latches} lockup {plural(latches, 'latch', 'latches')}, as in the chain file")
+              f"{latches} lockup {plural(latches, 'latch', 'latches')}, as in the chain file, every SCE from "
+              f"{GATE.format(chain)}")
     print(f"chain order: {len(held)} scan {plural(len(held), 'flop', 'flops')} on no chain, each with its CLK and "
           "RESET_B driven by tie cells")
     if arguments.out:
@@ -465,8 +505,8 @@ def listed_elements(listed):
 
 def chains(arguments):
     """The flow's chain file on its own, after placement: the crossings as in the traced order, the
-    scan-in and scan-out pins, the flop counts, a rising-edge clk flop at every end, and lengths
-    within 2% of each other."""
+    scan-in and scan-out pins, the flop counts, a rising-edge clk flop at every end, no retime flop
+    of the scan enable, and lengths within 2% of each other."""
     listed = read_chain_file(arguments.chains)
     problems = []
     seen = set()
@@ -474,6 +514,7 @@ def chains(arguments):
     for chain in range(CHAINS):
         elements = listed_elements(listed[chain])
         problems += crossings(chain, elements)
+        problems += outside(chain, elements)
         if (listed[chain]["in"], listed[chain]["out"]) != (SCAN_IN[chain], SCAN_OUT[chain]):
             problems.append(f"chain {chain} runs from {listed[chain]['in']} to {listed[chain]['out']}, "
                             f"the interface specification from {SCAN_IN[chain]} to {SCAN_OUT[chain]}")

@@ -332,7 +332,7 @@ def structure(netlist, chains, liberty):
         else:
             checked[band] += 1
     if wrong:
-        faults.append(f"{counted(len(wrong), 'SCE pin', 'SCE pins')} off their band's enable, the first: {wrong[0]}")
+        faults.append(f"{counted(len(wrong), 'SCE pin', 'SCE pins')} on the wrong enable, the first: {wrong[0]}")
     for net in sorted(enables):
         stray = [f"{name}/{pin}" for name, pin in logic.sinks(net)
                  if not ((name.startswith("scan_enable_retime_") and pin == "D")

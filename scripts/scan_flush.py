@@ -229,8 +229,8 @@ def judge(log, status, lengths_file, record, netlist, chains, liberty):
     for problem in problems + loose + ([f"no check against the cell functions: {evaluation}"] if evaluation else []):
         print(f"  {problem}")
 
-    # A chain flop that steers the scan enable, an enable wrong at an edge, a chain out of order, and
-    # a read select left at 1 each explain the bench's later failures, so they are named first.
+    # A chain flop that steers the scan enable, a chain out of order, a read select left at 1 and an
+    # enable wrong at an edge each explain the bench's later failures, so they are named first.
     failures = [line.strip() for line in text.splitlines() if " FAIL " in f" {line} "]
     for line in failures:
         print(f"  {line}")
@@ -240,6 +240,15 @@ def judge(log, status, lengths_file, record, netlist, chains, liberty):
     if steering:
         raise Failure(f"{steering[0]} of chain {chained[steering[0]]} feeds the scan enable, so the load "
                       f"steers shift and capture")
+    lost = [] if evaluation else lost_bits(listed, unloads, expected)
+    for line in lost:
+        print(f"  {line}")
+    if lost:
+        raise Failure(f"{len(lost)} {'captured bit' if len(lost) == 1 else 'captured bits'} lost in the "
+                      f"unload, the first: {lost[0]}{bench}")
+    if loose:
+        raise Failure(f"{len(loose)} read {'select' if len(loose) == 1 else 'selects'} not loaded 0, "
+                      f"the first: {loose[0]}{bench}")
     enables = [ENABLE_LINE.match(line.strip()).groups() for line in text.splitlines()
                if ENABLE_LINE.match(line.strip())]
     if len(enables) != 1:
@@ -253,15 +262,6 @@ def judge(log, status, lengths_file, record, netlist, chains, liberty):
         raise Failure(f"the scan enable was checked on {flops} flops of {listed_flops}, at {rising} rising and "
                       f"{falling} falling shift edges and {captures} capture edges, {low} with spi_cs_n low; "
                       f"expected one capture edge and one shift edge with spi_cs_n low")
-    lost = [] if evaluation else lost_bits(listed, unloads, expected)
-    for line in lost:
-        print(f"  {line}")
-    if lost:
-        raise Failure(f"{len(lost)} {'captured bit' if len(lost) == 1 else 'captured bits'} lost in the "
-                      f"unload, the first: {lost[0]}{bench}")
-    if loose:
-        raise Failure(f"{len(loose)} read {'select' if len(loose) == 1 else 'selects'} not loaded 0, "
-                      f"the first: {loose[0]}{bench}")
 
     if failures:
         raise Failure(f"{len(failures)} failures, the first: {failures[0]}")
