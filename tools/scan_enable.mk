@@ -70,6 +70,28 @@ scan-enable-bad: netcheck-netlist-exists
 	$(call netcheck_expect,scan_enable_stitched_structure,scan_enable_retime_$(SCAN_ENABLE_BAND) is sg13g2_sdfrbpq_1,$(call scan_enable_structure,$(NETCHECK_BAD)/scan_enable_stitched.v,$(NETCHECK_BAD)/scan_enable_stitched_chains.txt))
 	$(call netcheck_expect,scan_enable_stitched_pins,4195 scan flops with an SCE pin,$(call scan_enable_pins,$(NETCHECK_BAD)/scan_enable_stitched.v,$(NETCHECK_BAD)/scan_enable_stitched_pins.sv))
 
+# The chain checks on the netlist under test, and on band 3's retime flop stitched into its chain, in
+# the chain file alone and in the netlist with it, and on one flop with its SCE on the next band's
+# enable. The layout's LEF list lies beside its final netlist.
+.PHONY: scan-enable-chains scan-enable-chains-bad
+CHAIN_ORDER_LEFS ?= $(dir $(NETCHECK_NETLIST))lefs.txt
+# $(call chain_order_run,NETLIST,CHAINS)
+chain_order_run = python3 scripts/chain_order.py order $(1) --chains $(2) --lefs $(CHAIN_ORDER_LEFS)
+CHAINS_STITCHED = $(NETCHECK_BAD)/chains_stitched
+
+scan-enable-chains: netcheck-netlist-exists
+	python3 scripts/chain_order.py chains $(NETCHECK_CHAINS)
+	$(call chain_order_run,$(NETCHECK_NETLIST),$(NETCHECK_CHAINS))
+
+scan-enable-chains-bad: netcheck-netlist-exists
+	@mkdir -p $(NETCHECK_BAD)
+	python3 scripts/scan_enable.py stitched $(NETCHECK_NETLIST) $(NETCHECK_CHAINS) $(SCAN_ENABLE_BAND) $(CHAINS_STITCHED).v \
+	  $(CHAINS_STITCHED)_chains.txt
+	$(call netcheck_expect,chain_list_stitched,chain $(SCAN_ENABLE_BAND): scan_enable_retime_$(SCAN_ENABLE_BAND) stands in the chain,python3 scripts/chain_order.py chains $(CHAINS_STITCHED)_chains.txt)
+	$(call netcheck_expect,chain_order_stitched,chain $(SCAN_ENABLE_BAND): scan_enable_retime_$(SCAN_ENABLE_BAND) stands in the chain,$(call chain_order_run,$(CHAINS_STITCHED).v,$(CHAINS_STITCHED)_chains.txt))
+	python3 scripts/scan_enable.py other-band $(NETCHECK_NETLIST) '$(SCAN_ENABLE_FLOP)' $(NETCHECK_BAD)/chains_band.v
+	$(call netcheck_expect,chain_order_band,the first $(SCAN_ENABLE_FLOP) from scan_enable_gate_,$(call chain_order_run,$(NETCHECK_BAD)/chains_band.v,$(NETCHECK_CHAINS)))
+
 # One band of the structure in the kit's cells, against the test procedure's model: the rise with
 # spi_cs_n, the fall one clk edge after it, test_mode low holding the enable low, and the reset. Its
 # bad inputs drop test_mode from the gate, take the retime flop's D from the pad or tie its reset
@@ -106,5 +128,5 @@ scan-enable-unit-bad:
 	$(call scan_enable_unit_expect,q_only,FAIL rise: flop_2 SCE 0$(comma) expected 1)
 	$(call scan_enable_unit_expect,late,FAIL rise: flop_2 SCE 0$(comma) expected 1)
 
-netcheck: scan-enable
-netcheck-bad: scan-enable-bad
+netcheck: scan-enable scan-enable-chains scan-enable-unit
+netcheck-bad: scan-enable-bad scan-enable-chains-bad scan-enable-unit-bad
