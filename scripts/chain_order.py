@@ -14,6 +14,7 @@ TEST_MODE = "test_mode"
 # the retimed scan enable of each chain's band
 RETIME = "scan_enable_retime_{}"
 GATE = "scan_enable_gate_{}"
+FALL_GATE = "scan_enable_fall_gate_{}"
 
 BUFFERS = re.compile(r"sg13g2_(buf|dlygate)\w*$")
 INVERTERS = re.compile(r"sg13g2_inv_\w+$")
@@ -363,8 +364,8 @@ def outside(chain, elements):
 
 
 def enables(netlist, chain, traced):
-    """Every flop of a chain takes its SCE from its own band's gate, and the band's retime flop is a
-    plain flop whose output reaches no scan input."""
+    """Every flop of a chain takes its SCE from its own band's gate, or from the band's second gate for a
+    falling-edge flop, and the band's retime flop is a plain flop whose output reaches no scan input."""
     problems = []
     gate = GATE.format(chain)
     retime = RETIME.format(chain)
@@ -372,20 +373,23 @@ def enables(netlist, chain, traced):
         return [f"chain {chain}: no {retime if retime not in netlist.cells else gate} in the netlist"]
     if "SCD" in netlist.pins[retime]:
         problems.append(f"chain {chain}: {retime} is a scan flop ({netlist.cells[retime]})")
+    # The falling-edge flops' enable latch takes the retime flop's output on its D, like a lockup latch.
     q = netlist.pins[retime].get("Q")
-    if q is not None and scan_sinks(netlist, q, set()):
-        problems.append(f"chain {chain}: {retime} feeds a scan input")
+    sinks = [name for name, _, _ in scan_sinks(netlist, q, set()) if not name.startswith("scan_enable_")] if q else []
+    if sinks:
+        problems.append(f"chain {chain}: {retime} feeds the scan input of {sinks[0]}")
     wrong = []
     for element in traced:
         if element["kind"] != "flop":
             continue
         net = netlist.pins[element["instance"]].get("SCE")
         source, inverted = netlist.source(net, f"SCE of {element['instance']}") if net else ("nothing", False)
-        if source != gate or inverted:
-            wrong.append(f"{element['instance']} from {source}{' inverted' if inverted else ''}")
+        wanted = FALL_GATE.format(chain) if element["edge"] == "fall" else gate
+        if source != wanted or inverted:
+            wrong.append(f"{element['instance']} from {source}{' inverted' if inverted else ''}, not {wanted}")
     if wrong:
         problems.append(f"chain {chain}: {len(wrong)} {plural(len(wrong), 'flop takes', 'flops take')} the SCE "
-                        f"from elsewhere than {gate}, the first {wrong[0]}")
+                        f"from the wrong gate, the first {wrong[0]}")
     return problems
 
 
@@ -488,7 +492,8 @@ def order(arguments):
         latches = len(elements) - flops
         print(f"chain {chain}: {SCAN_IN[chain]} to {SCAN_OUT[chain]} through {muxes[chain]}, {flops} flops, "
               f"{latches} lockup {plural(latches, 'latch', 'latches')}, as in the chain file, every SCE from "
-              f"{GATE.format(chain)}")
+              f"{GATE.format(chain)}"
+              + (f" or {FALL_GATE.format(chain)}" if any(element["edge"] == "fall" for element in elements) else ""))
     print(f"chain order: {len(held)} scan {plural(len(held), 'flop', 'flops')} on no chain, each with its CLK and "
           "RESET_B driven by tie cells")
     if arguments.out:

@@ -30,6 +30,10 @@ SIMPLE_NAME = re.compile(r"[A-Za-z_][\w$]*")
 RETIME = "scan_enable_retime_{}"
 GATE = "scan_enable_gate_{}"
 RETIME_CELL = re.compile(r"sg13g2_dfrbpq_\d+$")
+# the falling-edge flops' enable: a latch open while clk is low, and its gate
+LATCH = "scan_enable_lockup_{}"
+FALL_GATE = "scan_enable_fall_gate_{}"
+LATCH_CELL = re.compile(r"sg13g2_dllrq_\d+$")
 CLK_RESET = "u_core.u_rst_clk.u_bypass"
 PADS = re.compile(r"sg13g2_IOPad")
 
@@ -111,14 +115,16 @@ def write_pins(out, source, flops, gates, falls, scope):
     Path(out).write_text("\n".join(lines))
 
 
-def checker(netlist, out, models):
-    """Every scan flop and clock gate of the netlist that can be clocked, in the expected numbers."""
+def checker(netlist, chains, out, models):
+    """Every scan flop and clock gate of the netlist that can be clocked, in the expected numbers, with
+    the falling-edge flops of the chain file marked."""
     instances, flops, gates, held = scan_cells(netlist, models)
+    falls = {name for chain in scan_capture.chain_elements(chains).values() for name, edge in chain if edge == "fall"}
     if len(flops) != FLOPS:
         raise Failure(f"{len(flops)} scan flops with an SCE pin, expected {FLOPS}")
     if len(gates) != GATES:
         raise Failure(f"{len(gates)} clock gates with an SCE pin, expected {GATES}")
-    write_pins(out, netlist, flops, gates, set(), SCOPE)
+    write_pins(out, netlist, flops, gates, falls & set(flops), SCOPE)
     nets = len({instances[name][1]["SCE"] for name in flops + gates})
     print(f"scan enable: {len(flops)} scan flops and {len(gates)} clock gates on {nets} nets, written to {out}; "
           f"{len(held)} flops with their clock and reset held by tie cells left out")
@@ -254,18 +260,43 @@ def pad_output(logic, port):
     return logic.instances[pads[0]][1]["p2c"]
 
 
+def output_of(logic, name):
+    outputs = [net for pin, net in logic.instances[name][1].items()
+               if logic.cells[logic.instances[name][0]]["pins"].get(pin, {}).get("direction") == "output"]
+    return outputs[0] if len(outputs) == 1 else None
+
+
+def check_source(logic, faults, name, pin, wanted, label):
+    """A pin's driver behind buffers, without inversion: an instance, or the pad of a port."""
+    source, _, inverted = logic.source(logic.instances[name][1].get(pin))
+    port = logic.instances[source][1].get("pad") if source in logic.instances else None
+    if inverted or (source != wanted and (port != wanted or logic.instances[source][1].get("p2c") is None)):
+        faults.append(f"{name}: {pin} comes from {source}{' inverted' if inverted else ''}, not from {label}")
+
+
 def structure(netlist, chains, liberty):
     """The eight retime flops and gates as the test structure gives them, every chain flop's SCE on
     its own band's gate, every clock gate's on one of them, and the RTL's enable on the retime flops
-    and gates alone. The faults are listed and counted."""
+    and gates alone. The falling-edge flops of a band take their SCE from a second gate, whose
+    retimed input passes a latch that is open while clk is low, so that it falls only after the
+    falling edge of the cycle whose rising edge took spi_cs_n low. The faults are listed and counted."""
     logic = Logic(netlist, liberty)
     elements = scan_capture.chain_elements(chains)
     test_mode = pad_output(logic, "test_mode")
     select = pad_output(logic, "spi_cs_n")
-    clock = pad_output(logic, "clk")
+    bands = {}
+    falling = {}
     faults = []
+    for c, chain in sorted(elements.items()):
+        for name, edge in chain:
+            if name.startswith("scan_enable_"):
+                faults.append(f"{name} stands in chain {c}")
+            if edge != "lockup":
+                bands[name] = c
+            if edge == "fall":
+                falling.setdefault(c, []).append(name)
+
     gates = {}
-    retimes = {}
     enables = set()
     for c in range(BANDS):
         retime, gate = RETIME.format(c), GATE.format(c)
@@ -275,39 +306,46 @@ def structure(netlist, chains, liberty):
         cell, pins = logic.instances[retime]
         if not RETIME_CELL.match(cell):
             faults.append(f"{retime} is {cell}, not a plain sg13g2_dfrbpq flop")
-        source, _, inverted = logic.source(pins.get("CLK"))
-        if source is None or logic.instances[source][1].get("p2c") is None or inverted \
-                or logic.instances[source][1].get("pad") != "clk":
-            faults.append(f"{retime}: CLK comes from {source}{' inverted' if inverted else ''}, not from the clk pad")
-        source, _, inverted = logic.source(pins.get("RESET_B"))
-        if source != CLK_RESET or inverted:
-            faults.append(f"{retime}: RESET_B comes from {source}{' inverted' if inverted else ''}, "
-                          f"not from {CLK_RESET}")
+        check_source(logic, faults, retime, "CLK", "clk", "the clk pad")
+        check_source(logic, faults, retime, "RESET_B", CLK_RESET, CLK_RESET)
         table = logic.table(pins.get("D"), [test_mode, select])
         if table != [0, 0, 0, 1]:
             faults.append(f"{retime}: D is not test_mode & spi_cs_n ({table})")
         else:
             enables.add(pins.get("D"))
-        retimes[c] = pins.get("Q")
-        output = [net for pin, net in logic.instances[gate][1].items()
-                  if logic.cells[logic.instances[gate][0]]["pins"].get(pin, {}).get("direction") == "output"]
-        table = logic.table(output[0], [test_mode, select, pins.get("Q")]) if len(output) == 1 else "no output"
+        table = logic.table(output_of(logic, gate), [test_mode, select, pins.get("Q")])
         if table != [0, 0, 0, 0, 0, 1, 1, 1]:
             faults.append(f"{gate}: its output is not test_mode & (spi_cs_n | {retime}) ({table})")
-        gates[gate] = c
-        loads = logic.sinks(pins.get("Q"))
-        stray = [f"{name}/{pin}" for name, pin in loads if name != gate]
+        gates[gate] = (c, "rise")
+        allowed = {gate}
+        if c in falling:
+            latch, fall_gate = LATCH.format(c), FALL_GATE.format(c)
+            if latch not in logic.instances or fall_gate not in logic.instances:
+                faults.append(f"band {c}: no {latch if latch not in logic.instances else fall_gate} for its "
+                              f"{counted(len(falling[c]), 'falling-edge flop', 'falling-edge flops')}, the "
+                              f"first {falling[c][0]}")
+            else:
+                if not LATCH_CELL.match(logic.instances[latch][0]):
+                    faults.append(f"{latch} is {logic.instances[latch][0]}, not an sg13g2_dllrq latch")
+                check_source(logic, faults, latch, "GATE_N", "clk", "the clk pad")
+                check_source(logic, faults, latch, "RESET_B", CLK_RESET, CLK_RESET)
+                check_source(logic, faults, latch, "D", retime, retime)
+                late = logic.instances[latch][1].get("Q")
+                table = logic.table(output_of(logic, fall_gate), [test_mode, select, late])
+                if table != [0, 0, 0, 0, 0, 1, 1, 1]:
+                    faults.append(f"{fall_gate}: its output is not test_mode & (spi_cs_n | {latch}) ({table})")
+                gates[fall_gate] = (c, "fall")
+                allowed.add(latch)
+                stray = [f"{name}/{pin}" for name, pin in logic.sinks(late) if name != fall_gate]
+                if stray:
+                    faults.append(f"{latch}: Q reaches {counted(len(stray), 'pin', 'pins')} besides {fall_gate}, "
+                                  f"the first {stray[0]}")
+        stray = [f"{name}/{pin}" for name, pin in logic.sinks(pins.get("Q")) if name not in allowed]
         if stray:
-            faults.append(f"{retime}: Q reaches {counted(len(stray), 'pin', 'pins')} besides {gate}, the first {stray[0]}")
+            faults.append(f"{retime}: Q reaches {counted(len(stray), 'pin', 'pins')} besides {gate}, "
+                          f"the first {stray[0]}")
 
-    # every chain flop on its own band's enable, and no retime flop or gate in a chain
-    bands = {}
-    for c, chain in sorted(elements.items()):
-        for name, edge in chain:
-            if name.startswith("scan_enable_"):
-                faults.append(f"{name} stands in chain {c}")
-            if edge != "lockup":
-                bands[name] = c
+    # every chain flop on its own band's enable for its edge, every clock gate on a band's enable
     checked = {c: 0 for c in range(BANDS)}
     gate_bands = {}
     wrong = []
@@ -319,35 +357,36 @@ def structure(netlist, chains, liberty):
             faults.append(f"scan flop {name} is in no chain")
             continue
         source, _, inverted = logic.source(pins.get("SCE"))
-        band = gates.get(source)
+        band, edge = gates.get(source, (None, None))
         if "SCD" not in pins:
-            if band is None or inverted:
+            if band is None or edge != "rise" or inverted:
                 wrong.append(f"clock gate {name} has its SCE from {source}, no band's gate")
             else:
                 gate_bands[name] = band
             continue
-        if band != bands[name] or inverted:
-            wrong.append(f"scan flop {name} of chain {bands[name]} has its SCE from {source}"
-                         f"{' inverted' if inverted else ''}, not from {GATE.format(bands[name])}")
+        kind = "fall" if name in falling.get(bands[name], []) else "rise"
+        wanted = (FALL_GATE if kind == "fall" else GATE).format(bands[name])
+        if (band, edge) != (bands[name], kind) or inverted:
+            wrong.append(f"{'falling-edge ' if kind == 'fall' else ''}scan flop {name} of chain {bands[name]} has "
+                         f"its SCE from {source}{' inverted' if inverted else ''}, not from {wanted}")
         else:
             checked[band] += 1
     if wrong:
         faults.append(f"{counted(len(wrong), 'SCE pin', 'SCE pins')} on the wrong enable, the first: {wrong[0]}")
     for net in sorted(enables):
         stray = [f"{name}/{pin}" for name, pin in logic.sinks(net)
-                 if not ((name.startswith("scan_enable_retime_") and pin == "D")
-                         or (name in gates and pin == "B1"))]
+                 if not ((name.startswith("scan_enable_retime_") and pin == "D") or (name in gates and pin == "B1"))]
         if stray:
-            faults.append(f"the RTL's enable reaches {counted(len(stray), 'pin', 'pins')} besides the retime flops and gates, "
-                          f"the first {stray[0]}")
+            faults.append(f"the RTL's enable reaches {counted(len(stray), 'pin', 'pins')} besides the retime flops "
+                          f"and gates, the first {stray[0]}")
     for fault in faults:
         print(f"scan enable structure: {fault}")
     if faults:
         raise Failure(f"{counted(len(faults), 'fault', 'faults')} in the retimed scan enable")
-    falling = sum(1 for chain in elements.values() for _, edge in chain if edge == "fall")
+    late = ", ".join(f"{FALL_GATE.format(c)} ({len(names)})" for c, names in sorted(falling.items()))
     print(f"scan enable structure: {BANDS} retime flops on clk with D = test_mode & spi_cs_n and the reset of "
           f"{CLK_RESET}, each with its gate; scan flops by band {', '.join(str(checked[c]) for c in range(BANDS))} "
-          f"({sum(checked.values())}, {falling} of them on a falling edge), clock gates in bands "
+          f"({sum(checked.values())}), falling-edge flops on {late or 'no gate'}; clock gates in bands "
           f"{', '.join(str(band) for _, band in sorted(gate_bands.items()))}")
 
 
@@ -374,13 +413,15 @@ def judge(log, status):
         raise Failure(f"{len(failures)} failures, the first: {failures[0]}")
     summary = re.compile(r"phase (.+): (\d+) scan flops and (\d+) clock gates checked in (\d+) samples over "
                          r"(\d+) clk cycles; edges: (\d+) shift, (\d+) fall, (\d+) capture, (\d+) functional; "
-                         r"(\d+) rises with spi_cs_n, (\d+) reset clears; (\d+) failures$")
+                         r"(\d+) rises with spi_cs_n, (\d+) reset clears; (\d+) falling-edge flops, (\d+) falling "
+                         r"edges with their enable held; (\d+) failures$")
     phases = {}
     for match in map(summary.search, lines):
         if match:
             name, *counts = match.groups()
             phases[name] = dict(zip(("flops", "gates", "samples", "cycles", "shift", "fall", "capture",
-                                     "functional", "rises", "clears", "failures"), map(int, counts)))
+                                     "functional", "rises", "clears", "falling", "held", "failures"),
+                                    map(int, counts)))
     if list(phases) != list(PHASES):
         raise Failure(f"the phases {list(phases) or 'none'}, expected {list(PHASES)}")
     for name, counts in phases.items():
@@ -389,6 +430,8 @@ def judge(log, status):
                           f"expected {FLOPS} and {GATES}")
         if counts["samples"] == 0 or counts["cycles"] == 0:
             raise Failure(f"phase {name}: {counts['samples']} samples over {counts['cycles']} clk cycles")
+        if name == "shift and capture" and counts["falling"] and not counts["held"]:
+            raise Failure(f"phase {name}: no falling edge with the falling-edge flops' enable held")
         for kind in PHASES[name]:
             if counts[kind] == 0:
                 raise Failure(f"phase {name}: no {kind} {'edge' if kind in ('shift', 'fall', 'capture', 'functional') else 'event'}")
@@ -397,11 +440,12 @@ def judge(log, status):
     if verdicts != ["SCAN ENABLE PASS"]:
         raise Failure(f"the bench's verdicts: {verdicts or 'none'}")
     edges = {kind: sum(counts[kind] for counts in phases.values())
-             for kind in ("shift", "fall", "capture", "functional", "rises", "clears")}
+             for kind in ("shift", "fall", "capture", "functional", "rises", "clears", "held")}
     print(f"scan enable: PASS, {FLOPS} scan flops and {GATES} clock gates in {len(phases)} phases, "
           f"{sum(counts['samples'] for counts in phases.values())} samples, clk edges: {edges['shift']} shift, "
           f"{edges['fall']} with spi_cs_n low and the enable high, {edges['capture']} capture, "
-          f"{edges['functional']} functional; {edges['rises']} rises with spi_cs_n, {edges['clears']} reset clears")
+          f"{edges['functional']} functional; {edges['rises']} rises with spi_cs_n, {edges['clears']} reset clears; "
+          f"{phases['functional']['falling']} falling-edge flops, {edges['held']} falling edges with their enable held")
 
 
 def unit(log, status):
@@ -413,12 +457,12 @@ def unit(log, status):
     if failures:
         raise Failure(f"{len(failures)} failures, the first: {failures[0]}")
     summary = re.compile(r"scan enable retime: (\d+) checks of (\d+) SCE pins, edges: (\d+) shift, (\d+) capture, "
-                         r"(\d+) with the pad low and the enable high, (\d+) falling-edge captures after them; "
+                         r"(\d+) with the pad low and the enable high, (\d+) falling-edge shifts after them; "
                          r"(\d+) rises with the pad, (\d+) reset clears, (\d+) test-mode drops; (\d+) failures$")
     found = [match.groups() for match in map(summary.search, lines) if match]
     if len(found) != 1:
         raise Failure("no summary line")
-    names = ("checks", "pins", "shift", "capture", "fall", "fall captures", "rises", "reset clears",
+    names = ("checks", "pins", "shift", "capture", "fall", "fall shifts", "rises", "reset clears",
              "test-mode drops", "failures")
     counts = dict(zip(names, map(int, found[0])))
     for name in names[:-1]:
@@ -551,21 +595,27 @@ def other_band(netlist, flop, out):
     write_bad(out, text, f"{flop} of band {c} with its SCE on {net}, the output of {other}")
 
 
-def retime_pin(netlist, band, pin, net, out):
-    """One pin of a retime flop on another net: a port's pad output, an instance's output or a constant."""
+def move_pin(netlist, instance, pin, net, out):
+    """One pin of an instance on another net: a port's pad output, an instance's one output, the net on
+    another instance's pin (INSTANCE/PIN), or a constant."""
     _, instances = scan_capture.read_netlist(netlist)
-    retime = RETIME.format(band)
-    if retime not in instances:
-        raise Failure(f"{netlist}: no {retime}")
-    target = net
-    if net not in ("1'b0", "1'b1"):
+    if instance not in instances:
+        raise Failure(f"{netlist}: no {instance}")
+    if net in ("1'b0", "1'b1"):
+        target = net
+    elif "/" in net:
+        other, other_pin = net.rsplit("/", 1)
+        target = instances.get(other, ("", {}))[1].get(other_pin)
+        if not isinstance(target, str):
+            raise Failure(f"{netlist}: no net on {net}")
+    else:
         pads = [pins["p2c"] for cell, pins in instances.values() if pins.get("pad") == net and pins.get("p2c")]
-        outputs = [value for pin_name, value in instances.get(net, ("", {}))[1].items() if pin_name in ("X", "Y", "Q")]
+        outputs = [value for name, value in instances.get(net, ("", {}))[1].items() if name in ("X", "Y", "Q")]
         if len(pads) + len(outputs) != 1:
             raise Failure(f"{netlist}: {net} names no input pad or one-output instance")
-        target = reference((pads + outputs)[0])
-    text, old = repin(Path(netlist).read_text(), retime, pin, target)
-    write_bad(out, text, f"{retime} {pin} moved from {old} onto {target.strip().lstrip(chr(92))}")
+        target = (pads + outputs)[0]
+    text, old = repin(Path(netlist).read_text(), instance, pin, reference(target) if target[0] != "1" else target)
+    write_bad(out, text, f"{instance} {pin} moved from {old} onto {target}")
 
 
 def stitched(netlist, chains, band, out, out_chains):
@@ -615,6 +665,8 @@ BAND_FAULTS = {
     "reset_tied": ("scan_enable_retime ", ".RESET_B(rst_clk_n)", ".RESET_B(1'b1)"),
     "q_only": ("flop_2 ", ".SCE(enable_tree[3])", ".SCE(scan_enable_q)"),
     "late": ("flop_2 ", ".SCE(enable_tree[3])", ".SCE(late_enable)"),
+    "fall_on_band": ("flop_fall ", ".SCE(scan_enable_fall)", ".SCE(enable_tree[1])"),
+    "latch_unretimed": ("scan_enable_lockup ", ".D(scan_enable_q)", ".D(scan_en)"),
 }
 LATE_FLOP = "  sg13g2_dfrbpq_1 late (.Q(late_enable), .CLK(clk_tree[2]), .D(enable_tree[3]), .RESET_B(rst_clk_n));"
 
@@ -639,6 +691,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     command = commands.add_parser("checker", help="the bench's module with the SCE pin of every scan cell")
     command.add_argument("netlist")
+    command.add_argument("chains")
     command.add_argument("out")
     command.add_argument("models", nargs="+", help="the simulation models of the netlist's cells")
     command = commands.add_parser("flush-pins", help="the flush bench's module with the SCE pin of every chain "
@@ -668,11 +721,12 @@ def main():
         command.add_argument("netlist")
         command.add_argument("flop")
         command.add_argument("out")
-    command = commands.add_parser("retime-pin", help="bad input: a retime flop's pin on another net")
+    command = commands.add_parser("move-pin", help="bad input: one pin of an instance on another net")
     command.add_argument("netlist")
-    command.add_argument("band", type=int)
-    command.add_argument("pin", choices=["D", "RESET_B", "CLK"])
-    command.add_argument("net", help="a port whose pad output to take, an instance whose output to take, or a constant")
+    command.add_argument("instance")
+    command.add_argument("pin")
+    command.add_argument("net", help="a port whose pad output to take, an instance whose output to take, "
+                         "INSTANCE/PIN for the net on that pin, or a constant")
     command.add_argument("out")
     command = commands.add_parser("stitched", help="bad input: a retime flop stitched into its chain")
     command.add_argument("netlist")
@@ -687,7 +741,7 @@ def main():
     arguments = vars(parser.parse_args())
     action = {"checker": checker, "flush-pins": flush_pins, "structure": structure, "judge": judge, "unit": unit,
               "follow": follow, "unconnect": unconnect, "drop": drop, "late": late, "retimed": retimed,
-              "unretimed": unretimed, "other-band": other_band, "retime-pin": retime_pin, "stitched": stitched,
+              "unretimed": unretimed, "other-band": other_band, "move-pin": move_pin, "stitched": stitched,
               "band-fault": band_fault}[arguments.pop("command")]
     try:
         action(*arguments.values())

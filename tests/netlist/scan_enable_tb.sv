@@ -1,5 +1,6 @@
 // Scan enable of every scan flop and clock gate from the pads: low whenever test_mode is low, and
-// in test mode high with spi_cs_n or with its level at the last clk rising edge
+// in test mode high with spi_cs_n or with its level at the last clk rising edge, which reaches the
+// falling-edge flops only once clk is low
 module scan_enable_tb;
 
   localparam real CLK_PERIOD = 7.272;
@@ -61,8 +62,19 @@ module scan_enable_tb;
   always @(posedge clk or negedge rst_n)
     retimed <= !rst_n ? 1'b0 : test_mode & spi_cs_n;
 
+  logic late = 0;
+  always @(clk or retimed or rst_n)
+    if (!rst_n)
+      late = 0;
+    else if (!clk)
+      late = retimed;
+
   function automatic logic enable();
     return test_mode & (spi_cs_n | retimed);
+  endfunction
+
+  function automatic logic enable_fall();
+    return test_mode & (spi_cs_n | late);
   endfunction
 
   int seed = 1;
@@ -80,6 +92,8 @@ module scan_enable_tb;
   int functional_edges = 0;
   int rises = 0;
   int clears = 0;
+  int held_falls = 0;
+  int falling_flops = 0;
   bit flop_failed [];
   bit gate_failed [];
 
@@ -88,27 +102,32 @@ module scan_enable_tb;
     failures++;
     errors++;
     if (failures <= SHOWN)
-      $display("%t FAIL %s: %s %s SCE %b, expected %b %s (test_mode %b, spi_cs_n %b, rst_n %b, retimed %b)",
-               $realtime, phase, kind, name, level, want, cause, test_mode, spi_cs_n, rst_n, retimed);
+      $display("%t FAIL %s: %s %s SCE %b, expected %b %s (test_mode %b, spi_cs_n %b, rst_n %b, retimed %b, late %b)",
+               $realtime, phase, kind, name, level, want, cause, test_mode, spi_cs_n, rst_n, retimed, late);
   endfunction
 
   function automatic void check(input string cause);
     bit settled;
     logic want;
+    logic want_fall;
     if (phase == "")
       return;
     samples++;
     want = enable();
-    if (want === 1'b1)
+    want_fall = enable_fall();
+    if (want !== want_fall)
+      settled = 0;
+    else if (want === 1'b1)
       settled = &pins.flop_sce === 1'b1 && &pins.gate_sce === 1'b1;
     else
       settled = |pins.flop_sce === 1'b0 && |pins.gate_sce === 1'b0;
     if (settled)
       return;
     for (int i = 0; i < pins.FLOPS; i++)
-      if (pins.flop_sce[i] !== want && !flop_failed[i]) begin
+      if (pins.flop_sce[i] !== (pins.flop_falls[i] ? want_fall : want) && !flop_failed[i]) begin
         flop_failed[i] = 1;
-        fail_pin("scan flop", pins.flop_names[i], pins.flop_sce[i], want, cause);
+        fail_pin(pins.flop_falls[i] ? "falling-edge scan flop" : "scan flop", pins.flop_names[i], pins.flop_sce[i],
+                 pins.flop_falls[i] ? want_fall : want, cause);
       end
     for (int i = 0; i < pins.GATES; i++)
       if (pins.gate_sce[i] !== want && !gate_failed[i]) begin
@@ -151,27 +170,43 @@ module scan_enable_tb;
     check_later("after a pin change");
   always @(pins.flop_sce or pins.gate_sce) check_later("after an SCE change");
 
-  // Clocks
+  // The falling-edge flops' enables just ahead of a clk falling edge, and the falling edges at which
+  // their enable is still high after the rising-edge flops' fell
+  function automatic void check_falling_edge();
+    if (phase == "")
+      return;
+    check("at a clk falling edge");
+    if (enable_fall() && !enable())
+      held_falls++;
+  endfunction
+
+  // Clocks. The half period as simulated, rounded to the time precision, keeps the pin changes clear
+  // of the edges.
+  realtime last_edge = 0;
+  realtime half_period = CLK_PERIOD / 2;
   always begin
     #(CLK_PERIOD / 2);
     if (!clk) begin
       check_edge();
       if (phase != "")
         cycles++;
-    end
+    end else
+      check_falling_edge();
     clk = ~clk;
+    half_period = $realtime - last_edge;
+    last_edge = $realtime;
   end
   always #(RX_PERIOD / 2) rx_clk = ~rx_clk;
   always #(TCK_PERIOD / 2) jtag_tck = ~jtag_tck;
 
   // Pins change clear of the clk edges.
   task automatic clear_of_edges();
-    real offset;
-    offset = $realtime - $floor($realtime / (CLK_PERIOD / 2)) * (CLK_PERIOD / 2);
+    realtime offset;
+    offset = $realtime - last_edge;
     if (offset < GUARD)
       #(GUARD - offset);
-    else if (offset > CLK_PERIOD / 2 - GUARD)
-      #(CLK_PERIOD / 2 - offset + GUARD);
+    else if (offset > half_period - GUARD)
+      #(half_period - offset + GUARD);
   endtask
 
   task automatic set_select(input logic level);
@@ -231,6 +266,7 @@ module scan_enable_tb;
     functional_edges = 0;
     rises = 0;
     clears = 0;
+    held_falls = 0;
     flop_failed = new[pins.FLOPS];
     gate_failed = new[pins.GATES];
     phase = name;
@@ -242,9 +278,10 @@ module scan_enable_tb;
 
   task automatic end_phase();
     #1;
-    $display("%t phase %s: %0d scan flops and %0d clock gates checked in %0d samples over %0d clk cycles; edges: %0d shift, %0d fall, %0d capture, %0d functional; %0d rises with spi_cs_n, %0d reset clears; %0d failures",
+    $display("%t phase %s: %0d scan flops and %0d clock gates checked in %0d samples over %0d clk cycles; edges: %0d shift, %0d fall, %0d capture, %0d functional; %0d rises with spi_cs_n, %0d reset clears; %0d falling-edge flops, %0d falling edges with their enable held; %0d failures",
              $realtime, phase, samples > 0 ? $bits(pins.flop_sce) : 0, samples > 0 ? $bits(pins.gate_sce) : 0,
-             samples, cycles, shift_edges, fall_edges, capture_edges, functional_edges, rises, clears, failures);
+             samples, cycles, shift_edges, fall_edges, capture_edges, functional_edges, rises, clears,
+             falling_flops, held_falls, failures);
     phase = "";
   endtask
 
@@ -275,6 +312,8 @@ module scan_enable_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     #(4 * CLK_PERIOD);
+    foreach (pins.flop_falls[i])
+      falling_flops += pins.flop_falls[i];
     run("functional", 0, 0, 3000);
     // spi_cs_n high at the last functional edges, then low as test mode starts
     random_select = 0;

@@ -38,8 +38,10 @@ module scan_enable_retime_tb;
                          dut.flop_1.SCE, dut.flop_fall.SCE};
   string names [PINS] = '{"flop_fall", "flop_1", "flop_2", "flop_3", "flop_gated", "clock_gate"};
 
-  // Model of the procedure: the retime flop holds the enable of the last rising edge, cleared by reset
+  // Model of the procedure: the retime flop holds the enable of the last rising edge, and the latch
+  // of the falling-edge flop passes it on while clk is low; reset clears both.
   logic retimed = 0;
+  logic late = 0;
   logic [4:0] chain = 0;
   string step = "start";
   int seed = 1;
@@ -51,11 +53,19 @@ module scan_enable_retime_tb;
   int rises = 0;
   int reset_clears = 0;
   int mode_drops = 0;
-  int fall_captures = 0;
+  int fall_shifts = 0;
   bit after_fall = 0;
 
   function automatic logic expected();
     return test_mode & (spi_cs_n | retimed);
+  endfunction
+
+  function automatic logic expected_fall();
+    return test_mode & (spi_cs_n | late);
+  endfunction
+
+  function automatic logic expected_pin(input int i);
+    return i == 0 ? expected_fall() : expected();
   endfunction
 
   function automatic void fail(input string message);
@@ -68,9 +78,9 @@ module scan_enable_retime_tb;
   function automatic void check_enable(input string when);
     checks++;
     for (int i = 0; i < PINS; i++)
-      if (sce[i] !== expected())
-        fail($sformatf("%s SCE %b, expected %b %s (test_mode %b, spi_cs_n %b, rst_clk_n %b, retimed %b)",
-                       names[i], sce[i], expected(), when, test_mode, spi_cs_n, rst_clk_n, retimed));
+      if (sce[i] !== expected_pin(i))
+        fail($sformatf("%s SCE %b, expected %b %s (test_mode %b, spi_cs_n %b, rst_clk_n %b, retimed %b, late %b)",
+                       names[i], sce[i], expected_pin(i), when, test_mode, spi_cs_n, rst_clk_n, retimed, late));
   endfunction
 
   function automatic void check_chain(input string when);
@@ -111,15 +121,18 @@ module scan_enable_retime_tb;
     check_chain("after a rising edge");
   endtask
 
+  // The falling edge: the falling-edge flop still shifts in the cycle whose rising edge took the pad
+  // low, and the latch then passes the retime flop's level on.
   task automatic fall();
     logic enable;
-    enable = expected();
+    enable = expected_fall();
     check_enable("at a falling edge");
     if (rst_clk_n)
       chain[0] = enable ? scan_in : d[0];
-    // The falling-edge flop sees the enable low in the cycle whose rising edge sampled the pad low.
-    if (after_fall && !enable)
-      fall_captures++;
+    if (after_fall && enable)
+      fall_shifts++;
+    if (rst_clk_n)
+      late = retimed;
     clk = 0;
     settle("after a falling edge");
     check_chain("after a falling edge");
@@ -131,6 +144,7 @@ module scan_enable_retime_tb;
       if (test_mode && !spi_cs_n && retimed)
         reset_clears++;
       retimed = 0;
+      late = 0;
       chain = 0;
     end
     settle("after a reset change");
@@ -254,8 +268,8 @@ module scan_enable_retime_tb;
       end
     end
 
-    $display("%t scan enable retime: %0d checks of %0d SCE pins, edges: %0d shift, %0d capture, %0d with the pad low and the enable high, %0d falling-edge captures after them; %0d rises with the pad, %0d reset clears, %0d test-mode drops; %0d failures",
-             $realtime, checks, PINS, shift_edges, capture_edges, fall_edges, fall_captures, rises,
+    $display("%t scan enable retime: %0d checks of %0d SCE pins, edges: %0d shift, %0d capture, %0d with the pad low and the enable high, %0d falling-edge shifts after them; %0d rises with the pad, %0d reset clears, %0d test-mode drops; %0d failures",
+             $realtime, checks, PINS, shift_edges, capture_edges, fall_edges, fall_shifts, rises,
              reset_clears, mode_drops, errors);
     if (errors == 0)
       $display("SCAN ENABLE RETIME PASS");
