@@ -173,7 +173,8 @@ scan-flush-bad: netcheck-netlist-exists scan-flush-changed scan-flush-retime-bad
 	$(call netcheck_expect,scan_flush_clocked,is in no scan chain,$(call flush_bad,scan_flush_clocked,$(NETCHECK_BAD)/clocked.v,$(FLUSH_LENGTHS),$(NETCHECK_CHAINS)))
 
 # The retimed scan enable: one flop's SCE one clk edge late or on the RTL's enable as before the
-# retime, one band's retime flop with its D on test_mode, and that retime flop stitched into its chain.
+# retime, one band's retime flop with its D on test_mode, that retime flop stitched into its chain, a
+# falling-edge flop on its band's enable, and the falling-edge flops' latch fed from the RTL's enable.
 FLUSH_STITCHED = $(NETCHECK_BAD)/flush_stitched
 scan-flush-retime-bad: netcheck-netlist-exists
 	@mkdir -p $(NETCHECK_BAD)
@@ -184,8 +185,14 @@ scan-flush-retime-bad: netcheck-netlist-exists
 	$(call netcheck_expect,scan_flush_late,FAIL scan enable: scan flop $(SCAN_ENABLE_FLOP) SCE 1 at the rising capture edge,$(call flush_bad,scan_flush_late,$(NETCHECK_BAD)/flush_late.v,$(FLUSH_LENGTHS)))
 	python3 scripts/scan_enable.py unretimed $(NETCHECK_NETLIST) '$(SCAN_ENABLE_FLOP)' $(NETCHECK_BAD)/flush_unretimed.v
 	$(call netcheck_expect,scan_flush_unretimed,FAIL scan enable: scan flop $(SCAN_ENABLE_FLOP) SCE 0 at the rising shift edge,$(call flush_bad,scan_flush_unretimed,$(NETCHECK_BAD)/flush_unretimed.v,$(FLUSH_LENGTHS)))
-	python3 scripts/scan_enable.py retime-pin $(NETCHECK_NETLIST) $(SCAN_ENABLE_BAND) D test_mode $(NETCHECK_BAD)/flush_retime_d.v
+	python3 scripts/scan_enable.py move-pin $(NETCHECK_NETLIST) scan_enable_retime_$(SCAN_ENABLE_BAND) D test_mode $(NETCHECK_BAD)/flush_retime_d.v
 	$(call netcheck_expect,scan_flush_retime_d,SCE 1 at the rising capture edge,$(call flush_bad,scan_flush_retime_d,$(NETCHECK_BAD)/flush_retime_d.v,$(FLUSH_LENGTHS)))
+	python3 scripts/scan_enable.py move-pin $(NETCHECK_NETLIST) '$(SCAN_ENABLE_FALL_FLOP)' SCE scan_enable_gate_$(SCAN_ENABLE_FALL_BAND) \
+	  $(NETCHECK_BAD)/flush_fall_band.v
+	$(call netcheck_expect,scan_flush_fall_band,FAIL scan enable: scan flop $(SCAN_ENABLE_FALL_FLOP) SCE 0 at the falling shift edge,$(call flush_bad,scan_flush_fall_band,$(NETCHECK_BAD)/flush_fall_band.v,$(FLUSH_LENGTHS)))
+	python3 scripts/scan_enable.py move-pin $(NETCHECK_NETLIST) scan_enable_lockup_$(SCAN_ENABLE_FALL_BAND) D scan_enable_retime_$(SCAN_ENABLE_FALL_BAND)/D \
+	  $(NETCHECK_BAD)/flush_latch_unretimed.v
+	$(call netcheck_expect,scan_flush_latch_unretimed,FAIL scan enable: scan flop $(SCAN_ENABLE_FALL_FLOP) SCE 0 at the falling shift edge,$(call flush_bad,scan_flush_latch_unretimed,$(NETCHECK_BAD)/flush_latch_unretimed.v,$(FLUSH_LENGTHS)))
 	python3 scripts/scan_enable.py stitched $(NETCHECK_NETLIST) $(NETCHECK_CHAINS) $(SCAN_ENABLE_BAND) $(FLUSH_STITCHED).v $(FLUSH_STITCHED)_chains.txt
 	python3 scripts/scan_flush.py lengths $(FLUSH_STITCHED)_chains.txt $(FLUSH_STITCHED)_lengths.txt
 	python3 scripts/scan_flush.py zeros $(FLUSH_STITCHED)_chains.txt $(FLUSH_STITCHED)_zeros.txt

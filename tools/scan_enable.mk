@@ -6,8 +6,9 @@
 .PHONY: scan-enable scan-enable-bad scan-enable-structure scan-enable-unit scan-enable-unit-bad
 
 SCAN_ENABLE_BENCH = tests/netlist/scan_enable_tb.sv
-# $(call scan_enable_pins,NETLIST,OUT): the bench's SCE list of a netlist
-scan_enable_pins = python3 scripts/scan_enable.py checker $(1) $(2) $(NETCHECK_MODELS)
+# $(call scan_enable_pins,NETLIST,OUT): the bench's SCE list of a netlist, with the falling-edge flops
+# of the chain file marked
+scan_enable_pins = python3 scripts/scan_enable.py checker $(1) $(NETCHECK_CHAINS) $(2) $(NETCHECK_MODELS)
 # $(call scan_enable_run,NAME,NETLIST,PINS)
 scan_enable_run = $(call netcheck_run,$(1),$(2) $(3) $(SCAN_ENABLE_BENCH),scan_enable_tb,+seed=$(NETCHECK_SEED),scan_enable.py)
 # $(call scan_enable_structure,NETLIST[,CHAINS])
@@ -26,10 +27,13 @@ scan-enable-structure: netcheck-netlist-exists
 # edge late behind an extra flop, on its band's retime flop output alone, on the RTL's enable as before the
 # retime, and on the next band's enable; the flop taken out; a held flop outside the chains clocked.
 # Then band 3's retime flop with its D on test_mode, its reset tied high or on the rx_clk reset, and
-# stitched into its chain. The simulation cannot tell the band or the rx_clk reset, which are the
-# same nets' functions in test mode, so those go to the structure check alone.
+# stitched into its chain, and in band 7 a falling-edge flop on the band's enable and the latch of the
+# falling-edge flops fed from the RTL's enable. The simulation cannot tell the band or the rx_clk
+# reset, which are the same nets' functions in test mode, so those go to the structure check alone.
 SCAN_ENABLE_FLOP = u_core.u_csr.mode512$$_DFFE_PN0P_
 SCAN_ENABLE_BAND = 3
+SCAN_ENABLE_FALL_FLOP = u_core.u_jtag_tap.tdo_oe$$_DFF_NN0_
+SCAN_ENABLE_FALL_BAND = 7
 SCAN_ENABLE_FOLLOW = $(NETCHECK_BAD)/scan_enable_follow
 # $(call scan_enable_bad_run,NAME): the pin list and the simulation of the bad netlist NAME.v
 scan_enable_bad_run = $(call scan_enable_pins,$(NETCHECK_BAD)/$(1).v,$(NETCHECK_BAD)/$(1)_pins.sv) \
@@ -57,17 +61,25 @@ scan-enable-bad: netcheck-netlist-exists
 	$(call netcheck_expect,scan_enable_unretimed,scan flop $(SCAN_ENABLE_FLOP) SCE 0$(comma) expected 1,$(call scan_enable_bad_run,scan_enable_unretimed))
 	python3 scripts/scan_enable.py other-band $(NETCHECK_NETLIST) '$(SCAN_ENABLE_FLOP)' $(NETCHECK_BAD)/scan_enable_band.v
 	$(call netcheck_expect,scan_enable_band_structure,has its SCE from scan_enable_gate_,$(call scan_enable_structure,$(NETCHECK_BAD)/scan_enable_band.v))
-	python3 scripts/scan_enable.py retime-pin $(NETCHECK_NETLIST) $(SCAN_ENABLE_BAND) D test_mode $(NETCHECK_BAD)/scan_enable_retime_d.v
+	python3 scripts/scan_enable.py move-pin $(NETCHECK_NETLIST) scan_enable_retime_$(SCAN_ENABLE_BAND) D test_mode $(NETCHECK_BAD)/scan_enable_retime_d.v
 	$(call netcheck_expect,scan_enable_retime_d_structure,scan_enable_retime_$(SCAN_ENABLE_BAND): D is not test_mode & spi_cs_n,$(call scan_enable_structure,$(NETCHECK_BAD)/scan_enable_retime_d.v))
 	$(call netcheck_expect,scan_enable_retime_d,SCE 1$(comma) expected 0,$(call scan_enable_bad_run,scan_enable_retime_d))
-	python3 scripts/scan_enable.py retime-pin $(NETCHECK_NETLIST) $(SCAN_ENABLE_BAND) RESET_B "1'b1" $(NETCHECK_BAD)/scan_enable_reset_tied.v
+	python3 scripts/scan_enable.py move-pin $(NETCHECK_NETLIST) scan_enable_retime_$(SCAN_ENABLE_BAND) RESET_B "1'b1" $(NETCHECK_BAD)/scan_enable_reset_tied.v
 	$(call netcheck_expect,scan_enable_reset_tied_structure,scan_enable_retime_$(SCAN_ENABLE_BAND): RESET_B comes from 1,$(call scan_enable_structure,$(NETCHECK_BAD)/scan_enable_reset_tied.v))
 	$(call netcheck_expect,scan_enable_reset_tied,SCE 1$(comma) expected 0,$(call scan_enable_bad_run,scan_enable_reset_tied))
-	python3 scripts/scan_enable.py retime-pin $(NETCHECK_NETLIST) $(SCAN_ENABLE_BAND) RESET_B u_core.u_rst_rx.u_bypass $(NETCHECK_BAD)/scan_enable_reset_rx.v
+	python3 scripts/scan_enable.py move-pin $(NETCHECK_NETLIST) scan_enable_retime_$(SCAN_ENABLE_BAND) RESET_B u_core.u_rst_rx.u_bypass $(NETCHECK_BAD)/scan_enable_reset_rx.v
 	$(call netcheck_expect,scan_enable_reset_rx_structure,scan_enable_retime_$(SCAN_ENABLE_BAND): RESET_B comes from u_core.u_rst_rx.u_bypass,$(call scan_enable_structure,$(NETCHECK_BAD)/scan_enable_reset_rx.v))
 	python3 scripts/scan_enable.py stitched $(NETCHECK_NETLIST) $(NETCHECK_CHAINS) $(SCAN_ENABLE_BAND) $(NETCHECK_BAD)/scan_enable_stitched.v \
 	  $(NETCHECK_BAD)/scan_enable_stitched_chains.txt
 	$(call netcheck_expect,scan_enable_stitched_structure,scan_enable_retime_$(SCAN_ENABLE_BAND) is sg13g2_sdfrbpq_1,$(call scan_enable_structure,$(NETCHECK_BAD)/scan_enable_stitched.v,$(NETCHECK_BAD)/scan_enable_stitched_chains.txt))
+	python3 scripts/scan_enable.py move-pin $(NETCHECK_NETLIST) '$(SCAN_ENABLE_FALL_FLOP)' SCE scan_enable_gate_$(SCAN_ENABLE_FALL_BAND) \
+	  $(NETCHECK_BAD)/scan_enable_fall_band.v
+	$(call netcheck_expect,scan_enable_fall_band_structure,falling-edge scan flop $(SCAN_ENABLE_FALL_FLOP) of chain $(SCAN_ENABLE_FALL_BAND) has its SCE from scan_enable_gate_$(SCAN_ENABLE_FALL_BAND),$(call scan_enable_structure,$(NETCHECK_BAD)/scan_enable_fall_band.v))
+	$(call netcheck_expect,scan_enable_fall_band,falling-edge scan flop $(SCAN_ENABLE_FALL_FLOP) SCE 0$(comma) expected 1,$(call scan_enable_bad_run,scan_enable_fall_band))
+	python3 scripts/scan_enable.py move-pin $(NETCHECK_NETLIST) scan_enable_lockup_$(SCAN_ENABLE_FALL_BAND) D scan_enable_retime_$(SCAN_ENABLE_FALL_BAND)/D \
+	  $(NETCHECK_BAD)/scan_enable_latch_unretimed.v
+	$(call netcheck_expect,scan_enable_latch_unretimed_structure,scan_enable_lockup_$(SCAN_ENABLE_FALL_BAND): D comes from,$(call scan_enable_structure,$(NETCHECK_BAD)/scan_enable_latch_unretimed.v))
+	$(call netcheck_expect,scan_enable_latch_unretimed,falling-edge scan flop $(SCAN_ENABLE_FALL_FLOP) SCE 0$(comma) expected 1,$(call scan_enable_bad_run,scan_enable_latch_unretimed))
 	$(call netcheck_expect,scan_enable_stitched_pins,4195 scan flops with an SCE pin,$(call scan_enable_pins,$(NETCHECK_BAD)/scan_enable_stitched.v,$(NETCHECK_BAD)/scan_enable_stitched_pins.sv))
 
 # The chain checks on the netlist under test, and on band 3's retime flop stitched into its chain, in
@@ -93,9 +105,11 @@ scan-enable-chains-bad: netcheck-netlist-exists
 	$(call netcheck_expect,chain_order_band,the first $(SCAN_ENABLE_FLOP) from scan_enable_gate_,$(call chain_order_run,$(NETCHECK_BAD)/chains_band.v,$(NETCHECK_CHAINS)))
 
 # One band of the structure in the kit's cells, against the test procedure's model: the rise with
-# spi_cs_n, the fall one clk edge after it, test_mode low holding the enable low, and the reset. Its
-# bad inputs drop test_mode from the gate, take the retime flop's D from the pad or tie its reset
-# high, and move one flop's SCE onto the retime flop alone or behind an extra flop.
+# spi_cs_n, the fall one clk edge after it and half a cycle later for the falling-edge flop, test_mode
+# low holding the enable low, and the reset. Its bad inputs drop test_mode from the gate, take the
+# retime flop's D from the pad or tie its reset high, move one flop's SCE onto the retime flop alone
+# or behind an extra flop, put the falling-edge flop on the band's enable, and feed the latch from
+# the RTL's enable.
 SCAN_ENABLE_UNIT_DIR = $(NETCHECK_DIR)/scan_enable_unit
 SCAN_ENABLE_BAND_NETLIST = tests/cases/scan_enable_retime/band.v
 SCAN_ENABLE_UNIT_BENCH = tests/unit/scan_enable_retime_tb.sv
@@ -122,11 +136,13 @@ define scan_enable_unit_expect
 endef
 
 scan-enable-unit-bad:
-	$(call scan_enable_unit_expect,no_test_mode,FAIL mbist: flop_fall SCE 1$(comma) expected 0 after a test_mode change)
+	$(call scan_enable_unit_expect,no_test_mode,FAIL mbist: flop_1 SCE 1$(comma) expected 0 after a test_mode change)
 	$(call scan_enable_unit_expect,d_on_pad,FAIL entry: flop_fall SCE 1$(comma) expected 0 after a test_mode change)
-	$(call scan_enable_unit_expect,reset_tied,FAIL reset: flop_fall SCE 1$(comma) expected 0 after a reset change)
+	$(call scan_enable_unit_expect,reset_tied,FAIL reset: flop_1 SCE 1$(comma) expected 0 after a reset change)
 	$(call scan_enable_unit_expect,q_only,FAIL rise: flop_2 SCE 0$(comma) expected 1)
 	$(call scan_enable_unit_expect,late,FAIL rise: flop_2 SCE 0$(comma) expected 1)
+	$(call scan_enable_unit_expect,fall_on_band,FAIL fall: flop_fall SCE 0$(comma) expected 1)
+	$(call scan_enable_unit_expect,latch_unretimed,FAIL fall: flop_fall SCE 0$(comma) expected 1)
 
 netcheck: scan-enable scan-enable-chains scan-enable-unit
 netcheck-bad: scan-enable-bad scan-enable-chains-bad scan-enable-unit-bad
