@@ -12,7 +12,7 @@ NETCHECK_BENCH = tests/netlist/sram_preset.sv
 
 .PHONY: netcheck xcheck xcheck-rtl xcheck-netlist bist-netlist scan-flush current-density \
   netcheck-netlist-exists netcheck-bad read-bypass read-bypass-bad xcheck-bad bist-bad scan-flush-bad scan-flush-changed \
-  scan-flush-retime-bad current-density-bad
+  scan-flush-retime-bad scan-capture-bad current-density-bad
 
 netcheck: xcheck read-bypass bist-netlist scan-flush current-density
 
@@ -148,7 +148,7 @@ MISPLACED_ZEROS = $(NETCHECK_BAD)/misplaced_zeros.txt
 flush_zeros = $(if $(filter none,$(1)),,+zeros=$(or $(1),$(FLUSH_ZEROS)))
 flush_bad = $(call netcheck_run,bad/$(1),$(2) $(or $(6),$(FLUSH_PINS)) $(FLUSH_BENCH),scan_flush_tb,+seed=$(NETCHECK_SEED) +lengths=$(3) $(call flush_zeros,$(5)) +record=$(NETCHECK_BAD)/$(1).record,scan_flush.py,$(call flush_verdict,$(3),$(NETCHECK_BAD)/$(1).record,$(if $(4),$(2)),$(4)))
 # The two read select cases fail unless the draw loads all nine 0, one load in 512.
-scan-flush-bad: netcheck-netlist-exists scan-flush-changed scan-flush-retime-bad
+scan-flush-bad: netcheck-netlist-exists scan-flush-changed scan-flush-retime-bad scan-capture-bad
 	@mkdir -p $(NETCHECK_BAD)
 	python3 scripts/scan_flush.py lengths $(NETCHECK_CHAINS) $(FLUSH_LENGTHS)
 	python3 scripts/scan_flush.py zeros $(NETCHECK_CHAINS) $(FLUSH_ZEROS)
@@ -198,6 +198,22 @@ scan-flush-retime-bad: netcheck-netlist-exists
 	python3 scripts/scan_flush.py zeros $(FLUSH_STITCHED)_chains.txt $(FLUSH_STITCHED)_zeros.txt
 	$(call flush_pins,$(FLUSH_STITCHED).v,$(FLUSH_STITCHED)_chains.txt,$(FLUSH_STITCHED)_pins.sv)
 	$(call netcheck_expect,scan_flush_stitched,scan_enable_retime_$(SCAN_ENABLE_BAND) of chain $(SCAN_ENABLE_BAND) feeds the scan enable,$(call flush_bad,scan_flush_stitched,$(FLUSH_STITCHED).v,$(FLUSH_STITCHED)_lengths.txt,$(FLUSH_STITCHED)_chains.txt,$(FLUSH_STITCHED)_zeros.txt,$(FLUSH_STITCHED)_pins.sv))
+
+# The capture model on a flush record without the pins of the last load edge, and on one with
+# spi_cs_n high at that edge, so that the retime flops would hold 1 and the capture edge shift
+FLUSH_RECORD = $(NETCHECK_BAD)/flush_record
+scan-capture-bad: netcheck-netlist-exists
+	@mkdir -p $(NETCHECK_BAD)
+	python3 scripts/scan_flush.py lengths $(NETCHECK_CHAINS) $(FLUSH_LENGTHS) > /dev/null
+	python3 scripts/scan_flush.py zeros $(NETCHECK_CHAINS) $(FLUSH_ZEROS) > /dev/null
+	$(call flush_pins,$(NETCHECK_NETLIST),$(NETCHECK_CHAINS),$(FLUSH_PINS))
+	$(NETCHECK_SIMULATE) $(NETCHECK_MODELS) $(NETCHECK_NETLIST) $(FLUSH_PINS) $(FLUSH_BENCH) --top scan_flush_tb \
+	  +seed=$(NETCHECK_SEED) +lengths=$(FLUSH_LENGTHS) +zeros=$(FLUSH_ZEROS) +record=$(FLUSH_RECORD).record > $(FLUSH_RECORD).log 2>&1
+	grep -v '^last ' $(FLUSH_RECORD).record > $(FLUSH_RECORD)_unlast.record
+	sed 's/^last spi_cs_n 0$$/last spi_cs_n 1/' $(FLUSH_RECORD).record > $(FLUSH_RECORD)_high.record
+	@grep -q '^last spi_cs_n 1$$' $(FLUSH_RECORD)_high.record || { echo "the record has no spi_cs_n low at the last load edge"; exit 1; }
+	$(call netcheck_expect,scan_capture_unlast,the record has no pins of the last load edge,python3 scripts/scan_flush.py judge $(FLUSH_RECORD).log 0 $(call flush_verdict,$(FLUSH_LENGTHS),$(FLUSH_RECORD)_unlast.record))
+	$(call netcheck_expect,scan_capture_high,differ from the cell functions,python3 scripts/scan_flush.py judge $(FLUSH_RECORD).log 0 $(call flush_verdict,$(FLUSH_LENGTHS),$(FLUSH_RECORD)_high.record))
 
 # The simulation of a netlist with one inverter before a captured flop turned into a buffer, judged
 # against the cell functions of the netlist as it is
