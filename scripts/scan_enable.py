@@ -274,12 +274,52 @@ def check_source(logic, faults, name, pin, wanted, label):
         faults.append(f"{name}: {pin} comes from {source}{' inverted' if inverted else ''}, not from {label}")
 
 
-def structure(netlist, chains, liberty):
+def placements(layout, names):
+    """The y coordinate of each named component in a DEF."""
+    if not Path(layout).is_file():
+        raise Failure(f"no layout {layout}")
+    found = {}
+    component = re.compile(r"^\s*-\s+(\S+)\s+\S+\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    with open(layout) as text:
+        for line in text:
+            match = component.match(line)
+            if match:
+                name = match.group(1).replace("\\", "")
+                if name in names:
+                    found[name] = int(match.group(3))
+    return found
+
+
+def band_of_place(layout, bands, gate_bands):
+    """Clock gates that take the enable of a band they do not lie in. A band spans the rows of its
+    flops, and bands may overlap; a gate outside every band belongs to the nearest."""
+    found = placements(layout, set(bands) | set(gate_bands))
+    missing = sorted((set(bands) | set(gate_bands)) - set(found))
+    if missing:
+        raise Failure(f"{layout}: {counted(len(missing), 'instance', 'instances')} not placed, the first {missing[0]}")
+    spans = {}
+    for name, band in bands.items():
+        low, high = spans.get(band, (found[name], found[name]))
+        spans[band] = (min(low, found[name]), max(high, found[name]))
+    wrong = []
+    for name, band in sorted(gate_bands.items()):
+        y = found[name]
+        distance = {other: max(low - y, y - high, 0) for other, (low, high) in spans.items()}
+        allowed = sorted(other for other in distance if distance[other] == min(distance.values()))
+        if band not in allowed:
+            wrong.append(f"clock gate {name} lies in band {' or '.join(map(str, allowed))} (y {y / 1000:.1f} um) "
+                         f"but takes the enable of band {band}, whose flops span y {spans[band][0] / 1000:.1f} "
+                         f"to {spans[band][1] / 1000:.1f} um")
+    return wrong, spans
+
+
+def structure(netlist, chains, liberty, layout=None):
     """The eight retime flops and gates as the test structure gives them, every chain flop's SCE on
     its own band's gate, every clock gate's on one of them, and the RTL's enable on the retime flops
     and gates alone. The falling-edge flops of a band take their SCE from a second gate, whose
     retimed input passes a latch that is open while clk is low, so that it falls only after the
-    falling edge of the cycle whose rising edge took spi_cs_n low. The faults are listed and counted."""
+    falling edge of the cycle whose rising edge took spi_cs_n low. The latch's reset is the clk
+    domain's or held off by a tie. The faults are listed and counted."""
     logic = Logic(netlist, liberty)
     elements = scan_capture.chain_elements(chains)
     test_mode = pad_output(logic, "test_mode")
@@ -328,7 +368,12 @@ def structure(netlist, chains, liberty):
                 if not LATCH_CELL.match(logic.instances[latch][0]):
                     faults.append(f"{latch} is {logic.instances[latch][0]}, not an sg13g2_dllrq latch")
                 check_source(logic, faults, latch, "GATE_N", "clk", "the clk pad")
-                check_source(logic, faults, latch, "RESET_B", CLK_RESET, CLK_RESET)
+                # A latch held out of reset still clears with the retime flop while clk is low.
+                reset, _, inverted = logic.source(logic.instances[latch][1].get("RESET_B"))
+                tied = reset == "1'b1" or (reset in logic.instances and not inverted
+                                           and logic.instances[reset][0].startswith("sg13g2_tiehi"))
+                if not tied:
+                    check_source(logic, faults, latch, "RESET_B", CLK_RESET, f"{CLK_RESET} or a tie high")
                 check_source(logic, faults, latch, "D", retime, retime)
                 late = logic.instances[latch][1].get("Q")
                 table = logic.table(output_of(logic, fall_gate), [test_mode, select, late])
@@ -373,6 +418,9 @@ def structure(netlist, chains, liberty):
             checked[band] += 1
     if wrong:
         faults.append(f"{counted(len(wrong), 'SCE pin', 'SCE pins')} on the wrong enable, the first: {wrong[0]}")
+    if layout:
+        misplaced, _ = band_of_place(layout, bands, gate_bands)
+        faults += misplaced
     for net in sorted(enables):
         stray = [f"{name}/{pin}" for name, pin in logic.sinks(net)
                  if not ((name.startswith("scan_enable_retime_") and pin == "D") or (name in gates and pin == "B1"))]
@@ -384,10 +432,11 @@ def structure(netlist, chains, liberty):
     if faults:
         raise Failure(f"{counted(len(faults), 'fault', 'faults')} in the retimed scan enable")
     late = ", ".join(f"{FALL_GATE.format(c)} ({len(names)})" for c, names in sorted(falling.items()))
+    placed = "by their place in the layout" if layout else "not checked against the layout"
     print(f"scan enable structure: {BANDS} retime flops on clk with D = test_mode & spi_cs_n and the reset of "
           f"{CLK_RESET}, each with its gate; scan flops by band {', '.join(str(checked[c]) for c in range(BANDS))} "
           f"({sum(checked.values())}), falling-edge flops on {late or 'no gate'}; clock gates in bands "
-          f"{', '.join(str(band) for _, band in sorted(gate_bands.items()))}")
+          f"{', '.join(str(band) for _, band in sorted(gate_bands.items()))}, {placed}")
 
 
 # Verdicts
@@ -707,6 +756,7 @@ def main():
     command.add_argument("netlist")
     command.add_argument("chains")
     command.add_argument("--liberty", nargs="+", required=True)
+    command.add_argument("--layout", help="the DEF, for the band of each clock gate by its place")
     command = commands.add_parser("judge", help="the bench's verdict on the log")
     command.add_argument("log")
     command.add_argument("status", help="the simulator's exit status")

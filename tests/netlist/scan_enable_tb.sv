@@ -62,12 +62,14 @@ module scan_enable_tb;
   always @(posedge clk or negedge rst_n)
     retimed <= !rst_n ? 1'b0 : test_mode & spi_cs_n;
 
+  // The falling-edge flops' latch follows the retime flop while clk is low. A reset while clk is
+  // high leaves it unknown to the model until clk falls, as the latch may take the reset or hold.
   logic late = 0;
   always @(clk or retimed or rst_n)
-    if (!rst_n)
-      late = 0;
-    else if (!clk)
+    if (!clk)
       late = retimed;
+    else if (!rst_n && late !== 1'b0)
+      late = 1'bx;
 
   function automatic logic enable();
     return test_mode & (spi_cs_n | retimed);
@@ -124,7 +126,8 @@ module scan_enable_tb;
     if (settled)
       return;
     for (int i = 0; i < pins.FLOPS; i++)
-      if (pins.flop_sce[i] !== (pins.flop_falls[i] ? want_fall : want) && !flop_failed[i]) begin
+      if (pins.flop_sce[i] !== (pins.flop_falls[i] ? want_fall : want) && !flop_failed[i]
+          && !(pins.flop_falls[i] && want_fall === 1'bx && pins.flop_sce[i] !== 1'bx)) begin
         flop_failed[i] = 1;
         fail_pin(pins.flop_falls[i] ? "falling-edge scan flop" : "scan flop", pins.flop_names[i], pins.flop_sce[i],
                  pins.flop_falls[i] ? want_fall : want, cause);

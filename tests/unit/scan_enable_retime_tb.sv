@@ -39,7 +39,8 @@ module scan_enable_retime_tb;
   string names [PINS] = '{"flop_fall", "flop_1", "flop_2", "flop_3", "flop_gated", "clock_gate"};
 
   // Model of the procedure: the retime flop holds the enable of the last rising edge, and the latch
-  // of the falling-edge flop passes it on while clk is low; reset clears both.
+  // of the falling-edge flop passes it on while clk is low. Reset clears the flop, and the bench
+  // applies it with clk low, so the latch follows.
   logic retimed = 0;
   logic late = 0;
   logic [4:0] chain = 0;
@@ -143,6 +144,8 @@ module scan_enable_retime_tb;
     if (!level) begin
       if (test_mode && !spi_cs_n && retimed)
         reset_clears++;
+      if (clk)
+        fail("reset with clk high");
       retimed = 0;
       late = 0;
       chain = 0;

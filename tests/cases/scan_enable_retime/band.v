@@ -17,6 +17,7 @@ module scan_enable_band (clk, rst_clk_n, test_mode, spi_cs_n, gate, d, scan_in, 
   wire scan_enable_q;
   wire scan_enable;
   wire scan_enable_late;
+  wire latch_high;
   wire scan_enable_fall;
   wire [3:0] enable_tree;
   wire [2:0] clk_tree;
@@ -28,7 +29,8 @@ module scan_enable_band (clk, rst_clk_n, test_mode, spi_cs_n, gate, d, scan_in, 
   sg13g2_buf_1 clk_retime (.X(clk_tree[0]), .A(clk));
   sg13g2_dfrbpq_1 scan_enable_retime (.Q(scan_enable_q), .CLK(clk_tree[0]), .D(scan_en), .RESET_B(rst_clk_n));
   sg13g2_a21o_1 scan_enable_gate (.X(scan_enable), .A1(test_mode), .A2(scan_enable_q), .B1(scan_en));
-  sg13g2_dllrq_1 scan_enable_lockup (.Q(scan_enable_late), .D(scan_enable_q), .GATE_N(clk_tree[0]), .RESET_B(rst_clk_n));
+  sg13g2_tiehi latch_tie (.L_HI(latch_high));
+  sg13g2_dllrq_1 scan_enable_lockup (.Q(scan_enable_late), .D(scan_enable_q), .GATE_N(clk_tree[0]), .RESET_B(latch_high));
   sg13g2_a21o_1 scan_enable_fall_gate (.X(scan_enable_fall), .A1(test_mode), .A2(scan_enable_late), .B1(scan_en));
 
   // enable tree
