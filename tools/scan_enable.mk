@@ -11,8 +11,9 @@ SCAN_ENABLE_BENCH = tests/netlist/scan_enable_tb.sv
 scan_enable_pins = python3 scripts/scan_enable.py checker $(1) $(NETCHECK_CHAINS) $(2) $(NETCHECK_MODELS)
 # $(call scan_enable_run,NAME,NETLIST,PINS)
 scan_enable_run = $(call netcheck_run,$(1),$(2) $(3) $(SCAN_ENABLE_BENCH),scan_enable_tb,+seed=$(NETCHECK_SEED),scan_enable.py)
-# $(call scan_enable_structure,NETLIST[,CHAINS])
-scan_enable_structure = python3 scripts/scan_enable.py structure $(1) $(or $(2),$(NETCHECK_CHAINS)) --liberty $(FLUSH_LIBERTY)
+# $(call scan_enable_structure,NETLIST[,CHAINS]), with the clock gates' bands by their place in the layout
+scan_enable_structure = python3 scripts/scan_enable.py structure $(1) $(or $(2),$(NETCHECK_CHAINS)) --liberty $(FLUSH_LIBERTY) \
+  --layout $(NETCHECK_LAYOUT)
 
 scan-enable: netcheck-netlist-exists scan-enable-structure
 	@mkdir -p $(NETCHECK_DIR)
@@ -28,12 +29,14 @@ scan-enable-structure: netcheck-netlist-exists
 # retime, and on the next band's enable; the flop taken out; a held flop outside the chains clocked.
 # Then band 3's retime flop with its D on test_mode, its reset tied high or on the rx_clk reset, and
 # stitched into its chain, and in band 7 a falling-edge flop on the band's enable and the latch of the
-# falling-edge flops fed from the RTL's enable. The simulation cannot tell the band or the rx_clk
+# falling-edge flops fed from the RTL's enable. Then band 3's retime flop clocked by rx_clk, and a clock
+# gate on the enable of a band it does not lie in. The simulation cannot tell a band or the rx_clk
 # reset, which are the same nets' functions in test mode, so those go to the structure check alone.
 SCAN_ENABLE_FLOP = u_core.u_csr.mode512$$_DFFE_PN0P_
 SCAN_ENABLE_BAND = 3
 SCAN_ENABLE_FALL_FLOP = u_core.u_jtag_tap.tdo_oe$$_DFF_NN0_
 SCAN_ENABLE_FALL_BAND = 7
+SCAN_ENABLE_CLOCK_GATE = u_core.u_traceback.bank[0].u_clock_gate.u_cell
 SCAN_ENABLE_FOLLOW = $(NETCHECK_BAD)/scan_enable_follow
 # $(call scan_enable_bad_run,NAME): the pin list and the simulation of the bad netlist NAME.v
 scan_enable_bad_run = $(call scan_enable_pins,$(NETCHECK_BAD)/$(1).v,$(NETCHECK_BAD)/$(1)_pins.sv) \
@@ -80,6 +83,12 @@ scan-enable-bad: netcheck-netlist-exists
 	  $(NETCHECK_BAD)/scan_enable_latch_unretimed.v
 	$(call netcheck_expect,scan_enable_latch_unretimed_structure,scan_enable_lockup_$(SCAN_ENABLE_FALL_BAND): D comes from,$(call scan_enable_structure,$(NETCHECK_BAD)/scan_enable_latch_unretimed.v))
 	$(call netcheck_expect,scan_enable_latch_unretimed,falling-edge scan flop $(SCAN_ENABLE_FALL_FLOP) SCE 0$(comma) expected 1,$(call scan_enable_bad_run,scan_enable_latch_unretimed))
+	python3 scripts/scan_enable.py move-pin $(NETCHECK_NETLIST) scan_enable_retime_$(SCAN_ENABLE_BAND) CLK rx_clk $(NETCHECK_BAD)/scan_enable_retime_rx.v
+	$(call netcheck_expect,scan_enable_retime_rx_structure,scan_enable_retime_$(SCAN_ENABLE_BAND): CLK comes from,$(call scan_enable_structure,$(NETCHECK_BAD)/scan_enable_retime_rx.v))
+	$(call netcheck_expect,scan_enable_retime_rx,scan flop scan_head_$(SCAN_ENABLE_BAND) SCE,$(call scan_enable_bad_run,scan_enable_retime_rx))
+	python3 scripts/scan_enable.py move-pin $(NETCHECK_NETLIST) '$(SCAN_ENABLE_CLOCK_GATE)' SCE scan_enable_gate_$(SCAN_ENABLE_BAND) \
+	  $(NETCHECK_BAD)/scan_enable_gate_band.v
+	$(call netcheck_expect,scan_enable_gate_band_structure,clock gate $(SCAN_ENABLE_CLOCK_GATE) lies in band,$(call scan_enable_structure,$(NETCHECK_BAD)/scan_enable_gate_band.v))
 	$(call netcheck_expect,scan_enable_stitched_pins,4195 scan flops with an SCE pin,$(call scan_enable_pins,$(NETCHECK_BAD)/scan_enable_stitched.v,$(NETCHECK_BAD)/scan_enable_stitched_pins.sv))
 
 # The chain checks on the netlist under test, and on band 3's retime flop stitched into its chain, in
