@@ -36,7 +36,8 @@ SCAN_ENABLE_FLOP = u_core.u_csr.mode512$$_DFFE_PN0P_
 SCAN_ENABLE_BAND = 3
 SCAN_ENABLE_FALL_FLOP = u_core.u_jtag_tap.tdo_oe$$_DFF_NN0_
 SCAN_ENABLE_FALL_BAND = 7
-SCAN_ENABLE_CLOCK_GATE = u_core.u_traceback.bank[0].u_clock_gate.u_cell
+SCAN_ENABLE_CLOCK_GATE = u_core.u_traceback.bank[1].u_clock_gate.u_cell
+SCAN_ENABLE_FAR_BAND = 7
 SCAN_ENABLE_FOLLOW = $(NETCHECK_BAD)/scan_enable_follow
 # $(call scan_enable_bad_run,NAME): the pin list and the simulation of the bad netlist NAME.v
 scan_enable_bad_run = $(call scan_enable_pins,$(NETCHECK_BAD)/$(1).v,$(NETCHECK_BAD)/$(1)_pins.sv) \
@@ -86,9 +87,9 @@ scan-enable-bad: netcheck-netlist-exists
 	python3 scripts/scan_enable.py move-pin $(NETCHECK_NETLIST) scan_enable_retime_$(SCAN_ENABLE_BAND) CLK rx_clk $(NETCHECK_BAD)/scan_enable_retime_rx.v
 	$(call netcheck_expect,scan_enable_retime_rx_structure,scan_enable_retime_$(SCAN_ENABLE_BAND): CLK comes from,$(call scan_enable_structure,$(NETCHECK_BAD)/scan_enable_retime_rx.v))
 	$(call netcheck_expect,scan_enable_retime_rx,scan flop scan_head_$(SCAN_ENABLE_BAND) SCE,$(call scan_enable_bad_run,scan_enable_retime_rx))
-	python3 scripts/scan_enable.py move-pin $(NETCHECK_NETLIST) '$(SCAN_ENABLE_CLOCK_GATE)' SCE scan_enable_gate_$(SCAN_ENABLE_BAND) \
+	python3 scripts/scan_enable.py move-pin $(NETCHECK_NETLIST) '$(SCAN_ENABLE_CLOCK_GATE)' SCE scan_enable_gate_$(SCAN_ENABLE_FAR_BAND) \
 	  $(NETCHECK_BAD)/scan_enable_gate_band.v
-	$(call netcheck_expect,scan_enable_gate_band_structure,clock gate $(SCAN_ENABLE_CLOCK_GATE) lies in band,$(call scan_enable_structure,$(NETCHECK_BAD)/scan_enable_gate_band.v))
+	$(call netcheck_expect,scan_enable_gate_band_structure,but takes the enable of band $(SCAN_ENABLE_FAR_BAND),$(call scan_enable_structure,$(NETCHECK_BAD)/scan_enable_gate_band.v))
 	$(call netcheck_expect,scan_enable_stitched_pins,4195 scan flops with an SCE pin,$(call scan_enable_pins,$(NETCHECK_BAD)/scan_enable_stitched.v,$(NETCHECK_BAD)/scan_enable_stitched_pins.sv))
 
 # The chain checks on the netlist under test, and on band 3's retime flop stitched into its chain, in
