@@ -15,10 +15,13 @@ scan_enable_run = $(call netcheck_run,$(1),$(2) $(3) $(SCAN_ENABLE_BENCH),scan_e
 scan_enable_structure = python3 scripts/scan_enable.py structure $(1) $(or $(2),$(NETCHECK_CHAINS)) --liberty $(FLUSH_LIBERTY) \
   --layout $(NETCHECK_LAYOUT)
 
-scan-enable: netcheck-netlist-exists scan-enable-structure
+# The simulation runs whatever the structure check finds, and either failing fails the target.
+scan-enable: netcheck-netlist-exists
 	@mkdir -p $(NETCHECK_DIR)
 	$(call scan_enable_pins,$(NETCHECK_NETLIST),$(NETCHECK_DIR)/scan_enable_pins.sv)
-	@$(call scan_enable_run,scan_enable,$(NETCHECK_NETLIST),$(NETCHECK_DIR)/scan_enable_pins.sv)
+	@{ $(call scan_enable_run,scan_enable,$(NETCHECK_NETLIST),$(NETCHECK_DIR)/scan_enable_pins.sv); }; simulation=$$?; \
+	  $(MAKE) --no-print-directory scan-enable-structure; structure=$$?; \
+	  test $$simulation -eq 0 && test $$structure -eq 0
 
 scan-enable-structure: netcheck-netlist-exists
 	@start=$$(date +%s); $(call scan_enable_structure,$(NETCHECK_NETLIST)); status=$$?; \
