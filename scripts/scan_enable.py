@@ -21,9 +21,10 @@ FLUSH_SCOPE = "scan_flush_tb.dut"
 PHASES = {
     "functional": ("functional",),
     "test mode entry": ("capture",),
-    "shift": ("shift", "rises"),
-    "shift and capture": ("shift", "fall", "capture", "rises", "clears"),
     "capture": ("capture",),
+    "shift and capture": ("shift", "fall", "capture", "rises", "clears"),
+    "shift": ("shift",),
+    "mode changes": ("shift", "functional", "drops"),
     "functional again": ("functional",),
 }
 SIMPLE_NAME = re.compile(r"[A-Za-z_][\w$]*")
@@ -462,14 +463,15 @@ def judge(log, status):
         raise Failure(f"{len(failures)} failures, the first: {failures[0]}")
     summary = re.compile(r"phase (.+): (\d+) scan flops and (\d+) clock gates checked in (\d+) samples over "
                          r"(\d+) clk cycles; edges: (\d+) shift, (\d+) fall, (\d+) capture, (\d+) functional; "
-                         r"(\d+) rises with spi_cs_n, (\d+) reset clears; (\d+) falling-edge flops, (\d+) falling "
-                         r"edges with their enable held; (\d+) failures$")
+                         r"(\d+) rises with spi_cs_n, (\d+) reset clears, (\d+) ends of test mode with the retime "
+                         r"flops high; (\d+) falling-edge flops, (\d+) falling edges with their enable held; "
+                         r"(\d+) failures$")
     phases = {}
     for match in map(summary.search, lines):
         if match:
             name, *counts = match.groups()
             phases[name] = dict(zip(("flops", "gates", "samples", "cycles", "shift", "fall", "capture",
-                                     "functional", "rises", "clears", "falling", "held", "failures"),
+                                     "functional", "rises", "clears", "drops", "falling", "held", "failures"),
                                     map(int, counts)))
     if list(phases) != list(PHASES):
         raise Failure(f"the phases {list(phases) or 'none'}, expected {list(PHASES)}")
@@ -490,11 +492,12 @@ def judge(log, status):
     if verdicts != ["SCAN ENABLE PASS"]:
         raise Failure(f"the bench's verdicts: {verdicts or 'none'}")
     edges = {kind: sum(counts[kind] for counts in phases.values())
-             for kind in ("shift", "fall", "capture", "functional", "rises", "clears", "held")}
+             for kind in ("shift", "fall", "capture", "functional", "rises", "clears", "drops", "held")}
     print(f"scan enable: PASS, {FLOPS} scan flops and {GATES} clock gates in {len(phases)} phases, "
           f"{sum(counts['samples'] for counts in phases.values())} samples, clk edges: {edges['shift']} shift, "
           f"{edges['fall']} with spi_cs_n low and the enable high, {edges['capture']} capture, "
-          f"{edges['functional']} functional; {edges['rises']} rises with spi_cs_n, {edges['clears']} reset clears; "
+          f"{edges['functional']} functional; {edges['rises']} rises with spi_cs_n, {edges['clears']} reset clears, "
+          f"{edges['drops']} ends of test mode with the retime flops high; "
           f"{phases['functional']['falling']} falling-edge flops, {edges['held']} falling edges with their enable held")
 
 

@@ -94,6 +94,7 @@ module scan_enable_tb;
   int functional_edges = 0;
   int rises = 0;
   int clears = 0;
+  int drops = 0;
   int held_falls = 0;
   int falling_flops = 0;
   bit flop_failed [];
@@ -260,6 +261,7 @@ module scan_enable_tb;
     phase = "";
     @(posedge clk);
     #(GUARD);
+    drops = 0;
     samples = 0;
     cycles = 0;
     failures = 0;
@@ -281,9 +283,9 @@ module scan_enable_tb;
 
   task automatic end_phase();
     #1;
-    $display("%t phase %s: %0d scan flops and %0d clock gates checked in %0d samples over %0d clk cycles; edges: %0d shift, %0d fall, %0d capture, %0d functional; %0d rises with spi_cs_n, %0d reset clears; %0d falling-edge flops, %0d falling edges with their enable held; %0d failures",
+    $display("%t phase %s: %0d scan flops and %0d clock gates checked in %0d samples over %0d clk cycles; edges: %0d shift, %0d fall, %0d capture, %0d functional; %0d rises with spi_cs_n, %0d reset clears, %0d ends of test mode with the retime flops high; %0d falling-edge flops, %0d falling edges with their enable held; %0d failures",
              $realtime, phase, samples > 0 ? $bits(pins.flop_sce) : 0, samples > 0 ? $bits(pins.gate_sce) : 0,
-             samples, cycles, shift_edges, fall_edges, capture_edges, functional_edges, rises, clears,
+             samples, cycles, shift_edges, fall_edges, capture_edges, functional_edges, rises, clears, drops,
              falling_flops, held_falls, failures);
     phase = "";
   endtask
@@ -291,6 +293,26 @@ module scan_enable_tb;
   task automatic run(input string name, input bit mode, input bit select, input int length);
     start(name, mode, select);
     repeat (length) @(posedge clk);
+    end_phase();
+  endtask
+
+  // Test mode entered with spi_cs_n high and left just after a clk edge, with the retime flops at 1,
+  // which shows that the gates take test_mode. Leaving test mode also frees the soft reset, whose
+  // flop holds shifted data, and that may clear the retime flops first, so it is done many times.
+  task automatic mode_changes(input string name, input int count);
+    start(name, 0, 0);
+    repeat (count) begin
+      random_select = 0;
+      test_mode = 1;
+      set_select(1);
+      repeat ($urandom_range(3, 8)) @(posedge clk);
+      #(GUARD);
+      drops += retimed === 1'b1;
+      test_mode = 0;
+      random_select = 1;
+      repeat ($urandom_range(5, 20)) @(posedge clk);
+      #(GUARD);
+    end
     end_phase();
   endtask
 
@@ -323,9 +345,10 @@ module scan_enable_tb;
     set_select(1);
     repeat (3) @(posedge clk);
     run("test mode entry", 1, 0, 100);
-    run("shift", 1, 1, 300);
-    procedure("shift and capture", 2000);
     run("capture", 1, 0, 300);
+    procedure("shift and capture", 2000);
+    run("shift", 1, 1, 300);
+    mode_changes("mode changes", 40);
     run("functional again", 0, 0, 1000);
     $display("%t %0d errors", $realtime, errors);
     if (errors == 0)
