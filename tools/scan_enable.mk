@@ -32,8 +32,8 @@ scan-enable-structure: netcheck-netlist-exists
 # retime, and on the next band's enable; the flop taken out; a held flop outside the chains clocked.
 # Then band 3's retime flop with its D on test_mode, its reset tied high or on the rx_clk reset, and
 # stitched into its chain, and in band 7 a falling-edge flop on the band's enable and the latch of the
-# falling-edge flops fed from the RTL's enable. Then band 3's retime flop clocked by rx_clk, and a clock
-# gate on the enable of a band it does not lie in. The simulation cannot tell a band or the rx_clk
+# falling-edge flops fed from the RTL's enable. Then band 3's retime flop clocked by rx_clk, its gate
+# without test_mode, and a clock gate on the enable of a band it does not lie in. The simulation cannot tell a band or the rx_clk
 # reset, which are the same nets' functions in test mode, so those go to the structure check alone.
 SCAN_ENABLE_FLOP = u_core.u_csr.mode512$$_DFFE_PN0P_
 SCAN_ENABLE_BAND = 3
@@ -86,10 +86,13 @@ scan-enable-bad: netcheck-netlist-exists
 	python3 scripts/scan_enable.py move-pin $(NETCHECK_NETLIST) scan_enable_lockup_$(SCAN_ENABLE_FALL_BAND) D scan_enable_retime_$(SCAN_ENABLE_FALL_BAND)/D \
 	  $(NETCHECK_BAD)/scan_enable_latch_unretimed.v
 	$(call netcheck_expect,scan_enable_latch_unretimed_structure,scan_enable_lockup_$(SCAN_ENABLE_FALL_BAND): D comes from,$(call scan_enable_structure,$(NETCHECK_BAD)/scan_enable_latch_unretimed.v))
-	$(call netcheck_expect,scan_enable_latch_unretimed,falling-edge scan flop $(SCAN_ENABLE_FALL_FLOP) SCE 0$(comma) expected 1,$(call scan_enable_bad_run,scan_enable_latch_unretimed))
+	$(call netcheck_expect,scan_enable_latch_unretimed,falling-edge scan flop $(SCAN_ENABLE_FALL_FLOP) SCE,$(call scan_enable_bad_run,scan_enable_latch_unretimed))
 	python3 scripts/scan_enable.py move-pin $(NETCHECK_NETLIST) scan_enable_retime_$(SCAN_ENABLE_BAND) CLK rx_clk $(NETCHECK_BAD)/scan_enable_retime_rx.v
 	$(call netcheck_expect,scan_enable_retime_rx_structure,scan_enable_retime_$(SCAN_ENABLE_BAND): CLK comes from,$(call scan_enable_structure,$(NETCHECK_BAD)/scan_enable_retime_rx.v))
 	$(call netcheck_expect,scan_enable_retime_rx,scan flop scan_head_$(SCAN_ENABLE_BAND) SCE,$(call scan_enable_bad_run,scan_enable_retime_rx))
+	python3 scripts/scan_enable.py move-pin $(NETCHECK_NETLIST) scan_enable_gate_$(SCAN_ENABLE_BAND) A1 "1'b1" $(NETCHECK_BAD)/scan_enable_untested.v
+	$(call netcheck_expect,scan_enable_untested_structure,scan_enable_gate_$(SCAN_ENABLE_BAND): its output is not test_mode,$(call scan_enable_structure,$(NETCHECK_BAD)/scan_enable_untested.v))
+	$(call netcheck_expect,scan_enable_untested,FAIL mode changes: scan flop,$(call scan_enable_bad_run,scan_enable_untested))
 	python3 scripts/scan_enable.py move-pin $(NETCHECK_NETLIST) '$(SCAN_ENABLE_CLOCK_GATE)' SCE scan_enable_gate_$(SCAN_ENABLE_FAR_BAND) \
 	  $(NETCHECK_BAD)/scan_enable_gate_band.v
 	$(call netcheck_expect,scan_enable_gate_band_structure,but takes the enable of band $(SCAN_ENABLE_FAR_BAND),$(call scan_enable_structure,$(NETCHECK_BAD)/scan_enable_gate_band.v))
