@@ -538,21 +538,50 @@ for {set c 0} {$c < $scan_chains} {incr c} {
   incr fall_gates
 }
 
-# A clock gate takes the enable of the band that it lies in, or of the nearest band.
+# A clock gate takes the enable of the band that holds most of its flops. Placement later pulls the
+# gate toward those flops, so a band chosen by the gate's place at this stage can end up a band away.
+set band_of {}
+for {set c 0} {$c < $scan_chains} {incr c} {
+  foreach flop $band_flops($c) {
+    dict set band_of [[lindex $flop 0] getName] $c
+  }
+}
+proc clocked_flops {net} {
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      lappend flops {*}[clocked_flops [[output_of $inst] getNet]]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend flops [$inst getName]
+    }
+  }
+  return $flops
+}
 foreach inst $gates {
-  set y [lindex [center $inst] 1]
-  set nearest ""
-  for {set c 0} {$c < $scan_chains} {incr c} {
-    set distance [expr {max($band_low($c) - $y, $y - $band_high($c), 0)}]
-    if {$nearest eq "" || $distance < $best} {
-      set nearest $c
-      set best $distance
+  set count {}
+  foreach name [clocked_flops [[$inst findITerm GCLK] getNet]] {
+    if {[dict exists $band_of $name]} {
+      dict incr count [dict get $band_of $name]
+    }
+  }
+  if {[dict size $count] == 0} {
+    error "clock gate [$inst getName] clocks no chain flop"
+  }
+  set band ""
+  dict for {c number} $count {
+    if {$band eq "" || $number > [dict get $count $band]} {
+      set band $c
     }
   }
   set sce [$inst findITerm SCE]
   $sce disconnect
-  $sce connect $band_enable($nearest)
-  puts "Scan enable $nearest: clock gate [$inst getName]"
+  $sce connect $band_enable($band)
+  puts "Scan enable $band: clock gate [$inst getName], [dict get $count $band] of its\
+    [tcl::mathop::+ {*}[dict values $count]] chain flops in the band"
   incr moved
 }
 
