@@ -32,12 +32,13 @@ ECO_SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
 spares-check: eco-views
 	$(SPARES_CHECK) $(ECO_DEF) --chains $(ECO_CHAINS) --clusters $(ECO_CLUSTERS) --report $(ECO_SIGNOFF_REPORT)
 
-# The bad layouts are edits of the final DEF on the first cluster of the list: a cell taken out, a
-# cell left PLACED, an output on a net of its own, a logic pin on a tie net, the tie pair of
-# revision bit 2 pulled apart, a cell moved into the first macro halo, and the whole cluster taken
-# out of both the DEF and the list, which leaves the rows it sat on out of reach. Besides these,
-# the first cluster's register is put into chain 0, the DEF is cut before its nets, and the
-# settings ask for another reach.
+# The bad layouts are edits of the final DEF on the first cluster of the list: its diode or its delay
+# cell taken out, a cell left PLACED, an output on a net of its own, a logic pin on a tie net, a cell
+# moved into the first macro halo, and the whole cluster taken out of both the DEF and the list, which
+# leaves the rows it sat on out of reach. The revision bits get the tie pair of bit 2 pulled apart,
+# bit 1's pair moved 48 um away from its register, the pairs' blockages taken out, and a logic cell
+# moved under bit 0's blockage. Besides these, the first cluster's register is put into chain 0, the
+# DEF is cut before its nets, and the settings ask for another reach.
 SPARES_BAD_RUN = $(SPARES_CHECK) --chains $(ECO_CHAINS) --clusters $(ECO_CLUSTERS)
 ECO_CLUSTER = $(shell awk '!/^#/ { print $$1; exit }' $(ECO_CLUSTERS))
 # the lower row of the first cluster, one row height (3.78 um) below its centre
@@ -49,10 +50,14 @@ spares-check-bad: eco-views
 	$(call eco_expect,spares/cap,logic cells with the spares$(comma) more than 35200,\
 	  $(SPARES_CHECK) $(ECO_DEF) --chains $(ECO_CHAINS) --clusters $(ECO_CLUSTERS) --report $(ECO_BAD)/spares/report.json)
 	@test -n "$(ECO_CLUSTER)" -a -n "$(ECO_CLUSTER_ROW)" || { echo "spares-check-bad: no cluster in $(ECO_CLUSTERS)"; exit 1; }
-	awk -v cell=$(ECO_CLUSTER)_nor0 '$$1 == "-" && $$2 == cell { next } /^COMPONENTS [0-9]+ ;$$/ { $$2 -= 1 } { print }' \
-	  $(ECO_DEF) > $(ECO_BAD)/spares/missing_cell.def
-	$(call eco_expect,spares/missing_cell,cluster $(ECO_CLUSTER) has 10 cells$(comma) without nor0,\
-	  $(SPARES_BAD_RUN) $(ECO_BAD)/spares/missing_cell.def)
+	awk -v cell=$(ECO_CLUSTER)_ant0 '$$1 == "-" && $$2 == cell { next } /^COMPONENTS [0-9]+ ;$$/ { $$2 -= 1 } { print }' \
+	  $(ECO_DEF) > $(ECO_BAD)/spares/missing_diode.def
+	$(call eco_expect,spares/missing_diode,cluster $(ECO_CLUSTER) has 12 cells$(comma) without ant0,\
+	  $(SPARES_BAD_RUN) $(ECO_BAD)/spares/missing_diode.def)
+	awk -v cell=$(ECO_CLUSTER)_dly0 '$$1 == "-" && $$2 == cell { next } /^COMPONENTS [0-9]+ ;$$/ { $$2 -= 1 } { print }' \
+	  $(ECO_DEF) > $(ECO_BAD)/spares/missing_delay.def
+	$(call eco_expect,spares/missing_delay,cluster $(ECO_CLUSTER) has 12 cells$(comma) without dly0,\
+	  $(SPARES_BAD_RUN) $(ECO_BAD)/spares/missing_delay.def)
 	sed 's/^\(    - $(ECO_CLUSTER)_inv0 sg13g2_inv_1 + \)FIXED/\1PLACED/' $(ECO_DEF) > $(ECO_BAD)/spares/placed.def
 	$(call eco_expect,spares/placed,$(ECO_CLUSTER)_inv0 is PLACED$(comma) not FIXED,\
 	  $(SPARES_BAD_RUN) $(ECO_BAD)/spares/placed.def)
@@ -69,7 +74,24 @@ spares-check-bad: eco-views
 	  $(ECO_DEF) > $(ECO_BAD)/spares/revision_apart.def
 	$(call eco_expect,spares/revision_apart,revision bit 2: the tie-high,\
 	  $(SPARES_BAD_RUN) $(ECO_BAD)/spares/revision_apart.def)
-	corner=$$(awk '$$1 == "-" && $$2 == "PLACEMENT" && /RECT/ { print $$(NF - 7) + 9600, $$(NF - 6) + 9600; exit }' $(ECO_DEF)); \
+	awk '$$1 == "-" && $$2 ~ /^u_core\.u_jtag_tap\.u_revision\.g_bit\\\[1\\\]\.u_(high|low)$$/ && $$5 == "FIXED" { $$7 += 48000 } { print }' \
+	  $(ECO_DEF) > $(ECO_BAD)/spares/revision_away.def
+	$(call eco_expect,spares/revision_away,revision bit 1: the tie pair lies,\
+	  $(SPARES_BAD_RUN) $(ECO_BAD)/spares/revision_away.def)
+	awk '$$1 == "-" && $$2 == "PLACEMENT" && !/COMPONENT/ { taken += 1; next } \
+	  /^BLOCKAGES [0-9]+ ;$$/ { header = NR } { line[NR] = $$0 } \
+	  END { for (n = 1; n <= NR; n++) if (n in line) { if (n == header) { split(line[n], words, " "); \
+	    print "BLOCKAGES " words[2] - taken " ;" } else print line[n] } }' $(ECO_DEF) > $(ECO_BAD)/spares/revision_open.def
+	$(call eco_expect,spares/revision_open,revision bit 0: the tie pair,\
+	  $(SPARES_BAD_RUN) $(ECO_BAD)/spares/revision_open.def)
+	corner=$$(awk '$$1 == "-" && $$2 ~ /^u_core\.u_jtag_tap\.u_revision\.g_bit\\\[0\\\]\.u_high$$/ { print $$7, $$8; exit }' $(ECO_DEF)); \
+	  test -n "$$corner" || { echo "spares-check-bad: no revision tie of bit 0 in $(ECO_DEF)"; exit 1; }; \
+	  awk -v corner="$$corner" '!moved && $$1 == "-" && $$3 == "sg13g2_nand2_1" && $$2 !~ /^spare_/ && $$5 == "PLACED" { \
+	    split(corner, xy, " "); $$7 = xy[1]; $$8 = xy[2]; moved = $$2 } { print } \
+	    END { print moved > "$(ECO_BAD)/spares/revision_intruder.txt" }' $(ECO_DEF) > $(ECO_BAD)/spares/revision_intruder.def
+	$(call eco_expect,spares/revision_intruder,$$(cat $(ECO_BAD)/spares/revision_intruder.txt) lies under the tie pair's placement blockage,\
+	  $(SPARES_BAD_RUN) $(ECO_BAD)/spares/revision_intruder.def)
+	corner=$$(awk '$$1 == "-" && $$2 == "PLACEMENT" && /COMPONENT/ && /RECT/ { print $$(NF - 7) + 9600, $$(NF - 6) + 9600; exit }' $(ECO_DEF)); \
 	  test -n "$$corner" || { echo "spares-check-bad: no placement blockage in $(ECO_DEF)"; exit 1; }; \
 	  awk -v cell=$(ECO_CLUSTER)_xor0 -v corner="$$corner" '$$1 == "-" && $$2 == cell && $$5 == "FIXED" { \
 	    split(corner, xy, " "); $$7 = xy[1]; $$8 = xy[2] } { print }' $(ECO_DEF) > $(ECO_BAD)/spares/in_halo.def
@@ -77,7 +99,7 @@ spares-check-bad: eco-views
 	  $(SPARES_BAD_RUN) $(ECO_BAD)/spares/in_halo.def)
 	awk -v prefix=$(ECO_CLUSTER)_ '$$1 == "-" && $$2 ~ ("^" prefix "[a-z]+[01]$$") { skip = 1 } \
 	  skip { if ($$NF == ";") skip = 0; next } \
-	  /^(COMPONENTS|NETS) [0-9]+ ;$$/ { $$2 -= ($$1 == "COMPONENTS" ? 11 : 3) } { print }' \
+	  /^(COMPONENTS|NETS) [0-9]+ ;$$/ { $$2 -= ($$1 == "COMPONENTS" ? 13 : 3) } { print }' \
 	  $(ECO_DEF) > $(ECO_BAD)/spares/cluster_gone.def
 	grep -v "^$(ECO_CLUSTER) " $(ECO_CLUSTERS) > $(ECO_BAD)/spares/cluster_gone.txt
 	$(call eco_expect,spares/cluster_gone,of the row at $(ECO_CLUSTER_ROW) um lie farther than,\

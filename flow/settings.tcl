@@ -126,14 +126,15 @@ set spare_pitch 294.72
 set spare_row_pitch 147.42
 set spare_offset -73.92
 # Each cluster takes two rows: lower row, then upper row, each as {kind master} from west to east.
-set spare_lower {dff0 sg13g2_sdfrbpq_1 nand0 sg13g2_nand2_1 nor0 sg13g2_nor2_1 inv0 sg13g2_inv_1 tielo0 sg13g2_tielo}
-set spare_upper {mux0 sg13g2_mux2_1 ao0 sg13g2_a21o_1 xor0 sg13g2_xor2_1 buf0 sg13g2_buf_8 tiehi0 sg13g2_tiehi
-  tielo1 sg13g2_tielo}
+# Both rows are 25.92 um long, so the cluster's centre stays on its lattice point.
+set spare_lower {dff0 sg13g2_sdfrbpq_1 buf0 sg13g2_buf_8 inv0 sg13g2_inv_1 ant0 sg13g2_antennanp}
+set spare_upper {mux0 sg13g2_mux2_1 ao0 sg13g2_a21o_1 xor0 sg13g2_xor2_1 nand0 sg13g2_nand2_1 nor0 sg13g2_nor2_1
+  dly0 sg13g2_dlygate4sd3_1 tielo0 sg13g2_tielo tiehi0 sg13g2_tiehi tielo1 sg13g2_tielo}
 # Tie loads, at most eight each, the fanout limit of the library
 set spare_ties {
   tielo0 L_LO low0 {dff0 D dff0 SCD dff0 SCE dff0 CLK dff0 RESET_B buf0 A inv0 A nand0 A}
   tiehi0 L_HI high0 {nand0 B nor0 A nor0 B mux0 A0 mux0 A1 mux0 S}
-  tielo1 L_LO low1 {ao0 A1 ao0 A2 ao0 B1 xor0 A xor0 B}
+  tielo1 L_LO low1 {ao0 A1 ao0 A2 ao0 B1 xor0 A xor0 B dly0 A ant0 A}
 }
 # Extra clusters where a fix is likeliest, at the centre of these units after a trial placement
 set spare_hotspots {
@@ -142,6 +143,8 @@ set spare_hotspots {
   dfe {u_core.u_dfe.g_tap* u_core.u_dfe.symbol_count*}
   format {u_core.u_demapper.* u_core.u_tx_out.*}
 }
-# The revision tie pairs go beside the IDCODE register's version bits.
+# The revision tie pairs go beside the IDCODE register's version bits, which are bits 28 to 31 of
+# the TAP's data register.
 set revision_pattern {u_core.u_jtag_tap.u_revision.*}
 set revision_anchor {u_core.u_jtag_tap.dr_shift*}
+set revision_register {u_core.u_jtag_tap.dr_shift 28}

@@ -56,20 +56,6 @@ foreach blockage [$block getBlockages] {
   }
 }
 
-# Every free site of every row, at its centre, for the reach
-set samples {}
-foreach y $row_ys {
-  set centre_y [expr {$y + $row_height / 2}]
-  foreach segment $segments($y) {
-    lassign $segment x0 x1
-    for {set x $x0} {$x < $x1} {incr x $site_width} {
-      if {[free $y $x [expr {$x + $site_width}]]} {
-        lappend samples [list [expr {$x + $site_width / 2}] $centre_y]
-      }
-    }
-  }
-}
-
 proc width_of {items} {
   global db
   set width 0
@@ -250,7 +236,7 @@ proc slot_name {x y suffix} {
   return $name
 }
 
-# revision tie pairs: high then low for each bit, the bits side by side in one row
+# Unit centres of the trial placement
 set sites [open $build/reports/spare_sites.txt]
 while {[gets $sites line] >= 0} {
   if {[string match #* $line]} {
@@ -261,31 +247,110 @@ while {[gets $sites line] >= 0} {
 }
 close $sites
 
-set pairs {}
+# Revision bits
+# Each bit takes a row of its own: the IDCODE register bit, the cell that reads the tie, then the
+# tie-high and the tie-low. The four rows are stacked at the register's trial place, fixed under a
+# placement blockage of their own, so that a flip only moves the reading pin's short wire from one
+# tie to its neighbour. The register stays free of the untouchable mark, because the scan stitch
+# still connects its scan input.
+proc revision_tie {bit kind} {
+  global block revision_pattern
+  set found {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match $revision_pattern $name] && [regexp "g_bit\\\\?\\\[$bit\\\\?\\\]\\.u_$kind\$" $name]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "[llength $found] revision tie cells for bit $bit $kind"
+  }
+  return [lindex $found 0]
+}
+
+proc output_loads {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        return {}
+      }
+      return [lsearch -all -inline -not -exact [$net getITerms] $iterm]
+    }
+  }
+  error "[$inst getName] has no output"
+}
+
+lassign $revision_register register_name first_bit
+set revision_rows {}
 for {set bit 0} {$bit < 4} {incr bit} {
-  foreach kind {high low} {
-    set found {}
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if {[string match $revision_pattern $name] && [regexp "g_bit\\\\?\\\[$bit\\\\?\\\]\\.u_$kind\$" $name]} {
-        lappend found $inst
+  set high [revision_tie $bit high]
+  set low [revision_tie $bit low]
+  set loads {}
+  foreach tie [list $high $low] {
+    set loads [concat $loads [output_loads $tie]]
+  }
+  set register {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^[string map {. \\.} $register_name]\\\\?\\\[[expr {$first_bit + $bit}]\\\\?\\\]" [$inst getName]]
+        && [$inst findITerm CLK] ne "NULL"} {
+      lappend register $inst
+    }
+  }
+  if {[llength $register] != 1} {
+    error "[llength $register] registers for IDCODE bit [expr {$first_bit + $bit}]"
+  }
+  set readers {}
+  foreach iterm $loads {
+    set reader [$iterm getInst]
+    if {$reader ne $register && $reader ni $readers} {
+      lappend readers $reader
+    }
+  }
+  if {[llength $loads] == 0 || [llength $readers] > 2} {
+    error "revision bit $bit: [llength $loads] tie loads in [llength $readers] cells"
+  }
+  set items {}
+  foreach inst [concat $register $readers $high $low] {
+    lappend items [$inst getName] [[$inst getMaster] getName]
+  }
+  lappend revision_rows $items
+}
+set widths [lmap items $revision_rows { width_of $items }]
+lassign $unit_site(revision) x y
+set widest [tcl::mathfunc::max {*}$widths]
+lassign [find_place [snap [expr {$x - $widest / 2}]] [expr {$y - 2 * $row_height}] $widths] index left
+set bit 0
+foreach items $revision_rows width $widths {
+  set row_y [lindex $row_ys $index]
+  place_row $row_y $left [orient_at $row_y $left] $items
+  foreach {name master} [lrange $items 2 end] {
+    [$block findInst $name] setDoNotTouch 1
+  }
+  # The placement check refuses fixed cells under a hard blockage. The cells fill the soft one
+  # whole, so nothing else can be placed or legalized into it either.
+  set blockage [odb::dbBlockage_create $block $left $row_y [expr {$left + $width}] [expr {$row_y + $row_height}]]
+  $blockage setSoft
+  puts [format "Revision: bit %d in the row at %.2f um, x %.2f to %.2f um: %s" $bit \
+    [expr {$row_y / double($dbu)}] [expr {$left / double($dbu)}] [expr {($left + $width) / double($dbu)}] \
+    [join [lmap {name master} $items { string cat $name " (" $master ")" }] ", "]]
+  incr index
+  incr bit
+}
+
+# Every free site of every row, at its centre, for the reach
+set samples {}
+foreach y $row_ys {
+  set centre_y [expr {$y + $row_height / 2}]
+  foreach segment $segments($y) {
+    lassign $segment x0 x1
+    for {set x $x0} {$x < $x1} {incr x $site_width} {
+      if {[free $y $x [expr {$x + $site_width}]]} {
+        lappend samples [list [expr {$x + $site_width / 2}] $centre_y]
       }
     }
-    if {[llength $found] != 1} {
-      error "[llength $found] revision tie cells for bit $bit $kind"
-    }
-    lappend pairs [[lindex $found 0] getName] [[[lindex $found 0] getMaster] getName]
   }
 }
-lassign $unit_site(revision) x y
-set width [width_of $pairs]
-lassign [find_place [snap [expr {$x - $width / 2}]] $y [list $width]] index left
-set row_y [lindex $row_ys $index]
-place_row $row_y $left [orient_at $row_y $left] $pairs
-foreach {name master} $pairs {
-  [$block findInst $name] setDoNotTouch 1
-}
-puts [format "Revision ties at %.2f %.2f" [expr {$left / double($dbu)}] [expr {$row_y / double($dbu)}]]
 
 # lattice clusters that reach a row
 set reach [expr {round($spare_reach * $dbu)}]

@@ -20,6 +20,8 @@ CLUSTER = {
     "mux0": ("sg13g2_mux2_1", {"A0": "high0", "A1": "high0", "S": "high0"}),
     "ao0": ("sg13g2_a21o_1", {"A1": "low1", "A2": "low1", "B1": "low1"}),
     "xor0": ("sg13g2_xor2_1", {"A": "low1", "B": "low1"}),
+    "dly0": ("sg13g2_dlygate4sd3_1", {"A": "low1"}),
+    "ant0": ("sg13g2_antennanp", {"A": "low1"}),
     "buf0": ("sg13g2_buf_8", {"A": "low0"}),
     "tielo0": ("sg13g2_tielo", {}),
     "tiehi0": ("sg13g2_tiehi", {}),
@@ -31,6 +33,13 @@ CLUSTER_NAME = re.compile(r"spare_r\d\d_c\d\d(_h|_g)?\d*$")
 REVISION = "u_core.u_jtag_tap.u_revision.g_bit[{bit}].u_{kind}"
 REVISION_MASTERS = {"high": "sg13g2_tiehi", "low": "sg13g2_tielo"}
 REVISION_BITS = 4
+# IDCODE bits 28 to 31 are these bits of the TAP's data register.
+REVISION_REGISTER = "u_core.u_jtag_tap.dr_shift[{bit}]"
+REVISION_FIRST_BIT = 28
+# A flip moves the reading pin from one tie to the other, so every reader must lie this close (cell
+# centres, Manhattan) to both ties, and the pair this close (cell edges) to its register.
+REVISION_FLIP = 6.0
+REVISION_GAP = 6.0
 
 ROW_FLIPS = {"N": {"N", "FN"}, "FS": {"FS", "S"}, "S": {"S", "FS"}, "FN": {"FN", "N"}}
 SKIPPED_SECTIONS = {"VIAS", "NONDEFAULTRULES", "REGIONS", "PINS", "SPECIALNETS", "GROUPS", "PROPERTYDEFINITIONS",
@@ -474,8 +483,9 @@ def overlaps(box, rect):
     return box[0] < rect[2] and rect[0] < box[2] and box[1] < rect[3] and rect[1] < box[3]
 
 
-def row_problems(layout, macros, name):
-    """Where a cell is not on a row site, in the core or clear of the placement blockages."""
+def row_problems(layout, macros, name, blockages=True):
+    """Where a cell is not on a row site, in the core or (unless it has a blockage of its own) clear of
+    the placement blockages."""
     problems = []
     component = layout.components[name]
     box = cell_box(layout, macros, name)
@@ -494,7 +504,7 @@ def row_problems(layout, macros, name):
     core = core_box(layout)
     if not (core[0] <= box[0] and core[1] <= box[1] and box[2] <= core[2] and box[3] <= core[3]):
         problems.append(f"{name} lies outside the core")
-    for rect in layout.placement_blockages:
+    for rect in layout.placement_blockages if blockages else []:
         if overlaps(box, rect):
             problems.append(f"{name} lies in the placement blockage "
                             f"({rect[0] / layout.dbu:.2f}, {rect[1] / layout.dbu:.2f}) "
@@ -673,7 +683,8 @@ def check(arguments):
     if not positions:
         problems.append("the rows hold no position clear of the placement blockages")
 
-    # revision tie pairs
+    # revision tie pairs, each with its register and the cells that read it under a blockage of its own
+    pin_nets = {pin: net for net, pins in layout.nets.items() for pin in pins}
     pairs = []
     for bit in range(REVISION_BITS):
         names = {kind: REVISION.format(bit=bit, kind=kind) for kind in REVISION_MASTERS}
@@ -693,7 +704,7 @@ def check(arguments):
             if component["place"] is None:
                 good = False
             else:
-                placement = row_problems(layout, macros, name)
+                placement = row_problems(layout, macros, name, blockages=False)
                 problems.extend(f"revision bit {bit}: {problem}" for problem in placement)
                 good = good and not placement
         if not good:
@@ -702,13 +713,17 @@ def check(arguments):
         if high[1] != low[1]:
             problems.append(f"revision bit {bit}: the tie-high is in the row at {high[1] / dbu:.2f} um, "
                             f"the tie-low at {low[1] / dbu:.2f} um")
-        elif high[2] != low[0] and low[2] != high[0]:
+            continue
+        if high[2] != low[0] and low[2] != high[0]:
             problems.append(f"revision bit {bit}: the tie-high ({high[0] / dbu:.2f} to {high[2] / dbu:.2f} um) and "
                             f"the tie-low ({low[0] / dbu:.2f} to {low[2] / dbu:.2f} um) do not abut")
+            continue
+        pair = (min(high[0], low[0]), high[1], max(high[2], low[2]), high[3])
+        problem = revision_group(layout, macros, bit, names, pair, pin_nets)
+        if isinstance(problem, list):
+            problems.extend(f"revision bit {bit}: {text}" for text in problem)
         else:
-            pairs.append((bit, high, low))
-    if len(pairs) == REVISION_BITS and len({pair[1][1] for pair in pairs}) != 1:
-        problems.append("the revision tie pairs are not in one row")
+            pairs.append((bit, pair, problem))
 
     if problems:
         raise_all(problems, f"in {arguments.layout}")
@@ -738,11 +753,80 @@ def check(arguments):
               f"ties), {total} of at most {LOGIC_CAP}; {logic + cells} with every spare cell")
         if total > LOGIC_CAP:
             raise Failure(f"{total} logic cells with the spares, more than {LOGIC_CAP}")
-    row_y = pairs[0][1][1] / dbu
-    left = min(min(pair[1][0], pair[2][0]) for pair in pairs) / dbu
-    right = max(max(pair[1][2], pair[2][2]) for pair in pairs) / dbu
-    print(f"spares: revision tie pairs of bits 0 to {REVISION_BITS - 1} FIXED and abutting in the row at "
-          f"{row_y:.2f} um, x {left:.2f} to {right:.2f} um")
+    for bit, pair, (register, readers, flip, gap) in pairs:
+        print(f"spares: revision bit {bit} (IDCODE bit {REVISION_FIRST_BIT + bit}) in the row at {pair[1] / dbu:.2f} um, "
+              f"ties at x {pair[0] / dbu:.2f} to {pair[2] / dbu:.2f} um, {gap / dbu:.2f} um from {register}, "
+              f"read by {', '.join(readers)} within {flip / dbu:.2f} um of either tie, under a placement blockage "
+              f"that holds these cells alone")
+
+
+def revision_group(layout, macros, bit, names, pair, pin_nets):
+    """The register and readers of one revision bit, which must stand beside its tie pair under a placement
+    blockage that holds nothing else; returns the problems, or (register, readers, flip, gap)."""
+    dbu = layout.dbu
+    problems = []
+    net_name = REVISION_REGISTER.format(bit=REVISION_FIRST_BIT + bit)
+    drivers = [component for component, pin in layout.nets.get(net_name, [])
+               if component in layout.components
+               and pin in signal_pins(macros, layout.components[component]["master"], "OUTPUT")]
+    if len(drivers) != 1:
+        return [f"{len(drivers)} drivers of {net_name}, one register expected"]
+    register = drivers[0]
+
+    readers = []
+    loaded = []
+    for kind, name in names.items():
+        output = "L_HI" if kind == "high" else "L_LO"
+        net = pin_nets.get((name, output))
+        loads = [component for component, pin in layout.nets.get(net, []) if component != name] if net else []
+        if loads:
+            loaded.append(kind)
+        readers.extend(load for load in loads if load != register and load not in readers)
+    if len(loaded) != 1:
+        return [f"{len(loaded)} of its ties have loads, one expected"]
+    for name in [register] + readers:
+        if name not in layout.components:
+            return [f"{name} on the tie net is no placed cell"]
+        component = layout.components[name]
+        if component["status"] != "FIXED" or component["place"] is None:
+            problems.append(f"{name} is {component['status'] or 'unplaced'}, not FIXED")
+            continue
+        problems.extend(row_problems(layout, macros, name, blockages=False))
+        box = cell_box(layout, macros, name)
+        if box[1] != pair[1]:
+            problems.append(f"{name} is in the row at {box[1] / dbu:.2f} um, its ties at {pair[1] / dbu:.2f} um")
+    if problems:
+        return problems
+
+    box = cell_box(layout, macros, register)
+    gap = max(pair[0] - box[2], box[0] - pair[2], 0)
+    if gap > REVISION_GAP * dbu:
+        problems.append(f"the tie pair lies {gap / dbu:.2f} um from its register {register}, "
+                        f"more than {REVISION_GAP} um")
+    flip = 0
+    for reader in readers:
+        reader_box = cell_box(layout, macros, reader)
+        centre = ((reader_box[0] + reader_box[2]) / 2, (reader_box[1] + reader_box[3]) / 2)
+        for kind, name in names.items():
+            tie = cell_box(layout, macros, name)
+            distance = abs((tie[0] + tie[2]) / 2 - centre[0]) + abs((tie[1] + tie[3]) / 2 - centre[1])
+            flip = max(flip, distance)
+            if distance > REVISION_FLIP * dbu:
+                problems.append(f"{reader}, which reads the tie, lies {distance / dbu:.2f} um from the tie-{kind}, "
+                                f"more than {REVISION_FLIP} um")
+
+    covers = [rect for rect in layout.placement_blockages
+              if rect[0] <= pair[0] and rect[1] <= pair[1] and pair[2] <= rect[2] and pair[3] <= rect[3]]
+    if not covers:
+        problems.append(f"the tie pair ({pair[0] / dbu:.2f}, {pair[1] / dbu:.2f}) ({pair[2] / dbu:.2f}, "
+                        f"{pair[3] / dbu:.2f}) is under no placement blockage")
+    group = set(names.values()) | {register} | set(readers)
+    for rect in covers:
+        for name, component in layout.components.items():
+            if name not in group and component["place"] is not None and component["master"] in macros \
+                    and overlaps(cell_box(layout, macros, name), rect):
+                problems.append(f"{name} lies under the tie pair's placement blockage")
+    return problems or (register, readers, flip, gap)
 
 
 # the specification's cap on logic cells, counted without buffers and ties
