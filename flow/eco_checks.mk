@@ -35,9 +35,9 @@ spares-check: eco-views
 # The bad layouts are edits of the final DEF on the first cluster of the list: its diode or its delay
 # cell taken out, a cell left PLACED, an output on a net of its own, a logic pin on a tie net, a cell
 # moved into the first macro halo, and the whole cluster taken out of both the DEF and the list, which
-# leaves the rows it sat on out of reach. The revision bits get the tie pair of bit 2 pulled apart,
-# bit 1's pair moved 48 um away from its register, the pairs' blockages taken out, and a logic cell
-# moved under bit 0's blockage. Besides these, the first cluster's register is put into chain 0, the
+# leaves the rows it sat on out of reach. The revision bits get the tie-low of bit 2 moved 4.8 um off
+# its reading cell, bit 1's pair moved 48 um away from its register, their blockages taken out, and a
+# logic cell moved onto bit 0's tie-high. Besides these, the first cluster's register is put into chain 0, the
 # DEF is cut before its nets, and the settings ask for another reach.
 SPARES_BAD_RUN = $(SPARES_CHECK) --chains $(ECO_CHAINS) --clusters $(ECO_CLUSTERS)
 ECO_CLUSTER = $(shell awk '!/^#/ { print $$1; exit }' $(ECO_CLUSTERS))
@@ -72,7 +72,7 @@ spares-check-bad: eco-views
 	  $(SPARES_BAD_RUN) $(ECO_BAD)/spares/extra_load.def)
 	awk '$$1 == "-" && $$2 == "u_core.u_jtag_tap.u_revision.g_bit\\[2\\].u_low" && $$5 == "FIXED" { $$7 += 4800 } { print }' \
 	  $(ECO_DEF) > $(ECO_BAD)/spares/revision_apart.def
-	$(call eco_expect,spares/revision_apart,revision bit 2: the tie-high,\
+	$(call eco_expect,spares/revision_apart,from the tie-low$(comma) more than 6.0 um,\
 	  $(SPARES_BAD_RUN) $(ECO_BAD)/spares/revision_apart.def)
 	awk '$$1 == "-" && $$2 ~ /^u_core\.u_jtag_tap\.u_revision\.g_bit\\\[1\\\]\.u_(high|low)$$/ && $$5 == "FIXED" { $$7 += 48000 } { print }' \
 	  $(ECO_DEF) > $(ECO_BAD)/spares/revision_away.def
@@ -82,14 +82,14 @@ spares-check-bad: eco-views
 	  /^BLOCKAGES [0-9]+ ;$$/ { header = NR } { line[NR] = $$0 } \
 	  END { for (n = 1; n <= NR; n++) if (n in line) { if (n == header) { split(line[n], words, " "); \
 	    print "BLOCKAGES " words[2] - taken " ;" } else print line[n] } }' $(ECO_DEF) > $(ECO_BAD)/spares/revision_open.def
-	$(call eco_expect,spares/revision_open,revision bit 0: the tie pair,\
+	$(call eco_expect,spares/revision_open,revision bit 0: the tie-high,\
 	  $(SPARES_BAD_RUN) $(ECO_BAD)/spares/revision_open.def)
 	corner=$$(awk '$$1 == "-" && $$2 ~ /^u_core\.u_jtag_tap\.u_revision\.g_bit\\\[0\\\]\.u_high$$/ { print $$7, $$8; exit }' $(ECO_DEF)); \
 	  test -n "$$corner" || { echo "spares-check-bad: no revision tie of bit 0 in $(ECO_DEF)"; exit 1; }; \
 	  awk -v corner="$$corner" '!moved && $$1 == "-" && $$3 == "sg13g2_nand2_1" && $$2 !~ /^spare_/ && $$5 == "PLACED" { \
 	    split(corner, xy, " "); $$7 = xy[1]; $$8 = xy[2]; moved = $$2 } { print } \
 	    END { print moved > "$(ECO_BAD)/spares/revision_intruder.txt" }' $(ECO_DEF) > $(ECO_BAD)/spares/revision_intruder.def
-	$(call eco_expect,spares/revision_intruder,$$(cat $(ECO_BAD)/spares/revision_intruder.txt) lies under the tie pair's placement blockage,\
+	$(call eco_expect,spares/revision_intruder,$$(cat $(ECO_BAD)/spares/revision_intruder.txt) lies under the placement blockage of the tie-high,\
 	  $(SPARES_BAD_RUN) $(ECO_BAD)/spares/revision_intruder.def)
 	corner=$$(awk '$$1 == "-" && $$2 == "PLACEMENT" && /COMPONENT/ && /RECT/ { print $$(NF - 7) + 9600, $$(NF - 6) + 9600; exit }' $(ECO_DEF)); \
 	  test -n "$$corner" || { echo "spares-check-bad: no placement blockage in $(ECO_DEF)"; exit 1; }; \

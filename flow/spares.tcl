@@ -248,10 +248,11 @@ while {[gets $sites line] >= 0} {
 close $sites
 
 # Revision bits
-# Each bit takes a row of its own: the IDCODE register bit, the cell that reads the tie, then the
-# tie-high and the tie-low. The four rows are stacked at the register's trial place, fixed under a
-# placement blockage of their own, so that a flip only moves the reading pin's short wire from one
-# tie to its neighbour. The register stays free of the untouchable mark, because the scan stitch
+# The IDCODE register bit and the cell that reads the tie stand side by side in one row, and the
+# tie-high and the tie-low stand right above and right below that cell, with their outputs on the
+# Metal2 track of its reading pin. The read tie then joins the pin by Via1 and a few um of Metal2,
+# and a flip moves that short wire up or down the track. Every cell is fixed under a soft placement
+# blockage of its own. The register stays free of the untouchable mark, because the scan stitch
 # still connects its scan input.
 proc revision_tie {bit kind} {
   global block revision_pattern
@@ -281,15 +282,57 @@ proc output_loads {inst} {
   error "[$inst getName] has no output"
 }
 
+# x of the site-grid track over a pin's largest shape, from the cell's origin
+proc pin_track {mterm} {
+  global site_width
+  set best ""
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set area [expr {double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
+      if {$best eq "" || $area > [lindex $best 0]} {
+        set best [list $area [expr {([$box xMin] + [$box xMax]) / 2}]]
+      }
+    }
+  }
+  return [expr {round(double([lindex $best 1]) / $site_width) * $site_width}]
+}
+
+# Box of a placed pin's largest shape, in the row's orientation (N or FS)
+proc pin_box {inst mterm} {
+  set best ""
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set area [expr {double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
+      if {$best eq "" || $area > [lindex $best 0]} {
+        set best [list $area [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  lassign $best area x0 y0 x1 y1
+  lassign [$inst getLocation] x y
+  set height [[$inst getMaster] getHeight]
+  if {[$inst getOrient] eq "MX"} {
+    return [list [expr {$x + $x0}] [expr {$y + $height - $y1}] [expr {$x + $x1}] [expr {$y + $height - $y0}]]
+  }
+  return [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+}
+
+proc revision_place {inst x y} {
+  place_row $y $x [orient_at $y $x] [list [$inst getName] [[$inst getMaster] getName]]
+  set box [$inst getBBox]
+  set blockage [odb::dbBlockage_create [ord::get_db_block] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  # The placement check refuses fixed cells under a hard blockage. The cell fills the soft one
+  # whole, so nothing else can be placed or legalized into it either.
+  $blockage setSoft
+}
+
 lassign $revision_register register_name first_bit
-set revision_rows {}
+set revision_bits {}
+set middle 0
 for {set bit 0} {$bit < 4} {incr bit} {
   set high [revision_tie $bit high]
   set low [revision_tie $bit low]
-  set loads {}
-  foreach tie [list $high $low] {
-    set loads [concat $loads [output_loads $tie]]
-  }
+  set loads [concat [output_loads $high] [output_loads $low]]
   set register {}
   foreach inst [$block getInsts] {
     if {[regexp "^[string map {. \\.} $register_name]\\\\?\\\[[expr {$first_bit + $bit}]\\\\?\\\]" [$inst getName]]
@@ -300,41 +343,90 @@ for {set bit 0} {$bit < 4} {incr bit} {
   if {[llength $register] != 1} {
     error "[llength $register] registers for IDCODE bit [expr {$first_bit + $bit}]"
   }
-  set readers {}
-  foreach iterm $loads {
-    set reader [$iterm getInst]
-    if {$reader ne $register && $reader ni $readers} {
-      lappend readers $reader
+  if {[llength $loads] != 1 || [[lindex $loads 0] getInst] eq $register} {
+    error "revision bit $bit: [llength $loads] tie loads, one combinational cell expected"
+  }
+  set pin [lindex $loads 0]
+  lappend revision_bits [list $register [$pin getInst] [$pin getMTerm] $high $low]
+  incr middle [expr {[[$register getMaster] getWidth] + [[[$pin getInst] getMaster] getWidth]}]
+}
+# Each track keeps clear of the vertical supply straps, whose via stacks down to the rails leave no
+# room for a Metal2 wire across a row edge. Their x spans, with 0.5 um to spare:
+set straps {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getDY] > [$box getDX] && [[$box getTechLayer] getName] ne "Metal1"} {
+        lappend straps [list [expr {[$box xMin] - $dbu / 2}] [expr {[$box xMax] + $dbu / 2}]]
+      }
     }
   }
-  if {[llength $loads] == 0 || [llength $readers] > 2} {
-    error "revision bit $bit: [llength $loads] tie loads in [llength $readers] cells"
-  }
-  set items {}
-  foreach inst [concat $register $readers $high $low] {
-    lappend items [$inst getName] [[$inst getMaster] getName]
-  }
-  lappend revision_rows $items
 }
-set widths [lmap items $revision_rows { width_of $items }]
+# The bits go west to east, and a bit whose track would fall on a strap moves east past it, so the
+# place is sized for four such moves.
+set strap_width [tcl::mathfunc::max 0 {*}[lmap strap $straps { expr {[lindex $strap 1] - [lindex $strap 0]} }]]
+set span [expr {$middle + 4 * ($strap_width + $site_width)}]
 lassign $unit_site(revision) x y
-set widest [tcl::mathfunc::max {*}$widths]
-lassign [find_place [snap [expr {$x - $widest / 2}]] [expr {$y - 2 * $row_height}] $widths] index left
-set bit 0
-foreach items $revision_rows width $widths {
-  set row_y [lindex $row_ys $index]
-  place_row $row_y $left [orient_at $row_y $left] $items
-  foreach {name master} [lrange $items 2 end] {
-    [$block findInst $name] setDoNotTouch 1
+lassign [find_place [snap [expr {$x - $span / 2}]] [expr {$y - 3 * $row_height / 2}] [list $span $span $span]] index left
+set starts {}
+set x $left
+foreach item $revision_bits {
+  lassign $item register reader mterm high low
+  set offset [expr {[[$register getMaster] getWidth] + [pin_track $mterm]}]
+  foreach strap [lsort -integer -index 0 $straps] {
+    if {[lindex $strap 0] <= $x + $offset && $x + $offset <= [lindex $strap 1]} {
+      set x [expr {$x + int(ceil(double([lindex $strap 1] - $x - $offset) / $site_width)) * $site_width + $site_width}]
+    }
   }
-  # The placement check refuses fixed cells under a hard blockage. The cells fill the soft one
-  # whole, so nothing else can be placed or legalized into it either.
-  set blockage [odb::dbBlockage_create $block $left $row_y [expr {$left + $width}] [expr {$row_y + $row_height}]]
-  $blockage setSoft
-  puts [format "Revision: bit %d in the row at %.2f um, x %.2f to %.2f um: %s" $bit \
-    [expr {$row_y / double($dbu)}] [expr {$left / double($dbu)}] [expr {($left + $width) / double($dbu)}] \
-    [join [lmap {name master} $items { string cat $name " (" $master ")" }] ", "]]
-  incr index
+  lappend starts $x
+  set x [expr {$x + [[$register getMaster] getWidth] + [[$reader getMaster] getWidth]}]
+}
+if {$x > $left + $span} {
+  error "the revision bits need [expr {($x - $left) / double($dbu)}] um, more than the [expr {$span / double($dbu)}] um found"
+}
+lassign [lrange $row_ys $index [expr {$index + 2}]] below_y row_y above_y
+set bit 0
+foreach item $revision_bits x $starts {
+  lassign $item register reader mterm high low
+  revision_place $register $x $row_y
+  set reader_x [expr {$x + [[$register getMaster] getWidth]}]
+  revision_place $reader $reader_x $row_y
+  set track [expr {$reader_x + [pin_track $mterm]}]
+  revision_place $high [expr {$track - [pin_track [[$high getMaster] findMTerm L_HI]]}] $above_y
+  revision_place $low [expr {$track - [pin_track [[$low getMaster] findMTerm L_LO]]}] $below_y
+  foreach inst [list $reader $high $low] {
+    $inst setDoNotTouch 1
+  }
+
+  # The open tie's half of the track is kept free of other wires by a Metal2 obstruction from
+  # the open tie's pin to within 0.48 um of the reading pin, so that a flip finds its track clear.
+  # A metal ECO takes it off the tie it connects.
+  lassign [pin_box $reader $mterm] pin_x0 pin_y0 pin_x1 pin_y1
+  foreach tie [list $high $low] {
+    if {[llength [output_loads $tie]]} {
+      continue
+    }
+    foreach iterm [$tie getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [pin_box $tie [$iterm getMTerm]] tie_x0 tie_y0 tie_x1 tie_y1
+      }
+    }
+    set margin [expr {round(0.48 * $dbu)}]
+    if {$tie_y0 > $pin_y1} {
+      set extent [list [expr {$pin_y1 + $margin}] $tie_y1]
+    } else {
+      set extent [list $tie_y0 [expr {$pin_y0 - $margin}]]
+    }
+    set half [expr {round(0.1 * $dbu)}]
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer Metal2] \
+      [expr {$track - $half}] [lindex $extent 0] [expr {$track + $half}] [lindex $extent 1]
+  }
+  puts [format "Revision: bit %d, %s and %s in the row at %.2f um from x %.2f um, the ties above and below on the track at x %.2f um" \
+    $bit [$register getName] [$reader getName]/[$mterm getName] [expr {$row_y / double($dbu)}] \
+    [expr {$x / double($dbu)}] [expr {$track / double($dbu)}]]
   incr bit
 }
 

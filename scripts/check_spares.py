@@ -36,8 +36,8 @@ REVISION_BITS = 4
 # IDCODE bits 28 to 31 are these bits of the TAP's data register.
 REVISION_REGISTER = "u_core.u_jtag_tap.dr_shift[{bit}]"
 REVISION_FIRST_BIT = 28
-# A flip moves the reading pin from one tie to the other, so every reader must lie this close (cell
-# centres, Manhattan) to both ties, and the pair this close (cell edges) to its register.
+# A flip moves the reading pin's wire from one tie to the other, so the reading cell must lie this
+# close (cell centres, Manhattan) to both ties, and the ties this close (cell edges) to the register.
 REVISION_FLIP = 6.0
 REVISION_GAP = 6.0
 
@@ -683,7 +683,7 @@ def check(arguments):
     if not positions:
         problems.append("the rows hold no position clear of the placement blockages")
 
-    # revision tie pairs, each with its register and the cells that read it under a blockage of its own
+    # revision ties, each pair beside its register and reading cell
     pin_nets = {pin: net for net, pins in layout.nets.items() for pin in pins}
     pairs = []
     for bit in range(REVISION_BITS):
@@ -710,15 +710,7 @@ def check(arguments):
         if not good:
             continue
         high, low = (cell_box(layout, macros, names[kind]) for kind in ("high", "low"))
-        if high[1] != low[1]:
-            problems.append(f"revision bit {bit}: the tie-high is in the row at {high[1] / dbu:.2f} um, "
-                            f"the tie-low at {low[1] / dbu:.2f} um")
-            continue
-        if high[2] != low[0] and low[2] != high[0]:
-            problems.append(f"revision bit {bit}: the tie-high ({high[0] / dbu:.2f} to {high[2] / dbu:.2f} um) and "
-                            f"the tie-low ({low[0] / dbu:.2f} to {low[2] / dbu:.2f} um) do not abut")
-            continue
-        pair = (min(high[0], low[0]), high[1], max(high[2], low[2]), high[3])
+        pair = (min(high[0], low[0]), min(high[1], low[1]), max(high[2], low[2]), max(high[3], low[3]))
         problem = revision_group(layout, macros, bit, names, pair, pin_nets)
         if isinstance(problem, list):
             problems.extend(f"revision bit {bit}: {text}" for text in problem)
@@ -754,15 +746,15 @@ def check(arguments):
         if total > LOGIC_CAP:
             raise Failure(f"{total} logic cells with the spares, more than {LOGIC_CAP}")
     for bit, pair, (register, readers, flip, gap) in pairs:
-        print(f"spares: revision bit {bit} (IDCODE bit {REVISION_FIRST_BIT + bit}) in the row at {pair[1] / dbu:.2f} um, "
-              f"ties at x {pair[0] / dbu:.2f} to {pair[2] / dbu:.2f} um, {gap / dbu:.2f} um from {register}, "
-              f"read by {', '.join(readers)} within {flip / dbu:.2f} um of either tie, under a placement blockage "
-              f"that holds these cells alone")
+        print(f"spares: revision bit {bit} (IDCODE bit {REVISION_FIRST_BIT + bit}): ties at x {pair[0] / dbu:.2f} to "
+              f"{pair[2] / dbu:.2f} um and y {pair[1] / dbu:.2f} to {pair[3] / dbu:.2f} um, {gap / dbu:.2f} um from "
+              f"{register}, read by {', '.join(readers)} within {flip / dbu:.2f} um of either tie, each tie under a "
+              f"placement blockage that holds it alone")
 
 
 def revision_group(layout, macros, bit, names, pair, pin_nets):
-    """The register and readers of one revision bit, which must stand beside its tie pair under a placement
-    blockage that holds nothing else; returns the problems, or (register, readers, flip, gap)."""
+    """The register and the reading cell of one revision bit, which must stand beside its ties, each tie under
+    a placement blockage that holds it alone; returns the problems, or (register, readers, flip, gap)."""
     dbu = layout.dbu
     problems = []
     net_name = REVISION_REGISTER.format(bit=REVISION_FIRST_BIT + bit)
@@ -792,14 +784,11 @@ def revision_group(layout, macros, bit, names, pair, pin_nets):
             problems.append(f"{name} is {component['status'] or 'unplaced'}, not FIXED")
             continue
         problems.extend(row_problems(layout, macros, name, blockages=False))
-        box = cell_box(layout, macros, name)
-        if box[1] != pair[1]:
-            problems.append(f"{name} is in the row at {box[1] / dbu:.2f} um, its ties at {pair[1] / dbu:.2f} um")
     if problems:
         return problems
 
     box = cell_box(layout, macros, register)
-    gap = max(pair[0] - box[2], box[0] - pair[2], 0)
+    gap = max(pair[0] - box[2], box[0] - pair[2], 0) + max(pair[1] - box[3], box[1] - pair[3], 0)
     if gap > REVISION_GAP * dbu:
         problems.append(f"the tie pair lies {gap / dbu:.2f} um from its register {register}, "
                         f"more than {REVISION_GAP} um")
@@ -815,17 +804,18 @@ def revision_group(layout, macros, bit, names, pair, pin_nets):
                 problems.append(f"{reader}, which reads the tie, lies {distance / dbu:.2f} um from the tie-{kind}, "
                                 f"more than {REVISION_FLIP} um")
 
-    covers = [rect for rect in layout.placement_blockages
-              if rect[0] <= pair[0] and rect[1] <= pair[1] and pair[2] <= rect[2] and pair[3] <= rect[3]]
-    if not covers:
-        problems.append(f"the tie pair ({pair[0] / dbu:.2f}, {pair[1] / dbu:.2f}) ({pair[2] / dbu:.2f}, "
-                        f"{pair[3] / dbu:.2f}) is under no placement blockage")
     group = set(names.values()) | {register} | set(readers)
-    for rect in covers:
-        for name, component in layout.components.items():
-            if name not in group and component["place"] is not None and component["master"] in macros \
-                    and overlaps(cell_box(layout, macros, name), rect):
-                problems.append(f"{name} lies under the tie pair's placement blockage")
+    for kind, name in names.items():
+        tie = cell_box(layout, macros, name)
+        covers = [rect for rect in layout.placement_blockages
+                  if rect[0] <= tie[0] and rect[1] <= tie[1] and tie[2] <= rect[2] and tie[3] <= rect[3]]
+        if not covers:
+            problems.append(f"the tie-{kind} ({tie[0] / dbu:.2f}, {tie[1] / dbu:.2f}) is under no placement blockage")
+        for rect in covers:
+            for other, component in layout.components.items():
+                if other not in group and component["place"] is not None and component["master"] in macros \
+                        and overlaps(cell_box(layout, macros, other), rect):
+                    problems.append(f"{other} lies under the placement blockage of the tie-{kind}")
     return problems or (register, readers, flip, gap)
 
 
