@@ -4,7 +4,7 @@
 # the base's folder layout. No release is made from it.
 
 .PHONY: metal-eco metal-eco-gds metal-eco-signoff metal-eco-decks metal-eco-base-slack metal-eco-pair-slack \
-  metal-eco-bad
+  metal-eco-bad metal-eco-routes
 
 METAL_ECO ?= build/metal_eco
 
@@ -53,6 +53,14 @@ metal-eco-signoff: metal-eco
 	$(METAL_ECO_SIGNOFF) --only frozen,placement,routing,antenna,slack,electrical,bench,goals --out $(METAL_ECO)/signoff
 metal-eco-decks: metal-eco-gds
 	$(METAL_ECO_SIGNOFF) --only drc,lvs --out $(METAL_ECO)/signoff_decks
+
+# The nets whose wires differ from the base's, with their length before and after and the layers of
+# the shapes that changed. The revision bits' tie nets are marked.
+metal-eco-routes: $(METAL_ECO)/final/$(TOP).def
+	python3 eco/route_diff.py $(BUILD)/final/$(TOP).def $(METAL_ECO)/final/$(TOP).def \
+	  --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	  $$(grep -o '^    - [^ ]* ( u_core.u_jtag_tap.u_revision[^)]*)' $(METAL_ECO)/final/$(TOP).def | awk '{ print "--mark", $$2 }') \
+	  | tee $(METAL_ECO)/reports/routes.txt
 
 # The base's timing on the same sign-off, for the comparison
 metal-eco-base-slack:

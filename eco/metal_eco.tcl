@@ -51,9 +51,11 @@ foreach cell [$block getInsts] {
   dict set places [$cell getName] [list [[$cell getMaster] getName] [$cell getLocation] [$cell getOrient]]
 }
 
-# Edits are collected as {iterm net} and made inside the incremental route below.
+# Edits are collected as {iterm net} and made inside the incremental route below. The untouchable
+# cells and nets among them are freed for the edit and marked again after it.
 set edits {}
 set touched {}
+set guarded {}
 proc touch {net} {
   dict set ::touched [$net getName] $net
 }
@@ -62,6 +64,7 @@ proc touch {net} {
 # Each bit reads the tie-high or the tie-low of its pair. A bit whose value changes moves its loads
 # onto the other cell's output net, which holds that cell alone.
 set read_version 0
+set opened {}
 for {set bit 0} {$bit < 4} {incr bit} {
   foreach kind {high low} {
     set found {}
@@ -95,15 +98,18 @@ for {set bit 0} {$bit < 4} {incr bit} {
   if {$tie_net($to) eq "NULL"} {
     set tie_net($to) [odb::dbNet_create $block [$tie_cell($to) getName]_out]
     lappend edits [list $tie_output($to) $tie_net($to)]
+    lappend guarded $tie_cell($to)
   }
   foreach iterm [$tie_net($from) getITerms] {
     if {$iterm ne $tie_output($from)} {
       lappend edits [list $iterm $tie_net($to)]
+      lappend guarded [$iterm getInst]
       puts "Metal ECO: revision bit $bit, [pin_name $iterm] from [$tie_net($from) getName] ([$tie_cell($from) getName]) to [$tie_net($to) getName] ([$tie_cell($to) getName])"
     }
   }
   touch $tie_net($from)
   touch $tie_net($to)
+  lappend opened $tie_cell($to)
 }
 if {$read_version != 1} {
   error [format "the base layout's revision field reads 0x%X, expected 0x1" $read_version]
@@ -181,8 +187,7 @@ puts $file "# Inverter pair of eco/metal_eco.tcl: net, driver pin, first and sec
 puts $file [list $pair_net_name [pin_name $driver] [$first getName] [$second getName]]
 close $file
 
-# The spares and their tie nets are untouchable, so they are freed for the edit and marked again after it.
-set guarded {}
+# The spares and their tie nets are untouchable too.
 foreach inst $pair {
   set spare_tie [[$inst findITerm A] getNet]
   lappend guarded $inst $spare_tie
@@ -223,6 +228,26 @@ foreach net [$block getNets] {
   $copy detach
   dict set copies [$net getName] [list $net $copy $data $holder]
 }
+
+# The base keeps each open tie's track free with a Metal2 obstruction, which comes off the ties
+# that a bit now reads.
+set cleared 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] ne "Metal2"} {
+    continue
+  }
+  foreach tie $opened {
+    set tie_box [$tie getBBox]
+    if {[$box xMin] < [$tie_box xMax] && [$tie_box xMin] < [$box xMax]
+        && [$box yMin] < [$tie_box yMax] && [$tie_box yMin] < [$box yMax]} {
+      odb::dbObstruction_destroy $obstruction
+      incr cleared
+      break
+    }
+  }
+}
+puts "Metal ECO: $cleared track obstructions taken off the newly read ties"
 
 # Edits and routing of the touched nets
 set_routing_layers -signal $signal_layers -clock $clock_layers
