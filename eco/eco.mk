@@ -4,7 +4,7 @@
 # the base's folder layout. No release is made from it.
 
 .PHONY: metal-eco metal-eco-gds metal-eco-signoff metal-eco-decks metal-eco-base-slack metal-eco-pair-slack \
-  metal-eco-bad metal-eco-routes
+  metal-eco-bad metal-eco-routes metal-eco-routes-bad
 
 METAL_ECO ?= build/metal_eco
 
@@ -55,12 +55,38 @@ metal-eco-decks: metal-eco-gds
 	$(METAL_ECO_SIGNOFF) --only drc,lvs --out $(METAL_ECO)/signoff_decks
 
 # The nets whose wires differ from the base's, with their length before and after and the layers of
-# the shapes that changed. The revision bits' tie nets are marked.
+# the shapes that changed. The revision bits' tie nets are marked, and each of their changed shapes
+# must be a Metal2 wire or a Via1 whose Metal1 pad lies inside the pin it lands on.
+METAL_ECO_ROUTES = python3 eco/route_diff.py $(BUILD)/final/$(TOP).def \
+  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  --allow Via1 --allow Metal2 \
+  $$(grep -o '^    - [^ ]* ( u_core.u_jtag_tap.u_revision[^)]*)' $(BUILD)/final/$(TOP).def | awk '{ print "--mark", $$2 }')
 metal-eco-routes: $(METAL_ECO)/final/$(TOP).def
-	python3 eco/route_diff.py $(BUILD)/final/$(TOP).def $(METAL_ECO)/final/$(TOP).def \
-	  --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
-	  $$(grep -o '^    - [^ ]* ( u_core.u_jtag_tap.u_revision[^)]*)' $(METAL_ECO)/final/$(TOP).def | awk '{ print "--mark", $$2 }') \
-	  | tee $(METAL_ECO)/reports/routes.txt
+	@mkdir -p $(METAL_ECO)/reports
+	$(METAL_ECO_ROUTES) $(METAL_ECO)/final/$(TOP).def > $(METAL_ECO)/reports/routes.txt \
+	  || { cat $(METAL_ECO)/reports/routes.txt; exit 1; }
+	@cat $(METAL_ECO)/reports/routes.txt
+
+# Bad inputs: the ECO's DEF with a Metal3 wire added to the first rerouted revision net, and with
+# that net's first Via1 moved one track off its pin
+METAL_ECO_ROUTES_BAD = $(METAL_ECO)/bad_routes
+# $(call metal_eco_routes_expect,NAME,TEXT): the check on NAME.def must fail and print TEXT
+metal_eco_routes_expect = if $(METAL_ECO_ROUTES) $(METAL_ECO_ROUTES_BAD)/$(1).def > $(METAL_ECO_ROUTES_BAD)/$(1).out 2>&1; then \
+    echo "$(1): the bad input passed"; exit 1; fi; \
+  grep -F -q -- "$(2)" $(METAL_ECO_ROUTES_BAD)/$(1).out \
+    || { echo "$(1): failed without '$(2)'"; tail -3 $(METAL_ECO_ROUTES_BAD)/$(1).out; exit 1; }; \
+  echo "$(1): fails as it should: $$(grep -F -m1 -- "$(2)" $(METAL_ECO_ROUTES_BAD)/$(1).out)"
+metal-eco-routes-bad: $(METAL_ECO)/final/$(TOP).def
+	@rm -rf $(METAL_ECO_ROUTES_BAD) && mkdir -p $(METAL_ECO_ROUTES_BAD)
+	awk '/^    - / { net = /u_revision/ } \
+	  net && !done && match($$0, /\+ ROUTED Metal2 \( [0-9]+ [0-9]+ \)/) { split(substr($$0, RSTART, RLENGTH), word, " "); \
+	    print; print "      NEW Metal3 ( " word[5] " " word[6] " ) ( " word[5] + 960 " * )"; done = 1; next } { print }' \
+	  $(METAL_ECO)/final/$(TOP).def > $(METAL_ECO_ROUTES_BAD)/metal3.def
+	@$(call metal_eco_routes_expect,metal3,on Metal3)
+	awk '/^    - / { net = /u_revision/ } \
+	  net && !done && /^      NEW Metal1 \( [0-9]+ [0-9]+ \) Via1_/ { $$4 += 480; done = 1 } { print }' \
+	  $(METAL_ECO)/final/$(TOP).def > $(METAL_ECO_ROUTES_BAD)/via_off_pin.def
+	@$(call metal_eco_routes_expect,via_off_pin,changes Metal1 outside the pins)
 
 # The base's timing on the same sign-off, for the comparison
 metal-eco-base-slack:

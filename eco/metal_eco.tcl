@@ -277,8 +277,11 @@ foreach name [lsort [dict keys $touched]] {
 puts "Metal ECO: [llength $edits] pins moved, [dict size $touched] nets to route: [lsort [dict keys $touched]]"
 global_route -end_incremental
 
+# Vias on the cells keep their Metal1 pads inside the pins where they can. A tie-high's output pin
+# is 0.285 um wide, 5 nm less than the wider Via1 pad, which would otherwise add Metal1 to a flip.
 set start [clock milliseconds]
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+  -via_in_pin_bottom_layer Metal1 -via_in_pin_top_layer Metal1 \
   -output_drc $eco/drc.rpt -droute_end_iter 64 -verbose 1
 puts "Metal ECO: detailed route in [format %.1f [expr {([clock milliseconds] - $start) / 1000.0}]] s,\
   [detailed_route_num_drvs] violations"
