@@ -36,8 +36,8 @@ spares-check: eco-views
 # cell taken out, a cell left PLACED, an output on a net of its own, a logic pin on a tie net, a cell
 # moved into the first macro halo, and the whole cluster taken out of both the DEF and the list, which
 # leaves the rows it sat on out of reach. The revision bits get the tie-low of bit 2 moved 4.8 um off
-# its reading cell, bit 1's pair moved 48 um away from its register, their blockages taken out, and a
-# logic cell moved onto bit 0's tie-high. Besides these, the first cluster's register is put into chain 0, the
+# its reading cell, bit 1's pair moved 48 um away from its register, their placement blockages or
+# their tracks' obstructions taken out, and a logic cell moved onto bit 0's tie-high. Besides these, the first cluster's register is put into chain 0, the
 # DEF is cut before its nets, and the settings ask for another reach.
 SPARES_BAD_RUN = $(SPARES_CHECK) --chains $(ECO_CHAINS) --clusters $(ECO_CLUSTERS)
 ECO_CLUSTER = $(shell awk '!/^#/ { print $$1; exit }' $(ECO_CLUSTERS))
@@ -84,6 +84,12 @@ spares-check-bad: eco-views
 	    print "BLOCKAGES " words[2] - taken " ;" } else print line[n] } }' $(ECO_DEF) > $(ECO_BAD)/spares/revision_open.def
 	$(call eco_expect,spares/revision_open,revision bit 0: the tie-high,\
 	  $(SPARES_BAD_RUN) $(ECO_BAD)/spares/revision_open.def)
+	awk '$$1 == "-" && $$2 == "LAYER" && $$3 == "Metal2" { taken += 1; next } \
+	  /^BLOCKAGES [0-9]+ ;$$/ { header = NR } { line[NR] = $$0 } \
+	  END { for (n = 1; n <= NR; n++) if (n in line) { if (n == header) { split(line[n], words, " "); \
+	    print "BLOCKAGES " words[2] - taken " ;" } else print line[n] } }' $(ECO_DEF) > $(ECO_BAD)/spares/revision_track.def
+	$(call eco_expect,spares/revision_track,revision bit 0: the open tie-,\
+	  $(SPARES_BAD_RUN) $(ECO_BAD)/spares/revision_track.def)
 	corner=$$(awk '$$1 == "-" && $$2 ~ /^u_core\.u_jtag_tap\.u_revision\.g_bit\\\[0\\\]\.u_high$$/ { print $$7, $$8; exit }' $(ECO_DEF)); \
 	  test -n "$$corner" || { echo "spares-check-bad: no revision tie of bit 0 in $(ECO_DEF)"; exit 1; }; \
 	  awk -v corner="$$corner" '!moved && $$1 == "-" && $$3 == "sg13g2_nand2_1" && $$2 !~ /^spare_/ && $$5 == "PLACED" { \

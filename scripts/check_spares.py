@@ -40,6 +40,8 @@ REVISION_FIRST_BIT = 28
 # close (cell centres, Manhattan) to both ties, and the ties this close (cell edges) to the register.
 REVISION_FLIP = 6.0
 REVISION_GAP = 6.0
+# The open tie's track is kept clear by an obstruction on this layer.
+REVISION_TRACK_LAYER = "Metal2"
 
 ROW_FLIPS = {"N": {"N", "FN"}, "FS": {"FS", "S"}, "S": {"S", "FS"}, "FN": {"FN", "N"}}
 SKIPPED_SECTIONS = {"VIAS", "NONDEFAULTRULES", "REGIONS", "PINS", "SPECIALNETS", "GROUPS", "PROPERTYDEFINITIONS",
@@ -215,6 +217,7 @@ class Layout:
         self.rows = []
         self.components = {}
         self.placement_blockages = []
+        self.layer_blockages = []
         self.nets = {}
 
 
@@ -290,11 +293,12 @@ def read_component(tokens, where):
 
 
 def read_blockage(tokens, where):
-    """A placement blockage's rectangles, or None for a layer blockage."""
+    """A placement blockage's rectangles, or a layer blockage's as (layer, rectangle)."""
     if tokens[1] == "LAYER":
         if "RECT" not in tokens and "POLYGON" not in tokens:
             raise Failure(f"{where}: layer blockage without a shape")
-        return None
+        return [(tokens[2], read_rect(tokens, index + 1, where)[0])
+                for index, token in enumerate(tokens) if token == "RECT"]
     if tokens[1] != "PLACEMENT":
         raise Failure(f"{where}: unread blockage '{tokens[1]}'")
     rects = []
@@ -403,7 +407,9 @@ def read_def(path):
                     layout.components[name] = {"master": master, "status": status, "place": place}
                 elif keyword == "BLOCKAGES":
                     rects = read_blockage(tokens, where)
-                    if rects:
+                    if tokens[1] == "LAYER":
+                        layout.layer_blockages.extend(rects)
+                    else:
                         layout.placement_blockages.extend(rects)
                 else:
                     name, pins = read_net(tokens, where)
@@ -749,7 +755,7 @@ def check(arguments):
         print(f"spares: revision bit {bit} (IDCODE bit {REVISION_FIRST_BIT + bit}): ties at x {pair[0] / dbu:.2f} to "
               f"{pair[2] / dbu:.2f} um and y {pair[1] / dbu:.2f} to {pair[3] / dbu:.2f} um, {gap / dbu:.2f} um from "
               f"{register}, read by {', '.join(readers)} within {flip / dbu:.2f} um of either tie, each tie under a "
-              f"placement blockage that holds it alone")
+              f"placement blockage that holds it alone, the open tie's track under a {REVISION_TRACK_LAYER} obstruction")
 
 
 def revision_group(layout, macros, bit, names, pair, pin_nets):
@@ -803,6 +809,20 @@ def revision_group(layout, macros, bit, names, pair, pin_nets):
             if distance > REVISION_FLIP * dbu:
                 problems.append(f"{reader}, which reads the tie, lies {distance / dbu:.2f} um from the tie-{kind}, "
                                 f"more than {REVISION_FLIP} um")
+
+    # the open tie's half of the track, kept free by a Metal2 obstruction from its cell into the
+    # reading cell
+    for kind, name in names.items():
+        if kind in loaded:
+            continue
+        tie = cell_box(layout, macros, name)
+        near = [cell_box(layout, macros, reader) for reader in readers]
+        kept = [rect for layer, rect in layout.layer_blockages
+                if layer == REVISION_TRACK_LAYER and overlaps(rect, tie) and tie[0] <= rect[0] and rect[2] <= tie[2]
+                and any(overlaps(rect, box) for box in near)]
+        if not kept:
+            problems.append(f"the open tie-{kind} has no {REVISION_TRACK_LAYER} obstruction over its track "
+                            f"towards {', '.join(readers)}")
 
     group = set(names.values()) | {register} | set(readers)
     for kind, name in names.items():
