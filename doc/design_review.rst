@@ -704,13 +704,17 @@ says what is still open.
        serving about 43,400 um2, a fix that adds an 8-bit register takes
        flops from up to about 400 um away.
      - low
-     - A ``sg13g2_antennanp`` goes into the free 1.92 um at the east end of
-       each cluster's upper row. That widens no cluster and adds no logic
-       cell. The metal ECO flow mends antennas only by layer changes and
-       with these diodes. ECO resources states the other limits, since the
-       requirement sets the contents.
-     - open: sign-off's antenna check on the layout with the diodes; the
-       metal ECO flow
+     - Every cluster holds a ``sg13g2_antennanp`` and a
+       ``sg13g2_dlygate4sd3_1``, both on its second tie-low. The cells are
+       shared between the two rows so that each is 25.92 um long and the
+       centre stays on its lattice point. Both count against the cap, which
+       leaves 35,105 of 35,200 logic cells. A metal fix mends antennas only
+       by layer changes and with these diodes. ECO resources states the
+       other limits, since the requirement sets the contents.
+     - done for the diode and the delay cell: the plan check holds every
+       cluster to thirteen cells (767 in all), and the trial ECO's antenna
+       check passed on the layout with them. Open: a clock gate, a latch and
+       a second flop
    * - DR-45
      - The spares step counts only the macro halos as taken, not the
        placement regions of the rx and tx strips, which the placer keeps for
@@ -777,12 +781,16 @@ says what is still open.
        Metal1, Via1 or Metal2, so a fix that otherwise touches only Metal3
        to Metal5 pays for more masks to change the version.
      - low
-     - A routing blockage on Metal1 and Metal2 over the pair row, open for
-       the four bit nets, keeps the open pins free. ECO resources names the
-       layers that a flip changes.
-     - Not done: no blockage was drawn. The trial ECO of R26 moved bits 28
-       and 29 by rerouting their nets whole on Metal1 to Metal5, and the
-       rule check found nothing
+     - The tie-high and the tie-low stand right above and below the cell
+       that reads the bit, beside its IDCODE register, with their outputs
+       on the reading pin's Metal2 track, and each cell is fixed under a
+       placement blockage of its own. A Metal2 obstruction keeps the open
+       tie's half of the track free. A flip moves one Via1 and the short
+       Metal2 wire, and ECO resources names these two layers.
+     - done: the trial ECO on this arrangement moved bits 28 and 29 over
+       4.2 and 4.6 um of Metal2, against about 290 um in R26, and ``make
+       metal-eco-routes`` fails a revision net that changes any other
+       layer
    * - DR-50
      - The 59 clusters add 10,277 um2 of cells and the revision pairs
        58 um2, 0.55% of the core on top of Outline's 56%. Sign-off's

@@ -422,18 +422,19 @@ green, on the placed layout of release 3.2.
 Spare clusters
 ~~~~~~~~~~~~~~
 
-Each cluster holds a scan flop with reset (``sg13g2_sdfrbpq_1``), a NAND2,
-a NOR2, an inverter, a 2:1 mux, an AND-OR (``sg13g2_a21o_1``), an XOR2, an
-8x buffer (``sg13g2_buf_8``) and three ties. Every input sits on one of the
-cluster's tie nets and every output is open. The flop is held in reset with
-its clock tied low and is in no scan chain. The clusters lie on a staggered
-lattice, rows 147.42 um apart and points 294.72 um apart in a row, with
-extra clusters where lattice points fell on a macro or halo and one at each
-of four hot spots (SPI register file, TAP and BIST controller, DFE
-adaptation control, output formatting). Every free row site lies within
-149.4 um (Manhattan) of a cluster's centre. The cells are fixed and marked
-untouchable in the database, so later repair and filler steps leave them
-alone.
+Each cluster holds a scan flop with reset (``sg13g2_sdfrbpq_1``), a NAND2, a
+NOR2, an inverter, a 2:1 mux, an AND-OR (``sg13g2_a21o_1``), an XOR2, a
+delay cell (``sg13g2_dlygate4sd3_1``), an antenna diode
+(``sg13g2_antennanp``), an 8x buffer (``sg13g2_buf_8``) and three ties.
+Every input sits on one of the cluster's tie nets and every output is open.
+The flop is held in reset with its clock tied low and is in no scan chain.
+The clusters lie on a staggered lattice, rows 147.42 um apart and points
+294.72 um apart in a row, with extra clusters where lattice points fell on a
+macro or halo and one at each of four hot spots (SPI register file, TAP and
+BIST controller, DFE adaptation control, output formatting). Every free row
+site lies within 149.25 um (Manhattan) of a cluster's centre. The cells are
+fixed and marked untouchable in the database, so later repair and filler
+steps leave them alone.
 
 =============  ==================  ===================================
 Net            Driver              Loads
@@ -441,11 +442,14 @@ Net            Driver              Loads
 CLUSTER_low0   CLUSTER_tielo0      dff0 D, SCD, SCE, CLK, RESET_B;
                                    buf0 A; inv0 A; nand0 A
 CLUSTER_high0  CLUSTER_tiehi0      nand0 B; nor0 A, B; mux0 A0, A1, S
-CLUSTER_low1   CLUSTER_tielo1      ao0 A1, A2, B1; xor0 A, B
+CLUSTER_low1   CLUSTER_tielo1      ao0 A1, A2, B1; xor0 A, B; dly0 A;
+                                   ant0 A
 =============  ==================  ===================================
 
 ``CLUSTER_low0`` is at the library's fanout limit of eight, so a fix takes
-new constants from ``high0`` (two loads free) or ``low1`` (three free).
+new constants from ``high0`` (two loads free) or ``low1`` (one free). A fix
+mends an antenna on a new wire by a layer change or with the cluster's
+diode, since a metal-only change cannot insert one.
 
 Finding a spare
 ~~~~~~~~~~~~~~~
@@ -464,12 +468,18 @@ Revision bits
 ~~~~~~~~~~~~~
 
 IDCODE bits 31 to 28 each come from a tie-high and a tie-low cell of the
-``revision`` module, placed side by side in one row next to the IDCODE
-register. Release 3.2 reads 0x10A7C001: bit 28 is taken from its tie-high,
-bits 29 to 31 from their tie-lows, and the other cell of each pair has an
-open output. A metal revision flips a bit by moving the bit's net from one
-cell's output to its neighbour's. Release 3.2 cannot be told from releases
-3.0 and 3.1 by IDCODE. The first metal revision should set its own value.
+``revision`` module. The tie-high stands right above and the tie-low right
+below the cell that reads the bit, beside the bit's IDCODE register, each
+cell fixed under a placement blockage of its own. The read tie joins the
+reading pin by about 4.6 um of Metal2 with a Via1 at each end. Release 3.2
+reads 0x10A7C001: bit 28 is taken from its tie-high, bits 29 to 31 from
+their tie-lows, and the other cell of each pair has an open output. A metal
+revision flips a bit by moving the via from one tie's output to the other's
+and the wire to the other half of the Metal2 track, which changes Via1 and
+Metal2 only. A Metal2 obstruction in the database keeps the open tie's half
+of the track free, and the ECO stage takes it off a tie before it connects
+that tie. Release 3.2 cannot be told from releases 3.0 and 3.1 by IDCODE.
+The first metal revision should set its own value.
 
 ECO stage
 ~~~~~~~~~

@@ -1421,33 +1421,38 @@ unchanged by either.
 Spare clusters
 ~~~~~~~~~~~~~~
 
-Every cluster holds the same eleven cells, chosen for what a metal-only fix
-usually needs: a register, the basic gates, a selector, a complex gate, a
-parity gate, a strong buffer for a long net, and constants.
+Every cluster holds the same thirteen cells, chosen for what a metal-only
+fix usually needs: a register, the basic gates, a selector, a complex gate, a
+parity gate, a strong buffer for a long net, a delay cell for hold on a new
+path, an antenna diode for a long new wire, and constants.
 
-==========  ====================  =====  ==========================
-Kind        Cell                  Count  Inputs tied to
-==========  ====================  =====  ==========================
-dff         sg13g2_sdfrbpq_1      1      low0 (D, SCD, SCE, CLK,
-                                         RESET_B)
-nand        sg13g2_nand2_1        1      low0 (A), high0 (B)
-nor         sg13g2_nor2_1         1      high0
-inv         sg13g2_inv_1          1      low0
-mux         sg13g2_mux2_1         1      high0
-ao          sg13g2_a21o_1         1      low1
-xor         sg13g2_xor2_1         1      low1
-buf         sg13g2_buf_8          1      low0
-tielo0      sg13g2_tielo          1      drives low0 (8 loads)
-tiehi0      sg13g2_tiehi          1      drives high0 (6 loads)
-tielo1      sg13g2_tielo          1      drives low1 (5 loads)
-==========  ====================  =====  ==========================
+==========  ======================  =====  ==========================
+Kind        Cell                    Count  Inputs tied to
+==========  ======================  =====  ==========================
+dff         sg13g2_sdfrbpq_1        1      low0 (D, SCD, SCE, CLK,
+                                           RESET_B)
+nand        sg13g2_nand2_1          1      low0 (A), high0 (B)
+nor         sg13g2_nor2_1           1      high0
+inv         sg13g2_inv_1            1      low0
+mux         sg13g2_mux2_1           1      high0
+ao          sg13g2_a21o_1           1      low1
+xor         sg13g2_xor2_1           1      low1
+dly         sg13g2_dlygate4sd3_1    1      low1
+ant         sg13g2_antennanp        1      low1
+buf         sg13g2_buf_8            1      low0
+tielo0      sg13g2_tielo            1      drives low0 (8 loads)
+tiehi0      sg13g2_tiehi            1      drives high0 (6 loads)
+tielo1      sg13g2_tielo            1      drives low1 (7 loads)
+==========  ======================  =====  ==========================
 
 Each tie drives at most eight inputs, the library's fanout limit, so the
-tie-high and the second tie-low keep two and three loads free for the
+tie-high and the second tie-low keep two loads and one load free for the
 constants of a fix. Every output is left open. The spare register is held
 in reset with its clock tied low, so its output is a steady 0, and it is
 in no scan chain. A fix that uses it disconnects ``RESET_B`` and ``CLK``
-from ``low0``.
+from ``low0``. The router mends antennas by inserting diodes, which a
+metal-only fix cannot do, so a fix mends an antenna on a new wire by a
+layer change or with its cluster's diode.
 
 Budget and reach
 ~~~~~~~~~~~~~~~~
@@ -1457,7 +1462,9 @@ must stay near 1% of the logic cells and under 2% of them. The
 specification allows at most 35,200 logic cells, counted without buffers
 and ties (Size and outline). Release 3.2's netlist has 34,574 by the
 sign-off count, so 626 logic cells are left, and 2% of the logic is 691
-cells. A cluster has seven logic cells, one buffer and three ties.
+cells. A cluster has nine cells that we count as logic, one buffer and
+three ties. The delay cell and the diode are counted with the logic, although
+neither is a gate, so that the cap holds however they are classed.
 
 The clusters sit on a staggered lattice. Its rows lie 39 cell rows
 (147.42 um) apart, its points 614 sites (294.72 um) apart along a row, and
@@ -1485,23 +1492,27 @@ format  demapper output formatting        ``u_demapper``, ``u_tx_out``
 ======  ================================  ==================================
 
 On release 3.2's floorplan this gives 59 clusters, 51 on the lattice, 4 at
-the hot spots and 4 in gaps (7 were taken out again), and no free row site
-lies farther than 149.4 um from a cluster's centre.
+the hot spots and 4 in gaps (7 were taken out again). Each cluster's two
+rows are 25.92 um long, so its centre stays on its lattice point, and no
+free row site lies farther than 149.25 um from a cluster's centre.
 
 ==================================================  ======  ==============
 Count                                               Cells   Share of logic
 ==================================================  ======  ==============
-spare cells                                         649     1.88%
-spare logic cells (without the buffers and ties)    413     1.19%
-logic cells with the spares                         34,987  (cap 35,200)
-all cells with the spares, buffers and ties of      35,223
+spare cells                                         767     2.22%
+spare cells counted as logic (without the buffers   531     1.54%
+and ties)
+logic cells with the spares                         35,105  (cap 35,200)
+all cells with the spares, buffers and ties of      35,341
 the spares included
 ==================================================  ======  ==============
 
 The cap holds on the specification's count. Counted with the spares' own
-buffers and ties it would be 23 cells over. A reach of 175 um would need
-47 clusters (517 cells) and stay under the cap either way, but the 150 um
-reach was kept.
+buffers and ties it would be 141 cells over. A reach of 175 um would need
+47 clusters and stay under the cap either way, but the 150 um reach was
+kept. These figures come from the plan check (``make spares-check``) on the
+synthesized netlist of release 3.3, whose sign-off count is 34,574 logic
+cells.
 
 No cluster lies in a macro halo or outside the core, because the halos are
 hard blockages and the pad ring lies outside the core.
@@ -1519,7 +1530,7 @@ counts lattice rows of 147.42 um up from the core's bottom edge and ``CC``
 counts half pitches of 147.36 um east from 73.92 um west of the core's left
 edge. Hot-spot clusters add ``_h`` and gap clusters ``_g`` to the name of
 their nearest slot. A cell is named ``CLUSTER_KINDn`` (for example
-``spare_r04_c02_nand0``), and the tie nets ``CLUSTER_low0``,
+``spare_r04_c02_nand0`` or ``spare_r04_c02_dly0``), and the tie nets ``CLUSTER_low0``,
 ``CLUSTER_high0`` and ``CLUSTER_low1``. An ECO script finds the nearest
 spare of a kind by matching ``spare_*_KIND*`` and sorting by distance from
 the net to be fixed.
@@ -1541,13 +1552,26 @@ Bit    IDCODE bit  Value  Read from
 3      31          0      ``g_bit[3].u_low``
 =====  ==========  =====  ==================
 
-The eight cells are placed in one row, each bit's tie-high and tie-low
-abutting, at the centre of ``u_jtag_tap.dr_shift`` after the trial
-placement, and fixed. The timing-driven placement then put the IDCODE
-register about 230 um away. A metal revision flips a bit by moving the
-bit's net from one cell's output to its neighbour's. Cut and joined by
-hand at the pair, that changes one via and a short wire. The trial ECO of
-run R26 let the router route the moved bits anew, about 290 um each.
+Each bit's tie pair stands at its IDCODE register. The register bit
+(``dr_shift[28]`` to ``dr_shift[31]``) and the cell that reads the tie sit
+side by side in one row, and the tie-high stands right above the reading
+cell and the tie-low right below it, with their outputs on the Metal2 track
+of the reading pin. The four bits stand side by side at the centre of
+``u_jtag_tap.dr_shift`` after the trial placement, with no track under a
+TopMetal1 strap, whose via stacks block Metal2 at the rails. Every one of
+these cells is fixed under a soft placement blockage that it fills, so no
+other cell can be placed there, and the reading cell and the ties are
+marked untouchable. A Metal2 obstruction keeps the open tie's half of the
+track free of other wires.
+
+The read tie joins the reading pin by one vertical Metal2 wire of about
+4.6 um with a Via1 at each end. A metal revision flips a bit by moving the
+via from one tie's output to the other's and the wire to the other half of
+the track, so it changes Via1 and Metal2 only. The vias' Metal1 pads lie
+inside the pins and leave Metal1 as it was. The trial ECO on this
+arrangement routed each moved bit anew over 4.2 to 4.6 um of Metal2,
+against about 290 um in run R26.
+
 Release 3.2 reads 0x10A7C001 as before. A netlist check fails if a bit no longer reaches its
 IDCODE register from its tie cell, which is what folding the constant
 would leave.
