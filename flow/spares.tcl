@@ -282,23 +282,8 @@ proc output_loads {inst} {
   error "[$inst getName] has no output"
 }
 
-# x of the site-grid track over a pin's largest shape, from the cell's origin
-proc pin_track {mterm} {
-  global site_width
-  set best ""
-  foreach mpin [$mterm getMPins] {
-    foreach box [$mpin getGeometry] {
-      set area [expr {double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
-      if {$best eq "" || $area > [lindex $best 0]} {
-        set best [list $area [expr {([$box xMin] + [$box xMax]) / 2}]]
-      }
-    }
-  }
-  return [expr {round(double([lindex $best 1]) / $site_width) * $site_width}]
-}
-
-# Box of a placed pin's largest shape, in the row's orientation (N or FS)
-proc pin_box {inst mterm} {
+# A pin's largest shape, in the cell's own frame
+proc largest_shape {mterm} {
   set best ""
   foreach mpin [$mterm getMPins] {
     foreach box [$mpin getGeometry] {
@@ -308,7 +293,19 @@ proc pin_box {inst mterm} {
       }
     }
   }
-  lassign $best area x0 y0 x1 y1
+  return [lrange $best 1 end]
+}
+
+# x of the site-grid track over a pin's largest shape, from the cell's origin
+proc pin_track {mterm} {
+  global site_width
+  lassign [largest_shape $mterm] x0 y0 x1 y1
+  return [expr {round(double($x0 + $x1) / 2 / $site_width) * $site_width}]
+}
+
+# A placed pin's largest shape, in a row of orientation N or FS
+proc pin_box {inst mterm} {
+  lassign [largest_shape $mterm] x0 y0 x1 y1
   lassign [$inst getLocation] x y
   set height [[$inst getMaster] getHeight]
   if {[$inst getOrient] eq "MX"} {
