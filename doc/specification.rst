@@ -1464,7 +1464,9 @@ and ties (Size and outline). Release 3.2's netlist has 34,574 by the
 sign-off count, so 626 logic cells are left, and 2% of the logic is 691
 cells. A cluster has nine cells that we count as logic, one buffer and
 three ties. The delay cell and the diode are counted with the logic, although
-neither is a gate, so that the cap holds however they are classed.
+neither is a gate, so that the cap holds however they are classed. The 1%
+and 2% are taken on the same count, so 531 spare cells against 691. With
+the buffers and ties every spare cell together is 2.22% of the logic.
 
 The clusters sit on a staggered lattice. Its rows lie 39 cell rows
 (147.42 um) apart, its points 614 sites (294.72 um) apart along a row, and
@@ -1530,10 +1532,10 @@ counts lattice rows of 147.42 um up from the core's bottom edge and ``CC``
 counts half pitches of 147.36 um east from 73.92 um west of the core's left
 edge. Hot-spot clusters add ``_h`` and gap clusters ``_g`` to the name of
 their nearest slot. A cell is named ``CLUSTER_KINDn`` (for example
-``spare_r04_c02_nand0`` or ``spare_r04_c02_dly0``), and the tie nets ``CLUSTER_low0``,
-``CLUSTER_high0`` and ``CLUSTER_low1``. An ECO script finds the nearest
-spare of a kind by matching ``spare_*_KIND*`` and sorting by distance from
-the net to be fixed.
+``spare_r04_c02_nand0`` or ``spare_r04_c02_dly0``), and the tie nets
+``CLUSTER_low0``, ``CLUSTER_high0`` and ``CLUSTER_low1``. An ECO script
+finds the nearest spare of a kind by matching ``spare_*_KIND*`` and sorting
+by distance from the net to be fixed.
 
 Revision bits
 ~~~~~~~~~~~~~
