@@ -56,20 +56,6 @@ foreach blockage [$block getBlockages] {
   }
 }
 
-# Every free site of every row, at its centre, for the reach
-set samples {}
-foreach y $row_ys {
-  set centre_y [expr {$y + $row_height / 2}]
-  foreach segment $segments($y) {
-    lassign $segment x0 x1
-    for {set x $x0} {$x < $x1} {incr x $site_width} {
-      if {[free $y $x [expr {$x + $site_width}]]} {
-        lappend samples [list [expr {$x + $site_width / 2}] $centre_y]
-      }
-    }
-  }
-}
-
 proc width_of {items} {
   global db
   set width 0
@@ -250,7 +236,7 @@ proc slot_name {x y suffix} {
   return $name
 }
 
-# revision tie pairs: high then low for each bit, the bits side by side in one row
+# Unit centres of the trial placement
 set sites [open $build/reports/spare_sites.txt]
 while {[gets $sites line] >= 0} {
   if {[string match #* $line]} {
@@ -261,31 +247,199 @@ while {[gets $sites line] >= 0} {
 }
 close $sites
 
-set pairs {}
-for {set bit 0} {$bit < 4} {incr bit} {
-  foreach kind {high low} {
-    set found {}
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if {[string match $revision_pattern $name] && [regexp "g_bit\\\\?\\\[$bit\\\\?\\\]\\.u_$kind\$" $name]} {
-        lappend found $inst
+# Revision bits
+# The IDCODE register bit and the cell that reads the tie stand side by side in one row, and the
+# tie-high and the tie-low stand right above and right below that cell, with their outputs on the
+# Metal2 track of its reading pin. The read tie then joins the pin by Via1 and a few um of Metal2,
+# and a flip moves that short wire up or down the track. Every cell is fixed under a soft placement
+# blockage of its own. The register stays free of the untouchable mark, because the scan stitch
+# still connects its scan input.
+proc revision_tie {bit kind} {
+  global block revision_pattern
+  set found {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match $revision_pattern $name] && [regexp "g_bit\\\\?\\\[$bit\\\\?\\\]\\.u_$kind\$" $name]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "[llength $found] revision tie cells for bit $bit $kind"
+  }
+  return [lindex $found 0]
+}
+
+proc output_loads {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        return {}
+      }
+      return [lsearch -all -inline -not -exact [$net getITerms] $iterm]
+    }
+  }
+  error "[$inst getName] has no output"
+}
+
+# A pin's largest shape, in the cell's own frame
+proc largest_shape {mterm} {
+  set best ""
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set area [expr {double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
+      if {$best eq "" || $area > [lindex $best 0]} {
+        set best [list $area [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
-    if {[llength $found] != 1} {
-      error "[llength $found] revision tie cells for bit $bit $kind"
+  }
+  return [lrange $best 1 end]
+}
+
+# x of the site-grid track over a pin's largest shape, from the cell's origin
+proc pin_track {mterm} {
+  global site_width
+  lassign [largest_shape $mterm] x0 y0 x1 y1
+  return [expr {round(double($x0 + $x1) / 2 / $site_width) * $site_width}]
+}
+
+# A placed pin's largest shape, in a row of orientation N or FS
+proc pin_box {inst mterm} {
+  lassign [largest_shape $mterm] x0 y0 x1 y1
+  lassign [$inst getLocation] x y
+  set height [[$inst getMaster] getHeight]
+  if {[$inst getOrient] eq "MX"} {
+    return [list [expr {$x + $x0}] [expr {$y + $height - $y1}] [expr {$x + $x1}] [expr {$y + $height - $y0}]]
+  }
+  return [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+}
+
+proc revision_place {inst x y} {
+  place_row $y $x [orient_at $y $x] [list [$inst getName] [[$inst getMaster] getName]]
+  set box [$inst getBBox]
+  set blockage [odb::dbBlockage_create [ord::get_db_block] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  # The placement check refuses fixed cells under a hard blockage. The cell fills the soft one
+  # whole, so nothing else can be placed or legalized into it either.
+  $blockage setSoft
+}
+
+lassign $revision_register register_name first_bit
+set revision_bits {}
+set middle 0
+for {set bit 0} {$bit < 4} {incr bit} {
+  set high [revision_tie $bit high]
+  set low [revision_tie $bit low]
+  set loads [concat [output_loads $high] [output_loads $low]]
+  set register {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^[string map {. \\.} $register_name]\\\\?\\\[[expr {$first_bit + $bit}]\\\\?\\\]" [$inst getName]]
+        && [$inst findITerm CLK] ne "NULL"} {
+      lappend register $inst
     }
-    lappend pairs [[lindex $found 0] getName] [[[lindex $found 0] getMaster] getName]
+  }
+  if {[llength $register] != 1} {
+    error "[llength $register] registers for IDCODE bit [expr {$first_bit + $bit}]"
+  }
+  if {[llength $loads] != 1 || [[lindex $loads 0] getInst] eq $register} {
+    error "revision bit $bit: [llength $loads] tie loads, one combinational cell expected"
+  }
+  set pin [lindex $loads 0]
+  lappend revision_bits [list $register [$pin getInst] [$pin getMTerm] $high $low]
+  incr middle [expr {[[$register getMaster] getWidth] + [[[$pin getInst] getMaster] getWidth]}]
+}
+# Each track keeps clear of the vertical supply straps, whose via stacks down to the rails leave no
+# room for a Metal2 wire across a row edge. Their x spans, with 0.5 um to spare:
+set straps {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getDY] > [$box getDX] && [[$box getTechLayer] getName] ne "Metal1"} {
+        lappend straps [list [expr {[$box xMin] - $dbu / 2}] [expr {[$box xMax] + $dbu / 2}]]
+      }
+    }
   }
 }
+# The bits go west to east, and a bit whose track would fall on a strap moves east past it, so the
+# place is sized for four such moves.
+set strap_width [tcl::mathfunc::max 0 {*}[lmap strap $straps { expr {[lindex $strap 1] - [lindex $strap 0]} }]]
+set span [expr {$middle + 4 * ($strap_width + $site_width)}]
 lassign $unit_site(revision) x y
-set width [width_of $pairs]
-lassign [find_place [snap [expr {$x - $width / 2}]] $y [list $width]] index left
-set row_y [lindex $row_ys $index]
-place_row $row_y $left [orient_at $row_y $left] $pairs
-foreach {name master} $pairs {
-  [$block findInst $name] setDoNotTouch 1
+lassign [find_place [snap [expr {$x - $span / 2}]] [expr {$y - 3 * $row_height / 2}] [list $span $span $span]] index left
+set starts {}
+set x $left
+foreach item $revision_bits {
+  lassign $item register reader mterm high low
+  set offset [expr {[[$register getMaster] getWidth] + [pin_track $mterm]}]
+  foreach strap [lsort -integer -index 0 $straps] {
+    if {[lindex $strap 0] <= $x + $offset && $x + $offset <= [lindex $strap 1]} {
+      set x [expr {$x + int(ceil(double([lindex $strap 1] - $x - $offset) / $site_width)) * $site_width + $site_width}]
+    }
+  }
+  lappend starts $x
+  set x [expr {$x + [[$register getMaster] getWidth] + [[$reader getMaster] getWidth]}]
 }
-puts [format "Revision ties at %.2f %.2f" [expr {$left / double($dbu)}] [expr {$row_y / double($dbu)}]]
+if {$x > $left + $span} {
+  error "the revision bits need [expr {($x - $left) / double($dbu)}] um, more than the [expr {$span / double($dbu)}] um found"
+}
+lassign [lrange $row_ys $index [expr {$index + 2}]] below_y row_y above_y
+set bit 0
+foreach item $revision_bits x $starts {
+  lassign $item register reader mterm high low
+  revision_place $register $x $row_y
+  set reader_x [expr {$x + [[$register getMaster] getWidth]}]
+  revision_place $reader $reader_x $row_y
+  set track [expr {$reader_x + [pin_track $mterm]}]
+  revision_place $high [expr {$track - [pin_track [[$high getMaster] findMTerm L_HI]]}] $above_y
+  revision_place $low [expr {$track - [pin_track [[$low getMaster] findMTerm L_LO]]}] $below_y
+  foreach inst [list $reader $high $low] {
+    $inst setDoNotTouch 1
+  }
+
+  # The open tie's half of the track is kept free of other wires by a Metal2 obstruction from
+  # the open tie's pin to within 0.48 um of the reading pin, so that a flip finds its track clear.
+  # A metal ECO takes it off the tie it connects.
+  lassign [pin_box $reader $mterm] pin_x0 pin_y0 pin_x1 pin_y1
+  foreach tie [list $high $low] {
+    if {[llength [output_loads $tie]]} {
+      continue
+    }
+    foreach iterm [$tie getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [pin_box $tie [$iterm getMTerm]] tie_x0 tie_y0 tie_x1 tie_y1
+      }
+    }
+    set margin [expr {round(0.48 * $dbu)}]
+    if {$tie_y0 > $pin_y1} {
+      set extent [list [expr {$pin_y1 + $margin}] $tie_y1]
+    } else {
+      set extent [list $tie_y0 [expr {$pin_y0 - $margin}]]
+    }
+    set half [expr {round(0.1 * $dbu)}]
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer Metal2] \
+      [expr {$track - $half}] [lindex $extent 0] [expr {$track + $half}] [lindex $extent 1]
+  }
+  puts [format "Revision: bit %d, %s and %s in the row at %.2f um from x %.2f um, the ties above and below on the track at x %.2f um" \
+    $bit [$register getName] [$reader getName]/[$mterm getName] [expr {$row_y / double($dbu)}] \
+    [expr {$x / double($dbu)}] [expr {$track / double($dbu)}]]
+  incr bit
+}
+
+# Every free site of every row, at its centre, for the reach
+set samples {}
+foreach y $row_ys {
+  set centre_y [expr {$y + $row_height / 2}]
+  foreach segment $segments($y) {
+    lassign $segment x0 x1
+    for {set x $x0} {$x < $x1} {incr x $site_width} {
+      if {[free $y $x [expr {$x + $site_width}]]} {
+        lappend samples [list [expr {$x + $site_width / 2}] $centre_y]
+      }
+    }
+  }
+}
 
 # lattice clusters that reach a row
 set reach [expr {round($spare_reach * $dbu)}]
