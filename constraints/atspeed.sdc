@@ -1,9 +1,9 @@
 # At-speed launch and capture mode
 
-# clk gives its launch and capture pulses 7.272 ns apart, while rx_clk and tck stay at the tester's
-# rate and do not pulse between the two.
+# Each window pulses one clock twice while the other two stay low: clk 7.272 ns apart, rx_clk at its
+# own 10 ns, and tck in two tester cycles 40 ns apart. Each clock is declared as it is pulsed.
 create_clock -name clk -period 7.272 [get_ports clk]
-create_clock -name rx_clk -period 40.0 [get_ports rx_clk]
+create_clock -name rx_clk -period 10.0 [get_ports rx_clk]
 create_clock -name tck -period 40.0 [get_ports jtag_tck]
 
 set_clock_uncertainty -setup 0.22 [all_clocks]
@@ -30,6 +30,11 @@ source constraints/tester_ports.sdc
 set_multicycle_path -setup -end 4 -from $core_inputs
 set_multicycle_path -hold -end 3 -from $core_inputs
 
+# tck's window launches two tester cycles after the dead one, 115 ns after the last input change, so
+# four of its periods would overstate the time. Two (80 ns) hold.
+set_multicycle_path -setup -end 2 -from $core_inputs -to [get_clocks tck]
+set_multicycle_path -hold -end 1 -from $core_inputs -to [get_clocks tck]
+
 # Strobed outputs
 # No output is strobed in the window, and the first strobe after it (the unload's first scan-out
 # bit) comes 52.7 ns after the capture pulse (assertion outputs_after_capture in the pattern bench).
@@ -38,9 +43,14 @@ set_multicycle_path -hold -end 3 -from $core_inputs
 set_multicycle_path -setup 5 -from [get_clocks clk] -to $core_outputs
 set_multicycle_path -hold 4 -from [get_clocks clk] -to $core_outputs
 
+# After rx_clk's capture rise the first strobe comes 50 ns later, five of its periods, and we give
+# four for margin. After tck's it comes 70 ns later, more than its one period.
+set_multicycle_path -setup 4 -from [get_clocks rx_clk] -to $core_outputs
+set_multicycle_path -hold 3 -from [get_clocks rx_clk] -to $core_outputs
+
 # Crossings and scan inputs
-# rx_clk and tck hold still in the window, so a crossing carries a level set in shift, and the
-# generator masks the flops that capture one. We keep the functional bounds all the same, and bound
+# Only one clock pulses in a window, so a crossing carries a level set in shift, and the generator
+# masks the flops that capture one. We keep the functional bounds all the same, and bound
 # the scan inputs as in func. A scan input is taken in the window only at the launch pulse of
 # launch on shift, from a bit that the last shift edge launched a tester cycle before.
 source constraints/crossings.sdc
@@ -48,8 +58,9 @@ source constraints/scan_inputs.sdc
 
 # Scan enable into rx_clk and tck
 # Each band's enable, and chain 7's through its latch, also reaches the band's rx_clk and tck flops,
-# scan_head_<c> among them, whose edges come within 8 ps of clk's here. Neither clock pulses in the
-# window, and the next edge that they take is the unload's, before which the pad has raised the
+# scan_head_<c> among them, whose edges come within 8 ps of clk's here. Neither clock pulses in clk's
+# window, and in their own windows clk stays low, so the enable holds the level that the load's last
+# clk edge left. The next edge after either is the unload's, before which the pad has raised the
 # enable again through the band's gate. Capture times the same paths at the tester's rate. We bound
 # them within one clk period, as the other crossings, and cut hold.
 set enable_launch [get_pins {scan_enable_retime_*/CLK scan_enable_lockup_*/GATE_N}]
