@@ -654,71 +654,6 @@ because half a cycle already separates launch and capture. No chain ends on
 a synchronizer's first stage. Clock gates are ``sg13g2_slgcp_1`` behind
 ``clock_gate``, with the test enable on the scan enable.
 
-Scan enable
-~~~~~~~~~~~
-
-From release 4.0 the scan enable is retimed on ``clk`` in each chain's band,
-so that it can fall at speed for launch on shift (see Transition-delay
-patterns). The scan stage adds two cells a band, and one more pair for the
-``rx_clk`` and ``tck`` flops:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cell
-     - Kind
-     - Connections
-   * - ``scan_enable_retime_<c>``
-     - ``sg13g2_dfrbpq_1``, outside the chains
-     - ``CLK`` on ``clk``, ``D`` on ``test_mode & spi_cs_n``, ``RESET_B`` on
-       the ``clk`` reset, ``Q`` on ``scan_enable_q_<c>``
-   * - ``scan_enable_gate_<c>``
-     - ``sg13g2_a21o_1``
-     - ``scan_enable_<c> = test_mode & scan_enable_q_<c> | test_mode & spi_cs_n``
-   * - ``scan_enable_retime_tck``
-     - ``sg13g2_dfrbpq_1``, outside the chains
-     - ``CLK`` on the inverted ``jtag_tck`` of the TAP's falling-edge flops,
-       ``D`` on ``test_mode & spi_cs_n``, ``RESET_B`` on the ``tck`` reset,
-       ``Q`` on ``scan_enable_q_tck``
-   * - ``scan_enable_gate_tck``
-     - ``sg13g2_a21o_1``
-     - ``scan_enable_tck = test_mode & scan_enable_q_tck | test_mode & spi_cs_n``
-
-``scan_enable_<c>`` and its buffer tree drive the ``SCE`` pin of every ``clk``
-flop of chain ``c`` and of the clock gate in the band.
-``scan_enable_tck`` drives the ``SCE`` pin of every ``rx_clk`` and ``tck``
-flop, the chains' ``rx_clk`` head flops included. The band enables fall just
-after a ``clk`` rising edge, inside the high phase, so the three
-falling-edge TAP flops at the head of chain 7 would take their ``D`` input at
-the last shift's falling edge (design review, DR-64). In ``atspeed`` a path
-from a ``clk`` flop to an ``rx_clk`` or ``tck`` flop is also timed between
-edges 8 ps apart (DR-65). Sampled at ``tck``'s falling edge, the pad's fall
-reaches those flops half a tester cycle after the last shift's rising edge
-and after its falling edge, as the pad itself did in release 3.3.
-The enable thus rises with the pad through the gate, at the tester's
-timing, and falls only at a ``clk`` edge that samples the pad low. That
-edge is still a shift edge, because the retime flop held 1 before it, and
-the fall then runs from the flop's clock-to-output through the tree within
-one core period. The tree must reach every ``SCE`` within 7.272 ns at the
-slow corner with the derates and uncertainty of ``atspeed``.
-
-``test_mode`` low holds every ``SCE`` at 0 in ``func`` and ``mbist``, whatever
-the retime flops hold, and the flops themselves then load 0. ``rst_n`` clears
-them, and with the pad high the enable stays 1 through the reset of
-``test_setup``. At a change from ``func`` or ``mbist`` to ``shift`` the pad and
-``test_mode`` raise the enable at once. From ``shift`` to a capture the pad
-must fall one ``clk`` edge before the first capture edge, which moves the
-pad's fall into the load (see Transition-delay patterns, Procedure). The
-nine flops are non-scan flops with a known level: 0 at every capture edge,
-and 1 at the launch of launch on shift. Since they stay out of
-the chains, the scan checks take them apart, and a retime flop in a chain or
-an ``SCE`` that follows the pad a cycle late fails them.
-
-Each band has its own flop so that the trees stay within their band and a
-fault on one tree is seen in its chain alone. The stitch moves the pins after
-the first global placement, and the next placement puts both cells by their
-loads.
-
 A rising-edge flop must never feed a falling-edge flop in a chain. On the
 first unload edge it takes its neighbour's bit half a cycle before the
 falling-edge flop behind it samples, so its own captured value is lost. The
@@ -737,6 +672,76 @@ The production target of the scan test is 98% test coverage of the
 collapsed single stuck-at faults of the final netlist, and at least 85%
 transition test coverage of the collapsed transition faults of the same
 netlist (see Transition-delay patterns).
+
+Scan enable
+~~~~~~~~~~~
+
+From release 4.0 the scan enable is retimed on ``clk`` in each chain's band,
+so that it can fall at speed for launch on shift (see Transition-delay
+patterns). The scan stage adds two cells a band, and a latch and a gate for
+the falling-edge TAP flops of chain 7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Kind
+     - Connections
+   * - ``scan_enable_retime_<c>``
+     - ``sg13g2_dfrbpq_1``, outside the chains
+     - ``CLK`` on ``clk``, ``D`` on ``test_mode & spi_cs_n``, ``RESET_B`` on
+       the ``clk`` reset, ``Q`` on ``scan_enable_q_<c>``
+   * - ``scan_enable_gate_<c>``
+     - ``sg13g2_a21o_1`` (or ``_2`` after repair)
+     - ``scan_enable_<c> = test_mode & scan_enable_q_<c> | test_mode & spi_cs_n``
+   * - ``scan_enable_lockup_7``
+     - ``sg13g2_dllrq_1``, reset tied high
+     - open while ``clk`` is low, ``D`` on ``scan_enable_q_7``, ``Q`` on
+       ``scan_enable_late_7``
+   * - ``scan_enable_fall_gate_7``
+     - ``sg13g2_a21o_1``
+     - ``scan_enable_fall_7 = test_mode & scan_enable_late_7 | test_mode & spi_cs_n``
+
+``scan_enable_<c>`` and its buffer tree drive the ``SCE`` pin of every
+rising-edge flop of chain ``c``, its ``rx_clk`` and ``tck`` flops and its head
+flop included, and of each clock gate whose flops lie mostly in the band.
+The enable rises with the pad through the gate, at the tester's timing, and
+falls only at a ``clk`` edge that samples the pad low. That edge is still a
+shift edge, because the retime flop held 1 before it, and the fall then runs
+from the flop's clock-to-output through the tree within one core period. The
+trees must reach every ``SCE`` of a ``clk`` flop within 7.272 ns at the slow
+corner with the derates and uncertainty of ``atspeed``.
+
+A band's enable falls just after a ``clk`` rising edge, inside the high
+phase. The three falling-edge TAP flops at the head of chain 7 (``tdo_oe``,
+``tdo`` and ``bist_run``) would then take their ``D`` input at the last
+shift's falling edge (design review, DR-64). Their enable therefore passes
+the latch, which holds it over the high phase, so it falls after that
+falling edge, as the pad itself did in release 3.3. In every capture frame
+the latch equals ``scan_enable_q_7``. Its reset is tied high, since on the
+reset net the latch broke the clock port-skew limit. The ``rx_clk`` and
+``tck`` flops take their band's enable at their own edges, which are in
+phase with ``clk``'s in shift and capture. In ``atspeed`` their edges come
+within 8 ps of ``clk``'s, so those paths are bounded as a crossing (DR-65,
+Timing exceptions).
+
+``test_mode`` low holds every ``SCE`` at 0 in ``func`` and ``mbist``, whatever
+the retime flops hold, and the flops themselves then load 0. ``rst_n`` clears
+them, and with the pad high the enable stays 1 through the reset of
+``test_setup``. At a change from ``func`` or ``mbist`` to ``shift`` the pad and
+``test_mode`` raise the enable at once. From ``shift`` to a capture the pad
+must fall one ``clk`` edge before the first capture edge, which moves the
+pad's fall into the load (see Transition-delay patterns, Procedure). The
+retime flops and the latch are non-scan cells with a known level: 0 at every
+capture edge, and 1 at the launch of launch on shift. Since they stay out of
+the chains, the scan checks take them apart, and a retime flop in a chain, an
+``SCE`` on another band's enable or one that follows the pad a cycle late
+fails them.
+
+Each band has its own flop, so that a tree stays within its band and a fault
+on it is seen in that band's flops alone. The stitch places both cells at the
+band's centre after the first global placement, and repair then buffers each
+band's net. The 18 cells count as logic under the cell cap.
 
 Test points
 ~~~~~~~~~~~
@@ -1018,9 +1023,13 @@ response out at the tester's rate. Two kinds of pattern share the window:
   pulse, which is one more shift of every ``clk`` flop, and falls at speed
   behind it, so the capture pulse takes the logic's response with the
   enable low. Only the retimed enable makes this possible (see Scan enable).
+* Launch on capture in the ``rx_clk`` and ``tck`` domains (from release 4.0).
+  ``rx_clk`` pulses twice 10 ns apart, its functional period, or ``jtag_tck``
+  twice 40 ns apart, while ``clk`` and the third clock stay low.
 
 The generator makes launch-on-capture patterns first and adds launch on
-shift as a top-off on the faults left. Only ``clk`` pulses at speed.
+shift, then the ``rx_clk`` and the ``tck`` windows, each as a top-off on the
+faults left. Only one clock pulses in a window.
 
 Procedure
 ^^^^^^^^^
@@ -1045,6 +1054,10 @@ late:
      - 1, and 0 in the last cycle
      - the enable is still high at the launch pulse, which samples the pad
        low, and falls behind it
+   * - ``launch_capture_rx``, ``launch_capture_tck``
+     - 1, and 0 in the last two cycles
+     - as before a capture; ``clk`` stays low in the window, so the enable
+       keeps the level of the last shift edge
    * - the chain test, ``reset_capture`` and the final unload
      - 1
      - the enable stays high
@@ -1086,6 +1099,13 @@ The first shift cycle of the next pattern's load then brings the second
 unload bit to the scan-out pins, as in the stuck-at set. A pattern costs the
 526 cycles of the load and the four of the procedure, 530 cycles or 21.2 us,
 for either kind.
+
+``launch_capture_rx`` has the same four cycles, with its third in timing set
+``atspeed_rx``: ``rx_clk`` rises at 10 ns and 20 ns, high for 5 ns each time,
+and ``clk`` and ``jtag_tck`` stay at 0. ``launch_capture_tck`` has five: the
+two cycles with clocks low, two ``tester`` cycles that each pulse ``jtag_tck``
+alone, and ``unload_start``. Its falling-edge TAP flops take both pulses'
+falling edges.
 
 In ``launch_capture`` the enable falls behind the last shift edge, 130 ns
 before the launch pulse. In ``launch_shift`` the launch pulse is the 527th
@@ -1165,7 +1185,8 @@ ratio.
    * - d. pulse pairs for ``rx_clk`` at 10 ns and ``tck`` at 40 ns, with ``clk``
        held
      - 2,877 in the two domains, 618 on their clock pins
-     - up to 2,000, with the crossings still masked
+     - up to 2,000, with the crossings still masked. Built in 4.0 as the
+       procedures ``launch_capture_rx`` and ``launch_capture_tck``.
    * - e. an SRAM write and read-back inside the window
      - 1,814 on the macro pins, 858 in logic that only feeds them
      - not planned in 4.0. It needs four at-speed pulses and a memory model
@@ -1196,8 +1217,10 @@ untested.
      - A clock pin does not change level between the frames, so it is graded
        as a lost pulse. A slow rise longer than the 3.636 ns pulse swallows
        both pulses and the flop keeps its load, and a slow fall longer than
-       the 3.636 ns low phase swallows the capture pulse. A fault is detected
-       where a lost pulse changes a compared strobe.
+       the 3.636 ns low phase swallows the capture pulse. Behind an odd
+       number of inverters the pulse is low-going, and the two faults swap
+       roles. A fault is detected where a lost pulse changes a compared
+       strobe in the window of its clock.
      - 70 whose lost pulses reach no compared strobe
    * - scan enable, the retime flops, the trees and the ``SCE`` pins
      - low at both pulses in launch on capture. In launch on shift, high at
@@ -1238,8 +1261,10 @@ untested.
        at the launch pulse as well.
      - 4 on the enables
    * - ``rx_clk`` and ``tck`` domains
-     - no launch where only their flops feed a site, and no capture where
-       only their flops take it; their clock pins do not pulse
+     - still in ``clk``'s window. From release 4.0 each has a window of its
+       own, with the same masking of captures that a held flop of another
+       clock can change (4 ``rx_clk`` and 10 ``tck`` flops on the release
+       netlist).
      - 2,877, and 618 on their clock pins
    * - crossings
      - the 23 masked ``clk`` flops and the logic seen only through them.
@@ -1326,9 +1351,10 @@ sign-off pending list and to the README.
 Budget
 ^^^^^^
 
-The at-speed set, both kinds together, may take at most 4,000 patterns and
+The at-speed set, every kind together, may take at most 4,000 patterns and
 90 ms of test time at 40 ns a cycle, and 4,000 patterns take 84.8 ms. The
-pad's fall moves into the load, so neither set gains a cycle. With R27's stuck-at set of
+pad's fall moves into the load, so neither set gains a cycle, but a ``tck``
+window costs one cycle more than the others. With R27's stuck-at set of
 43.75 ms both sets together stay under 135 ms. The coverage report gives the
 patterns, cycles and time of the at-speed set and the total of both sets.
 
