@@ -26,14 +26,17 @@ source constraints/tester_ports.sdc
 # inputs_held in the pattern bench), and rst_n stays high through the whole at-speed set. A change
 # starts 5 ns into that shift cycle, and the launch pulse comes 125 ns later, so we give these pins
 # four periods of their capturing clock and keep the hold check on the edge that launches them. Both
-# multipliers count the capturing clock, because rx_clk and tck flops take these pins too.
-set_multicycle_path -setup -end 4 -from $core_inputs
-set_multicycle_path -hold -end 3 -from $core_inputs
+# multipliers count the capturing clock, because rx_clk and tck flops take these pins too. The rx bus
+# and the TAP's inputs hold in the same way, and at rx_clk's 10 ns the tester's budget of a whole
+# period would leave nothing.
+set held_inputs [concat $rx_bus $tap_inputs $core_inputs]
+set_multicycle_path -setup -end 4 -from $held_inputs
+set_multicycle_path -hold -end 3 -from $held_inputs
 
 # tck's window launches two tester cycles after the dead one, 115 ns after the last input change, so
 # four of its periods would overstate the time. Two (80 ns) hold.
-set_multicycle_path -setup -end 2 -from $core_inputs -to [get_clocks tck]
-set_multicycle_path -hold -end 1 -from $core_inputs -to [get_clocks tck]
+set_multicycle_path -setup -end 2 -from $held_inputs -to [get_clocks tck]
+set_multicycle_path -hold -end 1 -from $held_inputs -to [get_clocks tck]
 
 # Strobed outputs
 # No output is strobed in the window, and the first strobe after it (the unload's first scan-out
