@@ -7,7 +7,7 @@ import re
 import sys
 from pathlib import Path
 
-CAPTURES = ("capture", "reset_capture", "memory_capture", "launch_capture")
+CAPTURES = ("capture", "reset_capture", "memory_capture", "launch_capture", "launch_shift")
 
 
 class Failure(Exception):
@@ -23,6 +23,7 @@ def read_map(path):
     captures = {}
     cycles = None
     windows = None
+    edges = None
     for number, line in enumerate(path.read_text().splitlines(), start=1):
         words = line.split()
         if not words or words[0].startswith("#"):
@@ -35,24 +36,29 @@ def read_map(path):
             captures[words[1]] = int(words[2])
         elif words[0] == "windows" and len(words) == 2 and words[1].isdigit():
             windows = int(words[1])
+        elif words[0] == "edges" and len(words) == 3 and words[1].isdigit() and words[2].isdigit():
+            edges = (int(words[1]), int(words[2]))
         elif words[0] == "strobe" and len(words) == 7 and words[1].isdigit() and words[4].isdigit():
             strobes[int(words[1])] = {"label": words[2], "call": words[3], "within": int(words[4]),
                                       "response": words[5], "mask": int(words[6], 16)}
         else:
             raise Failure(f"{path}:{number}: unread line '{line}'")
-    if cycles is None or not outputs:
-        raise Failure(f"{path}: no cycle count or no outputs")
+    if cycles is None or not outputs or edges is None:
+        raise Failure(f"{path}: no cycle count, no outputs or no clock edges")
     if not strobes:
         raise Failure(f"{path}: no strobed cycle")
     for strobe in strobes.values():
         if strobe["call"] in CAPTURES and strobe["call"] not in captures:
             raise Failure(f"{path}: a strobe of {strobe['call']}, whose cycle count the map does not give")
-    return outputs, strobes, cycles, captures, windows
+    return outputs, strobes, cycles, captures, windows, edges
 
 
 MISMATCH = re.compile(r"^mismatch cycle (\d+) (\S+) expected ([LH]) seen (\S+)$")
 STRICT_MODEL = re.compile(r"strict SRAM model in (\S+), \d+ words of \d+ bits")
 WINDOWS = re.compile(r"atspeed windows (\d+): inputs_held (\d+), outputs_after_capture (\d+) passed")
+ENABLE = re.compile(r"scan enable: (\d+) shift and (\d+) capture edges of clk, scan_enable_at_shift (\d+) and "
+                    r"scan_enable_at_capture (\d+) checks at (\d+) scan flops and (\d+) clock gates, (\d+) failed"
+                    r"( \(listed\))?")
 STRICT_COUNTS = re.compile(r"strict SRAM \S+: \d+ writes of both ports to one word, \d+ reads of a word being "
                            r"written, \d+ accesses with unknown controls, \d+ accesses next to a BIST_EN change, "
                            r"\d+ masked bits written through")
@@ -98,6 +104,9 @@ def read_log(path, status):
             result["strict_captures"] = line
         elif WINDOWS.fullmatch(line):
             result["windows"] = tuple(map(int, WINDOWS.fullmatch(line).groups()))
+        elif ENABLE.fullmatch(line):
+            match = ENABLE.fullmatch(line)
+            result["enable"] = tuple(map(int, match.groups()[:7])) + (bool(match.group(8)),)
     return result
 
 
@@ -148,10 +157,27 @@ def targets_of(detail, strobes, captures):
     return label, chain, sorted(targets), expected
 
 
-def complete(log, strobes, cycles, strict=None, windows=None):
+def complete(log, strobes, cycles, strict=None, windows=None, edges=None, scan_flops=None, listed=False):
     """Problems of a run that did not run to its end or compared nothing, or that ran another SRAM
-    model than the one asked for, or whose at-speed windows the bench did not check one by one."""
+    model than the one asked for, or whose at-speed windows or clock edges the bench did not check
+    one by one. A run may list its scan enable failures instead of failing only where the judge
+    allows it (a faulted netlist)."""
     problems = [f"bench: {error}" for error in log["errors"]]
+    if "enable" not in log:
+        problems.append("the log lacks the line 'scan enable: N shift and N capture edges of clk, ...'")
+    else:
+        shift, capture, shift_checks, capture_checks, flops, _, failed, was_listed = log["enable"]
+        if was_listed and not listed:
+            problems.append(f"the bench listed {failed} scan enable failures instead of failing on them")
+        if edges is not None and "cycles" in log and log["cycles"] == cycles:
+            if (shift, capture) != edges:
+                problems.append(f"the bench found {shift} shift and {capture} capture edges of clk, the map has "
+                                f"{edges[0]} and {edges[1]}")
+            if edges[0] and not shift_checks or edges[1] and not capture_checks:
+                problems.append(f"the bench checked the scan enable {shift_checks} times at shift edges and "
+                                f"{capture_checks} times at capture edges, so a scan cell's check is missing")
+            if scan_flops is not None and edges[0] and flops != scan_flops:
+                problems.append(f"the scan enable was checked at {flops} scan flops, the chain list has {scan_flops}")
     if windows is not None:
         if "windows" not in log:
             problems.append("the log lacks the line 'atspeed windows N: inputs_held N, outputs_after_capture N passed'")
@@ -189,11 +215,11 @@ def complete(log, strobes, cycles, strict=None, windows=None):
     return problems
 
 
-def set_aside(log, path, strobes, cycles, name):
+def set_aside(log, path, strobes, cycles, name, edges):
     """The known mismatches that the fault-free run of the same vectors shows too, taken out of a
     faulted run's log, since they are not the fault's."""
     baseline = read_log(path, 0)
-    problems = complete(baseline, strobes, cycles)
+    problems = complete(baseline, strobes, cycles, edges=edges)
     if problems:
         for problem in problems:
             print(f"  baseline: {problem}")
@@ -212,17 +238,22 @@ def set_aside(log, path, strobes, cycles, name):
 
 
 def judge(arguments):
-    outputs, strobes, cycles, captures, windows = read_map(arguments.map)
+    outputs, strobes, cycles, captures, windows, edges = read_map(arguments.map)
     log = read_log(arguments.log, arguments.status)
-    problems = complete(log, strobes, cycles, arguments.strict, windows)
+    problems = complete(log, strobes, cycles, arguments.strict, windows, edges, arguments.scan_flops,
+                        listed=arguments.fault is not None)
     name = arguments.fault or ("the faulted run" if arguments.detail or arguments.untestable else "fault-free")
     if problems:
         for problem in problems:
             print(f"  {problem}")
         raise Failure(f"{name}: the run is incomplete ({arguments.log})")
     print(f"{name}: {log['cycles']} cycles, {log['compares']} compares, {log['mismatches']} mismatches")
+    shift, capture, shift_checks, capture_checks, flops, gates, failed, was_listed = log["enable"]
+    print(f"{name}: scan enable at {shift} shift and {capture} capture edges of clk, {shift_checks + capture_checks} "
+          f"checks at {flops} scan flops and {gates} clock gates, {failed} "
+          f"{'listed' if was_listed else 'failed'}")
     if arguments.baseline:
-        set_aside(log, arguments.baseline, strobes, cycles, name)
+        set_aside(log, arguments.baseline, strobes, cycles, name, edges)
     if arguments.strict is not None:
         print(f"{name}: {log['strict_captures']}")
     if arguments.lockup is not None:
@@ -421,6 +452,8 @@ def main():
                          "the bench must have held")
     command.add_argument("--strict", type=int, help="the run's SRAM macros, each of which must have run the "
                          "strict model")
+    command.add_argument("--scan-flops", type=int, help="the scan flops of the chain list, each of which the "
+                         "bench must have checked at a shift edge")
     bench = commands.add_parser("model", help="verdict of the strict SRAM model's bench")
     bench.add_argument("log")
     bench.add_argument("status")

@@ -14,15 +14,26 @@ CAPTURE = "capture"
 RESET_CAPTURE = "reset_capture"
 MEMORY_CAPTURE = "memory_capture"
 LAUNCH_CAPTURE = "launch_capture"
-CAPTURES = (CAPTURE, RESET_CAPTURE, MEMORY_CAPTURE, LAUNCH_CAPTURE)
+LAUNCH_SHIFT = "launch_shift"
+AT_SPEED = (LAUNCH_CAPTURE, LAUNCH_SHIFT)
+CAPTURES = (CAPTURE, RESET_CAPTURE, MEMORY_CAPTURE, LAUNCH_CAPTURE, LAUNCH_SHIFT)
 MEMORY_PULSES = 4
-# launch on capture: the tester's table, and the table of the cycle that gives clk its two pulses
+# launch on capture and on shift: the tester's table, and the table of the cycle that gives clk its
+# two pulses
 TESTER = "tester"
 ATSPEED = "atspeed"
 ATSPEED_CLOCK = "clk"
 LAUNCH_RISE = 10000
 PULSE_WIDTH = 3636
 SPACING = 7272
+# The vector file's last column gives each cycle's clock edges to the bench's scan enable
+# assertions: shift edges, capture edges, the launch_shift cycle whose launch pulse shifts and whose
+# capture pulse captures, or edges that neither assertion checks (setup and exit).
+SHIFT_MODE = "S"
+CAPTURE_MODE = "C"
+LAUNCH_SHIFT_MODE = "L"
+FREE_MODE = "-"
+PAD = "spi_cs_n"
 SETUP = "test_setup"
 END = "test_end"
 BLOCKS = ("STIL", "Header", "Signals", "SignalGroups", "Timing", "ScanStructures", "PatternBurst",
@@ -603,7 +614,7 @@ def structure(patterns):
             raise Failure(f"{call['where']}: {call['label']} is not followed by a capture")
     chain_test = [index for index, call in enumerate(calls) if call["label"].startswith("chain_test")]
     check_memory_capture(patterns)
-    check_launch_capture(patterns)
+    check_at_speed(patterns)
     check_calls(patterns, calls)
     memory = memory_patterns(calls, numbered)
     others = [number for number in numbered if number not in memory]
@@ -647,27 +658,30 @@ def base_table(patterns):
                   f"for {LAUNCH_CAPTURE}")
 
 
-def check_launch_capture(patterns):
-    """The at-speed table and the launch_capture procedure. The table must keep the tester's period
-    and every input's drive time, pulse clk twice at the protocol's times and hold the other clocks
-    at 0. The procedure runs the se_fall, dead, atspeed and unload_start cycles in that order. What
-    the cycles do to the other pins is left to the bench's inputs_held and outputs_after_capture."""
-    procedure = patterns.procedures.get(LAUNCH_CAPTURE)
+def check_at_speed(patterns):
+    """The at-speed table and the launch_capture and launch_shift procedures. The table must keep the
+    tester's period and every input's drive time, pulse clk twice at the protocol's times and hold the
+    other clocks at 0. Each procedure runs the se_fall, dead, atspeed and unload_start cycles in that
+    order. What the cycles do to the other pins is left to the bench's inputs_held and
+    outputs_after_capture, and the scan enable at each edge to scan_enable_at_shift and
+    scan_enable_at_capture."""
+    procedures = {name: patterns.procedures[name] for name in AT_SPEED if name in patterns.procedures}
     atspeed = patterns.tables.get(ATSPEED)
     for name, body in patterns.procedures.items():
         for statement in body:
-            if statement["kind"] == "W" and statement["table"] == ATSPEED and name != LAUNCH_CAPTURE:
+            if statement["kind"] == "W" and statement["table"] == ATSPEED and name not in AT_SPEED:
                 raise Failure(f"{statement['where']}: WaveformTable {ATSPEED} used in {name}")
     for statement in patterns.pattern:
         if statement["kind"] == "W" and statement["table"] == ATSPEED:
             raise Failure(f"{statement['where']}: WaveformTable {ATSPEED} used in the pattern")
-    if procedure is None and atspeed is None:
+    if not procedures and atspeed is None:
         return
-    if procedure is None:
-        raise Failure(f"a WaveformTable {ATSPEED} without a procedure {LAUNCH_CAPTURE}")
-    where = procedure[0]["where"] if procedure else f"procedure {LAUNCH_CAPTURE}"
+    if not procedures:
+        raise Failure(f"a WaveformTable {ATSPEED} without a procedure {LAUNCH_CAPTURE} or {LAUNCH_SHIFT}")
+    first = next(iter(procedures))
+    where = procedures[first][0]["where"] if procedures[first] else f"procedure {first}"
     if atspeed is None or TESTER not in patterns.tables:
-        raise Failure(f"{where}: {LAUNCH_CAPTURE} needs the WaveformTables {TESTER} and {ATSPEED}")
+        raise Failure(f"{where}: {first} needs the WaveformTables {TESTER} and {ATSPEED}")
     tester = base_table(patterns)
 
     if atspeed["period"] != tester["period"]:
@@ -681,7 +695,7 @@ def check_launch_capture(patterns):
     train = atspeed["pulses"][ATSPEED_CLOCK]
     if len(train) != 2:
         raise Failure(f"WaveformTable {ATSPEED}: {ATSPEED_CLOCK} gives {len(train)} pulse"
-                      f"{'' if len(train) == 1 else 's'} in T, and {LAUNCH_CAPTURE} needs a launch and a "
+                      f"{'' if len(train) == 1 else 's'} in T, and {first} needs a launch and a "
                       f"capture pulse")
     (launch, launch_end), (capture, capture_end) = train
     if launch != LAUNCH_RISE or launch_end - launch != PULSE_WIDTH or capture_end - capture != PULSE_WIDTH:
@@ -710,21 +724,23 @@ def check_launch_capture(patterns):
                           f"ps, the bench strobes it at the {TESTER} table's {tester['strobe'][signal]} ps")
 
     clocks = [ATSPEED_CLOCK] + [clock for clock in tester["clock"] if clock != ATSPEED_CLOCK]
-    levels, table, cycles = {}, None, []
-    for statement in procedure:
-        if statement["kind"] == "Shift":
-            raise Failure(f"{statement['where']}: a Shift in {LAUNCH_CAPTURE}")
-        if statement["kind"] == "W":
-            table = statement["table"]
-        for value in statement.get("values", []):
-            data = value["data"] * len(value["signals"]) if value["data"] == "#" else value["data"]
-            levels.update((signal, char) for signal, char in zip(value["signals"], data) if signal in clocks)
-        if statement["kind"] == "V":
-            cycles.append(f"{''.join(levels.get(clock, '?') for clock in clocks)} ({table})")
-    expected = [f"000 ({TESTER})", f"000 ({TESTER})", f"T00 ({ATSPEED})", f"000 ({TESTER})"]
-    if cycles != expected:
-        raise Failure(f"{where}: {LAUNCH_CAPTURE} gives {'/'.join(clocks)} the levels {', '.join(cycles)}, expected "
-                      f"{', '.join(expected)} (se_fall, dead, atspeed, unload_start)")
+    for name, procedure in procedures.items():
+        where = procedure[0]["where"] if procedure else f"procedure {name}"
+        levels, table, cycles = {}, None, []
+        for statement in procedure:
+            if statement["kind"] == "Shift":
+                raise Failure(f"{statement['where']}: a Shift in {name}")
+            if statement["kind"] == "W":
+                table = statement["table"]
+            for value in statement.get("values", []):
+                data = value["data"] * len(value["signals"]) if value["data"] == "#" else value["data"]
+                levels.update((signal, char) for signal, char in zip(value["signals"], data) if signal in clocks)
+            if statement["kind"] == "V":
+                cycles.append(f"{''.join(levels.get(clock, '?') for clock in clocks)} ({table})")
+        expected = [f"000 ({TESTER})", f"000 ({TESTER})", f"T00 ({ATSPEED})", f"000 ({TESTER})"]
+        if cycles != expected:
+            raise Failure(f"{where}: {name} gives {'/'.join(clocks)} the levels {', '.join(cycles)}, expected "
+                          f"{', '.join(expected)} (se_fall, dead, atspeed, unload_start)")
 
 
 def check_calls(patterns, calls):
@@ -792,9 +808,9 @@ def selection(calls, numbered, chain_test, wanted, with_chain_test):
 # Vectors
 
 def expand(patterns, calls, sequence):
-    """Cycle vectors of the call sequence, one character for each signal in declaration order, for
-    every strobed cycle the label, call, cycle within the call and the response it shows, and by
-    label the scan-out strobes that the file masks with X."""
+    """Cycle vectors of the call sequence, one character for each signal in declaration order and
+    the cycle's edge mode, for every strobed cycle the label, call, cycle within the call and the
+    response it shows, and by label the scan-out strobes that the file masks with X."""
     state = {}
     vectors = []
     strobes = []
@@ -829,11 +845,19 @@ def expand(patterns, calls, sequence):
                     raise Failure(f"{value['where']}: character {char} for {signal}")
                 state[signal] = char
 
-    def cycle(label, call, within, response):
+    def cycle(label, call, within, response, shifting):
         unset = [signal for signal in inputs if signal not in state]
         if unset:
             raise Failure(f"{call['where']}: a vector before {unset[0]} is set")
-        vector = "".join(state.get(signal, "X") for signal in patterns.order)
+        if shifting:
+            mode = SHIFT_MODE
+        elif call["procedure"] == LAUNCH_SHIFT and state.get(ATSPEED_CLOCK) == "T":
+            mode = LAUNCH_SHIFT_MODE
+        elif call["procedure"] in CAPTURES:
+            mode = CAPTURE_MODE
+        else:
+            mode = FREE_MODE
+        vector = "".join(state.get(signal, "X") for signal in patterns.order) + mode
         vectors.append(vector)
         mask = sum(1 << bit for bit, signal in enumerate(outputs) if state.get(signal, "X") in "LH")
         if mask:
@@ -889,14 +913,14 @@ def expand(patterns, calls, sequence):
             elif kind == "V":
                 apply(statement["values"], data, None, call)
                 within += 1
-                cycle(label, call, within, response)
+                cycle(label, call, within, response, False)
             elif kind == "Shift":
                 if not lengths:
                     raise Failure(f"{call['where']}: a Shift block without data")
                 for step in range(next(iter(lengths))):
                     apply(statement["values"], data, step, call)
                     within += 1
-                    cycle(label, call, within, response)
+                    cycle(label, call, within, response, True)
     return vectors, strobes, masked
 
 
@@ -1012,6 +1036,7 @@ def write_vectors(path, patterns, vectors, notes):
                 out.write(f"output {signal} {timing['strobe'][signal]}\n")
             else:
                 raise Failure(f"no waveform for signal {signal}")
+        out.write("mode\n")
         if ATSPEED in patterns.tables:
             for signal, train in patterns.tables[ATSPEED]["pulses"].items():
                 out.write(f"pulses {signal} {' '.join(f'{rise} {fall}' for rise, fall in train)}\n")
@@ -1021,7 +1046,24 @@ def write_vectors(path, patterns, vectors, notes):
         out.write("end\n")
 
 
-def write_map(path, patterns, strobes, cycles, notes, windows=0):
+def clock_edges(patterns, vectors):
+    """The rising edges of clk that the bench must find at shift and at capture."""
+    column = patterns.order.index(ATSPEED_CLOCK) if ATSPEED_CLOCK in patterns.order else None
+    shift = capture = 0
+    for vector in vectors:
+        level, mode = (vector[column] if column is not None else "0"), vector[-1]
+        pulses = 2 if level == "T" else 1 if level == "P" else 0
+        if mode == SHIFT_MODE:
+            shift += pulses
+        elif mode == CAPTURE_MODE:
+            capture += pulses
+        elif mode == LAUNCH_SHIFT_MODE:
+            shift += pulses // 2
+            capture += pulses - pulses // 2
+    return shift, capture
+
+
+def write_map(path, patterns, strobes, cycles, notes, windows=0, edges=(0, 0)):
     with open(path, "w") as out:
         out.write("# Generated by scripts/stil_vectors.py\n")
         for note in notes:
@@ -1036,9 +1078,12 @@ def write_map(path, patterns, strobes, cycles, notes, windows=0):
             if name in patterns.procedures:
                 count = sum(1 for statement in patterns.procedures[name] if statement["kind"] == "V")
                 out.write(f"capture {name} {count}\n")
-        # the launch_capture calls of the run, each of which the bench's at-speed assertions must see
-        if LAUNCH_CAPTURE in patterns.procedures:
+        # the launch_capture and launch_shift calls of the run, each of which the bench's at-speed
+        # assertions must see
+        if any(name in patterns.procedures for name in AT_SPEED):
             out.write(f"windows {windows}\n")
+        # rising edges of clk at shift and at capture, each of which the scan enable assertions must see
+        out.write(f"edges {edges[0]} {edges[1]}\n")
         # strobed cycle, label, call, cycle within the call, response shown, compared outputs (bit mask)
         for cycle, label, call, within, response, mask in strobes:
             out.write(f"strobe {cycle} {label} {call} {within} {response} {mask:x}\n")
@@ -1113,18 +1158,22 @@ def vectors_command(arguments):
         raise Failure("the selection strobes no output")
     if arguments.list:
         Path(arguments.list).write_text("".join(f"{number}\n" for number in wanted))
-    windows = sum(1 for index, _, _ in sequence if calls[index]["procedure"] == LAUNCH_CAPTURE)
+    windows = sum(1 for index, _, _ in sequence if calls[index]["procedure"] in AT_SPEED)
+    shifts = sum(1 for index, _, _ in sequence if calls[index]["procedure"] == LAUNCH_SHIFT)
+    edges = clock_edges(patterns, vectors)
     write_vectors(arguments.vectors, patterns, vectors, notes)
-    write_map(arguments.map, patterns, strobes, len(vectors), notes, windows)
+    write_map(arguments.map, patterns, strobes, len(vectors), notes, windows, edges)
     resets = sum(1 for number in wanted if calls[numbered[number] + 1]["procedure"] == RESET_CAPTURE)
     chosen = sum(1 for number in wanted if number in memory)
     print(f"{arguments.stil}: {len(numbered)} capture patterns ({len(memory)} memory captures), {len(wanted)} "
           f"selected ({resets} reset captures, {chosen} memory captures)"
           f"{', with the chain test' if with_chain_test else ''}: {len(vectors)} cycles, "
           f"{len(strobes)} strobed")
-    if LAUNCH_CAPTURE in patterns.procedures:
+    if any(name in patterns.procedures for name in AT_SPEED):
         train = " and ".join(f"{rise}-{fall}" for rise, fall in patterns.tables[ATSPEED]["pulses"][ATSPEED_CLOCK])
-        print(f"{windows} launch captures, {ATSPEED_CLOCK} pulses at {train} ps in each atspeed cycle")
+        print(f"{windows - shifts} launch captures and {shifts} launch shifts, {ATSPEED_CLOCK} pulses at {train} ps "
+              f"in each atspeed cycle")
+    print(f"{ATSPEED_CLOCK} rises at {edges[0]} shift edges and {edges[1]} capture edges")
     chain = {label: count for label, count in masked.items() if label.startswith("chain_test")}
     others = [count for label, count in masked.items() if label not in chain and count]
     print(f"masked scan-out strobes: {sum(masked.values())}, "
@@ -1247,13 +1296,48 @@ def unmask_command(arguments):
     print(f"unmasked {len(positions)} scan-out strobes of {arguments.label} as {arguments.level}")
 
 
+def pad_command(arguments):
+    """A copy of the pattern file whose spi_cs_n string in the load before the first call of a
+    procedure falls one shift cycle later or earlier, and that pattern's number."""
+    patterns = parse(arguments.stil)
+    calls, numbered, _ = structure(patterns)
+    loads = [number for number, index in sorted(numbered.items()) if calls[index + 1]["procedure"] == arguments.before]
+    if not loads:
+        raise Failure(f"no load before a call of {arguments.before}")
+    load = calls[numbered[loads[0]]]
+    values = [value for value in load["parameters"] if value["name"] == PAD]
+    if not values:
+        raise Failure(f"{load['where']}: the load carries no {PAD} string, so its fall cannot be moved")
+    value = values[0]
+    data = value["data"]
+    fall = len(data.rstrip("0"))
+    if fall == len(data) or fall == 0 or "0" in data[:fall]:
+        raise Failure(f"{value['where']}: the {PAD} string '...{data[-8:]}' does not fall once to its end")
+    # the character to change, counted over the string's parts
+    target, level = (fall, "1") if arguments.move == "late" else (fall - 1, "0")
+    offset = 0
+    for part in value["parts"]:
+        if target < offset + len(part.text):
+            position = part.start + target - offset
+            break
+        offset += len(part.text)
+    text = patterns.text
+    Path(arguments.out).write_text(text[:position] + level + text[position + 1:])
+    moved = data[:target] + level + data[target + 1:]
+    when = "later" if arguments.move == "late" else "earlier"
+    print(f"{load['label']}: {PAD} before {arguments.before} falls one shift cycle {when}, "
+          f"'...{data[-4:]}' made '...{moved[-4:]}'")
+    print(f"pattern {loads[0]}")
+
+
 ACTIVITY_COLUMNS = ["pattern", "detected", "capture_toggles", "launch_toggles", "sram", "test_point", "tap_bist"]
 
 
 def activity_command(arguments):
     """The generator's table of the at-speed patterns: the patterns flagged for an SRAM wrapper, a
-    test point or the TAP and BIST controls, and the pattern with the most clk flop toggles at the
-    launch and the capture pulse together (the first of them on a tie)."""
+    test point or the TAP and BIST controls, the launch-on-shift patterns that detect a fault first,
+    and for each at-speed procedure the pattern with the most clk flop toggles at the launch and the
+    capture pulse together (the first of them on a tie)."""
     path = Path(arguments.table)
     if not path.is_file():
         raise Failure(f"no pattern table {path}")
@@ -1276,17 +1360,29 @@ def activity_command(arguments):
         raise Failure(f"{path}: no pattern")
     if [row[0] for row in rows] != list(range(len(rows))):
         raise Failure(f"{path}: the patterns are not numbered 0 to {len(rows) - 1} in order")
+    procedure = {row[0]: LAUNCH_CAPTURE for row in rows}
     if arguments.stil:
         patterns = parse(arguments.stil)
-        _, numbered, _ = structure(patterns)
+        calls, numbered, _ = structure(patterns)
         if sorted(numbered) != [row[0] for row in rows]:
             raise Failure(f"{path} lists {len(rows)} patterns, {arguments.stil} has {len(numbered)}")
+        procedure = {number: calls[index + 1]["procedure"] for number, index in numbered.items()}
+        others = sorted({name for name in procedure.values() if name not in AT_SPEED})
+        if others:
+            raise Failure(f"{arguments.stil}: capture procedures {', '.join(others)} in the at-speed set")
     flagged = [row[0] for row in rows if any(row[4:])]
-    busiest = max(rows, key=lambda row: (row[2] + row[3], -row[0]))
     counts = ", ".join(f"{sum(row[4 + index] for row in rows)} {name}" for index, name in enumerate(ACTIVITY_COLUMNS[4:]))
     print(f"{path}: {len(rows)} patterns, {len(flagged)} flagged ({counts})")
     print(f"flagged {','.join(map(str, flagged)) if flagged else 'none'}")
-    print(f"busiest {busiest[0]} with {busiest[2]} capture and {busiest[3]} launch toggles")
+    shifts = [row for row in rows if procedure[row[0]] == LAUNCH_SHIFT]
+    first = [row[0] for row in shifts if row[1] > 0]
+    print(f"{LAUNCH_SHIFT} {len(shifts)} patterns, {len(first)} of them detect a fault first")
+    print(f"shift_first {','.join(map(str, first)) if first else 'none'}")
+    for name in AT_SPEED:
+        kind = [row for row in rows if procedure[row[0]] == name]
+        if kind:
+            busiest = max(kind, key=lambda row: (row[2] + row[3], -row[0]))
+            print(f"busiest {name} {busiest[0]} with {busiest[2]} capture and {busiest[3]} launch toggles")
 
 
 def main():
@@ -1325,6 +1421,12 @@ def main():
     unmask.add_argument("out")
     unmask.add_argument("--label", default="chain_test")
     unmask.add_argument("--level", choices=("L", "H"), default="L")
+    moved = commands.add_parser("pad", help="a copy whose spi_cs_n falls a shift cycle later or earlier in the load "
+                                "before the first call of a procedure")
+    moved.add_argument("stil")
+    moved.add_argument("out")
+    moved.add_argument("--before", required=True, choices=CAPTURES)
+    moved.add_argument("--move", required=True, choices=("late", "early"))
     table = commands.add_parser("activity", help="the flagged and the busiest at-speed patterns of the "
                                 "generator's pattern table")
     table.add_argument("table")
@@ -1332,7 +1434,7 @@ def main():
     arguments = parser.parse_args()
     try:
         {"vectors": vectors_command, "plan": plan_command, "flip": flip_command,
-         "unmask": unmask_command, "activity": activity_command}[arguments.command](arguments)
+         "unmask": unmask_command, "pad": pad_command, "activity": activity_command}[arguments.command](arguments)
     except Failure as failure:
         print(f"FAIL {failure}")
         sys.exit(1)

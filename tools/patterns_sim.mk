@@ -56,7 +56,10 @@ patterns_run = start=$$(date +%s.%N); \
     $(PATTERNS_BENCH) --top pattern_tb +vectors=$(2).vec $(5) > $(1).log 2>&1; \
   status=$$?; seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
   echo "$$seconds" > $(1).time; echo "$(notdir $(1)): $$seconds s"; \
-  python3 scripts/pattern_sim.py judge $(1).log $$status $(2).map $(4) $(call patterns_macros_$(PATTERNS_MODEL),$(3))
+  python3 scripts/pattern_sim.py judge $(1).log $$status $(2).map $(4) $(call patterns_macros_$(PATTERNS_MODEL),$(3)) \
+    --scan-flops $(PATTERNS_SCAN_FLOPS)
+# the flops of the chain list, each of which the scan enable assertions must reach
+PATTERNS_SCAN_FLOPS = $$(grep -c -E ' (rise|fall)$$' $(NETCHECK_CHAINS))
 
 patterns-exist: netcheck-netlist-exists
 	@test -f $(PATTERNS_STIL) || { echo "no pattern set $(PATTERNS_STIL)"; exit 1; }

@@ -49,7 +49,7 @@ module pattern_tb;
     .jtag_tdo  (jtag_tdo)
   );
 
-  // Vector file columns: kind 0 clock, 1 input, 2 output
+  // Vector file columns: kind 0 clock, 1 input, 2 output, 3 the cycle's edge mode
   int columns = 0;
   int kind [MAX_COLUMNS];
   int pin [MAX_COLUMNS];
@@ -87,6 +87,29 @@ module pattern_tb;
   int waiting = 0;
   longint capture_at = 0;
 
+  // Scan enable at the scan cells' clock pins. The vector file's mode column says what each cycle's
+  // clock edges are: S shift, C capture, L the launch_shift cycle (its launch pulse shifts and its
+  // capture pulse captures) and - neither. Every scan flop and clock gate must see SCE at 1 at a
+  // shift edge and at 0 at a capture edge of its own clock pin. With +scan_enable_listed, as on a
+  // netlist with a fault forced, a failed check is printed and counted but does not fail the run.
+  int mode_column = -1;
+  byte edge_mode = "-";
+  byte cycle_mode = "-";
+  bit scan_enable_listed = 0;
+  longint shift_edges = 0;
+  longint capture_edges = 0;
+  longint shift_checks = 0;
+  longint capture_checks = 0;
+  longint enable_failures = 0;
+  int enable_flops = 0;
+  int enable_gates = 0;
+  bind sg13g2_sdfrbpq_1 pattern_scan_enable scan_enable_check (.clock(CLK), .enable(SCE));
+  bind sg13g2_sdfrbpq_2 pattern_scan_enable scan_enable_check (.clock(CLK), .enable(SCE));
+  bind sg13g2_sdfrbp_1 pattern_scan_enable scan_enable_check (.clock(CLK), .enable(SCE));
+  bind sg13g2_sdfrbp_2 pattern_scan_enable scan_enable_check (.clock(CLK), .enable(SCE));
+  bind sg13g2_sdfbbp_1 pattern_scan_enable scan_enable_check (.clock(CLK), .enable(SCE));
+  bind sg13g2_slgcp_1 pattern_scan_enable #(.GATE(1)) scan_enable_check (.clock(CLK), .enable(SCE));
+
   // +vcd=FILE with +vcd_from=K and +vcd_to=L dumps every net of the netlist over cycles K to L.
   string vcd_file = "";
   int vcd_from = 0;
@@ -109,21 +132,36 @@ module pattern_tb;
 
   // The generator takes every SRAM word and the read data as unknown at the start of a capture,
   // since the shift writes at random. The kit's model keeps what the shift wrote, which could show
-  // a fault that the generator does not claim, so they are made unknown where the scan enable falls
-  // in test mode. With SRAM_STRICT defined the macros are the strict model of sram_strict.sv.
+  // a fault that the generator does not claim, so they are made unknown at the start of each
+  // capture in test mode. With SRAM_STRICT defined the macros are the strict model of sram_strict.sv.
   int memories_forgotten = 0;
   int captures = 0;
 `ifdef SRAM_STRICT
   bind sram_strict pattern_memory_strict capture_start ();
-  // open cases that the strict model met between the fall and the rise of the scan enable
+  // open cases that the strict model met between the start of a capture and the rise of spi_cs_n
   int strict_open [5];
 `else
   bind SRAM_2P_behavioral_bm_bist pattern_memory forget ();
 `endif
 
-  always @(negedge drive[5])
-    if (drive[4] === 1'b1)
+  // The capture starts at the first cycle after a load with every clock at 0 and spi_cs_n low, at
+  // the cycle's start or at the pad's fall within it. That is after the last shift edge, both when
+  // the load lowers the pad (launch on capture at its second-last cycle, launch on shift at its
+  // last) and when the capture procedure does.
+  event capture_begins;
+  bit loaded = 0;
+  bit clocks_quiet = 0;
+
+  task automatic start_capture();
+    if (loaded && clocks_quiet && drive[5] === 1'b0 && drive[4] === 1'b1) begin
+      loaded = 0;
       captures++;
+      ->capture_begins;
+    end
+  endtask
+
+  always @(negedge drive[5])
+    start_capture();
 
   function automatic void fail(input string message);
     errors++;
@@ -132,6 +170,28 @@ module pattern_tb;
 
   function automatic longint now_ps();
     return longint'($realtime * 1000.0);
+  endfunction
+
+  function automatic longint into_cycle();
+    return starts.size() > 0 ? now_ps() - starts[starts.size() - 1] : now_ps();
+  endfunction
+
+  // A failed check does not end the run, so that every cycle with a wrong enable is seen. The
+  // first three failures of a cycle are printed, up to 100 in all.
+  int failed_cycle = -1;
+  int failed_in_cycle = 0;
+  int failures_printed = 0;
+  function automatic void scan_enable_failed(input string message);
+    enable_failures++;
+    if (cycles != failed_cycle) begin
+      failed_cycle = cycles;
+      failed_in_cycle = 0;
+    end
+    failed_in_cycle++;
+    if (failed_in_cycle <= 3 && failures_printed < 100) begin
+      failures_printed++;
+      $display("%s %s", scan_enable_listed ? "listed" : "FAIL", message);
+    end
   endfunction
 
   always @(drive) begin
@@ -231,6 +291,17 @@ module pattern_tb;
         first_time[columns] = first;
         second_time[columns] = second;
         columns++;
+      end else if (word == "mode") begin
+        if (line != "mode" || mode_column >= 0 || columns == MAX_COLUMNS) begin
+          fail($sformatf("%s:%0d: bad mode line '%s'", file_name, number, line));
+          return;
+        end
+        mode_column = columns;
+        kind[columns] = 3;
+        pin[columns] = -1;
+        first_time[columns] = 0;
+        second_time[columns] = -1;
+        columns++;
       end else if (word == "pulses") begin
         if ($sscanf(line, "pulses %s %d %d %d %d", name, pulse_times[0], pulse_times[1], pulse_times[2],
                     pulse_times[3]) != 5 || pulse_column >= 0) begin
@@ -255,6 +326,8 @@ module pattern_tb;
     end
     if (period <= 0)
       fail($sformatf("%s: no period", file_name));
+    if (mode_column < 0)
+      fail($sformatf("%s: no mode column", file_name));
     foreach (seen_in[i])
       if (!seen_in[i])
         fail($sformatf("%s: no column for input %s", file_name, input_names[i]));
@@ -316,14 +389,23 @@ module pattern_tb;
   // One vector: every column's event at its time within the period
   task automatic apply(input string vector);
     longint now;
+    byte mode;
     now = 0;
+    mode = vector[mode_column];
+    cycle_mode = mode;
+    edge_mode = mode == "L" ? "S" : mode;
     foreach (times[t]) begin
       if (times[t] > now)
         #((times[t] - now) * 1ps);
       now = times[t];
+      if (mode == "L" && pulse_column >= 0 && now == capture_rise)
+        edge_mode = "C";
       for (int c = 0; c < columns; c++) begin
         byte value;
+        logic earlier;
         value = vector[c];
+        if (kind[c] == 0)
+          earlier = drive[pin[c]];
         case (kind[c])
           0: if (value == "T") begin
                if (now == launch_rise || now == capture_rise)
@@ -338,7 +420,14 @@ module pattern_tb;
                drive[pin[c]] = value == "1";
           2: if (first_time[c] == now && (value == "L" || value == "H"))
                strobe(c, value);
+          default: ;
         endcase
+        if (kind[c] == 0 && pin[c] == 0 && earlier === 1'b0 && drive[0] === 1'b1) begin
+          if (edge_mode == "S")
+            shift_edges++;
+          else if (edge_mode == "C")
+            capture_edges++;
+        end
       end
     end
     if (period > now)
@@ -351,7 +440,9 @@ module pattern_tb;
       value = vector[c];
       if (kind[c] == 0 && !(value inside {"0", "1", "P"} || value == "T" && c == pulse_column)
           || kind[c] == 1 && !(value inside {"0", "1"})
-          || kind[c] == 2 && !(value inside {"L", "H", "X"})) begin
+          || kind[c] == 2 && !(value inside {"L", "H", "X"})
+          || kind[c] == 3 && !(value inside {"S", "C", "L", "-"})
+          || kind[c] == 3 && value == "L" && pulse_column < 0) begin
         fail($sformatf("vector %0d: character '%s' in column %0d", number, value, c + 1));
         return 0;
       end
@@ -367,13 +458,15 @@ module pattern_tb;
   endfunction
 
   // One at-speed window, checked after its atspeed cycle. inputs_held: from the end of the last shift
-  // cycle through the capture pulse no input pad changes, but for the fall of spi_cs_n in the se_fall
-  // cycle and the two pulses of the clock. outputs_after_capture: no strobe in the se_fall, dead and
-  // atspeed cycles, and the first strobe after them a period or more after the capture pulse.
+  // cycle through the capture pulse no input pad changes, but for the two pulses of the clock and
+  // the fall of spi_cs_n in the se_fall cycle where the load has not lowered it already.
+  // outputs_after_capture: no strobe in the se_fall, dead and atspeed cycles, and the first strobe
+  // after them a period or more after the capture pulse.
   task automatic check_window();
     int k;
     int edges;
     bit fell;
+    bit lowered;
     bit early;
     longint window_end;
     string problem;
@@ -382,19 +475,23 @@ module pattern_tb;
     problem = "";
     edges = 0;
     fell = 0;
+    lowered = 0;
     window_end = starts[k] + capture_fall;
     if (k < 3) begin
       problem = "it has no shift cycle before it";
     end else begin
-      for (int c = 0; c < columns; c++)
-        if (kind[c] == 0 && recent[k - 3][c] != "P" || kind[c] == 1 && pin[c] == 5 && recent[k - 3][c] != "1")
+      for (int c = 0; c < columns; c++) begin
+        if (kind[c] == 0 && recent[k - 3][c] != "P" || kind[c] == 3 && recent[k - 3][c] != "S")
           problem = "the cycle before se_fall is not a shift cycle";
+        if (kind[c] == 1 && pin[c] == 5 && recent[k - 3][c] == "0")
+          lowered = 1;
+      end
       foreach (changes[i]) begin
         pad_change change;
         change = changes[i];
         if (change.at < starts[k - 2] || change.at > window_end || problem != "")
           continue;
-        if (change.pin == 5 && change.level === 1'b0 && change.at < starts[k - 1] && !fell)
+        if (change.pin == 5 && change.level === 1'b0 && change.at < starts[k - 1] && !fell && !lowered)
           fell = 1;
         else if (change.pin == pin[pulse_column] && edges < 4 && change.at - starts[k]
                  == (edges == 0 ? launch_rise : edges == 1 ? launch_fall : edges == 2 ? capture_rise : capture_fall)
@@ -404,7 +501,7 @@ module pattern_tb;
           problem = $sformatf("%s changes to %b in the %s cycle, %0d ps after the se_fall cycle began",
                               input_names[change.pin], change.level, cycle_name(change.at), change.at - starts[k - 2]);
       end
-      if (problem == "" && !fell)
+      if (problem == "" && !fell && !lowered)
         problem = "spi_cs_n does not fall in the se_fall cycle";
       if (problem == "" && edges != 4)
         problem = $sformatf("%s gives %0d of the 4 edges of its two pulses", input_names[pin[pulse_column]], edges);
@@ -429,6 +526,7 @@ module pattern_tb;
     string line;
     int file;
     void'($value$plusargs("print_limit=%d", print_limit));
+    scan_enable_listed = $test$plusargs("scan_enable_listed");
     if ($value$plusargs("atspeed_ps=%d", spacing))
       spacing_given = 1;
     if ($value$plusargs("vcd=%s", vcd_file)
@@ -476,6 +574,13 @@ module pattern_tb;
         end
         while (changes.size() > 0 && changes[0].at < starts[0])
           void'(changes.pop_front());
+        clocks_quiet = 1;
+        for (int c = 0; c < columns; c++)
+          if (kind[c] == 0 && line[c] != "0")
+            clocks_quiet = 0;
+        start_capture();
+        if (line[mode_column] == "S")
+          loaded = 1;
         if (cycles == vcd_from && vcd_file != "") begin
           $dumpfile(vcd_file);
           $dumpvars(0, dut);
@@ -515,6 +620,11 @@ module pattern_tb;
     if (pulse_column >= 0)
       $display("atspeed windows %0d: inputs_held %0d, outputs_after_capture %0d passed", windows, held,
                after_capture);
+    if (enable_failures > 0 && !scan_enable_listed)
+      fail($sformatf("scan enable: %0d checks failed, %0d of them printed", enable_failures, failures_printed));
+    $display("scan enable: %0d shift and %0d capture edges of clk, scan_enable_at_shift %0d and scan_enable_at_capture %0d checks at %0d scan flops and %0d clock gates, %0d failed%s",
+             shift_edges, capture_edges, shift_checks, capture_checks, enable_flops, enable_gates, enable_failures,
+             scan_enable_listed ? " (listed)" : "");
     if (vcd_file != "" && cycles < vcd_to)
       fail($sformatf("+vcd: the run ended in cycle %0d, before cycle %0d", cycles, vcd_to));
     if (mismatches > printed)
@@ -574,17 +684,56 @@ module pattern_lockup;
 
 endmodule
 
-// Unknown contents and read data in one SRAM, from the fall of the scan enable on
+// Bound into every scan flop and clock gate: SCE at each rise of its clock pin against the cycle's
+// edge mode, scan_enable_at_shift at a shift edge and scan_enable_at_capture at a capture edge
+module pattern_scan_enable #(parameter bit GATE = 0) (input logic clock, input logic enable);
+
+  string path;
+  bit shifted = 0;
+
+  initial begin
+    path = $sformatf("%m");
+    path = path.substr(0, path.len() - 19);
+  end
+
+  always @(posedge clock) begin
+    if (pattern_tb.edge_mode == "S") begin
+      pattern_tb.shift_checks++;
+      if (!shifted) begin
+        shifted = 1;
+        if (GATE)
+          pattern_tb.enable_gates++;
+        else
+          pattern_tb.enable_flops++;
+      end
+      scan_enable_at_shift: assert (enable === 1'b1)
+      else
+        pattern_tb.scan_enable_failed($sformatf("scan_enable_at_shift: cycle %0d: SCE of %s is %b at %s %0d ps into the cycle",
+                                                pattern_tb.cycles, path, enable,
+                                                pattern_tb.cycle_mode == "L" ? "the launch edge of launch_shift" : "a shift edge",
+                                                pattern_tb.into_cycle()));
+    end else if (pattern_tb.edge_mode == "C") begin
+      pattern_tb.capture_checks++;
+      scan_enable_at_capture: assert (enable === 1'b0)
+      else
+        pattern_tb.scan_enable_failed($sformatf("scan_enable_at_capture: cycle %0d: SCE of %s is %b at %s %0d ps into the cycle",
+                                                pattern_tb.cycles, path, enable,
+                                                pattern_tb.cycle_mode == "L" ? "the capture edge of launch_shift" : "a capture edge",
+                                                pattern_tb.into_cycle()));
+    end
+  end
+
+endmodule
+
+// Unknown contents and read data in one SRAM, from the start of each capture on
 module pattern_memory;
 
-  always @(negedge pattern_tb.drive[5]) begin
-    if (pattern_tb.drive[4] === 1'b1) begin
-      for (int i = 0; i < 256; i++)
-        SRAM_2P_behavioral_bm_bist.mem_arr[i] = 'x;
-      SRAM_2P_behavioral_bm_bist.dr_a_r = 'x;
-      SRAM_2P_behavioral_bm_bist.dr_b_r = 'x;
-      pattern_tb.memories_forgotten++;
-    end
+  always @(pattern_tb.capture_begins) begin
+    for (int i = 0; i < 256; i++)
+      SRAM_2P_behavioral_bm_bist.mem_arr[i] = 'x;
+    SRAM_2P_behavioral_bm_bist.dr_a_r = 'x;
+    SRAM_2P_behavioral_bm_bist.dr_b_r = 'x;
+    pattern_tb.memories_forgotten++;
   end
 
 endmodule
@@ -600,13 +749,11 @@ module pattern_memory_strict;
                sram_strict.bist_window, sram_strict.masked_through};
   endfunction
 
-  always @(negedge pattern_tb.drive[5]) begin
-    if (pattern_tb.drive[4] === 1'b1) begin
-      sram_strict.forget();
-      pattern_tb.memories_forgotten++;
-      counts(start);
-      capturing = 1;
-    end
+  always @(pattern_tb.capture_begins) begin
+    sram_strict.forget();
+    pattern_tb.memories_forgotten++;
+    counts(start);
+    capturing = 1;
   end
 
   always @(posedge pattern_tb.drive[5]) begin
