@@ -18,13 +18,13 @@ MACROS := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESI
 SDC_FILES := $(sort $(SDC) $(wildcard $(dir $(SDC))*.sdc))
 
 # A stage reruns when an input's content changes, not its date: each input has a sum file that is
-# only rewritten when the sum differs.
+# only rewritten when the sum differs. The new sum goes to a file named after its shell, since two
+# makes on one build folder check the same inputs and a shared name let one move the other's file.
 SUMS := $(BUILD)/sums
 sum = $(patsubst %,$(SUMS)/%.sum,$(1))
 $(SUMS)/%.sum: % FORCE
 	@mkdir -p $(@D)
-	@sha256sum $< > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $< > $@.$$$$ && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 FORCE:
 
 include tools/tools.mk
@@ -309,11 +309,27 @@ ci: model model-bad bench place timing check chain-list chain-list-bad equivalen
 # The stuck-at and the at-speed pattern sets, with their simulation on the routed netlist from the pads and with
 # extracted delays, the sampled faults forced into copies of the netlist, the at-speed window's power, and the
 # generator's own tests, each with its bad input
-patterns: pattern-set patterns-sim patterns-sim-bad patterns-strict-model patterns-sim-strict patterns-sim-strict-bad \
-  patterns-faults patterns-faults-bad patterns-sdf patterns-sdf-bad \
-  patterns-lockup patterns-lockup-bad atpg-small atpg-small-bad boundary-faults boundary-faults-bad \
-  bist-faults bist-faults-bad \
-  pattern-set-atspeed patterns-atspeed atspeed-power atspeed-power-bad atpg-small-atspeed atpg-small-atspeed-bad
+PATTERNS_STUCK_AT = patterns-sim patterns-sim-bad patterns-strict-model patterns-sim-strict patterns-sim-strict-bad \
+  patterns-faults patterns-faults-bad patterns-sdf patterns-sdf-bad patterns-lockup patterns-lockup-bad \
+  boundary-faults boundary-faults-bad bist-faults bist-faults-bad
+PATTERNS_AT_SPEED = patterns-atspeed-sim patterns-atspeed-sim-bad patterns-atspeed-sdf patterns-atspeed-sdf-bad \
+  patterns-atspeed-faults patterns-atspeed-faults-bad patterns-atspeed-vcd atspeed-power atspeed-power-bad
+patterns: pattern-set $(PATTERNS_STUCK_AT) atpg-small atpg-small-bad \
+  pattern-set-atspeed patterns-atspeed $(PATTERNS_AT_SPEED) atpg-small-atspeed atpg-small-atspeed-bad
+
+# Run on their own, the checks take the sets and the runs they read as they find them, and a check
+# whose runs are stale makes them again in a make of its own. In make -j patterns that make would
+# run beside the one the list starts, both writing one sets.sum, SDF or baseline log, so there
+# each check waits for the set and the runs it reads.
+ifneq ($(filter patterns,$(MAKECMDGOALS)),)
+$(PATTERNS_STUCK_AT): pattern-set
+$(PATTERNS_AT_SPEED) patterns-atspeed-sdf-files patterns-atspeed-sample: pattern-set-atspeed
+patterns-faults: patterns-sim
+patterns-sdf-bad patterns-atspeed-sdf-files: patterns-sdf
+patterns-atspeed-sdf-bad patterns-atspeed-faults: patterns-atspeed-sdf
+patterns-atspeed-faults-bad: patterns-atspeed-faults
+atspeed-power: patterns-atspeed-vcd
+endif
 
 # The forced-fault sample on the strict SRAM model, with no known mismatch allowed for an AU fault in any
 # pattern. It failed on release 3.1's set (R25), where the generator takes a masked write bit as unknown
