@@ -304,7 +304,7 @@ bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff-bench
 
 ci: model model-bad bench place timing check chain-list chain-list-bad equivalence early read-bypass read-bypass-bad atpg-small \
-  atpg-small-bad atpg-small-atspeed atpg-small-atspeed-bad unit unit-bad units units-bad
+  atpg-small-bad atpg-small-atspeed atpg-small-atspeed-bad unit unit-bad units units-bad stil-case stil-case-bad
 
 # The stuck-at and the at-speed pattern sets, with their simulation on the routed netlist from the pads and with
 # extracted delays, the sampled faults forced into copies of the netlist, the at-speed window's power, and the
@@ -314,7 +314,7 @@ PATTERNS_STUCK_AT = patterns-sim patterns-sim-bad patterns-strict-model patterns
   boundary-faults boundary-faults-bad bist-faults bist-faults-bad
 PATTERNS_AT_SPEED = patterns-atspeed-sim patterns-atspeed-sim-bad patterns-atspeed-sdf patterns-atspeed-sdf-bad \
   patterns-atspeed-faults patterns-atspeed-faults-bad patterns-atspeed-vcd atspeed-power atspeed-power-bad
-patterns: pattern-set $(PATTERNS_STUCK_AT) atpg-small atpg-small-bad \
+patterns: pattern-set $(PATTERNS_STUCK_AT) atpg-small atpg-small-bad stil-case stil-case-bad \
   pattern-set-atspeed patterns-atspeed $(PATTERNS_AT_SPEED) atpg-small-atspeed atpg-small-atspeed-bad
 
 # Run on their own, the checks take the sets and the runs they read as they find them, and a check

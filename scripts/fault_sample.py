@@ -20,6 +20,10 @@ DETAIL = re.compile(r"pattern=\S+ (chain=\d+ (cycle|unload)=\d+|output=\S+)")
 # the generator's cause groups at the SRAM boundary, as the fault list writes them
 MEMORY_GROUPS = ("memory_macro_pins", "memory_read_data", "logic_that_only_feeds_memory_inputs")
 READ_DATA, MEMORY, OBSERVED = 1, 2, 4
+# pins of the scan enable, of the clocks and of the scan data, by the kit's pin names
+ENABLE_PINS = ("SCE",)
+CLOCK_PINS = ("CLK", "GATE_N")
+SCAN_DATA_PINS = ("SCD",)
 
 
 class Failure(Exception):
@@ -201,6 +205,10 @@ def spread(faults, count, generator, what):
     return drawn
 
 
+def on_pins(fault, names):
+    return fault["pin"].rsplit("/", 1)[1] in names
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("faults")
@@ -211,6 +219,12 @@ def main():
     parser.add_argument("--undetected", type=int, default=0, help="faults of class AB or ND")
     parser.add_argument("--memory", type=int, default=0, help="detected faults on macro pins, read data or cells "
                         "that only feed SRAM inputs, besides --detected")
+    parser.add_argument("--enable", type=int, default=0, help="detected slow falls (STF) on SCE pins, besides --detected")
+    parser.add_argument("--clock", type=int, default=0, help="detected slow falls on clock pins, besides --detected")
+    parser.add_argument("--clock-untestable", type=int, default=0, help="slow falls on clock pins of a class other "
+                        "than DT, besides --untestable and --au")
+    parser.add_argument("--scan-data", type=int, default=0, help="detected faults on scan data pins (SCD), as many "
+                        "as the list has up to this count")
     parser.add_argument("--netlist", help="the netlist that places a detected fault at the SRAM boundary")
     parser.add_argument("--members", help="the uncollapsed fault list, whose sites of a class all count")
     parser.add_argument("--liberty", nargs="+", help="the Liberty files of the netlist's cells")
@@ -244,11 +258,25 @@ def main():
             memory = spread([fault for fault in faults if "group" in fault], arguments.memory, generator,
                             "detected SRAM boundary")
         chosen = {id(fault) for fault in memory}
+        falls = [fault for fault in faults if fault["stuck"] == "STF"]
+        enable = spread([fault for fault in falls if fault["class"] == "DT" and on_pins(fault, ENABLE_PINS)],
+                        arguments.enable, generator, "detected SCE slow fall") if arguments.enable else []
+        clock = spread([fault for fault in falls if fault["class"] == "DT" and on_pins(fault, CLOCK_PINS)],
+                       arguments.clock, generator, "detected clock-pin slow fall") if arguments.clock else []
+        clock_untestable = spread([fault for fault in falls if fault["class"] != "DT" and on_pins(fault, CLOCK_PINS)],
+                                  arguments.clock_untestable, generator,
+                                  "undetected clock-pin slow fall") if arguments.clock_untestable else []
+        credited = [fault for fault in faults if fault["class"] == "DT" and on_pins(fault, SCAN_DATA_PINS)]
+        scan_data = spread(credited, min(arguments.scan_data, len(credited)), generator,
+                           "detected scan data") if arguments.scan_data else []
+        groups = enable + clock + clock_untestable + scan_data
+        chosen |= {id(fault) for fault in groups}
         detected = spread([fault for fault in faults if fault["class"] == "DT" and id(fault) not in chosen],
                           arguments.detected, generator, "detected")
-        untestable = spread([fault for fault in faults if fault["class"] in UNTESTABLE], arguments.untestable,
-                            generator, "UT, UU or UR")
-        procedure = spread([fault for fault in faults if fault["class"] == "AU"], arguments.au, generator, "AU")
+        untestable = spread([fault for fault in faults if fault["class"] in UNTESTABLE and id(fault) not in chosen],
+                            arguments.untestable, generator, "UT, UU or UR")
+        procedure = spread([fault for fault in faults if fault["class"] == "AU" and id(fault) not in chosen],
+                           arguments.au, generator, "AU")
         undetected = spread([fault for fault in faults if fault["class"] in UNDETECTED], arguments.undetected,
                             generator, "AB or ND") if arguments.undetected else []
     except Failure as failure:
@@ -259,13 +287,25 @@ def main():
         out.write("# pin, fault, class, unit and the detail of a detected fault\n")
         if arguments.memory:
             out.write(f"# faults {len(detected) + 1} to {len(detected) + len(memory)}: detected at the SRAM boundary\n")
-        for fault in detected + memory + untestable + procedure + undetected:
+        first = len(detected) + len(memory) + len(untestable) + len(procedure) + len(undetected) + 1
+        for count, what in ((len(enable), "detected slow falls on SCE pins"), (len(clock), "detected slow falls on clock pins"),
+                            (len(clock_untestable), "undetected slow falls on clock pins"),
+                            (len(scan_data), "detected faults on scan data pins")):
+            if count:
+                out.write(f"# faults {first} to {first + count - 1}: {what}\n")
+                first += count
+        for fault in detected + memory + untestable + procedure + undetected + groups:
             detail = fault["detail"] if fault["class"] == "DT" else "-"
             out.write(" ".join([fault["pin"], fault["stuck"], fault["class"], fault["unit"], detail]) + "\n")
     units = sorted({fault["unit"] for fault in detected})
     print(f"seed {seed}: {len(detected)} detected faults from {len(units)} units, {len(untestable)} "
           f"untestable ones and {len(procedure)} of class AU"
           f"{f', {len(undetected)} of class AB or ND' if undetected else ''}, of {len(faults)} in {arguments.faults}")
+    if arguments.enable or arguments.clock or arguments.clock_untestable:
+        print(f"and {len(enable)} detected slow falls on SCE pins, {len(clock)} detected and {len(clock_untestable)} "
+              f"undetected slow falls on clock pins")
+    if arguments.scan_data:
+        print(f"and {len(scan_data)} detected faults on scan data pins, of {len(credited)} that the list credits")
     if arguments.memory:
         groups = ", ".join(f"{found.get(group, 0)} {group}" for group in MEMORY_GROUPS)
         print(f"and {len(memory)} detected faults at the SRAM boundary from "

@@ -1,5 +1,5 @@
-# Power and static supply drop of the final layout at the activity of the most active at-speed
-# launch-capture window, run by laypnr on scripts/atspeed_power.tcl.
+# Power and static supply drop of the final layout at the activity of the most active launch on
+# capture and launch on shift windows, run by laypnr on scripts/atspeed_power.tcl.
 #
 # Sign-off's power and drop checks take their activity from a run of the locked bench, which drives
 # the functional pins only and fails on any shift edge, so no scan load and no at-speed window can
@@ -10,12 +10,14 @@
 
 .PHONY: atspeed-power atspeed-power-bad
 
-# The dump of the busiest pattern's window from patterns-atspeed-vcd, and one window file for the core
-# period after each pulse (lines 'pattern NAME', 'start_ns T', 'end_ns T'). The dump starts at the
-# se_fall cycle, so the launch pulse rises 90 ns into it and the capture pulse 97.272 ns.
-ATSPEED_POWER_VCD ?= $(PATTERNS_OUT)/atspeed/vcd/window.vcd
-ATSPEED_POWER_LOG ?= $(PATTERNS_OUT)/atspeed/vcd/window.log
-ATSPEED_POWER_WINDOW ?= $(ATSPEED_POWER_OUT)/capture.txt
+# The dumps of each procedure's busiest window from patterns-atspeed-vcd, and one window file for the
+# core period after each pulse (lines 'pattern NAME', 'start_ns T', 'end_ns T'). A dump starts at the
+# se_fall cycle, so the launch pulse rises 90 ns into it and the capture pulse 97.272 ns. The bad
+# inputs take the launch on capture window.
+ATSPEED_POWER_DUMPS ?= $(PATTERNS_OUT)/atspeed/vcd
+ATSPEED_POWER_PROCEDURES ?= $(PATTERNS_ATSPEED_WINDOWS)
+ATSPEED_POWER_VCD ?= $(ATSPEED_POWER_DUMPS)/launch_capture.vcd
+ATSPEED_POWER_WINDOW ?= $(ATSPEED_POWER_OUT)/launch_capture_capture.txt
 ATSPEED_POWER_SCOPE ?= pattern_tb/dut
 ATSPEED_POWER_OUT ?= $(PATTERNS_OUT)/atspeed_power
 ATSPEED_POWER_LIMIT ?= 1.6
@@ -36,18 +38,24 @@ ATSPEED_POWER_LINES = '^(Window|Pins|Clock network|group|Sequential|Combinationa
 
 ATSPEED_POWER_PULSES := launch capture
 atspeed-power:
-	@test -f $(ATSPEED_POWER_LOG) || { echo "no window log $(ATSPEED_POWER_LOG)"; exit 1; }
 	@mkdir -p $(ATSPEED_POWER_OUT)
-	@from=$$(sed -n 's/^vcd .*, from \([0-9]*\) ps to [0-9]* ps$$/\1/p' $(ATSPEED_POWER_LOG)); \
-	  test -n "$$from" || { echo "atspeed-power: no window times in $(ATSPEED_POWER_LOG)"; exit 1; }; \
-	  pattern=$$(awk '$$1 == "busiest" { print "pattern_" $$2 }' $(dir $(ATSPEED_POWER_LOG))activity.txt); \
-	  awk -v from=$$from -v pattern=$$pattern 'BEGIN { \
-	    printf "pattern %s_launch\nstart_ns %.3f\nend_ns %.3f\n", pattern, from / 1000 + 90, from / 1000 + 97.272 > "$(ATSPEED_POWER_OUT)/launch.txt"; \
-	    printf "pattern %s_capture\nstart_ns %.3f\nend_ns %.3f\n", pattern, from / 1000 + 97.272, from / 1000 + 104.544 > "$(ATSPEED_POWER_OUT)/capture.txt" }'
-	@status=0; for pulse in $(ATSPEED_POWER_PULSES); do \
-	  $(call atspeed_power,$(ATSPEED_POWER_VCD),$(ATSPEED_POWER_OUT)/$$pulse.txt,$(ATSPEED_POWER_OUT)/$$pulse,$(ATSPEED_POWER_LIMIT)) \
-	    || status=1; grep -E $(ATSPEED_POWER_LINES) $(ATSPEED_POWER_OUT)/$$pulse/run.log; \
-	  grep -q '^ATSPEED POWER' $(ATSPEED_POWER_OUT)/$$pulse/run.log || tail -20 $(ATSPEED_POWER_OUT)/$$pulse/run.log; done; \
+	@for procedure in $(ATSPEED_POWER_PROCEDURES); do \
+	  log=$(ATSPEED_POWER_DUMPS)/$$procedure.log; \
+	  test -f $$log || { echo "no window log $$log"; exit 1; }; \
+	  from=$$(sed -n 's/^vcd .*, from \([0-9]*\) ps to [0-9]* ps$$/\1/p' $$log); \
+	  test -n "$$from" || { echo "atspeed-power: no window times in $$log"; exit 1; }; \
+	  pattern=$$(awk -v procedure=$$procedure '$$1 == "busiest" && $$2 == procedure { print "pattern_" $$3 }' $(ATSPEED_POWER_DUMPS)/activity.txt); \
+	  test -n "$$pattern" || { echo "atspeed-power: no busiest $$procedure pattern in $(ATSPEED_POWER_DUMPS)/activity.txt"; exit 1; }; \
+	  awk -v from=$$from -v pattern=$$pattern -v out=$(ATSPEED_POWER_OUT)/$$procedure 'BEGIN { \
+	    printf "pattern %s_launch\nstart_ns %.3f\nend_ns %.3f\n", pattern, from / 1000 + 90, from / 1000 + 97.272 > (out "_launch.txt"); \
+	    printf "pattern %s_capture\nstart_ns %.3f\nend_ns %.3f\n", pattern, from / 1000 + 97.272, from / 1000 + 104.544 > (out "_capture.txt") }'; \
+	done
+	@status=0; for procedure in $(ATSPEED_POWER_PROCEDURES); do for pulse in $(ATSPEED_POWER_PULSES); do \
+	  echo "$$procedure window, core period after the $$pulse pulse:"; \
+	  $(call atspeed_power,$(ATSPEED_POWER_DUMPS)/$$procedure.vcd,$(ATSPEED_POWER_OUT)/$${procedure}_$$pulse.txt,$(ATSPEED_POWER_OUT)/$${procedure}_$$pulse,$(ATSPEED_POWER_LIMIT)) \
+	    || status=1; grep -E $(ATSPEED_POWER_LINES) $(ATSPEED_POWER_OUT)/$${procedure}_$$pulse/run.log; \
+	  grep -q '^ATSPEED POWER' $(ATSPEED_POWER_OUT)/$${procedure}_$$pulse/run.log || tail -20 $(ATSPEED_POWER_OUT)/$${procedure}_$$pulse/run.log; \
+	done; done; \
 	  if [ $$status -ne 0 ]; then echo "atspeed-power: failed, logs in $(ATSPEED_POWER_OUT)"; exit 1; fi
 
 # Bad inputs, each of which must fail with its message: a window of 1 ns between two edges of clk

@@ -107,6 +107,35 @@ define patterns_expect
 	  || { echo "$(1): failed without '$(2)'"; tail -5 $(PATTERNS_BAD)/$(1).out; exit 1; }; \
 	  echo "$(1): fails as it should: $$(grep -F -m1 -- "$(2)" $(PATTERNS_BAD)/$(1).out)"
 endef
+# $(call enable_expect,NAME,STIL,PROCEDURE,late or early,TEXT,PROCEDURE 3.3,TEXT 3.3): the set's
+# spi_cs_n moved by one shift cycle in the load before the first call of PROCEDURE, which the scan
+# enable assertions must fail with TEXT. A set of release 3.3's form carries no spi_cs_n in its
+# loads, so there the fall is taken out of PROCEDURE 3.3 (late), or the pad is held low through the
+# loads (early), and the bench must fail with TEXT 3.3.
+define enable_expect
+	@mkdir -p $(PATTERNS_BAD)
+	@if grep -q '^ *Shift { V { .*"spi_cs_n"=#' $(2); then \
+	  python3 scripts/stil_vectors.py pad $(2) $(PATTERNS_BAD)/$(1).stil --before $(3) --move $(4) > $(PATTERNS_BAD)/$(1).pad \
+	    || { cat $(PATTERNS_BAD)/$(1).pad; exit 1; }; \
+	  echo '$(5)' > $(PATTERNS_BAD)/$(1).text; \
+	else \
+	  echo "$(1): $(2) carries no spi_cs_n in its loads (release 3.3), so the pad is moved in the procedures" \
+	    > $(PATTERNS_BAD)/$(1).pad; \
+	  if [ $(4) = late ]; then sed '/^  "$(6)" {/,/^  }/ s/ "spi_cs_n"=0;//' $(2) > $(PATTERNS_BAD)/$(1).stil; \
+	  else sed '/^  "load_unload" {/,/^  }/ s/\(C { .*"spi_cs_n"=\)1;/\10;/' $(2) > $(PATTERNS_BAD)/$(1).stil; fi; \
+	  ! cmp -s $(2) $(PATTERNS_BAD)/$(1).stil || { echo "$(1): the edit changed nothing"; exit 1; }; \
+	  awk -v procedure='$(6)' '/^ *"pattern_[0-9]+": Call "load_unload"/ { match($$0, /pattern_[0-9]+/); \
+	    label = substr($$0, RSTART + 8, RLENGTH - 8); next } /^ *Call "/ { if (label != "" && index($$0, "Call \"" procedure "\"")) \
+	    { print "pattern " label; exit } label = "" }' $(2) >> $(PATTERNS_BAD)/$(1).pad; \
+	  echo '$(7)' > $(PATTERNS_BAD)/$(1).text; \
+	fi; \
+	  grep -q '^pattern [0-9]' $(PATTERNS_BAD)/$(1).pad || { echo "$(1): no pattern calls $(3)"; exit 1; }; \
+	  grep -v '^pattern ' $(PATTERNS_BAD)/$(1).pad; \
+	  python3 scripts/stil_vectors.py vectors $(PATTERNS_BAD)/$(1).stil $(PATTERNS_BAD)/$(1).vec $(PATTERNS_BAD)/$(1).map \
+	    --patterns $$(sed -n 's/^pattern //p' $(PATTERNS_BAD)/$(1).pad) > /dev/null || exit 1
+	$(call patterns_expect,$(1),$$(cat $(PATTERNS_BAD)/$(1).text),$(call patterns_run,$(PATTERNS_BAD)/$(1),$(PATTERNS_BAD)/$(1),$(NETCHECK_NETLIST)))
+endef
+
 PATTERNS_FLIPPED = $(PATTERNS_BAD)/flipped
 patterns-sim-bad: patterns-exist
 	@mkdir -p $(PATTERNS_BAD)
@@ -127,6 +156,7 @@ patterns-sim-bad: patterns-exist
 	$(call patterns_expect,long_map,of the map's 999999 cycles ran,python3 scripts/pattern_sim.py judge $(PATTERNS_FLIPPED).log 0 $(PATTERNS_BAD)/long.map)
 	sed 's/^compares [0-9]*$$/compares 0/' $(PATTERNS_FLIPPED).log > $(PATTERNS_BAD)/no_compare.log
 	$(call patterns_expect,no_compare,no compare was made,python3 scripts/pattern_sim.py judge $(PATTERNS_BAD)/no_compare.log 0 $(PATTERNS_FLIPPED).map)
+	$(call enable_expect,enable_late,$(PATTERNS_STIL),capture,late,is 1 at a capture edge,capture,is 1 at a capture edge)
 	head -n -100 $(PATTERNS_FLIPPED).vec > $(PATTERNS_BAD)/short.vec
 	cp $(PATTERNS_FLIPPED).map $(PATTERNS_BAD)/short.map
 	$(call patterns_expect,short_vectors,bench: $(PATTERNS_BAD)/short.vec: the file ends after,$(call patterns_run,$(PATTERNS_BAD)/short,$(PATTERNS_BAD)/short,$(NETCHECK_NETLIST)))
@@ -208,12 +238,12 @@ patterns-fault-one:
 	    python3 scripts/stil_vectors.py vectors $(PATTERNS_STIL) $$directory/run.vec $$directory/run.map \
 	      --detail "$$detail" > $$directory/vectors.out 2>&1 \
 	      || { echo "FAIL $$name: $$(tail -1 $$directory/vectors.out)" > $$directory/verdict; exit 1; }; \
-	    { $(call patterns_run,$$directory/run,$$directory/run,$$directory/netlist.v,--detail "$$detail" --fault "$$name"); } \
+	    { $(call patterns_run,$$directory/run,$$directory/run,$$directory/netlist.v,--detail "$$detail" --fault "$$name",+scan_enable_listed); } \
 	      > $$directory/judge.out 2>&1 || { grep '^FAIL' $$directory/judge.out | tail -1 > $$directory/verdict; exit 1; }; \
 	    echo "PASS $$(grep 'as expected' $$directory/judge.out)" > $$directory/verdict; \
 	  else \
 	    for set in $$(cat $(PATTERNS_OUT)/sets.txt); do \
-	      { $(call patterns_run,$$directory/$$set,$(PATTERNS_OUT)/$$set,$$directory/netlist.v,--untestable $$([ "$$class" = AU ] && echo $(PATTERNS_AU_$(PATTERNS_MODEL))) --fault "$$name"); } \
+	      { $(call patterns_run,$$directory/$$set,$(PATTERNS_OUT)/$$set,$$directory/netlist.v,--untestable $$([ "$$class" = AU ] && echo $(PATTERNS_AU_$(PATTERNS_MODEL))) --fault "$$name",+scan_enable_listed); } \
 	        >> $$directory/judge.out 2>&1 || { grep '^FAIL' $$directory/judge.out | tail -1 > $$directory/verdict; exit 1; }; \
 	    done; \
 	    echo "PASS $$name: no mismatch in $$(tr '\n' ' ' < $(PATTERNS_OUT)/sets.txt)" > $$directory/verdict; \
@@ -278,7 +308,7 @@ patterns_timed_run = start=$$(date +%s.%N); \
     $(NETCHECK_NETLIST) $(PATTERNS_BENCH) --top pattern_tb +vectors=$(2).vec -sdf $(4):pattern_tb.dut=$(3) > $(1).log 2>&1; \
   status=$$?; seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
   echo "$$seconds" > $(1).time; echo "$(notdir $(1)): $$seconds s"; \
-  python3 scripts/pattern_sim.py judge $(1).log $$status $(2).map \
+  python3 scripts/pattern_sim.py judge $(1).log $$status $(2).map --scan-flops $(PATTERNS_SCAN_FLOPS) \
     $(call patterns_macros_$(or $(5),$(PATTERNS_MODEL)),$(NETCHECK_NETLIST)) \
   $(call patterns_shells_$(or $(5),$(PATTERNS_MODEL)),$(1)) \
   && { grep -E -q '^\[sdf\] .* cells ([0-9]+)/\1 matched .* parse errors 0;' $(1).log \
@@ -533,11 +563,15 @@ patterns-atspeed-bad:
 	$(call patterns_expect,atspeed_spacing,the capture pulse rises 8000 ps after the launch pulse,python3 scripts/stil_vectors.py vectors $(PATTERNS_ATSPEED_BAD)/spacing.stil $(PATTERNS_ATSPEED_BAD)/unused.vec $(PATTERNS_ATSPEED_BAD)/unused.map --patterns 0)
 	grep -v '^atspeed windows' $(PATTERNS_ATSPEED_FLIPPED).log > $(PATTERNS_ATSPEED_BAD)/no_windows.log
 	$(call patterns_expect,atspeed_no_windows,the log lacks the line 'atspeed windows,python3 scripts/pattern_sim.py judge $(PATTERNS_ATSPEED_BAD)/no_windows.log 0 $(PATTERNS_ATSPEED_FLIPPED).map)
+	grep -v '^scan enable:' $(PATTERNS_ATSPEED_FLIPPED).log > $(PATTERNS_ATSPEED_BAD)/no_enable.log
+	$(call patterns_expect,atspeed_no_enable,the log lacks the line 'scan enable:,python3 scripts/pattern_sim.py judge $(PATTERNS_ATSPEED_BAD)/no_enable.log 0 $(PATTERNS_ATSPEED_FLIPPED).map)
+	$(call enable_expect,atspeed_enable_late,$(PATTERNS_ATSPEED_STIL),launch_capture,late,is 1 at a capture edge,launch_capture,is 1 at a capture edge)
+	$(call enable_expect,atspeed_enable_early,$(PATTERNS_ATSPEED_STIL),launch_shift,early,is 0 at the launch edge of launch_shift,launch_capture,is 0 at a shift edge)
 
 # Timed simulation of the at-speed set with the delays of the final layout, the slow corner at its
 # maximum and the fast one at its minimum delays: the chain test, the first patterns, every pattern
-# that the generator's table flags (SRAM wrapper, test point, TAP and BIST controls) and drawn ones
-# up to PATTERNS_ATSPEED_SAMPLE. Each corner's SDF is the one patterns-sdf wrote, or is made here
+# that the generator's table flags (SRAM wrapper, test point, TAP and BIST controls), every
+# launch-on-shift pattern that detects a fault first, and drawn ones up to PATTERNS_ATSPEED_SAMPLE. Each corner's SDF is the one patterns-sdf wrote, or is made here
 # the same way when there is none. A run fails on a mismatch, an SDF not read whole or a timing
 # check violation.
 PATTERNS_ATSPEED_SDF = $(PATTERNS_ATSPEED_OUT)/sdf
@@ -563,6 +597,7 @@ atspeed_timed_run = start=$$(date +%s.%N); \
   status=$$?; seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
   echo "$$seconds" > $(1).time; echo "$(notdir $(1)): $$seconds s"; \
   python3 scripts/pattern_sim.py judge $(1).log $$status $(2).map $(6) $(call patterns_macros_$(PATTERNS_MODEL),$(5)) \
+    --scan-flops $(PATTERNS_SCAN_FLOPS) \
   && { grep -E -q '^\[sdf\] .* cells ([0-9]+)/\1 matched .* parse errors 0;' $(1).log \
        || { echo "FAIL $(notdir $(1)): the SDF $(3) was not read whole"; grep -E '^\[sdf\]' $(1).log | head -3; false; }; }
 # and no timing check violation
@@ -590,7 +625,11 @@ patterns-atspeed-sample: patterns-atspeed-exist
 	python3 scripts/stil_vectors.py activity $(PATTERNS_ATSPEED_LIST) --stil $(PATTERNS_ATSPEED_STIL) \
 	  > $(PATTERNS_ATSPEED_SDF)/activity.txt || { cat $(PATTERNS_ATSPEED_SDF)/activity.txt; exit 1; }
 	@head -1 $(PATTERNS_ATSPEED_SDF)/activity.txt
+	@grep '^launch_shift ' $(PATTERNS_ATSPEED_SDF)/activity.txt
 	@flagged=$$(test $(PATTERNS_ATSPEED_FLAGGED) = no || sed -n 's/^flagged //p' $(PATTERNS_ATSPEED_SDF)/activity.txt); \
+	  shifts=$$(sed -n 's/^shift_first //p' $(PATTERNS_ATSPEED_SDF)/activity.txt); \
+	  test -n "$$shifts" || { echo "no line shift_first in $(PATTERNS_ATSPEED_SDF)/activity.txt"; exit 1; }; \
+	  flagged=$$(echo $$flagged $$shifts | tr ' ' '\n' | grep -v -x -e none -e '' | paste -s -d ,); \
 	  python3 scripts/stil_vectors.py vectors $(PATTERNS_ATSPEED_STIL) $(PATTERNS_ATSPEED_SDF)/sample.vec \
 	    $(PATTERNS_ATSPEED_SDF)/sample.map --first $(PATTERNS_ATSPEED_FIRST) $${flagged:+$$(test "$$flagged" = none || echo --add $$flagged)} \
 	    --fill $(PATTERNS_ATSPEED_SAMPLE) --seed $(PATTERNS_SEED) --chain-test --chains $(NETCHECK_CHAINS) \
@@ -662,12 +701,24 @@ patterns-atspeed-sdf-bad: patterns-atspeed-sdf-files patterns-atspeed-sample
 # level at its detail, in a strobe where the fault-free run does not. An untestable or undetected
 # fault runs over the first part of the timed sample and may show no known mismatch beyond those of
 # that part's fault-free run. Timing checks are not held against a faulted netlist, whose delayed
-# pin can move a data edge into a flop's setup or hold window.
+# pin can move a data edge into a flop's setup or hold window, nor the scan enable assertions, which
+# a slow SCE pin is meant to break.
 FAULTS_ATSPEED_DETECTED ?= 30
 FAULTS_ATSPEED_UNTESTABLE ?= 5
 FAULTS_ATSPEED_AU ?= 5
 FAULTS_ATSPEED_UNDETECTED ?= 0
 PATTERNS_ATSPEED_DELAY ?= 10
+# Besides the draw: detected slow falls on SCE pins, which only launch on shift tests, and detected
+# and undetected slow falls on clock pins (design review, DR-53), and detected faults on scan data
+# pins where the generator credits any.
+FAULTS_ATSPEED_ENABLE ?= 5
+FAULTS_ATSPEED_CLOCK ?= 3
+FAULTS_ATSPEED_CLOCK_UNTESTABLE ?= 3
+FAULTS_ATSPEED_SCAN_DATA ?= 5
+# A slow fall on a clock pin takes 5 ns, more than the at-speed pulse's 3.636 ns low phase and less
+# than the shift's 20 ns, so the window loses its capture pulse and the shift still works. A slow
+# rise longer than the pulse would break the shift as well, so clock-pin rises keep the common delay.
+PATTERNS_ATSPEED_CLOCK_DELAY ?= 5
 PATTERNS_ATSPEED_FAULT_LIST = $(PATTERNS_ATSPEED_OUT)/fault_list.txt
 PATTERNS_ATSPEED_FAULT_RUNS = $(PATTERNS_ATSPEED_OUT)/faults
 PATTERNS_ATSPEED_BASELINE = $(PATTERNS_ATSPEED_SDF)/part_0_slow_1p08V_125C
@@ -678,25 +729,30 @@ patterns-atspeed-faults: patterns-atspeed-sdf-files patterns-atspeed-sample
 	  || $(MAKE) --no-print-directory -s patterns-atspeed-sdf-one ARGUMENTS="slow_1p08V_125C part_0" || true
 	@rm -rf $(PATTERNS_ATSPEED_FAULT_RUNS) && mkdir -p $(PATTERNS_ATSPEED_FAULT_RUNS)
 	python3 scripts/fault_sample.py $(PATTERNS_ATSPEED_FAULTS) $(PATTERNS_ATSPEED_FAULT_LIST) --detected $(FAULTS_ATSPEED_DETECTED) \
-	  --untestable $(FAULTS_ATSPEED_UNTESTABLE) --au $(FAULTS_ATSPEED_AU) --undetected $(FAULTS_ATSPEED_UNDETECTED) --seed $(FAULTS_SEED)
+	  --untestable $(FAULTS_ATSPEED_UNTESTABLE) --au $(FAULTS_ATSPEED_AU) --undetected $(FAULTS_ATSPEED_UNDETECTED) \
+	  --enable $(FAULTS_ATSPEED_ENABLE) --clock $(FAULTS_ATSPEED_CLOCK) --clock-untestable $(FAULTS_ATSPEED_CLOCK_UNTESTABLE) \
+	  --scan-data $(FAULTS_ATSPEED_SCAN_DATA) --seed $(FAULTS_SEED)
 	@count=$$(grep -c -v '^#' $(PATTERNS_ATSPEED_FAULT_LIST)); \
 	  seq 1 $$count | xargs -P $(PATTERNS_ATSPEED_JOBS) -I NUMBER $(MAKE) --no-print-directory -s patterns-atspeed-fault-one FAULT=NUMBER; \
 	  passed=$$(cat $(PATTERNS_ATSPEED_FAULT_RUNS)/*/verdict | grep -c '^PASS'); \
 	  for number in $$(seq 1 $$count); do \
 	    printf '%3d %s\n' $$number "$$(cat $(PATTERNS_ATSPEED_FAULT_RUNS)/$$number/verdict 2>/dev/null || echo 'FAIL no verdict')"; \
 	  done; \
-	  echo "patterns-atspeed-faults: $$passed of $$count faults as expected, with $(PATTERNS_ATSPEED_DELAY) ns delays"; \
+	  echo "patterns-atspeed-faults: $$passed of $$count faults as expected, with $(PATTERNS_ATSPEED_DELAY) ns delays" \
+	    "and $(PATTERNS_ATSPEED_CLOCK_DELAY) ns on clock-pin falls"; \
 	  test "$$passed" -eq "$$count"
 
 # $(FAULT) is the fault's line number in the sample, counted without comments, and DELAY may replace
-# PATTERNS_ATSPEED_DELAY.
+# PATTERNS_ATSPEED_DELAY and PATTERNS_ATSPEED_CLOCK_DELAY.
 patterns-atspeed-fault-one:
 	@directory=$(PATTERNS_ATSPEED_FAULT_RUNS)/$(FAULT); mkdir -p $$directory; \
 	  grep -v '^#' $(PATTERNS_ATSPEED_FAULT_LIST) | sed -n '$(FAULT)p' > $$directory/fault.txt; \
 	  read -r pin kind class unit detail < $$directory/fault.txt; \
-	  name="$$pin $$kind ($$class, $$unit)"; \
+	  delay=$(or $(DELAY),$(PATTERNS_ATSPEED_DELAY)); \
+	  case "$$kind $${pin##*/}" in "STF CLK"|"STF GATE_N") delay=$(or $(DELAY),$(PATTERNS_ATSPEED_CLOCK_DELAY));; esac; \
+	  name="$$pin $$kind ($$class, $$unit, $$delay ns)"; \
 	  python3 scripts/fault_netlist.py $(NETCHECK_NETLIST) "$$pin" $$kind $$directory/netlist.v \
-	    --models $(NETCHECK_MODELS) --delay $(or $(DELAY),$(PATTERNS_ATSPEED_DELAY)) > $$directory/netlist.out 2>&1 \
+	    --models $(NETCHECK_MODELS) --delay $$delay > $$directory/netlist.out 2>&1 \
 	    || { echo "FAIL $$name: $$(tail -1 $$directory/netlist.out)" > $$directory/verdict; exit 1; }; \
 	  if [ "$$class" = DT ]; then \
 	    python3 scripts/stil_vectors.py vectors $(PATTERNS_ATSPEED_STIL) $$directory/run.vec $$directory/run.map \
@@ -704,59 +760,108 @@ patterns-atspeed-fault-one:
 	      || { echo "FAIL $$name: $$(tail -1 $$directory/vectors.out)" > $$directory/verdict; exit 1; }; \
 	    { $(call atspeed_timed_run,$$directory/good,$$directory/run,$(PATTERNS_SDF)/slow_1p08V_125C.sdf,max,$(NETCHECK_NETLIST),,); } \
 	      > $$directory/good.out 2>&1; \
-	    { $(call atspeed_timed_run,$$directory/run,$$directory/run,$(PATTERNS_SDF)/slow_1p08V_125C.sdf,max,$$directory/netlist.v,--detail "$$detail" --fault "$$name" --baseline $$directory/good.log,); } \
+	    { $(call atspeed_timed_run,$$directory/run,$$directory/run,$(PATTERNS_SDF)/slow_1p08V_125C.sdf,max,$$directory/netlist.v,--detail "$$detail" --fault "$$name" --baseline $$directory/good.log,+scan_enable_listed); } \
 	      > $$directory/judge.out 2>&1 || { grep '^FAIL' $$directory/judge.out | tail -1 > $$directory/verdict; exit 1; }; \
 	    echo "PASS $$(grep 'as expected' $$directory/judge.out)" > $$directory/verdict; \
 	  else \
-	    { $(call atspeed_timed_run,$$directory/run,$(PATTERNS_ATSPEED_SDF)/part_0,$(PATTERNS_SDF)/slow_1p08V_125C.sdf,max,$$directory/netlist.v,--untestable --fault "$$name" --baseline $(PATTERNS_ATSPEED_BASELINE).log,); } \
+	    { $(call atspeed_timed_run,$$directory/run,$(PATTERNS_ATSPEED_SDF)/part_0,$(PATTERNS_SDF)/slow_1p08V_125C.sdf,max,$$directory/netlist.v,--untestable --fault "$$name" --baseline $(PATTERNS_ATSPEED_BASELINE).log,+scan_enable_listed); } \
 	      > $$directory/judge.out 2>&1 || { grep '^FAIL' $$directory/judge.out | tail -1 > $$directory/verdict; exit 1; }; \
 	    echo "PASS $$name: no known mismatch in part_0 of the timed sample beyond its fault-free run's" > $$directory/verdict; \
 	  fi
 
 # The first detected fault of the sample with a delay of 0.1 ns, less than the slack of its paths:
 # the check must report it not detected. Its 10 ns run of patterns-atspeed-faults must fail when it
-# is its own fault-free run, where every mismatch is set aside, and when that run's log is cut short.
+# is its own fault-free run, where every mismatch is set aside, when that run's log is cut short,
+# and when it is judged as an untestable fault.
 PATTERNS_ATSPEED_FIRST_FAULT = $(PATTERNS_ATSPEED_FAULT_RUNS)/1
 patterns-atspeed-faults-bad: PATTERNS_BAD = $(PATTERNS_ATSPEED_BAD)
 patterns-atspeed-faults-bad: patterns-atspeed-exist
 	@test -f $(PATTERNS_ATSPEED_FAULT_LIST) || { echo "no fault sample $(PATTERNS_ATSPEED_FAULT_LIST) (run patterns-atspeed-faults)"; exit 1; }
 	@test -f $(PATTERNS_ATSPEED_FIRST_FAULT)/good.log || { echo "no fault-free run $(PATTERNS_ATSPEED_FIRST_FAULT)/good.log (run patterns-atspeed-faults)"; exit 1; }
 	@mkdir -p $(PATTERNS_ATSPEED_BAD)
-	$(call patterns_expect,atspeed_own_baseline,no mismatch at a known level,python3 scripts/pattern_sim.py judge $(PATTERNS_ATSPEED_FIRST_FAULT)/run.log 0 $(PATTERNS_ATSPEED_FIRST_FAULT)/run.map --detail "$$(cut -d ' ' -f 5- $(PATTERNS_ATSPEED_FIRST_FAULT)/fault.txt)" --baseline $(PATTERNS_ATSPEED_FIRST_FAULT)/run.log)
+	$(call patterns_expect,atspeed_own_baseline,no mismatch at a known level,python3 scripts/pattern_sim.py judge $(PATTERNS_ATSPEED_FIRST_FAULT)/run.log 0 $(PATTERNS_ATSPEED_FIRST_FAULT)/run.map --detail "$$(cut -d ' ' -f 5- $(PATTERNS_ATSPEED_FIRST_FAULT)/fault.txt)" --fault "$$(cut -d ' ' -f 1-2 $(PATTERNS_ATSPEED_FIRST_FAULT)/fault.txt)" --baseline $(PATTERNS_ATSPEED_FIRST_FAULT)/run.log)
 	grep -v '^PATTERN SIM' $(PATTERNS_ATSPEED_FIRST_FAULT)/good.log > $(PATTERNS_ATSPEED_BAD)/cut_baseline.log
-	$(call patterns_expect,atspeed_cut_baseline,is incomplete,python3 scripts/pattern_sim.py judge $(PATTERNS_ATSPEED_FIRST_FAULT)/run.log 0 $(PATTERNS_ATSPEED_FIRST_FAULT)/run.map --detail "$$(cut -d ' ' -f 5- $(PATTERNS_ATSPEED_FIRST_FAULT)/fault.txt)" --baseline $(PATTERNS_ATSPEED_BAD)/cut_baseline.log)
+	$(call patterns_expect,atspeed_cut_baseline,is incomplete,python3 scripts/pattern_sim.py judge $(PATTERNS_ATSPEED_FIRST_FAULT)/run.log 0 $(PATTERNS_ATSPEED_FIRST_FAULT)/run.map --detail "$$(cut -d ' ' -f 5- $(PATTERNS_ATSPEED_FIRST_FAULT)/fault.txt)" --fault "$$(cut -d ' ' -f 1-2 $(PATTERNS_ATSPEED_FIRST_FAULT)/fault.txt)" --baseline $(PATTERNS_ATSPEED_BAD)/cut_baseline.log)
+	$(call patterns_expect,atspeed_detected_as_untestable,mismatches at a known level,python3 scripts/pattern_sim.py judge $(PATTERNS_ATSPEED_FIRST_FAULT)/run.log 0 $(PATTERNS_ATSPEED_FIRST_FAULT)/run.map --untestable --fault "$$(cut -d ' ' -f 1-2 $(PATTERNS_ATSPEED_FIRST_FAULT)/fault.txt)" --baseline $(PATTERNS_ATSPEED_FIRST_FAULT)/good.log)
 	@$(MAKE) --no-print-directory -s patterns-atspeed-fault-one FAULT=1 DELAY=0.1 PATTERNS_ATSPEED_FAULT_RUNS=$(PATTERNS_ATSPEED_BAD)/short_delay \
 	  > /dev/null 2>&1; status=$$?; verdict=$$(cat $(PATTERNS_ATSPEED_BAD)/short_delay/1/verdict 2>/dev/null); \
 	  if [ $$status -eq 0 ]; then echo "atspeed_short_delay: the bad input passed: $$verdict"; exit 1; fi; \
 	  echo "$$verdict" | grep -q 'no mismatch' || { echo "atspeed_short_delay: failed otherwise: $$verdict"; exit 1; }; \
 	  echo "atspeed_short_delay: fails as it should: $$verdict"
 
-# Every net of the netlist over the launch and capture window of the busiest pattern of the
-# generator's table (the most clk flop toggles at the two pulses), from its se_fall cycle to its
-# unload_start cycle, with the slow corner's SDF, for the power run. The dump ends at the time stamp of
-# the bench's $dumpoff, whose unknown values are cut off.
+# Every net of the netlist over the launch and capture window of the busiest pattern of each
+# at-speed procedure in the generator's table (the most clk flop toggles at the two pulses), from its
+# se_fall cycle to its unload_start cycle, with the slow corner's SDF, for the power run. A launch on
+# shift window also switches the scan enable trees at its launch pulse. Each dump ends at the time
+# stamp of the bench's $dumpoff, whose unknown values are cut off. A set without a pattern of a
+# procedure in PATTERNS_ATSPEED_WINDOWS fails.
 PATTERNS_ATSPEED_VCD = $(PATTERNS_ATSPEED_OUT)/vcd
+PATTERNS_ATSPEED_WINDOWS ?= launch_capture launch_shift
 patterns-atspeed-vcd: patterns-atspeed-sdf-files
 	@test -f $(PATTERNS_ATSPEED_LIST) || { echo "no pattern table $(PATTERNS_ATSPEED_LIST)"; exit 1; }
 	@mkdir -p $(PATTERNS_ATSPEED_VCD)
 	python3 scripts/stil_vectors.py activity $(PATTERNS_ATSPEED_LIST) --stil $(PATTERNS_ATSPEED_STIL) \
 	  > $(PATTERNS_ATSPEED_VCD)/activity.txt || { cat $(PATTERNS_ATSPEED_VCD)/activity.txt; exit 1; }
 	@grep '^busiest' $(PATTERNS_ATSPEED_VCD)/activity.txt
-	python3 scripts/stil_vectors.py vectors $(PATTERNS_ATSPEED_STIL) $(PATTERNS_ATSPEED_VCD)/window.vec $(PATTERNS_ATSPEED_VCD)/window.map \
-	  --patterns $$(awk '$$1 == "busiest" { print $$2 }' $(PATTERNS_ATSPEED_VCD)/activity.txt)
-	@atspeed=$$(awk '/^(clock|input|output) / { column++; if ($$2 == "clk") clk = column } /^vectors / { body = 1; next } \
-	  body { row++; if (substr($$0, clk, 1) == "T") print row }' $(PATTERNS_ATSPEED_VCD)/window.vec); \
+	@for procedure in $(PATTERNS_ATSPEED_WINDOWS); do \
+	  window=$(PATTERNS_ATSPEED_VCD)/$$procedure; \
+	  pattern=$$(awk -v procedure=$$procedure '$$1 == "busiest" && $$2 == procedure { print $$3 }' $(PATTERNS_ATSPEED_VCD)/activity.txt); \
+	  test -n "$$pattern" || { echo "FAIL patterns-atspeed-vcd: the set has no $$procedure pattern"; exit 1; }; \
+	  python3 scripts/stil_vectors.py vectors $(PATTERNS_ATSPEED_STIL) $$window.vec $$window.map --patterns $$pattern \
+	    > $$window.out || { cat $$window.out; exit 1; }; \
+	  atspeed=$$(awk '/^(clock|input|output) / { column++; if ($$2 == "clk") clk = column } /^vectors / { body = 1; next } \
+	    body { row++; if (substr($$0, clk, 1) == "T") print row }' $$window.vec); \
 	  test "$$(echo $$atspeed | wc -w)" -eq 1 || { echo "patterns-atspeed-vcd: the window's vectors hold atspeed cycles '$$atspeed'"; exit 1; }; \
-	  rm -f $(PATTERNS_ATSPEED_VCD)/window.vcd; \
-	  { $(call atspeed_timed_run,$(PATTERNS_ATSPEED_VCD)/window,$(PATTERNS_ATSPEED_VCD)/window,$(PATTERNS_SDF)/slow_1p08V_125C.sdf,max,$(NETCHECK_NETLIST),,+vcd=$(PATTERNS_ATSPEED_VCD)/window.vcd +vcd_from=$$((atspeed - 2)) +vcd_to=$$((atspeed + 1))); } \
-	    > $(PATTERNS_ATSPEED_VCD)/judge.out 2>&1; status=$$?; cat $(PATTERNS_ATSPEED_VCD)/judge.out; \
-	  grep -q '^vcd .*: cycles ' $(PATTERNS_ATSPEED_VCD)/window.log && grep -q '^\$$enddefinitions' $(PATTERNS_ATSPEED_VCD)/window.vcd \
-	    || { echo "FAIL patterns-atspeed-vcd: no dump of the window"; exit 1; }; \
-	  grep '^vcd ' $(PATTERNS_ATSPEED_VCD)/window.log; \
-	  awk '/^\$$dumpoff/ { exit } { print }' $(PATTERNS_ATSPEED_VCD)/window.vcd > $(PATTERNS_ATSPEED_VCD)/window.vcd.cut \
-	    && mv $(PATTERNS_ATSPEED_VCD)/window.vcd.cut $(PATTERNS_ATSPEED_VCD)/window.vcd; \
-	  echo "patterns-atspeed-vcd: $(PATTERNS_ATSPEED_VCD)/window.vcd, $$(grep -c '^\$$var' $(PATTERNS_ATSPEED_VCD)/window.vcd) signals," \
-	    "$$(du -h $(PATTERNS_ATSPEED_VCD)/window.vcd | cut -f 1)B, from the se_fall cycle $$((atspeed - 2)) to the unload_start cycle" \
-	    "$$((atspeed + 1)) of pattern_$$(awk '$$1 == "busiest" { print $$2 }' $(PATTERNS_ATSPEED_VCD)/activity.txt)," \
-	    "$$(sed -n 's/^vcd .*, from \([0-9]*\) ps to \([0-9]*\) ps$$/\1 ps to \2 ps/p' $(PATTERNS_ATSPEED_VCD)/window.log)" \
-	    "$$([ $$status -eq 0 ] || echo '(the run mismatched, see above)')"
+	  rm -f $$window.vcd; \
+	  { $(call atspeed_timed_run,$$window,$$window,$(PATTERNS_SDF)/slow_1p08V_125C.sdf,max,$(NETCHECK_NETLIST),,+vcd=$$window.vcd +vcd_from=$$((atspeed - 2)) +vcd_to=$$((atspeed + 1))); } \
+	    > $$window.judge 2>&1; status=$$?; cat $$window.judge; \
+	  grep -q '^vcd .*: cycles ' $$window.log && grep -q '^\$$enddefinitions' $$window.vcd \
+	    || { echo "FAIL patterns-atspeed-vcd: no dump of the $$procedure window"; exit 1; }; \
+	  grep '^vcd ' $$window.log; \
+	  awk '/^\$$dumpoff/ { exit } { print }' $$window.vcd > $$window.vcd.cut && mv $$window.vcd.cut $$window.vcd; \
+	  echo "patterns-atspeed-vcd: $$window.vcd, $$(grep -c '^\$$var' $$window.vcd) signals," \
+	    "$$(du -h $$window.vcd | cut -f 1)B, from the se_fall cycle $$((atspeed - 2)) to the unload_start cycle" \
+	    "$$((atspeed + 1)) of pattern_$$pattern ($$procedure)," \
+	    "$$(sed -n 's/^vcd .*, from \([0-9]*\) ps to \([0-9]*\) ps$$/\1 ps to \2 ps/p' $$window.log)" \
+	    "$$([ $$status -eq 0 ] || echo '(the run mismatched, see above)')"; \
+	done
+
+# The expander on a hand-written case of five loads: the chain test, a capture, a launch on capture,
+# a launch on shift and the final unload. Each cycle's clk, spi_cs_n and edge mode must be those of
+# tests/cases/stil_vectors/expected.txt, and the map must count its windows and clock edges. The bad
+# inputs are the case with a spi_cs_n string one cycle short, with a character other than 0 or 1 in
+# one, with launch_shift's dead cycle left out and with the atspeed table used in the capture.
+.PHONY: stil-case stil-case-bad
+STIL_CASE = tests/cases/stil_vectors
+STIL_CASE_OUT = $(PATTERNS_OUT)/stil_case
+stil-case:
+	@mkdir -p $(STIL_CASE_OUT)
+	python3 scripts/stil_vectors.py vectors $(STIL_CASE)/launch.stil $(STIL_CASE_OUT)/case.vec $(STIL_CASE_OUT)/case.map \
+	  --patterns all --chain-test
+	@awk '/^(clock|input|output) / { column++; if ($$2 == "clk") clk = column; if ($$2 == "spi_cs_n") pad = column } \
+	  /^vectors / { body = 1; next } /^end$$/ { body = 0 } \
+	  body { print "cycle", substr($$0, clk, 1), substr($$0, pad, 1), substr($$0, length($$0), 1) }' $(STIL_CASE_OUT)/case.vec \
+	  > $(STIL_CASE_OUT)/seen.txt
+	@sed -n 's/^map //p' $(STIL_CASE)/expected.txt | while read -r line; do \
+	  grep -q -x "$$line" $(STIL_CASE_OUT)/case.map || { echo "stil-case: the map lacks '$$line'"; exit 1; }; \
+	  echo "map $$line" >> $(STIL_CASE_OUT)/seen.txt; done
+	@grep -v '^#' $(STIL_CASE)/expected.txt | diff - $(STIL_CASE_OUT)/seen.txt > $(STIL_CASE_OUT)/seen.diff \
+	  || { echo "stil-case: the cycles differ from $(STIL_CASE)/expected.txt (expected <, seen >)"; head -20 $(STIL_CASE_OUT)/seen.diff; exit 1; }
+	@echo "stil-case: $$(grep -c '^cycle' $(STIL_CASE_OUT)/seen.txt) cycles and the map's counts as expected"
+
+# $(call stil_case_expect,NAME,SED SCRIPT,TEXT): the case edited by SED SCRIPT must be refused with TEXT
+define stil_case_expect
+	@sed $(2) $(STIL_CASE)/launch.stil > $(STIL_CASE_OUT)/$(1).stil
+	@! cmp -s $(STIL_CASE)/launch.stil $(STIL_CASE_OUT)/$(1).stil || { echo "$(1): the edit changed nothing"; exit 1; }
+	@if python3 scripts/stil_vectors.py vectors $(STIL_CASE_OUT)/$(1).stil $(STIL_CASE_OUT)/unused.vec $(STIL_CASE_OUT)/unused.map \
+	    --patterns all --chain-test > $(STIL_CASE_OUT)/$(1).out 2>&1; then echo "$(1): the bad input passed"; exit 1; fi; \
+	  grep -F -q -- "$(3)" $(STIL_CASE_OUT)/$(1).out || { echo "$(1): failed without '$(3)'"; tail -2 $(STIL_CASE_OUT)/$(1).out; exit 1; }; \
+	  echo "$(1): fails as it should: $$(grep -F -m1 -- "$(3)" $(STIL_CASE_OUT)/$(1).out)"
+endef
+
+stil-case-bad:
+	@mkdir -p $(STIL_CASE_OUT)
+	$(call stil_case_expect,pad_short,'s/"spi_cs_n"=1110;/"spi_cs_n"=110;/',Shift parameters of lengths 3$(comma) 4)
+	$(call stil_case_expect,pad_character,'0$(comma)/"spi_cs_n"=1100;/s//"spi_cs_n"=11z0;/',character z for spi_cs_n)
+	$(call stil_case_expect,shift_dead,'/^  "launch_shift" {/$(comma)/^  }/ { /^    V { }$$/d }',launch_shift gives clk/jtag_tck/rx_clk the levels)
+	$(call stil_case_expect,atspeed_in_capture,'/^  "capture" {/$(comma)/^  }/ s/^    W "tester";/    W "atspeed";/',WaveformTable atspeed used in capture)
