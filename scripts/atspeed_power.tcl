@@ -1,4 +1,4 @@
-# Power and static drop of the final layout at the activity of one at-speed launch-capture window
+# Power and static drop of the final layout at the activity of one at-speed window, launch on capture or on shift
 
 proc fail {message} {
   puts "FAIL $message"

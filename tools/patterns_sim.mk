@@ -680,19 +680,36 @@ patterns-atspeed-sdf-one:
 # the generator's first full set, the first part of the sample still passed at 6400 ps and
 # mismatched from 6300 ps on, first in the SRAM wrappers' capture flops (u_unc_ram_4.b_q, then the
 # a_q of u_unc_ram_0 and u_unc_ram_2), so 6000 ps keeps a margin below the worst sensitized path.
+# Since those parts hold launch on capture alone, a part of the first launch-on-shift patterns
+# that detect a fault first (shift_0) must mismatch at that spacing as well.
 PATTERNS_ATSPEED_BAD_PS ?= 6000
 # the first parts of the sample that run with the close pulses (the chain test and 120 patterns)
 PATTERNS_ATSPEED_BAD_PARTS ?= 2
 patterns-atspeed-sdf-bad: patterns-atspeed-sdf-files patterns-atspeed-sample
-	@rm -f $(PATTERNS_ATSPEED_SDF)/*_$(PATTERNS_ATSPEED_BAD_PS)ps.verdict
-	@head -$(PATTERNS_ATSPEED_BAD_PARTS) $(PATTERNS_ATSPEED_SDF)/parts.txt | cut -d ' ' -f 1 | sed "s/.*/slow_1p08V_125C & $(PATTERNS_ATSPEED_BAD_PS)/" \
+	@rm -f $(PATTERNS_ATSPEED_SDF)/*_$(PATTERNS_ATSPEED_BAD_PS)ps.verdict $(PATTERNS_ATSPEED_SDF)/shift_0.*
+	@head -$(PATTERNS_ATSPEED_BAD_PARTS) $(PATTERNS_ATSPEED_SDF)/parts.txt | cut -d ' ' -f 1 > $(PATTERNS_ATSPEED_SDF)/bad_parts.txt
+	@shifts=$$(sed -n 's/^shift_first //p' $(PATTERNS_ATSPEED_SDF)/activity.txt | tr ',' '\n' | grep -v -x none | head -$(PATTERNS_ATSPEED_PART) | paste -s -d ,); \
+	  if [ -n "$$shifts" ]; then \
+	    python3 scripts/stil_vectors.py vectors $(PATTERNS_ATSPEED_STIL) $(PATTERNS_ATSPEED_SDF)/shift_0.vec $(PATTERNS_ATSPEED_SDF)/shift_0.map \
+	      --patterns $$shifts > $(PATTERNS_ATSPEED_SDF)/shift_0.out || { cat $(PATTERNS_ATSPEED_SDF)/shift_0.out; exit 1; }; \
+	    echo shift_0 >> $(PATTERNS_ATSPEED_SDF)/bad_parts.txt; \
+	  elif echo "$(PATTERNS_ATSPEED_WINDOWS)" | grep -q -w launch_shift; then \
+	    echo "atspeed_close_pulses: the set has no launch-on-shift pattern that detects a fault first"; exit 1; \
+	  fi
+	@sed "s/.*/slow_1p08V_125C & $(PATTERNS_ATSPEED_BAD_PS)/" $(PATTERNS_ATSPEED_SDF)/bad_parts.txt \
 	  | xargs -P $(PATTERNS_ATSPEED_JOBS) -I LINE $(MAKE) --no-print-directory -s patterns-atspeed-sdf-one ARGUMENTS="LINE" || true
-	@for name in $$(head -$(PATTERNS_ATSPEED_BAD_PARTS) $(PATTERNS_ATSPEED_SDF)/parts.txt | cut -d ' ' -f 1); do \
+	@for name in $$(cat $(PATTERNS_ATSPEED_SDF)/bad_parts.txt); do \
 	  echo "slow_1p08V_125C $$name at $(PATTERNS_ATSPEED_BAD_PS) ps: $$(cat $(PATTERNS_ATSPEED_SDF)/$${name}_slow_1p08V_125C_$(PATTERNS_ATSPEED_BAD_PS)ps.verdict 2>/dev/null || echo 'FAIL no verdict')"; \
 	done
-	@failed=$$(cat $(PATTERNS_ATSPEED_SDF)/*_$(PATTERNS_ATSPEED_BAD_PS)ps.verdict | grep -c 'mismatches, the first at'); \
+	@failed=$$(for name in $$(grep -v -x shift_0 $(PATTERNS_ATSPEED_SDF)/bad_parts.txt); do \
+	    cat $(PATTERNS_ATSPEED_SDF)/$${name}_slow_1p08V_125C_$(PATTERNS_ATSPEED_BAD_PS)ps.verdict 2>/dev/null; done | grep -c 'mismatches, the first at'); \
 	  if [ "$$failed" -eq 0 ]; then echo "atspeed_close_pulses: the bad input passed, no part mismatches at $(PATTERNS_ATSPEED_BAD_PS) ps"; exit 1; fi; \
-	  echo "atspeed_close_pulses: fails as it should: $$failed of $$(head -$(PATTERNS_ATSPEED_BAD_PARTS) $(PATTERNS_ATSPEED_SDF)/parts.txt | wc -l) parts mismatch with the capture pulse $(PATTERNS_ATSPEED_BAD_PS) ps after the launch"
+	  if grep -q -x shift_0 $(PATTERNS_ATSPEED_SDF)/bad_parts.txt && ! grep -q 'mismatches, the first at' \
+	      $(PATTERNS_ATSPEED_SDF)/shift_0_slow_1p08V_125C_$(PATTERNS_ATSPEED_BAD_PS)ps.verdict 2>/dev/null; then \
+	    echo "atspeed_close_pulses: the launch-on-shift part passed at $(PATTERNS_ATSPEED_BAD_PS) ps"; exit 1; fi; \
+	  echo "atspeed_close_pulses: fails as it should: $$failed of $(PATTERNS_ATSPEED_BAD_PARTS) parts" \
+	    "$$(grep -q -x shift_0 $(PATTERNS_ATSPEED_SDF)/bad_parts.txt && echo 'and the launch-on-shift part')" \
+	    "mismatch with the capture pulse $(PATTERNS_ATSPEED_BAD_PS) ps after the launch"
 
 # Forced transition faults: each sampled fault of the at-speed list is a delay of
 # PATTERNS_ATSPEED_DELAY ns on the rising (STR) or falling (STF) edges of its pin, in a copy of the
