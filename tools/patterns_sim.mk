@@ -582,6 +582,9 @@ PATTERNS_ATSPEED_SAMPLE ?= 200
 PATTERNS_ATSPEED_FLAGGED ?= yes
 # The timed simulator runs one thread at about 100 cycles/s whatever --threads says, so the sample
 # runs in parts of PATTERNS_ATSPEED_PART patterns (about 5 minutes), PATTERNS_ATSPEED_JOBS at once.
+# A sample over PATTERNS_ATSPEED_LIMIT patterns, about 1.5 hours at both corners with four jobs,
+# fails (design review, DR-55).
+PATTERNS_ATSPEED_LIMIT ?= 2000
 PATTERNS_ATSPEED_PART ?= 60
 PATTERNS_ATSPEED_JOBS ?= 4
 PATTERNS_ATSPEED_TIMED = timeout 1800 poppy sim -DFUNCTIONAL --threads 1 --build-threads 1 --seed $(NETCHECK_SEED)
@@ -635,6 +638,8 @@ patterns-atspeed-sample: patterns-atspeed-exist
 	    --fill $(PATTERNS_ATSPEED_SAMPLE) --seed $(PATTERNS_SEED) --chain-test --chains $(NETCHECK_CHAINS) \
 	    --list $(PATTERNS_ATSPEED_SDF)/sample.txt > $(PATTERNS_ATSPEED_SDF)/sample.out || { cat $(PATTERNS_ATSPEED_SDF)/sample.out; exit 1; }
 	@grep -v '^seed' $(PATTERNS_ATSPEED_SDF)/sample.out
+	@test $$(wc -l < $(PATTERNS_ATSPEED_SDF)/sample.txt) -le $(PATTERNS_ATSPEED_LIMIT) \
+	  || { echo "patterns-atspeed-sample: $$(wc -l < $(PATTERNS_ATSPEED_SDF)/sample.txt) patterns, over the limit of $(PATTERNS_ATSPEED_LIMIT)"; exit 1; }
 	@awk -v size=$(PATTERNS_ATSPEED_PART) '{ part = int((NR - 1) / size); list[part] = list[part] (list[part] == "" ? "" : ",") $$1 } \
 	  END { for (part = 0; part in list; part++) print "part_" part, list[part] }' $(PATTERNS_ATSPEED_SDF)/sample.txt \
 	  > $(PATTERNS_ATSPEED_SDF)/parts.txt
