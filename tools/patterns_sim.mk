@@ -12,6 +12,10 @@ PATTERNS_FAULTS = $(PATTERNS_DIR)/faults.txt
 PATTERNS_FAULTS_ALL = $(PATTERNS_DIR)/faults_all.txt
 PATTERNS_OUT = build/pattern_sim
 PATTERNS_BENCH = tests/netlist/pattern_tb.sv
+# $(call patterns_enables,NAME,NETLIST): the bench's module of the scan enable nets of NETLIST, in
+# NAME.enables.sv; a run without it does not compile
+patterns_enables = python3 scripts/pattern_sim.py enables $(2) $(NETCHECK_CHAINS) $(1).enables.sv > $(1).enables.out 2>&1 \
+  || cat $(1).enables.out
 # the draws of the sampled patterns and faults, printed in the logs
 PATTERNS_SEED ?= 1
 FAULTS_SEED ?= $(PATTERNS_SEED)
@@ -51,9 +55,9 @@ PATTERNS_SUM_strict = $$(sha256sum < $(PATTERNS_STRICT_MODEL))
 
 # $(call patterns_run,NAME,VECTORS,NETLIST,JUDGE ARGUMENTS[,BENCH ARGUMENTS]): one simulation of
 # VECTORS.vec, its run time in NAME.time, and the judge's verdict on NAME.log with VECTORS.map
-patterns_run = start=$$(date +%s.%N); \
+patterns_run = start=$$(date +%s.%N); $(call patterns_enables,$(1),$(3)); \
   $(NETCHECK_SIMULATE) $(PATTERNS_DEFINE_$(PATTERNS_MODEL)) $(PATTERNS_MODELS_$(PATTERNS_MODEL)) $(3) \
-    $(PATTERNS_BENCH) --top pattern_tb +vectors=$(2).vec $(5) > $(1).log 2>&1; \
+    $(PATTERNS_BENCH) $(1).enables.sv --top pattern_tb +vectors=$(2).vec $(5) > $(1).log 2>&1; \
   status=$$?; seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
   echo "$$seconds" > $(1).time; echo "$(notdir $(1)): $$seconds s"; \
   python3 scripts/pattern_sim.py judge $(1).log $$status $(2).map $(4) $(call patterns_macros_$(PATTERNS_MODEL),$(3)) \
@@ -303,9 +307,9 @@ patterns_sdf = SDF_LEFS="$$(cat $(PATTERNS_LEFS))" SDF_LIBERTY="$(PATTERNS_LIBER
 # have reached every macro's arcs and checks.
 patterns_shells_strict = && { grep -E -q 'macro shells: ([0-9]+)/\1 matched \(IOPATH [1-9][0-9]* applied, TIMINGCHECK [1-9]' $(1).log \
   || { echo "FAIL $(notdir $(1)): the SDF did not reach the arcs of every SRAM macro"; grep -o 'macro shells: [^)]*)' $(1).log; false; }; }
-patterns_timed_run = start=$$(date +%s.%N); \
+patterns_timed_run = start=$$(date +%s.%N); $(call patterns_enables,$(1),$(NETCHECK_NETLIST)); \
   $(PATTERNS_TIMED) $(PATTERNS_DEFINE_$(or $(5),$(PATTERNS_MODEL))) $(PATTERNS_MODELS_$(or $(5),$(PATTERNS_MODEL))) \
-    $(NETCHECK_NETLIST) $(PATTERNS_BENCH) --top pattern_tb +vectors=$(2).vec -sdf $(4):pattern_tb.dut=$(3) > $(1).log 2>&1; \
+    $(NETCHECK_NETLIST) $(PATTERNS_BENCH) $(1).enables.sv --top pattern_tb +vectors=$(2).vec -sdf $(4):pattern_tb.dut=$(3) > $(1).log 2>&1; \
   status=$$?; seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
   echo "$$seconds" > $(1).time; echo "$(notdir $(1)): $$seconds s"; \
   python3 scripts/pattern_sim.py judge $(1).log $$status $(2).map --scan-flops $(PATTERNS_SCAN_FLOPS) \
@@ -469,7 +473,8 @@ patterns-trace: patterns-exist
 	  --patterns $(TRACE_PATTERN)
 	@capture=$$(awk '$$1 == "strobe" && $$4 ~ /capture$$/ { print $$2; exit }' $(PATTERNS_TRACE)/run.map); \
 	  test -n "$$capture" || { echo "no capture in $(PATTERNS_TRACE)/run.map"; exit 1; }; \
-	  $(NETCHECK_SIMULATE) $(NETCHECK_MODELS) $(PATTERNS_TRACE)/netlist.v $(PATTERNS_BENCH) tests/netlist/sram_trace.sv \
+	  $(call patterns_enables,$(PATTERNS_TRACE)/run,$(PATTERNS_TRACE)/netlist.v); \
+	  $(NETCHECK_SIMULATE) $(NETCHECK_MODELS) $(PATTERNS_TRACE)/netlist.v $(PATTERNS_BENCH) $(PATTERNS_TRACE)/run.enables.sv tests/netlist/sram_trace.sv \
 	    --top pattern_tb +vectors=$(PATTERNS_TRACE)/run.vec +trace=$(TRACE_MACRO) +trace_bit=$(TRACE_BIT) \
 	    +trace_from=$$((capture - 8)) +trace_to=$$((capture + 1)) > $(PATTERNS_TRACE)/run.log 2>&1; \
 	  grep -q '^trace .* port [AB]: ' $(PATTERNS_TRACE)/run.log \
@@ -594,9 +599,9 @@ PATTERNS_ATSPEED_PRINT = +print_limit=10000000
 
 # $(call atspeed_timed_run,NAME,VECTORS,SDF,DELAYS,NETLIST,JUDGE ARGUMENTS,BENCH ARGUMENTS): one timed
 # simulation judged as patterns_run, with the SDF read whole
-atspeed_timed_run = start=$$(date +%s.%N); \
+atspeed_timed_run = start=$$(date +%s.%N); $(call patterns_enables,$(1),$(5)); \
   $(PATTERNS_ATSPEED_TIMED) $(PATTERNS_DEFINE_$(PATTERNS_MODEL)) $(PATTERNS_MODELS_$(PATTERNS_MODEL)) $(5) \
-    $(PATTERNS_BENCH) --top pattern_tb +vectors=$(2).vec $(PATTERNS_ATSPEED_PRINT) $(7) -sdf $(4):pattern_tb.dut=$(3) > $(1).log 2>&1; \
+    $(PATTERNS_BENCH) $(1).enables.sv --top pattern_tb +vectors=$(2).vec $(PATTERNS_ATSPEED_PRINT) $(7) -sdf $(4):pattern_tb.dut=$(3) > $(1).log 2>&1; \
   status=$$?; seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
   echo "$$seconds" > $(1).time; echo "$(notdir $(1)): $$seconds s"; \
   python3 scripts/pattern_sim.py judge $(1).log $$status $(2).map $(6) $(call patterns_macros_$(PATTERNS_MODEL),$(5)) \

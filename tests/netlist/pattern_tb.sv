@@ -87,11 +87,16 @@ module pattern_tb;
   int waiting = 0;
   longint capture_at = 0;
 
-  // Scan enable at the scan cells' clock pins. The vector file's mode column says what each cycle's
-  // clock edges are: S shift, C capture, L the launch_shift cycle (its launch pulse shifts and its
-  // capture pulse captures) and - neither. Every scan flop and clock gate must see SCE at 1 at a
-  // shift edge and at 0 at a capture edge of its own clock pin. With +scan_enable_listed, as on a
-  // netlist with a fault forced, a failed check is printed and counted but does not fail the run.
+  // Scan enable at the scan cells. The vector file's mode column says what each cycle's clock edges
+  // are: S shift, C capture, L the launch_shift cycle (its launch pulse shifts and its capture pulse
+  // captures) and - neither. Every scan flop and clock gate must see SCE at 1 at a shift edge and at
+  // 0 at a capture edge of its clock. The module of scripts/pattern_sim.py enables follows the nets
+  // at the SCE pins, each in the groups of its cells' clock edges (pad clock and edge), and a group
+  // is checked just before its pad clock makes the edge, which is the level the cells take. The
+  // capture check is thus stricter than the cells by their clock's insertion delay, and the timed
+  // runs' timing checks hold the enable's setup and hold at each cell's own clock pin. With
+  // +scan_enable_listed, as on a netlist with a fault forced, a failed check is printed and counted
+  // but does not fail the run.
   int mode_column = -1;
   byte edge_mode = "-";
   byte cycle_mode = "-";
@@ -103,12 +108,61 @@ module pattern_tb;
   longint enable_failures = 0;
   int enable_flops = 0;
   int enable_gates = 0;
-  bind sg13g2_sdfrbpq_1 pattern_scan_enable scan_enable_check (.clock(CLK), .enable(SCE));
-  bind sg13g2_sdfrbpq_2 pattern_scan_enable scan_enable_check (.clock(CLK), .enable(SCE));
-  bind sg13g2_sdfrbp_1 pattern_scan_enable scan_enable_check (.clock(CLK), .enable(SCE));
-  bind sg13g2_sdfrbp_2 pattern_scan_enable scan_enable_check (.clock(CLK), .enable(SCE));
-  bind sg13g2_sdfbbp_1 pattern_scan_enable scan_enable_check (.clock(CLK), .enable(SCE));
-  bind sg13g2_slgcp_1 pattern_scan_enable #(.GATE(1)) scan_enable_check (.clock(CLK), .enable(SCE));
+  int enable_nets = -1;
+  int enable_registered = 0;
+  logic enable_value [];
+  bit [5:0] enable_groups [];
+  string enable_name [];
+  typedef string group_names [6];
+  group_names enable_cell [];
+  int enable_cells [];
+  int group_total [6];
+  int group_ones [6];
+  int group_zeros [6];
+  pattern_scan_enables enables ();
+
+  function automatic void enable_size(input int nets, input int flops, input int gates);
+    enable_nets = nets;
+    enable_flops = flops;
+    enable_gates = gates;
+    enable_value = new[nets];
+    enable_groups = new[nets];
+    enable_name = new[nets];
+    enable_cell = new[nets];
+    enable_cells = new[nets];
+  endfunction
+
+  function automatic void enable_count(input int index, input int step);
+    for (int g = 0; g < 6; g++)
+      if (enable_groups[index][g]) begin
+        if (enable_value[index] === 1'b1)
+          group_ones[g] += step;
+        else if (enable_value[index] === 1'b0)
+          group_zeros[g] += step;
+      end
+  endfunction
+
+  // a net of the SCE pins, the groups of its cells' clock edges, and its first cell in each group
+  function automatic void enable_net(input int index, input bit [5:0] groups, input logic value, input string name,
+                                     input int cells, input group_names first_cells);
+    enable_groups[index] = groups;
+    enable_name[index] = name;
+    enable_cell[index] = first_cells;
+    enable_cells[index] = cells;
+    enable_value[index] = value;
+    for (int g = 0; g < 6; g++)
+      group_total[g] += groups[g];
+    enable_count(index, 1);
+    enable_registered++;
+  endfunction
+
+  function automatic void enable_level(input int index, input logic value);
+    if (index >= enable_registered)
+      return;
+    enable_count(index, -1);
+    enable_value[index] = value;
+    enable_count(index, 1);
+  endfunction
 
   // +vcd=FILE with +vcd_from=K and +vcd_to=L dumps every net of the netlist over cycles K to L.
   string vcd_file = "";
@@ -192,6 +246,32 @@ module pattern_tb;
       failures_printed++;
       $display("%s %s", scan_enable_listed ? "listed" : "FAIL", message);
     end
+  endfunction
+
+  // The nets of one group just before its pad clock's edge: all at 1 at a shift edge, all at 0 at a
+  // capture edge
+  function automatic void check_enables(input int clock, input bit fall);
+    int g;
+    logic wanted;
+    string edge_text;
+    g = clock * 2 + fall;
+    if (group_total[g] == 0 || !(edge_mode inside {"S", "C"}))
+      return;
+    wanted = edge_mode == "S";
+    if (wanted)
+      shift_checks++;
+    else
+      capture_checks++;
+    if ((wanted ? group_ones[g] : group_zeros[g]) == group_total[g])
+      return;
+    edge_text = cycle_mode == "L" ? (wanted ? "the launch edge of launch_shift" : "the capture edge of launch_shift")
+           : (wanted ? "a shift edge" : "a capture edge");
+    for (int i = 0; i < enable_registered; i++)
+      if (enable_groups[i][g] && enable_value[i] !== wanted)
+        scan_enable_failed($sformatf("%s: cycle %0d: SCE of %s (net %s of %0d cells) is %b at %s of %s (%s) %0d ps into the cycle",
+                                     wanted ? "scan_enable_at_shift" : "scan_enable_at_capture", cycles, enable_cell[i][g],
+                                     enable_name[i], enable_cells[i], enable_value[i], edge_text, input_names[clock],
+                                     fall ? "fall" : "rise", into_cycle()));
   endfunction
 
   always @(drive) begin
@@ -386,6 +466,26 @@ module pattern_tb;
     end
   endtask
 
+  // The level a clock column takes at this time, and the check of its edge's scan enables before
+  // the pad moves
+  function automatic void check_clock(input int c, input byte value, input longint now);
+    logic level;
+    level = drive[pin[c]];
+    if (value == "T") begin
+      if (now == launch_rise || now == capture_rise)
+        level = 1'b1;
+      else if (now == launch_fall || now == capture_fall || now == first_time[c])
+        level = 1'b0;
+    end else if (first_time[c] == now)
+      level = value == "P" || value == "1";
+    else if (second_time[c] == now)
+      level = value == "1";
+    if (drive[pin[c]] === 1'b0 && level === 1'b1)
+      check_enables(pin[c], 0);
+    else if (drive[pin[c]] === 1'b1 && level === 1'b0)
+      check_enables(pin[c], 1);
+  endfunction
+
   // One vector: every column's event at its time within the period
   task automatic apply(input string vector);
     longint now;
@@ -406,6 +506,8 @@ module pattern_tb;
         value = vector[c];
         if (kind[c] == 0)
           earlier = drive[pin[c]];
+        if (kind[c] == 0 && pin[c] <= 2)
+          check_clock(c, value, now);
         case (kind[c])
           0: if (value == "T") begin
                if (now == launch_rise || now == capture_rise)
@@ -620,6 +722,8 @@ module pattern_tb;
     if (pulse_column >= 0)
       $display("atspeed windows %0d: inputs_held %0d, outputs_after_capture %0d passed", windows, held,
                after_capture);
+    if (enable_registered != enable_nets)
+      fail($sformatf("scan enable: %0d of %0d nets registered", enable_registered, enable_nets));
     if (enable_failures > 0 && !scan_enable_listed)
       fail($sformatf("scan enable: %0d checks failed, %0d of them printed", enable_failures, failures_printed));
     $display("scan enable: %0d shift and %0d capture edges of clk, scan_enable_at_shift %0d and scan_enable_at_capture %0d checks at %0d scan flops and %0d clock gates, %0d failed%s",
@@ -679,47 +783,6 @@ module pattern_lockup;
       $display("lockup %s held at %0d", path, level);
       @(negedge sg13g2_dllrq_1.GATE_N);
       release sg13g2_dllrq_1.int_fwire_IQ;
-    end
-  end
-
-endmodule
-
-// Bound into every scan flop and clock gate: SCE at each rise of its clock pin against the cycle's
-// edge mode, scan_enable_at_shift at a shift edge and scan_enable_at_capture at a capture edge
-module pattern_scan_enable #(parameter bit GATE = 0) (input logic clock, input logic enable);
-
-  string path;
-  bit shifted = 0;
-
-  initial begin
-    path = $sformatf("%m");
-    path = path.substr(0, path.len() - 19);
-  end
-
-  always @(posedge clock) begin
-    if (pattern_tb.edge_mode == "S") begin
-      pattern_tb.shift_checks++;
-      if (!shifted) begin
-        shifted = 1;
-        if (GATE)
-          pattern_tb.enable_gates++;
-        else
-          pattern_tb.enable_flops++;
-      end
-      scan_enable_at_shift: assert (enable === 1'b1)
-      else
-        pattern_tb.scan_enable_failed($sformatf("scan_enable_at_shift: cycle %0d: SCE of %s is %b at %s %0d ps into the cycle",
-                                                pattern_tb.cycles, path, enable,
-                                                pattern_tb.cycle_mode == "L" ? "the launch edge of launch_shift" : "a shift edge",
-                                                pattern_tb.into_cycle()));
-    end else if (pattern_tb.edge_mode == "C") begin
-      pattern_tb.capture_checks++;
-      scan_enable_at_capture: assert (enable === 1'b0)
-      else
-        pattern_tb.scan_enable_failed($sformatf("scan_enable_at_capture: cycle %0d: SCE of %s is %b at %s %0d ps into the cycle",
-                                                pattern_tb.cycles, path, enable,
-                                                pattern_tb.cycle_mode == "L" ? "the capture edge of launch_shift" : "a capture edge",
-                                                pattern_tb.into_cycle()));
     end
   end
 
