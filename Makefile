@@ -319,13 +319,14 @@ patterns: pattern-set $(PATTERNS_STUCK_AT) atpg-small atpg-small-bad stil-case s
 
 # Run on their own, the checks take the sets and the runs they read as they find them, and a check
 # whose runs are stale makes them again in a make of its own. In make -j patterns (or
-# patterns-atspeed) that make would run beside the one the list starts, both writing one sets.sum,
-# SDF or baseline log, so there each check waits for the set and the runs it reads.
-ifneq ($(filter patterns patterns-atspeed,$(MAKECMDGOALS)),)
+# patterns-atspeed) that make would run beside the one the list starts, both writing one sets.sum
+# or baseline log, so there each check waits for the set and the runs it reads.
+ifneq ($(filter patterns,$(MAKECMDGOALS)),)
 $(PATTERNS_STUCK_AT): pattern-set
 $(PATTERNS_AT_SPEED) patterns-atspeed-sdf-files patterns-atspeed-sample: pattern-set-atspeed
 patterns-faults: patterns-sim
-patterns-sdf-bad patterns-atspeed-sdf-files: patterns-sdf
+endif
+ifneq ($(filter patterns patterns-atspeed,$(MAKECMDGOALS)),)
 patterns-atspeed-sdf-bad patterns-atspeed-faults: patterns-atspeed-sdf
 patterns-atspeed-faults-bad: patterns-atspeed-faults
 atspeed-power: patterns-atspeed-vcd

@@ -302,6 +302,15 @@ patterns_sdf = SDF_LEFS="$$(cat $(PATTERNS_LEFS))" SDF_LIBERTY="$(PATTERNS_LIBER
   SDF_SPEF=$(PATTERNS_PARASITICS)/$(1).spef SDF_OUT=$(2) $(LAYOUT_TOOL) scripts/pattern_sdf.tcl > $(2).log 2>&1 \
   || { tail -20 $(2).log; exit 1; }
 
+# Each corner's SDF is made once for the stuck-at and the at-speed runs, and again when the layout or
+# the corner's parasitics are newer.
+PATTERNS_SDF_FILES = $(foreach corner,$(PATTERNS_CORNERS),$(PATTERNS_SDF)/$(corner).sdf)
+$(PATTERNS_SDF)/%.sdf: $(PATTERNS_DEF) $(PATTERNS_PARASITICS)/%.spef
+	@test -f $(PATTERNS_LEFS) || { echo "no layout $(PATTERNS_LEFS)"; exit 1; }
+	@mkdir -p $(@D)
+	@$(call patterns_sdf,$*,$@)
+	@echo "SDF $@ made"
+
 # $(call patterns_timed_run,NAME,VECTORS,SDF,DELAYS[,MODEL]): one timed simulation, judged as
 # patterns_run, then its annotation and timing check lines. On the strict model the SDF must also
 # have reached every macro's arcs and checks.
@@ -322,26 +331,19 @@ patterns_timed_run = start=$$(date +%s.%N); $(call patterns_enables,$(1),$(NETCH
        || { echo "FAIL $(notdir $(1)): timing check violations"; grep -E '^\[tchk\]' $(1).log | head -5; false; }; }
 
 .PHONY: patterns-sdf patterns-sdf-bad
-patterns-sdf: patterns-exist
-	@for corner in $(PATTERNS_CORNERS); do \
-	  test -f $(PATTERNS_PARASITICS)/$$corner.spef || { echo "no parasitics $(PATTERNS_PARASITICS)/$$corner.spef"; exit 1; }; \
-	done
-	@test -f $(PATTERNS_DEF) -a -f $(PATTERNS_LEFS) || { echo "no layout $(PATTERNS_DEF) or $(PATTERNS_LEFS)"; exit 1; }
-	@mkdir -p $(PATTERNS_SDF)
+patterns-sdf: patterns-exist $(PATTERNS_SDF_FILES)
 	python3 scripts/stil_vectors.py vectors $(PATTERNS_STIL) $(PATTERNS_SDF)/sample.vec $(PATTERNS_SDF)/sample.map \
 	  --first 32 --draw 32 --memory $(PATTERNS_MEMORY) --seed $(PATTERNS_SEED) --chain-test --chains $(NETCHECK_CHAINS) \
 	  > $(PATTERNS_SDF)/sample.txt || { cat $(PATTERNS_SDF)/sample.txt; exit 1; }
 	@cat $(PATTERNS_SDF)/sample.txt
-	@$(foreach corner,$(PATTERNS_CORNERS),$(call patterns_sdf,$(corner),$(PATTERNS_SDF)/$(corner).sdf) && \
-	  { $(call patterns_timed_run,$(PATTERNS_SDF)/sample_$(corner),$(PATTERNS_SDF)/sample,$(PATTERNS_SDF)/$(corner).sdf,$(PATTERNS_DELAYS_$(corner))); } && ) true
+	@$(foreach corner,$(PATTERNS_CORNERS),{ $(call patterns_timed_run,$(PATTERNS_SDF)/sample_$(corner),$(PATTERNS_SDF)/sample,$(PATTERNS_SDF)/$(corner).sdf,$(PATTERNS_DELAYS_$(corner))); } && ) true
 	@echo "patterns-sdf: the chain test and $$(sed -n 's/.*), \([0-9]*\) selected (.*, \([0-9]*\) memory captures).*/\1 capture patterns, \2 of them memory patterns,/p' \
 	  $(PATTERNS_SDF)/sample.txt) of $(PATTERNS_STIL) pass at $(PATTERNS_CORNERS)"
 
 # The slow corner's SDF with the scan-out multiplexer of chain 0 made 35 ns slow, so that the scan-out
 # changes after the strobe at 30 ns: the run of pattern 0 must mismatch.
 PATTERNS_SDF_BAD = $(PATTERNS_BAD)/sdf_slow_mux
-patterns-sdf-bad: patterns-exist
-	@test -f $(PATTERNS_SDF)/slow_1p08V_125C.sdf || { echo "no SDF $(PATTERNS_SDF)/slow_1p08V_125C.sdf (run patterns-sdf)"; exit 1; }
+patterns-sdf-bad: patterns-exist $(PATTERNS_SDF)/slow_1p08V_125C.sdf
 	@mkdir -p $(PATTERNS_BAD)
 	awk '/\(INSTANCE scan_out_mux_0\)/ { inside = 1 } inside && /IOPATH/ { gsub(/\([0-9.]+::[0-9.]+\)/, "(35.0::35.0)"); changed++ } \
 	  inside && /^ \)$$/ { inside = 0 } { print } END { if (!changed) exit 1 }' $(PATTERNS_SDF)/slow_1p08V_125C.sdf > $(PATTERNS_SDF_BAD).sdf
@@ -613,16 +615,10 @@ atspeed_violations = grep -E '^\[tchk\] timing checks' $(1).log | tail -1; \
   grep -E -q '^\[tchk\] timing checks .*: 0 violation' $(1).log \
   || { echo "FAIL $(notdir $(1)): timing check violations"; grep -E '^\[tchk\]' $(1).log | head -5; false; }
 
-# the SDF of each corner, made again when it is older than the layout or its parasitics
+# the SDF of each corner
 .PHONY: patterns-atspeed-sdf-files
-patterns-atspeed-sdf-files: patterns-atspeed-exist
-	@mkdir -p $(PATTERNS_SDF)
-	@test -f $(PATTERNS_DEF) -a -f $(PATTERNS_LEFS) || { echo "no layout $(PATTERNS_DEF) or $(PATTERNS_LEFS)"; exit 1; }
-	@$(foreach corner,$(PATTERNS_CORNERS),test -f $(PATTERNS_PARASITICS)/$(corner).spef \
-	  || { echo "no parasitics $(PATTERNS_PARASITICS)/$(corner).spef"; exit 1; }; \
-	  if [ $(PATTERNS_SDF)/$(corner).sdf -nt $(PATTERNS_DEF) -a $(PATTERNS_SDF)/$(corner).sdf -nt $(PATTERNS_PARASITICS)/$(corner).spef ]; then \
-	  echo "SDF $(PATTERNS_SDF)/$(corner).sdf"; else \
-	  $(call patterns_sdf,$(corner),$(PATTERNS_SDF)/$(corner).sdf) && echo "SDF $(PATTERNS_SDF)/$(corner).sdf made"; fi && ) true
+patterns-atspeed-sdf-files: patterns-atspeed-exist $(PATTERNS_SDF_FILES)
+	@for file in $(PATTERNS_SDF_FILES); do echo "SDF $$file"; done
 
 # The sample's parts: parts.txt holds a name and the pattern numbers of each, the first with the
 # chain test. A part's vectors are only rewritten when they change, so that its runs stay newer.
