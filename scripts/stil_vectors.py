@@ -1331,6 +1331,9 @@ def pad_command(arguments):
 
 
 ACTIVITY_COLUMNS = ["pattern", "detected", "capture_toggles", "launch_toggles", "sram", "test_point", "tap_bist"]
+# the flag of release 4.0's tables, 1 for a pattern launched on shift
+ACTIVITY_SHIFT = "launch_shift"
+ACTIVITY_FLAGS = 3
 
 
 def activity_command(arguments):
@@ -1347,8 +1350,9 @@ def activity_command(arguments):
         if not words or line.startswith("#"):
             continue
         if header is None:
-            if words != ACTIVITY_COLUMNS:
-                raise Failure(f"{path}:{number}: columns '{line}', expected '{' '.join(ACTIVITY_COLUMNS)}'")
+            if words not in (ACTIVITY_COLUMNS, ACTIVITY_COLUMNS + [ACTIVITY_SHIFT]):
+                raise Failure(f"{path}:{number}: columns '{line}', expected '{' '.join(ACTIVITY_COLUMNS)}' "
+                              f"with or without '{ACTIVITY_SHIFT}'")
             header = words
             continue
         match = re.fullmatch(r"pattern_(\d+)", words[0])
@@ -1360,18 +1364,26 @@ def activity_command(arguments):
         raise Failure(f"{path}: no pattern")
     if [row[0] for row in rows] != list(range(len(rows))):
         raise Failure(f"{path}: the patterns are not numbered 0 to {len(rows) - 1} in order")
-    procedure = {row[0]: LAUNCH_CAPTURE for row in rows}
+    shifted = header[-1] == ACTIVITY_SHIFT
+    procedure = {row[0]: LAUNCH_SHIFT if shifted and row[-1] else LAUNCH_CAPTURE for row in rows}
     if arguments.stil:
         patterns = parse(arguments.stil)
         calls, numbered, _ = structure(patterns)
         if sorted(numbered) != [row[0] for row in rows]:
             raise Failure(f"{path} lists {len(rows)} patterns, {arguments.stil} has {len(numbered)}")
-        procedure = {number: calls[index + 1]["procedure"] for number, index in numbered.items()}
-        others = sorted({name for name in procedure.values() if name not in AT_SPEED})
+        called = {number: calls[index + 1]["procedure"] for number, index in numbered.items()}
+        others = sorted({name for name in called.values() if name not in AT_SPEED})
         if others:
             raise Failure(f"{arguments.stil}: capture procedures {', '.join(others)} in the at-speed set")
-    flagged = [row[0] for row in rows if any(row[4:])]
-    counts = ", ".join(f"{sum(row[4 + index] for row in rows)} {name}" for index, name in enumerate(ACTIVITY_COLUMNS[4:]))
+        wrong = [number for number in sorted(called) if shifted and called[number] != procedure[number]]
+        if wrong:
+            raise Failure(f"{path}: pattern_{wrong[0]} is flagged {procedure[wrong[0]]}, {arguments.stil} calls "
+                          f"{called[wrong[0]]}")
+        procedure = called
+    flags = slice(4, 4 + ACTIVITY_FLAGS)
+    flagged = [row[0] for row in rows if any(row[flags])]
+    counts = ", ".join(f"{sum(row[4 + index] for row in rows)} {name}"
+                       for index, name in enumerate(ACTIVITY_COLUMNS[4:4 + ACTIVITY_FLAGS]))
     print(f"{path}: {len(rows)} patterns, {len(flagged)} flagged ({counts})")
     print(f"flagged {','.join(map(str, flagged)) if flagged else 'none'}")
     shifts = [row for row in rows if procedure[row[0]] == LAUNCH_SHIFT]

@@ -714,8 +714,8 @@ patterns-atspeed-sdf-bad: patterns-atspeed-sdf-files patterns-atspeed-sample
 	      $(PATTERNS_ATSPEED_SDF)/shift_0_slow_1p08V_125C_$(PATTERNS_ATSPEED_BAD_PS)ps.verdict 2>/dev/null; then \
 	    echo "atspeed_close_pulses: the launch-on-shift part passed at $(PATTERNS_ATSPEED_BAD_PS) ps"; exit 1; fi; \
 	  echo "atspeed_close_pulses: fails as it should: $$failed of $(PATTERNS_ATSPEED_BAD_PARTS) parts" \
-	    "$$(grep -q -x shift_0 $(PATTERNS_ATSPEED_SDF)/bad_parts.txt && echo 'and the launch-on-shift part')" \
-	    "mismatch with the capture pulse $(PATTERNS_ATSPEED_BAD_PS) ps after the launch"
+	    "$$(grep -q -x shift_0 $(PATTERNS_ATSPEED_SDF)/bad_parts.txt && echo 'and the launch-on-shift part ')mismatch" \
+	    "with the capture pulse $(PATTERNS_ATSPEED_BAD_PS) ps after the launch"
 
 # Forced transition faults: each sampled fault of the at-speed list is a delay of
 # PATTERNS_ATSPEED_DELAY ns on the rising (STR) or falling (STF) edges of its pin, in a copy of the
