@@ -219,7 +219,8 @@ def set_aside(log, path, strobes, cycles, name, edges):
     """The known mismatches that the fault-free run of the same vectors shows too, taken out of a
     faulted run's log, since they are not the fault's."""
     baseline = read_log(path, 0)
-    problems = complete(baseline, strobes, cycles, edges=edges)
+    # The baseline only lends its mismatches, so a run that listed its scan enable failures may serve.
+    problems = complete(baseline, strobes, cycles, edges=edges, listed=True)
     if problems:
         for problem in problems:
             print(f"  baseline: {problem}")
