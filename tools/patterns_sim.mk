@@ -687,7 +687,9 @@ patterns-atspeed-sdf-one:
 # mismatched from 6300 ps on, first in the SRAM wrappers' capture flops (u_unc_ram_4.b_q, then the
 # a_q of u_unc_ram_0 and u_unc_ram_2), so 6000 ps keeps a margin below the worst sensitized path.
 # Since those parts hold launch on capture alone, a part of the first launch-on-shift patterns
-# that detect a fault first (shift_0) must mismatch at that spacing as well.
+# that detect a fault first (shift_0) must fail at that spacing as well, by a mismatch or by
+# scan_enable_at_capture where the enable trees have not fallen by the capture pulse. A run that
+# fails on timing checks alone does not count.
 PATTERNS_ATSPEED_BAD_PS ?= 6000
 # the first parts of the sample that run with the close pulses (the chain test and 120 patterns)
 PATTERNS_ATSPEED_BAD_PARTS ?= 2
@@ -710,9 +712,9 @@ patterns-atspeed-sdf-bad: patterns-atspeed-sdf-files patterns-atspeed-sample
 	@failed=$$(for name in $$(grep -v -x shift_0 $(PATTERNS_ATSPEED_SDF)/bad_parts.txt); do \
 	    cat $(PATTERNS_ATSPEED_SDF)/$${name}_slow_1p08V_125C_$(PATTERNS_ATSPEED_BAD_PS)ps.verdict 2>/dev/null; done | grep -c 'mismatches, the first at'); \
 	  if [ "$$failed" -eq 0 ]; then echo "atspeed_close_pulses: the bad input passed, no part mismatches at $(PATTERNS_ATSPEED_BAD_PS) ps"; exit 1; fi; \
-	  if grep -q -x shift_0 $(PATTERNS_ATSPEED_SDF)/bad_parts.txt && ! grep -q 'mismatches, the first at' \
-	      $(PATTERNS_ATSPEED_SDF)/shift_0_slow_1p08V_125C_$(PATTERNS_ATSPEED_BAD_PS)ps.verdict 2>/dev/null; then \
-	    echo "atspeed_close_pulses: the launch-on-shift part passed at $(PATTERNS_ATSPEED_BAD_PS) ps"; exit 1; fi; \
+	  if grep -q -x shift_0 $(PATTERNS_ATSPEED_SDF)/bad_parts.txt && ! grep -q -E 'mismatches, the first at|scan_enable_at_capture: ' \
+	      $(PATTERNS_ATSPEED_SDF)/shift_0_slow_1p08V_125C_$(PATTERNS_ATSPEED_BAD_PS)ps.judge 2>/dev/null; then \
+	    echo "atspeed_close_pulses: the launch-on-shift part shows neither a mismatch nor a late enable at $(PATTERNS_ATSPEED_BAD_PS) ps"; exit 1; fi; \
 	  echo "atspeed_close_pulses: fails as it should: $$failed of $(PATTERNS_ATSPEED_BAD_PARTS) parts" \
 	    "$$(grep -q -x shift_0 $(PATTERNS_ATSPEED_SDF)/bad_parts.txt && echo 'and the launch-on-shift part ')mismatch" \
 	    "with the capture pulse $(PATTERNS_ATSPEED_BAD_PS) ps after the launch"
