@@ -7,7 +7,7 @@ import re
 import sys
 from pathlib import Path
 
-CAPTURES = ("capture", "reset_capture", "memory_capture", "launch_capture")
+CAPTURES = ("capture", "reset_capture", "memory_capture", "launch_capture", "launch_shift")
 
 
 class Failure(Exception):
@@ -23,6 +23,7 @@ def read_map(path):
     captures = {}
     cycles = None
     windows = None
+    edges = None
     for number, line in enumerate(path.read_text().splitlines(), start=1):
         words = line.split()
         if not words or words[0].startswith("#"):
@@ -35,24 +36,29 @@ def read_map(path):
             captures[words[1]] = int(words[2])
         elif words[0] == "windows" and len(words) == 2 and words[1].isdigit():
             windows = int(words[1])
+        elif words[0] == "edges" and len(words) == 3 and words[1].isdigit() and words[2].isdigit():
+            edges = (int(words[1]), int(words[2]))
         elif words[0] == "strobe" and len(words) == 7 and words[1].isdigit() and words[4].isdigit():
             strobes[int(words[1])] = {"label": words[2], "call": words[3], "within": int(words[4]),
                                       "response": words[5], "mask": int(words[6], 16)}
         else:
             raise Failure(f"{path}:{number}: unread line '{line}'")
-    if cycles is None or not outputs:
-        raise Failure(f"{path}: no cycle count or no outputs")
+    if cycles is None or not outputs or edges is None:
+        raise Failure(f"{path}: no cycle count, no outputs or no clock edges")
     if not strobes:
         raise Failure(f"{path}: no strobed cycle")
     for strobe in strobes.values():
         if strobe["call"] in CAPTURES and strobe["call"] not in captures:
             raise Failure(f"{path}: a strobe of {strobe['call']}, whose cycle count the map does not give")
-    return outputs, strobes, cycles, captures, windows
+    return outputs, strobes, cycles, captures, windows, edges
 
 
 MISMATCH = re.compile(r"^mismatch cycle (\d+) (\S+) expected ([LH]) seen (\S+)$")
 STRICT_MODEL = re.compile(r"strict SRAM model in (\S+), \d+ words of \d+ bits")
 WINDOWS = re.compile(r"atspeed windows (\d+): inputs_held (\d+), outputs_after_capture (\d+) passed")
+ENABLE = re.compile(r"scan enable: (\d+) shift and (\d+) capture edges of clk, scan_enable_at_shift (\d+) and "
+                    r"scan_enable_at_capture (\d+) checks at (\d+) scan flops and (\d+) clock gates, (\d+) failed"
+                    r"( \(listed\))?")
 STRICT_COUNTS = re.compile(r"strict SRAM \S+: \d+ writes of both ports to one word, \d+ reads of a word being "
                            r"written, \d+ accesses with unknown controls, \d+ accesses next to a BIST_EN change, "
                            r"\d+ masked bits written through")
@@ -98,6 +104,9 @@ def read_log(path, status):
             result["strict_captures"] = line
         elif WINDOWS.fullmatch(line):
             result["windows"] = tuple(map(int, WINDOWS.fullmatch(line).groups()))
+        elif ENABLE.fullmatch(line):
+            match = ENABLE.fullmatch(line)
+            result["enable"] = tuple(map(int, match.groups()[:7])) + (bool(match.group(8)),)
     return result
 
 
@@ -148,10 +157,27 @@ def targets_of(detail, strobes, captures):
     return label, chain, sorted(targets), expected
 
 
-def complete(log, strobes, cycles, strict=None, windows=None):
+def complete(log, strobes, cycles, strict=None, windows=None, edges=None, scan_flops=None, listed=False):
     """Problems of a run that did not run to its end or compared nothing, or that ran another SRAM
-    model than the one asked for, or whose at-speed windows the bench did not check one by one."""
+    model than the one asked for, or whose at-speed windows or clock edges the bench did not check
+    one by one. A run may list its scan enable failures instead of failing only where the judge
+    allows it (a faulted netlist)."""
     problems = [f"bench: {error}" for error in log["errors"]]
+    if "enable" not in log:
+        problems.append("the log lacks the line 'scan enable: N shift and N capture edges of clk, ...'")
+    else:
+        shift, capture, shift_checks, capture_checks, flops, _, failed, was_listed = log["enable"]
+        if was_listed and not listed:
+            problems.append(f"the bench listed {failed} scan enable failures instead of failing on them")
+        if edges is not None and "cycles" in log and log["cycles"] == cycles:
+            if (shift, capture) != edges:
+                problems.append(f"the bench found {shift} shift and {capture} capture edges of clk, the map has "
+                                f"{edges[0]} and {edges[1]}")
+            if edges[0] and not shift_checks or edges[1] and not capture_checks:
+                problems.append(f"the bench checked the scan enable {shift_checks} times at shift edges and "
+                                f"{capture_checks} times at capture edges, so a scan cell's check is missing")
+            if scan_flops is not None and edges[0] and flops != scan_flops:
+                problems.append(f"the scan enable was checked at {flops} scan flops, the chain list has {scan_flops}")
     if windows is not None:
         if "windows" not in log:
             problems.append("the log lacks the line 'atspeed windows N: inputs_held N, outputs_after_capture N passed'")
@@ -189,11 +215,12 @@ def complete(log, strobes, cycles, strict=None, windows=None):
     return problems
 
 
-def set_aside(log, path, strobes, cycles, name):
+def set_aside(log, path, strobes, cycles, name, edges):
     """The known mismatches that the fault-free run of the same vectors shows too, taken out of a
     faulted run's log, since they are not the fault's."""
     baseline = read_log(path, 0)
-    problems = complete(baseline, strobes, cycles)
+    # The baseline only lends its mismatches, so a run that listed its scan enable failures may serve.
+    problems = complete(baseline, strobes, cycles, edges=edges, listed=True)
     if problems:
         for problem in problems:
             print(f"  baseline: {problem}")
@@ -212,17 +239,22 @@ def set_aside(log, path, strobes, cycles, name):
 
 
 def judge(arguments):
-    outputs, strobes, cycles, captures, windows = read_map(arguments.map)
+    outputs, strobes, cycles, captures, windows, edges = read_map(arguments.map)
     log = read_log(arguments.log, arguments.status)
-    problems = complete(log, strobes, cycles, arguments.strict, windows)
+    problems = complete(log, strobes, cycles, arguments.strict, windows, edges, arguments.scan_flops,
+                        listed=arguments.fault is not None)
     name = arguments.fault or ("the faulted run" if arguments.detail or arguments.untestable else "fault-free")
     if problems:
         for problem in problems:
             print(f"  {problem}")
         raise Failure(f"{name}: the run is incomplete ({arguments.log})")
     print(f"{name}: {log['cycles']} cycles, {log['compares']} compares, {log['mismatches']} mismatches")
+    shift, capture, shift_checks, capture_checks, flops, gates, failed, was_listed = log["enable"]
+    print(f"{name}: scan enable at {shift} shift and {capture} capture edges of clk, {shift_checks + capture_checks} "
+          f"checks at {flops} scan flops and {gates} clock gates, {failed} "
+          f"{'listed' if was_listed else 'failed'}")
     if arguments.baseline:
-        set_aside(log, arguments.baseline, strobes, cycles, name)
+        set_aside(log, arguments.baseline, strobes, cycles, name, edges)
     if arguments.strict is not None:
         print(f"{name}: {log['strict_captures']}")
     if arguments.lockup is not None:
@@ -398,6 +430,71 @@ def broken(arguments):
     print(f"break {arguments.name}: {source}:{hits[0] + 1} replaced in {arguments.out}; case {case} must fail")
 
 
+INSTANCE = re.compile(r"^[ \t]*(sg13g2_\w+)[ \t]+(\\\S+[ \t]|\w+)\s*\((.*?)\);", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
+CLOCKS = ("clk", "rx_clk", "jtag_tck")
+
+
+def enables(arguments):
+    """The bench's module that follows the nets at the SCE pins of the chain list's flops and of
+    the clock gates. Each net belongs to the clock edges of its cells (the pad, rising or falling),
+    and the bench checks the nets of an edge's group when the pad clock makes that edge. A process
+    for each net wakes only when the net changes, since one for each cell's clock edge slowed the
+    bench about seventy times."""
+    netlist, chains = Path(arguments.netlist), Path(arguments.chains)
+    for path in (netlist, chains):
+        if not path.is_file():
+            raise Failure(f"no file {path}")
+    edges = {}
+    for number, line in enumerate(chains.read_text().splitlines(), start=1):
+        words = line.split("#")[0].split()
+        if not words or words[0] == "chain":
+            continue
+        if len(words) != 3 or words[2] not in ("rise", "fall", "lockup"):
+            raise Failure(f"{chains}:{number}: unread line '{line}'")
+        if words[2] != "lockup":
+            if words[1] not in CLOCKS:
+                raise Failure(f"{chains}:{number}: {words[0]} on clock {words[1]}, which the bench does not drive")
+            edges[words[0]] = (words[1], words[2])
+    nets, flops, gates = {}, 0, 0
+    for match in INSTANCE.finditer(netlist.read_text()):
+        cell, name = match.group(1), match.group(2).strip()
+        name = name[1:] if name.startswith("\\") else name
+        gate = cell.startswith("sg13g2_slgcp")
+        if name not in edges and not gate:
+            continue
+        pins = {pin: net.strip() for pin, net in CONNECTION.findall(match.group(3))}
+        if "SCE" not in pins:
+            raise Failure(f"{cell} {name} has no connected SCE pin")
+        clock, edge = ("clk", "rise") if gate else edges.pop(name)
+        group = 1 << (CLOCKS.index(clock) * 2 + (edge == "fall"))
+        entry = nets.setdefault(pins["SCE"], {"groups": 0, "cells": [], "first": [""] * 6})
+        entry["groups"] |= group
+        entry["cells"].append(name)
+        slot = group.bit_length() - 1
+        entry["first"][slot] = entry["first"][slot] or name
+        gates, flops = gates + gate, flops + (not gate)
+    if edges:
+        raise Failure(f"{len(edges)} flops of the chain list are not in {netlist}, the first {next(iter(edges))}")
+    with open(arguments.out, "w") as out:
+        out.write(f"// Generated by scripts/pattern_sim.py enables from {netlist} and {chains}\n")
+        out.write("module pattern_scan_enables;\n\n  initial begin\n")
+        out.write(f"    pattern_tb.enable_size({len(nets)}, {flops}, {gates});\n")
+        for index, (net, entry) in enumerate(nets.items()):
+            reference = net if re.fullmatch(r"\d*'[bB][01xXzZ]", net) else f"pattern_tb.dut.{net}{' ' if net.startswith(chr(92)) else ''}"
+            text = net.replace("\\", "\\\\").strip()
+            first = ", ".join(f'"{cell}"'.replace("\\", "\\\\") for cell in entry["first"])
+            out.write(f"    pattern_tb.enable_net({index}, 6'b{entry['groups']:06b}, {reference}, \"{text}\", "
+                      f"{len(entry['cells'])}, '{{{first}}});\n")
+        out.write("  end\n\n")
+        for index, net in enumerate(nets):
+            if not re.fullmatch(r"\d*'[bB][01xXzZ]", net):
+                reference = f"pattern_tb.dut.{net}{' ' if net.startswith(chr(92)) else ''}"
+                out.write(f"  always @({reference}) pattern_tb.enable_level({index}, {reference});\n")
+        out.write("\nendmodule\n")
+    print(f"{arguments.out}: {len(nets)} nets at the SCE pins of {flops} scan flops and {gates} clock gates")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -421,11 +518,17 @@ def main():
                          "the bench must have held")
     command.add_argument("--strict", type=int, help="the run's SRAM macros, each of which must have run the "
                          "strict model")
+    command.add_argument("--scan-flops", type=int, help="the scan flops of the chain list, each of which the "
+                         "bench must have checked at a shift edge")
     bench = commands.add_parser("model", help="verdict of the strict SRAM model's bench")
     bench.add_argument("log")
     bench.add_argument("status")
     bench.add_argument("--cases", required=True, help="the case names that the bench must report")
     bench.add_argument("--macros", nargs="+", required=True, help="the macros that the bench must report")
+    follow = commands.add_parser("enables", help="the bench's module that follows the scan enable at the scan cells")
+    follow.add_argument("netlist")
+    follow.add_argument("chains")
+    follow.add_argument("out")
     copy = commands.add_parser("break", help="a copy of the strict model with one open case left known")
     copy.add_argument("model")
     copy.add_argument("breaks")
@@ -435,7 +538,7 @@ def main():
     if arguments.command == "judge" and (arguments.lockup is None) != (arguments.latches is None):
         parser.error("--lockup and --latches go together")
     try:
-        {"judge": judge, "model": model, "break": broken}[arguments.command](arguments)
+        {"judge": judge, "model": model, "break": broken, "enables": enables}[arguments.command](arguments)
     except Failure as failure:
         print(f"FAIL {failure}")
         sys.exit(1)
