@@ -70,7 +70,8 @@ class Patterns:
         self.arguments = arguments
         self.log = open(Path(arguments.out) / "atpg.log", "w")
         started = time.time()
-        self.model = Model(arguments.netlist, arguments.chains, arguments.liberty, arguments.reset, arguments.scan_enable)
+        self.model = Model(arguments.netlist, arguments.chains, arguments.liberty, arguments.reset, arguments.scan_enable,
+                           arguments.test_mode)
         self.faults = FaultList(self.model)
         self.engine = Engine(arguments.engine, self.model, arguments.threads)
         self.random = random.Random(arguments.seed)
@@ -80,6 +81,7 @@ class Patterns:
         self.say(f"faults: {len(self.faults.faults)} uncollapsed, {len(self.faults.classes)} collapsed")
         self.say(f"flops outside the chains: {len(self.model.nonscan)} clocked, never loaded or strobed; "
                  f"{len(self.model.held)} held by tie cells")
+        self.say_retime()
         self.prepare_chains()
         self.say(f"outputs strobed in capture: {' '.join(self.compared)}; not compared: "
                  f"{' '.join(port for port in self.outputs if port not in self.compared) or 'none'}")
@@ -92,6 +94,17 @@ class Patterns:
         print(text, flush=True)
         self.log.write(text + "\n")
         self.log.flush()
+
+    def say_retime(self):
+        model = self.model
+        if not model.retimed:
+            self.say("scan enable: not retimed, no retime flop in the netlist")
+            return
+        chain_of = {name: chain for chain, elements in model.chains.items() for name, _ in elements}
+        moved = sum(1 for name, band in model.band_of.items() if name in chain_of and chain_of[name] != band)
+        self.say(f"scan enable: {len(model.retimed)} retime flops, scan enable pins by band " +
+                 " ".join(f"{band}:{model.band_users[band]}" for band in sorted(model.retimed)) +
+                 f"; {moved} of them on another chain's band")
 
     # chains and the capture frame
 
@@ -136,6 +149,9 @@ class Patterns:
             if port in self.controls:
                 self.fixed_capture[node] = self.fixed_capture[model.pi[port]]
         self.fixed_capture.update(model.reset_fixed)
+        # the last shift edge of every load before a capture samples spi_cs_n low
+        for name in model.retime_names:
+            self.fixed_capture[model.states[name]] = 0
         # The read selects stay 0 in the capture and reset patterns, so that the capture flops take
         # the bypass; only memory patterns load them.
         self.read_selects = read_select_flops(model)
@@ -787,6 +803,8 @@ class Patterns:
             self.memory_rank[rank] = ("unload", chain, bit, name)
         self.fixed_memory = {memory.pi[arguments.test_mode]: 1, memory.pi[arguments.reset]: 1,
                              memory.pi[arguments.scan_enable]: 0}
+        for name in model.retime_names:
+            self.fixed_memory[memory.states[name]] = 0
         for port in model.clock_source:
             self.fixed_memory[memory.pi[port]] = 1
         # A fault that the chain test leaves unknown or that holds a lockup latch closed is never
@@ -957,7 +975,7 @@ class Patterns:
         mask = self.sink_masks()
         # the nodes that an unknown flop outside the chains can reach
         unknown_region = set()
-        pending = [model.states[name] for name in model.nonscan]
+        pending = [model.states[name] for name in model.nonscan if name not in model.retime_names]
         while pending:
             node = pending.pop()
             if node not in unknown_region:

@@ -22,12 +22,14 @@ from simulate import ALL, WORD, Engine  # noqa: E402
 from transition import LATCH, LAUNCH_CLOCK, LEVEL, NO_PULSE, NO_SITE, PULSE, TRANSITIONS, Sensitivity, Targets, \
     TransitionFaults, TransitionGenerator, TwoFrameModel, chain_clocks, condition_masks, test_point_cells  # noqa: E402
 import stil  # noqa: E402
+from stil import LAUNCH_CAPTURE, LAUNCH_SHIFT  # noqa: E402
 
 # kinds of pin that a fault's fanout reaches, for the causes
 CAPTURED, MASKED, HOLDING, SHIFT_DATA, SCAN_ENABLE, RESET, CLOCK, MEMORY, OUTPUT = (1 << k for k in range(9))
 SRAM_UNITS = ("u_dec_ram", "u_unc_ram_", "u_dec_collar", "u_unc_collar_")
 CONTROL_UNITS = ("u_jtag_tap", "u_mbist")
 OTHER_DOMAINS = "rx_clk and tck domains"
+MODE_NAMES = {LAUNCH_CAPTURE: "launch on capture", LAUNCH_SHIFT: "launch on shift"}
 
 
 class AtSpeed(Patterns):
@@ -38,7 +40,7 @@ class AtSpeed(Patterns):
         self.log = open(Path(arguments.out) / "atpg.log", "w")
         started = time.time()
         self.model = Model(arguments.netlist, arguments.chains, arguments.liberty, arguments.reset,
-                           arguments.scan_enable)
+                           arguments.scan_enable, arguments.test_mode)
         self.faults = TransitionFaults(self.model)
         self.random = random.Random(arguments.seed)
         self.netlist_sum = hashlib.sha256(Path(arguments.netlist).read_bytes()).hexdigest()
@@ -46,12 +48,14 @@ class AtSpeed(Patterns):
                  f"{max(self.model.level)} levels, read in {time.time() - started:.1f} s")
         self.say(f"faults: {len(self.faults.faults)} uncollapsed, {len(self.faults.classes)} collapsed transition "
                  f"faults")
+        self.say_retime()
         self.prepare_chains()
         self.status = {}
         self.detail = {}
         self.reason = {}
         self.found_in = {}
         self.base_engine = Engine(arguments.engine, self.model, arguments.threads)
+        self.observable = {}
         self.prepare_window()
 
     # the window
@@ -76,12 +80,26 @@ class AtSpeed(Patterns):
         self.fixed = {frames.pi[port]: level for port, level in levels.items()}
         for name in self.read_selects:
             self.fixed[frames.states[name]] = 0
+        # The retime flops start launch on capture low and launch on shift high; without them the
+        # enable cannot be high at the launch pulse, and only launch on capture is possible.
+        self.modes = [LAUNCH_CAPTURE, LAUNCH_SHIFT] if model.retimed else [LAUNCH_CAPTURE]
+        self.start_level = {LAUNCH_CAPTURE: 0, LAUNCH_SHIFT: 1}
+        if arguments.retime_start == "unknown":
+            self.start_level = {LAUNCH_CAPTURE: None, LAUNCH_SHIFT: None}
+        self.mode_fixed = {}
+        for mode in self.modes:
+            self.mode_fixed[mode] = dict(self.fixed)
+            for name in model.retime_names:
+                if self.start_level[mode] is not None:
+                    self.mode_fixed[mode][frames.states[name]] = self.start_level[mode]
         self.say(f"two frames: {len(frames.kind)} nodes, {max(frames.level)} levels, fixed inputs "
                  f"{len(levels)}, scan-in pins free in the window {len(self.free_ports)}, at a flop's load "
-                 f"{len(self.kept_scan_in)}")
+                 f"{len(self.kept_scan_in)}; procedures {' '.join(self.modes)}")
 
         # clock domains: the flop's clock pin in the launch frame, against the chain file
-        one, zero = self.engine.good({node: constant(level) for node, level in self.fixed.items()})
+        self.mode_levels = {mode: self.engine.good({node: constant(level) for node, level in fixed.items()})
+                            for mode, fixed in self.mode_fixed.items()}
+        one, zero = self.mode_levels[LAUNCH_CAPTURE]
         self.constant_levels = (one, zero)
         clock_index = model.program[model.next[self.flop_names[0]]][0].index("CLK")
         listed = chain_clocks(arguments.chains)
@@ -99,15 +117,21 @@ class AtSpeed(Patterns):
                 self.launching.add(name)
                 if int(one[clock]) != int(ALL):
                     gated += 1
+            for mode, (_, mode_zero) in self.mode_levels.items():
+                if (int(mode_zero[clock]) == int(ALL)) != still:
+                    raise Failure(f"{name}: its clock pin {'pulses' if still else 'stays low'} in {mode} alone")
         self.clock_levels = {}
         for base, copy in frames.frames[0].items():
             self.clock_levels[base] = 0 if int(zero[copy]) == int(ALL) else 1
 
         # crossings: a capture that a held flop can change through the open edges of the capture frame
-        sensitivity = Sensitivity(frames, one, zero)
+        self.sensitivities = {mode: Sensitivity(frames, *levels) for mode, levels in self.mode_levels.items()}
+        sensitivity = self.sensitivities[LAUNCH_CAPTURE]
         self.sensitivity = sensitivity
         holding = [frames.frames[1][model.states[name]] for name in self.flop_names if name not in self.launching]
-        reached = sensitivity.forward(holding)
+        reached = set()
+        for each in self.sensitivities.values():
+            reached |= each.forward(holding)
         reset_index = model.program[model.next[self.flop_names[0]]][0].index("RESET_B")
         self.masked = set()
         self.crossing = set()
@@ -115,7 +139,7 @@ class AtSpeed(Patterns):
         for name in self.flop_names:
             for frame in (0, 1):
                 reset = frames.fanin[frames.next[frame][name]][reset_index]
-                if int(one[reset]) != int(ALL):
+                if any(int(levels[0][reset]) != int(ALL) for levels in self.mode_levels.values()):
                     self.reset_open.add(name)
             if name in self.launching and frames.next[1][name] in reached:
                 self.crossing.add(name)
@@ -156,9 +180,12 @@ class AtSpeed(Patterns):
         self.free_ports = [port for port in self.scan_in if port not in self.kept_scan_in]
 
     def window_sources(self, rows):
-        """Sources of up to 64 windows; a row is (loads, scan-in levels)."""
+        """Sources of up to 64 windows; a row is (loads, scan-in levels, procedure)."""
         frames = self.frames
         sources = {node: constant(level) for node, level in self.fixed.items()}
+        for name in self.model.retime_names:
+            if self.start_level[rows[0][2]] is not None:
+                sources[frames.states[name]] = word_of([self.start_level[row[2]] for row in rows])
         for port in self.free_ports:
             sources[frames.pi[port]] = word_of([row[1][port] for row in rows])
         for name in self.flop_names:
@@ -228,8 +255,6 @@ class AtSpeed(Patterns):
             if node not in reaching:
                 reaching.add(node)
                 pending.extend(model.fanin[node])
-        observable = self.sensitivity.observable(self.observed_nodes)
-        constant_one, constant_zero = self.constant_levels
         counts = Counter()
         self.without_test = []
         for number, (representative, _) in enumerate(self.faults.classes):
@@ -251,23 +276,8 @@ class AtSpeed(Patterns):
                 self.reason[number] = f"{OTHER_DOMAINS}: clock pins that do not pulse in the window"
             elif kind == NO_SITE:
                 self.without_test.append(number)
-            elif kind == LEVEL:
-                # The open edges hold only for a fault whose site changes level, which every level
-                # fault needs. A lost pulse acts on a constant clock node, so those go to the search.
-                sites = targets.sites[number]
-                reach = any(node in observable and (pin < 0 or self.sensitivity.passes(node, pin))
-                            for node, pin, _ in sites)
-                launch = targets.launch[number]
-                if launch is not None:
-                    node, level = launch
-                    bad = int(constant_one[node]) if level == 0 else int(constant_zero[node])
-                    final = [int(constant_zero[site] if value == 0 else constant_one[site]) if pin < 0 else
-                             int(constant_zero[frames.fanin[site][pin]] if value == 0 else
-                                 constant_one[frames.fanin[site][pin]]) for site, pin, value in sites]
-                    if bad == int(ALL) or all(word == int(ALL) for word in final):
-                        reach = False
-                if not reach:
-                    self.without_test.append(number)
+            elif kind == LEVEL and not self.open_path(number, LAUNCH_CAPTURE):
+                self.without_test.append(number)
             if number in self.status:
                 counts[self.status[number]] += 1
         self.say(f"structural: {counts['UT']} tied, {counts['UR']} on sites tied the other way, {counts['UU']} unused, "
@@ -275,6 +285,30 @@ class AtSpeed(Patterns):
                  f"path in the window")
         for number in self.without_test:
             self.status[number] = "untestable"
+
+    def open_path(self, number, mode):
+        """Whether a level fault has its launch and an open path to a compared strobe with the
+        procedure's fixed levels. The open edges hold only for a fault whose site changes level,
+        which every level fault needs. A lost pulse acts on a constant clock node, so those go to
+        the search."""
+        frames, targets = self.frames, self.targets
+        if mode not in self.observable:
+            self.observable[mode] = self.sensitivities[mode].observable(self.observed_nodes)
+        observable, sensitivity = self.observable[mode], self.sensitivities[mode]
+        constant_one, constant_zero = self.mode_levels[mode]
+        sites = targets.sites[number]
+        if not any(node in observable and (pin < 0 or sensitivity.passes(node, pin)) for node, pin, _ in sites):
+            return False
+        launch = targets.launch[number]
+        if launch is not None:
+            node, level = launch
+            bad = int(constant_one[node]) if level == 0 else int(constant_zero[node])
+            final = [int(constant_zero[site] if value == 0 else constant_one[site]) if pin < 0 else
+                     int(constant_zero[frames.fanin[site][pin]] if value == 0 else
+                         constant_one[frames.fanin[site][pin]]) for site, pin, value in sites]
+            if bad == int(ALL) or all(word == int(ALL) for word in final):
+                return False
+        return True
 
     def open_faults(self):
         return [number for number in range(len(self.faults.classes)) if number not in self.status]
@@ -313,22 +347,23 @@ class AtSpeed(Patterns):
                 result[number] = (first, int(rank))
         return good, result
 
-    def random_rows(self, count):
+    def random_rows(self, count, mode):
         rows = []
         for _ in range(count):
             loads = {name: self.random.getrandbits(1) for name in self.flop_names}
             for name in self.read_selects:
                 loads[name] = 0
-            rows.append((loads, {port: self.random.getrandbits(1) for port in self.free_ports}))
+            rows.append((loads, {port: self.random.getrandbits(1) for port in self.free_ports}, mode))
         return rows
 
-    def random_phase(self):
-        self.patterns = []
+    def random_phase(self, mode=LAUNCH_CAPTURE):
+        if mode == LAUNCH_CAPTURE:
+            self.patterns, self.responses, self.activity, self.first_found = [], [], [], []
         started = time.time()
         blocks = 0
         while blocks < self.arguments.random_blocks:
             numbers = self.open_faults()
-            rows = self.random_rows(64)
+            rows = self.random_rows(64, mode)
             _, found = self.grade_block(rows, numbers)
             useful = sorted(set(index for index, _ in found.values()))
             self.patterns.extend(rows[index] for index in useful)
@@ -336,21 +371,21 @@ class AtSpeed(Patterns):
                 self.status[number] = "DT"
             blocks += 1
             if blocks % 8 == 0:
-                self.say(f"random: {blocks} blocks, {len(self.patterns)} patterns kept, {len(found)} new, "
+                self.say(f"random {mode}: {blocks} blocks, {len(self.patterns)} patterns kept, {len(found)} new, "
                          f"{len(self.open_faults())} open ({time.time() - started:.0f} s)")
             if len(found) < self.arguments.random_stop:
                 break
-        self.say(f"random: {blocks} blocks of 64, {len(self.patterns)} patterns kept, {len(self.open_faults())} "
-                 f"faults open ({time.time() - started:.0f} s)")
+        self.say(f"random {mode}: {blocks} blocks of 64, {len(self.patterns)} patterns kept, "
+                 f"{len(self.open_faults())} faults open ({time.time() - started:.0f} s)")
 
     # deterministic search
 
-    def deterministic_phase(self):
+    def deterministic_phase(self, mode=LAUNCH_CAPTURE, numbers=None):
         """Each round's faults are dealt to the workers, and each worker places a fault in one of its
         last cubes where the search under that cube's levels finds a test."""
         started = time.time()
         arguments = self.arguments
-        numbers = self.open_faults()
+        numbers = self.open_faults() if numbers is None else numbers
         if arguments.try_limit:
             for number in numbers[arguments.try_limit:]:
                 self.reason[number] = "not searched (trial run)"
@@ -358,8 +393,9 @@ class AtSpeed(Patterns):
         threads = arguments.threads
         aborted, untestable = [], []
         generated = 0
-        workers = Pool(threads, lambda: TransitionGenerator(self.frames, self.fixed, self.observed_nodes, arguments.budget,
-                                                            self.sensitivity.constant))
+        fixed, constant = self.mode_fixed[mode], self.sensitivities[mode].constant
+        workers = Pool(threads, lambda: TransitionGenerator(self.frames, fixed, self.observed_nodes, arguments.budget,
+                                                            constant))
         try:
             for position in range(0, len(numbers), arguments.batch):
                 chunk = [n for n in numbers[position:position + arguments.batch] if n not in self.status]
@@ -382,8 +418,8 @@ class AtSpeed(Patterns):
                             aborted.append(number)
                             self.status[number] = "AB"
                 generated += sum(len(members) for _, members in cubes)
-                self.merge_cubes(cubes)
-                self.say(f"deterministic: {min(position + arguments.batch, len(numbers))}/{len(numbers)} tried, "
+                self.merge_cubes(cubes, mode)
+                self.say(f"deterministic {mode}: {min(position + arguments.batch, len(numbers))}/{len(numbers)} tried, "
                          f"{generated} tests in cubes, {len(untestable)} untestable, {len(aborted)} aborted, "
                          f"{len(self.patterns)} patterns ({time.time() - started:.0f} s)")
             if aborted and arguments.retry_budget:
@@ -402,13 +438,13 @@ class AtSpeed(Patterns):
                         aborted.append(number)
                         self.status[number] = "AB"
                         self.reason[number] = f"aborted search ({arguments.retry_budget} conflicts)"
-                self.merge_cubes(cubes)
-                self.say(f"deterministic: {len(retry)} aborted faults tried again with {arguments.retry_budget} "
+                self.merge_cubes(cubes, mode)
+                self.say(f"deterministic {mode}: {len(retry)} aborted faults tried again with {arguments.retry_budget} "
                          f"conflicts: {len(cubes)} cubes, {len(aborted)} still aborted ({time.time() - started:.0f} s)")
         finally:
             workers.close()
 
-    def merge_cubes(self, cubes):
+    def merge_cubes(self, cubes, mode):
         """Compatible cubes share a pattern; the rest of each pattern is filled at random. A cube is
         (levels, faults)."""
         frames = self.frames
@@ -429,7 +465,7 @@ class AtSpeed(Patterns):
                 for name in self.read_selects:
                     loads[name] = 0
                 scan_in = {port: assigned.get(frames.pi[port], self.random.getrandbits(1)) for port in self.free_ports}
-                rows.append((loads, scan_in))
+                rows.append((loads, scan_in, mode))
             _, found = self.grade_block(rows, self.open_faults())
             useful = sorted(set(index for index, _ in found.values()))
             self.patterns.extend(rows[index] for index in useful)
@@ -496,36 +532,41 @@ class AtSpeed(Patterns):
 
     # final grading in pattern order
 
-    def regrade(self):
+    def regrade(self, first=0, limit=None):
+        """The patterns from first on in their final order, graded against the faults that they
+        detect or were built for, each fault named by its first strobe. Patterns that detect no fault
+        first are dropped, and those over the limit go in order of the faults that they alone keep."""
         started = time.time()
-        numbers = sorted(n for n, state in self.status.items() if state in ("DT", "cube"))
+        limit = self.arguments.most_patterns - first if limit is None else limit
+        numbers = sorted(n for n, state in self.status.items() if state in ("DT", "cube") and n not in self.detail)
         cubes_left = {n for n in numbers if self.status[n] == "cube"}
         for n in numbers:
             self.status.pop(n)
         survivors = Counter()
         remaining = list(numbers)
-        for last in range(len(self.patterns), 0, -64):
-            block = list(range(max(0, last - 64), last))[::-1]
+        for last in range(len(self.patterns), first, -64):
+            block = list(range(max(first, last - 64), last))[::-1]
             _, found = self.grade_block([self.patterns[i] for i in block], remaining)
             survivors.update(block[index] for index, _ in found.values())
             remaining = [n for n in remaining if n not in found]
-        self.say(f"reverse grading: {len(survivors)} of {len(self.patterns)} patterns detect a fault that no later "
-                 f"one does")
+        self.say(f"reverse grading: {len(survivors)} of {len(self.patterns) - first} patterns detect a fault that no "
+                 f"later one does")
         kept = sorted(survivors)
-        if len(kept) > self.arguments.most_patterns:
+        if len(kept) > limit:
             # Over the limit the patterns go in order of the faults that they alone kept in the
             # reverse pass, so that the cut drops those that add least.
             kept.sort(key=lambda index: -survivors[index])
-            self.say(f"pattern limit: {len(kept)} patterns cut to {self.arguments.most_patterns}, the last kept "
-                     f"detecting {survivors[kept[self.arguments.most_patterns - 1]]} faults alone")
-            kept = kept[:self.arguments.most_patterns]
-        self.patterns = [self.patterns[index] for index in kept]
+            self.say(f"pattern limit: {len(kept)} patterns cut to {limit}, the last kept detecting "
+                     f"{survivors[kept[limit - 1]]} faults alone")
+            kept = kept[:limit]
+        patterns = [self.patterns[index] for index in kept]
         frames = self.frames
-        self.responses, self.activity = [], []
+        responses, activity, found_by = [], [], []
         first_found = Counter()
-        for first in range(0, len(self.patterns), 64):
-            rows = self.patterns[first:first + 64]
-            open_numbers = [n for n in numbers if n not in self.status]
+        detail = {}
+        for start in range(0, len(patterns), 64):
+            rows = patterns[start:start + 64]
+            open_numbers = [n for n in numbers if n not in detail]
             good, found = self.grade_block(rows, open_numbers, ranks=True)
             one, zero = good
             for index, row in enumerate(rows):
@@ -543,20 +584,20 @@ class AtSpeed(Patterns):
                         launch += loaded is not None and after_launch is not None and loaded != after_launch
                         capture += after_launch is not None and after_capture is not None and \
                             after_launch != after_capture
-                self.responses.append(response)
-                self.activity.append((launch, capture))
+                responses.append(response)
+                activity.append((launch, capture))
             for number, (index, rank) in found.items():
-                self.status[number] = "DT"
                 chain, bit, _ = self.rank_of[rank]
-                self.detail[number] = (first + index, chain, bit)
-                first_found[first + index] += 1
+                detail[number] = (start + index, chain, bit)
+                first_found[start + index] += 1
         keep = sorted(first_found)
-        renumber = {old: new for new, old in enumerate(keep)}
-        self.patterns = [self.patterns[i] for i in keep]
-        self.responses = [self.responses[i] for i in keep]
-        self.activity = [self.activity[i] for i in keep]
-        self.first_found = [first_found[i] for i in keep]
-        for number, (pattern, chain, bit) in list(self.detail.items()):
+        renumber = {old: first + new for new, old in enumerate(keep)}
+        self.patterns[first:] = [patterns[i] for i in keep]
+        self.responses[first:] = [responses[i] for i in keep]
+        self.activity[first:] = [activity[i] for i in keep]
+        self.first_found[first:] = [first_found[i] for i in keep]
+        for number, (pattern, chain, bit) in detail.items():
+            self.status[number] = "DT"
             self.detail[number] = f"pattern=pattern_{renumber[pattern]} chain={chain} unload={bit}"
         for number in numbers:
             if number not in self.status and number in cubes_left:
@@ -564,8 +605,66 @@ class AtSpeed(Patterns):
             elif number not in self.status:
                 self.status[number] = "ND"
                 self.reason[number] = "detected by a pattern beyond the limit"
-        self.say(f"final grading: {len(self.patterns)} patterns, each detects a fault first "
+        self.say(f"final grading: {len(self.patterns) - first} patterns, each detects a fault first "
                  f"({time.time() - started:.0f} s)")
+
+    # launch on shift, a top-off on the faults that launch on capture left
+
+    def top_off(self):
+        """Random launch-on-shift blocks, then the search of the faults with a launch and an open
+        path under the shift's levels, within the patterns that launch on capture left of the
+        limit. A fault that the round does not detect keeps its class, but an AU fault whose search
+        aborted here becomes AB, since no procedure then proves it untestable."""
+        self.shifted = set()
+        if LAUNCH_SHIFT not in self.modes:
+            self.say("launch on shift: not run, the scan enable is not retimed")
+            return
+        started = time.time()
+        first = len(self.patterns)
+        limit = self.arguments.most_patterns - first
+        if limit <= 0:
+            self.say(f"launch on shift: not run, launch on capture took all {first} patterns of the limit")
+            return
+        targets = [n for n in range(len(self.faults.classes)) if self.status.get(n) in ("AU", "AB", "ND")
+                   and self.targets.kind[n] in (LEVEL, PULSE)]
+        before = {n: (self.status.pop(n), self.reason.pop(n, None)) for n in targets}
+        closed = [n for n in targets if self.targets.kind[n] == LEVEL and not self.open_path(n, LAUNCH_SHIFT)]
+        for number in closed:
+            self.status[number] = "untestable"
+        self.say(f"launch on shift: {len(targets)} faults left by launch on capture, {len(closed)} of them without "
+                 f"a launch or an open path under the shift's levels, at most {limit} patterns")
+        self.random_phase(LAUNCH_SHIFT)
+        self.deterministic_phase(LAUNCH_SHIFT, self.open_faults())
+        aborted = {n for n in targets if self.status.get(n) == "AB"}
+        for number in targets:
+            if self.status.get(number) == "untestable":
+                self.status.pop(number)
+        self.regrade(first, limit)
+        counts = Counter()
+        for number in targets:
+            if self.status.get(number) == "DT":
+                self.shifted.add(number)
+                counts["DT"] += 1
+                continue
+            state, reason = before[number]
+            self.reason.pop(number, None)
+            if state == "AU" and number in aborted:
+                state, reason = "AB", f"aborted search in {LAUNCH_SHIFT} ({self.arguments.retry_budget} conflicts)"
+            self.status[number] = state
+            if reason:
+                self.reason[number] = reason
+            counts[state] += 1
+        # A fault that no procedure can test must stay undetected by these patterns as well.
+        judged = [n for n in range(len(self.faults.classes)) if self.status.get(n) in ("UT", "UU", "UR")]
+        for start in range(first, len(self.patterns), 64):
+            _, found = self.grade_block(self.patterns[start:start + 64], judged)
+            if found:
+                number = min(found)
+                raise Failure(f"{self.faults.name(number)}: {self.status[number]}, but launch-on-shift pattern "
+                              f"pattern_{start + found[number][0]} detects it")
+        self.say(f"launch on shift: {len(self.patterns) - first} patterns, {counts['DT']} faults detected, left "
+                 + ", ".join(f"{counts[name]} {name}" for name in ("AU", "AB", "ND")) +
+                 f" ({time.time() - started:.0f} s)")
 
     def flags(self):
         """For each pattern, whether it is the first to detect a fault in an SRAM wrapper, a test point
@@ -598,7 +697,7 @@ class AtSpeed(Patterns):
         pin_kind = {}
         for name, node in model.next.items():
             captured = CAPTURED if name in self.launching and name not in self.masked else \
-                MASKED if name in self.launching else HOLDING
+                MASKED if name in self.launching else SCAN_ENABLE if name in model.retime_names else HOLDING
             pin_kind[node] = [kinds.get(pin, captured) for pin in model.program[node][0]]
         for node, original in getattr(model, "copy_of", {}).items():
             if original in pin_kind and node not in pin_kind:
@@ -621,7 +720,9 @@ class AtSpeed(Patterns):
         for node in model.ordered:
             kind = model.kind[node]
             if kind == SOURCE_STATE:
-                launch[node] = 1 if model.label[node] in self.launching else 2
+                name = model.label[node]
+                launch[node] = 1 if name in self.launching or name in model.retime_names and \
+                    LAUNCH_SHIFT in self.modes else 2
             elif kind == SOURCE_PI:
                 # An input holds its level through the window, a kept scan-in that of its flop's load.
                 launch[node] = 0
@@ -667,8 +768,12 @@ class AtSpeed(Patterns):
                 group = "logic that only feeds memory inputs"
             elif not observed and reach & RESET:
                 group = "reset paths (rst_n held high)"
-            elif not observed and reach & SCAN_ENABLE:
+            elif not observed and reach & SCAN_ENABLE and not model.retimed:
                 group = "scan enable paths (spi_cs_n held low in the window)"
+            elif not observed and reach & SCAN_ENABLE and fault.value == 0:
+                group = "scan enable paths: slow rises, the enable rises through spi_cs_n"
+            elif not observed and reach & SCAN_ENABLE:
+                group = "scan enable paths: slow falls not shown by launch on shift"
             elif not observed and reach & SHIFT_DATA:
                 group = "scan shift data, unused with the scan enable low"
             elif not observed and reach & OUTPUT:
@@ -699,7 +804,7 @@ class AtSpeed(Patterns):
         out = Path(self.arguments.out)
         names = stil.Names(self.model, self.chain_flops, self.length)
         loads = []
-        for load, scan_in in self.patterns:
+        for load, scan_in, _ in self.patterns:
             bits = names.load_bits(load)
             loads.append({c: bits[c][:-1] + str(scan_in[self.scan_in[c]]) if self.scan_in[c] in scan_in else bits[c]
                           for c in bits})
@@ -727,12 +832,12 @@ class AtSpeed(Patterns):
             handle.write("# At-speed patterns of oyonnax_atspeed.stil, written by atpg/atspeed.py: faults detected "
                          "first, clk flops that toggle at the capture and at the launch pulse, and whether the "
                          "pattern is the first to detect a fault in an SRAM wrapper, a test point or the TAP and BIST "
-                         "controls\n")
-            handle.write("pattern detected capture_toggles launch_toggles sram test_point tap_bist\n")
-            for number, (found, (launch, capture), flags) in enumerate(zip(self.first_found, self.activity,
-                                                                           self.pattern_flags)):
+                         "controls, and whether it is launched on shift\n")
+            handle.write("pattern detected capture_toggles launch_toggles sram test_point tap_bist launch_shift\n")
+            for number, (found, (launch, capture), flags, pattern) in enumerate(zip(
+                    self.first_found, self.activity, self.pattern_flags, self.patterns)):
                 handle.write(f"pattern_{number} {found} {capture} {launch} {flags['sram']} {flags['test_point']} "
-                             f"{flags['control']}\n")
+                             f"{flags['control']} {int(pattern[2] == LAUNCH_SHIFT)}\n")
 
     def class_row(self, numbers):
         counts = Counter(self.status.get(n, "ND") for n in numbers)
@@ -750,7 +855,8 @@ class AtSpeed(Patterns):
         uncollapsed, collapsed = self.faults.counts_by_unit()
         cycles = stil.atspeed_cycles(len(self.patterns), self.length)
         lines = []
-        lines.append("Transition-delay coverage of the at-speed pattern set (launch on capture)")
+        lines.append("Transition-delay coverage of the at-speed pattern set (" +
+                     " and ".join(MODE_NAMES[mode] for mode in self.modes) + ")")
         lines.append("")
         lines.append(f"netlist sha256 {self.netlist_sum}")
         lines.append(f"seed {self.arguments.seed}, threads {self.arguments.threads}, run time {elapsed:.0f} s")
@@ -759,7 +865,11 @@ class AtSpeed(Patterns):
             lines.append(f"class {name} {classes[name]}")
         lines.append(f"fault coverage {100.0 * classes['DT'] / total:.2f}%")
         lines.append(f"transition test coverage {100.0 * classes['DT'] / (total - untestable):.2f}%")
+        shifted = sum(1 for pattern in self.patterns if pattern[2] == LAUNCH_SHIFT)
         lines.append(f"patterns {len(self.patterns)} at-speed patterns and the chain test")
+        lines.append(f"procedures {len(self.patterns) - shifted} {LAUNCH_CAPTURE}, {shifted} {LAUNCH_SHIFT}; "
+                     f"DT {classes['DT'] - len(self.shifted)} by {LAUNCH_CAPTURE}, {len(self.shifted)} by the "
+                     f"{LAUNCH_SHIFT} top-off")
         lines.append(f"test cycles {cycles}, test time {cycles * 40e-9 * 1e3:.3f} ms at 40 ns")
         pulses = [n for n in range(total) if self.targets.kind[n] == PULSE]
         lines.append(f"clock pins graded as lost pulses {len(pulses)}, DT "
@@ -865,6 +975,10 @@ def main():
     parser.add_argument("--compare-crossings", action="store_true", help="compare the capture strobes of the clk "
                         "flops whose input cone reaches a flop that holds, which the at-speed procedure masks")
     parser.add_argument("--most-patterns", type=int, default=4000, help="most at-speed patterns in the set")
+    parser.add_argument("--retime-start", choices=("procedure", "unknown"), default="procedure",
+                        help="the retime flops' level at the launch pulse: the procedure's (0 in launch on capture, 1 "
+                        "in launch on shift), or unknown as for other flops outside the chains, for the bad input of "
+                        "the generator's test")
     arguments = parser.parse_args()
     Path(arguments.out).mkdir(parents=True, exist_ok=True)
     started = time.time()
@@ -876,6 +990,7 @@ def main():
         patterns.deterministic_phase()
         patterns.classify_untestable()
         patterns.regrade()
+        patterns.top_off()
         patterns.flags()
         patterns.causes()
         patterns.write()

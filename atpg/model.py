@@ -24,6 +24,9 @@ PAD_SIDE = "pad"
 SCAN_FLOP = re.compile(r"sg13g2_sdfrbpq_\d+$")
 CLOCK_GATE = re.compile(r"sg13g2_slgcp_\d+$")
 LOCKUP = re.compile(r"sg13g2_dllrq_\d+$")
+# the scan enable's retime flop of each band, a plain flop outside the chains
+RETIME_FLOP = re.compile(r"sg13g2_dfrbpq_\d+$")
+RETIME_NAME = re.compile(r"scan_enable_retime_(\d+)$")
 # Bond pads, corner and filler pads have no Liberty view and no logic.
 PASSIVE = re.compile(r"bondpad_70x70$|sg13g2_Corner$|sg13g2_Filler\d+$")
 
@@ -92,9 +95,10 @@ class Model:
     """Nodes of the two capture stages and the shift, with the map from each physical pin fault to
     the node inputs or outputs that carry it."""
 
-    def __init__(self, netlist, chain_file, liberty, reset="rst_n", scan_enable="spi_cs_n"):
+    def __init__(self, netlist, chain_file, liberty, reset="rst_n", scan_enable="spi_cs_n", test_mode="test_mode"):
         self.reset_port = reset
         self.scan_enable_port = scan_enable
+        self.test_mode_port = test_mode
         self.ports, self.instances = read_netlist(netlist)
         self.cells = read_liberty(liberty)
         self.chains = chain_elements(chain_file)
@@ -103,6 +107,18 @@ class Model:
         # Clocked flops in no chain: never loaded or strobed, but they sample in every pulse.
         self.nonscan = sorted(name for name, (cell_name, _) in self.instances.items()
                               if SCAN_FLOP.match(cell_name) and name not in chained and name not in self.held)
+        # The retime flops are clocked like the rest but start every capture at a level the
+        # procedure sets, so they are known sources of the frames: band -> flop.
+        self.retimed = {}
+        for name, (cell_name, _) in sorted(self.instances.items()):
+            match = RETIME_NAME.match(name)
+            if match:
+                if not RETIME_FLOP.match(cell_name) or name in chained:
+                    raise Failure(f"{name} is a {cell_name}{' in a chain' if name in chained else ''}, not a "
+                                  f"plain flop outside the chains")
+                self.retimed[int(match.group(1))] = name
+        self.retime_names = set(self.retimed.values())
+        self.nonscan = sorted(self.nonscan + list(self.retime_names))
         self.kind = []
         self.program = []
         self.fanin = []
@@ -147,6 +163,7 @@ class Model:
         self.make_falling_stage()
         self.make_reset_stage()
         self.order()
+        self.check_retime()
 
     def read_cells(self):
         """Logic instances with their input and output pins, bus pins split into bits; the driver
@@ -161,7 +178,8 @@ class Model:
                 raise Failure(f"{name}: cell {cell_name} has no Liberty view")
             cell = self.cells[cell_name]
             sequential = cell["ff"] or cell["latch"] or cell["statetable"]
-            if sequential and not (SCAN_FLOP.match(cell_name) or CLOCK_GATE.match(cell_name) or LOCKUP.match(cell_name)):
+            if sequential and not (SCAN_FLOP.match(cell_name) or CLOCK_GATE.match(cell_name) or LOCKUP.match(cell_name)
+                                   or name in self.retime_names):
                 # a set pin or a second clock would need a model of its own
                 raise Failure(f"{name}: sequential cell {cell_name}, which the model does not take")
             if not any(attributes.get("direction") in ("output", "inout") for attributes in cell["pins"].values()):
@@ -201,7 +219,8 @@ class Model:
             for bit, net in inputs:
                 if name in self.held or name in self.tied_clocks:
                     continue
-                if (SCAN_FLOP.match(cell_name) and bit == "CLK") or (CLOCK_GATE.match(cell_name) and bit == "CLK") \
+                if ((SCAN_FLOP.match(cell_name) or RETIME_FLOP.match(cell_name)) and bit == "CLK") \
+                        or (CLOCK_GATE.match(cell_name) and bit == "CLK") \
                         or (LOCKUP.match(cell_name) and bit == "GATE_N") or (cell_name.startswith("RM_") and "CLK" in bit):
                     clock_inputs[(name, bit)] = net
         self.clock_cells = set()
@@ -288,7 +307,7 @@ class Model:
                     self.sites[(name, bit)].append((node, -1))
             elif SCAN_FLOP.match(cell_name) and name in self.held:
                 self.add_held_flop(name, inputs, outputs, net_node, pending_held)
-            elif SCAN_FLOP.match(cell_name):
+            elif SCAN_FLOP.match(cell_name) or name in self.retime_names:
                 if name not in self.edge:
                     raise Failure(f"flop {name} is in no scan chain")
                 node = self.add(SOURCE_STATE, label=name)
@@ -315,7 +334,8 @@ class Model:
         # gates in any order; their inputs are joined once every net has its node
         pending = pending_held
         for name, (cell_name, inputs, outputs) in self.logic.items():
-            if cell_name in (INPUT_PAD,) or SCAN_FLOP.match(cell_name) or cell_name.startswith("RM_"):
+            if cell_name in (INPUT_PAD,) or SCAN_FLOP.match(cell_name) or name in self.retime_names \
+                    or cell_name.startswith("RM_"):
                 continue
             cell = self.cells[cell_name]
             if cell_name in OUTPUT_PADS or cell_name == BIDIRECTIONAL_PAD:
@@ -381,12 +401,14 @@ class Model:
         # flop next states of the first stage, memory inputs
         for name, (cell_name, inputs, outputs) in self.logic.items():
             pins = dict(inputs)
-            if SCAN_FLOP.match(cell_name) and name not in self.held:
+            if (SCAN_FLOP.match(cell_name) and name not in self.held) or name in self.retime_names:
                 node = self.add(GATE, FLOP_NEXT, label=f"{name} next")
-                sources = [(name, pin, pins[pin]) if pin != "Q" else None for pin in FLOP_NEXT[0]]
+                # a plain flop is the model's scan flop with its scan multiplexer held on D
+                sources = [None if pin == "Q" else (name, pin, pins[pin]) if pin in pins else zero
+                           for pin in FLOP_NEXT[0]]
                 self.next[name] = node
                 for index, pin in enumerate(FLOP_NEXT[0]):
-                    if pin != "Q" and not (pin == "CLK" and name in self.tied_clocks):
+                    if pin in pins and pin != "Q" and not (pin == "CLK" and name in self.tied_clocks):
                         self.sites[(name, pin)].append((node, index))
                 if name in self.tied_clocks:
                     # A tied clock has no edge, stuck or not, so the flop never samples and its CLK
@@ -647,6 +669,175 @@ class Model:
                     extra.append((duplicate, index))
             sites.extend(extra)
         self.reset_sources = sources
+
+    def check_retime(self):
+        """The retime flops as the scan procedures need them: D on test_mode & spi_cs_n, CLK on the
+        rising edge of clk without a clock gate, RESET_B high in the scan modes, and every scan
+        enable pin of the chains (clock gates' among them) on test_mode & (spi_cs_n | q) of one
+        band. A netlist without retime flops keeps the enable of release 3.3."""
+        self.band_of = {}
+        if not self.retimed:
+            return
+        test_mode, scan_enable = self.pi.get(self.test_mode_port), self.pi.get(self.scan_enable_port)
+        if test_mode is None or scan_enable is None:
+            raise Failure(f"no input pad for {self.test_mode_port} or {self.scan_enable_port}")
+
+        # truth tables over test_mode, spi_cs_n and every band's q, one bit a combination
+        bands = sorted(self.retimed)
+        count = 2 + len(bands)
+        full = (1 << (1 << count)) - 1
+
+        def variable(index):
+            word = 0
+            for combination in range(1 << count):
+                if combination >> index & 1:
+                    word |= 1 << combination
+            return word
+
+        table = {}
+        for port, index in ((self.test_mode_port, 0), (self.scan_enable_port, 1)):
+            table[self.pi[port]] = variable(index)
+            if port in self.late_pi:
+                table[self.late_pi[port]] = variable(index)
+        outputs = {}
+        for index, band in enumerate(bands):
+            name = self.retimed[band]
+            state = self.states[name]
+            table[state] = variable(2 + index)
+            output = self.net_node[dict(self.logic[name][2])["Q"]]
+            # RESET_B is high in the scan modes, which the check below makes sure of
+            outputs[output] = state
+        operations = {OP_COPY: lambda a, b: a, OP_NOT: lambda a, b: full ^ a, OP_AND: lambda a, b: a & b,
+                      OP_OR: lambda a, b: a | b, OP_XOR: lambda a, b: a ^ b, OP_ZERO: lambda a, b: 0,
+                      OP_ONE: lambda a, b: full}
+        for node in self.ordered:
+            if node in table:
+                continue
+            if node in outputs:
+                table[node] = table[outputs[node]]
+            elif self.kind[node] == SOURCE_ONE:
+                table[node] = full
+            elif self.kind[node] == GATE and all(source in table for source in self.fanin[node]):
+                inputs, program = self.program[node]
+                registers = [table[source] for source in self.fanin[node]] + [0] * (len(program) + 1)
+                for operation, target, left, right in program:
+                    registers[target] = operations[operation](registers[left], registers[right])
+                table[node] = registers[program[-1][1]]
+        enable = table[self.pi[self.test_mode_port]] & table[self.pi[self.scan_enable_port]]
+        retimed = {table[self.pi[self.test_mode_port]] & (table[self.pi[self.scan_enable_port]] |
+                                                          table[self.states[self.retimed[band]]]): band
+                   for band in bands}
+
+        for band in bands:
+            name = self.retimed[band]
+            pins = dict(self.logic[name][1])
+            data = self.fanin[self.next[name]][FLOP_NEXT[0].index("D")]
+            if table.get(data) != enable:
+                raise Failure(f"{name}: D is not {self.test_mode_port} & {self.scan_enable_port}")
+            root, inverted, gated = self.clock_root(pins["CLK"])
+            if root != CLOCK_PINS[0] or inverted or gated:
+                raise Failure(f"{name}: CLK is not the rising edge of {CLOCK_PINS[0]} without a clock gate "
+                              f"({root}{', inverted' if inverted else ''}{', gated' if gated else ''})")
+            reset = self.fanin[self.next[name]][FLOP_NEXT[0].index("RESET_B")]
+            if self.held_level(reset, {self.reset_port: 1, self.test_mode_port: 1}) != 1:
+                raise Failure(f"{name}: RESET_B is not held high by {self.reset_port} in test mode")
+
+        chained = {name for elements in self.chains.values() for name, edge in elements if edge in ("rise", "fall")}
+        enables = sorted((name, "SCE") for name in chained) + \
+            sorted((name, "SCE") for name, (cell_name, _, _) in self.logic.items() if CLOCK_GATE.match(cell_name))
+        users = defaultdict(int)
+        for name, pin in enables:
+            for node, index in self.sites[(name, pin)]:
+                if self.kind[node] != GATE or index < 0:
+                    continue
+                source = self.fanin[node][index]
+                level = table.get(source)
+                if CLOCK_GATE.match(self.logic[name][0]) and (level is None or level in (0, full)) \
+                        and not self.reaches(source, scan_enable):
+                    # a clock gate whose test enable is not the scan enable
+                    continue
+                if level == enable:
+                    raise Failure(f"{name}/{pin} is {self.test_mode_port} & {self.scan_enable_port}, "
+                                  f"without the retime flop")
+                if level not in retimed:
+                    raise Failure(f"{name}/{pin} is not {self.test_mode_port} & ({self.scan_enable_port} | q) "
+                                  f"of one retime flop")
+                self.band_of[name] = retimed[level]
+                users[retimed[level]] += 1
+                break
+        for band in bands:
+            if not users[band]:
+                raise Failure(f"{self.retimed[band]} reaches no scan enable pin")
+        self.band_users = dict(users)
+
+    def clock_root(self, net):
+        """The clock pad that drives a net through buffers, inverters and clock gates, whether the
+        path inverts and whether it passes a clock gate."""
+        inverted = gated = False
+        while True:
+            if net not in self.driver:
+                return None, inverted, gated
+            driver, bit = self.driver[net]
+            cell_name, inputs, _ = self.logic[driver]
+            if cell_name == INPUT_PAD:
+                return self.instances[driver][1][PAD_SIDE], inverted, gated
+            if CLOCK_GATE.match(cell_name):
+                gated = True
+                net = dict(inputs)["CLK"]
+                continue
+            if len(inputs) != 1:
+                return None, inverted, gated
+            inverted ^= self.inverts(driver, bit)
+            net = inputs[0][1]
+
+    def held_level(self, node, ports):
+        """A node's level with the given input pads held and every other source unknown (None)."""
+        levels = {}
+        for port, level in ports.items():
+            for source in (self.pi.get(port), self.late_pi.get(port)):
+                if source is not None:
+                    levels[source] = level
+        pending = [node]
+        while pending:
+            current = pending[-1]
+            if current in levels:
+                pending.pop()
+                continue
+            kind = self.kind[current]
+            if kind == SOURCE_ONE:
+                levels[current] = 1
+            elif kind != GATE:
+                levels[current] = None
+            else:
+                waiting = [source for source in self.fanin[current] if source not in levels]
+                if waiting:
+                    pending.extend(waiting)
+                    continue
+                inputs = [levels[source] for source in self.fanin[current]]
+                unknown = [index for index, level in enumerate(inputs) if level is None]
+                results = set()
+                for choice in range(1 << len(unknown)):
+                    trial = list(inputs)
+                    for bit, index in enumerate(unknown):
+                        trial[index] = choice >> bit & 1
+                    results.add(evaluate_program(self.program[current], trial))
+                    if len(results) > 1:
+                        break
+                levels[current] = results.pop() if len(results) == 1 else None
+            pending.pop()
+        return levels[node]
+
+    def reaches(self, node, source):
+        """Whether a node depends on a source."""
+        pending, seen = [node], set()
+        while pending:
+            current = pending.pop()
+            if current == source:
+                return True
+            if current not in seen:
+                seen.add(current)
+                pending.extend(self.fanin[current])
+        return False
 
     def order(self):
         """Levels: sources at 0, every gate one above its highest input."""

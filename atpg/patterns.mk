@@ -126,18 +126,32 @@ $(ATSPEED_DIR)/faults.txt $(ATSPEED_DIR)/faults_all.txt $(ATSPEED_DIR)/coverage.
 
 pattern-set-atspeed: $(ATSPEED_DIR)/$(TOP)_atspeed.stil
 
-# The at-speed generator on a small circuit with an rx_clk head, a lockup latch, a crossing, a gated
-# clk flop and a tck flop, whose answers an exhaustive two-frame search gave. The bad inputs are a
-# copy of the expected list with one answer turned round, a chain list that puts the tck flop on clk,
-# which the generator must refuse, and a copy of the circuit in which that flop does take clk, whose
-# answers must then differ from the list.
+# The at-speed generator on two small circuits whose answers an exhaustive two-frame search gave.
+# The first has an rx_clk head, a lockup latch, a crossing, a gated clk flop and a tck flop, and the
+# enable of release 3.3, so only launch on capture runs. Its copy in tests/cases/atpg_small_shift
+# retimes the enable on clk for each chain, with a buffered band, and starts a chain on a
+# falling-edge tck flop; there launch on shift must find the slow falls of the enable that launch on
+# capture cannot. The bad inputs are a copy of the expected list with one answer turned round, a
+# chain list that puts the tck flop on clk, which the generator must refuse, a copy of the circuit in
+# which that flop does take clk, whose answers must then differ from the list, a copy of the second
+# list with a slow fall on a scan enable turned untestable, a run that takes the retime flops' start
+# level as unknown, which must miss those falls, and a copy of the second circuit whose retime flop
+# samples test_mode alone, which the generator must refuse.
 ATPG_SMALL_ATSPEED := tests/cases/atpg_small_atspeed
+ATPG_SMALL_SHIFT := tests/cases/atpg_small_shift
 ATPG_SMALL_ATSPEED_OUT := $(PATTERNS_DIR)/small_atspeed
 atpg-small-atspeed: $(ATPG_ENGINE)
 	@rm -rf $(ATPG_SMALL_ATSPEED_OUT) && mkdir -p $(ATPG_SMALL_ATSPEED_OUT)
 	$(call atspeed_run,$(ATPG_SMALL_ATSPEED)/small.v,$(ATPG_SMALL_ATSPEED)/small_chains.txt,$(ATPG_SMALL_ATSPEED_OUT),$(ATPG_SMALL_LIBERTY)) \
 	  > $(ATPG_SMALL_ATSPEED_OUT)/run.log 2>&1 || { tail -20 $(ATPG_SMALL_ATSPEED_OUT)/run.log; exit 1; }
 	python3 $(ATPG_SMALL_ATSPEED)/compare.py $(ATPG_SMALL_ATSPEED_OUT) --expected $(ATPG_SMALL_ATSPEED)/expected.txt
+	$(call atspeed_run,$(ATPG_SMALL_SHIFT)/shift.v,$(ATPG_SMALL_SHIFT)/shift_chains.txt,$(ATPG_SMALL_ATSPEED_OUT)/shift,$(ATPG_SMALL_LIBERTY)) \
+	  > $(ATPG_SMALL_ATSPEED_OUT)/shift.log 2>&1 || { tail -20 $(ATPG_SMALL_ATSPEED_OUT)/shift.log; exit 1; }
+	@grep -q '^scan enable: 2 retime flops' $(ATPG_SMALL_ATSPEED_OUT)/shift.log \
+	  || { echo "atpg-small-atspeed: the generator did not take the two retime flops"; exit 1; }
+	@grep -q '^procedures [1-9][0-9]* launch_capture, [1-9][0-9]* launch_shift' $(ATPG_SMALL_ATSPEED_OUT)/shift/coverage.rpt \
+	  || { echo "atpg-small-atspeed: the set of the retimed circuit lacks a procedure"; exit 1; }
+	python3 $(ATPG_SMALL_ATSPEED)/compare.py $(ATPG_SMALL_ATSPEED_OUT)/shift --expected $(ATPG_SMALL_SHIFT)/expected.txt
 
 atpg-small-atspeed-bad: atpg-small-atspeed
 	@awk '!done && !/^#/ && / testable / { sub(/ testable .*/, " untestable procedure"); done = 1 } { print }' \
@@ -166,3 +180,28 @@ atpg-small-atspeed-bad: atpg-small-atspeed
 	@grep -q "^atpg small atspeed: FAIL: .*t0_reg.* but DT" $(ATPG_SMALL_ATSPEED_OUT)/moved_compare.log \
 	  || { echo "atpg-small-atspeed-bad: the tck flop moved onto clk failed otherwise"; tail -3 $(ATPG_SMALL_ATSPEED_OUT)/moved_compare.log; exit 1; }
 	@echo "atpg-small-atspeed-bad: fails as it should: $$(grep -m1 't0_reg.* but DT' $(ATPG_SMALL_ATSPEED_OUT)/moved_compare.log)"
+	@awk '!done && /\/SCE STF testable launch_shift / { sub(/ testable .*/, " untestable procedure"); done = 1 } \
+	  { print } END { if (!done) exit 1 }' $(ATPG_SMALL_SHIFT)/expected.txt > $(ATPG_SMALL_ATSPEED_OUT)/shift_turned.txt
+	@if python3 $(ATPG_SMALL_ATSPEED)/compare.py $(ATPG_SMALL_ATSPEED_OUT)/shift --expected $(ATPG_SMALL_ATSPEED_OUT)/shift_turned.txt \
+	    > $(ATPG_SMALL_ATSPEED_OUT)/shift_turned.log 2>&1; then \
+	  echo "atpg-small-atspeed-bad: a slow fall on a scan enable turned untestable passed"; exit 1; fi
+	@grep -q "SCE STF is untestable (procedure) but DT" $(ATPG_SMALL_ATSPEED_OUT)/shift_turned.log \
+	  || { echo "atpg-small-atspeed-bad: the turned slow fall failed otherwise"; tail -3 $(ATPG_SMALL_ATSPEED_OUT)/shift_turned.log; exit 1; }
+	@echo "atpg-small-atspeed-bad: fails as it should: $$(grep -m1 'but DT' $(ATPG_SMALL_ATSPEED_OUT)/shift_turned.log)"
+	@$(call atspeed_run,$(ATPG_SMALL_SHIFT)/shift.v,$(ATPG_SMALL_SHIFT)/shift_chains.txt,$(ATPG_SMALL_ATSPEED_OUT)/unknown_start,$(ATPG_SMALL_LIBERTY)) \
+	  --retime-start unknown > $(ATPG_SMALL_ATSPEED_OUT)/unknown_start.log 2>&1 || { tail -3 $(ATPG_SMALL_ATSPEED_OUT)/unknown_start.log; exit 1; }
+	@if python3 $(ATPG_SMALL_ATSPEED)/compare.py $(ATPG_SMALL_ATSPEED_OUT)/unknown_start --expected $(ATPG_SMALL_SHIFT)/expected.txt \
+	    > $(ATPG_SMALL_ATSPEED_OUT)/unknown_start_compare.log 2>&1; then \
+	  echo "atpg-small-atspeed-bad: the retime flops at an unknown start level kept the answers"; exit 1; fi
+	@grep -q "SCE STF is testable (launch_shift .*) but \(AU\|ND\)" $(ATPG_SMALL_ATSPEED_OUT)/unknown_start_compare.log \
+	  || { echo "atpg-small-atspeed-bad: the unknown start level failed otherwise"; tail -3 $(ATPG_SMALL_ATSPEED_OUT)/unknown_start_compare.log; exit 1; }
+	@echo "atpg-small-atspeed-bad: fails as it should: $$(grep -m1 'SCE STF is testable' $(ATPG_SMALL_ATSPEED_OUT)/unknown_start_compare.log)"
+	@sed '/^ sg13g2_dfrbpq_1 scan_enable_retime_0 /,/;/ s/\.D(scan_en)/.D(test_mode_core)/' $(ATPG_SMALL_SHIFT)/shift.v \
+	  > $(ATPG_SMALL_ATSPEED_OUT)/retime_data.v
+	@grep -q "D(test_mode_core)" $(ATPG_SMALL_ATSPEED_OUT)/retime_data.v
+	@if $(call atspeed_run,$(ATPG_SMALL_ATSPEED_OUT)/retime_data.v,$(ATPG_SMALL_SHIFT)/shift_chains.txt,$(ATPG_SMALL_ATSPEED_OUT)/retime_data,$(ATPG_SMALL_LIBERTY)) \
+	    > $(ATPG_SMALL_ATSPEED_OUT)/retime_data.log 2>&1; then \
+	  echo "atpg-small-atspeed-bad: a retime flop on test_mode alone was taken"; exit 1; fi
+	@grep -q "scan_enable_retime_0: D is not test_mode & spi_cs_n" $(ATPG_SMALL_ATSPEED_OUT)/retime_data.log \
+	  || { echo "atpg-small-atspeed-bad: the retime flop on test_mode failed otherwise"; tail -3 $(ATPG_SMALL_ATSPEED_OUT)/retime_data.log; exit 1; }
+	@echo "atpg-small-atspeed-bad: fails as it should: $$(tail -1 $(ATPG_SMALL_ATSPEED_OUT)/retime_data.log)"

@@ -76,6 +76,17 @@ class Names:
         return strobes
 
 
+def enable_levels(length, procedure):
+    """spi_cs_n in each shift cycle of a load, by the procedure that follows it. It falls at 25 ns
+    of the second-last cycle before a capture, so that the last shift edge sets every retime flop
+    low, and of the last cycle before launch_shift, whose launch pulse is one more shift."""
+    if procedure in ("capture", "memory", "memory_capture", "launch_capture"):
+        return "1" * (length - 2) + "00"
+    if procedure == "launch_shift":
+        return "1" * (length - 1) + "0"
+    return "1" * length
+
+
 def quoted(names):
     return " + ".join(f'"{name}"' for name in names)
 
@@ -165,7 +176,7 @@ def write(path, patterns, names, loads):
     add('  "load_unload" {')
     add('    W "tester";')
     add(f'    C {{ "clocks"={"0" * len(CLOCKS)}; "{test_mode}"=1; "{reset}"=1; "{scan_enable}"=1; "_data"={quiet}; "_po"={masked}; }}')
-    shift = " ".join(f'"{name}"=#;' for name in SCAN_IN + SCAN_OUT)
+    shift = " ".join(f'"{name}"=#;' for name in SCAN_IN + SCAN_OUT + [scan_enable])
     add(f'    Shift {{ V {{ {shift} "clocks"={"P" * len(CLOCKS)}; }} }}')
     add("  }")
     add('  "capture" {')
@@ -199,7 +210,7 @@ def write(path, patterns, names, loads):
     add('  W "tester";')
     add('  Call "test_setup";')
 
-    def call(label, scan_in, scan_out):
+    def call(label, scan_in, scan_out, procedure=None):
         head = f'  "{label}": ' if label else "  "
         add(head + 'Call "load_unload" {')
         for c in range(chains):
@@ -208,6 +219,8 @@ def write(path, patterns, names, loads):
         for c in range(chains):
             add(f'    "{SCAN_OUT[c]}"=')
             add("      " + wrap(scan_out[c], 6) + ";")
+        add(f'    "{scan_enable}"=')
+        add("      " + wrap(enable_levels(length, procedure), 6) + ";")
         add("  }")
 
     # chain test: the fault-free strobes of the generator's shift run
@@ -231,7 +244,7 @@ def write(path, patterns, names, loads):
     for number, (load, (_, data, procedure)) in enumerate(zip(loads, patterns.patterns)):
         scan_out = {c: "X" * length for c in range(chains)} if previous is None else \
             {c: previous[c][1:] for c in range(chains)}
-        call(f"pattern_{number}", load, scan_out)
+        call(f"pattern_{number}", load, scan_out, procedure)
         response = patterns.responses[number]
         strobes = names.unload_strobes(response)
         first = "".join(strobes[c][0] for c in range(chains))
@@ -256,6 +269,7 @@ def write(path, patterns, names, loads):
 
 # The at-speed window: the scan enable's fall, a dead cycle, the launch and capture pulses and the
 # first unload strobe.
+LAUNCH_CAPTURE, LAUNCH_SHIFT = "launch_capture", "launch_shift"
 LAUNCH_CAPTURE_CYCLES = 4
 LAUNCH_EDGES = ("10ns", "13.636ns", "17.272ns", "20.908ns")
 
@@ -281,11 +295,14 @@ def write_atspeed(path, patterns, names, loads):
     add("Header {")
     add('  Title "Oyonnax-TCM at-speed scan patterns";')
     add(f'  Source "netlist sha256 {patterns.netlist_sum}";')
+    shifted = sum(1 for pattern in patterns.patterns if pattern[2] == LAUNCH_SHIFT)
     add(f"  Ann {{* written by atpg/atspeed.py, seed {patterns.arguments.seed}; {len(patterns.patterns)} at-speed "
-        f"patterns (launch on capture, transition faults) after the chain test; load {length} shift cycles at 40 ns; "
-        f"launch_capture: {scan_enable} falls at 25 ns, one dead cycle, then {launch_clock} pulses at "
-        f"{LAUNCH_EDGES[0]} and {LAUNCH_EDGES[2]} (7.272 ns apart) with the other clocks low, and the first unload "
-        f"strobe at 30 ns of the next cycle *}}")
+        f"patterns (transition faults) after the chain test, {len(patterns.patterns) - shifted} launch on capture, "
+        f"then {shifted} launch on shift; load {length} shift cycles at 40 ns; launch_capture and launch_shift: "
+        f"one dead cycle after the load, then {launch_clock} pulses at {LAUNCH_EDGES[0]} and {LAUNCH_EDGES[2]} "
+        f"(7.272 ns apart) with the other clocks low, and the first unload strobe at 30 ns of the next cycle; "
+        f"{scan_enable} falls at 25 ns of the second-last shift cycle before launch_capture and of the last before "
+        f"launch_shift *}}")
     add("}")
     add("")
     add("Signals {")
@@ -363,20 +380,23 @@ def write_atspeed(path, patterns, names, loads):
     add('  "load_unload" {')
     add('    W "tester";')
     add(f'    C {{ "clocks"={low}; "{test_mode}"=1; "{reset}"=1; "{scan_enable}"=1; "_data"={quiet}; "_po"={masked}; }}')
-    shift = " ".join(f'"{name}"=#;' for name in SCAN_IN + SCAN_OUT)
+    shift = " ".join(f'"{name}"=#;' for name in SCAN_IN + SCAN_OUT + [scan_enable])
     add(f'    Shift {{ V {{ {shift} "clocks"={"P" * len(CLOCKS)}; }} }}')
     add("  }")
-    add('  "launch_capture" {')
-    add('    W "tester";')
-    add(f'    V {{ "clocks"={low}; "{scan_enable}"=0; "_po"={masked}; }}')
-    add("    V { }")
-    add('    W "atspeed";')
-    still = " ".join(f'"{clock}"=0;' for clock in CLOCKS if clock != launch_clock)
-    add(f'    V {{ "{launch_clock}"=T; {still} }}')
-    add('    W "tester";')
-    unmasked = f'"_xo"={"X" * len(others)}; ' if others else ""
-    add(f'    V {{ "clocks"={low}; "{scan_enable}"=1; {unmasked}"_so"=#; }}')
-    add("  }")
+    # The two procedures share their vectors. The loads differ: before launch_shift the retime
+    # flops still hold the enable high at the launch pulse, which then shifts once more.
+    for procedure in (LAUNCH_CAPTURE, LAUNCH_SHIFT):
+        add(f'  "{procedure}" {{')
+        add('    W "tester";')
+        add(f'    V {{ "clocks"={low}; "{scan_enable}"=0; "_po"={masked}; }}')
+        add("    V { }")
+        add('    W "atspeed";')
+        still = " ".join(f'"{clock}"=0;' for clock in CLOCKS if clock != launch_clock)
+        add(f'    V {{ "{launch_clock}"=T; {still} }}')
+        add('    W "tester";')
+        unmasked = f'"_xo"={"X" * len(others)}; ' if others else ""
+        add(f'    V {{ "clocks"={low}; "{scan_enable}"=1; {unmasked}"_so"=#; }}')
+        add("  }")
     add('  "test_end" {')
     add('    W "tester";')
     add(f'    V {{ "clocks"={low}; "{reset}"=0; "_po"={masked}; }}')
@@ -389,7 +409,7 @@ def write_atspeed(path, patterns, names, loads):
     add('  W "tester";')
     add('  Call "test_setup";')
 
-    def call(label, scan_in, scan_out):
+    def call(label, scan_in, scan_out, procedure=None):
         head = f'  "{label}": ' if label else "  "
         add(head + 'Call "load_unload" {')
         for c in range(chains):
@@ -398,6 +418,8 @@ def write_atspeed(path, patterns, names, loads):
         for c in range(chains):
             add(f'    "{SCAN_OUT[c]}"=')
             add("      " + wrap(scan_out[c], 6) + ";")
+        add(f'    "{scan_enable}"=')
+        add("      " + wrap(enable_levels(length, procedure), 6) + ";")
         add("  }")
 
     cycles, expect_one, expect_zero = patterns.chain_expect
@@ -414,13 +436,14 @@ def write_atspeed(path, patterns, names, loads):
         call(label, scan_in, scan_out)
 
     previous = None
-    for number, load in enumerate(loads):
+    for number, (load, pattern) in enumerate(zip(loads, patterns.patterns)):
         scan_out = {c: "X" * length for c in range(chains)} if previous is None else \
             {c: previous[c][1:] for c in range(chains)}
-        call(f"pattern_{number}", load, scan_out)
+        procedure = pattern[2]
+        call(f"pattern_{number}", load, scan_out, procedure)
         strobes = names.unload_strobes(patterns.responses[number])
         first = "".join(strobes[c][0] for c in range(chains))
-        add(f'  Call "launch_capture" {{ "_so"={first}; }}')
+        add(f'  Call "{procedure}" {{ "_so"={first}; }}')
         previous = strobes
     scan_out = {c: "X" * length for c in range(chains)} if previous is None else {c: previous[c][1:] for c in range(chains)}
     call("unload", {c: "0" * length for c in range(chains)}, scan_out)

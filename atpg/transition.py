@@ -56,8 +56,9 @@ class TwoFrameModel:
             ports[node] = port
         for port in sorted(set(ports.values())):
             self.pi[port] = self.add(SOURCE_PI, label=port)
-        # A clocked flop outside the chains is never loaded, so it starts the window unknown.
-        unloaded = set(getattr(base, "nonscan", ()))
+        # A clocked flop outside the chains is never loaded, so it starts the window unknown, but for
+        # the retime flops, whose level the procedure sets.
+        unloaded = set(getattr(base, "nonscan", ())) - set(getattr(base, "retime_names", ()))
         for name in sorted(base.states):
             if name not in unloaded:
                 self.states[name] = self.add(SOURCE_STATE, label=name)
@@ -188,16 +189,24 @@ class Sensitivity:
                 self.constant[node] = 0
         cache = {}
         self.open = []
+        # The edges that a fault's forced level passes, from a constant input too: a site that is
+        # constant in the capture frame may still have had the other level in the launch frame,
+        # where the frames' fixed levels differ (launch on shift) or a flop's next state is fixed.
+        self.through = []
         for node in range(len(model.kind)):
-            if model.kind[node] != GATE or node in self.constant:
+            if model.kind[node] != GATE:
                 self.open.append(())
+                self.through.append(())
                 continue
             fanin = model.fanin[node]
             constants = {index: self.constant[source] for index, source in enumerate(fanin) if source in self.constant}
             key = (id(model.program[node]), tuple(sorted(constants.items())))
             if key not in cache:
-                cache[key] = tuple(depends(model.program[node], constants))
-            self.open.append(cache[key])
+                passing = tuple(index for index in range(len(fanin)) if index in depends(
+                    model.program[node], {other: level for other, level in constants.items() if other != index}))
+                cache[key] = (tuple(depends(model.program[node], constants)), passing)
+            self.open.append(() if node in self.constant else cache[key][0])
+            self.through.append(cache[key][1])
 
     def passes(self, node, pin):
         """Whether a level forced on the input can change the gate's output while the other fixed
@@ -221,13 +230,13 @@ class Sensitivity:
         return reached
 
     def observable(self, points):
-        """Nodes with a path of open edges to one of points."""
+        """Nodes with a path to one of points along which a forced level passes."""
         model = self.model
         seen = set(points)
         for node in reversed(model.ordered):
             if node not in seen:
                 continue
-            for index in self.open[node]:
+            for index in self.through[node]:
                 seen.add(model.fanin[node][index])
         return seen
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""The at-speed generator's fault lists for the small circuit against the oracle's answers: both
-fault counts, every fault's class against its verdict, and the two lists against each other."""
+"""The at-speed generator's fault lists for a small circuit against the oracle's answers: both
+fault counts, every fault's class against its verdict, the two lists against each other, and for
+a fault that only launch on shift tests, the procedure of its first detecting pattern."""
 
 import argparse
 import re
@@ -49,10 +50,29 @@ def read_expected(path):
     return counts, expected
 
 
+def shifted_patterns(path):
+    """The patterns that patterns.txt marks as launched on shift; none where it has no such column."""
+    shifted = set()
+    header = None
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if not words or line.startswith("#"):
+            continue
+        if header is None:
+            header = words
+            continue
+        if len(words) != len(header):
+            raise ValueError(f"{path}: unread line '{line}'")
+        if "launch_shift" in header and words[header.index("launch_shift")] == "1":
+            shifted.add(words[0])
+    return shifted
+
+
 def problems_of(run, expected_path):
     counts, expected = read_expected(expected_path)
     collapsed = read_lines(Path(run) / "faults.txt", COLLAPSED_LINE)
     uncollapsed = read_lines(Path(run) / "faults_all.txt", ALL_LINE)
+    shifted = shifted_patterns(Path(run) / "patterns.txt")
     problems = []
     if len(uncollapsed) != counts["uncollapsed"]:
         problems.append(f"{len(uncollapsed)} uncollapsed faults, expected {counts['uncollapsed']}")
@@ -78,6 +98,12 @@ def problems_of(run, expected_path):
         kind = uncollapsed[name][0]
         if verdict == "testable" and kind != "DT":
             problems.append(f"{name} is testable ({how} {' '.join(rest)}) but {kind}")
+        elif verdict == "testable" and how == "launch_shift":
+            representative = " ".join(uncollapsed[name][1:])
+            pattern = collapsed.get(representative, ("", "", ""))[2].split()[0].removeprefix("pattern=")
+            if pattern not in shifted:
+                problems.append(f"{name} is testable only by launch on shift, but its first pattern {pattern} is not "
+                                f"launched on shift")
         elif verdict == "untestable" and kind == "DT":
             problems.append(f"{name} is untestable ({how}) but DT")
         elif how == "tied" and kind != ("UT" if rest == ["same"] else "UR"):

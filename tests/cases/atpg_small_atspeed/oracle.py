@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
-"""Exhaustive launch-on-capture answers for the small at-speed circuit, written to expected.txt for
-the at-speed generator's test. Every window (each load of the chain flops with each free scan-in
-level) is simulated at once, one bit a window, in the launch frame, after clk's launch pulse and after
-its capture pulse, for the fault-free circuit and for each transition fault held in the capture frame.
-It takes a few seconds."""
+"""Exhaustive at-speed answers for a small circuit, written to the expected list of the at-speed
+generator's test. Every window (each load of the chain flops with each free scan-in level) is
+simulated at once, one bit a window, in the launch frame, after clk's launch pulse and after its
+capture pulse, for the fault-free circuit and for each transition fault held in the capture frame.
+Launch on capture starts the scan enable's retime flops low. Where the circuit has retime flops,
+launch on shift starts them high, and its launch pulse then takes the scan data that the enable
+selects. It takes a few seconds."""
 
 import argparse
 import itertools
@@ -20,6 +22,8 @@ PASSIVE = re.compile(r"bondpad_70x70$|sg13g2_Corner$|sg13g2_Filler\d+$")
 SCAN_FLOP = re.compile(r"sg13g2_sdfrbpq_\d+$")
 CLOCK_GATE = re.compile(r"sg13g2_slgcp_\d+$")
 LATCH = re.compile(r"sg13g2_dllrq_\d+$")
+RETIME_FLOP = re.compile(r"sg13g2_dfrbpq_\d+$")
+RETIME_NAME = re.compile(r"scan_enable_retime_\d+$")
 TIES = {"sg13g2_tiehi": 1, "sg13g2_tielo": 0}
 INPUT_PAD = "sg13g2_IOPadIn"
 OUTPUT_PAD = "sg13g2_IOPadOut16mA"
@@ -28,6 +32,8 @@ CLOCKS = ("clk", "rx_clk", "jtag_tck")
 # levels of the window: the scan enable low, test mode and reset high, other data pins quiet
 CONTROLS = {"test_mode": 1, "rst_n": 1, "spi_cs_n": 0}
 NAMES = ("STR", "STF")
+# the retime flops' level at the launch pulse in each procedure
+PROCEDURES = (("launch_capture", 0), ("launch_shift", 1))
 
 
 def evaluate(tree, pins, full):
@@ -106,9 +112,14 @@ class Circuit:
                          if cell_name == INPUT_PAD}
         self.flops = [name for _, elements in sorted(self.chains.items()) for name, edge in elements
                       if edge != "lockup"]
+        self.retime = sorted(name for name, (cell_name, _) in self.instances.items() if RETIME_NAME.match(name))
         for name, (cell_name, _) in self.instances.items():
             if SCAN_FLOP.match(cell_name) and name not in self.flops:
                 raise Failure(f"flop {name} is in no chain, which this oracle does not take")
+            if RETIME_FLOP.match(cell_name) and name not in self.retime or name in self.retime and \
+                    not RETIME_FLOP.match(cell_name):
+                raise Failure(f"{name} ({cell_name}): only the retime flops may be plain flops")
+        self.procedures = PROCEDURES if self.retime else PROCEDURES[:1]
         self.functions = {}
         for name, pins in self.outputs.items():
             cell_name = self.instances[name][0]
@@ -134,23 +145,26 @@ class Circuit:
             for net in self.inputs[name].values():
                 if net in self.driver:
                     driver = self.driver[net][0]
-                    if not SCAN_FLOP.match(self.instances[driver][0]) and self.instances[driver][0] != INPUT_PAD:
+                    if not self.sequential(driver) and self.instances[driver][0] != INPUT_PAD:
                         visit(driver)
             state[name] = 2
             order.append(name)
 
         for name in sorted(self.outputs):
             cell_name = self.instances[name][0]
-            if not SCAN_FLOP.match(cell_name) and cell_name != INPUT_PAD:
+            if not self.sequential(name) and cell_name != INPUT_PAD:
                 visit(name)
         return order
+
+    def sequential(self, name):
+        return SCAN_FLOP.match(self.instances[name][0]) or name in self.retime
 
     def clock_paths(self):
         """For each flop, the pins from its clock pad to its CLK pin and the clock gates on the way."""
         self.path = {}
         self.gates = {}
         self.root = {}
-        for flop in self.flops:
+        for flop in self.flops + self.retime:
             pins = [(flop, "CLK")]
             gates = []
             net = self.inputs[flop]["CLK"]
@@ -174,20 +188,38 @@ class Circuit:
             self.path[flop] = set(pins)
             self.gates[flop] = gates
             listed = self.clock_of.get(flop)
-            if listed != self.root[flop]:
+            if flop in self.retime:
+                if self.root[flop] != LAUNCH or gates or self.inverted(pins):
+                    raise Failure(f"{flop} is not clocked by the rising edge of {LAUNCH} without a clock gate")
+            elif listed != self.root[flop]:
                 raise Failure(f"{flop} is on {listed} in the chain file and on {self.root[flop]} in the netlist")
         self.clock_pins = set().union(*self.path.values()) | {(name, "GATE_N") for name in self.outputs
                                                                if LATCH.match(self.instances[name][0])}
         self.launching = [flop for flop in self.flops if self.root[flop] == LAUNCH]
+
+    def inverted(self, pins):
+        """Whether a clock path (pins from the flop to the pad) has an odd count of inverters."""
+        count = 0
+        for name, pin in pins:
+            tree = self.functions.get((name, pin))
+            if tree is not None and len(self.inputs[name]) == 1 and \
+                    ternary(tree, {next(iter(self.inputs[name])): 1}) == 0:
+                count += 1
+        return count % 2 == 1
 
     def windows(self):
         """One variable a flop load and a free scan-in level; a rising-edge chain head never takes the
         last shift cycle's scan-in level, which the pin then holds through the window."""
         self.variables = list(self.flops)
         self.free = {}
+        self.tied_scan_in = {}
         for chain, elements in sorted(self.chains.items()):
-            if not elements or elements[0][1] != "rise":
-                raise Failure(f"chain {chain} does not start with a rising-edge flop")
+            if not elements or elements[0][1] not in ("rise", "fall"):
+                raise Failure(f"chain {chain} does not start with a flop")
+            if elements[0][1] == "fall":
+                # a falling-edge head took the last shift cycle's level, which the pin still holds
+                self.tied_scan_in[self.scan_in[chain]] = self.flops.index(elements[0][0])
+                continue
             self.free[self.scan_in[chain]] = len(self.variables)
             self.variables.append(self.scan_in[chain])
         count = 1 << len(self.variables)
@@ -224,10 +256,12 @@ class Circuit:
                 level = full if CONTROLS[port] else 0
             elif port in self.free:
                 level = self.words[self.free[port]]
+            elif port in self.tied_scan_in:
+                level = self.words[self.tied_scan_in[port]]
             else:
                 level = 0
             drive(name, "p2c", level)
-        for flop in self.flops:
+        for flop in self.flops + self.retime:
             drive(flop, "Q", state[flop])
         for name in self.order:
             cell_name = self.instances[name][0]
@@ -255,10 +289,13 @@ class Circuit:
         every other flop keeps its level, and a low reset clears either."""
         full = self.full
         following = {}
-        for flop in self.flops:
+        for flop in self.flops + self.retime:
             level = lambda pin: self.pin_level(nets, held, flop, pin)  # noqa: E731
             reset = level("RESET_B")
-            taken = (level("SCE") & level("SCD")) | ((full ^ level("SCE")) & level("D"))
+            if flop in self.retime:
+                taken = level("D")
+            else:
+                taken = (level("SCE") & level("SCD")) | ((full ^ level("SCE")) & level("D"))
             pulsed = 0
             if self.root[flop] == LAUNCH and flop not in lost:
                 pulsed = full
@@ -267,16 +304,21 @@ class Circuit:
             following[flop] = reset & ((pulsed & taken) | ((full ^ pulsed) & state[flop]))
         return following
 
-    def window_run(self, fault=None):
-        """Stored levels after the capture pulse, with a level fault held in the capture frame or a
-        clock fault's lost pulses."""
+    def loaded(self, start):
         loaded = {flop: self.words[index] for index, flop in enumerate(self.flops)}
+        loaded.update({flop: self.full if start else 0 for flop in self.retime})
+        return loaded
+
+    def window_run(self, fault=None, start=0):
+        """Stored levels after the capture pulse, with a level fault held in the capture frame or a
+        clock fault's lost pulses, the retime flops starting at the given level."""
+        loaded = self.loaded(start)
         first, _ = self.frame(loaded)
         level_fault = clock_fault = None
         if fault is not None:
             name, pin, value = fault
             if (name, pin) in self.clock_pins:
-                clock_fault = ({flop for flop in self.flops if (name, pin) in self.path[flop]}, value)
+                clock_fault = ({flop for flop in self.flops + self.retime if (name, pin) in self.path[flop]}, value)
             else:
                 level_fault = fault
         lost_launch = clock_fault[0] if clock_fault and clock_fault[1] == 0 else ()
@@ -287,21 +329,23 @@ class Circuit:
         return first, second, launched, captured
 
     def masked_flops(self):
-        """clk flops whose capture a held flop's level can change in some window."""
-        loaded = {flop: self.words[index] for index, flop in enumerate(self.flops)}
-        first, _ = self.frame(loaded)
-        launched = self.pulse(loaded, first, {})
-        second, _ = self.frame(launched)
-        good = self.pulse(launched, second, {})
+        """clk flops whose capture a held flop's level can change in some window of either
+        procedure."""
         masked = set()
-        for held in self.flops:
-            if held in self.launching:
-                continue
-            flipped = dict(launched)
-            flipped[held] = self.full ^ launched[held]
-            nets, _ = self.frame(flipped)
-            other = self.pulse(launched, nets, {})
-            masked.update(flop for flop in self.launching if other[flop] != good[flop])
+        for _, start in self.procedures:
+            loaded = self.loaded(start)
+            first, _ = self.frame(loaded)
+            launched = self.pulse(loaded, first, {})
+            second, _ = self.frame(launched)
+            good = self.pulse(launched, second, {})
+            for held in self.flops:
+                if held in self.launching:
+                    continue
+                flipped = dict(launched)
+                flipped[held] = self.full ^ launched[held]
+                nets, _ = self.frame(flipped)
+                other = self.pulse(launched, nets, {})
+                masked.update(flop for flop in self.launching if other[flop] != good[flop])
         return masked
 
     # faults and classes
@@ -351,7 +395,7 @@ class Circuit:
         nets = {}
         for name in self.pad_port:
             nets[self.outputs[name]["p2c"]] = None
-        for flop in self.flops:
+        for flop in self.flops + self.retime:
             if self.outputs[flop].get("Q") is not None:
                 nets[self.outputs[flop]["Q"]] = None
         for name in self.order:
@@ -375,7 +419,7 @@ class Circuit:
     def used(self):
         """Pins with a path to a flop, a clock gate or an output pad."""
         sinks = {name for name, (cell_name, _) in self.instances.items()
-                 if SCAN_FLOP.match(cell_name) or CLOCK_GATE.match(cell_name) or cell_name == OUTPUT_PAD}
+                 if self.sequential(name) or CLOCK_GATE.match(cell_name) or cell_name == OUTPUT_PAD}
 
         def reaches(net, seen):
             for load, _ in self.loads.get(net, []):
@@ -398,10 +442,10 @@ class Circuit:
         return result
 
 
-def window_name(circuit, window):
+def window_name(circuit, window, procedure):
     load = "".join(str(window >> index & 1) for index, _ in enumerate(circuit.flops))
     free = "".join(str(window >> circuit.free[port] & 1) for port in sorted(circuit.free))
-    return f"load={load} scan_in={free}"
+    return f"{procedure} load={load} scan_in={free}"
 
 
 def main():
@@ -418,7 +462,7 @@ def main():
         return 1
     masked = circuit.masked_flops()
     observed = [flop for flop in circuit.launching if flop not in masked]
-    first, second, _, good = circuit.window_run()
+    runs = {procedure: circuit.window_run(start=start) for procedure, start in circuit.procedures}
     classes = circuit.collapse()
     tied = circuit.tied()
     used = circuit.used()
@@ -430,11 +474,14 @@ def main():
         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib",
         "# A fault is testable when some window launches it (its pin at the start level in the launch frame",
         "# and at the other level in the capture frame, or for a clock pin its lost pulses) and the capture",
-        "# differs at a clk flop whose strobe is not masked. An untestable fault is 'tied same' where its",
+        "# differs at a clk flop whose strobe is not masked. The first such window is named, launch on",
+        "# capture before launch on shift. An untestable fault is 'tied same' where its",
         "# pin holds its stuck level with every pad and flop unknown, then 'unused' where no path leads to",
         "# a flop, a clock gate or an output, 'tied other' where the pin holds the other level, and",
         "# 'procedure' otherwise.",
         f"# window bits: loads of {' '.join(circuit.flops)}, then scan-in levels of {' '.join(sorted(circuit.free))}",
+        f"# procedures: {' '.join(procedure for procedure, _ in circuit.procedures)}"
+        + (f", retime flops {' '.join(circuit.retime)}" if circuit.retime else ""),
         f"# masked capture strobes: {' '.join(sorted(masked)) or 'none'}",
         f"count uncollapsed {2 * len(circuit.pins)}",
         f"count collapsed {len(set(classes.values()))}",
@@ -443,20 +490,27 @@ def main():
         for value in (0, 1):
             fault = (name, pin, value)
             label = f"{name}/{pin} {NAMES[value]}"
-            if (name, pin) in circuit.clock_pins:
-                launch = circuit.full
-            else:
-                start = circuit.pin_level(first, {}, name, pin)
-                end = circuit.pin_level(second, {}, name, pin)
-                launch = (start ^ circuit.full if value == 0 else start) & (end if value == 0 else end ^ circuit.full)
-            _, _, _, faulty = circuit.window_run(fault)
-            differ = 0
-            for flop in observed:
-                differ |= good[flop] ^ faulty[flop]
-            shown = differ & launch
-            if shown:
-                window = (shown & -shown).bit_length() - 1
-                lines.append(f"{label} testable {window_name(circuit, window)}")
+            found = None
+            for procedure, start_level in circuit.procedures:
+                first, second, _, good = runs[procedure]
+                if (name, pin) in circuit.clock_pins:
+                    launch = circuit.full
+                else:
+                    start = circuit.pin_level(first, {}, name, pin)
+                    end = circuit.pin_level(second, {}, name, pin)
+                    launch = (start ^ circuit.full if value == 0 else start) & \
+                        (end if value == 0 else end ^ circuit.full)
+                _, _, _, faulty = circuit.window_run(fault, start_level)
+                differ = 0
+                for flop in observed:
+                    differ |= good[flop] ^ faulty[flop]
+                shown = differ & launch
+                if shown:
+                    window = (shown & -shown).bit_length() - 1
+                    found = window_name(circuit, window, procedure)
+                    break
+            if found:
+                lines.append(f"{label} testable {found}")
             elif tied[(name, pin)] == value:
                 lines.append(f"{label} untestable tied same")
             elif (name, pin) not in used:
