@@ -919,9 +919,45 @@ class AtSpeed(Patterns):
         causes = Counter(self.groups.values())
         for group, count in sorted(causes.items(), key=lambda item: (-item[1], item[0])):
             lines.append(f"cause {count} {group}")
+        if self.arguments.reference:
+            reference = read_reference(self.arguments.reference)
+            here = {"transition test coverage": f"{100.0 * classes['DT'] / (total - untestable):.2f}%",
+                    "fault coverage": f"{100.0 * classes['DT'] / total:.2f}%", "patterns": str(len(self.patterns)),
+                    "collapsed": str(total), **{name: str(classes[name]) for name in CLASSES}}
+            lines.append("")
+            lines.append(f"against {reference['name']}: this run, then the reference")
+            for key in REFERENCE_FIGURES:
+                lines.append(f"against {key} {here[key]} {reference['figures'][key]}")
+            for group in sorted(set(causes) | set(reference["causes"]),
+                                key=lambda name: (-reference["causes"].get(name, 0), -causes[name], name)):
+                lines.append(f"against cause {causes[group]} {reference['causes'].get(group, 0)} {group}")
         (out / "coverage.rpt").write_text("\n".join(lines) + "\n")
         for line in lines:
             self.say(line)
+
+
+REFERENCE_FIGURES = ("transition test coverage", "fault coverage", "patterns", "collapsed") + CLASSES
+
+
+def read_reference(path):
+    """Figures and causes of an earlier at-speed coverage report, for the comparison."""
+    reference = {"name": Path(path).stem.split("_")[0].upper(), "figures": {}, "causes": {}}
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if line.startswith("class "):
+            reference["figures"][words[1]] = words[2]
+        elif line.startswith(("transition test coverage ", "fault coverage ")):
+            reference["figures"][line.rsplit(" ", 1)[0]] = words[-1]
+        elif line.startswith("patterns "):
+            reference["figures"]["patterns"] = words[1]
+        elif line.startswith("faults ") and "collapsed" in line:
+            reference["figures"]["collapsed"] = words[3]
+        elif line.startswith("cause "):
+            reference["causes"][" ".join(words[2:])] = int(words[1])
+    missing = [key for key in REFERENCE_FIGURES if key not in reference["figures"]]
+    if missing or not reference["causes"]:
+        raise Failure(f"{path}: no {', '.join(missing) or 'causes'} in the reference report")
+    return reference
 
 
 class Pool(Workers):
@@ -975,6 +1011,7 @@ def main():
     parser.add_argument("--compare-crossings", action="store_true", help="compare the capture strobes of the clk "
                         "flops whose input cone reaches a flop that holds, which the at-speed procedure masks")
     parser.add_argument("--most-patterns", type=int, default=4000, help="most at-speed patterns in the set")
+    parser.add_argument("--reference", help="an earlier run's at-speed coverage report to compare with")
     parser.add_argument("--retime-start", choices=("procedure", "unknown"), default="procedure",
                         help="the retime flops' level at the launch pulse: the procedure's (0 in launch on capture, 1 "
                         "in launch on shift), or unknown as for other flops outside the chains, for the bad input of "

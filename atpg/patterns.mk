@@ -104,11 +104,14 @@ atpg-small-bad: atpg-small
 	  echo "atpg-small-bad: the spare flop with its $$pin on chain 0's is taken outside the chains: $$(tail -1 $(ATPG_SMALL_OUT)/unheld_$$pin.compare)"; \
 	done
 
-# The at-speed set: launch on capture with clk's two pulses, against transition faults, beside the
-# stuck-at set. It rebuilds byte for byte at the same seed and thread count.
+# The at-speed set: launch on capture with clk's two pulses, then launch on shift on the faults left,
+# against transition faults, beside the stuck-at set. It rebuilds byte for byte at the same seed and
+# thread count.
 .PHONY: pattern-set-atspeed atpg-small-atspeed atpg-small-atspeed-bad
 ATSPEED_DIR = $(PATTERNS_DIR)/atspeed
-ATSPEED_SOURCES = atpg/atspeed.py atpg/transition.py $(ATPG_SOURCES)
+# R29's at-speed report (release 3.3), which the report sets its figures and causes against
+ATSPEED_REFERENCE = tests/fixtures/r29_atspeed_coverage.rpt
+ATSPEED_SOURCES = atpg/atspeed.py atpg/transition.py $(ATSPEED_REFERENCE) $(ATPG_SOURCES)
 
 # $(call atspeed_run,NETLIST,CHAINS,FOLDER,LIBERTY)
 atspeed_run = python3 atpg/atspeed.py --netlist $(1) --chains $(2) --liberty $(4) --engine $(ATPG_ENGINE) \
@@ -117,10 +120,10 @@ atspeed_run = python3 atpg/atspeed.py --netlist $(1) --chains $(2) --liberty $(4
 $(ATSPEED_DIR)/$(TOP)_atspeed.stil: $(call sum,$(PATTERN_NETLIST) $(PATTERN_CHAINS) $(ATSPEED_SOURCES)) $(ATPG_ENGINE)
 	@mkdir -p $(@D)
 	@start=$$(date +%s); $(call atspeed_run,$(PATTERN_NETLIST),$(PATTERN_CHAINS),$(@D),$(PATTERN_LIBERTY)) \
-	  > $(@D)/run.log 2>&1 || { tail -20 $(@D)/run.log; exit 1; }; \
+	  --reference $(ATSPEED_REFERENCE) > $(@D)/run.log 2>&1 || { tail -20 $(@D)/run.log; exit 1; }; \
 	  echo "at-speed pattern generation: $$(( $$(date +%s) - start )) s"
 	@cd $(@D) && sha256sum $(TOP)_atspeed.stil faults.txt faults_all.txt coverage.rpt patterns.txt > checksums.txt
-	@grep -E '^(faults|class|fault coverage|transition test coverage|patterns|test cycles)' $(@D)/coverage.rpt
+	@grep -E '^(faults|class|fault coverage|transition test coverage|patterns|procedures|test cycles)' $(@D)/coverage.rpt
 $(ATSPEED_DIR)/faults.txt $(ATSPEED_DIR)/faults_all.txt $(ATSPEED_DIR)/coverage.rpt $(ATSPEED_DIR)/patterns.txt: \
   $(ATSPEED_DIR)/$(TOP)_atspeed.stil ;
 
