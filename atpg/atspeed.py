@@ -650,6 +650,7 @@ class AtSpeed(Patterns):
             self.reason.pop(number, None)
             if state == "AU" and number in aborted:
                 state, reason = "AB", f"aborted search in {LAUNCH_SHIFT} ({self.arguments.retry_budget} conflicts)"
+                counts["AU to AB"] += 1
             self.status[number] = state
             if reason:
                 self.reason[number] = reason
@@ -664,7 +665,7 @@ class AtSpeed(Patterns):
                               f"pattern_{start + found[number][0]} detects it")
         self.say(f"launch on shift: {len(self.patterns) - first} patterns, {counts['DT']} faults detected, left "
                  + ", ".join(f"{counts[name]} {name}" for name in ("AU", "AB", "ND")) +
-                 f" ({time.time() - started:.0f} s)")
+                 f", {counts['AU to AB']} of the AB from AU ({time.time() - started:.0f} s)")
 
     def flags(self):
         """For each pattern, whether it is the first to detect a fault in an SRAM wrapper, a test point

@@ -5,7 +5,7 @@ import itertools
 import re
 from collections import Counter, defaultdict, deque
 
-from model import CLOCK_GATE, GATE, LOCKUP, SCAN_FLOP, Program, evaluate_program
+from model import CLOCK_GATE, GATE, LOCKUP, RETIME_FLOP, SCAN_FLOP, Program, evaluate_program
 
 UNIT_NAMES = {
     "u_dfe": "DFE", "u_bmu": "BMU", "u_acs": "ACS", "u_best_state": "best-state search",
@@ -162,7 +162,8 @@ class FaultList:
                 join(self.index[(driver, bit, value)], self.index[(load, pin, value)])
         for name, (cell_name, inputs, outputs) in model.logic.items():
             if len(outputs) != 1 or not inputs or SCAN_FLOP.match(cell_name) or CLOCK_GATE.match(cell_name) \
-                    or LOCKUP.match(cell_name) or "IOPad" in cell_name or cell_name.startswith("RM_"):
+                    or LOCKUP.match(cell_name) or RETIME_FLOP.match(cell_name) or "IOPad" in cell_name \
+                    or cell_name.startswith("RM_"):
                 continue
             bit = outputs[0][0]
             text = model.cells[cell_name]["pins"][bit].get("function")
