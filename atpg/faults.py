@@ -60,9 +60,11 @@ class FaultList:
                     # The clock buffers that drive GATE_N alone count the same.
                     # A buffer that drives several latches closes them all, and each keeps a
                     # level of its own.
-                    closed = [model.net_node[dict(model.logic[name][2])["Q"]]
+                    # A latch in the cone of a falling-edge flop has a copy in the second stage,
+                    # which holds the same level.
+                    closed = [[node for node, index in model.sites[(name, "Q")] if index < 0]
                               for name, inverted in model.latch_enable[(instance, pin)] if value ^ inverted]
-                    fault.levels = [[(latch, -1, level) for latch, level in zip(closed, levels)]
+                    fault.levels = [[(node, -1, level) for nodes, level in zip(closed, levels) for node in nodes]
                                     for levels in itertools.product((0, 1), repeat=len(closed))] if closed else None
                     fault.sites = fault.levels[0] if closed else []
                     fault.note = None if closed else "lockup latch held open"

@@ -673,66 +673,27 @@ class Model:
     def check_retime(self):
         """The retime flops as the scan procedures need them: D on test_mode & spi_cs_n, CLK on the
         rising edge of clk without a clock gate, RESET_B high in the scan modes, and every scan
-        enable pin of the chains (clock gates' among them) on test_mode & (spi_cs_n | q) of one
-        band. A netlist without retime flops keeps the enable of release 3.3."""
+        enable pin of the chains (clock gates' among them) 0 with test_mode low and spi_cs_n | q of
+        one band with test_mode high. A netlist without retime flops keeps the enable of release 3.3."""
         self.band_of = {}
+        self.band_users = {}
         if not self.retimed:
             return
-        test_mode, scan_enable = self.pi.get(self.test_mode_port), self.pi.get(self.scan_enable_port)
-        if test_mode is None or scan_enable is None:
-            raise Failure(f"no input pad for {self.test_mode_port} or {self.scan_enable_port}")
-
-        # truth tables over test_mode, spi_cs_n and every band's q, one bit a combination
+        for port in (self.test_mode_port, self.scan_enable_port, self.reset_port):
+            if port not in self.pi:
+                raise Failure(f"no input pad for {port}")
         bands = sorted(self.retimed)
-        count = 2 + len(bands)
-        full = (1 << (1 << count)) - 1
-
-        def variable(index):
-            word = 0
-            for combination in range(1 << count):
-                if combination >> index & 1:
-                    word |= 1 << combination
-            return word
-
-        table = {}
-        for port, index in ((self.test_mode_port, 0), (self.scan_enable_port, 1)):
-            table[self.pi[port]] = variable(index)
-            if port in self.late_pi:
-                table[self.late_pi[port]] = variable(index)
-        outputs = {}
-        for index, band in enumerate(bands):
-            name = self.retimed[band]
-            state = self.states[name]
-            table[state] = variable(2 + index)
-            output = self.net_node[dict(self.logic[name][2])["Q"]]
-            # RESET_B is high in the scan modes, which the check below makes sure of
-            outputs[output] = state
-        operations = {OP_COPY: lambda a, b: a, OP_NOT: lambda a, b: full ^ a, OP_AND: lambda a, b: a & b,
-                      OP_OR: lambda a, b: a | b, OP_XOR: lambda a, b: a ^ b, OP_ZERO: lambda a, b: 0,
-                      OP_ONE: lambda a, b: full}
-        for node in self.ordered:
-            if node in table:
-                continue
-            if node in outputs:
-                table[node] = table[outputs[node]]
-            elif self.kind[node] == SOURCE_ONE:
-                table[node] = full
-            elif self.kind[node] == GATE and all(source in table for source in self.fanin[node]):
-                inputs, program = self.program[node]
-                registers = [table[source] for source in self.fanin[node]] + [0] * (len(program) + 1)
-                for operation, target, left, right in program:
-                    registers[target] = operations[operation](registers[left], registers[right])
-                table[node] = registers[program[-1][1]]
-        enable = table[self.pi[self.test_mode_port]] & table[self.pi[self.scan_enable_port]]
-        retimed = {table[self.pi[self.test_mode_port]] & (table[self.pi[self.scan_enable_port]] |
-                                                          table[self.states[self.retimed[band]]]): band
-                   for band in bands}
+        enable = {port: self.truth_tables(bands, port_levels) for port, port_levels in
+                  (("test", 1), ("function", 0))}
+        test, function = enable["test"], enable["function"]
+        full, spi, q = test["full"], test["spi"], test["q"]
+        retimed = {spi | q[band]: band for band in bands}
 
         for band in bands:
             name = self.retimed[band]
             pins = dict(self.logic[name][1])
             data = self.fanin[self.next[name]][FLOP_NEXT[0].index("D")]
-            if table.get(data) != enable:
+            if test["levels"][data] != (spi, full ^ spi) or function["levels"][data] != (0, full):
                 raise Failure(f"{name}: D is not {self.test_mode_port} & {self.scan_enable_port}")
             root, inverted, gated = self.clock_root(pins["CLK"])
             if root != CLOCK_PINS[0] or inverted or gated:
@@ -746,29 +707,80 @@ class Model:
         enables = sorted((name, "SCE") for name in chained) + \
             sorted((name, "SCE") for name, (cell_name, _, _) in self.logic.items() if CLOCK_GATE.match(cell_name))
         users = defaultdict(int)
+        scan_enable = self.pi[self.scan_enable_port]
         for name, pin in enables:
             for node, index in self.sites[(name, pin)]:
                 if self.kind[node] != GATE or index < 0:
                     continue
                 source = self.fanin[node][index]
-                level = table.get(source)
-                if CLOCK_GATE.match(self.logic[name][0]) and (level is None or level in (0, full)) \
-                        and not self.reaches(source, scan_enable):
+                one, zero = test["levels"][source]
+                if CLOCK_GATE.match(self.logic[name][0]) and not self.reaches(source, scan_enable):
                     # a clock gate whose test enable is not the scan enable
-                    continue
-                if level == enable:
+                    break
+                if function["levels"][source] != (0, full):
+                    raise Failure(f"{name}/{pin} is not held low with {self.test_mode_port} low")
+                if (one, zero) == (spi, full ^ spi):
                     raise Failure(f"{name}/{pin} is {self.test_mode_port} & {self.scan_enable_port}, "
                                   f"without the retime flop")
-                if level not in retimed:
+                if one | zero != full or one not in retimed:
                     raise Failure(f"{name}/{pin} is not {self.test_mode_port} & ({self.scan_enable_port} | q) "
                                   f"of one retime flop")
-                self.band_of[name] = retimed[level]
-                users[retimed[level]] += 1
+                self.band_of[name] = retimed[one]
+                users[retimed[one]] += 1
                 break
         for band in bands:
             if not users[band]:
                 raise Failure(f"{self.retimed[band]} reaches no scan enable pin")
         self.band_users = dict(users)
+
+    def truth_tables(self, bands, test_mode):
+        """Every node's levels as (one, zero) truth tables over spi_cs_n and each band's q, one bit a
+        combination, with test_mode at the given level, rst_n high and every other source unknown."""
+        count = 1 + len(bands)
+        full = (1 << (1 << count)) - 1
+
+        def variable(index):
+            word = 0
+            for combination in range(1 << count):
+                if combination >> index & 1:
+                    word |= 1 << combination
+            return word
+
+        levels = {}
+        for port, level in ((self.scan_enable_port, variable(0)), (self.test_mode_port, full if test_mode else 0),
+                            (self.reset_port, full)):
+            for node in (self.pi[port], self.late_pi.get(port)):
+                if node is not None:
+                    levels[node] = (level, full ^ level)
+        q = {}
+        outputs = {}
+        for index, band in enumerate(bands):
+            name = self.retimed[band]
+            q[band] = variable(1 + index)
+            levels[self.states[name]] = (q[band], full ^ q[band])
+            # RESET_B is high in the scan modes, which the check of the retime flops makes sure of
+            outputs[self.net_node[dict(self.logic[name][2])["Q"]]] = self.states[name]
+        for node in self.ordered:
+            if node in levels:
+                continue
+            kind = self.kind[node]
+            if node in outputs:
+                levels[node] = levels[outputs[node]]
+            elif kind == SOURCE_ONE:
+                levels[node] = (full, 0)
+            elif kind != GATE:
+                levels[node] = (0, 0)
+            else:
+                inputs, program = self.program[node]
+                registers = [levels[source] for source in self.fanin[node]] + [(0, 0)] * (len(program) + 1)
+                for operation, target, left, right in program:
+                    (a1, a0), (b1, b0) = registers[left], registers[right]
+                    registers[target] = {OP_COPY: (a1, a0), OP_NOT: (a0, a1), OP_AND: (a1 & b1, a0 | b0),
+                                         OP_OR: (a1 | b1, a0 & b0),
+                                         OP_XOR: ((a1 & b0) | (a0 & b1), (a1 & b1) | (a0 & b0)),
+                                         OP_ZERO: (0, full), OP_ONE: (full, 0)}[operation]
+                levels[node] = registers[program[-1][1]]
+        return {"levels": levels, "full": full, "spi": variable(0), "q": q}
 
     def clock_root(self, net):
         """The clock pad that drives a net through buffers, inverters and clock gates, whether the

@@ -36,6 +36,8 @@ module small_shift (clk,
  wire scan_enable_q_1;
  wire scan_enable_1;
  wire scan_enable_1_leaf;
+ wire scan_enable_late_1;
+ wire scan_enable_fall_1;
  wire tck_n;
  wire f0_q;
  wire head_q;
@@ -115,6 +117,16 @@ module small_shift (clk,
     .X(scan_enable_1));
  sg13g2_buf_1 scan_enable_buf_1 (.A(scan_enable_1),
     .X(scan_enable_1_leaf));
+ // The falling-edge head takes its last scan bit half a cycle after q_1 has fallen, so its enable
+ // passes q_1 through a latch that is open while clk is low.
+ sg13g2_dllrq_1 scan_enable_lockup_1 (.D(scan_enable_q_1),
+    .GATE_N(clk_core),
+    .RESET_B(rst_n_core),
+    .Q(scan_enable_late_1));
+ sg13g2_a21o_1 scan_enable_fall_gate_1 (.A1(test_mode_core),
+    .A2(scan_enable_late_1),
+    .B1(scan_en),
+    .X(scan_enable_fall_1));
 
  // chain 0: an rx_clk head, a lockup latch, then three clk flops
  sg13g2_sdfrbpq_1 scan_head_0 (.Q(head_q),
@@ -166,7 +178,7 @@ module small_shift (clk,
     .D(b1_q),
     .RESET_B(rst_n_core),
     .SCD(rx_i1_core),
-    .SCE(scan_enable_1_leaf));
+    .SCE(scan_enable_fall_1));
  sg13g2_or2_1 u_enable_or (.A(a0_q),
     .B(tdi_core),
     .X(enable));
