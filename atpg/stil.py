@@ -267,8 +267,8 @@ def write(path, patterns, names, loads):
     path.write_text("\n".join(lines) + "\n")
 
 
-# The at-speed window: the scan enable's fall, a dead cycle, the launch and capture pulses and the
-# first unload strobe.
+# The at-speed window after the load: two cycles with the clocks low, the launch and capture pulses,
+# and the first unload strobe.
 LAUNCH_CAPTURE, LAUNCH_SHIFT = "launch_capture", "launch_shift"
 LAUNCH_CAPTURE_CYCLES = 4
 LAUNCH_EDGES = ("10ns", "13.636ns", "17.272ns", "20.908ns")
