@@ -18,7 +18,7 @@ import numpy as np
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from faults import FaultList, unit_label  # noqa: E402
 from memory import MemoryModel, last_shift_levels, read_select_flops  # noqa: E402
-from model import GATE, SOURCE_PI, SOURCE_STATE, SOURCE_UNKNOWN, Failure, Model  # noqa: E402
+from model import FLOP_NEXT, GATE, SOURCE_ONE, SOURCE_PI, SOURCE_STATE, SOURCE_UNKNOWN, Failure, Model  # noqa: E402
 from sat import ABORTED, TESTABLE, UNTESTABLE, Generator  # noqa: E402
 from simulate import ALL, WORD, Engine  # noqa: E402
 from scan_capture import TIE_CELLS  # noqa: E402
@@ -73,6 +73,7 @@ class Patterns:
         self.model = Model(arguments.netlist, arguments.chains, arguments.liberty, arguments.reset, arguments.scan_enable,
                            arguments.test_mode)
         self.faults = FaultList(self.model)
+        self.retime_start()
         self.engine = Engine(arguments.engine, self.model, arguments.threads)
         self.random = random.Random(arguments.seed)
         self.netlist_sum = hashlib.sha256(Path(arguments.netlist).read_bytes()).hexdigest()
@@ -95,6 +96,51 @@ class Patterns:
         self.log.write(text + "\n")
         self.log.flush()
 
+    def retime_start(self):
+        """A fault ahead of a retime flop's D that raises D with the pads of the capture raises it at
+        the load's last shift edge as well, where the pads are the same, so that fault also starts
+        the flop high: its state carries the fault too."""
+        model = self.model
+        self.raised = 0
+        if not model.retimed:
+            return
+        data = {name: model.fanin[model.next[name]][FLOP_NEXT[0].index("D")] for name in model.retime_names}
+        cone = set()
+        pending = list(data.values())
+        while pending:
+            node = pending.pop()
+            if node not in cone:
+                cone.add(node)
+                pending.extend(model.fanin[node])
+        pads = {model.pi[self.arguments.test_mode]: 1, model.pi[self.arguments.scan_enable]: 0,
+                model.pi[self.arguments.reset]: 1}
+        ordered = sorted(cone, key=lambda node: (model.level[node], node))
+        for representative, _ in self.faults.classes:
+            fault = self.faults.faults[representative]
+            inputs = {(node, pin): value for node, pin, value in fault.sites if pin >= 0}
+            outputs = {node: value for node, pin, value in fault.sites if pin < 0}
+            if not any(node in cone or node in data.values() for node, _, _ in fault.sites) and \
+                    not any(node == model.next[name] for name in data for node, _, _ in fault.sites):
+                continue
+            levels = {}
+            for node in ordered:
+                if node in outputs:
+                    levels[node] = outputs[node]
+                elif node in pads:
+                    levels[node] = pads[node]
+                elif model.kind[node] == SOURCE_ONE:
+                    levels[node] = 1
+                elif model.kind[node] != GATE:
+                    levels[node] = None
+                else:
+                    values = [inputs.get((node, pin), levels[source]) for pin, source in enumerate(model.fanin[node])]
+                    levels[node] = model.ternary(node, values)
+            raised = [name for name, node in sorted(data.items())
+                      if inputs.get((model.next[name], FLOP_NEXT[0].index("D")), levels[node]) == 1]
+            for name in raised:
+                fault.sites.append((model.states[name], -1, 1))
+            self.raised += bool(raised)
+
     def say_retime(self):
         model = self.model
         if not model.retimed:
@@ -104,7 +150,8 @@ class Patterns:
         moved = sum(1 for name, band in model.band_of.items() if name in chain_of and chain_of[name] != band)
         self.say(f"scan enable: {len(model.retimed)} retime flops, scan enable pins by band " +
                  " ".join(f"{band}:{model.band_users[band]}" for band in sorted(model.retimed)) +
-                 f"; {moved} of them on another chain's band")
+                 f"; {moved} of them on another chain's band" +
+                 (f"; {self.raised} fault classes also start a retime flop high" if hasattr(self, "raised") else ""))
 
     # chains and the capture frame
 

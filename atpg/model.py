@@ -839,6 +839,19 @@ class Model:
             pending.pop()
         return levels[node]
 
+    def ternary(self, node, inputs):
+        """A gate's level from input levels of 0, 1 or None for unknown."""
+        unknown = [index for index, level in enumerate(inputs) if level is None]
+        results = set()
+        for choice in range(1 << len(unknown)):
+            trial = list(inputs)
+            for bit, index in enumerate(unknown):
+                trial[index] = choice >> bit & 1
+            results.add(evaluate_program(self.program[node], trial))
+            if len(results) > 1:
+                return None
+        return results.pop()
+
     def reaches(self, node, source):
         """Whether a node depends on a source."""
         pending, seen = [node], set()
