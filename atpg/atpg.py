@@ -18,7 +18,7 @@ import numpy as np
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from faults import FaultList, unit_label  # noqa: E402
 from memory import MemoryModel, last_shift_levels, read_select_flops  # noqa: E402
-from model import GATE, SOURCE_PI, SOURCE_STATE, SOURCE_UNKNOWN, Failure, Model  # noqa: E402
+from model import FLOP_NEXT, GATE, SOURCE_ONE, SOURCE_PI, SOURCE_STATE, SOURCE_UNKNOWN, Failure, Model  # noqa: E402
 from sat import ABORTED, TESTABLE, UNTESTABLE, Generator  # noqa: E402
 from simulate import ALL, WORD, Engine  # noqa: E402
 from scan_capture import TIE_CELLS  # noqa: E402
@@ -70,8 +70,10 @@ class Patterns:
         self.arguments = arguments
         self.log = open(Path(arguments.out) / "atpg.log", "w")
         started = time.time()
-        self.model = Model(arguments.netlist, arguments.chains, arguments.liberty, arguments.reset, arguments.scan_enable)
+        self.model = Model(arguments.netlist, arguments.chains, arguments.liberty, arguments.reset, arguments.scan_enable,
+                           arguments.test_mode)
         self.faults = FaultList(self.model)
+        self.retime_start()
         self.engine = Engine(arguments.engine, self.model, arguments.threads)
         self.random = random.Random(arguments.seed)
         self.netlist_sum = hashlib.sha256(Path(arguments.netlist).read_bytes()).hexdigest()
@@ -80,6 +82,7 @@ class Patterns:
         self.say(f"faults: {len(self.faults.faults)} uncollapsed, {len(self.faults.classes)} collapsed")
         self.say(f"flops outside the chains: {len(self.model.nonscan)} clocked, never loaded or strobed; "
                  f"{len(self.model.held)} held by tie cells")
+        self.say_retime()
         self.prepare_chains()
         self.say(f"outputs strobed in capture: {' '.join(self.compared)}; not compared: "
                  f"{' '.join(port for port in self.outputs if port not in self.compared) or 'none'}")
@@ -92,6 +95,63 @@ class Patterns:
         print(text, flush=True)
         self.log.write(text + "\n")
         self.log.flush()
+
+    def retime_start(self):
+        """A fault ahead of a retime flop's D that raises D with the pads of the capture raises it at
+        the load's last shift edge as well, where the pads are the same, so that fault also starts
+        the flop high: its state carries the fault too."""
+        model = self.model
+        self.raised = 0
+        if not model.retimed:
+            return
+        data = {name: model.fanin[model.next[name]][FLOP_NEXT[0].index("D")] for name in model.retime_names}
+        cone = set()
+        pending = list(data.values())
+        while pending:
+            node = pending.pop()
+            if node not in cone:
+                cone.add(node)
+                pending.extend(model.fanin[node])
+        pads = {model.pi[self.arguments.test_mode]: 1, model.pi[self.arguments.scan_enable]: 0,
+                model.pi[self.arguments.reset]: 1}
+        ordered = sorted(cone, key=lambda node: (model.level[node], node))
+        for representative, _ in self.faults.classes:
+            fault = self.faults.faults[representative]
+            inputs = {(node, pin): value for node, pin, value in fault.sites if pin >= 0}
+            outputs = {node: value for node, pin, value in fault.sites if pin < 0}
+            if not any(node in cone or node in data.values() for node, _, _ in fault.sites) and \
+                    not any(node == model.next[name] for name in data for node, _, _ in fault.sites):
+                continue
+            levels = {}
+            for node in ordered:
+                if node in outputs:
+                    levels[node] = outputs[node]
+                elif node in pads:
+                    levels[node] = pads[node]
+                elif model.kind[node] == SOURCE_ONE:
+                    levels[node] = 1
+                elif model.kind[node] != GATE:
+                    levels[node] = None
+                else:
+                    values = [inputs.get((node, pin), levels[source]) for pin, source in enumerate(model.fanin[node])]
+                    levels[node] = model.ternary(node, values)
+            raised = [name for name, node in sorted(data.items())
+                      if inputs.get((model.next[name], FLOP_NEXT[0].index("D")), levels[node]) == 1]
+            for name in raised:
+                fault.sites.append((model.states[name], -1, 1))
+            self.raised += bool(raised)
+
+    def say_retime(self):
+        model = self.model
+        if not model.retimed:
+            self.say("scan enable: not retimed, no retime flop in the netlist")
+            return
+        chain_of = {name: chain for chain, elements in model.chains.items() for name, _ in elements}
+        moved = sum(1 for name, band in model.band_of.items() if name in chain_of and chain_of[name] != band)
+        self.say(f"scan enable: {len(model.retimed)} retime flops, scan enable pins by band " +
+                 " ".join(f"{band}:{model.band_users[band]}" for band in sorted(model.retimed)) +
+                 f"; {moved} of them on another chain's band" +
+                 (f"; {self.raised} fault classes also start a retime flop high" if hasattr(self, "raised") else ""))
 
     # chains and the capture frame
 
@@ -136,6 +196,9 @@ class Patterns:
             if port in self.controls:
                 self.fixed_capture[node] = self.fixed_capture[model.pi[port]]
         self.fixed_capture.update(model.reset_fixed)
+        # the last shift edge of every load before a capture samples spi_cs_n low
+        for name in model.retime_names:
+            self.fixed_capture[model.states[name]] = 0
         # The read selects stay 0 in the capture and reset patterns, so that the capture flops take
         # the bypass; only memory patterns load them.
         self.read_selects = read_select_flops(model)
@@ -787,6 +850,8 @@ class Patterns:
             self.memory_rank[rank] = ("unload", chain, bit, name)
         self.fixed_memory = {memory.pi[arguments.test_mode]: 1, memory.pi[arguments.reset]: 1,
                              memory.pi[arguments.scan_enable]: 0}
+        for name in model.retime_names:
+            self.fixed_memory[memory.states[name]] = 0
         for port in model.clock_source:
             self.fixed_memory[memory.pi[port]] = 1
         # A fault that the chain test leaves unknown or that holds a lockup latch closed is never
@@ -957,7 +1022,7 @@ class Patterns:
         mask = self.sink_masks()
         # the nodes that an unknown flop outside the chains can reach
         unknown_region = set()
-        pending = [model.states[name] for name in model.nonscan]
+        pending = [model.states[name] for name in model.nonscan if name not in model.retime_names]
         while pending:
             node = pending.pop()
             if node not in unknown_region:

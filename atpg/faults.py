@@ -5,7 +5,7 @@ import itertools
 import re
 from collections import Counter, defaultdict, deque
 
-from model import CLOCK_GATE, GATE, LOCKUP, SCAN_FLOP, Program, evaluate_program
+from model import CLOCK_GATE, GATE, LOCKUP, RETIME_FLOP, SCAN_FLOP, Program, evaluate_program
 
 UNIT_NAMES = {
     "u_dfe": "DFE", "u_bmu": "BMU", "u_acs": "ACS", "u_best_state": "best-state search",
@@ -60,9 +60,11 @@ class FaultList:
                     # The clock buffers that drive GATE_N alone count the same.
                     # A buffer that drives several latches closes them all, and each keeps a
                     # level of its own.
-                    closed = [model.net_node[dict(model.logic[name][2])["Q"]]
+                    # A latch in the cone of a falling-edge flop has a copy in the second stage,
+                    # which holds the same level.
+                    closed = [[node for node, index in model.sites[(name, "Q")] if index < 0]
                               for name, inverted in model.latch_enable[(instance, pin)] if value ^ inverted]
-                    fault.levels = [[(latch, -1, level) for latch, level in zip(closed, levels)]
+                    fault.levels = [[(node, -1, level) for nodes, level in zip(closed, levels) for node in nodes]
                                     for levels in itertools.product((0, 1), repeat=len(closed))] if closed else None
                     fault.sites = fault.levels[0] if closed else []
                     fault.note = None if closed else "lockup latch held open"
@@ -162,7 +164,8 @@ class FaultList:
                 join(self.index[(driver, bit, value)], self.index[(load, pin, value)])
         for name, (cell_name, inputs, outputs) in model.logic.items():
             if len(outputs) != 1 or not inputs or SCAN_FLOP.match(cell_name) or CLOCK_GATE.match(cell_name) \
-                    or LOCKUP.match(cell_name) or "IOPad" in cell_name or cell_name.startswith("RM_"):
+                    or LOCKUP.match(cell_name) or RETIME_FLOP.match(cell_name) or "IOPad" in cell_name \
+                    or cell_name.startswith("RM_"):
                 continue
             bit = outputs[0][0]
             text = model.cells[cell_name]["pins"][bit].get("function")
