@@ -512,27 +512,35 @@ value renewed before sign-off can pass on it.
 At-speed test
 -------------
 
-The at-speed test launches and captures each pattern with two ``clk``
-pulses 7.272 ns apart, with ``test_mode`` high and the scan enable low,
-while ``rx_clk`` and ``jtag_tck`` stand still. The shift around it runs at
-the tester's 25 MHz. The test procedure (At-speed test) gives the cycles
-and the strobes.
+The at-speed test launches and captures each pattern with two pulses of
+one clock while the other two stand still: ``clk`` 7.272 ns apart, ``rx_clk``
+10 ns apart, or ``jtag_tck`` 40 ns apart. In a launch-on-capture pattern the
+scan enable is low at both pulses. In a launch-on-shift pattern it is high at
+the first ``clk`` pulse and falls inside the block before the second. The
+shift around the window runs at the tester's 25 MHz. The test procedure
+(At-speed test) gives the cycles and the strobes.
 
 A chip or board that drives the block's ``clk`` pin must pass the pulse
 pair through unchanged. The two rising edges must reach the pin 7.272 ns
 apart within +-100 ps, inside one 40 ns tester cycle, and any clock
 multiplexer, divider or buffer ahead of the pin must not drop, merge or
-widen either pulse. ``rx_clk`` and ``jtag_tck`` must stay low from the last
-shift cycle to the first strobe after the capture pulse.
+widen either pulse. The same holds for ``rx_clk``'s pair, 10 ns apart
+within +-100 ps. The clocks that a window does not pulse must stay low from
+the last shift cycle to the first strobe after the capture pulse.
+``spi_cs_n`` falls in the load, one or two shift cycles before the window
+(test procedure, Tester timing), and must reach the pin unchanged.
 
 The block's timing in this mode is ``atspeed.sdc`` of the hand-off. It
-times ``clk`` at 7.272 ns and ``rx_clk`` and ``tck`` at 40 ns, keeps the
-tester's 10 ns port budgets and the 10 pF on ``tx_clk`` and ``tx_data``,
-and gives the ports two multicycles that rest on the procedure. Every input
-must hold its level from 5 ns into the last shift cycle until after the
-capture pulse, so inputs get four periods of their capturing clock. The
-outputs are not strobed before 52.7 ns after the capture pulse, so they get
-five ``clk`` periods. Logic of an embedding chip that drives or takes these
+times ``clk`` at 7.272 ns, ``rx_clk`` at 10 ns and ``tck`` at 40 ns, each as
+its window pulses it, keeps the tester's 10 ns port budgets and the 10 pF on
+``tx_clk`` and ``tx_data``, and gives the ports multicycles that rest on the
+procedure. Every input but ``spi_cs_n`` must hold its level from 5 ns into
+the last shift cycle until after the capture pulse, so inputs get four
+periods of their capturing clock, and two of ``tck``'s. The outputs are not
+strobed before 50 ns after the capture pulse, so they get five ``clk``
+periods and four of ``rx_clk``'s. The retimed scan enable's trees are timed
+inside the block from their retime flops, and the pin itself is held by
+case analysis. Logic of an embedding chip that drives or takes these
 pins in its own at-speed test must keep to the same two rules, or time the
 paths at one core period.
 

@@ -190,6 +190,13 @@ Scan test
 
 With ``test_mode`` high, ``spi_cs_n`` is the scan enable, and ``clk``,
 ``rx_clk`` and ``jtag_tck`` are pulsed together by the tester at 40 ns. The
+enable is retimed inside the block: it rises with the pin, but its fall takes
+effect one clock edge after the pin's, so the edge that samples the pin low
+still shifts. The pin must therefore fall during the load, at 25 ns of the
+second-last shift cycle before a capture, or of the last one before a
+launch-on-shift pattern, and an embedding chip must pass it through
+unchanged rather than drive it from its own scan enable (test procedure,
+Tester timing). The
 eight chains run from ``rx_i[3:0]`` and ``rx_q[3:0]`` to ``tx_data[7:0]``
 (chain ``c`` from ``rx_i[c]`` or ``rx_q[c-4]`` to ``tx_data[c]``). Each
 ends on ``clk`` registers, and lockup latches join rising-edge runs of
