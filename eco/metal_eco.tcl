@@ -65,6 +65,7 @@ proc touch {net} {
 # onto the other cell's output net, which holds that cell alone.
 set read_version 0
 set opened {}
+set freed {}
 for {set bit 0} {$bit < 4} {incr bit} {
   foreach kind {high low} {
     set found {}
@@ -104,6 +105,7 @@ for {set bit 0} {$bit < 4} {incr bit} {
     if {$iterm ne $tie_output($from)} {
       lappend edits [list $iterm $tie_net($to)]
       lappend guarded [$iterm getInst]
+      lappend freed [list $tie_cell($to) $tie_cell($from) $tie_output($from) $iterm]
       puts "Metal ECO: revision bit $bit, [pin_name $iterm] from [$tie_net($from) getName] ([$tie_cell($from) getName]) to [$tie_net($to) getName] ([$tie_cell($to) getName])"
     }
   }
@@ -232,6 +234,7 @@ foreach net [$block getNets] {
 # The base keeps each open tie's track free with a Metal2 obstruction, which comes off the ties
 # that a bit now reads.
 set cleared 0
+set track {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
   if {[[$box getTechLayer] getName] ne "Metal2"} {
@@ -241,6 +244,7 @@ foreach obstruction [$block getObstructions] {
     set tie_box [$tie getBBox]
     if {[$box xMin] < [$tie_box xMax] && [$tie_box xMin] < [$box xMax]
         && [$box yMin] < [$tie_box yMax] && [$tie_box yMin] < [$box yMax]} {
+      dict set track [$tie getName] [expr {([$box xMin] + [$box xMax]) / 2}]
       odb::dbObstruction_destroy $obstruction
       incr cleared
       break
@@ -346,6 +350,50 @@ dict for {name net} $touched {
     error "$name has no wires after routing"
   }
 }
+
+# The tie that a bit no longer reads gets the obstruction over its half of the track, as the base
+# stage draws it: from its pin to 0.48 um short of the reading pin.
+proc largest_shape {mterm} {
+  set best ""
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set area [expr {double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
+      if {$best eq "" || $area > [lindex $best 0]} {
+        set best [list $area [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lrange $best 1 end]
+}
+proc pin_box {iterm} {
+  set inst [$iterm getInst]
+  lassign [largest_shape [$iterm getMTerm]] x0 y0 x1 y1
+  lassign [$inst getLocation] x y
+  set height [[$inst getMaster] getHeight]
+  if {[$inst getOrient] eq "MX"} {
+    return [list [expr {$x + $x0}] [expr {$y + $height - $y1}] [expr {$x + $x1}] [expr {$y + $height - $y0}]]
+  }
+  return [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+}
+set margin [expr {round(0.48 * $dbu)}]
+set half [expr {round(0.1 * $dbu)}]
+foreach item $freed {
+  lassign $item new_tie old_tie old_output reading
+  if {![dict exists $track [$new_tie getName]]} {
+    error "no track obstruction was found on [$new_tie getName]"
+  }
+  set x [dict get $track [$new_tie getName]]
+  lassign [pin_box $reading] pin_x0 pin_y0 pin_x1 pin_y1
+  lassign [pin_box $old_output] tie_x0 tie_y0 tie_x1 tie_y1
+  if {$tie_y0 > $pin_y1} {
+    set extent [list [expr {$pin_y1 + $margin}] $tie_y1]
+  } else {
+    set extent [list $tie_y0 [expr {$pin_y0 - $margin}]]
+  }
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer Metal2] \
+    [expr {$x - $half}] [lindex $extent 0] [expr {$x + $half}] [lindex $extent 1]
+}
+puts "Metal ECO: [llength $freed] track obstructions drawn over the ties no longer read"
 
 # Rules and antennas of the whole layout
 # The rule check writes nothing when it finds nothing.
