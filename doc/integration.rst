@@ -477,9 +477,10 @@ their tie-lows, and the other cell of each pair has an open output. A metal
 revision flips a bit by moving the via from one tie's output to the other's
 and the wire to the other half of the Metal2 track, which changes Via1 and
 Metal2 only. A Metal2 obstruction in the database keeps the open tie's half
-of the track free, and the ECO stage takes it off a tie before it connects
-that tie. Release 3.2 cannot be told from releases 3.0 and 3.1 by IDCODE.
-The first metal revision should set its own value.
+of the track free. The ECO stage takes it off a tie before it connects that
+tie, and draws it over the half that the flip frees. Release 3.2 cannot be
+told from releases 3.0 and 3.1 by IDCODE. The first metal revision should
+set its own value.
 
 ECO stage
 ~~~~~~~~~
