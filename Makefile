@@ -328,8 +328,8 @@ patterns: pattern-set $(PATTERNS_STUCK_AT) atpg-small atpg-small-bad stil-case s
 # patterns-atspeed) that make would run beside the one the list starts, both writing one sets.sum
 # or baseline log, so there each check waits for the set and the runs it reads.
 ifneq ($(filter patterns,$(MAKECMDGOALS)),)
-$(PATTERNS_STUCK_AT): pattern-set
-$(PATTERNS_AT_SPEED) patterns-atspeed-sdf-files patterns-atspeed-sample: pattern-set-atspeed
+$(PATTERNS_STUCK_AT) patterns-exist bist-faults-exist: pattern-set
+$(PATTERNS_AT_SPEED) patterns-atspeed-exist patterns-atspeed-sdf-files patterns-atspeed-sample: pattern-set-atspeed
 patterns-faults: patterns-sim
 endif
 ifneq ($(filter patterns patterns-atspeed,$(MAKECMDGOALS)),)
