@@ -247,6 +247,28 @@ scan-tables-bad: doc/scan_chains.csv
 # worst setup and hold path of each mode at each corner, for the run record; the bad input has an
 # item that cannot be read
 SIGNOFF_REPORT ?= build/signoff/$(SIGNOFF_NAME)/report.json
+# The retimed scan enable's worst setup and hold paths, through the trees in atspeed and from the pad
+# in shift, at the slow and the fast corner, on the final layout with sign-off's parasitics. The bad
+# input renames one retime flop in a copy of the DEF, which the script must refuse.
+ENABLE_TIMING = $(BUILD)/enable_timing
+enable_timing = ENABLE_LEFS="$$(cat $(PATTERNS_LEFS))" ENABLE_LIBERTY="$(PATTERNS_LIBERTY_$(2))" ENABLE_DEF=$(3) \
+  ENABLE_SPEF=$(PATTERNS_PARASITICS)/$(2).spef ENABLE_MODE=$(1) ENABLE_CORNER=$(2) $(LAYOUT_TOOL) scripts/enable_timing.tcl
+.PHONY: enable-timing enable-timing-bad
+ENABLE_RUNS = $(foreach mode,atspeed shift,$(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(mode)_$(corner)))
+enable-timing:
+	@mkdir -p $(ENABLE_TIMING)
+	@$(foreach run,$(ENABLE_RUNS),$(call enable_timing,$(firstword $(subst _, ,$(run))),$(patsubst $(firstword $(subst _, ,$(run)))_%,%,$(run)),$(PATTERNS_DEF)) \
+	  > $(ENABLE_TIMING)/$(run).rpt 2>&1 || { tail -5 $(ENABLE_TIMING)/$(run).rpt; exit 1; };)
+	@cat $(foreach run,$(ENABLE_RUNS),$(ENABLE_TIMING)/$(run).rpt) | grep '^enable '
+	@if cat $(foreach run,$(ENABLE_RUNS),$(ENABLE_TIMING)/$(run).rpt) | grep '^enable ' | grep -q 'slack -'; then \
+	  echo "enable-timing: negative slack"; exit 1; fi
+enable-timing-bad:
+	@mkdir -p $(ENABLE_TIMING)
+	sed 's/ scan_enable_retime_0 / scan_enable_renamed_0 /' $(PATTERNS_DEF) > $(ENABLE_TIMING)/renamed.def
+	@if $(call enable_timing,atspeed,slow_1p08V_125C,$(ENABLE_TIMING)/renamed.def) > $(ENABLE_TIMING)/renamed.rpt 2>&1; then \
+	  echo "enable-timing-bad: a layout with eight retime cells passed"; exit 1; fi
+	@grep -F 'nine retime flops and latches' $(ENABLE_TIMING)/renamed.rpt
+
 worst-paths:
 	@python3 scripts/worst_paths.py $(SIGNOFF_REPORT)
 worst-paths-bad:
@@ -360,7 +382,8 @@ signoff: signoff-folder gds
 	  $(MAKE) current-density NETCHECK_IR=$(BIST_POWER)/ir || status=1; \
 	  $(MAKE) chain-list chain-list-bad pad-drc pad-drc-bad pinout pinout-bad chain-order chain-order-bad \
 	    scan-tables scan-tables-bad fail-map fail-map-bad || status=1; \
-	  $(MAKE) spares-check spares-check-bad revision-check revision-check-bad || status=1; exit $$status
+	  $(MAKE) spares-check spares-check-bad revision-check revision-check-bad || status=1; \
+	  $(MAKE) enable-timing enable-timing-bad || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)
