@@ -705,6 +705,21 @@ setup slack of the final layout is +0.314 ns at the slow corner (R29), so a
 pair 100 ps early still leaves 0.214 ns. The high
 phases (3.636 ns each) are set by the table above.
 
+rx_clk and tck windows
+~~~~~~~~~~~~~~~~~~~~~~
+
+From release 4.0 the set ends with launch-on-capture patterns for the
+``rx_clk`` and ``tck`` logic, with ``clk`` held low. Their loads end as before
+``launch_capture``. ``launch_capture_rx`` has the same four cycles, but its
+third is in timing set ``atspeed_rx``: ``rx_clk`` rises at 10 ns and 20 ns and
+falls at 15 ns and 25 ns, while ``clk`` and ``jtag_tck`` stay low. The
+tester's ``rx_clk`` channel must hold the 10 ns between the rising edges
+within +-100 ps, as for ``clk``'s pair. ``launch_capture_tck`` needs no
+timing set of its own: after the two cycles with every clock low, two
+``tester`` cycles pulse ``jtag_tck`` alone, and ``unload_start`` follows, so
+it takes five cycles. The rules on held inputs and strobes are those of the
+``clk`` window.
+
 Pattern set
 ~~~~~~~~~~~
 
