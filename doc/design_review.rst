@@ -1189,17 +1189,18 @@ pad's level. The rows below are ranked by severity.
        take the same enable at the same tester edge through their own clock
        trees, which makes a hold race between clocks.
      - high
-     - Every ``rx_clk`` and ``tck`` flop, the heads and the falling-edge run
-       included, takes a ninth enable retimed in the same way on the falling
-       edge of ``jtag_tck``. Before a capture it falls at 20 ns of the last
-       load cycle, after the last shift of every such flop, and in a
-       launch-on-shift window it stays high, where those clocks do not
-       pulse. The eight ``clk`` trees then reach ``clk`` flops and clock
-       gates alone. Scan enable and Procedure say which flops take which
-       enable.
-     - open: the pattern bench from the pads on a stitched netlist for both
-       sets, with ``scan_enable_at_shift`` sampled at the falling edges of
-       chain 7's run; the stitch's chain report naming each flop's enable
+     - The three falling-edge flops take their enable through a latch that
+       is open while ``clk`` is low (``scan_enable_lockup_7``) and a gate of
+       their own, so it falls after the last shift's falling edge. The
+       ``rx_clk`` and ``tck`` rising-edge flops keep their band's enable:
+       their edges are in phase with ``clk``'s in shift and capture, and
+       capture times the paths (DR-65). Scan enable gives both.
+     - The scan flush on the routed netlist checks every ``SCE`` at each
+       rising and falling shift edge and at the capture edge, and fails on a
+       record without the last load edge's pins (``make scan-flush
+       scan-flush-bad``); ``scan_enable_at_shift`` at the falling edges of
+       chain 7's run on every pattern of both sets; the one-band unit bench
+       with a falling-edge flop (``make scan-enable-unit``), R30
    * - DR-65
      - In ``atspeed`` the trees reach the ``SCE`` pins of the 221 ``rx_clk``
        and ``tck`` flops of the chains as well. The at-speed constraints
@@ -1221,9 +1222,12 @@ pad's level. The rows below are ranked by severity.
        constraints. Scan enable states both checks of the trees, setup at
        the slow corner in ``atspeed`` and hold at the fast corner in
        ``atspeed`` and ``capture``.
-     - open: sign-off timing of ``atspeed`` and ``capture`` at both corners
-       on the first 4.0 layout, with the run record giving the number of
-       ``SCE`` endpoints timed from the retime flops and the worst of them
+     - Done with the second fix: ``atspeed`` bounds the paths from the
+       retime flops and the latch to ``rx_clk`` and ``tck`` within 7 ns and
+       cuts their hold, and ``capture`` times them at the tester's rate,
+       setup and hold, at both corners. ``make enable-timing`` reports the
+       trees' worst setup and hold paths in ``atspeed`` and from the pad in
+       shift (R30).
    * - DR-66
      - Both STIL files have one ``load_unload`` whose condition holds
        ``spi_cs_n`` at 1 through the whole ``Shift``, while the plan needs
@@ -1251,9 +1255,14 @@ pad's level. The rows below are ranked by severity.
        say how long before each procedure the pin must fall, and that the
        enable follows it one edge late. The plan lists the stuck-at set,
        whose loads change too, among the sets to regenerate.
-     - open: ``make handoff-check`` with a bad input whose load keeps the
-       pad high before a capture; the pattern bench of both sets from the
-       pads
+     - The load carries ``spi_cs_n`` as a per-cycle parameter of the
+       ``Shift`` (test procedure, Tester timing). The pattern bench fails on
+       a capture load whose pad falls a cycle late and on a
+       ``launch_shift`` load whose pad falls a cycle early (``make
+       patterns-sim-bad``, ``make patterns-atspeed-sim-bad``); the test
+       procedure, the interface specification and the integration notes say
+       when the pin falls and that it must pass unchanged. The hand-off's
+       read-back of the new form was not run (R30).
    * - DR-67
      - Stuck-at patterns refuses every sequential cell but scan flops, clock
        gates and lockup latches, and it knows a flop outside the chains only
@@ -1279,9 +1288,14 @@ pad's level. The rows below are ranked by severity.
        load that ends as before ``launch_shift`` and one ``clk`` pulse, so
        that a retime flop that drops the enable early shows in its chain's
        unload. Test names the retime flops as a second exception.
-     - open: ``make atpg-small`` and ``make atpg-small-atspeed`` with a
-       retime flop, with their bad inputs; the class of every retime-path
-       fault in both coverage reports
+     - The generator finds the retime flops by name and structure and gives
+       them a known start level, 0 before a capture and 1 at the launch of
+       launch on shift, except under a fault that raises their ``D``, which
+       starts them high (14 stuck-at classes). The small circuit
+       ``atpg_small_shift`` has a band with a retime flop and is checked
+       against the exhaustive search, and a run that takes the start level
+       as unknown fails (``make atpg-small-atspeed-bad``). The chain-test
+       load that would show an early fall was not added. R30.
    * - DR-68
      - The eight retime flops have no RTL counterpart, and sign-off's
        configuration names only scan flops, chains, lockup latches and the
@@ -1299,8 +1313,10 @@ pad's level. The rows below are ranked by severity.
        of the chains by name, with this row as the reason for the RTL
        change. The configuration's reason for added cells names the retime
        flops.
-     - open: sign-off's equiv, structure and crossing checks on the trial
-       netlist, then on the first 4.0 layout
+     - Sign-off's rtl, equiv, structure and crossings checks passed on the
+       4.0 layout, with the ``[[inserted]]`` reason naming the retime cells
+       and crossing entries for the scan paths in ``capture`` and
+       ``atspeed`` (R30)
    * - DR-69
      - Checks requires a bad input for every check, but the plan gives none
        for ``scan_enable_at_shift`` and ``scan_enable_at_capture``. As
@@ -1328,9 +1344,11 @@ pad's level. The rows below are ranked by severity.
        the chain list and fails on three bad inputs (a ``clk`` flop on the
        pad's enable, a flop on another band's tree, a retime flop in a
        chain). Checks bounds the launch-on-shift part of the timed sample.
-     - open: ``make patterns-atspeed-sim-bad``, ``make scan-enable`` with
-       the new bad inputs, and the timed sample's bad inputs on the first
-       4.0 set
+     - ``make patterns-atspeed-sim-bad`` (11 bad inputs, the two pad
+       timings among them), ``make scan-enable-bad`` (27) and
+       ``scan-flush-bad`` (18), the close-pulse bad input with a part of
+       first-detection launch-on-shift patterns, and the timed sample's
+       bound of 2,000 patterns (R30)
    * - DR-70
      - Structures in the window and the AU definition keep the nine read
        selects loaded 0 and still, and the generator fixes only their loaded
@@ -1346,8 +1364,11 @@ pad's level. The rows below are ranked by severity.
        to 0, the launch frame takes each select's ``SCD`` like any other
        ``clk`` flop's, and Structures in the window and the AU definition
        describe both kinds.
-     - open: ``make atpg-small-atspeed`` with a read select behind a flop
-       loaded 1; the pattern bench on the kit's SRAM model
+     - The launch frame takes each select's ``SCD`` through the netlist like
+       any ``clk`` flop's, so a select that shifts to 1 leaves its capture
+       flops unknown in the model. Every launch-on-shift pattern ran from the
+       pads on the kit's and the strict SRAM model with no mismatch (R30).
+       The small circuit has no read select.
    * - DR-71
      - Change b expects 4,500 to 4,900 of the 4,901 slow falls on the
        enable. The 221 ``rx_clk`` and ``tck`` flops of the chain list do not
@@ -1368,8 +1389,10 @@ pad's level. The rows below are ranked by severity.
        every ``rx_clk`` path that test mode opens, and a pattern estimate,
        or it leaves the plan's figure. The plan names the attempts that the
        rule for a missed target asks for if 85% is missed again.
-     - open: the structural count on R29's netlist; the causes table of the
-       first 4.0 set against R29's
+     - The causes table of the 4.0 set against R29's in R30: launch on shift
+       detected 6,870 faults first, and change d was built with its
+       procedures, timing set and constraints. The structural count was not
+       made.
    * - DR-72
      - At the launch of launch on shift every ``clk`` flop shifts, so with
        random fill about half of the 3,973 ``clk`` flops (about 1,990)
@@ -1388,9 +1411,9 @@ pad's level. The rows below are ranked by severity.
        each kind. Power in the window states the dynamic drop on the trees
        as unchecked, or the slow-corner timing of the trees keeps a margin
        for it.
-     - open: ``make atspeed-power`` on the busiest launch-on-shift window;
-       the launch toggles of every launch-on-shift pattern in
-       ``patterns.txt``
+     - ``make atspeed-power`` on the busiest window of each kind (R30), and
+       ``patterns.txt`` gives every pattern's launch toggles. The repeat
+       fill was not built, and the dynamic drop is not analysed.
    * - DR-73
      - Scan enable says that the next placement puts the retime flop and
        gate by their loads. The stage after the stitch is detailed
@@ -1408,8 +1431,10 @@ pad's level. The rows below are ranked by severity.
        gives each clock gate the enable of the band that holds most of its
        flops. Scan enable states that exception. The run record gives each
        tree's buffers, depth and worst ``SCE`` arrival at both corners.
-     - open: the placed-design check on the stitched layout; the record of
-       the first 4.0 layout
+     - The stitch places both cells at the band's centre and gives each
+       clock gate the band that holds most of its flops (traceback bank 0
+       moved to band 3). The scan-enable check's structure step fails on a
+       gate whose band does not match its place (R30).
    * - DR-74
      - The at-speed constraints still give as the reason for their case
        analysis that ``spi_cs_n`` low keeps the flops on their functional
@@ -1427,4 +1452,9 @@ pad's level. The rows below are ranked by severity.
        shift timing for the hold at the launch edge, which checks the same
        ``clk`` edges on the same tree. ``capture`` bounds the pad's paths to
        the retime flops and the ``SCE`` pins within 15 ns.
-     - open: sign-off timing of ``capture`` with the bound; the table's row
+     - The reasons in the constraints were rewritten for both kinds, and
+       the table's row for the scan-input hold cut cites the assertions at
+       the launch of ``launch_shift``. The pad's paths stay under case
+       analysis in every mode. ``make enable-timing`` times them from the
+       tester's 25 ns edge to every ``SCE`` at both corners, +9.368 ns of
+       setup at the slow corner on R30's layout.
