@@ -46,10 +46,8 @@ set_multicycle_path -hold -end 1 -from $held_inputs -to [get_clocks tck]
 set_multicycle_path -setup 5 -from [get_clocks clk] -to $core_outputs
 set_multicycle_path -hold 4 -from [get_clocks clk] -to $core_outputs
 
-# After rx_clk's capture rise the first strobe comes 50 ns later, five of its periods, and we give
-# four for margin. After tck's it comes 70 ns later, more than its one period.
-set_multicycle_path -setup 4 -from [get_clocks rx_clk] -to $core_outputs
-set_multicycle_path -hold 3 -from [get_clocks rx_clk] -to $core_outputs
+# No rx_clk flop drives a strobed output. After tck's capture the first strobe comes 70 ns later,
+# more than its one period, so jtag_tdo needs no exception.
 
 # Crossings and scan inputs
 # Only one clock pulses in a window, so a crossing carries a level set in shift, and the generator
