@@ -862,22 +862,39 @@ testbench assertion below.
        capture, so the checker is seen to reach each flop. Its bad input
        moves one flop's scan enable onto ``spi_cs_n`` alone, and the run
        fails naming that flop. Shift timing checks the hold of every scan
-       input.
+       input. From release 4.0 a scan input is also taken in ``atspeed`` at
+       the launch pulse of ``launch_shift``, a shift edge whose data the last
+       slow shift edge launched a tester cycle before. The pattern bench's
+       ``scan_enable_at_shift`` and ``scan_enable_at_capture`` check the
+       enable at every such edge on every pattern, and their bad inputs (a
+       load whose pad falls a cycle late before ``launch_capture`` or a
+       cycle early before ``launch_shift``) fail.
    * - ``set_multicycle_path -setup -end 4`` and ``-hold -end 3 -from
-       $core_inputs`` (``constraints/atspeed.sdc``, lines 28 and 29)
-     - ``rst_n``, ``spi_sclk`` and ``spi_sdio`` to ``clk``, ``rx_clk`` and
-       ``tck`` registers in ``atspeed``
+       $held_inputs`` (``constraints/atspeed.sdc``, lines 33 and 34)
+     - every input with a tester budget (the rx bus, ``jtag_tms``,
+       ``jtag_tdi``, ``rst_n``, ``spi_sclk`` and ``spi_sdio``) to ``clk``,
+       ``rx_clk`` and ``tck`` registers in ``atspeed``; from release 4.0
+       the rx bus and the TAP inputs too, since ``rx_clk`` is timed at 10 ns
      - The pattern bench's assertion ``inputs_held`` on every at-speed
        pattern (``make patterns-atspeed-sim``, on the kit's and the strict
        SRAM model): no input but the scan enable changes from the last shift
        cycle to the capture pulse. A held input last changes at most 15 ns
        into that shift cycle and the launch pulse comes 130 ns after its
        start, so four periods of the capturing clock (29.1 ns of ``clk``)
-       are conservative. Its bad input, a STIL whose ``launch_capture``
-       changes a data pin, fails on the assertion (``make
-       patterns-atspeed-sim-bad``).
+       are conservative, and for ``rx_clk`` four periods are 40 ns. Its bad
+       input, a STIL whose ``launch_capture`` changes a data pin, fails on
+       the assertion (``make patterns-atspeed-sim-bad``), as do the windows
+       of ``rx_clk`` and ``tck`` that drive ``jtag_tdi`` in their dead cycle
+       (``make stil-case-bad``).
+   * - ``set_multicycle_path -setup -end 2`` and ``-hold -end 1 -from
+       $held_inputs -to [get_clocks tck]`` (``constraints/atspeed.sdc``,
+       lines 38 and 39)
+     - the same inputs to ``tck`` registers
+     - ``inputs_held`` in the ``tck`` window, whose first pulse comes 115 ns
+       after the last input change, so two ``tck`` periods (80 ns) are
+       conservative. The same bad inputs.
    * - ``set_multicycle_path -setup 5`` and ``-hold 4 -from [get_clocks clk]
-       -to $core_outputs`` (``constraints/atspeed.sdc``, lines 36 and 37)
+       -to $core_outputs`` (``constraints/atspeed.sdc``, lines 46 and 47)
      - ``clk`` registers to ``tx_data``, ``tx_clk`` and ``spi_sdio`` in
        ``atspeed``
      - The assertion ``outputs_after_capture`` on every at-speed pattern: no
