@@ -715,6 +715,13 @@ class Model:
                 continue
             if node in outputs:
                 table[node] = table[outputs[node]]
+            elif self.program[node] is LOCKUP_LATCH and self.fanin[node][0] in table:
+                # The enable latch of the falling-edge TAP flops passes q while its reset is held
+                # high in test mode.
+                reset = self.fanin[node][LOCKUP_LATCH[0].index("RESET_B")]
+                if self.held_level(reset, {self.reset_port: 1, self.test_mode_port: 1}) != 1:
+                    raise Failure(f"{self.label[node]}: RESET_B is not held high by {self.reset_port} in test mode")
+                table[node] = table[self.fanin[node][LOCKUP_LATCH[0].index("D")]]
             elif self.kind[node] == SOURCE_ONE:
                 table[node] = full
             elif self.kind[node] == GATE and all(source in table for source in self.fanin[node]):
