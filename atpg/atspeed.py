@@ -22,7 +22,8 @@ from simulate import ALL, WORD, Engine  # noqa: E402
 from transition import LATCH, LAUNCH_CLOCK, LEVEL, NO_PULSE, NO_SITE, PULSE, TRANSITIONS, Sensitivity, Targets, \
     TransitionFaults, TransitionGenerator, TwoFrameModel, chain_clocks, condition_masks, test_point_cells  # noqa: E402
 import stil  # noqa: E402
-from stil import LAUNCH_CAPTURE, LAUNCH_SHIFT  # noqa: E402
+from domains import DomainWindows  # noqa: E402
+from stil import DOMAIN_PROCEDURES, LAUNCH_CAPTURE, LAUNCH_SHIFT  # noqa: E402
 
 # kinds of pin that a fault's fanout reaches, for the causes
 CAPTURED, MASKED, HOLDING, SHIFT_DATA, SCAN_ENABLE, RESET, CLOCK, MEMORY, OUTPUT = (1 << k for k in range(9))
@@ -60,19 +61,19 @@ class AtSpeed(Patterns):
 
     # the window
 
-    def prepare_window(self):
-        """Levels of the inputs in the window, the two frames, the launching flops and the masked
-        capture strobes."""
+    def prepare_window(self, clock=LAUNCH_CLOCK):
+        """Levels of the inputs in the window of the clock that pulses, the two frames, the
+        launching flops and the masked capture strobes."""
         model, arguments = self.model, self.arguments
         started = time.time()
         levels = {port: 0 for port in self.data_pins if port not in self.scan_in}
         levels.update({arguments.test_mode: 1, arguments.reset: 1, arguments.scan_enable: 0})
         for port in model.clock_source:
-            levels[port] = 1 if port == LAUNCH_CLOCK else 0
-        if LAUNCH_CLOCK not in model.clock_source:
-            raise Failure(f"no clock input {LAUNCH_CLOCK}")
+            levels[port] = 1 if port == clock else 0
+        if clock not in model.clock_source:
+            raise Failure(f"no clock input {clock}")
         self.window_levels = levels
-        self.launch_clock = LAUNCH_CLOCK
+        self.launch_clock = clock
         self.free_scan_in()
         frames = TwoFrameModel(model, levels, self.kept_scan_in)
         self.frames = frames
@@ -82,24 +83,26 @@ class AtSpeed(Patterns):
             self.fixed[frames.states[name]] = 0
         # The retime flops start launch on capture low and launch on shift high; without them the
         # enable cannot be high at the launch pulse, and only launch on capture is possible.
-        self.modes = [LAUNCH_CAPTURE, LAUNCH_SHIFT] if model.retimed else [LAUNCH_CAPTURE]
-        self.start_level = {LAUNCH_CAPTURE: 0, LAUNCH_SHIFT: 1}
+        if clock == LAUNCH_CLOCK:
+            self.modes = [LAUNCH_CAPTURE, LAUNCH_SHIFT] if model.retimed else [LAUNCH_CAPTURE]
+        window_modes = self.modes if clock == LAUNCH_CLOCK else [DOMAIN_PROCEDURES[clock]]
+        self.start_level = {LAUNCH_CAPTURE: 0, LAUNCH_SHIFT: 1, **dict.fromkeys(DOMAIN_PROCEDURES.values(), 0)}
         if arguments.retime_start == "unknown":
-            self.start_level = {LAUNCH_CAPTURE: None, LAUNCH_SHIFT: None}
+            self.start_level = dict.fromkeys(self.start_level)
         self.mode_fixed = {}
-        for mode in self.modes:
+        for mode in window_modes:
             self.mode_fixed[mode] = dict(self.fixed)
             for name in model.retime_names:
                 if self.start_level[mode] is not None:
                     self.mode_fixed[mode][frames.states[name]] = self.start_level[mode]
         self.say(f"two frames: {len(frames.kind)} nodes, {max(frames.level)} levels, fixed inputs "
                  f"{len(levels)}, scan-in pins free in the window {len(self.free_ports)}, at a flop's load "
-                 f"{len(self.kept_scan_in)}; procedures {' '.join(self.modes)}")
+                 f"{len(self.kept_scan_in)}; procedures {' '.join(window_modes)}")
 
         # clock domains: the flop's clock pin in the launch frame, against the chain file
         self.mode_levels = {mode: self.engine.good({node: constant(level) for node, level in fixed.items()})
                             for mode, fixed in self.mode_fixed.items()}
-        one, zero = self.mode_levels[LAUNCH_CAPTURE]
+        one, zero = self.mode_levels[window_modes[0]]
         self.constant_levels = (one, zero)
         clock_index = model.program[model.next[self.flop_names[0]]][0].index("CLK")
         listed = chain_clocks(arguments.chains)
@@ -110,9 +113,9 @@ class AtSpeed(Patterns):
             clock = frames.fanin[node][clock_index]
             # A clock gate that the window leaves to its enable gives a pulse that the loads decide.
             still = int(zero[clock]) == int(ALL)
-            if still == (listed.get(name) == LAUNCH_CLOCK):
+            if still == (listed.get(name) == self.launch_clock):
                 raise Failure(f"{name} is on {listed.get(name)} in the chain file, but its clock pin "
-                              f"{'stays low' if still else 'pulses'} with {LAUNCH_CLOCK} alone pulsing")
+                              f"{'stays low' if still else 'pulses'} with {self.launch_clock} alone pulsing")
             if not still:
                 self.launching.add(name)
                 if int(one[clock]) != int(ALL):
@@ -126,7 +129,7 @@ class AtSpeed(Patterns):
 
         # crossings: a capture that a held flop can change through the open edges of the capture frame
         self.sensitivities = {mode: Sensitivity(frames, *levels) for mode, levels in self.mode_levels.items()}
-        sensitivity = self.sensitivities[LAUNCH_CAPTURE]
+        sensitivity = self.sensitivities[window_modes[0]]
         self.sensitivity = sensitivity
         holding = [frames.frames[1][model.states[name]] for name in self.flop_names if name not in self.launching]
         reached = set()
@@ -155,7 +158,7 @@ class AtSpeed(Patterns):
                 self.observed[frames.next[1][name]] = rank
                 self.rank_of[rank] = (chain, bit, name)
         self.observed_nodes = set(int(node) for node in np.nonzero(self.observed >= 0)[0])
-        self.say(f"window: {len(self.launching)} flops launch and capture on {LAUNCH_CLOCK} ({gated} behind a clock "
+        self.say(f"window: {len(self.launching)} flops launch and capture on {self.launch_clock} ({gated} behind a clock "
                  f"gate that their loads open), "
                  f"{len(self.flop_names) - len(self.launching)} hold, {len(self.masked)} capture strobes masked "
                  f"({len(self.reset_open)} for a reset that is not held), {time.time() - started:.1f} s")
@@ -833,12 +836,14 @@ class AtSpeed(Patterns):
             handle.write("# At-speed patterns of oyonnax_atspeed.stil, written by atpg/atspeed.py: faults detected "
                          "first, clk flops that toggle at the capture and at the launch pulse, and whether the "
                          "pattern is the first to detect a fault in an SRAM wrapper, a test point or the TAP and BIST "
-                         "controls, and whether it is launched on shift\n")
-            handle.write("pattern detected capture_toggles launch_toggles sram test_point tap_bist launch_shift\n")
+                         "controls, whether it is launched on shift, and its procedure; the toggles count the flops "
+                         "of the clock that pulses\n")
+            handle.write("pattern detected capture_toggles launch_toggles sram test_point tap_bist launch_shift "
+                         "procedure\n")
             for number, (found, (launch, capture), flags, pattern) in enumerate(zip(
                     self.first_found, self.activity, self.pattern_flags, self.patterns)):
                 handle.write(f"pattern_{number} {found} {capture} {launch} {flags['sram']} {flags['test_point']} "
-                             f"{flags['control']} {int(pattern[2] == LAUNCH_SHIFT)}\n")
+                             f"{flags['control']} {int(pattern[2] == LAUNCH_SHIFT)} {pattern[2]}\n")
 
     def class_row(self, numbers):
         counts = Counter(self.status.get(n, "ND") for n in numbers)
@@ -854,7 +859,7 @@ class AtSpeed(Patterns):
         for number, (representative, _) in enumerate(self.faults.classes):
             by_unit[self.faults.faults[representative].unit][self.status.get(number, "ND")] += 1
         uncollapsed, collapsed = self.faults.counts_by_unit()
-        cycles = stil.atspeed_cycles(len(self.patterns), self.length)
+        cycles = stil.atspeed_cycles([pattern[2] for pattern in self.patterns], self.length)
         lines = []
         lines.append("Transition-delay coverage of the at-speed pattern set (" +
                      " and ".join(MODE_NAMES[mode] for mode in self.modes) + ")")
@@ -866,11 +871,14 @@ class AtSpeed(Patterns):
             lines.append(f"class {name} {classes[name]}")
         lines.append(f"fault coverage {100.0 * classes['DT'] / total:.2f}%")
         lines.append(f"transition test coverage {100.0 * classes['DT'] / (total - untestable):.2f}%")
-        shifted = sum(1 for pattern in self.patterns if pattern[2] == LAUNCH_SHIFT)
+        procedures = Counter(pattern[2] for pattern in self.patterns)
+        windows = getattr(self, "domain_found", {})
         lines.append(f"patterns {len(self.patterns)} at-speed patterns and the chain test")
-        lines.append(f"procedures {len(self.patterns) - shifted} {LAUNCH_CAPTURE}, {shifted} {LAUNCH_SHIFT}; "
-                     f"DT {classes['DT'] - len(self.shifted)} by {LAUNCH_CAPTURE}, {len(self.shifted)} by the "
-                     f"{LAUNCH_SHIFT} top-off")
+        lines.append(f"procedures {procedures[LAUNCH_CAPTURE]} {LAUNCH_CAPTURE}, {procedures[LAUNCH_SHIFT]} "
+                     f"{LAUNCH_SHIFT}" + "".join(f", {procedures[mode]} {mode}" for mode in windows) +
+                     f"; DT {classes['DT'] - len(self.shifted) - sum(map(len, windows.values()))} by "
+                     f"{LAUNCH_CAPTURE}, {len(self.shifted)} by the {LAUNCH_SHIFT} top-off" +
+                     "".join(f", {len(found)} by {mode}" for mode, found in windows.items()))
         lines.append(f"test cycles {cycles}, test time {cycles * 40e-9 * 1e3:.3f} ms at 40 ns")
         pulses = [n for n in range(total) if self.targets.kind[n] == PULSE]
         lines.append(f"clock pins graded as lost pulses {len(pulses)}, DT "
@@ -892,6 +900,8 @@ class AtSpeed(Patterns):
                      f"needs one, and the clock pins that do not pulse")
         lines.append(heading)
         lines.append(f"domains {self.class_row(sorted(self.areas['domains']))}")
+        if hasattr(self, "domain_windows"):
+            lines.extend(self.domain_windows.report_lines(Counter(self.groups.values())))
         lines.append("")
         masked_by = Counter("reset not held" if name in self.reset_open else "crossing" for name in self.masked)
         lines.append(f"crossings: {masked_by['crossing']} capture strobes masked for a held flop in their input cone "
@@ -1029,6 +1039,8 @@ def main():
         patterns.classify_untestable()
         patterns.regrade()
         patterns.top_off()
+        patterns.domain_windows = DomainWindows(patterns)
+        patterns.domain_windows.run()
         patterns.flags()
         patterns.causes()
         patterns.write()

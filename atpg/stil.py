@@ -80,7 +80,8 @@ def enable_levels(length, procedure):
     """spi_cs_n in each shift cycle of a load, by the procedure that follows it. It falls at 25 ns
     of the second-last cycle before a capture, so that the last shift edge sets every retime flop
     low, and of the last cycle before launch_shift, whose launch pulse is one more shift."""
-    if procedure in ("capture", "memory", "memory_capture", "launch_capture"):
+    if procedure in ("capture", "memory", "memory_capture", "launch_capture", "launch_capture_rx",
+                     "launch_capture_tck"):
         return "1" * (length - 2) + "00"
     if procedure == "launch_shift":
         return "1" * (length - 1) + "0"
@@ -273,9 +274,22 @@ LAUNCH_CAPTURE, LAUNCH_SHIFT = "launch_capture", "launch_shift"
 LAUNCH_CAPTURE_CYCLES = 4
 LAUNCH_EDGES = ("10ns", "13.636ns", "17.272ns", "20.908ns")
 
+# The rx_clk and tck windows, with clk held: rx_clk's pair at its 10 ns period in its own timing
+# set, and tck's pair as two tester cycles that pulse tck alone.
+LAUNCH_CAPTURE_RX, LAUNCH_CAPTURE_TCK = "launch_capture_rx", "launch_capture_tck"
+DOMAIN_PROCEDURES = {"rx_clk": LAUNCH_CAPTURE_RX, "jtag_tck": LAUNCH_CAPTURE_TCK}
+RX_EDGES = ("10ns", "15ns", "20ns", "25ns")
+WINDOW_CYCLES = {LAUNCH_CAPTURE: LAUNCH_CAPTURE_CYCLES, LAUNCH_SHIFT: LAUNCH_CAPTURE_CYCLES,
+                 LAUNCH_CAPTURE_RX: LAUNCH_CAPTURE_CYCLES, LAUNCH_CAPTURE_TCK: LAUNCH_CAPTURE_CYCLES + 1}
+
 
 def atspeed_cycles(patterns, length):
-    return SETUP_CYCLES + 2 * length + patterns * (length + LAUNCH_CAPTURE_CYCLES) + length + END_CYCLES
+    """Test cycles of the at-speed set; patterns is a count of four-cycle windows or the list of
+    the patterns' procedures."""
+    windows = patterns * LAUNCH_CAPTURE_CYCLES if isinstance(patterns, int) else \
+        sum(WINDOW_CYCLES[procedure] for procedure in patterns)
+    count = patterns if isinstance(patterns, int) else len(patterns)
+    return SETUP_CYCLES + 2 * length + count * length + windows + length + END_CYCLES
 
 
 def write_atspeed(path, patterns, names, loads):
@@ -296,12 +310,17 @@ def write_atspeed(path, patterns, names, loads):
     add('  Title "Oyonnax-TCM at-speed scan patterns";')
     add(f'  Source "netlist sha256 {patterns.netlist_sum}";')
     shifted = sum(1 for pattern in patterns.patterns if pattern[2] == LAUNCH_SHIFT)
+    kinds = [pattern[2] for pattern in patterns.patterns]
+    domains = {procedure: kinds.count(procedure) for procedure in DOMAIN_PROCEDURES.values()}
     add(f"  Ann {{* written by atpg/atspeed.py, seed {patterns.arguments.seed}; {len(patterns.patterns)} at-speed "
-        f"patterns (transition faults) after the chain test, {len(patterns.patterns) - shifted} launch on capture, "
-        f"then {shifted} launch on shift; load {length} shift cycles at 40 ns; launch_capture and launch_shift: "
+        f"patterns (transition faults) after the chain test, {kinds.count(LAUNCH_CAPTURE)} launch on capture, "
+        f"then {shifted} launch on shift, {domains[LAUNCH_CAPTURE_RX]} rx_clk and {domains[LAUNCH_CAPTURE_TCK]} "
+        f"jtag_tck launch on capture; load {length} shift cycles at 40 ns; launch_capture and launch_shift: "
         f"one dead cycle after the load, then {launch_clock} pulses at {LAUNCH_EDGES[0]} and {LAUNCH_EDGES[2]} "
         f"(7.272 ns apart) with the other clocks low, and the first unload strobe at 30 ns of the next cycle; "
-        f"{scan_enable} falls at 25 ns of the second-last shift cycle before launch_capture and of the last before "
+        f"launch_capture_rx: rx_clk pulses at {RX_EDGES[0]} and {RX_EDGES[2]} (10 ns apart); launch_capture_tck: "
+        f"jtag_tck pulses in two tester cycles (40 ns apart); {scan_enable} falls at 25 ns of the second-last "
+        f"shift cycle before launch_capture, launch_capture_rx and launch_capture_tck and of the last before "
         f"launch_shift *}}")
     add("}")
     add("")
@@ -349,6 +368,21 @@ def write_atspeed(path, patterns, names, loads):
     add("      \"_po\" { X { '0ns' X; } }")
     add("    }")
     add("  }")
+    if LAUNCH_CAPTURE_RX in kinds:
+        add('  WaveformTable "atspeed_rx" {')
+        add("    Period '40ns';")
+        add("    Waveforms {")
+        rise, fall, second_rise, second_fall = RX_EDGES
+        add(f"      \"rx_clk\" {{ 0 {{ '0ns' D; }} T {{ '0ns' D; '{rise}' U; '{fall}' D; '{second_rise}' U; "
+            f"'{second_fall}' D; }} }}")
+        for clock in CLOCKS:
+            if clock != "rx_clk":
+                add(f"      \"{clock}\" {{ 0 {{ '0ns' D; }} }}")
+        for signal, edge in held:
+            add(f"      {signal} {{ 01 {{ '{edge}' D/U; }} }}")
+        add("      \"_po\" { X { '0ns' X; } }")
+        add("    }")
+        add("  }")
     add("}")
     add("")
     add("ScanStructures {")
@@ -397,6 +431,7 @@ def write_atspeed(path, patterns, names, loads):
         unmasked = f'"_xo"={"X" * len(others)}; ' if others else ""
         add(f'    V {{ "clocks"={low}; "{scan_enable}"=1; {unmasked}"_so"=#; }}')
         add("  }")
+    write_domain_procedures(add, CLOCKS, scan_enable, masked, unmasked, kinds)
     add('  "test_end" {')
     add('    W "tester";')
     add(f'    V {{ "clocks"={low}; "{reset}"=0; "_po"={masked}; }}')
@@ -450,3 +485,28 @@ def write_atspeed(path, patterns, names, loads):
     add('  Call "test_end";')
     add("}")
     path.write_text("\n".join(lines) + "\n")
+
+
+def write_domain_procedures(add, clocks, scan_enable, masked, unmasked, used):
+    """launch_capture_rx and launch_capture_tck, where a pattern calls them: launch_capture's
+    first, second and last vectors around rx_clk's pair in atspeed_rx, or around two tester cycles
+    in which tck alone pulses."""
+    low = "0" * len(clocks)
+    for clock, procedure in DOMAIN_PROCEDURES.items():
+        if procedure not in used:
+            continue
+        add(f'  "{procedure}" {{')
+        add('    W "tester";')
+        add(f'    V {{ "clocks"={low}; "{scan_enable}"=0; "_po"={masked}; }}')
+        add("    V { }")
+        if procedure == LAUNCH_CAPTURE_RX:
+            add('    W "atspeed_rx";')
+            still = " ".join(f'"{other}"=0;' for other in clocks if other != clock)
+            add(f'    V {{ "{clock}"=T; {still} }}')
+            add('    W "tester";')
+        else:
+            pulse = "".join("P" if other == clock else "0" for other in clocks)
+            add(f'    V {{ "clocks"={pulse}; }}')
+            add(f'    V {{ "clocks"={pulse}; }}')
+        add(f'    V {{ "clocks"={low}; "{scan_enable}"=1; {unmasked}"_so"=#; }}')
+        add("  }")

@@ -307,10 +307,11 @@ class Targets:
     """What the two frames need of each collapsed fault: its kind, its sites in the frames and the
     launch-frame level that its pin must have.
 
-    A fault on a pin that carries clk's pulses is tried as lost pulses: a slow rise swallows both
-    pulses, so its flops keep their loads, and a slow fall stretches the launch pulse over the capture
-    pulse's rise, so its flops miss the capture. A pin on a clock that does not pulse in the window
-    has no effect there."""
+    A fault on a pin that carries the window's pulses is tried as lost pulses: a slow rise swallows
+    both pulses, so its flops keep their loads, and a slow fall stretches the launch pulse over the
+    capture pulse's rise, so its flops miss the capture. Behind an odd count of inverters the pulses
+    are low-going, so there the slow fall swallows both. A pin on a clock that does not pulse in the
+    window has no effect there."""
 
     def __init__(self, faults, frames, clock_levels):
         model = faults.model
@@ -329,7 +330,8 @@ class Targets:
                 if not pulsed:
                     self.add(NO_PULSE, [], None)
                     continue
-                copies = frames.sites(fault.sites, (0, 1) if fault.value == 0 else (1,))
+                leading = (fault.value == 0) != clock_inverted(model, fault.instance, fault.pin)
+                copies = frames.sites(fault.sites, (0, 1) if leading else (1,))
                 self.add(PULSE if copies else NO_SITE, copies, None)
             else:
                 copies = frames.sites(fault.sites, (1,))
@@ -343,6 +345,21 @@ class Targets:
         self.kind.append(kind)
         self.sites.append(sites)
         self.launch.append(launch)
+
+
+def clock_inverted(model, instance, pin):
+    """Whether a clock pin carries its pad's pulses inverted, through the inverters between them."""
+    cell_name, inputs, outputs = model.logic[instance]
+    if pin in dict(outputs):
+        if "IOPad" in cell_name or len(inputs) != 1 and not CLOCK_GATE.match(cell_name):
+            return False
+        if CLOCK_GATE.match(cell_name):
+            return clock_inverted(model, instance, "CLK")
+        return model.inverts(instance, pin) != clock_inverted(model, instance, inputs[0][0])
+    net = dict(inputs)[pin]
+    if net not in model.driver:
+        return False
+    return clock_inverted(model, *model.driver[net])
 
 
 class TransitionGenerator:
