@@ -129,7 +129,7 @@ $(ATSPEED_DIR)/faults.txt $(ATSPEED_DIR)/faults_all.txt $(ATSPEED_DIR)/coverage.
 
 pattern-set-atspeed: $(ATSPEED_DIR)/$(TOP)_atspeed.stil
 
-# The at-speed generator on two small circuits whose answers an exhaustive two-frame search gave.
+# The at-speed generator on three small circuits whose answers an exhaustive two-frame search gave.
 # The first has an rx_clk head, a lockup latch, a crossing, a gated clk flop and a tck flop, and the
 # enable of release 3.3, so only launch on capture runs. Its copy in tests/cases/atpg_small_shift
 # retimes the enable on clk for each chain, with a buffered band, and starts a chain on a
@@ -139,9 +139,14 @@ pattern-set-atspeed: $(ATSPEED_DIR)/$(TOP)_atspeed.stil
 # which that flop does take clk, whose answers must then differ from the list, a copy of the second
 # list with a slow fall on a scan enable turned untestable, a run that takes the retime flops' start
 # level as unknown, which must miss those falls, and a copy of the second circuit whose retime flop
-# samples test_mode alone, which the generator must refuse.
+# samples test_mode alone, which the generator must refuse. The third circuit, in
+# tests/cases/atpg_small_domains, adds an rx_clk pair behind the head, one of them fed by a clk flop;
+# its faults need rx_clk's own window. Its bad inputs are a copy of its list with an rx_clk-window
+# answer turned round, and a run that compares the crossings, which must credit faults that only the
+# masked rx_clk flop sees.
 ATPG_SMALL_ATSPEED := tests/cases/atpg_small_atspeed
 ATPG_SMALL_SHIFT := tests/cases/atpg_small_shift
+ATPG_SMALL_DOMAINS := tests/cases/atpg_small_domains
 ATPG_SMALL_ATSPEED_OUT := $(PATTERNS_DIR)/small_atspeed
 atpg-small-atspeed: $(ATPG_ENGINE)
 	@rm -rf $(ATPG_SMALL_ATSPEED_OUT) && mkdir -p $(ATPG_SMALL_ATSPEED_OUT)
@@ -155,6 +160,12 @@ atpg-small-atspeed: $(ATPG_ENGINE)
 	@grep -q '^procedures [1-9][0-9]* launch_capture, [1-9][0-9]* launch_shift' $(ATPG_SMALL_ATSPEED_OUT)/shift/coverage.rpt \
 	  || { echo "atpg-small-atspeed: the set of the retimed circuit lacks a procedure"; exit 1; }
 	python3 $(ATPG_SMALL_ATSPEED)/compare.py $(ATPG_SMALL_ATSPEED_OUT)/shift --expected $(ATPG_SMALL_SHIFT)/expected.txt
+	$(call atspeed_run,$(ATPG_SMALL_DOMAINS)/domains.v,$(ATPG_SMALL_DOMAINS)/domains_chains.txt,$(ATPG_SMALL_ATSPEED_OUT)/domains,$(ATPG_SMALL_LIBERTY)) \
+	  > $(ATPG_SMALL_ATSPEED_OUT)/domains.log 2>&1 || { tail -20 $(ATPG_SMALL_ATSPEED_OUT)/domains.log; exit 1; }
+	@grep -q '^procedures [1-9][0-9]* launch_capture, [1-9][0-9]* launch_shift, [1-9][0-9]* launch_capture_rx, [0-9]* launch_capture_tck' \
+	  $(ATPG_SMALL_ATSPEED_OUT)/domains/coverage.rpt \
+	  || { echo "atpg-small-atspeed: the set of the circuit with the rx_clk pair has no rx_clk window"; exit 1; }
+	python3 $(ATPG_SMALL_ATSPEED)/compare.py $(ATPG_SMALL_ATSPEED_OUT)/domains --expected $(ATPG_SMALL_DOMAINS)/expected.txt
 
 atpg-small-atspeed-bad: atpg-small-atspeed
 	@awk '!done && !/^#/ && / testable / { sub(/ testable .*/, " untestable procedure"); done = 1 } { print }' \
@@ -208,3 +219,19 @@ atpg-small-atspeed-bad: atpg-small-atspeed
 	@grep -q "scan_enable_retime_0: D is not test_mode & spi_cs_n" $(ATPG_SMALL_ATSPEED_OUT)/retime_data.log \
 	  || { echo "atpg-small-atspeed-bad: the retime flop on test_mode failed otherwise"; tail -3 $(ATPG_SMALL_ATSPEED_OUT)/retime_data.log; exit 1; }
 	@echo "atpg-small-atspeed-bad: fails as it should: $$(tail -1 $(ATPG_SMALL_ATSPEED_OUT)/retime_data.log)"
+	@awk '!done && /^u_r0_nand\/.* testable launch_capture_rx / { sub(/ testable .*/, " untestable procedure"); done = 1 } \
+	  { print } END { if (!done) exit 1 }' $(ATPG_SMALL_DOMAINS)/expected.txt > $(ATPG_SMALL_ATSPEED_OUT)/domains_turned.txt
+	@if python3 $(ATPG_SMALL_ATSPEED)/compare.py $(ATPG_SMALL_ATSPEED_OUT)/domains --expected $(ATPG_SMALL_ATSPEED_OUT)/domains_turned.txt \
+	    > $(ATPG_SMALL_ATSPEED_OUT)/domains_turned.log 2>&1; then \
+	  echo "atpg-small-atspeed-bad: an rx_clk-window answer turned untestable passed"; exit 1; fi
+	@grep -q "u_r0_nand/.* is untestable (procedure) but DT" $(ATPG_SMALL_ATSPEED_OUT)/domains_turned.log \
+	  || { echo "atpg-small-atspeed-bad: the turned rx_clk-window answer failed otherwise"; tail -3 $(ATPG_SMALL_ATSPEED_OUT)/domains_turned.log; exit 1; }
+	@echo "atpg-small-atspeed-bad: fails as it should: $$(grep -m1 'but DT' $(ATPG_SMALL_ATSPEED_OUT)/domains_turned.log)"
+	@$(call atspeed_run,$(ATPG_SMALL_DOMAINS)/domains.v,$(ATPG_SMALL_DOMAINS)/domains_chains.txt,$(ATPG_SMALL_ATSPEED_OUT)/domains_compared,$(ATPG_SMALL_LIBERTY)) \
+	  --compare-crossings > $(ATPG_SMALL_ATSPEED_OUT)/domains_compared.log 2>&1 || { tail -3 $(ATPG_SMALL_ATSPEED_OUT)/domains_compared.log; exit 1; }
+	@if python3 $(ATPG_SMALL_ATSPEED)/compare.py $(ATPG_SMALL_ATSPEED_OUT)/domains_compared --expected $(ATPG_SMALL_DOMAINS)/expected.txt \
+	    > $(ATPG_SMALL_ATSPEED_OUT)/domains_compared_check.log 2>&1; then \
+	  echo "atpg-small-atspeed-bad: the compared crossings kept the answers"; exit 1; fi
+	@grep -q "u_r1_xor/A STR is untestable (procedure) but DT" $(ATPG_SMALL_ATSPEED_OUT)/domains_compared_check.log \
+	  || { echo "atpg-small-atspeed-bad: the compared rx_clk crossing failed otherwise"; tail -3 $(ATPG_SMALL_ATSPEED_OUT)/domains_compared_check.log; exit 1; }
+	@echo "atpg-small-atspeed-bad: fails as it should: $$(grep -m1 'u_r1_xor/A STR' $(ATPG_SMALL_ATSPEED_OUT)/domains_compared_check.log)"

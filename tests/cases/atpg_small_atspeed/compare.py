@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """The at-speed generator's fault lists for a small circuit against the oracle's answers: both
 fault counts, every fault's class against its verdict, the two lists against each other, and for
-a fault that only launch on shift tests, the procedure of its first detecting pattern."""
+a fault that only a later procedure tests (launch on shift or a domain's window), the procedure of
+its first detecting pattern."""
 
 import argparse
 import re
@@ -50,9 +51,10 @@ def read_expected(path):
     return counts, expected
 
 
-def shifted_patterns(path):
-    """The patterns that patterns.txt marks as launched on shift; none where it has no such column."""
-    shifted = set()
+def pattern_procedures(path):
+    """The procedure of each pattern in patterns.txt, from its procedure column, or from its
+    launch_shift column where it has no procedure column."""
+    procedures = {}
     header = None
     for line in Path(path).read_text().splitlines():
         words = line.split()
@@ -63,16 +65,18 @@ def shifted_patterns(path):
             continue
         if len(words) != len(header):
             raise ValueError(f"{path}: unread line '{line}'")
-        if "launch_shift" in header and words[header.index("launch_shift")] == "1":
-            shifted.add(words[0])
-    return shifted
+        if "procedure" in header:
+            procedures[words[0]] = words[header.index("procedure")]
+        elif "launch_shift" in header:
+            procedures[words[0]] = "launch_shift" if words[header.index("launch_shift")] == "1" else "launch_capture"
+    return procedures
 
 
 def problems_of(run, expected_path):
     counts, expected = read_expected(expected_path)
     collapsed = read_lines(Path(run) / "faults.txt", COLLAPSED_LINE)
     uncollapsed = read_lines(Path(run) / "faults_all.txt", ALL_LINE)
-    shifted = shifted_patterns(Path(run) / "patterns.txt")
+    procedures = pattern_procedures(Path(run) / "patterns.txt")
     problems = []
     if len(uncollapsed) != counts["uncollapsed"]:
         problems.append(f"{len(uncollapsed)} uncollapsed faults, expected {counts['uncollapsed']}")
@@ -98,12 +102,12 @@ def problems_of(run, expected_path):
         kind = uncollapsed[name][0]
         if verdict == "testable" and kind != "DT":
             problems.append(f"{name} is testable ({how} {' '.join(rest)}) but {kind}")
-        elif verdict == "testable" and how == "launch_shift":
+        elif verdict == "testable" and how != "launch_capture":
             representative = " ".join(uncollapsed[name][1:])
             pattern = collapsed.get(representative, ("", "", ""))[2].split()[0].removeprefix("pattern=")
-            if pattern not in shifted:
-                problems.append(f"{name} is testable only by launch on shift, but its first pattern {pattern} is not "
-                                f"launched on shift")
+            if procedures.get(pattern) != how:
+                problems.append(f"{name} is testable first by {how}, but its first pattern {pattern} is "
+                                f"{procedures.get(pattern, 'not in patterns.txt')}")
         elif verdict == "untestable" and kind == "DT":
             problems.append(f"{name} is untestable ({how}) but DT")
         elif how == "tied" and kind != ("UT" if rest == ["same"] else "UR"):

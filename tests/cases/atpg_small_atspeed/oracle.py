@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 """Exhaustive at-speed answers for a small circuit, written to the expected list of the at-speed
 generator's test. Every window (each load of the chain flops with each free scan-in level) is
-simulated at once, one bit a window, in the launch frame, after clk's launch pulse and after its
+simulated at once, one bit a window, in the launch frame, after the launch pulse and after the
 capture pulse, for the fault-free circuit and for each transition fault held in the capture frame.
 Launch on capture starts the scan enable's retime flops low. Where the circuit has retime flops,
 launch on shift starts them high, and its launch pulse then takes the scan data that the enable
-selects. It takes a few seconds."""
+selects. Where flops sit on rx_clk or jtag_tck, a window of that clock alone follows, with clk
+held. A pulse clocks the rising-edge flops first and the falling-edge flops of the same clock
+from the state after them. It takes a few seconds."""
 
 import argparse
 import itertools
@@ -32,8 +34,9 @@ CLOCKS = ("clk", "rx_clk", "jtag_tck")
 # levels of the window: the scan enable low, test mode and reset high, other data pins quiet
 CONTROLS = {"test_mode": 1, "rst_n": 1, "spi_cs_n": 0}
 NAMES = ("STR", "STF")
-# the retime flops' level at the launch pulse in each procedure
-PROCEDURES = (("launch_capture", 0), ("launch_shift", 1))
+# the clock that pulses in each procedure and the retime flops' level at its launch pulse
+PROCEDURES = (("launch_capture", LAUNCH, 0), ("launch_shift", LAUNCH, 1), ("launch_capture_rx", "rx_clk", 0),
+              ("launch_capture_tck", "jtag_tck", 0))
 
 
 def evaluate(tree, pins, full):
@@ -119,7 +122,8 @@ class Circuit:
             if RETIME_FLOP.match(cell_name) and name not in self.retime or name in self.retime and \
                     not RETIME_FLOP.match(cell_name):
                 raise Failure(f"{name} ({cell_name}): only the retime flops may be plain flops")
-        self.procedures = PROCEDURES if self.retime else PROCEDURES[:1]
+        self.edge = {name: edge for elements in self.chains.values() for name, edge in elements}
+        self.edge.update(dict.fromkeys(self.retime, "rise"))
         self.functions = {}
         for name, pins in self.outputs.items():
             cell_name = self.instances[name][0]
@@ -195,7 +199,21 @@ class Circuit:
                 raise Failure(f"{flop} is on {listed} in the chain file and on {self.root[flop]} in the netlist")
         self.clock_pins = set().union(*self.path.values()) | {(name, "GATE_N") for name in self.outputs
                                                                if LATCH.match(self.instances[name][0])}
-        self.launching = [flop for flop in self.flops if self.root[flop] == LAUNCH]
+        self.launching = {clock: [flop for flop in self.flops if self.root[flop] == clock] for clock in CLOCKS}
+        self.procedures = [(procedure, clock, start) for procedure, clock, start in PROCEDURES
+                           if self.launching[clock] and (procedure != "launch_shift" or self.retime)]
+
+    def pin_inverted(self, name, pin):
+        """Whether a clock pin carries its pad's pulses inverted."""
+        if pin in self.outputs[name]:
+            if self.instances[name][0] == INPUT_PAD:
+                return False
+            if CLOCK_GATE.match(self.instances[name][0]):
+                return self.pin_inverted(name, "CLK")
+            only = next(iter(self.inputs[name]))
+            tree = self.functions[(name, pin)]
+            return (ternary(tree, {only: 1}) == 0) != self.pin_inverted(name, only)
+        return self.pin_inverted(*self.driver[self.inputs[name][pin]])
 
     def inverted(self, pins):
         """Whether a clock path (pins from the flop to the pad) has an odd count of inverters."""
@@ -284,20 +302,31 @@ class Circuit:
         net = self.inputs[name].get(pin) or self.outputs[name].get(pin)
         return nets[net]
 
-    def pulse(self, state, nets, held, lost=()):
-        """The stored levels after a clk pulse: a clk flop whose clock gates are on takes its input,
-        every other flop keeps its level, and a low reset clears either."""
+    def pulse(self, state, nets, held, lost=(), clock=LAUNCH, fault=None):
+        """The stored levels after a pulse of the clock: a flop of that clock whose clock gates are
+        on takes its input, every other flop keeps its level, and a low reset clears either. The
+        falling-edge flops take theirs from the frame after the rising edge, with the fault held."""
+        following = self.edge_step(state, nets, held, lost, clock, "rise")
+        if any(self.root[flop] == clock and self.edge[flop] == "fall" for flop in self.flops):
+            nets, held = self.frame(following, fault)
+            following = self.edge_step(following, nets, held, lost, clock, "fall")
+        return following
+
+    def edge_step(self, state, nets, held, lost, clock, edge):
         full = self.full
         following = {}
         for flop in self.flops + self.retime:
             level = lambda pin: self.pin_level(nets, held, flop, pin)  # noqa: E731
+            if self.root[flop] != clock or self.edge[flop] != edge:
+                following[flop] = level("RESET_B") & state[flop]
+                continue
             reset = level("RESET_B")
             if flop in self.retime:
                 taken = level("D")
             else:
                 taken = (level("SCE") & level("SCD")) | ((full ^ level("SCE")) & level("D"))
             pulsed = 0
-            if self.root[flop] == LAUNCH and flop not in lost:
+            if flop not in lost:
                 pulsed = full
                 for gate in self.gates[flop]:
                     pulsed &= self.pin_level(nets, held, gate, "GATE") | self.pin_level(nets, held, gate, "SCE")
@@ -309,7 +338,7 @@ class Circuit:
         loaded.update({flop: self.full if start else 0 for flop in self.retime})
         return loaded
 
-    def window_run(self, fault=None, start=0):
+    def window_run(self, fault=None, start=0, clock=LAUNCH):
         """Stored levels after the capture pulse, with a level fault held in the capture frame or a
         clock fault's lost pulses, the retime flops starting at the given level."""
         loaded = self.loaded(start)
@@ -321,31 +350,35 @@ class Circuit:
                 clock_fault = ({flop for flop in self.flops + self.retime if (name, pin) in self.path[flop]}, value)
             else:
                 level_fault = fault
-        lost_launch = clock_fault[0] if clock_fault and clock_fault[1] == 0 else ()
+        # Behind an odd count of inverters the pulses are low-going, and the slow fall loses both.
+        lost_launch = clock_fault[0] if clock_fault and (clock_fault[1] == 0) != self.pin_inverted(*fault[:2]) else ()
         lost_capture = clock_fault[0] if clock_fault else ()
-        launched = self.pulse(loaded, first, {}, lost_launch)
+        launched = self.pulse(loaded, first, {}, lost_launch, clock)
         second, held = self.frame(launched, level_fault)
-        captured = self.pulse(launched, second, held, lost_capture)
+        captured = self.pulse(launched, second, held, lost_capture, clock, level_fault)
         return first, second, launched, captured
 
-    def masked_flops(self):
-        """clk flops whose capture a held flop's level can change in some window of either
-        procedure."""
+    def masked_flops(self, clock=LAUNCH):
+        """Flops of the clock whose capture a held flop's level can change in some window of a
+        procedure of that clock."""
         masked = set()
-        for _, start in self.procedures:
+        launching = self.launching[clock]
+        for _, procedure_clock, start in self.procedures:
+            if procedure_clock != clock:
+                continue
             loaded = self.loaded(start)
             first, _ = self.frame(loaded)
-            launched = self.pulse(loaded, first, {})
+            launched = self.pulse(loaded, first, {}, (), clock)
             second, _ = self.frame(launched)
-            good = self.pulse(launched, second, {})
+            good = self.pulse(launched, second, {}, (), clock)
             for held in self.flops:
-                if held in self.launching:
+                if held in launching:
                     continue
                 flipped = dict(launched)
                 flipped[held] = self.full ^ launched[held]
                 nets, _ = self.frame(flipped)
-                other = self.pulse(launched, nets, {})
-                masked.update(flop for flop in self.launching if other[flop] != good[flop])
+                other = self.pulse(launched, nets, {}, (), clock)
+                masked.update(flop for flop in launching if other[flop] != good[flop])
         return masked
 
     # faults and classes
@@ -460,9 +493,10 @@ def main():
     except (Failure, OSError, KeyError) as failure:
         print(f"oracle: FAIL: {failure}")
         return 1
-    masked = circuit.masked_flops()
-    observed = [flop for flop in circuit.launching if flop not in masked]
-    runs = {procedure: circuit.window_run(start=start) for procedure, start in circuit.procedures}
+    clocks = sorted({clock for _, clock, _ in circuit.procedures}, key=CLOCKS.index)
+    masked = {clock: circuit.masked_flops(clock) for clock in clocks}
+    observed = {clock: [flop for flop in circuit.launching[clock] if flop not in masked[clock]] for clock in clocks}
+    runs = {procedure: circuit.window_run(start=start, clock=clock) for procedure, clock, start in circuit.procedures}
     classes = circuit.collapse()
     tied = circuit.tied()
     used = circuit.used()
@@ -474,15 +508,16 @@ def main():
         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib",
         "# A fault is testable when some window launches it (its pin at the start level in the launch frame",
         "# and at the other level in the capture frame, or for a clock pin its lost pulses) and the capture",
-        "# differs at a clk flop whose strobe is not masked. The first such window is named, launch on",
-        "# capture before launch on shift. An untestable fault is 'tied same' where its",
+        "# differs at a flop of the pulsed clock whose strobe is not masked. The first such window is named,",
+        "# in the order of the procedures. An untestable fault is 'tied same' where its",
         "# pin holds its stuck level with every pad and flop unknown, then 'unused' where no path leads to",
         "# a flop, a clock gate or an output, 'tied other' where the pin holds the other level, and",
         "# 'procedure' otherwise.",
         f"# window bits: loads of {' '.join(circuit.flops)}, then scan-in levels of {' '.join(sorted(circuit.free))}",
-        f"# procedures: {' '.join(procedure for procedure, _ in circuit.procedures)}"
+        f"# procedures: {' '.join(procedure for procedure, _, _ in circuit.procedures)}"
         + (f", retime flops {' '.join(circuit.retime)}" if circuit.retime else ""),
-        f"# masked capture strobes: {' '.join(sorted(masked)) or 'none'}",
+        "# masked capture strobes: " + "; ".join(f"{clock} {' '.join(sorted(masked[clock])) or 'none'}"
+                                                  for clock in clocks),
         f"count uncollapsed {2 * len(circuit.pins)}",
         f"count collapsed {len(set(classes.values()))}",
     ]
@@ -491,7 +526,7 @@ def main():
             fault = (name, pin, value)
             label = f"{name}/{pin} {NAMES[value]}"
             found = None
-            for procedure, start_level in circuit.procedures:
+            for procedure, clock, start_level in circuit.procedures:
                 first, second, _, good = runs[procedure]
                 if (name, pin) in circuit.clock_pins:
                     launch = circuit.full
@@ -500,9 +535,9 @@ def main():
                     end = circuit.pin_level(second, {}, name, pin)
                     launch = (start ^ circuit.full if value == 0 else start) & \
                         (end if value == 0 else end ^ circuit.full)
-                _, _, _, faulty = circuit.window_run(fault, start_level)
+                _, _, _, faulty = circuit.window_run(fault, start_level, clock)
                 differ = 0
-                for flop in observed:
+                for flop in observed[clock]:
                     differ |= good[flop] ^ faulty[flop]
                 shown = differ & launch
                 if shown:
@@ -521,7 +556,8 @@ def main():
                 lines.append(f"{label} untestable procedure")
     Path(arguments.out).write_text("\n".join(lines) + "\n")
     testable = sum(1 for line in lines if " testable " in line)
-    print(f"oracle: {2 * len(circuit.pins)} faults, {testable} testable, masked {' '.join(sorted(masked)) or 'none'}")
+    print(f"oracle: {2 * len(circuit.pins)} faults, {testable} testable, masked " +
+          "; ".join(f"{clock} {' '.join(sorted(masked[clock])) or 'none'}" for clock in clocks))
     return 0
 
 
