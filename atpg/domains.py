@@ -9,6 +9,9 @@ from stil import DOMAIN_PROCEDURES
 from transition import LEVEL, PULSE, chain_clocks
 
 OTHER_DOMAINS = "rx_clk and tck domains"
+STILL_CLOCKS = f"{OTHER_DOMAINS}: clock pins that do not pulse in the window"
+# the clock pins that no window pulses, behind a clock gate that the window holds closed
+NO_WINDOW = "clock pins that pulse in no window"
 
 
 class DomainWindows:
@@ -32,6 +35,10 @@ class DomainWindows:
         for clock in self.clocks:
             self.window(clock)
         patterns.domain_found = self.found
+        if self.clocks:
+            for number, reason in patterns.reason.items():
+                if reason == STILL_CLOCKS:
+                    patterns.reason[number] = NO_WINDOW
 
     def window(self, clock):
         patterns = self.patterns
@@ -121,6 +128,6 @@ class DomainWindows:
         lines.append("")
         lines.append("domain causes: faults after the windows, then before")
         for group in sorted(set(causes) | set(self.before_causes), key=lambda name: (-self.before_causes[name], name)):
-            if group.startswith(OTHER_DOMAINS):
+            if group.startswith(OTHER_DOMAINS) or group == NO_WINDOW:
                 lines.append(f"domain cause {causes[group]} {self.before_causes[group]} {group}")
         return lines
