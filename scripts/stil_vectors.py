@@ -16,7 +16,11 @@ MEMORY_CAPTURE = "memory_capture"
 LAUNCH_CAPTURE = "launch_capture"
 LAUNCH_SHIFT = "launch_shift"
 AT_SPEED = (LAUNCH_CAPTURE, LAUNCH_SHIFT)
-CAPTURES = (CAPTURE, RESET_CAPTURE, MEMORY_CAPTURE, LAUNCH_CAPTURE, LAUNCH_SHIFT)
+# the rx_clk and tck windows, with clk held: rx_clk's pair in its own table, tck's as two tester cycles
+LAUNCH_CAPTURE_RX = "launch_capture_rx"
+LAUNCH_CAPTURE_TCK = "launch_capture_tck"
+DOMAIN_WINDOWS = (LAUNCH_CAPTURE_RX, LAUNCH_CAPTURE_TCK)
+CAPTURES = (CAPTURE, RESET_CAPTURE, MEMORY_CAPTURE, LAUNCH_CAPTURE, LAUNCH_SHIFT) + DOMAIN_WINDOWS
 MEMORY_PULSES = 4
 # launch on capture and on shift: the tester's table, and the table of the cycle that gives clk its
 # two pulses
@@ -26,6 +30,11 @@ ATSPEED_CLOCK = "clk"
 LAUNCH_RISE = 10000
 PULSE_WIDTH = 3636
 SPACING = 7272
+ATSPEED_RX = "atspeed_rx"
+RX_CLOCK = "rx_clk"
+RX_PULSE_WIDTH = 5000
+RX_SPACING = 10000
+TCK_CLOCK = "jtag_tck"
 # The vector file's last column gives each cycle's clock edges to the bench's scan enable
 # assertions: shift edges, capture edges, the launch_shift cycle whose launch pulse shifts and whose
 # capture pulse captures, or edges that neither assertion checks (setup and exit).
@@ -652,10 +661,10 @@ def base_table(patterns):
     at-speed table, which may differ from it only in the pulses of clk."""
     if len(patterns.tables) == 1:
         return next(iter(patterns.tables.values()))
-    if set(patterns.tables) == {TESTER, ATSPEED}:
+    if set(patterns.tables) in ({TESTER, ATSPEED}, {TESTER, ATSPEED, ATSPEED_RX}):
         return patterns.tables[TESTER]
     raise Failure(f"{len(patterns.tables)} WaveformTables, the bench takes one, or {TESTER} and {ATSPEED} "
-                  f"for {LAUNCH_CAPTURE}")
+                  f"for {LAUNCH_CAPTURE}, with {ATSPEED_RX} for {LAUNCH_CAPTURE_RX}")
 
 
 def check_at_speed(patterns):
@@ -741,6 +750,87 @@ def check_at_speed(patterns):
         if cycles != expected:
             raise Failure(f"{where}: {name} gives {'/'.join(clocks)} the levels {', '.join(cycles)}, expected "
                           f"{', '.join(expected)} (se_fall, dead, atspeed, unload_start)")
+    check_domain_windows(patterns)
+
+
+def procedure_cycles(name, procedure, clocks):
+    """Each V cycle of a procedure as the clocks' levels and its table."""
+    levels, table, cycles = {}, None, []
+    for statement in procedure:
+        if statement["kind"] == "Shift":
+            raise Failure(f"{statement['where']}: a Shift in {name}")
+        if statement["kind"] == "W":
+            table = statement["table"]
+        for value in statement.get("values", []):
+            data = value["data"] * len(value["signals"]) if value["data"] == "#" else value["data"]
+            levels.update((signal, char) for signal, char in zip(value["signals"], data) if signal in clocks)
+        if statement["kind"] == "V":
+            cycles.append(f"{''.join(levels.get(clock, '?') for clock in clocks)} ({table})")
+    return cycles
+
+
+def check_domain_windows(patterns):
+    """The atspeed_rx table and the launch_capture_rx and launch_capture_tck procedures. The table
+    keeps the tester's period and drive times and gives rx_clk alone two pulses of 5 ns, 10 ns apart,
+    from 10 ns on. launch_capture_rx runs se_fall, dead, one atspeed_rx cycle and unload_start, and
+    launch_capture_tck se_fall, dead, two tester cycles that pulse jtag_tck alone and unload_start."""
+    table = patterns.tables.get(ATSPEED_RX)
+    for name, body in list(patterns.procedures.items()) + [("the pattern", patterns.pattern)]:
+        for statement in body:
+            if statement["kind"] == "W" and statement["table"] == ATSPEED_RX and name != LAUNCH_CAPTURE_RX:
+                raise Failure(f"{statement['where']}: WaveformTable {ATSPEED_RX} used in {name}")
+    if table is None and LAUNCH_CAPTURE_RX in patterns.procedures:
+        raise Failure(f"{LAUNCH_CAPTURE_RX} needs the WaveformTable {ATSPEED_RX}")
+    tester = base_table(patterns) if table is not None or any(name in patterns.procedures
+                                                             for name in DOMAIN_WINDOWS) else None
+    if table is not None:
+        if table["period"] != tester["period"]:
+            raise Failure(f"WaveformTable {ATSPEED_RX}: period {table['period']} ps, the {TESTER} table's is "
+                          f"{tester['period']} ps")
+        if set(table["pulses"]) != {RX_CLOCK}:
+            raise Failure(f"WaveformTable {ATSPEED_RX}: pulse trains on {', '.join(table['pulses']) or 'no clock'}, "
+                          f"expected on {RX_CLOCK} alone")
+        train = table["pulses"][RX_CLOCK]
+        if len(train) != 2:
+            raise Failure(f"WaveformTable {ATSPEED_RX}: {RX_CLOCK} gives {len(train)} pulses in T, and "
+                          f"{LAUNCH_CAPTURE_RX} needs a launch and a capture pulse")
+        (launch, launch_end), (capture, capture_end) = train
+        if launch != LAUNCH_RISE or launch_end - launch != RX_PULSE_WIDTH or capture_end - capture != RX_PULSE_WIDTH:
+            raise Failure(f"WaveformTable {ATSPEED_RX}: {RX_CLOCK} pulses at {launch}-{launch_end} and "
+                          f"{capture}-{capture_end} ps, expected a launch rise at {LAUNCH_RISE} ps and pulses of "
+                          f"{RX_PULSE_WIDTH} ps")
+        if capture - launch != RX_SPACING:
+            raise Failure(f"WaveformTable {ATSPEED_RX}: the capture pulse rises {capture - launch} ps after the "
+                          f"launch pulse, and {RX_CLOCK}'s period is {RX_SPACING} ps")
+        for signal in patterns.order:
+            if signal == RX_CLOCK:
+                continue
+            if signal not in table["characters"]:
+                raise Failure(f"WaveformTable {ATSPEED_RX}: no waveform for {signal}")
+            characters = table["characters"][signal]
+            if signal in tester["clock"]:
+                if characters != {"0"} or table["drive"].get(signal) != 0:
+                    raise Failure(f"WaveformTable {ATSPEED_RX}: clock {signal} is not held at 0")
+            elif signal in tester["drive"]:
+                if table["drive"].get(signal) != tester["drive"][signal] \
+                        or not characters <= tester["characters"][signal]:
+                    raise Failure(f"WaveformTable {ATSPEED_RX}: input {signal} is driven otherwise than in the "
+                                  f"{TESTER} table")
+            elif characters - {"X"}:
+                raise Failure(f"WaveformTable {ATSPEED_RX}: output {signal} is strobed in the window")
+    clocks = [ATSPEED_CLOCK, RX_CLOCK, TCK_CLOCK]
+    expected = {LAUNCH_CAPTURE_RX: [f"000 ({TESTER})", f"000 ({TESTER})", f"0T0 ({ATSPEED_RX})", f"000 ({TESTER})"],
+                LAUNCH_CAPTURE_TCK: [f"000 ({TESTER})", f"000 ({TESTER})", f"00P ({TESTER})", f"00P ({TESTER})",
+                                     f"000 ({TESTER})"]}
+    for name, cycles in expected.items():
+        if name not in patterns.procedures:
+            continue
+        procedure = patterns.procedures[name]
+        where = procedure[0]["where"] if procedure else f"procedure {name}"
+        seen = procedure_cycles(name, procedure, clocks)
+        if seen != cycles:
+            raise Failure(f"{where}: {name} gives {'/'.join(clocks)} the levels {', '.join(seen)}, expected "
+                          f"{', '.join(cycles)}")
 
 
 def check_calls(patterns, calls):
@@ -1037,8 +1127,8 @@ def write_vectors(path, patterns, vectors, notes):
             else:
                 raise Failure(f"no waveform for signal {signal}")
         out.write("mode\n")
-        if ATSPEED in patterns.tables:
-            for signal, train in patterns.tables[ATSPEED]["pulses"].items():
+        for name in (ATSPEED, ATSPEED_RX):
+            for signal, train in patterns.tables.get(name, {"pulses": {}})["pulses"].items():
                 out.write(f"pulses {signal} {' '.join(f'{rise} {fall}' for rise, fall in train)}\n")
         out.write(f"vectors {len(vectors)}\n")
         for vector in vectors:
@@ -1331,8 +1421,9 @@ def pad_command(arguments):
 
 
 ACTIVITY_COLUMNS = ["pattern", "detected", "capture_toggles", "launch_toggles", "sram", "test_point", "tap_bist"]
-# the flag of release 4.0's tables, 1 for a pattern launched on shift
+# the flag of release 4.0's tables, 1 for a pattern launched on shift, and each pattern's procedure
 ACTIVITY_SHIFT = "launch_shift"
+ACTIVITY_PROCEDURE = "procedure"
 ACTIVITY_FLAGS = 3
 
 
@@ -1345,34 +1436,42 @@ def activity_command(arguments):
     if not path.is_file():
         raise Failure(f"no pattern table {path}")
     rows, header = [], None
+    kinds_of = {}
     for number, line in enumerate(path.read_text().splitlines(), start=1):
         words = line.split()
         if not words or line.startswith("#"):
             continue
         if header is None:
-            if words not in (ACTIVITY_COLUMNS, ACTIVITY_COLUMNS + [ACTIVITY_SHIFT]):
+            if words not in (ACTIVITY_COLUMNS, ACTIVITY_COLUMNS + [ACTIVITY_SHIFT],
+                             ACTIVITY_COLUMNS + [ACTIVITY_SHIFT, ACTIVITY_PROCEDURE]):
                 raise Failure(f"{path}:{number}: columns '{line}', expected '{' '.join(ACTIVITY_COLUMNS)}' "
-                              f"with or without '{ACTIVITY_SHIFT}'")
+                              f"with or without '{ACTIVITY_SHIFT}' or '{ACTIVITY_SHIFT} {ACTIVITY_PROCEDURE}'")
             header = words
             continue
         match = re.fullmatch(r"pattern_(\d+)", words[0])
-        if len(words) != len(header) or not match or not all(word.isdigit() for word in words[1:]) \
+        kinds = []
+        if header[-1] == ACTIVITY_PROCEDURE and len(words) == len(header):
+            kinds = [words.pop()]
+            if kinds[0] not in AT_SPEED + DOMAIN_WINDOWS or (kinds[0] == LAUNCH_SHIFT) != (words[-1] == "1"):
+                raise Failure(f"{path}:{number}: procedure {kinds[0]} with {ACTIVITY_SHIFT} {words[-1]}")
+        if len(words) + len(kinds) != len(header) or not match or not all(word.isdigit() for word in words[1:]) \
                 or not set(words[4:]) <= {"0", "1"}:
             raise Failure(f"{path}:{number}: unread line '{line}'")
         rows.append([int(match.group(1))] + [int(word) for word in words[1:]])
+        kinds_of[rows[-1][0]] = kinds[0] if kinds else None
     if not rows:
         raise Failure(f"{path}: no pattern")
     if [row[0] for row in rows] != list(range(len(rows))):
         raise Failure(f"{path}: the patterns are not numbered 0 to {len(rows) - 1} in order")
-    shifted = header[-1] == ACTIVITY_SHIFT
-    procedure = {row[0]: LAUNCH_SHIFT if shifted and row[-1] else LAUNCH_CAPTURE for row in rows}
+    shifted = ACTIVITY_SHIFT in header
+    procedure = {row[0]: kinds_of[row[0]] or (LAUNCH_SHIFT if shifted and row[-1] else LAUNCH_CAPTURE) for row in rows}
     if arguments.stil:
         patterns = parse(arguments.stil)
         calls, numbered, _ = structure(patterns)
         if sorted(numbered) != [row[0] for row in rows]:
             raise Failure(f"{path} lists {len(rows)} patterns, {arguments.stil} has {len(numbered)}")
         called = {number: calls[index + 1]["procedure"] for number, index in numbered.items()}
-        others = sorted({name for name in called.values() if name not in AT_SPEED})
+        others = sorted({name for name in called.values() if name not in AT_SPEED + DOMAIN_WINDOWS})
         if others:
             raise Failure(f"{arguments.stil}: capture procedures {', '.join(others)} in the at-speed set")
         wrong = [number for number in sorted(called) if shifted and called[number] != procedure[number]]
@@ -1390,7 +1489,7 @@ def activity_command(arguments):
     first = [row[0] for row in shifts if row[1] > 0]
     print(f"{LAUNCH_SHIFT} {len(shifts)} patterns, {len(first)} of them detect a fault first")
     print(f"shift_first {','.join(map(str, first)) if first else 'none'}")
-    for name in AT_SPEED:
+    for name in AT_SPEED + DOMAIN_WINDOWS:
         kind = [row for row in rows if procedure[row[0]] == name]
         if kind:
             busiest = max(kind, key=lambda row: (row[2] + row[3], -row[0]))

@@ -873,6 +873,18 @@ stil-case:
 	@grep -v '^#' $(STIL_CASE)/expected.txt | diff - $(STIL_CASE_OUT)/seen.txt > $(STIL_CASE_OUT)/seen.diff \
 	  || { echo "stil-case: the cycles differ from $(STIL_CASE)/expected.txt (expected <, seen >)"; head -20 $(STIL_CASE_OUT)/seen.diff; exit 1; }
 	@echo "stil-case: $$(grep -c '^cycle' $(STIL_CASE_OUT)/seen.txt) cycles and the map's counts as expected"
+	python3 scripts/stil_vectors.py vectors $(STIL_CASE)/domains.stil $(STIL_CASE_OUT)/domains.vec $(STIL_CASE_OUT)/domains.map \
+	  --patterns all --chain-test
+	@awk '/^(clock|input|output|mode) / { column++; if ($$2 == "clk") clk = column; if ($$2 == "rx_clk") rx = column; \
+	  if ($$2 == "jtag_tck") tck = column; if ($$2 == "spi_cs_n") pad = column } /^vectors / { body = 1; next } /^end$$/ { body = 0 } \
+	  body { print "cycle", substr($$0, clk, 1) substr($$0, rx, 1) substr($$0, tck, 1), substr($$0, pad, 1), substr($$0, length($$0), 1) }' \
+	  $(STIL_CASE_OUT)/domains.vec > $(STIL_CASE_OUT)/domains_seen.txt
+	@sed -n 's/^map //p' $(STIL_CASE)/domains_expected.txt | while read -r line; do \
+	  grep -q -x "$$line" $(STIL_CASE_OUT)/domains.map || { echo "stil-case: the domains map lacks '$$line'"; exit 1; }; \
+	  echo "map $$line" >> $(STIL_CASE_OUT)/domains_seen.txt; done
+	@grep -v '^#' $(STIL_CASE)/domains_expected.txt | diff - $(STIL_CASE_OUT)/domains_seen.txt > $(STIL_CASE_OUT)/domains_seen.diff \
+	  || { echo "stil-case: the cycles differ from $(STIL_CASE)/domains_expected.txt (expected <, seen >)"; head -20 $(STIL_CASE_OUT)/domains_seen.diff; exit 1; }
+	@echo "stil-case: $$(grep -c '^cycle' $(STIL_CASE_OUT)/domains_seen.txt) cycles of the rx_clk and tck windows as expected"
 
 # $(call stil_case_expect,NAME,SED SCRIPT,TEXT): the case edited by SED SCRIPT must be refused with TEXT
 define stil_case_expect
@@ -884,8 +896,21 @@ define stil_case_expect
 	  echo "$(1): fails as it should: $$(grep -F -m1 -- "$(3)" $(STIL_CASE_OUT)/$(1).out)"
 endef
 
+# $(call stil_domains_expect,NAME,SED SCRIPT,TEXT): the same on the case of the rx_clk and tck windows
+define stil_domains_expect
+	@sed $(2) $(STIL_CASE)/domains.stil > $(STIL_CASE_OUT)/$(1).stil
+	@! cmp -s $(STIL_CASE)/domains.stil $(STIL_CASE_OUT)/$(1).stil || { echo "$(1): the edit changed nothing"; exit 1; }
+	@if python3 scripts/stil_vectors.py vectors $(STIL_CASE_OUT)/$(1).stil $(STIL_CASE_OUT)/unused.vec $(STIL_CASE_OUT)/unused.map \
+	    --patterns all --chain-test > $(STIL_CASE_OUT)/$(1).out 2>&1; then echo "$(1): the bad input passed"; exit 1; fi; \
+	  grep -F -q -- "$(3)" $(STIL_CASE_OUT)/$(1).out || { echo "$(1): failed without '$(3)'"; tail -2 $(STIL_CASE_OUT)/$(1).out; exit 1; }; \
+	  echo "$(1): fails as it should: $$(grep -F -m1 -- "$(3)" $(STIL_CASE_OUT)/$(1).out)"
+endef
+
 stil-case-bad:
 	@mkdir -p $(STIL_CASE_OUT)
+	$(call stil_domains_expect,rx_close,"s/'20ns' U; '25ns' D; } } *$$/'19ns' U; '24ns' D; } }/",the capture pulse rises 9000 ps after the launch pulse)
+	$(call stil_domains_expect,rx_with_clk,'/^  WaveformTable "atspeed_rx" {/$(comma)/^  }/ s/"clk" { 0 { .0ns. D; } }/"clk" { 0 { '"'"'0ns'"'"' D; } T { '"'"'0ns'"'"' D; '"'"'10ns'"'"' U; '"'"'15ns'"'"' D; } }/',pulse trains on rx_clk$(comma) clk$(comma) expected on rx_clk alone)
+	$(call stil_domains_expect,tck_with_clk,'/^  "launch_capture_tck" {/$(comma)/^  }/ s/"clocks"=0P0;/"clocks"=PP0;/',launch_capture_tck gives clk/rx_clk/jtag_tck the levels)
 	$(call stil_case_expect,pad_short,'s/"spi_cs_n"=1110;/"spi_cs_n"=110;/',Shift parameters of lengths 3$(comma) 4)
 	$(call stil_case_expect,pad_character,'0$(comma)/"spi_cs_n"=1100;/s//"spi_cs_n"=11z0;/',character z for spi_cs_n)
 	$(call stil_case_expect,shift_dead,'/^  "launch_shift" {/$(comma)/^  }/ { /^    V { }$$/d }',launch_shift gives clk/jtag_tck/rx_clk the levels)
