@@ -7,7 +7,8 @@ import re
 import sys
 from pathlib import Path
 
-CAPTURES = ("capture", "reset_capture", "memory_capture", "launch_capture", "launch_shift")
+CAPTURES = ("capture", "reset_capture", "memory_capture", "launch_capture", "launch_shift", "launch_capture_rx",
+            "launch_capture_tck")
 
 
 class Failure(Exception):

@@ -816,8 +816,9 @@ def check_domain_windows(patterns):
                         or not characters <= tester["characters"][signal]:
                     raise Failure(f"WaveformTable {ATSPEED_RX}: input {signal} is driven otherwise than in the "
                                   f"{TESTER} table")
-            elif characters - {"X"}:
-                raise Failure(f"WaveformTable {ATSPEED_RX}: output {signal} is strobed in the window")
+            elif characters - {"X"} and table["strobe"].get(signal) != tester["strobe"][signal]:
+                raise Failure(f"WaveformTable {ATSPEED_RX}: output {signal} is strobed at {table['strobe'].get(signal)} "
+                              f"ps, the bench strobes it at the {TESTER} table's {tester['strobe'][signal]} ps")
     clocks = [ATSPEED_CLOCK, RX_CLOCK, TCK_CLOCK]
     expected = {LAUNCH_CAPTURE_RX: [f"000 ({TESTER})", f"000 ({TESTER})", f"0T0 ({ATSPEED_RX})", f"000 ({TESTER})"],
                 LAUNCH_CAPTURE_TCK: [f"000 ({TESTER})", f"000 ({TESTER})", f"00P ({TESTER})", f"00P ({TESTER})",
@@ -1170,7 +1171,7 @@ def write_map(path, patterns, strobes, cycles, notes, windows=0, edges=(0, 0)):
                 out.write(f"capture {name} {count}\n")
         # the launch_capture and launch_shift calls of the run, each of which the bench's at-speed
         # assertions must see
-        if any(name in patterns.procedures for name in AT_SPEED):
+        if any(name in patterns.procedures for name in AT_SPEED + (LAUNCH_CAPTURE_RX,)):
             out.write(f"windows {windows}\n")
         # rising edges of clk at shift and at capture, each of which the scan enable assertions must see
         out.write(f"edges {edges[0]} {edges[1]}\n")
@@ -1248,7 +1249,7 @@ def vectors_command(arguments):
         raise Failure("the selection strobes no output")
     if arguments.list:
         Path(arguments.list).write_text("".join(f"{number}\n" for number in wanted))
-    windows = sum(1 for index, _, _ in sequence if calls[index]["procedure"] in AT_SPEED)
+    windows = sum(1 for index, _, _ in sequence if calls[index]["procedure"] in AT_SPEED + (LAUNCH_CAPTURE_RX,))
     shifts = sum(1 for index, _, _ in sequence if calls[index]["procedure"] == LAUNCH_SHIFT)
     edges = clock_edges(patterns, vectors)
     write_vectors(arguments.vectors, patterns, vectors, notes)
@@ -1259,9 +1260,13 @@ def vectors_command(arguments):
           f"selected ({resets} reset captures, {chosen} memory captures)"
           f"{', with the chain test' if with_chain_test else ''}: {len(vectors)} cycles, "
           f"{len(strobes)} strobed")
+    rx_windows = sum(1 for index, _, _ in sequence if calls[index]["procedure"] == LAUNCH_CAPTURE_RX)
+    if rx_windows:
+        train = " and ".join(f"{rise}-{fall}" for rise, fall in patterns.tables[ATSPEED_RX]["pulses"][RX_CLOCK])
+        print(f"{rx_windows} rx_clk windows, {RX_CLOCK} pulses at {train} ps in each {ATSPEED_RX} cycle")
     if any(name in patterns.procedures for name in AT_SPEED):
         train = " and ".join(f"{rise}-{fall}" for rise, fall in patterns.tables[ATSPEED]["pulses"][ATSPEED_CLOCK])
-        print(f"{windows - shifts} launch captures and {shifts} launch shifts, {ATSPEED_CLOCK} pulses at {train} ps "
+        print(f"{windows - shifts - rx_windows} launch captures and {shifts} launch shifts, {ATSPEED_CLOCK} pulses at {train} ps "
               f"in each atspeed cycle")
     print(f"{ATSPEED_CLOCK} rises at {edges[0]} shift edges and {edges[1]} capture edges")
     chain = {label: count for label, count in masked.items() if label.startswith("chain_test")}

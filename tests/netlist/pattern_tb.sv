@@ -69,6 +69,10 @@ module pattern_tb;
   longint spacing = SPACING;
   bit spacing_given = 0;
   longint launch_rise, launch_fall, capture_rise, capture_fall;
+  // launch_capture_rx: a T on the column of the header's second 'pulses' line gives rx_clk's pair at
+  // the file's times, with clk held
+  int rx_column = -1;
+  longint rx_times [4];
 
   // Pad changes and strobes of the last four cycles, which the at-speed assertions look back on
   typedef struct {
@@ -383,17 +387,27 @@ module pattern_tb;
         second_time[columns] = -1;
         columns++;
       end else if (word == "pulses") begin
-        if ($sscanf(line, "pulses %s %d %d %d %d", name, pulse_times[0], pulse_times[1], pulse_times[2],
-                    pulse_times[3]) != 5 || pulse_column >= 0) begin
+        longint found_times [4];
+        int found;
+        found = -1;
+        if ($sscanf(line, "pulses %s %d %d %d %d", name, found_times[0], found_times[1], found_times[2],
+                    found_times[3]) != 5 || rx_column >= 0) begin
           fail($sformatf("%s:%0d: bad pulses line '%s'", file_name, number, line));
           return;
         end
         for (int c = 0; c < columns; c++)
           if (kind[c] == 0 && input_names[pin[c]] == name)
-            pulse_column = c;
-        if (pulse_column < 0) begin
+            found = c;
+        if (found < 0 || found == pulse_column) begin
           fail($sformatf("%s:%0d: pulses of %s, which is no clock column before it", file_name, number, name));
           return;
+        end
+        if (pulse_column < 0) begin
+          pulse_column = found;
+          pulse_times = found_times;
+        end else begin
+          rx_column = found;
+          rx_times = found_times;
         end
       end else if (word == "vectors") begin
         if ($sscanf(line, "vectors %d", vectors) != 1 || vectors <= 0) begin
@@ -436,6 +450,14 @@ module pattern_tb;
       foreach (pulse_times[i])
         add_time(i == 0 ? launch_rise : i == 1 ? launch_fall : i == 2 ? capture_rise : capture_fall);
     end
+    if (rx_column >= 0) begin
+      if (!(0 < rx_times[0] && rx_times[0] < rx_times[1] && rx_times[1] < rx_times[2] && rx_times[2] < rx_times[3]
+            && rx_times[3] < period))
+        fail($sformatf("%s: %s pulses at %0d-%0d and %0d-%0d ps do not fit a period of %0d ps", file_name,
+                       input_names[pin[rx_column]], rx_times[0], rx_times[1], rx_times[2], rx_times[3], period));
+      foreach (rx_times[i])
+        add_time(rx_times[i]);
+    end
     times.sort();
   endtask
 
@@ -471,7 +493,12 @@ module pattern_tb;
   function automatic void check_clock(input int c, input byte value, input longint now);
     logic level;
     level = drive[pin[c]];
-    if (value == "T") begin
+    if (value == "T" && c == rx_column) begin
+      if (now == rx_times[0] || now == rx_times[2])
+        level = 1'b1;
+      else if (now == rx_times[1] || now == rx_times[3] || now == first_time[c])
+        level = 1'b0;
+    end else if (value == "T") begin
       if (now == launch_rise || now == capture_rise)
         level = 1'b1;
       else if (now == launch_fall || now == capture_fall || now == first_time[c])
@@ -509,7 +536,12 @@ module pattern_tb;
         if (kind[c] == 0 && pin[c] <= 2)
           check_clock(c, value, now);
         case (kind[c])
-          0: if (value == "T") begin
+          0: if (value == "T" && c == rx_column) begin
+               if (now == rx_times[0] || now == rx_times[2])
+                 drive[pin[c]] = 1'b1;
+               else if (now == rx_times[1] || now == rx_times[3] || now == first_time[c])
+                 drive[pin[c]] = 1'b0;
+             end else if (value == "T") begin
                if (now == launch_rise || now == capture_rise)
                  drive[pin[c]] = 1'b1;
                else if (now == launch_fall || now == capture_fall || now == first_time[c])
@@ -540,7 +572,7 @@ module pattern_tb;
     for (int c = 0; c < columns; c++) begin
       byte value;
       value = vector[c];
-      if (kind[c] == 0 && !(value inside {"0", "1", "P"} || value == "T" && c == pulse_column)
+      if (kind[c] == 0 && !(value inside {"0", "1", "P"} || value == "T" && (c == pulse_column || c == rx_column))
           || kind[c] == 1 && !(value inside {"0", "1"})
           || kind[c] == 2 && !(value inside {"L", "H", "X"})
           || kind[c] == 3 && !(value inside {"S", "C", "L", "-"})
@@ -564,8 +596,9 @@ module pattern_tb;
   // the fall of spi_cs_n in the se_fall cycle where the load has not lowered it already.
   // outputs_after_capture: no strobe in the se_fall, dead and atspeed cycles, and the first strobe
   // after them a period or more after the capture pulse.
-  task automatic check_window();
+  task automatic check_window(input int column);
     int k;
+    longint edge_at [4];
     int edges;
     bit fell;
     bit lowered;
@@ -578,7 +611,11 @@ module pattern_tb;
     edges = 0;
     fell = 0;
     lowered = 0;
-    window_end = starts[k] + capture_fall;
+    if (column == rx_column)
+      edge_at = rx_times;
+    else
+      edge_at = '{launch_rise, launch_fall, capture_rise, capture_fall};
+    window_end = starts[k] + edge_at[3];
     if (k < 3) begin
       problem = "it has no shift cycle before it";
     end else begin
@@ -595,8 +632,7 @@ module pattern_tb;
           continue;
         if (change.pin == 5 && change.level === 1'b0 && change.at < starts[k - 1] && !fell && !lowered)
           fell = 1;
-        else if (change.pin == pin[pulse_column] && edges < 4 && change.at - starts[k]
-                 == (edges == 0 ? launch_rise : edges == 1 ? launch_fall : edges == 2 ? capture_rise : capture_fall)
+        else if (change.pin == pin[column] && edges < 4 && change.at - starts[k] == edge_at[edges]
                  && change.level === (edges % 2 == 0))
           edges++;
         else
@@ -606,7 +642,7 @@ module pattern_tb;
       if (problem == "" && !fell && !lowered)
         problem = "spi_cs_n does not fall in the se_fall cycle";
       if (problem == "" && edges != 4)
-        problem = $sformatf("%s gives %0d of the 4 edges of its two pulses", input_names[pin[pulse_column]], edges);
+        problem = $sformatf("%s gives %0d of the 4 edges of its two pulses", input_names[pin[column]], edges);
     end
     inputs_held: assert (problem == "")
       held++;
@@ -619,7 +655,7 @@ module pattern_tb;
                      windows, cycles, cycle_name(last_strobe), last_strobe - starts[k - 2]));
     if (!early) begin
       waiting = windows;
-      capture_at = starts[k] + capture_rise;
+      capture_at = starts[k] + edge_at[2];
     end
   endtask
 
@@ -690,7 +726,9 @@ module pattern_tb;
         end
         apply(line);
         if (pulse_column >= 0 && line[pulse_column] == "T")
-          check_window();
+          check_window(pulse_column);
+        else if (rx_column >= 0 && line[rx_column] == "T")
+          check_window(rx_column);
         if (cycles == vcd_to && vcd_file != "") begin
           $dumpflush;
           $dumpoff;
