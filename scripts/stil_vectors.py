@@ -1171,7 +1171,7 @@ def write_map(path, patterns, strobes, cycles, notes, windows=0, edges=(0, 0)):
                 out.write(f"capture {name} {count}\n")
         # the launch_capture and launch_shift calls of the run, each of which the bench's at-speed
         # assertions must see
-        if any(name in patterns.procedures for name in AT_SPEED + (LAUNCH_CAPTURE_RX,)):
+        if any(name in patterns.procedures for name in AT_SPEED + DOMAIN_WINDOWS):
             out.write(f"windows {windows}\n")
         # rising edges of clk at shift and at capture, each of which the scan enable assertions must see
         out.write(f"edges {edges[0]} {edges[1]}\n")
@@ -1249,7 +1249,8 @@ def vectors_command(arguments):
         raise Failure("the selection strobes no output")
     if arguments.list:
         Path(arguments.list).write_text("".join(f"{number}\n" for number in wanted))
-    windows = sum(1 for index, _, _ in sequence if calls[index]["procedure"] in AT_SPEED + (LAUNCH_CAPTURE_RX,))
+    windows = sum(1 for index, _, _ in sequence if calls[index]["procedure"] in AT_SPEED + DOMAIN_WINDOWS)
+    tck_windows = sum(1 for index, _, _ in sequence if calls[index]["procedure"] == LAUNCH_CAPTURE_TCK)
     shifts = sum(1 for index, _, _ in sequence if calls[index]["procedure"] == LAUNCH_SHIFT)
     edges = clock_edges(patterns, vectors)
     write_vectors(arguments.vectors, patterns, vectors, notes)
@@ -1264,9 +1265,11 @@ def vectors_command(arguments):
     if rx_windows:
         train = " and ".join(f"{rise}-{fall}" for rise, fall in patterns.tables[ATSPEED_RX]["pulses"][RX_CLOCK])
         print(f"{rx_windows} rx_clk windows, {RX_CLOCK} pulses at {train} ps in each {ATSPEED_RX} cycle")
+    if tck_windows:
+        print(f"{tck_windows} jtag_tck windows, two tester cycles that pulse {TCK_CLOCK} alone")
     if any(name in patterns.procedures for name in AT_SPEED):
         train = " and ".join(f"{rise}-{fall}" for rise, fall in patterns.tables[ATSPEED]["pulses"][ATSPEED_CLOCK])
-        print(f"{windows - shifts - rx_windows} launch captures and {shifts} launch shifts, {ATSPEED_CLOCK} pulses at {train} ps "
+        print(f"{windows - shifts - rx_windows - tck_windows} launch captures and {shifts} launch shifts, {ATSPEED_CLOCK} pulses at {train} ps "
               f"in each atspeed cycle")
     print(f"{ATSPEED_CLOCK} rises at {edges[0]} shift edges and {edges[1]} capture edges")
     chain = {label: count for label, count in masked.items() if label.startswith("chain_test")}

@@ -572,24 +572,27 @@ patterns-atspeed-bad:
 	$(call patterns_expect,atspeed_no_windows,the log lacks the line 'atspeed windows,python3 scripts/pattern_sim.py judge $(PATTERNS_ATSPEED_BAD)/no_windows.log 0 $(PATTERNS_ATSPEED_FLIPPED).map)
 	grep -v '^scan enable:' $(PATTERNS_ATSPEED_FLIPPED).log > $(PATTERNS_ATSPEED_BAD)/no_enable.log
 	$(call patterns_expect,atspeed_no_enable,the log lacks the line 'scan enable:,python3 scripts/pattern_sim.py judge $(PATTERNS_ATSPEED_BAD)/no_enable.log 0 $(PATTERNS_ATSPEED_FLIPPED).map)
-	@if grep -q '^  "launch_capture_rx" {' $(PATTERNS_ATSPEED_STIL); then \
-	  awk '/^  "launch_capture_rx" \{/ { inside = 1 } inside && !done && /^    V \{ *\}/ { print "    V { \"jtag_tdi\"=1; }"; done = 1; next } \
-	    /^  \}/ { inside = 0 } { print } END { if (!done) exit 1 }' $(PATTERNS_ATSPEED_STIL) > $(PATTERNS_ATSPEED_BAD)/held_rx.stil \
-	  || { echo "atspeed_held_rx: no dead cycle in launch_capture_rx"; exit 1; }; \
-	  first=$$(awk '$$NF == "launch_capture_rx" { sub("pattern_", "", $$1); print $$1; exit }' $(PATTERNS_ATSPEED_LIST)); \
-	  test -n "$$first" || { echo "atspeed_held_rx: the set has launch_capture_rx but patterns.txt names no such pattern"; exit 1; }; \
-	  python3 scripts/stil_vectors.py vectors $(PATTERNS_ATSPEED_BAD)/held_rx.stil $(PATTERNS_ATSPEED_BAD)/held_rx.vec \
-	    $(PATTERNS_ATSPEED_BAD)/held_rx.map --patterns $$first || exit 1; \
-	else echo "atspeed_held_rx: not run, the set has no launch_capture_rx procedure"; touch $(PATTERNS_ATSPEED_BAD)/held_rx.skip; fi
-	@if [ ! -f $(PATTERNS_ATSPEED_BAD)/held_rx.skip ]; then \
-	  $(MAKE) --no-print-directory patterns-atspeed-held-rx PATTERNS_BAD=$(PATTERNS_ATSPEED_BAD); fi; rm -f $(PATTERNS_ATSPEED_BAD)/held_rx.skip
+	@for kind in rx tck; do \
+	  if grep -q "^  \"launch_capture_$$kind\" {" $(PATTERNS_ATSPEED_STIL); then \
+	    awk -v name="launch_capture_$$kind" '$$0 == "  \"" name "\" {" { inside = 1 } \
+	      inside && !done && /^    V \{ *\}/ { print "    V { \"jtag_tdi\"=1; }"; done = 1; next } \
+	      /^  \}/ { inside = 0 } { print } END { if (!done) exit 1 }' $(PATTERNS_ATSPEED_STIL) > $(PATTERNS_ATSPEED_BAD)/held_$$kind.stil \
+	    || { echo "atspeed_held_$$kind: no dead cycle in launch_capture_$$kind"; exit 1; }; \
+	    first=$$(awk -v name="launch_capture_$$kind" '$$NF == name { sub("pattern_", "", $$1); print $$1; exit }' $(PATTERNS_ATSPEED_LIST)); \
+	    test -n "$$first" || { echo "atspeed_held_$$kind: the set has launch_capture_$$kind but patterns.txt names no such pattern"; exit 1; }; \
+	    python3 scripts/stil_vectors.py vectors $(PATTERNS_ATSPEED_BAD)/held_$$kind.stil $(PATTERNS_ATSPEED_BAD)/held_$$kind.vec \
+	      $(PATTERNS_ATSPEED_BAD)/held_$$kind.map --patterns $$first || exit 1; \
+	    $(MAKE) --no-print-directory patterns-atspeed-held PATTERNS_BAD=$(PATTERNS_ATSPEED_BAD) HELD_KIND=$$kind || exit 1; \
+	  else echo "atspeed_held_$$kind: not run, the set has no launch_capture_$$kind procedure"; fi; \
+	done
 	$(call enable_expect,atspeed_enable_late,$(PATTERNS_ATSPEED_STIL),launch_capture,late,is 1 at a capture edge,launch_capture,is 1 at a capture edge)
 	$(call enable_expect,atspeed_enable_early,$(PATTERNS_ATSPEED_STIL),launch_shift,early,is 0 at the launch edge of launch_shift,launch_capture,is 0 at a shift edge)
 
-# A copy of the set whose rx_clk window drives jtag_tdi in its dead cycle must fail inputs_held.
-.PHONY: patterns-atspeed-held-rx
-patterns-atspeed-held-rx:
-	$(call patterns_expect,atspeed_held_rx,bench: inputs_held: window 1,$(call patterns_run,$(PATTERNS_ATSPEED_BAD)/held_rx,$(PATTERNS_ATSPEED_BAD)/held_rx,$(NETCHECK_NETLIST)))
+# A copy of the set whose rx_clk or tck window (HELD_KIND rx or tck) drives jtag_tdi in its dead
+# cycle must fail inputs_held.
+.PHONY: patterns-atspeed-held
+patterns-atspeed-held:
+	$(call patterns_expect,atspeed_held_$(HELD_KIND),bench: inputs_held: window 1,$(call patterns_run,$(PATTERNS_ATSPEED_BAD)/held_$(HELD_KIND),$(PATTERNS_ATSPEED_BAD)/held_$(HELD_KIND),$(NETCHECK_NETLIST)))
 
 # Timed simulation of the at-speed set with the delays of the final layout, the slow corner at its
 # maximum and the fast one at its minimum delays: the chain test, the first patterns, every pattern

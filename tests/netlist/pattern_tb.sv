@@ -73,6 +73,8 @@ module pattern_tb;
   // the file's times, with clk held
   int rx_column = -1;
   longint rx_times [4];
+  // launch_capture_tck: two tester cycles in which jtag_tck alone pulses
+  int tck_column = -1;
 
   // Pad changes and strobes of the last four cycles, which the at-speed assertions look back on
   typedef struct {
@@ -374,6 +376,8 @@ module pattern_tb;
           seen_in[pin[columns]] = 1;
         first_time[columns] = first;
         second_time[columns] = second;
+        if (kind[columns] == 0 && name == "jtag_tck")
+          tck_column = columns;
         columns++;
       end else if (word == "mode") begin
         if (line != "mode" || mode_column >= 0 || columns == MAX_COLUMNS) begin
@@ -584,6 +588,25 @@ module pattern_tb;
     return 1;
   endfunction
 
+  function automatic string window_cycle(input longint at, input int gap);
+    int k;
+    k = starts.size() - 1;
+    if (gap == 1)
+      return cycle_name(at);
+    return at >= starts[k] ? "second tck" : at >= starts[k - 1] ? "first tck" : at >= starts[k - 2] ? "dead"
+           : at >= starts[k - 3] ? "se_fall" : "shift";
+  endfunction
+
+  // Whether a vector is a capture cycle in which jtag_tck alone pulses
+  function automatic bit tck_alone(input string vector);
+    if (tck_column < 0 || vector[mode_column] != "C" || vector[tck_column] != "P")
+      return 0;
+    for (int c = 0; c < columns; c++)
+      if (kind[c] == 0 && c != tck_column && vector[c] != "0")
+        return 0;
+    return 1;
+  endfunction
+
   function automatic string cycle_name(input longint at);
     int k;
     k = starts.size() - 1;
@@ -596,7 +619,7 @@ module pattern_tb;
   // the fall of spi_cs_n in the se_fall cycle where the load has not lowered it already.
   // outputs_after_capture: no strobe in the se_fall, dead and atspeed cycles, and the first strobe
   // after them a period or more after the capture pulse.
-  task automatic check_window(input int column);
+  task automatic check_window(input int column, input int gap = 1);
     int k;
     longint edge_at [4];
     int edges;
@@ -611,33 +634,37 @@ module pattern_tb;
     edges = 0;
     fell = 0;
     lowered = 0;
+    // edge times from the start of the last cycle; tck's first pulse lies a period before it
     if (column == rx_column)
       edge_at = rx_times;
+    else if (column == tck_column)
+      edge_at = '{first_time[column] - period, second_time[column] - period, first_time[column], second_time[column]};
     else
       edge_at = '{launch_rise, launch_fall, capture_rise, capture_fall};
     window_end = starts[k] + edge_at[3];
-    if (k < 3) begin
+    if (k < 2 + gap) begin
       problem = "it has no shift cycle before it";
     end else begin
       for (int c = 0; c < columns; c++) begin
-        if (kind[c] == 0 && recent[k - 3][c] != "P" || kind[c] == 3 && recent[k - 3][c] != "S")
+        if (kind[c] == 0 && recent[k - 2 - gap][c] != "P" || kind[c] == 3 && recent[k - 2 - gap][c] != "S")
           problem = "the cycle before se_fall is not a shift cycle";
-        if (kind[c] == 1 && pin[c] == 5 && recent[k - 3][c] == "0")
+        if (kind[c] == 1 && pin[c] == 5 && recent[k - 2 - gap][c] == "0")
           lowered = 1;
       end
       foreach (changes[i]) begin
         pad_change change;
         change = changes[i];
-        if (change.at < starts[k - 2] || change.at > window_end || problem != "")
+        if (change.at < starts[k - 1 - gap] || change.at > window_end || problem != "")
           continue;
-        if (change.pin == 5 && change.level === 1'b0 && change.at < starts[k - 1] && !fell && !lowered)
+        if (change.pin == 5 && change.level === 1'b0 && change.at < starts[k - gap] && !fell && !lowered)
           fell = 1;
         else if (change.pin == pin[column] && edges < 4 && change.at - starts[k] == edge_at[edges]
                  && change.level === (edges % 2 == 0))
           edges++;
         else
           problem = $sformatf("%s changes to %b in the %s cycle, %0d ps after the se_fall cycle began",
-                              input_names[change.pin], change.level, cycle_name(change.at), change.at - starts[k - 2]);
+                              input_names[change.pin], change.level, window_cycle(change.at, gap),
+                              change.at - starts[k - 1 - gap]);
       end
       if (problem == "" && !fell && !lowered)
         problem = "spi_cs_n does not fall in the se_fall cycle";
@@ -648,14 +675,15 @@ module pattern_tb;
       held++;
     else
       fail($sformatf("inputs_held: window %0d (atspeed cycle %0d): %s", windows, cycles, problem));
-    early = k >= 2 && last_strobe >= starts[k - 2];
+    early = k >= 1 + gap && last_strobe >= starts[k - 1 - gap];
     outputs_after_capture: assert (!early)
     else
       fail($sformatf("outputs_after_capture: window %0d (atspeed cycle %0d): a strobe in the %s cycle, %0d ps after the se_fall cycle began",
-                     windows, cycles, cycle_name(last_strobe), last_strobe - starts[k - 2]));
+                     windows, cycles, window_cycle(last_strobe, gap), last_strobe - starts[k - 1 - gap]));
+    // A falling-edge flop of tck captures at the second pulse's fall, so the strobe counts from there.
     if (!early) begin
       waiting = windows;
-      capture_at = starts[k] + edge_at[2];
+      capture_at = starts[k] + (column == tck_column ? edge_at[3] : edge_at[2]);
     end
   endtask
 
@@ -706,7 +734,7 @@ module pattern_tb;
         cycles++;
         starts.push_back(now_ps());
         recent.push_back(line);
-        if (starts.size() > 4) begin
+        if (starts.size() > 5) begin
           void'(starts.pop_front());
           void'(recent.pop_front());
         end
@@ -729,6 +757,8 @@ module pattern_tb;
           check_window(pulse_column);
         else if (rx_column >= 0 && line[rx_column] == "T")
           check_window(rx_column);
+        else if (tck_alone(line) && recent.size() >= 2 && tck_alone(recent[recent.size() - 2]))
+          check_window(tck_column, 2);
         if (cycles == vcd_to && vcd_file != "") begin
           $dumpflush;
           $dumpoff;
