@@ -704,12 +704,14 @@ patterns-atspeed-sdf-one:
 # PATTERNS_ATSPEED_BAD_PS after the launch: some part must mismatch. On the layout of e842e15 and
 # the generator's first full set, the first part of the sample still passed at 6400 ps and
 # mismatched from 6300 ps on, first in the SRAM wrappers' capture flops (u_unc_ram_4.b_q, then the
-# a_q of u_unc_ram_0 and u_unc_ram_2), so 6000 ps keeps a margin below the worst sensitized path.
+# a_q of u_unc_ram_0 and u_unc_ram_2), so 6000 ps kept a margin below the worst sensitized path.
+# Release 4.0's layout closes atspeed with more slack, and on its first routed netlist the first parts
+# passed at 6000 ps with a timing violation alone, while 5000 ps gave hundreds of mismatches in each.
 # Since those parts hold launch on capture alone, a part of the first launch-on-shift patterns
 # that detect a fault first (shift_0) must fail at that spacing as well, by a mismatch or by
 # scan_enable_at_capture where the enable trees have not fallen by the capture pulse. A run that
 # fails on timing checks alone does not count.
-PATTERNS_ATSPEED_BAD_PS ?= 6000
+PATTERNS_ATSPEED_BAD_PS ?= 5000
 # the first parts of the sample that run with the close pulses (the chain test and 120 patterns)
 PATTERNS_ATSPEED_BAD_PARTS ?= 2
 patterns-atspeed-sdf-bad: patterns-atspeed-sdf-files patterns-atspeed-sample
