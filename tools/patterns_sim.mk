@@ -572,8 +572,27 @@ patterns-atspeed-bad:
 	$(call patterns_expect,atspeed_no_windows,the log lacks the line 'atspeed windows,python3 scripts/pattern_sim.py judge $(PATTERNS_ATSPEED_BAD)/no_windows.log 0 $(PATTERNS_ATSPEED_FLIPPED).map)
 	grep -v '^scan enable:' $(PATTERNS_ATSPEED_FLIPPED).log > $(PATTERNS_ATSPEED_BAD)/no_enable.log
 	$(call patterns_expect,atspeed_no_enable,the log lacks the line 'scan enable:,python3 scripts/pattern_sim.py judge $(PATTERNS_ATSPEED_BAD)/no_enable.log 0 $(PATTERNS_ATSPEED_FLIPPED).map)
+	@for kind in rx tck; do \
+	  if grep -q "^  \"launch_capture_$$kind\" {" $(PATTERNS_ATSPEED_STIL); then \
+	    awk -v name="launch_capture_$$kind" '$$0 == "  \"" name "\" {" { inside = 1 } \
+	      inside && !done && /^    V \{ *\}/ { print "    V { \"jtag_tdi\"=1; }"; done = 1; next } \
+	      /^  \}/ { inside = 0 } { print } END { if (!done) exit 1 }' $(PATTERNS_ATSPEED_STIL) > $(PATTERNS_ATSPEED_BAD)/held_$$kind.stil \
+	    || { echo "atspeed_held_$$kind: no dead cycle in launch_capture_$$kind"; exit 1; }; \
+	    first=$$(awk -v name="launch_capture_$$kind" '$$NF == name { sub("pattern_", "", $$1); print $$1; exit }' $(PATTERNS_ATSPEED_LIST)); \
+	    test -n "$$first" || { echo "atspeed_held_$$kind: the set has launch_capture_$$kind but patterns.txt names no such pattern"; exit 1; }; \
+	    python3 scripts/stil_vectors.py vectors $(PATTERNS_ATSPEED_BAD)/held_$$kind.stil $(PATTERNS_ATSPEED_BAD)/held_$$kind.vec \
+	      $(PATTERNS_ATSPEED_BAD)/held_$$kind.map --patterns $$first || exit 1; \
+	    $(MAKE) --no-print-directory patterns-atspeed-held PATTERNS_BAD=$(PATTERNS_ATSPEED_BAD) HELD_KIND=$$kind || exit 1; \
+	  else echo "atspeed_held_$$kind: not run, the set has no launch_capture_$$kind procedure"; fi; \
+	done
 	$(call enable_expect,atspeed_enable_late,$(PATTERNS_ATSPEED_STIL),launch_capture,late,is 1 at a capture edge,launch_capture,is 1 at a capture edge)
 	$(call enable_expect,atspeed_enable_early,$(PATTERNS_ATSPEED_STIL),launch_shift,early,is 0 at the launch edge of launch_shift,launch_capture,is 0 at a shift edge)
+
+# A copy of the set whose rx_clk or tck window (HELD_KIND rx or tck) drives jtag_tdi in its dead
+# cycle must fail inputs_held.
+.PHONY: patterns-atspeed-held
+patterns-atspeed-held:
+	$(call patterns_expect,atspeed_held_$(HELD_KIND),bench: inputs_held: window 1,$(call patterns_run,$(PATTERNS_ATSPEED_BAD)/held_$(HELD_KIND),$(PATTERNS_ATSPEED_BAD)/held_$(HELD_KIND),$(NETCHECK_NETLIST)))
 
 # Timed simulation of the at-speed set with the delays of the final layout, the slow corner at its
 # maximum and the fast one at its minimum delays: the chain test, the first patterns, every pattern
@@ -685,12 +704,14 @@ patterns-atspeed-sdf-one:
 # PATTERNS_ATSPEED_BAD_PS after the launch: some part must mismatch. On the layout of e842e15 and
 # the generator's first full set, the first part of the sample still passed at 6400 ps and
 # mismatched from 6300 ps on, first in the SRAM wrappers' capture flops (u_unc_ram_4.b_q, then the
-# a_q of u_unc_ram_0 and u_unc_ram_2), so 6000 ps keeps a margin below the worst sensitized path.
+# a_q of u_unc_ram_0 and u_unc_ram_2), so 6000 ps kept a margin below the worst sensitized path.
+# Release 4.0's layout closes atspeed with more slack, and on its first routed netlist the first parts
+# passed at 6000 ps with a timing violation alone, while 5000 ps gave hundreds of mismatches in each.
 # Since those parts hold launch on capture alone, a part of the first launch-on-shift patterns
 # that detect a fault first (shift_0) must fail at that spacing as well, by a mismatch or by
 # scan_enable_at_capture where the enable trees have not fallen by the capture pulse. A run that
 # fails on timing checks alone does not count.
-PATTERNS_ATSPEED_BAD_PS ?= 6000
+PATTERNS_ATSPEED_BAD_PS ?= 5000
 # the first parts of the sample that run with the close pulses (the chain test and 120 patterns)
 PATTERNS_ATSPEED_BAD_PARTS ?= 2
 patterns-atspeed-sdf-bad: patterns-atspeed-sdf-files patterns-atspeed-sample
@@ -873,6 +894,18 @@ stil-case:
 	@grep -v '^#' $(STIL_CASE)/expected.txt | diff - $(STIL_CASE_OUT)/seen.txt > $(STIL_CASE_OUT)/seen.diff \
 	  || { echo "stil-case: the cycles differ from $(STIL_CASE)/expected.txt (expected <, seen >)"; head -20 $(STIL_CASE_OUT)/seen.diff; exit 1; }
 	@echo "stil-case: $$(grep -c '^cycle' $(STIL_CASE_OUT)/seen.txt) cycles and the map's counts as expected"
+	python3 scripts/stil_vectors.py vectors $(STIL_CASE)/domains.stil $(STIL_CASE_OUT)/domains.vec $(STIL_CASE_OUT)/domains.map \
+	  --patterns all --chain-test
+	@awk '/^(clock|input|output|mode) / { column++; if ($$2 == "clk") clk = column; if ($$2 == "rx_clk") rx = column; \
+	  if ($$2 == "jtag_tck") tck = column; if ($$2 == "spi_cs_n") pad = column } /^vectors / { body = 1; next } /^end$$/ { body = 0 } \
+	  body { print "cycle", substr($$0, clk, 1) substr($$0, rx, 1) substr($$0, tck, 1), substr($$0, pad, 1), substr($$0, length($$0), 1) }' \
+	  $(STIL_CASE_OUT)/domains.vec > $(STIL_CASE_OUT)/domains_seen.txt
+	@sed -n 's/^map //p' $(STIL_CASE)/domains_expected.txt | while read -r line; do \
+	  grep -q -x "$$line" $(STIL_CASE_OUT)/domains.map || { echo "stil-case: the domains map lacks '$$line'"; exit 1; }; \
+	  echo "map $$line" >> $(STIL_CASE_OUT)/domains_seen.txt; done
+	@grep -v '^#' $(STIL_CASE)/domains_expected.txt | diff - $(STIL_CASE_OUT)/domains_seen.txt > $(STIL_CASE_OUT)/domains_seen.diff \
+	  || { echo "stil-case: the cycles differ from $(STIL_CASE)/domains_expected.txt (expected <, seen >)"; head -20 $(STIL_CASE_OUT)/domains_seen.diff; exit 1; }
+	@echo "stil-case: $$(grep -c '^cycle' $(STIL_CASE_OUT)/domains_seen.txt) cycles of the rx_clk and tck windows as expected"
 
 # $(call stil_case_expect,NAME,SED SCRIPT,TEXT): the case edited by SED SCRIPT must be refused with TEXT
 define stil_case_expect
@@ -884,8 +917,21 @@ define stil_case_expect
 	  echo "$(1): fails as it should: $$(grep -F -m1 -- "$(3)" $(STIL_CASE_OUT)/$(1).out)"
 endef
 
+# $(call stil_domains_expect,NAME,SED SCRIPT,TEXT): the same on the case of the rx_clk and tck windows
+define stil_domains_expect
+	@sed $(2) $(STIL_CASE)/domains.stil > $(STIL_CASE_OUT)/$(1).stil
+	@! cmp -s $(STIL_CASE)/domains.stil $(STIL_CASE_OUT)/$(1).stil || { echo "$(1): the edit changed nothing"; exit 1; }
+	@if python3 scripts/stil_vectors.py vectors $(STIL_CASE_OUT)/$(1).stil $(STIL_CASE_OUT)/unused.vec $(STIL_CASE_OUT)/unused.map \
+	    --patterns all --chain-test > $(STIL_CASE_OUT)/$(1).out 2>&1; then echo "$(1): the bad input passed"; exit 1; fi; \
+	  grep -F -q -- "$(3)" $(STIL_CASE_OUT)/$(1).out || { echo "$(1): failed without '$(3)'"; tail -2 $(STIL_CASE_OUT)/$(1).out; exit 1; }; \
+	  echo "$(1): fails as it should: $$(grep -F -m1 -- "$(3)" $(STIL_CASE_OUT)/$(1).out)"
+endef
+
 stil-case-bad:
 	@mkdir -p $(STIL_CASE_OUT)
+	$(call stil_domains_expect,rx_close,"s/'20ns' U; '25ns' D; } } *$$/'19ns' U; '24ns' D; } }/",the capture pulse rises 9000 ps after the launch pulse)
+	$(call stil_domains_expect,rx_with_clk,'/^  WaveformTable "atspeed_rx" {/$(comma)/^  }/ s/"clk" { 0 { .0ns. D; } }/"clk" { 0 { '"'"'0ns'"'"' D; } T { '"'"'0ns'"'"' D; '"'"'10ns'"'"' U; '"'"'15ns'"'"' D; } }/',pulse trains on rx_clk$(comma) clk$(comma) expected on rx_clk alone)
+	$(call stil_domains_expect,tck_with_clk,'/^  "launch_capture_tck" {/$(comma)/^  }/ s/"clocks"=0P0;/"clocks"=PP0;/',launch_capture_tck gives clk/rx_clk/jtag_tck the levels)
 	$(call stil_case_expect,pad_short,'s/"spi_cs_n"=1110;/"spi_cs_n"=110;/',Shift parameters of lengths 3$(comma) 4)
 	$(call stil_case_expect,pad_character,'0$(comma)/"spi_cs_n"=1100;/s//"spi_cs_n"=11z0;/',character z for spi_cs_n)
 	$(call stil_case_expect,shift_dead,'/^  "launch_shift" {/$(comma)/^  }/ { /^    V { }$$/d }',launch_shift gives clk/jtag_tck/rx_clk the levels)
