@@ -1437,11 +1437,14 @@ Each check also runs on a bad input that it must fail.
        SRAM wrapper, a test point or the TAP and BIST controls, and every
        launch-on-shift pattern that first detects a fault
      - no strobe mismatches and no timing violation
-   * - the first two parts of the same sample at the slow corner with the
-       capture pulse 6,000 ps after the launch (the first part passed at
-       6,400 ps and mismatched from 6,300 ps on, in the SRAM wrappers'
-       capture flops, in R28)
-     - strobes mismatch
+   * - the first two parts of the same sample, and a part of the first
+       launch-on-shift patterns that detect a fault first, at the slow
+       corner with the capture pulse 5,000 ps after the launch (release
+       3.3's first part passed at 6,400 ps and mismatched from 6,300 ps on,
+       in R28; release 4.0's first parts passed at 6,000 ps with a timing
+       violation alone, in R30)
+     - strobes mismatch, and the launch-on-shift part mismatches or fails
+       ``scan_enable_at_capture``
    * - a forced-fault sample of at least 30 detected and 10 undetected or
        untestable transition faults, each a 10 ns delay on its pin for its
        own edge, with the slow corner's delays
