@@ -6,7 +6,7 @@ oyonnax,cell_area_um2,651714
 oyonnax,core_area_um2,1.88707e+06
 oyonnax,die_area_um2,4.3923e+06
 oyonnax,excepted_endpoints,35547
-oyonnax,exceptions,46
+oyonnax,exceptions,44
 oyonnax,hold_slack_ns,0.08977
 oyonnax,max_delays_ns,7
 oyonnax,multicycles,19
