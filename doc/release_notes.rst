@@ -1,6 +1,97 @@
 Release notes
 =============
 
+Release 4.0
+-----------
+
+Release 4.0 of Oyonnax-TCM is built on release 3.3's RTL, outline, pads and
+die. Its transition-delay test reaches the specification's 85%: the scan
+enable is retimed on ``clk`` in each chain's band, so launch-on-shift
+patterns can test the enable's fall at speed, and pulse pairs of ``rx_clk``
+and ``tck`` test their own logic. The spare clusters and revision bits are
+ready for metal-only revisions. @@RELEASE_STATE@@
+
+What changed
+~~~~~~~~~~~~
+
+* The scan stage adds a retime flop and a gate in each chain's band, and a
+  latch for chain 7's falling-edge TAP flops. The enable rises with
+  ``spi_cs_n`` and falls one clock edge after it, so each load carries the
+  pin as data and takes it low in its last one or two cycles. Each clock
+  gate takes the enable of the band that holds most of its flops.
+* ``constraints/atspeed.sdc`` times the trees in the window, declares
+  ``rx_clk`` at 10 ns and ``tck`` at 40 ns as their windows pulse them, holds
+  every input with a tester budget through each window, and bounds the
+  enables' paths into ``rx_clk`` and ``tck`` flops.
+* The generator models the retime flops at their known levels and adds
+  launch-on-shift patterns, then the ``rx_clk`` and ``tck`` windows, as
+  top-offs after launch on capture. The STIL files carry ``spi_cs_n`` in the
+  ``Shift`` and the procedures ``launch_shift``, ``launch_capture_rx`` and
+  ``launch_capture_tck``, with the timing set ``atspeed_rx``.
+* The pattern bench asserts the enable at every shift and capture edge
+  (``scan_enable_at_shift``, ``scan_enable_at_capture``) and drives the new
+  windows. The scan flush, the scan-enable check, the chain checks and a
+  one-band unit bench follow the retimed enable, with bad inputs for a late
+  enable, a retime flop in a chain and a flop on another band's tree.
+* ``make patterns`` runs as one make with ``-j``: each check waits for the
+  set and the runs it reads, and sum files are written apart.
+* Every spare cluster holds an antenna diode and a delay cell, and each
+  revision bit's ties stand above and below the cell that reads it, beside
+  its IDCODE register under placement blockages, so a flip changes one Via1
+  and a few um of Metal2. The spare check and the metal ECO's route check
+  hold both.
+* ``make enable-timing`` reports the trees' worst paths in ``atspeed`` and
+  from the pad in shift.
+
+The function with ``test_mode`` low is release 3.3's: the RTL is unchanged,
+the locked bench's runs pass on the RTL and on both netlists, and sign-off's
+equivalence passes with the scan stage's cells held by ``test_mode`` low.
+
+Release 3.3 against release 4.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.3 (R29)
+     - Release 4.0 (R31)
+   * - worst setup slack, worst hold slack
+     - +0.314 ns (``atspeed``), +0.073 ns (shift)
+     - +0.534 ns (func, mbist, ``atspeed``), +0.090 ns (shift, capture)
+   * - logic cells, sign-off's count; with the spares and the enable cells
+     - 34,574; 34,987
+     - 34,574; 35,123
+   * - spare cells, clusters; worst reach
+     - 649, 59; 149.37 um
+     - 767, 59; 149.25 um
+   * - utilization at the floorplan without the spares; routed
+     - 56.14%; 63.83%
+     - 56.14%; 64.02%
+   * - power and static IR drop, workload and BIST alone
+     - 65.58 mW and 0.486%, 50.71 mW and 0.534%
+     - 66.42 mW and 0.482%, 51.47 mW and 0.530%
+   * - at-speed window drop (own check), worst
+     - 1.048% after the capture pulse
+     - 1.501% after the launch of launch on shift
+   * - stuck-at test coverage (fault coverage); patterns, test time
+     - 99.58% (96.72%); 2,064, 43.69 ms
+     - 99.53% (96.60%); 2,153, 45.57 ms
+   * - transition test coverage (fault coverage)
+     - 82.69% (80.22%), missed
+     - 86.57% (83.93%)
+   * - at-speed patterns, test time; both sets
+     - 3,390, 71.93 ms; 115.62 ms
+     - 3,692, 78.34 ms; 123.91 ms
+   * - revision bit flip in a metal ECO
+     - about 290 um rerouted (R26, release 3.2)
+     - one Via1 and 4.2 to 5.0 um of Metal2 (R30)
+
+Runs
+~~~~
+
+@@RUNS@@
+
 Release 3.3
 -----------
 
