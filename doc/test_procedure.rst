@@ -701,8 +701,8 @@ as the function does. A pair that comes 100 ps early takes that much of the
 margin, which leaves 120 ps for the jitter of the pulses themselves, and one
 that comes 100 ps late lets a path that much slower than the core period
 pass. The +-100 ps is a requirement on the tester. The worst at-speed
-setup slack of the final layout is +0.314 ns at the slow corner (R29), so a
-pair 100 ps early still leaves 0.214 ns. The high
+setup slack of the final layout is +0.534 ns at the slow corner (R31), so a
+pair 100 ps early still leaves 0.434 ns. The high
 phases (3.636 ns each) are set by the table above.
 
 rx_clk and tck windows
@@ -726,10 +726,11 @@ Pattern set
 The at-speed set is ``oyonnax_atspeed.stil`` (IEEE 1450), which ``make
 pattern-set-atspeed`` writes into ``patterns/atspeed`` with its fault lists,
 its coverage report and ``patterns.txt``. It holds the scan structures of
-``oyonnax.stil``, the timing sets ``tester`` (as in the stuck-at file) and
-``atspeed``, the procedures ``test_setup``, ``load_unload``,
-``launch_capture`` and ``test_end``, then the chain test, the patterns and
-the final unload. The stuck-at set runs first, and the at-speed set follows
+``oyonnax.stil``, the timing sets ``tester`` (as in the stuck-at file),
+``atspeed`` and ``atspeed_rx``, the procedures ``test_setup``,
+``load_unload``, ``launch_capture``, ``launch_shift``, ``launch_capture_rx``,
+``launch_capture_tck`` and ``test_end``, then the chain test, the patterns in
+that order of procedures and the final unload. The stuck-at set runs first, and the at-speed set follows
 as a program of its own with the same entry and exit.
 
 The coverage report gives the transition fault classes, the transition test
@@ -738,10 +739,8 @@ the total time of both sets. It lists apart the faults of the ``rx_clk``
 and ``tck`` domains, the masked crossings, the SRAM boundary, the spare
 cells and the revision ties, and the undetected faults by cause. The
 transition figure is reported beside the stuck-at figure and the test
-program coverage, and it is never added to either. The scan enable, scan
-data and reset pins cannot see a transition under launch on capture, which
-caps the figure near 88%, and the set reaches 82.69%, so the 85% target is
-missed (R29, and ``signoff/pending``).
+program coverage, and it is never added to either. The set reaches 86.57%
+against the 85% target (R31).
 
 .. list-table::
    :header-rows: 1
@@ -749,30 +748,33 @@ missed (R29, and ``signoff/pending``).
    * - Figure
      - Value
    * - transition faults, uncollapsed and collapsed
-     - 298,248 and 241,770
+     - 298,798 and 241,898
    * - detected (DT)
-     - 193,945
+     - 203,021: 194,039 by launch on capture, 6,903 by launch on shift,
+       1,625 by the ``rx_clk`` window and 454 by the ``tck`` window
    * - proven untestable (UT, UU, UR)
-     - 3,386, 2,492 and 1,358
-   * - untestable under the at-speed procedure (AU)
-     - 40,589
+     - 3,446, 2,551 and 1,397
+   * - untestable under the at-speed procedures (AU)
+     - 31,483
    * - aborted (AB) and not detected (ND)
      - 0 and 0
    * - fault coverage
-     - 80.22%
+     - 83.93%
    * - transition test coverage (target 85%)
-     - 82.69%, missed
+     - 86.57%
    * - at-speed patterns (at most 4,000)
-     - 3,390 after the chain test
+     - 3,692 after the chain test: 3,358 ``launch_capture``, 221
+       ``launch_shift``, 85 ``launch_capture_rx`` and 28
+       ``launch_capture_tck``
    * - test time at 40 ns (at most 90 ms)
-     - 1,798,284 cycles, 71.93 ms
+     - 1,958,372 cycles, 78.34 ms
    * - both sets together (under 135 ms)
-     - 115.62 ms (stuck-at 43.69 ms)
+     - 123.91 ms (stuck-at 45.57 ms)
    * - generator run time
-     - 599 and 602 s on eight threads, in two clones
+     - 851 s on eight threads
 
-The figures come from the release run R29, whose two clones gave the same
-STIL, fault lists and pattern table byte for byte.
+The figures come from the release run R31. The set's byte-for-byte rebuild
+was shown on development netlists in R30; R31 generated it once.
 
 Pass and fail
 ~~~~~~~~~~~~~

@@ -1,0 +1,201 @@
+R31: release 4.0
+================
+
+Release run of release 4.0 from two fresh clones of 341091d with empty build
+folders. 341091d is the last commit that changes an input of the layout, of
+sign-off or of the pattern sets; the commits after it add the enable timing
+report and documents. Clone A ran ``make signoff``. Clone B built the layout,
+took sign-off's parasitics with ``signoff run --only parasitics`` and ran
+``make -k -j3 patterns`` as one make. Both clones built the same final DEF
+(``bcb64522``) and netlist (``0cdcdaa3``).
+
+The disk of the machine filled 53 minutes in. Clone A's last own check,
+``spares-check-bad``, stopped on a write, and clone B's make lost its
+forced-fault runs and everything after them. The old build folders of earlier
+releases were removed, and each clone took up its remaining steps at a727cb4,
+which changes no input of either: clone A ran the rest of its own checks, the
+lock group (the clone's first place had no locked copy beside it), the
+enable timing report, ``make handoff handoff-check-bad`` and the release
+bars; clone B ran ``make -k -j3 patterns`` again, which kept both pattern
+sets and ran every check.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Verdict
+     - Time
+   * - ``make signoff`` (341091d, clone A)
+     - SIGNOFF PASS, 28 passed, five modes; every own check passed and every
+       bad input failed, up to ``spares-check-bad``, which stopped when the
+       disk filled
+     - 53 min
+   * - ``make spares-check-bad revision-check revision-check-bad
+       enable-timing enable-timing-bad`` and ``signoff run --only lock``
+       (a727cb4, clone A)
+     - every check passed and every bad input failed; LOCK PASS (3 of 3)
+     - 3 min
+@@ROWS@@
+
+::
+
+  SIGNOFF PASS oyonnax: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+  PASS  lock         3 of 3 items passed, 0 s
+@@RELEASE_LINE@@
+
+Closure
+-------
+
+The layout is R30's last one, and every mode closes at both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - R29 setup, hold (ns)
+     - R31 setup, hold (ns)
+     - Worst path in R31
+   * - func and mbist, slow
+     - +0.516, +0.367
+     - +0.534, +0.366
+     - setup ``u_unc_ram_0.u_macro/B_DOUT[13]`` to ``u_unc_ram_0.b_q[13]``
+   * - func and mbist, fast
+     - +3.626, +0.118
+     - +3.414, +0.121
+     - hold ``scan_head_5`` to ``scan_lockup_5_5``
+   * - shift and capture, slow
+     - +6.564, +0.367
+     - +7.862, +0.355
+     - hold ``u_traceback.unc_a_din[44]`` to ``u_unc_ram_2.b_q[10]/SCD``
+   * - shift and capture, fast
+     - +8.524, +0.073
+     - +9.078, +0.090
+     - hold ``u_rx_fifo.storage[5][12]`` to ``u_rx_fifo.sym_i[3]``
+   * - atspeed, slow
+     - +0.314, +0.367
+     - +0.534, +0.366
+     - setup as func
+   * - atspeed, fast
+     - +4.440, +0.118
+     - +3.414, +0.121
+     - setup ``scan_enable_retime_7`` to ``scan_enable_lockup_7``, a half
+       cycle into the latch
+
+The retimed enable's worst paths (``make enable-timing``, sign-off's
+parasitics)::
+
+  enable atspeed slow_1p08V_125C setup: slack 1.626 ns, scan_enable_retime_7/Q to u_core.u_bmu.unc[95]$_DFF_PN0_/SCE
+  enable atspeed fast_1p32V_m40C hold: slack 0.197 ns, scan_enable_retime_3/Q to u_core.u_traceback.bank[1].entry[53][1]$_DFF_PN0_/SCE
+  enable shift slow_1p08V_125C setup: slack 9.368 ns, spi_cs_n to u_core.u_dec_ram.b_q[31]$_DFF_PN0_/SCE
+  enable shift fast_1p32V_m40C hold: slack 4.845 ns, spi_cs_n to u_core.u_jtag_tap.tdo_oe$_DFF_NN0_/SCE
+
+In shift the pad is timed from the tester's 25 ns edge, since the mode holds
+it by case analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R29
+     - R31
+   * - logic cells, sign-off's count; spare logic cells; enable cells
+     - 34,574; 413; none
+     - 34,574; 531; 18 (35,123 of at most 35,200)
+   * - placed cells; routed utilization
+     - 45,415; 63.83%
+     - 45,599; 64.02%
+   * - workload power, static drop; BIST alone
+     - 65.58 mW, 0.486%; 50.71 mW, 0.534%
+     - 66.42 mW, 0.482%; 51.47 mW, 0.530%
+   * - current density at 1.25 times, wires and vias
+     - 19.5%, 2.0%
+     - 15.5%, 2.0%
+   * - wire, vias
+     - 2.34 m, 328,053
+     - 2.34 m, 328,072
+   * - exceptions, timed endpoints
+     - 40, 67,158
+     - 44, 75,600
+
+Pattern sets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R29
+     - R31
+   * - transition faults, uncollapsed and collapsed
+     - 298,248 and 241,770
+     - 298,798 and 241,898
+   * - UT, UU, UR
+     - 3,386, 2,492, 1,358
+     - 3,446, 2,551, 1,397
+   * - DT, AU, AB, ND
+     - 193,945, 40,589, 0, 0
+     - 203,021, 31,483, 0, 0
+   * - transition test coverage (fault coverage)
+     - 82.69% (80.22%)
+     - 86.57% (83.93%)
+   * - at-speed patterns: launch on capture, launch on shift, ``rx_clk``,
+       ``tck``
+     - 3,390, none, none, none
+     - 3,358, 221, 85, 28
+   * - detected first by each procedure
+     - 193,945 by launch on capture
+     - 194,039, 6,903, 1,625, 454
+   * - at-speed test time; both sets
+     - 71.93 ms; 115.62 ms
+     - 78.34 ms; 123.91 ms
+   * - stuck-at test coverage (fault coverage), patterns (memory)
+     - 99.58% (96.72%), 2,064 (277)
+     - 99.53% (96.60%), 2,153 (305)
+
+The fault rules, the collapsing and the formula are R29's. The list grew by
+550 uncollapsed faults with the netlist: the 18 enable cells, the trees'
+buffers in place of the single tree, and the clusters' 118 new cells, whose
+faults are UT or UU as every spare's. The causes of the faults left, set
+against R29's by the generator's report::
+
+  cause  R31    R29    
+         10030  10014  reset paths (rst_n held high)
+             0   9802  scan enable paths (spi_cs_n held low in the window)
+          4868      0  scan enable paths: slow rises, the enable rises through spi_cs_n
+           336      0  scan enable paths: slow falls not shown by launch on shift
+          8414   8412  scan shift data, unused with the scan enable low
+          2013   4458  blocked by test_mode, rst_n and the scan enable held in the window
+          1498   2877  rx_clk and tck domains: observed only at flops that do not capture
+             0    618  rx_clk and tck domains: clock pins that do not pulse in the window
+            14      0  rx_clk and tck domains: clock pins whose lost pulses in launch_capture_rx reach no compared strobe
+            28      0  rx_clk and tck domains: clock pins whose lost pulses in launch_capture_tck reach no compared strobe
+           104      0  clock pins that pulse in no window (the SRAM clock tree)
+          1842   1814  memory macro pins
+           836    858  logic that only feeds memory inputs
+          1112   1334  crossings: observed only at masked capture strobes
+           204    192  no launch: fed by held inputs alone
+           102    102  outputs, not compared in the at-speed patterns
+            40     70  clock pins: the lost pulses reach no compared strobe
+            40     34  lockup latches, outside every capture path with the scan enable low
+             2      4  clock gate enables
+
+The busiest windows of each kind, in the core period after each pulse, with
+the slow corner's Liberty and sign-off's parasitics::
+
+  launch_capture pattern_2515, after the launch:  122.460 mW, VDD 1.112% (1.390% at 1.25 times)
+  launch_capture pattern_2515, after the capture: 136.938 mW, VDD 1.002% (1.252% at 1.25 times)
+  launch_shift pattern_3429, after the launch:    134.852 mW, VDD 1.501% (1.877% at 1.25 times)
+  launch_shift pattern_3429, after the capture:   156.744 mW, VDD 1.090% (1.363% at 1.25 times)
+
+The launch-on-shift launch toggles 2,030 ``clk`` flops and the trees fall in
+the same period, which gives the worst drop, 0.099 points under the limit.
+
+@@PATTERN_CHECKS@@
+
+Not run
+-------
+
+@@NOT_RUN@@
