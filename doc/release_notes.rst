@@ -9,7 +9,10 @@ die. Its transition-delay test reaches the specification's 85%: the scan
 enable is retimed on ``clk`` in each chain's band, so launch-on-shift
 patterns can test the enable's fall at speed, and pulse pairs of ``rx_clk``
 and ``tck`` test their own logic. The spare clusters and revision bits are
-ready for metal-only revisions. @@RELEASE_STATE@@
+ready for metal-only revisions. Release 4.0's candidate is commit 322b907.
+It passes sign-off on ``signoff/oyonnax.toml`` with the locked limits of five
+modes and the locked bench, and the release bars, but its release run lacks
+the steps listed below, so it is not released yet and has no tag.
 
 What changed
 ~~~~~~~~~~~~
@@ -90,7 +93,29 @@ Release 3.3 against release 4.0
 Runs
 ~~~~
 
-@@RUNS@@
+R31 (``runs/r31_release.rst``) ran from fresh clones with empty builds:
+``make signoff`` at 341091d, the last commit that changes an input of the
+layout, of sign-off or of the pattern sets, the pattern sets and their checks
+at 341091d and a727cb4, and the release bars at 322b907.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Verdict
+   * - ``make signoff`` (341091d, the last own checks at a727cb4)
+     - SIGNOFF PASS on ``signoff/oyonnax.toml`` in five modes, 28 checks
+       passed and the lock group on its own; every own check passed and
+       every bad input failed
+   * - the targets of ``make patterns`` (341091d, a727cb4)
+     - both sets generated; every pattern from the pads without a mismatch
+       on both SRAM models; the stuck-at timed sample at both corners; the
+       windows' power and drop within the limit; the BIST grading; every bad
+       input of these failed. @@B3NOTE@@
+   * - ``signoff run signoff/oyonnax.toml --release`` (322b907)
+     - SIGNOFF PASS (30 passed, release true, nothing left out; 19 minutes)
+   * - ``make patterns-strict``, ``make handoff handoff-check-bad``
+     - not run
 
 Release 3.3
 -----------

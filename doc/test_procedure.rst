@@ -1067,6 +1067,11 @@ checks, which ``make signoff`` runs. The pattern runs and the fixed-wait
 BIST sequence are part of ``make patterns``. The forced-fault sample on the
 strict SRAM model runs apart (``make patterns-strict``).
 
+The table gives the runs of releases 3.2 and 3.3. Release 4.0's runs of the
+same targets, with the retimed enable asserted at every shift and capture
+edge and the ``rx_clk`` and ``tck`` windows, are in its release record R31,
+which also lists the targets that did not run.
+
 .. list-table::
    :header-rows: 1
 

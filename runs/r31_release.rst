@@ -38,13 +38,36 @@ Results
        (a727cb4, clone A)
      - every check passed and every bad input failed; LOCK PASS (3 of 3)
      - 3 min
-@@ROWS@@
+   * - ``make -k -j3 patterns`` (341091d, clone B), first run
+     - both sets generated (below). Before the disk filled, every pattern
+       of both sets ran from the pads on the kit's and the strict SRAM
+       model with no mismatch, the stuck-at timed sample passed at both
+       corners, the BIST grading and the boundary table passed, the windows'
+       power passed, and every bad input of these failed
+     - 53 min
+   * - ``make -k -j3 patterns`` (a727cb4, clone B), second run
+     - every pattern again from the pads with no mismatch (15,371,253
+       at-speed compares on the kit's model, 9,017,888 stuck-at compares),
+       the scan-enable assertions at 1,943,791 shift and 6,937 capture
+       edges with none failed, and every bad input of the at-speed
+       simulation failed; stopped 20 minutes in with the rest of the
+       clone's processes, when the hand-off run of clone A was ended
+     - 20 min
+   * - the remaining targets of ``make patterns`` (a727cb4, clone B):
+       ``patterns-atspeed-sdf``, ``patterns-atspeed-sdf-bad``,
+       ``patterns-atspeed-faults``, ``patterns-faults``, ``patterns-lockup``
+       and their bad inputs
+     - @@B3@@
+     - @@B3TIME@@
+   * - ``signoff run signoff/oyonnax.toml --release`` (322b907, clone A)
+     - SIGNOFF PASS, 30 passed, release true, nothing left out
+     - 19 min
 
 ::
 
   SIGNOFF PASS oyonnax: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
   PASS  lock         3 of 3 items passed, 0 s
-@@RELEASE_LINE@@
+  SIGNOFF PASS oyonnax: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Closure
 -------
@@ -193,9 +216,35 @@ the slow corner's Liberty and sign-off's parasitics::
 The launch-on-shift launch toggles 2,030 ``clk`` flops and the trees fall in
 the same period, which gives the worst drop, 0.099 points under the limit.
 
-@@PATTERN_CHECKS@@
+Pattern checks
+--------------
+
+Every stuck-at pattern ran from the pads on the kit's and the strict SRAM
+model with no mismatch (9,017,888 compares), and the chain test with 72
+capture patterns, 14 of them memory patterns, passed with the delays of both
+corners. The BIST run detected 91 of the 731 faults that the scan test leaves
+at the SRAM boundary in both draws, a test program coverage of 99.58%.
+Every at-speed pattern ran from the pads on both SRAM models with no mismatch
+(15,371,253 compares on the kit's model), with ``inputs_held``,
+``outputs_after_capture`` and both scan-enable assertions in every window of
+the four kinds. The bad inputs for the ``rx_clk`` and ``tck`` windows
+(``held_rx``, ``held_tck``) and for a load whose pad falls a cycle late or
+early failed. @@B3TEXT@@
 
 Not run
 -------
 
-@@NOT_RUN@@
+* ``make handoff handoff-check-bad``. It started in clone A, but it
+  generates both pattern sets again in its own build (about 50 minutes) and
+  was ended to leave the cores to the pattern checks; ending it also ended
+  clone B's second run, which had been started from the same shell.
+* ``make patterns-strict``.
+* The byte-for-byte rebuild of both sets in a second clone, which the
+  hand-off run gives. R30 showed it for the at-speed set on a development
+  netlist.
+* ``make patterns`` did not run to its end as one invocation. Its first run
+  as one make started every set and check in order without a clash of sum
+  files, until the disk filled; the checks then ran in the two later makes
+  above.
+* The dynamic drop of the windows, the repeat fill of DR-72 and the
+  chain-test load of DR-67.
