@@ -111,7 +111,10 @@ at 341091d and a727cb4, and the release bars at 322b907.
      - both sets generated; every pattern from the pads without a mismatch
        on both SRAM models; the stuck-at timed sample at both corners; the
        windows' power and drop within the limit; the BIST grading; every bad
-       input of these failed. @@B3NOTE@@
+       input of these failed. The timed at-speed sample passed at both corners and
+       the close pulses mismatch; the forced transition faults gave 47 of
+       51, four listed misses; the stuck-at forced faults and the lockup
+       check did not run
    * - ``signoff run signoff/oyonnax.toml --release`` (322b907)
      - SIGNOFF PASS (30 passed, release true, nothing left out; 19 minutes)
    * - ``make patterns-strict``, ``make handoff handoff-check-bad``

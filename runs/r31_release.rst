@@ -57,8 +57,14 @@ Results
        ``patterns-atspeed-sdf``, ``patterns-atspeed-sdf-bad``,
        ``patterns-atspeed-faults``, ``patterns-faults``, ``patterns-lockup``
        and their bad inputs
-     - @@B3@@
-     - @@B3TIME@@
+     - the timed at-speed sample passed: 36 of 36 runs, the chain test and
+       1,063 at-speed patterns at both corners, no mismatch and no timing
+       violation; the close-pulse bad input at 5,000 ps failed as it must;
+       the forced transition faults gave 47 of 51, with four listed misses
+       (below), and their bad inputs failed. ``patterns-faults`` and
+       ``patterns-lockup`` were ended before they ran, at the session's time
+       limit
+     - 46 min
    * - ``signoff run signoff/oyonnax.toml --release`` (322b907, clone A)
      - SIGNOFF PASS, 30 passed, release true, nothing left out
      - 19 min
@@ -229,7 +235,31 @@ Every at-speed pattern ran from the pads on both SRAM models with no mismatch
 ``outputs_after_capture`` and both scan-enable assertions in every window of
 the four kinds. The bad inputs for the ``rx_clk`` and ``tck`` windows
 (``held_rx``, ``held_tck``) and for a load whose pad falls a cycle late or
-early failed. @@B3TEXT@@
+early failed.
+
+The timed sample holds the chain test and 1,063 at-speed patterns, every
+first-detection launch-on-shift, SRAM and TAP pattern among them, and passed
+all 36 runs at both corners. With the capture pulse 5,000 ps after the launch
+the first two parts gave 1,265 and 1,306 mismatches, and the launch-on-shift
+part failed as well.
+
+The forced transition faults gave 47 of 51 as graded. The five slow falls on
+``SCE`` pins mismatched at their launch-on-shift strobes, and so did the
+detected clock-pin falls. Four are listed misses::
+
+  13 FAIL u_core.u_jtag_tap.ir_shift[3]$_DFFE_PN0P_/CLK STR (DT, u_jtag_tap, 10 ns): no mismatch at pattern pattern_3665 chain 7 unload bit 510; the first is at pattern pattern_3666
+  18 FAIL u_core.u_rst_tck.synced$_DFF_PN0_/CLK STF (DT, u_rst_tck, 5 ns): no mismatch at a known level, expected at pattern pattern_3664 chain 6 unload bit 523
+  25 FAIL u_core.u_unc_collar_2.b_check[0]$_DFF_PN0_/CLK STR (DT, u_unc_collar_2, 10 ns): no mismatch at pattern pattern_0 chain 7 unload bit 208; the first is at pattern pattern_1
+  29 FAIL u_core.u_unc_collar_6.mem_b_wen$_DFF_PN0_/CLK STR (DT, u_unc_collar_6, 10 ns): no mismatch at pattern pattern_0 chain 6 unload bit 144; the first is at pattern pattern_1
+
+Three are slow rises on clock pins, which break the 25 MHz shift through
+their flop and mismatch first in the next load, as DR-53 says. The fourth is
+a slow fall on a ``tck`` flop's clock pin that the ``tck`` window detects.
+Its low phase lasts 20 ns, so a forced delay of 5 ns swallows no pulse: the
+check forces a delay shorter than the phase of the window that detects the
+fault, and the lost-pulse grading of the ``rx_clk`` and ``tck`` windows is
+not checked by it. The check should force each fault longer than its
+window's period; it was left as it ran.
 
 Not run
 -------
@@ -238,7 +268,8 @@ Not run
   generates both pattern sets again in its own build (about 50 minutes) and
   was ended to leave the cores to the pattern checks; ending it also ended
   clone B's second run, which had been started from the same shell.
-* ``make patterns-strict``.
+* ``make patterns-strict``, and the stuck-at forced faults and lockup checks
+  of ``make patterns``.
 * The byte-for-byte rebuild of both sets in a second clone, which the
   hand-off run gives. R30 showed it for the at-speed set on a development
   netlist.
