@@ -327,3 +327,27 @@ no clock tree exists yet.
      - 0
      - 34,574 (and 649 spare cells)
      - ``r29_release.rst``
+   * - R30 retimed enable, launch on shift and domain windows
+     - 7f74531 (layout, sign-off), 90b3c26 (constraints)
+     - scan stage with the retimed enable, layouts to GDS, whole sign-off
+       (``exceptions`` failed), at-speed sets on development netlists, the
+       trial metal ECO on the new base
+     - +0.534
+     - 0.00
+     - +0.090
+     - none
+     - 0
+     - 34,574 (and 767 spare cells, 18 enable cells)
+     - ``r30_launch_on_shift.rst``
+   * - R31 release 4.0
+     - 341091d (layout, sign-off, pattern sets), a727cb4 (checks after the
+       disk filled), 322b907 (release run)
+     - base to GDS in two clones, whole sign-off, both pattern sets and most
+       of their checks, release run; no hand-off, no strict sample
+     - +0.534
+     - 0.00
+     - +0.090
+     - none
+     - 0
+     - 34,574 (and 767 spare cells, 18 enable cells)
+     - ``r31_release.rst``
