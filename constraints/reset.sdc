@@ -15,15 +15,3 @@ set clear [get_pins u_core.datapath_clear*/CLK]
 set rx_reset_sync [get_pins u_core.u_rst_rx.*/RESET_B]
 set_max_delay -ignore_clock_latency 7.0 -from $clear -to $rx_reset_sync
 set_false_path -hold -from $clear -to $rx_reset_sync
-
-# FIFO pointer reset
-# The FIFO's pointers are cleared by the resets of both sides. A release that is asynchronous to one
-# side leaves its flops at their reset values until a synchronizer or a write from the other side
-# lets them move, so a late or metastable release there changes nothing. We bound each reset within
-# one clk period and cut removal.
-set datapath_reset [get_pins u_core.u_rst_dp.synced*/CLK]
-set_max_delay -ignore_clock_latency 7.0 -from $datapath_reset -to [get_clocks rx_clk]
-set_false_path -hold -from $datapath_reset -to [get_clocks rx_clk]
-set rx_reset [get_pins u_core.u_rst_rx.synced*/CLK]
-set_max_delay -ignore_clock_latency 7.0 -from $rx_reset -to [get_clocks clk]
-set_false_path -hold -from $rx_reset -to [get_clocks clk]

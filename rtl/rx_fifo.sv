@@ -4,8 +4,10 @@
 // on clk behind Gray pointers that cross through two-flop synchronizers. The
 // read side releases symbols only in pairs on consecutive cycles, so a 4D step
 // never waits for its second symbol, and a slip request drops the next symbol
-// that would start a pair. Either side's reset clears the pointers of both,
-// so the FIFO is empty whichever side was reset.
+// that would start a pair. Each side is cleared by the reset of its own
+// clock. Both resets are asserted by the same sources, rst_n and the datapath
+// clear, and each is released by its own reset_sync, so no flop here leaves
+// reset on an edge of the other clock.
 
 module rx_fifo (
   input  logic              rx_clk,
@@ -21,13 +23,6 @@ module rx_fifo (
   output logic signed [8:0] sym_q
 );
 
-  // Pointer reset from both sides. A release that is asynchronous to one
-  // side is harmless there, because every flop on this reset holds its reset
-  // value until a synchronizer or a write on the other side lets it move.
-  logic pointer_rst_n;
-
-  assign pointer_rst_n = rst_n & rx_rst_n;
-
   // Write pointer
   logic [3:0] write_binary;
   logic [3:0] write_binary_next;
@@ -38,14 +33,15 @@ module rx_fifo (
 
   assign full = (write_gray == {~read_gray_sync[3:2], read_gray_sync[1:0]});
   // The storage captures the pins directly, so the last symbol before rx_clk
-  // stops is written on its own edge. Both sides leave reset from one source,
-  // and the clk side's two-edge release always ends before the third rx_clk
-  // edge, where symbol 0 is written.
+  // stops is written on its own edge. The write side leaves reset on the
+  // second rx_clk edge and writes symbol 0 on the third, whenever the read
+  // side leaves reset: the read side sees the write pointer only through its
+  // synchronizer, which holds 0 while that side is in reset.
   assign write = rx_rst_n & ~full;
   assign write_binary_next = write_binary + 4'd1;
 
-  always_ff @(posedge rx_clk or negedge pointer_rst_n) begin
-    if (!pointer_rst_n) begin
+  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
       write_binary <= 4'd0;
       write_gray <= 4'd0;
     end else if (write) begin
@@ -57,8 +53,8 @@ module rx_fifo (
   // Storage
   logic [17:0] storage [8];
 
-  always_ff @(posedge rx_clk or negedge pointer_rst_n) begin
-    if (!pointer_rst_n) begin
+  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
       for (int i = 0; i < 8; i++) begin
         storage[i] <= 18'd0;
       end
@@ -73,14 +69,14 @@ module rx_fifo (
 
   sync_2ff #(.WIDTH(4)) u_read_pointer_sync (
     .clk   (rx_clk),
-    .rst_n (pointer_rst_n),
+    .rst_n (rx_rst_n),
     .d     (read_gray),
     .q     (read_gray_sync)
   );
 
   sync_2ff #(.WIDTH(4)) u_write_pointer_sync (
     .clk   (clk),
-    .rst_n (pointer_rst_n),
+    .rst_n (rst_n),
     .d     (write_gray),
     .q     (write_gray_sync)
   );
@@ -112,8 +108,8 @@ module rx_fifo (
   assign advance = read | drop;
   assign read_binary_next = read_binary + 4'd1;
 
-  always_ff @(posedge clk or negedge pointer_rst_n) begin
-    if (!pointer_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       read_binary <= 4'd0;
       read_gray <= 4'd0;
       second_due <= 1'b0;

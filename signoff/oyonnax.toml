@@ -104,12 +104,6 @@ reason = "the datapath clear resets the rx_clk reset_sync, which releases it two
 
 [[crossing]]
 scheme = "other"
-from = ["u_core.u_rst_dp.synced*", "u_core.u_rst_rx.synced*"]
-modes = ["func", "mbist"]
-reason = "FIFO pointer reset from both sides: after a release the far side's flops hold their reset values until a synchronizer or a write lets them move"
-
-[[crossing]]
-scheme = "other"
 from = ["rst_n"]
 modes = ["shift", "capture", "atspeed"]
 reason = "in test mode every reset_sync passes rst_n to its flops, and the tester times it against its clocks"
