@@ -6,7 +6,7 @@ import re
 import sys
 from pathlib import Path
 
-UNITS = ["best_state", "bmu", "acs", "traceback", "sram_2p"]
+UNITS = ["best_state", "bmu", "acs", "traceback", "sram_2p", "rx_fifo"]
 
 # Broken copies of the RTL: the unit, the text that must occur exactly once, and its replacement
 BREAKS = {
@@ -33,6 +33,20 @@ BREAKS = {
     # the LIFO banks without their reset
     "traceback_entry_reset": ("traceback", [("          entry[i] <= 3'd0;\n", "")]),
 }
+
+# the FIFO's write side and both pointer synchronizers cleared by the resets of both sides, so the
+# clk side's release, asynchronous to rx_clk, lets the write side move
+BREAKS["rx_fifo_pointer_reset"] = ("rx_fifo", [
+    ("  // Write pointer\n", "  logic pointer_rst_n;\n  assign pointer_rst_n = rst_n & rx_rst_n;\n\n  // Write pointer\n"),
+    ("  always_ff @(posedge rx_clk or negedge rx_rst_n) begin\n    if (!rx_rst_n) begin\n      write_binary",
+     "  always_ff @(posedge rx_clk or negedge pointer_rst_n) begin\n    if (!pointer_rst_n) begin\n      write_binary"),
+    ("  always_ff @(posedge rx_clk or negedge rx_rst_n) begin\n    if (!rx_rst_n) begin\n      for",
+     "  always_ff @(posedge rx_clk or negedge pointer_rst_n) begin\n    if (!pointer_rst_n) begin\n      for"),
+    ("    .clk   (rx_clk),\n    .rst_n (rx_rst_n),", "    .clk   (rx_clk),\n    .rst_n (pointer_rst_n),"),
+    ("    .clk   (clk),\n    .rst_n (rst_n),", "    .clk   (clk),\n    .rst_n (pointer_rst_n),"),
+    ("  always_ff @(posedge clk or negedge rst_n) begin\n    if (!rst_n) begin\n      read_binary",
+     "  always_ff @(posedge clk or negedge pointer_rst_n) begin\n    if (!pointer_rst_n) begin\n      read_binary"),
+])
 
 # the sign-off draw's two surviving bypass mutants: bit 7 of port B's bypass inverted, and bit 17
 # of the write data mix stuck at 1
