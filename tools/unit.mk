@@ -1,6 +1,6 @@
-# Unit tests of best_state, bmu, acs and traceback against release 2.0's units, and of the SRAM
-# wrappers against release 3.0's, run by poppy. The judge fails on a missing PASS line, an error, a
-# time-out or a nonzero status.
+# Unit tests of best_state, bmu, acs and traceback against release 2.0's units, of the SRAM
+# wrappers against release 3.0's and of rx_fifo against the interface specification, run by poppy.
+# The judge fails on a missing PASS line, an error, a time-out or a nonzero status.
 
 UNIT_DIR ?= build/unit
 UNIT_SEED ?= 1
@@ -39,12 +39,26 @@ unit_sram_run = mkdir -p $(dir $(UNIT_DIR)/$(1)); start=$$(date +%s); \
   status=$$?; echo "$(1): $$(( $$(date +%s) - start )) s"; \
   python3 scripts/unit_judge.py judge $(UNIT_DIR)/$(1).log $$status sram_2p
 
+# rx_fifo runs behind the core's two reset_syncs, whose test bypass is the kit's multiplexer, with the
+# clk side's reset into the FIFO up to 7.0 ns late. It has no twin: the bench checks the Input bus
+# rule of the interface specification itself.
+UNIT_FIFO_RTL = rtl/sync_2ff.sv rtl/reset_sync.sv
+UNIT_FIFO_MODELS = --timescale 1ns/1ps $(UNIT_KIT_MODELS)/sg13g2_stdcell.v $(UNIT_KIT_MODELS)/sg13g2_udp.v
+
+# $(call unit_fifo_run,NAME,RTL)
+unit_fifo_run = mkdir -p $(dir $(UNIT_DIR)/$(1)); start=$$(date +%s); \
+  $(UNIT_SIMULATE) $(UNIT_FIFO_MODELS) $(UNIT_FIFO_RTL) $(2) tests/unit/rx_fifo_tb.sv --top rx_fifo_tb \
+  > $(UNIT_DIR)/$(1).log 2>&1; \
+  status=$$?; echo "$(1): $$(( $$(date +%s) - start )) s"; \
+  python3 scripts/unit_judge.py judge $(UNIT_DIR)/$(1).log $$status rx_fifo
+
 unit:
 	@$(call unit_run,best_state,rtl/best_state.sv,best_state)
 	@$(call unit_run,bmu,rtl/bmu.sv,bmu)
 	@$(call unit_run,acs,rtl/acs.sv,acs)
 	@$(call unit_run,traceback,rtl/traceback.sv,traceback)
 	@$(call unit_sram_run,sram_2p,$(UNIT_SRAM_RTL))
+	@$(call unit_fifo_run,rx_fifo,rtl/rx_fifo.sv)
 
 # Bad inputs: each bench on a broken copy of its unit must fail and print the line given.
 UNIT_BAD = $(UNIT_DIR)/bad
@@ -72,10 +86,22 @@ define unit_sram_expect
 	  echo "$(1): fails as it should: $$(grep -E -m1 -- '$(3)' $(UNIT_BAD)/$(1)/run.log)"
 endef
 
+# $(call unit_fifo_expect,NAME,PATTERN)
+define unit_fifo_expect
+	@mkdir -p $(UNIT_BAD)
+	@python3 scripts/unit_judge.py break $(1) rtl/rx_fifo.sv $(UNIT_BAD)/$(1)/rx_fifo.sv
+	@{ $(call unit_fifo_run,bad/$(1)/run,$(UNIT_BAD)/$(1)/rx_fifo.sv); } > $(UNIT_BAD)/$(1).out 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "$(1): the broken rx_fifo passed"; tail -3 $(UNIT_BAD)/$(1).out; exit 1; fi; \
+	  grep -E -q -- '$(2)' $(UNIT_BAD)/$(1)/run.log \
+	  || { echo "$(1): failed without '$(2)'"; tail -3 $(UNIT_BAD)/$(1).out; exit 1; }; \
+	  echo "$(1): fails as it should: $$(grep -E -m1 -- '$(2)' $(UNIT_BAD)/$(1)/run.log)"
+endef
+
 # group 1's ties to the higher index, the second symbol's subset flipped in the wrong bit by the
 # pair choice in best_state and bmu, metrics ordered by bit 15 in best_state and acs, the
-# traceback's previous metric without bit 16, and in each SRAM wrapper a read select that the capture
-# flops ignore, that is not held or that resets to 1
+# traceback's previous metric without bit 16, in each SRAM wrapper a read select that the capture
+# flops ignore, that is not held or that resets to 1, and the FIFO's write side on the reset of both
+# sides, which loses symbol 0 once the clk side's reset comes 6.5 ns late
 unit-bad:
 	rm -rf $(UNIT_BAD)
 	$(call unit_expect,best_state_ties,best_state,best_state: FAIL step [0-9]+: best [0-9]+)
@@ -93,3 +119,4 @@ unit-bad:
 	$(call unit_sram_expect,sram_2p_256x32_reset1,sram_2p_256x32,sram_2p: FAIL cycle [0-9]+: 256x32 read_select 1 after reset)
 	$(call unit_sram_expect,sram_2p_256x16_bypass7,sram_2p_256x16,sram_2p: FAIL cycle [0-9]+: 256x16 b_q)
 	$(call unit_sram_expect,sram_2p_256x32_din17,sram_2p_256x32,sram_2p: FAIL cycle [0-9]+: 256x32 a_q)
+	$(call unit_fifo_expect,rx_fifo_pointer_reset,rx_fifo: FAIL run [0-9]+ [(]rx_clk 10.000 ns from 0.3 ns.* reset 6.5 ns late[)]: symbol 0 after the release is rx_clk edge 4)
