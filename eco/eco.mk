@@ -95,7 +95,7 @@ metal-eco-base-slack:
 
 # Slack from the pair's driver in each mode, on the base and on the ECO layout, each on its own
 # sign-off run's parasitics
-METAL_ECO_MODES := func mbist shift capture
+METAL_ECO_MODES := func mbist shift capture atspeed
 metal_eco_pair = PAIR_NAME=$(1) PAIR_LAYOUT=$(2) PARASITICS_DIR=$(3) PAIR_MODE=$(4) PAIR_FILE=$(METAL_ECO)/reports/pair.txt \
   $(LAYOUT) eco/pair_slack.tcl > $(METAL_ECO)/logs/pair_slack_$(1)_$(4).log 2>&1 \
   || { tail -20 $(METAL_ECO)/logs/pair_slack_$(1)_$(4).log; exit 1; }; \

@@ -1,4 +1,5 @@
-# Trial metal-only ECO on the routed layout of release 3.2, with the same limits
+# Trial metal-only ECO on the routed layout of release 4.0, with the base's limits, modes, crossings
+# and allowances
 include = "signoff/oyonnax.limits.toml"
 design = "design.json"
 
@@ -61,11 +62,16 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
+[[mode]]
+name = "atspeed"
+sdc = ["constraints/atspeed.sdc"]
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_rx_fifo.write_gray*", "u_core.u_rx_fifo.read_gray*"]
-reason = "FIFO Gray pointers, each through a sync_2ff on the other side"
+gated_by = ["scan_lockup_*"]
+reason = "FIFO Gray pointers, each through a sync_2ff on the other side; in capture and atspeed a first stage's scan input, from a lockup latch, joins its pointer bit in the scan multiplexer, and the retimed scan enable selects it only at shift edges"
 
 [[crossing]]
 scheme = "qualified"
@@ -101,15 +107,29 @@ reason = "the datapath clear resets the rx_clk reset_sync, which releases it two
 
 [[crossing]]
 scheme = "other"
-from = ["u_core.u_rst_dp.synced*", "u_core.u_rst_rx.synced*"]
-modes = ["func", "mbist"]
-reason = "FIFO pointer reset from both sides: after a release the far side's flops hold their reset values until a synchronizer or a write lets them move"
+from = ["rst_n"]
+modes = ["shift", "capture", "atspeed"]
+reason = "in test mode every reset_sync passes rst_n to its flops, and the tester times it against its clocks"
+
+# Scan paths in capture and atspeed, where the retimed scan enable is no longer a constant
+[[crossing]]
+scheme = "other"
+from = ["scan_enable_retime_*", "scan_enable_lockup_*"]
+modes = ["capture", "atspeed"]
+reason = "each band's scan enable, launched on clk, also reaches the band's rx_clk and tck flops: capture pulses the three clocks in phase at the tester's rate and times these paths, and rx_clk and tck take no edge in the at-speed window"
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n"]
-modes = ["shift", "capture"]
-reason = "in test mode every reset_sync passes rst_n to its flops, and the tester times it against its clocks"
+from = ["scan_lockup_*"]
+modes = ["capture", "atspeed"]
+reason = "a scan chain passes between clocks through its lockup latches; a scan input is taken only at a shift edge, where the tester pulses the three clocks in phase"
+
+[[crossing]]
+scheme = "other"
+from = ["rx_q[3]", "u_core.u_jtag_tap.bist_run*"]
+to = ["u_core.u_jtag_tap.tdo_oe", "scan_head_7"]
+modes = ["capture", "atspeed"]
+reason = "chain 7's scan-in pin into its falling-edge run, and the end of that run into the chain's head flop, taken only at shift edges, half a tester cycle apart"
 
 # Board loads on the output pads
 [[timing.macro_pin]]
@@ -120,12 +140,22 @@ reason = "the output pads drive the board, 10 pF on tx_clk and tx_data and 5 pF 
 [[inserted]]
 hold = { test_mode = 0 }
 stage = "layout"
-reason = "scan flops, chains, lockup latches and the scan-out multiplexers on tx_data[7:0] are added in the layout; test_mode low selects the functional paths"
+reason = "scan flops, chains, lockup latches, the scan-out multiplexers on tx_data[7:0] and each chain's retimed scan enable (its retime flop, latch and gates) are added in the layout; test_mode low selects the functional paths and holds every scan enable low"
 
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between clk, rx_clk and tck"
+
+[[allow]]
+what = "latch"
+names = ["scan_enable_lockup_*"]
+reason = "the retimed scan enable of the falling-edge flops at chain 7's scan-in, held over clk's high phase so that it falls after their last shift edge"
+
+# Core outline frozen with the RTL; the die's goal is in the limits
+[[goal]]
+figure = "core_area_um2"
+max = 1887072
 
 # The ECO moves pins onto other nets and routes the nine nets that lose or gain one again. Every cell
 # keeps its master and place, fill included. The new wires lie on Metal1 to Metal5 and Via1 to Via4,
