@@ -550,12 +550,15 @@ the register tree) to 1,055 in the trial runs. In the layout of release 2.0
 which are placed between the macro and their loads, at about 1.5 to 1.7 ns.
 The tightest read path then has 0.71 ns of setup slack at the slow corner.
 
-The FIFO's pointers are cleared by the reset of either side, so each side's
-reset also reaches the pointer flops of the other. The release of such a
-reset is harmless in any cycle, because every flop on it holds its reset
-value until a synchronizer or a write on the other side lets it move. These
-reset paths carry a bounded delay and no hold check, like the data
-crossings.
+The FIFO's write side (its write pointer, its storage and the synchronizer
+of the read pointer) is cleared by the ``rx_clk`` reset alone, and its read
+side by the datapath reset alone. Both resets are asserted by ``rst_n`` and
+by the datapath clear, and each is released by the ``reset_sync`` of its
+own clock, so no reset of one clock releases a flop of the other. The write
+side writes symbol 0 on the third ``rx_clk`` edge after the release however
+late the read side leaves reset, because the read side sees the write
+pointer only through its synchronizer, which holds 0 while that side is in
+reset.
 
 Resets
 ------
