@@ -1475,3 +1475,22 @@ pad's level. The rows below are ranked by severity.
        analysis in every mode. ``make enable-timing`` times them from the
        tester's 25 ns edge to every ``SCE`` at both corners, +9.368 ns of
        setup at the slow corner on R30's layout.
+   * - DR-75
+     - The FIFO's write side (``write_binary``, ``write_gray``, the storage
+       and the read pointer's synchronizer) was cleared by ``rst_n &
+       rx_rst_n``, so the ``clk`` side's datapath reset, asynchronous to
+       ``rx_clk``, released ``rx_clk`` flops whose write enable was already
+       on. Symbol 0 stayed on the third ``rx_clk`` edge only while that
+       release arrived first, which a 7.0 ns bound did not ensure: with the
+       datapath reset 6.5 ns late the first symbol out was the fourth edge's,
+       and a release on the edge itself could move ``write_gray`` by two
+       bits. The read side had the same release from ``rx_rst_n``.
+     - high
+     - Each side takes only its own clock's reset. Both ``reset_sync``
+       instances are asserted by ``rst_n`` and the datapath clear, and each
+       releases its side on its own clock. The two cross-clock reset bounds
+       and their crossing waiver are removed.
+     - the ``rx_fifo`` unit bench in ``make unit`` (540 runs with the
+       datapath reset 0 to 7.0 ns late) and its bad input in ``make
+       unit-bad``, which restores the old reset and fails at 6.5 ns;
+       sign-off crossings on R32's layout without a reset waiver
