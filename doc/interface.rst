@@ -100,12 +100,30 @@ The front end drives ``rx_i`` and ``rx_q`` with ``rx_clk``. Each rising edge
 of ``rx_clk`` carries one symbol, which must be stable from 4.5 ns after the
 edge until the next edge. Symbols ``2m`` and ``2m+1`` form 4D step ``m``.
 After ``rst_n`` rises, the input side leaves reset on the second rising edge
-of ``rx_clk``, and the symbol on the third rising edge is symbol 0. After a
-soft reset or a BIST run the release crosses from ``clk``, so symbol 0 is one
-of two neighbouring symbols, and the node-sync monitor corrects the pairing
-when it starts on the wrong one. ``rx_clk`` runs at
-100 MHz or slower. A coordinate ``x`` of the constellation is sent as
-``16*x`` at 128-QAM and ``8*x`` at 512-QAM.
+of ``rx_clk``, and the symbol on the third rising edge is symbol 0.
+
+A soft reset or a BIST run holds the input side in reset, and symbol 0 is
+then the symbol on the third rising edge of ``rx_clk`` after the hold ends.
+It is the fourth when the end of the hold meets an ``rx_clk`` edge, since the
+release passes a synchronizer on ``rx_clk``. The hold ends at these times:
+
+==============================  =================================================
+Hold                            End of the hold
+==============================  =================================================
+soft reset                      20 to 22 ``clk`` cycles after the 24th rising
+                                edge of the ``SOFT_RESET`` write
+BIST run, cleared after done    3 to 5 ``clk`` cycles after the falling edge of
+                                ``jtag_tck`` that clears the run bit
+BIST run, cleared before done   3 to 13 ``clk`` cycles after that edge, since
+                                the sequencer first ends the memory accesses
+==============================  =================================================
+
+For example, with ``rx_clk`` at 100 MHz, symbol 0 after a soft reset is the
+symbol on an ``rx_clk`` edge 165 to 190 ns after the 24th rising edge of the
+write.
+
+``rx_clk`` runs at 100 MHz or slower. A coordinate ``x`` of the constellation
+is sent as ``16*x`` at 128-QAM and ``8*x`` at 512-QAM.
 
 Output bus
 ----------
