@@ -155,16 +155,46 @@ Edges      Content
 9 to 24    data, most significant bit first
 =========  =================================================
 
-For a read the master releases ``spi_sdio`` after the eighth rising edge. The
-slave drives it from the eighth falling edge on, with data bit 15 first, and
-releases it when ``spi_cs_n`` rises. Read data is taken at the eighth rising
-edge. A write takes effect after the 24th rising edge. A frame cut short by
-``spi_cs_n`` rising does nothing. The master's edges at ``spi_sdio`` must rise and fall within 2.5 ns, the
-pad's input limit. ``spi_cs_n`` must fall at least 50 ns before
-the first rising edge of ``spi_sclk`` and stay high for at least 100 ns
-between frames. ``COUNT_CLEAR`` also clears the latched upper halves. The pins are sampled by ``clk`` through
-synchronizers, so the slave's output changes about 30 ns after a falling
-edge.
+For a read the slave drives ``spi_sdio`` from the eighth falling edge on,
+with data bit 15 first, and releases it when ``spi_cs_n`` rises.
+
+The slave runs on ``clk``, which samples the three pins in one two-flop
+synchronizer. It takes ``spi_sdio`` from the sample that first shows
+``spi_sclk`` high, and that sample can come up to one ``clk`` period after
+the rising edge, plus the skew between the pins. A phase of ``spi_sclk``
+shorter than a ``clk`` period could fall between two samples and go unseen.
+The master must keep these times at the pins:
+
+=====================================================  ===============================
+Requirement                                            Limit
+=====================================================  ===============================
+``spi_sclk`` high, and low                             50 ns or more each
+``spi_sdio`` stable around each rising edge            from 5 ns before to 10 ns after
+``spi_sdio`` released by the master in a read          10 ns or more after the eighth
+                                                       rising edge
+``spi_cs_n`` rise after the frame's last rising edge   10 ns or more
+``spi_cs_n`` fall before the first rising edge         50 ns or more
+``spi_cs_n`` high between frames                       100 ns or more
+``spi_sdio`` rise and fall time                        2.5 ns or less, the pad's input
+                                                       limit
+=====================================================  ===============================
+
+A master that releases ``spi_sdio`` sooner in a read can have the wrong
+register read, because the slave may take the last address bit after the
+release. A write whose ``spi_cs_n`` rises sooner can lose its 24th edge, and
+the write is then dropped.
+
+A read takes its data 3 to 5 ``clk`` cycles after the eighth rising edge,
+and a write acts 3 to 5 ``clk`` cycles after the 24th. Once the eighth rising
+edge is past, a read takes its data, and a read of a ``_LO`` half latches the
+upper half, even if ``spi_cs_n`` then cuts the frame short. Any other frame
+cut short by ``spi_cs_n`` rising does nothing.
+
+The slave's output changes at most 36 ns after a falling edge of
+``spi_sclk``. That is three ``clk`` periods (21.8 ns) through the
+synchronizer, the edge detection and the output register, plus the 7.0 ns
+that timing allows from the pin into the synchronizer and again from the
+output register to the pin.
 
 Registers
 ---------
@@ -189,6 +219,7 @@ Address  Name                  Access  Reset     Content
 0x0B     ``STEP_COUNT_HI``     RO      0         latched bits 31:16
 0x0C     ``SLIP_COUNT``        RO      0         slips requested, saturating
 0x0E     ``COUNT_CLEAR``       WO      0         writing 1 to bit 0 clears the counters
+                                                 and the latched upper halves
 =======  ====================  ======  ========  ==========================================
 
 When requests meet:
