@@ -199,7 +199,8 @@ output register to the pin.
 Registers
 ---------
 
-All registers are 16 bits. Unlisted addresses read 0 and ignore writes.
+All registers are 16 bits. Unlisted addresses read 0 and ignore writes, and
+unused bits and the write-only registers read 0.
 
 =======  ====================  ======  ========  ==========================================
 Address  Name                  Access  Reset     Content
@@ -221,6 +222,11 @@ Address  Name                  Access  Reset     Content
 0x0E     ``COUNT_CLEAR``       WO      0         writing 1 to bit 0 clears the counters
                                                  and the latched upper halves
 =======  ====================  ======  ========  ==========================================
+
+``BIST_ACTIVE`` is 1 from the start of a run until the sequencer is idle
+again after ``BIST_CTRL`` is written 0, so it stays 1 while done is set. A
+step is counted in ``STEP_COUNT`` when it is launched on ``tx_data``, two
+``clk`` cycles before its ``tx_clk`` rises.
 
 When requests meet:
 
