@@ -257,13 +257,12 @@ eight chains run from ``rx_i[3:0]`` and ``rx_q[3:0]`` to ``tx_data[7:0]``
 ends on ``clk`` registers, and lockup latches join rising-edge runs of
 different clocks. The TAP's three falling-edge flops (``tdo``, ``tdo_oe``
 and ``bist_run``) stand right behind the scan-in pad of chain 7, and the
-other chains start with a scan flop on ``rx_clk``. Chains 0 to 6 hold 523
-flops and chain 7 holds 524. A falling-edge flop at the scan-in takes its
-bit on the falling edge, half a cycle ahead of the rising-edge flop behind
-it. A bit therefore needs 523 cycles from scan-in to scan-out in chain 7,
-one fewer than its flops, and the same 523 cycles in every other chain. The
-chain order, flop by flop, and the flush delay of each chain are in the test
-procedure's generated chain list.
+other chains start with a scan flop on ``rx_clk``. A falling-edge flop at
+the scan-in takes its bit on the falling edge, half a cycle ahead of the
+rising-edge flop behind it, so a bit crosses chain 7 in one cycle fewer than
+its flop count. In every other chain the flush delay equals the flop count.
+The length, the flush delay and the order of every chain, flop by flop, are
+in the generated chain tables of the test procedure (Chains).
 ``spi_sdio`` and ``jtag_tdo`` stay undriven throughout.
 
 In test mode ``rst_n`` resets every scan flop directly, since each reset
