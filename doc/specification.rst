@@ -589,7 +589,8 @@ reset in test mode every scan flop therefore holds a known level.
        status; keeps ``CTRL`` and ``SYNC_THRESHOLD``
      - fixed at 16 ``clk`` cycles
    * - BIST run
-     - holds the datapath as the soft reset does, for the whole run
+     - datapath, both sides of the FIFO, counters and status, as the soft
+       reset, for the whole run
      - the run
    * - TAP reset (five ``tck`` with ``jtag_tms`` high)
      - TAP state, instruction and BIST run bit, which aborts a run
