@@ -596,11 +596,13 @@ reset in test mode every scan flop therefore holds a known level.
      - TAP state, instruction and BIST run bit, which aborts a run
      - five ``tck`` cycles
 
-The soft reset lasts 16 ``clk`` cycles (116 ns), which covers the
-``rx_clk`` side's synchronizer at any ``rx_clk`` period up to 50 ns. No port
-accepts a transfer while the logic behind it is in reset: the FIFO writes
-nothing, the SPI slave ignores a frame while ``rst_n`` is low, and the TAP
-stays in Test-Logic-Reset. The added resets change none of these lengths.
+The soft reset lasts 16 ``clk`` cycles (116 ns). It clears the ``rx_clk``
+side asynchronously, so it serves any ``rx_clk`` period and a stopped
+``rx_clk``, and that side leaves reset on its second ``rx_clk`` edge after
+the soft reset ends. No port accepts a transfer while the logic behind it is
+in reset: the FIFO writes nothing, the SPI slave ignores a frame while
+``rst_n`` is low, and the TAP stays in Test-Logic-Reset. The added resets
+change none of these lengths.
 
 Modes
 -----
