@@ -601,8 +601,10 @@ side asynchronously, so it serves any ``rx_clk`` period and a stopped
 ``rx_clk``, and that side leaves reset on its second ``rx_clk`` edge after
 the soft reset ends. No port accepts a transfer while the logic behind it is
 in reset: the FIFO writes nothing, the SPI slave ignores a frame while
-``rst_n`` is low, and the TAP stays in Test-Logic-Reset. The added resets
-change none of these lengths.
+``rst_n`` is low, and the TAP stays in Test-Logic-Reset. A frame whose
+``spi_cs_n`` falls less than two ``clk`` cycles before or after ``rst_n``
+rises may be taken or ignored, because the chip select and the reset pass
+synchronizers of their own. The added resets change none of these lengths.
 
 Modes
 -----
