@@ -254,6 +254,19 @@ with ``d = d(n-k)``. The updates of a step's two symbols are added, and each tap
 of symbol ``n`` in step ``i = floor(n/2)`` use the taps after the updates of
 steps 0 to ``i - 5``. Taps start at 0 after a datapath reset.
 
+A symbol enters the DFE a few ``clk`` cycles after its ``rx_clk`` edge. Its
+write moves the write pointer, which reaches the read side through its
+two-flop synchronizer on the first and second ``clk`` edges after the write.
+The pair is released on the next edge, and the DFE takes the first symbol of
+the step on the edge after that and the second symbol one edge later. A
+second symbol (``2m+1``) therefore enters the DFE 4 to 5 ``clk`` cycles after
+its ``rx_clk`` edge, depending on the phase of the two clocks. The first symbol
+waits for its partner and enters one cycle ahead of it, 3 to 4 cycles after
+the partner's ``rx_clk`` edge. The pointer's path across the clocks (at most
+7.0 ns) and a metastable first stage can add up to one cycle. ``ADAPT`` is
+thus taken for the update of step ``j`` 4 to 6 ``clk`` cycles after the
+``rx_clk`` edge of symbol ``2j+7``.
+
 DFE loop stages
 ~~~~~~~~~~~~~~~
 
@@ -408,12 +421,22 @@ metric a step, so ``delta`` never wraps and takes the same value as with the
 ``SLIP_EN`` set, the monitor sends a slip request to ``rx_fifo`` at the end of that window and
 counts it, and the window history is cleared. ``rx_fifo`` then lets the pair
 in progress complete and discards exactly one symbol, the next one it would
-have released, before forming the next pair. Which symbol that is depends on
-the FIFO's fill, so the recovery is tested and not its exact output. Windows
-stay on 64-step boundaries counted from the datapath reset. The rule is applied at the
-end of every window. With ``SLIP_EN`` clear the history is kept, so setting
+have released, before forming the next pair. Windows stay on 64-step
+boundaries counted from the datapath reset. The rule is applied at the end
+of every window. With ``SLIP_EN`` clear the history is kept, so setting
 ``SLIP_EN`` later slips at the end of the next window if three of the last
 four, that one included, are bad.
+
+The monitor judges a window, with the ``SYNC_THRESHOLD`` and ``SLIP_EN`` of
+that moment, 8 ``clk`` cycles after the window's last symbol enters the DFE,
+which is 12 to 14 cycles after that symbol's ``rx_clk`` edge. The request
+reaches ``rx_fifo`` one cycle later, and pairs released before then are
+kept. The dropped symbol is therefore one of the at most eight waiting in the
+FIFO when the request arrives, or the next to arrive when none waits. For a
+window that ends with step ``m`` it is the first symbol of step ``m+1`` when
+``rx_clk`` runs at about 45 ns or slower, and of step ``m+5`` at the most,
+with ``rx_clk`` at 10 ns. Which one it is depends on the FIFO's fill, so the
+recovery is tested and not its exact output.
 
 ``SYNC_THRESHOLD`` resets to 48, so a window is bad when the best metric
 grows by more than 768 in it. In the reference model at the noise of the
