@@ -444,9 +444,23 @@ adaptive test cases, with the DFE converged, no window in sync was bad and at
 least 96% of misaligned windows were, so the slip comes after the third
 window. Windows in sync reach 566 (128-QAM) and 728 (512-QAM), and misaligned
 ones fall to 681 and 798, so no single value separates the two fully. Three
-bad windows of four, rather than four in a row, cover that overlap. At low
-noise fewer misaligned windows are bad, and the slip can take over 1,500
-steps.
+bad windows of four, rather than four in a row, cover that overlap.
+
+At low noise fewer misaligned windows are bad, so the first slip can take
+about 20,000 steps. In the reference model, clean 128-QAM signals started on
+their second symbol, with adaptation off and 32 seeds at each noise, slipped
+first after these numbers of steps:
+
+==================  ======  =======
+Noise, input units  Median  Longest
+==================  ======  =======
+1.0                 1,183   6,463
+1.5                 2,207   16,959
+2.0                 3,263   20,927
+==================  ======  =======
+
+Whether a misaligned window is bad is a matter of chance, so the wait has no
+fixed bound.
 
 Output
 ~~~~~~
