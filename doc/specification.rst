@@ -672,8 +672,9 @@ Modes
    * - ``atspeed``
      - 1
      - 1 at the launch of launch on shift, else 0
-     - two ``clk`` pulses 7.272 ns apart on the ``clk`` pad, ``rx_clk`` and
-       ``tck`` at the tester's 40 ns and still between the two pulses
+     - one clock pulsed twice in a window of its own while the other two
+       stay low: ``clk`` 7.272 ns apart, ``rx_clk`` 10 ns apart, or ``tck``
+       40 ns apart in two tester cycles
 
 The scan enable comes from ``spi_cs_n`` while ``test_mode`` is high. It rises
 with the pad and falls one ``clk`` edge after it (see Scan enable). In ``atspeed``
