@@ -58,22 +58,34 @@ Clocks
 
    * - Pin
      - Frequency
+     - Least high and low time
      - Relation
    * - ``clk``
      - 137.5 MHz (7.272 ns)
+     - 3.636 ns
      - the core clock
    * - ``rx_clk``
      - 100 MHz at most, one symbol a rising edge
+     - 5 ns
      - asynchronous to ``clk``, forwarded with the input bus
    * - ``tx_clk`` (output)
      - 68.75 MHz at most, gapped
+     - high for one ``clk`` period, low for one or more
      - made from ``clk`` and forwarded with ``tx_data``
    * - ``jtag_tck``
      - 10 MHz at most
+     - 50 ns, and 20 ns from the tester in the scan modes
      - asynchronous to ``clk``
    * - ``spi_sclk``
      - 10 MHz at most
+     - 50 ns (interface specification, SPI)
      - sampled by ``clk``, not a clock inside the chip
+
+For ``clk``, ``rx_clk`` and ``jtag_tck`` the high and low times are half the
+shortest periods that timing is closed at, so a shorter phase is not covered. The scan modes
+run every clock at the tester's 40 ns, except in the at-speed windows,
+which pulse ``clk`` 7.272 ns apart, ``rx_clk`` 10 ns apart and ``jtag_tck``
+40 ns apart. Only ``jtag_tck`` has a shorter phase there than in operation.
 
 Setup is signed off with 0.22 ns of uncertainty and hold with 0.05 ns, on
 top of 5% on-chip variation and the clock trees' own skew, which the
