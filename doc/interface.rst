@@ -100,12 +100,30 @@ The front end drives ``rx_i`` and ``rx_q`` with ``rx_clk``. Each rising edge
 of ``rx_clk`` carries one symbol, which must be stable from 4.5 ns after the
 edge until the next edge. Symbols ``2m`` and ``2m+1`` form 4D step ``m``.
 After ``rst_n`` rises, the input side leaves reset on the second rising edge
-of ``rx_clk``, and the symbol on the third rising edge is symbol 0. After a
-soft reset or a BIST run the release crosses from ``clk``, so symbol 0 is one
-of two neighbouring symbols, and the node-sync monitor corrects the pairing
-when it starts on the wrong one. ``rx_clk`` runs at
-100 MHz or slower. A coordinate ``x`` of the constellation is sent as
-``16*x`` at 128-QAM and ``8*x`` at 512-QAM.
+of ``rx_clk``, and the symbol on the third rising edge is symbol 0.
+
+A soft reset or a BIST run holds the input side in reset, and symbol 0 is
+then the symbol on the third rising edge of ``rx_clk`` after the hold ends.
+It is the fourth when the end of the hold meets an ``rx_clk`` edge, since the
+release passes a synchronizer on ``rx_clk``. The hold ends at these times:
+
+==============================  =================================================
+Hold                            End of the hold
+==============================  =================================================
+soft reset                      20 to 22 ``clk`` cycles after the 24th rising
+                                edge of the ``SOFT_RESET`` write
+BIST run, cleared after done    3 to 5 ``clk`` cycles after the falling edge of
+                                ``jtag_tck`` that clears the run bit
+BIST run, cleared before done   3 to 13 ``clk`` cycles after that edge, since
+                                the sequencer first ends the memory accesses
+==============================  =================================================
+
+For example, with ``rx_clk`` at 100 MHz, symbol 0 after a soft reset is the
+symbol on an ``rx_clk`` edge 165 to 190 ns after the 24th rising edge of the
+write.
+
+``rx_clk`` runs at 100 MHz or slower. A coordinate ``x`` of the constellation
+is sent as ``16*x`` at 128-QAM and ``8*x`` at 512-QAM.
 
 Output bus
 ----------
@@ -137,21 +155,52 @@ Edges      Content
 9 to 24    data, most significant bit first
 =========  =================================================
 
-For a read the master releases ``spi_sdio`` after the eighth rising edge. The
-slave drives it from the eighth falling edge on, with data bit 15 first, and
-releases it when ``spi_cs_n`` rises. Read data is taken at the eighth rising
-edge. A write takes effect after the 24th rising edge. A frame cut short by
-``spi_cs_n`` rising does nothing. The master's edges at ``spi_sdio`` must rise and fall within 2.5 ns, the
-pad's input limit. ``spi_cs_n`` must fall at least 50 ns before
-the first rising edge of ``spi_sclk`` and stay high for at least 100 ns
-between frames. ``COUNT_CLEAR`` also clears the latched upper halves. The pins are sampled by ``clk`` through
-synchronizers, so the slave's output changes about 30 ns after a falling
-edge.
+For a read the slave drives ``spi_sdio`` from the eighth falling edge on,
+with data bit 15 first, and releases it when ``spi_cs_n`` rises.
+
+The slave runs on ``clk``, which samples the three pins in one two-flop
+synchronizer. It takes ``spi_sdio`` from the sample that first shows
+``spi_sclk`` high, and that sample can come up to one ``clk`` period after
+the rising edge, plus the skew between the pins. A phase of ``spi_sclk``
+shorter than a ``clk`` period could fall between two samples and go unseen.
+The master must keep these times at the pins:
+
+=====================================================  ===============================
+Requirement                                            Limit
+=====================================================  ===============================
+``spi_sclk`` high, and low                             50 ns or more each
+``spi_sdio`` stable around each rising edge            from 5 ns before to 10 ns after
+``spi_sdio`` released by the master in a read          10 ns or more after the eighth
+                                                       rising edge
+``spi_cs_n`` rise after the frame's last rising edge   10 ns or more
+``spi_cs_n`` fall before the first rising edge         50 ns or more
+``spi_cs_n`` high between frames                       100 ns or more
+``spi_sdio`` rise and fall time                        2.5 ns or less, the pad's input
+                                                       limit
+=====================================================  ===============================
+
+A master that releases ``spi_sdio`` sooner in a read can have the wrong
+register read, because the slave may take the last address bit after the
+release. A write whose ``spi_cs_n`` rises sooner can lose its 24th edge, and
+the write is then dropped.
+
+A read takes its data 3 to 5 ``clk`` cycles after the eighth rising edge,
+and a write acts 3 to 5 ``clk`` cycles after the 24th. Once the eighth rising
+edge is past, a read takes its data, and a read of a ``_LO`` half latches the
+upper half, even if ``spi_cs_n`` then cuts the frame short. Any other frame
+cut short by ``spi_cs_n`` rising does nothing.
+
+The slave's output changes at most 36 ns after a falling edge of
+``spi_sclk``. That is three ``clk`` periods (21.8 ns) through the
+synchronizer, the edge detection and the output register, plus the 7.0 ns
+that timing allows from the pin into the synchronizer and again from the
+output register to the pin.
 
 Registers
 ---------
 
-All registers are 16 bits. Unlisted addresses read 0 and ignore writes.
+All registers are 16 bits. Unlisted addresses read 0 and ignore writes, and
+unused bits and the write-only registers read 0.
 
 =======  ====================  ======  ========  ==========================================
 Address  Name                  Access  Reset     Content
@@ -171,7 +220,13 @@ Address  Name                  Access  Reset     Content
 0x0B     ``STEP_COUNT_HI``     RO      0         latched bits 31:16
 0x0C     ``SLIP_COUNT``        RO      0         slips requested, saturating
 0x0E     ``COUNT_CLEAR``       WO      0         writing 1 to bit 0 clears the counters
+                                                 and the latched upper halves
 =======  ====================  ======  ========  ==========================================
+
+``BIST_ACTIVE`` is 1 from the start of a run until the sequencer is idle
+again after ``BIST_CTRL`` is written 0, so it stays 1 while done is set. A
+step is counted in ``STEP_COUNT`` when it is launched on ``tx_data``, two
+``clk`` cycles before its ``tx_clk`` rises.
 
 When requests meet:
 
@@ -202,13 +257,12 @@ eight chains run from ``rx_i[3:0]`` and ``rx_q[3:0]`` to ``tx_data[7:0]``
 ends on ``clk`` registers, and lockup latches join rising-edge runs of
 different clocks. The TAP's three falling-edge flops (``tdo``, ``tdo_oe``
 and ``bist_run``) stand right behind the scan-in pad of chain 7, and the
-other chains start with a scan flop on ``rx_clk``. Chains 0 to 6 hold 523
-flops and chain 7 holds 524. A falling-edge flop at the scan-in takes its
-bit on the falling edge, half a cycle ahead of the rising-edge flop behind
-it. A bit therefore needs 523 cycles from scan-in to scan-out in chain 7,
-one fewer than its flops, and the same 523 cycles in every other chain. The
-chain order, flop by flop, and the flush delay of each chain are in the test
-procedure's generated chain list.
+other chains start with a scan flop on ``rx_clk``. A falling-edge flop at
+the scan-in takes its bit on the falling edge, half a cycle ahead of the
+rising-edge flop behind it, so a bit crosses chain 7 in one cycle fewer than
+its flop count. In every other chain the flush delay equals the flop count.
+The length, the flush delay and the order of every chain, flop by flop, are
+in the generated chain tables of the test procedure (Chains).
 ``spi_sdio`` and ``jtag_tdo`` stay undriven throughout.
 
 In test mode ``rst_n`` resets every scan flop directly, since each reset

@@ -254,6 +254,19 @@ with ``d = d(n-k)``. The updates of a step's two symbols are added, and each tap
 of symbol ``n`` in step ``i = floor(n/2)`` use the taps after the updates of
 steps 0 to ``i - 5``. Taps start at 0 after a datapath reset.
 
+A symbol enters the DFE a few ``clk`` cycles after its ``rx_clk`` edge. Its
+write moves the write pointer, which reaches the read side through its
+two-flop synchronizer on the first and second ``clk`` edges after the write.
+The pair is released on the next edge, and the DFE takes the first symbol of
+the step on the edge after that and the second symbol one edge later. A
+second symbol (``2m+1``) therefore enters the DFE 4 to 5 ``clk`` cycles after
+its ``rx_clk`` edge, depending on the phase of the two clocks. The first symbol
+waits for its partner and enters one cycle ahead of it, 3 to 4 cycles after
+the partner's ``rx_clk`` edge. The pointer's path across the clocks (at most
+7.0 ns) and a metastable first stage can add up to one cycle. ``ADAPT`` is
+thus taken for the update of step ``j`` 4 to 6 ``clk`` cycles after the
+``rx_clk`` edge of symbol ``2j+7``.
+
 DFE loop stages
 ~~~~~~~~~~~~~~~
 
@@ -408,12 +421,22 @@ metric a step, so ``delta`` never wraps and takes the same value as with the
 ``SLIP_EN`` set, the monitor sends a slip request to ``rx_fifo`` at the end of that window and
 counts it, and the window history is cleared. ``rx_fifo`` then lets the pair
 in progress complete and discards exactly one symbol, the next one it would
-have released, before forming the next pair. Which symbol that is depends on
-the FIFO's fill, so the recovery is tested and not its exact output. Windows
-stay on 64-step boundaries counted from the datapath reset. The rule is applied at the
-end of every window. With ``SLIP_EN`` clear the history is kept, so setting
+have released, before forming the next pair. Windows stay on 64-step
+boundaries counted from the datapath reset. The rule is applied at the end
+of every window. With ``SLIP_EN`` clear the history is kept, so setting
 ``SLIP_EN`` later slips at the end of the next window if three of the last
 four, that one included, are bad.
+
+The monitor judges a window, with the ``SYNC_THRESHOLD`` and ``SLIP_EN`` of
+that moment, 8 ``clk`` cycles after the window's last symbol enters the DFE,
+which is 12 to 14 cycles after that symbol's ``rx_clk`` edge. The request
+reaches ``rx_fifo`` one cycle later, and pairs released before then are
+kept. The dropped symbol is therefore one of the at most eight waiting in the
+FIFO when the request arrives, or the next to arrive when none waits. For a
+window that ends with step ``m`` it is the first symbol of step ``m+1`` when
+``rx_clk`` runs at about 45 ns or slower, and of step ``m+5`` at the most,
+with ``rx_clk`` at 10 ns. Which one it is depends on the FIFO's fill, so the
+recovery is tested and not its exact output.
 
 ``SYNC_THRESHOLD`` resets to 48, so a window is bad when the best metric
 grows by more than 768 in it. In the reference model at the noise of the
@@ -421,9 +444,23 @@ adaptive test cases, with the DFE converged, no window in sync was bad and at
 least 96% of misaligned windows were, so the slip comes after the third
 window. Windows in sync reach 566 (128-QAM) and 728 (512-QAM), and misaligned
 ones fall to 681 and 798, so no single value separates the two fully. Three
-bad windows of four, rather than four in a row, cover that overlap. At low
-noise fewer misaligned windows are bad, and the slip can take over 1,500
-steps.
+bad windows of four, rather than four in a row, cover that overlap.
+
+At low noise fewer misaligned windows are bad, so the first slip can take
+about 20,000 steps. In the reference model, clean 128-QAM signals started on
+their second symbol, with adaptation off and 32 seeds at each noise, slipped
+first after these numbers of steps:
+
+==================  ======  =======
+Noise, input units  Median  Longest
+==================  ======  =======
+1.0                 1,183   6,463
+1.5                 2,207   16,959
+2.0                 3,263   20,927
+==================  ======  =======
+
+Whether a misaligned window is bad is a matter of chance, so the wait has no
+fixed bound.
 
 Output
 ~~~~~~
@@ -589,17 +626,22 @@ reset in test mode every scan flop therefore holds a known level.
        status; keeps ``CTRL`` and ``SYNC_THRESHOLD``
      - fixed at 16 ``clk`` cycles
    * - BIST run
-     - holds the datapath as the soft reset does, for the whole run
+     - datapath, both sides of the FIFO, counters and status, as the soft
+       reset, for the whole run
      - the run
    * - TAP reset (five ``tck`` with ``jtag_tms`` high)
      - TAP state, instruction and BIST run bit, which aborts a run
      - five ``tck`` cycles
 
-The soft reset lasts 16 ``clk`` cycles (116 ns), which covers the
-``rx_clk`` side's synchronizer at any ``rx_clk`` period up to 50 ns. No port
-accepts a transfer while the logic behind it is in reset: the FIFO writes
-nothing, the SPI slave ignores a frame while ``rst_n`` is low, and the TAP
-stays in Test-Logic-Reset. The added resets change none of these lengths.
+The soft reset lasts 16 ``clk`` cycles (116 ns). It clears the ``rx_clk``
+side asynchronously, so it serves any ``rx_clk`` period and a stopped
+``rx_clk``, and that side leaves reset on its second ``rx_clk`` edge after
+the soft reset ends. No port accepts a transfer while the logic behind it is
+in reset: the FIFO writes nothing, the SPI slave ignores a frame while
+``rst_n`` is low, and the TAP stays in Test-Logic-Reset. A frame whose
+``spi_cs_n`` falls less than two ``clk`` cycles before or after ``rst_n``
+rises may be taken or ignored, because the chip select and the reset pass
+synchronizers of their own. The added resets change none of these lengths.
 
 Modes
 -----
@@ -630,8 +672,9 @@ Modes
    * - ``atspeed``
      - 1
      - 1 at the launch of launch on shift, else 0
-     - two ``clk`` pulses 7.272 ns apart on the ``clk`` pad, ``rx_clk`` and
-       ``tck`` at the tester's 40 ns and still between the two pulses
+     - one clock pulsed twice in a window of its own while the other two
+       stay low: ``clk`` 7.272 ns apart, ``rx_clk`` 10 ns apart, or ``tck``
+       40 ns apart in two tester cycles
 
 The scan enable comes from ``spi_cs_n`` while ``test_mode`` is high. It rises
 with the pad and falls one ``clk`` edge after it (see Scan enable). In ``atspeed``
