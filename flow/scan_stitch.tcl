@@ -168,6 +168,42 @@ while {$start < [llength $sorted]} {
   incr start
 }
 
+# Falling-edge registers
+# They all go to one chain, the one whose scan-in the interface and the test procedure name for them,
+# whatever band their place falls in. A register in another band trades places with that chain's
+# nearest plain clk register, so the chains keep their lengths.
+set synchronizer_stages [concat [dict keys $second_of] [dict values $second_of]]
+for {set c 0} {$c < $scan_chains} {incr c} {
+  if {$c == $falling_chain} {
+    continue
+  }
+  foreach flop [lsearch -all -inline -exact -index 4 $members($c) 1] {
+    lassign $flop inst x y
+    set partner ""
+    set best 0
+    foreach other $members($falling_chain) {
+      lassign $other other_inst other_x other_y other_clock other_falling
+      if {$other_falling || $other_clock ne "clk" || [$other_inst getName] in $synchronizer_stages} {
+        continue
+      }
+      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$partner eq "" || $distance < $best} {
+        set partner $other
+        set best $distance
+      }
+    }
+    if {$partner eq ""} {
+      error "chain $falling_chain has no clk register to trade for [$inst getName]"
+    }
+    set index [lsearch -exact $members($c) $flop]
+    set members($c) [lreplace $members($c) $index $index $partner]
+    set index [lsearch -exact $members($falling_chain) $partner]
+    set members($falling_chain) [lreplace $members($falling_chain) $index $index $flop]
+    puts "Scan stitch: [$inst getName] moved from chain $c to chain $falling_chain,\
+      [[lindex $partner 0] getName] the other way"
+  }
+}
+
 # Each second stage right behind its first stage
 proc pair_stages {order} {
   global second_of

@@ -106,6 +106,7 @@ set scan_in_ports {rx_i[0] rx_i[1] rx_i[2] rx_i[3] rx_q[0] rx_q[1] rx_q[2] rx_q[
 set scan_out_ports {tx_data[0] tx_data[1] tx_data[2] tx_data[3] tx_data[4] tx_data[5] tx_data[6]
   tx_data[7]}
 set test_mode_port test_mode
+set falling_chain 7
 set lockup_master sg13g2_dllrq_1
 set scan_mux_master sg13g2_mux2_2
 
