@@ -40,7 +40,7 @@ SCAN_ENABLE_BAND = 3
 SCAN_ENABLE_FALL_FLOP = u_core.u_jtag_tap.tdo_oe$$_DFF_NN0_
 SCAN_ENABLE_FALL_BAND = 7
 SCAN_ENABLE_CLOCK_GATE = u_core.u_traceback.bank[1].u_clock_gate.u_cell
-SCAN_ENABLE_FAR_BAND = 7
+SCAN_ENABLE_FAR_BAND = 0
 SCAN_ENABLE_FOLLOW = $(NETCHECK_BAD)/scan_enable_follow
 # $(call scan_enable_bad_run,NAME): the pin list and the simulation of the bad netlist NAME.v
 scan_enable_bad_run = $(call scan_enable_pins,$(NETCHECK_BAD)/$(1).v,$(NETCHECK_BAD)/$(1)_pins.sv) \
