@@ -2,20 +2,20 @@ name,figure,value
 oyonnax,bench_power_from_ns,17248.2
 oyonnax,bench_power_to_ns,36453.6
 oyonnax,bench_sustained_mbaud,99.97
-oyonnax,cell_area_um2,651714
+oyonnax,cell_area_um2,646407
 oyonnax,core_area_um2,1.88707e+06
 oyonnax,die_area_um2,4.3923e+06
-oyonnax,excepted_endpoints,35547
-oyonnax,exceptions,44
-oyonnax,hold_slack_ns,0.08977
+oyonnax,excepted_endpoints,34831
+oyonnax,exceptions,40
+oyonnax,hold_slack_ns,0.107742
 oyonnax,max_delays_ns,7
 oyonnax,multicycles,19
 oyonnax,period_ns,7.272
-oyonnax,power_mw,66.417
-oyonnax,setup_slack_ns,0.533575
-oyonnax,synth_cells,35664
-oyonnax,timed_endpoints,75600
-oyonnax,wire_length_um,2.34181e+06
+oyonnax,power_mw,66.054
+oyonnax,setup_slack_ns,0.260695
+oyonnax,synth_cells,35343
+oyonnax,timed_endpoints,75595
+oyonnax,wire_length_um,2.29901e+06
 oyonnax_eco,bench_power_from_ns,17248.2
 oyonnax_eco,bench_power_to_ns,36453.6
 oyonnax_eco,bench_sustained_mbaud,99.97
