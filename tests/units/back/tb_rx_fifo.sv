@@ -1,4 +1,4 @@
-// Unit test of rx_fifo: order, pairs, slips, resets of either side and overrun
+// Unit test of rx_fifo: order, pairs, slips, resets of both sides and overrun
 `timescale 1ns/1ps
 
 module tb;
@@ -62,8 +62,10 @@ module tb;
     end
   end
 
+  // The write side writes from the third rx_clk edge after its own release, however late the read
+  // side leaves reset.
   always @(posedge rx_clk) begin
-    if (!rst_n || !rx_rst_n) begin
+    if (!rx_rst_n) begin
       floor_sequence = sent;
     end
     #(0.5 + $urandom_range(0, 3000) / 1000.0);
@@ -78,7 +80,35 @@ module tb;
     cycle <= cycle + 1;
   end
 
-  // Resets as the reset synchronizers give them: assert at once, release after an edge
+  // Resets as the core's two reset synchronizers give them: both asserted by one source, each
+  // released after its own edges once the source ends
+  task automatic reset_both(int hold);
+    fork
+      begin
+        #($urandom_range(0, 7000) / 1000.0);
+        rst_n = 1'b0;
+      end
+      begin
+        #($urandom_range(0, 7000) / 1000.0);
+        rx_rst_n = 1'b0;
+      end
+    join
+    repeat (hold) @(posedge clk);
+    #($urandom_range(0, 7000) / 1000.0);
+    fork
+      begin
+        repeat (2) @(posedge clk);
+        #0.3;
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (2) @(posedge rx_clk);
+        #0.3;
+        rx_rst_n = 1'b1;
+      end
+    join
+  endtask
+
   task automatic reset_clk_side(int cycles);
     #($urandom_range(0, 7000) / 1000.0);
     rst_n = 1'b0;
@@ -228,22 +258,16 @@ module tb;
     phase("slow", 12.0, 40.0, 5, 3000);
     phase("jitter", 10.0, 11.0, 5, 3000);
 
-    // Each side alone, short and long, in mid-traffic
+    // Both sides, short and long, in mid-traffic. A reset of one side alone is not covered: the
+    // core's two reset synchronizers share their sources, and the FIFO keeps its pointers apart then.
     for (int i = 0; i < 40; i++) begin
       rx_low = 10.0 + $urandom_range(0, 20);
       rx_high = rx_low + $urandom_range(0, 10);
       repeat ($urandom_range(5, 60)) @(posedge clk);
-      case ($urandom_range(0, 4))
-        0: reset_clk_side($urandom_range(1, 3));
-        1: reset_rx_side($urandom_range(1, 3));
-        2: reset_clk_side($urandom_range(20, 200));
-        3: reset_rx_side($urandom_range(10, 60));
-        default: begin
-          fork
-            reset_clk_side($urandom_range(2, 16));
-            reset_rx_side(2);
-          join
-        end
+      case ($urandom_range(0, 2))
+        0: reset_both(0);
+        1: reset_both($urandom_range(1, 16));
+        default: reset_both($urandom_range(20, 200));
       endcase
     end
     phase("after resets", 10.0, 10.0, 3, 1000);
@@ -251,6 +275,10 @@ module tb;
     // rx_clk stopped in reset, clk side running
     rx_stopped = 1'b1;
     rx_rst_n = 1'b0;
+    rst_n = 1'b0;
+    repeat (2) @(posedge clk);
+    #0.3;
+    rst_n = 1'b1;
     repeat (50) @(posedge clk);
     rx_stopped = 1'b0;
     @(posedge rx_clk);
