@@ -1242,10 +1242,10 @@ The reset paths (10,014) stay AU, because ``rst_n`` is held high. With b
 alone the figure is expected near 84.8%, so d is needed for the margin. R29
 detected 193,945 faults, and 85% needs 5,410 more.
 
-The release run R31 measured 86.57% of 234,504 faults, all less UT, UU and UR:
-203,021 detected, 194,039 of them by launch on capture, 6,903 first by
-launch on shift, 1,625 by the ``rx_clk`` window and 454 by the ``tck``
-window. The slow falls left on the enable (336) lie mostly on the ``SCE``
+Run R32 measured 86.46% of 232,816 faults, all less UT, UU and UR:
+201,299 detected, 192,294 of them by launch on capture, 6,915 first by
+launch on shift, 1,643 by the ``rx_clk`` window and 447 by the ``tck``
+window. The slow falls left on the enable (339) lie mostly on the ``SCE``
 pins of ``rx_clk`` and ``tck`` flops, which hold in ``clk``'s window.
 Each change is judged by the coverage report's causes table against R29's.
 The fault list, its collapsing and the coverage formula stay as they are.

@@ -701,8 +701,8 @@ as the function does. A pair that comes 100 ps early takes that much of the
 margin, which leaves 120 ps for the jitter of the pulses themselves, and one
 that comes 100 ps late lets a path that much slower than the core period
 pass. The +-100 ps is a requirement on the tester. The worst at-speed
-setup slack of the final layout is +0.534 ns at the slow corner (R31), so a
-pair 100 ps early still leaves 0.434 ns. The high
+setup slack of the final layout is +0.261 ns at the slow corner (R32), so a
+pair 100 ps early still leaves 0.161 ns. The high
 phases (3.636 ns each) are set by the table above.
 
 rx_clk and tck windows
@@ -739,8 +739,8 @@ the total time of both sets. It lists apart the faults of the ``rx_clk``
 and ``tck`` domains, the masked crossings, the SRAM boundary, the spare
 cells and the revision ties, and the undetected faults by cause. The
 transition figure is reported beside the stuck-at figure and the test
-program coverage, and it is never added to either. The set reaches 86.57%
-against the 85% target (R31).
+program coverage, and it is never added to either. The set reaches 86.46%
+against the 85% target (R32).
 
 .. list-table::
    :header-rows: 1
@@ -748,33 +748,33 @@ against the 85% target (R31).
    * - Figure
      - Value
    * - transition faults, uncollapsed and collapsed
-     - 298,798 and 241,898
+     - 295,964 and 240,194
    * - detected (DT)
-     - 203,021: 194,039 by launch on capture, 6,903 by launch on shift,
-       1,625 by the ``rx_clk`` window and 454 by the ``tck`` window
+     - 201,299: 192,294 by launch on capture, 6,915 by launch on shift,
+       1,643 by the ``rx_clk`` window and 447 by the ``tck`` window
    * - proven untestable (UT, UU, UR)
-     - 3,446, 2,551 and 1,397
+     - 3,448, 2,551 and 1,379
    * - untestable under the at-speed procedures (AU)
-     - 31,483
+     - 31,517
    * - aborted (AB) and not detected (ND)
      - 0 and 0
    * - fault coverage
-     - 83.93%
+     - 83.81%
    * - transition test coverage (target 85%)
-     - 86.57%
+     - 86.46%
    * - at-speed patterns (at most 4,000)
-     - 3,692 after the chain test: 3,358 ``launch_capture``, 221
-       ``launch_shift``, 85 ``launch_capture_rx`` and 28
+     - 3,685 after the chain test: 3,325 ``launch_capture``, 248
+       ``launch_shift``, 82 ``launch_capture_rx`` and 30
        ``launch_capture_tck``
    * - test time at 40 ns (at most 90 ms)
-     - 1,958,372 cycles, 78.34 ms
+     - 1,954,664 cycles, 78.19 ms
    * - both sets together (under 135 ms)
-     - 123.91 ms (stuck-at 45.57 ms)
+     - 123.08 ms (stuck-at 44.89 ms)
    * - generator run time
-     - 851 s on eight threads
+     - 988 s on eight threads
 
-The figures come from the release run R31. The set's byte-for-byte rebuild
-was shown on development netlists in R30; R31 generated it once.
+The figures come from run R32, on the netlist ``ac7f68c8``. Its two clones
+generated the set byte for byte the same.
 
 Pass and fail
 ~~~~~~~~~~~~~
@@ -1069,7 +1069,7 @@ strict SRAM model runs apart (``make patterns-strict``).
 
 The table gives the runs of releases 3.2 and 3.3. Release 4.0's runs of the
 same targets, with the retimed enable asserted at every shift and capture
-edge and the ``rx_clk`` and ``tck`` windows, are in its release record R31,
+edge and the ``rx_clk`` and ``tck`` windows, are in its run record R32,
 which also lists the targets that did not run.
 
 .. list-table::

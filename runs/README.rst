@@ -351,3 +351,17 @@ no clock tree exists yet.
      - 0
      - 34,574 (and 767 spare cells, 18 enable cells)
      - ``r31_release.rst``
+   * - R32 FIFO reset on each side's clock
+     - a0b2749 (first layout), 2bcba41 (layout, sign-off, pattern sets),
+       3603827 and de432c2 (checks and release bars)
+     - the RTL fix and its unit bench; a first layout whose crossings
+       failed on the stitch; the base again to GDS in two clones, whole
+       sign-off, both pattern sets and their checks, the trial metal ECO in
+       five modes (its goal of nine rerouted nets missed)
+     - +0.261
+     - 0.00
+     - +0.108
+     - none
+     - 0
+     - 34,353 (and 767 spare cells, 18 enable cells)
+     - ``r32_fifo_reset.rst``
