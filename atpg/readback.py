@@ -17,6 +17,10 @@ class Failure(Exception):
     pass
 
 
+# capture procedures of an at-speed set, by release 4.0's generator
+AT_SPEED_PROCEDURES = {"launch_capture", "launch_shift", "launch_capture_rx", "launch_capture_tck"}
+
+
 def read(path):
     if not Path(path).is_file():
         raise Failure(f"no file {path}")
@@ -57,6 +61,11 @@ def report_figures(path):
             figures["pulses"] = int(pulses.group(1)) if pulses else None
         elif line.startswith("test coverage "):
             figures["test coverage"] = words[2]
+        elif line.startswith("procedures "):
+            counts = re.findall(r"(\d+) (launch_\w+)", line.split(";")[0])
+            if not counts:
+                raise Failure(f"{path}: procedures line not understood: {line}")
+            figures["procedures"] = {name: int(count) for count, name in counts}
         elif line.startswith("transition test coverage "):
             figures["test coverage"] = words[3]
             figures["transition"] = True
@@ -87,9 +96,16 @@ def check_stil(path, chains, figures):
             raise Failure(f"chain {number}: ScanLength {length} and {len(names)} cells, the chain list has "
                           f"{len(listed)} flops; they part at flop {first + 1}")
     labels = re.findall(r'"(pattern_\d+)": Call "load_unload"', text)
-    calls = re.findall(r'Call "((?:reset_|memory_|launch_)?capture)"', text)
-    if figures.get("transition") and set(calls) - {"launch_capture"}:
-        raise Failure(f"{path}: an at-speed set with calls other than launch_capture")
+    calls = re.findall(r'Call "((?:reset_|memory_)?capture|launch_capture(?:_rx|_tck)?|launch_shift)"', text)
+    if figures.get("transition"):
+        if set(calls) - AT_SPEED_PROCEDURES:
+            raise Failure(f"{path}: an at-speed set with calls of {sorted(set(calls) - AT_SPEED_PROCEDURES)}")
+        # The report's split by procedure, where it gives one
+        if "procedures" in figures and dict(Counter(calls)) != figures["procedures"]:
+            raise Failure(f"{path}: calls by procedure {dict(sorted(Counter(calls).items()))}, the coverage "
+                          f"report gives {dict(sorted(figures['procedures'].items()))}")
+    elif set(calls) & AT_SPEED_PROCEDURES:
+        raise Failure(f"{path}: a stuck-at set with at-speed calls")
     captures = len(calls)
     if captures != figures["patterns"] or len(labels) != figures["patterns"]:
         raise Failure(f"{path}: {captures} capture calls and {len(labels)} pattern loads, the coverage report "

@@ -271,4 +271,8 @@ handoff-check-bad: handoff-check
 	sed -i '0,/ STR /s// sa0 /' $(HANDOFF_BAD)/patterns_atspeed/faults.txt
 	cd $(HANDOFF_BAD)/patterns_atspeed && sha256sum $(TOP)_atspeed.stil faults.txt faults_all.txt coverage.rpt patterns.txt > checksums.txt
 	$(call handoff_expect,pattern_atspeed_fault,unread line,python3 atpg/readback.py $(HANDOFF_BAD)/patterns_atspeed --stil $(TOP)_atspeed.stil --chains $(HANDOFF)/scan_chains.txt)
+	cp $(HANDOFF)/patterns_atspeed/faults.txt $(HANDOFF_BAD)/patterns_atspeed/faults.txt
+	sed -i '0,/Call "launch_shift"/s//Call "launch_capture"/' $(HANDOFF_BAD)/patterns_atspeed/$(TOP)_atspeed.stil
+	cd $(HANDOFF_BAD)/patterns_atspeed && sha256sum $(TOP)_atspeed.stil faults.txt faults_all.txt coverage.rpt patterns.txt > checksums.txt
+	$(call handoff_expect,pattern_atspeed_procedure,calls by procedure,python3 atpg/readback.py $(HANDOFF_BAD)/patterns_atspeed --stil $(TOP)_atspeed.stil --chains $(HANDOFF)/scan_chains.txt)
 	$(call handoff_expect,lvs_failed,sign-off lvs is fail,$(HANDOFF_READ) lvs $(HANDOFF_CASES)/lvs_failed --gds $(HANDOFF)/$(TOP).gds --built $(VIEWS)/gds/$(TOP).gds --read $(HANDOFF_SIGNOFF)/lvs.gds.sha256)
