@@ -4,15 +4,16 @@ Release notes
 Release 4.0
 -----------
 
-Release 4.0 of Oyonnax-TCM is built on release 3.3's RTL, outline, pads and
-die. Its transition-delay test reaches the specification's 85%: the scan
-enable is retimed on ``clk`` in each chain's band, so launch-on-shift
-patterns can test the enable's fall at speed, and pulse pairs of ``rx_clk``
-and ``tck`` test their own logic. The spare clusters and revision bits are
-ready for metal-only revisions. Release 4.0's candidate is commit 322b907.
-It passes sign-off on ``signoff/oyonnax.toml`` with the locked limits of five
-modes and the locked bench, and the release bars, but its release run lacks
-the steps listed below, so it is not released yet and has no tag.
+Release 4.0 of Oyonnax-TCM is built on release 3.3's outline, pads and die,
+with release 3.3's RTL but for the input FIFO's reset. Its transition-delay
+test reaches the specification's 85%: the scan enable is retimed on ``clk``
+in each chain's band, so launch-on-shift patterns can test the enable's fall
+at speed, and pulse pairs of ``rx_clk`` and ``tck`` test their own logic.
+The spare clusters and revision bits are ready for metal-only revisions.
+Each side of the FIFO leaves reset on its own clock. The layout of run R32
+passes sign-off on ``signoff/oyonnax.toml`` with the locked limits of five
+modes and the locked bench, but its release run lacks the steps listed
+below, so release 4.0 is not released yet and has no tag.
 
 What changed
 ~~~~~~~~~~~~
@@ -45,10 +46,22 @@ What changed
   hold both.
 * ``make enable-timing`` reports the trees' worst paths in ``atspeed`` and
   from the pad in shift.
+* The FIFO's write side, its storage and the read pointer's synchronizer
+  take the ``rx_clk`` reset alone, and its read side the datapath reset
+  alone, where both sides took both. Symbol 0 is then the third ``rx_clk``
+  edge's symbol whenever the ``clk`` side leaves reset (DR-75). The two
+  cross-clock reset bounds of ``constraints/reset.sdc`` and their crossing
+  waiver are gone, and a unit bench of the FIFO (``make unit``) runs it with
+  the ``clk`` side's reset up to 7.0 ns late.
+* The scan stage puts every falling-edge register into chain 7, whatever
+  band its place falls in.
+* The trial metal ECO's sign-off configuration is the base's, with all five
+  modes.
 
-The function with ``test_mode`` low is release 3.3's: the RTL is unchanged,
-the locked bench's runs pass on the RTL and on both netlists, and sign-off's
-equivalence passes with the scan stage's cells held by ``test_mode`` low.
+The function with ``test_mode`` low is release 3.3's but for the FIFO's
+reset: the locked bench's runs pass on the RTL and on both netlists, and
+sign-off's equivalence passes with the scan stage's cells held by
+``test_mode`` low.
 
 Release 3.3 against release 4.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -58,66 +71,71 @@ Release 3.3 against release 4.0
 
    * - Figure
      - Release 3.3 (R29)
-     - Release 4.0 (R31)
+     - Release 4.0 (R32)
    * - worst setup slack, worst hold slack
      - +0.314 ns (``atspeed``), +0.073 ns (shift)
-     - +0.534 ns (func, mbist, ``atspeed``), +0.090 ns (shift, capture)
+     - +0.261 ns (``atspeed``), +0.108 ns (every mode)
    * - logic cells, sign-off's count; with the spares and the enable cells
      - 34,574; 34,987
-     - 34,574; 35,123
+     - 34,353; 34,902
    * - spare cells, clusters; worst reach
      - 649, 59; 149.37 um
      - 767, 59; 149.25 um
    * - utilization at the floorplan without the spares; routed
      - 56.14%; 63.83%
-     - 56.14%; 64.02%
+     - 55.97%; 63.74%
    * - power and static IR drop, workload and BIST alone
      - 65.58 mW and 0.486%, 50.71 mW and 0.534%
-     - 66.42 mW and 0.482%, 51.47 mW and 0.530%
+     - 66.05 mW and 0.491%, 51.24 mW and 0.534%
    * - at-speed window drop (own check), worst
      - 1.048% after the capture pulse
-     - 1.501% after the launch of launch on shift
+     - 1.385% after the launch of launch on shift
    * - stuck-at test coverage (fault coverage); patterns, test time
      - 99.58% (96.72%); 2,064, 43.69 ms
-     - 99.53% (96.60%); 2,153, 45.57 ms
+     - 99.52% (96.58%); 2,121, 44.89 ms
    * - transition test coverage (fault coverage)
      - 82.69% (80.22%), missed
-     - 86.57% (83.93%)
+     - 86.46% (83.81%)
    * - at-speed patterns, test time; both sets
      - 3,390, 71.93 ms; 115.62 ms
-     - 3,692, 78.34 ms; 123.91 ms
+     - 3,685, 78.19 ms; 123.08 ms
    * - revision bit flip in a metal ECO
      - about 290 um rerouted (R26, release 3.2)
-     - one Via1 and 4.2 to 5.0 um of Metal2 (R30)
+     - one Via1 and 2.3 to 3.2 um of Metal2 (R32)
 
 Runs
 ~~~~
 
-R31 (``runs/r31_release.rst``) ran from fresh clones with empty builds:
-``make signoff`` at 341091d, the last commit that changes an input of the
-layout, of sign-off or of the pattern sets, the pattern sets and their checks
-at 341091d and a727cb4, and the release bars at 322b907.
+R32 (``runs/r32_fifo_reset.rst``) ran from fresh clones with empty builds:
+``make signoff`` and ``make patterns`` at 2bcba41, the last commit that
+changes an input of the layout, of sign-off or of the pattern sets, the
+checks that followed at 3603827, the hand-off at de432c2 with its check at
+6c59d19, and the release bars at 202e0df.
 
 .. list-table::
    :header-rows: 1
 
    * - Command
      - Verdict
-   * - ``make signoff`` (341091d, the last own checks at a727cb4)
-     - SIGNOFF PASS on ``signoff/oyonnax.toml`` in five modes, 28 checks
-       passed and the lock group on its own; every own check passed and
-       every bad input failed
-   * - the targets of ``make patterns`` (341091d, a727cb4)
+   * - ``make signoff`` (2bcba41; ``netcheck-bad`` again at 3603827)
+     - SIGNOFF PASS on ``signoff/oyonnax.toml`` in five modes, 29 checks
+       passed, the lock group among them; every own check passed and every
+       bad input failed
+   * - ``make -k -j3 patterns`` (2bcba41)
      - both sets generated; every pattern from the pads without a mismatch
-       on both SRAM models; the stuck-at timed sample at both corners; the
-       windows' power and drop within the limit; the BIST grading; every bad
-       input of these failed. The timed at-speed sample passed at both corners and
-       the close pulses mismatch; the forced transition faults gave 47 of
-       51, four listed misses; the stuck-at forced faults and the lockup
-       check did not run
-   * - ``signoff run signoff/oyonnax.toml --release`` (322b907)
-     - SIGNOFF PASS (30 passed, release true, nothing left out; 19 minutes)
-   * - ``make patterns-strict``, ``make handoff handoff-check-bad``
+       on both SRAM models; both timed samples at both corners; the close
+       pulses mismatch; the lockup levels; the windows' power and drop
+       within the limit; the BIST grading; every bad input failed. The
+       forced faults gave 44 of 45 (stuck-at) and 47 of 51 (transition),
+       listed misses
+   * - trial metal ECO and its sign-off in five modes (2bcba41, 3603827)
+     - every check passed but the ECO's own goal of nine rerouted nets (10)
+   * - ``make handoff handoff-check-bad`` (de432c2, the check at 6c59d19)
+     - every view read back; both sets generated again byte for byte; every
+       bad input failed
+   * - ``signoff run signoff/oyonnax.toml --release`` (202e0df)
+     - SIGNOFF PASS (30 passed, release true, nothing left out; 24 minutes)
+   * - ``make patterns-strict``
      - not run
 
 Release 3.3

@@ -353,7 +353,8 @@ no clock tree exists yet.
      - ``r31_release.rst``
    * - R32 FIFO reset on each side's clock
      - a0b2749 (first layout), 2bcba41 (layout, sign-off, pattern sets),
-       3603827 and de432c2 (checks and release bars)
+       3603827 (checks), de432c2 and 6c59d19 (hand-off), 202e0df (release
+       bars)
      - the RTL fix and its unit bench; a first layout whose crossings
        failed on the stitch; the base again to GDS in two clones, whole
        sign-off, both pattern sets and their checks, the trial metal ECO in

@@ -70,7 +70,7 @@ Fresh clones A and B of 2bcba41 built the same final DEF (sha256
      - 55 min
    * - ``make netcheck netcheck-bad`` (3603827, clone A)
      - every check passed and every bad input failed
-     -
+     - 13 min
    * - ``make metal-eco metal-eco-bad metal-eco-gds metal-eco-routes
        metal-eco-routes-bad``, ``metal-eco-signoff``, ``metal-eco-base-slack``,
        ``metal-eco-pair-slack``, ``metal-eco-decks``, ``idcode idcode-bad``
@@ -86,10 +86,21 @@ Fresh clones A and B of 2bcba41 built the same final DEF (sha256
        skips behind a failed ``patterns-atspeed-faults``, ran on its own
        afterwards and failed on each of its bad inputs
      - 2 h 2 min, beside the other runs
+   * - ``make handoff handoff-check-bad`` (de432c2, clone A)
+     - both sets generated again, byte for byte clone B's; the read-back of
+       the at-speed set failed, since it counted ``launch_capture`` calls
+       alone; 6c59d19 counts the four procedures against the report's split,
+       with a bad input, and ``make handoff-check handoff-check-bad`` then
+       passed and every bad input failed
+     - 50 min
+   * - ``signoff run signoff/oyonnax.toml --release`` (202e0df, clone A)
+     - SIGNOFF PASS, 30 passed, release true, nothing left out
+     - 24 min
 
 ::
 
   SIGNOFF PASS oyonnax: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS oyonnax: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 The bad input that passed moved traceback bank 1's clock gate onto band 7's
 enable. On this layout the gate lies in band 7 (y 517.9 um, band 7's flops
@@ -132,7 +143,8 @@ Closure
    * - atspeed, fast
      - +3.414, +0.121
      - +3.406, +0.108
-     - setup ``scan_enable_retime_7`` to ``scan_enable_lockup_7``
+     - hold ``scan_head_7`` to ``scan_lockup_7_8``; setup
+       ``scan_enable_retime_7`` to ``scan_enable_lockup_7``
 
 The retimed enable's worst paths (``make enable-timing``)::
 
