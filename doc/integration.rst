@@ -509,15 +509,20 @@ net, and stops if a cell was added, moved or resized or if the rule or
 antenna check finds anything. The GDS comes from the base's own merge,
 seal ring and fill rules.
 
-The frozen check is sign-off's ``[frozen]`` table in
-``signoff/oyonnax_eco.toml``, against the base's final DEF. It keeps the
-ports, the logic (the changed registers excepted by name), the clock tree,
-the placement, the base layers with the fill, the pins and their order,
-the outline and the four top layers, with goals of no cell added, removed,
-resized or moved. In R26 IDCODE went to 0x20A7C001 and two spare
-inverters went into one quiet net. Nine nets were routed again, the frozen
-check passed 13 of 13, DRC and LVS were clean, and the worst slack of every
-mode and corner stayed within 2 ps. ``make idcode`` reads IDCODE through the
+``signoff/oyonnax_eco.toml`` is the base's sign-off configuration, all five
+modes included, with the ECO's files and its own ``[frozen]`` table and
+goals, against the base's final DEF. The frozen table keeps the ports, the
+logic (the changed registers excepted by name), the clock tree, the
+placement, the base layers with the fill, the pins and their order, the
+outline and the four top layers, and the goals allow no cell added, removed,
+resized or moved and at most nine nets routed again. In R32, on release
+4.0's layout, IDCODE went to 0x20A7C001 and two spare inverters went into
+one quiet net. Each revision bit changed one Via1 and 2.3 to 3.2 um of
+Metal2. The frozen check passed 13 of 13, DRC and LVS were clean, and the
+worst slack of every mode and corner stayed as the base's. Ten nets were
+routed again, one over the goal: a net whose Metal2 passed over a spare
+inverter's pins had to move, and the stage could not put it back, since
+the base keeps no access to the spares' pins free. ``make idcode`` reads IDCODE through the
 TAP pins of the ECO and base netlists. The locked bench reads IDCODE as
 0x10A7C001, so a metal revision that changes it needs the bench's expected
 value renewed before sign-off can pass on it.
