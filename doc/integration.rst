@@ -517,7 +517,7 @@ placement, the base layers with the fill, the pins and their order, the
 outline and the four top layers, and the goals allow no cell added, removed,
 resized or moved and at most nine nets routed again. In R32, on release
 4.0's layout, IDCODE went to 0x20A7C001 and two spare inverters went into
-one quiet net. Each revision bit changed one Via1 and 2.3 to 3.2 um of
+one quiet net. Each revision bit changed one Via1 and 2.7 or 3.2 um of
 Metal2. The frozen check passed 13 of 13, DRC and LVS were clean, and the
 worst slack of every mode and corner stayed as the base's. Ten nets were
 routed again, one over the goal: a net whose Metal2 passed over a spare

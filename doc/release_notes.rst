@@ -101,7 +101,7 @@ Release 3.3 against release 4.0
      - 3,685, 78.19 ms; 123.08 ms
    * - revision bit flip in a metal ECO
      - about 290 um rerouted (R26, release 3.2)
-     - one Via1 and 2.3 to 3.2 um of Metal2 (R32)
+     - one Via1 and 2.7 or 3.2 um of Metal2 (R32)
 
 Runs
 ~~~~

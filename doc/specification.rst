@@ -1834,7 +1834,7 @@ The read tie joins the reading pin by one vertical Metal2 wire of about
 via from one tie's output to the other's and the wire to the other half of
 the track, so it changes Via1 and Metal2 only. The vias' Metal1 pads lie
 inside the pins and leave Metal1 as it was. The trial ECO on this
-arrangement routed each moved bit anew over 2.3 to 3.2 um of Metal2 in run
+arrangement routed each moved bit anew over 2.7 or 3.2 um of Metal2 in run
 R32, against about 290 um in run R26.
 
 Release 3.2 reads 0x10A7C001 as before. A netlist check fails if a bit no longer reaches its

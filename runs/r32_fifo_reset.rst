@@ -194,7 +194,7 @@ The ECO configuration is now the base's with the ECO's files, frozen table
 and goals added, so it signs off ``atspeed`` and the retimed enable's
 entries as the base does. The ECO flips IDCODE's version from 0x1 to 0x2 and
 puts a spare inverter pair on ``u_csr.step_count_high[1]``. Each revision
-bit changed one Via1 and 2.3 to 3.2 um of Metal2 (``make metal-eco-routes``).
+bit changed one Via1 and 2.7 or 3.2 um of Metal2 (``make metal-eco-routes``).
 Frozen passed 13 of 13, and slack passed in all five modes at both corners
 with the base's figures to the picosecond (setup +0.261 ns in ``atspeed``,
 hold +0.108 ns). DRC and LVS passed on the ECO's GDS, and IDCODE reads
