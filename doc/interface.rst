@@ -160,17 +160,21 @@ with data bit 15 first, and releases it when ``spi_cs_n`` rises.
 
 The slave runs on ``clk``, which samples the three pins in one two-flop
 synchronizer. It takes ``spi_sdio`` from the sample that first shows
-``spi_sclk`` high, and that sample can come up to one ``clk`` period after
-the rising edge, plus the skew between the pins. A phase of ``spi_sclk``
-shorter than a ``clk`` period could fall between two samples and go unseen.
-The master must keep these times at the pins:
+``spi_sclk`` high. The constraints allow each pin's path to the synchronizer
+from 0 to 7.0 ns, so ``spi_sdio`` must be stable at the pins for that 7.0 ns
+of skew plus the flop's setup and hold (0.78 and 0.14 ns at most in its slow
+Liberty) before each rising edge, and for the same plus one ``clk`` period
+(7.27 ns) and the 0.22 ns of ``clk`` jitter (integration notes, Clocks)
+after it: 7.92 and 15.41 ns, rounded up in the table. A phase of ``spi_sclk`` shorter than a ``clk``
+period could fall between two samples and go unseen. The master must keep
+these times at the pins:
 
 =====================================================  ===============================
 Requirement                                            Limit
 =====================================================  ===============================
 ``spi_sclk`` high, and low                             50 ns or more each
-``spi_sdio`` stable around each rising edge            from 5 ns before to 10 ns after
-``spi_sdio`` released by the master in a read          10 ns or more after the eighth
+``spi_sdio`` stable around each rising edge            from 8 ns before to 16 ns after
+``spi_sdio`` released by the master in a read          16 ns or more after the eighth
                                                        rising edge
 ``spi_cs_n`` rise after the frame's last rising edge   10 ns or more
 ``spi_cs_n`` fall before the first rising edge         50 ns or more
@@ -179,10 +183,13 @@ Requirement                                            Limit
                                                        limit
 =====================================================  ===============================
 
-A master that releases ``spi_sdio`` sooner in a read can have the wrong
-register read, because the slave may take the last address bit after the
-release. A write whose ``spi_cs_n`` rises sooner can lose its 24th edge, and
-the write is then dropped.
+A master that releases ``spi_sdio`` sooner than 16 ns after the eighth
+rising edge in a read can have the wrong register read, because the slave
+may take the last address bit after the release. The slave still takes a
+rising edge of ``spi_sclk`` that it sees in the same sample as the rise of
+``spi_cs_n``, so the chip select's limit needs only the skew, setup and hold
+(7.92 ns). A write whose ``spi_cs_n`` rises sooner than 10 ns after the last
+rising edge can lose its 24th edge, and the write is then dropped.
 
 A read takes its data 3 to 5 ``clk`` cycles after the eighth rising edge,
 and a write acts 3 to 5 ``clk`` cycles after the 24th. Once the eighth rising
