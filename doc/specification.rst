@@ -608,9 +608,9 @@ Every flop has a reset. The traceback banks, the FIFO storage and the SRAM
 capture flops are cleared to zero by their domain's reset like the rest of
 the logic, although the function never reads them before writing. The SPI
 pin synchronizer and the SPI edge flops run through a reset in ``func`` and
-``mbist``, so that a chip select falling in the first cycle after the reset
-is still seen as an edge. In test mode ``rst_n`` clears them too. After a
-reset in test mode every scan flop therefore holds a known level.
+``mbist``, so that a chip select falling as the slave leaves reset is not
+lost. In test mode ``rst_n`` clears them too. After a reset in test mode
+every scan flop therefore holds a known level.
 
 .. list-table::
    :header-rows: 1
@@ -639,9 +639,12 @@ side asynchronously, so it serves any ``rx_clk`` period and a stopped
 the soft reset ends. No port accepts a transfer while the logic behind it is
 in reset: the FIFO writes nothing, the SPI slave ignores a frame while
 ``rst_n`` is low, and the TAP stays in Test-Logic-Reset. A frame whose
-``spi_cs_n`` falls less than two ``clk`` cycles before or after ``rst_n``
-rises may be taken or ignored, because the chip select and the reset pass
-synchronizers of their own. The added resets change none of these lengths.
+``spi_cs_n`` falls 16 ns or more after ``rst_n`` rises is taken. One whose
+``spi_cs_n`` falls less than 16 ns before or after ``rst_n`` rises may be
+taken or ignored, because the chip select and the reset pass synchronizers
+of their own: either first stage can take its pin's new level one ``clk``
+cycle late, and the constraints let each pin's path to its first stage take
+from 0 to 7.0 ns. The added resets change none of these lengths.
 
 Modes
 -----

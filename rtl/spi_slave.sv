@@ -37,9 +37,9 @@ module spi_slave (
   logic [15:0] data;
 
   // Pin synchronizer, left running through a reset so that a chip select
-  // falling in the first cycle after the reset is seen as an edge, while a
-  // frame that was already running stays without one. Only in test mode does
-  // the reset clear it and the edge flops, so that scan starts from known levels.
+  // falling as the slave leaves reset is not lost, while a frame that was
+  // already running stays without an edge. Only in test mode does the reset
+  // clear it and the edge flops, so that scan starts from known levels.
   assign pins_rst_n = rst_n | ~test_mode;
 
   sync_2ff #(
