@@ -57,6 +57,13 @@ What changed
   band its place falls in.
 * The trial metal ECO's sign-off configuration is the base's, with all five
   modes.
+* The interface specification (SPI) asks the master to hold ``spi_sdio``
+  from 8 ns before to 16 ns after each rising edge of ``spi_sclk``, and to
+  release it 16 ns or more after the eighth, where it asked 5 and 10 ns.
+  That is the window that the SPI constraints hold on any layout that passes
+  sign-off. The constraints are those of the earlier releases, so a master
+  of an earlier release needs the same window. The specification (Resets) takes a frame whose
+  ``spi_cs_n`` falls 16 ns or more after ``rst_n`` rises.
 
 The function with ``test_mode`` low is release 3.3's but for the FIFO's
 reset: the locked bench's runs pass on the RTL and on both netlists, and
